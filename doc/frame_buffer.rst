@@ -141,7 +141,14 @@ event 0x03 carries its number. The writer sees a cut in three ways:
 
 * a frame start comes before the frame end,
 * the pixel domain resets, which flushes the pixel crossing, or
-* the sensor domain resets, or its clock stops, while the frame is open.
+* the sensor domain resets, or its clock stops, while the frame is open, or
+* the frame end comes with ``corrected_frame_error``, because the sensor
+  receiver found a stream error in one of its lines.
+
+A frame with a stream error keeps its shape, since the receiver pads or cuts
+a wrong line to 2048 pixels, but its pixels cannot be trusted. It is
+therefore dropped at its frame end, and event 0x0A has already given the
+cause.
 
 The sensor receiver closes a frame that its own reset cuts with zero pixels
 and a frame end, so that frame looks whole at the writer. The writer
@@ -155,10 +162,10 @@ for the frame drops it as soon as the choice is known, so the frame keeps
 its number and its event.
 
 An SRAM domain reset empties every buffer and ends every claim, and the
-writer and the region engines start again at the next frame start. It also
-returns the window 3 registers to their reset values, so every region stays
-disabled until it is written again. The frame count is kept, so no number
-is used twice.
+writer and the region engines start again at the next frame start. The
+region settings of window 3 are kept, so the regions resume with the next
+frame, and the status words and ``FRAMES_WRITTEN`` and ``FRAMES_DROPPED``
+return to zero. The frame count is kept, so no number is used twice.
 
 Regions
 -------

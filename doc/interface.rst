@@ -93,7 +93,10 @@ Register bus. Beyond the statuses of *Unit interfaces and data formats*:
   been done.
 * After a TIMEOUT, each access to that window ends with TIMEOUT at once
   until the window answers or its domain is reset.
-* The registers of a domain return to their reset values when it is reset.
+* A domain reset returns the status and counter registers of its window to
+  their reset values and keeps every setting, so the image resumes with the
+  same regions, corrections and link settings. Settings return to their
+  reset values only when the device is configured.
 
 When the acknowledge FIFO is full, the master holds its acknowledge until
 there is room, and requests wait in its queue of four. A request that finds

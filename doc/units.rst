@@ -50,7 +50,10 @@ holds the domain in reset for 64 cycles of the uplink clock.
 
 A second signal, ``power_up`` (uplink domain, high for the first 64 cycles
 after configuration), resets only the state that survives domain resets: the
-packet epoch and the restart flag.
+packet epoch and the restart flag. Register settings (fields that the host
+writes) also survive domain resets. They take their reset values from the
+configuration and are not cleared by a domain reset, while status, counters
+and the state of the data path are.
 
 Shared cells
 ------------
@@ -220,6 +223,10 @@ Sensor receiver to pixel correction (pixel domain)
    beat of every line, ``pixel_line_end`` with the last beat of every line,
    ``pixel_frame_end`` with the last beat of the last line. The 512 beats of a
    line come on consecutive cycles. No back pressure.
+   ``pixel_frame_error`` is valid with ``pixel_frame_end`` and is high when
+   the receiver raised a stream error (event 0x0A) for any line of the frame.
+   A line of the wrong length is still padded or cut to 512 beats, so the
+   frame keeps its shape and the frame store drops it.
    The sensor line length is 2048; the frame height H (1 to 2048) is whatever
    the sensor sends between its frame start and frame end codes.
 
