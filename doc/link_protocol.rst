@@ -121,7 +121,7 @@ Detection
      - Links
      - Bound
      - Counted
-   * - block lock reported lost in a link status message
+   * - link reported unlocked in a link status message
      - all
      - 20 us from the loss
      - yes
@@ -144,10 +144,29 @@ starts. LOS and TX_FAULT also take the link down, but retention does not
 rely on them. A transmitter fault stops block lock at the grabber, which
 reports it within 20 us.
 
-The grabber must report a loss of block lock in at least one status
-message, even when the link has locked again before the message is sent.
-Otherwise a short outage between two messages loses packets that no cause
-ever reports.
+The grabber reports a link unlocked in the next status message when, since
+the previous message, the link lost block lock or lost a frame. The report
+is made even when the link has locked again before the message is sent,
+because a short outage between two messages would otherwise lose packets
+that no cause ever reports. A lost frame is one of the following:
+
+- a frame that fails its FCS,
+- a frame broken off by a bad sync header or by a block that is invalid at
+  its place (an unknown type, a start or idle block before the terminate
+  block, or a terminate block followed by characters other than idle),
+- a start block with a bad preamble,
+- a data block outside a frame, which follows a start block that was lost.
+
+Block lock alone does not cover short cuts. The receiver drops lock after 16
+bad sync headers in one window of 64, so a cut of 2 us (18 blocks) that
+falls 9 and 9 into two windows keeps the lock and still destroys the packet
+on the fiber. A lost frame makes the camera replay that packet from
+retention. Errors in the idle blocks between frames lose nothing and are not
+reported, unless they break block lock. A bit error inside a frame therefore
+takes its link down. At an assumed bit error ratio of 10^-12 and a link use
+of 60% to 75%, this happens to one of the eight links about once in five
+minutes, and the link rejoins at the next frame boundary while the other
+seven carry the stream.
 
 A link that goes down may be reported locked by a message that was sent
 before the grabber saw the loss. Lock reports for a link are therefore
@@ -328,12 +347,14 @@ stream must then finish without repair. It checks that
 - the stream finishes, with every packet of the final epoch delivered in
   order, and nothing deadlocks.
 
-It leaves out time. The retention is modelled by never freeing a lost
-packet while its link is up, which the detection bounds guarantee. Status
-messages are sent only when they tell the camera something new, and a
-packet in flight on a cut fiber is lost at once. A second fault on another
-link while the uplink is down, or before a loss has been reported, is not
-injected, for the reason given under *Link 0 and the uplink*. Control
+It leaves out time. The retention is modelled by never freeing a lost packet
+while its link is up, which the detection bounds guarantee. Status messages
+are sent only when they tell the camera something new, and a packet in
+flight on a cut fiber is lost at once. Every cut in the model is seen by the
+grabber as a loss. The lost-frame rule makes this true of every cut that
+loses a packet, and a cut that loses none needs no report. A second fault on
+another link while the uplink is down, or before a loss has been reported,
+is not injected, for the reason given under *Link 0 and the uplink*. Control
 acknowledges and events other than frame-dropped are left out, and the
 grabber's window is the whole epoch.
 

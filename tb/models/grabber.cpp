@@ -53,6 +53,7 @@ void Grabber::take_block(int link, LinkReceiver& r) {
         } else if (++r.valid_run == 64) {
             r.locked = true;
             r.settled = false;
+            r.in_frame = false;
             r.headers = 0;
             r.invalid = 0;
             r.decoder.reset();
@@ -89,14 +90,34 @@ void Grabber::take_block(int link, LinkReceiver& r) {
         r.settled = true;
     }
 
+    // an error outside a frame loses no packet unless it hid a start block,
+    // and then the data blocks after it are seen outside a frame
+    bool was_in_frame = r.in_frame;
+    bool start = block.sync == kSyncControl && type == kBlockStart;
+    if (block.sync != kSyncData)
+        r.in_frame = start && block.payload >> 8 == 0xD5555555555555ull;
+
     BlockDecoder::Result result = r.decoder.feed(block);
     if (result == BlockDecoder::kError) {
         ++r.counters.block_errors;
         ++counters_.block_errors;
         note("link " + std::to_string(link) + ": " + r.decoder.error());
+        if (was_in_frame || start || block.sync == kSyncData)
+            frame_error(link, r.decoder.error());
     } else if (result == BlockDecoder::kFrame) {
         receive_frame(link, r.decoder.frame());
     }
+}
+
+void Grabber::frame_error(int link, const std::string& cause) {
+    ++links_.at(size_t(link)).counters.frame_errors;
+    ++counters_.frame_errors;
+    note("link " + std::to_string(link) + " frame lost (" + cause + ")");
+}
+
+uint64_t Grabber::link_faults(int link) const {
+    const GrabberCounters& c = links_.at(size_t(link)).counters;
+    return c.lock_losses + c.frame_errors;
 }
 
 bool Grabber::block_lock(int link) const {
@@ -121,6 +142,7 @@ void Grabber::receive_frame(int link, const std::vector<uint8_t>& bytes) {
         ++c.fcs_errors;
         ++counters_.fcs_errors;
         note("link " + std::to_string(link) + ": bad fcs on a frame of " + std::to_string(bytes.size()) + " bytes");
+        frame_error(link, "bad fcs");
         return;
     }
 

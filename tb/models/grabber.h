@@ -22,6 +22,7 @@ struct GrabberCounters {
     uint64_t fcs_errors = 0;
     uint64_t sync_errors = 0;
     uint64_t lock_losses = 0;
+    uint64_t frame_errors = 0;
     uint64_t block_errors = 0;
     uint64_t header_errors = 0;
     uint64_t duplicates = 0;
@@ -72,9 +73,10 @@ public:
     void feed_bits(int link, uint64_t bits, int count);
     void receive_frame(int link, const std::vector<uint8_t>& bytes);
 
-    // link state
+    // link state and the faults that the next status message must report
     bool block_lock(int link) const;
     uint8_t block_lock_mask() const;
+    uint64_t link_faults(int link) const;
 
     // reorder window
     void flush();
@@ -109,6 +111,7 @@ private:
         bool skip = false;
         bool locked = false;
         bool settled = false;
+        bool in_frame = false;
         int valid_run = 0;
         int headers = 0;
         int invalid = 0;
@@ -129,6 +132,7 @@ private:
     };
 
     void take_block(int link, LinkReceiver& receiver);
+    void frame_error(int link, const std::string& cause);
     void accept(int link, const reference::Packet& packet);
     void start_epoch(int epoch);
     void deliver(const GrabberPacket& item);

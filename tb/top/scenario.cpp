@@ -747,9 +747,10 @@ void Scenario::finish() {
     check_sequence();
 
     const GrabberCounters& counters = grabber_->counters();
-    note("grabber: %zu packets delivered, %llu duplicates removed, %llu packets replayed, %llu lock losses",
+    note("grabber: %zu packets delivered, %llu duplicates removed, %llu packets replayed, %llu lock losses, "
+         "%llu frame errors",
          grabber_->delivered().size(), (unsigned long long)counters.duplicates, (unsigned long long)replayed_,
-         (unsigned long long)counters.lock_losses);
+         (unsigned long long)counters.lock_losses, (unsigned long long)counters.frame_errors);
     for (size_t i = 0; i < grabber_->errors().size() && i < 8; ++i)
         note("grabber: %s", grabber_->errors()[i].c_str());
     check(overwrites_ == 0, "link buffers", std::to_string(overwrites_) + " words written over retained ones");
@@ -1649,11 +1650,12 @@ void Scenario::advance() {
     }
 }
 
-// The grabber reports block lock on the uplink at least every 10 us, and a loss
-// is reported in the next message even when the link has locked again.
+// The grabber reports block lock on the uplink at least every 10 us. A loss of
+// block lock or a lost frame is reported in the next message as unlocked, even
+// when the link has locked again.
 void Scenario::send_status() {
     for (int k = 0; k < 8; ++k) {
-        uint64_t losses = grabber_->link_counters(k).lock_losses;
+        uint64_t losses = grabber_->link_faults(k);
         if (losses != lock_losses_[k]) {
             lock_lost_ = uint8_t(lock_lost_ | 1 << k);
             lock_losses_[k] = losses;

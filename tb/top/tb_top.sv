@@ -370,14 +370,17 @@ module tb_top;
     bit       i2c_active = 1'b0;
     bit       i2c_reading = 1'b0;
     bit       i2c_first = 1'b0;
+    bit       i2c_acknowledged = 1'b0;
     int       i2c_bit = 0;
     bit [7:0] i2c_shift = 8'd0;
     bit [7:0] i2c_read_value = 8'h5A;
 
     assign i2c_sda = sda_low ? 1'b0 : 1'bz;
 
+    // start and stop
     always @(negedge i2c_sda)
         if (i2c_scl) begin
+            i2c_check_end("start");
             i2c_active = 1'b1;
             i2c_first = 1'b1;
             i2c_reading = 1'b0;
@@ -386,17 +389,38 @@ module tb_top;
         end
 
     always @(posedge i2c_sda)
-        if (i2c_scl && !sda_low)
+        if (i2c_scl && !sda_low) begin
+            i2c_check_end("stop");
             i2c_active = 1'b0;
+            i2c_reading = 1'b0;
+        end
 
+    // a stop or repeated start comes after one more rising clock edge, so
+    // it may fall one bit into the next byte
+    function automatic void i2c_check_end(string condition);
+        if (i2c_active && i2c_bit > 1)
+            $error("I2C %s after %0d bits of a byte", condition, i2c_bit);
+    endfunction
+
+    // bits are counted on rising clock edges, so the falling edge after a
+    // start does not count
     always @(posedge i2c_scl)
-        if (i2c_active && i2c_bit < 8)
-            i2c_shift = {i2c_shift[6:0], i2c_sda};
+        if (i2c_active) begin
+            if (i2c_bit < 8)
+                i2c_shift = {i2c_shift[6:0], i2c_sda};
+            else if (i2c_bit == 8 && i2c_reading && !i2c_first) begin
+                i2c_acknowledged = !i2c_sda;
+                if (i2c_acknowledged)
+                    $error("I2C master acknowledged its only read byte");
+            end
+            i2c_bit++;
+        end
 
     always @(negedge i2c_scl)
         if (i2c_active) begin
-            i2c_bit++;
             if (i2c_bit == 8 && i2c_reading && !i2c_first) begin
+                if (i2c_shift != i2c_read_value)
+                    $error("I2C read byte 0x%02x on the bus, 0x%02x driven", i2c_shift, i2c_read_value);
                 sda_low = 1'b0;
             end else if (i2c_bit == 8) begin
                 tb_i2c_byte(int'(i2c_shift), 1);
@@ -406,8 +430,10 @@ module tb_top;
             end else if (i2c_bit == 9) begin
                 i2c_bit = 0;
                 sda_low = 1'b0;
-                if (i2c_reading && !i2c_first)
-                    i2c_reading = 1'b0;
+                if (i2c_reading && !i2c_first) begin
+                    tb_i2c_byte(int'(i2c_read_value), int'(i2c_acknowledged));
+                    i2c_reading = i2c_acknowledged;
+                end
                 i2c_first = 1'b0;
             end
             if (i2c_reading && !i2c_first && i2c_bit < 8)
