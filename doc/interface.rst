@@ -129,8 +129,8 @@ Events
        was cut
      - arrival in the uplink domain
    * - 0x04
-     - the distributor stops using a link. The cause is 1 for block lock
-       lost at the grabber, 2 for uplink symbol lock lost (link 0), 3 for
+     - the distributor stops using a link. The cause is 1 for the link
+       reported unlocked by the grabber, 2 for uplink symbol lock lost (link 0), 3 for
        LOS (link 0), 4 for TX_FAULT, 5 for the link disabled in
        ``LINK_CONTROL`` and 6 for a link domain reset.
      - arrival in the uplink domain

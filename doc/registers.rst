@@ -48,7 +48,7 @@ System, window 0 (uplink domain)
      - ``LINK_STATUS``
      - RO
      -
-     - [7:0] block lock reported by the grabber, [15:8] links in use by the
+     - [7:0] links reported locked by the grabber, [15:8] links in use by the
        distributor
    * - 0x0020
      - ``TIME_HIGH``

@@ -455,7 +455,7 @@ and counted. The grabber sends a K28.5 at least once in every 16 symbols.
      - tag, address (2 bytes)
    * - 0x10
      - link status
-     - block lock of links 7 to 0 (1 byte), sent at least every 10 us
+     - links 7 to 0 reported locked (1 byte), sent at least every 10 us
    * - 0x20
      - time of day
      - time in nanoseconds (8 bytes), applied at the next time marker
