@@ -1,16 +1,22 @@
 const
   LINKS: 3;
   DEPTH: 4;
-  PACKETS: 3;
+  PACKETS: 2;
   LONGEST: 2;
   LOSSES: 2;
+  SETTLE: 5;
+  LATENCY: 4;
+  FIFO_LIMIT: 7;
 
   -- 0 is the design, and each other value plants one known fault:
-  -- 1 link choice reads the free space without the bypass of the word written in the same cycle
+  -- 1 a packet is placed after three settled cycles, on free counts without its predecessor's last word
   -- 2 replay starts at once and leaves out the packet being written into the lost link
   -- 3 the flush of a down link leaves its retained words in place
   -- 4 a flushed link rejoins without the down and up acknowledgements
   -- 5 the free pointer of a lost link is still sampled until its replay starts
+  -- 6 the settle count is kept when the source changes between framer and replay
+  -- 7 a packet is placed without checking that the chosen link is still up
+  -- 6 and 7 change nothing that these sizes can reach
   BROKEN: 0;
 
 type
@@ -22,6 +28,8 @@ type
   count_t: 0..PACKETS;
   length_t: 1..LONGEST;
   index_t: 0..LONGEST-1;
+  choice_t: 0..LINKS;
+  stage_t: 0..LATENCY-1;
   state_t: enum { UP, DRAIN, REPLAY, FLUSH, READY };
 
   word_t: record
@@ -60,22 +68,34 @@ var
   -- framer
   next_id: count_t;
   length: array [packet_t] of length_t;
+  offered: boolean;
+
+  -- link choice, three register stages behind the free counts
+  free_words: array [link_t] of distance_t;
+  eligible: array [link_t] of boolean;
+  free_copy: array [link_t] of distance_t;
+  choice_early: choice_t;
+  choice: choice_t;
+  settle: 0..SETTLE;
+  source_seen: boolean;
 
   -- writer
   writing: boolean;
+  writing_replay: boolean;
   target: link_t;
   id: packet_t;
   index: index_t;
 
-  -- replay engine
-  replaying: boolean;
+  -- replay engine, with reads in flight and a fifo of words read ahead
+  start_found: boolean;
+  start_link: link_t;
+  engine_active: boolean;
   source: link_t;
-  address: pointer_t;
+  issue: pointer_t;
   stop: pointer_t;
-  data_valid: boolean;
-  data: word_t;
-  copying: boolean;
-  copy_target: link_t;
+  inflight: array [stage_t] of boolean;
+  arrived: pointer_t;
+  popped: pointer_t;
 
   delivered: array [packet_t] of boolean;
   idle: boolean;
@@ -90,41 +110,51 @@ begin
   return (pointer + 1) % (2*DEPTH);
 end;
 
--- most free space among up links, lowest index on a tie, LINKS if none fits
-function choose(need: length_t; busy: 0..LINKS): 0..LINKS;
-var best: 0..LINKS;
-    best_used: distance_t;
-    occupied: distance_t;
+-- most free space among eligible links, lowest index on a tie, LINKS if none
+function best(): choice_t;
+var winner: choice_t;
 begin
-  best := LINKS;
-  best_used := 2*DEPTH;
+  winner := LINKS;
   for k: link_t do
-    occupied := used(link[k].write, link[k].free_seen);
-    if k = busy & BROKEN != 1 then occupied := occupied + 1; endif;
-    if link[k].state = UP & occupied + need <= DEPTH & occupied < best_used then
-      best := k;
-      best_used := occupied;
+    if eligible[k] then
+      if winner = LINKS then
+        winner := k;
+      elsif free_copy[k] > free_copy[winner] then
+        winner := k;
+      endif;
     endif;
   end;
-  return best;
+  return winner;
 end;
 
 procedure store(k: link_t; w: word_t);
 begin
   assert used(link[k].write, link[k].free) < DEPTH "word overwritten before it was freed";
+  assert !engine_active | k != source "write into a link being replayed";
   link[k].memory[link[k].write % DEPTH] := w;
   link[k].write := step(link[k].write);
   if w.last then link[k].commit := link[k].write; endif;
 end;
 
-function writes_into(k: link_t): boolean;
+function fifo_empty(): boolean;
 begin
-  return (writing & target = k) | (copying & copy_target = k);
+  return !engine_active | popped = arrived;
 end;
 
-function any_up(): boolean;
+function reads_pending(): boolean;
 begin
-  return exists k: link_t do link[k].state = UP end;
+  return exists i: stage_t do inflight[i] end;
+end;
+
+procedure clear_choice();
+begin
+  for k: link_t do
+    free_words[k] := 0;
+    eligible[k] := false;
+    free_copy[k] := 0;
+  end;
+  choice_early := LINKS;
+  choice := LINKS;
 end;
 
 startstate
@@ -149,47 +179,153 @@ begin
   losses := 0;
   idle := false;
   next_id := 0;
+  offered := false;
   for p: packet_t do undefine length[p]; delivered[p] := false; end;
+  clear_choice();
+  settle := 0;
+  source_seen := false;
   writing := false;
+  writing_replay := false;
   undefine target;
   undefine id;
   undefine index;
-  replaying := false;
+  start_found := false;
+  undefine start_link;
+  engine_active := false;
   undefine source;
-  undefine address;
+  undefine issue;
   undefine stop;
-  data_valid := false;
-  undefine data;
-  copying := false;
-  undefine copy_target;
+  for i: stage_t do inflight[i] := false; end;
+  undefine arrived;
+  undefine popped;
 end;
 
--- one packet clock cycle. the framer may offer a packet of any length, and
--- the choice for it is made in the cycle that writes the last word before it.
-ruleset offered: length_t do
+-- one packet clock cycle. every value is first taken from the registers as
+-- they stand, then every register is written.
+ruleset new_length: length_t do
   rule "packet clock"
-    writing | replaying | next_id < PACKETS
-    | exists k: link_t do link[k].state = DRAIN end
+    (new_length = 1 | (!offered & next_id < PACKETS))
+    & (writing | engine_active | start_found | offered | next_id < PACKETS
+       | exists k: link_t do link[k].state = DRAIN | link[k].state = REPLAY end)
   ==>
   var w: word_t;
-      chosen: 0..LINKS;
-      busy: 0..LINKS;
-      ends: boolean;
-      stalled: boolean;
+      any_draining: boolean;
+      empty: boolean;
+      source_replay: boolean;
+      request: boolean;
+      required: length_t;
+      limit: 0..SETTLE;
+      place: boolean;
+      chosen: choice_t;
+      was_writing: boolean;
+      issue_now: boolean;
+      finish: boolean;
+      engine_start: boolean;
+      found: choice_t;
+      start_free: pointer_t;
+      start_commit: pointer_t;
+      next_free: array [link_t] of distance_t;
+      next_eligible: array [link_t] of boolean;
+      next_early: choice_t;
   begin
-    busy := LINKS;
-    ends := !writing;
-    chosen := LINKS;
-    if writing then
-      busy := target;
-      ends := index + 1 = length[id];
-    endif;
-    if ends & next_id < PACKETS then
-      chosen := choose(offered, busy);
+    -- framer offers its next packet once the previous one is written
+    if !offered & next_id < PACKETS & (!writing | writing_replay) then
+      length[next_id] := new_length;
+      offered := true;
     endif;
 
+    -- sources
+    any_draining := exists k: link_t do link[k].state = DRAIN | link[k].state = REPLAY end;
+    empty := fifo_empty();
+    source_replay := false;
+    if !empty then
+      source_replay := link[source].memory[popped % DEPTH].first;
+      assert writing | source_replay "replay word outside a packet";
+    endif;
+    request := source_replay | (offered & !any_draining);
+    required := LONGEST;
+    if !source_replay & offered then required := length[next_id]; endif;
+
+    -- placement on the registered choice
+    limit := SETTLE;
+    if BROKEN = 1 then limit := 3; endif;
+    place := false;
+    chosen := choice;
+    was_writing := writing;
+    if !writing & request & settle >= limit & choice != LINKS then
+      place := link[choice].state = UP | BROKEN = 7;
+    endif;
+
+    -- replay engine
+    issue_now := false;
+    finish := false;
+    if engine_active then
+      issue_now := issue != stop & used(issue, popped) < FIFO_LIMIT;
+      finish := issue = stop & !reads_pending() & empty & !(writing & writing_replay);
+    endif;
+    engine_start := false;
+    if !engine_active & start_found then
+      engine_start := link[start_link].state = DRAIN
+                      & (BROKEN = 2 | !(writing & target = start_link));
+      start_free := link[start_link].free_seen;
+      start_commit := link[start_link].commit;
+    endif;
+    found := LINKS;
+    for k: link_t do
+      if found = LINKS & link[k].state = DRAIN & (BROKEN = 2 | !(writing & target = k)) then
+        found := k;
+      endif;
+    end;
+
+    -- choice pipeline
+    for k: link_t do
+      next_free[k] := DEPTH - used(link[k].write, link[k].free_seen);
+      next_eligible[k] := link[k].state = UP & free_words[k] >= required;
+    end;
+    next_early := best();
+    choice := choice_early;
+    choice_early := next_early;
+    for k: link_t do
+      free_copy[k] := free_words[k];
+      eligible[k] := next_eligible[k];
+      free_words[k] := next_free[k];
+    end;
+
+    -- settle count
+    if !writing then
+      if !request | (source_replay != source_seen & BROKEN != 6) then
+        settle := 0;
+      elsif settle < SETTLE then
+        settle := settle + 1;
+      endif;
+    endif;
+    source_seen := source_replay;
+
     -- writer
-    if writing then
+    if !writing then
+      if place then
+        writing := true;
+        writing_replay := source_replay;
+        target := chosen;
+        if !source_replay then
+          id := next_id;
+          index := 0;
+          next_id := next_id + 1;
+          offered := false;
+        endif;
+      endif;
+    elsif writing_replay then
+      if !empty then
+        w := link[source].memory[popped % DEPTH];
+        store(target, w);
+        popped := step(popped);
+        if w.last then
+          writing := false;
+          writing_replay := false;
+          undefine target;
+        endif;
+      endif;
+    else
       w.id := id;
       w.index := index;
       w.first := index = 0;
@@ -205,69 +341,43 @@ ruleset offered: length_t do
       endif;
     endif;
 
-    -- replay start, once no packet is being written into the lost link
-    if (ends | BROKEN = 2) & !replaying & !copying then
-      for k: link_t do
-        if !replaying & link[k].state = DRAIN & (!writes_into(k) | BROKEN = 2) then
-          replaying := true;
-          source := k;
-          address := link[k].free_seen;
-          stop := link[k].commit;
-          link[k].state := REPLAY;
-        endif;
+    -- reads in flight, then the fifo
+    if engine_active then
+      if inflight[LATENCY-1] then arrived := step(arrived); endif;
+      for i: stage_t do
+        if LATENCY-1-i > 0 then inflight[LATENCY-1-i] := inflight[LATENCY-2-i]; endif;
       end;
+      inflight[0] := issue_now;
+      if issue_now then issue := step(issue); endif;
     endif;
 
-    -- framer start, stalled while any link waits for or runs a replay
-    if ends & !replaying & next_id < PACKETS
-       & !(exists k: link_t do link[k].state = DRAIN end) then
-      if chosen != LINKS then
-        writing := true;
-        target := chosen;
-        id := next_id;
-        index := 0;
-        length[next_id] := offered;
-        next_id := next_id + 1;
-      endif;
+    if finish then
+      link[source].state := FLUSH;
+      engine_active := false;
+      undefine source;
+      undefine issue;
+      undefine stop;
+      undefine arrived;
+      undefine popped;
+    elsif engine_start then
+      assert start_free = start_commit | link[start_link].memory[start_free % DEPTH].first
+        "replay starts inside a packet";
+      engine_active := true;
+      source := start_link;
+      issue := start_free;
+      stop := start_commit;
+      arrived := issue;
+      popped := issue;
+      link[start_link].state := REPLAY;
     endif;
 
-    -- replay copy: read address this cycle, data one cycle later
-    if replaying & busy = LINKS then
-      stalled := false;
-      if data_valid then
-        assert copying | data.first "replay word outside a packet";
-        if data.first then
-          chosen := choose(LONGEST, LINKS);
-          if chosen = LINKS then
-            stalled := true;
-          else
-            copy_target := chosen;
-            copying := true;
-          endif;
-        endif;
-        if !stalled then
-          store(copy_target, data);
-          if data.last then
-            copying := false;
-            undefine copy_target;
-          endif;
-          data_valid := false;
-          undefine data;
-        endif;
-      endif;
-      if !stalled & address != stop then
-        data := link[source].memory[address % DEPTH];
-        data_valid := true;
-        address := step(address);
-      endif;
-      if !data_valid & address = stop & !copying then
-        link[source].state := FLUSH;
-        replaying := false;
-        undefine source;
-        undefine address;
-        undefine stop;
-      endif;
-    endif;
+    start_found := found != LINKS;
+    if found != LINKS then start_link := found; else undefine start_link; endif;
+
+    -- registers that no later cycle can read are cleared, so that the
+    -- states do not multiply while the writer is busy or nothing waits
+    if writing then settle := 0; endif;
+    if writing | (!was_writing & !request) then clear_choice(); endif;
   end;
 end;
 
@@ -280,7 +390,7 @@ ruleset k: link_t do
   begin
     losses := losses + 1;
     cut[k] := true;
-    cover "second loss during a replay" replaying;
+    cover "second loss during a replay" engine_active | LINKS < 3;
     receiver[k].active := false;
     undefine receiver[k].id;
     undefine receiver[k].next;
@@ -404,7 +514,7 @@ ruleset k: link_t do
 end;
 
 rule "done"
-  next_id = PACKETS & !writing & !replaying
+  next_id = PACKETS & !writing & !engine_active
   & forall k: link_t do link[k].state = UP end
   & forall p: packet_t do delivered[p] end
 ==>

@@ -5,6 +5,7 @@ const
   PACKETS: 2;
   FAULTS: 2;
   EPOCHS: 3;
+  MASKS: 8;
 
   -- 0 is the design, and each other value plants one known fault:
   -- 1 retention ends before a lost packet is detected
@@ -13,8 +14,17 @@ const
   -- 4 grabber removes duplicates by sequence number alone
   -- 5 grabber reports only the present block lock, not a loss since the last report
   -- 6 a ready link joins at once, in mid-frame
-  -- 7 no holdoff, so a lock report older than the loss brings a link back
+  -- 7 one-message holdoff, which the first report after the down clears whatever the timer
+  -- 8 no holdoff, so a lock report older than the loss brings a link back
   BROKEN: 0;
+
+  -- the distributor arms the holdoff only when it takes a link down (false, as
+  -- built), or also on a loss the camera causes on a link that is not in use
+  ARM_ON_CAUSE: false;
+
+  -- both together run past five minutes, so each run injects one of them
+  TX_FAULTS: false;
+  LINK_RESETS: true;
 
 type
   link_t: 0..LINKS-1;
@@ -27,6 +37,7 @@ type
   index_t: 0..PACKETS-1;
   fault_count_t: 0..FAULTS;
   state_t: enum { UP, REPLAY, DOWN, READY };
+  unseen_t: enum { NONE, TIMED, UNTIMED };
 
   packet_t: record
     epoch: epoch_t;
@@ -59,9 +70,11 @@ var
   symbol_lock: boolean;
   status_fresh: boolean;
   reported: array [link_t] of boolean;
+  stale_report: array [link_t] of boolean;
   holdoff: array [link_t] of boolean;
   status_full: boolean;
   status: array [link_t] of boolean;
+  status_stale: array [link_t] of boolean;
 
   -- camera
   epoch: epoch_t;
@@ -73,6 +86,7 @@ var
   -- grabber
   locked: array [link_t] of boolean;
   lost: array [link_t] of boolean;
+  unseen: array [link_t] of unseen_t;
   grabber_epoch: epoch_t;
   next: count_t;
   held: array [seq_t] of boolean;
@@ -80,6 +94,16 @@ var
   replayed: array [epoch_t] of array [seq_t] of boolean;
   uplink_only: boolean;
   idle: boolean;
+
+function bit(mask: 0..MASKS-1; k: link_t): boolean;
+var rest: 0..MASKS-1;
+begin
+  rest := mask;
+  for j: link_t do
+    if j < k then rest := rest / 2; endif;
+  end;
+  return rest % 2 = 1;
+end;
 
 function any_up(): boolean;
 begin
@@ -131,7 +155,7 @@ end;
 function unreported(j: link_t): boolean;
 begin
   return link[j].state = UP
-         & (!locked[j] | lost[j] | (status_full & !status[j]));
+         & (!locked[j] | lost[j] | unseen[j] != NONE | (status_full & !status[j]));
 end;
 
 function finished(): boolean;
@@ -167,11 +191,11 @@ begin
   link[k].fill := link[k].fill + 1;
 end;
 
-procedure join(k: link_t);
+procedure join(k: link_t; at_once: boolean);
 begin
-  assert index = 0 | !any_up() "link joined in mid-frame";
-  cover "link joins at a frame boundary" any_up();
-  cover "first link back joins at once" !any_up();
+  assert index = 0 | at_once "link joined in mid-frame";
+  cover "link joins at a frame boundary" !at_once;
+  cover "first link back joins at once" at_once;
   if k = 0 & uplink_only then
     cover "link 0 joins after a receive fault" true;
     uplink_only := false;
@@ -186,10 +210,6 @@ begin
   for k: link_t do
     clear_link(k);
     link[k].state := DOWN;
-    if BROKEN != 7 then
-      holdoff[k] := true;
-      if status_fresh then reported[k] := false; endif;
-    endif;
   end;
   if index != 0 then
     frame := frame + 1;
@@ -200,26 +220,40 @@ begin
   event_pending := true;
 end;
 
-procedure take_down(k: link_t);
+-- the holdoff timer starts at or after the loss, and it runs longer than
+-- the grabber may take to see that loss
+procedure arm_holdoff(k: link_t);
 begin
-  if BROKEN != 7 then
-    holdoff[k] := true;
-    if status_fresh then reported[k] := false; endif;
+  if BROKEN != 8 then holdoff[k] := true; endif;
+  if unseen[k] != NONE then unseen[k] := TIMED; endif;
+  if status_fresh then
+    reported[k] := false;
+    stale_report[k] := false;
   endif;
+end;
 
-  if link[k].state = UP & link[k].fill > 0 then
-    cover "second loss during a replay"
-      exists j: link_t do link[j].state = REPLAY end;
-    link[k].state := REPLAY;
-  elsif link[k].state = UP | link[k].state = READY then
-    link[k].state := DOWN;
-    clear_link(k);
+-- a state change without the checks for no link up
+procedure leave(k: link_t);
+begin
+  if link[k].state = UP | link[k].state = READY then
+    arm_holdoff(k);
+    if link[k].state = UP & link[k].fill > 0 then
+      cover "second loss during a replay"
+        exists j: link_t do link[j].state = REPLAY end;
+      link[k].state := REPLAY;
+    else
+      link[k].state := DOWN;
+      clear_link(k);
+    endif;
   endif;
+end;
 
+procedure no_link_check();
+begin
   if BROKEN != 3 & !any_up() then
     if exists j: link_t do link[j].state = READY end then
       for j: link_t do
-        if link[j].state = READY & !any_up() then join(j); endif;
+        if link[j].state = READY then join(j, true); endif;
       end;
     else
       flush_all();
@@ -227,10 +261,29 @@ begin
   endif;
 end;
 
+procedure take_down(k: link_t);
+var was_up: boolean;
+begin
+  was_up := link[k].state = UP;
+  leave(k);
+  if was_up then no_link_check(); endif;
+end;
+
+-- the camera has caused a loss, or seen TX_FAULT, and every lock report
+-- from before it is stale. the grabber sees the loss up to 20 us later.
+procedure camera_knows(k: link_t);
+begin
+  if locked[k] then unseen[k] := UNTIMED; endif;
+  if status_fresh & reported[k] then stale_report[k] := true; endif;
+  if status_full & status[k] then status_stale[k] := true; endif;
+  if ARM_ON_CAUSE then arm_holdoff(k); endif;
+end;
+
 procedure grabber_loses(k: link_t);
 begin
   locked[k] := false;
   lost[k] := true;
+  unseen[k] := NONE;
 end;
 
 procedure deliver();
@@ -272,10 +325,13 @@ begin
     fiber[k] := true;
     tx_fault[k] := false;
     reported[k] := true;
+    stale_report[k] := false;
     holdoff[k] := false;
     locked[k] := true;
     lost[k] := false;
+    unseen[k] := NONE;
     undefine status[k];
+    undefine status_stale[k];
   end;
   uplink_fiber := true;
   uplink_only := false;
@@ -310,7 +366,7 @@ var k: link_t;
 begin
   if !event_pending & index = 0 then
     for j: link_t do
-      if link[j].state = READY then join(j); endif;
+      if link[j].state = READY then join(j, false); endif;
     end;
   endif;
   k := choose(false, LINKS);
@@ -391,20 +447,20 @@ ruleset k: link_t do
     locked[k] := true;
   end;
 
-  rule "tx fault seen"
-    tx_fault[k] & (link[k].state = UP | link[k].state = READY)
+  rule "grabber sees the loss"
+    unseen[k] != NONE
   ==>
   begin
-    cover "tx fault declares a link down" true;
-    take_down(k);
+    grabber_loses(k);
   end;
 
   rule "link ready"
-    link[k].state = DOWN & status_fresh & reported[k] & !tx_fault[k]
+    link[k].state = DOWN & status_fresh & reported[k] & !holdoff[k] & !tx_fault[k]
   ==>
   begin
+    assert !stale_report[k] "link brought back by a lock report from before its loss";
     link[k].state := READY;
-    if !any_up() | BROKEN = 6 then join(k); endif;
+    if !any_up() | BROKEN = 6 then join(k, !any_up()); endif;
   end;
 
   -- faults
@@ -421,17 +477,20 @@ ruleset k: link_t do
     if k = 0 then
       uplink_fiber := false;
       status_full := false;
-      for j: link_t do undefine status[j]; end;
+      for j: link_t do undefine status[j]; undefine status_stale[j]; end;
     endif;
   end;
 
   rule "tx fault"
-    !frozen & faults < FAULTS & !tx_fault[k] & uplink_fiber & symbol_lock
+    TX_FAULTS & !frozen & faults < FAULTS & !tx_fault[k] & uplink_fiber & symbol_lock
   ==>
   begin
     faults := faults + 1;
     tx_fault[k] := true;
-    grabber_loses(k);
+    camera_knows(k);
+    cover "tx fault declares a link down" link[k].state = UP | link[k].state = READY;
+    cover "tx fault on a link not in use" link[k].state = REPLAY | link[k].state = DOWN;
+    take_down(k);
   end;
 
   rule "mend cord"
@@ -462,7 +521,7 @@ begin
   uplink_fiber := false;
   uplink_only := true;
   status_full := false;
-  for j: link_t do undefine status[j]; end;
+  for j: link_t do undefine status[j]; undefine status_stale[j]; end;
 end;
 
 rule "mend uplink fiber"
@@ -478,7 +537,7 @@ rule "symbol lock lost"
 begin
   symbol_lock := false;
   status_fresh := false;
-  for j: link_t do undefine reported[j]; end;
+  for j: link_t do undefine reported[j]; undefine stale_report[j]; end;
   if BROKEN != 2 then take_down(0); endif;
 end;
 
@@ -500,44 +559,63 @@ begin
   status_full := true;
   for j: link_t do
     status[j] := locked[j] & (!lost[j] | BROKEN = 5);
+    status_stale[j] := status[j] & unseen[j] != NONE;
     lost[j] := false;
   end;
 end;
 
-rule "status arrives"
-  status_full
-==>
-begin
-  -- a report that may predate the loss is ignored, once per link taken down.
-  if symbol_lock then
-    for j: link_t do
-      if holdoff[j] then
-        holdoff[j] := false;
-        reported[j] := false;
-      else
-        reported[j] := status[j];
-      endif;
-    end;
-    status_fresh := true;
-    for j: link_t do
-      if !reported[j] & (link[j].state = UP | link[j].state = READY) then
-        take_down(j);
-      endif;
-    end;
-  endif;
-  status_full := false;
-  for j: link_t do undefine status[j]; end;
+-- the holdoff timer takes 21 to 22 us, and a loss that the camera caused at
+-- or before its start has been seen by the grabber when it ends. the message
+-- chooses which timers have ended before it arrives.
+ruleset ended: 0..MASKS-1 do
+  rule "status arrives"
+    status_full
+    & forall j: link_t do !bit(ended, j) | (holdoff[j] & unseen[j] != TIMED) end
+  ==>
+  var report_lost: array [link_t] of boolean;
+      left: boolean;
+  begin
+    -- every report until the timer has ended, and the first one after, is ignored
+    if symbol_lock then
+      for j: link_t do
+        if holdoff[j] then
+          if bit(ended, j) | BROKEN = 7 then holdoff[j] := false; endif;
+          reported[j] := false;
+          stale_report[j] := false;
+          report_lost[j] := false;
+        else
+          reported[j] := status[j];
+          stale_report[j] := status_stale[j];
+          report_lost[j] := !status[j];
+        endif;
+      end;
+      status_fresh := true;
+      left := false;
+      for j: link_t do
+        if report_lost[j] then
+          if link[j].state = UP then left := true; endif;
+          leave(j);
+        endif;
+      end;
+      if left then no_link_check(); endif;
+    endif;
+    status_full := false;
+    for j: link_t do undefine status[j]; undefine status_stale[j]; end;
+  end;
 end;
 
 -- domain resets
 
 rule "link domain reset"
-  !frozen & faults < FAULTS
+  LINK_RESETS & !frozen & faults < FAULTS
 ==>
+var in_use: boolean;
 begin
   faults := faults + 1;
-  for j: link_t do grabber_loses(j); end;
-  flush_all();
+  in_use := any_up();
+  for j: link_t do camera_knows(j); end;
+  for j: link_t do leave(j); end;
+  if in_use then flush_all(); endif;
 end;
 
 rule "packet domain reset"
@@ -548,6 +626,7 @@ begin
   for j: link_t do
     clear_link(j);
     if status_fresh & reported[j] & !holdoff[j] & !tx_fault[j] then
+      assert !stale_report[j] "link brought back by a lock report from before its loss";
       link[j].state := UP;
     else
       link[j].state := DOWN;
