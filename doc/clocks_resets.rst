@@ -216,7 +216,7 @@ when the reset net is no slower than the pointer bus of that FIFO.
      - Synchronizer
      - Bound
    * - sensor word to pixel
-     - 8 pixels with line and frame flags
+     - 8 pixels with line and frame flags and the frame error flag
      - ``async_fifo``
      - Gray pointers, two flops each way
      - 6.67 ns skew

@@ -2,8 +2,10 @@ Register map
 ============
 
 Addresses are byte addresses on the register bus. RW registers read back what
-was written. W1P bits are pulses: writing 1 acts, the bit reads as 0. Every
-register resets with its own domain.
+was written. W1P bits are pulses: writing 1 acts, the bit reads as 0. A domain reset
+returns the status and counter registers of its window to their reset
+values. RW settings keep their values through a domain reset and take their
+reset values only when the device is configured.
 
 System, window 0 (uplink domain)
 --------------------------------

@@ -224,7 +224,10 @@ Sensor receiver to pixel correction (pixel domain)
    ``pixel_frame_end`` with the last beat of the last line. The 512 beats of a
    line come on consecutive cycles. No back pressure.
    ``pixel_frame_error`` is valid with ``pixel_frame_end`` and is high when
-   the receiver raised a stream error (event 0x0A) for any line of the frame.
+   the receiver raised a stream error (event 0x0A) for any line of the frame,
+   or cut the frame because its lanes lost their alignment, which a retrain
+   or clearing ``SENSOR_CONTROL`` bit 0 also does. A frame cut by a sensor
+   domain reset may carry either value.
    A line of the wrong length is still padded or cut to 512 beats, so the
    frame keeps its shape and the frame store drops it.
    The sensor line length is 2048; the frame height H (1 to 2048) is whatever

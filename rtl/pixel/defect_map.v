@@ -21,16 +21,17 @@ module defect_map (
     output wire [3:0]  lookup_bits
 );
 
-    localparam IDLE = 3'd0;
-    localparam STORE_READ = 3'd1;
-    localparam STORE_WAIT = 3'd2;
-    localparam STORE_WRITE = 3'd3;
-    localparam CLEAR = 3'd4;
-    localparam RUN = 3'd5;
-    localparam SECOND = 3'd6;
-    localparam FLUSH = 3'd7;
+    // one-hot sequencer states
+    localparam IDLE = 0;
+    localparam STORE_READ = 1;
+    localparam STORE_WAIT = 2;
+    localparam STORE_WRITE = 3;
+    localparam CLEAR = 4;
+    localparam RUN = 5;
+    localparam SECOND = 6;
+    localparam FLUSH = 7;
 
-    reg [2:0]  state = IDLE;
+    reg [7:0]  state = 8'd1 << IDLE;
     reg        building = 1'b0;
     reg [8:0]  clear_address = 9'd0;
     reg        clear_last = 1'b0;
@@ -41,7 +42,15 @@ module defect_map (
     reg        slot_write_0 = 1'b0;
     reg        slot_write_1 = 1'b0;
 
-    assign busy = (state != IDLE) | slot_write_0 | slot_write_1;
+    assign busy = ~state[IDLE] | slot_write_0 | slot_write_1;
+
+`ifndef SYNTHESIS
+    always @(posedge clock_pixel)
+        if (state == 8'd0 || (state & (state - 1'b1)) != 8'd0) begin
+            $display("FAIL defect map state %b is not one-hot", state);
+            $finish;
+        end
+`endif
 
     // defect list
     reg  [87:0] list_memory [0:2047];
@@ -50,8 +59,8 @@ module defect_map (
     reg  [10:0] fetch_quad = 11'd0;
     reg         fetching = 1'b0;
     wire        advance;
-    wire        fetch_enable = (state == STORE_READ) | advance;
-    wire [10:0] fetch_address = (state == STORE_READ) ? list_index[12:2] : fetch_quad;
+    wire        fetch_enable = state[STORE_READ] | advance;
+    wire [10:0] fetch_address = state[STORE_READ] ? list_index[12:2] : fetch_quad;
     reg  [87:0] store_data;
 
     always @(*) begin
@@ -67,7 +76,7 @@ module defect_map (
     always @(posedge clock_pixel) begin
         if (fetch_enable)
             quad_read <= list_memory[fetch_address];
-        if (state == STORE_WRITE)
+        if (state[STORE_WRITE])
             list_memory[list_index[12:2]] <= store_data;
         if (advance)
             quad_held <= quad_read;
@@ -221,7 +230,7 @@ module defect_map (
     reg [8:0]  accumulator_group = 9'd0;
     reg [3:0]  accumulator_bits = 4'd0;
 
-    wire       processing = (state == RUN) & b_valid;
+    wire       processing = state[RUN] & b_valid;
     reg        continues = 1'b0;
     wire [3:0] extended_bits = accumulator_bits | b_bits[3:0];
 
@@ -313,24 +322,20 @@ module defect_map (
         slot_odd <= target_odd;
         slot_data_0[15:4] <= {1'b1, target_line};
         slot_data_1[15:4] <= {1'b1, target_line};
-        case (state)
-            SECOND: begin
-                slot_address_0 <= {target_first, second_group[8:0]};
-                slot_address_1 <= {target_first, second_group[17:9]};
-                slot_data_0[3:0] <= second_bits[3:0];
-                slot_data_1[3:0] <= second_bits[7:4];
-            end
-            FLUSH: begin
-                slot_address_0 <= {target_first, accumulator_group};
-                slot_data_0[3:0] <= accumulator_bits;
-            end
-            default: begin
-                slot_address_0 <= {target_first, write_group[8:0]};
-                slot_address_1 <= {target_first, write_group[17:9]};
-                slot_data_0[3:0] <= write_bits[3:0];
-                slot_data_1[3:0] <= write_bits[7:4];
-            end
-        endcase
+        if (state[SECOND]) begin
+            slot_address_0 <= {target_first, second_group[8:0]};
+            slot_address_1 <= {target_first, second_group[17:9]};
+            slot_data_0[3:0] <= second_bits[3:0];
+            slot_data_1[3:0] <= second_bits[7:4];
+        end else if (state[FLUSH]) begin
+            slot_address_0 <= {target_first, accumulator_group};
+            slot_data_0[3:0] <= accumulator_bits;
+        end else begin
+            slot_address_0 <= {target_first, write_group[8:0]};
+            slot_address_1 <= {target_first, write_group[17:9]};
+            slot_data_0[3:0] <= write_bits[3:0];
+            slot_data_1[3:0] <= write_bits[7:4];
+        end
     end
 
     task queue_writes;
@@ -349,7 +354,7 @@ module defect_map (
     wire [15:0] even_read_b;
     wire [15:0] odd_read_a;
     wire [15:0] odd_read_b;
-    wire        clearing = state == CLEAR;
+    wire        clearing = state[CLEAR];
     wire        lookup_even_port = lookup_enable & ~lookup_odd;
     wire        lookup_odd_port = lookup_enable & lookup_odd;
 
@@ -377,29 +382,38 @@ module defect_map (
         .read_data_b(odd_read_b)
     );
 
-    // the memory word is registered before the tag check, so the bits
-    // follow the lookup by two cycles
+    // Each memory word is registered straight from its memory, because the
+    // memory output is slow, and then chosen and registered again before
+    // the tag check, so the bits follow the lookup by three cycles.
     reg        lookup_odd_seen = 1'b0;
+    reg        lookup_odd_held = 1'b0;
     reg [10:0] lookup_line_seen = 11'd0;
     reg [10:0] lookup_line_held = 11'd0;
+    reg [10:0] lookup_line_chosen = 11'd0;
+    reg [15:0] even_word = 16'd0;
+    reg [15:0] odd_word = 16'd0;
     reg [15:0] lookup_word = 16'd0;
 
     always @(posedge clock_pixel) begin
         lookup_odd_seen <= lookup_odd;
+        lookup_odd_held <= lookup_odd_seen;
         lookup_line_seen <= lookup_line;
         lookup_line_held <= lookup_line_seen;
-        lookup_word <= lookup_odd_seen ? odd_read_a : even_read_a;
+        lookup_line_chosen <= lookup_line_held;
+        even_word <= even_read_a;
+        odd_word <= odd_read_a;
+        lookup_word <= lookup_odd_held ? odd_word : even_word;
     end
 
     // a word counts only when it was written for this line
-    assign lookup_bits = (lookup_word[15:4] == {1'b1, lookup_line_held}) ? lookup_word[3:0] : 4'd0;
+    assign lookup_bits = (lookup_word[15:4] == {1'b1, lookup_line_chosen}) ? lookup_word[3:0] : 4'd0;
 
     wire unused_read_ports = &{1'b0, even_read_b, odd_read_b};
 
     always @(posedge clock_pixel) begin
-        if (state == FLUSH && target_first)
+        if (state[FLUSH] && target_first)
             line_one_index <= next_index;
-        clear_last <= state == CLEAR && clear_address == 9'd510;
+        clear_last <= state[CLEAR] && clear_address == 9'd510;
     end
 
     // sequencing
@@ -439,16 +453,15 @@ module defect_map (
             ready <= 1'b0;
 
         if (reset_pixel) begin
-            state <= IDLE;
+            state <= 8'd1 << IDLE;
             ready <= 1'b0;
             building <= 1'b0;
             flush_pipeline;
-        end else if (!build_enable && (state == RUN || state == SECOND || state == FLUSH || state == CLEAR)) begin
-            state <= IDLE;
+        end else if (!build_enable && (state[RUN] || state[SECOND] || state[FLUSH] || state[CLEAR])) begin
+            state <= 8'd1 << IDLE;
             building <= 1'b0;
             flush_pipeline;
-        end else if (expand_start && (state == IDLE || state == RUN || state == SECOND || state == FLUSH)
-                     && !building) begin
+        end else if (expand_start && (state[IDLE] || state[RUN] || state[SECOND] || state[FLUSH]) && !building) begin
             // a new line always wins over an expansion still running
             flush_pipeline;
             target_line <= expand_line;
@@ -456,37 +469,48 @@ module defect_map (
             start_index <= expand_second ? line_one_index[12:0] : next_index[12:0];
             fetch_quad <= expand_second ? line_one_index[12:2] : next_index[12:2];
             if (expand_second ? line_one_index[13] : next_index[13]) begin
-                state <= IDLE;
+                state <= 8'd1 << IDLE;
                 next_index <= 14'd8192;
             end else begin
-                state <= RUN;
+                state <= 8'd1 << RUN;
                 fetching <= 1'b1;
             end
         end else begin
-            case (state)
-                IDLE: begin
+            (* parallel_case *)
+            case (1'b1)
+                state[IDLE]: begin
                     if (list_write) begin
-                        state <= STORE_READ;
+                        state[IDLE] <= 1'b0;
+                        state[STORE_READ] <= 1'b1;
                     end else if (build_enable && !ready) begin
-                        state <= CLEAR;
+                        state[IDLE] <= 1'b0;
+                        state[CLEAR] <= 1'b1;
                         building <= 1'b1;
                         clear_address <= 9'd0;
                     end
                 end
 
-                STORE_READ: state <= STORE_WAIT;
+                state[STORE_READ]: begin
+                    state[STORE_READ] <= 1'b0;
+                    state[STORE_WAIT] <= 1'b1;
+                end
 
-                STORE_WAIT: state <= STORE_WRITE;
+                state[STORE_WAIT]: begin
+                    state[STORE_WAIT] <= 1'b0;
+                    state[STORE_WRITE] <= 1'b1;
+                end
 
-                STORE_WRITE: begin
-                    state <= IDLE;
+                state[STORE_WRITE]: begin
+                    state[STORE_WRITE] <= 1'b0;
+                    state[IDLE] <= 1'b1;
                     list_write_done <= 1'b1;
                 end
 
-                CLEAR: begin
+                state[CLEAR]: begin
                     clear_address <= clear_address + 1'b1;
                     if (clear_last) begin
-                        state <= RUN;
+                        state[CLEAR] <= 1'b0;
+                        state[RUN] <= 1'b1;
                         target_line <= 11'd0;
                         target_first <= 1'b1;
                         start_index <= 13'd0;
@@ -496,7 +520,7 @@ module defect_map (
                     end
                 end
 
-                RUN: begin
+                state[RUN]: begin
                     if (processing) begin
                         queue_writes(write_count >= 3'd1, write_count >= 3'd2);
                         if (b_count != 3'd0) begin
@@ -505,27 +529,29 @@ module defect_map (
                             accumulator_bits <= next_bits;
                         end
                         if (needs_second) begin
-                            state <= SECOND;
+                            state[RUN] <= 1'b0;
+                            state[SECOND] <= 1'b1;
                         end else if (b_stop) begin
-                            state <= FLUSH;
+                            state[RUN] <= 1'b0;
+                            state[FLUSH] <= 1'b1;
                             next_index <= b_end_index;
                         end
                     end
                 end
 
-                SECOND: begin
+                state[SECOND]: begin
                     queue_writes(1'b1, second_fourth);
-                    if (second_stop) begin
-                        state <= FLUSH;
+                    state[SECOND] <= 1'b0;
+                    state[FLUSH] <= second_stop;
+                    state[RUN] <= !second_stop;
+                    if (second_stop)
                         next_index <= second_end_index;
-                    end else begin
-                        state <= RUN;
-                    end
                 end
 
-                default: begin
+                state[FLUSH]: begin
                     queue_writes(accumulator_valid, 1'b0);
-                    state <= IDLE;
+                    state[FLUSH] <= 1'b0;
+                    state[IDLE] <= 1'b1;
                     flush_pipeline;
                     if (target_first) begin
                         if (building) begin

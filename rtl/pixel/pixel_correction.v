@@ -7,6 +7,7 @@ module pixel_correction (
     input  wire        pixel_line_start,
     input  wire        pixel_line_end,
     input  wire        pixel_frame_end,
+    input  wire        pixel_frame_error,
     input  wire [39:0] pixel_data,
 
     output reg         corrected_valid = 1'b0,
@@ -14,6 +15,7 @@ module pixel_correction (
     output reg         corrected_line_start = 1'b0,
     output reg         corrected_line_end = 1'b0,
     output reg         corrected_frame_end = 1'b0,
+    output reg         corrected_frame_error = 1'b0,
     output reg  [39:0] corrected_data = 40'd0,
 
     input  wire        register_request,
@@ -75,7 +77,7 @@ module pixel_correction (
 
     // input stage
     reg        p0_valid = 1'b0;
-    reg [3:0]  p0_flags = 4'd0;
+    reg [4:0]  p0_flags = 5'd0;
     reg [39:0] p0_data = 40'd0;
     reg [8:0]  p0_group = 9'd0;
     reg [10:0] p0_line = 11'd0;
@@ -86,7 +88,8 @@ module pixel_correction (
 
     always @(posedge clock_pixel) begin
         p0_valid <= beat_valid & ~reset_pixel;
-        p0_flags <= beat_valid ? {pixel_frame_start, pixel_line_start, pixel_line_end, pixel_frame_end} : 4'd0;
+        p0_flags <= beat_valid ? {pixel_frame_error & pixel_frame_end, pixel_frame_start, pixel_line_start,
+                                  pixel_line_end, pixel_frame_end} : 5'd0;
         p0_data <= pixel_data;
         p0_defect <= use_defect;
         p0_black <= use_black;
@@ -105,7 +108,7 @@ module pixel_correction (
 
     // column offsets
     wire [39:0] column_offsets;
-    wire        column_write = register_request & register_write & (register_address == 12'h018);
+    wire        column_write;
 
     genvar bank;
     generate
@@ -170,7 +173,7 @@ module pixel_correction (
 
     // memory outputs
     reg        p1_valid = 1'b0;
-    reg [3:0]  p1_flags = 4'd0;
+    reg [4:0]  p1_flags = 5'd0;
     reg [39:0] p1_data = 40'd0;
     reg        p1_defect = 1'b0;
     reg        p1_black = 1'b0;
@@ -178,7 +181,7 @@ module pixel_correction (
     reg [9:0]  p1_black_level = 10'd0;
 
     reg        p2_valid = 1'b0;
-    reg [3:0]  p2_flags = 4'd0;
+    reg [4:0]  p2_flags = 5'd0;
     reg [39:0] p2_data = 40'd0;
     reg [39:0] p2_offsets = 40'd0;
     reg        p2_defect = 1'b0;
@@ -203,9 +206,30 @@ module pixel_correction (
         p2_black_level <= p1_black ? p1_black_level : 10'd0;
     end
 
+    // The data takes a cycle more here, because the bitmap words leave their
+    // memories through a register of their own, and the black level is
+    // taken off in that cycle.
+    reg        settled_valid = 1'b0;
+    reg [4:0]  settled_flags = 5'd0;
+    reg [47:0] settled_levels = 48'd0;
+    reg [39:0] settled_offsets = 40'd0;
+    reg        settled_defect = 1'b0;
+    reg        settled_column = 1'b0;
+    integer    j;
+
+    always @(posedge clock_pixel) begin
+        settled_valid <= p2_valid & ~reset_pixel;
+        settled_flags <= p2_flags;
+        for (j = 0; j < 4; j = j + 1)
+            settled_levels[12*j +: 12] <= {2'b00, p2_data[10*j +: 10]} - {2'b00, p2_black_level};
+        settled_offsets <= p2_offsets;
+        settled_defect <= p2_defect;
+        settled_column <= p2_column;
+    end
+
     // first step
     reg        p3_valid = 1'b0;
-    reg [3:0]  p3_flags = 4'd0;
+    reg [4:0]  p3_flags = 5'd0;
     reg [39:0] p3_values = 40'd0;
     reg [3:0]  p3_defects = 4'd0;
     reg [11:0] level_sum;
@@ -214,9 +238,9 @@ module pixel_correction (
 
     always @(*)
         for (i = 0; i < 4; i = i + 1) begin
-            level_sum = {2'b00, p2_data[10*i +: 10]} - {2'b00, p2_black_level};
-            if (p2_column)
-                level_sum = level_sum + {{2{p2_offsets[10*i+9]}}, p2_offsets[10*i +: 10]};
+            level_sum = settled_levels[12*i +: 12];
+            if (settled_column)
+                level_sum = level_sum + {{2{settled_offsets[10*i+9]}}, settled_offsets[10*i +: 10]};
             if (level_sum[11])
                 levels[10*i +: 10] = 10'd0;
             else if (level_sum[10])
@@ -226,15 +250,15 @@ module pixel_correction (
         end
 
     always @(posedge clock_pixel) begin
-        p3_valid <= p2_valid & ~reset_pixel;
-        p3_flags <= p2_flags;
-        p3_defects <= p2_defect ? lookup_bits : 4'd0;
+        p3_valid <= settled_valid & ~reset_pixel;
+        p3_flags <= settled_flags;
+        p3_defects <= settled_defect ? lookup_bits : 4'd0;
         p3_values <= levels;
     end
 
     // defect step, each beat between its neighbours
     reg        p4_valid = 1'b0;
-    reg [3:0]  p4_flags = 4'd0;
+    reg [4:0]  p4_flags = 5'd0;
     reg [39:0] p4_values = 40'd0;
     reg [3:0]  p4_defects = 4'd0;
     reg [19:0] previous_values = 20'd0;
@@ -283,7 +307,7 @@ module pixel_correction (
         end
 
     reg        p5_valid = 1'b0;
-    reg [3:0]  p5_flags = 4'd0;
+    reg [4:0]  p5_flags = 5'd0;
     reg [39:0] p5_values = 40'd0;
     reg [3:0]  p5_defects = 4'd0;
     reg [3:0]  p5_has_left = 4'd0;
@@ -293,7 +317,7 @@ module pixel_correction (
 
     always @(posedge clock_pixel) begin
         p5_valid <= p4_valid & ~reset_pixel;
-        p5_flags <= p4_valid ? p4_flags : 4'd0;
+        p5_flags <= p4_valid ? p4_flags : 5'd0;
         p5_values <= p4_values;
         p5_defects <= p4_defects;
         p5_has_left <= has_left;
@@ -331,28 +355,53 @@ module pixel_correction (
 
     always @(posedge clock_pixel) begin
         corrected_valid <= p5_valid & ~reset_pixel;
-        {corrected_frame_start, corrected_line_start, corrected_line_end, corrected_frame_end} <=
-            p5_valid ? p5_flags : 4'd0;
+        {corrected_frame_error, corrected_frame_start, corrected_line_start, corrected_line_end,
+         corrected_frame_end} <= p5_valid ? p5_flags : 5'd0;
         corrected_data <= corrected;
         uncorrected_pending <= p5_valid ? uncorrected_beat : 3'd0;
     end
 
-    // register window
+    // register window, decoded a cycle ahead of the access
     wire unused_write_bits = &{1'b0, register_write_data[31:27], register_write_data[15:14]};
     wire defect_locked = control[0] | defect_in_use | map_busy;
     reg  waiting_list = 1'b0;
+    reg  access = 1'b0;
+    reg  access_write = 1'b0;
+    reg  select_control = 1'b0;
+    reg  select_black = 1'b0;
+    reg  select_count = 1'b0;
+    reg  select_address = 1'b0;
+    reg  select_data = 1'b0;
+    reg  select_column_address = 1'b0;
+    reg  select_column_data = 1'b0;
+    reg  select_uncorrected = 1'b0;
+    reg  count_too_large = 1'b0;
+    wire selected = select_control | select_black | select_count | select_address | select_data
+                    | select_column_address | select_column_data | select_uncorrected;
+
+    always @(posedge clock_pixel) begin
+        access <= register_request & ~reset_pixel;
+        access_write <= register_write;
+        select_control <= register_address == 12'h000;
+        select_black <= register_address == 12'h004;
+        select_count <= register_address == 12'h008;
+        select_address <= register_address == 12'h00C;
+        select_data <= register_address == 12'h010;
+        select_column_address <= register_address == 12'h014;
+        select_column_data <= register_address == 12'h018;
+        select_uncorrected <= register_address == 12'h01C;
+        count_too_large <= register_write_data[13:0] > 14'd8192;
+    end
+
+    assign column_write = access & access_write & select_column_data;
 
     always @(posedge clock_pixel) begin
         register_done <= 1'b0;
         register_error <= 1'b0;
         list_write <= 1'b0;
 
+        // the written fields are settings, so a domain reset leaves them alone
         if (reset_pixel) begin
-            control <= 3'd0;
-            black_level <= 10'd0;
-            defect_count <= 14'd0;
-            defect_address <= 14'd0;
-            column_address <= 11'd0;
             uncorrected_count <= 32'd0;
             waiting_list <= 1'b0;
         end else begin
@@ -364,60 +413,38 @@ module pixel_correction (
                 defect_address <= defect_address + 1'b1;
             end
 
-            if (register_request) begin
+            if (access) begin
                 register_done <= 1'b1;
-                register_read_data <= 32'd0;
-                case (register_address)
-                    12'h000: begin
-                        if (register_write)
-                            control <= register_write_data[2:0];
-                        register_read_data <= {29'd0, control};
-                    end
-                    12'h004: begin
-                        if (register_write)
-                            black_level <= register_write_data[9:0];
-                        register_read_data <= {22'd0, black_level};
-                    end
-                    12'h008: begin
-                        if (register_write) begin
-                            if (defect_locked || register_write_data[13:0] > 14'd8192)
-                                register_error <= 1'b1;
-                            else
-                                defect_count <= register_write_data[13:0];
-                        end
-                        register_read_data <= {18'd0, defect_count};
-                    end
-                    12'h00C: begin
-                        if (register_write)
-                            defect_address <= register_write_data[13:0];
-                        register_read_data <= {18'd0, defect_address};
-                    end
-                    12'h010: begin
-                        if (!register_write || defect_locked || defect_address[13]) begin
-                            register_error <= 1'b1;
-                        end else begin
-                            register_done <= 1'b0;
-                            list_write <= 1'b1;
-                            waiting_list <= 1'b1;
-                        end
-                    end
-                    12'h014: begin
-                        if (register_write)
-                            column_address <= register_write_data[10:0];
-                        register_read_data <= {21'd0, column_address};
-                    end
-                    12'h018: begin
-                        if (register_write)
-                            column_address <= column_address + 1'b1;
-                        else
-                            register_error <= 1'b1;
-                    end
-                    12'h01C: begin
-                        register_error <= register_write;
-                        register_read_data <= uncorrected_count;
-                    end
-                    default: register_error <= 1'b1;
-                endcase
+                register_read_data <= ({32{select_control}} & {29'd0, control})
+                                      | ({32{select_black}} & {22'd0, black_level})
+                                      | ({32{select_count}} & {18'd0, defect_count})
+                                      | ({32{select_address}} & {18'd0, defect_address})
+                                      | ({32{select_column_address}} & {21'd0, column_address})
+                                      | ({32{select_uncorrected}} & uncorrected_count);
+                register_error <= !selected
+                                  || (select_count && access_write && (defect_locked || count_too_large))
+                                  || (select_data && (!access_write || defect_locked || defect_address[13]))
+                                  || (select_column_data && !access_write)
+                                  || (select_uncorrected && access_write);
+                if (access_write) begin
+                    if (select_control)
+                        control <= register_write_data[2:0];
+                    if (select_black)
+                        black_level <= register_write_data[9:0];
+                    if (select_count && !defect_locked && !count_too_large)
+                        defect_count <= register_write_data[13:0];
+                    if (select_address)
+                        defect_address <= register_write_data[13:0];
+                    if (select_column_address)
+                        column_address <= register_write_data[10:0];
+                    if (select_column_data)
+                        column_address <= column_address + 1'b1;
+                end
+                if (select_data && access_write && !defect_locked && !defect_address[13]) begin
+                    register_done <= 1'b0;
+                    list_write <= 1'b1;
+                    waiting_list <= 1'b1;
+                end
             end
         end
     end

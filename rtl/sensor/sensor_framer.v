@@ -7,9 +7,10 @@ module sensor_framer #(
     input  wire                group_valid,
     input  wire [79:0]         group,
     output wire                fifo_enable,
-    output wire [81:0]         fifo_data,
+    output wire [82:0]         fifo_data,
     input  wire                fifo_full,
     input  wire [DEPTH_LOG2:0] fifo_level,
+    input  wire                stream_fault,
     output reg                 deskew_restart = 1'b0,
     output reg                 sync_error = 1'b0,
     output reg                 length_error = 1'b0,
@@ -25,23 +26,32 @@ module sensor_framer #(
     localparam CODE_LINE_END = 10'h09D;
     localparam CODE_FRAME_END = 10'h0B6;
 
-    localparam GAP = 4'd0;
-    localparam SYNC_1 = 4'd1;
-    localparam SYNC_2 = 4'd2;
-    localparam CODE = 4'd3;
-    localparam PIXELS = 4'd4;
-    localparam END_0 = 4'd5;
-    localparam END_1 = 4'd6;
-    localparam END_2 = 4'd7;
-    localparam END_3 = 4'd8;
+    // one-hot parser states
+    localparam GAP = 0;
+    localparam SYNC_1 = 1;
+    localparam SYNC_2 = 2;
+    localparam CODE = 3;
+    localparam PIXELS = 4;
+    localparam END_0 = 5;
+    localparam END_1 = 6;
+    localparam END_2 = 7;
+    localparam END_3 = 8;
 
-    // word classes
-    reg  [7:0]  lane_training;
-    reg  [7:0]  lane_sync;
-    reg  [7:0]  lane_zero;
-    reg  [7:0]  lane_same;
-    reg         word_valid = 1'b0;
-    reg  [79:0] words = 80'd0;
+    // Word classes, each lane's first, then all eight together, then the
+    // step each word makes from the parser state. Words come at least two
+    // cycles apart, so the state seen here is already the one that the word
+    // will meet.
+    reg  [7:0]  lane_training = 8'd0;
+    reg  [7:0]  lane_sync = 8'd0;
+    reg  [7:0]  lane_zero = 8'd0;
+    reg  [7:0]  lane_frame_start = 8'd0;
+    reg  [7:0]  lane_line_start = 8'd0;
+    reg  [7:0]  lane_line_end = 8'd0;
+    reg  [7:0]  lane_frame_end = 8'd0;
+    reg         classed_valid = 1'b0;
+    reg  [79:0] classed_words = 80'd0;
+    reg         joined_valid = 1'b0;
+    reg  [79:0] joined_words = 80'd0;
     reg         all_training = 1'b0;
     reg         all_sync = 1'b0;
     reg         all_zero = 1'b0;
@@ -49,31 +59,34 @@ module sensor_framer #(
     reg         code_line_start = 1'b0;
     reg         code_line_end = 1'b0;
     reg         code_frame_end = 1'b0;
-    wire        all_same = &lane_same;
     integer k;
 
-    always @(*)
+    always @(posedge clock_sensor_word) begin
+        classed_valid <= group_valid & deskewed;
+        classed_words <= group;
         for (k = 0; k < 8; k = k + 1) begin
-            lane_training[k] = group[10*k +: 10] == TRAINING_WORD;
-            lane_sync[k] = group[10*k +: 10] == SYNC_WORD;
-            lane_zero[k] = group[10*k +: 10] == 10'd0;
-            lane_same[k] = group[10*k +: 10] == group[9:0];
+            lane_training[k] <= group[10*k +: 10] == TRAINING_WORD;
+            lane_sync[k] <= group[10*k +: 10] == SYNC_WORD;
+            lane_zero[k] <= group[10*k +: 10] == 10'd0;
+            lane_frame_start[k] <= group[10*k +: 10] == CODE_FRAME_START;
+            lane_line_start[k] <= group[10*k +: 10] == CODE_LINE_START;
+            lane_line_end[k] <= group[10*k +: 10] == CODE_LINE_END;
+            lane_frame_end[k] <= group[10*k +: 10] == CODE_FRAME_END;
         end
 
-    always @(posedge clock_sensor_word) begin
-        word_valid <= group_valid & deskewed;
-        words <= group;
+        joined_valid <= classed_valid & deskewed;
+        joined_words <= classed_words;
         all_training <= &lane_training;
         all_sync <= &lane_sync;
         all_zero <= &lane_zero;
-        code_frame_start <= all_same && group[9:0] == CODE_FRAME_START;
-        code_line_start <= all_same && group[9:0] == CODE_LINE_START;
-        code_line_end <= all_same && group[9:0] == CODE_LINE_END;
-        code_frame_end <= all_same && group[9:0] == CODE_FRAME_END;
+        code_frame_start <= &lane_frame_start;
+        code_line_start <= &lane_line_start;
+        code_line_end <= &lane_line_end;
+        code_frame_end <= &lane_frame_end;
     end
 
     // parser and writer state
-    reg [3:0]  state = GAP;
+    reg [8:0]  state = 9'd1 << GAP;
     reg [7:0]  pixel_count = 8'd0;
     reg        in_frame = 1'b0;
     reg        first_line = 1'b0;
@@ -90,48 +103,137 @@ module sensor_framer #(
     reg        write_is_pad = 1'b0;
     reg [7:0]  write_index = 8'd0;
     reg        resync = 1'b0;
+    reg        frame_error = 1'b0;
+    reg        fifo_error = 1'b0;
+
+    // steps of the word at the parser
+    reg        word_valid = 1'b0;
+    reg [79:0] words = 80'd0;
+    reg [8:0]  word_state = 9'd1 << GAP;
+    reg        word_training = 1'b0;
+    reg        word_frame_start = 1'b0;
+    reg        word_line_start = 1'b0;
+    reg        word_frame_end = 1'b0;
+    reg        word_pixels = 1'b0;
+    reg        word_line_end = 1'b0;
+    reg        word_sync_error = 1'b0;
+    reg        word_length_error = 1'b0;
+
+    wire       zero_error = (state[SYNC_1] | state[SYNC_2] | state[END_1] | state[END_2]) & ~all_zero;
+    wire       gap_error = state[GAP] & ~all_training & ~all_sync;
+    wire       code_error = state[CODE] & ~code_frame_start & ~code_line_start & ~code_frame_end;
+    wire       end_error = state[END_3] & ~code_line_end;
+
+    always @(posedge clock_sensor_word) begin
+        word_valid <= joined_valid & deskewed;
+        words <= joined_words;
+        word_training <= state[GAP] & all_training;
+        word_frame_start <= state[CODE] & code_frame_start;
+        word_line_start <= state[CODE] & code_line_start;
+        word_frame_end <= state[CODE] & code_frame_end;
+        word_pixels <= state[PIXELS];
+        word_line_end <= state[END_3] & code_line_end;
+        word_sync_error <= zero_error | gap_error | code_error | end_error;
+        word_length_error <= state[END_0] & ~all_sync;
+
+        word_state <= 9'd0;
+        word_state[GAP] <= (state[GAP] & ~all_sync) | zero_error | code_error | (state[CODE] & code_frame_end)
+                           | (state[END_0] & ~all_sync) | state[END_3];
+        word_state[SYNC_1] <= state[GAP] & all_sync & ~all_training;
+        word_state[SYNC_2] <= state[SYNC_1] & all_zero;
+        word_state[CODE] <= state[SYNC_2] & all_zero;
+        word_state[PIXELS] <= (state[CODE] & (code_frame_start | code_line_start)) | (state[PIXELS] & pixel_count != 8'd255);
+        word_state[END_0] <= state[PIXELS] & pixel_count == 8'd255;
+        word_state[END_1] <= state[END_0] & all_sync;
+        word_state[END_2] <= state[END_1] & all_zero;
+        word_state[END_3] <= state[END_2] & all_zero;
+    end
+
+`ifndef SYNTHESIS
+    reg word_seen = 1'b0;
+
+    always @(posedge clock_sensor_word) begin
+        word_seen <= joined_valid;
+        if (joined_valid && word_seen) begin
+            $display("FAIL framer words on consecutive cycles");
+            $finish;
+        end
+        if (word_valid && (word_state == 9'd0 || (word_state & (word_state - 1'b1)) != 9'd0)) begin
+            $display("FAIL framer next state %b is not one-hot", word_state);
+            $finish;
+        end
+    end
+`endif
 
     // the fifo flags are registered, so a refused write is seen a cycle late
     // and the write behind it is held off
     reg       fifo_room = 1'b0;
     reg       refused = 1'b0;
     reg [7:0] refused_index = 8'd0;
+    reg       refused_last = 1'b0;
 
     always @(posedge clock_sensor_word) begin
         fifo_room <= !fifo_full && !fifo_level[DEPTH_LOG2] && !fifo_level[DEPTH_LOG2-1];
         refused <= fifo_write & fifo_full & ~write_is_pad & ~refused;
         refused_index <= write_index;
+        refused_last <= write_index == 8'd255;
     end
+
+    // The padding resumes from the refused write, or from the line in
+    // progress, which is loaded on every cycle of an open frame because
+    // padding only runs outside one. pad_last stands for pad_index at 255.
+    reg  pad_last = 1'b0;
+    wire pad_go = ~reset_sensor & pad_active & ~in_frame & ~fifo_write & fifo_room;
+
+    always @(posedge clock_sensor_word)
+        if (refused) begin
+            pad_index <= refused_index;
+            pad_last <= refused_last;
+        end else if (in_frame) begin
+            pad_index <= (line_active && group_index != 9'd0) ? group_index[7:0] : 8'd0;
+            pad_last <= line_active & group_last;
+        end else if (pad_go) begin
+            pad_index <= pad_index + 1'b1;
+            pad_last <= pad_index == 8'd254;
+        end
 
     assign fifo_enable = fifo_write & ~refused;
 
     // Every write outside a frame is padding, and a held group is always
-    // the next one written, so the pixel field needs no enable.
-    always @(posedge clock_sensor_word)
+    // the next one written, so the pixel field needs no enable. The held
+    // group follows the words until it is taken.
+    always @(posedge clock_sensor_word) begin
         fifo_pixels <= !in_frame ? 80'd0 : pending_valid ? pending : words;
+        if (!pending_valid)
+            pending <= words;
+    end
 
-    assign fifo_data = {fifo_flags, fifo_pixels};
+    assign fifo_data = {fifo_error, fifo_flags, fifo_pixels};
 
 `ifndef SYNTHESIS
     // group_last stands for group_index at 255, decoded a cycle ahead
     always @(posedge clock_sensor_word)
-        if (group_last != (group_index == 9'd255)) begin
-            $display("FAIL framer group_last %b at group %0d", group_last, group_index);
+        if (group_last != (group_index == 9'd255) || pad_last != (pad_index == 8'd255)) begin
+            $display("FAIL framer group_last %b at group %0d, pad_last %b at pad %0d", group_last, group_index,
+                     pad_last, pad_index);
             $finish;
         end
 `endif
 
     // frame closing
     task close_frame;
+        input is_error;
         begin
             if (in_frame) begin
                 if (pending_valid) begin
                     fifo_write <= 1'b1;
                     fifo_flags <= 2'b10;
+                    fifo_error <= frame_error | stream_fault | is_error;
+                    frame_error <= 1'b0;
                     write_index <= 8'd255;
                 end else begin
                     pad_active <= 1'b1;
-                    pad_index <= (line_active && group_index != 9'd0) ? group_index[7:0] : 8'd0;
+                    frame_error <= frame_error | stream_fault | is_error;
                 end
             end
             in_frame <= 1'b0;
@@ -140,23 +242,14 @@ module sensor_framer #(
         end
     endtask
 
-    task stream_error;
-        input is_length;
-        begin
-            sync_error <= ~is_length;
-            length_error <= is_length;
-            deskew_restart <= 1'b1;
-            resync <= 1'b1;
-            state <= GAP;
-            close_frame;
-        end
-    endtask
-
     task release_pending;
         input frame_end;
         begin
             fifo_write <= 1'b1;
             fifo_flags <= {frame_end, 1'b0};
+            fifo_error <= frame_error | stream_fault;
+            if (frame_end)
+                frame_error <= 1'b0;
             write_index <= 8'd255;
             pending_valid <= 1'b0;
         end
@@ -171,9 +264,12 @@ module sensor_framer #(
         overflow_error <= 1'b0;
         frame_done <= 1'b0;
         line_done <= 1'b0;
+        if (stream_fault && (in_frame || pad_active))
+            frame_error <= 1'b1;
 
         if (reset_sensor) begin
-            state <= GAP;
+            frame_error <= 1'b0;
+            state <= 9'd1 << GAP;
             resync <= 1'b0;
             in_frame <= 1'b0;
             line_active <= 1'b0;
@@ -182,146 +278,103 @@ module sensor_framer #(
         end else if (refused) begin
             // the pixel side is in reset or the fifo overflowed
             overflow_error <= 1'b1;
+            frame_error <= 1'b1;
             in_frame <= 1'b0;
             line_active <= 1'b0;
             pending_valid <= 1'b0;
             pad_active <= 1'b1;
-            pad_index <= refused_index;
         end else if (!deskewed) begin
-            state <= GAP;
+            // a frame cut by the loss of lane alignment is flagged, even when
+            // a retrain or a disable caused it and no stream error was raised
+            state <= 9'd1 << GAP;
             resync <= 1'b0;
-            close_frame;
+            close_frame(1'b1);
         end else if (word_valid && !resync) begin
-            case (state)
-                GAP: begin
-                    if (all_training) begin
-                        if (pending_valid)
-                            release_pending(1'b0);
-                    end else if (all_sync) begin
-                        state <= SYNC_1;
+            state <= word_state;
+
+            if (word_sync_error || word_length_error) begin
+                sync_error <= word_sync_error;
+                length_error <= word_length_error;
+                deskew_restart <= 1'b1;
+                resync <= 1'b1;
+                close_frame(1'b1);
+            end
+
+            if (word_training && pending_valid)
+                release_pending(1'b0);
+
+            // a frame start inside a frame closes the old one first
+            if (word_frame_start) begin
+                pixel_count <= 8'd0;
+                if (in_frame) begin
+                    sync_error <= 1'b1;
+                    close_frame(1'b1);
+                end
+                if (!pad_active && !(in_frame && !pending_valid)) begin
+                    in_frame <= 1'b1;
+                    frame_error <= 1'b0;
+                    first_line <= 1'b1;
+                    line_active <= 1'b1;
+                    group_index <= 9'd0;
+                    group_last <= 1'b0;
+                end
+            end
+
+            if (word_line_start) begin
+                pixel_count <= 8'd0;
+                if (in_frame) begin
+                    if (pending_valid)
+                        release_pending(1'b0);
+                    line_active <= 1'b1;
+                    group_index <= 9'd0;
+                    group_last <= 1'b0;
+                end
+            end
+
+            if (word_frame_end) begin
+                if (in_frame && pending_valid) begin
+                    release_pending(1'b1);
+                    in_frame <= 1'b0;
+                    line_active <= 1'b0;
+                    frame_done <= 1'b1;
+                end else if (in_frame) begin
+                    sync_error <= 1'b1;
+                    close_frame(1'b1);
+                end
+            end
+
+            if (word_pixels) begin
+                pixel_count <= pixel_count + 1'b1;
+                if (in_frame && line_active) begin
+                    group_index <= group_index + 1'b1;
+                    group_last <= group_index == 9'd254;
+                    if (group_last) begin
+                        pending_valid <= 1'b1;
+                        first_line <= 1'b0;
                     end else begin
-                        stream_error(1'b0);
+                        fifo_write <= 1'b1;
+                        fifo_flags <= {1'b0, first_line && group_index == 9'd0};
+                        write_index <= group_index[7:0];
                     end
                 end
+            end
 
-                SYNC_1: begin
-                    if (all_zero)
-                        state <= SYNC_2;
-                    else
-                        stream_error(1'b0);
-                end
-
-                SYNC_2: begin
-                    if (all_zero)
-                        state <= CODE;
-                    else
-                        stream_error(1'b0);
-                end
-
-                CODE: begin
-                    if (code_frame_start) begin
-                        // a frame start inside a frame closes the old one first
-                        state <= PIXELS;
-                        pixel_count <= 8'd0;
-                        if (in_frame) begin
-                            sync_error <= 1'b1;
-                            close_frame;
-                        end
-                        if (!pad_active && !(in_frame && !pending_valid)) begin
-                            in_frame <= 1'b1;
-                            first_line <= 1'b1;
-                            line_active <= 1'b1;
-                            group_index <= 9'd0;
-                            group_last <= 1'b0;
-                        end
-                    end else if (code_line_start) begin
-                        state <= PIXELS;
-                        pixel_count <= 8'd0;
-                        if (in_frame) begin
-                            if (pending_valid)
-                                release_pending(1'b0);
-                            line_active <= 1'b1;
-                            group_index <= 9'd0;
-                            group_last <= 1'b0;
-                        end
-                    end else if (code_frame_end) begin
-                        state <= GAP;
-                        if (in_frame && pending_valid) begin
-                            release_pending(1'b1);
-                            in_frame <= 1'b0;
-                            line_active <= 1'b0;
-                            frame_done <= 1'b1;
-                        end else if (in_frame) begin
-                            sync_error <= 1'b1;
-                            close_frame;
-                        end
-                    end else begin
-                        stream_error(1'b0);
-                    end
-                end
-
-                PIXELS: begin
-                    pixel_count <= pixel_count + 1'b1;
-                    if (pixel_count == 8'd255)
-                        state <= END_0;
-                    if (in_frame && line_active) begin
-                        group_index <= group_index + 1'b1;
-                        group_last <= group_index == 9'd254;
-                        if (group_last) begin
-                            pending_valid <= 1'b1;
-                            pending <= words;
-                            first_line <= 1'b0;
-                        end else begin
-                            fifo_write <= 1'b1;
-                            fifo_flags <= {1'b0, first_line && group_index == 9'd0};
-                            write_index <= group_index[7:0];
-                        end
-                    end
-                end
-
-                END_0: begin
-                    if (all_sync)
-                        state <= END_1;
-                    else
-                        stream_error(1'b1);
-                end
-
-                END_1: begin
-                    if (all_zero)
-                        state <= END_2;
-                    else
-                        stream_error(1'b0);
-                end
-
-                END_2: begin
-                    if (all_zero)
-                        state <= END_3;
-                    else
-                        stream_error(1'b0);
-                end
-
-                END_3: begin
-                    if (code_line_end) begin
-                        state <= GAP;
-                        line_active <= 1'b0;
-                        line_done <= 1'b1;
-                    end else begin
-                        stream_error(1'b0);
-                    end
-                end
-
-                default: state <= GAP;
-            endcase
+            if (word_line_end) begin
+                line_active <= 1'b0;
+                line_done <= 1'b1;
+            end
         end
 
         // padding
-        if (!reset_sensor && pad_active && !in_frame && !fifo_write && fifo_room) begin
+        if (pad_go) begin
             fifo_write <= 1'b1;
             write_is_pad <= 1'b1;
-            fifo_flags <= {pad_index == 8'd255, 1'b0};
-            pad_index <= pad_index + 1'b1;
-            if (pad_index == 8'd255)
+            fifo_flags <= {pad_last, 1'b0};
+            fifo_error <= frame_error | stream_fault;
+            if (pad_last) begin
                 pad_active <= 1'b0;
+                frame_error <= refused;
+            end
         end
     end
 

@@ -25,60 +25,66 @@ module sensor_lane #(
     localparam MATCHES_NEEDED = 16;
     localparam SLIP_LIMIT = 20;
 
-    localparam IDLE = 4'd0;
-    localparam LOAD = 4'd1;
-    localparam SETTLE = 4'd2;
-    localparam DWELL = 4'd3;
-    localparam STEP_HIGH = 4'd4;
-    localparam STEP_LOW = 4'd5;
-    localparam CHOOSE = 4'd6;
-    localparam CENTRE_LOAD = 4'd7;
-    localparam CENTRE_HIGH = 4'd8;
-    localparam CENTRE_LOW = 4'd9;
-    localparam ALIGN_SETTLE = 4'd10;
-    localparam ALIGN_CHECK = 4'd11;
-    localparam ALIGN_SLIP = 4'd12;
-    localparam LOCKED = 4'd13;
+    // one-hot training states
+    localparam IDLE = 0;
+    localparam LOAD = 1;
+    localparam SETTLE = 2;
+    localparam DWELL = 3;
+    localparam DWELL_END = 4;
+    localparam STEP_HIGH = 5;
+    localparam STEP_LOW = 6;
+    localparam RANK = 7;
+    localparam CHOOSE = 8;
+    localparam CENTRE_LOAD = 9;
+    localparam CENTRE_HIGH = 10;
+    localparam CENTRE_LOW = 11;
+    localparam CENTRE_WAIT = 12;
+    localparam ALIGN_SETTLE = 13;
+    localparam ALIGN_CHECK = 14;
+    localparam ALIGN_SLIP = 15;
+    localparam LOCKED = 16;
 
-    // gearbox, four bits in and ten out, oldest bit on top. A skip drops
-    // one nibble, which moves the word boundary by four bits.
+    // Gearbox, four bits in and ten out, oldest bit on top. The fill level
+    // only takes the even values 0 to 8, so it is kept as a ring of five
+    // phases (fill 0, 4, 8, 2, 6). A skip holds the ring and drops one
+    // nibble, which moves the word boundary by four bits.
     reg  [3:0]  nibble = 4'd0;
     reg  [9:0]  bits = 10'd0;
-    reg  [3:0]  fill = 4'd0;
+    reg  [4:0]  phase = 5'b00001;
     reg         periodic_miss = 1'b0;
     reg         gearbox_skip = 1'b0;
     wire [13:0] bits_next = {bits[9:0], nibble};
-    wire [3:0]  fill_next = gearbox_skip ? fill : fill + 4'd4;
 
     always @(posedge clock_sensor_word) begin
         nibble <= captured;
         bits <= bits_next[9:0];
         periodic_miss <= bits_next[3:0] != bits_next[13:10];
         word_valid <= 1'b0;
-        if (reset_sensor) begin
-            fill <= 4'd0;
-        end else if (fill_next >= 4'd10) begin
-            fill <= fill_next - 4'd10;
+        if (reset_sensor)
+            phase <= 5'b00001;
+        else if (!gearbox_skip)
+            phase <= {phase[3:0], phase[4]};
+        if (!reset_sensor && !gearbox_skip && (phase[2] || phase[4])) begin
             word_valid <= 1'b1;
-            case (fill_next)
-                4'd10: word <= bits_next[9:0];
-                4'd11: word <= bits_next[10:1];
-                4'd12: word <= bits_next[11:2];
-                default: word <= bits_next[12:3];
-            endcase
-            case (fill_next)
-                4'd10: word_is_training <= bits_next[9:0] == TRAINING_WORD;
-                4'd11: word_is_training <= bits_next[10:1] == TRAINING_WORD;
-                4'd12: word_is_training <= bits_next[11:2] == TRAINING_WORD;
-                default: word_is_training <= bits_next[12:3] == TRAINING_WORD;
-            endcase
-        end else begin
-            fill <= fill_next;
+            word <= phase[4] ? bits_next[9:0] : bits_next[11:2];
+            word_is_training <= phase[4] ? bits_next[9:0] == TRAINING_WORD : bits_next[11:2] == TRAINING_WORD;
         end
     end
 
+    // Each lane keeps its own registered copies of the shared controls, so
+    // that no control net spans all eight lanes. They act a cycle late, and
+    // keep stops synthesis from merging the eight copies back into one.
+    reg halt = 1'b1;
+    reg restart_held = 1'b0;
+
+    (* keep *)
+    always @(posedge clock_sensor_word) begin
+        halt <= reset_sensor | ~enable;
+        restart_held <= restart;
+    end
+
     // training
-    reg [3:0]  state = IDLE;
+    reg [16:0] state = 17'd1 << IDLE;
     reg [10:0] count = 11'd0;
     reg [6:0]  sweep_tap = 7'd0;
     reg        eye_error = 1'b0;
@@ -93,7 +99,13 @@ module sensor_lane #(
     reg [8:0]  since_training = 9'd0;
     reg        training_overdue = 1'b0;
 
-    wire       sweep_end = (sweep_tap == 7'd127) | delay_limit;
+`ifndef SYNTHESIS
+    always @(posedge clock_sensor_word)
+        if (state == 17'd0 || (state & (state - 1'b1)) != 17'd0) begin
+            $display("FAIL lane state %b is not one-hot", state);
+            $finish;
+        end
+`endif
 
     // counter ends are flagged a cycle ahead; every state that uses them is
     // entered with the counter at zero, and training_overdue follows
@@ -103,19 +115,31 @@ module sensor_lane #(
     reg matches_last = 1'b0;
 
     always @(posedge clock_sensor_word) begin
-        settle_last <= count == SETTLE_CYCLES - 2 && (state == SETTLE || state == ALIGN_SETTLE);
-        dwell_last <= count == DWELL_CYCLES - 2 && state == DWELL;
-        matches_last <= count == MATCHES_NEEDED - 1 && state == ALIGN_CHECK;
+        settle_last <= count == SETTLE_CYCLES - 2 && (state[SETTLE] || state[ALIGN_SETTLE]);
+        dwell_last <= count == DWELL_CYCLES - 2 && state[DWELL];
+        matches_last <= count == MATCHES_NEEDED - 1 && state[ALIGN_CHECK];
     end
 
-    // run lengths are compared ahead of time, since the tap stays put for
-    // the whole dwell
+    // Run lengths and the choices made from them are worked out ahead of
+    // time, because the tap stays put for the whole dwell and the lengths
+    // are ranked for a cycle before the choice.
     reg  [7:0] run_length_bad = 8'd0;
     reg  [6:0] final_start = 7'd0;
     reg  [7:0] run_length_end = 8'd0;
     reg        longer_open = 1'b0;
     reg        longer_closed = 1'b0;
     reg        longer_open_end = 1'b0;
+    reg        open_run_ends = 1'b0;
+    reg        closed_run_ends = 1'b0;
+    reg        open_run_reaches_end = 1'b0;
+    reg        sweep_end = 1'b0;
+    reg        choose_closed = 1'b0;
+    reg        choose_open = 1'b0;
+    reg  [6:0] closed_centre = 7'd0;
+    reg  [6:0] open_centre = 7'd0;
+    reg        at_tap = 1'b0;
+    reg        slips_spent = 1'b0;
+    reg        slip_wraps = 1'b0;
 
     always @(posedge clock_sensor_word) begin
         run_length_bad <= {1'b0, sweep_tap} - {1'b0, run_start};
@@ -124,7 +148,41 @@ module sensor_lane #(
         longer_open <= run_length_bad > open_length;
         longer_closed <= run_length_bad > closed_length;
         longer_open_end <= run_length_end > open_length;
+        sweep_end <= (sweep_tap == 7'd127) | delay_limit;
+        open_run_ends <= run_active && run_start == 7'd0 && longer_open;
+        closed_run_ends <= run_active && run_start != 7'd0 && longer_closed;
+        open_run_reaches_end <= sweep_end && longer_open_end;
+        choose_closed <= closed_length != 8'd0 && closed_length >= open_length;
+        choose_open <= open_length != 8'd0;
+        closed_centre <= closed_start + closed_length[7:1];
+        open_centre <= open_start + open_length[7:1];
+        at_tap <= sweep_tap == tap;
+        slips_spent <= slip_attempts == SLIP_LIMIT - 1;
+        slip_wraps <= slip == 4'd9;
     end
+
+    // The counter restarts on entry to every state that uses it, and waits
+    // for words while they are checked.
+    wire count_clear = restart_held | state[IDLE] | (state[LOAD] & count[1]) | settle_last | state[STEP_LOW]
+                       | state[CHOOSE] | state[CENTRE_HIGH] | state[ALIGN_SLIP]
+                       | (state[LOCKED] & word_valid & ~word_is_training & training_overdue);
+    wire count_hold = state[ALIGN_CHECK] & ~word_valid;
+
+    always @(posedge clock_sensor_word)
+        if (count_clear)
+            count <= 11'd0;
+        else if (!count_hold)
+            count <= count + 1'b1;
+
+    // words since the last training word, counted only while locked
+    always @(posedge clock_sensor_word)
+        if (!state[LOCKED] || (word_valid && word_is_training)) begin
+            since_training <= 9'd0;
+            training_overdue <= 1'b0;
+        end else if (word_valid && !training_overdue) begin
+            since_training <= since_training + 1'b1;
+            training_overdue <= since_training == 9'd510;
+        end
 
     always @(posedge clock_sensor_word) begin
         lock_lost <= 1'b0;
@@ -132,30 +190,29 @@ module sensor_lane #(
         gearbox_skip <= 1'b0;
         delay_move <= 1'b0;
         delay_load_n <= 1'b1;
-        count <= count + 1'b1;
 
         if (reset_sensor) begin
             slip <= 4'd0;
             align_phase <= 2'd0;
         end
 
-        if (reset_sensor || !enable) begin
-            state <= IDLE;
+        if (halt) begin
+            state <= 17'd1 << IDLE;
             aligned <= 1'b0;
             tap <= 7'd0;
-        end else if (restart) begin
-            state <= LOAD;
+        end else if (restart_held) begin
+            state <= 17'd1 << LOAD;
             aligned <= 1'b0;
-            count <= 11'd0;
         end else begin
-            case (state)
-                IDLE: begin
-                    state <= LOAD;
-                    count <= 11'd0;
+            (* parallel_case *)
+            case (1'b1)
+                state[IDLE]: begin
+                    state[IDLE] <= 1'b0;
+                    state[LOAD] <= 1'b1;
                 end
 
                 // eye sweep
-                LOAD: begin
+                state[LOAD]: begin
                     aligned <= 1'b0;
                     delay_load_n <= 1'b0;
                     sweep_tap <= 7'd0;
@@ -164,148 +221,161 @@ module sensor_lane #(
                     open_length <= 8'd0;
                     slip_attempts <= 5'd0;
                     if (count[1]) begin
-                        state <= SETTLE;
-                        count <= 11'd0;
+                        state[LOAD] <= 1'b0;
+                        state[SETTLE] <= 1'b1;
                     end
                 end
 
-                SETTLE: begin
+                state[SETTLE]: begin
                     eye_error <= 1'b0;
                     if (settle_last) begin
-                        state <= DWELL;
-                        count <= 11'd0;
+                        state[SETTLE] <= 1'b0;
+                        state[DWELL] <= 1'b1;
                     end
                 end
 
-                DWELL: begin
+                state[DWELL]: begin
                     eye_error <= eye_error | periodic_miss;
                     if (dwell_last) begin
-                        if (eye_error || periodic_miss) begin
-                            run_active <= 1'b0;
-                            if (run_active && run_start == 7'd0 && longer_open) begin
-                                open_start <= run_start;
-                                open_length <= run_length_bad;
-                            end
-                            if (run_active && run_start != 7'd0 && longer_closed) begin
-                                closed_start <= run_start;
-                                closed_length <= run_length_bad;
-                            end
-                        end else begin
-                            if (!run_active) begin
-                                run_active <= 1'b1;
-                                run_start <= sweep_tap;
-                            end
-                            if (sweep_end && longer_open_end) begin
-                                open_start <= final_start;
-                                open_length <= run_length_end;
-                            end
-                        end
-                        state <= sweep_end ? CHOOSE : STEP_HIGH;
+                        state[DWELL] <= 1'b0;
+                        state[DWELL_END] <= 1'b1;
                     end
                 end
 
-                STEP_HIGH: begin
-                    delay_move <= 1'b1;
-                    state <= STEP_LOW;
+                state[DWELL_END]: begin
+                    if (eye_error) begin
+                        run_active <= 1'b0;
+                        if (open_run_ends) begin
+                            open_start <= run_start;
+                            open_length <= run_length_bad;
+                        end
+                        if (closed_run_ends) begin
+                            closed_start <= run_start;
+                            closed_length <= run_length_bad;
+                        end
+                    end else begin
+                        if (!run_active) begin
+                            run_active <= 1'b1;
+                            run_start <= sweep_tap;
+                        end
+                        if (open_run_reaches_end) begin
+                            open_start <= final_start;
+                            open_length <= run_length_end;
+                        end
+                    end
+                    state[DWELL_END] <= 1'b0;
+                    state[RANK] <= sweep_end;
+                    state[STEP_HIGH] <= !sweep_end;
                 end
 
-                STEP_LOW: begin
+                state[STEP_HIGH]: begin
+                    delay_move <= 1'b1;
+                    state[STEP_HIGH] <= 1'b0;
+                    state[STEP_LOW] <= 1'b1;
+                end
+
+                state[STEP_LOW]: begin
                     sweep_tap <= sweep_tap + 1'b1;
-                    state <= SETTLE;
-                    count <= 11'd0;
+                    state[STEP_LOW] <= 1'b0;
+                    state[SETTLE] <= 1'b1;
+                end
+
+                state[RANK]: begin
+                    state[RANK] <= 1'b0;
+                    state[CHOOSE] <= 1'b1;
                 end
 
                 // a run cut off by either end of the range wins only when it
                 // is strictly wider than a run with both edges seen
-                CHOOSE: begin
-                    count <= 11'd0;
-                    if (closed_length != 8'd0 && closed_length >= open_length) begin
-                        tap <= closed_start + closed_length[7:1];
-                        state <= CENTRE_LOAD;
-                    end else if (open_length != 8'd0) begin
-                        tap <= open_start + open_length[7:1];
-                        state <= CENTRE_LOAD;
+                state[CHOOSE]: begin
+                    if (choose_closed) begin
+                        tap <= closed_centre;
+                        state[CHOOSE] <= 1'b0;
+                        state[CENTRE_LOAD] <= 1'b1;
+                    end else if (choose_open) begin
+                        tap <= open_centre;
+                        state[CHOOSE] <= 1'b0;
+                        state[CENTRE_LOAD] <= 1'b1;
                     end else begin
-                        state <= LOAD;
+                        state[CHOOSE] <= 1'b0;
+                        state[LOAD] <= 1'b1;
                     end
                 end
 
-                CENTRE_LOAD: begin
+                state[CENTRE_LOAD]: begin
                     delay_load_n <= 1'b0;
                     sweep_tap <= 7'd0;
-                    if (count[1])
-                        state <= CENTRE_HIGH;
-                end
-
-                CENTRE_HIGH: begin
-                    count <= 11'd0;
-                    if (sweep_tap == tap) begin
-                        state <= ALIGN_SETTLE;
-                    end else begin
-                        delay_move <= 1'b1;
-                        state <= CENTRE_LOW;
+                    if (count[1]) begin
+                        state[CENTRE_LOAD] <= 1'b0;
+                        state[CENTRE_HIGH] <= 1'b1;
                     end
                 end
 
-                CENTRE_LOW: begin
+                state[CENTRE_HIGH]: begin
+                    if (at_tap) begin
+                        state[CENTRE_HIGH] <= 1'b0;
+                        state[ALIGN_SETTLE] <= 1'b1;
+                    end else begin
+                        delay_move <= 1'b1;
+                        state[CENTRE_HIGH] <= 1'b0;
+                        state[CENTRE_LOW] <= 1'b1;
+                    end
+                end
+
+                state[CENTRE_LOW]: begin
                     sweep_tap <= sweep_tap + 1'b1;
-                    state <= CENTRE_HIGH;
+                    state[CENTRE_LOW] <= 1'b0;
+                    state[CENTRE_WAIT] <= 1'b1;
+                end
+
+                state[CENTRE_WAIT]: begin
+                    state[CENTRE_WAIT] <= 1'b0;
+                    state[CENTRE_HIGH] <= 1'b1;
                 end
 
                 // ALIGNWD wraps after four slips, so every fourth slip also
                 // drops a nibble in the gearbox. Each step moves the word
                 // boundary one bit later.
-                ALIGN_SETTLE: begin
+                state[ALIGN_SETTLE]: begin
                     if (settle_last) begin
-                        state <= ALIGN_CHECK;
-                        count <= 11'd0;
+                        state[ALIGN_SETTLE] <= 1'b0;
+                        state[ALIGN_CHECK] <= 1'b1;
                     end
                 end
 
-                ALIGN_CHECK: begin
+                state[ALIGN_CHECK]: begin
                     if (word_valid) begin
                         if (!word_is_training) begin
-                            state <= ALIGN_SLIP;
+                            state[ALIGN_CHECK] <= 1'b0;
+                            state[ALIGN_SLIP] <= 1'b1;
                         end else if (matches_last) begin
-                            state <= LOCKED;
+                            state[ALIGN_CHECK] <= 1'b0;
+                            state[LOCKED] <= 1'b1;
                             aligned <= 1'b1;
-                            since_training <= 9'd0;
-                            training_overdue <= 1'b0;
                         end
-                    end else begin
-                        count <= count;
                     end
                 end
 
-                ALIGN_SLIP: begin
+                state[ALIGN_SLIP]: begin
                     align_pulse <= 1'b1;
                     gearbox_skip <= align_phase == 2'd3;
                     align_phase <= align_phase + 1'b1;
-                    slip <= (slip == 4'd9) ? 4'd0 : slip + 1'b1;
+                    slip <= slip_wraps ? 4'd0 : slip + 1'b1;
                     slip_attempts <= slip_attempts + 1'b1;
-                    count <= 11'd0;
-                    state <= (slip_attempts == SLIP_LIMIT - 1) ? LOAD : ALIGN_SETTLE;
+                    state[ALIGN_SLIP] <= 1'b0;
+                    state[LOAD] <= slips_spent;
+                    state[ALIGN_SETTLE] <= !slips_spent;
                 end
 
                 // a lane that shows no training word for longer than a line has lost lock
-                LOCKED: begin
-                    if (word_valid) begin
-                        if (word_is_training) begin
-                            since_training <= 9'd0;
-                            training_overdue <= 1'b0;
-                        end else if (training_overdue) begin
-                            lock_lost <= 1'b1;
-                            aligned <= 1'b0;
-                            state <= LOAD;
-                            count <= 11'd0;
-                        end else begin
-                            since_training <= since_training + 1'b1;
-                            training_overdue <= since_training == 9'd510;
-                        end
+                state[LOCKED]: begin
+                    if (word_valid && !word_is_training && training_overdue) begin
+                        lock_lost <= 1'b1;
+                        aligned <= 1'b0;
+                        state[LOCKED] <= 1'b0;
+                        state[LOAD] <= 1'b1;
                     end
                 end
-
-                default: state <= IDLE;
             endcase
         end
     end

@@ -5,7 +5,7 @@ module sensor_pixel_output #(
     input  wire                clock_pixel,
     input  wire                reset_pixel,
     input  wire                sensor_in_reset,
-    input  wire [81:0]         fifo_data,
+    input  wire [82:0]         fifo_data,
     input  wire                fifo_empty,
     input  wire [DEPTH_LOG2:0] fifo_level,
     output wire                fifo_read,
@@ -14,6 +14,7 @@ module sensor_pixel_output #(
     output reg                 pixel_line_start = 1'b0,
     output reg                 pixel_line_end = 1'b0,
     output reg                 pixel_frame_end = 1'b0,
+    output reg                 pixel_frame_error = 1'b0,
     output reg  [39:0]         pixel_data = 40'd0,
     output reg                 underflow = 1'b0
 );
@@ -34,10 +35,11 @@ module sensor_pixel_output #(
     // is checked only after it has stayed put for a cycle, and the last
     // entry of a line is loaded two beats before its frame end flag is used.
     reg        head_valid = 1'b0;
-    reg [81:0] head = 82'd0;
+    reg [82:0] head = 83'd0;
     reg        head_stable = 1'b0;
     reg        head_starts_frame = 1'b0;
     reg        head_ends_frame = 1'b0;
+    reg        head_frame_error = 1'b0;
     wire       discard = (state == OUTSIDE) & head_stable & ~head_starts_frame;
     wire       consume = discard | ((state == LINE) & head_valid & beat[0]);
 
@@ -46,6 +48,7 @@ module sensor_pixel_output #(
     always @(posedge clock_pixel) begin
         head_starts_frame <= head[80];
         head_ends_frame <= head[81];
+        head_frame_error <= head[82];
         head_stable <= head_valid & ~fifo_read & ~reset_pixel;
         if (reset_pixel) begin
             head_valid <= 1'b0;
@@ -68,6 +71,8 @@ module sensor_pixel_output #(
     // fabric copy of the head entry.
     reg        beat_valid = 1'b0;
     reg [3:0]  beat_flags = 4'd0;
+    reg        beat_error = 1'b0;
+    reg        pad_error = 1'b0;
     reg        beat_high = 1'b0;
     reg        beat_zero = 1'b0;
     reg [79:0] head_copy = 80'd0;
@@ -76,12 +81,14 @@ module sensor_pixel_output #(
         head_copy <= head[79:0];
         pixel_valid <= beat_valid & ~reset_pixel;
         {pixel_frame_start, pixel_line_start, pixel_line_end, pixel_frame_end} <= beat_valid ? beat_flags : 4'd0;
+        pixel_frame_error <= beat_valid & beat_flags[0] & beat_error;
         pixel_data <= beat_zero ? 40'd0 : beat_high ? head_copy[79:40] : head_copy[39:0];
     end
 
     always @(posedge clock_pixel) begin
         beat_valid <= 1'b0;
         beat_flags <= 4'd0;
+        beat_error <= 1'b0;
         beat_high <= beat[0];
         beat_zero <= 1'b1;
         underflow <= 1'b0;
@@ -101,6 +108,7 @@ module sensor_pixel_output #(
                 BETWEEN: begin
                     beat <= 9'd0;
                     first_line <= 1'b0;
+                    pad_error <= 1'b0;
                     if (sensor_in_reset || (head_stable && head_starts_frame))
                         state <= PAD;
                     else if (head_valid && preloaded)
@@ -114,10 +122,12 @@ module sensor_pixel_output #(
                     beat_zero <= !head_valid;
                     if (!head_valid) begin
                         underflow <= 1'b1;
+                        pad_error <= 1'b1;
                         state <= PAD;
                     end
                     if (last_beat) begin
                         beat_flags <= 4'b0011;
+                        beat_error <= !head_valid || head_frame_error;
                         state <= OUTSIDE;
                         if (head_valid && !head_ends_frame) begin
                             beat_flags <= 4'b0010;
@@ -132,6 +142,7 @@ module sensor_pixel_output #(
                     beat_flags <= {1'b0, beat == 9'd0, 2'b00};
                     if (last_beat) begin
                         beat_flags <= 4'b0011;
+                        beat_error <= pad_error;
                         state <= OUTSIDE;
                     end
                 end

@@ -13,6 +13,7 @@ module sensor_receiver #(
     output wire        pixel_line_start,
     output wire        pixel_line_end,
     output wire        pixel_frame_end,
+    output wire        pixel_frame_error,
     output wire [39:0] pixel_data,
 
     input  wire        register_request,
@@ -67,6 +68,7 @@ module sensor_receiver #(
         .pixel_line_start(pixel_line_start),
         .pixel_line_end(pixel_line_end),
         .pixel_frame_end(pixel_frame_end),
+        .pixel_frame_error(pixel_frame_error),
         .pixel_data(pixel_data),
         .register_request(register_request),
         .register_write(register_write),

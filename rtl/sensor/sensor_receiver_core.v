@@ -16,6 +16,7 @@ module sensor_receiver_core #(
     output wire        pixel_line_start,
     output wire        pixel_line_end,
     output wire        pixel_frame_end,
+    output wire        pixel_frame_error,
     output wire [39:0] pixel_data,
 
     input  wire        register_request,
@@ -97,7 +98,7 @@ module sensor_receiver_core #(
     );
 
     wire                     fifo_write;
-    wire [81:0]              fifo_write_data;
+    wire [82:0]              fifo_write_data;
     wire                     fifo_full;
     wire [FIFO_DEPTH_LOG2:0] fifo_write_level;
     wire                     sync_error;
@@ -105,6 +106,11 @@ module sensor_receiver_core #(
     wire                     overflow_error;
     wire                     frame_done;
     wire                     line_done;
+    wire                     underflow_seen;
+    reg                      stream_fault = 1'b0;
+
+    always @(posedge clock_sensor_word)
+        stream_fault <= |lane_lost | underflow_seen;
 
     sensor_framer #(
         .DEPTH_LOG2(FIFO_DEPTH_LOG2)
@@ -118,6 +124,7 @@ module sensor_receiver_core #(
         .fifo_data(fifo_write_data),
         .fifo_full(fifo_full),
         .fifo_level(fifo_write_level),
+        .stream_fault(stream_fault),
         .deskew_restart(deskew_restart),
         .sync_error(sync_error),
         .length_error(length_error),
@@ -128,12 +135,12 @@ module sensor_receiver_core #(
 
     // crossing to the pixel clock
     wire                     fifo_read;
-    wire [81:0]              fifo_read_data;
+    wire [82:0]              fifo_read_data;
     wire                     fifo_empty;
     wire [FIFO_DEPTH_LOG2:0] fifo_read_level;
 
     async_fifo #(
-        .WIDTH(82),
+        .WIDTH(83),
         .DEPTH_LOG2(FIFO_DEPTH_LOG2)
     ) pixel_fifo (
         .write_clock(clock_sensor_word),
@@ -152,7 +159,6 @@ module sensor_receiver_core #(
 
     wire sensor_in_reset;
     wire underflow;
-    wire underflow_seen;
 
     sync_bit #(
         .RESET_VALUE(1'b1)
@@ -178,6 +184,7 @@ module sensor_receiver_core #(
         .pixel_line_start(pixel_line_start),
         .pixel_line_end(pixel_line_end),
         .pixel_frame_end(pixel_frame_end),
+        .pixel_frame_error(pixel_frame_error),
         .pixel_data(pixel_data),
         .underflow(underflow)
     );
@@ -222,46 +229,49 @@ module sensor_receiver_core #(
         end
     end
 
-    // register window
+    // register window, decoded a cycle ahead of the access
     wire       unused_write_bits = &{1'b0, register_write_data[31:2]};
     wire [2:0] lane_select = register_address[4:2];
-    wire       lane_register = register_address[11:5] == 7'b0000001;
+    reg        access = 1'b0;
+    reg        access_write = 1'b0;
+    reg  [1:0] access_data = 2'd0;
+    reg        select_control = 1'b0;
+    reg        select_status = 1'b0;
+    reg        select_errors = 1'b0;
+    reg        select_frames = 1'b0;
+    reg        select_lane = 1'b0;
+    reg [10:0] lane_readback = 11'd0;
 
+    always @(posedge clock_sensor_word) begin
+        access <= register_request & ~reset_sensor;
+        access_write <= register_write;
+        access_data <= register_write_data[1:0];
+        select_control <= register_address == 12'h000;
+        select_status <= register_address == 12'h004;
+        select_errors <= register_address == 12'h008;
+        select_frames <= register_address == 12'h00C;
+        select_lane <= register_address[11:5] == 7'b0000001;
+        lane_readback <= {lane_slip[4*lane_select +: 4], lane_tap[7*lane_select +: 7]};
+    end
+
+    // control_enable is a setting and keeps its value through a domain reset
     always @(posedge clock_sensor_word) begin
         register_done <= 1'b0;
         register_error <= 1'b0;
         retrain <= 1'b0;
-        if (reset_sensor) begin
-            control_enable <= 1'b1;
-        end else if (register_request) begin
+
+        if (access && !reset_sensor) begin
             register_done <= 1'b1;
-            register_read_data <= 32'd0;
-            if (lane_register) begin
-                register_error <= register_write;
-                register_read_data <= {20'd0, lane_slip[4*lane_select +: 4], 1'b0, lane_tap[7*lane_select +: 7]};
-            end else begin
-                case (register_address)
-                    12'h000: begin
-                        if (register_write) begin
-                            control_enable <= register_write_data[0];
-                            retrain <= register_write_data[1];
-                        end
-                        register_read_data <= {31'd0, control_enable};
-                    end
-                    12'h004: begin
-                        register_error <= register_write;
-                        register_read_data <= {15'd0, deskewed, lane_aligned, 7'd0, lanes_trained};
-                    end
-                    12'h008: begin
-                        register_error <= register_write;
-                        register_read_data <= error_count;
-                    end
-                    12'h00C: begin
-                        register_error <= register_write;
-                        register_read_data <= frame_count;
-                    end
-                    default: register_error <= 1'b1;
-                endcase
+            register_error <= access_write ? !select_control
+                              : !(select_control || select_status || select_errors || select_frames || select_lane);
+            register_read_data <= ({32{select_control}} & {31'd0, control_enable})
+                                  | ({32{select_status}} & {15'd0, deskewed, lane_aligned, 7'd0, lanes_trained})
+                                  | ({32{select_errors}} & error_count)
+                                  | ({32{select_frames}} & frame_count)
+                                  | ({32{select_lane}} & {20'd0, lane_readback[10:7], 1'b0, lane_readback[6:0]});
+            if (select_control && access_write) begin
+                control_enable <= access_data[0];
+                retrain <= access_data[1];
             end
         end
     end

@@ -90,6 +90,7 @@ module camera_top (
     wire        pixel_line_start;
     wire        pixel_line_end;
     wire        pixel_frame_end;
+    wire        pixel_frame_error;
     wire [39:0] pixel_data;
 
     wire        sensor_register_request;
@@ -114,6 +115,7 @@ module camera_top (
         .pixel_line_start(pixel_line_start),
         .pixel_line_end(pixel_line_end),
         .pixel_frame_end(pixel_frame_end),
+        .pixel_frame_error(pixel_frame_error),
         .pixel_data(pixel_data),
         .register_request(sensor_register_request),
         .register_write(sensor_register_write),
@@ -131,6 +133,7 @@ module camera_top (
     wire        corrected_line_start;
     wire        corrected_line_end;
     wire        corrected_frame_end;
+    wire        corrected_frame_error;
     wire [39:0] corrected_data;
 
     wire        pixel_register_request;
@@ -149,12 +152,14 @@ module camera_top (
         .pixel_line_start(pixel_line_start),
         .pixel_line_end(pixel_line_end),
         .pixel_frame_end(pixel_frame_end),
+        .pixel_frame_error(pixel_frame_error),
         .pixel_data(pixel_data),
         .corrected_valid(corrected_valid),
         .corrected_frame_start(corrected_frame_start),
         .corrected_line_start(corrected_line_start),
         .corrected_line_end(corrected_line_end),
         .corrected_frame_end(corrected_frame_end),
+        .corrected_frame_error(corrected_frame_error),
         .corrected_data(corrected_data),
         .register_request(pixel_register_request),
         .register_write(pixel_register_write),
@@ -164,6 +169,9 @@ module camera_top (
         .register_read_data(pixel_register_read_data),
         .register_error(pixel_register_error)
     );
+
+    // the frame store has no port for the error flag yet
+    wire        unused_frame_error = corrected_frame_error;
 
     // frame store and region engines
     wire [31:0]  sram_a_dq_out;

@@ -13,12 +13,14 @@ module pixel_correction_tb;
     reg         pixel_line_start = 1'b0;
     reg         pixel_line_end = 1'b0;
     reg         pixel_frame_end = 1'b0;
+    reg         pixel_frame_error = 1'b0;
     reg  [39:0] pixel_data = 40'd0;
     wire        corrected_valid;
     wire        corrected_frame_start;
     wire        corrected_line_start;
     wire        corrected_line_end;
     wire        corrected_frame_end;
+    wire        corrected_frame_error;
     wire [39:0] corrected_data;
 
     reg         register_request = 1'b0;
@@ -37,12 +39,14 @@ module pixel_correction_tb;
         .pixel_line_start(pixel_line_start),
         .pixel_line_end(pixel_line_end),
         .pixel_frame_end(pixel_frame_end),
+        .pixel_frame_error(pixel_frame_error),
         .pixel_data(pixel_data),
         .corrected_valid(corrected_valid),
         .corrected_frame_start(corrected_frame_start),
         .corrected_line_start(corrected_line_start),
         .corrected_line_end(corrected_line_end),
         .corrected_frame_end(corrected_frame_end),
+        .corrected_frame_error(corrected_frame_error),
         .corrected_data(corrected_data),
         .register_request(register_request),
         .register_write(register_write),
@@ -72,7 +76,7 @@ module pixel_correction_tb;
     // expected beats, one line per slot
     localparam SLOTS = 16;
     reg [9:0] expected [0:SLOTS*2048-1];
-    reg [3:0] expected_flags [0:SLOTS*512-1];
+    reg [4:0] expected_flags [0:SLOTS*512-1];
     integer write_slot = 0;
     integer read_beat = 0;
     integer lines_sent = 0;
@@ -195,6 +199,7 @@ module pixel_correction_tb;
     task model_line;
         input integer line;
         input integer first_flags;
+        input integer frame_error;
         integer c, e, left, right, has_left, has_right, out_value;
         begin
             for (c = 0; c < 2048; c = c + 1) begin
@@ -237,13 +242,17 @@ module pixel_correction_tb;
             end
             for (c = 0; c < 512; c = c + 1)
                 expected_flags[(write_slot % SLOTS) * 512 + c] =
-                    {c == 0 && first_flags[1], c == 0, c == 511, c == 511 && first_flags[0]};
+                    {c == 511 && first_flags[0] && frame_error != 0, c == 0 && first_flags[1], c == 0, c == 511,
+                     c == 511 && first_flags[0]};
         end
     endtask
 
-    task send_frame;
+    // the error flag is driven on every beat, and only its value at the
+    // frame end may come out
+    task send_frame_flagged;
         input integer lines;
         input integer style;
+        input integer frame_error;
         integer line, beat, c, k, value;
         begin
             frame_control = model_control;
@@ -255,7 +264,7 @@ module pixel_correction_tb;
                         value = (c % 2) ? 1023 : 3;
                     input_value[c] = value;
                 end
-                model_line(line, {line == 0, line == lines - 1});
+                model_line(line, {line == 0, line == lines - 1}, frame_error);
                 write_slot = write_slot + 1;
                 lines_sent = lines_sent + 1;
                 for (beat = 0; beat < 512; beat = beat + 1) begin
@@ -265,6 +274,7 @@ module pixel_correction_tb;
                     pixel_line_start = beat == 0;
                     pixel_line_end = beat == 511;
                     pixel_frame_end = beat == 511 && line == lines - 1;
+                    pixel_frame_error = frame_error != 0;
                     for (k = 0; k < 4; k = k + 1)
                         pixel_data[10*k +: 10] = input_value[4*beat + k];
                 end
@@ -274,8 +284,17 @@ module pixel_correction_tb;
                 pixel_line_start = 1'b0;
                 pixel_line_end = 1'b0;
                 pixel_frame_end = 1'b0;
+                pixel_frame_error = 1'b0;
                 repeat (LINE_GAP - 1) @(negedge clock);
             end
+        end
+    endtask
+
+    task send_frame;
+        input integer lines;
+        input integer style;
+        begin
+            send_frame_flagged(lines, style, 0);
         end
     endtask
 
@@ -287,6 +306,7 @@ module pixel_correction_tb;
     integer latency = -1;
     integer out_slot;
     integer k2;
+    integer frames_flagged = 0;
 
     always @(posedge clock) begin
         cycle <= cycle + 1;
@@ -304,12 +324,15 @@ module pixel_correction_tb;
                 fail("latency changed");
             output_count = output_count + 1;
             out_slot = (lines_checked % SLOTS);
-            if ({corrected_frame_start, corrected_line_start, corrected_line_end, corrected_frame_end}
-                    !== expected_flags[out_slot * 512 + read_beat]) begin
+            if ({corrected_frame_error, corrected_frame_start, corrected_line_start, corrected_line_end,
+                 corrected_frame_end} !== expected_flags[out_slot * 512 + read_beat]) begin
                 fail("flags");
                 $display("  line %0d beat %0d flags %b", lines_checked, read_beat,
-                         {corrected_frame_start, corrected_line_start, corrected_line_end, corrected_frame_end});
+                         {corrected_frame_error, corrected_frame_start, corrected_line_start, corrected_line_end,
+                          corrected_frame_end});
             end
+            if (corrected_frame_error && corrected_frame_end)
+                frames_flagged = frames_flagged + 1;
             for (k2 = 0; k2 < 4; k2 = k2 + 1) begin
                 if (corrected_data[10*k2 +: 10] !== expected[out_slot * 2048 + 4*read_beat + k2]) begin
                     fail("pixel");
@@ -420,6 +443,12 @@ module pixel_correction_tb;
         send_frame(3, 0);
         send_frame(2, 1);
 
+        // the stream error flag follows its own frame only
+        send_frame_flagged(3, 0, 1);
+        send_frame(2, 0);
+        send_frame_flagged(1, 1, 1);
+        send_frame(1, 0);
+
         // list entries beyond the count are ignored
         write_register(12'h000, 0);
         repeat (20) @(negedge clock);
@@ -448,14 +477,15 @@ module pixel_correction_tb;
         lines_sent = lines_checked + 0;
         read_beat = 0;
         write_slot = lines_checked;
-        expect_read(12'h000, 0);
-        expect_read(12'h008, 0);
+
+        // settings and both tables are kept, the count starts again
+        expect_read(12'h000, model_control);
+        expect_read(12'h004, model_black);
+        expect_read(12'h008, model_count);
+        expect_read(12'h00C, list_entries);
+        expect_read(12'h014, 0);
+        expect_read(12'h01C, 0);
         model_uncorrected = 0;
-        model_count = list_entries;
-        write_register(12'h008, model_count);
-        write_register(12'h004, model_black);
-        model_control = 7;
-        write_register(12'h000, model_control);
         repeat (700) @(negedge clock);
         input_count = output_count;
         send_frame(4, 1);
@@ -464,8 +494,23 @@ module pixel_correction_tb;
             fail("lines lost after reset");
         expect_read(12'h01C, model_uncorrected);
 
-        $display("pixel_correction_tb: %0d lines, %0d pixels checked, latency %0d cycles, longest expansion %0d cycles, %0d failures",
-                 lines_checked, checked_pixels, latency, busy_longest, failures);
+        // a smaller list after the reset
+        write_register(12'h000, 0);
+        repeat (20) @(negedge clock);
+        model_count = list_entries;
+        write_register(12'h008, model_count);
+        write_register(12'h000, model_control);
+        repeat (700) @(negedge clock);
+        send_frame_flagged(4, 1, 1);
+        repeat (100) @(negedge clock);
+        if (lines_checked != lines_sent)
+            fail("lines lost after the second list");
+        expect_read(12'h01C, model_uncorrected);
+        if (frames_flagged != 3)
+            fail("frames with the error flag");
+
+        $display("pixel_correction_tb: %0d lines, %0d pixels checked, latency %0d cycles, longest expansion %0d cycles, %0d frames flagged, %0d failures",
+                 lines_checked, checked_pixels, latency, busy_longest, frames_flagged, failures);
         if (failures == 0)
             $display("PASS");
         else

@@ -1,5 +1,5 @@
 SENSOR_TB_BUILD := build/unit/sensor
-SENSOR_TB_VERILATOR := verilator --binary --timing -j 8 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style
+SENSOR_TB_VERILATOR := verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style
 
 UNIT_TESTS += unit-sensor unit-pixel
 

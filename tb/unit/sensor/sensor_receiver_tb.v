@@ -80,6 +80,7 @@ module sensor_receiver_tb;
     wire        pixel_line_start;
     wire        pixel_line_end;
     wire        pixel_frame_end;
+    wire        pixel_frame_error;
     wire [39:0] pixel_data;
     reg         register_request = 1'b0;
     reg         register_write = 1'b0;
@@ -105,6 +106,7 @@ module sensor_receiver_tb;
         .pixel_line_start(pixel_line_start),
         .pixel_line_end(pixel_line_end),
         .pixel_frame_end(pixel_frame_end),
+        .pixel_frame_error(pixel_frame_error),
         .pixel_data(pixel_data),
         .register_request(register_request),
         .register_write(register_write),
@@ -206,6 +208,7 @@ module sensor_receiver_tb;
     reg [9:0] expected_pixels [0:FRAMES*4*2048-1];
     integer   expected_kind [0:FRAMES-1];
     integer   expected_lines [0:FRAMES-1];
+    integer   expected_error [0:FRAMES-1];
     integer   frames_queued = 0;
     integer   pixel_seed = 5;
 
@@ -222,6 +225,9 @@ module sensor_receiver_tb;
             f = frames_queued % FRAMES;
             expected_kind[f] = kind;
             expected_lines[f] = lines;
+            // a frame cut by a reset may carry either flag, and bad type 5
+            // marks a frame cut by training or a disable
+            expected_error[f] = (kind == MUST) ? 0 : (bad_type != 0) ? 1 : -1;
             frames_queued = frames_queued + 1;
             for (line = 0; line < lines; line = line + 1) begin
                 put_all(10'h3FF);
@@ -333,6 +339,7 @@ module sensor_receiver_tb;
     integer frame_exact = 0;
     integer frames_exact = 0;
     integer frames_corrupt = 0;
+    integer frames_flagged = 0;
     integer head_slot;
     integer candidate;
     integer k2;
@@ -393,6 +400,18 @@ module sensor_receiver_tb;
                     end
             if (pixel_frame_end && !pixel_line_end)
                 fail("frame end off a line end");
+            if (pixel_frame_error && !pixel_frame_end)
+                fail("error flag off a frame end");
+            if (pixel_frame_end && pixel_frame_error) begin
+                if (frame_head < frames_queued && expected_error[head_slot] == 1)
+                    frames_flagged = frames_flagged + 1;
+                $display("- %0t frame %0d closed with the error flag", $time, frame_head);
+            end
+            if (pixel_frame_end && frame_head < frames_queued && expected_error[head_slot] >= 0
+                    && pixel_frame_error !== (expected_error[head_slot] == 1)) begin
+                fail("frame error flag");
+                $display("  frame %0d error flag %b", frame_head, pixel_frame_error);
+            end
             if (out_beat == 511) begin
                 out_beat = 0;
                 out_line = out_line + 1;
@@ -544,8 +563,40 @@ module sensor_receiver_tb;
         send_frame(2, MUST, -1, 0);
         expect_frames_done;
 
+        // a disabled receiver stays disabled through a sensor reset, and the
+        // counters return to zero
+        access(1'b1, 12'h000, 0, 1'b0);
+        reset_sensor = 1'b1;
+        #100;
+        @(posedge clock_sensor_word);
+        reset_sensor = 1'b0;
+        access(1'b0, 12'h000, 0, 1'b0);
+        if (read_value !== 32'd0)
+            fail("enable lost in a sensor reset");
+        access(1'b0, 12'h00C, 0, 1'b0);
+        if (read_value !== 32'd0)
+            fail("frame count kept through a sensor reset");
+        #20000;
+        access(1'b0, 12'h004, 0, 1'b0);
+        if (read_value[15:0] !== 16'd0)
+            fail("lanes trained while disabled");
+        access(1'b1, 12'h000, 1, 1'b0);
+        wait_trained;
+        send_frame(2, MUST, -1, 0);
+        expect_frames_done;
+
+        // the receiver disabled in mid-frame
+        send_frame(4, CORRUPT, -1, 5);
+        #7000;
+        access(1'b1, 12'h000, 0, 1'b0);
+        #1000;
+        access(1'b1, 12'h000, 1, 1'b0);
+        wait_trained;
+        send_frame(1, MUST, -1, 0);
+        expect_frames_done;
+
         // training again on request, in mid-frame
-        send_frame(4, CORRUPT, -1, 0);
+        send_frame(4, CORRUPT, -1, 5);
         #7000;
         access(1'b1, 12'h000, 3, 1'b0);
         access(1'b0, 12'h000, 0, 1'b0);
@@ -556,9 +607,9 @@ module sensor_receiver_tb;
         send_frame(3, MUST, -1, 0);
         expect_frames_done;
 
-        $display("sensor_receiver_tb: %0d exact frames, %0d corrupt frames closed, error flags %b, %0d failures",
-                 frames_exact, frames_corrupt, flags_seen, failures);
-        if (failures == 0 && frames_exact == 13)
+        $display("sensor_receiver_tb: %0d exact frames, %0d corrupt frames closed, %0d frames flagged, error flags %b, %0d failures",
+                 frames_exact, frames_corrupt, frames_flagged, flags_seen, failures);
+        if (failures == 0 && frames_exact == 15 && frames_flagged == 6)
             $display("PASS");
         else
             $display("FAIL");

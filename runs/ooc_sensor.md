@@ -129,3 +129,146 @@ quarters of the path in routing. Run 4 leaves 0.96 ns at 150 MHz, but the
 full design was not placed again, so the in-context figure is not checked.
 The `write_full` path in the common FIFO cell described above is unchanged.
 Only the default seed was placed, and hold was not reported.
+
+# Sensor word clock at 200 MHz
+
+Both units were run again out of context from commit e0fe9c3 plus the
+changes below, with one constraint file for both clocks and the static
+placer on seeds 1 and 2, side by side. The netlists came from
+`flow/synth.tcl` as `make ooc` runs it, and nextpnr was called by hand
+because `make ooc` gives every clock one target and places one seed:
+
+```
+FREQUENCY PORT "clock_sensor_word" 200 MHZ;
+FREQUENCY PORT "clock_pixel" 166.7 MHZ;
+
+nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json <module>.json --out-of-context \
+    --lpf <clocks>.lpf --lpf-allow-unconstrained --placer static --seed <1 or 2>
+```
+
+The committed receiver core reached 166.4 and 171.8 MHz on the sensor word
+clock in this flow. A count of LUT levels between flip-flops in the
+synthesized netlist showed more than 400 endpoints six levels deep, most of
+them in the lane training state machines, the deskew pops and the framer.
+
+## Causes and fixes
+
+In each lane the training state was a binary code behind a priority chain
+of reset, enable and restart, and its decisions at the end of a dwell, at
+the choice and during centring compared run lengths and taps in the same
+cycle. The state is now one-hot with a set and a clear per transition. The
+dwell end, the ranking of the runs and each centring step have a cycle of
+their own, so every choice reads a registered flag. The word counter has a
+single clear term, the lock-loss count runs only while locked, and the
+gearbox fill, which only takes five values, is a ring of phases.
+
+Each lane also registers its own copy of reset with enable and of restart.
+Synthesis merged the eight copies back into one flip-flop as long as only
+the register carried `keep`. The attribute now sits on the always block,
+which keeps the eight copies. That was the only change between runs 6 and
+7, and both seeds gained about 30 MHz.
+
+In the deskew the pops of all lanes came from the AND of eight nonempty
+flags and fed the pointers, the flags and the search in the same cycle.
+Each lane now keeps its level as a thermometer code, and the common pop is
+one register decided a cycle ahead. Pops are at least two cycles apart,
+which still drains the lanes at 0.4 words a cycle, and the search acts on
+registered summaries a cycle late while the lanes at their sync words wait.
+
+The framer classified words and decided on them in one cycle. Each lane's
+word class is now registered, then the AND over the lanes, and then the
+step that the word makes from the parser state, in one-hot form. This is
+exact because words reach the parser at least two cycles apart, which a
+check in simulation asserts on every cycle. The padding position is loaded
+on every cycle of an open frame, the held last group follows the words
+until it is taken, and the register window of the core decodes its address
+a cycle ahead.
+
+In pixel correction the register window now decodes a cycle ahead as well.
+The bitmap words leave their memories through a register of their own,
+because the memory output takes 4.26 ns, and the black level is taken off
+in the cycle this adds, so the latency grew from 7 to 8 cycles. The defect
+map sequencer is one-hot.
+
+```
+Info: Max frequency for clock       'clock_pixel': 193.84 MHz (PASS at 166.72 MHz)
+Info: Max frequency for clock 'clock_sensor_word': 227.84 MHz (PASS at 200.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source lanes[7].receiver.restart_held_TRELLIS_FF_Q.Q
+Info:      setup  0.29  4.39 Source lanes[7].receiver.count_TRELLIS_FF_Q_9.LSR
+Info: Max frequency for clock 'clock_sensor_word': 223.02 MHz (PASS at 200.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source framer.refused_TRELLIS_FF_Q.Q
+Info:      setup  0.29  4.48 Source framer.pixel_count_TRELLIS_FF_Q_5.LSR
+Info: Max frequency for clock 'clock_pixel': 178.64 MHz (PASS at 166.72 MHz)
+Info:   clk-to-q  4.26  4.26 Source map.list_memory.0.9.DOB2
+Info:      setup  0.00  5.60 Source map.quad_held_TRELLIS_FF_Q_83.DI
+Info: Max frequency for clock 'clock_pixel': 178.44 MHz (PASS at 166.72 MHz)
+```
+
+## Results
+
+Static placer, seeds 1 and 2, each run on the working tree at that step.
+
+| Run | Change | Sensor word, seed 1 | Seed 2 | Pixel in the core, seed 1 | Seed 2 |
+|---|---|---|---|---|---|
+| 1 | as committed | 166.4 MHz | 171.8 MHz | 188.6 MHz | 186.6 MHz |
+| 2 | deskew pops ahead, framer classes in two stages | 173.3 MHz | 195.5 MHz | 190.9 MHz | 188.6 MHz |
+| 3 | one-hot lane training, register window ahead | 196.9 MHz | 190.6 MHz | 190.8 MHz | 189.4 MHz |
+| 4 | framer steps ahead, pops two cycles apart | 204.5 MHz | 199.0 MHz | 191.4 MHz | 193.8 MHz |
+| 5 | padding position and held group | 201.3 MHz | 213.5 MHz | 193.8 MHz | 192.6 MHz |
+| 6 | cut frames flagged | 195.8 MHz | 193.0 MHz | 186.4 MHz | 183.6 MHz |
+| 7 | lane controls kept apart | 227.8 MHz | 223.0 MHz | 193.8 MHz | 195.9 MHz |
+
+| Run | Change | `pixel_correction`, seed 1 | Seed 2 |
+|---|---|---|---|
+| 1 | as committed | 162.1 MHz, not met | 176.2 MHz |
+| 2 | frame error flag, settings kept | 168.8 MHz | 178.4 MHz |
+| 3 | register window ahead | 177.0 MHz | 164.8 MHz, not met |
+| 4 | bitmap words registered at the memories | 175.0 MHz | 167.0 MHz |
+| 5 | black level taken off a cycle early | 181.5 MHz | 169.6 MHz |
+| 6 | one-hot defect map sequencer | 178.6 MHz | 178.4 MHz |
+
+Seeds 3 and 4 were placed on the final netlists as well: 227.7 and
+208.8 MHz on the sensor word clock, and 175.4 and 170.1 MHz for pixel
+correction.
+
+Run 7 of the core used 2,675 flip-flops and 3,871 logic cells after
+packing, against 2,062 and 4,081 in run 1, with 3 DP16KD and 24 LUT
+memories as before. Pixel correction run 6 used 1,643 flip-flops and 1,927
+logic cells with 16 DP16KD, against 1,485 and 1,936.
+
+In runs 5 and 6 the worst sensor word path lay in the common FIFO cell,
+from the Gray pointers through the full compare and `write_accept` to the
+byte enables of the pixel FIFO memory (4.97 to 5.18 ns). A copy of the cell
+with a registered full flag, set one entry early, was tried outside the
+tree and gave 208.1 and 213.2 MHz on the RTL of run 4, and 204.5 and
+199.3 MHz on that of run 6. The cell was not changed. In run 7 that path is no longer the worst one, but its delay was
+not read.
+
+`make unit-sensor` and `make unit-pixel` passed after every change, except
+for one intermediate edit of the lane state machine that left two
+transitions without begin and end, which `make unit-sensor` caught by
+timing out. Each one-hot state machine now has a check on every cycle in
+simulation. The
+frame error flag checks were seen to fail with the flag forced low (4
+misses in the pixel correction testbench, 6 in the receiver testbench),
+and in the receiver testbench with the flag forced high at every frame
+end. The checks of kept settings were seen to fail with the resets of
+`control_enable` and of the correction settings put back.
+
+The top-level cases `tb_corrections`, `tb_sensor_clock_stop` and
+`tb_stalls` passed (105, 125 and 100 checks). `tb_errors` failed one check,
+as it does on the committed tree: the frame with the short line arrives as
+2048 x 2 pixels, because the frame store has no input for the new flag yet.
+
+## What remains
+
+Pixel correction meets 166.7 MHz on all four seeds with 0.12 to 0.40 ns
+to spare. The defect list memory is built two memories deep, so its output
+reaches `quad_held` through a LUT (5.60 ns on seeds 1 and 2), and on seeds
+3 and 4 the worst paths run from the sequencer state to the enables of
+`next_index` and `clear_address` (5.70 and 5.88 ns).
+
+Seeds 3 and 4 were placed only on the final netlists. Hold and the paths
+between the clocks are not reported out of context, and the pad cells and
+the 300 MHz edge clock were not timed. The full design was synthesized
+with these changes but not placed.
