@@ -243,14 +243,25 @@ when the reset net is no slower than the pointer bus of that FIFO.
      - none
    * - packet to link
      - link buffer entries and the committed write pointer
-     - dual-clock EBR, Gray pointer
-     - two flops
+     - dual-clock EBR, pointer held under a request and acknowledge
+       handshake
+     - ``sync_bit`` on the request
      - 6.67 ns skew
    * - link to packet
      - read pointer and retention pointer of each link buffer
-     - Gray pointers
-     - two flops
+     - held under a request and acknowledge handshake
+     - ``sync_bit`` on the request
      - 6.67 ns skew
+   * - packet to link
+     - write side reset request of each link buffer
+     - level
+     - ``sync_bit``
+     - none
+   * - link to packet
+     - link side hold of each link buffer
+     - level
+     - ``sync_bit``
+     - none
    * - link to packet
      - transmit enable of links 7 to 0 (``LINK_CONTROL``)
      - held data with toggle
@@ -359,9 +370,13 @@ frame start. The table gives what this means for traffic on each side.
      - The SRAM side stops filling, releases its buffer claim and claims
        again at its next frame start.
    * - packet and link buffers
-     - The link side finishes the packet it is sending at the pins, then
-       drops every retained and unsent packet and sends idle blocks. The
-       epoch increments.
+     - The link side starts no new packet and finishes the one it is
+       sending at the pins from the words already in the buffer, then
+       drops every retained and unsent packet and sends idle blocks. Each
+       link holds its write side for 2,772 link word cycles (18.5 us, the
+       longest packet and one block) after it sees the reset, so that no
+       packet of the new epoch leaves before every link has ended its
+       packet of the old epoch. The epoch increments.
      - Every link is down. The packet side treats this as no link up (see
        *Link protocol*).
    * - register crossings

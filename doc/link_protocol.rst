@@ -262,9 +262,13 @@ so that the event crossing is never overrun. A reset of the link domain flushes 
 crossings and is handled the same way.
 
 A reset of the packet domain also flushes the link buffers, drops the frame
-in flight and opens a new epoch, but sends no frame-dropped event. Links
-that are reported locked, under the rules of the detection section, are up
-at once, since no frame is in flight.
+in flight and opens a new epoch, but sends no frame-dropped event. Each link
+finishes the packet it is sending and takes new packets only 18.5 us after
+it saw the reset, so that no packet of the new epoch overtakes one of the
+old. Links that are reported locked, under the rules of the detection
+section, are then up at once, since no frame is in flight. The same hold
+follows configuration, so the first packet leaves 18.5 us after the resets
+end.
 
 Epoch and sequence number
 -------------------------

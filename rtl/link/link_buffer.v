@@ -1,5 +1,6 @@
 module link_buffer #(
-    parameter SAMPLE_CYCLES = 375
+    parameter SAMPLE_CYCLES = 375,
+    parameter FINISH_CYCLES = 2772
 ) (
     input  wire        write_clock,
     input  wire        write_reset,
@@ -26,17 +27,35 @@ module link_buffer #(
 );
 
     // both sides are held flushed while either is in reset
-    wire read_side_in_reset;
-    wire write_side_in_reset;
-    sync_bit #(.RESET_VALUE(1'b1)) sync_read_reset (.clock(write_clock), .in(read_reset), .out(read_side_in_reset));
-    sync_bit #(.RESET_VALUE(1'b1)) sync_write_reset (.clock(read_clock), .in(write_reset), .out(write_side_in_reset));
+    reg  read_hold = 1'b1;
+    reg  flush_wanted = 1'b1;
+    reg  flush_request = 1'b0;
+    wire read_reset_synced;
+    wire read_hold_synced;
+    wire flush_request_synced;
+    sync_bit #(.RESET_VALUE(1'b1)) sync_read_reset (.clock(write_clock), .in(read_reset), .out(read_reset_synced));
+    sync_bit #(.RESET_VALUE(1'b1)) sync_read_hold (.clock(write_clock), .in(read_hold), .out(read_hold_synced));
+    sync_bit sync_flush_request (.clock(read_clock), .in(flush_request), .out(flush_request_synced));
 
-    assign write_hold = write_reset | read_side_in_reset;
-    // registered for its fan-out, so the hold starts one cycle late
-    reg read_hold = 1'b1;
+    wire read_side_held = read_reset_synced | read_hold_synced;
 
-    always @(posedge read_clock)
-        read_hold <= read_reset | write_side_in_reset;
+    assign write_hold = write_reset | flush_wanted | flush_request | read_side_held;
+
+    // A write side reset is handed over as a request level, raised only
+    // while the link side is not held, so that the hold which follows is
+    // known to answer it. The link side finishes the packet at the pins
+    // before it holds.
+    always @(posedge write_clock) begin
+        if (write_reset)
+            flush_wanted <= 1'b1;
+        else if (flush_request && read_side_held)
+            flush_wanted <= 1'b0;
+
+        if (flush_request)
+            flush_request <= write_reset || !read_side_held;
+        else
+            flush_request <= (write_reset || flush_wanted) && !read_side_held;
+    end
 
     // handshake toggles and levels between the domains
     reg  commit_request = 1'b0;
@@ -68,16 +87,14 @@ module link_buffer #(
     wire entry_start = write_entry[71];
     wire entry_end = write_entry[70];
     wire write_accept = write_enable && !write_hold && (packet_open || entry_start);
+    wire [10:0] occupied_words = write_pointer - free_pointer;
 
     always @(posedge write_clock) begin
         if (write_hold) begin
             write_pointer <= 11'd0;
             packet_open <= 1'b0;
             committed_pointer <= 11'd0;
-            commit_offer <= 11'd0;
-            commit_request <= 1'b0;
             free_pointer <= 11'd0;
-            free_acknowledge <= 1'b0;
             free_words <= 11'd0;
         end else begin
             if (write_accept) begin
@@ -100,7 +117,17 @@ module link_buffer #(
                 free_acknowledge <= free_request_synced;
             end
 
-            free_words <= 11'd1024 - (write_pointer + {10'd0, write_accept} - free_pointer);
+            // both outcomes are formed ahead, so the write only selects one
+            free_words <= write_accept ? 11'd1023 - occupied_words : 11'd1024 - occupied_words;
+        end
+
+        // The handshakes keep their state until the link side is held too,
+        // because the link side may still take the last commit offer while
+        // it finishes a packet.
+        if (read_side_held) begin
+            commit_offer <= 11'd0;
+            commit_request <= 1'b0;
+            free_acknowledge <= 1'b0;
         end
     end
 
@@ -112,25 +139,63 @@ module link_buffer #(
     reg  [4:0]  quiet_count = 5'd0;
     reg         flushed = 1'b0;
     reg         words_waiting = 1'b0;
+    reg  [10:0] pointer_difference = 11'd0;
+    reg  [1:0]  flush_stages = 2'b00;
+    reg         pointers_differ = 1'b0;
+    reg  [10:0] offer_difference = 11'd0;
+    reg         free_offer_due = 1'b0;
     reg  [8:0]  sample_count = 9'd0;
     reg         sample_due = 1'b0;
     reg  [10:0] read_samples [0:15];
+    reg  [3:0]  sample_index = 4'd0;
+    reg  [4:0]  samples_taken = 5'd0;
     reg  [2:0]  take_stages = 3'd0;
     reg  [32:0] next_stages = 33'd0;
+    reg  [11:0] finish_count = 12'd0;
+    reg         finish_done = 1'b0;
     wire        read_take = read_enable && read_ready;
-    integer     stage;
 
-    // Ready is low for one cycle after every read to keep the pointer
-    // increment off its path. The transmitter reads at most once a block.
-    // A new packet starts only while the link is in use, and one that has
-    // begun is read to its end.
+    // The compare of commit and read takes two stages, so ready is held low
+    // for three cycles after every read request and after the flush moves
+    // read, until the compare has seen the new pointer. The transmitter reads
+    // at most once a block.
+    // A new packet starts only while the link is in use and the write side
+    // is not in reset, and one that has begun is read to its end.
+    wire link_open = use_synced && !flush_request_synced;
+
+    // Every link holds for the time of the longest packet after a write side
+    // reset, whether it was sending or not, so that no link starts a packet of
+    // the new epoch before every other link has ended the one it was sending.
+    // A packet of 165 words takes 167 blocks at the pins, and its start may
+    // have been decided one block after the request arrived, so 168 blocks of
+    // 16.5 cycles.
+    always @(posedge read_clock)
+        if (read_hold || !flush_request_synced) begin
+            finish_count <= 12'd0;
+            finish_done <= 1'b0;
+        end else begin
+            finish_count <= finish_count + 1'b1;
+            if (finish_count == FINISH_CYCLES[11:0])
+                finish_done <= 1'b1;
+        end
+
     assign read_ready = words_waiting;
+
+    always @(posedge read_clock)
+        if (sample_due && !read_hold)
+            read_samples[sample_index] <= sent_pointer;
 
     // the sample strobe is decoded a cycle ahead, because it enables every
     // sample register of the link
     always @(posedge read_clock) begin
-        words_waiting <= !read_hold && !read_take && !flushed && (use_synced || sending) &&
-                         committed_held != read_pointer;
+        read_hold <= read_reset || (flush_request_synced && (read_hold || (flushed && finish_done)));
+        pointer_difference <= committed_held ^ read_pointer;
+        pointers_differ <= |pointer_difference;
+        flush_stages <= {flush_stages[0], flushed};
+        words_waiting <= !read_hold && !read_enable && !take_stages[0] && !take_stages[1] &&
+                         !flushed && flush_stages == 2'b00 && (link_open || sending) && pointers_differ;
+        offer_difference <= free_offer ^ retention_target;
+        free_offer_due <= |offer_difference;
         sample_due <= !read_hold && sample_count == SAMPLE_CYCLES[8:0] - 9'd2;
 
         if (read_hold) begin
@@ -145,9 +210,8 @@ module link_buffer #(
             flushed <= 1'b0;
             use_seen <= 1'b0;
             sample_count <= 9'd0;
+            samples_taken <= 5'd0;
             take_stages <= 3'd0;
-            for (stage = 0; stage < 16; stage = stage + 1)
-                read_samples[stage] <= 11'd0;
         end else begin
             if (commit_request_synced != commit_acknowledge) begin
                 committed_held <= commit_offer;
@@ -156,8 +220,9 @@ module link_buffer #(
 
             // The down is acknowledged after the transmitter has been idle
             // for longer than one block, so a start decided in the cycle the
-            // use level fell is seen before read and free are moved.
-            if (use_synced) begin
+            // use level fell is seen before read and free are moved. A write
+            // side reset ends the same way and then holds the link side.
+            if (link_open) begin
                 use_seen <= 1'b1;
                 quiet_count <= 5'd0;
                 flushed <= 1'b0;
@@ -177,12 +242,17 @@ module link_buffer #(
             if (take_stages[2] && read_entry[70])
                 sent_pointer <= next_stages[32:22];
 
+            // The last 16 samples sit in a ring, and the target is the one
+            // written 16 samples ago. Until 16 samples have been taken after
+            // a flush the target keeps the flushed value, as a shift register
+            // filled with it would.
             if (sample_due) begin
                 sample_count <= 9'd0;
-                read_samples[0] <= sent_pointer;
-                for (stage = 1; stage < 16; stage = stage + 1)
-                    read_samples[stage] <= read_samples[stage-1];
-                retention_target <= read_samples[15];
+                sample_index <= sample_index + 1'b1;
+                if (samples_taken[4])
+                    retention_target <= read_samples[sample_index];
+                else
+                    samples_taken <= samples_taken + 1'b1;
             end else begin
                 sample_count <= sample_count + 1'b1;
             end
@@ -191,12 +261,13 @@ module link_buffer #(
                 read_pointer <= committed_held;
                 sent_pointer <= committed_held;
                 retention_target <= committed_held;
-                for (stage = 0; stage < 16; stage = stage + 1)
-                    read_samples[stage] <= committed_held;
+                samples_taken <= 5'd0;
             end
 
-            // free offered whole, from packet ends only
-            if (free_acknowledge_synced == free_request && free_offer != retention_target) begin
+            // Free is offered whole, from packet ends only. The compare is two
+            // cycles old, which is safe because the acknowledge takes longer
+            // than that to come back.
+            if (free_acknowledge_synced == free_request && free_offer_due) begin
                 free_offer <= retention_target;
                 free_request <= !free_request;
             end
@@ -211,10 +282,17 @@ module link_buffer #(
     wire [71:0] port_a_data;
     wire [71:0] port_b_data;
 
+    // The bytes after the end of a packet are cleared as the entry is
+    // written, which keeps the mask off the link clock and out of the encoder
+    // block formation. A replay copies the cleared entry.
+    wire [2:0]  end_bytes = write_entry[69:67];
+    wire [63:0] end_mask = (entry_end && end_bytes != 3'd0) ? ~({64{1'b1}} << {end_bytes, 3'b000}) : {64{1'b1}};
+    wire [71:0] stored_entry = {write_entry[71:64], write_entry[63:0] & end_mask};
+
     genvar slice;
     generate
         for (slice = 0; slice < 4; slice = slice + 1) begin : memory
-            wire [17:0] data_in = write_entry[18*slice +: 18];
+            wire [17:0] data_in = stored_entry[18*slice +: 18];
             wire [17:0] data_a;
             wire [17:0] data_b;
 
@@ -266,16 +344,10 @@ module link_buffer #(
         end
     endgenerate
 
-    // An entry is valid three cycles after its read, as before: the ram
-    // latch, its output register and one fabric register. The bytes after
-    // the end of a packet are cleared here to keep the mask out of the
-    // encoder block formation.
-    wire [2:0]  end_bytes = port_b_data[69:67];
-    wire [63:0] end_mask = (port_b_data[70] && end_bytes != 3'd0) ?
-                           ~({64{1'b1}} << {end_bytes, 3'b000}) : {64{1'b1}};
-
+    // An entry is valid three cycles after its read: the ram latch, its
+    // output register and one fabric register with no logic in front.
     always @(posedge read_clock)
-        read_entry <= {port_b_data[71:64], port_b_data[63:0] & end_mask};
+        read_entry <= port_b_data;
 
     // a replayed entry is registered here, two cycles after its address
     always @(posedge write_clock)

@@ -39,18 +39,29 @@ module link_encoder (
     endfunction
 
     // block preparation steps after each take: read, wait for the buffer,
-    // form, scramble
+    // choose, form, scramble
     reg  [1:0]  state = STATE_IDLE;
     reg  [2:0]  step = 3'd0;
+    reg         read_step = 1'b0;
+    reg         choose_step = 1'b0;
+    reg         enable_held = 1'b1;
     reg         fetched = 1'b0;
+    reg         choose_start = 1'b0;
+    reg         choose_idle = 1'b0;
+    reg         choose_data = 1'b0;
+    reg         choose_shifted = 1'b0;
+    reg  [7:0]  terminate_byte = 8'd0;
     reg  [1:0]  formed_sync = SYNC_CONTROL;
     reg  [63:0] formed_payload = 64'd0;
     reg  [57:0] scrambler = {58{1'b1}};
     reg  [65:0] next_block = 66'd0;
     wire        block_take;
 
-    assign read_enable = step == 3'd1 && state == STATE_DATA && read_ready;
-
+    // read_step marks step 1 in a frame, decoded from the take before it.
+    // The read is asked for without waiting for ready, because a frame is
+    // begun only when its whole packet has been committed, so ready is high
+    // at every step 1 of a frame. The buffer still gates the read with ready.
+    assign read_enable = read_step;
 
     reg [63:0] scrambled;
     integer i;
@@ -63,6 +74,9 @@ module link_encoder (
 
     always @(posedge clock) begin
         frame_sent <= 1'b0;
+        read_step <= !reset && block_take && state == STATE_DATA;
+        choose_step <= !reset && step == 3'd4;
+        enable_held <= enable;
         if (reset) begin
             state <= STATE_IDLE;
             step <= 3'd1;
@@ -75,57 +89,72 @@ module link_encoder (
 
             case (step)
                 3'd1: begin
-                    fetched <= read_enable;
+                    fetched <= read_enable && read_ready;
                     step <= 3'd2;
                 end
-                3'd2, 3'd3:
+                3'd2, 3'd3, 3'd4, 3'd5:
                     step <= step + 1'b1;
-                3'd4: begin
-                    step <= 3'd5;
-                    formed_sync <= SYNC_CONTROL;
-                    case (state)
-                        STATE_IDLE:
-                            if (enable && read_ready) begin
-                                formed_payload <= START_BLOCK;
-                                state <= STATE_DATA;
-                                active <= 1'b1;
-                            end else begin
-                                formed_payload <= IDLE_BLOCK;
-                            end
-                        STATE_DATA:
-                            if (!fetched) begin
-                                // buffer flushed in mid-frame, the short frame fails its fcs
-                                formed_payload <= {56'd0, terminate_type(3'd0)};
-                                state <= STATE_GAP;
-                            end else if (!read_end || read_end_bytes == 3'd0) begin
-                                formed_sync <= SYNC_DATA;
-                                formed_payload <= read_data;
-                                if (read_end)
-                                    state <= STATE_TERMINATE;
-                            end else begin
-                                formed_payload <= {read_data[55:0], terminate_type(read_end_bytes)};
-                                state <= STATE_GAP;
-                                frame_sent <= 1'b1;
-                            end
-                        STATE_TERMINATE: begin
-                            formed_payload <= {56'd0, terminate_type(3'd0)};
-                            state <= STATE_GAP;
-                            frame_sent <= 1'b1;
-                        end
-                        default: begin
-                            formed_payload <= IDLE_BLOCK;
-                            state <= STATE_IDLE;
-                            active <= 1'b0;
-                        end
-                    endcase
+                3'd6: begin
+                    step <= 3'd7;
+                    formed_payload <= ({64{choose_start}} & START_BLOCK) | ({64{choose_idle}} & IDLE_BLOCK) |
+                                      ({64{choose_data}} & read_data) |
+                                      ({64{choose_shifted}} & {read_data[55:0], 8'd0}) | {56'd0, terminate_byte};
                 end
-                3'd5: begin
+                3'd7: begin
                     next_block <= {scrambled, formed_sync};
                     scrambler <= scrambled[63:6];
                     step <= 3'd0;
                 end
                 default: ;
             endcase
+
+            // the block is chosen at step 5, a cycle before it is formed, so
+            // the payload select is one-hot from registers
+            if (choose_step) begin
+                formed_sync <= SYNC_CONTROL;
+                choose_start <= 1'b0;
+                choose_idle <= 1'b0;
+                choose_data <= 1'b0;
+                choose_shifted <= 1'b0;
+                terminate_byte <= 8'd0;
+                case (state)
+                    STATE_IDLE:
+                        if (enable_held && read_ready) begin
+                            choose_start <= 1'b1;
+                            state <= STATE_DATA;
+                            active <= 1'b1;
+                        end else begin
+                            choose_idle <= 1'b1;
+                        end
+                    STATE_DATA:
+                        if (!fetched) begin
+                            // never taken while every begun packet is read
+                            // to its end, and ends the frame with a bad fcs
+                            terminate_byte <= terminate_type(3'd0);
+                            state <= STATE_GAP;
+                        end else if (!read_end || read_end_bytes == 3'd0) begin
+                            formed_sync <= SYNC_DATA;
+                            choose_data <= 1'b1;
+                            if (read_end)
+                                state <= STATE_TERMINATE;
+                        end else begin
+                            choose_shifted <= 1'b1;
+                            terminate_byte <= terminate_type(read_end_bytes);
+                            state <= STATE_GAP;
+                            frame_sent <= 1'b1;
+                        end
+                    STATE_TERMINATE: begin
+                        terminate_byte <= terminate_type(3'd0);
+                        state <= STATE_GAP;
+                        frame_sent <= 1'b1;
+                    end
+                    default: begin
+                        choose_idle <= 1'b1;
+                        state <= STATE_IDLE;
+                        active <= 1'b0;
+                    end
+                endcase
+            end
         end
     end
 

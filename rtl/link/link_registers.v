@@ -22,8 +22,8 @@ module link_registers (
     always @(posedge clock) begin
         register_done <= 1'b0;
         register_error <= 1'b0;
+        // LINK_CONTROL is a setting and keeps its value through a domain reset
         if (reset) begin
-            link_enable <= 8'hFF;
             for (link = 0; link < 8; link = link + 1)
                 frames[link] <= 32'd0;
         end else begin

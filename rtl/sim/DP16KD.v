@@ -30,11 +30,15 @@ module DP16KD #(
 );
 
     // only the 1024 x 18 shape with chip selects at zero is modelled
+    /* verilator lint_off WIDTHEXPAND */
     initial
         if (DATA_WIDTH_A != 18 || DATA_WIDTH_B != 18 || WRITEMODE_A != "NORMAL" || WRITEMODE_B != "NORMAL"
                 || RESETMODE != "SYNC" || ASYNC_RESET_RELEASE != "SYNC" || CSDECODE_A != "0b000"
-                || CSDECODE_B != "0b000" || GSR == "")
-            $display("DP16KD model: unsupported parameters");
+                || CSDECODE_B != "0b000" || GSR == ""
+                || (REGMODE_A != "NOREG" && REGMODE_A != "OUTREG")
+                || (REGMODE_B != "NOREG" && REGMODE_B != "OUTREG"))
+            $fatal(1, "DP16KD model: unsupported parameters");
+    /* verilator lint_on WIDTHEXPAND */
 
     reg [17:0] memory [0:1023];
 

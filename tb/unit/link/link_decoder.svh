@@ -128,6 +128,10 @@ class link_decoder;
             frame = {};
             starts++;
         end else if (count >= 0) begin
+            // the control characters after the last byte are idle (0x00)
+            for (int j = count; j < 7; j++)
+                if (payload[8 + 8*j +: 8] != 8'h00)
+                    errors++;
             if (in_frame) begin
                 for (int j = 0; j < count; j++)
                     frame.push_back(payload[8 + 8*j +: 8]);

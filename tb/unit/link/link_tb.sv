@@ -80,6 +80,29 @@ module link_tb;
         if (frame_sent)
             sent_frames++;
 
+    // frame starts at the pins
+    int  frame_starts = 0;
+    bit  active_last = 1'b0;
+
+    always @(posedge clock_word) begin
+        active_last <= active;
+        if (active && !active_last)
+            frame_starts++;
+    end
+
+    // the transmitter asks for a word only when one is waiting
+    always @(posedge clock_word)
+        if (!reset_link && read_enable && !read_ready)
+            check(0, "read asked for with no word waiting");
+
+    // only a reset of the transmitter itself may cut a frame
+    bit cut_allowed = 0;
+
+    always @(posedge clock_word)
+        if (!reset_link && transmitter.encoder.step == 3'd4 &&
+                transmitter.encoder.state == 2'd1 && !transmitter.encoder.fetched)
+            check(0, "frame cut in mid-packet");
+
     // every block taken by the gearbox is complete
     always @(posedge clock_word)
         if (!reset_link && transmitter.encoder.block_take && transmitter.encoder.step != 3'd0)
@@ -90,7 +113,7 @@ module link_tb;
             bytes_t frame;
             frame = decoder.frames.pop_front();
             if (!fcs_good(frame)) begin
-                check(may_drop.size() != 0 && may_drop[0], "bad fcs outside a reset");
+                check(cut_allowed, "bad fcs outside a link reset");
                 continue;
             end
             while (expected.size() != 0 && expected[0] != frame && may_drop[0]) begin
@@ -141,6 +164,7 @@ module link_tb;
                 @(negedge clock_packet);
             end
             write_enable = 1'b1;
+            // the bytes after the end carry garbage, which the buffer clears
             write_entry[63:0] = 0;
             for (int j = 0; j < 8; j++)
                 if (8*w + j < frame.size())
@@ -151,6 +175,9 @@ module link_tb;
             write_entry[66:64] = 3'd0;
             if (!write_hold)
                 written_entries[write_pointer[9:0]] = write_entry;
+            for (int j = 0; j < 8; j++)
+                if (8*w + j >= frame.size())
+                    write_entry[8*j +: 8] = $urandom_range(1, 255);
             @(negedge clock_packet);
         end
         write_enable = 1'b0;
@@ -203,6 +230,65 @@ module link_tb;
             last_read_time = $realtime;
         end
 
+    // The frame at the pins ends whole, the committed and unsent frames and
+    // the one being written are dropped, and a frame written in the first
+    // cycle after the hold arrives.
+    task automatic packet_reset_in_flight(int reset_cycles);
+        int first_read;
+        int starts_at_reset;
+        int sent_at_reset;
+        int matched_before;
+        int dropped_before;
+        bit sent_in_hold;
+        realtime reset_time;
+
+        writer_run = 0;
+        wait_drained(100);
+        check(expected.size() == 0, "link drained before the packet reset");
+        matched_before = matched;
+        dropped_before = dropped;
+
+        @(negedge clock_packet);
+        write_frame(random_frame(400));
+        write_frame(random_frame(200));
+        write_frame(random_frame(100));
+        wait (active);
+        first_read = reads;
+        wait (reads >= first_read + 10);
+
+        fork
+            write_frame(random_frame(400));
+            begin
+                repeat (5) @(posedge clock_packet);
+                reset_packet <= 1'b1;
+                reset_time = $realtime;
+                starts_at_reset = frame_starts;
+                sent_at_reset = sent_frames;
+                for (int i = 1; i < expected.size(); i++)
+                    may_drop[i] = 1;
+                repeat (reset_cycles) @(posedge clock_packet);
+                reset_packet <= 1'b0;
+            end
+        join
+
+        @(negedge clock_packet);
+        while (write_hold)
+            @(negedge clock_packet);
+        // another link may still be sending a packet of 165 words
+        check($realtime - reset_time >= 168 * 16.5 * 6.667, "write side held for the longest packet at the pins");
+        sent_in_hold = sent_frames == sent_at_reset + 1;
+        check(sent_in_hold, "frame at the pins ends before the write side is released");
+        check(frame_starts == starts_at_reset, "no frame starts while the write side is held");
+        write_frame(random_frame(72));
+        wait_drained(100);
+
+        check(expected.size() == 0, "frame after the packet reset arrives");
+        check(matched == matched_before + 2, "frame at the pins and the frame after the reset match");
+        check(dropped == dropped_before + 3, "committed, unsent and open frames dropped");
+        $display("packet reset of %0d cycles: %0d matched, %0d dropped", reset_cycles,
+                 matched - matched_before, dropped - dropped_before);
+    endtask
+
     initial begin
         realtime freed_time;
         int starts_before;
@@ -212,8 +298,9 @@ module link_tb;
         #200;
         @(posedge clock_packet) reset_packet <= 1'b0;
         @(posedge clock_word) reset_link <= 1'b0;
-        while (!decoder.locked)
+        while (!decoder.locked || write_hold)
             #100;
+        #100;
 
         // retention of one frame on an empty buffer
         check(free_words == 11'd1024, "empty buffer reports 1024 free words");
@@ -288,6 +375,12 @@ module link_tb;
         #30000;
         check(decoder.starts > starts_before, "frames resume after the up");
 
+        // packet-domain reset while a frame is at the pins, short and long
+        packet_reset_in_flight(20);
+        packet_reset_in_flight(800);
+        writer_run = 1;
+        #20000;
+
         // packet-domain reset alone in mid-traffic
         #3777;
         mark_all_droppable();
@@ -299,6 +392,7 @@ module link_tb;
 
         // link reset alone in mid-traffic, a frame starts in the first free cycle
         mark_all_droppable();
+        cut_allowed = 1;
         start_after_hold = 1;
         @(posedge clock_word) reset_link <= 1'b1;
         repeat (40) @(posedge clock_word);
@@ -312,6 +406,7 @@ module link_tb;
         end
         check(first_words != 0 && first_committed == first_words, "frame written in the first cycle after the hold is committed");
         #40000;
+        cut_allowed = 0;
 
         writer_run = 0;
         wait_drained(100);
