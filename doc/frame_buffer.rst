@@ -92,6 +92,23 @@ a burst of five words, so the writer waits at most 4 cycles for a read burst
 to end. The writer writes a group to one bank while the next group goes to
 the other (see *Rates and buffers*, section Buffers).
 
+The writer keeps one group for each bank and hands it over without waiting
+for the bank. Groups for one bank are eight beats apart, which is at least
+eight SRAM cycles, and a bank takes its group within six cycles, so the
+slot is always free again in time. This holds because every line is 512
+beats, as *Unit interfaces and data formats*, section Stream formats,
+requires. The unit testbench checks that no group meets a busy slot.
+
+The round robin works ahead of the bursts. It chooses among the requests of
+two cycles before, loads the chosen request into a next-read register and
+accepts it at once, and the read starts at the next burst boundary that the
+writer does not take. An engine moves its request or its address in the
+second cycle after its accept, so the arbiter leaves the engine that it has
+just loaded out of its next four choices. The unit testbench checks that
+every engine moves its request in time. A read can start up to ten cycles
+after its accept, when a write burst takes the boundary first. The engine's
+credit count covers this, because the count starts at the accept.
+
 The writer never writes a buffer that a region engine reads, so a write and
 a read never meet on one address.
 
@@ -121,15 +138,18 @@ frame claims that frame like any other, sends no packet for it and releases
 the claim at once. It raises no event 0x0B, because its geometry is legal
 and it did not miss the frame.
 
-If a region engine claims a buffer in the same cycle as the writer chooses
-one, the claim is served first and the writer chooses among the rest. The
+The writer's choice takes three cycles after its frame start reaches the
+buffer manager. The free buffers are registered first, the choice next, and
+the buffer state changes in the third cycle. No claim is granted from the
+cycle after the frame start until the change is made, so a claim granted
+just before is served first and the writer chooses among the rest. The
 writer can therefore drop a frame rather than overwrite a buffer that has
 just been claimed.
 
 An engine decides whether to claim on its own copy of the newest frame
-number, which is up to five SRAM cycles old when its request arrives. The
+number, which is up to six SRAM cycles old when its request arrives. The
 manager therefore grants a claim only when the newest buffer has not
-changed for six cycles, and an engine waits three cycles after a grant
+changed for seven cycles, and an engine waits three cycles after a grant
 before it compares again.
 
 Cut frames
@@ -137,18 +157,18 @@ Cut frames
 
 A frame that is cut before its frame end is dropped like a frame with no
 free buffer. Its buffer becomes empty, no region engine can claim it, and
-event 0x03 carries its number. The writer sees a cut in three ways:
+event 0x03 carries its number. The writer sees a cut in four ways:
 
 * a frame start comes before the frame end,
-* the pixel domain resets, which flushes the pixel crossing, or
+* the pixel domain resets, which flushes the pixel crossing,
 * the sensor domain resets, or its clock stops, while the frame is open, or
 * the frame end comes with ``corrected_frame_error``, because the sensor
   receiver found a stream error in one of its lines.
 
 A frame with a stream error keeps its shape, since the receiver pads or cuts
-a wrong line to 2048 pixels, but its pixels cannot be trusted. It is
-therefore dropped at its frame end, and event 0x0A has already given the
-cause.
+a wrong line to 2048 pixels, but its pixels cannot be trusted. Its last
+beat is marked as cut when it enters the pixel crossing, so the frame is
+dropped at its frame end, and event 0x0A has already given the cause.
 
 The sensor receiver closes a frame that its own reset cuts with zero pixels
 and a frame end, so that frame looks whole at the writer. The writer
@@ -163,9 +183,12 @@ its number and its event.
 
 An SRAM domain reset empties every buffer and ends every claim, and the
 writer and the region engines start again at the next frame start. The
-region settings of window 3 are kept, so the regions resume with the next
-frame, and the status words and ``FRAMES_WRITTEN`` and ``FRAMES_DROPPED``
-return to zero. The frame count is kept, so no number is used twice.
+region settings of window 3 (geometry and enables) take their values from
+configuration and are kept through the reset, so the regions resume with
+the next frame without being written again. ``AREA_TOTAL`` follows the
+enabled regions and is kept with them. ``BUFFER_STATUS``,
+``FRAMES_WRITTEN`` and ``FRAMES_DROPPED`` return to their reset values. The
+frame count is kept, so no number is used twice.
 
 Regions
 -------

@@ -220,7 +220,8 @@ Frame buffer and regions, window 3 (SRAM domain)
      - ``AREA_TOTAL``
      - RO
      - 0
-     - pixels of all enabled regions
+     - pixels of all enabled regions, kept with the region settings through
+       an SRAM domain reset
    * - 0x3100 + 0x20r
      - ``REGION_X`` r
      - RW

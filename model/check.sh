@@ -21,6 +21,8 @@ for setting in "$@"; do
     fi
     sed -i "s/^  $constant: [a-z0-9]*;/  $constant: $value;/" "$build/$run.m"
     [ "$constant" = BROKEN ] && broken=$value
+    # the holdoff armed on a take-down only is the distributor before its fix, kept as a planted fault
+    [ "$constant" = ARM_ON_CAUSE ] && [ "$value" = false ] && broken=unarmed
 done
 
 # a model under five minutes fits comfortably in memory, so the state is not packed

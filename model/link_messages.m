@@ -20,7 +20,7 @@ const
 
   -- the distributor arms the holdoff only when it takes a link down (false, as
   -- built), or also on a loss the camera causes on a link that is not in use
-  ARM_ON_CAUSE: false;
+  ARM_ON_CAUSE: true;
 
   -- both together run past five minutes, so each run injects one of them
   TX_FAULTS: false;

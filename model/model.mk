@@ -9,13 +9,13 @@ RESET_COVERS := no_link_up
 MODEL_RUNS := \
     messages:link_messages:::$(TX_COVERS) \
     messages_tx:link_messages:TX_FAULTS=true,LINK_RESETS=false::$(RESET_COVERS) \
-    messages_armed:link_messages:ARM_ON_CAUSE=true::$(TX_COVERS) \
-    messages_armed_tx:link_messages:ARM_ON_CAUSE=true,TX_FAULTS=true,LINK_RESETS=false::$(RESET_COVERS) \
     pipeline:distributor_pipeline:: \
     pipeline_two_links:distributor_pipeline:LINKS=2,PACKETS=3:
 
 # planted faults, each on a run that passes without it
 MODEL_BROKEN := \
+    messages_unarmed:link_messages:ARM_ON_CAUSE=false::$(TX_COVERS) \
+    messages_unarmed_tx:link_messages:ARM_ON_CAUSE=false,TX_FAULTS=true,LINK_RESETS=false::$(RESET_COVERS) \
     $(foreach n,1 2 3 4 6 7 8,messages_broken_$(n):link_messages:ARM_ON_CAUSE=true,BROKEN=$(n)::$(TX_COVERS)) \
     messages_broken_5:link_messages:ARM_ON_CAUSE=true,TX_FAULTS=true,LINK_RESETS=false,BROKEN=5::$(RESET_COVERS) \
     pipeline_broken_1:distributor_pipeline:LINKS=2,PACKETS=3,BROKEN=1: \

@@ -56,7 +56,7 @@ module buffer_manager #(
             read_by[b] = {REGIONS{1'b0}};
         end
 
-    // newest complete buffer, registered
+    // newest complete buffer, registered, and its frame number a cycle later
     reg       found_newest;
     reg [1:0] newest;
     integer   bn;
@@ -76,44 +76,58 @@ module buffer_manager #(
     always @(posedge clock) begin
         newest_valid <= found_newest & ~reset;
         newest_buffer <= newest;
-        newest_frame <= frame[newest];
+        newest_frame <= frame[newest_buffer];
     end
 
+    // writer requests
+    // A start is decided over three cycles: the free buffers are registered,
+    // the choice is registered, and the buffer state is changed. Claims are
+    // closed from the cycle after the request until the change is made.
+    reg       decide_free = 1'b0;
+    reg       decide_choice = 1'b0;
+    reg       request_start = 1'b0;
+    reg       request_abort = 1'b0;
+    reg       choice_start = 1'b0;
+    reg       choice_abort = 1'b0;
+    reg       decided_start = 1'b0;
+    reg       decided_abort = 1'b0;
+    reg       decided_found = 1'b0;
+    reg [1:0] decided_buffer = 2'd0;
+    reg [2:0] free_buffers = 3'b000;
+
     // claims
-    // An engine requests five cycles after the buffer state it decided on.
-    // A claim is granted only when no buffer has changed in the last six
+    // An engine requests six cycles after the buffer state it decided on. A
+    // claim is granted only when no buffer has changed in the last seven
     // cycles and no writer decision is open, so the granted buffer is the
-    // one the engine saw.
-    reg        deciding = 1'b0;
+    // one the engine saw. The open flag is registered from the conditions
+    // that hold in the next cycle.
+    reg        claims_open = 1'b0;
     reg [5:0]  recent_change = 6'd0;
-    wire       claims_open = ~deciding & (recent_change == 6'd0) & newest_valid;
+    wire       taken = decided_start & decided_found;
     wire [REGIONS-1:0] claim_now = claim_request & ~claim_grant & {REGIONS{claims_open}};
 
     always @(posedge clock) begin
+        claims_open <= ~reset & (valid != 3'b000) & (recent_change == 6'd0) & ~taken & ~writer_complete
+                     & ~writer_start & ~writer_abort & ~decide_free & ~decide_choice;
         grant_buffer <= newest_buffer;
         grant_frame <= frame[newest_buffer];
         grant_height <= height[newest_buffer];
         claim_grant <= reset ? {REGIONS{1'b0}} : claim_now;
     end
 
-    // the writer takes an empty buffer first, then the oldest complete one,
-    // and claims of the same cycle go first
-    reg [2:0] free;
+    // the writer takes an empty buffer first, then the oldest complete one
     reg       found_choice;
     reg       choice_empty;
     reg [1:0] choice;
     integer   bc;
+    integer   bf;
 
     always @* begin
-        for (bc = 0; bc < 3; bc = bc + 1)
-            free[bc] = readers[bc] == {REGIONS{1'b0}}
-                    && !(claim_now != {REGIONS{1'b0}} && newest_buffer == bc[1:0])
-                    && !(writing && write_buffer == bc[1:0] && !writer_abort);
         found_choice = 1'b0;
         choice_empty = 1'b0;
         choice = 2'd0;
         for (bc = 0; bc < 3; bc = bc + 1)
-            if (free[bc]) begin
+            if (free_buffers[bc]) begin
                 if (!valid[bc]) begin
                     if (!choice_empty) begin
                         found_choice = 1'b1;
@@ -127,27 +141,38 @@ module buffer_manager #(
             end
     end
 
-    // writer requests are decided in one cycle and applied in the next
-    reg       decided_start = 1'b0;
-    reg       decided_abort = 1'b0;
-    reg       decided_found = 1'b0;
-    reg [1:0] decided_buffer = 2'd0;
-
+    // Readers can only leave a buffer while claims are closed, so the free
+    // set registered in the first cycle stays safe for the choice.
     always @(posedge clock) begin
-        decided_start <= writer_start & ~reset;
-        decided_abort <= writer_abort & writing & ~reset;
+        decide_free <= (writer_start | writer_abort) & ~reset;
+        decide_choice <= decide_free & ~reset;
+        request_start <= writer_start & ~reset;
+        request_abort <= writer_abort & writing & ~reset;
+        for (bf = 0; bf < 3; bf = bf + 1)
+            free_buffers[bf] <= readers[bf] == {REGIONS{1'b0}}
+                             && !(writing && write_buffer == bf[1:0] && !request_abort);
+        choice_start <= request_start & ~reset;
+        choice_abort <= request_abort & ~reset;
+        decided_start <= choice_start & ~reset;
+        decided_abort <= choice_abort & ~reset;
         decided_found <= found_choice;
         decided_buffer <= choice;
-        deciding <= (writer_start | writer_abort) & ~reset;
     end
 
     wire cut = decided_abort;
     wire refused = decided_start & ~decided_found;
-    wire taken = decided_start & decided_found;
 
     // buffer state
+    // The rank compare is registered, because the ranks and the buffer
+    // being written stay unchanged from the frame start to its end.
+    reg [2:0] newer_than_written = 3'b000;
     integer bs;
     integer rs;
+    integer bw;
+
+    always @(posedge clock)
+        for (bw = 0; bw < 3; bw = bw + 1)
+            newer_than_written[bw] <= rank[bw] > rank[write_buffer];
 
     always @(posedge clock) begin
         start_done <= decided_start;
@@ -198,7 +223,7 @@ module buffer_manager #(
                 height[write_buffer] <= writer_height;
                 frames_written <= frames_written + 32'd1;
                 for (bs = 0; bs < 3; bs = bs + 1)
-                    if (rank[bs] > rank[write_buffer])
+                    if (newer_than_written[bs])
                         rank[bs] <= rank[bs] - 2'd1;
                 rank[write_buffer] <= 2'd2;
             end
@@ -208,16 +233,27 @@ module buffer_manager #(
     // events
     // Two drops can come in one cycle (a cut frame and a refused start), and
     // several regions can skip one buffer. They leave one at a time, 8
-    // cycles apart, so a pulse crossing to the uplink never merges them.
+    // cycles apart, so a pulse crossing to the uplink never merges them. A
+    // refused start that comes with a cut is queued a cycle after it, and the
+    // room in the queue is registered, so a push depends on registers only.
     reg [31:0]        drop_queue [0:3];
     reg [1:0]         drop_head = 2'd0;
-    reg [1:0]         drop_tail = 2'd0;
+    reg [3:0]         drop_slot = 4'b0001;
     reg [2:0]         drop_count = 3'd0;
+    reg               drop_room = 1'b1;
+    reg               cut_waiting = 1'b0;
+    reg               refused_waiting = 1'b0;
+    reg [31:0]        cut_frame = 32'd0;
+    reg [31:0]        refused_frame = 32'd0;
     reg [3:0]         event_gap = 4'd0;
     reg               event_slot = 1'b1;
     reg [REGIONS-1:0] skip_pending = {REGIONS{1'b0}};
+    reg [REGIONS-1:0] skip_new = {REGIONS{1'b0}};
+    reg [REGIONS-1:0] skip_sent = {REGIONS{1'b0}};
+    reg [REGIONS-1:0] enabled_copy = {REGIONS{1'b0}};
     reg [2:0]         skip_choice;
     integer           j;
+    integer           e;
 
     always @* begin
         skip_choice = 3'd0;
@@ -226,20 +262,33 @@ module buffer_manager #(
                 skip_choice = j[2:0];
     end
 
-    wire       send_drop = event_slot & (drop_count != 3'd0);
-    wire       send_skip = event_slot & ~send_drop & (skip_pending != {REGIONS{1'b0}});
-    wire [2:0] drop_space = 3'd4 - drop_count + {2'd0, send_drop};
-    wire       push_cut = cut & (drop_space != 3'd0);
-    wire       push_refused = refused & (drop_space > {2'd0, push_cut});
+    wire        send_drop = event_slot & (drop_count != 3'd0);
+    wire        send_skip = event_slot & (drop_count == 3'd0) & (skip_pending != {REGIONS{1'b0}});
+    wire        push_drop = (cut_waiting | refused_waiting) & drop_room;
+    wire [31:0] push_frame = cut_waiting ? cut_frame : refused_frame;
+    wire [2:0]  drop_count_next = drop_count - {2'd0, send_drop} + {2'd0, push_drop};
+
+    always @(posedge clock) begin
+        enabled_copy <= region_enable;
+        if (!cut_waiting)
+            cut_frame <= frame[write_buffer];
+        if (!refused_waiting || !cut_waiting)
+            refused_frame <= frame_count;
+    end
 
     always @(posedge clock) begin
         frame_dropped <= 1'b0;
         region_skipped <= 1'b0;
         if (reset) begin
             drop_head <= 2'd0;
-            drop_tail <= 2'd0;
+            drop_slot <= 4'b0001;
             drop_count <= 3'd0;
+            drop_room <= 1'b1;
+            cut_waiting <= 1'b0;
+            refused_waiting <= 1'b0;
             skip_pending <= {REGIONS{1'b0}};
+            skip_new <= {REGIONS{1'b0}};
+            skip_sent <= {REGIONS{1'b0}};
             event_gap <= 4'd0;
             event_slot <= 1'b1;
         end else begin
@@ -254,12 +303,15 @@ module buffer_manager #(
                 event_gap <= 4'd8;
             end
 
-            if (push_cut)
-                drop_queue[drop_tail] <= frame[write_buffer];
-            if (push_refused)
-                drop_queue[drop_tail + {1'b0, push_cut}] <= frame_count;
-            drop_tail <= drop_tail + {1'b0, push_cut} + {1'b0, push_refused};
-            drop_count <= drop_count - {2'd0, send_drop} + {2'd0, push_cut} + {2'd0, push_refused};
+            cut_waiting <= cut;
+            refused_waiting <= refused | (refused_waiting & cut_waiting);
+            for (e = 0; e < 4; e = e + 1)
+                if (push_drop && drop_slot[e])
+                    drop_queue[e] <= push_frame;
+            if (push_drop)
+                drop_slot <= {drop_slot[2:0], drop_slot[3]};
+            drop_count <= drop_count_next;
+            drop_room <= drop_count_next != 3'd4;
 
             if (send_skip) begin
                 region_skipped <= 1'b1;
@@ -267,8 +319,12 @@ module buffer_manager #(
                 event_gap <= 4'd8;
             end
 
-            skip_pending <= (skip_pending & ~(send_skip ? {{(REGIONS-1){1'b0}}, 1'b1} << skip_choice : {REGIONS{1'b0}}))
-                          | (taken && valid[decided_buffer] ? region_enable & ~read_by[decided_buffer] : {REGIONS{1'b0}});
+            // A skip leaves the pending set a cycle after it is sent, which
+            // the event gap covers. The regions that lose a buffer are found
+            // in the cycle it is taken and join the set in the next.
+            skip_sent <= send_skip ? {{(REGIONS-1){1'b0}}, 1'b1} << skip_choice : {REGIONS{1'b0}};
+            skip_new <= taken && valid[decided_buffer] ? enabled_copy & ~read_by[decided_buffer] : {REGIONS{1'b0}};
+            skip_pending <= (skip_pending & ~skip_sent) | skip_new;
         end
     end
 

@@ -7,6 +7,7 @@ module frame_store (
     input  wire         corrected_pixel_line_start,
     input  wire         corrected_pixel_line_end,
     input  wire         corrected_pixel_frame_end,
+    input  wire         corrected_frame_error,
     input  wire [39:0]  corrected_pixel_data,
 
     input  wire         clock_sram,
@@ -79,6 +80,7 @@ module frame_store (
         .pixel_line_start(corrected_pixel_line_start),
         .pixel_line_end(corrected_pixel_line_end),
         .pixel_frame_end(corrected_pixel_frame_end),
+        .pixel_frame_error(corrected_frame_error),
         .pixel_data(corrected_pixel_data),
         .clock_sram(clock_sram),
         .reset_sram(reset_sram),

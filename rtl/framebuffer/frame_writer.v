@@ -7,6 +7,7 @@ module frame_writer (
     input  wire         pixel_line_start,
     input  wire         pixel_line_end,
     input  wire         pixel_frame_end,
+    input  wire         pixel_frame_error,
     input  wire [39:0]  pixel_data,
 
     input  wire         clock_sram,
@@ -38,8 +39,9 @@ module frame_writer (
 
     sync_bit #(.RESET_VALUE(1'b1)) sync_sensor_reset (.clock(clock_pixel), .in(reset_sensor), .out(sensor_in_reset));
 
+    // a frame end with a stream error is marked as a cut, so the frame is dropped
     wire sensor_cutting = sensor_in_reset | (sensor_hold != 5'd0);
-    wire beat_cut_mark = sensor_cutting | (input_cut & ~pixel_frame_start);
+    wire beat_cut_mark = sensor_cutting | (input_cut & ~pixel_frame_start) | (pixel_frame_end & pixel_frame_error);
 
     always @(posedge clock_pixel) begin
         if (sensor_in_reset)
@@ -63,11 +65,11 @@ module frame_writer (
 
     // pixel to SRAM crossing
     wire [44:0] fifo_beat;
-    wire        fifo_empty;
+    wire        unused_fifo_empty;
     wire        fifo_take;
     wire        beat_take;
     wire [4:0]  unused_write_level;
-    wire [4:0]  unused_read_level;
+    wire [4:0]  read_level;
     wire        unused_write_full;
 
     async_fifo #(.WIDTH(45), .DEPTH_LOG2(4)) pixel_fifo (
@@ -81,27 +83,62 @@ module frame_writer (
         .read_reset(reset_sram),
         .read_enable(fifo_take),
         .read_data(fifo_beat),
-        .read_empty(fifo_empty),
-        .read_level(unused_read_level)
+        .read_empty(unused_fifo_empty),
+        .read_level(read_level)
     );
 
     wire pixel_in_reset;
     sync_bit #(.RESET_VALUE(1'b1)) sync_pixel_reset (.clock(clock_sram), .in(reset_pixel), .out(pixel_in_reset));
 
-    // one staged beat, so that taking a beat depends on registers only
+    // two staged beats, so that the crossing is read on registers only
+    // Each beat carries its place in the group, counted as it leaves the
+    // crossing, so the group decode needs no logic after the stage.
     reg [44:0] beat = 45'd0;
+    reg [2:0]  beat_position = 3'd0;
     reg        beat_valid = 1'b0;
+    reg [44:0] spare = 45'd0;
+    reg [2:0]  spare_position = 3'd0;
+    reg        spare_valid = 1'b0;
+    reg [2:0]  load_position = 3'd0;
 
-    assign fifo_take = ~fifo_empty & (~beat_valid | beat_take);
+    wire [2:0] fifo_position = fifo_beat[41] ? 3'd0 : load_position;
+    wire       head_free = ~beat_valid | beat_take;
+
+    // The crossing is read on its level of the cycle before, which only
+    // its own reads can lower, so a beat is there whenever the level was two,
+    // or one with no read since. A flush that lowers it is seen here through
+    // pixel_in_reset within a cycle of the crossing, and the stage is
+    // flushed before such a beat can be taken.
+    reg [4:0] crossing_level = 5'd0;
+    reg       crossing_read = 1'b0;
+    wire      crossing_ready = crossing_level > 5'd1 | (crossing_level == 5'd1 & ~crossing_read);
+
+    assign fifo_take = crossing_ready & ~spare_valid;
+
+    always @(posedge clock_sram) begin
+        crossing_level <= read_level;
+        crossing_read <= fifo_take;
+    end
 
     always @(posedge clock_sram)
         if (reset_sram || pixel_in_reset) begin
             beat_valid <= 1'b0;
-        end else if (fifo_take) begin
-            beat <= fifo_beat;
-            beat_valid <= 1'b1;
-        end else if (beat_take) begin
-            beat_valid <= 1'b0;
+            spare_valid <= 1'b0;
+            load_position <= 3'd0;
+        end else begin
+            if (fifo_take)
+                load_position <= fifo_position + 3'd1;
+
+            if (head_free) begin
+                beat <= spare_valid ? spare : fifo_beat;
+                beat_position <= spare_valid ? spare_position : fifo_position;
+                beat_valid <= spare_valid | fifo_take;
+                spare_valid <= 1'b0;
+            end else if (fifo_take) begin
+                spare <= fifo_beat;
+                spare_position <= fifo_position;
+                spare_valid <= 1'b1;
+            end
         end
 
     wire [39:0] beat_pixels = beat[39:0];
@@ -115,12 +152,16 @@ module frame_writer (
     // Beats wait after a frame start until the buffer manager has chosen,
     // so no group of the new frame is stored before its buffer is known. A
     // frame cut while the choice is made is dropped once the choice is known.
+    // The line count and base move a cycle after the line end is taken,
+    // which is long before the first group of the next line is stored.
     reg         in_frame = 1'b0;
     reg         deciding = 1'b0;
     reg         cut_deciding = 1'b0;
     reg [11:0]  line = 12'd0;
     reg         line_full = 1'b0;
-    reg [8:0]   beat_index = 9'd0;
+    reg         line_step = 1'b0;
+    reg         frame_closing = 1'b0;
+    reg         closing_line_end = 1'b0;
     reg [20:0]  line_base = 21'd0;
     reg [20:0]  pair_offset = 21'd0;
     reg [119:0] group_low = 120'd0;
@@ -130,11 +171,14 @@ module frame_writer (
     reg [20:0]  pending_address [0:1];
     reg [159:0] pending_data [0:1];
 
-    wire [8:0] position = beat_line_start ? 9'd0 : beat_index;
-    wire       group_done = position[1:0] == 2'd3;
-    wire       group_bank = position[2];
+    wire       group_done = beat_position[1:0] == 2'd3;
+    wire       group_bank = beat_position[2];
 
-    assign beat_take = beat_valid & ~(group_done & pending[group_bank]) & ~pixel_in_reset & ~deciding;
+    // A beat is taken without looking at the bank slots. Groups for one bank
+    // are eight beats apart, so eight cycles at least, and a bank takes its
+    // group within six because the writer has priority and a read burst ends
+    // within four. The unit testbench checks that no group meets a busy slot.
+    assign beat_take = beat_valid & ~pixel_in_reset & ~deciding;
 
     wire        take_start = beat_take & beat_frame_start;
     wire [20:0] frame_base = start_buffer == 2'd0 ? 21'd0 : start_buffer == 2'd1 ? 21'd655360 : 21'd1310720;
@@ -142,6 +186,17 @@ module frame_writer (
     wire        store_group = beat_take & group_done & in_frame & ~beat_cut & ~line_full;
 
     integer k;
+
+    // A staged beat stays until it is taken and the next one has its own
+    // place, so each part of the group is copied while its beat waits.
+    always @(posedge clock_sram)
+        if (beat_valid)
+            case (beat_position[1:0])
+                2'd0: group_low[39:0] <= beat_pixels;
+                2'd1: group_low[79:40] <= beat_pixels;
+                2'd2: group_low[119:80] <= beat_pixels;
+                default: ;
+            endcase
 
     always @(posedge clock_sram) begin
         writer_start <= 1'b0;
@@ -151,7 +206,8 @@ module frame_writer (
             in_frame <= 1'b0;
             deciding <= 1'b0;
             cut_deciding <= 1'b0;
-            beat_index <= 9'd0;
+            line_step <= 1'b0;
+            frame_closing <= 1'b0;
         end else begin
             if (start_done) begin
                 deciding <= 1'b0;
@@ -163,11 +219,29 @@ module frame_writer (
                 cut_deciding <= 1'b1;
             end
 
+            // the height is worked out a cycle after the frame end is taken
+            frame_closing <= 1'b0;
+            if (frame_closing) begin
+                writer_complete <= 1'b1;
+                writer_height <= line_full ? 12'd2048 : line + {11'd0, closing_line_end};
+            end
+
+            line_step <= 1'b0;
+            if (line_step)
+                line_base <= line_base + 21'd320;
+            if (writer_start) begin
+                line <= 12'd0;
+                line_full <= 1'b0;
+            end else if (line_step) begin
+                line <= line + 12'd1;
+                if (line == 12'd2047)
+                    line_full <= 1'b1;
+            end
+
             if (pixel_in_reset) begin
                 if (in_frame)
                     writer_abort <= 1'b1;
                 in_frame <= 1'b0;
-                beat_index <= 9'd0;
             end else if (beat_take) begin
                 if (take_start) begin
                     writer_start <= 1'b1;
@@ -180,39 +254,32 @@ module frame_writer (
                     in_frame <= 1'b0;
                 end
 
-                beat_index <= position + 9'd1;
-                case (position[1:0])
-                    2'd0: group_low[39:0] <= beat_pixels;
-                    2'd1: group_low[79:40] <= beat_pixels;
-                    2'd2: group_low[119:80] <= beat_pixels;
-                    default: ;
-                endcase
-
                 if (group_done && group_bank)
                     pair_offset <= current_offset + 21'd5;
                 else if (beat_line_start)
                     pair_offset <= 21'd0;
 
-                if (take_start) begin
-                    line <= 12'd0;
-                    line_full <= 1'b0;
-                end else if (beat_line_end && in_frame) begin
-                    line_base <= line_base + 21'd320;
-                    line <= line + 12'd1;
-                    if (line == 12'd2047)
-                        line_full <= 1'b1;
-                end
+                line_step <= beat_line_end & in_frame;
 
                 if (beat_frame_end && in_frame && !beat_cut) begin
                     in_frame <= 1'b0;
-                    writer_complete <= 1'b1;
-                    writer_height <= line_full ? 12'd2048 : line + {11'd0, beat_line_end};
+                    frame_closing <= 1'b1;
+                    closing_line_end <= beat_line_end;
                 end
             end
         end
     end
 
     // bank hand-off
+    // An empty slot follows the group being formed, so the slot is loaded
+    // from its own flag and the store only sets that flag.
+    always @(posedge clock_sram)
+        for (k = 0; k < 2; k = k + 1)
+            if (!pending[k]) begin
+                pending_address[k] <= line_base + current_offset;
+                pending_data[k] <= {beat_pixels, group_low};
+            end
+
     always @(posedge clock_sram)
         if (reset_sram) begin
             pending <= 2'b00;
@@ -220,11 +287,8 @@ module frame_writer (
             for (k = 0; k < 2; k = k + 1)
                 if (write_accept[k])
                     pending[k] <= 1'b0;
-            if (store_group) begin
+            if (store_group)
                 pending[group_bank] <= 1'b1;
-                pending_address[group_bank] <= line_base + current_offset;
-                pending_data[group_bank] <= {beat_pixels, group_low};
-            end
         end
 
     assign write_valid = pending;

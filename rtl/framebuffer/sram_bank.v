@@ -32,90 +32,178 @@ module sram_bank #(
 );
 
     // burst state
+    // burst_ends is kept as a register, so the choice between the writer, the
+    // next read and the running burst depends on registers only
     reg         active = 1'b0;
+    reg         burst_ends = 1'b1;
     reg         burst_write = 1'b0;
     reg [2:0]   word = 3'd0;
     reg [20:0]  address = 21'd0;
     reg [159:0] data = 160'd0;
+    reg         write_burst = 1'b0;
     reg [2:0]   region = 3'd0;
     reg [9:0]   tag = 10'd0;
 
-    wire burst_ends = ~active | (word == 3'd4);
+    // next read
+    // The round robin loads one request into this register while a burst is
+    // running and accepts it at once, so a grant never waits on the engines.
+    reg         next_valid = 1'b0;
+    reg [20:0]  next_address = 21'd0;
+    reg [9:0]   next_tag = 10'd0;
+    reg [2:0]   next_region = 3'd0;
 
     // round robin over the readers, starting after the last one served
-    // The requests are registered and the choice is made from them a cycle
-    // later, so a grant depends on registers only. The mask of the readers
-    // after the last one served is registered too. Grants are at least five
-    // cycles apart and an engine moves its request only after an accept, so
-    // the mask and the choice have caught up before the next grant. A
-    // request that ends in reset may still be granted, and its words are
-    // ignored by the engine.
-    reg  [2:0]         last_served = 3'd7;
+    // The requests are registered twice before the choice. An engine moves
+    // its request in the second cycle after its accept, so the engine just
+    // loaded is masked out of the requests for four cycles, which still hold
+    // its old request. Loads are at least two cycles apart because the next
+    // read must start before another is loaded.
     reg  [REGIONS-1:0] requests_seen = {REGIONS{1'b0}};
+    reg  [REGIONS-1:0] eligible = {REGIONS{1'b0}};
+    reg  [REGIONS-1:0] loaded_1 = {REGIONS{1'b0}};
+    reg  [REGIONS-1:0] loaded_2 = {REGIONS{1'b0}};
+    reg  [REGIONS-1:0] loaded_3 = {REGIONS{1'b0}};
     reg  [REGIONS-1:0] after_last = {REGIONS{1'b0}};
-    wire [REGIONS-1:0] later = requests_seen & after_last;
-    wire [REGIONS-1:0] candidates = later != {REGIONS{1'b0}} ? later : requests_seen;
-    reg  [2:0]         first;
-    reg  [2:0]         chosen = 3'd0;
-    reg                any_request = 1'b0;
+    reg  [2:0]         last_served = 3'd7;
+    reg  [2:0]         chosen;
+    reg                chosen_valid = 1'b0;
+
+    // The choice is made one-hot: the lowest request after the last one
+    // served, or the lowest of all when there is none. Both searches run side
+    // by side, and the number of the engine is encoded from the register.
+    wire [REGIONS-1:0] later = eligible & after_last;
+    reg  [REGIONS-1:0] lowest_later;
+    reg  [REGIONS-1:0] lowest_any;
+    reg  [REGIONS-1:0] chosen_one = {REGIONS{1'b0}};
     integer            step;
 
     always @* begin
-        first = 3'd0;
-        for (step = REGIONS - 1; step >= 0; step = step - 1)
-            if (candidates[step])
-                first = step[2:0];
+        for (step = 0; step < REGIONS; step = step + 1) begin
+            lowest_later[step] = later[step] & ~|(later & ~({REGIONS{1'b1}} << step));
+            lowest_any[step] = eligible[step] & ~|(eligible & ~({REGIONS{1'b1}} << step));
+        end
     end
+
+    always @(posedge clock)
+        chosen_one <= later != {REGIONS{1'b0}} ? lowest_later : lowest_any;
+
+    integer bit_index;
+
+    always @* begin
+        chosen = 3'd0;
+        for (bit_index = 0; bit_index < REGIONS; bit_index = bit_index + 1)
+            if (chosen_one[bit_index])
+                chosen = chosen | bit_index[2:0];
+    end
+
+    wire               load = chosen_valid & ~next_valid;
+    wire [REGIONS-1:0] loaded = chosen_one & {REGIONS{load}};
 
     always @(posedge clock) begin
         requests_seen <= reset ? {REGIONS{1'b0}} : read_request;
+        eligible <= reset ? {REGIONS{1'b0}} : requests_seen & ~(loaded | loaded_1 | loaded_2 | loaded_3);
+        loaded_1 <= loaded;
+        loaded_2 <= loaded_1;
+        loaded_3 <= loaded_2;
         after_last <= ~({REGIONS{1'b1}} >> (REGIONS - 1 - last_served));
-        chosen <= first;
-        any_request <= |requests_seen & ~reset;
+        chosen_valid <= (eligible != {REGIONS{1'b0}}) & ~reset;
     end
 
-    wire start_write = burst_ends & write_valid;
-    wire start_read = burst_ends & ~write_valid & any_request;
+    // The addresses and tags are registered with the requests, so the
+    // choice between them reads local registers. An engine keeps its address
+    // from the cycle its moved request is seen until its next accept.
+    reg [REGIONS*21-1:0] addresses_seen = {(REGIONS*21){1'b0}};
+    reg [REGIONS*10-1:0] tags_seen = {(REGIONS*10){1'b0}};
 
-    // Accepts are registered to keep the engines' request logic off this
-    // path. An engine registers its accept again and moves its request in
-    // the third cycle after the grant, which reaches the choice of the next
-    // grant five cycles later with no cycle to spare.
+    always @(posedge clock) begin
+        addresses_seen <= read_address;
+        tags_seen <= read_tag;
+    end
+
+    // the next read register follows the choice while it is empty
+    reg [20:0] chosen_address;
+    reg [9:0]  chosen_tag;
+    integer    reader;
+
+    always @* begin
+        chosen_address = 21'd0;
+        chosen_tag = 10'd0;
+        for (reader = 0; reader < REGIONS; reader = reader + 1) begin
+            chosen_address = chosen_address | (addresses_seen[reader*21 +: 21] & {21{chosen_one[reader]}});
+            chosen_tag = chosen_tag | (tags_seen[reader*10 +: 10] & {10{chosen_one[reader]}});
+        end
+    end
+
+    always @(posedge clock)
+        if (!next_valid) begin
+            next_address <= chosen_address;
+            next_tag <= chosen_tag;
+            next_region <= chosen;
+        end
+
+    wire start_write = burst_ends & write_valid;
+    wire start_read = burst_ends & ~write_valid & next_valid;
+
     always @(posedge clock)
         if (reset) begin
             write_accept <= 1'b0;
             read_accept <= {REGIONS{1'b0}};
+            next_valid <= 1'b0;
+            last_served <= 3'd7;
         end else begin
             write_accept <= start_write;
-            read_accept <= start_read ? ({{(REGIONS-1){1'b0}}, 1'b1} << chosen) : {REGIONS{1'b0}};
+            read_accept <= loaded;
+            next_valid <= load | (next_valid & ~start_read);
+            if (load)
+                last_served <= chosen;
         end
 
+    // Every burst register loads at a burst boundary, which is a register,
+    // and the writer or the next read only select what it loads.
     always @(posedge clock)
         if (reset) begin
             active <= 1'b0;
+            burst_ends <= 1'b1;
             word <= 3'd0;
-            last_served <= 3'd7;
-        end else if (start_write) begin
-            active <= 1'b1;
-            burst_write <= 1'b1;
-            word <= 3'd0;
-            address <= write_address;
-            data <= write_data;
-        end else if (start_read) begin
-            active <= 1'b1;
-            burst_write <= 1'b0;
-            word <= 3'd0;
-            address <= read_address[chosen*21 +: 21];
-            region <= chosen;
-            tag <= read_tag[chosen*10 +: 10];
-            last_served <= chosen;
         end else if (burst_ends) begin
-            active <= 1'b0;
+            active <= write_valid | next_valid;
+            burst_ends <= ~(write_valid | next_valid);
+            burst_write <= write_valid;
+            word <= 3'd0;
+            address <= write_valid ? write_address : next_address;
+            region <= next_region;
+            tag <= next_tag;
         end else begin
+            burst_ends <= word == 3'd3;
             word <= word + 3'd1;
             address <= address + 21'd1;
-            data <= data >> 32;
         end
+
+    // The write data follows the writer's slot except during a write burst,
+    // so its 160 registers are enabled by two flags and not by the start.
+    // The slot is still full when the burst starts, because its accept comes
+    // a cycle later.
+    reg [31:0] command_data;
+
+    always @(posedge clock) begin
+        if (reset)
+            write_burst <= 1'b0;
+        else if (burst_ends)
+            write_burst <= write_valid;
+
+        if (!write_burst || burst_ends)
+            data <= write_data;
+    end
+
+    always @* begin
+        case (word)
+            3'd0: command_data = data[31:0];
+            3'd1: command_data = data[63:32];
+            3'd2: command_data = data[95:64];
+            3'd3: command_data = data[127:96];
+            default: command_data = data[159:128];
+        endcase
+    end
 
     wire [15:0] read_info;
 
@@ -126,7 +214,7 @@ module sram_bank #(
         .command_valid(active),
         .command_write(burst_write),
         .command_address(address),
-        .command_data(data[31:0]),
+        .command_data(command_data),
         .command_tag({region, tag, word}),
         .read_valid(return_valid),
         .read_tag(read_info),

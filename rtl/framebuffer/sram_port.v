@@ -37,15 +37,17 @@ module sram_port #(
     localparam DRIVE_STAGES = DATA_STAGES + ODDR_CYCLES;
     localparam READ_LATENCY = CONTROL_STAGES + 3 + IDDR_CYCLES + 2;
 
-    integer i;
+    integer address_step;
+    integer data_step;
+    integer tag_step;
 
     // address
     reg [20:0] address_stage [0:OUTPUT_STAGES-1];
 
     always @(posedge clock) begin
         address_stage[0] <= command_address;
-        for (i = 1; i < OUTPUT_STAGES; i = i + 1)
-            address_stage[i] <= address_stage[i-1];
+        for (address_step = 1; address_step < OUTPUT_STAGES; address_step = address_step + 1)
+            address_stage[address_step] <= address_stage[address_step-1];
     end
 
     // CE# and WE#
@@ -78,8 +80,8 @@ module sram_port #(
 
     always @(posedge clock) begin
         data_stage[0] <= command_data;
-        for (i = 1; i < DATA_STAGES; i = i + 1)
-            data_stage[i] <= data_stage[i-1];
+        for (data_step = 1; data_step < DATA_STAGES; data_step = data_step + 1)
+            data_stage[data_step] <= data_stage[data_step-1];
     end
 
     // output registers
@@ -134,8 +136,8 @@ module sram_port #(
 
     always @(posedge clock) begin
         tag_stage[0] <= command_tag;
-        for (i = 1; i < READ_LATENCY; i = i + 1)
-            tag_stage[i] <= tag_stage[i-1];
+        for (tag_step = 1; tag_step < READ_LATENCY; tag_step = tag_step + 1)
+            tag_stage[tag_step] <= tag_stage[tag_step-1];
     end
 
     always @(posedge clock)

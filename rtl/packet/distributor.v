@@ -64,7 +64,7 @@ module distributor #(
 
     localparam [7:0] MAXIMUM_PACKET_WORDS = 8'd165;
 
-    integer status_link, running_link, timer_link, cause_link, state_link, eligible_link, start_link_index, table_link, level_link, event_find_link, event_link;
+    integer status_link, running_link, timer_link, cause_link, state_link, eligible_link, start_link_index, table_link, check_link, compare_link, level_link, event_find_link, event_link;
 
     // link status, kept through packet-domain resets
     reg       status_fresh = 1'b1;
@@ -81,6 +81,10 @@ module distributor #(
     reg [39:0] holdoff_time = 40'd0;
     reg [7:0]  holdoff_running;
 
+    // A cause on a link that is not in use restarts its holdoff too, or an
+    // older timer could end before the grabber sees the new loss.
+    wire [7:0] holdoff_start = take_down | {8{link_domain_reset}} | tx_fault | ~link_enable;
+
     always @(posedge clock) begin
         tick <= tick_count == MICROSECOND_CYCLES[6:0] - 7'd1;
         tick_count <= (tick_count == MICROSECOND_CYCLES[6:0] - 7'd1) ? 7'd0 : tick_count + 1'b1;
@@ -94,7 +98,7 @@ module distributor #(
         for (timer_link = 0; timer_link < 8; timer_link = timer_link + 1)
             if (power_up)
                 holdoff_time[5*timer_link +: 5] <= 5'd0;
-            else if (take_down[timer_link])
+            else if (holdoff_start[timer_link])
                 holdoff_time[5*timer_link +: 5] <= HOLDOFF_MICROSECONDS[4:0];
             else if (tick && holdoff_running[timer_link])
                 holdoff_time[5*timer_link +: 5] <= holdoff_time[5*timer_link +: 5] - 1'b1;
@@ -108,7 +112,7 @@ module distributor #(
         end else if (uplink_down) begin
             status_fresh <= 1'b0;
             reported <= 8'd0;
-            holdoff <= holdoff | take_down;
+            holdoff <= holdoff | holdoff_start;
         end else begin
             // the first report after a status_link goes down may predate the loss
             if (status_received) begin
@@ -123,7 +127,7 @@ module distributor #(
                     end
             end
             for (status_link = 0; status_link < 8; status_link = status_link + 1)
-                if (take_down[status_link]) begin
+                if (holdoff_start[status_link]) begin
 `ifndef PLANT_NO_HOLDOFF
                     holdoff[status_link] <= 1'b1;
 `endif
@@ -135,7 +139,13 @@ module distributor #(
     // detection causes, registered
     reg [23:0] cause = 24'd0;
     reg [7:0]  cause_active = 8'd0;
+    reg [7:0]  cause_active_next;
     reg [7:0]  may_join = 8'd0;
+
+    always @(*)
+        for (cause_link = 0; cause_link < 8; cause_link = cause_link + 1)
+            cause_active_next[cause_link] = link_domain_reset || (cause_link == 0 && (uplink_down || los_0)) ||
+                                            tx_fault[cause_link] || !link_enable[cause_link] || report_lost[cause_link];
 
     always @(posedge clock)
         for (cause_link = 0; cause_link < 8; cause_link = cause_link + 1) begin
@@ -153,16 +163,13 @@ module distributor #(
                 cause[3*cause_link +: 3] <= CAUSE_REPORT;
             else
                 cause[3*cause_link +: 3] <= 3'd0;
-            cause_active[cause_link] <= link_domain_reset || (cause_link == 0 && (uplink_down || los_0)) ||
-                                        tx_fault[cause_link] || !link_enable[cause_link] || report_lost[cause_link];
+            cause_active[cause_link] <= cause_active_next[cause_link];
             may_join[cause_link] <= status_fresh && reported[cause_link] && !holdoff[cause_link] &&
                                     !link_domain_reset && !(cause_link == 0 && (uplink_down || los_0)) &&
                                     !tx_fault[cause_link] && link_enable[cause_link] && !report_lost[cause_link];
         end
 
-    // link states, with each state also decoded into its own register
-    reg [23:0] state = {8{STATE_DOWN}};
-    reg [23:0] state_next;
+    // link states, one-hot per link, with the groups the logic tests
     reg [7:0]  is_up = 8'd0;
     reg [7:0]  in_use = 8'd0;
     reg [7:0]  is_ready = 8'd0;
@@ -170,30 +177,42 @@ module distributor #(
     reg [7:0]  awaiting_replay = 8'd0;
     reg [7:0]  is_replaying = 8'd0;
     reg [7:0]  is_joining = 8'd0;
-    reg [7:0]  staying_up;
-    reg [7:0]  leaving_up;
 
     always @(*)
-        for (state_link = 0; state_link < 8; state_link = state_link + 1) begin
+        for (state_link = 0; state_link < 8; state_link = state_link + 1)
             take_down[state_link] = !reset && (in_use[state_link] || is_ready[state_link]) && cause_active[state_link];
-            staying_up[state_link] = in_use[state_link] && !take_down[state_link];
-            leaving_up[state_link] = in_use[state_link] && take_down[state_link];
-        end
 
     assign links_up = is_up;
 
     // Waiting for a frame boundary with no link in use would never end, so
     // every ready link joins at once, and with none ready everything is
-    // flushed and a new epoch opens.
-    wire ready_left = |(is_ready & ~take_down);
-    wire no_link_up = staying_up == 8'd0;
-    wire flush_all = (leaving_up != 8'd0) && no_link_up && !ready_left;
+    // flushed and a new epoch opens. The use and cause of every link are
+    // combined into registers beside the state registers, so the flush starts
+    // two LUTs from flip-flops. These registers ignore reset, so flush_all is
+    // gated with it, as take_down is.
+    reg [7:0] keeps_use = 8'd0;
+    reg [7:0] loses_use = 8'd0;
+    reg [7:0] ready_kept = 8'd0;
+
+    wire ready_left = |ready_kept;
+    wire no_link_up = keeps_use == 8'd0;
+    wire flush_all = !reset && (loses_use != 8'd0) && no_link_up && !ready_left;
     wire join_at_once = no_link_up && ready_left;
+
+`ifndef SYNTHESIS
+    always @(posedge clock)
+        if (!reset && (keeps_use != (in_use & ~take_down) || loses_use != (in_use & take_down) ||
+                       ready_kept != (is_ready & ~take_down))) begin
+            $display("FAIL distributor use registers out of step with the state decodes");
+            $finish;
+        end
+`endif
 
     // writer, one packet at a time from the replay or the framer
     reg       writing = 1'b0;
     reg       writing_replay = 1'b0;
     reg [2:0] target = 3'd0;
+    reg [7:0] target_select = 8'd0;
     reg [2:0] settle = 3'd0;
     reg       discarding = 1'b0;
     reg [7:0] recent_write = 8'd0;
@@ -202,6 +221,7 @@ module distributor #(
     // replay engine
     reg        engine_active = 1'b0;
     reg [2:0]  engine_link = 3'd0;
+    reg [7:0]  engine_select = 8'd0;
     reg [10:0] issue_pointer = 11'd0;
     reg [10:0] end_pointer = 11'd0;
     reg [3:0]  inflight = 4'd0;
@@ -212,10 +232,17 @@ module distributor #(
     reg [3:0]  fifo_count = 4'd0;
 
     wire [71:0] fifo_head = fifo_memory[fifo_read];
+
+    // The start flag of the head is also kept in flip-flops beside the
+    // distributor, because the fifo ram is placed near the link buffers.
+    reg  [7:0]  fifo_starts = 8'd0;
+    reg         head_start = 1'b0;
     wire        fifo_empty = fifo_count == 4'd0;
-    wire        replay_waiting = engine_active && !fifo_empty && fifo_head[71];
+    // Both sources of a placement are registered from their next values,
+    // so the placement and the joins start one LUT from flip-flops.
+    reg         replay_waiting = 1'b0;
+    reg         any_draining = 1'b0;
     wire        replay_pop = writing && writing_replay && !fifo_empty;
-    wire        any_draining = is_draining != 8'd0;
     wire        frame_waiting = frame_valid && frame_start && !discarding && !any_draining;
     wire        source_replay = replay_waiting;
 
@@ -272,13 +299,19 @@ module distributor #(
 
     reg       choice_valid = 1'b0;
     reg [2:0] choice = 3'd0;
+    reg [7:0] choice_select = 8'd1;
+    reg [2:0] choice_next;
+
+    always @(*)
+        if (half_eligible_low && (!half_eligible_high || low_over_high))
+            choice_next = low_first ? pair_index[2:0] : pair_index[5:3];
+        else
+            choice_next = high_first ? pair_index[8:6] : pair_index[11:9];
 
     always @(posedge clock) begin
         choice_valid <= half_eligible_low | half_eligible_high;
-        if (half_eligible_low && (!half_eligible_high || low_over_high))
-            choice <= low_first ? pair_index[2:0] : pair_index[5:3];
-        else
-            choice <= high_first ? pair_index[8:6] : pair_index[11:9];
+        choice <= choice_next;
+        choice_select <= 8'd1 << choice_next;
     end
 
     // The choice pipeline runs on free counts that trail the buffer writes
@@ -286,46 +319,75 @@ module distributor #(
     // source before it is placed and never overfills the link written just
     // before. The chosen link must still be up when the packet is placed.
     wire source_request = source_replay || frame_waiting;
-    wire place = !writing && source_request && settle == 3'd5 && choice_valid &&
-                 links_up[choice] && !flush_all;
+    // A ready link with no take-down leaves flush_all low, so the state
+    // table uses the placement without it.
+    wire place_candidate = !writing && source_request && settle == 3'd5 && choice_valid &&
+                           (links_up & choice_select) != 8'd0;
+    wire place = place_candidate && !flush_all;
 `ifdef PLANT_JOIN_MID_FRAME
-    wire place_opens_frame = place && !source_replay;
+    wire place_opens_candidate = place_candidate && !source_replay;
 `else
-    wire place_opens_frame = place && !source_replay && frame_opens;
+    wire place_opens_candidate = place_candidate && !source_replay && frame_opens;
 `endif
 
     // replay start, lowest draining link first once nothing more is written to it
     // The start is registered, so it is checked again against the state.
     reg [7:0] drain_done;
-    reg       start_found = 1'b0;
     reg [2:0] start_link = 3'd0;
+    reg [7:0] start_select = 8'd0;
 
     always @(*)
         for (start_link_index = 0; start_link_index < 8; start_link_index = start_link_index + 1)
             drain_done[start_link_index] = awaiting_replay[start_link_index] &&
-                                           !(writing && target == start_link_index[2:0]) &&
+                                           !(writing && target_select[start_link_index]) &&
                                            !recent_write[start_link_index] && !older_write[start_link_index] &&
                                            !buffer_write[start_link_index];
 
     always @(posedge clock) begin
-        start_found <= drain_done != 8'd0;
         start_link <= drain_done[0] ? 3'd0 : drain_done[1] ? 3'd1 : drain_done[2] ? 3'd2 : drain_done[3] ? 3'd3 :
                       drain_done[4] ? 3'd4 : drain_done[5] ? 3'd5 : drain_done[6] ? 3'd6 : 3'd7;
+        start_select <= drain_done & ~(drain_done << 1) & ~(drain_done << 2) & ~(drain_done << 3) &
+                        ~(drain_done << 4) & ~(drain_done << 5) & ~(drain_done << 6) & ~(drain_done << 7);
     end
 
-    wire engine_start = !engine_active && start_found && !flush_all &&
-                        awaiting_replay[start_link] && !(writing && target == start_link);
+    // start without the flush, formed per link for the state table, where
+    // the flush is tested first
+    wire [7:0] start_ready = {8{!engine_active}} & start_select & awaiting_replay &
+                             ~({8{writing}} & target_select);
+    wire engine_start = (start_ready != 8'd0) && !flush_all;
     // registered, so an abandoned replay may read a few more words that are then cleared
     reg engine_source_lost = 1'b0;
 
     always @(posedge clock)
-        engine_source_lost <= engine_active && !engine_start && !is_replaying[engine_link];
-    wire issue_done = issue_pointer == end_pointer;
+        engine_source_lost <= engine_active && !engine_start && (is_replaying & engine_select) == 8'd0;
+
+    // The words left to issue are counted down beside the pointers, so the
+    // end of the issue is a register rather than an 11-bit compare.
+    reg [10:0] issue_left = 11'd0;
+    reg        issue_done = 1'b1;
     wire engine_finish = engine_active && !engine_source_lost && issue_done && inflight == 4'd0 &&
                          fifo_empty && !(writing && writing_replay);
     wire engine_abandon = engine_active && engine_source_lost && !(writing && writing_replay);
-    wire issue = engine_active && !engine_abandon && !issue_done &&
-                 ({1'b0, fifo_count} + {1'b0, inflight}) < 5'd7;
+    // The room test reads a table indexed by the count and the in-flight
+    // shift register, which keeps it in LUTs rather than two carry chains.
+    function [255:0] room_table(input unused);
+        integer count;
+        integer flight;
+        begin
+            room_table = 256'd0;
+            for (count = 0; count < 16; count = count + 1)
+                for (flight = 0; flight < 16; flight = flight + 1)
+                    room_table[16*count + flight] = count + flight < 7;
+        end
+    endfunction
+
+    localparam [255:0] ROOM = room_table(1'b0);
+
+    wire issue = engine_active && !engine_abandon && !issue_done && ROOM[{fifo_count, inflight}];
+    wire [2:0] read_next = fifo_read + {2'd0, replay_pop};
+    wire       head_start_next = (inflight[3] && fifo_write == read_next) ? returned_entry[71] : fifo_starts[read_next];
+    wire [3:0] count_next = fifo_count + {3'd0, inflight[3]} - {3'd0, replay_pop};
+    wire       active_next = engine_start || (engine_active && !engine_finish);
 
     always @(posedge clock) begin
         replay_enable <= 8'd0;
@@ -335,12 +397,17 @@ module distributor #(
             fifo_write <= 3'd0;
             fifo_read <= 3'd0;
             fifo_count <= 4'd0;
+            head_start <= 1'b0;
+            replay_waiting <= 1'b0;
         end else begin
             if (engine_start) begin
                 engine_active <= 1'b1;
                 engine_link <= start_link;
+                engine_select <= start_select;
                 issue_pointer <= free_pointers[11*start_link +: 11];
                 end_pointer <= committed_pointers[11*start_link +: 11];
+                issue_left <= committed_pointers[11*start_link +: 11] - free_pointers[11*start_link +: 11];
+                issue_done <= committed_pointers[11*start_link +: 11] == free_pointers[11*start_link +: 11];
             end else if (engine_finish) begin
                 engine_active <= 1'b0;
             end
@@ -350,16 +417,21 @@ module distributor #(
                 replay_enable[engine_link] <= 1'b1;
                 replay_address <= issue_pointer[9:0];
                 issue_pointer <= issue_pointer + 1'b1;
+                issue_left <= issue_left - 1'b1;
+                issue_done <= issue_left == 11'd1;
             end
             inflight <= {inflight[2:0], issue};
             returned_entry <= replay_entries[72*engine_link +: 72];
             if (inflight[3]) begin
                 fifo_memory[fifo_write] <= returned_entry;
+                fifo_starts[fifo_write] <= returned_entry[71];
                 fifo_write <= fifo_write + 1'b1;
             end
             if (replay_pop)
                 fifo_read <= fifo_read + 1'b1;
-            fifo_count <= fifo_count + {3'd0, inflight[3]} - {3'd0, replay_pop};
+            head_start <= head_start_next;
+            replay_waiting <= active_next && count_next != 4'd0 && head_start_next;
+            fifo_count <= count_next;
         end
     end
 
@@ -389,6 +461,7 @@ module distributor #(
                     writing <= 1'b1;
                     writing_replay <= source_replay;
                     target <= choice;
+                    target_select <= choice_select;
                 end
             end else if (writing_replay) begin
                 if (!fifo_empty) begin
@@ -415,63 +488,139 @@ module distributor #(
     reg [7:0] pending_up = 8'd0;
     reg [23:0] pending_cause = 24'd0;
 
+    // The table is held one-hot per link, so every state register is loaded
+    // from a sum of its transitions.
+    reg [7:0] is_flushing = 8'd0;
+    reg [7:0] is_down = 8'hFF;
+    reg [7:0] flushed;
+    reg [7:0] finishing;
+    reg [7:0] next_up;
+    reg [7:0] next_joining;
+    reg [7:0] next_ready;
+    reg [7:0] next_draining;
+    reg [7:0] next_replaying;
+    reg [7:0] next_flushing;
+    reg [7:0] next_down;
+    wire      joins = join_at_once || place_opens_candidate;
+
+    always @(*)
+        for (table_link = 0; table_link < 8; table_link = table_link + 1) begin
+            flushed[table_link] = free_pointers[11*table_link +: 11] == write_pointers[11*table_link +: 11] &&
+                                  !use_acknowledged[table_link] && !(writing && target_select[table_link]) &&
+                                  !recent_write[table_link] && !buffer_write[table_link];
+            finishing[table_link] = engine_finish && engine_select[table_link];
+        end
+
     always @(*) begin
-        state_next = state;
+        next_up = (is_up | (is_joining & use_acknowledged)) & ~take_down;
+        next_joining = (is_ready & {8{joins}} | is_joining & ~use_acknowledged) & ~take_down;
+        next_ready = is_down & may_join | is_ready & ~take_down & ~{8{joins}};
+        next_draining = (is_up & take_down | awaiting_replay & ~start_ready) & ~{8{flush_all}};
+        next_replaying = (awaiting_replay & start_ready | is_replaying & ~finishing) & ~{8{flush_all}};
+        next_flushing = is_up & take_down & {8{flush_all}} | awaiting_replay & {8{flush_all}} |
+                        is_replaying & ({8{flush_all}} | finishing) | is_flushing & ~flushed | is_joining & take_down;
+        next_down = is_flushing & flushed | is_down & ~may_join | is_ready & take_down;
         if (reset) begin
-            for (table_link = 0; table_link < 8; table_link = table_link + 1)
-                state_next[3*table_link +: 3] = may_join[table_link] ? STATE_JOINING : STATE_DOWN;
-        end else begin
-            for (table_link = 0; table_link < 8; table_link = table_link + 1)
-                case (state[3*table_link +: 3])
-                    STATE_UP:
-                        if (take_down[table_link])
-                            state_next[3*table_link +: 3] = flush_all ? STATE_FLUSHING : STATE_DRAINING;
-                    STATE_DRAINING:
-                        if (flush_all)
-                            state_next[3*table_link +: 3] = STATE_FLUSHING;
-                        else if (engine_start && start_link == table_link[2:0])
-                            state_next[3*table_link +: 3] = STATE_REPLAYING;
-                    STATE_REPLAYING:
-                        if (flush_all || (engine_finish && engine_link == table_link[2:0]))
-                            state_next[3*table_link +: 3] = STATE_FLUSHING;
-                    STATE_FLUSHING:
-                        if (free_pointers[11*table_link +: 11] == write_pointers[11*table_link +: 11] &&
-                                !use_acknowledged[table_link] && !(writing && target == table_link[2:0]) &&
-                                !recent_write[table_link] && !buffer_write[table_link])
-                            state_next[3*table_link +: 3] = STATE_DOWN;
-                    STATE_DOWN:
-                        if (may_join[table_link])
-                            state_next[3*table_link +: 3] = STATE_READY;
-                    STATE_READY:
-                        if (take_down[table_link])
-                            state_next[3*table_link +: 3] = STATE_DOWN;
-                        else if (join_at_once || place_opens_frame)
-                            state_next[3*table_link +: 3] = STATE_JOINING;
-                    STATE_JOINING:
-                        if (take_down[table_link])
-                            state_next[3*table_link +: 3] = STATE_FLUSHING;
-                        else if (use_acknowledged[table_link])
-                            state_next[3*table_link +: 3] = STATE_UP;
-                    default:
-                        state_next[3*table_link +: 3] = STATE_DOWN;
-                endcase
+            next_up = 8'd0;
+            next_joining = may_join;
+            next_ready = 8'd0;
+            next_draining = 8'd0;
+            next_replaying = 8'd0;
+            next_flushing = 8'd0;
+            next_down = ~may_join;
         end
     end
 
     always @(posedge clock) begin
         framer_flush <= !reset && flush_all;
-        state <= state_next;
-        for (table_link = 0; table_link < 8; table_link = table_link + 1) begin
-            is_up[table_link] <= state_next[3*table_link +: 3] == STATE_UP;
-            in_use[table_link] <= state_next[3*table_link +: 3] == STATE_UP || state_next[3*table_link +: 3] == STATE_JOINING;
-            is_ready[table_link] <= state_next[3*table_link +: 3] == STATE_READY;
-            is_draining[table_link] <= state_next[3*table_link +: 3] == STATE_DRAINING ||
-                                       state_next[3*table_link +: 3] == STATE_REPLAYING;
-            awaiting_replay[table_link] <= state_next[3*table_link +: 3] == STATE_DRAINING;
-            is_replaying[table_link] <= state_next[3*table_link +: 3] == STATE_REPLAYING;
-            is_joining[table_link] <= state_next[3*table_link +: 3] == STATE_JOINING;
+        is_up <= next_up;
+        is_joining <= next_joining;
+        is_ready <= next_ready;
+        awaiting_replay <= next_draining;
+        is_replaying <= next_replaying;
+        is_flushing <= next_flushing;
+        is_down <= next_down;
+        in_use <= next_up | next_joining;
+        is_draining <= next_draining | next_replaying;
+        any_draining <= (next_draining | next_replaying) != 8'd0;
+        keeps_use <= (next_up | next_joining) & ~cause_active_next;
+        loses_use <= (next_up | next_joining) & cause_active_next;
+        ready_kept <= next_ready & ~cause_active_next;
+    end
+
+`ifndef SYNTHESIS
+    always @(posedge clock)
+        if (choice_select != 8'd1 << choice || any_draining != (is_draining != 8'd0) ||
+                replay_waiting != (engine_active && !fifo_empty && fifo_head[71]) ||
+                (engine_active && (issue_done != (issue_pointer == end_pointer) ||
+                                   engine_select != 8'd1 << engine_link ||
+                                   (!fifo_empty && head_start != fifo_head[71])))) begin
+            $display("FAIL distributor choice, replay or draining flags out of step");
+            $finish;
+        end
+
+    // the state table as written, checked against the one-hot registers
+    reg [23:0] state = {8{STATE_DOWN}};
+    reg [23:0] state_next;
+
+    always @(*) begin
+        state_next = state;
+        if (reset) begin
+            for (check_link = 0; check_link < 8; check_link = check_link + 1)
+                state_next[3*check_link +: 3] = may_join[check_link] ? STATE_JOINING : STATE_DOWN;
+        end else begin
+            for (check_link = 0; check_link < 8; check_link = check_link + 1)
+                case (state[3*check_link +: 3])
+                    STATE_UP:
+                        if (take_down[check_link])
+                            state_next[3*check_link +: 3] = flush_all ? STATE_FLUSHING : STATE_DRAINING;
+                    STATE_DRAINING:
+                        if (flush_all)
+                            state_next[3*check_link +: 3] = STATE_FLUSHING;
+                        else if (engine_start && start_link == check_link[2:0])
+                            state_next[3*check_link +: 3] = STATE_REPLAYING;
+                    STATE_REPLAYING:
+                        if (flush_all || (engine_finish && engine_link == check_link[2:0]))
+                            state_next[3*check_link +: 3] = STATE_FLUSHING;
+                    STATE_FLUSHING:
+                        if (free_pointers[11*check_link +: 11] == write_pointers[11*check_link +: 11] &&
+                                !use_acknowledged[check_link] && !(writing && target == check_link[2:0]) &&
+                                !recent_write[check_link] && !buffer_write[check_link])
+                            state_next[3*check_link +: 3] = STATE_DOWN;
+                    STATE_DOWN:
+                        if (may_join[check_link])
+                            state_next[3*check_link +: 3] = STATE_READY;
+                    STATE_READY:
+                        if (take_down[check_link])
+                            state_next[3*check_link +: 3] = STATE_DOWN;
+                        else if (join_at_once || (place_opens_candidate && !flush_all))
+                            state_next[3*check_link +: 3] = STATE_JOINING;
+                    STATE_JOINING:
+                        if (take_down[check_link])
+                            state_next[3*check_link +: 3] = STATE_FLUSHING;
+                        else if (use_acknowledged[check_link])
+                            state_next[3*check_link +: 3] = STATE_UP;
+                    default:
+                        state_next[3*check_link +: 3] = STATE_DOWN;
+                endcase
         end
     end
+
+    always @(posedge clock) begin
+        state <= state_next;
+        for (compare_link = 0; compare_link < 8; compare_link = compare_link + 1) begin
+            if ({is_joining[compare_link], is_ready[compare_link], is_down[compare_link], is_flushing[compare_link],
+                 is_replaying[compare_link], awaiting_replay[compare_link], is_up[compare_link]} !=
+                    7'd1 << state[3*compare_link +: 3] ||
+                    in_use[compare_link] != (is_up[compare_link] | is_joining[compare_link]) ||
+                    is_draining[compare_link] != (awaiting_replay[compare_link] | is_replaying[compare_link])) begin
+                $display("FAIL distributor link %0d one-hot state out of step with state %0d", compare_link,
+                         state[3*compare_link +: 3]);
+                $finish;
+            end
+        end
+    end
+`endif
 
     always @(posedge clock)
         for (level_link = 0; level_link < 8; level_link = level_link + 1) begin

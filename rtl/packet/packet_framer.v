@@ -99,8 +99,8 @@ module packet_framer (
     reg [2:0]  source = 3'd0;
     reg [7:0]  source_select = 8'd1;
     reg [7:0]  beat_index = 8'd0;
-    reg [7:0]  final_beat = 8'd0;
-    reg [7:0]  payload_beats = 8'd0;
+    reg [7:0]  final_before = 8'd0;
+    reg [7:0]  payload_left = 8'd0;
     reg [2:0]  payload_tail = 3'd0;
     reg [2:0]  packet_tail = 3'd0;
     reg [7:0]  length_words = 8'd0;
@@ -110,14 +110,16 @@ module packet_framer (
     reg [63:0] payload_first = 64'd0;
     reg [63:0] payload_second = 64'd0;
 
-    // output fifo occupancy
+    // The space flag is registered and counts no beat as read, so it can
+    // stay low a cycle too long but never admits a beat without room. Three
+    // beats (issued, issue stage, staged) are in flight behind it.
     reg [4:0] fifo_count = 5'd0;
-    wire space = fifo_count < FIFO_DEPTH - 2;
+    reg       space = 1'b1;
 
     // After a flush the rest of the frame in flight is taken from the region
     // engines and dropped before it is numbered, and a frame-dropped event is
-    // sent first in the new epoch. The compare is registered, so a stream is
-    // offered one cycle after its header appears.
+    // sent first in the new epoch. The compare and the round robin pick are
+    // registered, so a stream is offered two cycles after its header appears.
     reg        frame_seen = 1'b0;
     reg        frame_in_flight = 1'b0;
     reg [31:0] last_frame = 32'd0;
@@ -137,26 +139,49 @@ module packet_framer (
             stream_drop[region] <= drop_active && stream_frame[32*region +: 32] == dropped_frame;
         end
 
+    // A header stays valid until its last beat is taken, so header_seen
+    // alone marks a waiting stream and the choice starts at registers.
+`ifndef SYNTHESIS
+    always @(posedge clock)
+        if (!reset && (header_seen & ~stream_header_valid) != 8'd0) begin
+            $display("FAIL framer stream header %b dropped before its last beat", header_seen & ~stream_header_valid);
+            $finish;
+        end
+`endif
+
     // Source choice, round robin. The streams above the last one chosen are
     // kept as a mask, so the choice is the lowest request above it, or else
     // the lowest request.
     reg  [7:0] above_last = 8'd0;
-    wire [7:0] stream_request = stream_header_valid & header_seen & {8{stream_enable}};
+    wire [7:0] stream_request = header_seen & {8{stream_enable}};
     wire [7:0] request_above = stream_request & above_last;
     wire [7:0] request_first = (request_above != 8'd0) ? request_above : stream_request;
-    wire       stream_found = stream_request != 8'd0;
-    reg  [7:0] pick_one_hot;
-    reg  [7:0] below_pick;
-    reg  [2:0] stream_pick;
+    reg  [7:0] round_one_hot;
+    reg  [7:0] round_below;
     integer i;
 
     always @(*) begin
-        below_pick[0] = 1'b0;
+        round_below[0] = 1'b0;
         for (i = 1; i < 8; i = i + 1)
-            below_pick[i] = |(request_first & ~(8'hFF << i));
-        pick_one_hot = request_first & ~below_pick;
-        stream_pick = {|pick_one_hot[7:4], pick_one_hot[7] | pick_one_hot[6] | pick_one_hot[3] | pick_one_hot[2],
-                       pick_one_hot[7] | pick_one_hot[5] | pick_one_hot[3] | pick_one_hot[1]};
+            round_below[i] = |(request_first & ~(8'hFF << i));
+        round_one_hot = request_first & ~round_below;
+    end
+
+    // The pick is registered, a cycle behind the requests, and is used only
+    // while its stream still requests. The mask changes only with a choice,
+    // and no choice follows another in the next cycle, so a pick never uses
+    // a stale mask.
+    reg  [7:0] pick_one_hot = 8'd0;
+    reg  [7:0] below_pick = 8'd0;
+    reg  [2:0] stream_pick = 3'd0;
+    wire       stream_found = (pick_one_hot & stream_request) != 8'd0;
+
+    always @(posedge clock) begin
+        pick_one_hot <= round_one_hot;
+        below_pick <= round_below;
+        stream_pick <= {|round_one_hot[7:4],
+                        round_one_hot[7] | round_one_hot[6] | round_one_hot[3] | round_one_hot[2],
+                        round_one_hot[7] | round_one_hot[5] | round_one_hot[3] | round_one_hot[1]};
     end
 
     // The choice, the header fields and the lengths take one cycle each to
@@ -176,6 +201,7 @@ module packet_framer (
 `ifndef SYNTHESIS
     // the mask must pick as a search from the last stream chosen would
     reg [2:0] last_stream = 3'd7;
+    reg [7:0] request_before = 8'd0;
     reg [2:0] search_pick;
     reg       search_found;
     integer   step;
@@ -184,14 +210,15 @@ module packet_framer (
         search_pick = 3'd0;
         search_found = 1'b0;
         for (step = 1; step <= 8; step = step + 1)
-            if (!search_found && stream_request[last_stream + step[2:0]]) begin
+            if (!search_found && request_before[last_stream + step[2:0]]) begin
                 search_found = 1'b1;
                 search_pick = last_stream + step[2:0];
             end
     end
 
     always @(posedge clock) begin
-        if (stream_found && search_pick != stream_pick) begin
+        request_before <= stream_request;
+        if (choose && stream_found && search_pick != stream_pick) begin
             $display("FAIL framer picks stream %0d, round robin gives %0d", stream_pick, search_pick);
             $finish;
         end
@@ -300,20 +327,24 @@ module packet_framer (
 
     always @(posedge clock)
         if (setup_lengths) begin
-            payload_beats <= payload_bytes[10:3] + {7'd0, payload_bytes[2:0] != 3'd0};
             payload_tail <= payload_bytes[2:0];
             packet_tail <= padded_bytes[2:0];
-            final_beat <= padded_beats + 8'd3;
+            final_before <= padded_beats + 8'd2;
             length_words <= frame_words + 8'd4;
             fcs_shift <= 3'd0 - padded_bytes[2:0];
         end
 
-    // beat generation
-    wire [7:0]  payload_index = beat_index - 8'd4;
-    wire        in_payload = beat_index[7:2] != 6'd0;
-    wire        payload_beat = in_payload && (payload_index < payload_beats);
-    wire        payload_final = payload_index == payload_beats - 1'b1;
-    wire        from_stream = (kind == KIND_STREAM) && in_payload && !stream_done;
+    // beat generation, with the beat position flags kept in registers
+    wire [7:0]  payload_words = payload_bytes[10:3] + {7'd0, payload_bytes[2:0] != 3'd0};
+    reg         in_payload = 1'b0;
+    reg         payload_beat = 1'b0;
+    reg         payload_final = 1'b0;
+    reg         first_payload = 1'b0;
+    reg         beat_final = 1'b0;
+    // stream_open is active, a stream packet, in the payload and not done
+    reg         stream_open = 1'b0;
+    reg  [7:0]  open_select = 8'd0;
+    reg  [7:0]  sink_select = 8'd0;
     // the stream in the payload is selected by a one-hot copy of source
     reg  [63:0] selected_data;
     reg         selected_valid;
@@ -343,84 +374,180 @@ module packet_framer (
         end
 `endif
 
-    wire        stream_taken = active && from_stream && space && selected_valid;
-    wire        beat_issue = active && space && (!from_stream || (selected_valid && payload_beat));
-    wire        beat_final = beat_index == final_beat;
+    wire        stream_taken = stream_open && space && selected_valid;
+    wire        beat_issue = active && space && (!stream_open || (selected_valid && payload_beat));
 
-    genvar stream;
-    generate
-        for (stream = 0; stream < 8; stream = stream + 1) begin : ready_lanes
-            assign stream_ready[stream] = !reset && ((active && from_stream && space && source == stream) ||
-                                                     (sinking && sink_source == stream));
-        end
-    endgenerate
+    // The region engines gate wide enables with stream_ready, so it is
+    // formed in one LUT from registers.
+    assign stream_ready = ~{8{reset}} & ((open_select & {8{space}}) | sink_select);
 
-    wire [63:0] stream_beat = selected_data &
-                              (selected_last ? byte_mask(selected_last_bytes) : {64{1'b1}}) &
-                              (payload_final ? byte_mask(payload_tail) : {64{1'b1}});
+    // issued beat, masked and selected a cycle later
+    reg        issue_valid = 1'b0;
+    reg        issue_start = 1'b0;
+    reg        issue_final = 1'b0;
+    reg        issue_header = 1'b0;
+    reg [1:0]  issue_word = 2'd0;
+    reg        issue_payload = 1'b0;
+    reg        issue_stream = 1'b0;
+    reg        issue_first = 1'b0;
+    reg        issue_payload_final = 1'b0;
+    reg [63:0] issue_data = 64'd0;
+    reg        issue_last = 1'b0;
+    reg [2:0]  issue_last_bytes = 3'd0;
+
+    always @(posedge clock) begin
+        issue_valid <= !reset && beat_issue;
+        issue_start <= !in_payload && beat_index[1:0] == 2'd0;
+        issue_final <= beat_final;
+        issue_header <= !in_payload;
+        issue_word <= beat_index[1:0];
+        issue_payload <= payload_beat;
+        issue_stream <= kind == KIND_STREAM && !stream_done;
+        issue_first <= first_payload;
+        issue_payload_final <= payload_final;
+        issue_data <= selected_data;
+        issue_last <= selected_last;
+        issue_last_bytes <= selected_last_bytes;
+    end
+
+    wire [63:0] stream_beat = issue_data &
+                              (issue_last ? byte_mask(issue_last_bytes) : {64{1'b1}}) &
+                              (issue_payload_final ? byte_mask(payload_tail) : {64{1'b1}});
 
     reg [63:0] beat_data;
 
     always @(*) begin
-        case (beat_index)
-            8'd0: beat_data = byte_lanes(header[255:192]);
-            8'd1: beat_data = byte_lanes(header[191:128]);
-            8'd2: beat_data = byte_lanes(header[127:64]);
-            8'd3: beat_data = byte_lanes(header[63:0]);
-            default:
-                if (!payload_beat)
-                    beat_data = 64'd0;
-                else if (kind == KIND_STREAM)
-                    beat_data = stream_done ? 64'd0 : stream_beat;
-                else if (payload_index == 8'd0)
-                    beat_data = payload_first;
-                else
-                    beat_data = payload_second;
-        endcase
+        if (issue_header)
+            case (issue_word)
+                2'd0: beat_data = byte_lanes(header[255:192]);
+                2'd1: beat_data = byte_lanes(header[191:128]);
+                2'd2: beat_data = byte_lanes(header[127:64]);
+                default: beat_data = byte_lanes(header[63:0]);
+            endcase
+        else if (!issue_payload)
+            beat_data = 64'd0;
+        else if (issue_stream)
+            beat_data = stream_beat;
+        else if (issue_first)
+            beat_data = payload_first;
+        else
+            beat_data = payload_second;
     end
 
     assign ack_read = beat_issue && beat_final && kind == KIND_ACK;
     assign event_read = beat_issue && beat_final && kind == KIND_EVENT && !packet_local;
 
+    wire sink_ending = sinking && stream_valid[sink_source] && stream_last[sink_source];
+
     always @(posedge clock) begin
         if (reset) begin
-            active <= 1'b0;
             setup_fields <= 1'b0;
             setup_lengths <= 1'b0;
-            beat_index <= 8'd0;
-            stream_done <= 1'b0;
             above_last <= 8'd0;
             sinking <= 1'b0;
+            sink_select <= 8'd0;
         end else if (choose) begin
             if (pick_sink) begin
                 sinking <= 1'b1;
                 sink_source <= stream_pick;
+                sink_select <= pick_one_hot;
             end else begin
                 setup_fields <= 1'b1;
             end
             if (!pick_control)
                 above_last <= below_pick;
         end else if (sinking) begin
-            if (stream_valid[sink_source] && stream_last[sink_source])
+            if (sink_ending) begin
                 sinking <= 1'b0;
+                sink_select <= 8'd0;
+            end
         end else if (setup_fields) begin
             setup_fields <= 1'b0;
             setup_lengths <= 1'b1;
         end else if (setup_lengths) begin
             setup_lengths <= 1'b0;
+        end
+    end
+
+    // Choose and setup_lengths never meet, so the beat counters sit outside
+    // the chain above to keep the round robin off their enables.
+    wire stream_finishing = stream_taken && selected_last;
+    wire packet_finishing = beat_issue && beat_final;
+    wire payload_reached = in_payload || (beat_issue && beat_index[1:0] == 2'd3);
+    wire stream_open_next = !reset && active && !packet_finishing && kind == KIND_STREAM &&
+                            payload_reached && !stream_done && !stream_finishing;
+
+    always @(posedge clock) begin
+        if (reset) begin
+            active <= 1'b0;
+            beat_index <= 8'd0;
+            stream_done <= 1'b0;
+        end else if (setup_lengths) begin
             active <= 1'b1;
             beat_index <= 8'd0;
             stream_done <= 1'b0;
+            in_payload <= 1'b0;
+            payload_beat <= 1'b0;
+            payload_final <= 1'b0;
+            first_payload <= 1'b0;
+            beat_final <= 1'b0;
+            payload_left <= payload_words;
         end else if (active) begin
-            if (stream_taken && selected_last)
+            if (stream_finishing)
                 stream_done <= 1'b1;
             if (beat_issue) begin
                 beat_index <= beat_index + 1'b1;
+                beat_final <= beat_index == final_before;
                 if (beat_final)
                     active <= 1'b0;
+                if (!in_payload) begin
+                    if (beat_index[1:0] == 2'd3) begin
+                        in_payload <= 1'b1;
+                        payload_beat <= 1'b1;
+                        payload_final <= payload_left == 8'd1;
+                        first_payload <= 1'b1;
+                    end
+                end else if (payload_beat) begin
+                    payload_left <= payload_left - 1'b1;
+                    payload_beat <= !payload_final;
+                    payload_final <= payload_left == 8'd2;
+                    first_payload <= 1'b0;
+                end
             end
         end
+        stream_open <= stream_open_next;
+        open_select <= stream_open_next ? source_select : 8'd0;
     end
+
+`ifndef SYNTHESIS
+    // the flags must match the compares they replace
+    reg  [7:0] check_payload_words = 8'd0;
+    reg  [7:0] check_final_beat = 8'd0;
+    wire [7:0] check_index = beat_index - 8'd4;
+
+    always @(posedge clock) begin
+        if (setup_lengths) begin
+            check_payload_words <= payload_words;
+            check_final_beat <= padded_beats + 8'd3;
+        end
+        if (active && (in_payload != (beat_index[7:2] != 6'd0) ||
+                       payload_beat != (in_payload && check_index < check_payload_words) ||
+                       (payload_beat && payload_final != (check_index == check_payload_words - 1'b1)) ||
+                       (payload_beat && first_payload != (check_index == 8'd0)) ||
+                       beat_final != (beat_index == check_final_beat))) begin
+            $display("FAIL framer beat flags out of step at beat %0d", beat_index);
+            $finish;
+        end
+    end
+
+    always @(posedge clock)
+        if (stream_open != (active && kind == KIND_STREAM && in_payload && !stream_done) ||
+                stream_ready != (~{8{reset}} & (({8{active && kind == KIND_STREAM && in_payload && !stream_done && space}} &
+                                                  (8'd1 << source)) | ({8{sinking}} & (8'd1 << sink_source))))) begin
+            $display("FAIL framer stream_open %b or stream_ready %b out of step", stream_open, stream_ready);
+            $finish;
+        end
+`endif
 
     // staged beat into the fifo and the fcs
     reg        staged_valid = 1'b0;
@@ -437,9 +564,9 @@ module packet_framer (
         if (reset) begin
             staged_valid <= 1'b0;
         end else begin
-            staged_valid <= beat_issue;
-            staged_start <= beat_index == 8'd0;
-            staged_last <= beat_final;
+            staged_valid <= issue_valid;
+            staged_start <= issue_start;
+            staged_last <= issue_final;
             staged_data <= beat_data;
             staged_tail <= packet_tail;
             staged_length <= length_words;
@@ -522,6 +649,7 @@ module packet_framer (
             if (head_pop)
                 fifo_read <= fifo_read + 1'b1;
             fifo_count <= fifo_count + staged_valid - head_pop;
+            space <= fifo_count + staged_valid < FIFO_DEPTH - 2;
 
             if (fcs_ready)
                 fcs_write <= fcs_write + 1'b1;
@@ -562,15 +690,20 @@ module packet_framer (
         end
     end
 
-    // register window
+`ifndef SYNTHESIS
+    always @(posedge clock)
+        if (!reset && staged_valid && !head_pop && fifo_count == FIFO_DEPTH) begin
+            $display("FAIL framer beat fifo overrun");
+            $finish;
+        end
+`endif
+
+    // Settings are left out of the reset, so they keep their values through
+    // a domain reset and take their initial values only at configuration.
     always @(posedge clock) begin
         register_done <= 1'b0;
         register_error <= 1'b0;
         if (reset) begin
-            stream_enable <= 1'b1;
-            destination_mac <= 48'hFFFF_FFFF_FFFF;
-            source_mac <= 48'h0200_0000_0001;
-            ethertype <= 16'h88B5;
             packets_sent <= 32'd0;
         end else begin
             if (frame_taken && frame_end)

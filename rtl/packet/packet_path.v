@@ -59,16 +59,26 @@ module packet_path (
     output wire [7:0]      link_tx_p
 );
 
-    // uplink to packet crossings
+    // Acknowledges and events cross in small Gray FIFOs and are moved at
+    // once into block RAM FIFOs in the packet domain, which give the depths
+    // that the uplink rates need while no link is up.
+    wire         ack_crossed_empty;
+    wire [63:0]  ack_crossed;
+    wire         ack_store_full;
+    wire         ack_move = !ack_crossed_empty && !ack_store_full;
     wire         ack_empty;
     wire [63:0]  ack_head;
     wire         ack_read;
+    wire         event_crossed_empty;
+    wire [111:0] event_crossed;
+    wire         event_store_full;
+    wire         event_move = !event_crossed_empty && !event_store_full;
     wire         event_empty;
     wire [111:0] event_head;
     wire         event_read;
 
     /* verilator lint_off PINCONNECTEMPTY */
-    async_fifo #(.WIDTH(64), .DEPTH_LOG2(4)) ack_fifo (
+    async_fifo #(.WIDTH(64), .DEPTH_LOG2(4)) ack_crossing (
         .write_clock(clock_uplink),
         .write_reset(reset_uplink),
         .write_enable(ack_write),
@@ -77,13 +87,13 @@ module packet_path (
         .write_level(),
         .read_clock(clock_packet),
         .read_reset(reset_packet),
-        .read_enable(ack_read),
-        .read_data(ack_head),
-        .read_empty(ack_empty),
+        .read_enable(ack_move),
+        .read_data(ack_crossed),
+        .read_empty(ack_crossed_empty),
         .read_level()
     );
 
-    async_fifo #(.WIDTH(112), .DEPTH_LOG2(4)) event_fifo (
+    async_fifo #(.WIDTH(112), .DEPTH_LOG2(4)) event_crossing (
         .write_clock(clock_uplink),
         .write_reset(reset_uplink),
         .write_enable(event_write),
@@ -92,12 +102,34 @@ module packet_path (
         .write_level(),
         .read_clock(clock_packet),
         .read_reset(reset_packet),
-        .read_enable(event_read),
-        .read_data(event_head),
-        .read_empty(event_empty),
+        .read_enable(event_move),
+        .read_data(event_crossed),
+        .read_empty(event_crossed_empty),
         .read_level()
     );
     /* verilator lint_on PINCONNECTEMPTY */
+
+    entry_fifo #(.WIDTH(64), .DEPTH_LOG2(9)) ack_fifo (
+        .clock(clock_packet),
+        .reset(reset_packet),
+        .write_enable(ack_move),
+        .write_data(ack_crossed),
+        .write_full(ack_store_full),
+        .read_enable(ack_read),
+        .read_data(ack_head),
+        .read_empty(ack_empty)
+    );
+
+    entry_fifo #(.WIDTH(112), .DEPTH_LOG2(9)) event_fifo (
+        .clock(clock_packet),
+        .reset(reset_packet),
+        .write_enable(event_move),
+        .write_data(event_crossed),
+        .write_full(event_store_full),
+        .read_enable(event_read),
+        .read_data(event_head),
+        .read_empty(event_empty)
+    );
 
     wire power_up_packet;
     sync_bit #(.RESET_VALUE(1'b1)) sync_power_up (.clock(clock_packet), .in(power_up), .out(power_up_packet));

@@ -53,23 +53,30 @@ module region_engine #(
     reg  drain_flushed = 1'b1;
     reg  fetch_running = 1'b0;
     reg  bank_filled = 1'b0;
+    reg  bank_announced = 1'b0;
     reg  bank_emptied = 1'b0;
     wire bank_filled_packet;
-    wire bank_emptied_sram;
+    wire bank_emptied_crossed;
 
     sync_bit #(.RESET_VALUE(1'b1)) sync_packet_reset (.clock(clock_sram), .in(reset_packet), .out(packet_in_reset));
     sync_bit sync_drain_flushed (.clock(clock_sram), .in(drain_flushed), .out(drain_flushed_sync));
     sync_bit sync_fetch_running (.clock(clock_packet), .in(fetch_running), .out(fetch_running_sync));
 
     pulse_crossing fill_crossing (
-        .clock_in(clock_sram), .reset_in(reset_sram), .pulse_in(bank_filled),
+        .clock_in(clock_sram), .reset_in(reset_sram), .pulse_in(bank_announced),
         .clock_out(clock_packet), .reset_out(reset_packet), .pulse_out(bank_filled_packet)
     );
 
     pulse_crossing empty_crossing (
         .clock_in(clock_packet), .reset_in(reset_packet), .pulse_in(bank_emptied),
-        .clock_out(clock_sram), .reset_out(reset_sram), .pulse_out(bank_emptied_sram)
+        .clock_out(clock_sram), .reset_out(reset_sram), .pulse_out(bank_emptied_crossed)
     );
+
+    // the crossing output is gated by reset_sram, so it is registered here
+    reg bank_emptied_sram = 1'b0;
+
+    always @(posedge clock_sram)
+        bank_emptied_sram <= bank_emptied_crossed;
 
     // The fetch side starts only after the drain side has reported flushed
     // for 16 cycles, so a bank-empty pulse still in flight cannot return a
@@ -90,15 +97,19 @@ module region_engine #(
         end
 
     // fetch side
-    localparam IDLE = 3'd0;
-    localparam START = 3'd1;
-    localparam SIZE = 3'd2;
-    localparam ALIGN = 3'd3;
-    localparam WAIT_BANK = 3'd4;
-    localparam FETCH = 3'd5;
-    localparam HEADER = 3'd6;
+    // The state is one-hot so that every decision reads one state bit. The
+    // fetch stops on fetch_running alone, which falls the cycle after an SRAM
+    // reset, so reset_sram reaches only the few registers that a packet reset
+    // keeps.
+    localparam IDLE = 0;
+    localparam START = 1;
+    localparam SIZE = 2;
+    localparam ALIGN = 3;
+    localparam WAIT_BANK = 4;
+    localparam FETCH = 5;
+    localparam HEADER = 6;
 
-    reg [2:0]  state = IDLE;
+    reg [6:0]  state = 7'd1;
     reg        read_any = 1'b0;
     reg [31:0] frame = 32'd0;
     reg [11:0] frame_height = 12'd0;
@@ -112,7 +123,8 @@ module region_engine #(
     reg [20:0] row_offset = 21'd0;
     reg [8:0]  first_offset = 9'd0;
     reg [11:0] end_column = 12'd0;
-    reg [12:0] height_left = 13'd0;
+    reg [11:0] height_left = 12'd0;
+    reg        region_below = 1'b0;
     reg [8:0]  width_field = 9'd0;
     reg [7:0]  group_count = 8'd0;
     reg [11:0] final_line = 12'd0;
@@ -124,12 +136,13 @@ module region_engine #(
     reg [20:0] line_base = 21'd0;
     reg [6:0]  first_group = 7'd0;
     reg [6:0]  last_group = 7'd0;
-    reg [9:0]  total_words = 10'd0;
-    reg [9:0]  written_words = 10'd0;
+    reg [9:0]  words_left = 10'd0;
+    reg        words_done = 1'b0;
+    reg        several_groups = 1'b0;
     reg [1:0]  free_banks = 2'd3;
     reg [1:0]  fill_bank = 2'd0;
 
-    reg [7:0]  next_group [0:1];
+    reg [6:0]  groups_left [0:1];
     reg [20:0] group_address [0:1];
     reg [9:0]  group_tag [0:1];
     reg [4:0]  outstanding [0:1];
@@ -141,7 +154,7 @@ module region_engine #(
     // writer has taken a newer one, so only a later number is claimed. The
     // compare runs on a local copy over two cycles and waits three cycles
     // after a grant for the new frame number to reach it. The buffer manager
-    // holds grants for six cycles after the newest buffer changes.
+    // holds grants for seven cycles after the newest buffer changes.
     reg        newest_valid_copy = 1'b0;
     reg [31:0] newest_frame_copy = 32'd0;
     reg [31:0] frame_distance = 32'd0;
@@ -156,25 +169,43 @@ module region_engine #(
         claim_wait <= claim_grant ? 3'b111 : {1'b0, claim_wait[2:1]};
     end
 
-    wire pending_frame = enable & fetch_running & newest_valid_copy & (claim_wait == 3'd0) & (~read_any | newer_frame);
+    // the enable is copied too, because it comes from the register window
+    reg enable_copy = 1'b0;
+
+    always @(posedge clock_sram)
+        enable_copy <= enable;
+
+    wire pending_frame = enable_copy & newest_valid_copy & (claim_wait == 3'd0) & (~read_any | newer_frame);
+
+    always @(posedge clock_sram)
+        if (reset_sram)
+            read_any <= 1'b0;
+        else if (fetch_running && state[IDLE] && claim_grant)
+            read_any <= 1'b1;
 
     wire [20:0] buffer_base = buffer == 2'd0 ? 21'd0 : buffer == 2'd1 ? 21'd655360 : 21'd1310720;
     wire [11:0] last_column = end_column - 12'd1;
     wire [4:0]  unused_column_bits = {last_column[11], last_column[3:0]};
-    wire        region_below = height_left[12] || height_left == 13'd0;
+    wire [20:0] line_step = state[ALIGN] ? {12'd0, first_offset} : 21'd320;
 
     // group burst issue, even groups to bank A and odd groups to bank B
     genvar side;
     generate
         for (side = 0; side < 2; side = side + 1) begin : issue
-            assign read_request[side] = (state == FETCH) && more_groups[side] && room[side];
+            assign read_request[side] = state[FETCH] && more_groups[side] && room[side];
             assign read_address[side*21 +: 21] = group_address[side];
             assign read_tag[side*10 +: 10] = group_tag[side];
         end
     endgenerate
 
     // returns wait in one small queue per bank
-    wire [1:0]  return_mine;
+    // The return buses reach all eight engines, so each engine registers its
+    // own words first, and a word seen outside FETCH is dropped. A word of a
+    // burst accepted before a packet reset can arrive up to about 25 cycles
+    // later, while the fetch needs more than 30 to come back to FETCH, so
+    // such a word always meets an idle queue.
+    reg  [1:0]  return_mine = 2'b00;
+    reg  [41:0] return_entry [0:1];
     wire [1:0]  queue_empty;
     wire [41:0] queue_head [0:1];
     wire [1:0]  queue_pop;
@@ -182,12 +213,16 @@ module region_engine #(
 
     generate
         for (side = 0; side < 2; side = side + 1) begin : returns
-            assign return_mine[side] = return_valid[side] && return_region[side*3 +: 3] == INDEX[2:0] && state == FETCH;
+            always @(posedge clock_sram) begin
+                return_mine[side] <= return_valid[side] && return_region[side*3 +: 3] == INDEX[2:0] && state[FETCH];
+                return_entry[side] <= {return_tag[side*10 +: 10] + {7'd0, return_word[side*3 +: 3]}, return_data[side*32 +: 32]};
+            end
+
             return_fifo #(.WIDTH(42)) queue (
                 .clock(clock_sram),
-                .reset(reset_sram || state != FETCH),
+                .reset(~state[FETCH]),
                 .push(return_mine[side]),
-                .push_data({return_tag[side*10 +: 10] + {7'd0, return_word[side*3 +: 3]}, return_data[side*32 +: 32]}),
+                .push_data(return_entry[side]),
                 .pop(queue_pop[side]),
                 .head(queue_head[side]),
                 .empty(queue_empty[side])
@@ -209,9 +244,9 @@ module region_engine #(
     // late, which keeps the queue logic off the count and only overstates
     // the words in flight.
     // The accept is registered here to keep the route from the bank off the
-    // counters. The request then moves three cycles after the grant, which
-    // the bank sees in its registered requests exactly in time for its next
-    // grant five cycles after the last.
+    // counters. The request then moves in the second cycle after the accept,
+    // and the bank masks this engine out of its choice until it has seen the
+    // moved request.
     wire [4:0] outstanding_next [0:1];
     wire [1:0] room_next;
     reg  [1:0] accepted = 2'b00;
@@ -219,7 +254,7 @@ module region_engine #(
 
     always @(posedge clock_sram) begin
         accepted <= read_accept;
-        popped <= queue_pop & {2{state == FETCH}};
+        popped <= queue_pop;
     end
 
     generate
@@ -229,6 +264,15 @@ module region_engine #(
                                                            : (popped[side] ? count - 5'd1 : count);
             assign room_next[side] = accepted[side] ? (popped[side] ? count <= 5'd7 : count <= 5'd6)
                                                     : (popped[side] ? count <= 5'd12 : count <= 5'd11);
+
+            always @(posedge clock_sram)
+                if (!state[FETCH]) begin
+                    outstanding[side] <= 5'd0;
+                    room[side] <= 1'b1;
+                end else begin
+                    outstanding[side] <= outstanding_next[side];
+                    room[side] <= room_next[side];
+                end
         end
     endgenerate
 
@@ -238,7 +282,7 @@ module region_engine #(
     reg [1:0]   stored_bank = 2'd0;
 
     always @(posedge clock_sram) begin
-        stored <= store_word & fetch_running & ~reset_sram;
+        stored <= store_word & fetch_running;
         stored_entry <= store_entry;
         stored_bank <= fill_bank;
     end
@@ -250,139 +294,153 @@ module region_engine #(
     wire [31:0] store_odd = header_write ? header_odd : stored_entry[31:0];
     wire        store_even_enable = header_write | (stored & ~stored_entry[32]);
     wire        store_odd_enable = header_write | (stored & stored_entry[32]);
+    wire [1:0]  store_bank = header_write ? fill_bank : stored_bank;
+
+    // The write port is registered once more so that it can sit next to the
+    // block RAM. The fill toggle is delayed by the same cycle, so the header
+    // is written one cycle before the toggle moves, as it was before.
+    reg [8:0]  ram_address = 9'd0;
+    reg [31:0] ram_even = 32'd0;
+    reg [31:0] ram_odd = 32'd0;
+    reg [2:0]  ram_even_enable = 3'd0;
+    reg [2:0]  ram_odd_enable = 3'd0;
+    integer    b;
+
+    always @(posedge clock_sram) begin
+        ram_address <= store_address;
+        ram_even <= store_even;
+        ram_odd <= store_odd;
+        for (b = 0; b < 3; b = b + 1) begin
+            ram_even_enable[b] <= store_even_enable && store_bank == b[1:0];
+            ram_odd_enable[b] <= store_odd_enable && store_bank == b[1:0];
+        end
+    end
 
     integer k;
 
-    always @(posedge clock_sram)
+    always @(posedge clock_sram) begin
         line_is_last <= line == final_line;
+        bank_announced <= bank_filled;
+    end
 
     always @(posedge clock_sram) begin
         release_buffer <= 1'b0;
         bank_filled <= 1'b0;
         header_write <= 1'b0;
-
         claim_request <= 1'b0;
-        if (reset_sram) begin
-            state <= IDLE;
-            read_any <= 1'b0;
-            free_banks <= 2'd3;
-            fill_bank <= 2'd0;
-        end else if (!fetch_running) begin
-            if (state != IDLE || claim_grant)
+
+        if (!fetch_running) begin
+            if (!state[IDLE] || claim_grant)
                 release_buffer <= 1'b1;
-            state <= IDLE;
+            state <= 7'd1 << IDLE;
             free_banks <= 2'd3;
             fill_bank <= 2'd0;
         end else begin
             if (bank_emptied_sram && !header_write)
                 free_banks <= free_banks + 2'd1;
 
-            case (state)
-                IDLE:
-                    if (claim_grant) begin
-                        read_any <= 1'b1;
-                        frame <= grant_frame;
-                        frame_height <= grant_height;
-                        region_x <= geometry_x;
-                        region_y <= geometry_y;
-                        region_width <= geometry_width;
-                        region_height <= geometry_height;
-                        buffer <= grant_buffer;
-                        state <= START;
+            if (state[IDLE]) begin
+                if (claim_grant) begin
+                    frame <= grant_frame;
+                    frame_height <= grant_height;
+                    region_x <= geometry_x;
+                    region_y <= geometry_y;
+                    region_width <= geometry_width;
+                    region_height <= geometry_height;
+                    buffer <= grant_buffer;
+                    state <= 7'd1 << START;
+                end else begin
+                    claim_request <= pending_frame;
+                end
+            end
+
+            if (state[START]) begin
+                row_offset <= {1'b0, region_y, 8'd0} + {3'd0, region_y, 6'd0};
+                first_group <= region_x[10:4];
+                first_offset <= {1'b0, region_x[10:5], 2'd0} + {3'd0, region_x[10:5]};
+                end_column <= region_x + region_width;
+                height_left <= frame_height - region_y;
+                region_below <= region_y >= frame_height;
+                width_field <= region_width[10:2] - 9'd1;
+                state <= 7'd1 << SIZE;
+            end
+
+            // a region that starts below a shorter frame gives its claim back unread
+            if (state[SIZE]) begin
+                line <= 12'd0;
+                lines <= height_left < region_height ? height_left : region_height;
+                last_group <= last_column[10:4];
+                line_base <= buffer_base + row_offset;
+                if (region_below) begin
+                    release_buffer <= 1'b1;
+                    state <= 7'd1 << IDLE;
+                end else begin
+                    state <= 7'd1 << ALIGN;
+                end
+            end
+
+            if (state[ALIGN]) begin
+                group_count <= {1'b0, last_group} - {1'b0, first_group} + 8'd1;
+                several_groups <= last_group != first_group;
+                final_line <= lines - 12'd1;
+                state <= 7'd1 << WAIT_BANK;
+            end
+
+            if (state[ALIGN] || state[HEADER])
+                line_base <= line_base + line_step;
+
+            if (state[WAIT_BANK]) begin
+                words_left <= {group_count, 2'd0} + {2'd0, group_count};
+                words_done <= 1'b0;
+                for (k = 0; k < 2; k = k + 1) begin
+                    if (first_group[0] == k[0]) begin
+                        groups_left[k] <= group_count[7:1] + {6'd0, group_count[0]};
+                        more_groups[k] <= 1'b1;
+                        group_tag[k] <= 10'd0;
+                        group_address[k] <= line_base;
                     end else begin
-                        claim_request <= pending_frame;
-                    end
-
-                START: begin
-                    row_offset <= {1'b0, region_y, 8'd0} + {3'd0, region_y, 6'd0};
-                    first_group <= region_x[10:4];
-                    first_offset <= {1'b0, region_x[10:5], 2'd0} + {3'd0, region_x[10:5]};
-                    end_column <= region_x + region_width;
-                    height_left <= {1'b0, frame_height} - {1'b0, region_y};
-                    width_field <= region_width[10:2] - 9'd1;
-                    state <= SIZE;
-                end
-
-                // a region that starts below a shorter frame gives its claim back unread
-                SIZE: begin
-                    line <= 12'd0;
-                    lines <= height_left[11:0] < region_height ? height_left[11:0] : region_height;
-                    last_group <= last_column[10:4];
-                    line_base <= buffer_base + row_offset;
-                    if (region_below) begin
-                        release_buffer <= 1'b1;
-                        state <= IDLE;
-                    end else begin
-                        state <= ALIGN;
+                        groups_left[k] <= group_count[7:1];
+                        more_groups[k] <= several_groups;
+                        group_tag[k] <= 10'd5;
+                        group_address[k] <= line_base + (k == 1 ? 21'd0 : 21'd5);
                     end
                 end
+                if (free_banks != 2'd0 || bank_emptied_sram)
+                    state <= 7'd1 << FETCH;
+            end
 
-                ALIGN: begin
-                    line_base <= line_base + {12'd0, first_offset};
-                    group_count <= {1'b0, last_group} - {1'b0, first_group} + 8'd1;
-                    final_line <= lines - 12'd1;
-                    state <= WAIT_BANK;
+            if (state[FETCH]) begin
+                for (k = 0; k < 2; k = k + 1)
+                    if (accepted[k]) begin
+                        groups_left[k] <= groups_left[k] - 7'd1;
+                        more_groups[k] <= groups_left[k] != 7'd1;
+                        group_address[k] <= group_address[k] + 21'd5;
+                        group_tag[k] <= group_tag[k] + 10'd10;
+                    end
+                if (store_word) begin
+                    turn <= ~turn;
+                    words_left <= words_left - 10'd1;
+                    words_done <= words_left == 10'd1;
                 end
+                if (words_done) begin
+                    header_write <= 1'b1;
+                    state <= 7'd1 << HEADER;
+                end
+            end
 
-                WAIT_BANK: begin
-                    total_words <= {group_count, 2'd0} + {2'd0, group_count};
-                    written_words <= 10'd0;
-                    for (k = 0; k < 2; k = k + 1) begin
-                        outstanding[k] <= 5'd0;
-                        room[k] <= 1'b1;
-                        if (first_group[0] == k[0]) begin
-                            next_group[k] <= {1'b0, first_group};
-                            more_groups[k] <= 1'b1;
-                            group_tag[k] <= 10'd0;
-                            group_address[k] <= line_base;
-                        end else begin
-                            next_group[k] <= {1'b0, first_group} + 8'd1;
-                            more_groups[k] <= first_group != last_group;
-                            group_tag[k] <= 10'd5;
-                            group_address[k] <= line_base + (k == 1 ? 21'd0 : 21'd5);
-                        end
-                    end
-                    if (free_banks != 2'd0 || bank_emptied_sram)
-                        state <= FETCH;
+            if (state[HEADER]) begin
+                bank_filled <= 1'b1;
+                fill_bank <= fill_bank == 2'd2 ? 2'd0 : fill_bank + 2'd1;
+                free_banks <= free_banks - (bank_emptied_sram ? 2'd0 : 2'd1);
+                line <= line + 12'd1;
+                if (line_is_last) begin
+                    release_buffer <= 1'b1;
+                    state <= 7'd1 << IDLE;
+                end else begin
+                    state <= 7'd1 << WAIT_BANK;
                 end
-
-                FETCH: begin
-                    for (k = 0; k < 2; k = k + 1) begin
-                        outstanding[k] <= outstanding_next[k];
-                        room[k] <= room_next[k];
-                        if (accepted[k]) begin
-                            next_group[k] <= next_group[k] + 8'd2;
-                            more_groups[k] <= next_group[k] + 8'd2 <= {1'b0, last_group};
-                            group_address[k] <= group_address[k] + 21'd5;
-                            group_tag[k] <= group_tag[k] + 10'd10;
-                        end
-                    end
-                    if (store_word)
-                        turn <= ~turn;
-                    if (store_word)
-                        written_words <= written_words + 10'd1;
-                    if (written_words == total_words) begin
-                        header_write <= 1'b1;
-                        state <= HEADER;
-                    end
-                end
-
-                default: begin
-                    bank_filled <= 1'b1;
-                    fill_bank <= fill_bank == 2'd2 ? 2'd0 : fill_bank + 2'd1;
-                    free_banks <= free_banks - (bank_emptied_sram ? 2'd0 : 2'd1);
-                    line <= line + 12'd1;
-                    line_base <= line_base + 21'd320;
-                    if (line_is_last) begin
-                        release_buffer <= 1'b1;
-                        state <= IDLE;
-                    end else begin
-                        state <= WAIT_BANK;
-                    end
-                end
-            endcase
+            end
         end
-
     end
 
     // line store banks, each split into even and odd words
@@ -397,9 +455,9 @@ module region_engine #(
         for (bank = 0; bank < 3; bank = bank + 1) begin : banks
             line_store_ram even_words (
                 .write_clock(clock_sram),
-                .write_enable(store_even_enable && (header_write ? fill_bank : stored_bank) == bank),
-                .write_address(store_address),
-                .write_data(store_even),
+                .write_enable(ram_even_enable[bank]),
+                .write_address(ram_address),
+                .write_data(ram_even),
                 .read_clock(clock_packet),
                 .read_enable(read_enable),
                 .read_address(read_entry),
@@ -407,9 +465,9 @@ module region_engine #(
             );
             line_store_ram odd_words (
                 .write_clock(clock_sram),
-                .write_enable(store_odd_enable && (header_write ? fill_bank : stored_bank) == bank),
-                .write_address(store_address),
-                .write_data(store_odd),
+                .write_enable(ram_odd_enable[bank]),
+                .write_address(ram_address),
+                .write_data(ram_odd),
                 .read_clock(clock_packet),
                 .read_enable(read_enable),
                 .read_address(read_entry),

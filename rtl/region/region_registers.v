@@ -25,6 +25,9 @@ module region_registers #(
 
     localparam AREA_LIMIT = 26'd4194304;
 
+    // Settings take their values from configuration and keep them through
+    // an SRAM domain reset, so the regions resume with the next frame. The
+    // area total follows the enabled regions and is kept with them.
     reg [11:0] x [0:REGIONS-1];
     reg [11:0] y [0:REGIONS-1];
     reg [11:0] width [0:REGIONS-1];
@@ -33,8 +36,16 @@ module region_registers #(
     reg [REGIONS-1:0] enabled = {REGIONS{1'b0}};
     reg [25:0] area_total = 26'd0;
 
+    // The engines and the buffer manager get their own copy, written a
+    // cycle after this one, so that these registers can stay next to the
+    // read and area logic while the copy is placed next to its engine.
+    reg [11:0] engine_x [0:REGIONS-1];
+    reg [11:0] engine_y [0:REGIONS-1];
+    reg [11:0] engine_width [0:REGIONS-1];
+    reg [11:0] engine_height [0:REGIONS-1];
+    reg [REGIONS-1:0] engine_enabled = {REGIONS{1'b0}};
+
     integer r;
-    integer n;
 
     initial
         for (r = 0; r < REGIONS; r = r + 1) begin
@@ -43,44 +54,95 @@ module region_registers #(
             width[r] = 12'd2048;
             height[r] = 12'd2048;
             area[r] = 24'd4194304;
+            engine_x[r] = 12'd0;
+            engine_y[r] = 12'd0;
+            engine_width[r] = 12'd2048;
+            engine_height[r] = 12'd2048;
         end
 
     genvar g;
     generate
         for (g = 0; g < REGIONS; g = g + 1) begin : outputs
-            assign region_x[g*12 +: 12] = x[g];
-            assign region_y[g*12 +: 12] = y[g];
-            assign region_width[g*12 +: 12] = width[g];
-            assign region_height[g*12 +: 12] = height[g];
+            assign region_x[g*12 +: 12] = engine_x[g];
+            assign region_y[g*12 +: 12] = engine_y[g];
+            assign region_width[g*12 +: 12] = engine_width[g];
+            assign region_height[g*12 +: 12] = engine_height[g];
         end
     endgenerate
 
-    assign region_enable = enabled;
+    assign region_enable = engine_enabled;
 
     // request decode
-    localparam IDLE = 2'd0;
-    localparam MULTIPLY = 2'd1;
-    localparam CHECK = 2'd2;
-    localparam DECIDE = 2'd3;
+    localparam IDLE = 3'd0;
+    localparam SELECT = 3'd1;
+    localparam MULTIPLY = 3'd2;
+    localparam CHECK = 3'd3;
+    localparam TOTAL = 3'd4;
+    localparam DECIDE = 3'd5;
 
-    reg [1:0]  state = IDLE;
+    reg [2:0]  state = IDLE;
     reg        held_write = 1'b0;
     reg [11:0] held_address = 12'd0;
     reg [31:0] held_data = 32'd0;
 
     wire       region_space = held_address[11:8] == 4'h1 && held_address[4:2] <= 3'd4;
-    wire [2:0] index = held_address[7:5];
+    wire       region_write = held_write && held_address[11:8] == 4'h1;
     wire [2:0] field = held_address[4:2];
+    wire [11:0] value = held_data[11:0];
+
+    // fields of the addressed region, a cycle after the request
+    reg [11:0] current_x = 12'd0;
+    reg [11:0] current_y = 12'd0;
+    reg [11:0] current_width = 12'd0;
+    reg [11:0] current_height = 12'd0;
+    reg [23:0] current_area = 24'd0;
+    reg        current_enabled = 1'b0;
+    reg        value_fits = 1'b0;
+
+    // the region is selected one-hot, which is two levels of logic
+    reg [REGIONS-1:0] held_region = {REGIONS{1'b0}};
+    reg [11:0] select_x;
+    reg [11:0] select_y;
+    reg [11:0] select_width;
+    reg [11:0] select_height;
+    reg [23:0] select_area;
+    reg        select_enabled;
+    integer    q;
+
+    always @* begin
+        select_x = 12'd0;
+        select_y = 12'd0;
+        select_width = 12'd0;
+        select_height = 12'd0;
+        select_area = 24'd0;
+        select_enabled = 1'b0;
+        for (q = 0; q < REGIONS; q = q + 1) begin
+            select_x = select_x | (x[q] & {12{held_region[q]}});
+            select_y = select_y | (y[q] & {12{held_region[q]}});
+            select_width = select_width | (width[q] & {12{held_region[q]}});
+            select_height = select_height | (height[q] & {12{held_region[q]}});
+            select_area = select_area | (area[q] & {24{held_region[q]}});
+            select_enabled = select_enabled | (enabled[q] & held_region[q]);
+        end
+    end
+
+    always @(posedge clock) begin
+        current_x <= select_x;
+        current_y <= select_y;
+        current_width <= select_width;
+        current_height <= select_height;
+        current_area <= select_area;
+        current_enabled <= select_enabled;
+        value_fits <= held_data <= 32'd2048;
+    end
+
+    wire field_ok = field == 3'd0 ? value_fits && value[1:0] == 2'd0
+                  : field == 3'd1 ? value_fits
+                  : field == 3'd2 ? value_fits && value[1:0] == 2'd0 && value != 12'd0
+                  : field == 3'd3 ? value_fits && value != 12'd0
+                  : 1'b1;
 
     // geometry after the write, held while the area is worked out
-    wire        value_fits = held_data <= 32'd2048;
-    wire [11:0] value = held_data[11:0];
-    wire        field_ok = field == 3'd0 ? value_fits && value[1:0] == 2'd0
-                         : field == 3'd1 ? value_fits
-                         : field == 3'd2 ? value_fits && value[1:0] == 2'd0 && value != 12'd0
-                         : field == 3'd3 ? value_fits && value != 12'd0
-                         : 1'b1;
-
     reg [11:0] new_x = 12'd0;
     reg [11:0] new_y = 12'd0;
     reg [11:0] new_width = 12'd0;
@@ -96,47 +158,94 @@ module region_registers #(
     reg [11:0] multiplier = 12'd0;
     reg [2:0]  step = 3'd0;
 
-    wire [12:0] right_edge = {1'b0, new_x} + {1'b0, new_width};
-    wire [12:0] bottom_edge = {1'b0, new_y} + {1'b0, new_height};
-    wire        edges_ok = right_edge <= 13'd2048 && bottom_edge <= 13'd2048;
-    wire [25:0] total_after = total_without + (new_enabled ? {2'd0, product} : 26'd0);
-
-    reg        write_ok = 1'b0;
+    // the edges and the total are registered in CHECK, the decision in TOTAL
+    reg        edges_ok = 1'b0;
     reg [25:0] checked_total = 26'd0;
+    wire       write_ok = new_field_ok && (!new_enabled || (edges_ok && checked_total <= AREA_LIMIT));
 
     always @(posedge clock) begin
-        write_ok <= new_field_ok && (!new_enabled || (edges_ok && total_after <= AREA_LIMIT));
-        checked_total <= total_after;
+        edges_ok <= {1'b0, new_x} + {1'b0, new_width} <= 13'd2048 && {1'b0, new_y} + {1'b0, new_height} <= 13'd2048;
+        checked_total <= total_without + (new_enabled ? {2'd0, product} : 26'd0);
     end
 
+    // one-hot write selects, so a setting is written from registers only
+    reg [REGIONS-1:0] commit_region = {REGIONS{1'b0}};
+    reg [3:0]         commit_field = 4'd0;
+    reg               commit = 1'b0;
+
+    always @(posedge clock) begin
+        commit_region <= held_region;
+        commit_field <= 4'd1 << field;
+        commit <= state == TOTAL && region_write && region_space && write_ok && !reset;
+    end
+
+    // commit is high in DECIDE only, and the held request stays until the
+    // next one is taken in IDLE, so the engine copy follows a cycle later
+    reg commit_late = 1'b0;
+    integer m;
+    integer n;
+
+    always @(posedge clock) begin
+        commit_late <= commit & ~reset;
+        if (commit_late)
+            for (m = 0; m < REGIONS; m = m + 1)
+                if (commit_region[m]) begin
+                    engine_enabled[m] <= new_enabled;
+                    if (commit_field[0])
+                        engine_x[m] <= value;
+                    if (commit_field[1])
+                        engine_y[m] <= value;
+                    if (commit_field[2])
+                        engine_width[m] <= value;
+                    if (commit_field[3])
+                        engine_height[m] <= value;
+                end
+    end
+
+    always @(posedge clock)
+        if (commit && !reset) begin
+            area_total <= checked_total;
+            for (n = 0; n < REGIONS; n = n + 1)
+                if (commit_region[n]) begin
+                    area[n] <= product;
+                    enabled[n] <= new_enabled;
+                    if (commit_field[0])
+                        x[n] <= value;
+                    if (commit_field[1])
+                        y[n] <= value;
+                    if (commit_field[2])
+                        width[n] <= value;
+                    if (commit_field[3])
+                        height[n] <= value;
+                end
+        end
+
     // reads
-    // The region fields are selected a cycle ahead, in CHECK, because only a
-    // write in DECIDE can change them. The status words stay live.
+    // Every read word is registered in TOTAL, and the decision adds nothing
+    // but the choice between read and write data.
     reg [11:0] field_value = 12'd0;
-    reg [31:0] read_value;
+    reg [31:0] status_value = 32'd0;
+    reg        status_read = 1'b0;
 
     always @(posedge clock) begin
         case (field)
-            3'd0: field_value <= x[index];
-            3'd1: field_value <= y[index];
-            3'd2: field_value <= width[index];
-            3'd3: field_value <= height[index];
-            default: field_value <= {11'd0, enabled[index]};
+            3'd0: field_value <= current_x;
+            3'd1: field_value <= current_y;
+            3'd2: field_value <= current_width;
+            3'd3: field_value <= current_height;
+            default: field_value <= {11'd0, current_enabled};
         endcase
-    end
 
-    always @* begin
-        read_value = 32'd0;
-        if (held_address[11:8] == 4'h0)
-            case (held_address[7:0])
-                8'h00: read_value = buffer_status;
-                8'h04: read_value = frames_written;
-                8'h08: read_value = frames_dropped;
-                8'h0C: read_value = {6'd0, area_total};
-                default: read_value = 32'd0;
-            endcase
+        status_read <= held_address[11:8] == 4'h0;
+        if (held_address[7:4] != 4'h0 || held_address[1:0] != 2'd0)
+            status_value <= 32'd0;
         else
-            read_value = {20'd0, field_value};
+            case (held_address[3:2])
+                2'd0: status_value <= buffer_status;
+                2'd1: status_value <= frames_written;
+                2'd2: status_value <= frames_dropped;
+                default: status_value <= {6'd0, area_total};
+            endcase
     end
 
     wire known_status = held_address[11:4] == 8'h00;
@@ -146,15 +255,6 @@ module region_registers #(
         register_error <= 1'b0;
         if (reset) begin
             state <= IDLE;
-            enabled <= {REGIONS{1'b0}};
-            area_total <= 26'd0;
-            for (n = 0; n < REGIONS; n = n + 1) begin
-                x[n] <= 12'd0;
-                y[n] <= 12'd0;
-                width[n] <= 12'd2048;
-                height[n] <= 12'd2048;
-                area[n] <= 24'd4194304;
-            end
         end else
             case (state)
                 IDLE:
@@ -162,23 +262,25 @@ module region_registers #(
                         held_write <= register_write;
                         held_address <= register_address;
                         held_data <= register_write_data;
-                        state <= CHECK;
-                        if (register_write && register_address[11:8] == 4'h1) begin
-                            state <= MULTIPLY;
-                            step <= 3'd0;
-                            product <= 24'd0;
-                        end
+                        held_region <= {{(REGIONS-1){1'b0}}, 1'b1} << register_address[7:5];
+                        state <= SELECT;
                     end
+
+                SELECT: begin
+                    step <= 3'd0;
+                    product <= 24'd0;
+                    state <= region_write ? MULTIPLY : CHECK;
+                end
 
                 MULTIPLY: begin
                     if (step == 3'd0) begin
-                        new_x <= field == 3'd0 ? value : x[index];
-                        new_y <= field == 3'd1 ? value : y[index];
-                        new_width <= field == 3'd2 ? value : width[index];
-                        new_height <= field == 3'd3 ? value : height[index];
-                        new_enabled <= field == 3'd4 ? held_data[0] : enabled[index];
+                        new_x <= field == 3'd0 ? value : current_x;
+                        new_y <= field == 3'd1 ? value : current_y;
+                        new_width <= field == 3'd2 ? value : current_width;
+                        new_height <= field == 3'd3 ? value : current_height;
+                        new_enabled <= field == 3'd4 ? held_data[0] : current_enabled;
                         new_field_ok <= field_ok;
-                        old_area <= enabled[index] ? area[index] : 24'd0;
+                        old_area <= current_enabled ? current_area : 24'd0;
                     end else if (step == 3'd1) begin
                         multiplicand <= {12'd0, new_width};
                         multiplier <= new_height;
@@ -194,30 +296,19 @@ module region_registers #(
                 end
 
                 CHECK:
+                    state <= TOTAL;
+
+                TOTAL:
                     state <= DECIDE;
 
                 default: begin
                     state <= IDLE;
                     register_done <= 1'b1;
-                    register_read_data <= held_write ? held_data : read_value;
-                    if (!held_write) begin
+                    register_read_data <= held_write ? held_data : status_read ? status_value : {20'd0, field_value};
+                    if (!held_write)
                         register_error <= !(known_status || region_space);
-                    end else if (!region_space) begin
-                        register_error <= 1'b1;
-                    end else if (!write_ok) begin
-                        register_error <= 1'b1;
-                    end else begin
-                        area[index] <= product;
-                        area_total <= checked_total;
-                        enabled[index] <= new_enabled;
-                        case (field)
-                            3'd0: x[index] <= value;
-                            3'd1: y[index] <= value;
-                            3'd2: width[index] <= value;
-                            3'd3: height[index] <= value;
-                            default: ;
-                        endcase
-                    end
+                    else
+                        register_error <= !commit;
                 end
             endcase
     end

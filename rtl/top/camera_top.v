@@ -170,9 +170,6 @@ module camera_top (
         .register_error(pixel_register_error)
     );
 
-    // the frame store has no port for the error flag yet
-    wire        unused_frame_error = corrected_frame_error;
-
     // frame store and region engines
     wire [31:0]  sram_a_dq_out;
     wire         sram_a_dq_oe;
@@ -213,6 +210,7 @@ module camera_top (
         .corrected_pixel_line_start(corrected_line_start),
         .corrected_pixel_line_end(corrected_line_end),
         .corrected_pixel_frame_end(corrected_frame_end),
+        .corrected_frame_error(corrected_frame_error),
         .corrected_pixel_data(corrected_data),
         .clock_sram(clock_sram),
         .clock_sram_capture(clock_sram_capture),

@@ -56,6 +56,7 @@ module frame_store_tb;
     reg        pixel_line_start = 1'b0;
     reg        pixel_line_end = 1'b0;
     reg        pixel_frame_end = 1'b0;
+    reg        pixel_frame_error = 1'b0;
     reg [39:0] pixel_data = 40'd0;
 
     // register window
@@ -110,6 +111,7 @@ module frame_store_tb;
         .corrected_pixel_line_start(pixel_line_start),
         .corrected_pixel_line_end(pixel_line_end),
         .corrected_pixel_frame_end(pixel_frame_end),
+        .corrected_frame_error(pixel_frame_error),
         .corrected_pixel_data(pixel_data),
         .clock_sram(clock_sram),
         .clock_sram_capture(clock_sram_capture),
@@ -264,6 +266,7 @@ module frame_store_tb;
     integer frame_lines [0:1023];
     reg [1023:0] id_cut = 1024'd0;
     reg reset_sensor = 1'b0;
+    reg error_frame = 1'b0;
 
     // The sensor side closes a frame that its reset cuts with zero pixels and
     // a frame end, as the sensor receiver does.
@@ -275,10 +278,15 @@ module frame_store_tb;
         integer last_line;
         integer pulse_beat;
         reg     padding;
+        reg     stream_error;
         begin
+            stream_error = error_frame;
+            error_frame = 1'b0;
             id = next_id;
             next_id = next_id + 1;
             frame_lines[id & 1023] = lines;
+            if (stream_error)
+                id_cut[id & 1023] = 1'b1;
             last_line = lines - 1;
             padding = 1'b0;
             pulse_beat = -1;
@@ -325,6 +333,7 @@ module frame_store_tb;
                         pixel_line_start <= beat == 0;
                         pixel_line_end <= beat == 511;
                         pixel_frame_end <= line == last_line && beat == 511;
+                        pixel_frame_error <= line == last_line && beat == 511 && stream_error;
                         pixel_data <= padding ? 40'd0 : {pixel(id, line, 4 * beat + 3), pixel(id, line, 4 * beat + 2),
                                                          pixel(id, line, 4 * beat + 1), pixel(id, line, 4 * beat)};
                         beat = beat + 1;
@@ -438,6 +447,21 @@ module frame_store_tb;
                 write_expect(12'h110 + 12'h20 * r, 32'd1, 1'b0);
             end
             region_on = 8'hFF;
+        end
+    endtask
+
+    // the settings of every region survive an SRAM domain reset
+    task check_settings_kept;
+        integer r;
+        begin
+            for (r = 0; r < 8; r = r + 1) begin
+                read_expect(12'h100 + 12'h20 * r, region_x[r]);
+                read_expect(12'h104 + 12'h20 * r, region_y[r]);
+                read_expect(12'h108 + 12'h20 * r, region_width[r]);
+                read_expect(12'h10C + 12'h20 * r, region_height[r]);
+                read_expect(12'h110 + 12'h20 * r, region_on[r]);
+            end
+            read_expect(12'h00C, 2048 * 6 + 1032 * 3 + 4 * 2 + 24 * 6 + 4 * 1 + 1028 * 3 + 1024 * 10 + 200 * 6);
         end
     endtask
 
@@ -664,13 +688,49 @@ module frame_store_tb;
             // an idle engine holds no claim for more than the release delay
             integer idle_holding = 0;
             always @(posedge clock_sram) begin
-                idle_holding = dut.regions[g].engine.state == 3'd0 && !reset_sram
+                idle_holding = dut.regions[g].engine.state[0] && !reset_sram
                                && (dut.buffer_status[8 + g] || dut.buffer_status[16 + g] || dut.buffer_status[24 + g]) ? idle_holding + 1 : 0;
                 if (idle_holding == 5)
                     fail(g, "claim held by an idle engine");
             end
         end
     endgenerate
+
+    // The bank masks an engine out of its choice for four cycles after a
+    // load, which holds only if the engine moves its request or its address
+    // in the second cycle after the accept.
+    genvar s;
+    generate
+        for (g = 0; g < 8; g = g + 1) begin : accept_check
+            for (s = 0; s < 2; s = s + 1) begin : bank
+                reg [20:0] accepted_address [0:1];
+                reg [1:0]  accept_seen = 2'b00;
+                always @(posedge clock_sram) begin
+                    accept_seen <= {accept_seen[0], dut.read_accept[2*g+s] & !reset_sram};
+                    accepted_address[0] <= dut.read_address[g*42+s*21 +: 21];
+                    accepted_address[1] <= accepted_address[0];
+                    if (accept_seen[1] && !reset_sram && dut.read_request[2*g+s] && dut.read_address[g*42+s*21 +: 21] == accepted_address[1])
+                        fail(g, "request not moved two cycles after its accept");
+                end
+            end
+        end
+    endgenerate
+
+    // the writer stores a group without waiting, which holds only while each
+    // bank takes its slot before the next group for that bank
+    always @(posedge clock_sram)
+        if (!reset_sram && dut.writer.store_group && dut.writer.pending[dut.writer.group_bank]) begin
+            errors = errors + 1;
+            $display("%t group stored into a busy bank slot", $realtime);
+        end
+
+    // the writer reads the crossing on its level of the cycle before, which
+    // must never find it empty outside a flush
+    always @(posedge clock_sram)
+        if (dut.writer.fifo_take && dut.writer.pixel_fifo.read_empty && !dut.writer.pixel_fifo.read_hold) begin
+            errors = errors + 1;
+            $display("%t pixel crossing read while empty", $realtime);
+        end
 
     // the writer crossing must never overflow while the SRAM side runs
     always @(posedge clock_pixel)
@@ -831,8 +891,7 @@ module frame_store_tb;
                     join_none
                     wait (!reset_sram);
                     read_expect(12'h000, 32'h00000003);
-                    read_expect(12'h110, 32'd0);
-                    configure_regions;
+                    check_settings_kept;
                 end
             join
             wait_quiet;
@@ -864,6 +923,29 @@ module frame_store_tb;
         end
     endtask
 
+    // a frame end with a stream error drops the frame, and the next frame is delivered
+    integer dropped_before;
+
+    task check_frame_error;
+        begin
+            drops_before = drop_events;
+            expected_drop = next_id + current_frame[3] - current_id[3];
+            access(1'b0, 12'h008, 32'd0);
+            dropped_before = read_value;
+            error_frame = 1'b1;
+            send_frame(LINES);
+            send_frame(LINES);
+            wait_quiet;
+            expect_progress(1);
+            check_drop(drops_before, expected_drop, "frame with a stream error");
+            read_expect(12'h008, dropped_before + 1);
+            for (r = 0; r < 8; r = r + 1)
+                if (current_frame[r] != expected_drop + 1)
+                    fail(r, "frame after a stream error not delivered");
+            $display("%t frame with a stream error done", $realtime);
+        end
+    endtask
+
     // A second initial block keeps the first small enough that Verilator
     // does not split it, which breaks its fork joins.
     reg run_later_checks = 1'b0;
@@ -876,6 +958,7 @@ module frame_store_tb;
         check_pixel_reset_at_start;
         check_sram_reset_mid_frame;
         check_short_frame;
+        check_frame_error;
         later_checks_done = 1'b1;
     end
 
@@ -1052,10 +1135,9 @@ module frame_store_tb;
                 join_none
                 repeat (10) @(posedge clock_sram);
                 reset_sram <= 1'b0;
-                read_expect(12'h108, 32'd2048);
                 read_expect(12'h004, 32'd0);
                 read_expect(12'h000, 32'h00000003);
-                configure_regions;
+                check_settings_kept;
             end
         join
         for (f = 0; f < 3; f = f + 1)

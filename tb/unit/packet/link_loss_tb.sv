@@ -499,7 +499,7 @@ module link_loss_tb;
     always @(posedge clock_packet)
         for (int link = 0; link < 8; link++)
             if (dut.distributor.state[3*link +: 3] == 3'd5 && !dut.distributor.take_down[link] &&
-                    (dut.distributor.join_at_once || dut.distributor.place_opens_frame)) begin
+                    (dut.distributor.join_at_once || dut.distributor.place_opens_candidate)) begin
                 if (dut.distributor.join_at_once)
                     joins_at_once++;
                 else

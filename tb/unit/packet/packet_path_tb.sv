@@ -218,14 +218,24 @@ module packet_path_tb;
         add_expected(3, packet);
     endtask
 
+    // While filling, entries are written every second uplink cycle, below
+    // the packet clock, and every one must find room, so a full flag counts
+    // as a loss.
+    bit filling = 0;
+    bit fill_skip = 0;
+    int full_seen = 0;
+
     always @(negedge clock_uplink) begin
         ack_write = 1'b0;
         event_write = 1'b0;
-        if (ack_pending.size() != 0 && !ack_full) begin
+        fill_skip = filling && !fill_skip;
+        if (filling && ((ack_pending.size() != 0 && ack_full) || (event_pending.size() != 0 && event_full)))
+            full_seen++;
+        if (!fill_skip && ack_pending.size() != 0 && !ack_full) begin
             ack_write = 1'b1;
             ack_entry = ack_pending.pop_front();
         end
-        if (event_pending.size() != 0 && !event_full) begin
+        if (!fill_skip && event_pending.size() != 0 && !event_full) begin
             event_write = 1'b1;
             event_entry = event_pending.pop_front();
         end
@@ -260,6 +270,7 @@ module packet_path_tb;
     // grabber, one decoder per link
     link_decoder decoders[8];
     int per_link[8];
+    int good_frames[8];
     int received = 0;
     int dropped = 0;
     int sequences[int][$];
@@ -291,6 +302,7 @@ module packet_path_tb;
         bit found;
         if (!fcs_good(frame))
             return;
+        good_frames[link]++;
         for (int i = 0; i < frame.size(); i++)
             $fwrite(dump, "%02x", frame[i]);
         $fwrite(dump, "\n");
@@ -327,7 +339,7 @@ module packet_path_tb;
                 end
             end
         if (!found) begin
-            $display("ERROR link %0d packet type %02x stream %0d of %0d bytes not expected", link, body[14], body[16], body.size());
+            $display("ERROR link %0d packet type %02x stream %0d of %0d bytes not expected at %t", link, body[14], body[16], body.size(), $time);
             errors++;
         end
         sequences[body[17]].push_back({body[18], body[19], body[20], body[21]});
@@ -361,6 +373,18 @@ module packet_path_tb;
                     droppable[key].delete(i);
                     dropped++;
                 end
+    endtask
+
+    task automatic wait_streams_sent();
+        bit queued;
+        do begin
+            #100;
+            queued = stream_header_valid != 8'd0;
+            for (int s = 0; s < 8; s++)
+                queued |= stream_queue[s].size() != 0;
+        end while (queued);
+        // eight link buffers of 8 KB drain in about 115 us
+        #200000;
     endtask
 
     task automatic wait_locked();
@@ -458,7 +482,7 @@ module packet_path_tb;
         lock_mask = 8'hFF;
         link_access(1'b1, 12'h000, 32'h0000_00FF, value, error);
         link_access(1'b0, 12'h020, 0, value, error);
-        check(!error && value == per_link[0], "LINK_FRAMES 0");
+        check(!error && value == good_frames[0], "LINK_FRAMES 0 counts every frame sent on link 0, duplicates included");
 
         // packet-domain reset alone in mid-traffic
         packet_access(1'b0, 12'h01C, 0, value, error);
@@ -515,6 +539,7 @@ module packet_path_tb;
         write_ack(64'h5500_4000_1234_5678);
         wait_delivered(600);
         check(outstanding(0) == 0, "packets after the uplink reset delivered");
+        wait_streams_sent();
         drop_droppable();
 
         // sequence numbers are unique in every epoch and start at zero
@@ -527,6 +552,30 @@ module packet_path_tb;
         end
         check(sequences.size() == 3, "one new epoch each for the packet-domain and the link-domain reset");
         check(dropped_events <= 1, "at most one frame-dropped event, for the link-domain reset");
+
+        // acknowledge and event FIFO depths, filled while no link is up and a
+        // stream packet holds the framer
+        link_access(1'b1, 12'h000, 32'h0000_0000, value, error);
+        check(!error, "LINK_CONTROL write disables every link");
+        #30000;
+        check(links_in_use == 8'd0, "no link in use with every link disabled");
+        queue_stream(0, 1280);
+        #5000;
+        count_before[0] = received;
+        filling = 1;
+        for (int n = 0; n < 256; n++)
+            write_ack({8'(n), 8'h00, 16'h4000, $urandom});
+        for (int n = 0; n < 64; n++)
+            write_event({8'h0A, 8'(n), $urandom, $urandom, $urandom});
+        for (int i = 0; i < 1000 && (ack_pending.size() != 0 || event_pending.size() != 0); i++)
+            #100;
+        filling = 0;
+        check(full_seen == 0, $sformatf("256 acknowledges and 64 events held while the framer is stopped (%0d full)",
+                                        full_seen));
+        check(received == count_before[0], "nothing sent while no link is up");
+        link_access(1'b1, 12'h000, 32'h0000_00FF, value, error);
+        wait_delivered(800);
+        check(outstanding(1) == 0, "every held acknowledge and event delivered after the links rejoin");
 
         $fclose(dump);
         $display("packet_path: %0d frames received, %0d dropped at resets, %0d duplicates removed, %0d errors",

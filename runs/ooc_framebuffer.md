@@ -150,3 +150,88 @@ The region field is now selected in CHECK and registered, because only a write i
 The SRAM domain reached 123.85 MHz in run 21, against 113.65 MHz for run 16 with the same placer, and is still below its running clock of 150 MHz. The worst path of runs 20 and 21 is the drop queue of the buffer manager again, now from registers through the free-space check and the push select, with about 6 ns of its 8 ns in routing. Every worst path since run 16 is a control path of four to seven LUT levels in which routing takes three quarters of the delay, so each fix moves the limit by a few MHz only.
 
 Each change was placed and routed once, on seed 2, so its figure carries the placement noise noted above. Seeds 1, 3 and 4 were not run, the static placer was not tried on these netlists, and hold, the crossings and the I/O paths were not checked here.
+
+## Runs 22 to 37: registered boundaries, settings kept and stream errors
+
+Run 21 was placed and routed again on the committed tree (e0fe9c3) with the heap placer and seed 2 and gave the same 123.85 MHz. Its slack histogram puts about 3,300 endpoints below zero at 200 MHz. A count of LUT levels on the synthesized netlist (a scratch script, not kept) found 1,860 SRAM endpoints at five levels or more, in every unit: the writer's group registers behind `beat_take`, the window 3 registers behind `held_address`, the engines' counters behind the state decode and `reset_sram`, the drop queue and the writer's choice in the buffer manager, and the round robin in the banks. The changes below cut every loop between units with a register, so that the final netlist has 51 endpoints at five levels or more, 16 of them in the return queue flags of the engines.
+
+`make ooc-framebuffer` now takes `OOC_PLACER` and `OOC_SEED` (heap and 2 by default) and writes to its own folder for each, so that two seeds can run side by side. `make ooc-sram-bank` places one bank controller with its round robin out of context (SRAM B by default, `OOC_BANK_STAGE=0` for SRAM A), with its clocks in `ooc_bank_clocks.py`.
+
+Runs 22 to 37 are the commit base e0fe9c3 with the changes of each row added to those above it.
+
+| Run | Placer, seed | Change | SRAM (MHz) | Packet (MHz) | Pixel (MHz) | SRAM endpoints below zero | Worst SRAM path |
+|---|---|---|---|---|---|---|---|
+| 21 again | heap, 2 | e0fe9c3 | 123.85 | 122.88 | 237.42 | about 3,300 | `drop_count` to the drop queue, 8.07 ns |
+| 22 | heap, 2 | next-read register and accept at load in the banks, window 3 pipelined with its settings kept, writer beats staged with their group place, writer decision over three cycles and drop queue on registers in the manager | 133.83 | 124.36 | 217.11 | about 3,000 | bank B `read_valid` through an engine's queue push, 7.47 ns |
+| 23 | heap, 1 | engines with one-hot state, stopped by `fetch_running` alone, returns registered and groups counted down | 155.33 | 128.60 | 227.22 | about 660 | `held_address` to the status word, 6.44 ns |
+| 24 | heap, 2 | bank search split, writer line step a cycle late, status word selected by address bits [3:2] | 144.93 | 132.31 | 241.08 | about 870 | skip events, `skip_pending` round trip, 6.90 ns |
+| 25 | heap, 1 | return queue flags, engine copy of the enable, `words_done` register | 136.56 | 147.95 | 201.21 | about 1,250 | `held_address` to `current_area`, 7.32 ns |
+| 26 | heap, 2 | bank registers addresses and tags with the requests, skips join and leave a cycle late | 136.54 | 143.49 | 224.67 | about 1,500 | the same, 7.32 ns |
+| 27 | heap, 1 | engines and manager get their own copy of the settings | 152.44 | 134.95 | 182.22 | about 450 | crossing empty flag to the writer's spare beat, 6.56 ns |
+| 28 | heap, 2 | writer completes a frame a cycle after its end | 129.68 | 142.57 | 210.13 | about 730 | bank slot flag through `beat_take`, 7.71 ns |
+| 29 | heap, 1 | one-hot region select, rank compare registered, one-hot choice in the bank, writer reads the crossing on its level | 146.63 | 120.99 | 235.85 | about 900 | engine return register through the queue push, 6.82 ns |
+| 30 | heap, 2 | writer takes beats without checking the bank slots | 156.05 | 145.05 | 230.04 | about 480 | bank A `next_valid` to `word`, 6.41 ns |
+| 31 | heap, 1 | return register gated by FETCH | 157.16 | 126.18 | 256.34 | about 550 | engine header write to the line-store write enable, 6.36 ns |
+| 32 | heap, 2 | bank write data follows the writer's slot | 143.16 | 140.25 | 241.78 | about 580 | bank B round robin, 6.99 ns |
+| 33 | heap, 1 | one-hot priority search, line-store write port registered | 158.98 | 140.61 | 202.63 | about 460 | bank B `burst_ends` to the tag enables, 6.29 ns |
+| 34 | heap, 2 | the same netlist | 136.13 | 142.35 | 158.93 | about 720 | bank A `burst_ends` to `word`, 7.35 ns |
+| 35 | heap, 3 | the same netlist | 130.70 | 141.18 | 183.82 | about 860 | bank B `burst_ends` to `word`, 7.65 ns |
+| 36 | heap, 1 | bank burst registers load at every burst boundary, selected by the writer's slot | 147.06 | 139.39 | 236.57 | about 470 | an engine's return queue flags through the pop of the other queue, 6.80 ns |
+| 37 | heap, 2 | the same netlist | 157.01 | 137.40 | 229.15 | about 440 | the same logic in another engine, 6.37 ns |
+
+Runs 36 and 37 are the tree as handed over. They used 16,450 TRELLIS_COMB cells, 11,689 flip-flops and 48 DP16KD, and neither had a hold violation. The endpoint counts are read from the slack histograms of the logs and are rough to within one histogram bar. Against runs 33 and 34 on the same two seeds, the change of run 36 lost 12 MHz on seed 1 and gained 21 MHz on seed 2, and it took the pixel miss of run 34 away, so it was kept.
+
+The bank controller alone met 200 MHz on both seeds:
+
+| Run | Placer, seed | Bank controller | SRAM (MHz) | Worst path |
+|---|---|---|---|---|
+| bank 1 | heap, 1 | e0fe9c3 | 204.46 | `chosen` through the accept to `address`, 4.89 ns |
+| bank 1 | heap, 2 | e0fe9c3 | 198.93 | |
+| bank 2 | heap, 1 | next-read register, accept at load | 223.21 | `eligible` to `chosen`, 5 LUT levels |
+| bank 2 | heap, 2 | the same | 212.22 | the same |
+| bank 4 | heap, 1 | as in run 33 | 260.76 | `eligible` to `chosen_one`, 4 LUT levels, 3.83 ns |
+| bank 4 | heap, 2 | the same | 279.17 | the address increment, 3.59 ns |
+| bank 5 | heap, 1 | as in run 36, as handed over | 234.19 | `eligible` to `chosen_one`, 4 LUT levels, 4.27 ns |
+| bank 5 | heap, 2 | the same | 246.06 | the same, 4.06 ns |
+
+Bank 5 used 412 TRELLIS_COMB cells and 1,005 flip-flops, with no hold violation on either seed.
+
+### Causes and fixes
+
+The round robin now works ahead of the bursts. It chooses from requests registered twice, loads the choice into a next-read register and accepts it at once, so the start of a burst reads only bank registers. An engine moves its request in the second cycle after its accept, and the bank keeps that engine out of its next four choices. The testbench checks the engine side of this at every accept, and it fails on an engine with one more accept register. A bank with a mask one cycle short fails it with wrong payload bytes.
+
+The engines decide on one-hot state bits and stop on `fetch_running`, which falls the cycle after `reset_sram`, so the reset no longer fans out through every engine register. Their returns, enables and settings arrive through local registers. The line-store write port and the fill toggle are both delayed a cycle, so the header is still written a cycle before the toggle moves.
+
+The buffer manager registers the free buffers, then the choice, then changes the state, and closes claims from the cycle after the frame start until the change is made. The newest frame number reaches the engines a cycle later than before, so a claim is granted seven cycles after the newest buffer changes instead of six. The drop queue takes one push a cycle and checks a registered room flag, and a refused start that comes with a cut is queued a cycle after it.
+
+The writer reads the pixel crossing on its level of the cycle before, and takes beats without checking the bank slots. Groups for one bank are eight beats apart and a bank takes its group within six cycles, because the writer has priority and a read burst ends within four. Two testbench checks cover these: a read of an empty crossing outside a flush, and a group that meets a busy slot. Each was seen to fail once, on a copy with the level rule loosened and on a bank that never accepts a write.
+
+The bank decided each burst from the writer's slot flag and its own registers, and the result enabled every burst register, so the decision stretched across the device in runs 33 to 35. From run 36 every burst register loads at each burst boundary, which is a register, and the slot flag only selects what is loaded. The worst path of runs 36 and 37 is the pair of return queues in one engine, whose pop alternates between them and whose flags are placed apart:
+
+```
+ERROR: Max frequency for clock   'clock_sram': 157.01 MHz (FAIL at 200.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source regions[4].engine.returns[1].queue.empty_flag_TRELLIS_FF_Q.Q
+Info:    routing  1.66  2.05 Net regions[4].engine.queue_empty[1] (78,15) -> (66,27)
+Info:    routing  1.49  3.72 Net regions[4].engine.queue_pop[1] (66,27) -> (78,16)
+Info:    routing  0.81  4.71 Net regions[4].engine.queue_pop[0] (78,16) -> (86,14)
+Info:      setup  0.00  6.37 Source regions[4].engine.returns[0].queue.count_TRELLIS_FF_Q_1.DI
+Info: 1.67 ns logic, 4.70 ns routing
+```
+
+### Settings through an SRAM reset, and stream errors
+
+The window 3 settings (geometry, enables and the area of each region) are no longer reset by `reset_sram`, and `AREA_TOTAL` is kept with them. The engines and the buffer manager read a second copy that is written a cycle after the first. The unit testbench now reads every setting back after both of its SRAM resets and lets the regions resume without writing them again. A copy that clears the enables on reset fails it.
+
+`frame_store` has a new input `corrected_frame_error`. The writer marks the frame-end beat as cut when the flag is set, so the frame is dropped like any cut frame. The new unit test sends one such frame and the next one normally, and checks event 0x03 with its number, `FRAMES_DROPPED`, that no packet of it is sent and that every region delivers the next frame. A copy without the mark fails it.
+
+### Tests
+
+`make unit-framebuffer` passes, and `make unit-framebuffer-planted` catches all ten of its faults, the six new ones included (`late-accept`, `short-bank-mask`, `settings-reset`, `stream-error-kept`, `crossing-level`, `accept-lost`). A planted run now stops at the line that ends its test. The ten faults took nine minutes on a loaded machine, most of it in compiling. `make lint` is clean. The top-level cases tb_resets, tb_regions, tb_stalls and tb_sram_b pass with `corrected_frame_error` tied low in `camera_top`. tb_resets, run on e0fe9c3 the same way, ended with 145 passed and 8 failed, every miss coming after its SRAM reset, where the regions were lost.
+
+### Not met and not checked
+
+The SRAM domain is not at 200 MHz. The tree as handed over reached 147.06 MHz on seed 1 and 157.01 MHz on seed 2, so it clears 150 MHz on one seed of two and misses it by 3 MHz on the other. The logic between units is now two to four LUTs deep, and about three quarters of each worst path is routing between registers that an out-of-context run places far apart, with no pins to hold the banks at their ports. The next steps are a pop of the two return queues that reads one queue's flags only, and a second write slot in each bank, so that the start of a burst never waits on the writer's flag across the device.
+
+The earlier netlist of runs 33 to 35 missed the pixel target on seed 2 (158.93 MHz at 166.7), in the write side of the shared `async_fifo` of the pixel crossing, where the full compare and `write_accept` route to the LUT RAM write enable and back (5.00 ns of 6.29 ns in routing). Runs 36 and 37 passed at 236.57 and 229.15 MHz, but the path is placement-sensitive and outside the frame store's files. The packet domain passed in every run, with 0.99 MHz to spare in run 29, on the line-store block RAM clock to output (4.26 ns) and its route to the drain.
+
+Each change was placed once, on the seed of its row, so single figures differ by more than the changes between them. The bank controller runs do not time paths from its ports (the engine requests and addresses, and the writer's slot), because they have no driver out of context. The writer's slot rule depends on every line being 512 beats, so a malformed line from the pixel unit would overwrite a group instead of stalling. Hold, the crossings and the I/O paths were not checked here, and the static placer was not tried.

@@ -232,3 +232,161 @@ its step counter, into the ready flag of its buffer. The new paths were
 not timed in the full design, because it was not placed again.
 Only the default seed was placed, and hold and the routed delays of the
 crossings were not checked.
+
+# Packet domain at a third above its clock, deeper control FIFOs
+
+Runs 15 to 23 and 26 placed the packet path out of context with the flow and
+`path.lpf` of the first section, except that the uplink line reads `166.7
+MHz`, and with the heap placer on seeds 1 and 2, because the static placer
+has stalled on some netlists of this project. Runs 24, 25 and 27 placed the
+netlists of runs 23, 15 and 26 with the static placer, so that the two
+placers are compared only with themselves. Run 15 is the committed tree
+(e0fe9c3). Every later run adds the changes named in its row to it. The link
+word domain belongs to the link transmitter work and is listed only for
+completeness.
+
+## Causes and fixes
+
+Run 15 missed 120 MHz on both seeds, and run 25 (the same netlist with the
+static placer) missed it on seed 1 and met it on seed 2, which shows how far
+one netlist moves between placements. On seed 1 of run 15 the framer's one-
+hot stream select fed `stream_done`, the byte masks and the beat multiplexer
+into `staged_data` in one cycle. On seed 2 the distributor's take-down terms
+ran through `flush_all` and the state table into the state decodes. The
+framer now registers every issued beat with its raw stream data and flags,
+and masks and selects it a cycle later. The FIFO space flag is a register
+that counts no beat as read, and `stream_ready` is one LUT from registers,
+so the region engines see it close to a flip-flop. The beat counters were
+taken out of the chain behind `choose`, which had put the round robin on
+their enables.
+
+Run 16 then stopped at the payload index, a subtract and a compare between
+`beat_index` and `payload_beat`. The position flags (`in_payload`,
+`payload_beat`, `payload_final`, `first_payload`, `beat_final`) are now
+registers loaded beside `beat_index`. In the distributor, the use and cause
+of every link are combined into registers beside the state decodes, the
+replay start is formed per link, and from run 18 on the state table is held
+one-hot, so each state register is loaded from a sum of its transitions.
+The table as written is kept outside synthesis and checked against the
+one-hot registers on every cycle.
+
+The later runs moved the limit between smaller cuts. All but the change of
+run 23 are exact:
+
+- run 19 takes the request mask from `header_seen` alone, since a header
+  stays valid until its last beat is taken, and reads the replay room test
+  from a table instead of two carry chains
+- run 20 counts the replay issue down and keeps a one-hot copy of the
+  replay link
+- run 21 keeps the start flag of the replay FIFO head in flip-flops,
+  because the FIFO RAM is placed near the link buffers
+- run 22 registers the replay and frame sources of a placement from their
+  next values
+- run 23 registers the round robin pick, which is used only while its
+  stream still requests, so a stream now waits two cycles after its header
+  instead of one
+- run 26 keeps a one-hot copy of the chosen link, so the placement tests
+  the link state without a multiplexer
+
+Every change has a check outside synthesis that compares the new register
+with the expression it replaces and stops the testbench on a difference.
+Each check was seen to fail once on a copy of the RTL with one line changed
+(for example `payload_final` loaded from `payload_left == 8'd3`, the
+round robin mask ignored, or `ready_kept` without the cause).
+
+```
+run 23, seed 2  Info: Max frequency for clock    'clock_packet': 121.17 MHz (PASS at 120.00 MHz)
+                Info:   clk-to-q  0.40  0.40 Source framer.frame_valid_TRELLIS_FF_Q.Q
+                Info:      setup  0.00  8.25 Source distributor.is_ready_TRELLIS_FF_Q_4.DI
+                Info: 1.84 ns logic, 6.42 ns routing
+run 26, seed 1  Info: Max frequency for clock    'clock_packet': 130.96 MHz (PASS at 120.00 MHz)
+                Info:   clk-to-q  0.40  0.40 Source framer.payload_bytes_TRELLIS_FF_Q_7.Q
+                Info:      setup  0.00  7.64 Source framer.length_words_TRELLIS_FF_Q_7.DI
+                Info: 3.11 ns logic, 4.53 ns routing
+run 26, seed 2  Info: Max frequency for clock    'clock_packet': 136.91 MHz (PASS at 120.00 MHz)
+                Info:   clk-to-q  0.40  0.40 Source distributor.pair_free_TRELLIS_FF_Q.Q
+                Info:      setup  0.00  7.30 Source distributor.choice_select_TRELLIS_FF_Q_1.M
+run 26, seed 1  Info: Max frequency for clock    'clock_uplink': 202.35 MHz (PASS at 166.72 MHz)
+run 27, seed 1  Info: Max frequency for clock    'clock_packet': 133.39 MHz (PASS at 120.00 MHz)
+run 27, seed 2  Info: Max frequency for clock    'clock_packet': 135.81 MHz (PASS at 120.00 MHz)
+```
+
+| Run | Placer | Change | Packet, seed 1 / 2 (MHz) | Uplink, seed 1 / 2 (MHz) | Link word, seed 1 / 2 (MHz) |
+|---|---|---|---|---|---|
+| 15 | heap | as committed | 117.1 / 113.0 | 213.1 / 197.0 | 160.8 / 186.0 |
+| 16 | heap | beat issue stage, registered space and ready, use registers, per-link replay start, block RAM FIFOs | 114.3 / 114.1 | 204.8 / 204.5 | 182.7 / 186.2 |
+| 17 | heap | beat position flags | 122.6 / 125.7 | 183.5 / 172.2 | 184.5 / 175.5 |
+| 18 | heap | one-hot state table | 126.3 / 129.1 | 232.1 / 227.4 | 181.0 / 189.1 |
+| 19 | heap | requests from `header_seen`, room table | 122.8 / 128.7 | 214.0 / 220.4 | 171.5 / 185.5 |
+| 20 | heap | replay issue counter, replay link one-hot | 126.3 / 116.0 | 191.4 / 193.7 | 187.9 / 186.5 |
+| 21 | heap | head start flag in flip-flops | 122.8 / 130.2 | 194.9 / 231.9 | 180.0 / 194.0 |
+| 22 | heap | placement sources registered | 125.1 / 124.5 | 191.1 / 216.5 | 197.0 / 191.8 |
+| 23 | heap | round robin pick registered | 137.5 / 121.2 | 210.0 / 222.1 | 182.5 / 171.5 |
+| 23 | heap | same netlist, seeds 3 / 4 | 127.6 / 128.8 | 218.5 / 219.0 | 191.1 / 182.4 |
+| 24 | static | netlist of run 23 | 140.6 / 135.4 | 224.7 / 221.2 | 165.2 / 160.1 |
+| 25 | static | netlist of run 15 | 118.9 / 127.0 | 198.6 / 221.6 | 189.5 / 175.0 |
+| 26 | heap | one-hot chosen link | 131.0 / 136.9 | 202.4 / 212.1 | 180.3 / 183.2 |
+| 27 | static | netlist of run 26 | 133.4 / 135.8 | 217.2 / 182.5 | 142.6 / 173.5 |
+
+Run 26 used 10,427 LUT4, 611 CCU2C, 90 TRELLIS_DPR16X4, 8,855 flip-flops
+(12,627 logic cells) and 38 DP16KD, against 10,569, 576, 90, 8,444
+(12,675) and 32 in run 15.
+
+## Acknowledge and event FIFOs
+
+Both FIFOs were 16 entries of the common `async_fifo`, against the 256 and
+64 that *Rates and buffers* asks for. The crossings stay 16-entry
+`async_fifo` cells, and every entry is moved at once into a block RAM FIFO
+of 512 entries in the packet domain (`entry_fifo`, two DP16KD for
+acknowledges and four for events). Reads from that RAM go only into an
+empty output stage, so the reader takes at most one entry every two
+cycles, which the framer never needs faster. A packet-domain reset empties
+both, as before.
+
+The unit test of the packet path now disables every link, holds the framer
+with a stream packet, writes 256 acknowledges and 64 events at one entry
+every two uplink cycles and counts every cycle in which a writer finds its
+FIFO full, then enables the links and checks that every entry arrives. With
+the committed `packet_path` and its 16-entry FIFOs it reported 12,468 full
+cycles and failed. With the new FIFOs it reported none and passed.
+
+## Settings through a packet-domain reset
+
+`PACKET_CONTROL`, the MAC addresses and `ETHERTYPE` are no longer cleared
+by the packet-domain reset. `PACKETS_SENT` still is. The framer unit test
+writes new values just before a reset and reads them back after it. The
+committed framer failed those four reads.
+
+## Tests
+
+`make unit-fcs`, `unit-framer`, `unit-distributor`, `unit-packet-path` and
+`unit-link-loss` passed on the RTL of run 26, and `unit-link-loss` with
+`PLANT_JOIN_MID_FRAME` still failed as it should. The top-level cases
+`tb_smoke`, `tb_regions` and `tb_link_domain_reset` passed on the RTL of run
+26. `tb_resets` failed with the same eight failures as the committed tree
+(frames 6, 8 and 10 of region 0 never delivered after the SRAM reset, and
+the waits that follow), so the packet changes neither cause nor cure them.
+
+## Open
+
+Run 26 meets a third above the packet clock on both seeds with either
+placer, by 10.96 MHz at the least, and its uplink side meets 166.7 MHz by
+15.8 MHz at the least. One netlist still spreads by up to 16 MHz between
+placements (run 23), so two seeds are a thin sample. The last limits are the
+framer's length arithmetic and the distributor's choice, each inside its own
+unit. On seed 2 of run 22 and seeds 1 and 3 of run 23 the limit was the link
+domain reset through `write_hold` and `write_accept` into the free-word
+count of a link buffer (7.28 ns to 8.03 ns), which lies in the link buffer.
+The link word domain still misses 200 MHz.
+
+The acknowledge and event crossings keep their 16 entries, and the packet
+side drains them at 90 MHz, so a writer that writes on every uplink cycle
+sees `write_full` after about 57 entries although the block RAM FIFO has
+room. The register master writes one acknowledge per access. The event
+collector can write on consecutive cycles, and a burst of more than about 57
+events was not tried.
+
+The full design was not placed again, so the handshake with the region
+engines and the packet reset net, which limited the last full route, were
+not timed with these changes. Hold and the routed delays of the crossings
+were not checked.
