@@ -45,14 +45,14 @@ had, never a word inside a packet.
 Normal operation
 ----------------
 
-The framer offers a packet with its length in words. In the cycle that
-writes the last word of the previous packet, the distributor picks the up
-link with the most free space, the lowest index on a tie, among those with
-room for the whole packet. The free space is 1,024 words less
-``write - free``. The table read in that cycle does not yet hold the word
-being written, so one word is added to the occupancy of the link being
-written. Without this bypass the next packet can overwrite the oldest
-retained word. If no up link has room, the framer waits.
+The framer offers a packet with its length in words. The distributor picks
+the up link with the most free space, the lowest index on a tie, among those
+with room for the whole packet. The free space is 1,024 words less
+``write - free``, counted in the buffer with the word written in the same
+cycle, and it passes three more registers before the choice. A packet is
+therefore placed only after five cycles in which nothing was written and
+the same source waited, so that the choice includes the last word of the
+previous packet. If no up link has room, the framer waits.
 
 A packet is written one word a cycle and ``commit`` moves to its end with
 the last word. The link transmitter sends committed packets in order and
@@ -169,17 +169,21 @@ minutes, and the link rejoins at the next frame boundary while the other
 seven carry the stream.
 
 A link that goes down may be reported locked by a message that was sent
-before the grabber saw the loss. Lock reports for a link are therefore
-ignored for the first status message received after it went down and for
-every message within 22 us of the down, because the grabber may take 20 us
-to see a loss that the camera caused itself (a link reset, a disable or
-TX_FAULT). Only later messages can move it from down to ready. The message
-model checks the first half of this rule; the 22 us window is a timing
-refinement that it does not model. After power-up every link counts as
-reported locked, so the links join at once. The stored status, the holdoff
-and the symbol-lock state survive a packet-domain reset and are cleared only
-by ``power_up``. A link disabled in ``LINK_CONTROL`` cannot rejoin until it
-is enabled again.
+before the grabber saw the loss, because the grabber may take 20 us to see
+a loss that the camera caused itself (a link domain reset, a disable or
+TX_FAULT). The distributor therefore starts a holdoff of 22 us whenever it
+takes a link down, and restarts it in every cycle in which a link domain
+reset, TX_FAULT or a disable is present on a link, whatever the state of
+that link. Lock reports for the link are ignored while the holdoff runs and
+in the first status message received after it ends. Only later messages can
+move the link from down to ready. The holdoff counts microseconds of the
+packet clock from an arbitrary phase, so it ends 21 to 22 us after it was
+last started. The link domain is in reset after configuration, so the links
+join at the first status message received after their holdoff has ended.
+The stored status, the holdoff and the symbol-lock state survive a
+packet-domain reset and are cleared only by ``power_up``. A link disabled in
+``LINK_CONTROL`` cannot rejoin until it is enabled again and its holdoff has
+ended.
 
 Link 0 and the uplink
 ---------------------
@@ -209,8 +213,8 @@ domain frees the whole buffer and a later sample would skip packets that
 were never delivered. No word of a down link is written while it is being
 replayed, so its retained words stay intact.
 
-Packets are copied oldest first, one word a cycle, with the read data one
-cycle behind its address. Before the first word of each packet the engine
+Packets are copied oldest first. The engine reads up to seven words ahead
+into an eight-word FIFO, and each word arrives four cycles after its read. Before the first word of each packet the engine
 picks the up link with the most free space that has room for a maximum
 packet (165 words), and waits if there is none. Replay has priority over
 new packets. The framer finishes the packet it is writing and then waits

@@ -259,6 +259,8 @@ Control acknowledge and event entries (uplink to packet domain)
    Both cross in ``async_fifo`` cells. An acknowledge entry is 64 bits:
    ``{tag[7:0], status[7:0], address[15:0], data[31:0]}``. An event entry is
    112 bits: ``{code[7:0], flags[7:0], argument[31:0], timestamp[63:0]}``.
+   After its crossing each entry waits in a 512-entry block RAM FIFO in the
+   packet domain, which a packet domain reset empties.
 
 Framer to distributor (packet domain)
    ``frame_valid``, ``frame_ready``, ``frame_data[63:0]``, ``frame_start``,
