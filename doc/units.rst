@@ -362,7 +362,8 @@ bytes, argument (4 bytes), timestamp in nanoseconds (8 bytes).
        symbol lock lost, 3 LOS, 4 TX_FAULT, 5 link disabled, 6 link domain
        reset
    * - 0x05
-     - link up
+     - link rejoined after a loss (not sent for a join at power-up or after
+       a packet domain reset)
      - link index
    * - 0x06
      - uplink symbol lock lost

@@ -19,11 +19,15 @@ are nearly equal. Each uplink cycle yields four samples in 2 ns bins, which
 are retimed into phase 0 (see *Clocks and resets*, section Clock crossings).
 
 The data recovery unit finds the transitions between neighbouring samples
-and takes each bit from the bin farthest from them. When the chosen bin
+and takes each bit from the bin farthest from them. Transitions found in
+the bin of the chosen sample itself move the choice later, like those one
+bin before it, so the unit never rests on the edge. When the chosen bin
 wraps past phase 0 a cycle yields no bit or two bits, so a cycle gives 0, 1
 or 2 bits. A frequency offset of 200 ppm between grabber and camera moves
 the bit edge by one bin every 1,250 bits (10 us). Every recovered bit
-carries the bin it was taken in.
+carries the bin it was taken in. The second bit of a two-bit cycle is taken
+in phase 3 but lies 8 ns after the first in grabber time, so its timestamps
+count it one bin later (8 ns).
 
 Symbol lock is kept as the Uplink protocol section states. Its loss and
 return are reported by events 0x06 and 0x07.
@@ -104,6 +108,19 @@ There are no scheduled triggers. A time base that steps 8 ns per bit would
 place a trigger at a set time only to 8 ns, so the cameras of a rig are
 aligned by the times at which the grabber sends each of them its trigger
 symbol.
+
+Events
+------
+
+The event collector holds one entry for each source and passes the held
+entries to the event FIFO one a cycle, lowest source first.
+
+Every link joins at once after power-up, and the distributor reports each
+join. Event 0x05 is sent only when a link joins after its loss was reported
+by event 0x04, so the joins at power-up raise none, and neither does the join
+after a packet domain reset of a link that was up. The collector keeps the
+set of lost links on the packet clock with no reset, so a loss is remembered
+through every domain reset until the link joins again.
 
 Latency budget
 --------------

@@ -71,9 +71,14 @@ module frame_store (
     wire [319:0] write_data;
     wire [1:0]   write_accept;
 
+    wire reset_pixel_writer;
+    reset_leaf leaf_reset_pixel_writer (.clock(clock_pixel), .reset_in(reset_pixel), .reset_out(reset_pixel_writer));
+    wire reset_sram_writer;
+    reset_leaf leaf_reset_sram_writer (.clock(clock_sram), .reset_in(reset_sram), .reset_out(reset_sram_writer));
+
     frame_writer writer (
         .clock_pixel(clock_pixel),
-        .reset_pixel(reset_pixel),
+        .reset_pixel(reset_pixel_writer),
         .reset_sensor(reset_sensor),
         .pixel_valid(corrected_pixel_valid),
         .pixel_frame_start(corrected_pixel_frame_start),
@@ -83,7 +88,7 @@ module frame_store (
         .pixel_frame_error(corrected_frame_error),
         .pixel_data(corrected_pixel_data),
         .clock_sram(clock_sram),
-        .reset_sram(reset_sram),
+        .reset_sram(reset_sram_writer),
         .writer_start(writer_start),
         .writer_abort(writer_abort),
         .writer_complete(writer_complete),
@@ -111,9 +116,12 @@ module frame_store (
     wire [31:0] frames_written;
     wire [31:0] frames_dropped;
 
+    wire reset_sram_buffers;
+    reset_leaf leaf_reset_sram_buffers (.clock(clock_sram), .reset_in(reset_sram), .reset_out(reset_sram_buffers));
+
     buffer_manager #(.REGIONS(8)) buffers (
         .clock(clock_sram),
-        .reset(reset_sram),
+        .reset(reset_sram_buffers),
         .writer_start(writer_start),
         .writer_abort(writer_abort),
         .writer_complete(writer_complete),
@@ -145,9 +153,12 @@ module frame_store (
     wire [95:0] region_width;
     wire [95:0] region_height;
 
+    wire reset_sram_registers;
+    reset_leaf leaf_reset_sram_registers (.clock(clock_sram), .reset_in(reset_sram), .reset_out(reset_sram_registers));
+
     region_registers #(.REGIONS(8)) registers (
         .clock(clock_sram),
-        .reset(reset_sram),
+        .reset(reset_sram_registers),
         .register_request(register_request),
         .register_write(register_write),
         .register_address(register_address),
@@ -198,10 +209,13 @@ module frame_store (
         end
     end
 
+    wire reset_sram_bank_a;
+    reset_leaf leaf_reset_sram_bank_a (.clock(clock_sram), .reset_in(reset_sram), .reset_out(reset_sram_bank_a));
+
     sram_bank #(.EXTRA_STAGE(0), .REGIONS(8)) bank_a (
         .clock(clock_sram),
         .clock_device(clock_sram_capture),
-        .reset(reset_sram),
+        .reset(reset_sram_bank_a),
         .write_valid(write_valid[0]),
         .write_address(write_address[20:0]),
         .write_data(write_data[159:0]),
@@ -226,10 +240,13 @@ module frame_store (
 
     // address bits [20:13] of SRAM B are in a far bank, so the whole port
     // gets one more register stage
+    wire reset_sram_bank_b;
+    reset_leaf leaf_reset_sram_bank_b (.clock(clock_sram), .reset_in(reset_sram), .reset_out(reset_sram_bank_b));
+
     sram_bank #(.EXTRA_STAGE(1), .REGIONS(8)) bank_b (
         .clock(clock_sram),
         .clock_device(clock_sram_capture),
-        .reset(reset_sram),
+        .reset(reset_sram_bank_b),
         .write_valid(write_valid[1]),
         .write_address(write_address[41:21]),
         .write_data(write_data[319:160]),
@@ -259,9 +276,12 @@ module frame_store (
             assign read_accept[2*g] = accept_a[g];
             assign read_accept[2*g+1] = accept_b[g];
 
+            wire reset_sram_engine;
+            reset_leaf leaf_reset_sram_engine (.clock(clock_sram), .reset_in(reset_sram), .reset_out(reset_sram_engine));
+
             region_engine #(.INDEX(g)) engine (
                 .clock_sram(clock_sram),
-                .reset_sram(reset_sram),
+                .reset_sram(reset_sram_engine),
                 .enable(region_enable[g]),
                 .geometry_x(region_x[g*12 +: 12]),
                 .geometry_y(region_y[g*12 +: 12]),

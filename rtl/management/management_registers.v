@@ -154,16 +154,11 @@ module management_registers (
         done <= 1'b0;
         spi_start <= 1'b0;
         i2c_start <= 1'b0;
+        // settings keep their values through a reset, which comes only with
+        // every other domain
         if (reset) begin
             error <= 1'b0;
-            sensor_reset <= 1'b1;
-            spi_transmit <= 16'd0;
-            i2c_device <= 7'd0;
-            i2c_read <= 1'b0;
-            i2c_register <= 8'd0;
-            i2c_write_data <= 8'd0;
             i2c_data <= 8'd0;
-            led <= 4'd0;
         end else begin
             if (i2c_busy_seen && !i2c_busy && i2c_read && !i2c_no_acknowledge)
                 i2c_data <= i2c_read_data;

@@ -679,6 +679,7 @@ module distributor #(
             for (event_link = 0; event_link < 8; event_link = event_link + 1) begin
                 if (is_up[event_link] && take_down[event_link]) begin
                     pending_down[event_link] <= 1'b1;
+                    pending_up[event_link] <= 1'b0;
                     pending_cause[3*event_link +: 3] <= cause[3*event_link +: 3];
                 end
                 if (is_joining[event_link] && !take_down[event_link] && use_acknowledged[event_link])

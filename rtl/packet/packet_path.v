@@ -78,30 +78,40 @@ module packet_path (
     wire         event_read;
 
     /* verilator lint_off PINCONNECTEMPTY */
+    wire reset_uplink_ack_crossing;
+    reset_leaf leaf_reset_uplink_ack_crossing (.clock(clock_uplink), .reset_in(reset_uplink), .reset_out(reset_uplink_ack_crossing));
+    wire reset_packet_ack_crossing;
+    reset_leaf leaf_reset_packet_ack_crossing (.clock(clock_packet), .reset_in(reset_packet), .reset_out(reset_packet_ack_crossing));
+
     async_fifo #(.WIDTH(64), .DEPTH_LOG2(4)) ack_crossing (
         .write_clock(clock_uplink),
-        .write_reset(reset_uplink),
+        .write_reset(reset_uplink_ack_crossing),
         .write_enable(ack_write),
         .write_data(ack_entry),
         .write_full(ack_full),
         .write_level(),
         .read_clock(clock_packet),
-        .read_reset(reset_packet),
+        .read_reset(reset_packet_ack_crossing),
         .read_enable(ack_move),
         .read_data(ack_crossed),
         .read_empty(ack_crossed_empty),
         .read_level()
     );
 
+    wire reset_uplink_event_crossing;
+    reset_leaf leaf_reset_uplink_event_crossing (.clock(clock_uplink), .reset_in(reset_uplink), .reset_out(reset_uplink_event_crossing));
+    wire reset_packet_event_crossing;
+    reset_leaf leaf_reset_packet_event_crossing (.clock(clock_packet), .reset_in(reset_packet), .reset_out(reset_packet_event_crossing));
+
     async_fifo #(.WIDTH(112), .DEPTH_LOG2(4)) event_crossing (
         .write_clock(clock_uplink),
-        .write_reset(reset_uplink),
+        .write_reset(reset_uplink_event_crossing),
         .write_enable(event_write),
         .write_data(event_entry),
         .write_full(event_full),
         .write_level(),
         .read_clock(clock_packet),
-        .read_reset(reset_packet),
+        .read_reset(reset_packet_event_crossing),
         .read_enable(event_move),
         .read_data(event_crossed),
         .read_empty(event_crossed_empty),
@@ -109,9 +119,12 @@ module packet_path (
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
+    wire reset_packet_ack_fifo;
+    reset_leaf leaf_reset_packet_ack_fifo (.clock(clock_packet), .reset_in(reset_packet), .reset_out(reset_packet_ack_fifo));
+
     entry_fifo #(.WIDTH(64), .DEPTH_LOG2(9)) ack_fifo (
         .clock(clock_packet),
-        .reset(reset_packet),
+        .reset(reset_packet_ack_fifo),
         .write_enable(ack_move),
         .write_data(ack_crossed),
         .write_full(ack_store_full),
@@ -120,9 +133,12 @@ module packet_path (
         .read_empty(ack_empty)
     );
 
+    wire reset_packet_event_fifo;
+    reset_leaf leaf_reset_packet_event_fifo (.clock(clock_packet), .reset_in(reset_packet), .reset_out(reset_packet_event_fifo));
+
     entry_fifo #(.WIDTH(112), .DEPTH_LOG2(9)) event_fifo (
         .clock(clock_packet),
-        .reset(reset_packet),
+        .reset(reset_packet_event_fifo),
         .write_enable(event_move),
         .write_data(event_crossed),
         .write_full(event_store_full),
@@ -160,12 +176,17 @@ module packet_path (
     sync_bit sync_los (.clock(clock_packet), .in(sfp_los_0), .out(los_packet));
     sync_bit #(.RESET_VALUE(1'b1)) sync_link_reset (.clock(clock_packet), .in(reset_link), .out(link_reset_packet));
 
+    wire reset_uplink_status_crossing;
+    reset_leaf leaf_reset_uplink_status_crossing (.clock(clock_uplink), .reset_in(reset_uplink), .reset_out(reset_uplink_status_crossing));
+    wire reset_packet_status_crossing;
+    reset_leaf leaf_reset_packet_status_crossing (.clock(clock_packet), .reset_in(reset_packet), .reset_out(reset_packet_status_crossing));
+
     pulse_crossing status_crossing (
         .clock_in(clock_uplink),
-        .reset_in(reset_uplink),
+        .reset_in(reset_uplink_status_crossing),
         .pulse_in(link_status_received),
         .clock_out(clock_packet),
-        .reset_out(reset_packet),
+        .reset_out(reset_packet_status_crossing),
         .pulse_out(status_pulse)
     );
 
@@ -206,9 +227,12 @@ module packet_path (
     wire [7:0]  buffer_write;
     wire [71:0] buffer_entry;
 
+    wire reset_packet_framer;
+    reset_leaf leaf_reset_packet_framer (.clock(clock_packet), .reset_in(reset_packet), .reset_out(reset_packet_framer));
+
     packet_framer framer (
         .clock(clock_packet),
-        .reset(reset_packet),
+        .reset(reset_packet_framer),
         .power_up(power_up_packet),
         .flush(buffer_flush),
         .time_synchronized(time_synchronized_packet),
@@ -249,9 +273,12 @@ module packet_path (
         .register_error(packet_register_error)
     );
 
+    wire reset_packet_distributor;
+    reset_leaf leaf_reset_packet_distributor (.clock(clock_packet), .reset_in(reset_packet), .reset_out(reset_packet_distributor));
+
     distributor distributor (
         .clock(clock_packet),
-        .reset(reset_packet),
+        .reset(reset_packet_distributor),
         .power_up(power_up_packet),
         .frame_valid(frame_valid),
         .frame_ready(frame_ready),
@@ -301,9 +328,14 @@ module packet_path (
             wire [71:0] read_entry;
 
             /* verilator lint_off PINCONNECTEMPTY */
+            wire reset_packet_buffer;
+            reset_leaf leaf_reset_packet_buffer (.clock(clock_packet), .reset_in(reset_packet), .reset_out(reset_packet_buffer));
+            wire reset_link_buffer;
+            reset_leaf leaf_reset_link_buffer (.clock(clock_link_word), .reset_in(reset_link), .reset_out(reset_link_buffer));
+
             link_buffer buffer (
                 .write_clock(clock_packet),
-                .write_reset(reset_packet),
+                .write_reset(reset_packet_buffer),
                 .write_enable(buffer_write[link]),
                 .write_entry(buffer_entry),
                 .free_words(link_free[11*link +: 11]),
@@ -318,7 +350,7 @@ module packet_path (
                 .replay_address(replay_address),
                 .replay_entry(replay_entries[72*link +: 72]),
                 .read_clock(clock_link_word),
-                .read_reset(reset_link),
+                .read_reset(reset_link_buffer),
                 .sending(link_active[link]),
                 .read_ready(read_ready),
                 .read_enable(read_enable),
@@ -326,10 +358,13 @@ module packet_path (
             );
             /* verilator lint_on PINCONNECTEMPTY */
 
+            wire reset_link_transmitter;
+            reset_leaf leaf_reset_link_transmitter (.clock(clock_link_word), .reset_in(reset_link), .reset_out(reset_link_transmitter));
+
             link_transmitter transmitter (
                 .clock_word(clock_link_word),
                 .clock_edge(clock_link_edge),
-                .reset(reset_link),
+                .reset(reset_link_transmitter),
                 .enable(link_enable[link]),
                 .read_ready(read_ready),
                 .read_enable(read_enable),
@@ -341,9 +376,12 @@ module packet_path (
         end
     endgenerate
 
+    wire reset_link_registers;
+    reset_leaf leaf_reset_link_registers (.clock(clock_link_word), .reset_in(reset_link), .reset_out(reset_link_registers));
+
     link_registers registers (
         .clock(clock_link_word),
-        .reset(reset_link),
+        .reset(reset_link_registers),
         .link_active(link_active),
         .frame_sent(frame_sent),
         .link_enable(link_enable),

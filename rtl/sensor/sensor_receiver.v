@@ -37,10 +37,13 @@ module sensor_receiver #(
     genvar lane;
     generate
         for (lane = 0; lane < 8; lane = lane + 1) begin : lanes
+            wire reset_sensor_capture;
+            reset_leaf leaf_reset_sensor_capture (.clock(clock_sensor_word), .reset_in(reset_sensor), .reset_out(reset_sensor_capture));
+
             sensor_capture capture (
                 .clock_sensor_edge(clock_sensor_edge),
                 .clock_sensor_word(clock_sensor_word),
-                .reset_sensor(reset_sensor),
+                .reset_sensor(reset_sensor_capture),
                 .pad(sensor_data_p[lane]),
                 .delay_load_n(lane_delay_load_n[lane]),
                 .delay_move(lane_delay_move[lane]),
@@ -51,18 +54,23 @@ module sensor_receiver #(
         end
     endgenerate
 
+    wire reset_sensor_core;
+    reset_leaf leaf_reset_sensor_core (.clock(clock_sensor_word), .reset_in(reset_sensor), .reset_out(reset_sensor_core));
+    wire reset_pixel_core;
+    reset_leaf leaf_reset_pixel_core (.clock(clock_pixel), .reset_in(reset_pixel), .reset_out(reset_pixel_core));
+
     sensor_receiver_core #(
         .DWELL_CYCLES(DWELL_CYCLES)
     ) core (
         .clock_sensor_word(clock_sensor_word),
-        .reset_sensor(reset_sensor),
+        .reset_sensor(reset_sensor_core),
         .lane_captured(lane_captured),
         .lane_delay_limit(lane_delay_limit),
         .lane_delay_load_n(lane_delay_load_n),
         .lane_delay_move(lane_delay_move),
         .lane_align(lane_align),
         .clock_pixel(clock_pixel),
-        .reset_pixel(reset_pixel),
+        .reset_pixel(reset_pixel_core),
         .pixel_valid(pixel_valid),
         .pixel_frame_start(pixel_frame_start),
         .pixel_line_start(pixel_line_start),

@@ -37,6 +37,9 @@ module camera_top (
 );
 
     // clocks and resets
+    // Each domain reset sets its reset_leaf copies asynchronously and is also
+    // sampled on the clock by the register crossings, which is intended.
+    /* verilator lint_off SYNCASYNCNET */
     wire       clock_sensor_edge;
     wire       clock_sensor_word;
     wire       reset_sensor;
@@ -52,6 +55,7 @@ module camera_top (
     wire       reset_link;
     wire [3:0] clock_uplink;
     wire       reset_uplink;
+    /* verilator lint_on SYNCASYNCNET */
 
     wire       power_up;
     wire [4:0] domain_in_reset;
@@ -144,9 +148,12 @@ module camera_top (
     wire [31:0] pixel_register_read_data;
     wire        pixel_register_error;
 
+    wire reset_pixel_correction;
+    reset_leaf leaf_reset_pixel_correction (.clock(clock_pixel), .reset_in(reset_pixel), .reset_out(reset_pixel_correction));
+
     pixel_correction correction (
         .clock_pixel(clock_pixel),
-        .reset_pixel(reset_pixel),
+        .reset_pixel(reset_pixel_correction),
         .pixel_valid(pixel_valid),
         .pixel_frame_start(pixel_frame_start),
         .pixel_line_start(pixel_line_start),

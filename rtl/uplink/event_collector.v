@@ -122,9 +122,22 @@ module event_collector (
         .read_empty(down_empty), .read_level(down_read_level)
     );
 
+    // Every link joins at once after power-up and after a packet domain
+    // reset, and only a join after the link was lost raises event 0x05. The
+    // lost set has no reset, so it keeps a loss through every domain reset.
+    reg [7:0] link_lost = 8'd0;
+    wire      rejoin = link_up && link_lost[link_up_index];
+
+    always @(posedge clock_packet) begin
+        if (link_down)
+            link_lost[link_down_index] <= 1'b1;
+        if (link_up)
+            link_lost[link_up_index] <= 1'b0;
+    end
+
     async_fifo #(.WIDTH(3), .DEPTH_LOG2(2)) up_fifo (
         .write_clock(clock_packet), .write_reset(reset_packet),
-        .write_enable(link_up), .write_data(link_up_index),
+        .write_enable(rejoin), .write_data(link_up_index),
         .write_full(up_full), .write_level(up_write_level),
         .read_clock(clock), .read_reset(reset),
         .read_enable(remote_take[4]), .read_data(up_index),
@@ -151,7 +164,7 @@ module event_collector (
         .clock_out(clock), .reset_out(reset), .pulse_out(overflow[3])
     );
     pulse_crossing up_overflow (
-        .clock_in(clock_packet), .reset_in(reset_packet), .pulse_in(link_up && up_full),
+        .clock_in(clock_packet), .reset_in(reset_packet), .pulse_in(rejoin && up_full),
         .clock_out(clock), .reset_out(reset), .pulse_out(overflow[4])
     );
 
@@ -165,13 +178,13 @@ module event_collector (
 
     wire [7:0] flags = {7'd0, time_synchronized};
 
-    // Lowest slot first, one a cycle. The grant is the first held slot,
-    // registered from the next held set for both states of the full flag,
-    // so only the last selection waits for event_full.
+    // Lowest slot first, one a cycle. The grant is registered from the held
+    // set of the next cycle for both states of the full flag, so only the
+    // last selection waits for event_full. A remote event joins the grant a
+    // cycle after it is taken, to keep the FIFO flags off the grant.
     reg  [SLOTS-1:0] grant = {SLOTS{1'b0}};
     reg  [SLOTS-1:0] take;
     reg  [111:0]     chosen;
-    reg  [SLOTS-1:0] held_if_full;
     reg  [SLOTS-1:0] held_if_taken;
     reg  [SLOTS-1:0] lower_if_full;
     reg  [SLOTS-1:0] lower_if_taken;
@@ -184,23 +197,41 @@ module event_collector (
             chosen = chosen | (grant[k] ? slot_entry[k*112 +: 112] : 112'd0);
     end
 
-    // local sources in slots 0 to 3
-    wire [3:0] raised = {time_set, lock_gained || lock_lost, received_event || ignored_event, issued_event};
+    // Local sources in slots 0 to 3 are taken a cycle after they are raised,
+    // with the time and flags of the cycle they were raised in. The trigger
+    // and the time base hold their arguments and timestamps until their next
+    // event, which is always more than a cycle later.
+    reg [5:0]  local_seen = 6'd0;
+    reg [63:0] lock_time = 64'd0;
+    reg [7:0]  flags_seen = 8'd0;
+
+    always @(posedge clock) begin
+        local_seen <= reset ? 6'd0 : {time_set, lock_lost, lock_gained, ignored_event, received_event, issued_event};
+        lock_time <= time_now;
+        flags_seen <= flags;
+    end
+
+    wire [3:0] raised = {local_seen[5], local_seen[4] || local_seen[3], local_seen[2] || local_seen[1], local_seen[0]};
     wire [3:0] refused = raised & ({4{event_full}} | (slot_held[3:0] & ~take[3:0]));
 
     wire [111:0] local_entry [0:3];
-    assign local_entry[0] = {CODE_ISSUED, flags, issued_argument, issued_timestamp};
-    assign local_entry[1] = {received_event ? CODE_RECEIVED : CODE_IGNORED, flags, received_argument, received_timestamp};
-    assign local_entry[2] = {lock_lost ? CODE_LOCK_LOST : CODE_LOCK_GAINED, flags, 32'd0, time_now};
+    assign local_entry[0] = {CODE_ISSUED, flags_seen, issued_argument, issued_timestamp};
+    assign local_entry[1] = {local_seen[1] ? CODE_RECEIVED : CODE_IGNORED, flags_seen, received_argument, received_timestamp};
+    assign local_entry[2] = {local_seen[4] ? CODE_LOCK_LOST : CODE_LOCK_GAINED, flags_seen, 32'd0, lock_time};
     assign local_entry[3] = {CODE_TIME_SET, 8'd1, 32'd0, set_timestamp};
 
 `ifndef SYNTHESIS
-    // the grant must always be the first held slot
-    always @(posedge clock)
-        if (grant != (slot_held & ~(slot_held - 1'b1))) begin
-            $display("FAIL event grant %b with slots held %b", grant, slot_held);
+    // the grant must always be the first held slot that was not taken in the last cycle
+    reg [4:0] remote_fresh = 5'd0;
+    wire [SLOTS-1:0] eligible = slot_held & ~{remote_fresh, 4'd0};
+
+    always @(posedge clock) begin
+        remote_fresh <= remote_take;
+        if (grant != (eligible & ~(eligible - 1'b1))) begin
+            $display("FAIL event grant %b with slots eligible %b", grant, eligible);
             $finish;
         end
+    end
 `endif
 
     // remote FIFOs in slots 4 to 8, stamped as they are taken
@@ -208,18 +239,18 @@ module event_collector (
 
     // next grant
     always @(*) begin
-        held_if_full = slot_held | {~remote_empty, 4'd0};
-        held_if_taken = (slot_held & ~grant) | {~remote_empty, raised};
+        held_if_taken = (slot_held & ~grant) | {5'd0, raised};
         lower_if_full[0] = 1'b0;
         lower_if_taken[0] = 1'b0;
         for (k = 1; k < SLOTS; k = k + 1) begin
-            lower_if_full[k] = |(held_if_full & ~({SLOTS{1'b1}} << k));
+            lower_if_full[k] = |(slot_held & ~({SLOTS{1'b1}} << k));
             lower_if_taken[k] = |(held_if_taken & ~({SLOTS{1'b1}} << k));
         end
     end
 
+    // a remote FIFO is read only into an empty slot
     always @(*)
-        remote_take = reset ? 5'd0 : ~remote_empty & (~slot_held[8:4] | take[8:4]);
+        remote_take = reset ? 5'd0 : ~remote_empty & ~slot_held[8:4];
 
     wire [111:0] remote_entry [0:4];
     assign remote_entry[0] = {CODE_FRAME_DROPPED, flags, frame_number, time_now};
@@ -245,22 +276,29 @@ module event_collector (
             grant <= {SLOTS{1'b0}};
             event_write <= 1'b0;
         end else begin
-            grant <= event_full ? held_if_full & ~lower_if_full : held_if_taken & ~lower_if_taken;
+            grant <= event_full ? slot_held & ~lower_if_full : held_if_taken & ~lower_if_taken;
             event_write <= take != {SLOTS{1'b0}};
-            event_entry <= event_full ? 112'd0 : chosen;
+            event_entry <= chosen;
             for (k = 0; k < 4; k = k + 1)
-                if (raised[k] && !refused[k]) begin
+                if (raised[k] && !refused[k])
                     slot_held[k] <= 1'b1;
-                    slot_entry[k*112 +: 112] <= local_entry[k];
-                end else if (take[k])
+                else if (take[k])
                     slot_held[k] <= 1'b0;
             for (k = 0; k < 5; k = k + 1)
-                if (remote_take[k]) begin
+                if (remote_take[k])
                     slot_held[k+4] <= 1'b1;
-                    slot_entry[(k+4)*112 +: 112] <= remote_entry[k];
-                end else if (take[k+4])
+                else if (take[k+4])
                     slot_held[k+4] <= 1'b0;
         end
+
+        // A slot that is empty or being emptied loads its source on every
+        // cycle, so it holds the entry of the cycle in which it is filled.
+        for (k = 0; k < 4; k = k + 1)
+            if (!slot_held[k] || take[k])
+                slot_entry[k*112 +: 112] <= local_entry[k];
+        for (k = 0; k < 5; k = k + 1)
+            if (!slot_held[k+4])
+                slot_entry[(k+4)*112 +: 112] <= remote_entry[k];
     end
 
 endmodule

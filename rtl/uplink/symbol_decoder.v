@@ -24,55 +24,50 @@ module symbol_decoder (
     wire [2:0] ones_six = count_six(six);
     wire [2:0] ones_four = count_four(four);
 
-    // sub-blocks sent with positive disparity are the complements of the negative ones
-    wire       six_flipped = ones_six < 3'd3 || six == 6'b000111;
-    wire [5:0] six_negative = six_flipped ? ~six : six;
-    wire       k28 = six_negative == 6'b001111;
-    wire [3:0] four_plain = (k28 && six == 6'b110000) ? ~four : four;
-    wire       four_flipped = count_four(four_plain) < 3'd2 || four_plain == 4'b0011;
-    wire [3:0] four_negative = four_flipped ? ~four_plain : four_plain;
+    // The tables take the received sub-blocks as they are, with both
+    // disparities listed, so that no complement sits in front of them.
+    // K28 with positive disparity sends its four-bit part complemented.
+    wire k28 = six == 6'b001111 || six == 6'b110000;
+    wire k28_positive = six == 6'b110000;
 
     reg [4:0] low;
     reg       low_valid;
-    reg [2:0] high;
-    reg       high_alternate;
 
     always @(*) begin
         low_valid = 1'b1;
-        case (six_negative)
-            6'b100111: low = 5'd0;
-            6'b011101: low = 5'd1;
-            6'b101101: low = 5'd2;
+        case (six)
+            6'b100111, 6'b011000: low = 5'd0;
+            6'b011101, 6'b100010: low = 5'd1;
+            6'b101101, 6'b010010: low = 5'd2;
             6'b110001: low = 5'd3;
-            6'b110101: low = 5'd4;
+            6'b110101, 6'b001010: low = 5'd4;
             6'b101001: low = 5'd5;
             6'b011001: low = 5'd6;
-            6'b111000: low = 5'd7;
-            6'b111001: low = 5'd8;
+            6'b111000, 6'b000111: low = 5'd7;
+            6'b111001, 6'b000110: low = 5'd8;
             6'b100101: low = 5'd9;
             6'b010101: low = 5'd10;
             6'b110100: low = 5'd11;
             6'b001101: low = 5'd12;
             6'b101100: low = 5'd13;
             6'b011100: low = 5'd14;
-            6'b010111: low = 5'd15;
-            6'b011011: low = 5'd16;
+            6'b010111, 6'b101000: low = 5'd15;
+            6'b011011, 6'b100100: low = 5'd16;
             6'b100011: low = 5'd17;
             6'b010011: low = 5'd18;
             6'b110010: low = 5'd19;
             6'b001011: low = 5'd20;
             6'b101010: low = 5'd21;
             6'b011010: low = 5'd22;
-            6'b111010: low = 5'd23;
-            6'b110011: low = 5'd24;
+            6'b111010, 6'b000101: low = 5'd23;
+            6'b110011, 6'b001100: low = 5'd24;
             6'b100110: low = 5'd25;
             6'b010110: low = 5'd26;
-            6'b110110: low = 5'd27;
-            6'b001110: low = 5'd28;
-            6'b101110: low = 5'd29;
-            6'b011110: low = 5'd30;
-            6'b101011: low = 5'd31;
-            6'b001111: low = 5'd28;
+            6'b110110, 6'b001001: low = 5'd27;
+            6'b001110, 6'b001111, 6'b110000: low = 5'd28;
+            6'b101110, 6'b010001: low = 5'd29;
+            6'b011110, 6'b100001: low = 5'd30;
+            6'b101011, 6'b010100: low = 5'd31;
             default: begin
                 low = 5'd0;
                 low_valid = 1'b0;
@@ -80,23 +75,25 @@ module symbol_decoder (
         endcase
     end
 
-    always @(*) begin
-        high_alternate = 1'b0;
-        case (four_negative)
-            4'b1011: high = 3'd0;
-            4'b1001: high = 3'd1;
-            4'b0101: high = 3'd2;
-            4'b1100: high = 3'd3;
-            4'b1101: high = 3'd4;
-            4'b1010: high = 3'd5;
-            4'b0110: high = 3'd6;
-            4'b1110: high = 3'd7;
-            default: begin
-                high = 3'd7;
-                high_alternate = 1'b1;
-            end
+    function [3:0] four_table(input [3:0] value);
+        case (value)
+            4'b1011, 4'b0100: four_table = {1'b0, 3'd0};
+            4'b1001: four_table = {1'b0, 3'd1};
+            4'b0101: four_table = {1'b0, 3'd2};
+            4'b1100, 4'b0011: four_table = {1'b0, 3'd3};
+            4'b1101, 4'b0010: four_table = {1'b0, 3'd4};
+            4'b1010: four_table = {1'b0, 3'd5};
+            4'b0110: four_table = {1'b0, 3'd6};
+            4'b1110, 4'b0001: four_table = {1'b0, 3'd7};
+            default: four_table = {1'b1, 3'd7};
         endcase
-    end
+    endfunction
+
+    // bit 3 marks the alternate D.x.7 and K28.7 codes, and every unknown one
+    wire [3:0] four_plain = four_table(four);
+    wire [3:0] four_complemented = four_table(~four);
+    wire [2:0] high = k28_positive ? four_complemented[2:0] : four_plain[2:0];
+    wire       high_alternate = k28_positive ? four_complemented[3] : four_plain[3];
 
     // disparity rules of each sub-block, independent of the running disparity
     wire six_needs_negative = ones_six == 3'd4 || six == 6'b111000;

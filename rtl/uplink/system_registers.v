@@ -158,14 +158,10 @@ module system_registers (
     always @(posedge clock) begin
         done <= 1'b0;
         domain_reset_request <= 5'd0;
+        // settings take their reset values from the configuration only
         if (reset) begin
             error <= 1'b0;
-            scratch <= 32'd0;
             time_high <= 32'd0;
-            delay_correction <= 32'd0;
-            trigger_enable <= 1'b0;
-            trigger_delay <= 24'd0;
-            exposure_width <= 24'd125;
         end else if (request_held) begin
             done <= 1'b1;
             error <= !known_held || (write_held && !writable_held);

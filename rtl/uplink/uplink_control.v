@@ -98,10 +98,10 @@ module uplink_control (
 
     wire clock = clock_uplink[0];
 
-    // a sample set reaches the trigger and the time base ten cycles after
+    // a sample set reaches the trigger and the time base eleven cycles after
     // its phase-0 sample, and a symbol arrives at its first bit, nine bits
     // before its last
-    localparam [63:0] SYMBOL_LATENCY = 64'd10;
+    localparam [63:0] SYMBOL_LATENCY = 64'd11;
     localparam [63:0] ARRIVAL_OFFSET = 8 * SYMBOL_LATENCY + 64'd72;
     localparam [63:0] MARKER_OFFSET = ARRIVAL_OFFSET + 64'd8;
 
@@ -121,9 +121,12 @@ module uplink_control (
     wire       recovered_later;
     wire       recovered_earlier;
 
+    wire reset_uplink_recovery;
+    reset_leaf leaf_reset_uplink_recovery (.clock(clock), .reset_in(reset_uplink), .reset_out(reset_uplink_recovery));
+
     uplink_recovery recovery (
         .clock(clock),
-        .reset(reset_uplink),
+        .reset(reset_uplink_recovery),
         .samples(samples),
         .bit_count(recovered_count),
         .bit_first(recovered_first),
@@ -135,10 +138,10 @@ module uplink_control (
 
     wire       symbol_valid;
     wire [7:0] symbol_data;
-    wire       symbol_control;
     wire       symbol_error;
     wire [1:0] symbol_phase;
     wire       symbol_ends_first;
+    wire [5:0] symbol_kind;
     wire       symbol_lock;
     wire       lock_gained;
     wire       lock_lost;
@@ -147,9 +150,12 @@ module uplink_control (
     wire       symbol_step_later;
     wire       symbol_step_earlier;
 
+    wire reset_uplink_symbol;
+    reset_leaf leaf_reset_uplink_symbol (.clock(clock), .reset_in(reset_uplink), .reset_out(reset_uplink_symbol));
+
     uplink_symbol symbol (
         .clock(clock),
-        .reset(reset_uplink),
+        .reset(reset_uplink_symbol),
         .bit_count(recovered_count),
         .bit_first(recovered_first),
         .bit_second(recovered_second),
@@ -158,10 +164,10 @@ module uplink_control (
         .step_earlier(recovered_earlier),
         .symbol_valid(symbol_valid),
         .symbol_data(symbol_data),
-        .symbol_control(symbol_control),
         .symbol_error(symbol_error),
         .symbol_phase(symbol_phase),
         .symbol_ends_first(symbol_ends_first),
+        .symbol_kind(symbol_kind),
         .symbol_lock(symbol_lock),
         .lock_gained(lock_gained),
         .lock_lost(lock_lost),
@@ -187,6 +193,7 @@ module uplink_control (
     wire        trigger_arrival;
     wire        marker_arrival;
     wire [1:0]  arrival_phase;
+    wire [3:0]  marker_adjust;
     wire        arrival_ends_first;
     wire        stream_lock;
     wire [1:0]  stream_bit_count;
@@ -194,13 +201,16 @@ module uplink_control (
     wire        stream_step_later;
     wire        stream_step_earlier;
 
+    wire reset_uplink_parser;
+    reset_leaf leaf_reset_uplink_parser (.clock(clock), .reset_in(reset_uplink), .reset_out(reset_uplink_parser));
+
     uplink_parser parser (
         .clock(clock),
-        .reset(reset_uplink),
+        .reset(reset_uplink_parser),
         .symbol_valid(symbol_valid),
         .symbol_data(symbol_data),
-        .symbol_control(symbol_control),
         .symbol_error(symbol_error),
+        .symbol_kind(symbol_kind),
         .symbol_phase(symbol_phase),
         .symbol_ends_first(symbol_ends_first),
         .symbol_lock(symbol_lock),
@@ -222,6 +232,7 @@ module uplink_control (
         .trigger_arrival(trigger_arrival),
         .marker_arrival(marker_arrival),
         .arrival_phase(arrival_phase),
+        .marker_adjust(marker_adjust),
         .arrival_ends_first(arrival_ends_first),
         .lock(stream_lock),
         .bit_count(stream_bit_count),
@@ -241,14 +252,17 @@ module uplink_control (
     wire [23:0] trigger_delay;
     wire [23:0] exposure_width;
 
+    wire reset_uplink_timing;
+    reset_leaf leaf_reset_uplink_timing (.clock(clock), .reset_in(reset_uplink), .reset_out(reset_uplink_timing));
+
     time_base #(.MARKER_OFFSET(MARKER_OFFSET)) timing (
         .clock(clock),
-        .reset(reset_uplink),
+        .reset(reset_uplink_timing),
         .lock(stream_lock),
         .step_later(stream_step_later),
         .step_earlier(stream_step_earlier),
         .marker_arrival(marker_arrival),
-        .arrival_phase(arrival_phase),
+        .marker_adjust(marker_adjust),
         .time_valid(time_valid),
         .time_value(time_value),
         .delay_correction(delay_correction),
@@ -268,9 +282,12 @@ module uplink_control (
     wire [31:0] issued_argument;
     wire [63:0] issued_timestamp;
 
-    trigger_unit #(.ARRIVAL_OFFSET(ARRIVAL_OFFSET), .EDGE_OFFSET(64'd24)) trigger (
+    wire reset_uplink_trigger;
+    reset_leaf leaf_reset_uplink_trigger (.clock(clock), .reset_in(reset_uplink), .reset_out(reset_uplink_trigger));
+
+    trigger_unit #(.ARRIVAL_OFFSET(ARRIVAL_OFFSET), .EDGE_OFFSET(64'd32)) trigger (
         .clock(clock),
-        .reset(reset_uplink),
+        .reset(reset_uplink_trigger),
         .trigger_arrival(trigger_arrival),
         .arrival_phase(arrival_phase),
         .arrival_ends_first(arrival_ends_first),
@@ -291,24 +308,38 @@ module uplink_control (
         .issued_timestamp(issued_timestamp)
     );
 
+    // The trigger sits by the uplink pad and the output flip-flops by the
+    // exposure pad, so the toggles cross the chip through a register of
+    // their own. It adds a fixed cycle to the request.
+    reg [3:0] exposure_toggle = 4'd0;
+
+    always @(posedge clock)
+        exposure_toggle <= edge_toggle;
+
     exposure_output exposure (
         .clock_uplink(clock_uplink),
-        .edge_toggle(edge_toggle),
+        .edge_toggle(exposure_toggle),
         .sensor_exposure(sensor_exposure)
     );
 
+    wire reset_uplink_reference;
+    reset_leaf leaf_reset_uplink_reference (.clock(clock), .reset_in(reset_uplink), .reset_out(reset_uplink_reference));
+
     reference_clock reference (
         .clock(clock),
-        .reset(reset_uplink),
+        .reset(reset_uplink_reference),
         .sensor_reference_clock(sensor_reference_clock)
     );
 
     // events
     wire [3:0] events_discarded;
 
+    wire reset_uplink_events;
+    reset_leaf leaf_reset_uplink_events (.clock(clock), .reset_in(reset_uplink), .reset_out(reset_uplink_events));
+
     event_collector events (
         .clock(clock),
-        .reset(reset_uplink),
+        .reset(reset_uplink_events),
         .time_now(time_now),
         .time_synchronized(time_synchronized),
         .lock_gained(lock_gained),
@@ -354,6 +385,9 @@ module uplink_control (
     wire [31:0]  system_read_data;
     wire         system_error;
     wire         management_request;
+    wire         management_write;
+    wire [11:0]  management_address;
+    wire [16:0]  management_write_data;
     wire         management_done;
     wire [31:0]  management_read_data;
     wire         management_error;
@@ -370,9 +404,12 @@ module uplink_control (
     sync_bit #(.RESET_VALUE(1'b1)) sync_packet_reset (.clock(clock), .in(reset_packet), .out(unit_in_reset[3]));
     sync_bit #(.RESET_VALUE(1'b1)) sync_link_reset (.clock(clock), .in(reset_link), .out(unit_in_reset[4]));
 
+    wire reset_uplink_master;
+    reset_leaf leaf_reset_uplink_master (.clock(clock), .reset_in(reset_uplink), .reset_out(reset_uplink_master));
+
     register_master master (
         .clock(clock),
-        .reset(reset_uplink),
+        .reset(reset_uplink_master),
         .request_valid(request_valid),
         .request_write(request_write),
         .request_tag(request_tag),
@@ -382,6 +419,9 @@ module uplink_control (
         .access_write(access_write),
         .access_address(access_address),
         .access_write_data(access_write_data),
+        .management_write(management_write),
+        .management_address(management_address),
+        .management_write_data(management_write_data),
         .system_request(system_request),
         .system_done(system_done),
         .system_read_data(system_read_data),
@@ -400,8 +440,11 @@ module uplink_control (
         .ack_full(ack_full)
     );
 
+    wire reset_uplink_sensor_crossing;
+    reset_leaf leaf_reset_uplink_sensor_crossing (.clock(clock), .reset_in(reset_uplink), .reset_out(reset_uplink_sensor_crossing));
+
     register_crossing sensor_crossing (
-        .clock_master(clock), .reset_master(reset_uplink),
+        .clock_master(clock), .reset_master(reset_uplink_sensor_crossing),
         .master_request(crossing_request[0]), .master_write(access_write),
         .master_address(access_address), .master_write_data(access_write_data),
         .master_done(crossing_done[0]), .master_read_data(crossing_read_data[31:0]),
@@ -412,8 +455,11 @@ module uplink_control (
         .register_done(sensor_register_done), .register_read_data(sensor_register_read_data),
         .register_error(sensor_register_error)
     );
+    wire reset_uplink_pixel_crossing;
+    reset_leaf leaf_reset_uplink_pixel_crossing (.clock(clock), .reset_in(reset_uplink), .reset_out(reset_uplink_pixel_crossing));
+
     register_crossing pixel_crossing (
-        .clock_master(clock), .reset_master(reset_uplink),
+        .clock_master(clock), .reset_master(reset_uplink_pixel_crossing),
         .master_request(crossing_request[1]), .master_write(access_write),
         .master_address(access_address), .master_write_data(access_write_data),
         .master_done(crossing_done[1]), .master_read_data(crossing_read_data[63:32]),
@@ -424,8 +470,11 @@ module uplink_control (
         .register_done(pixel_register_done), .register_read_data(pixel_register_read_data),
         .register_error(pixel_register_error)
     );
+    wire reset_uplink_sram_crossing;
+    reset_leaf leaf_reset_uplink_sram_crossing (.clock(clock), .reset_in(reset_uplink), .reset_out(reset_uplink_sram_crossing));
+
     register_crossing sram_crossing (
-        .clock_master(clock), .reset_master(reset_uplink),
+        .clock_master(clock), .reset_master(reset_uplink_sram_crossing),
         .master_request(crossing_request[2]), .master_write(access_write),
         .master_address(access_address), .master_write_data(access_write_data),
         .master_done(crossing_done[2]), .master_read_data(crossing_read_data[95:64]),
@@ -436,8 +485,11 @@ module uplink_control (
         .register_done(sram_register_done), .register_read_data(sram_register_read_data),
         .register_error(sram_register_error)
     );
+    wire reset_uplink_packet_crossing;
+    reset_leaf leaf_reset_uplink_packet_crossing (.clock(clock), .reset_in(reset_uplink), .reset_out(reset_uplink_packet_crossing));
+
     register_crossing packet_crossing (
-        .clock_master(clock), .reset_master(reset_uplink),
+        .clock_master(clock), .reset_master(reset_uplink_packet_crossing),
         .master_request(crossing_request[3]), .master_write(access_write),
         .master_address(access_address), .master_write_data(access_write_data),
         .master_done(crossing_done[3]), .master_read_data(crossing_read_data[127:96]),
@@ -448,8 +500,11 @@ module uplink_control (
         .register_done(packet_register_done), .register_read_data(packet_register_read_data),
         .register_error(packet_register_error)
     );
+    wire reset_uplink_link_crossing;
+    reset_leaf leaf_reset_uplink_link_crossing (.clock(clock), .reset_in(reset_uplink), .reset_out(reset_uplink_link_crossing));
+
     register_crossing link_crossing (
-        .clock_master(clock), .reset_master(reset_uplink),
+        .clock_master(clock), .reset_master(reset_uplink_link_crossing),
         .master_request(crossing_request[4]), .master_write(access_write),
         .master_address(access_address), .master_write_data(access_write_data),
         .master_done(crossing_done[4]), .master_read_data(crossing_read_data[159:128]),
@@ -480,9 +535,12 @@ module uplink_control (
     endgenerate
     sync_bit sync_clock_missing (.clock(clock), .in(sensor_clock_missing), .out(clock_missing_synced));
 
+    wire reset_uplink_system;
+    reset_leaf leaf_reset_uplink_system (.clock(clock), .reset_in(reset_uplink), .reset_out(reset_uplink_system));
+
     system_registers system (
         .clock(clock),
-        .reset(reset_uplink),
+        .reset(reset_uplink_system),
         .request(system_request),
         .write(access_write),
         .address(access_address),
@@ -512,13 +570,16 @@ module uplink_control (
     );
 
     // management window
+    wire reset_uplink_management;
+    reset_leaf leaf_reset_uplink_management (.clock(clock), .reset_in(reset_uplink), .reset_out(reset_uplink_management));
+
     management_registers management (
         .clock(clock),
-        .reset(reset_uplink),
+        .reset(reset_uplink_management),
         .request(management_request),
-        .write(access_write),
-        .address(access_address),
-        .write_data(access_write_data[16:0]),
+        .write(management_write),
+        .address(management_address),
+        .write_data(management_write_data),
         .done(management_done),
         .read_data(management_read_data),
         .error(management_error),

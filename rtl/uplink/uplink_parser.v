@@ -4,8 +4,8 @@ module uplink_parser (
 
     input  wire        symbol_valid,
     input  wire [7:0]  symbol_data,
-    input  wire        symbol_control,
     input  wire        symbol_error,
+    input  wire [5:0]  symbol_kind,
     input  wire [1:0]  symbol_phase,
     input  wire        symbol_ends_first,
     input  wire        symbol_lock,
@@ -29,6 +29,7 @@ module uplink_parser (
     output reg         trigger_arrival = 1'b0,
     output reg         marker_arrival = 1'b0,
     output reg  [1:0]  arrival_phase = 2'd0,
+    output reg  [3:0]  marker_adjust = 4'd8,
     output reg         arrival_ends_first = 1'b0,
     output reg         lock = 1'b0,
     output reg  [1:0]  bit_count = 2'd0,
@@ -36,11 +37,6 @@ module uplink_parser (
     output reg         step_later = 1'b0,
     output reg         step_earlier = 1'b0
 );
-
-    localparam [7:0] K28_3 = 8'h7C;
-    localparam [7:0] K28_4 = 8'h9C;
-    localparam [7:0] K27_7 = 8'hFB;
-    localparam [7:0] K29_7 = 8'hFD;
 
     localparam [7:0] TYPE_WRITE = 8'h01;
     localparam [7:0] TYPE_READ = 8'h02;
@@ -59,12 +55,12 @@ module uplink_parser (
     endfunction
 
     wire accepted = symbol_valid && symbol_lock;
-    wire is_data = accepted && !symbol_error && !symbol_control;
-    wire is_marker = accepted && !symbol_error && symbol_control && symbol_data == K28_3;
-    wire is_trigger = accepted && !symbol_error && symbol_control && symbol_data == K28_4;
-    wire is_start = accepted && !symbol_error && symbol_control && symbol_data == K27_7;
-    wire is_end = accepted && !symbol_error && symbol_control && symbol_data == K29_7;
-    wire is_other = accepted && !is_data && !is_marker && !is_trigger && !is_start && !is_end;
+    wire is_data = symbol_lock && symbol_kind[0];
+    wire is_marker = symbol_lock && symbol_kind[1];
+    wire is_trigger = symbol_lock && symbol_kind[2];
+    wire is_start = symbol_lock && symbol_kind[3];
+    wire is_end = symbol_lock && symbol_kind[4];
+    wire is_other = symbol_lock && symbol_kind[5];
 
     // message body, byte 0 is the type and the last byte the CRC; after a
     // message is cut, its own end symbol is not counted a second time
@@ -85,7 +81,27 @@ module uplink_parser (
                                : type_link_status ? 4'd3
                                : type_time ? 4'd10
                                : 4'd0;
-    wire message_good = length == expected_length && crc == 8'd0;
+
+    // The length and CRC checks are registered a cycle after the byte that
+    // they cover. Symbols arrive at least five cycles apart, so both are
+    // settled when the end symbol comes.
+    reg message_good = 1'b0;
+
+    always @(posedge clock)
+        message_good <= length == expected_length && crc == 8'd0;
+
+`ifndef SYNTHESIS
+    // only a realignment while hunting can put two symbols back to back
+    reg symbol_recent = 1'b0;
+
+    always @(posedge clock) begin
+        symbol_recent <= accepted;
+        if (accepted && symbol_recent) begin
+            $display("FAIL parser accepted symbols in consecutive cycles");
+            $finish;
+        end
+    end
+`endif
 
     always @(posedge clock)
         if (is_data && in_message && length < 4'd10) begin
@@ -97,6 +113,16 @@ module uplink_parser (
                 type_time <= symbol_data == TYPE_TIME;
             end
         end
+
+    // fields are taken from the body on every cycle and qualified by their valid flags
+    always @(posedge clock) begin
+        request_write <= type_write;
+        request_tag <= body[1];
+        request_address <= {body[2], body[3]};
+        request_data <= {body[4], body[5], body[6], body[7]} & {32{type_write}};
+        link_status_mask <= body[1];
+        time_value <= {body[1], body[2], body[3], body[4], body[5], body[6], body[7], body[8]};
+    end
 
     always @(posedge clock) begin
         request_valid <= 1'b0;
@@ -133,26 +159,19 @@ module uplink_parser (
         end else if (is_end) begin
             in_message <= 1'b0;
             skipping <= 1'b0;
-            if (!in_message) begin
+            if (!in_message)
                 message_discarded <= !skipping;
-            end else if (!message_good) begin
+            else if (!message_good)
                 message_discarded <= 1'b1;
-            end else if (type_write || type_read) begin
+            else if (type_write || type_read)
                 request_valid <= 1'b1;
-                request_write <= type_write;
-                request_tag <= body[1];
-                request_address <= {body[2], body[3]};
-                request_data <= type_write ? {body[4], body[5], body[6], body[7]} : 32'd0;
-            end else if (type_link_status) begin
+            else if (type_link_status)
                 link_status_valid <= 1'b1;
-                link_status_mask <= body[1];
-            end else if (type_time) begin
+            else if (type_time)
                 time_valid <= 1'b1;
-                time_value <= {body[1], body[2], body[3], body[4], body[5], body[6], body[7], body[8]};
-            end else begin
+            else
                 // an empty message after one of unknown type matches length 0
                 message_discarded <= 1'b1;
-            end
         end else if (is_other && in_message) begin
             message_discarded <= 1'b1;
             in_message <= 1'b0;
@@ -178,6 +197,10 @@ module uplink_parser (
             step_earlier <= aligned_step_earlier;
         end
         arrival_phase <= symbol_phase;
+        // the second bit of a two-bit cycle counts one bin later, as in the trigger
+        marker_adjust <= 4'd8 - {1'b0, symbol_phase, 1'b0} - {2'd0, aligned_step_later, 1'b0}
+                       + {2'd0, aligned_step_earlier, 1'b0}
+                       - {2'd0, aligned_bit_count == 2'd2 && !symbol_ends_first, 1'b0};
         arrival_ends_first <= symbol_ends_first;
         first_phase <= aligned_first_phase;
     end

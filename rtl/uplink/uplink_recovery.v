@@ -19,7 +19,9 @@ module uplink_recovery #(
     // the picked sample sits two bins after the expected edge bin, so the
     // pick is a fixed function of where the edges are. Votes are registered
     // before they are counted, so a step decided on one set applies two
-    // sets later.
+    // sets later. An edge in the bin of the picked sample itself counts as
+    // late, because it is two bins from where it belongs and no other vote
+    // would ever move the pick off it.
     reg  [1:0] pick = 2'd0;
     reg        vote_later = 1'b0;
     reg        vote_earlier = 1'b0;
@@ -56,7 +58,7 @@ module uplink_recovery #(
             held_later <= 1'b0;
             held_earlier <= 1'b0;
         end else begin
-            vote_later <= edges[pick - 2'd1];
+            vote_later <= edges[pick - 2'd1] || edges[pick];
             vote_earlier <= edges[pick + 2'd1];
             vote_centre <= edges[pick + 2'd2];
             held_samples <= samples;

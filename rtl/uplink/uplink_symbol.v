@@ -11,10 +11,10 @@ module uplink_symbol (
 
     output reg        symbol_valid = 1'b0,
     output reg  [7:0] symbol_data = 8'd0,
-    output reg        symbol_control = 1'b0,
     output reg        symbol_error = 1'b0,
     output reg  [1:0] symbol_phase = 2'd0,
     output reg        symbol_ends_first = 1'b0,
+    output reg  [5:0] symbol_kind = 6'd0,
     output reg        symbol_lock = 1'b0,
     output reg        lock_gained = 1'b0,
     output reg        lock_lost = 1'b0,
@@ -36,13 +36,42 @@ module uplink_symbol (
                              : bit_count == 2'd1 ? {history[9:0], bit_first}
                              : history;
 
-    wire ends_last = (bit_count == 2'd1 && position == 4'd9) || (bit_count == 2'd2 && position == 4'd8);
-    wire ends_first = bit_count == 2'd2 && position == 4'd9;
-    wire comma_last = bit_count != 2'd0
-                   && (history_next[9:0] == COMMA_NEGATIVE || history_next[9:0] == COMMA_POSITIVE);
-    wire comma_first = bit_count == 2'd2
-                    && (history_next[10:1] == COMMA_NEGATIVE || history_next[10:1] == COMMA_POSITIVE);
-    wire [4:0] position_sum = {1'b0, position} + {3'd0, bit_count};
+    // comma search, one cycle ahead of the boundary decision
+    wire [9:0] one_bit_code = {history[8:0], bit_first};
+    wire [9:0] two_bit_code = {history[7:0], bit_first, bit_second};
+    wire one_bit_comma = one_bit_code == COMMA_NEGATIVE || one_bit_code == COMMA_POSITIVE;
+    wire two_bit_comma = two_bit_code == COMMA_NEGATIVE || two_bit_code == COMMA_POSITIVE;
+
+    reg       comma_last = 1'b0;
+    reg       comma_first = 1'b0;
+    reg [1:0] shift_count = 2'd0;
+    reg [1:0] shift_first_phase = 2'd0;
+    reg       shift_step_later = 1'b0;
+    reg       shift_step_earlier = 1'b0;
+
+    always @(posedge clock) begin
+        if (reset) begin
+            history <= 11'd0;
+            comma_last <= 1'b0;
+            comma_first <= 1'b0;
+            shift_count <= 2'd0;
+            shift_step_later <= 1'b0;
+            shift_step_earlier <= 1'b0;
+        end else begin
+            history <= history_next;
+            comma_last <= (bit_count == 2'd1 && one_bit_comma) || (bit_count == 2'd2 && two_bit_comma);
+            comma_first <= bit_count == 2'd2 && one_bit_comma;
+            shift_count <= bit_count;
+            shift_step_later <= step_later;
+            shift_step_earlier <= step_earlier;
+        end
+        shift_first_phase <= first_phase;
+    end
+
+    wire ends_last = (shift_count == 2'd1 && position == 4'd9) || (shift_count == 2'd2 && position == 4'd8);
+    wire ends_first = shift_count == 2'd2 && position == 4'd9;
+    wire [4:0] position_sum = {1'b0, position} + {3'd0, shift_count};
+    wire [1:0] last_phase = shift_count == 2'd2 ? 2'd3 : shift_first_phase;
 
     // alignment stage
     reg       raw_valid = 1'b0;
@@ -57,7 +86,6 @@ module uplink_symbol (
 
     always @(posedge clock) begin
         if (reset) begin
-            history <= 11'd0;
             position <= 4'd0;
             raw_valid <= 1'b0;
             raw_realigned <= 1'b0;
@@ -65,11 +93,10 @@ module uplink_symbol (
             raw_step_later <= 1'b0;
             raw_step_earlier <= 1'b0;
         end else begin
-            history <= history_next;
-            raw_bit_count <= bit_count;
-            raw_first_phase <= first_phase;
-            raw_step_later <= step_later;
-            raw_step_earlier <= step_earlier;
+            raw_bit_count <= shift_count;
+            raw_first_phase <= shift_first_phase;
+            raw_step_later <= shift_step_later;
+            raw_step_earlier <= shift_step_earlier;
             raw_valid <= 1'b0;
             raw_realigned <= 1'b0;
 
@@ -77,27 +104,27 @@ module uplink_symbol (
             if (!symbol_lock && comma_last && !ends_last) begin
                 raw_valid <= 1'b1;
                 raw_realigned <= 1'b1;
-                raw_code <= history_next[9:0];
-                raw_phase <= bit_count == 2'd2 ? 2'd3 : first_phase;
+                raw_code <= history[9:0];
+                raw_phase <= last_phase;
                 raw_ends_first <= 1'b0;
                 position <= 4'd0;
             end else if (!symbol_lock && comma_first && !ends_first) begin
                 raw_valid <= 1'b1;
                 raw_realigned <= 1'b1;
-                raw_code <= history_next[10:1];
-                raw_phase <= first_phase;
+                raw_code <= history[10:1];
+                raw_phase <= shift_first_phase;
                 raw_ends_first <= 1'b1;
                 position <= 4'd1;
             end else begin
                 if (ends_last) begin
                     raw_valid <= 1'b1;
-                    raw_code <= history_next[9:0];
-                    raw_phase <= bit_count == 2'd2 ? 2'd3 : first_phase;
+                    raw_code <= history[9:0];
+                    raw_phase <= last_phase;
                     raw_ends_first <= 1'b0;
                 end else if (ends_first) begin
                     raw_valid <= 1'b1;
-                    raw_code <= history_next[10:1];
-                    raw_phase <= first_phase;
+                    raw_code <= history[10:1];
+                    raw_phase <= shift_first_phase;
                     raw_ends_first <= 1'b1;
                 end
                 position <= position_sum >= 5'd10 ? position_sum[3:0] - 4'd10 : position_sum[3:0];
@@ -191,6 +218,19 @@ module uplink_symbol (
 
     wire is_comma = checked_valid && !checked_error && checked_control && checked_data == 8'hBC;
 
+    // symbol kinds for the parser, decoded beside the symbol
+    localparam [7:0] K28_3 = 8'h7C;
+    localparam [7:0] K28_4 = 8'h9C;
+    localparam [7:0] K27_7 = 8'hFB;
+    localparam [7:0] K29_7 = 8'hFD;
+
+    wire checked_good = checked_valid && !checked_error;
+    wire [4:0] checked_kind = {checked_good && checked_control && checked_data == K29_7,
+                               checked_good && checked_control && checked_data == K27_7,
+                               checked_good && checked_control && checked_data == K28_4,
+                               checked_good && checked_control && checked_data == K28_3,
+                               checked_good && !checked_control};
+
     // symbol lock
     reg [1:0] commas_seen = 2'd0;
     reg [3:0] symbols_since_comma = 4'd0;
@@ -205,6 +245,7 @@ module uplink_symbol (
             errors_since_comma <= 2'd0;
             symbol_lock <= 1'b0;
             symbol_valid <= 1'b0;
+            symbol_kind <= 6'd0;
             aligned_bit_count <= 2'd0;
             aligned_step_later <= 1'b0;
             aligned_step_earlier <= 1'b0;
@@ -213,6 +254,7 @@ module uplink_symbol (
             aligned_step_later <= checked_step_later;
             aligned_step_earlier <= checked_step_earlier;
             symbol_valid <= checked_valid;
+            symbol_kind <= {checked_valid && checked_kind == 5'd0, checked_kind};
 
             if (checked_valid && !symbol_lock) begin
                 if (checked_realigned)
@@ -247,7 +289,6 @@ module uplink_symbol (
         end
         aligned_first_phase <= checked_first_phase;
         symbol_data <= checked_data;
-        symbol_control <= checked_control;
         symbol_error <= checked_error;
         symbol_phase <= checked_phase;
         symbol_ends_first <= checked_ends_first;

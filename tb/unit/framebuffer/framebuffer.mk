@@ -1,5 +1,5 @@
 FRAMEBUFFER_TB_BUILD := build/unit/framebuffer
-FRAMEBUFFER_SOURCES := rtl/common/sync_bit.v rtl/common/pulse_crossing.v rtl/common/async_fifo.v \
+FRAMEBUFFER_SOURCES := rtl/common/reset_leaf.v rtl/common/sync_bit.v rtl/common/pulse_crossing.v rtl/common/async_fifo.v \
                        rtl/sim/ODDRX1F.v rtl/sim/IDDRX1F.v $(sort $(wildcard rtl/framebuffer/*.v rtl/region/*.v))
 
 UNIT_TESTS += unit-framebuffer

@@ -484,13 +484,13 @@ module uplink_control_tb;
                 expected = time_origin + 8 * (trigger_bit[index % 256] - origin_bit);
                 if (events[received][63:0] + 2 < expected || events[received][63:0] > expected + 2)
                     fail("trigger arrival timestamp off the grabber time");
-                if (events[issued][63:0] - events[received][63:0] != 72 + 8 * (dut.SYMBOL_LATENCY + 3) + 8 * delay)
+                if (events[issued][63:0] - events[received][63:0] != 72 + 8 * (dut.SYMBOL_LATENCY + 4) + 8 * delay)
                     fail("exposure timestamp is not arrival plus the fixed latency plus the delay");
                 if (events[received][103:96] != 8'h01)
                     fail("trigger event without the synchronized flag");
                 // pin edge against the transmitter, in picoseconds
                 latency = rise_time[index % 256] - trigger_time[index % 256];
-                placement = latency - (9 + delay) * bit_period - 8000.0 * (dut.SYMBOL_LATENCY + 3);
+                placement = latency - (9 + delay) * bit_period - 8000.0 * (dut.SYMBOL_LATENCY + 4);
                 if (placement < placement_low) placement_low = placement;
                 if (placement > placement_high) placement_high = placement;
                 pulse = fall_time[index % 256] - rise_time[index % 256];
@@ -526,6 +526,7 @@ module uplink_control_tb;
     integer index;
     integer first_event;
     integer pop_cycle;
+    integer release_wait;
     integer release_cycle;
     integer cycle = 0;
     integer exact_hits;
@@ -640,9 +641,12 @@ module uplink_control_tb;
         register_read(8'h56, 16'h5008);
         expect_ack(8'h56, 16'h5008, OK, 32'h05000002, 1);
 
-        // requests around the end of a unit reset, in steps of one uplink cycle
+        // requests around the end of a unit reset, in steps of one uplink cycle,
+        // then aimed at the first cycle from the last offset while it was missed,
+        // because the arrival of a message moves by a cycle with the bit phase
         exact_hits = 0;
-        for (j = 10; j < 30; j = j + 1) begin
+        release_wait = 10;
+        for (j = 10; j < 40; j = j + 1) if (j < 30 || exact_hits == 0) begin
             wait_idle;
             @(posedge unit_clock[1]) #100 unit_reset[1] = 1'b1;
             i = ends_started;
@@ -652,7 +656,8 @@ module uplink_control_tb;
             while (ends_started == i)
                 @(posedge clock);
             watching = 1'b1;
-            wait_cycles(j);
+            release_wait = j < 30 ? j : release_wait + index;
+            wait_cycles(release_wait);
             @(posedge unit_clock[1]) #100 unit_reset[1] = 1'b0;
             while (pop_cycle < 0 || release_cycle < 0)
                 @(posedge clock);
@@ -771,6 +776,21 @@ module uplink_control_tb;
             fail("an event past a full FIFO was delivered");
         register_write(8'h88, 16'h0030, 32'd0, -1, -1, 0);
 
+        // every link joins once after power-up, which is not a rejoin
+        first_event = event_count;
+        for (i = 0; i < 8; i = i + 1) begin
+            @(posedge unit_clock[3]) begin
+                link_up <= 1'b1;
+                link_up_index <= i;
+            end
+            @(posedge unit_clock[3]) link_up <= 1'b0;
+            repeat (8) @(posedge unit_clock[3]);
+        end
+        wait_cycles(100);
+        for (i = first_event; i < event_count; i = i + 1)
+            if (events[i][111:104] == 8'h05)
+                fail("link-up event for a link that was never lost");
+
         // remote events
         first_event = event_count;
         @(posedge unit_clock[2]) begin
@@ -804,6 +824,12 @@ module uplink_control_tb;
         expect_event(8'h0A, 32'h5A, first_event);
         expect_event(8'h04, 32'h0702, first_event);
         expect_event(8'h05, 32'd2, first_event);
+        j = 0;
+        for (i = first_event; i < event_count; i = i + 1)
+            if (events[i][111:104] == 8'h05)
+                j = j + 1;
+        if (j != 1)
+            fail("one rejoin did not give exactly one link-up event");
 
         // domain resets and their status
         domain_in_reset = 5'b01010;
@@ -926,7 +952,11 @@ module uplink_control_tb;
             fail("link 0 not reported down without lock");
         wait_cycles(400);
 
-        // uplink domain reset in the middle of a message, then the first access
+        // uplink domain reset in the middle of a message, then the first
+        // access: settings are kept, counters start again and the cut write
+        // has no effect
+        register_write(8'hC7, 16'h0008, 32'hA5, -1, -1, 0);
+        expect_ack(8'hC7, 16'h0008, OK, 32'hA5, 1);
         register_write(8'hC8, 16'h0008, 32'h55, -1, -1, 0);
         wait_cycles(30);
         @(posedge clock) #100 reset_uplink = 1'b1;
@@ -934,7 +964,11 @@ module uplink_control_tb;
         @(posedge clock) #100 reset_uplink = 1'b0;
         wait_idle;
         register_read(8'hC9, 16'h0008);
-        expect_ack(8'hC9, 16'h0008, OK, 32'd0, 1);
+        expect_ack(8'hC9, 16'h0008, OK, 32'hA5, 1);
+        register_read(8'hCA, 16'h0028);
+        expect_ack(8'hCA, 16'h0028, OK, 32'd100, 1);
+        register_read(8'hCB, 16'h003C);
+        expect_ack(8'hCB, 16'h003C, OK, 32'd0, 1);
         if (time_synchronized)
             fail("time base synchronized after an uplink reset");
 

@@ -204,3 +204,211 @@ unchanged. The in-context path through `event_full` is shorter now but was
 not timed, because the full design was not placed again. Besides the
 default seed, seeds 2 and 3 were placed for runs 20 to 22 only (run 22 gave
 158.6 and 159.4 MHz on them), and hold was not reported.
+
+# Uplink phase 0 at a third above its clock
+
+The committed RTL (run 23) was placed again with the flow of the first
+section, on seeds 1 and 2 with the static placer and on seeds 1 and 2 with
+the heap placer. Every run missed 167 MHz, with the worst paths spread over
+the register master, the symbol alignment, the parser, the event collector,
+the trigger and the management window. The netlist was then changed in
+ten steps (runs 24 to 33), each placed on static seeds 1 and 2, and runs
+30 to 33 on heap seeds 1 and 2 as well.
+
+nextpnr names only the worst path of each clock, so every route also wrote
+its SDF file and routed netlist, and a scratch script outside the tree took
+the longest register-to-register path to every phase-0 endpoint from them.
+On every run its worst path matched the one in the nextpnr report to
+0.01 ns. The per-unit figures below come from that script. The data
+recovery unit (sampler, recovery, alignment, decoder and lock) was also
+placed alone in a scratch wrapper, with only the four uplink clocks.
+
+## Causes and fixes
+
+Symbol alignment. The comma search compared the shifted history against
+both commas and, in the same cycle, moved the boundary and loaded the code
+(6 LUT levels from the recovered bit count). The comma compare now runs a
+cycle ahead on the incoming bits, so the boundary decision starts from
+registered comma flags. This adds one cycle to every symbol, so
+`SYMBOL_LATENCY` is 11 and the trigger latency `D0` is 8 ns longer, still
+fixed. The decoder looks its five-bit and three-bit values up on the
+received sub-blocks directly, with both disparities listed, instead of
+complementing them first. A scratch testbench compared the old and new
+decoder on all 1,024 codes in both disparities with no difference, and
+reported 16 differences when one table entry was changed.
+
+Parser. The symbol kinds (data, K28.3, K28.4, K27.7, K29.7, other) are now
+decoded beside the symbol in the lock stage. The length and CRC checks are
+registered a cycle after the byte they cover, and the request, link status
+and time fields are copied from the body on every cycle and qualified by
+their valid flags. A check outside synthesis stops the testbench if two
+accepted symbols ever come in consecutive cycles.
+
+Register master. The answer register was loaded from the queue flags, the
+state and the done flags of all windows in one cycle (run 23, 6.92 ns).
+The queue flags are now registers, the window class is decoded as a
+request enters the queue, a dispatch cycle follows the pop, and the window
+answers are registered before the answer is formed. A remote window is
+still asked, or held back to settle, from the reset state seen in the
+cycle of the pop, as before, so the IN_RESET boundary of *Interface*,
+section Where requests meet, does not move. A local answer leaves two
+uplink cycles (16 ns) later and a remote one a cycle later than before. The
+management window gets its own copy of the access, loaded with its request.
+
+Time base and trigger. The marker times are added in two 32-bit halves
+from corrections that already hold the marker offset, and the parser
+supplies the marker's sub-bit adjustment precomputed. A check outside
+synthesis stops the testbench if a marker comes within two cycles of a time
+message. The trigger settings pass three registers, the last holding the
+values less 1 to 3 bits, and a running count falls in its low four bits
+with the borrow selecting its upper part or the upper part less one. A
+count that is not running loads on every cycle.
+
+Event collector. Local events are taken a cycle after they are raised, with
+the time and flags of that cycle, and the trigger holds its timestamps
+until its next event. A remote event joins the grant a cycle after it is
+taken, so the FIFO flags no longer reach the grant, and a free slot follows
+its source on every cycle, so the slot enables are plain register terms.
+The event entry is no longer cleared while the event FIFO is full, because
+the FIFO takes it only with `event_write`.
+
+Run 26 used an indexed part-select with a computed base to pick the trigger
+load value, which yosys built as a MULT18X18D (73.1 and 76.4 MHz). A case
+statement replaced it in run 27.
+
+## Faults found on the way
+
+The end-of-reset sweep of the unit testbench hit the first cycle after the
+release only by chance, because the arrival of a message moves by a cycle
+with the bit phase. With the longer symbol path it missed that cycle on
+the -200 ppm run. The sweep now aims a further request from the measured
+offset until it hits the first cycle, at most ten times.
+
+The changed sweep shifted the transmitter's random jitter, and the 50 ppm
+run then failed the check that an exposure event is stamped exactly the
+fixed latency and the delay after its trigger event (322 ns for 320 ns).
+The committed RTL fails the same check with seed 10 of that run. The cause
+is the second bit of a two-bit cycle, which is sampled in phase 3 but lies
+8 ns after the first bit in grabber time. Trigger and exposure stamps and
+the marker adjustment now count that bit one bin later.
+
+Transmitter start offsets other than the committed three were then tried.
+With an offset of 7,100 ps the committed RTL lost the acknowledges of tags
+3 and 4 at +200 ppm and failed 36 exposure-timestamp checks at 0 ppm. The
+bit edge sat in the bin of the picked sample, where no vote was counted, so
+the recovery sampled on the edge until the drift moved it (never at
+0 ppm). An edge in the picked bin now counts as a late vote. After this,
+runs at 0, +200 and -200 ppm with offsets of 1,100, 3,100, 5,100, 7,100
+and 7,600 ps and 500 ps jitter all passed, as did the committed three.
+
+```
+run 23 seed 1
+Info:   clk-to-q  0.40  0.40 Source master.queue_write_TRELLIS_FF_Q.Q
+Info:      setup  0.29  6.92 Source master.answer_data_TRELLIS_FF_Q_6.LSR
+Info: 1.76 ns logic, 5.16 ns routing
+ERROR: Max frequency for clock             'clock': 144.45 MHz (FAIL at 167.00 MHz)
+run 32 seed 1
+Info:   clk-to-q  0.40  0.40 Source link_crossing.request_toggle_TRELLIS_FF_Q.Q
+Info:      setup  0.29  5.53 Source link_crossing.master_read_data_TRELLIS_FF_Q.LSR
+Info: Max frequency for clock             'clock': 180.90 MHz (PASS at 167.00 MHz)
+```
+
+| Run | Change | Static seed 1 | Static seed 2 |
+|---|---|---|---|
+| 23 | as committed | 144.5 MHz | 146.5 MHz |
+| 24 | comma search ahead, symbol kinds, decoder tables, master dispatch | 172.8 MHz | 172.9 MHz |
+| 25 | window class in the queue, time base halves, trigger argument | 161.1 MHz | 176.2 MHz |
+| 26 | local events a cycle late, trigger loads by part-select | 73.1 MHz | 76.4 MHz |
+| 27 | trigger loads by case | 167.8 MHz | 165.6 MHz |
+| 28 | idle counts load, queue flags | 178.0 MHz | 179.2 MHz |
+| 29 | remote slots follow their FIFO | 176.0 MHz | 179.7 MHz |
+| 30 | fall count from a registered offset, settings kept in reset | 191.1 MHz | 188.2 MHz |
+| 31 | local slot enables, event entry not cleared | 200.8 MHz | 205.8 MHz |
+| 32 | remote dispatch timing, two-bit stamps, edge vote | 180.9 MHz | 188.5 MHz |
+| 33 | exposure toggles through a register of their own | 186.6 MHz | 189.1 MHz |
+
+| Figure | Run 23 | Run 33 |
+|---|---|---|
+| phase 0, static seeds 1 and 2 | 144.5, 146.5 MHz | 186.6, 189.1 MHz |
+| phase 0, heap seeds 1 and 2 | 146.1, 153.0 MHz | 184.1, 186.9 MHz |
+| data recovery endpoints in the wrapper, static seeds 1 and 2 | 154.2, 150.8 MHz | 223.0, 198.1 MHz |
+| data recovery endpoints in the wrapper, heap seeds 1 and 2 | 155.7, 159.5 MHz | 231.0, 233.8 MHz |
+| data recovery unit placed alone, static seeds 1 and 2 | 168.5, 161.2 MHz | 241.3, 237.5 MHz |
+| flip-flops, logic cells (static seed 1) | 4,124, 3,426 | 4,739, 3,811 |
+
+Runs 32 and 33 differ from run 31 in small changes, and their static
+figures are 10 to 20 MHz lower, which is placement more than logic. In run
+33 the worst phase-0 paths on three of the four routes are in
+`register_crossing`, on its answer side (186.6, 189.1 and 184.1 MHz), and
+on heap seed 2 the master's management request (186.9 MHz). The other
+clocks met their targets on every run, and the phase-related paths stayed
+between 0.92 and 1.16 ns against their 2 to 6 ns windows.
+
+Run 33 adds a phase-0 register between the trigger's edge toggles and the
+exposure stages, because the first full route below showed the trigger
+feeding the flip-flops locked beside the exposure pad across the chip. The
+exposure request and its timestamp offset (`EDGE_OFFSET`, now 32 ns) are a
+cycle later, and `D0` is 8 ns longer again, still fixed.
+
+`make uplink-test` passed all three transmitter cases after every change
+from run 24 on, and `make management-test` and `make lint` passed on run
+33.
+
+## Full design, seed 1
+
+The whole design with the run 32 netlist of this unit was placed and routed
+once with `flow/pnr.sh` (heap placer, seed 1, pins and I/O locks as
+committed). Phase 0 reached 101.8 MHz against 125 MHz. The same scratch
+script over its SDF file showed two causes. Most uplink paths over 8 ns
+start at the uplink reset synchronizer in the clock and reset block, whose
+single output drives every synchronous reset of the domain and the full
+flags of the acknowledge and event FIFOs in the packet path (worst 9.83 ns
+into the master state, 8.71 ns of it routing). The other was the trigger's
+fall into `edge_toggle` (9.58 ns, 104.4 MHz), which run 33 cut.
+
+```
+Info: Max frequency for clock   'clock_uplink[0]': 101.77 MHz (FAIL at 125.00 MHz)
+  9.83 ns  uplink.master.state.CE      <- clocks.sync_reset_uplink.chain
+  9.58 ns  uplink.trigger.edge_toggle.DI <- uplink.trigger.rise_index_held
+  9.45 ns  uplink.events.slot_held.CE  <- clocks.sync_reset_uplink.chain
+```
+
+The run 33 netlist was then placed and routed the same way. Phase 0
+reached 109.2 MHz. Every phase-0 path above 7.3 ns now starts at the uplink
+reset synchronizer, and the longest that does not is the trigger's fall
+into `edge_toggle` (7.26 ns, 137.7 MHz). The new exposure register is
+reached in 6.47 ns.
+
+```
+ERROR: Max frequency for clock   'clock_uplink[0]': 109.23 MHz (FAIL at 125.00 MHz)
+  9.15 ns  uplink.events.up_fifo.read_pointer_gray.CE <- clocks.sync_reset_uplink.chain
+  8.50 ns  uplink.system.domain_reset_request.LSR     <- clocks.sync_reset_uplink.chain
+  7.26 ns  uplink.trigger.edge_toggle.DI              <- uplink.trigger.bit_count_held
+```
+
+| Full route, heap seed 1 | Run 32 netlist | Run 33 netlist |
+|---|---|---|
+| `clock_uplink[0]` | 101.8 MHz | 109.2 MHz |
+| worst path not from the uplink reset | 104.4 MHz (trigger fall) | 137.7 MHz (trigger fall) |
+| largest phase-related crossing | 1.63 ns (bound 5.5 ns) | 0.94 ns (bound 5.5 ns) |
+| input spread, output spread | 0.117, 0.444 ns | 0.117, 0.468 ns |
+
+On both routes the output spread exceeds its 0.35 ns allowance, as on the
+earlier full routes, and `scripts/crossing_report.py` passed with the
+bounds of the Makefile. The other clocks of these routes belong to other
+units and are not discussed here.
+
+## Not met or not checked
+
+Phase 0 misses 125 MHz in context (109.2 MHz on the one seed run),
+limited by the fan-out of the uplink reset, whose synchronizer and FIFO
+full flags lie outside this unit. A reset register per group of this
+unit's logic, and full flags of the acknowledge and event FIFOs registered
+here with a check of each write, were not tried. Only seed 1 of the full
+design was routed, and the other clocks of those routes were not examined.
+
+Out of context, no hold figures are reported, the sampling and exposure
+flip-flops were not locked beside their pads, and only seeds 1 and 2 of
+each placer were run. The per-unit figures rest on the scratch script,
+which is not part of the tree and has no self-test. The offset sweep above
+was run by hand and is not among the committed transmitter cases.
