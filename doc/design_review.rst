@@ -194,3 +194,46 @@ architecture add rows here.
      - medium
      - It releases the grant.
      - unit-framebuffer (idle claim assertion)
+   * - 17
+     - A link that was already down took a link domain reset or TX_FAULT.
+       Its holdoff was armed only when a link in use was taken down, so an
+       older timer ended before the grabber saw the new loss, and a lock
+       report from before it brought the link back alone.
+     - medium
+     - Every cause restarts the holdoff of its link, whatever the link's
+       state.
+     - Murphi message model (the unarmed holdoff is a planted fault),
+       tb_link_reset_down_link
+   * - 18
+     - A cut of 2 us that falls 9 and 9 blocks into two lock windows kept
+       block lock at the grabber, so the packet destroyed on the fiber was
+       never reported or replayed.
+     - high
+     - The grabber reports a link unlocked after a lost frame (bad FCS, a
+       frame broken by a bad header or block) as well as after a loss of
+       block lock.
+     - tb_link_short_outage
+   * - 19
+     - A sensor line of the wrong length was padded, and the frame reached
+       the grabber as a complete image with wrong pixels.
+     - medium
+     - The receiver flags the frame, pixel correction carries the flag, and
+       the frame store drops the frame with event 0x03.
+     - tb_errors, unit-sensor, unit-pixel, unit-framebuffer
+   * - 20
+     - An SRAM domain reset cleared the region settings, and the stream did
+       not resume until the host wrote them again.
+     - medium
+     - Host-written settings of every window survive domain resets and
+       take their reset values only at configuration.
+     - tb_resets, unit-framebuffer (planted settings-reset fault),
+       unit-link-registers, unit-pixel, unit-sensor, unit-framer, uplink-test
+   * - 21
+     - With the bit edge in the picked sample's own bin, the uplink
+       recovery counted no vote and kept sampling on the edge, and at 0 ppm
+       it never moved off. The second bit of a two-bit cycle was also
+       stamped 2 ns early.
+     - high
+     - An edge in that bin counts as a late vote, and the second bit is
+       stamped one bin later.
+     - uplink-test (two transmitter runs that fail on the old recovery)

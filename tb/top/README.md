@@ -12,14 +12,14 @@ The testbench drives `camera_top` at its pins in Verilator with `--timing` and c
 | `uplink_rx_p` | `UplinkEncoder` bits at 125 Mb/s with an offset in ppm and uniform edge jitter. A cut fiber holds the pin low. |
 | `sram_a_*`, `sram_b_*` | 2M x 32 pipelined SRAM with no turnaround cycles (`tb_sram.sv`). |
 | `sensor_spi_*` | Answers each transfer with the complement of the word received in the one before, so the first answer is 0xFFFF. |
-| `i2c_scl`, `i2c_sda` | Pull-ups and a device that acknowledges every byte and reads back 0x5A. |
+| `i2c_scl`, `i2c_sda` | Pull-ups and a device that counts bits on rising SCL, acknowledges every byte and reads back 0x5A. It stops the run if the master acknowledges its only read byte, if a start or stop falls inside a byte, or if the read byte on the bus differs from the one driven. |
 | `sfp_tx_fault`, `sfp_los_0`, `expander_interrupt_n` | Set by the case. |
 
 The SRAM model takes address, CE# and WE# on rising edge k of its clock pin, write data on edge k+2, and drives read data from edge k+2 with a clock-to-output time of 3.2 ns. The previous word is held 1.5 ns after each edge, and the bus carries the complement of the new word until the clock-to-output time. Every camera output reaches the device 2.0 ns late (1.5 ns from I/O register to pad and 0.5 ns of flight) and the read data reaches the camera 0.5 ns late, which are the testbench figures of *I/O timing*, section SRAM ports. The device setup of 1.4 ns and hold of 0.4 ns, assumed in the same section, are checked at the device pins for CE# and WE# at every edge, for the address at every edge that selects the device, and for write data at every edge that takes it. The model also reports write data not driven at its edge, both sides driving the bus (at the device and at the camera pins) and an access presented while the clock is stopped. The camera's drive enable is read at its I/O cells (`dut.sram_a_dq_oe`), because a two-state simulation cannot see a contention on the bus. Unknown address or control bits can be seen only in a four-state simulator.
 
 ## Link loss
 
-The grabber model reports its block lock in a link status message every 5 us. A link that lost block lock since the previous message is reported unlocked in the next one, even when it has locked again, so every loss is held for at least one message. While the uplink is cut the messages are still sent and are lost on the fiber. A cut transmit fiber feeds zeros to the grabber, which loses block lock after 16 bad sync headers (1.8 us). A cut uplink holds the pin low, which costs the camera its symbol lock within three symbol times.
+The grabber model reports its block lock in a link status message every 5 us. A link that lost block lock or lost a frame since the previous message (*Link protocol*, section Detection) is reported unlocked in the next one, even when it has locked again, so every loss is held for at least one message. While the uplink is cut the messages are still sent and are lost on the fiber. A cut transmit fiber feeds zeros to the grabber, which loses block lock after 16 bad sync headers (1.8 us). A cut uplink holds the pin low, which costs the camera its symbol lock within three symbol times.
 
 The testbench watches four groups of signals inside the packet path.
 
