@@ -183,12 +183,12 @@ module frame_store (
     wire [15:0]  read_accept;
     wire [7:0]   accept_a;
     wire [7:0]   accept_b;
-    reg  [7:0]   request_a;
-    reg  [7:0]   request_b;
-    reg  [167:0] address_a;
-    reg  [167:0] address_b;
-    reg  [79:0]  tag_a;
-    reg  [79:0]  tag_b;
+    wire [7:0]   request_a;
+    wire [7:0]   request_b;
+    wire [167:0] address_a;
+    wire [167:0] address_b;
+    wire [79:0]  tag_a;
+    wire [79:0]  tag_b;
 
     wire [1:0]  return_valid;
     wire [5:0]  return_region;
@@ -196,18 +196,18 @@ module frame_store (
     wire [5:0]  return_word;
     wire [63:0] return_data;
 
-    integer r;
+    genvar r;
 
-    always @* begin
-        for (r = 0; r < 8; r = r + 1) begin
-            request_a[r] = read_request[2*r];
-            request_b[r] = read_request[2*r+1];
-            address_a[r*21 +: 21] = read_address[r*42 +: 21];
-            address_b[r*21 +: 21] = read_address[r*42+21 +: 21];
-            tag_a[r*10 +: 10] = read_tag[r*20 +: 10];
-            tag_b[r*10 +: 10] = read_tag[r*20+10 +: 10];
+    generate
+        for (r = 0; r < 8; r = r + 1) begin : split
+            assign request_a[r] = read_request[2*r];
+            assign request_b[r] = read_request[2*r+1];
+            assign address_a[r*21 +: 21] = read_address[r*42 +: 21];
+            assign address_b[r*21 +: 21] = read_address[r*42+21 +: 21];
+            assign tag_a[r*10 +: 10] = read_tag[r*20 +: 10];
+            assign tag_b[r*10 +: 10] = read_tag[r*20+10 +: 10];
         end
-    end
+    endgenerate
 
     wire reset_sram_bank_a;
     reset_leaf leaf_reset_sram_bank_a (.clock(clock_sram), .reset_in(reset_sram), .reset_out(reset_sram_bank_a));

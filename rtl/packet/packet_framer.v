@@ -255,7 +255,7 @@ module packet_framer (
             kind <= local_event_pending ? KIND_EVENT : !ack_empty ? KIND_ACK : !event_empty ? KIND_EVENT : KIND_STREAM;
             packet_local <= local_event_pending;
             source <= stream_pick;
-            source_select <= stream_found ? pick_one_hot : 8'd1;
+            source_select <= pick_one_hot != 8'd0 ? pick_one_hot : 8'd1;
         end
 
     // frame in flight and the drop after a flush

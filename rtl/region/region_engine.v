@@ -149,6 +149,18 @@ module region_engine #(
     reg [1:0]  more_groups = 2'b00;
     reg [1:0]  room = 2'b00;
 
+    // known at configuration, so the bank never registers an unknown address
+    initial begin
+        groups_left[0] = 7'd0;
+        groups_left[1] = 7'd0;
+        group_address[0] = 21'd0;
+        group_address[1] = 21'd0;
+        group_tag[0] = 10'd0;
+        group_tag[1] = 10'd0;
+        outstanding[0] = 5'd0;
+        outstanding[1] = 5'd0;
+    end
+
     // claim decision
     // The newest buffer can be older than the last frame read, after the
     // writer has taken a newer one, so only a later number is claimed. The
