@@ -185,7 +185,8 @@ module frame_writer (
     wire [20:0] current_offset = beat_line_start ? 21'd0 : pair_offset;
     wire        store_group = beat_take & group_done & in_frame & ~beat_cut & ~line_full;
 
-    integer k;
+    integer slot;
+    integer bank;
 
     // A staged beat stays until it is taken and the next one has its own
     // place, so each part of the group is copied while its beat waits.
@@ -274,19 +275,19 @@ module frame_writer (
     // An empty slot follows the group being formed, so the slot is loaded
     // from its own flag and the store only sets that flag.
     always @(posedge clock_sram)
-        for (k = 0; k < 2; k = k + 1)
-            if (!pending[k]) begin
-                pending_address[k] <= line_base + current_offset;
-                pending_data[k] <= {beat_pixels, group_low};
+        for (slot = 0; slot < 2; slot = slot + 1)
+            if (!pending[slot]) begin
+                pending_address[slot] <= line_base + current_offset;
+                pending_data[slot] <= {beat_pixels, group_low};
             end
 
     always @(posedge clock_sram)
         if (reset_sram) begin
             pending <= 2'b00;
         end else begin
-            for (k = 0; k < 2; k = k + 1)
-                if (write_accept[k])
-                    pending[k] <= 1'b0;
+            for (bank = 0; bank < 2; bank = bank + 1)
+                if (write_accept[bank])
+                    pending[bank] <= 1'b0;
             if (store_group)
                 pending[group_bank] <= 1'b1;
         end

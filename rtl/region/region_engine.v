@@ -219,9 +219,9 @@ module region_engine #(
     reg  [1:0]  return_mine = 2'b00;
     reg  [41:0] return_entry [0:1];
     wire [1:0]  queue_empty;
+    wire [1:0]  queue_empty_next;
     wire [41:0] queue_head [0:1];
     wire [1:0]  queue_pop;
-    reg         turn = 1'b0;
 
     generate
         for (side = 0; side < 2; side = side + 1) begin : returns
@@ -237,15 +237,37 @@ module region_engine #(
                 .push_data(return_entry[side]),
                 .pop(queue_pop[side]),
                 .head(queue_head[side]),
-                .empty(queue_empty[side])
+                .empty(queue_empty[side]),
+                .empty_next(queue_empty_next[side])
             );
         end
     endgenerate
 
-    wire   take_b = ~queue_empty[1] & (queue_empty[0] | turn);
-    assign queue_pop[0] = ~queue_empty[0] & ~take_b;
-    assign queue_pop[1] = take_b;
-    wire [41:0] store_entry = take_b ? queue_head[1] : queue_head[0];
+    // The queues sit beside their banks, far apart. The queue to read is
+    // chosen a cycle ahead from the flags each queue will have, so a pop
+    // never waits on the other queue's flag, and the two alternate while
+    // both hold words.
+    reg  choose_b = 1'b0;
+    reg  last_from_a = 1'b0;
+    wire pop_a = ~queue_empty[0] & ~choose_b;
+    wire last_from_a_next = pop_a | (last_from_a & ~choose_b);
+
+    always @(posedge clock_sram) begin
+        last_from_a <= last_from_a_next;
+        choose_b <= state[FETCH] & ~queue_empty_next[1] & (queue_empty_next[0] | last_from_a_next);
+    end
+
+`ifndef SYNTHESIS
+    always @(posedge clock_sram)
+        if (state[FETCH] && choose_b && queue_empty[1]) begin
+            $display("FAIL region engine %0d chose an empty return queue", INDEX);
+            $finish;
+        end
+`endif
+
+    assign queue_pop[0] = pop_a;
+    assign queue_pop[1] = choose_b;
+    wire [41:0] store_entry = choose_b ? queue_head[1] : queue_head[0];
     wire        store_word = |queue_pop;
 
     // credit
@@ -430,7 +452,6 @@ module region_engine #(
                         group_tag[k] <= group_tag[k] + 10'd10;
                     end
                 if (store_word) begin
-                    turn <= ~turn;
                     words_left <= words_left - 10'd1;
                     words_done <= words_left == 10'd1;
                 end

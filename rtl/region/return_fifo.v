@@ -7,7 +7,8 @@ module return_fifo #(
     input  wire [WIDTH-1:0] push_data,
     input  wire             pop,
     output wire [WIDTH-1:0] head,
-    output wire             empty
+    output wire             empty,
+    output wire             empty_next
 );
 
     reg [WIDTH-1:0] memory [0:15];
@@ -42,5 +43,6 @@ module return_fifo #(
 
     assign head = memory[read_pointer];
     assign empty = empty_flag;
+    assign empty_next = ~push & (empty_flag | (single & take));
 
 endmodule
