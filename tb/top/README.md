@@ -137,45 +137,44 @@ The netlist build defines `NETLIST`, which leaves out every probe inside the des
 
 ## Results
 
-The CI cases were run with `make tb-short` from 11:38 on commit e8846e2, whose SRAM ports are those of bc291f2, with uncommitted changes to `buffer_manager.v`, `sram_bank.v`, `region_engine.v` and `return_fifo.v` in the tree. `tb_corrections` was run again alone at 11:50 after its frames were made to wait for the register writes.
+The CI cases were run by `make tb-short` inside a CI run of commit c2015bc on a fresh clone with an empty home.
 
-| Case | Closing line | Cause of the failures |
-|---|---|---|
-| `tb_smoke` | 74 passed, 0 failed | |
-| `tb_regions` | 125 passed, 0 failed | |
-| `tb_corrections` | 105 passed, 0 failed | before the change, 104 passed, 1 failed, because frame 0 started before the correction settings were written |
-| `tb_resets` | 145 passed, 8 failed | no image is delivered after the SRAM domain reset (frames 6, 8 and 10 never delivered) |
-| `tb_sram_b` | 90 passed, 0 failed | |
-| `tb_area_cap` | 126 passed, 2 failed | the I2C read ends with no acknowledge (`I2C_CONTROL` 0x000405A0) and `I2C_DATA` keeps 0x42 |
-| `tb_stalls` | 99 passed, 0 failed | |
-| `tb_errors` | 77 passed, 1 failed | the frame with a short line 1 arrives as a complete image of 2 lines |
-| `tb_sensor_clock_stop` | 125 passed, 0 failed | |
-| `tb_link_choice_bypass` | 82 passed, 0 failed | |
-| `tb_link_cord0_cut` | 86 passed, 0 failed | |
-| `tb_link_cut_while_written` | 80 passed, 0 failed | |
-| `tb_link_domain_reset` | 82 passed, 0 failed | |
-| `tb_link_epoch_skip` | 77 passed, 0 failed | |
-| `tb_link_flush_before_replay` | 80 passed, 0 failed | |
-| `tb_link_los` | 85 passed, 0 failed | |
-| `tb_link_packet_reset` | 70 passed, 8 failed | every link sends one frame with a bad FCS when the packet domain resets |
-| `tb_link_rejoin_boundary` | 83 passed, 0 failed | |
-| `tb_link_rejoin_empty` | 83 passed, 0 failed | |
-| `tb_link_reset_stale_status` | 81 passed, 0 failed | |
-| `tb_link_second_loss` | 86 passed, 0 failed | |
-| `tb_link_short_outage` | 75 passed, 6 failed | the 2 us cut did not break block lock, so the packet in flight was lost and never reported |
-| `tb_link_tx_fault` | 83 passed, 0 failed | |
-| `tb_link_tx_fault_pin` | 84 passed, 0 failed | |
-| `tb_link_uplink_only` | 84 passed, 0 failed | |
+| Case | Closing line |
+|---|---|
+| `tb_smoke` | 74 passed, 0 failed |
+| `tb_regions` | 125 passed, 0 failed |
+| `tb_corrections` | 105 passed, 0 failed |
+| `tb_resets` | 151 passed, 0 failed |
+| `tb_sram_b` | 90 passed, 0 failed |
+| `tb_area_cap` | 128 passed, 0 failed |
+| `tb_stalls` | 99 passed, 0 failed |
+| `tb_errors` | 77 passed, 0 failed |
+| `tb_sensor_clock_stop` | 125 passed, 0 failed |
+| `tb_link_choice_bypass` | 82 passed, 0 failed |
+| `tb_link_cord0_cut` | 86 passed, 0 failed |
+| `tb_link_cut_while_written` | 80 passed, 0 failed |
+| `tb_link_domain_reset` | 82 passed, 0 failed |
+| `tb_link_epoch_skip` | 77 passed, 0 failed |
+| `tb_link_flush_before_replay` | 80 passed, 0 failed |
+| `tb_link_los` | 85 passed, 0 failed |
+| `tb_link_packet_reset` | 78 passed, 0 failed |
+| `tb_link_rejoin_boundary` | 83 passed, 0 failed |
+| `tb_link_rejoin_empty` | 83 passed, 0 failed |
+| `tb_link_reset_down_link` | 81 passed, 0 failed |
+| `tb_link_reset_stale_status` | 81 passed, 0 failed |
+| `tb_link_second_loss` | 86 passed, 0 failed |
+| `tb_link_short_outage` | 81 passed, 0 failed |
+| `tb_link_tx_fault` | 83 passed, 0 failed |
+| `tb_link_tx_fault_pin` | 84 passed, 0 failed |
+| `tb_link_uplink_only` | 84 passed, 0 failed |
 
-Line coverage over these runs is 94.1% (4,124 of 4,382 lines). `make tb-selftest` passed at 11:53, each planted fault reported.
+Line coverage over these runs is 94.9% (4,884 of 5,145 lines). `make tb-selftest` passed in the same run, each planted fault reported.
 
-In `tb_link_packet_reset` the grabber reports a bad FCS on frames of 72 to 1,224 bytes, one on each link, at the reset. The link side should finish the packet it is sending and then send idle blocks (*Clocks and resets*, section Reset of one side), so these frames are cut short instead. In `tb_link_short_outage` the grabber model counts 16 bad sync headers in a window of 64 before it drops block lock, and a 2 us cut (18 blocks) that straddles two windows does not reach that count. No cause in *Link protocol*, section Detection, then reports the loss, and sequence 110 is missing from epoch 0. In an earlier run of the same case, built from the tree of 10:42, the cut did break block lock and the case passed its link checks.
-
-The link loss cases replay between 0 and 3 packets each, because a 24-line frame of one full-width region loads each link lightly. Rejoins after a loss came up 22 ns after the frame that the link joined had opened.
+Five cases failed on commit e8846e2 and pass now. `tb_resets` lost its regions at an SRAM domain reset, which settings that survive domain resets fixed. `tb_errors` received a frame with a short line as a complete image, which the frame error flag and the drop in the frame store fixed. `tb_area_cap` failed because this testbench's I2C device counted the falling SCL edge that ends a start as a data bit. `tb_link_packet_reset` saw a bad FCS on every link at a packet domain reset, because the link side cut the packet in flight, which it now finishes. `tb_link_short_outage` lost a packet to a 2 us cut that straddled two block lock windows, which the grabber now reports as a lost frame. In the first CI run of these changes `tb_stalls` stopped on the framer's own source select check and `tb_link_reset_down_link` expected the frame in flight at a link domain reset to survive; both were fixed in c2015bc.
 
 Each SRAM check added here was seen to fail on a bad input. With the SRAM clock phase of the tree before bc291f2 (1.11 ns), `tb_smoke` reported 20,479 address and 6,935 CE# or WE# setup errors on SRAM B. With a phase of 6.39 ns, built from a copy of `clock_reset.v` with `CLKOS_FPHASE` 7, it reported 17,534 address and 6,938 CE# or WE# hold errors on SRAM A.
 
-`make tb-netlist-smoke` was run from 11:46 and took 15 minutes, of which synthesis took about 7, the Verilator build 6 and the run of `tb_smoke` 2. The netlist was synthesized from 11:46 from commit fc380a5, whose RTL is that of e8846e2, with the uncommitted frame store and region changes of that time, and `tb_smoke` on it closed with 74 passed, 0 failed. An earlier netlist of 09:51, from before bc291f2, delivered no packet at all, every register access went without an acknowledge, and the SRAM checks failed.
+`make tb-netlist-smoke` was run again on commit c2015bc, from a netlist synthesized at 17:07, and `tb_smoke` on it closed with 74 passed, 0 failed. An earlier netlist, from before bc291f2, delivered no packet at all, every register access went without an acknowledge, and the SRAM checks failed.
 
 The full-size cases were run with the binary of the CI runs from 11:46, after their limits were raised to a 65 ms wait and a 70 ms run, because a region reads a frame only once it is complete and the second frame ends more than 35 ms after the first is queued.
 
