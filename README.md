@@ -46,26 +46,28 @@ Waiver: the CI route of seed 1 uses `--timing-allow-fail`, so that packing can b
 
 ## Status
 
-The figures below come from the runs named beside them in `runs/`, each of which names the commit it was run on; the latest route is of commit e8846e2, and the code at this commit differs from it only by the frame store's SRAM-domain cuts, a declaration order fix in the framer and the documents.
+The figures below come from the runs named beside them, each of which names the commit it was run on. The CI figures and the short top-level cases come from a CI run of commit c2015bc on a fresh clone with an empty home. The latest full routes are of commits 2c80b39 and 561ee7e (`runs/pnr_reset_tree.md`), and the design at this commit is that of 561ee7e; only documents and test cases changed after it.
 
 ### Met
 
 | Item | Result |
 |---|---|
-| Specification, host interface, register map, review table | `doc/`, starting at `doc/index.rst`; `doc/design_review.rst` has the plan's nine faults, four later cases and seven faults found while building |
-| Link protocol model-checked before its RTL | `make model`: both Murphi models pass and each of twelve broken variants is caught (`runs/model.md`) |
+| Specification, host interface, register map, review table | `doc/`, starting at `doc/index.rst`; `doc/design_review.rst` has the plan's nine faults, four later cases and twelve faults found while building |
+| Link protocol model-checked before its RTL | `make model`: the message model (two runs, 13.7 and 14.9 million states) and the pipeline model (two runs) pass, and every planted fault is caught, two of them shown equivalent at these sizes (`runs/model.md`) |
 | Reference model and testbench models | `make ref-test`: 22 passed, 0 failed |
 | Every unit at full size behind the real pins | `make lint` clean; 172 port pins, every one with its pin and I/O standard (`make check-pins`) |
-| Unit testbenches | sensor, pixel correction, frame store (with planted SRAM faults), FCS, framer, distributor, packet path, link, link loss, uplink, management: all pass in CI |
+| Unit testbenches | sensor, pixel correction, frame store (with ten planted faults), FCS, framer, distributor, packet path, link, link registers, link loss, uplink, management, I2C: all pass in CI |
 | Crossing cells | `make cells-test`: 20 passed, 0 failed |
-| Top-level testbench, short cases | 20 of 25 cases pass through the real top level; line coverage 94.1% (`tb/top/README.md`) |
-| Full-size simulation | one full-frame region and eight tiled regions at 2048 x 2048, both at 64.0 frames/s, every region image equal to the reference model (`runs/tb_full.md`) |
-| Smoke test on the synthesized netlist | `tb_smoke` on the netlist with the cell models of `rtl/sim/ecp5`: 74 passed, 0 failed |
+| Top-level testbench, short cases | all 26 cases pass through the real top level, none listed as a known miss; line coverage 94.9% (4,884 of 5,145 lines) |
+| Each named block a third faster than its clock out of context | FCS about 200 MHz (target 120); SRAM bank controller with its arbiter 234.2 and 246.1 MHz (200, heap seeds 1 and 2); sensor word logic 227.8, 223.0, 227.7 and 208.8 MHz (200, static seeds 1 to 4); link transmitter with its buffer and gearbox 292.7 and 294.9 MHz alone, 214.0 to 232.6 MHz in the packet path (200); uplink data recovery 241.3 and 237.5 MHz alone, phase 0 of the whole uplink 184.1 to 189.1 MHz (166.7) (`runs/ooc_*.md`) |
+| Other units out of context | pixel correction 170.1 to 178.6 MHz (166.7); packet domain of the packet path 131.0 to 136.9 MHz (120) |
+| Full-size simulation | one full-frame region and eight tiled regions at 2048 x 2048, both at 64.0 frames/s, every region image equal to the reference model (commit c2015bc); eight tiled regions with link 3 cut for good in the first frame, both frames complete and none dropped (commit 561ee7e) (`runs/tb_full.md`) |
+| Smoke test on the synthesized netlist | `tb_smoke` on the netlist of commit c2015bc with the cell models of `rtl/sim/ecp5`: 74 passed, 0 failed |
 | Four-state reset check | `make xcheck`: every control output known 100 cycles after its domain's reset is released |
 | Planted faults | `make faults`: F02, F03 and F04 caught; F01 is listed as equivalent with its reason (`tests/faults.tsv`) |
 | Whole design synthesized, placed, routed and packed | CI step `ci-pack`, under the waiver above |
-| Utilization | 37,993 LUT4 (45%), 24,311 FF, 99 of 208 EBR, 11 of 16 global clocks (`runs/pnr_full.md`) |
-| Crossing delays | every cross-clock net below its bound on the routed seeds (`runs/pnr_full.md`) |
+| Utilization | 38,039 LUT4 (45%), 28,726 FF, 105 of 208 EBR, 11 of 16 global clocks, 172 of 365 pins (route of 2c80b39) |
+| Hold | no hold violation listed on any routed seed |
 
 ### Open
 
@@ -73,33 +75,33 @@ Each of these is in the known-issues list below with its reason.
 
 | Item | Best figure |
 |---|---|
-| Every clock met on the committed seed and one other | seed 1 of e8846e2: SRAM 75.5, pixel 128.4, packet 73.1, sensor word 124.6, link word 144.0, uplink 102.0 MHz against 150, 125, 90, 150, 150 and 125 (`runs/pnr_final.md`) |
-| Each unit a third faster than its clock out of context | met by the FCS (about 200 MHz against 120), the link encoder (232.6 against 200), pixel correction (171.4 against 167), the sensor receiver's pixel side and the frame store's packet and pixel sides; missed by the others (list below) |
-| Trigger-to-exposure latency within one sensor clock | the pin-to-pin budget needs the output spread (0.356 to 0.485 ns routed) inside 0.35 ns, and the sensor's own sampling is not yet tracked |
+| Every clock met on the committed seed and one other | seed 1 of 561ee7e meets every clock but the SRAM clock: SRAM 132.9, pixel 153.3, packet 113.5, sensor word 165.9, link word 173.6, uplink 145.5 MHz against 150, 125, 90, 150, 150 and 125; seed 1 of 2c80b39 reached 137.2 MHz on the SRAM clock; other seeds did not finish (`runs/pnr_reset_tree.md`) |
+| The SRAM domain of the whole frame store a third faster than its clock out of context | 147.1 and 157.0 MHz (heap seeds 1 and 2) against 200 |
+| Trigger-to-exposure latency within one sensor clock | the output spread is 0.231 ns on seed 1 of 561ee7e but 0.474 ns on seed 1 of 2c80b39, against 0.35 ns, and the sensor's own sampling is not yet tracked |
 | SRAM bus turnaround | the drive enable must switch 3.21 to 3.41 ns after its edge, narrower than its path's spread |
-| Five top-level cases | listed in `tests/known_misses.txt` |
+| CI time | 2,493 s for the previous landing, against the twenty-minute aim |
 
 ## Known issues
 
-1. No routed seed meets every clock. On the latest route only the pixel clock passes (`runs/pnr_final.md`), and five of its six worst paths start at a domain reset synchronizer whose single flip-flop fans out across the device (11.5 ns of routing on the SRAM and packet clocks); a registered reset tree in each unit is the next step. Before that the worst paths were in the frame store arbitration and drop queue, the sensor deskew and framer, the uplink parser, trigger and event collector, and the packet framer's handshake with the region engines (`runs/pnr_full.md`).
-2. Out of context, the SRAM domain of the frame store reaches 123.9 MHz (heap placer, seed 2) against its 150 MHz clock and a 200 MHz target, the sensor word logic 175.3 MHz against 200, the uplink phase 0 logic 161.0 MHz against 167, the packet path 119.2 MHz against 120 and the link word logic 191.7 MHz against 200 (`runs/ooc_*.md`). Each remaining frame store path is four to seven LUT levels with most of its delay in routing.
-3. The static placer stalls at a block RAM overlap of 16.2% on every seed of the current netlist, so the flow uses the heap placer, whose routed timing is lower than the static placer's was on the first netlist (`runs/pnr_full.md`, `runs/pnr_first.md`).
+1. No routed seed meets every clock. Seed 1 of 561ee7e and seed 1 of 2c80b39 meet every clock but the SRAM clock (132.9 and 137.2 MHz against 150), and the other seeds were stopped or had not finished (`runs/pnr_reset_tree.md`). Both SRAM banks are on the top edge, one at each corner, and each region engine has a side beside each bank, so a signal that both sides of an engine use crosses about 40 columns (6.66 ns of routing on the worst path). Splitting each engine into a half per bank with a registered boundary is the next step. The per-block reset registers and the unit cuts of this round raised the other clocks above their targets (`runs/pnr_final.md`: SRAM 75.5, packet 73.1, sensor word 124.6, uplink 102.0 MHz before).
+2. Out of context, the SRAM domain of the whole frame store (eight engines, both banks, the writer and the buffer manager) reaches 147.1 and 157.0 MHz on heap seeds 1 and 2 against 200, although the bank controller with its arbiter alone reaches 234.2 and 246.1 MHz. About 450 endpoints fail at 200 MHz, all on paths of two to four LUTs with three quarters of their delay in routing (`runs/ooc_framebuffer.md`). Three rounds of cuts (runs 1 to 9, 10 to 21 and 22 to 37) have raised it from 40 MHz.
+3. The static placer stalls at a block RAM overlap on some netlists, so the flow uses the heap placer (`runs/pnr_full.md`).
 4. nextpnr models the global clock networks and the I/O buffers with no delay, and it reports hold only where it finds a violation. Hold and the pad-side terms are therefore checked only in that model or from assumed figures (`doc/io_timing.rst`).
-5. The SRAM bus turnaround does not close: the drive enable must reach the pads 3.21 to 3.41 ns after its clock edge, and the routed fabric path alone spreads over more than that. The top-level SRAM model sets the enable delay in the middle of the window, so the simulation checks the sequence and not the budget. The window must be recomputed with the real device's turn-on and hold figures.
-6. The trigger output spread is 0.356 to 0.485 ns on the routed seeds against its 0.35 ns share, because the routes into the join LUT are not locked.
+5. The SRAM bus turnaround does not close: the drive enable must reach the pads 3.21 to 3.41 ns after its clock edge, and the routed fabric path alone spreads over more than that. The top-level SRAM model sets the enable delay in the middle of the window, so the simulation checks the sequence and not the budget.
+6. The trigger output spread is 0.231 to 0.485 ns on the routed seeds against its 0.35 ns share, because the routes into the join LUT are not locked.
 7. Trigger-to-exposure latency at the sensor's sampling edge is not met: the sensor reference clock does not yet follow the recovered uplink bit phase (`doc/uplink.rst`, review row b).
-8. `tb_resets`: after a reset of the SRAM domain alone no image is delivered, because the region registers return to their reset values and the case does not write them again. The specification does not yet say whether region settings survive an SRAM reset.
-9. `tb_link_packet_reset`: at a packet-domain reset every link sends one frame with a bad FCS, because the link side cuts the packet in flight instead of finishing it.
-10. `tb_link_short_outage`: a 2 us cut that straddles two 64-block windows does not make the grabber model drop block lock, so the packet in flight is lost and no detection cause reports it. The detection rules of *Link protocol* have no answer for this case.
-11. `tb_errors`: a frame with a short line reaches the grabber as a complete image, because the sensor receiver pads the line. The specification does not say whether such a frame is dropped.
-12. `tb_area_cap`: an I2C read ends with no acknowledge and `I2C_DATA` keeps its old value. Not yet triaged between the I2C master and the testbench's responder.
-13. Every link sends a link-up event at power-up, while the specification describes that event for a rejoin.
-14. The FIFO proof of the crossing cells with the full 16-cycle reset hold did not decide within 2,400 s and counts as failed; the other FIFO proofs are bounded (56 steps). `make formal` takes up to 40 minutes and is outside CI.
-15. The acknowledge and event FIFOs are 16 entries deep, where *Rates and buffers* asks for at least 256 and 64.
-16. The region engine's registered read accept leaves no spare cycle before the next grant. A copy with one more cycle fails the unit testbench, but no assertion checks it directly.
-17. The IDDRX1F and ODDRX1F latencies of the simulation models, and the power-up state of the CE# and WE# I/O registers, are assumptions to be confirmed on hardware.
-18. A loss of a second link while the uplink is down cannot be reported within the retention time (*Link protocol*).
-19. Replay pacing makes a buffer of minimum packets take about 25 us to copy; the Murphi models assume one word a cycle and a one-message holdoff, and were not rerun with the 22 us holdoff.
-20. `UPLINK_ERRORS` counts a code error and the disparity error that follows it separately; the specification does not say whether it should.
-21. CI took 2,635 s (44 minutes) on a fresh clone of 8ca211f, above the twenty-minute aim, because it places and routes the whole design to pack it.
-22. The worst region layouts of the rate table and a full-size run with one link down were not simulated.
+8. The FIFO proof of the crossing cells with the full 16-cycle reset hold did not decide within 2,400 s and counts as failed; the other FIFO proofs are bounded (56 steps). `make formal` takes up to 40 minutes and is outside CI.
+9. The IDDRX1F and ODDRX1F latencies of the simulation models, and the power-up state of the CE# and WE# I/O registers, are assumptions to be confirmed on hardware.
+10. A loss of a second link while the uplink is down cannot be reported within the retention time (*Link protocol*).
+11. The Murphi message model injects TX_FAULT and the link domain reset in separate runs, because together they took 299 to 417 s; a second fault while the uplink is down is not injected; in the pipeline model the replay FIFO limit never binds, and three links with three packets were not run. The replay pacing figure of *Link protocol* (25 us for a buffer of minimum packets) was not measured; a count from the source gives about 21 us.
+12. `UPLINK_ERRORS` counts a code error and the disparity error that follows it separately; the specification does not say whether it should.
+13. The region engines' packet side takes the packet domain reset directly instead of a `reset_leaf` register. With a leaf, the frame store testbench saw the stream still active in the second cycle of a packet reset, because in Verilator the leaf was set one clock late when the reset rose in the same time step as a clock edge. The same lag may hide in other leaves in simulation; no case has shown one.
+14. A bit error inside a frame takes its link down until the next frame boundary (*Link protocol*, section Detection), about once in five minutes across the eight links at an assumed bit error ratio of 10^-12. The lost-frame rule is exercised only by `tb_link_short_outage`; no case puts a single bit error inside a frame.
+15. After a packet domain reset and after configuration, each link takes new packets only after a fixed hold of 18.5 us, rather than as soon as the slowest link has ended its packet.
+16. The acknowledge and event queues hold 512 entries each, but the 16-entry crossing in front of them fills after about 57 entries when the uplink side writes on every cycle; the depth test writes every other cycle.
+17. The frame writer's bank slot rule relies on every line being 512 beats, which only a testbench assertion checks. A return word that arrives after a packet reset is argued in a comment to meet an idle queue (about 25 cycles against more than 30) and is not asserted.
+18. The link buffer's guard on the ready flag after a flush comes from reasoning about a race that no test has shown.
+19. The management and system window settings that survive a reset have a unit test for the system window only.
+20. Pixel correction meets 166.7 MHz out of context with 0.12 to 0.40 ns to spare.
+21. CI took 2,493 s (42 minutes) for the previous landing, above the twenty-minute aim, because it places and routes the whole design to pack it. A route with the router2 algorithm and four threads did not converge on this design (its overuse grew after 20 iterations) and was stopped.
+22. The worst region layouts of the rate table were not simulated at full size, and the full-size case with one link down ran two frames only, so its rate (61.0 frames/s from two completion times) does not show the sustained rate (`runs/tb_full.md`).
