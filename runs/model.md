@@ -27,7 +27,7 @@ settled cycles, so the model no longer copies one word a cycle.
 
 ## Results
 
-The table gives the last full run of `make model`, which took 11.5 minutes.
+The table gives the full run of `make model` on the distributor before its fix, which took 11.5 minutes.
 
 | Run | Model and constants | States | Time | Result |
 |---|---|---|---|---|
@@ -60,10 +60,16 @@ A run with a cover point that its constants make unreachable passes only if
 exactly those cover points are missed and no error trace is printed. A
 planted fault listed as equivalent fails the target if it is ever caught.
 
-The two as-built runs fail, and `make model` therefore fails. This stays a
-known miss until the distributor arms the holdoff as described below, after
-which `ARM_ON_CAUSE` becomes true in the message model and the two
-`messages_armed` runs are no longer needed.
+The two as-built runs failed, and `make model` therefore failed on the
+distributor of that time. The distributor was then changed to arm the
+holdoff on every cause (commit 08ef97e), `ARM_ON_CAUSE` became true in the
+message model, and the `messages_armed` runs were dropped. A later run of
+`make model` on that tree passed `messages` (14,876,269 states, 105 s) and
+`messages_tx` (13,662,926 states, 93 s), the same state counts as the armed
+runs above, and both pipeline runs, and caught every planted fault. The
+unarmed holdoff is kept as two planted faults, `messages_unarmed` and
+`messages_unarmed_tx`, which `model/check.sh` expects to fail; the first
+was seen caught with 34,620 states.
 
 ## Holdoff not armed on a link that is not in use
 
