@@ -53,7 +53,7 @@ The figures below come from the runs named beside them, each of which names the 
 | Item | Result |
 |---|---|
 | Specification, host interface, register map, review table | `doc/`, starting at `doc/index.rst`; `doc/design_review.rst` has the plan's nine faults, four later cases and twelve faults found while building |
-| Link protocol model-checked before its RTL | `make model`: the message model (two runs, 13.7 and 14.9 million states) and the pipeline model (two runs) pass, and every planted fault is caught, two of them shown equivalent at these sizes (`runs/model.md`) |
+| Link protocol model-checked before its RTL | `make model` on commit 4cef91a: the message model (two runs, 13.7 and 14.9 million states) and the pipeline model (two runs) pass, and every planted fault is caught, two of them equivalent at these sizes; the model found the unarmed holdoff, now fixed (`runs/model.md`) |
 | Reference model and testbench models | `make ref-test`: 22 passed, 0 failed |
 | Every unit at full size behind the real pins | `make lint` clean; 172 port pins, every one with its pin and I/O standard (`make check-pins`) |
 | Unit testbenches | sensor, pixel correction, frame store (with ten planted faults), FCS, framer, distributor, packet path, link, link registers, link loss, uplink, management, I2C: all pass in CI |

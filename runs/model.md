@@ -63,13 +63,15 @@ planted fault listed as equivalent fails the target if it is ever caught.
 The two as-built runs failed, and `make model` therefore failed on the
 distributor of that time. The distributor was then changed to arm the
 holdoff on every cause (commit 08ef97e), `ARM_ON_CAUSE` became true in the
-message model, and the `messages_armed` runs were dropped. A later run of
-`make model` on that tree passed `messages` (14,876,269 states, 105 s) and
-`messages_tx` (13,662,926 states, 93 s), the same state counts as the armed
-runs above, and both pipeline runs, and caught every planted fault. The
-unarmed holdoff is kept as two planted faults, `messages_unarmed` and
-`messages_unarmed_tx`, which `model/check.sh` expects to fail; the first
-was seen caught with 34,620 states.
+message model, and the `messages_armed` runs were dropped. `make model` on
+commit 4cef91a passed (exit status 0): `messages` with 14,876,269 states in
+100 s and `messages_tx` with 13,662,926 states in 96 s, the same state
+counts as the armed runs above, and both pipeline runs with the counts
+above. Every planted fault was caught, and pipeline faults 6 and 7 were
+again equivalent. The unarmed holdoff is kept as two planted faults,
+`messages_unarmed` (35,322 states) and `messages_unarmed_tx` (48,633
+states), both caught with a link brought back by a lock report from before
+its loss.
 
 ## Holdoff not armed on a link that is not in use
 
