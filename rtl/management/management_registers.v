@@ -154,11 +154,10 @@ module management_registers (
         done <= 1'b0;
         spi_start <= 1'b0;
         i2c_start <= 1'b0;
-        // settings keep their values through a reset, which comes only with
-        // every other domain
+        // settings, I2C_DATA among them, keep their values through a reset,
+        // which comes only with every other domain
         if (reset) begin
             error <= 1'b0;
-            i2c_data <= 8'd0;
         end else begin
             if (i2c_busy_seen && !i2c_busy && i2c_read && !i2c_no_acknowledge)
                 i2c_data <= i2c_read_data;

@@ -37,7 +37,7 @@ module event_collector (
     input  wire [2:0]   link_up_index,
 
     output reg          event_write = 1'b0,
-    output reg  [111:0] event_entry = 112'd0,
+    output wire [111:0] event_entry,
     input  wire         event_full,
     output reg  [3:0]   events_discarded = 4'd0
 );
@@ -259,6 +259,16 @@ module event_collector (
     assign remote_entry[3] = {CODE_LINK_DOWN, flags, 16'd0, down_argument[10:3], 5'd0, down_argument[2:0], time_now};
     assign remote_entry[4] = {CODE_LINK_UP, flags, 29'd0, up_index, time_now};
 
+    // A take sees the full flag of the cycle before its write, so a write
+    // that meets a full FIFO is repeated from a copy until it is accepted.
+    // The copy is chosen by a register, which keeps the late full flag off
+    // the 112 entry bits.
+    reg [111:0] entry_taken = 112'd0;
+    reg [111:0] entry_repeated = 112'd0;
+    reg         repeating = 1'b0;
+
+    assign event_entry = repeating ? entry_repeated : entry_taken;
+
     // The discards are counted a cycle after they happen, because the event
     // FIFO full flag and the overflow toggles arrive late in the cycle.
     reg [3:0] refused_seen = 4'd0;
@@ -275,10 +285,13 @@ module event_collector (
             slot_held <= {SLOTS{1'b0}};
             grant <= {SLOTS{1'b0}};
             event_write <= 1'b0;
+            repeating <= 1'b0;
         end else begin
             grant <= event_full ? slot_held & ~lower_if_full : held_if_taken & ~lower_if_taken;
-            event_write <= take != {SLOTS{1'b0}};
-            event_entry <= chosen;
+            event_write <= take != {SLOTS{1'b0}} || (event_write && event_full);
+            repeating <= event_write && event_full;
+            entry_taken <= chosen;
+            entry_repeated <= event_entry;
             for (k = 0; k < 4; k = k + 1)
                 if (raised[k] && !refused[k])
                     slot_held[k] <= 1'b1;

@@ -1,8 +1,11 @@
 LINK_TB_BUILD := build/unit/link
 
-UNIT_TESTS += unit-link unit-link-registers
+UNIT_TESTS += unit-link unit-link-registers unit-link-flush unit-link-flush-planted
 
-.PHONY: unit-link unit-link-registers link-ooc
+.PHONY: unit-link unit-link-registers unit-link-flush unit-link-flush-planted link-ooc
+
+LINK_FLUSH_SOURCES := rtl/link/link_encoder.v rtl/link/link_transmitter.v rtl/sim/ODDRX2F.v rtl/sim/DP16KD.v \
+    rtl/common/sync_bit.v
 
 unit-link:
 	mkdir -p $(LINK_TB_BUILD)
@@ -18,6 +21,30 @@ unit-link-registers:
 	    --top-module link_registers_tb -Mdir $(LINK_TB_BUILD)/registers/obj -o ../link_registers_tb \
 	    tb/unit/link/link_registers_tb.sv rtl/link/link_registers.v > $(LINK_TB_BUILD)/registers/build.log 2>&1
 	cd $(LINK_TB_BUILD)/registers && ./link_registers_tb | tee run.log | grep -v '^- ' && grep -q '^1 passed, 0 failed' run.log
+
+# a link given back in the first cycle after its flush, against the real transmitter
+unit-link-flush:
+	mkdir -p $(LINK_TB_BUILD)/flush
+	verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	    --top-module link_flush_tb -Mdir $(LINK_TB_BUILD)/flush/obj -o ../link_flush_tb \
+	    tb/unit/link/link_flush_tb.sv rtl/link/link_buffer.v $(LINK_FLUSH_SOURCES) > $(LINK_TB_BUILD)/flush/build.log 2>&1
+	cd $(LINK_TB_BUILD)/flush && ./link_flush_tb | tee run.log | grep -v '^- ' && grep -q '^1 passed, 0 failed' run.log
+
+# The same case on a copy of the buffer whose ready flag ignores the two
+# stages after a flush must report the frame begun for no word.
+unit-link-flush-planted:
+	mkdir -p $(LINK_TB_BUILD)/flush_planted
+	sed 's/ && flush_stages == 2.b00//' rtl/link/link_buffer.v > $(LINK_TB_BUILD)/flush_planted/link_buffer.v
+	if cmp -s rtl/link/link_buffer.v $(LINK_TB_BUILD)/flush_planted/link_buffer.v; then \
+	    echo "unit-link-flush-planted: edit does not apply" >&2; exit 1; fi
+	verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	    --top-module link_flush_tb -Mdir $(LINK_TB_BUILD)/flush_planted/obj -o ../link_flush_tb \
+	    tb/unit/link/link_flush_tb.sv $(LINK_TB_BUILD)/flush_planted/link_buffer.v $(LINK_FLUSH_SOURCES) \
+	    > $(LINK_TB_BUILD)/flush_planted/build.log 2>&1
+	cd $(LINK_TB_BUILD)/flush_planted && ./link_flush_tb > run.log
+	grep -q '^0 passed, 1 failed' $(LINK_TB_BUILD)/flush_planted/run.log
+	grep -q '^ERROR frame begun with no word waiting' $(LINK_TB_BUILD)/flush_planted/run.log
+	@echo "unit-link-flush-planted: caught ($$(grep -c '^ERROR frame begun' $(LINK_TB_BUILD)/flush_planted/run.log) frames begun for no word)"
 
 # One lane out of context at a third above its clocks, two seeds side by side. The serializer is
 # deleted because nextpnr places an ODDRX2F only at a pad, so the edge clock has no timed path here

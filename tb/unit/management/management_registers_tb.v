@@ -46,6 +46,8 @@ module management_registers_tb;
     );
 
     integer failures = 0;
+    integer wait_cycles;
+    reg [31:0] read_data_seen;
 
     reg quiet = 1'b0;
 
@@ -235,6 +237,90 @@ module management_registers_tb;
         access(1, 12'h010, {1'b1, 8'h00, 1'b1, 7'h31}, 0, 0, 0);
         wait_idle(17);
         access(0, 12'h010, 0, 0, 32'h000400B1, 1);
+
+        // every setting away from its reset value
+        access(1, 12'h000, 17'h0, 0, 0, 0);
+        access(1, 12'h004, 17'h5AC3, 0, 0, 0);
+        access(1, 12'h014, 17'h96, 0, 0, 0);
+        access(1, 12'h018, 17'h9, 0, 0, 0);
+
+        // domain reset with an I2C transfer to an absent device and an SPI
+        // transfer both running; the reset waits for the refused address
+        // byte, so that the slave model is back at its idle state
+        access(1, 12'h010, {1'b1, 8'h5C, 1'b1, 7'h31}, 0, 0, 0);
+        repeat (9) @(posedge scl);
+        quiet = 1'b1;
+        wait_cycles = 0;
+        read_data_seen = 0;
+        while (!read_data_seen[18] && wait_cycles < 100) begin
+            repeat (20) @(posedge clock);
+            access(0, 12'h010, 0, 0, 0, 0);
+            read_data_seen = read_data;
+            wait_cycles = wait_cycles + 1;
+        end
+        quiet = 1'b0;
+        access(1, 12'h008, 17'h1, 0, 0, 0);
+        repeat (60) @(posedge clock);
+        access(0, 12'h008, 0, 0, 32'h100, 1);
+        access(0, 12'h010, 0, 0, 0, 0);
+        if (spi_select_n || !read_data[17] || !read_data[18]) begin
+            failures = failures + 1;
+            $display("FAIL SPI and I2C transfers not both running, the I2C one refused, when the reset starts (%08x, %0d polls)", read_data, wait_cycles);
+        end
+        @(posedge clock) reset <= 1'b1;
+        repeat (16) @(posedge clock);
+        if (!spi_select_n || spi_clock || scl_drive_low || sda_drive_low) begin
+            failures = failures + 1;
+            $display("FAIL bus pins not idle during the reset");
+        end
+
+        // an access in the first cycle after the reset
+        @(posedge clock) begin
+            reset <= 1'b0;
+            request <= 1'b1;
+            write <= 1'b0;
+            address <= 12'h018;
+        end
+        @(posedge clock) request <= 1'b0;
+        wait_cycles = 0;
+        while (!done && wait_cycles < 4) begin
+            @(posedge clock);
+            wait_cycles = wait_cycles + 1;
+        end
+        if (!done || error || read_data != 32'h9) begin
+            failures = failures + 1;
+            $display("FAIL LEDS in the first cycle after the reset: done %0d error %0d data %08x", done, error, read_data);
+        end else
+            $display("ok   read 018 in the first cycle after the reset: data %08x", read_data);
+
+        // settings kept, status at reset values
+        access(0, 12'h000, 0, 0, 32'h0, 1);
+        access(0, 12'h004, 0, 0, 32'h0, 1);
+        access(0, 12'h008, 0, 0, 32'h0, 1);
+        access(0, 12'h00C, 0, 0, 32'h3A1, 1);
+        access(0, 12'h010, 0, 0, 32'h00005CB1, 1);
+        access(0, 12'h014, 0, 0, 32'h96, 1);
+        access(0, 12'h018, 0, 0, 32'h9, 1);
+        if (!sensor_reset_n || led != 4'h9) begin
+            failures = failures + 1;
+            $display("FAIL pins after the reset: sensor_reset_n %0d led %h", sensor_reset_n, led);
+        end
+
+        // the words to send were kept as well
+        access(1, 12'h008, 17'h1, 0, 0, 0);
+        wait_idle(8);
+        if (spi_received != 16'h5AC3 || spi_edges != 16) begin
+            failures = failures + 1;
+            $display("FAIL SPI word after the reset %04x after %0d edges", spi_received, spi_edges);
+        end else
+            $display("ok   SPI word after the reset %04x", spi_received);
+        access(1, 12'h010, {1'b1, 8'h63, 1'b0, 7'h20}, 0, 0, 0);
+        wait_idle(17);
+        if (slave_registers[8'h63] != 8'h96) begin
+            failures = failures + 1;
+            $display("FAIL I2C byte after the reset landed as %02x", slave_registers[8'h63]);
+        end else
+            $display("ok   I2C byte after the reset %02x", slave_registers[8'h63]);
 
         if (failures == 0)
             $display("PASS management_registers");

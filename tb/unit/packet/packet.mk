@@ -46,3 +46,34 @@ unit-link-loss:
 	$(PACKET_TB_VERILATOR) $(LINK_LOSS_DEFINES) --top-module link_loss_tb -Mdir $(PACKET_TB_BUILD)/link_loss/obj -o ../link_loss_tb \
 	    tb/unit/packet/link_loss_tb.sv $(PACKET_RTL) > $(PACKET_TB_BUILD)/link_loss/build.log 2>&1
 	cd $(PACKET_TB_BUILD)/link_loss && ./link_loss_tb | tee run.log | grep -v '^- ' && grep -q '^1 passed, 0 failed' run.log
+
+UNIT_TESTS += unit-queue-rate unit-queue-rate-planted
+
+.PHONY: unit-queue-rate unit-queue-rate-planted
+
+QUEUE_RATE_RTL := $(PACKET_RTL) rtl/uplink/register_master.v
+
+# acknowledge and event queues written on every uplink cycle by the real
+# register master and event collector
+unit-queue-rate:
+	mkdir -p $(PACKET_TB_BUILD)/queue_rate
+	$(PACKET_TB_VERILATOR) --top-module queue_rate_tb -Mdir $(PACKET_TB_BUILD)/queue_rate/obj -o ../queue_rate_tb \
+	    tb/unit/packet/queue_rate_tb.sv $(QUEUE_RATE_RTL) rtl/uplink/event_collector.v \
+	    > $(PACKET_TB_BUILD)/queue_rate/build.log 2>&1
+	cd $(PACKET_TB_BUILD)/queue_rate && ./queue_rate_tb | tee run.log | grep -v '^- ' && grep -q '^1 passed, 0 failed' run.log
+
+# The same test on a copy of the event collector that drops a write refused
+# by the full crossing must report the events lost.
+unit-queue-rate-planted:
+	mkdir -p $(PACKET_TB_BUILD)/queue_rate_planted
+	sed 's/event_write <= take != {SLOTS{1.b0}} || (event_write \&\& event_full);/event_write <= take != {SLOTS{1'"'"'b0}};/' \
+	    rtl/uplink/event_collector.v > $(PACKET_TB_BUILD)/queue_rate_planted/event_collector.v
+	if cmp -s rtl/uplink/event_collector.v $(PACKET_TB_BUILD)/queue_rate_planted/event_collector.v; then \
+	    echo "unit-queue-rate-planted: edit does not apply" >&2; exit 1; fi
+	$(PACKET_TB_VERILATOR) --top-module queue_rate_tb -Mdir $(PACKET_TB_BUILD)/queue_rate_planted/obj -o ../queue_rate_tb \
+	    tb/unit/packet/queue_rate_tb.sv $(QUEUE_RATE_RTL) $(PACKET_TB_BUILD)/queue_rate_planted/event_collector.v \
+	    > $(PACKET_TB_BUILD)/queue_rate_planted/build.log 2>&1
+	cd $(PACKET_TB_BUILD)/queue_rate_planted && ./queue_rate_tb > run.log
+	grep -q '^0 passed, 1 failed' $(PACKET_TB_BUILD)/queue_rate_planted/run.log
+	grep -q '^ERROR .* events raised, .* lost' $(PACKET_TB_BUILD)/queue_rate_planted/run.log
+	@echo "unit-queue-rate-planted: caught ($$(grep -m1 '^ERROR .* lost' $(PACKET_TB_BUILD)/queue_rate_planted/run.log))"
