@@ -237,3 +237,18 @@ architecture add rows here.
      - An edge in that bin counts as a late vote, and the second bit is
        stamped one bin later.
      - uplink-test (two transmitter runs that fail on the old recovery)
+   * - 22
+     - The event collector decided each write on the full flag of the cycle
+       before. When it wrote on two cycles in a row and the first write
+       filled the 16-entry crossing, the second event was lost and not
+       counted in ``EVENTS_DISCARDED``.
+     - medium
+     - A write that meets a full crossing is repeated from a held copy
+       until it is taken.
+     - unit-queue-rate, unit-queue-rate-planted
+   * - 23
+     - An uplink domain reset cleared ``I2C_DATA``, which is a setting and
+       must survive the reset.
+     - low
+     - The reset keeps ``I2C_DATA`` like every other setting.
+     - management-test, unit-management-planted
