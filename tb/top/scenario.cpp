@@ -1,6 +1,7 @@
 #include "camera_reference.h"
 #include "grabber.h"
 #include "sensor_encoder.h"
+#include "sensor_sampling.h"
 #include "uplink_encoder.h"
 
 #include <algorithm>
@@ -36,6 +37,7 @@ enum Knob {
     kExpanderInterrupt,
     kOscillatorStop,
     kBufferCapacity,
+    kUplinkPhase,
     kKnobCount
 };
 
@@ -111,6 +113,25 @@ struct JoinRecord {
     double frame_start = -1;
 };
 
+// a trigger symbol and the exposure request that followed it
+struct TriggerRecord {
+    double nominal = 0;
+    double pin = 0;
+    int received = 0;
+    bool cut = false;
+    int sample = -1;
+    std::string group;
+};
+
+struct LatencyView {
+    int trigger = 0;
+    double latency = 0;
+    double margin = 0;
+    int edge_index = 0;
+    int aligned = -1;
+    bool sampled = false;
+};
+
 struct ResetRecord {
     int domain = 0;
     double master_start = -1;
@@ -124,12 +145,15 @@ public:
     int tick(double now);
     double knob(int which) const { return knobs_[which]; }
     int sensor_bits();
-    int uplink_bit(double now);
+    int uplink_bit(double now, double nominal);
     void link_bits(int bits);
     void unit_request(int domain, int in_reset, double now);
     void master_request(double now);
     void master_reset(int domain, int level, double now);
     void exposure(double now);
+    void exposure_fall(double now);
+    void reference_edge(double now, int sensor_in_reset);
+    void latency_file(const std::string& path) { latency_path_ = path; }
     uint32_t sram_access(int port, bool write, uint32_t address, uint32_t data);
     void sram_error(int port, const char* text);
     void spi_word(int word) { spi_words_.push_back(word); }
@@ -173,6 +197,13 @@ private:
     void check_sequence();
     void finish();
 
+    // sensor sampling and reference alignment
+    bool run_trigger_step(const Step& step);
+    std::vector<LatencyView> latency_views(const std::string& group) const;
+    double reference_phase_now() const;
+    double settle_time(double phase, double tolerance) const;
+    void write_latencies();
+
     std::vector<Step> steps_;
     size_t step_index_ = 0;
     double step_start_ = 0;
@@ -208,6 +239,25 @@ private:
     std::vector<double> exposure_times_;
     int trigger_delay_ = 0;
     std::vector<std::pair<double, double>> latencies_;
+
+    // sensor sampling
+    SensorFigures sensor_figures_;
+    SensorSampling sampling_;
+    std::vector<TriggerRecord> triggers_;
+    double symbol_nominal_ = 0;
+    double last_symbol_nominal_ = -1;
+    int triggers_received_ = 0;
+    std::string latency_group_;
+    std::string latency_path_;
+    std::vector<ReferencePoint> reference_phases_;
+    double reference_mark_ = -1;
+    double phase_logged_ = 0;
+    double phase_logged_time_ = -1e9;
+    double uplink_start_ = 0;
+    bool uplink_held_ = false;
+    double uplink_mended_ = -1;
+    int not_aligned_bit_ = 1;
+    bool sensor_in_reset_ = true;
 
     // register accesses
     std::vector<Access> accesses_;
@@ -299,6 +349,11 @@ private:
 };
 
 Scenario scenario;
+
+// difference of two phases modulo one reference period, from -20 to 20 ns
+double circular(double a, double b) {
+    return std::fmod(a - b + 60.0, 40.0) - 20.0;
+}
 
 void Scenario::check(bool ok, const std::string& name, const std::string& detail) {
     if (ok) {
@@ -399,6 +454,21 @@ int Scenario::start(const std::string& path) {
             knobs_[kOscillatorPpm] = real(s.args[0]);
         else if (s.op == "verbose")
             verbose_ = true;
+        else if (s.op == "uplink_phase" && !s.args.empty())
+            knobs_[kUplinkPhase] = real(s.args[0]);
+        else if (s.op == "uplink_start_us" && !s.args.empty())
+            uplink_start_ = real(s.args[0]) * 1000.0;
+        else if (s.op == "sensor_model" && s.args.size() >= 4) {
+            sensor_figures_.sampling_offset = real(s.args[0]);
+            sensor_figures_.offset_variation = real(s.args[1]);
+            sensor_figures_.reference_flight = real(s.args[2]);
+            sensor_figures_.request_flight = real(s.args[3]);
+        } else if (s.op == "sensor_reference" && s.args.size() >= 3) {
+            sensor_figures_.step_limit = real(s.args[0]);
+            sensor_figures_.window = real(s.args[1]) * 1000.0;
+            sensor_figures_.window_ppm = real(s.args[2]);
+        } else if (s.op == "not_aligned_flag" && !s.args.empty())
+            not_aligned_bit_ = int(number(s.args[0]));
         else if (s.op == "sram_image_check")
             buffer_check_ = true;
         else if (s.op == "sensor_skew" && s.args.size() >= 8)
@@ -411,6 +481,8 @@ int Scenario::start(const std::string& path) {
     }
     knobs_[kBufferCapacity] = 1024;
     random_.seed(seed_);
+    sampling_.configure(sensor_figures_, seed_);
+    uplink_held_ = uplink_start_ > 0;
 
     GrabberSettings settings;
     settings.window = 4096;
@@ -823,6 +895,20 @@ void Scenario::finish() {
                         "8 x 600 Mb/s until the last\n",
                         complete.size(), text.c_str(), interval, 100.0 * double(blocks) * 66.0 / (span * 8 * 600e6));
     }
+    int unresolved = 0;
+    for (const SensorSample& sample : sampling_.samples())
+        unresolved += !sample.resolved;
+    char sensor_text[256];
+    std::snprintf(sensor_text, sizeof sensor_text, "%d losses%s%s, %d losses excused, %llu reference steps, largest "
+                  "period change %.3f ns, largest offset %.0f ppm over %.0f us ending at %.3f us, %d requests never "
+                  "sampled",
+                  sampling_.losses(), sampling_.losses() ? ", first at " : "",
+                  sampling_.losses() ? sampling_.loss_reasons().front().c_str() : "", sampling_.excused_losses(),
+                  (unsigned long long)sampling_.steps(), sampling_.largest_step(), sampling_.largest_ppm(),
+                  sampling_.figures().window / 1000.0, sampling_.largest_ppm_time() / 1000.0, unresolved);
+    note("sensor: %s", sensor_text);
+    check(sampling_.losses() == 0 && unresolved == 0, "sensor kept its clock", sensor_text);
+    write_latencies();
     std::printf("%d passed, %d failed\n", passed_, failed_);
     std::fflush(stdout);
 }
@@ -999,8 +1085,11 @@ bool Scenario::run_link_step(const Step& s) {
             step_error("no link or uplink named");
             return true;
         }
-        if (uplink)
+        if (uplink) {
             uplink_cut_ = cut;
+            if (!cut)
+                uplink_mended_ = now_;
+        }
         if (link >= 0) {
             uint8_t bit = uint8_t(1 << link);
             fiber_cut_ = cut ? uint8_t(fiber_cut_ | bit) : uint8_t(fiber_cut_ & ~bit);
@@ -1175,6 +1264,314 @@ void Scenario::check_link_result(const Step& s) {
     check(false, name, "unknown result");
 }
 
+// sensor sampling and reference alignment
+
+std::vector<LatencyView> Scenario::latency_views(const std::string& group) const {
+    std::vector<LatencyView> views;
+    const auto& samples = sampling_.samples();
+    const auto& events = grabber_->events();
+    for (size_t i = 0; i < triggers_.size(); ++i) {
+        const TriggerRecord& t = triggers_[i];
+        if (t.cut || t.sample < 0 || (!group.empty() && t.group != group))
+            continue;
+        LatencyView v;
+        v.trigger = int(i);
+        const SensorSample& s = samples[size_t(t.sample)];
+        v.sampled = s.resolved && !s.lost && s.edge >= 0;
+        v.latency = s.edge - t.nominal;
+        v.margin = s.margin;
+        v.edge_index = s.edge_index;
+        for (const EventRecord& e : events)
+            if (e.code == 0x02 && e.argument == uint32_t(t.received))
+                v.aligned = (e.event_flags >> not_aligned_bit_ & 1) ? 0 : 1;
+        views.push_back(v);
+    }
+    return views;
+}
+
+// circular mean over the last microsecond, around the newest point
+double Scenario::reference_phase_now() const {
+    if (reference_phases_.empty())
+        return -1;
+    double anchor = reference_phases_.back().phase;
+    double sum = 0;
+    int count = 0;
+    for (auto p = reference_phases_.rbegin(); p != reference_phases_.rend() && now_ - p->time < 1000.0; ++p) {
+        sum += std::fmod(p->phase - anchor + 60.0, 40.0) - 20.0;
+        ++count;
+    }
+    return std::fmod(anchor + sum / std::max(count, 1) + 40.0, 40.0);
+}
+
+// the time after which the phase stays within the tolerance, or -1 if it never settles
+double Scenario::settle_time(double phase, double tolerance) const {
+    double settled = -1;
+    for (auto p = reference_phases_.rbegin(); p != reference_phases_.rend(); ++p) {
+        if (std::fabs(std::fmod(p->phase - phase + 60.0, 40.0) - 20.0) > tolerance)
+            break;
+        settled = p->time;
+    }
+    return settled;
+}
+
+
+void Scenario::write_latencies() {
+    if (latency_path_.empty())
+        return;
+    FILE* out = std::fopen(latency_path_.c_str(), "w");
+    if (!out) {
+        check(false, "latency file", "cannot write " + latency_path_);
+        return;
+    }
+    for (const LatencyView& v : latency_views("")) {
+        const TriggerRecord& t = triggers_[size_t(v.trigger)];
+        if (v.sampled)
+            std::fprintf(out, "trigger %d at %.3f latency %.3f margin %.3f aligned %d group %s\n", v.trigger,
+                         t.nominal, v.latency, v.margin, v.aligned, t.group.empty() ? "-" : t.group.c_str());
+        else
+            std::fprintf(out, "trigger %d at %.3f unsampled group %s\n", v.trigger, t.nominal,
+                         t.group.empty() ? "-" : t.group.c_str());
+    }
+    std::fprintf(out, "end %s %d passed, %d failed\n", case_name_.c_str(), passed_, failed_);
+    std::fclose(out);
+}
+
+bool Scenario::run_trigger_step(const Step& s) {
+    const auto& a = s.args;
+    // the figures of every trigger check are printed, passed or not
+    auto report = [&](bool ok, const std::string& name, const std::string& text) {
+        if (!verbose_)
+            note("%s: %s", name.c_str(), text.c_str());
+        check(ok, name, text);
+    };
+    auto option = [&](const std::string& key) {
+        for (const std::string& w : a)
+            if (w.rfind(key + "=", 0) == 0)
+                return w.substr(key.size() + 1);
+        return std::string();
+    };
+
+    // The tracking domain has no register window, so no probe follows its reset.
+    if (s.op == "reset") {
+        issue(true, 0x000C, 1u << 6, 1u << kOk, "reset tracking");
+        note("reset tracking");
+        return true;
+    }
+
+    if (s.op == "latency_group") {
+        latency_group_ = a.empty() ? "" : a[0];
+        return true;
+    }
+
+    // triggers COUNT INTERVAL_US, the first at once
+    if (s.op == "triggers") {
+        int count = a.empty() ? 1 : int(number(a[0]));
+        double interval = a.size() > 1 ? real(a[1]) * 1000.0 : 10000.0;
+        if (step_phase_ == 0 || (step_phase_ < count + 1 && now_ - step_value_ >= interval)) {
+            if (step_phase_ < count)
+                uplink_.trigger();
+            ++step_phase_;
+            step_value_ = now_;
+            return false;
+        }
+        return step_phase_ >= count && now_ - step_value_ >= interval;
+    }
+
+    // The tracking edge may lie 0.5 ns either side of the mean bit edge, so a phase that
+    // stays within 1.1 ns over the window is steady.
+    if (s.op == "wait_aligned") {
+        double window = a.empty() ? 50000.0 : real(a[0]) * 1000.0;
+        double limit = a.size() > 1 ? real(a[1]) * 1000.0 : 3.0e6;
+        if (!reference_phases_.empty() && now_ - step_start_ >= window) {
+            double anchor = reference_phases_.back().phase;
+            double low = 0, high = 0;
+            for (auto p = reference_phases_.rbegin(); p != reference_phases_.rend() && now_ - p->time < window; ++p) {
+                double d = circular(p->phase, anchor);
+                low = std::min(low, d);
+                high = std::max(high, d);
+            }
+            if (high - low <= 1.1) {
+                note("reference aligned, phase %.3f ns to the symbol grid, spread %.3f ns over %.0f us",
+                     reference_phase_now(), high - low, window / 1000.0);
+                return true;
+            }
+        }
+        if (now_ - step_start_ > limit) {
+            step_error("reference phase not steady after " + std::to_string(int(limit / 1000.0)) + " us");
+            return true;
+        }
+        return false;
+    }
+
+    if (s.op == "reference_phase") {
+        reference_mark_ = reference_phase_now();
+        note("reference phase %.3f ns to the symbol grid", reference_mark_);
+        return true;
+    }
+
+    if (s.op == "expect_reference_phase") {
+        double limit = a.empty() ? 0.5 : real(a[0]);
+        double phase = reference_phase_now();
+        char text[128];
+        std::snprintf(text, sizeof text, "%.3f ns now, %.3f ns marked", phase, reference_mark_);
+        report(reference_mark_ >= 0 && phase >= 0 && std::fabs(circular(phase, reference_mark_)) <= limit,
+              "reference back at its phase to the symbol grid", text);
+        return true;
+    }
+
+    // The walk since the uplink returned has steps no larger than the sensor follows, and an
+    // end. From 60 us after the uplink returned, when symbol lock and the pull-in are over, the
+    // reference may move against the symbol grid by one step per walk interval and the 1 ns
+    // dither band.
+    if (s.op == "expect_reference_walk") {
+        double minimum = a.empty() ? 0.0 : real(a[0]);
+        double interval = a.size() > 1 ? real(a[1]) * 1000.0 : 10000.0;
+        double span = 50000.0;
+        double allowed = 0.25 * span / interval + 1.0;
+        double fastest = 0, fastest_time = -1;
+        size_t later = 0;
+        for (size_t i = 0; i < reference_phases_.size(); ++i) {
+            const ReferencePoint& p = reference_phases_[i];
+            if (p.time < uplink_mended_ + 60000.0)
+                continue;
+            while (later < reference_phases_.size() && reference_phases_[later].time < p.time + span)
+                ++later;
+            if (later >= reference_phases_.size())
+                break;
+            double moved = std::fabs(circular(reference_phases_[later].phase, p.phase));
+            if (moved > fastest) {
+                fastest = moved;
+                fastest_time = p.time;
+            }
+            i += 249;
+        }
+        double phase = reference_phase_now();
+        double settled = settle_time(phase, 0.75);
+        double start_phase = -1;
+        int steps = 0;
+        double previous = -1;
+        for (const ReferencePoint& p : reference_phases_) {
+            if (p.time < uplink_mended_)
+                continue;
+            if (start_phase < 0)
+                start_phase = p.phase;
+            if (previous >= 0 && std::fabs(circular(p.phase, previous)) > 0.1 && (settled < 0 || p.time <= settled))
+                ++steps;
+            previous = p.phase;
+        }
+        double walked = start_phase < 0 ? 0 : circular(phase, start_phase);
+        char text[320];
+        std::snprintf(text, sizeof text,
+                      "from %.3f ns at %.3f us to %.3f ns, ended at %.3f us, %.3f ns in %d steps, largest period change "
+                      "%.3f ns, %d losses, largest move against the symbol grid %.3f ns in 50 us from %.3f us (%.3f "
+                      "allowed)",
+                      start_phase, uplink_mended_ / 1000.0, phase, settled / 1000.0, walked, steps,
+                      sampling_.largest_step(), sampling_.losses(), fastest, fastest_time / 1000.0, allowed);
+        report(uplink_mended_ >= 0 && settled >= 0 && now_ - settled >= 20000.0 && sampling_.losses() == 0 &&
+                  sampling_.largest_step() <= sampling_.figures().step_limit && std::fabs(walked) >= minimum &&
+                  fastest <= allowed,
+              "reference walked onto the symbol grid", text);
+        return true;
+    }
+
+    // Triggers while the reference is more than 1 ns from its final phase must carry the
+    // flag, those 20 us after it settled must not, and those in between are not judged.
+    if (s.op == "expect_alignment_flags") {
+        int minimum_flagged = a.empty() ? 1 : int(number(a[0]));
+        double phase = reference_phase_now();
+        double settled = settle_time(phase, 0.75);
+        int flagged = 0, clear = 0, wrong = 0, missing = 0, unjudged = 0;
+        std::string first_wrong;
+        for (const LatencyView& v : latency_views("")) {
+            const TriggerRecord& t = triggers_[size_t(v.trigger)];
+            auto point = std::lower_bound(reference_phases_.begin(), reference_phases_.end(), t.nominal,
+                                          [](const ReferencePoint& p, double time) { return p.time < time; });
+            if (point == reference_phases_.end()) {
+                ++unjudged;
+                continue;
+            }
+            bool off = std::fabs(circular(point->phase, phase)) > 1.0;
+            bool on = settled >= 0 && t.nominal >= settled + 20000.0;
+            if (v.aligned < 0) {
+                ++missing;
+                continue;
+            }
+            if (!off && !on) {
+                ++unjudged;
+                continue;
+            }
+            bool ok = off ? v.aligned == 0 : v.aligned == 1;
+            flagged += v.aligned == 0;
+            clear += v.aligned == 1;
+            if (!ok) {
+                ++wrong;
+                if (first_wrong.empty()) {
+                    char text[128];
+                    std::snprintf(text, sizeof text, ", trigger %d at %.3f us %s", v.trigger, t.nominal / 1000.0,
+                                  off ? "not flagged before the walk ended" : "flagged after the walk ended");
+                    first_wrong = text;
+                }
+            }
+        }
+        char text[256];
+        std::snprintf(text, sizeof text, "%d flagged, %d clear, %d wrong, %d without event, %d not judged, settled at "
+                      "%.3f us%s", flagged, clear, wrong, missing, unjudged, settled / 1000.0, first_wrong.c_str());
+        report(wrong == 0 && missing == 0 && flagged >= minimum_flagged, "not-aligned flag on triggers", text);
+        return true;
+    }
+
+    if (s.op == "expect_latency_spread" || s.op == "expect_sampling_margin" || s.op == "report_latency") {
+        std::string group = option("group");
+        double low = 1e30, high = -1e30, margin = 1e30, margin_high = -1e30;
+        int used = 0, unsampled = 0, flagged = 0;
+        std::set<int> edges;
+        for (const LatencyView& v : latency_views(group)) {
+            if (v.aligned == 0) {
+                ++flagged;
+                continue;
+            }
+            if (!v.sampled) {
+                ++unsampled;
+                continue;
+            }
+            ++used;
+            low = std::min(low, v.latency);
+            high = std::max(high, v.latency);
+            margin = std::min(margin, v.margin);
+            margin_high = std::max(margin_high, v.margin);
+            edges.insert(v.edge_index);
+        }
+        char text[256];
+        if (used > 0)
+            std::snprintf(text, sizeof text, "%s%d triggers, latency %.3f to %.3f ns, margin %.3f to %.3f ns, %zu "
+                          "sampling edges, %d flagged not aligned, %d not sampled",
+                          group.empty() ? "" : ("group " + group + ", ").c_str(), used, low, high, margin, margin_high,
+                          edges.size(), flagged, unsampled);
+        else
+            std::snprintf(text, sizeof text, "%sno trigger sampled while aligned, %d flagged not aligned, %d not sampled",
+                          group.empty() ? "" : ("group " + group + ", ").c_str(), flagged, unsampled);
+        if (s.op == "report_latency") {
+            note("latency at the sensor: %s", text);
+            return true;
+        }
+        double limit = a.empty() || a[0].find('=') != std::string::npos ? 3.33 : real(a[0]);
+        if (s.op == "expect_latency_spread")
+            report(used > 0 && unsampled == 0 && high - low < limit, "latency spread at the sensor sampling edge", text);
+        else
+            report(used > 0 && unsampled == 0 && margin >= limit, "request margin from the sensor sampling edge", text);
+        return true;
+    }
+
+    if (s.op == "expect_sensor_clock") {
+        report(sampling_.losses() == 0, "sensor kept its clock",
+              sampling_.losses() ? sampling_.loss_reasons().front() : std::to_string(sampling_.steps()) + " steps");
+        return true;
+    }
+
+    step_error("unknown step");
+    return true;
+}
+
 // one step, returns true when it is done
 
 bool Scenario::run_step(const Step& s) {
@@ -1193,6 +1590,16 @@ bool Scenario::run_step(const Step& s) {
                                                   "release", "expect"};
     if (link_steps.count(s.op) || (s.op == "reset" && a.size() > 1 && a[1] == "domain"))
         return run_link_step(s);
+
+    static const std::set<std::string> trigger_steps{"latency_group", "triggers", "wait_aligned", "reference_phase",
+                                                     "expect_reference_phase", "expect_reference_walk",
+                                                     "expect_alignment_flags", "expect_latency_spread",
+                                                     "expect_sampling_margin", "report_latency", "expect_sensor_clock"};
+    if (trigger_steps.count(s.op) || (s.op == "reset" && !a.empty() && a[0] == "tracking"))
+        return run_trigger_step(s);
+    if (s.op == "sensor_model" || s.op == "sensor_reference" || s.op == "uplink_phase" || s.op == "uplink_start_us" ||
+        s.op == "not_aligned_flag")
+        return true;
 
     if (s.op == "seed" || s.op == "timeout_us" || s.op == "line_blanking" || s.op == "frame_blanking" ||
         s.op == "verbose" || s.op == "sram_image_check" || s.op == "sensor_skew")
@@ -1235,13 +1642,14 @@ bool Scenario::run_step(const Step& s) {
             return false;
         }
         if (step_phase_ == 1) {
-            if (grabber_->block_lock_mask() == 0xFF && now_ - step_start_ > 20000.0) {
+            if (grabber_->block_lock_mask() == 0xFF && now_ - step_start_ > 20000.0 && !uplink_held_ &&
+                now_ - uplink_start_ > 20000.0) {
                 Access& id = issue(false, 0x0000, 0, 1u << kOk, "identity");
                 id.check_data = true;
                 id.expect_data = 0x43585046;
                 issue(true, 0x6000, 0, 1u << kOk, "sensor release");
                 step_phase_ = 2;
-            } else if (now_ - step_start_ > 200000.0) {
+            } else if (now_ - std::max(step_start_, uplink_start_) > 200000.0) {
                 step_error("links never locked at the grabber, mask 0x" + std::to_string(grabber_->block_lock_mask()));
                 return true;
             }
@@ -1529,6 +1937,7 @@ bool Scenario::run_step(const Step& s) {
             return true;
         if (step_phase_ == 0) {
             knobs_[kOscillatorStop] = 1;
+            sampling_.excuse_loss();
             step_phase_ = 1;
             return false;
         }
@@ -1546,6 +1955,8 @@ bool Scenario::run_step(const Step& s) {
         int high = a.size() > 2 && a[2].find('=') == std::string::npos ? int(number(a[2])) : 1 << 30;
         bool filter = false;
         bool first = std::find(a.begin(), a.end(), "first") != a.end();
+        int alignment = std::find(a.begin(), a.end(), "not_aligned") != a.end() ? 0
+                        : std::find(a.begin(), a.end(), "aligned") != a.end() ? 1 : -1;
         uint32_t argument = 0, mask = 0xFFFFFFFF;
         for (const std::string& option : a) {
             if (option.rfind("arg=", 0) == 0) {
@@ -1557,7 +1968,8 @@ bool Scenario::run_step(const Step& s) {
         }
         int seen = 0;
         for (const EventRecord& e : grabber_->events())
-            seen += e.code == code && (!filter || (e.argument & mask) == (argument & mask)) && (!first || e.sequence == 0);
+            seen += e.code == code && (!filter || (e.argument & mask) == (argument & mask)) && (!first || e.sequence == 0) &&
+                    (alignment < 0 || alignment != (e.event_flags >> not_aligned_bit_ & 1));
         char text[96];
         std::snprintf(text, sizeof text, "%d seen, expected %d to %d", seen, low, high);
         char name[80];
@@ -1565,7 +1977,8 @@ bool Scenario::run_step(const Step& s) {
             std::snprintf(name, sizeof name, "event 0x%02X argument 0x%X under 0x%X%s", code, argument, mask,
                           first ? " first in its epoch" : "");
         else
-            std::snprintf(name, sizeof name, "event 0x%02X%s", code, first ? " first in its epoch" : "");
+            std::snprintf(name, sizeof name, "event 0x%02X%s%s", code, first ? " first in its epoch" : "",
+                          alignment == 0 ? " not aligned" : alignment == 1 ? " aligned" : "");
         check(seen >= low && seen <= high, name, text);
         return true;
     }
@@ -1687,6 +2100,12 @@ int Scenario::tick(double now) {
             note("TX_FAULT %d raised", k);
         }
 
+    if (uplink_held_ && now_ >= uplink_start_) {
+        uplink_held_ = false;
+        uplink_mended_ = now_;
+        note("grabber starts sending on the uplink");
+    }
+
     advance();
 
     if (step_index_ >= steps_.size()) {
@@ -1707,9 +2126,13 @@ int Scenario::sensor_bits() {
     return sensor_->next_bits();
 }
 
-int Scenario::uplink_bit(double now) {
-    if (uplink_bits_ % 10 == 0)
+int Scenario::uplink_bit(double now, double nominal) {
+    if (uplink_bits_ % 10 == 0) {
         symbol_start_ = now;
+        last_symbol_nominal_ = symbol_nominal_;
+        symbol_nominal_ = nominal;
+    }
+    bool dark = uplink_cut_ || uplink_held_;
     int bit = uplink_.next_bit();
     uplink_code_ = uint16_t(uplink_code_ | (bit & 1) << (uplink_bits_ % 10));
     if (++uplink_bits_ % 10 == 0) {
@@ -1721,10 +2144,18 @@ int Scenario::uplink_bit(double now) {
             if (owner >= 0)
                 accesses_[size_t(owner)].message_end = now;
         }
-        if (d.control && d.value == kK28_4)
+        if (d.control && d.value == kK28_4) {
             trigger_times_.push_back(symbol_start_);
+            TriggerRecord t;
+            t.nominal = symbol_nominal_;
+            t.pin = symbol_start_;
+            t.cut = dark;
+            t.received = dark ? 0 : ++triggers_received_;
+            t.group = latency_group_;
+            triggers_.push_back(t);
+        }
     }
-    return uplink_cut_ ? 0 : bit;
+    return dark ? 0 : bit;
 }
 
 void Scenario::link_bits(int bits) {
@@ -1767,9 +2198,52 @@ void Scenario::master_reset(int domain, int level, double now) {
 
 void Scenario::exposure(double now) {
     exposure_times_.push_back(now);
+    sampling_.request_rise(now);
+
+    // A request belongs to the oldest trigger without one in the 6 us before it, because a
+    // trigger can follow the one that made the request before the request rises.
+    for (TriggerRecord& t : triggers_)
+        if (t.sample < 0 && !t.cut && t.nominal > now - 6000.0 && t.nominal < now) {
+            t.sample = int(sampling_.samples().size() - 1);
+            break;
+        }
     if (!trigger_times_.empty()) {
         latencies_.push_back({trigger_times_.back(), now});
         note("exposure %.2f ns after its trigger symbol", now - trigger_times_.back());
+    }
+}
+
+void Scenario::exposure_fall(double now) {
+    sampling_.request_fall(now);
+}
+
+// The reference phase is taken against the nominal symbol boundaries at the uplink pin,
+// modulo one reference period, because a symbol spans two of them.
+void Scenario::reference_edge(double now, int sensor_in_reset) {
+    sensor_in_reset_ = sensor_in_reset != 0;
+    sampling_.hold_in_reset(sensor_in_reset_);
+    int losses = sampling_.losses();
+    bool locked = sampling_.locked();
+    sampling_.reference_edge(now);
+    if (sampling_.losses() != losses)
+        note("sensor lost its clock, %s", sampling_.loss_reasons().back().c_str());
+    if (!locked && sampling_.locked())
+        note("sensor clock locked to the reference, period %.4f ns, sampling offset %.3f ns, edge %d of %d at the "
+             "reference edge", sampling_.period(), sampling_.offset(), sampling_.start_edge(),
+             sampling_.figures().multiplier);
+    double symbol = symbol_nominal_ <= now ? symbol_nominal_ : last_symbol_nominal_;
+    if (symbol < 0)
+        return;
+    double phase = std::fmod(now - symbol, 40.0);
+    if (phase < 0)
+        phase += 40.0;
+    reference_phases_.push_back({now, phase});
+
+    // a moving reference is logged at most every 50 us
+    if (std::fabs(circular(phase, phase_logged_)) > 2.0 && now - phase_logged_time_ > 50000.0) {
+        note("reference phase %.3f ns to the symbol grid", phase);
+        phase_logged_ = phase;
+        phase_logged_time_ = now;
     }
 }
 
@@ -1798,12 +2272,15 @@ int tb_start(const char* path) { return scenario.start(path); }
 int tb_tick(double now) { return scenario.tick(now); }
 double tb_knob(int which) { return scenario.knob(which); }
 int tb_sensor_bits() { return scenario.sensor_bits(); }
-int tb_uplink_bit(double now) { return scenario.uplink_bit(now); }
+int tb_uplink_bit(double now, double nominal) { return scenario.uplink_bit(now, nominal); }
 void tb_link_bits(int bits) { scenario.link_bits(bits); }
 void tb_unit_request(int domain, int in_reset, double now) { scenario.unit_request(domain, in_reset, now); }
 void tb_master_request(double now) { scenario.master_request(now); }
 void tb_master_reset(int domain, int level, double now) { scenario.master_reset(domain, level, now); }
 void tb_exposure(double now) { scenario.exposure(now); }
+void tb_exposure_fall(double now) { scenario.exposure_fall(now); }
+void tb_reference_edge(double now, int sensor_in_reset) { scenario.reference_edge(now, sensor_in_reset); }
+void tb_latency_file(const char* path) { scenario.latency_file(path); }
 void tb_spi_word(int word) { scenario.spi_word(word); }
 void tb_i2c_byte(int value, int) { scenario.i2c_byte(value); }
 unsigned tb_sram_access(int port, int write, unsigned address, unsigned data) {

@@ -1,12 +1,15 @@
 TB_BUILD := build/tb
 TB_JOBS ?= $(shell nproc)
 TB_LINK_CASES := $(sort $(patsubst tests/cases/tb_%.txt,%,$(wildcard tests/cases/tb_link_*.txt)))
+TB_TRIGGER_CASES := $(sort $(patsubst tests/cases/tb_%.txt,%,$(wildcard tests/cases/tb_trigger_*.txt)))
+TB_RESTART_CASES := $(filter trigger_restart_%,$(TB_TRIGGER_CASES))
 TB_CASES := smoke regions corrections resets sram_b area_cap stalls errors sensor_clock_stop $(TB_LINK_CASES)
 TB_FULL_CASES := full_one_region full_eight_regions full_link_down
 TB_RTL := $(sort $(foreach unit,common top sensor pixel framebuffer region packet link uplink management sim,\
               $(wildcard rtl/$(unit)/*.v)))
 TB_SOURCES := tb/top/tb_top.sv tb/top/tb_sram.sv
-TB_MODELS := ref/camera_reference.cpp tb/models/grabber.cpp tb/models/sensor_encoder.cpp tb/models/uplink_encoder.cpp
+TB_MODELS := ref/camera_reference.cpp tb/models/grabber.cpp tb/models/sensor_encoder.cpp tb/models/uplink_encoder.cpp \
+    tb/models/sensor_sampling.cpp
 TB_CPP := tb/top/tb_main.cpp tb/top/scenario.cpp $(TB_MODELS)
 TB_HEADERS := ref/camera_reference.h $(TB_MODELS:.cpp=.h)
 TB_VERILATOR := verilator --timing --cc --exe --build -j $(TB_JOBS) -O3 --timescale 1ns/1ps \
@@ -15,7 +18,8 @@ TB_VERILATOR := verilator --timing --cc --exe --build -j $(TB_JOBS) -O3 --timesc
 
 TOP_TEST := tb-short
 
-.PHONY: tb-build tb-short tb-full tb-coverage tb-selftest tb-netlist-smoke $(addprefix tb-,$(TB_CASES))
+.PHONY: tb-build tb-short tb-full tb-coverage tb-selftest tb-netlist-smoke tb-trigger tb-trigger-restarts \
+    $(addprefix tb-,$(sort $(TB_CASES) $(TB_TRIGGER_CASES)))
 
 $(TB_BUILD)/short/tb_top: $(TB_SOURCES) $(TB_CPP) $(TB_HEADERS) $(TB_RTL) tb/top/tb.mk
 	mkdir -p $(TB_BUILD)/short
@@ -69,8 +73,35 @@ tb-coverage:
 	verilator_coverage --write-info $(TB_BUILD)/runs/coverage.info $(TB_BUILD)/runs/*.dat
 	python3 tb/top/coverage_units.py $(TB_BUILD)/runs/coverage.info
 
-$(addprefix tb-,$(TB_CASES)): tb-%: $(TB_BUILD)/short/tb_top
+$(addprefix tb-,$(sort $(TB_CASES) $(TB_TRIGGER_CASES))): tb-%: $(TB_BUILD)/short/tb_top
 	$(TB_BUILD)/short/tb_top +case=tests/cases/tb_$*.txt
+
+# Each run is a separate start of the camera with its own PLL start phases, and the
+# latencies at the sensor sampling edge of all runs are combined. The combining script
+# must first refuse a malformed run.
+tb-trigger-restarts: TRIGGER_RUNS = $(TB_RESTART_CASES)
+tb-trigger: TRIGGER_RUNS = $(TB_TRIGGER_CASES)
+
+tb-trigger tb-trigger-restarts: $(TB_BUILD)/short/tb_top
+	if python3 tb/top/latency_spread.py tests/cases/trigger_latency_bad.lat > /dev/null 2>&1; then \
+	    echo "$@: the latency script took a malformed run" >&2; exit 1; fi
+	mkdir -p $(TB_BUILD)/trigger
+	rm -f $(addprefix $(TB_BUILD)/trigger/,$(addsuffix .lat,$(TRIGGER_RUNS)) $(addsuffix .status,$(TRIGGER_RUNS)))
+	seed=0; for name in $(TRIGGER_RUNS); do seed=$$((seed + 1)); \
+	    ( status=0; /usr/bin/time -f "%e s" $(TB_BUILD)/short/tb_top +case=tests/cases/tb_$$name.txt \
+	        +pll_start_seed=$$seed +latencies=$(TB_BUILD)/trigger/$$name.lat \
+	        > $(TB_BUILD)/trigger/$$name.log 2>&1 || status=$$?; echo $$status > $(TB_BUILD)/trigger/$$name.status ) & \
+	done; wait
+	@failed=0; for name in $(TRIGGER_RUNS); do \
+	    status=$$(cat $(TB_BUILD)/trigger/$$name.status 2>/dev/null || echo none); \
+	    line=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(TB_BUILD)/trigger/$$name.log | tail -1 || true); \
+	    printf '%-28s exit %-4s %-24s %s\n' tb_$$name "$$status" "$${line:-no closing line}" \
+	        "$$(tail -1 $(TB_BUILD)/trigger/$$name.log)"; \
+	    if [ "$$status" != 0 ] || [ -z "$$line" ]; then failed=$$((failed + 1)); fi; \
+	done; \
+	python3 tb/top/latency_spread.py $(addprefix $(TB_BUILD)/trigger/,$(addsuffix .lat,$(TRIGGER_RUNS))) \
+	    || failed=$$((failed + 1)); \
+	test $$failed -eq 0
 
 tb-full: $(TB_BUILD)/short/tb_top
 	mkdir -p $(TB_BUILD)/full
@@ -102,6 +133,11 @@ tb-selftest: $(TB_BUILD)/short/tb_top
 	grep -q 'FAIL: .*frame 1 dropped' $(TB_BUILD)/runs/selftest_link.log
 	grep -q 'FAIL: .*no duplicate delivered' $(TB_BUILD)/runs/selftest_link.log
 	grep -q 'FAIL: .*no word overwritten' $(TB_BUILD)/runs/selftest_link.log
+	if $(TB_BUILD)/short/tb_top +case=tests/cases/tb_selftest_trigger.txt > $(TB_BUILD)/runs/selftest_trigger.log 2>&1; then \
+	    echo "tb-selftest: tb_selftest_trigger passed with its planted faults" >&2; exit 1; fi
+	grep -q 'FAIL: sensor kept its clock' $(TB_BUILD)/runs/selftest_trigger.log
+	grep -q 'FAIL: request margin from the sensor sampling edge' $(TB_BUILD)/runs/selftest_trigger.log
+	grep -q 'FAIL: latency spread at the sensor sampling edge' $(TB_BUILD)/runs/selftest_trigger.log
 	if python3 tb/top/coverage_units.py tests/cases/tb_coverage_bad.info; then \
 	    echo "tb-selftest: the coverage script took a malformed file" >&2; exit 1; fi
 	@echo "tb-selftest: every planted fault was caught"

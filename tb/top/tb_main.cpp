@@ -4,12 +4,15 @@
 #include "verilated_cov.h"
 #endif
 
+#include <cstdio>
 #include <memory>
 #include <string>
 
 extern "C" int tb_failed();
 
 int main(int argc, char** argv) {
+    // the PLL models may print before the scenario starts, so the buffering is set first
+    std::setvbuf(stdout, nullptr, _IOLBF, 0);
     auto context = std::make_unique<VerilatedContext>();
     context->commandArgs(argc, argv);
     auto top = std::make_unique<Vtb_top>(context.get(), "TOP");

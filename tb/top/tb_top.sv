@@ -6,12 +6,15 @@ module tb_top;
     import "DPI-C" function int tb_tick(input real now);
     import "DPI-C" function real tb_knob(input int knob);
     import "DPI-C" function int tb_sensor_bits();
-    import "DPI-C" function int tb_uplink_bit(input real now);
+    import "DPI-C" function int tb_uplink_bit(input real now, input real nominal);
     import "DPI-C" function void tb_link_bits(input int bits);
     import "DPI-C" function void tb_unit_request(input int domain, input int in_reset, input real now);
     import "DPI-C" function void tb_master_request(input real now);
     import "DPI-C" function void tb_master_reset(input int domain, input int level, input real now);
     import "DPI-C" function void tb_exposure(input real now);
+    import "DPI-C" function void tb_exposure_fall(input real now);
+    import "DPI-C" function void tb_reference_edge(input real now, input int sensor_in_reset);
+    import "DPI-C" function void tb_latency_file(input string path);
     import "DPI-C" function void tb_spi_word(input int word);
     import "DPI-C" function void tb_i2c_byte(input int value, input int acknowledged);
     import "DPI-C" function void tb_packet_word(input int source, input int link, input int beat,
@@ -31,6 +34,7 @@ module tb_top;
     localparam int KNOB_EXPANDER_INTERRUPT = 8;
     localparam int KNOB_OSCILLATOR_STOP = 9;
     localparam int KNOB_BUFFER_CAPACITY = 10;
+    localparam int KNOB_UPLINK_PHASE = 11;
 
     localparam real TICK = 100.0;
 
@@ -80,12 +84,18 @@ module tb_top;
     int  buffer_capacity = 1024;
 
     string case_path;
+    string latency_path;
+    bit    started = 1'b0;
 
     initial begin
         if (!$value$plusargs("case=%s", case_path))
             case_path = "";
+        if ($value$plusargs("latencies=%s", latency_path))
+            tb_latency_file(latency_path);
         if (tb_start(case_path) != 0)
             $finish;
+        oscillator_ppm = tb_knob(KNOB_OSCILLATOR_PPM);
+        started = 1'b1;
         forever begin
             #(TICK);
             if (tb_tick($realtime) != 0)
@@ -104,8 +114,10 @@ module tb_top;
         end
     end
 
-    // board oscillator
-    initial
+    // The PLL models take the period of their first input cycles, so the
+    // oscillator waits for the case's offset before its first edge.
+    initial begin
+        wait (started);
         forever begin
             #(20.0 * (1.0 - 1.0e-6 * oscillator_ppm));
             if (!oscillator_stop)
@@ -113,6 +125,7 @@ module tb_top;
             else
                 oscillator_25m = 1'b0;
         end
+    end
 
     // The sensor makes its 300 MHz clock from the reference by 12, so the
     // forwarded clock follows the measured reference period.
@@ -128,6 +141,7 @@ module tb_top;
             if (reference_rise > 0.0)
                 reference_period = rise - reference_rise;
             reference_rise = rise;
+            tb_reference_edge(rise, int'(!sensor_reset_n));
         end
     end
 
@@ -174,13 +188,14 @@ module tb_top;
     initial begin
         real nominal;
         real edge_time;
-        nominal = 200.0;
+        wait (started);
+        nominal = 200.0 + tb_knob(KNOB_UPLINK_PHASE);
         forever begin
             nominal = nominal + 8.0 * (1.0 - 1.0e-6 * uplink_ppm);
             edge_time = nominal + uplink_jitter * (2.0 * real'($urandom_range(1000)) / 1000.0 - 1.0);
             if (edge_time > $realtime)
                 #(edge_time - $realtime);
-            uplink_rx_p = tb_uplink_bit($realtime) != 0;
+            uplink_rx_p = tb_uplink_bit($realtime, nominal) != 0;
         end
     end
 
@@ -334,6 +349,9 @@ module tb_top;
 
     always @(posedge sensor_exposure)
         tb_exposure($realtime);
+
+    always @(negedge sensor_exposure)
+        tb_exposure_fall($realtime);
 
     // sensor SPI responder, answers each word with its complement
     bit [15:0] spi_in = 16'd0;

@@ -6,16 +6,50 @@ The testbench drives `camera_top` at its pins in Verilator with `--timing` and c
 
 | Pins | Model |
 |---|---|
-| `oscillator_25m` | 25 MHz with a settable offset in ppm. The PLL models measure the reference only when they lock, so an offset changed later does not reach the clocks. |
+| `oscillator_25m` | 25 MHz with a settable offset in ppm. The PLL models measure the reference only when they lock, so an offset changed later does not reach the clocks. The oscillator starts only once the case has set its offset, because the PLL models take the period of their first input cycles. Each half period is rounded to 1 ps, so the offset takes effect in steps of 50 ppm. |
 | `sensor_clock_p`, `sensor_data_p` | The forwarded clock is 12 times the measured `sensor_reference_clock` and runs only while `sensor_reset_n` is high. Lane data trails each clock edge by 0.4 ns plus a drift that moves between set limits. `SensorEncoder` gives the lane bits, with whole-bit skew per lane. |
 | `link_tx_p` | Each lane is sampled 0.83 ns after every edge of the camera's link edge clock, the middle of the bit, and fed to the `Grabber`. A cut fiber delivers zeros. |
-| `uplink_rx_p` | `UplinkEncoder` bits at 125 Mb/s with an offset in ppm and uniform edge jitter. A cut fiber holds the pin low. |
+| `uplink_rx_p` | `UplinkEncoder` bits at 125 Mb/s with an offset in ppm, a start phase and uniform edge jitter. A cut fiber holds the pin low. |
+| `sensor_reference_clock`, `sensor_exposure` | `SensorSampling` locks its own 300 MHz sampling clock to the reference and samples the request on it (see Sensor sampling). |
 | `sram_a_*`, `sram_b_*` | 2M x 32 pipelined SRAM with no turnaround cycles (`tb_sram.sv`). |
 | `sensor_spi_*` | Answers each transfer with the complement of the word received in the one before, so the first answer is 0xFFFF. |
 | `i2c_scl`, `i2c_sda` | Pull-ups and a device that counts bits on rising SCL, acknowledges every byte and reads back 0x5A. It stops the run if the master acknowledges its only read byte, if a start or stop falls inside a byte, or if the read byte on the bus differs from the one driven. |
 | `sfp_tx_fault`, `sfp_los_0`, `expander_interrupt_n` | Set by the case. |
 
 The SRAM model takes address, CE# and WE# on rising edge k of its clock pin, write data on edge k+2, and drives read data from edge k+2 with a clock-to-output time of 3.2 ns. The previous word is held 1.5 ns after each edge, and the bus carries the complement of the new word until the clock-to-output time. Every camera output reaches the device 2.0 ns late (1.5 ns from I/O register to pad and 0.5 ns of flight) and the read data reaches the camera 0.5 ns late, which are the testbench figures of *I/O timing*, section SRAM ports. The device setup of 1.4 ns and hold of 0.4 ns, assumed in the same section, are checked at the device pins for CE# and WE# at every edge, for the address at every edge that selects the device, and for write data at every edge that takes it. The model also reports write data not driven at its edge, both sides driving the bus (at the device and at the camera pins) and an access presented while the clock is stopped. The camera's drive enable is read at its I/O cells (`dut.sram_a_dq_oe`), because a two-state simulation cannot see a contention on the bus. Unknown address or control bits can be seen only in a four-state simulator.
+
+## Sensor sampling
+
+The sensor model in `tb/models/sensor_sampling.cpp` stands for the sensor's own PLL, which makes its 300 MHz sampling clock from the 25 MHz reference at its pin. It is separate from the forwarded clock model above and does not change the lane data. Every figure of it is an assumption about the sensor and the board, not a datasheet value. The defaults follow *Uplink, time base and trigger*, sections Sensor reference and Latency budget, and a case can set them.
+
+| Figure | Default | Step |
+|---|---|---|
+| sampling edges per reference period | 12 | |
+| first sampling edge after the reference rising edge at the sensor pin | 0 ns | `sensor_model` |
+| reference-to-sampling variation, drawn once per run from the seed | up to ±0.5 ns | `sensor_model` |
+| board delay of the reference and of the request | 0 ns each | `sensor_model` |
+| largest change of one reference period against the tracked period | 0.3 ns | `sensor_reference` |
+| largest offset from 25 MHz, averaged over a window | 250 ppm over 20 us | `sensor_reference` |
+| loop gain per reference period (phase, and its square over four for the period) | 0.25 | |
+
+The model acquires the reference after 100 periods within 1% of 40 ns and then follows it with a critically damped second-order loop, so a step of the reference reaches the sampling edges within a few periods. Which of the twelve edges the loop aligns with the reference is drawn from the seed, but it does not move the 300 MHz grid, so only the drawn variation moves the sampling edges between runs. A reference that changes by more than the step limit in one period, or whose average over the window strays beyond the ppm limit, is taken as a lost sensor clock. The model then acquires the reference again, and every loss fails the case, except while `sensor_reset_n` is low and after `oscillator_stop` until the model has locked again. The window limit is how the model reads the sensor figure of 0.25 ns steps at up to 250 ppm on average. A walk of one step every 10 us adds 25 ppm, and a faster walk, or a pull-in copied to the reference, shows as a loss once the total passes 250 ppm. The walk's own rate against the symbol grid is checked by `expect_reference_walk`.
+
+For each exposure request the model finds the first sampling edge at or after the request edge at the sensor pin, which is the edge that sees it high, and the margin, the distance of the request edge from the nearest sampling edge. A request that falls before that edge is not sampled. The latency is taken from the nominal time of the first bit of the trigger symbol at the uplink pin, as the encoder sends it without jitter, to that sampling edge. Each request belongs to the oldest trigger symbol without a request that was sent in the 6 us before it rose, because the encoder can send a trigger held behind a message right after an earlier one, so the triggers of a case are kept more than 6 us apart. Each trigger finds its events 0x02 by the trigger count in their argument, which counts the trigger symbols sent while the uplink was not dark. Flags bit 1 of that event is the not-aligned flag.
+
+The testbench also measures the phase of every reference rising edge against the nominal symbol boundaries at the uplink pin, modulo 40 ns, because a symbol spans two reference periods. An aligned reference keeps this phase, while a reference that runs free drifts against it. The phase is steady when its spread over a window stays within 1.1 ns, because the tracking edge may lie up to 0.5 ns either side of the mean bit edge. The walk has ended when the phase stays within 0.75 ns of its mean over the last microsecond.
+
+The trigger cases set `TRIGGER_DELAY` to 10 reference periods, so a request rises 71 tracking cycles (568 ns) after its trigger symbol, and they keep the residue of 1 unless they sweep it. Most of them shorten the walk interval to 312 cycles (2.5 us) in `TRACKING_CONTROL` before the first alignment, which keeps the walk at 100 ppm with the grabber at its nominal rate. The outage and late grabber cases walk at the default interval.
+
+| Case | What it does |
+|---|---|
+| `tb_trigger_restart_1` to `_4` | one start of the camera each, with oscillator offsets of -200, 200, 100 and -50 ppm, uplink offsets up to 30 ppm, different uplink phases and seeds, 0.3 ns of uplink jitter and 16 triggers |
+| `tb_trigger_resets` | 28 triggers around a reset of the tracking and pixel domains and of every other domain alone in mid-frame, a trigger right behind each reset write, 150 ppm and 0.3 ns of jitter |
+| `tb_trigger_hold` | 40 triggers over 1 ms against a 200 ppm oscillator offset, with `TRACKING_STATUS` read between them |
+| `tb_trigger_outage` | the uplink fiber dark for 700 us in mid-stream at 200 ppm, 30 frames of 8 lines, triggers every 20 us through the walk and then 8 more |
+| `tb_trigger_late_grabber` | the uplink held low for the first 300 us, the sensor released and triggers sent every 20 us as soon as the uplink starts |
+| `tb_trigger_residues` | every residue set in turn by the override against a sensor with its nominal figures, the refused settings, and the default restored |
+
+The uplink domain reset that `power_up` or a lost uplink PLL lock causes cannot be asked for on its own. It comes only with an oscillator stop, which also stops the pixel PLL and with it the reference, so each restart case stands for it.
 
 ## Link loss
 
@@ -63,10 +97,32 @@ Cases are in `tests/cases/tb_*.txt`, one step a line, `#` to the end of a line i
 | `bad_crc`, `code_error [N]`, `trigger [DELAY]` | uplink register write with a wrong CRC-8, invalid symbols, trigger symbol |
 | `expect_event CODE MIN [MAX] [arg=A] [mask=M] [first]` | count of events of that code since the start, only those whose argument equals A under the mask when `arg` is given, and only those with sequence number 0 when `first` is given |
 | `expect_trigger_spread NS` | spread of the trigger-to-exposure latency at the pins |
+| `expect_event ... aligned`, `not_aligned` | counts only events whose flags bit 1 is clear, or set |
 | `expect_spi WORD`, `expect_i2c` | a word seen by the SPI responder, bytes seen by the I2C devices |
 | `sram_image_check` | compares the SRAM words with the reference word image when the first image of each frame arrives |
 | `corrupt_reference`, `corrupt_link LINK`, `buffer_capacity N`, `uncounted_replays` | planted faults for the self-tests |
 | `verbose` | prints every check and acknowledge, and every packet written into a link buffer |
+
+The trigger cases `tb_trigger_*.txt` use these steps as well.
+
+| Step | Action |
+|---|---|
+| `uplink_phase NS` | start of the uplink bit grid, added to 200 ns |
+| `uplink_start_us T` | holds the uplink pin low for the first T us, as a grabber that starts after the camera; `start` waits for it |
+| `sensor_model OFFSET VARIATION REFERENCE REQUEST` | sampling edge after the reference edge, its variation, and the two board delays, in ns |
+| `sensor_reference STEP WINDOW PPM` | step limit in ns, and the ppm limit over a window in us |
+| `reset tracking` | `DOMAIN_RESET` write of bit 6, with no probe because the tracking domain has no register window |
+| `triggers N INTERVAL` | N trigger symbols, INTERVAL us apart, the first at once |
+| `latency_group NAME` | labels the triggers sent from now on, until a `latency_group` with no name |
+| `wait_aligned WINDOW [T]` | waits until the reference phase is steady over WINDOW us, and fails after T us (3000 by default) |
+| `reference_phase` | marks the reference phase now |
+| `expect_reference_phase NS` | the reference phase is within NS of the mark |
+| `expect_reference_walk [NS] [INTERVAL]` | since the uplink last returned, the reference moved at least NS, settled within 0.75 ns of its phase now at least 20 us ago, never changed by more than the step limit in one period, and the sensor kept its clock. From 60 us after the uplink returned, when symbol lock (up to 35 us in these cases) and the pull-in (under 10 us) are over, it moved against the symbol grid in any 50 us by no more than one 0.25 ns step per walk interval (10 us by default) and 1 ns of dither. |
+| `expect_alignment_flags [N]` | every trigger sent while the reference was more than 1 ns from its final phase has the not-aligned flag, every trigger sent 20 us after it settled has not, every sampled trigger has its event, and at least N (1 by default) were flagged |
+| `expect_latency_spread NS [group=G]` | spread of the latency at the sampling edge below NS, over the sampled triggers of the group that are not flagged, with none left unsampled |
+| `expect_sampling_margin NS [group=G]` | the smallest margin of the same triggers is at least NS |
+| `report_latency [group=G]` | prints the same figures without a check |
+| `expect_sensor_clock` | the sensor model has not lost its clock so far |
 | `finish` | waits for open accesses and runs the closing checks |
 
 The link loss cases use the steps of *Link protocol*, section Test cases, as written there. A line `at ...: ACTION`, `when ...: ACTION` or `after ...: ACTION` is a waiting step followed by an action step. The translations `tb_link_*.txt` of the cases `link_*.txt` add a bring-up, the frame size, the closing wait and the link events, and keep every line of the original.
@@ -113,6 +169,7 @@ The frame size of each translation is chosen so that a relocked link becomes rea
 | link buffers | no word written over a retained one |
 | rejoin | a link that comes back while another is up takes as its first stream packet one of a frame that opened no more than 2 us before `LINKS_UP` showed it, so it joined at a frame boundary |
 | SRAM pins | no pin error and at least one write on each port |
+| sensor clock | the sensor model never lost its clock outside the excused times, and every request was sampled or lost with the clock |
 | transfers in reset | no `register_request` into a unit while its reset is asserted |
 | events, trigger spread, link results | as set by the case |
 
@@ -130,8 +187,12 @@ Each run ends with the line `N passed, N failed` and exits with 1 when a check f
 | `make tb-selftest` | `tb_selftest` and `tb_selftest_link`, which must fail on their planted faults |
 | `make tb-full` | the full-size cases, 2048 x 2048 frames at 64 frames/s line timing |
 | `make tb-netlist-smoke` | `tb_smoke` on `build/netlist/camera_top_syn.v` with the cell models of `build/netlist/models.f` |
+| `make tb-trigger-restarts` | the `tb_trigger_restart_*` cases in parallel, each with its own `+pll_start_seed`, and their latencies combined |
+| `make tb-trigger` | every `tb_trigger_*` case in the same way, with the latencies of all of them combined |
 
-`tb_selftest` plants a wrong expected register value, a flipped reference pixel and a bit error on link 3, and `make tb-selftest` passes only when each of them is reported as a failure and the coverage script refuses the malformed `tests/cases/tb_coverage_bad.info`. `tb_selftest_link` lowers the buffer limit of the occupancy monitor to 16 words, leaves replayed copies uncounted, and expects a link down that is never cut, a rejoin one frame late and a drop of a frame that completes, and each of these must be reported.
+A run given `+latencies=FILE` writes the latency and margin of every trigger to FILE, and a closing line with its counts. `tb/top/latency_spread.py` combines such files. It takes the triggers outside any latency group that are not flagged, needs ten from each run, and fails when the spread over all runs is not below 3.33 ns, when the smallest margin is below 0.3 ns (the sensor's setup or hold time, assumed), when a request was never sampled or when a run had failed checks. It stops with exit code 2 on a file that it cannot read or parse or that has no closing line, and both targets first check that it refuses `tests/cases/trigger_latency_bad.lat`. `+pll_start_seed=N` goes to the PLL models, which pick the start phase of their divided outputs from it.
+
+`tb_selftest` plants a wrong expected register value, a flipped reference pixel and a bit error on link 3, and `make tb-selftest` passes only when each of them is reported as a failure and the coverage script refuses the malformed `tests/cases/tb_coverage_bad.info`. `tb_selftest_trigger` runs the reference 120 ppm fast against a sensor figure of 50 ppm and asks for a margin of 1.7 ns and a spread of 0.001 ns, and the lost sensor clock and both latency checks must be reported. `tb_selftest_link` lowers the buffer limit of the occupancy monitor to 16 words, leaves replayed copies uncounted, and expects a link down that is never cut, a rejoin one frame late and a drop of a frame that completes, and each of these must be reported.
 
 The netlist build defines `NETLIST`, which leaves out every probe inside the design except `clock_link_edge` and the SRAM drive enables, because the synthesized netlist keeps other internal names only as escaped flat identifiers. The register, reset and packet path monitors are therefore absent there, and only the checks at the pins run.
 
@@ -184,3 +245,43 @@ The full-size cases were run with the binary of the CI runs from 11:46, after th
 | `tb_full_eight_regions` | 122 passed, 0 failed | 25.070 ms, 40.698 ms | 64.0 frames/s | 46.3% | 1,757 s |
 
 Every region image of both frames matched the reference model. The link use is averaged from the first frame queued to the last image, so it includes the latency of one frame and understates the use while a frame streams.
+
+### Trigger latency at the sensor
+
+The trigger cases were run by `make tb-trigger` on the RTL with the tracking clock before it was committed, in a copy of the tree, each case with its own `+pll_start_seed` (1 to 9), which started the pixel PLL's outputs 2, 0, 1 and 2 feedback periods late in the four restart cases. The wall times were taken with every case and the CI cases running side by side on a loaded machine. A second run, after a later change to the step controller, gave the same closing lines and figures in 32 s to 84 s of wall time per case on a quieter machine.
+
+| Case | Closing line | Simulated | Wall |
+|---|---|---|---|
+| `tb_trigger_hold` | 86 passed, 0 failed | 2.03 ms | 285 s |
+| `tb_trigger_late_grabber` | 50 passed, 1 failed | 1.41 ms | 242 s |
+| `tb_trigger_outage` | 115 passed, 1 failed | 2.93 ms | 494 s |
+| `tb_trigger_resets` | 154 passed, 0 failed | 2.76 ms | 338 s |
+| `tb_trigger_residues` | 89 passed, 0 failed | 1.43 ms | 254 s |
+| `tb_trigger_restart_1` | 82 passed, 0 failed | 1.11 ms | 228 s |
+| `tb_trigger_restart_2` | 82 passed, 0 failed | 1.11 ms | 233 s |
+| `tb_trigger_restart_3` | 82 passed, 0 failed | 1.11 ms | 225 s |
+| `tb_trigger_restart_4` | 82 passed, 0 failed | 1.11 ms | 236 s |
+
+Over all nine runs 230 aligned triggers reached the sensor's sampling edge between 569.368 ns and 570.576 ns after their trigger symbol, a spread of 1.208 ns against 3.33 ns, and the smallest margin from a sampling edge was 0.805 ns. At the default residue every request of a run was taken by the same sampling edge, the sensor model never lost its clock, the largest change of one reference period was 0.273 ns and the largest offset 237 ppm over 20 us. The outage case delivered all 30 frames, and in both cases with a walk the flagged triggers (4 and 5) were sent before the walk ended and none was flagged after it. Near the end of each walk 7 and 1 triggers were within 1 ns of the final phase and were not judged.
+
+The two failures are the walk check. After the uplink returned, and in the late grabber case after it started, the reference moved against the symbol grid by 6.259 ns and 8.751 ns in 50 us from 60 us after the uplink came, against 2.25 ns allowed, and reached its target 85 us and 130 us after the uplink came. These two cases were run once more with the check in its present form, which gave these figures. That is the oscillator offset plus about one step per 10 us, so the reference did not take the tracking clock's steps while it walked, which *Uplink, time base and trigger*, section Sensor reference, requires while the tracking clock is locked. The sensor's PLL followed it only because 225 ppm is below its assumed 250 ppm.
+
+The residue sweep ran against a sensor with its nominal figures (sampling edges on the reference edge, no variation).
+
+| Residue | Latency (ns) | Margin (ns) | Sampling edges |
+|---|---|---|---|
+| 0 | 559.839 to 563.400 | 0.007 to 0.081 | 2 |
+| 1 (derived) | 569.788 to 570.072 | 1.317 to 1.399 | 1 |
+| 2 | 576.497 to 576.780 | 0.628 to 0.693 | 1 |
+| 3 | 586.454 to 586.750 | 0.630 to 0.775 | 1 |
+| 4 | 593.273 to 593.366 | 1.237 to 1.356 | 1 |
+
+A residue of 0 puts the request on a sampling edge, and its latency jumps by a sensor clock between triggers. Residues 2 and 3 keep 0.63 ns, which the ±0.5 ns variation of the sensor would bring below its 0.3 ns setup or hold time. Residues 1 and 4 keep about 1.33 ns, as *Uplink, time base and trigger*, section Residue, derives.
+
+On the design before the tracking clock, where the reference is uplink phase 0 divided by five, each restart case alone already failed its own spread (3.600 ns to 4.349 ns within one run, because the reference follows the oscillator while the triggers follow the grabber), and `make tb-trigger-restarts` reported a spread of 4.380 ns and a smallest margin of 0.122 ns over the four starts. The other trigger cases failed there as well, on the registers that design lacks, the steady reference phase, the walk and the flags.
+
+With the sensor model in, `make tb-short` and `make tb-selftest` were run again outside CI on the design before the tracking clock. Every CI case passed with one check more than in the table above (the sensor clock), line coverage was 94.9% (4,889 of 5,152 lines), and `tb_selftest_trigger` was reported failing on all three of its planted faults. The oscillator now starts with the case's offset. Before, the PLL models measured the nominal period from the oscillator's first cycles, so no case ran with an offset, and `tb_stalls` (100 ppm) is the only CI case that changes with it.
+
+The 26 CI cases also passed on the RTL with the tracking clock, in the same copy of the tree, with the sensor model in and no sensor clock lost.
+
+Coverage was not collected for the trigger cases, and none of them ran on the synthesized netlist.
