@@ -13,6 +13,12 @@ FREQUENCY NET "clock_uplink[1]" 125 MHZ;
 FREQUENCY NET "clock_uplink[2]" 125 MHZ;
 FREQUENCY NET "clock_uplink[3]" 125 MHZ;
 
+# tracking clock, moved in 0.25 ns steps, which leave every cycle at least 7.75 ns
+FREQUENCY NET "clock_tracking" 125 MHZ;
+
+# sensor reference, forwarded to its pin by an ODDRX1F
+FREQUENCY NET "clock_reference" 25 MHZ;
+
 # sensor, bank 3
 LOCATE COMP "sensor_clock_p" SITE "R26";
 IOBUF PORT "sensor_clock_p" IO_TYPE=LVDS;

@@ -1,10 +1,11 @@
 Clocks and resets
 =================
 
-The controller runs in six clock domains. The sensor and link sides each have
-a 300 MHz edge clock with a 150 MHz word clock divided from it, the SRAM and
-packet clocks share one PLL, and the uplink uses four phases of one 125 MHz
-clock. A 25 MHz board oscillator on bank 6 is the reference of all four PLLs.
+The controller runs in seven clock domains. The sensor and link sides each
+have a 300 MHz edge clock with a 150 MHz word clock divided from it, the SRAM
+and packet clocks share one PLL, the uplink uses four phases of one 125 MHz
+clock, and the tracking clock shares the pixel PLL and follows the uplink bit
+edges. A 25 MHz board oscillator on bank 6 is the reference of all four PLLs.
 The sensor itself runs from a 25 MHz reference that the camera sends, so its
 forwarded clock is locked to the same oscillator.
 
@@ -70,11 +71,19 @@ Clocks
      - 25 MHz
      - board oscillator, bank 6
      - global to the three PLLs away from bank 6
+   * - uplink tracking
+     - ``clock_tracking``
+     - 125 MHz, moved in dynamic phase steps of 0.25 ns to follow the
+       uplink bit edges
+     - lower-right PLL, CLKOS
+     - global
    * - sensor reference
-     - ``sensor_reference_clock`` (pin)
-     - 25 MHz
-     - ODDRX1F clocked by uplink phase 0
-     - output pin, bank 4
+     - ``clock_reference``, forwarded to ``sensor_reference_clock`` (pin,
+       bank 4) by an ODDRX1F
+     - 25 MHz, takes every step of the tracking clock and is walked onto
+       the symbol grid
+     - lower-right PLL, CLKOS2
+     - global
 
 .. list-table::
    :header-rows: 1
@@ -92,13 +101,16 @@ Clocks
        90 MHz (packet)
    * - lower right
      - 500 MHz
-     - CLKOP 125 MHz (pixel)
+     - CLKOP 125 MHz (pixel, feedback), CLKOS 125 MHz (tracking), CLKOS2
+       25 MHz (sensor reference), rising edges together at lock. CLKOS and
+       CLKOS2 take dynamic phase steps, CLKOP never.
    * - lower left
      - 600 MHz
      - CLKOP 300 MHz (link edge)
 
-Eleven of the sixteen global clocks are used: the two word clocks, pixel,
-SRAM, SRAM device, packet, the four uplink phases and the 25 MHz reference.
+Thirteen of the sixteen global clocks are used: the two word clocks, pixel,
+SRAM, SRAM device, packet, the four uplink phases, the 25 MHz reference,
+the tracking clock and the sensor reference.
 The reference needs its own global because only the lower-left PLL, next
 to bank 6, takes the oscillator pin directly. The two edge clocks use the
 edge clock networks of their sides and take no global.
@@ -160,10 +172,20 @@ section Clock domains and resets). The sources of each are:
    * - uplink
      - ``power_up``, upper-left PLL lock lost
      - when the PLL is locked
+   * - tracking
+     - ``power_up``, upper-left or lower-right PLL lock lost,
+       ``DOMAIN_RESET`` bit 6
+     - when both PLLs are locked and no soft reset is held
+   * - tracking step controller and sensor reference
+     - lower-right PLL lock lost only
+     - when the PLL is locked
 
 ``power_up`` and a loss of uplink PLL lock reset every domain, because the
 soft reset counters, the start sequencers and the register master all run
-on the uplink clock. ``power_up`` is high until 64 uplink cycles after the
+on the uplink clock. The step controller of the tracking clock and the
+sensor reference are the exception. They keep running through every domain
+reset, so that the sensor's clock is never stopped or moved by one (see
+*Uplink, time base and trigger*, section Start-up, loss and resets). ``power_up`` is high until 64 uplink cycles after the
 uplink PLL first locks. A lost PLL lock asserts its resets at once, without
 waiting for a clock edge.
 
@@ -330,11 +352,48 @@ when the reset net is no slower than the pointer bus of that FIFO.
      - phase-related, no synchronizer
      - none
      - 6, 4 and 2 ns less setup
-   * - uplink phase 0 to the output flip-flops on phases 0 to 270
-     - exposure request edge
-     - phase-related, no synchronizer
+   * - ``uplink_rx_p`` to tracking
+     - edge and centre samples
+     - two flip-flops beside the pad, on the rising and the falling edge
+     - none, the loop puts the rising edge on the data edges and the
+       falling edge in the bit centre
      - none
-     - 8, 2, 4 and 6 ns less setup
+   * - tracking falling edge to rising edge
+     - centre sample
+     - inside the tracking domain
+     - none
+     - 4 ns less setup
+   * - uplink to tracking
+     - trigger enable, delay, width, residue and walk interval
+     - held data with toggle, copied every 16 uplink cycles
+     - ``sync_bit`` on the toggle
+     - 16 ns
+   * - uplink to tracking
+     - uplink symbol lock (detector enable)
+     - level
+     - ``sync_bit``
+     - none
+   * - tracking to uplink
+     - trigger accepted, trigger ignored, request risen, with the
+       not-aligned flag, delay and residue of the trigger
+     - ``pulse_crossing`` each, held data
+     - toggle
+     - 16 ns
+   * - tracking to uplink
+     - ``TRACKING_STATUS``
+     - held data with toggle, copied every 32 tracking cycles
+     - ``sync_bit`` on the toggle
+     - 16 ns
+   * - tracking to uplink
+     - tracking domain in reset
+     - level
+     - ``sync_bit``
+     - none
+   * - sensor reference to tracking
+     - reference toggle, for the position measurement
+     - phase-related at lock, the reference edge on a tracking edge
+     - ``sync_bit``
+     - 8 ns less setup
 
 Windows 0 and 6 are in the uplink domain and have no crossing. Events cross
 in small FIFOs rather than as pulses, so two events raised close together
@@ -398,7 +457,16 @@ frame start. The table gives what this means for traffic on each side.
    * - event FIFOs from other domains
      - Events in the FIFO are lost.
      - Occurs only with every other domain.
+   * - uplink to tracking settings
+     - Occurs only with every other domain. The settings are sent again
+       after the reset.
+     - The settings are taken again within 1 us of the release.
+   * - tracking to uplink trigger reports
+     - Reports in flight are lost. A trigger whose report is lost raises
+       event 0x08 with flags bit 1 set.
+     - Occurs only with every other domain.
 
-The phase-related paths lie inside the uplink domain and reset with it.
+The phase-related paths of the four uplink phases lie inside the uplink
+domain and reset with it.
 ``clock_sram_capture`` clocks only the forwarded SRAM clock registers and
 carries no data path.

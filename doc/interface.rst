@@ -18,8 +18,12 @@ Pins
    * - Port
      - Behaviour
    * - ``sensor_reference_clock``
-     - 25 MHz from the end of ``power_up``, through every domain reset
-       except a loss of uplink PLL lock
+     - 25 MHz while the pixel PLL is locked, through every domain reset.
+       Its phase moves only in steps of 0.25 ns, with every step of the
+       tracking clock and in the walk onto the symbol grid at one step per
+       walk interval, and never jumps (see *Uplink, time base and
+       trigger*, section Sensor reference). Once aligned, its rising edges
+       fall on the first and the sixth bit edge of every uplink symbol.
    * - ``sensor_reset_n``
      - low while ``SENSOR_RESET`` bit 0 is 1, which is its reset value, so
        the sensor stays in reset until the grabber releases it
@@ -28,10 +32,13 @@ Pins
        clock resets the sensor domain (see *Clocks and resets*, section
        Sensor clock monitor).
    * - ``sensor_exposure``
-     - low after configuration and during an uplink reset. A request rises
-       ``D0 + 8 ns x TRIGGER_DELAY`` after its trigger symbol at the uplink
-       pin and stays high for ``EXPOSURE_WIDTH`` bits of 8 ns (see *Uplink,
-       time base and trigger*, sections Trigger and Latency budget)
+     - low after configuration and during a tracking domain reset. A
+       request rises 8 ns x (20 + 5 x ``TRIGGER_DELAY`` + R) after the
+       first bit edge of its trigger symbol at the uplink pin, R being the
+       residue (1 unless overridden), plus the pad delays, within +/-0.5 ns
+       of tracking error, and stays high for ``EXPOSURE_WIDTH`` bits of
+       8 ns (see *Uplink, time base and trigger*, sections Trigger and
+       Latency budget)
    * - ``sensor_spi_*``
      - one 16-bit transfer per start, select low for the transfer, clock
        idle low at 125 MHz / 16, data changed on the falling edge and sampled
@@ -119,10 +126,14 @@ Events
      - Raised when
      - Timestamp
    * - 0x01
-     - the exposure request rises
-     - the request edge at the pin
+     - the exposure request rises. Flags bit 1 is the not-aligned flag of
+       its trigger.
+     - the trigger's timestamp plus 8 ns x (20 + 5 x ``TRIGGER_DELAY`` +
+       R), the nominal request edge at the pin
    * - 0x02
-     - a trigger symbol is accepted
+     - a trigger symbol is accepted. Flags bit 1 is set when the tracking
+       clock was not locked or the reference not aligned when the tracking
+       domain accepted it.
      - the trigger's first bit at the pin
    * - 0x03
      - the writer drops a frame, for want of a buffer or because the frame
@@ -141,7 +152,8 @@ Events
      - symbol lock is lost, or regained
      - the cycle of the change
    * - 0x08
-     - an enabled trigger symbol arrives while a request is pending or high
+     - an enabled trigger symbol arrives while a request is pending or
+       high, or the tracking domain did not decode it (flags bit 1 set)
      - the trigger's first bit at the pin
    * - 0x09
      - the time base is set at a time marker
@@ -155,6 +167,14 @@ Events
      - an enabled region misses a frame (see *Frame buffer and regions*,
        section Buffer ownership)
      - arrival in the uplink domain
+
+Flags bit 0 of every event is the time base synchronized flag. Flags bit 1
+is the not-aligned flag of events 0x01, 0x02 and 0x08 and is 0 in every
+other event. Every enabled trigger symbol that the uplink domain receives
+gives exactly one event 0x02 or 0x08, and every request that rises gives one
+event 0x01, after the event 0x02 of its trigger. A trigger that only the
+tracking domain decoded is stamped from the uplink time base at the arrival
+of its report, less 160 ns, and flagged.
 
 An event from another domain reaches the uplink domain a few uplink cycles
 after it is raised. Events are sent in the order they enter the event FIFO.
@@ -183,11 +203,14 @@ Where requests meet
    * - ``TIME_LOW`` and ``TIME_HIGH`` around a time set
      - ``TIME_HIGH`` is the half captured with ``TIME_LOW``, so the pair is
        consistent when ``TIME_LOW`` is read first.
-   * - ``DELAY_CORRECTION``, ``TRIGGER_DELAY`` or ``EXPOSURE_WIDTH``
-       written while in use
+   * - ``DELAY_CORRECTION``, ``TRIGGER_DELAY``, ``EXPOSURE_WIDTH`` or
+       ``TRACKING_CONTROL`` written while in use
      - The time set uses the correction held at its marker. A pending
-       request keeps the delay it started with and takes the width held
-       when it rises, and a request already high keeps its width.
+       request keeps the delay and residue it was accepted with and takes
+       the width held in the tracking domain when it rises, and a request
+       already high keeps its width. A new walk interval applies from the
+       next walk step. A write reaches the tracking domain within 1 us, so
+       a trigger within 1 us of it may use the old or the new setting.
    * - writer and region reads on one bank
      - The writer goes first at the next group boundary. They never share
        a buffer, so never an address.
@@ -211,6 +234,33 @@ Where requests meet
        back
      - The later trigger is ignored with event 0x08 in place of 0x02, and
        ``TRIGGER_COUNT`` counts both.
+   * - trigger while the tracking domain has no symbol lock (pull-in, or
+       just after a tracking domain reset)
+     - No request. Event 0x08 with flags bit 1 set, 512 ns after the
+       trigger's arrival.
+   * - trigger while the tracking clock is locked but the reference is
+       walking
+     - The request is made at the normal delay. Events 0x02 and 0x01 have
+       flags bit 1 set. The latency at the sensor's sampling edge may
+       differ from the aligned one by up to the walk distance.
+   * - uplink lost (tracking loss) with a request pending or high
+     - The request rises after its count of tracking cycles, on the free
+       running tracking clock, and ends after its width. Its events keep
+       the flag of its trigger.
+   * - uplink regained (relock) with a request pending or high
+     - The pull-in steps the tracking clock but not the reference, so the
+       request still rises after its count of cycles, moved by the steps
+       taken before it (at most 4 ns). The walk that follows starts only
+       when the tracking clock is locked.
+   * - tracking step or walk step due while a request edge is near
+     - The step waits until no request edge is due within 24 tracking
+       cycles, so a request edge never falls between a tracking step and
+       its copy on the reference.
+   * - tracking domain reset or uplink domain reset with a request pending
+       or high
+     - A pending request is dropped with no event 0x01. A high request ends
+       and the pin is low within 2 tracking cycles of the reset. The
+       reference and its walk continue.
    * - time message or marker during a trigger
      - The delay counts bits, so the request is unaffected. Events stamped
        after the marker carry the new time.

@@ -380,9 +380,12 @@ The uplink is 125 Mb/s, 8 ns a bit. Four flip-flops sample the pad on the
 four phases of the 125 MHz uplink clock, which are 2 ns apart at the PLL.
 Data recovery takes each bit two bins after its transition bin, so a bit is
 sampled at least 2 ns away from either of its edges, less the jitter and the
-input spread below. The exposure request is made by four output
-flip-flops on the same phases, joined in one LUT next to the
-``sensor_exposure`` pad.
+input spread below. Their bins serve data recovery and the 2 ns event
+timestamps only. The trigger timing is set in the tracking domain (see
+*Uplink, time base and trigger*, sections Tracking clock and Latency
+budget): two more flip-flops beside the pad take the edge and centre
+samples on the tracking clock, and the request and the sensor reference
+leave from ODDRX1F cells in their own I/O cells on bank 4.
 
 Placement
 ~~~~~~~~~
@@ -390,30 +393,17 @@ Placement
 Each uplink phase must be on its own global clock buffer. nextpnr promotes a
 clock to a global only when it has at least five clock loads, and phases 1
 to 3 have two or three, so without explicit DCCA cells they stay on fabric
-routing. In the probe without those buffers (seed 1) the phase 1 to 3 clocks
+routing. In a probe without those buffers (seed 1) the phase 1 to 3 clocks
 reached their flip-flops 1.86 ns to 2.27 ns after leaving the PLL, against
-0.15 ns for phase 0, and the input and output spreads were 2.01 ns and
-1.93 ns. The clock plan now gives every phase a DCCA.
+0.15 ns for phase 0. The clock plan gives every phase a DCCA, and the
+tracking clock and the sensor reference get one each too.
 
-The two groups of flip-flops must also be placed beside their pads. A slice
-has one clock for its two flip-flops, so the four phases of one group cannot
-share a slice. In the probe the placement below passed nextpnr's validity
-check, with one flip-flop in each of four neighbouring tiles. Locations are
-given as tile and cell, and are applied before placement by setting the
-``BEL`` attribute of each cell, because nextpnr does not take fabric
-locations from the LPF.
-
-``flow/place_io.py`` does this in the production flow (``nextpnr-ecp5
---pre-place``). It reads the pad site that nextpnr has taken from the LPF,
-chooses the block of two by two slice tiles with the smallest total distance
-to the pad (ties go towards the middle of the device) and puts the
-flip-flops in slice A of each tile, row by row from the pad, and the join
-LUT in slice B of the tile nearest the exposure pad. Before it sets any
-location it checks that each flip-flop exists, is clocked by its own uplink
-phase and samples the uplink pad or feeds the join LUT, and that every
-chosen cell is free. It stops the run otherwise. For the present pins it
-gives exactly the locations below, and ``flow/place_io.py --self-test``
-checks that and five broken netlists.
+The sampling flip-flops must be placed beside the pad. A slice has one
+clock for its two flip-flops, so the four phases cannot share a slice.
+Locations are given as tile and cell and are applied before placement by
+setting the ``BEL`` attribute of each cell, because nextpnr does not take
+fabric locations from the LPF. ``flow/place_io.py`` does this (``nextpnr-ecp5
+--pre-place``) for the cells below.
 
 .. list-table:: Locations
    :header-rows: 1
@@ -424,90 +414,49 @@ checks that and five broken netlists.
    * - sampling flip-flops, phases 0 to 3
      - X2/Y35, X3/Y35, X2/Y36, X3/Y36, each SLICEA.FF0
      - ``uplink_rx_p``, X0/Y35
-   * - output flip-flops, phases 0 to 3
-     - X120/Y93, X121/Y93, X120/Y92, X121/Y92, each SLICEA.FF0
-     - ``sensor_exposure``, X121/Y95
-   * - join LUT
-     - X121/Y93/SLICEB.K0
-     -
+   * - edge sample (``tracking_edge_sample``, rising edge) and centre
+       sample (``tracking_centre_sample``, falling edge)
+     - X2/Y37 and X3/Y37, each SLICEA.FF0, the row below the sampling
+       flip-flops (X3/Y34 is not a slice tile)
+     - ``uplink_rx_p``, X0/Y35
+   * - request and reference output registers
+     - the IOLOGIC of their pads (ODDRX1F), X121/Y95 PIOA and PIOB
+     - ``sensor_exposure`` AJ29, ``sensor_reference_clock`` AJ30
+
+The IDDRX1F of the ``uplink_rx_p`` I/O cell cannot take the detector
+samples. nextpnr-ecp5 0.11.1 stops packing with "IDDRX1F 'iddr' D input
+must be connected only to a top level input" when the pad also feeds a
+fabric flip-flop, which a probe of an LVDS input on H6 with an IDDRX1F and
+one more flip-flop showed. The same probe without the extra flip-flop packs
+and routes.
+
+A second probe placed the production ``clock_reset``, ``uplink_sampler``
+and ``tracking_sampler`` on the production pins, with the six flip-flops at
+the locations above, and routed it on seeds 1 and 2 (nextpnr 0.11.1, heap
+placer). The route from the pad to the edge sample flip-flop took 0.624 ns
+and 0.533 ns at the slow corner, and to the centre sample flip-flop 0.627 ns
+and 0.529 ns, against 0.428 ns to 0.617 ns for the four sampling
+flip-flops. With both ODDRX1F cells added, the request and the reference
+took the two PIOs of X121/Y95 on their two clocks, and the design routed
+and packed.
 
 Trigger to exposure
 ~~~~~~~~~~~~~~~~~~~
 
-The terms and allowances are those of *Uplink, time base and trigger*,
-section Latency budget, and the total must stay below one period of the
-300 MHz sensor clock, 3.33 ns. Both spreads must also stay within their
-allowances. nextpnr models the four global networks as equal, so any skew
-between them is not in the measured spreads and falls in the assumed phase
-error term.
+The budget is taken to the sensor's sampling edge in *Uplink, time base
+and trigger*, section Latency budget, and is met at 3.00 ns against 3.33 ns
+on assumed sensor and board figures. The routed design gives two of its
+inputs. The route from ``uplink_rx_p`` to the edge sample flip-flop is the
+only fabric route in the trigger path, and its drift is budgeted as 15% of
+its routed delay within the 0.30 ns input path term, which holds for a
+route up to 0.67 ns. The probe's 0.624 ns holds with 0.006 ns to spare. The tracking clock and the sensor reference each reach
+their ODDRX1F on a global, whose delay nextpnr does not model, so their
+skew stays in the assumed output terms.
 
-.. list-table:: Trigger-to-exposure variation (ns)
-   :header-rows: 1
-
-   * - Term
-     - Allowance
-     - Free placement, seed 1
-     - Free placement, seed 2
-     - Locked, seed 1
-     - Locked, seed 2
-   * - sampling bin
-     - 2.00
-     - 2.00
-     - 2.00
-     - 2.00
-     - 2.00
-   * - input spread (routed, probe)
-     - 0.35
-     - 0.435
-     - 0.768
-     - 0.117
-     - 0.178
-   * - output spread (routed, probe)
-     - 0.35
-     - 0.215
-     - 0.445
-     - 0.231
-     - 0.231
-   * - PLL phase error at both groups (assumed)
-     - 0.30
-     - 0.30
-     - 0.30
-     - 0.30
-     - 0.30
-   * - uplink edge jitter at the pad (assumed)
-     - 0.30
-     - 0.30
-     - 0.30
-     - 0.30
-     - 0.30
-   * - total
-     - 3.30
-     - 3.25
-     - 3.81
-     - 2.95
-     - 3.01
-
-With free placement the input spread exceeds its allowance on both seeds,
-and the total exceeds 3.33 ns on seed 2. With the locations above both
-spreads are within their allowances and the total is 2.95 ns and 3.01 ns.
-The routes to the join LUT are still chosen by the router. On a probe
-netlist with buffers on the uplink phases only, the same locations gave
-output spreads of 0.356 ns and 0.474 ns on seeds 1 and 2, so the spreads
-must be checked on every seed of the full design.
-
-In the full design (``make pnr-seeds``, with the locations above) the
-input spread is 0.117 ns to 0.178 ns on seeds 1 to 3, and the output spread
-is 0.356 ns to 0.485 ns. On seed 1 the four routes into the join LUT take 0.375 ns to
-0.849 ns, and the two slow ones start in column X120, one tile further from
-the LUT. The output group therefore needs its routes fixed as well as its
-cells, or a join LUT placed at equal distance from all four flip-flops.
-
-These totals are taken at the pins. The sensor samples the request on its
-own 300 MHz clock, made from a 25 MHz reference that an ODDRX1F derives
-from uplink phase 0. Until that reference follows the recovered bit phase,
-the sensor can add up to one more sensor clock, and the requirement is not
-met at the sensor (see *Uplink, time base and trigger*, section Sampling at
-the sensor). This part is outside the budget above and remains open.
+The four sampling phases no longer set the request time, and the input and
+output spreads of the former four-phase request no longer enter the
+budget. The input spread still bounds data recovery and the 2 ns timestamp
+bins.
 
 Management ports
 ----------------
@@ -552,15 +501,12 @@ Status
    * - link lanes
      - met on assumed figures
      - no SFP figure is specified
-   * - trigger to exposure, at the pins
-     - not met
-     - with the locations of ``flow/place_io.py`` the full design has
-       input spreads of 0.117 ns to 0.178 ns and output spreads of 0.356 ns
-       to 0.485 ns on seeds 1 to 3 (``make pnr-seeds``), because the router
-       takes slow paths into the join LUT
-   * - trigger to exposure, at the sensor
-     - open
-     - the sensor reference does not yet follow the recovered bit phase
+   * - trigger to exposure, at the sensor's sampling edge
+     - met on assumed figures
+     - 3.00 ns of 3.33 ns (*Uplink, time base and trigger*, section
+       Latency budget). The pad to edge sample route took 0.533 ns on seed
+       1 of the full design and at most 0.624 ns in the probe, within
+       0.67 ns. It is not yet read on every seed by ``make pnr-seeds``.
    * - management ports
      - met on assumed figures
      - sensor SPI output delay not specified

@@ -37,9 +37,9 @@ System, window 0 (uplink domain)
      - ``DOMAIN_RESET``
      - W1P / RO
      - 0
-     - bit 0 sensor, 1 pixel, 2 SRAM, 3 packet, 4 link. Reads give the
-       domains in reset now, bits 0 to 4, and bit 5 for the sensor clock
-       missing.
+     - bit 0 sensor, 1 pixel, 2 SRAM, 3 packet, 4 link, 6 tracking. Reads
+       give the domains in reset now, bits 0 to 4 and 6, and bit 5 for the
+       sensor clock missing.
    * - 0x0010
      - ``STATUS``
      - RO
@@ -76,12 +76,15 @@ System, window 0 (uplink domain)
      - ``TRIGGER_DELAY``
      - RW
      - 0
-     - [23:0] delay from trigger symbol to exposure request, in uplink bits
+     - [23:0] delay from trigger symbol to exposure request, in reference
+       periods of 40 ns (five uplink bits), added to the fixed pipeline and
+       the residue (see *Uplink, time base and trigger*, section Trigger)
    * - 0x0038
      - ``EXPOSURE_WIDTH``
      - RW
      - 125
-     - [23:0] exposure request pulse width, in uplink bits
+     - [23:0] exposure request pulse width, in tracking cycles (uplink
+       bits)
    * - 0x003C
      - ``TRIGGER_COUNT``
      - RO
@@ -97,6 +100,34 @@ System, window 0 (uplink domain)
      - RO
      - 0
      - events lost because the event FIFO was full
+   * - 0x0048
+     - ``TRACKING_CONTROL``
+     - RW
+     - 0x04E20000
+     - [2:0] residue override, 0 to 4 bits, bit 3 override enable (0 uses
+       the residue of 1), [31:16] walk interval of the sensor reference in
+       tracking cycles (8 ns), 16 to 65535. A write with a residue of 5 to
+       7 or a walk interval below 16 is refused with ERROR and has no
+       effect.
+   * - 0x004C
+     - ``TRACKING_STATUS``
+     - RO
+     -
+     - bit 0 tracking clock locked, bit 1 reference aligned, bit 2
+       reference walking, bit 3 reference position measured, bit 4
+       tracking domain symbol lock, bit 5 tracking domain in reset, [15:8]
+       reference distance from its target in steps of 0.25 ns (signed,
+       -80 to 79, 0 when aligned), [23:16] tracking steps taken, later less
+       earlier, modulo 256, [26:24] residue in use
+
+``TRACKING_STATUS`` is a copy taken in the tracking domain at most 1 us
+before the read. Bits [23:16] count since the pixel PLL last locked, so
+their rate gives the grabber's frequency offset (one step every 1.25 us is
+200 ppm, later steps for a slower grabber). Bit 3 and bits [23:16] keep
+their values through a tracking domain reset, and bits 0 to 2 and [15:8]
+return once the tracking clock is locked again. Settings written to
+``TRIGGER_CONTROL``, ``TRIGGER_DELAY``, ``EXPOSURE_WIDTH`` and
+``TRACKING_CONTROL`` reach the tracking domain within 1 us.
 
 Sensor receiver, window 1 (sensor word domain)
 ----------------------------------------------

@@ -19,6 +19,8 @@ TARGETS = {
     "clock_uplink[1]": 125.0,
     "clock_uplink[2]": 125.0,
     "clock_uplink[3]": 125.0,
+    "clock_tracking": 125.0,
+    "clock_reference": 25.0,
 }
 OPTIONAL = {"clock_sram_capture": 150.0}
 

@@ -85,17 +85,49 @@ module EHXPLLL #(
     localparam FEEDBACK_FPHASE = FEEDBACK_SELECT == 1 ? CLKOS_FPHASE : FEEDBACK_SELECT == 2 ? CLKOS2_FPHASE :
                                  FEEDBACK_SELECT == 3 ? CLKOS3_FPHASE : CLKOP_FPHASE;
 
-    wire unused_inputs = &{1'b0, CLKFB, PHASESEL1, PHASESEL0, PHASEDIR, PHASESTEP, PHASELOADREG,
-                           PLLWAKESYNC, ENCLKOP, ENCLKOS, ENCLKOS2, ENCLKOS3};
+    wire unused_inputs = &{1'b0, CLKFB, PLLWAKESYNC, ENCLKOP, ENCLKOS, ENCLKOS2, ENCLKOS3};
 
     // settings that the model does not act on
     wire unused_settings = ^{CLKOP_TRIM_POL, CLKOS_TRIM_POL, OUTDIVIDER_MUXA, OUTDIVIDER_MUXB,
                              OUTDIVIDER_MUXC, OUTDIVIDER_MUXD, REFIN_RESET, SYNC_ENABLE,
-                             INT_LOCK_STICKY, DPHASE_SOURCE, PLLRST_ENA, INTFB_WAKE,
+                             INT_LOCK_STICKY, PLLRST_ENA, INTFB_WAKE,
                              CLKOP_TRIM_DELAY != 0, CLKOS_TRIM_DELAY != 0,
                              PLL_LOCK_MODE != 0, PLL_LOCK_DELAY != 0};
 
     wire held = RST | (STDBY & (STDBY_ENABLE == SETTING_ENABLED));
+
+    // steps are counted for good, and each output takes those since its last start
+    integer steps_op = 0;
+    integer steps_os = 0;
+    integer steps_os2 = 0;
+    integer steps_os3 = 0;
+    integer loaded_op = 0;
+    integer loaded_os = 0;
+    integer loaded_os2 = 0;
+    integer loaded_os3 = 0;
+
+    // Start phase. With +pll_start_seed=N every output of an instance starts
+    // a whole number of feedback output periods (0 to CLKFB_DIV - 1, chosen
+    // from N and the instance name) later than without it. The loop stays
+    // aligned, outputs at the feedback frequency or a multiple of it are
+    // unchanged, and slower outputs start on a different edge of them.
+    integer start_seed = 0;
+    integer start_periods = 0;
+    reg [8*64-1:0] instance_name = {64{8'd0}};
+    integer name_index;
+    integer name_hash;
+
+    initial begin
+        if ($value$plusargs("pll_start_seed=%d", start_seed)) begin
+            $sformat(instance_name, "%m");
+            name_hash = start_seed;
+            for (name_index = 0; name_index < 64; name_index = name_index + 1)
+                name_hash = (name_hash * 31 + {24'd0, instance_name[name_index*8 +: 8]}) % 1000003;
+            start_periods = name_hash % CLKFB_DIV;
+            $display("%m: pll_start_seed %0d starts the outputs %0d feedback periods later",
+                     start_seed, start_periods);
+        end
+    end
 
     // reference measurement and lock
     real last_edge = -1.0;
@@ -138,7 +170,13 @@ module EHXPLLL #(
 
             if (!running && stable_count == STABLE_EDGES) begin
                 vco_period_bits = $realtobits(input_period * CLKI_DIV / (CLKFB_DIV * FEEDBACK_DIV));
-                start_time_bits = $realtobits($realtime);
+                start_time_bits = $realtobits($realtime + start_periods * FEEDBACK_DIV
+                                              * input_period * CLKI_DIV / (CLKFB_DIV * FEEDBACK_DIV));
+                loaded_op = steps_op;
+                loaded_os = steps_os;
+                loaded_os2 = steps_os2;
+                loaded_os3 = steps_os3;
+
                 start_count = start_count + 1;
                 running = 1'b1;
             end
@@ -151,6 +189,56 @@ module EHXPLLL #(
         input_lost = running && ($realtime - last_edge > 3.0 * input_period);
     end
 
+    // Dynamic phase steps, as assumed here: with DPHASE_SOURCE enabled, each
+    // falling edge of PHASESTEP moves the output chosen by PHASESEL (0 CLKOS,
+    // 1 CLKOS2, 2 CLKOS3, 3 CLKOP) by an eighth of a VCO period, later for
+    // PHASEDIR 0 and earlier for 1. PHASESEL and PHASEDIR must be steady for
+    // 4 ns before that edge. Steps apply from the output's next edge, and a
+    // lock restart clears them. PHASELOADREG, which would return the outputs
+    // to their static phases, is not modelled, and a falling edge of it
+    // stops the simulation.
+    localparam DYNAMIC = DPHASE_SOURCE == SETTING_ENABLED;
+    localparam [1:0] FEEDBACK_OUTPUT = FEEDBACK_SELECT == 0 ? 2'd3 : FEEDBACK_SELECT - 1;
+
+    real    select_change = 0.0;
+
+    always @(PHASESEL1 or PHASESEL0 or PHASEDIR)
+        select_change = $realtime;
+
+    always begin
+        @(negedge PHASESTEP);
+        if (DYNAMIC && running) begin
+            if ($realtime - select_change < 4.0) begin
+                $display("FAIL %m: PHASESEL or PHASEDIR changed %0.3f ns before PHASESTEP fell",
+                         $realtime - select_change);
+                $finish;
+            end
+            if ({PHASESEL1, PHASESEL0} == FEEDBACK_OUTPUT) begin
+                $display("FAIL %m: dynamic step of the feedback output, which would break lock");
+                $finish;
+            end
+            case ({PHASESEL1, PHASESEL0})
+                2'd0: steps_os = steps_os + (PHASEDIR ? -1 : 1);
+                2'd1: steps_os2 = steps_os2 + (PHASEDIR ? -1 : 1);
+                2'd2: steps_os3 = steps_os3 + (PHASEDIR ? -1 : 1);
+                default: steps_op = steps_op + (PHASEDIR ? -1 : 1);
+            endcase
+        end
+    end
+
+    always begin
+        @(negedge PHASELOADREG);
+        if (DYNAMIC && running) begin
+            $display("FAIL %m: PHASELOADREG is not modelled");
+            $finish;
+        end
+    end
+
+    wire [31:0] offset_op = steps_op - loaded_op;
+    wire [31:0] offset_os = steps_os - loaded_os;
+    wire [31:0] offset_os2 = steps_os2 - loaded_os2;
+    wire [31:0] offset_os3 = steps_os3 - loaded_os3;
+
     // output dividers
     wire feedback_clock;
 
@@ -160,7 +248,7 @@ module EHXPLLL #(
         .ENABLE(CLKOP_ENABLE == SETTING_ENABLED)
     ) divider_op (
         .running(running), .start_count(start_count), .start_time_bits(start_time_bits),
-        .vco_period_bits(vco_period_bits), .clock(CLKOP)
+        .vco_period_bits(vco_period_bits), .phase_steps(offset_op), .clock(CLKOP)
     );
 
     EHXPLLL_divider #(
@@ -169,7 +257,7 @@ module EHXPLLL #(
         .ENABLE(CLKOS_ENABLE == SETTING_ENABLED)
     ) divider_os (
         .running(running), .start_count(start_count), .start_time_bits(start_time_bits),
-        .vco_period_bits(vco_period_bits), .clock(CLKOS)
+        .vco_period_bits(vco_period_bits), .phase_steps(offset_os), .clock(CLKOS)
     );
 
     EHXPLLL_divider #(
@@ -178,7 +266,7 @@ module EHXPLLL #(
         .ENABLE(CLKOS2_ENABLE == SETTING_ENABLED)
     ) divider_os2 (
         .running(running), .start_count(start_count), .start_time_bits(start_time_bits),
-        .vco_period_bits(vco_period_bits), .clock(CLKOS2)
+        .vco_period_bits(vco_period_bits), .phase_steps(offset_os2), .clock(CLKOS2)
     );
 
     EHXPLLL_divider #(
@@ -187,7 +275,7 @@ module EHXPLLL #(
         .ENABLE(CLKOS3_ENABLE == SETTING_ENABLED)
     ) divider_os3 (
         .running(running), .start_count(start_count), .start_time_bits(start_time_bits),
-        .vco_period_bits(vco_period_bits), .clock(CLKOS3)
+        .vco_period_bits(vco_period_bits), .phase_steps(offset_os3), .clock(CLKOS3)
     );
 
     // the internal feedback divider always runs, whatever the output enables
@@ -197,7 +285,7 @@ module EHXPLLL #(
         .ENABLE(1'b1)
     ) divider_feedback (
         .running(running), .start_count(start_count), .start_time_bits(start_time_bits),
-        .vco_period_bits(vco_period_bits), .clock(feedback_clock)
+        .vco_period_bits(vco_period_bits), .phase_steps(32'd0), .clock(feedback_clock)
     );
 
     assign LOCK = locked;

@@ -13,6 +13,7 @@ module EHXPLLL_divider #(
     input  wire [31:0] start_count,
     input  wire [63:0] start_time_bits,
     input  wire [63:0] vco_period_bits,
+    input  wire [31:0] phase_steps,
     output reg         clock
 );
 
@@ -46,7 +47,9 @@ module EHXPLLL_divider #(
         while (start_time + offset + edge_count * half_period <= $realtime)
             edge_count = edge_count + 1;
         while (running && own_start == start_count) begin
-            edge_time = start_time + offset + edge_count * half_period;
+            // a dynamic step, an eighth of a vco period, moves every later edge
+            edge_time = start_time + offset + edge_count * half_period
+                      + $itor($signed(phase_steps)) * vco_period / 8.0;
             // edges not later than now were skipped above, so the delay is never zero
             /* verilator lint_off ZERODLY */
             #(edge_time - $realtime);

@@ -55,6 +55,10 @@ module camera_top (
     wire       reset_link;
     wire [3:0] clock_uplink;
     wire       reset_uplink;
+    wire       clock_tracking;
+    wire       reset_tracking;
+    wire       reset_tracking_steps;
+    wire       clock_reference;
     /* verilator lint_on SYNCASYNCNET */
 
     wire       power_up;
@@ -62,11 +66,19 @@ module camera_top (
     wire       sensor_clock_missing;
     wire [2:0] pll_locked;
     wire [4:0] domain_reset_request;
+    wire       tracking_reset_request;
+    wire [1:0] phase_select;
+    wire       phase_direction;
+    wire       phase_step;
 
     clock_reset clocks (
         .oscillator_25m(oscillator_25m),
         .sensor_clock(sensor_clock_p),
         .domain_reset_request(domain_reset_request),
+        .tracking_reset_request(tracking_reset_request),
+        .phase_select(phase_select),
+        .phase_direction(phase_direction),
+        .phase_step(phase_step),
         .clock_sensor_edge(clock_sensor_edge),
         .clock_sensor_word(clock_sensor_word),
         .reset_sensor(reset_sensor),
@@ -82,6 +94,10 @@ module camera_top (
         .reset_link(reset_link),
         .clock_uplink(clock_uplink),
         .reset_uplink(reset_uplink),
+        .clock_tracking(clock_tracking),
+        .reset_tracking(reset_tracking),
+        .reset_tracking_steps(reset_tracking_steps),
+        .clock_reference(clock_reference),
         .power_up(power_up),
         .domain_in_reset(domain_in_reset),
         .sensor_clock_missing(sensor_clock_missing),
@@ -366,6 +382,14 @@ module camera_top (
         .clock_uplink(clock_uplink),
         .reset_uplink(reset_uplink),
         .uplink_rx_p(uplink_rx_p),
+        .clock_tracking(clock_tracking),
+        .reset_tracking(reset_tracking),
+        .reset_tracking_steps(reset_tracking_steps),
+        .clock_reference(clock_reference),
+        .phase_select(phase_select),
+        .phase_direction(phase_direction),
+        .phase_step(phase_step),
+        .tracking_reset_request(tracking_reset_request),
         .clock_sensor_word(clock_sensor_word),
         .reset_sensor(reset_sensor),
         .sensor_register_request(sensor_register_request),

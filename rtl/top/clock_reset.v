@@ -2,6 +2,10 @@ module clock_reset (
     input  wire       oscillator_25m,
     input  wire       sensor_clock,
     input  wire [4:0] domain_reset_request,
+    input  wire       tracking_reset_request,
+    input  wire [1:0] phase_select,
+    input  wire       phase_direction,
+    input  wire       phase_step,
 
     output wire       clock_sensor_edge,
     output wire       clock_sensor_word,
@@ -18,6 +22,10 @@ module clock_reset (
     output wire       reset_link,
     output wire [3:0] clock_uplink,
     output wire       reset_uplink,
+    output wire       clock_tracking,
+    output wire       reset_tracking,
+    output wire       reset_tracking_steps,
+    output wire       clock_reference,
 
     output wire       power_up,
     output wire [4:0] domain_in_reset,
@@ -48,15 +56,17 @@ module clock_reset (
     wire [3:0] uplink_source;
     wire       sensor_word_source;
     wire       link_word_source;
+    wire       tracking_source;
+    wire       sensor_reference_source;
 
-    wire [9:0] clock_sources = {uplink_source, link_word_source, packet_source, sram_capture_source,
-                                sram_source, pixel_source, sensor_word_source};
-    wire [9:0] clock_globals;
+    wire [11:0] clock_sources = {sensor_reference_source, tracking_source, uplink_source, link_word_source,
+                                 packet_source, sram_capture_source, sram_source, pixel_source, sensor_word_source};
+    wire [11:0] clock_globals;
 
     // the uplink phases have few loads and would stay on fabric routing without explicit buffers
     genvar clock_index;
     generate
-        for (clock_index = 0; clock_index < 10; clock_index = clock_index + 1) begin : global_buffer
+        for (clock_index = 0; clock_index < 12; clock_index = clock_index + 1) begin : global_buffer
             DCCA buffer (
                 .CLKI(clock_sources[clock_index]),
                 .CE(1'b1),
@@ -65,13 +75,15 @@ module clock_reset (
         end
     endgenerate
 
-    assign {clock_uplink, clock_link_word, clock_packet, clock_sram_capture,
+    assign {clock_reference, clock_tracking, clock_uplink, clock_link_word, clock_packet, clock_sram_capture,
             clock_sram, clock_pixel, clock_sensor_word} = clock_globals;
 
-    // pixel pll, lower right
+    // pixel pll, lower right, with the tracking clock and the sensor reference
+    // CLKOS and CLKOS2 start with their rising edges on one of CLKOP, and only they take
+    // dynamic phase steps. CLKOP is the feedback and a step of it would break lock.
     wire pixel_lock_raw;
     wire pixel_feedback;
-    wire [4:0] unused_pixel_outputs;
+    wire [2:0] unused_pixel_outputs;
 
     (* BEL = "X124/Y94/EHXPLL_LR" *)
     (* ICP_CURRENT = "12" *) (* LPF_RESISTOR = "8" *) (* MFG_ENABLE_FILTEROPAMP = "1" *) (* MFG_GMCREF_SEL = "2" *)
@@ -83,17 +95,24 @@ module clock_reset (
         .CLKOP_DIV(4),
         .CLKOP_CPHASE(3),
         .CLKOP_FPHASE(0),
-        .CLKOS_ENABLE("DISABLED"),
-        .CLKOS2_ENABLE("DISABLED"),
-        .CLKOS3_ENABLE("DISABLED")
+        .CLKOS_ENABLE("ENABLED"),
+        .CLKOS_DIV(4),
+        .CLKOS_CPHASE(3),
+        .CLKOS_FPHASE(0),
+        .CLKOS2_ENABLE("ENABLED"),
+        .CLKOS2_DIV(20),
+        .CLKOS2_CPHASE(19),
+        .CLKOS2_FPHASE(0),
+        .CLKOS3_ENABLE("DISABLED"),
+        .DPHASE_SOURCE("ENABLED")
     ) pll_pixel (
         .CLKI(reference_clock),
         .CLKFB(pixel_feedback),
-        .PHASESEL1(1'b0),
-        .PHASESEL0(1'b0),
-        .PHASEDIR(1'b0),
-        .PHASESTEP(1'b0),
-        .PHASELOADREG(1'b0),
+        .PHASESEL1(phase_select[1]),
+        .PHASESEL0(phase_select[0]),
+        .PHASEDIR(phase_direction),
+        .PHASESTEP(phase_step),
+        .PHASELOADREG(1'b1),
         .STDBY(1'b0),
         .PLLWAKESYNC(1'b0),
         .RST(1'b0),
@@ -103,11 +122,11 @@ module clock_reset (
         .ENCLKOS3(1'b0),
         .CLKOP(pixel_source),
         .LOCK(pixel_lock_raw),
-        .CLKOS(unused_pixel_outputs[0]),
-        .CLKOS2(unused_pixel_outputs[1]),
-        .CLKOS3(unused_pixel_outputs[2]),
-        .INTLOCK(unused_pixel_outputs[3]),
-        .REFCLK(unused_pixel_outputs[4]),
+        .CLKOS(tracking_source),
+        .CLKOS2(sensor_reference_source),
+        .CLKOS3(unused_pixel_outputs[0]),
+        .INTLOCK(unused_pixel_outputs[1]),
+        .REFCLK(unused_pixel_outputs[2]),
         .CLKINTFB(pixel_feedback)
     );
 
@@ -408,6 +427,33 @@ module clock_reset (
         .clock(clock_link_word),
         .reset_in(hold[LINK] | ~link_lock_raw | ~uplink_lock_raw),
         .reset_out(reset_link)
+    );
+
+    // tracking domain, held like the others, and its step controller, which
+    // only a loss of pixel pll lock resets, so the sensor reference runs through every domain reset
+    reg [6:0] tracking_soft_count = 7'd0;
+    reg       tracking_hold = 1'b1;
+
+    always @(posedge clock_uplink[0]) begin
+        if (reset_uplink)
+            tracking_soft_count <= 7'd0;
+        else if (tracking_reset_request)
+            tracking_soft_count <= 7'd64;
+        else if (tracking_soft_count != 7'd0)
+            tracking_soft_count <= tracking_soft_count - 1'b1;
+        tracking_hold <= power_up | (tracking_soft_count != 7'd0) | ~pixel_locked;
+    end
+
+    reset_sync sync_reset_tracking (
+        .clock(clock_tracking),
+        .reset_in(tracking_hold | ~pixel_lock_raw | ~uplink_lock_raw),
+        .reset_out(reset_tracking)
+    );
+
+    reset_sync sync_reset_tracking_steps (
+        .clock(clock_tracking),
+        .reset_in(~pixel_lock_raw),
+        .reset_out(reset_tracking_steps)
     );
 
     // domains in reset, seen from the uplink domain

@@ -11,9 +11,11 @@ module event_collector (
     input  wire         received_event,
     input  wire         ignored_event,
     input  wire [31:0]  received_argument,
+    input  wire         received_unaligned,
     input  wire [63:0]  received_timestamp,
     input  wire         issued_event,
     input  wire [31:0]  issued_argument,
+    input  wire         issued_unaligned,
     input  wire [63:0]  issued_timestamp,
 
     input  wire         clock_sram,
@@ -215,8 +217,11 @@ module event_collector (
     wire [3:0] refused = raised & ({4{event_full}} | (slot_held[3:0] & ~take[3:0]));
 
     wire [111:0] local_entry [0:3];
-    assign local_entry[0] = {CODE_ISSUED, flags_seen, issued_argument, issued_timestamp};
-    assign local_entry[1] = {local_seen[1] ? CODE_RECEIVED : CODE_IGNORED, flags_seen, received_argument, received_timestamp};
+    // flags bit 1 marks a trigger that was not aligned
+    assign local_entry[0] = {CODE_ISSUED, flags_seen[7:2], issued_unaligned, flags_seen[0],
+                             issued_argument, issued_timestamp};
+    assign local_entry[1] = {local_seen[1] ? CODE_RECEIVED : CODE_IGNORED, flags_seen[7:2], received_unaligned,
+                             flags_seen[0], received_argument, received_timestamp};
     assign local_entry[2] = {local_seen[4] ? CODE_LOCK_LOST : CODE_LOCK_GAINED, flags_seen, 32'd0, lock_time};
     assign local_entry[3] = {CODE_TIME_SET, 8'd1, 32'd0, set_timestamp};
 

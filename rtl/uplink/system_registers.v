@@ -23,13 +23,17 @@ module system_registers (
     input  wire        code_error,
     input  wire        message_discarded,
     input  wire [3:0]  events_discarded,
+    input  wire        tracking_in_reset,
+    input  wire [31:0] tracking_status,
 
     output reg  [4:0]  domain_reset_request = 5'd0,
+    output reg         tracking_reset_request = 1'b0,
     output reg  [7:0]  link_lock_mask = 8'd0,
     output reg  [31:0] delay_correction = 32'd0,
     output reg         trigger_enable = 1'b0,
     output reg  [23:0] trigger_delay = 24'd0,
-    output reg  [23:0] exposure_width = 24'd125
+    output reg  [23:0] exposure_width = 24'd125,
+    output reg  [31:0] tracking_control = 32'h04E20000
 );
 
     localparam [11:0] ID = 12'h000;
@@ -47,6 +51,8 @@ module system_registers (
     localparam [11:0] TRIGGER_COUNT = 12'h03C;
     localparam [11:0] UPLINK_ERRORS = 12'h040;
     localparam [11:0] EVENTS_DISCARDED = 12'h044;
+    localparam [11:0] TRACKING_CONTROL = 12'h048;
+    localparam [11:0] TRACKING_STATUS = 12'h04C;
 
     reg [31:0] scratch = 32'd0;
     reg [31:0] time_high = 32'd0;
@@ -82,7 +88,7 @@ module system_registers (
     // holds the address until the answer, so the address is decoded into one
     // select line per register on every cycle, and the values are sampled
     // beside it, so that the cycle after the request only reads selects.
-    localparam SELECTS = 15;
+    localparam SELECTS = 17;
 
     reg [SELECTS-1:0] select = {SELECTS{1'b0}};
     reg               known_held = 1'b0;
@@ -92,7 +98,9 @@ module system_registers (
     reg [63:0]        time_held = 64'd0;
     reg [31:0]        time_low_held = 32'd0;
     reg [31:0]        time_high_held = 32'd0;
-    reg [5:0]         domain_held = 6'd0;
+    reg [6:0]         domain_held = 7'd0;
+    reg [31:0]        tracking_status_held = 32'd0;
+    reg               tracking_valid_held = 1'b0;
     reg [7:0]         status_held = 8'd0;
     reg [15:0]        link_status_held = 16'd0;
     reg [31:0]        trigger_count_held = 32'd0;
@@ -115,18 +123,25 @@ module system_registers (
         select[12] <= address == TRIGGER_COUNT;
         select[13] <= address == UPLINK_ERRORS;
         select[14] <= address == EVENTS_DISCARDED;
+        select[15] <= address == TRACKING_CONTROL;
+        select[16] <= address == TRACKING_STATUS;
         known_held <= address == ID || address == VERSION || address == SCRATCH || address == DOMAIN_RESET ||
                       address == STATUS || address == LINK_STATUS || address == TIME_HIGH ||
                       address == TIME_LOW || address == DELAY_CORRECTION || address == TRIGGER_CONTROL ||
                       address == TRIGGER_DELAY || address == EXPOSURE_WIDTH || address == TRIGGER_COUNT ||
-                      address == UPLINK_ERRORS || address == EVENTS_DISCARDED;
+                      address == UPLINK_ERRORS || address == EVENTS_DISCARDED ||
+                      address == TRACKING_CONTROL || address == TRACKING_STATUS;
         writable_held <= address == SCRATCH || address == DOMAIN_RESET || address == DELAY_CORRECTION ||
-                         address == TRIGGER_CONTROL || address == TRIGGER_DELAY || address == EXPOSURE_WIDTH;
+                         address == TRIGGER_CONTROL || address == TRIGGER_DELAY || address == EXPOSURE_WIDTH ||
+                         address == TRACKING_CONTROL;
+        // a residue above 4 or a walk interval below 16 is refused
+        tracking_valid_held <= write_data[2:0] <= 3'd4 && write_data[31:16] >= 16'd16;
 
         time_held <= time_now;
         time_low_held <= time_held[31:0];
         time_high_held <= time_held[63:32];
-        domain_held <= {sensor_clock_missing, domain_in_reset};
+        domain_held <= {tracking_in_reset, sensor_clock_missing, domain_in_reset};
+        tracking_status_held <= tracking_status;
         status_held <= {pll_lock, 2'd0, time_synchronized, symbol_lock};
         link_status_held <= {links_in_use, link_lock_mask};
         trigger_count_held <= trigger_count;
@@ -142,7 +157,7 @@ module system_registers (
         value = ({32{select[0]}} & 32'h43585046) |
                 ({32{select[1]}} & 32'h00010000) |
                 ({32{select[2]}} & scratch) |
-                ({32{select[3]}} & {26'd0, domain_held}) |
+                ({32{select[3]}} & {25'd0, domain_held}) |
                 ({32{select[4]}} & {24'd0, status_held}) |
                 ({32{select[5]}} & {16'd0, link_status_held}) |
                 ({32{select[6]}} & time_high) |
@@ -153,26 +168,31 @@ module system_registers (
                 ({32{select[11]}} & {8'd0, exposure_width}) |
                 ({32{select[12]}} & trigger_count_held) |
                 ({32{select[13]}} & uplink_errors_held) |
-                ({32{select[14]}} & discarded_events_held);
+                ({32{select[14]}} & discarded_events_held) |
+                ({32{select[15]}} & tracking_control) |
+                ({32{select[16]}} & tracking_status_held);
 
     always @(posedge clock) begin
         done <= 1'b0;
         domain_reset_request <= 5'd0;
+        tracking_reset_request <= 1'b0;
         // settings take their reset values from the configuration only
         if (reset) begin
             error <= 1'b0;
             time_high <= 32'd0;
         end else if (request_held) begin
             done <= 1'b1;
-            error <= !known_held || (write_held && !writable_held);
+            error <= !known_held || (write_held && !writable_held) || (write_held && select[15] && !tracking_valid_held);
             read_data <= write_held ? 32'd0 : value;
             if (!write_held && select[7])
                 time_high <= time_high_held;
             if (write_held) begin
                 if (select[2])
                     scratch <= write_data;
-                if (select[3])
+                if (select[3]) begin
                     domain_reset_request <= write_data[4:0];
+                    tracking_reset_request <= write_data[6];
+                end
                 if (select[8])
                     delay_correction <= write_data;
                 if (select[9])
@@ -181,6 +201,8 @@ module system_registers (
                     trigger_delay <= write_data[23:0];
                 if (select[11])
                     exposure_width <= write_data[23:0];
+                if (select[15] && tracking_valid_held)
+                    tracking_control <= {write_data[31:16], 12'd0, write_data[3:0]};
             end
         end
     end

@@ -3,6 +3,15 @@ module uplink_control (
     input  wire         reset_uplink,
     input  wire         uplink_rx_p,
 
+    input  wire         clock_tracking,
+    input  wire         reset_tracking,
+    input  wire         reset_tracking_steps,
+    input  wire         clock_reference,
+    output wire [1:0]   phase_select,
+    output wire         phase_direction,
+    output wire         phase_step,
+    output wire         tracking_reset_request,
+
     input  wire         clock_sensor_word,
     input  wire         reset_sensor,
     output wire         sensor_register_request,
@@ -272,7 +281,6 @@ module uplink_control (
         .set_timestamp(set_timestamp)
     );
 
-    wire [3:0]  edge_toggle;
     wire [31:0] trigger_count;
     wire        received_event;
     wire        ignored_event;
@@ -282,54 +290,123 @@ module uplink_control (
     wire [31:0] issued_argument;
     wire [63:0] issued_timestamp;
 
+    // tracking domain: trigger, request, sensor reference and phase steps
+    wire [31:0] tracking_control_setting;
+    wire        unused_tracking_control = &{1'b0, tracking_control_setting[15:4], stream_first_phase};
+
+    // settings copied every 16 cycles, so the tracking domain takes them again after its reset
+    reg [3:0]  settings_count = 4'd0;
+    reg        settings_toggle = 1'b0;
+    reg [68:0] settings = 69'd0;
+
+    always @(posedge clock) begin
+        settings_count <= settings_count + 4'd1;
+        if (settings_count == 4'd0)
+            settings <= {trigger_enable, trigger_delay, exposure_width, tracking_control_setting[3:0],
+                         tracking_control_setting[31:16]};
+        if (settings_count == 4'd2)
+            settings_toggle <= ~settings_toggle;
+    end
+
+    wire reset_tracking_leaf;
+    reset_leaf leaf_reset_tracking (.clock(clock_tracking), .reset_in(reset_tracking), .reset_out(reset_tracking_leaf));
+
+    wire        tracking_accepted;
+    wire        tracking_ignored;
+    wire        tracking_rose;
+    wire        accepted_unaligned;
+    wire        ignored_unaligned;
+    wire [23:0] accepted_delay;
+    wire [2:0]  accepted_residue;
+    wire        status_toggle;
+    wire [31:0] status;
+
+    tracking_control tracking (
+        .clock(clock_tracking),
+        .reset(reset_tracking_leaf),
+        .reset_steps(reset_tracking_steps),
+        .clock_reference(clock_reference),
+        .uplink_rx_p(uplink_rx_p),
+        .uplink_lock(symbol_lock),
+        .settings_toggle(settings_toggle),
+        .settings(settings),
+        .phase_select(phase_select),
+        .phase_direction(phase_direction),
+        .phase_step(phase_step),
+        .sensor_exposure(sensor_exposure),
+        .sensor_reference_clock(sensor_reference_clock),
+        .accepted(tracking_accepted),
+        .ignored(tracking_ignored),
+        .rose(tracking_rose),
+        .accepted_unaligned(accepted_unaligned),
+        .ignored_unaligned(ignored_unaligned),
+        .accepted_delay(accepted_delay),
+        .accepted_residue(accepted_residue),
+        .status_toggle(status_toggle),
+        .status(status)
+    );
+
     wire reset_uplink_trigger;
     reset_leaf leaf_reset_uplink_trigger (.clock(clock), .reset_in(reset_uplink), .reset_out(reset_uplink_trigger));
 
-    trigger_unit #(.ARRIVAL_OFFSET(ARRIVAL_OFFSET), .EDGE_OFFSET(64'd32)) trigger (
+    wire report_accepted;
+    wire report_ignored;
+    wire report_rose;
+
+    pulse_crossing accepted_crossing (.clock_in(clock_tracking), .reset_in(reset_tracking_leaf), .pulse_in(tracking_accepted),
+                                      .clock_out(clock), .reset_out(reset_uplink_trigger), .pulse_out(report_accepted));
+    pulse_crossing ignored_crossing (.clock_in(clock_tracking), .reset_in(reset_tracking_leaf), .pulse_in(tracking_ignored),
+                                     .clock_out(clock), .reset_out(reset_uplink_trigger), .pulse_out(report_ignored));
+    pulse_crossing rose_crossing (.clock_in(clock_tracking), .reset_in(reset_tracking_leaf), .pulse_in(tracking_rose),
+                                  .clock_out(clock), .reset_out(reset_uplink_trigger), .pulse_out(report_rose));
+
+    wire received_unaligned;
+    wire issued_unaligned;
+
+    trigger_unit #(.ARRIVAL_OFFSET(ARRIVAL_OFFSET)) trigger (
         .clock(clock),
         .reset(reset_uplink_trigger),
         .trigger_arrival(trigger_arrival),
         .arrival_phase(arrival_phase),
         .arrival_ends_first(arrival_ends_first),
         .bit_count(stream_bit_count),
-        .first_phase(stream_first_phase),
         .time_now(time_now),
         .trigger_enable(trigger_enable),
-        .trigger_delay(trigger_delay),
-        .exposure_width(exposure_width),
-        .edge_toggle(edge_toggle),
+        .accepted(report_accepted),
+        .ignored(report_ignored),
+        .rose(report_rose),
+        .accepted_unaligned(accepted_unaligned),
+        .ignored_unaligned(ignored_unaligned),
+        .accepted_delay(accepted_delay),
+        .accepted_residue(accepted_residue),
         .trigger_count(trigger_count),
         .received_event(received_event),
         .ignored_event(ignored_event),
         .received_argument(received_argument),
         .received_timestamp(received_timestamp),
+        .received_unaligned(received_unaligned),
         .issued_event(issued_event),
         .issued_argument(issued_argument),
-        .issued_timestamp(issued_timestamp)
+        .issued_timestamp(issued_timestamp),
+        .issued_unaligned(issued_unaligned)
     );
 
-    // The trigger sits by the uplink pad and the output flip-flops by the
-    // exposure pad, so the toggles cross the chip through a register of
-    // their own. It adds a fixed cycle to the request.
-    reg [3:0] exposure_toggle = 4'd0;
+    // status copy, taken a cycle after its toggle is seen
+    wire       status_synced;
+    reg        status_seen = 1'b0;
+    reg        status_take = 1'b0;
+    reg [31:0] tracking_status = 32'd0;
+    wire       tracking_in_reset;
 
-    always @(posedge clock)
-        exposure_toggle <= edge_toggle;
+    sync_bit sync_status (.clock(clock), .in(status_toggle), .out(status_synced));
+    sync_bit #(.RESET_VALUE(1'b1)) sync_tracking_reset (.clock(clock), .in(reset_tracking), .out(tracking_in_reset));
 
-    exposure_output exposure (
-        .clock_uplink(clock_uplink),
-        .edge_toggle(exposure_toggle),
-        .sensor_exposure(sensor_exposure)
-    );
-
-    wire reset_uplink_reference;
-    reset_leaf leaf_reset_uplink_reference (.clock(clock), .reset_in(reset_uplink), .reset_out(reset_uplink_reference));
-
-    reference_clock reference (
-        .clock(clock),
-        .reset(reset_uplink_reference),
-        .sensor_reference_clock(sensor_reference_clock)
-    );
+    always @(posedge clock) begin
+        status_seen <= status_synced;
+        status_take <= status_synced != status_seen;
+        if (status_take)
+            tracking_status <= status;
+    end
 
     // events
     wire [3:0] events_discarded;
@@ -349,9 +426,11 @@ module uplink_control (
         .received_event(received_event),
         .ignored_event(ignored_event),
         .received_argument(received_argument),
+        .received_unaligned(received_unaligned),
         .received_timestamp(received_timestamp),
         .issued_event(issued_event),
         .issued_argument(issued_argument),
+        .issued_unaligned(issued_unaligned),
         .issued_timestamp(issued_timestamp),
         .clock_sram(clock_sram),
         .reset_sram(reset_sram),
@@ -561,12 +640,16 @@ module uplink_control (
         .code_error(code_error),
         .message_discarded(message_discarded || request_dropped),
         .events_discarded(events_discarded),
+        .tracking_in_reset(tracking_in_reset),
+        .tracking_status(tracking_status),
         .domain_reset_request(domain_reset_request),
+        .tracking_reset_request(tracking_reset_request),
         .link_lock_mask(link_lock_mask),
         .delay_correction(delay_correction),
         .trigger_enable(trigger_enable),
         .trigger_delay(trigger_delay),
-        .exposure_width(exposure_width)
+        .exposure_width(exposure_width),
+        .tracking_control(tracking_control_setting)
     );
 
     // management window

@@ -1,10 +1,14 @@
 UPLINK_BUILD := build/unit/uplink
-UPLINK_RTL := $(sort $(wildcard rtl/common/*.v rtl/uplink/*.v rtl/management/*.v)) rtl/sim/ODDRX1F.v
+UPLINK_RTL := $(sort $(wildcard rtl/common/*.v rtl/uplink/*.v rtl/management/*.v)) rtl/sim/ODDRX1F.v \
+    rtl/sim/EHXPLLL.v rtl/sim/EHXPLLL_divider.v
 UPLINK_CASES := tests/cases/uplink_transmitter.txt
+TRACKING_CASES := tests/cases/tracking_runs.txt
+TRACKING_RTL := $(wildcard rtl/uplink/tracking_*.v) rtl/common/sync_bit.v rtl/common/reset_sync.v \
+    rtl/sim/EHXPLLL.v rtl/sim/EHXPLLL_divider.v rtl/sim/ODDRX1F.v
 
-UNIT_TESTS += uplink-test management-test
+UNIT_TESTS += uplink-test tracking-test management-test
 
-.PHONY: uplink-test management-test
+.PHONY: uplink-test tracking-test management-test
 
 $(UPLINK_BUILD)/decoder_tb: tb/unit/uplink/symbol_decoder_tb.v tb/unit/uplink/encoder_8b10b.vh rtl/uplink/symbol_decoder.v
 	mkdir -p $(UPLINK_BUILD)
@@ -33,6 +37,27 @@ uplink-test: $(UPLINK_BUILD)/decoder_tb $(UPLINK_BUILD)/uplink_tb
 	status=0; for log in $(UPLINK_BUILD)/run_*.log; do \
 	    grep -E '^(run|placement|PASS|FAIL)' $$log; grep -q '^PASS' $$log || status=1; \
 	done; exit $$status
+
+$(UPLINK_BUILD)/tracking_tb: tb/unit/uplink/tracking_tb.v tb/unit/uplink/encoder_8b10b.vh $(TRACKING_RTL)
+	mkdir -p $(UPLINK_BUILD)
+	iverilog -g2005 -Itb/unit/uplink -o $@ tb/unit/uplink/tracking_tb.v $(TRACKING_RTL)
+
+# the runs go side by side, and a run with every phase step turned the wrong way must fail
+tracking-test: $(UPLINK_BUILD)/tracking_tb
+	rm -f $(UPLINK_BUILD)/tracking_*.log
+	grep -v '^#' $(TRACKING_CASES) | { run=0; while read -r settings; do \
+	    run=$$((run + 1)); \
+	    vvp -n $(UPLINK_BUILD)/tracking_tb $$settings > $(UPLINK_BUILD)/tracking_$$run.log 2>&1 & \
+	done; \
+	vvp -n $(UPLINK_BUILD)/tracking_tb +ppm=200 +jitter=0.3 +invert_steps=1 > $(UPLINK_BUILD)/tracking_inverted.log 2>&1 & \
+	wait; }
+	status=0; for log in $(UPLINK_BUILD)/tracking_[0-9]*.log; do \
+	    grep -E '^(run|PASS|FAIL)' $$log; grep -q '^PASS' $$log || status=1; \
+	done; \
+	if grep -q '^PASS' $(UPLINK_BUILD)/tracking_inverted.log || ! grep -q '^FAIL' $(UPLINK_BUILD)/tracking_inverted.log; then \
+	    echo "tracking-test: the run with inverted steps was not caught"; status=1; \
+	else echo "tracking-test: the run with inverted steps failed as it must: $$(grep -m1 '^FAIL' $(UPLINK_BUILD)/tracking_inverted.log)"; fi; \
+	exit $$status
 
 management-test: $(UPLINK_BUILD)/management_tb
 	vvp -n $(UPLINK_BUILD)/management_tb > $(UPLINK_BUILD)/management.log

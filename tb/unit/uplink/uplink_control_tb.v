@@ -41,6 +41,48 @@ module uplink_control_tb;
 
     reg reset_uplink = 1'b1;
 
+    // pixel pll with the tracking clock and the sensor reference, on an
+    // oscillator in step with the uplink clocks
+    reg oscillator = 1'b0;
+    initial begin #4000; forever #20000 oscillator = ~oscillator; end
+
+    wire       clock_tracking;
+    wire       clock_reference;
+    wire       pll_lock;
+    wire [1:0] phase_select;
+    wire       phase_direction;
+    wire       phase_step;
+    wire       pll_feedback;
+    wire [3:0] unused_pll_outputs;
+    wire       tracking_reset_request;
+
+    EHXPLLL #(
+        .CLKI_DIV(1), .CLKFB_DIV(5), .FEEDBK_PATH("INT_OP"),
+        .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV(4), .CLKOP_CPHASE(3), .CLKOP_FPHASE(0),
+        .CLKOS_ENABLE("ENABLED"), .CLKOS_DIV(4), .CLKOS_CPHASE(3), .CLKOS_FPHASE(0),
+        .CLKOS2_ENABLE("ENABLED"), .CLKOS2_DIV(20), .CLKOS2_CPHASE(19), .CLKOS2_FPHASE(0),
+        .CLKOS3_ENABLE("DISABLED"), .DPHASE_SOURCE("ENABLED")
+    ) pll_pixel (
+        .CLKI(oscillator), .CLKFB(pll_feedback),
+        .PHASESEL1(phase_select[1]), .PHASESEL0(phase_select[0]), .PHASEDIR(phase_direction),
+        .PHASESTEP(phase_step), .PHASELOADREG(1'b1),
+        .STDBY(1'b0), .PLLWAKESYNC(1'b0), .RST(1'b0),
+        .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
+        .CLKOP(unused_pll_outputs[0]), .CLKOS(clock_tracking), .CLKOS2(clock_reference),
+        .CLKOS3(unused_pll_outputs[1]), .LOCK(pll_lock), .INTLOCK(unused_pll_outputs[2]),
+        .REFCLK(unused_pll_outputs[3]), .CLKINTFB(pll_feedback)
+    );
+
+    reg [6:0] tracking_hold = 7'd0;
+    always @(posedge clock_uplink[0])
+        tracking_hold <= tracking_reset_request ? 7'd64 : tracking_hold != 7'd0 ? tracking_hold - 7'd1 : 7'd0;
+
+    wire reset_tracking;
+    wire reset_tracking_steps;
+    reset_sync sync_tracking (.clock(clock_tracking), .reset_in(!pll_lock || reset_uplink || tracking_hold != 7'd0),
+                              .reset_out(reset_tracking));
+    reset_sync sync_tracking_steps (.clock(clock_tracking), .reset_in(!pll_lock), .reset_out(reset_tracking_steps));
+
     // unit clocks: sensor word, pixel, SRAM, packet, link word
     reg [4:0] unit_clock = 5'd0;
     reg [4:0] unit_stop = 5'd0;
@@ -267,6 +309,10 @@ module uplink_control_tb;
 
     uplink_control dut (
         .clock_uplink(clock_uplink), .reset_uplink(reset_uplink), .uplink_rx_p(uplink_line),
+        .clock_tracking(clock_tracking), .reset_tracking(reset_tracking),
+        .reset_tracking_steps(reset_tracking_steps), .clock_reference(clock_reference),
+        .phase_select(phase_select), .phase_direction(phase_direction), .phase_step(phase_step),
+        .tracking_reset_request(tracking_reset_request),
         .clock_sensor_word(unit_clock[0]), .reset_sensor(unit_reset[0]),
         .sensor_register_request(unit_request[0]), .sensor_register_write(unit_write[0]),
         .sensor_register_address(unit_address[11:0]), .sensor_register_write_data(unit_write_data[31:0]),
@@ -470,6 +516,7 @@ module uplink_control_tb;
     task check_trigger(input integer index, input integer delay, input integer width);
         integer    received;
         integer    issued;
+        integer    bits;
         reg [63:0] expected;
         real       placement;
         real       latency;
@@ -480,26 +527,31 @@ module uplink_control_tb;
             expect_event(8'h01, index + 1, 0);
             received = find_event(8'h02, index + 1, 0);
             issued = find_event(8'h01, index + 1, 0);
+            bits = 20 + 5 * delay + 1;
+            while (falls <= index % 256 && $realtime < rise_time[index % 256] + width * bit_period + 100000.0)
+                @(posedge clock);
             if (received >= 0 && issued >= 0) begin
                 expected = time_origin + 8 * (trigger_bit[index % 256] - origin_bit);
                 if (events[received][63:0] + 2 < expected || events[received][63:0] > expected + 2)
                     fail("trigger arrival timestamp off the grabber time");
-                if (events[issued][63:0] - events[received][63:0] != 72 + 8 * (dut.SYMBOL_LATENCY + 4) + 8 * delay)
-                    fail("exposure timestamp is not arrival plus the fixed latency plus the delay");
-                if (events[received][103:96] != 8'h01)
-                    fail("trigger event without the synchronized flag");
+                if (events[issued][63:0] - events[received][63:0] != 8 * bits)
+                    fail("exposure stamp not the trigger stamp plus 8 ns a latency bit");
+                if (events[received][103:96] != 8'h01 || events[issued][103:96] != 8'h01)
+                    fail("aligned trigger event flags other than synchronized only");
                 // pin edge against the transmitter, in picoseconds
                 latency = rise_time[index % 256] - trigger_time[index % 256];
-                placement = latency - (9 + delay) * bit_period - 8000.0 * (dut.SYMBOL_LATENCY + 4);
+                placement = latency - bits * bit_period;
                 if (placement < placement_low) placement_low = placement;
                 if (placement > placement_high) placement_high = placement;
+                if (placement < -500.0 || placement > 500.0)
+                    fail("request more than 0.5 ns off its place on the bit grid");
                 pulse = fall_time[index % 256] - rise_time[index % 256];
-                if (pulse < width * bit_period - 2000.0 - 2 * jitter || pulse > width * bit_period + 2000.0 + 2 * jitter)
+                if (pulse < width * bit_period - 1000.0 || pulse > width * bit_period + 1000.0)
                     fail("exposure pulse width");
                 // the edge timestamp against the pin, taking the marker's bit sample as its time
                 pin_time = (rise_time[index % 256] - origin_time) / (1.0 + ppm * 1.0e-6) / 1000.0;
-                if ($itor(events[issued][63:0] - time_origin) < pin_time - 7.0
-                    || $itor(events[issued][63:0] - time_origin) > pin_time - 1.0)
+                if ($itor(events[issued][63:0] - time_origin) < pin_time - 3.0
+                    || $itor(events[issued][63:0] - time_origin) > pin_time + 3.0)
                     fail("exposure timestamp against the pin");
                 $display("ok   trigger %0d delay %0d width %0d: latency %0.3f ns, placement %0.3f ns, pulse %0.3f ns, edge time %0d, pin %0.3f",
                          index + 1, delay, width, latency / 1000.0, placement / 1000.0, pulse / 1000.0,
@@ -717,6 +769,28 @@ module uplink_control_tb;
         if (i >= 0 && (acks[i][31:0] - time_origin[31:0] > 200000 || acks[i][31:0] - time_origin[31:0] < 1000))
             fail("TIME_LOW far from the marker time");
 
+        // tracking settings, refused and taken, then the reference walk
+        register_write(8'h78, 16'h0048, 32'h00100005, -1, -1, 0);
+        expect_ack(8'h78, 16'h0048, ERROR, 32'd0, 1);
+        register_write(8'h79, 16'h0048, 32'h000F0001, -1, -1, 0);
+        expect_ack(8'h79, 16'h0048, ERROR, 32'd0, 1);
+        register_write(8'h7A, 16'h0048, 32'h00100000, -1, -1, 0);
+        expect_ack(8'h7A, 16'h0048, OK, 32'h00100000, 1);
+        register_read(8'h7B, 16'h0048);
+        expect_ack(8'h7B, 16'h0048, OK, 32'h00100000, 1);
+        i = 0;
+        while (!dut.tracking_status[1] && i < 20000) begin
+            wait_cycles(10);
+            i = i + 1;
+        end
+        register_read(8'h7C, 16'h004C);
+        wait_idle;
+        i = find_ack(8'h7C);
+        if (i < 0 || (acks[i][31:0] & 32'h3F) != 32'h1B)
+            fail("tracking status not locked, aligned and measured");
+        else
+            $display("ok   tracking status %08x", acks[i][31:0]);
+
         // triggers, alone and inside messages, for several delays and widths
         for (i = 0; i < 36; i = i + 1) begin
             j = (i % 6 == 0) ? 0 : (i % 6 == 1) ? 1 : (i % 6 == 2) ? 2 : (i % 6 == 3) ? 3 : (i % 6 == 4) ? 17 : 100;
@@ -732,13 +806,11 @@ module uplink_control_tb;
             wait_cycles(200 + ($random(seed) & 255));
             check_trigger(index, j, (i % 3 == 0) ? 1 : (i % 3 == 1) ? 2 : 125);
         end
-        $display("placement over all triggers: %0.3f to %0.3f ns, spread %0.3f ns, phases seen %b",
+        $display("placement over all triggers: %0.3f to %0.3f ns, spread %0.3f ns, arrival phases seen %b",
                  placement_low / 1000.0, placement_high / 1000.0, (placement_high - placement_low) / 1000.0, phases_seen);
-        if (placement_high - placement_low > 2000.0 + 2.0 * jitter + 100.0)
-            fail("exposure placement spread above 2 ns plus jitter");
 
         // a trigger during a pending request is ignored
-        register_write(8'h83, 16'h0034, 32'd500, -1, -1, 0);
+        register_write(8'h83, 16'h0034, 32'd100, -1, -1, 0);
         wait_idle;
         first_event = event_count;
         index = triggers_sent;
@@ -973,7 +1045,7 @@ module uplink_control_tb;
             fail("time base synchronized after an uplink reset");
 
         // reference clock
-        if (reference_period < 39999.0 || reference_period > 40001.0 || reference_high < 19999.0 || reference_high > 20001.0)
+        if (reference_period < 39740.0 || reference_period > 40260.0 || reference_high < 19740.0 || reference_high > 20260.0)
             begin
                 fail("sensor reference clock");
                 $display("     period %0.3f ns, high %0.3f ns", reference_period / 1000.0, reference_high / 1000.0);
