@@ -101,14 +101,17 @@ symbol. The tracking domain reports the grid value of the symbol boundary
 while its symbol lock is held, and the target position is 32 steps times
 that value.
 
-Once the reference has been aligned, every step of the tracking clock is
+Once the tracking clock has locked, every step of the tracking clock is
 followed at once by the same step of the reference, so the two keep their
-relation. This goes on through a tracking domain reset and ends only when
-the tracking domain loses its symbol lock while out of reset, which an
-uplink outage causes. The pull-in steps after the uplink starts or returns
-are therefore not copied, because they come at up to one every 40 bits.
-Their sum appears as a distance between the reference position and its
-target, and the walk removes it.
+relation. This goes on through the walk and through a tracking domain
+reset, and ends only when the tracking domain loses its symbol lock while
+out of reset, which an uplink outage causes. The pull-in steps after the
+uplink starts or returns come before the lock and are not copied, because
+they come at up to one every 40 bits. Their sum appears as a distance
+between the reference position and its target, and the walk removes it.
+The walk must follow the tracking steps too. Otherwise a drift of the
+grabber's bit grid of one step per walk interval in the other direction
+(25 ppm at the default interval) would hold the distance still.
 
 A reference that is not on its target is walked there in single steps of
 0.25 ns, one every ``TRACKING_CONTROL`` walk interval (1,250 tracking

@@ -82,9 +82,11 @@ module tracking_steps #(
     reg         walk_due = 1'b0;
     reg         walk_wanted = 1'b0;
 
-    // Steps are copied to the reference from its alignment until the tracking
-    // domain loses symbol lock by itself, so the pull-in after an outage is not
-    // copied but the dither after a tracking domain reset is.
+    // Steps are copied to the reference from the first lock of the tracking
+    // clock until the tracking domain loses symbol lock by itself. The pull-in
+    // after an outage is therefore not copied, but the steps during the walk
+    // are, because a walk that did not follow them could be held still by a
+    // drift of one step per walk interval the other way.
     reg following = 1'b0;
     reg symbol_lock_seen = 1'b0;
 
@@ -107,7 +109,7 @@ module tracking_steps #(
             symbol_lock_seen <= symbol_lock;
             if (symbol_lock_seen && !symbol_lock && !tracking_in_reset)
                 following <= 1'b0;
-            else if (aligned)
+            else if (locked)
                 following <= 1'b1;
 
             // position measured once after lock, four changes on one grid value
