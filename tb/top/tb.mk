@@ -3,7 +3,8 @@ TB_JOBS ?= $(shell nproc)
 TB_LINK_CASES := $(sort $(patsubst tests/cases/tb_%.txt,%,$(wildcard tests/cases/tb_link_*.txt)))
 TB_TRIGGER_CASES := $(sort $(patsubst tests/cases/tb_%.txt,%,$(wildcard tests/cases/tb_trigger_*.txt)))
 TB_RESTART_CASES := $(filter trigger_restart_%,$(TB_TRIGGER_CASES))
-TB_CASES := smoke regions corrections resets sram_b area_cap stalls errors sensor_clock_stop $(TB_LINK_CASES)
+TB_CASES := smoke regions corrections resets sram_b area_cap stalls errors sensor_clock_stop $(TB_LINK_CASES) \
+    $(filter-out $(TB_RESTART_CASES),$(TB_TRIGGER_CASES))
 TB_FULL_CASES := full_one_region full_eight_regions full_link_down
 TB_RTL := $(sort $(foreach unit,common top sensor pixel framebuffer region packet link uplink management sim,\
               $(wildcard rtl/$(unit)/*.v)))
