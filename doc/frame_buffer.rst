@@ -58,9 +58,12 @@ as follows.
    * - address, CE# and WE# leave
      - 2
      - 3
-   * - write data leaves, drive enable high for half a cycle
+   * - write data leaves and the drive enable is asserted
      - 4
      - 5
+   * - drive enable released, unless the next cycle also carries write data
+     - 5
+     - 6
    * - read data taken by IDDRX1F
      - 5
      - 6
@@ -75,9 +78,72 @@ must be confirmed on the board. Every I/O register is free-running, so an access
 already issued finishes at the pins even when ``reset_sram`` is asserted,
 and the bank controller issues nothing while it is in reset.
 
+The drive enable of each DQ pin is the tristate register of its I/O cell,
+clocked by ``clock_sram`` and set by configuration, so the pins are released
+until the first write. It is asserted for exactly the cycles that carry
+write data and changes on the same rising edge as the write data. The port
+has one enable output per pin (``sram_dq_oe[31:0]``, high to drive), and the
+top level connects pin ``i`` to the T input of its bidirectional buffer as
+``~sram_dq_oe[i]``, which synthesis folds into the register. No fabric logic
+lies between the register and the pad.
+
+An access in one direction never follows an access in the other direction
+in the next cycle. The bank controller leaves one cycle with CE# high
+between them (see Arbitration). The pin sequence of SRAM A for a read, a
+write and a read, one word each, is below. Edge ``n`` is a rising edge of
+``clock_sram`` at the FPGA, and device edge ``n`` is the edge of the
+forwarded clock that follows it by the clock phase (4.44 ns). On SRAM B
+every row is the same, one edge later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Address, CE#, WE#
+     - DQ drive enable
+     - Data bus
+   * - 0
+     - read address ``r1``, CE# low, WE# high
+     - released
+     -
+   * - 1
+     - CE# high, no access
+     - released
+     - the device may drive the word of ``r1`` from 1.5 ns after device
+       edge 1
+   * - 2
+     - write address ``w``, CE# low, WE# low
+     - released
+     - the word of ``r1`` is valid at device edge 2 and the device turns
+       off within 3.0 ns of it
+   * - 3
+     - CE# high, no access
+     - released
+     - the IDDRX1F takes the word of ``r1`` at edge 3
+   * - 4
+     - read address ``r2``, CE# low, WE# high
+     - asserted
+     - the port drives the word of ``w``, which the device takes at
+       device edge 4
+   * - 5
+     - next access, or CE# high
+     - released
+     - the device may drive the word of ``r2`` from 1.5 ns after device
+       edge 5
+   * - 6
+     -
+     - released
+     - the word of ``r2`` is valid at device edge 6
+
+In a burst the rows of one direction repeat for five consecutive addresses,
+and the drive enable stays asserted from the first to the last write data
+cycle of the bursts that follow each other. The address pins carry the
+address of the next burst during the idle cycle, which the device ignores
+because CE# is high.
+
 Address bits [20:13] of SRAM B sit in bank 4, far from the rest of its port
 (see *Pin and bank plan*). Every output of the SRAM B port (address, CE#,
-WE#, write data and the write data drive enable) therefore passes one extra
+WE#, write data and the drive enable) therefore passes one extra
 register stage, so all of them change on the same clock edge. A read from
 SRAM B returns its data one SRAM cycle later than the same read from SRAM A.
 The return port marks each word with its region, tag and word index, so the
@@ -86,18 +152,47 @@ region engines do not depend on the latency.
 Arbitration
 -----------
 
-Each bank has its own arbiter. The writer has priority, and the region
-engines share the remaining cycles round robin. Every grant is one group,
-a burst of five words, so the writer waits at most 4 cycles for a read burst
-to end. The writer writes a group to one bank while the next group goes to
-the other (see *Rates and buffers*, section Buffers).
+Each bank has its own arbiter. Every grant is one group, a burst of five
+words on consecutive addresses. The writer has priority, and the region
+engines share the remaining cycles round robin. A burst whose direction
+differs from the access in the cycle before it starts one cycle late, and
+that cycle carries no access. Setting ``TURNAROUND_IDLE`` to 0 in
+``sram_bank.v`` removes the idle cycle.
 
-The writer keeps one group for each bank and hands it over without waiting
-for the bank. Groups for one bank are eight beats apart, which is at least
-eight SRAM cycles, and a bank takes its group within six cycles, so the
-slot is always free again in time. This holds because every line is 512
-beats, as *Unit interfaces and data formats*, section Stream formats,
-requires. The unit testbench checks that no group meets a busy slot.
+Writes and reads are batched so that the bus turns around rarely. The
+writer keeps a queue of groups for each bank and offers the bank a batch
+of four groups once four are queued, or whatever is queued after a frame
+end. The bank writes a batch in four bursts that follow each other without
+a gap. The offer then stays down for four cycles, which covers the next burst
+boundary even when the last burst followed an idle cycle, so a read that
+waits gets the bus before the next batch.
+Between batches the bank reads groups back to back as long as the engines
+request them. The batch length and the queue depth are derived in *Rates
+and buffers*, section Frame buffer bandwidth.
+
+.. list-table:: Writer queue, per bank
+   :header-rows: 1
+
+   * - Parameter
+     - Value
+   * - batch (``BATCH_GROUPS``)
+     - 4 groups
+   * - queue depth (``QUEUE_DEPTH``), head register excluded
+     - 8 groups
+   * - offer held down after a batch (``REST_CYCLES``)
+     - 4 cycles
+
+The writer stores each group into a slot for its bank without waiting, and
+the slot moves into the bank queue in the next cycle. Groups for one bank
+are eight beats apart, so the slot is always free again in time as long as
+the queue has room. This holds because every line is 512 beats, as *Unit
+interfaces and data formats*, section Stream formats, requires. The unit
+testbench checks that no group meets a busy slot.
+
+A frame is reported complete (``writer_complete``) only when both bank
+queues and slots are empty, because a region engine may claim the frame and
+read its last line at once. A frame start that arrives before then waits in
+the pixel crossing.
 
 The round robin works ahead of the bursts. It chooses among the requests of
 two cycles before, loads the chosen request into a next-read register and
@@ -105,9 +200,16 @@ accepts it at once, and the read starts at the next burst boundary that the
 writer does not take. An engine moves its request or its address in the
 second cycle after its accept, so the arbiter leaves the engine that it has
 just loaded out of its next four choices. The unit testbench checks that
-every engine moves its request in time. A read can start up to ten cycles
-after its accept, when a write burst takes the boundary first. The engine's
-credit count covers this, because the count starts at the accept.
+every engine moves its request in time.
+
+A read waits longest when it is accepted while a read burst has just
+started and a batch of writes takes the next boundary. It then waits out
+the read burst, an idle cycle, four write bursts and a second idle cycle,
+and its first word returns 34 SRAM cycles after its accept on SRAM A and
+35 on SRAM B, counted from the cycle in which ``read_accept`` is high to the
+cycle in which ``return_valid`` is high with word 0. The region engines are
+sized for 48. The engine's credit
+count covers the wait, because the count starts at the accept.
 
 The writer never writes a buffer that a region engine reads, so a write and
 a read never meet on one address.

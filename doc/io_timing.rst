@@ -7,9 +7,7 @@ carry 600 Mb/s on LVDS, the uplink is sampled at 125 Mb/s on four clock
 phases and places the exposure request, and the management ports are slow.
 Each group has a timing budget in this chapter. A figure is either read from
 a routed design, with the run named, or marked as assumed, with its basis.
-The trigger timing requirement is the limit that matters most, and the
-SRAM bus turnaround is the relation that does not close on the assumed
-figures.
+The trigger timing requirement is the limit that matters most.
 
 Routed delays
 -------------
@@ -79,6 +77,15 @@ no access before the port issues one. Read data is taken by the
 IDDRX1F of each DQ pin on the rising edge of ``clock_sram`` (output Q0),
 three cycles after its address left.
 
+The DQ drive enable of each pin comes from the tristate register of its own
+I/O cell on ``clock_sram``, also a ``syn_useioff`` flip-flop that nextpnr
+packs into the IOLOGIC (``TSREG``, with the pad's tristate input taken from
+it), set by configuration. It is asserted for exactly the cycles that carry
+write data and changes on the same rising edge as the write data, so no
+fabric route lies between the enable and the pad. The bank controller
+leaves one idle cycle at each change of bus direction. The pin sequence is
+given in *Frame buffer and regions*, section SRAM ports.
+
 The device clock is forwarded by an ODDRX1F on ``clock_sram_capture`` that
 drives 1 in the high half and 0 in the low half, so the device edge follows
 the rising edge of that clock. This clock is CLKOS of the upper-right PLL
@@ -86,11 +93,6 @@ with CPHASE 4 and FPHASE 0 at a VCO of 450 MHz, two VCO periods after CLKOP,
 so the device clock lags ``clock_sram`` by 4.44 ns (240 degrees). This lag
 is called the clock phase p below. The clock pin is alone in its I/O cell,
 so every IOLOGIC of the port has a single clock.
-
-The DQ drive enable comes from two fabric flip-flops on ``clock_sram``. It
-rises at the rising edge that launches write data and falls at the next
-falling edge. The delay of the enable path must place this half cycle
-around the device edge that takes the data (see Bus turnaround below).
 
 Device
 ~~~~~~
@@ -130,9 +132,9 @@ below is assumed, typical of a 200 MHz device. The unit testbench model
    * - I/O register clock to pad, LVCMOS25
      - 1.0 ns to 1.5 ns
      - assumed, the unit testbench takes 1.25 ns
-   * - tristate control to pad, enable and disable
+   * - tristate register clock to pad, enable and disable
      - 1.0 ns to 1.5 ns
-     - assumed, as for an output
+     - assumed, as for an output register
    * - pad to IDDRX1F
      - 0.3 ns to 0.5 ns
      - assumed
@@ -158,6 +160,11 @@ register spread, 0.1 ns of flight mismatch and 0.1 ns of network skew,
 
 * setup slack = p - 2.10 ns
 * hold slack = 5.57 ns - p
+
+The drive enable leaves with the first word of write data and has the same
+range from clock to pad, so the first word has the same setup slack. The
+driver turns off at the edge after the last word, at the time the next
+word would arrive, so the last word has the same hold slack.
 
 Read data
 ~~~~~~~~~
@@ -209,58 +216,59 @@ phase by 0.28 ns, so 4.44 ns is the nearest setting below it.
 Bus turnaround
 ~~~~~~~~~~~~~~
 
-Let t be the delay from a ``clock_sram`` edge at the enable flip-flops to
-the DQ driver switching at the pad, that is the routed fabric path plus the
-tristate control path. The enable rises at the edge that launches the write
-data, device edge k+2 comes p later, and the enable falls half a period
-(3.33 ns) after it rose. At the device pins four relations bound t:
+An access at device edge k may have the device driving the bus from 1.5 ns
+after edge k+1 to 3.0 ns after edge k+2. Let m be the rising edge of
+``clock_sram`` at which the drive enable changes and T the period of
+6.67 ns. When the enable is asserted after a read, the idle cycle puts the
+edge that ends the read slot at device edge m-2. When it is released before
+a read, the device may drive from 1.5 ns after device edge m. A device edge
+reaches the device pins p plus 1.45 ns to 2.05 ns (clock register and
+flight) after its ``clock_sram`` edge, within 0.1 ns of network skew, and
+the enable reaches them 1.45 ns to 2.05 ns after edge m. At the device pins,
+counted from edge m:
 
-.. list-table:: Bounds on the enable delay t, assumed figures
+* the device is off no later than p - 2T + 2.05 + 0.1 + 3.0 and the driver
+  turns on no earlier than 1.45, so the turn-on margin is 9.63 ns - p
+* the driver is off no later than 2.05 and the device turns on no earlier
+  than p + 1.45 - 0.1 + 1.5, so the turn-off margin is p + 0.80 ns
+
+At the FPGA pins the device's release arrives up to 0.55 ns later and its
+drive at least 0.45 ns later, while the driver switches 0.45 ns to 0.55 ns
+earlier than at the device, which gives 8.63 ns - p and p + 1.80 ns.
+Without the idle cycle both relations lose one period.
+
+.. list-table:: Turnaround margins with the assumed figures, p = 4.44 ns (ns)
    :header-rows: 1
 
-   * - Relation at the device pins
-     - Bound
-   * - driver on after the device releases the read slot before it (edge
-       k+1 plus 3.0 ns)
-     - t >= 2.48 ns
-   * - driver on at least 1.4 ns before edge k+2
-     - t <= 3.84 ns
-   * - driver on until 0.4 ns after edge k+2
-     - t >= 3.21 ns
-   * - driver off before the device turns on for the read slot after it
-       (edge k+2 plus 1.5 ns)
-     - t <= 3.41 ns
+   * - Relation
+     - Device pins
+     - FPGA pins
+     - Device pins, no idle cycle
+   * - turn-on, a read then the idle cycle then a write
+     - 5.19
+     - 4.19
+     - -1.48
+   * - turn-off, a write then the idle cycle then a read
+     - 5.24
+     - 6.24
+     - -1.43
 
-t must therefore lie between 3.21 ns and 3.41 ns. The window is 0.20 ns
-wide, less than the 0.5 ns that the assumed tristate control path may spread
-by itself, so the bus turnaround does not close with the assumed figures,
-whatever the routing. At the FPGA pins the device releases the bus up to
-1.1 ns later than at its own pins, which raises the first bound to 3.58 ns.
+The margins do not depend on the routing, because the enable leaves from
+the I/O cell. In a routed probe of the SRAM A port on its production pins,
+nextpnr placed the register of every DQ pin in the IOLOGIC of that pin
+(``TSREG`` set, the pad's tristate input on ``IOLTO``) beside its ODDRX1F and
+IDDRX1F, and ``ecppack`` packed the result. Whether the device accepts the
+three in one IOLOGIC has not been tried on hardware. The route from the fabric into the data input of each
+tristate register is a ``clock_sram`` path with a whole cycle, timed by
+nextpnr. nextpnr has placeholder figures only for the IOLOGIC, so the clock
+to pad of the tristate register is assumed as above. The margins grow one
+for one with the device's minimum turn-on time and shrink with its maximum
+turn-off time, so they must be recomputed with the figures of the chosen
+part.
 
-The routed part of t was read from a probe that contains only the SRAM A
-port (``sram_port``) on the production pins and LPF, placed and routed by
-nextpnr 0.11.1 with the static placer (seed 1) and its SDF file written.
-From the clock of the enable flip-flops to the T input of each DQ pad,
-through the enable LUT and the inverter that synthesis puts in front of
-every T input, the 32 paths take 3.12 ns to 4.56 ns at the fast corner and
-3.88 ns to 5.44 ns at the slow corner. With the tristate control path t is
-4.12 ns to 6.94 ns, later than the window at every pin, so in the probe the
-bus is released up to 3.5 ns after the device may start to drive the next
-read. The full design has not been measured. Full runs of it on seeds 1, 3
-and 4 packed every SRAM I/O cell, the IDDRX1F and ``syn_useioff`` registers
-included, but in each the static placer held a RAM overlap of 16.2 % for
-25 minutes, and the runs were stopped before routing.
-
-The window grows one for one with the device's minimum turn-on time and
-shrinks with its hold time, so it must be recomputed with the figures of
-the chosen part. The tristate register of the I/O cell holds the enable
-for whole cycles only, which overlaps the read slots on both sides, so the
-enable stays in the fabric. Enable flip-flops for each pin, placed beside
-their pads, would shorten the routed part and its spread.
-
-The unit testbench delays the enable by 2.05 ns more than the other outputs,
-the middle of the window at nominal figures, so it checks the sequence of
-drive and release and not this budget.
+A testbench must delay the enable exactly as it delays the write data. The
+unit SRAM model reports contention at its pins and an access at the edge
+after an access in the other direction.
 
 SRAM B address bits in bank 4
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -539,9 +547,10 @@ Status
      - met on assumed figures
      - setup slack 1.99 ns, hold slack 0.87 ns
    * - SRAM A and B, bus turnaround
-     - not met
-     - the drive enable must reach the pads within a 0.20 ns window, less
-       than the assumed spread of the tristate control path alone
+     - met on assumed figures
+     - turn-on margin 5.19 ns, turn-off margin 5.24 ns at the device pins,
+       with one idle cycle at each change of direction and the enable from
+       the tristate register of each I/O cell
    * - SRAM B bank 4 address route
      - met in the routed design
      - slowest route into a bank 4 address register 1.40 ns to 1.89 ns of

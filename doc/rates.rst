@@ -48,30 +48,62 @@ positions a line against 1,024 for one full-frame region, which is 15.6% more
    * - Load per bank
      - Writes
      - Reads
+     - Idle cycles
      - Total
-     - Use of 150 M words/s
+     - Use of 150 M cycles/s
    * - average, one full-frame region
      - 41.9 M/s
      - 41.9 M/s
-     - 83.9 M/s
-     - 56%
+     - 4.2 M/s
+     - 88.0 M/s
+     - 59%
    * - average, worst read rounding
      - 41.9 M/s
      - 48.5 M/s
-     - 90.4 M/s
-     - 60%
+     - 4.2 M/s
+     - 94.6 M/s
+     - 63%
    * - during a line, worst read rounding
      - 75.0 M/s
      - 48.5 M/s
-     - 123.5 M/s
-     - 82%
+     - 7.5 M/s
+     - 131.0 M/s
+     - 87%
 
-The SRAM port loses no cycle to a bus turnaround, because every cycle loads
-a new address and the device turns its bus around by itself. At the 70%
-efficiency that the specification assumes, a bank gives 105 M words/s, which
-still covers the worst average of 90.4 M/s. The peak of 123.5 M/s is above
-that only while reads wait behind the writer during a line. Over one line
-slot a bank has 1,144 cycles for 320 writes and at most 370 reads.
+Each change of bus direction costs one idle cycle (see *Frame buffer and
+regions*, section Arbitration), so writes and reads are batched. During a
+line a bank receives 15 M groups/s, one group every 10 SRAM cycles. With
+batches of ``b`` groups the writes come in ``15 / b`` M batches a second,
+each with an idle cycle before it and one after it, which is ``30 / b`` M
+idle cycles a second. Reads fill the gaps between the write batches, so they
+add no turnaround of their own. The burst load with its idle cycles must
+stay at or below 90% of the 150 M cycles of a bank:
+
+``75 + 48.5 + 30 / b <= 135``, so ``b >= 2.6``
+
+The batch is four groups, which gives the idle cycles of the table above
+and a burst load of 87.3%. At the 70% efficiency that the specification
+assumes, a bank gives 105 M words/s, which still covers the worst average.
+
+Reads also keep their rate during a line. Four groups arrive every 40
+cycles on average, and their batch takes 20 cycles for the writes and 2
+idle cycles, which leaves 18 cycles for 3.6 read groups against the 2.6
+that 48.5 M reads/s need. Over one line slot a bank has 1,144 cycles for
+320 writes, at most 370 reads and 32 idle cycles.
+
+The writer queue of a bank must hold a batch. A batch is offered when the
+fourth group is queued, and the bank takes the first group at most 7 cycles
+later (a read burst that has just started, or an idle cycle and a read
+burst, and then one cycle for the accept). Groups for one bank are at least
+8 cycles apart, so no fifth group arrives before the first leaves. During
+the batch a group leaves every 5 cycles, and after it at most three groups
+are queued, so the queue never holds more than four. It is 8 groups deep,
+so a bank may fall behind by four more groups before the writer's slot
+check fails, and the LUT RAM that holds it is 16 deep in any case.
+
+The batch also bounds the wait of a read behind the writer. Its longest
+wait, derived in *Frame buffer and regions*, section Arbitration, stays
+within the 48 SRAM cycles that the region engines are sized for.
 
 Packet size
 -----------
@@ -177,11 +209,18 @@ Buffers
        the pointer latency of about 3 are in before it starts. The receiver
        collects 32 in a FIFO of 64.
    * - writer FIFO, pixel to SRAM
-     - 4 pixels and 4 flags, 44 bits
+     - 4 pixels and 5 flags, 45 bits
      - at least 16
-     - a group of 4 beats is collected before its 5-word burst, which may
-       wait up to 4 cycles for a region burst to end, plus the pointer
-       latency, about 12 beats in all
+     - the writer takes every beat as it arrives, except a frame start,
+       which waits until the frame before it is complete. That takes at
+       most about 50 SRAM cycles (0.33 us) after the frame end, while the
+       sensor sends no pixel for at least 3.23 us after a line, so the wait
+       falls in the gap. The depth covers the pointer latency and clock
+       jitter.
+   * - writer queue, per bank
+     - one group and its address, 181 bits
+     - at least 4, 8 built
+     - see Frame buffer bandwidth
    * - line store, per region
      - 36 bits (32 used)
      - 3 banks of 1024

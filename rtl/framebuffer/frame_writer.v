@@ -161,24 +161,27 @@ module frame_writer (
     reg         line_full = 1'b0;
     reg         line_step = 1'b0;
     reg         frame_closing = 1'b0;
+    reg         completing = 1'b0;
     reg         closing_line_end = 1'b0;
     reg [20:0]  line_base = 21'd0;
     reg [20:0]  pair_offset = 21'd0;
     reg [119:0] group_low = 120'd0;
 
-    // one pending group per bank
+    // one pending group per bank, on its way into the bank queue
     reg [1:0]   pending = 2'b00;
     reg [20:0]  pending_address [0:1];
     reg [159:0] pending_data [0:1];
+    wire [1:0]  queue_push;
+    wire [1:0]  queue_empty;
 
     wire       group_done = beat_position[1:0] == 2'd3;
     wire       group_bank = beat_position[2];
 
     // A beat is taken without looking at the bank slots. Groups for one bank
-    // are eight beats apart, so eight cycles at least, and a bank takes its
-    // group within six because the writer has priority and a read burst ends
-    // within four. The unit testbench checks that no group meets a busy slot.
-    assign beat_take = beat_valid & ~pixel_in_reset & ~deciding;
+    // are eight beats apart, so eight cycles at least, and a slot moves into
+    // its bank queue in the next cycle unless the queue is full. A frame start
+    // waits until the frame before it has been reported complete.
+    assign beat_take = beat_valid & ~pixel_in_reset & ~deciding & ~(completing & beat_frame_start);
 
     wire        take_start = beat_take & beat_frame_start;
     wire [20:0] frame_base = start_buffer == 2'd0 ? 21'd0 : start_buffer == 2'd1 ? 21'd655360 : 21'd1310720;
@@ -209,6 +212,7 @@ module frame_writer (
             cut_deciding <= 1'b0;
             line_step <= 1'b0;
             frame_closing <= 1'b0;
+            completing <= 1'b0;
         end else begin
             if (start_done) begin
                 deciding <= 1'b0;
@@ -220,11 +224,15 @@ module frame_writer (
                 cut_deciding <= 1'b1;
             end
 
-            // the height is worked out a cycle after the frame end is taken
+            // The height is worked out a cycle after the frame end is taken.
+            // The frame is complete once both bank queues are written out,
+            // because a region engine may read its last line at once.
             frame_closing <= 1'b0;
-            if (frame_closing) begin
-                writer_complete <= 1'b1;
+            if (frame_closing)
                 writer_height <= line_full ? 12'd2048 : line + {11'd0, closing_line_end};
+            if (completing && !frame_closing && queue_empty == 2'b11) begin
+                writer_complete <= 1'b1;
+                completing <= 1'b0;
             end
 
             line_step <= 1'b0;
@@ -265,6 +273,7 @@ module frame_writer (
                 if (beat_frame_end && in_frame && !beat_cut) begin
                     in_frame <= 1'b0;
                     frame_closing <= 1'b1;
+                    completing <= 1'b1;
                     closing_line_end <= beat_line_end;
                 end
             end
@@ -286,14 +295,82 @@ module frame_writer (
             pending <= 2'b00;
         end else begin
             for (bank = 0; bank < 2; bank = bank + 1)
-                if (write_accept[bank])
+                if (queue_push[bank])
                     pending[bank] <= 1'b0;
             if (store_group)
                 pending[group_bank] <= 1'b1;
         end
 
-    assign write_valid = pending;
-    assign write_address = {pending_address[1], pending_address[0]};
-    assign write_data = {pending_data[1], pending_data[0]};
+    // bank queues
+    // A bank is offered writes in batches of BATCH_GROUPS groups, so that it
+    // turns its bus around once for each batch. A batch starts when the queue
+    // holds that many, or at a frame end with whatever is left. After a batch
+    // the offer stays down for REST_CYCLES, which covers the next burst
+    // boundary of the bank even after an idle cycle, so a read that waits
+    // gets the bus before the next batch.
+    localparam BATCH_GROUPS = 4;
+    localparam QUEUE_DEPTH = 8;
+    localparam REST_CYCLES = 4;
+
+    genvar queue_index;
+    generate
+        for (queue_index = 0; queue_index < 2; queue_index = queue_index + 1) begin : queues
+            reg [180:0] entries [0:QUEUE_DEPTH-1];
+            reg [180:0] head = 181'd0;
+            reg         head_valid = 1'b0;
+            reg [2:0]   write_pointer = 3'd0;
+            reg [2:0]   read_pointer = 3'd0;
+            reg [3:0]   stored = 4'd0;
+            reg [2:0]   batch_left = 3'd0;
+            reg [2:0]   rest = 3'd0;
+
+            wire       push = pending[queue_index] & (stored != QUEUE_DEPTH);
+            wire       pop = write_accept[queue_index];
+            wire       refill = (~head_valid | pop) & (stored != 4'd0);
+            wire [3:0] level = stored + {3'd0, head_valid};
+            wire       batch_start = batch_left == 3'd0 && rest == 3'd0
+                                     && (level >= BATCH_GROUPS || completing && level != 4'd0);
+
+            always @(posedge clock_sram) begin
+                if (push)
+                    entries[write_pointer] <= {pending_address[queue_index], pending_data[queue_index]};
+                if (refill)
+                    head <= entries[read_pointer];
+            end
+
+            always @(posedge clock_sram)
+                if (reset_sram) begin
+                    head_valid <= 1'b0;
+                    write_pointer <= 3'd0;
+                    read_pointer <= 3'd0;
+                    stored <= 4'd0;
+                    batch_left <= 3'd0;
+                    rest <= 3'd0;
+                end else begin
+                    if (push)
+                        write_pointer <= write_pointer + 3'd1;
+                    if (refill)
+                        read_pointer <= read_pointer + 3'd1;
+                    stored <= stored + {3'd0, push} - {3'd0, refill};
+                    head_valid <= refill | (head_valid & ~pop);
+
+                    if (batch_start)
+                        batch_left <= level >= BATCH_GROUPS ? BATCH_GROUPS : level[2:0];
+                    else if (pop)
+                        batch_left <= batch_left - 3'd1;
+
+                    if (pop && batch_left == 3'd1)
+                        rest <= REST_CYCLES;
+                    else if (rest != 3'd0)
+                        rest <= rest - 3'd1;
+                end
+
+            assign queue_push[queue_index] = push;
+            assign queue_empty[queue_index] = ~pending[queue_index] & ~head_valid & (stored == 4'd0);
+            assign write_valid[queue_index] = head_valid & (batch_left != 3'd0);
+            assign write_address[queue_index*21 +: 21] = head[180:160];
+            assign write_data[queue_index*160 +: 160] = head[159:0];
+        end
+    endgenerate
 
 endmodule

@@ -27,7 +27,7 @@ module sram_bank #(
     output wire                    sram_ce_n,
     output wire                    sram_we_n,
     output wire [31:0]             sram_dq_out,
-    output wire                    sram_dq_oe,
+    output wire [31:0]             sram_dq_oe,
     input  wire [31:0]             sram_dq_in
 );
 
@@ -35,6 +35,7 @@ module sram_bank #(
     // burst_ends is kept as a register, so the choice between the writer, the
     // next read and the running burst depends on registers only
     reg         active = 1'b0;
+    reg         idle = 1'b0;
     reg         burst_ends = 1'b1;
     reg         burst_write = 1'b0;
     reg [2:0]   word = 3'd0;
@@ -158,31 +159,45 @@ module sram_bank #(
                 last_served <= chosen;
         end
 
+    // A burst that changes the bus direction right after an access waits one
+    // idle cycle, because the device and the DQ drivers would otherwise drive
+    // in adjacent slots with about 1 ns between them at the device pins.
+    localparam TURNAROUND_IDLE = 1;
+
+    wire start = write_valid | next_valid;
+    wire turn = TURNAROUND_IDLE != 0 && active && burst_write != write_valid;
+
     // Every burst register loads at a burst boundary, which is a register,
-    // and the writer or the next read only select what it loads.
+    // and the writer or the next read only select what it loads. The idle
+    // cycle holds the loaded burst for one cycle with no access.
     always @(posedge clock)
         if (reset) begin
             active <= 1'b0;
+            idle <= 1'b0;
             burst_ends <= 1'b1;
             word <= 3'd0;
         end else if (burst_ends) begin
-            active <= write_valid | next_valid;
-            burst_ends <= ~(write_valid | next_valid);
+            active <= start & ~turn;
+            idle <= start & turn;
+            burst_ends <= ~start;
             burst_write <= write_valid;
             word <= 3'd0;
             address <= write_valid ? write_address : next_address;
             region <= next_region;
             tag <= next_tag;
+        end else if (idle) begin
+            active <= 1'b1;
+            idle <= 1'b0;
         end else begin
             burst_ends <= word == 3'd3;
             word <= word + 3'd1;
             address <= address + 21'd1;
         end
 
-    // The write data follows the writer's slot except during a write burst,
-    // so its 160 registers are enabled by two flags and not by the start.
-    // The slot is still full when the burst starts, because its accept comes
-    // a cycle later.
+    // The write data follows the head of the writer's queue except during a
+    // write burst, so its 160 registers are enabled by two flags and not by
+    // the start. The head is still there when the burst starts, because its
+    // accept comes a cycle later.
     reg [31:0] command_data;
 
     always @(posedge clock) begin

@@ -21,7 +21,7 @@ module sram_port #(
     output wire                 sram_ce_n,
     output wire                 sram_we_n,
     output wire [31:0]          sram_dq_out,
-    output wire                 sram_dq_oe,
+    output wire [31:0]          sram_dq_oe,
     input  wire [31:0]          sram_dq_in
 );
 
@@ -108,23 +108,27 @@ module sram_port #(
     ODDRX1F clock_register (.D0(1'b1), .D1(1'b0), .SCLK(clock_device), .RST(1'b0), .Q(sram_clock));
 
     // drive enable
-    // The bus is driven only in the first half of the cycle that launches
-    // write data. A full cycle would overlap the read data of the slots on
-    // either side. Each write flips drive_rise and the falling edge copies it,
-    // so the enable is the difference of two flip-flops and cannot glitch.
+    // One tristate register per DQ pin, because nextpnr packs a flip-flop
+    // into the I/O cell only when it drives that pad alone, and keep stops
+    // opt_merge from joining the 32. They hold T (high releases the pad) and
+    // take the write flag a cycle after the ODDRX1F takes its data, so the
+    // pad is driven for exactly the cycles that carry write data.
     reg [DRIVE_STAGES-1:0] drive_stage = {DRIVE_STAGES{1'b0}};
-    reg drive_rise = 1'b0;
-    reg drive_fall = 1'b0;
 
-    always @(posedge clock) begin
+    always @(posedge clock)
         drive_stage <= {drive_stage[DRIVE_STAGES-2:0], command_valid & command_write};
-        drive_rise <= drive_rise ^ drive_stage[DRIVE_STAGES-1];
-    end
 
-    always @(negedge clock)
-        drive_fall <= drive_rise;
+    generate
+        for (bit_index = 0; bit_index < 32; bit_index = bit_index + 1) begin : drive_pins
+            (* syn_useioff = 1 *) reg released = 1'b1;
 
-    assign sram_dq_oe = drive_rise ^ drive_fall;
+            (* keep = 1 *)
+            always @(posedge clock)
+                released <= ~drive_stage[DRIVE_STAGES-1];
+
+            assign sram_dq_oe[bit_index] = ~released;
+        end
+    endgenerate
 
     // read data, sampled on the rising edge three cycles after the address
     always @(posedge clock)

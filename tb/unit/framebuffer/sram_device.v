@@ -114,6 +114,10 @@ module sram_device #(
         slot_write[0] = we_n === 1'b0;
         slot_address[0] = address;
 
+        // the controller leaves an idle cycle at each change of direction
+        if (slot_valid[0] && slot_valid[1] && slot_write[0] != slot_write[1])
+            report("read and write at adjacent edges");
+
         // write data of the access two edges back
         if (slot_valid[2] && slot_write[2]) begin
             if (controller_drive !== 1'b1)

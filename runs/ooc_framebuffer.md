@@ -235,3 +235,53 @@ The SRAM domain is not at 200 MHz. The tree as handed over reached 147.06 MHz on
 The earlier netlist of runs 33 to 35 missed the pixel target on seed 2 (158.93 MHz at 166.7), in the write side of the shared `async_fifo` of the pixel crossing, where the full compare and `write_accept` route to the LUT RAM write enable and back (5.00 ns of 6.29 ns in routing). Runs 36 and 37 passed at 236.57 and 229.15 MHz, but the path is placement-sensitive and outside the frame store's files. The packet domain passed in every run, with 0.99 MHz to spare in run 29, on the line-store block RAM clock to output (4.26 ns) and its route to the drain.
 
 Each change was placed once, on the seed of its row, so single figures differ by more than the changes between them. The bank controller runs do not time paths from its ports (the engine requests and addresses, and the writer's slot), because they have no driver out of context. The writer's slot rule depends on every line being 512 beats, so a malformed line from the pixel unit would overwrite a group instead of stalling. Hold, the crossings and the I/O paths were not checked here, and the static placer was not tried.
+
+## Bank controller with the bus turnaround
+
+The SRAM ports now leave one idle cycle at each change of bus direction, and the DQ drive enable comes from the tristate register of each DQ I/O cell (32 `syn_useioff` flip-flops a port, kept apart by `keep`), so the two enable flip-flops on both clock edges are gone. The bank controller inserts the idle cycle at a burst boundary that changes direction after an access, and the writer offers each bank batches of four groups from a queue of eight. The bank controller was placed and routed alone again with `make ooc-sram-bank` (SRAM B, heap placer), before the change and after it.
+
+| Run | Placer, seed | Bank controller | SRAM (MHz) | Worst path |
+|---|---|---|---|---|
+| bank 6 | heap, 1 | 2144469 | 234.19 | `eligible` to `chosen_one`, 4 LUT levels, 4.27 ns |
+| bank 6 | heap, 2 | 2144469 | 246.06 | the same, 4.06 ns |
+| bank 7 | heap, 1 | this change on 2144469 | 249.50 | `after_last` to `chosen_one`, 4 LUT levels, 4.01 ns |
+| bank 7 | heap, 2 | this change on 2144469 | 248.82 | `eligible` to `chosen_one`, 4 LUT levels, 4.02 ns |
+
+```
+bank 7, seed 1: Info: Max frequency for clock 'clock': 249.50 MHz (PASS at 200.00 MHz)
+bank 7, seed 2: Info: Max frequency for clock 'clock': 248.82 MHz (PASS at 200.00 MHz)
+```
+
+Bank 6 reproduced the figures of bank 5 exactly. Bank 7 used 449 TRELLIS_COMB cells and 1,036 flip-flops (412 and 1,005 before), and neither seed listed a hold violation. The 31 more flip-flops are the 32 tristate registers and the idle flag, less the two enable flip-flops. The round robin stays the worst path. The gain of 15 MHz on seed 1 is within the placement noise noted above. The out-of-context run replaces the tristate registers with fabric flip-flops like the other I/O registers (`setattr -unset syn_useioff`), so it shows only the fabric side, including the fan-out of the write flag to the 32 registers.
+
+The writer queues are outside the bank controller, so the frame store was placed and routed as a whole (`make ooc-framebuffer`, heap placer, seed 2), first with the writer's rest count at three cycles (run 38) and then as committed (run 39). Run 39 used 17,106 TRELLIS_COMB cells, 12,122 flip-flops, 299 RAM write cells and 48 DP16KD, the writer queues taking 92 TRELLIS_DPR16X4 cells in the synthesized netlist, and listed no hold violation.
+
+| Run | Placer, seed | Frame store | SRAM (MHz) | Packet (MHz) | Pixel (MHz) | Worst SRAM path |
+|---|---|---|---|---|---|---|
+| 38 | heap, 2 | this change on 2144469, rest of three cycles | 167.73 | 123.09 | 237.93 | `buffers.drop_room` through `push_drop` back to `drop_room`, 5.96 ns, 4.85 ns of it routing |
+| 39 | heap, 2 | this change on 2144469 | 163.32 | 132.59 | 279.88 | `bank_b.after_last` through the round robin to `bank_b.chosen_one`, 8 LUT levels, 6.12 ns |
+
+```
+run 39: ERROR: Max frequency for clock   'clock_sram': 163.32 MHz (FAIL at 200.00 MHz)
+```
+
+The SRAM domain still misses 200 MHz, as in run 37 (157.01 MHz on the same seed). Neither worst path is in the writer queues, the idle cycle or the tristate registers. The round robin of run 39 is logic that this change left alone. It has 8 LUT levels there against 4 in the bank controller runs, which was not looked into.
+
+The packing of the I/O cells was checked in the full design. It was synthesized with `flow/synth.tcl` and placed and routed by `flow/pnr.sh` on seed 1, with scratch copies of `camera_top.v` and `frame_store.v` that carry the 32 enables of each port to the top level and connect each DQ pad through a `BB` whose T input is `~sram_dq_oe[i]`. In the synthesized netlist all 64 DQ `TRELLIS_IO` cells had their T input driven straight from a `syn_useioff` flip-flop, and nextpnr packed every one of them into the IOLOGIC of its pin:
+
+```
+Info: IOLOGIC component store.bank_b.port.drive_pins[9].released_TRELLIS_FF_Q connected to PIO Bel X78/Y0/PIOB
+Info: IOLOGIC component store.bank_b.port.drive_pins[8].released_TRELLIS_FF_Q connected to PIO Bel X78/Y0/PIOA
+```
+
+The full route on seed 1 was stopped while routing, with 66,874 overused arcs after 3,202 s (the machine was shared with other runs), so the packed cells were read from a smaller routed design instead: a scratch probe (not kept) with the production `sram_port` on the production SRAM A pins and LPF entries, driven by a 64-bit LFSR on the 25 MHz oscillator pin, with a `BB` on each DQ pin, placed and routed by nextpnr 0.11.1 (heap placer, seed 1) and packed by `ecppack`. Every DQ pin of the routed netlist and of the textual configuration shows the tristate register in its I/O cell, alongside the ODDRX1F and IDDRX1F:
+
+```
+32 of 32 pads matching pads\[ have TRIMUX_TSREG IOLTO with TSREG FF SET
+enum: IOLOGICA.MODE IDDRX1_ODDRX1
+enum: PIOA.BASE_TYPE BIDIR_LVCMOS25
+enum: PIOA.DATAMUX_ODDR IOLDO
+enum: PIOA.TRIMUX_TSREG IOLTO
+```
+
+The first line is from a scratch reader of the routed JSON, which also reported 0 of 4 on the output-only pads of a smaller probe. Not checked: the timing of the tristate register at the pad (nextpnr has IOLOGIC placeholders only), whether the tristate register works beside IDDRX1F and ODDRX1F in one IOLOGIC on the device (nextpnr and Trellis accept it, no hardware was run), and the full route, which was stopped before it finished.
