@@ -19,7 +19,7 @@ module frame_store (
     output wire         sram_a_ce_n,
     output wire         sram_a_we_n,
     output wire [31:0]  sram_a_dq_out,
-    output wire         sram_a_dq_oe,
+    output wire [31:0]  sram_a_dq_oe,
     input  wire [31:0]  sram_a_dq_in,
 
     output wire         sram_b_clock,
@@ -27,7 +27,7 @@ module frame_store (
     output wire         sram_b_ce_n,
     output wire         sram_b_we_n,
     output wire [31:0]  sram_b_dq_out,
-    output wire         sram_b_dq_oe,
+    output wire [31:0]  sram_b_dq_oe,
     input  wire [31:0]  sram_b_dq_in,
 
     input  wire         register_request,

@@ -195,9 +195,11 @@ module camera_top (
 
     // frame store and region engines
     wire [31:0]  sram_a_dq_out;
-    wire         sram_a_dq_oe;
+    wire [31:0]  sram_a_dq_oe;
+    wire [31:0]  sram_a_dq_in;
     wire [31:0]  sram_b_dq_out;
-    wire         sram_b_dq_oe;
+    wire [31:0]  sram_b_dq_oe;
+    wire [31:0]  sram_b_dq_in;
 
     wire         sram_register_request;
     wire         sram_register_write;
@@ -244,14 +246,14 @@ module camera_top (
         .sram_a_we_n(sram_a_we_n),
         .sram_a_dq_out(sram_a_dq_out),
         .sram_a_dq_oe(sram_a_dq_oe),
-        .sram_a_dq_in(sram_a_dq),
+        .sram_a_dq_in(sram_a_dq_in),
         .sram_b_clock(sram_b_clock),
         .sram_b_address(sram_b_address),
         .sram_b_ce_n(sram_b_ce_n),
         .sram_b_we_n(sram_b_we_n),
         .sram_b_dq_out(sram_b_dq_out),
         .sram_b_dq_oe(sram_b_dq_oe),
-        .sram_b_dq_in(sram_b_dq),
+        .sram_b_dq_in(sram_b_dq_in),
         .register_request(sram_register_request),
         .register_write(sram_register_write),
         .register_address(sram_register_address),
@@ -278,8 +280,16 @@ module camera_top (
         .stream_last_bytes(stream_last_bytes)
     );
 
-    assign sram_a_dq = sram_a_dq_oe ? sram_a_dq_out : 32'bz;
-    assign sram_b_dq = sram_b_dq_oe ? sram_b_dq_out : 32'bz;
+    // SRAM data pads
+    // Each T input is driven straight from the tristate register in its I/O
+    // cell, so the buffer is instantiated and the inversion folds into it.
+    genvar dq_pin;
+    generate
+        for (dq_pin = 0; dq_pin < 32; dq_pin = dq_pin + 1) begin : sram_dq_pads
+            BB sram_a_pad (.I(sram_a_dq_out[dq_pin]), .T(~sram_a_dq_oe[dq_pin]), .O(sram_a_dq_in[dq_pin]), .B(sram_a_dq[dq_pin]));
+            BB sram_b_pad (.I(sram_b_dq_out[dq_pin]), .T(~sram_b_dq_oe[dq_pin]), .O(sram_b_dq_in[dq_pin]), .B(sram_b_dq[dq_pin]));
+        end
+    endgenerate
 
     // packet path and link transmitters
     wire         ack_write;

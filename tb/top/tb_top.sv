@@ -205,18 +205,11 @@ module tb_top;
     localparam real BOARD_OUT = 1.5 + 0.5;
     localparam real BOARD_IN = 0.5;
 
-    // The drive enable reaches its pads through fabric and the tristate control, later than the data.
-    // The bus turns around cleanly only for a delay between 3.21 ns and 3.41 ns (*I/O timing*, section
-    // Bus turnaround), and the model takes the middle of that window. The enable pulse is half a cycle,
-    // shorter than this delay, so the delay is split into two inertial stages that each let it pass.
-    localparam real ENABLE_PATH = 3.31;
-
     wire        sram_a_device_clock;
     wire [20:0] sram_a_device_address;
     wire        sram_a_device_ce_n;
     wire        sram_a_device_we_n;
     wire [31:0] sram_a_device_dq;
-    wire        sram_a_enable_half;
     wire        sram_a_pad_oe;
     wire        sram_a_device_oe;
     wire        sram_a_drive;
@@ -229,8 +222,7 @@ module tb_top;
     assign #(BOARD_OUT) sram_a_device_ce_n = sram_a_ce_n;
     assign #(BOARD_OUT) sram_a_device_we_n = sram_a_we_n;
     assign #(BOARD_OUT) sram_a_device_dq = dut.sram_a_dq_out;
-    assign #(ENABLE_PATH / 2) sram_a_enable_half = dut.sram_a_dq_oe;
-    assign #(ENABLE_PATH / 2) sram_a_pad_oe = sram_a_enable_half;
+    assign #(BOARD_OUT - BOARD_IN) sram_a_pad_oe = dut.sram_a_dq_oe[0];
     assign #(BOARD_IN) sram_a_device_oe = sram_a_pad_oe;
     assign #(BOARD_IN) sram_a_drive_pin = sram_a_drive;
     assign #(BOARD_IN) sram_a_value_pin = sram_a_value;
@@ -241,7 +233,6 @@ module tb_top;
     wire        sram_b_device_ce_n;
     wire        sram_b_device_we_n;
     wire [31:0] sram_b_device_dq;
-    wire        sram_b_enable_half;
     wire        sram_b_pad_oe;
     wire        sram_b_device_oe;
     wire        sram_b_drive;
@@ -254,8 +245,7 @@ module tb_top;
     assign #(BOARD_OUT) sram_b_device_ce_n = sram_b_ce_n;
     assign #(BOARD_OUT) sram_b_device_we_n = sram_b_we_n;
     assign #(BOARD_OUT) sram_b_device_dq = dut.sram_b_dq_out;
-    assign #(ENABLE_PATH / 2) sram_b_enable_half = dut.sram_b_dq_oe;
-    assign #(ENABLE_PATH / 2) sram_b_pad_oe = sram_b_enable_half;
+    assign #(BOARD_OUT - BOARD_IN) sram_b_pad_oe = dut.sram_b_dq_oe[0];
     assign #(BOARD_IN) sram_b_device_oe = sram_b_pad_oe;
     assign #(BOARD_IN) sram_b_drive_pin = sram_b_drive;
     assign #(BOARD_IN) sram_b_value_pin = sram_b_value;
