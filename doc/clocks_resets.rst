@@ -1,13 +1,14 @@
 Clocks and resets
 =================
 
-The controller runs in seven clock domains. The sensor and link sides each
-have a 300 MHz edge clock with a 150 MHz word clock divided from it, the SRAM
+The controller runs in seven clock domains: sensor word, pixel, SRAM,
+packet, link word, uplink and tracking. The sensor and link sides each have
+a 300 MHz edge clock with a 150 MHz word clock divided from it, the SRAM
 and packet clocks share one PLL, the uplink uses four phases of one 125 MHz
-clock, and the tracking clock shares the pixel PLL and follows the uplink bit
-edges. A 25 MHz board oscillator on bank 6 is the reference of all four PLLs.
-The sensor itself runs from a 25 MHz reference that the camera sends, so its
-forwarded clock is locked to the same oscillator.
+clock, and the tracking clock shares the pixel PLL and follows the uplink
+bit edges. A 25 MHz board oscillator on bank 6 is the reference of all four
+PLLs. The sensor runs from a 25 MHz reference that the camera makes from
+the pixel PLL, so its forwarded clock is locked to the same oscillator.
 
 Clocks
 ------
@@ -108,12 +109,20 @@ Clocks
      - 600 MHz
      - CLKOP 300 MHz (link edge)
 
-Thirteen of the sixteen global clocks are used: the two word clocks, pixel,
-SRAM, SRAM device, packet, the four uplink phases, the 25 MHz reference,
-the tracking clock and the sensor reference.
-The reference needs its own global because only the lower-left PLL, next
-to bank 6, takes the oscillator pin directly. The two edge clocks use the
-edge clock networks of their sides and take no global.
+Thirteen of the sixteen global clocks are used, each through a DCCA in
+``clock_reset``: the two word clocks, pixel, SRAM, SRAM device, packet, the
+four uplink phases, the 25 MHz oscillator, the tracking clock and the
+sensor reference. The oscillator needs its own global because only the
+lower-left PLL, next to bank 6, takes the oscillator pin directly. The
+uplink phases have two or three clock loads each, too few for nextpnr to
+promote them, so their DCCA cells are instantiated. The two edge clocks use
+the edge clock networks of their sides and take no global. The route of
+the full design on seed 1 recorded in ``runs/ooc_tracking.md`` reports 13
+DCCA cells in use.
+
+The PLL sites are fixed by ``BEL`` attributes in ``clock_reset``:
+X1/Y4 (upper left), X125/Y4 (upper right), X124/Y94 (lower right) and
+X2/Y94 (lower left).
 
 Edge clock start
 ----------------
@@ -130,8 +139,10 @@ holding each for 16 cycles:
 4. Release STOP of the ECLKSYNCB.
 
 CLKDIVF then starts on the first edge clock edge after the restart, so the
-divided word clock always takes the same edge. Steps 1 and 2 may be taken in
-the same cycle, because only the order of the two releases sets the phase.
+divided word clock always takes the same edge. The sequencer takes steps 1
+and 2 in the same cycle, because only the order of the two releases sets
+the phase. Each output of the sequencer is one bit of its state register,
+so neither control can glitch.
 A clock that has just returned may begin with a runt pulse, so the sequence
 runs once more after the first word clock edge, and only then is the side
 running. The domain reset of that side is held until it is running.
@@ -172,22 +183,94 @@ section Clock domains and resets). The sources of each are:
    * - uplink
      - ``power_up``, upper-left PLL lock lost
      - when the PLL is locked
-   * - tracking
+   * - tracking (``reset_tracking``)
      - ``power_up``, upper-left or lower-right PLL lock lost,
        ``DOMAIN_RESET`` bit 6
      - when both PLLs are locked and no soft reset is held
-   * - tracking step controller and sensor reference
+   * - tracking step controller (``reset_tracking_steps``)
      - lower-right PLL lock lost only
      - when the PLL is locked
+   * - sensor reference (``clock_reference`` and its ODDRX1F)
+     - none
+     - stops only with the lower-right PLL
 
 ``power_up`` and a loss of uplink PLL lock reset every domain, because the
 soft reset counters, the start sequencers and the register master all run
 on the uplink clock. The step controller of the tracking clock and the
 sensor reference are the exception. They keep running through every domain
-reset, so that the sensor's clock is never stopped or moved by one (see
-*Uplink, time base and trigger*, section Start-up, loss and resets). ``power_up`` is high until 64 uplink cycles after the
-uplink PLL first locks. A lost PLL lock asserts its resets at once, without
-waiting for a clock edge.
+reset, so that the sensor's clock is never stopped or moved by one.
+``power_up`` is high from configuration until 64 uplink cycles after the
+uplink PLL first locks, and never again. A lost PLL lock asserts its
+resets at once, without waiting for a clock edge.
+
+Each reset leaves a ``reset_sync`` in its own clock, and every block takes
+its own copy through a ``reset_leaf`` register, so no reset net spans the
+device.
+
+Tracking clock and sensor reference
+-----------------------------------
+
+The lower-right PLL gives three outputs of one 500 MHz VCO. CLKOP is the
+pixel clock and the PLL's feedback, and it is never stepped, because a step
+of the feedback would break lock. CLKOS (``clock_tracking``) and CLKOS2
+(``clock_reference``) start with their rising edges on a CLKOP edge and are
+the only outputs that take dynamic phase steps of 0.25 ns. The step
+controller in the tracking domain issues every step, so the PLL's phase
+controls (``PHASESEL``, ``PHASEDIR``, ``PHASESTEP``) are driven from
+``clock_tracking`` and stay out of every reset but ``reset_tracking_steps``.
+The loop, the walk and the trigger are specified in *Uplink, time base and
+trigger*. The table gives what each event does to the two clocks and to the
+resets around them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - ``clock_tracking``
+     - ``clock_reference`` and its pin
+     - Resets
+   * - configuration, pixel PLL locks
+     - starts at the PLL's phase and is not stepped until the reference
+       position is measured and the uplink domain has symbol lock
+     - starts with the PLL, rising edges on every fifth tracking edge
+     - ``reset_tracking_steps`` is released once the PLL is locked, and
+       ``reset_tracking`` once ``power_up`` has ended with both the pixel
+       and the uplink PLL locked
+   * - uplink first reaches symbol lock, or the grabber starts after the
+       camera
+     - pulled in to the uplink bit edges, then locked
+     - not stepped during the pull-in, then walked onto the symbol grid
+       one step at a time, and from the tracking lock on it takes every
+       tracking step
+     - none
+   * - uplink lost
+     - runs free, not stepped
+     - runs free, keeping its relation to the tracking clock
+     - none. The tracking domain stays out of reset, so a pending request
+       still rises.
+   * - uplink returns
+     - as at the first symbol lock
+     - walked onto the new symbol grid, never jumped
+     - none
+   * - tracking domain reset (``DOMAIN_RESET`` bit 6)
+     - keeps its phase, and the loop starts again after the reset
+     - unaffected, stays on the grid
+     - ``reset_tracking`` only
+   * - ``power_up`` or uplink PLL lock lost
+     - as for a tracking domain reset
+     - unaffected
+     - every domain but the step controller
+   * - reset of the sensor word, pixel, SRAM, packet or link domain
+     - unaffected
+     - unaffected
+     - that domain only
+   * - pixel PLL lock lost
+     - stops
+     - stops, and the sensor loses its clock
+     - pixel and tracking domains and the step controller
+
+The reference pin therefore changes phase only in single steps of 0.25 ns,
+and only the pixel PLL can stop it.
 
 Sensor clock monitor
 --------------------
@@ -243,10 +326,21 @@ when the reset net is no slower than the pointer bus of that FIFO.
      - Gray pointers, two flops each way
      - 6.67 ns skew
    * - sensor reset to pixel
-     - the sensor domain reset level, which marks the open frame cut
-     - ``sync_bit`` in the frame writer
+     - the sensor domain reset level, which marks the open frame cut, and
+       which the pixel output of the receiver also watches
+     - ``sync_bit`` in the frame writer and in the sensor receiver
      - two flops
      - none, a level held 16 cycles or more
+   * - pixel to sensor word
+     - pixel FIFO underflow, for event 0x0A
+     - ``pulse_crossing``
+     - toggle
+     - none, a pulse
+   * - pixel reset to SRAM
+     - the pixel domain reset level, which cuts the open frame
+     - ``sync_bit`` in the frame writer
+     - two flops
+     - none
    * - pixel to SRAM
      - 4 pixels with line and frame flags (writer FIFO)
      - ``async_fifo``
@@ -255,13 +349,25 @@ when the reset net is no slower than the pointer bus of that FIFO.
    * - SRAM to packet
      - line-store bank contents and its line descriptor, three banks per
        region
-     - dual-clock EBR, fill toggle per bank
-     - ``sync_bit`` on the toggle
+     - dual-clock EBR, ``pulse_crossing`` for each bank filled
+     - toggle
      - 22.2 ns for the descriptor
    * - packet to SRAM
      - line-store bank released
-     - toggle per bank
+     - ``pulse_crossing``
+     - toggle
+     - none
+   * - SRAM to packet, packet to SRAM
+     - the fetch running level of each region engine, and the flushed
+       level of its packet side
      - ``sync_bit``
+     - two flops
+     - none
+   * - packet reset to SRAM
+     - the packet domain reset level, which stops each region engine's
+       fetch
+     - ``sync_bit`` in each region engine
+     - two flops
      - none
    * - packet to link
      - link buffer entries and the committed write pointer
@@ -280,15 +386,26 @@ when the reset net is no slower than the pointer bus of that FIFO.
      - ``sync_bit``
      - none
    * - link to packet
-     - link side hold of each link buffer
+     - link side hold and link domain reset of each link buffer
+     - level
+     - ``sync_bit``
+     - none
+   * - packet to link, link to packet
+     - link in use by the distributor, and its acknowledge, for each link
+       buffer
+     - level
+     - ``sync_bit``
+     - none
+   * - link to packet
+     - link domain reset, for the distributor
      - level
      - ``sync_bit``
      - none
    * - link to packet
      - transmit enable of links 7 to 0 (``LINK_CONTROL``)
-     - held data with toggle
+     - level, one per link
      - ``sync_bit``
-     - 22.2 ns
+     - none, each link is taken down on its own bit
    * - uplink to windows 1 to 5
      - request, write flag, address, write data
      - ``register_crossing``
@@ -312,14 +429,28 @@ when the reset net is no slower than the pointer bus of that FIFO.
      - 8 ns skew
    * - uplink to packet
      - block lock of links 7 to 0, bit 0 cleared while symbol lock is lost
-     - held data with toggle
+     - level, one per link, sampled three packet cycles after the status
+       strobe has crossed
      - ``sync_bit``
-     - 22.2 ns
+     - 25 ns of skew to the strobe (three packet cycles less the uplink
+       cycle by which the bits follow it)
+   * - uplink to packet
+     - link status message received (strobe)
+     - ``pulse_crossing``
+     - toggle
+     - none, a pulse
+   * - uplink to packet
+     - ``power_up`` (packet epoch and restart flag), time base
+       synchronized (packet flag bit 3), link 0 down for uplink symbol
+       lock lost
+     - level
+     - ``sync_bit``
+     - none
    * - packet to uplink
      - links in use, 8 bits (``LINK_STATUS`` bits [15:8])
-     - held data with toggle
+     - level, one per link, status only
      - ``sync_bit``
-     - 16 ns
+     - none
    * - sensor word, SRAM, packet to uplink
      - events with their argument (frame dropped, region skipped, sensor
        error, link down, link up)
@@ -338,12 +469,13 @@ when the reset net is no slower than the pointer bus of that FIFO.
      - two flops
      - none
    * - uplink to every domain
-     - soft resets, clock-missing reset, ``power_up`` for the packet epoch
+     - soft resets, clock-missing reset, lock-lost resets
      - ``reset_sync``
      - asynchronous assertion, two-flop release
      - none
    * - pins to uplink and packet
-     - ``sfp_tx_fault[7:0]``, ``sfp_los_0``, ``expander_interrupt_n``
+     - ``sfp_tx_fault[7:0]``, ``sfp_los_0``, ``expander_interrupt_n``,
+       ``i2c_scl``, ``i2c_sda``, ``sensor_spi_miso``
      - ``sync_bit``
      - two flops
      - none
@@ -415,14 +547,16 @@ frame start. The table gives what this means for traffic on each side.
      - Sending side in reset
      - Receiving side in reset
    * - sensor word to pixel
-     - The frame in progress is cut. The writer drops it with event 0x03
-       when it sees the next frame start before a frame end.
+     - The frame in progress is cut. The writer sees the sensor reset
+       through its own synchronizer and drops the frame with event 0x03
+       (see *Frame buffer and regions*, section Cut frames).
      - Lines arriving from the sensor are discarded until the next frame
        start after the pixel domain is released.
    * - pixel to SRAM
      - As above, the writer drops the cut frame.
      - Buffers are emptied and region engines lose their claims. Frame
-       numbers carry on from the count kept through the reset. Pixels are discarded until the next frame start.
+       numbers carry on from the count kept through the reset. Pixels are
+       discarded until the next frame start.
    * - SRAM and packet line stores
      - The packet side finishes the packet it has started, whose data is
        already in the EBR, then drops the rest of the region frame.
@@ -447,10 +581,15 @@ frame start. The table gives what this means for traffic on each side.
      - Occurs only with every other domain. Entries in the FIFO are lost.
      - Entries in the FIFO are lost, and new ones are refused until the
        packet domain is released.
-   * - link lock mask
+   * - link lock mask and status strobe
      - Occurs only with every other domain (see Resets).
-     - The uplink side sends its current mask again once the packet domain
-       is released.
+     - A strobe that arrives during the reset is dropped. The distributor
+       takes the mask at the first link status message after its release,
+       which the grabber sends at least every 10 us.
+   * - transmit enable (``LINK_CONTROL``)
+     - The setting is kept through the reset, and every link is down
+       anyway (cause 6).
+     - The level is sampled again after the release.
    * - links in use
      - ``LINK_STATUS`` bits [15:8] read 0.
      - Occurs only with every other domain.
@@ -464,6 +603,10 @@ frame start. The table gives what this means for traffic on each side.
    * - tracking to uplink trigger reports
      - Reports in flight are lost. A trigger whose report is lost raises
        event 0x08 with flags bit 1 set.
+     - Occurs only with every other domain.
+   * - ``TRACKING_STATUS``
+     - The copy goes on during the reset, with bit 5 set and bits 0 to 2,
+       bit 4 and [15:8] cleared until the tracking clock is locked again.
      - Occurs only with every other domain.
 
 The phase-related paths of the four uplink phases lie inside the uplink

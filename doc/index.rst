@@ -24,6 +24,7 @@ register bus, the time base and the trigger.
    registers
    clocks_resets
    pins
+   floorplan
    rates
    frame_buffer
    link_protocol

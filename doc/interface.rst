@@ -51,9 +51,11 @@ Pins
    * - ``uplink_rx_p``
      - 8b/10b at 125 Mb/s, 200 ppm from the camera's clock at most
    * - ``sram_a_*``, ``sram_b_*``
-     - one access or none every SRAM cycle. Every SRAM B output passes one
-       more register than its SRAM A counterpart (see *Frame buffer and
-       regions*, section SRAM ports).
+     - one access or none every SRAM cycle. An access never follows one in
+       the other direction in the next cycle, and the cycle between them
+       has CE# high. DQ is driven only in the cycles that carry write data.
+       Every SRAM B output passes one more register than its SRAM A
+       counterpart (see *Frame buffer and regions*, section SRAM ports).
    * - ``sfp_tx_fault[7:0]``, ``sfp_los_0``
      - read in ``SFP_STATUS``. TX_FAULT declares its link down, and LOS
        declares link 0 down.
@@ -168,9 +170,8 @@ Events
        section Buffer ownership)
      - arrival in the uplink domain
 
-Flags bit 0 of every event is the time base synchronized flag. Flags bit 1
-is the not-aligned flag of events 0x01, 0x02 and 0x08 and is 0 in every
-other event. Every enabled trigger symbol that the uplink domain receives
+The flags byte of each event is given in *Unit interfaces and data
+formats*, section Packet format. Every enabled trigger symbol that the uplink domain receives
 gives exactly one event 0x02 or 0x08, and every request that rises gives one
 event 0x01, after the event 0x02 of its trigger. A trigger that only the
 tracking domain decoded is stamped from the uplink time base at the arrival
@@ -211,12 +212,25 @@ Where requests meet
        already high keeps its width. A new walk interval applies from the
        next walk step. A write reaches the tracking domain within 1 us, so
        a trigger within 1 us of it may use the old or the new setting.
-   * - writer and region reads on one bank
-     - The writer goes first at the next group boundary. They never share
-       a buffer, so never an address.
+   * - write batch offered while a bank is reading
+     - The read burst in progress ends, one idle cycle follows, and the
+       batch takes the bank for its bursts back to back. A read request
+       that was waiting keeps its place and goes after the batch. The
+       writer and the region engines never share a buffer, so never an
+       address.
+   * - read accepted during a write batch
+     - The read starts at the first burst boundary after the batch, behind
+       one idle cycle. The writer's next batch waits until that read burst
+       has started, so the read is never passed by a second batch. Its
+       first word returns at most 34 SRAM cycles after its accept on
+       SRAM A and 35 on SRAM B.
+   * - writer queue with fewer than a batch of groups at a frame end
+     - The queued groups are written as one shorter batch, and the frame
+       is reported complete only when both bank queues are empty.
    * - two region engines on one bank
-     - Round robin by group. The order between engines is free, and each
-       engine's groups return in the order it asked for them.
+     - Round robin by group. The order between engines is free, and the
+       groups that one engine reads from one bank return in the order it
+       asked for them.
    * - region claim and writer choice in one cycle
      - The claim first (see *Frame buffer and regions*, section Buffer
        ownership).
@@ -234,15 +248,17 @@ Where requests meet
        back
      - The later trigger is ignored with event 0x08 in place of 0x02, and
        ``TRIGGER_COUNT`` counts both.
-   * - trigger while the tracking domain has no symbol lock (pull-in, or
-       just after a tracking domain reset)
+   * - trigger while the tracking domain has no symbol lock of its own
+       (after an uplink outage or a tracking domain reset, before its
+       comma alignment)
      - No request. Event 0x08 with flags bit 1 set, 512 ns after the
        trigger's arrival.
-   * - trigger while the tracking clock is locked but the reference is
-       walking
+   * - trigger while the tracking domain has symbol lock but the tracking
+       clock is not yet locked (pull-in) or the reference is walking
      - The request is made at the normal delay. Events 0x02 and 0x01 have
        flags bit 1 set. The latency at the sensor's sampling edge may
-       differ from the aligned one by up to the walk distance.
+       differ from the aligned one by up to the distance left to pull in
+       or walk.
    * - uplink lost (tracking loss) with a request pending or high
      - The request rises after its count of tracking cycles, on the free
        running tracking clock, and ends after its width. Its events keep
@@ -252,15 +268,29 @@ Where requests meet
        request still rises after its count of cycles, moved by the steps
        taken before it (at most 4 ns). The walk that follows starts only
        when the tracking clock is locked.
-   * - tracking step or walk step due while a request edge is near
-     - The step waits until no request edge is due within 24 tracking
-       cycles, so a request edge never falls between a tracking step and
+   * - tracking step and walk step due together
+     - The PLL takes one step at a time. The tracking step goes first,
+       followed by its copy on the reference when the reference follows,
+       and the walk step comes after them. The walk interval is counted
+       from the previous walk step.
+   * - tracking step or walk step due while a request is about to rise
+     - The step waits while a pending request rises within 24 tracking
+       cycles, so the rising edge never falls between a tracking step and
        its copy on the reference.
    * - tracking domain reset or uplink domain reset with a request pending
        or high
      - A pending request is dropped with no event 0x01. A high request ends
        and the pin is low within 2 tracking cycles of the reset. The
-       reference and its walk continue.
+       reference keeps running, and a walk that was under way goes on
+       once the tracking clock is locked again.
+   * - several events held in the event collector at once
+     - They enter the event FIFO one a cycle in this order: 0x01, 0x02 or
+       0x08, 0x06 or 0x07, 0x09, then the events of other domains, 0x03,
+       0x0B, 0x0A, 0x04 and 0x05. An event of another domain is stamped
+       when it leaves its own four-entry FIFO. An uplink-domain event that
+       finds the entry of its source still held or the event FIFO full is
+       discarded, and so is an event of another domain that finds its own
+       FIFO full. Both are counted in ``EVENTS_DISCARDED``.
    * - time message or marker during a trigger
      - The delay counts bits, so the request is unaffected. Events stamped
        after the marker carry the new time.

@@ -1,14 +1,16 @@
-Pins and banks
-==============
+Pin and bank plan
+=================
 
-The controller uses 172 package pins for its ports, all of them placed by
-``constraints/camera.lpf``. The LVDS interfaces sit on the left and right
-banks at 2.5 V, the sensor on the right side and the SFP lanes on the left,
-because the sensor flex and the SFP cages are at opposite ends of the board.
-The SRAM ports and the management signals take the top and bottom banks.
+The controller places its 154 port bits on 172 package pins, and the
+configuration flash uses five more. The LVDS interfaces sit on the left and
+right banks at 2.5 V, the sensor on the right side and the SFP lanes and
+the uplink on the left, because the sensor flex and the SFP cages are at
+opposite ends of the board. The SRAM ports, the sensor control and SFP
+status pins and the management signals take the top and bottom banks.
+Every port bit has its pin and I/O standard in ``constraints/camera.lpf``.
 
-Bank plan
----------
+Banks
+-----
 
 .. list-table::
    :header-rows: 1
@@ -20,111 +22,166 @@ Bank plan
      - Pins used
      - Pins in package
    * - 0
-     - top
+     - top, left half
      - 2.5 V
      - SRAM A
      - 56
      - 56
    * - 1
-     - top
+     - top, right half
      - 2.5 V
      - SRAM B, except address bits 20 to 13
      - 48
      - 48
    * - 2
-     - right
+     - right, upper half
      - 2.5 V
      - unused
      - 0
      - 48
    * - 3
-     - right
+     - right, lower half
      - 2.5 V
      - sensor clock pair and 8 data pairs
      - 18
      - 64
    * - 4
-     - bottom
+     - bottom, right end
      - 2.5 V
-     - SRAM B address bits 20 to 13, sensor control and SPI, SFP TX_FAULT
-       0 to 7, link 0 LOS
+     - SRAM B address bits 20 to 13, sensor reference, exposure request,
+       sensor reset and SPI, SFP TX_FAULT 0 to 7, link 0 LOS
      - 24
      - 24
    * - 6
-     - left
+     - left, lower half
      - 2.5 V
      - link transmit pairs 0 to 7, 25 MHz oscillator
      - 17
      - 64
    * - 7
-     - left
+     - left, upper half
      - 2.5 V
      - uplink receive pair
      - 2
      - 48
    * - 8
-     - bottom
+     - bottom, left end
      - 3.3 V
-     - I2C, expander interrupt, LEDs, and the configuration flash
-     - 7 and 5 for the flash
+     - I2C, expander interrupt, LEDs, configuration flash
+     - 7, and 5 for the flash
      - 13
 
 Bank 5 is not bonded in this package. Every bank on the left and right can
-take LVDS, and every bank at 2.5 V can take LVCMOS25 beside it, so one VCCIO
-per bank serves the whole plan.
+take LVDS, and a bank at 2.5 V takes LVCMOS25 beside it, so one VCCIO per
+bank serves the whole plan. Bank 2 carries no port, and ``make
+check-pins`` takes it at 2.5 V like the other side banks.
 
-Pin count
----------
+Bank rule and pin count
+-----------------------
 
 The package has 365 user I/O pins. Counted from the Trellis database
 (``iodb.json`` of the LFE5U-85F, package CABGA756), the top and bottom banks
-hold 141 of them (56, 48, 24 and 13 in banks 0, 1, 4 and 8), and the left
-and right banks hold 224 (48, 64, 64 and 48 in banks 2, 3, 6 and 7).
+hold 141 of them and the left and right banks 224.
 
-The top and bottom banks are full. The two SRAM ports take 112 pins
-(21 address, 32 data, clock, CE# and WE# each), the sensor control, SPI and
-SFP status take 16, the management signals 7 and the configuration flash 5,
-which is 140 of 141. The left and right banks need only 37 pins: 18 for the
-sensor, 16 for the link lanes, 2 for the uplink and 1 for the oscillator.
-With the top and bottom banks saturated, the bank rule allows about
-141 + 37 = 178 used pins, against the estimate of about 230 in the
-requirements. The ports were fitted to the 141 top and bottom pins by tying
-ADV/LD#, OE#, the byte writes and ZZ of both SRAMs on the board, leaving
-their parity bits unconnected, and reaching SFP TX_DISABLE and MOD_ABS
-through an I2C expander. The bank rule is kept.
+.. list-table:: Top and bottom banks
+   :header-rows: 1
+
+   * - Use
+     - Pins
+   * - SRAM A: 21 address, 32 data, clock, CE#, WE#
+     - 56
+   * - SRAM B, the same
+     - 56
+   * - sensor reference, exposure request, sensor reset, 4 SPI
+     - 7
+   * - SFP TX_FAULT 0 to 7, link 0 LOS
+     - 9
+   * - I2C (2), expander interrupt, 4 LEDs
+     - 7
+   * - configuration flash, quad SPI
+     - 5
+   * - total, of 141
+     - 140
+
+The left and right banks need 37 pins: 18 for the sensor, 16 for the link
+lanes, 2 for the uplink and 1 for the oscillator. With the top and bottom
+banks full, the bank rule allows 141 + 37 = 178 used pins, against the
+estimate of about 230 in the requirements. The bank rule is kept and the
+estimate is not reached. The ports were fitted into the 141 top and bottom
+pins in four ways:
+
+* ADV/LD#, OE#, the byte writes and ZZ of both SRAMs are tied on the
+  board, so every cycle loads a new address and the device turns its bus
+  around by itself.
+* The four parity bits of each SRAM word are not connected.
+* SFP TX_DISABLE and MOD_ABS are reached through an I2C expander.
+* Bank 1 holds 48 pins and SRAM B needs 56, so address bits 20 to 13 of
+  SRAM B go to bank 4 (see SRAM ports below).
+
+Bank 4 is then full, and bank 8 has one pin left (DOUT/CSON, AK3).
 
 LVDS pairs
 ----------
 
 Each differential port is placed on the true pin of its pair (PIO A of an
 A/B pair or PIO C of a C/D pair), and its complement is implied by the LVDS
-I/O standard. The pins in parentheses below are the complements, which
-carry no port of their own.
+I/O standard. The pins in parentheses in the port tables are the
+complements, which carry no port of their own.
 
 The ECP5 has one true LVDS driver per A/B pair on the left and right sides
 and none on the C/D pairs (*ECP5 and ECP5-5G sysIO Usage Guide*, section
 sysIO Buffer Overview). The eight link lanes therefore use A/B pairs of
 bank 6. The sensor data and uplink pairs are inputs and could use either
-kind of pair, and they use A/B pairs as well, to leave the choice open.
+kind of pair, and they use A/B pairs as well. The constraints set no
+on-chip differential termination, so the board terminates the sensor
+lanes, the sensor clock and the uplink pair.
 
-The sensor forwarded clock enters on PCLKT3_0 (R26), a C/D pair, whose
-dedicated path reaches the bank 3 edge clock through its ECLKSYNCB. The
-oscillator enters on AD1, the LLC_GPLL0T_IN pin of bank 6, which feeds the
-lower-left PLL directly. The other three PLLs take the oscillator on a
-global clock (see *Clocks and resets*).
+Clock, reference and trigger pins
+---------------------------------
 
-SRAM read capture
------------------
+The 25 MHz oscillator enters on AD1, the LLC_GPLL0T_IN pin of bank 6,
+which feeds the lower-left PLL directly. The other three PLLs take the
+oscillator through a global clock buffer (see *Clocks and resets*).
 
-Each SRAM port forwards its device clock on its own pin (``sram_a_clock``
-on C10, ``sram_b_clock`` on A25) from an ODDRX1F on ``clock_sram_capture``.
-Every other pin of the port is registered in its I/O cell on
-``clock_sram``, both registers of a DQ pin included, because an IOLOGIC
-cell has one clock. The phase between the two clocks and the edge that
-takes the read data come from the budget in *I/O timing*, section SRAM
-ports. The board must match each address, control and data trace of a port
-to its clock trace, and the bank 4 address bits of SRAM B are covered in
-*I/O timing*, section SRAM B address bits in bank 4.
+The sensor forwarded clock enters on PCLKT3_0 (R26), a C/D pair in bank 3,
+whose dedicated path reaches the right-side ECLKSYNCB and the bank 3 edge
+clock.
+
+The uplink enters on H6, PIO A of the I/O tile X0/Y35 in bank 7. Its I/O
+cell has no register. The four sampling flip-flops of data recovery and the
+edge and centre sample flip-flops of the tracking clock take the pad's
+input from slices locked beside it (see *Floorplan*). An IDDRX1F in the
+pad's own cell cannot be used, because nextpnr-ecp5 refuses an IDDRX1F
+whose input also feeds fabric flip-flops (see *I/O timing*, section
+Placement).
+
+The exposure request (``sensor_exposure``, AJ29) and the sensor reference
+(``sensor_reference_clock``, AJ30) are PIO A and PIO B of one I/O tile,
+X121/Y95 in bank 4. Each leaves from an ODDRX1F in its own I/O cell, the
+request on ``clock_tracking`` and the reference on ``clock_reference``,
+which are two outputs of the lower-right PLL. No fabric route sets the
+timing of either pin. The board must match the two traces to the sensor,
+because the latency budget counts their skew as one assumed term (see
+*Uplink, time base and trigger*, section Latency budget).
+
+SRAM ports
+----------
+
+SRAM A takes all 56 pins of bank 0, along the top edge from X4 to X65.
+SRAM B takes the 48 pins of bank 1, from X69 to X121, and address bits 20
+to 13 are on the bottom edge in bank 4, from X105 to X114, about 95 rows
+from the rest of the port. Every output of the SRAM B port (address, CE#,
+WE#, write data and its drive enable) therefore passes one more register
+stage than its SRAM A counterpart, so all of its pins change on the same
+clock edge, and a read on SRAM B returns one SRAM cycle later than on
+SRAM A (see *Frame buffer and regions*, section SRAM ports).
+
+Every SRAM pin is registered in its own I/O cell, on ``clock_sram`` except
+the forwarded device clock (``sram_a_clock`` on C10, ``sram_b_clock`` on
+A25), which comes from an ODDRX1F on ``clock_sram_capture``. The board must
+match each address, control and data trace of a port to its clock trace,
+and the longer traces of the bank 4 address bits are covered in *I/O
+timing*, section SRAM B address bits in bank 4.
 
 Configuration pins
 ------------------
@@ -139,844 +196,865 @@ left unused.
 Checks
 ------
 
-``make check-pins`` reads the LPF with ``scripts/check_pins.py`` and fails
-when a port bit has no pin or I/O standard, a pin is not in the package or
-is used twice, a pin is not in the bank of this plan, a differential port is
-on a complement pin or its complement is used, an LVDS output is not on
-PIO A of a left or right bank, the sensor clock is not on PCLKT3_0, or a
+``make check-pins`` reads the LPF with ``scripts/check_pins.py`` against
+the top-level ports and the Trellis database, and fails when a port bit
+has no pin or I/O standard, a pin is not in the package or is used twice,
+a pin is not in the bank of this plan, a differential port is on a
+complement pin or its complement is used, an LVDS output is not on PIO A
+of a left or right bank, the sensor clock is not on PCLKT3_0, or a
 single-ended standard does not match its bank VCCIO. ``make
 check-pins-selftest`` runs it on copies of the LPF with one fault each and
-fails unless every copy is refused.
+fails unless every copy is refused. Both pass on deb1752, where
+``make check-pins`` reports:
+
+.. code-block:: text
+
+   constraints/camera.lpf: 154 port bits on 172 pins, per bank 0: 56, 1: 48, 3: 18, 4: 24, 6: 17, 7: 2, 8: 7
 
 Port pins
 ---------
 
-Reference and LVDS ports
-~~~~~~~~~~~~~~~~~~~~~~~~
+Directions are those of ``camera_top``. ``i2c_scl`` and ``i2c_sda`` are
+driven low or released, and the board pulls them up.
 
-.. list-table::
+.. list-table:: Clocks and references
    :header-rows: 1
 
    * - Port
      - Pin
      - Bank
+     - Dir
      - I/O standard
-     - VCCIO
    * - ``oscillator_25m``
      - AD1
      - 6
+     - in
      - LVCMOS25
-     - 2.5 V
    * - ``sensor_clock_p``
      - R26 (T26)
      - 3
+     - in
      - LVDS
-     - 2.5 V
-   * - ``sensor_data_p[0]``
-     - R29 (T28)
-     - 3
-     - LVDS
-     - 2.5 V
-   * - ``sensor_data_p[1]``
-     - P31 (P30)
-     - 3
-     - LVDS
-     - 2.5 V
-   * - ``sensor_data_p[2]``
-     - N32 (P32)
-     - 3
-     - LVDS
-     - 2.5 V
-   * - ``sensor_data_p[3]``
-     - R32 (T31)
-     - 3
-     - LVDS
-     - 2.5 V
-   * - ``sensor_data_p[4]``
-     - T32 (U32)
-     - 3
-     - LVDS
-     - 2.5 V
-   * - ``sensor_data_p[5]``
-     - Y26 (Y27)
-     - 3
-     - LVDS
-     - 2.5 V
-   * - ``sensor_data_p[6]``
-     - Y29 (W29)
-     - 3
-     - LVDS
-     - 2.5 V
-   * - ``sensor_data_p[7]``
-     - AB28 (AB27)
-     - 3
-     - LVDS
-     - 2.5 V
-   * - ``link_tx_p[0]``
-     - R4 (T5)
-     - 6
-     - LVDS
-     - 2.5 V
-   * - ``link_tx_p[1]``
-     - U4 (V4)
-     - 6
-     - LVDS
-     - 2.5 V
-   * - ``link_tx_p[2]``
-     - P2 (P3)
-     - 6
-     - LVDS
-     - 2.5 V
-   * - ``link_tx_p[3]``
-     - N1 (P1)
-     - 6
-     - LVDS
-     - 2.5 V
-   * - ``link_tx_p[4]``
-     - R1 (T2)
-     - 6
-     - LVDS
-     - 2.5 V
-   * - ``link_tx_p[5]``
-     - T1 (U1)
-     - 6
-     - LVDS
-     - 2.5 V
-   * - ``link_tx_p[6]``
-     - Y7 (Y6)
-     - 6
-     - LVDS
-     - 2.5 V
-   * - ``link_tx_p[7]``
-     - Y4 (W4)
-     - 6
-     - LVDS
-     - 2.5 V
-   * - ``uplink_rx_p``
-     - H6 (H5)
-     - 7
-     - LVDS
-     - 2.5 V
-
-SRAM A
-~~~~~~
-
-.. list-table::
-   :header-rows: 1
-
-   * - Port
-     - Pin
-     - Bank
-     - I/O standard
-     - VCCIO
-   * - ``sram_a_address[0]``
-     - B3
-     - 0
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_a_address[1]``
-     - B4
-     - 0
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_a_address[2]``
-     - A2
-     - 0
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_a_address[3]``
-     - A3
-     - 0
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_a_address[4]``
-     - A4
-     - 0
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_a_address[5]``
-     - A5
-     - 0
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_a_address[6]``
-     - D7
-     - 0
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_a_address[7]``
-     - C7
-     - 0
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_a_address[8]``
-     - B7
-     - 0
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_a_address[9]``
-     - A7
-     - 0
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_a_address[10]``
-     - F8
-     - 0
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_a_address[11]``
-     - E8
-     - 0
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_a_address[12]``
-     - D8
-     - 0
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_a_address[13]``
-     - C8
-     - 0
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_a_address[14]``
-     - B8
-     - 0
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_a_address[15]``
-     - A8
-     - 0
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_a_address[16]``
-     - F9
-     - 0
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_a_address[17]``
-     - D9
-     - 0
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_a_address[18]``
-     - C9
-     - 0
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_a_address[19]``
-     - A9
-     - 0
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_a_address[20]``
-     - F10
-     - 0
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_a_ce_n``
-     - E10
-     - 0
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_a_clock``
-     - C10
-     - 0
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_a_dq[0]``
-     - B10
-     - 0
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_a_dq[1]``
-     - A10
-     - 0
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_a_dq[2]``
-     - F11
-     - 0
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_a_dq[3]``
-     - E11
-     - 0
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_a_dq[4]``
-     - D11
-     - 0
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_a_dq[5]``
-     - C11
-     - 0
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_a_dq[6]``
-     - B11
-     - 0
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_a_dq[7]``
-     - A11
-     - 0
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_a_dq[8]``
-     - F13
-     - 0
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_a_dq[9]``
-     - D13
-     - 0
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_a_dq[10]``
-     - C13
-     - 0
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_a_dq[11]``
-     - A13
-     - 0
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_a_dq[12]``
-     - F14
-     - 0
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_a_dq[13]``
-     - E14
-     - 0
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_a_dq[14]``
-     - D14
-     - 0
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_a_dq[15]``
-     - C14
-     - 0
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_a_dq[16]``
-     - B14
-     - 0
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_a_dq[17]``
-     - A14
-     - 0
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_a_dq[18]``
-     - F15
-     - 0
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_a_dq[19]``
-     - D15
-     - 0
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_a_dq[20]``
-     - C15
-     - 0
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_a_dq[21]``
-     - A15
-     - 0
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_a_dq[22]``
-     - F16
-     - 0
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_a_dq[23]``
-     - E16
-     - 0
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_a_dq[24]``
-     - D16
-     - 0
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_a_dq[25]``
-     - C16
-     - 0
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_a_dq[26]``
-     - B16
-     - 0
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_a_dq[27]``
-     - A16
-     - 0
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_a_dq[28]``
-     - A17
-     - 0
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_a_dq[29]``
-     - B17
-     - 0
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_a_dq[30]``
-     - C17
-     - 0
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_a_dq[31]``
-     - D17
-     - 0
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_a_we_n``
-     - D10
-     - 0
-     - LVCMOS25
-     - 2.5 V
-
-SRAM B
-~~~~~~
-
-.. list-table::
-   :header-rows: 1
-
-   * - Port
-     - Pin
-     - Bank
-     - I/O standard
-     - VCCIO
-   * - ``sram_b_address[0]``
-     - D25
-     - 1
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_b_address[1]``
-     - E25
-     - 1
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_b_address[2]``
-     - F25
-     - 1
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_b_address[3]``
-     - A26
-     - 1
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_b_address[4]``
-     - B26
-     - 1
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_b_address[5]``
-     - C26
-     - 1
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_b_address[6]``
-     - D26
-     - 1
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_b_address[7]``
-     - A28
-     - 1
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_b_address[8]``
-     - A29
-     - 1
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_b_address[9]``
-     - A30
-     - 1
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_b_address[10]``
-     - A31
-     - 1
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_b_address[11]``
-     - B29
-     - 1
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_b_address[12]``
-     - B30
-     - 1
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_b_address[13]``
-     - AJ31
-     - 4
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_b_address[14]``
-     - AM31
-     - 4
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_b_address[15]``
-     - AL32
-     - 4
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_b_address[16]``
-     - AG28
-     - 4
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_b_address[17]``
-     - AG29
-     - 4
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_b_address[18]``
-     - AJ28
-     - 4
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_b_address[19]``
-     - AH28
-     - 4
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_b_address[20]``
-     - AH30
-     - 4
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_b_ce_n``
-     - B25
-     - 1
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_b_clock``
-     - A25
-     - 1
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_b_dq[0]``
-     - E17
-     - 1
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_b_dq[1]``
-     - F17
-     - 1
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_b_dq[2]``
-     - A18
-     - 1
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_b_dq[3]``
-     - C18
-     - 1
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_b_dq[4]``
-     - D18
-     - 1
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_b_dq[5]``
-     - F18
-     - 1
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_b_dq[6]``
-     - A19
-     - 1
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_b_dq[7]``
-     - B19
-     - 1
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_b_dq[8]``
-     - C19
-     - 1
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_b_dq[9]``
-     - D19
-     - 1
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_b_dq[10]``
-     - E19
-     - 1
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_b_dq[11]``
-     - F19
-     - 1
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_b_dq[12]``
-     - A20
-     - 1
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_b_dq[13]``
-     - C20
-     - 1
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_b_dq[14]``
-     - D20
-     - 1
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_b_dq[15]``
-     - F20
-     - 1
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_b_dq[16]``
-     - A22
-     - 1
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_b_dq[17]``
-     - B22
-     - 1
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_b_dq[18]``
-     - C22
-     - 1
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_b_dq[19]``
-     - D22
-     - 1
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_b_dq[20]``
-     - E22
-     - 1
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_b_dq[21]``
-     - F22
-     - 1
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_b_dq[22]``
-     - A23
-     - 1
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_b_dq[23]``
-     - B23
-     - 1
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_b_dq[24]``
-     - C23
-     - 1
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_b_dq[25]``
-     - D23
-     - 1
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_b_dq[26]``
-     - E23
-     - 1
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_b_dq[27]``
-     - F23
-     - 1
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_b_dq[28]``
-     - A24
-     - 1
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_b_dq[29]``
-     - C24
-     - 1
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_b_dq[30]``
-     - D24
-     - 1
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_b_dq[31]``
-     - F24
-     - 1
-     - LVCMOS25
-     - 2.5 V
-   * - ``sram_b_we_n``
-     - C25
-     - 1
-     - LVCMOS25
-     - 2.5 V
-
-Sensor control and SFP status
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-.. list-table::
-   :header-rows: 1
-
-   * - Port
-     - Pin
-     - Bank
-     - I/O standard
-     - VCCIO
    * - ``sensor_reference_clock``
      - AJ30
      - 4
+     - out
      - LVCMOS25
-     - 2.5 V
-   * - ``sensor_exposure``
-     - AJ29
-     - 4
-     - LVCMOS25
-     - 2.5 V
-   * - ``sensor_reset_n``
-     - AG32
-     - 4
-     - LVCMOS25
-     - 2.5 V
-   * - ``sensor_spi_clock``
-     - AG30
-     - 4
-     - LVCMOS25
-     - 2.5 V
-   * - ``sensor_spi_select_n``
-     - AK29
-     - 4
-     - LVCMOS25
-     - 2.5 V
-   * - ``sensor_spi_mosi``
-     - AK30
-     - 4
-     - LVCMOS25
-     - 2.5 V
-   * - ``sensor_spi_miso``
-     - AH32
-     - 4
-     - LVCMOS25
-     - 2.5 V
-   * - ``sfp_tx_fault[0]``
-     - AM28
-     - 4
-     - LVCMOS25
-     - 2.5 V
-   * - ``sfp_tx_fault[1]``
-     - AM29
-     - 4
-     - LVCMOS25
-     - 2.5 V
-   * - ``sfp_tx_fault[2]``
-     - AL28
-     - 4
-     - LVCMOS25
-     - 2.5 V
-   * - ``sfp_tx_fault[3]``
-     - AK28
-     - 4
-     - LVCMOS25
-     - 2.5 V
-   * - ``sfp_tx_fault[4]``
-     - AK32
-     - 4
-     - LVCMOS25
-     - 2.5 V
-   * - ``sfp_tx_fault[5]``
-     - AJ32
-     - 4
-     - LVCMOS25
-     - 2.5 V
-   * - ``sfp_tx_fault[6]``
-     - AM30
-     - 4
-     - LVCMOS25
-     - 2.5 V
-   * - ``sfp_tx_fault[7]``
-     - AL30
-     - 4
-     - LVCMOS25
-     - 2.5 V
-   * - ``sfp_los_0``
-     - AK31
-     - 4
-     - LVCMOS25
-     - 2.5 V
 
-Management
-~~~~~~~~~~
-
-.. list-table::
+.. list-table:: Sensor lanes
    :header-rows: 1
 
    * - Port
      - Pin
      - Bank
+     - Dir
      - I/O standard
-     - VCCIO
+   * - ``sensor_data_p[0]``
+     - R29 (T28)
+     - 3
+     - in
+     - LVDS
+   * - ``sensor_data_p[1]``
+     - P31 (P30)
+     - 3
+     - in
+     - LVDS
+   * - ``sensor_data_p[2]``
+     - N32 (P32)
+     - 3
+     - in
+     - LVDS
+   * - ``sensor_data_p[3]``
+     - R32 (T31)
+     - 3
+     - in
+     - LVDS
+   * - ``sensor_data_p[4]``
+     - T32 (U32)
+     - 3
+     - in
+     - LVDS
+   * - ``sensor_data_p[5]``
+     - Y26 (Y27)
+     - 3
+     - in
+     - LVDS
+   * - ``sensor_data_p[6]``
+     - Y29 (W29)
+     - 3
+     - in
+     - LVDS
+   * - ``sensor_data_p[7]``
+     - AB28 (AB27)
+     - 3
+     - in
+     - LVDS
+
+.. list-table:: Links and uplink
+   :header-rows: 1
+
+   * - Port
+     - Pin
+     - Bank
+     - Dir
+     - I/O standard
+   * - ``link_tx_p[0]``
+     - R4 (T5)
+     - 6
+     - out
+     - LVDS
+   * - ``link_tx_p[1]``
+     - U4 (V4)
+     - 6
+     - out
+     - LVDS
+   * - ``link_tx_p[2]``
+     - P2 (P3)
+     - 6
+     - out
+     - LVDS
+   * - ``link_tx_p[3]``
+     - N1 (P1)
+     - 6
+     - out
+     - LVDS
+   * - ``link_tx_p[4]``
+     - R1 (T2)
+     - 6
+     - out
+     - LVDS
+   * - ``link_tx_p[5]``
+     - T1 (U1)
+     - 6
+     - out
+     - LVDS
+   * - ``link_tx_p[6]``
+     - Y7 (Y6)
+     - 6
+     - out
+     - LVDS
+   * - ``link_tx_p[7]``
+     - Y4 (W4)
+     - 6
+     - out
+     - LVDS
+   * - ``uplink_rx_p``
+     - H6 (H5)
+     - 7
+     - in
+     - LVDS
+
+.. list-table:: Trigger and sensor control
+   :header-rows: 1
+
+   * - Port
+     - Pin
+     - Bank
+     - Dir
+     - I/O standard
+   * - ``sensor_exposure``
+     - AJ29
+     - 4
+     - out
+     - LVCMOS25
+   * - ``sensor_reset_n``
+     - AG32
+     - 4
+     - out
+     - LVCMOS25
+   * - ``sensor_spi_clock``
+     - AG30
+     - 4
+     - out
+     - LVCMOS25
+   * - ``sensor_spi_select_n``
+     - AK29
+     - 4
+     - out
+     - LVCMOS25
+   * - ``sensor_spi_mosi``
+     - AK30
+     - 4
+     - out
+     - LVCMOS25
+   * - ``sensor_spi_miso``
+     - AH32
+     - 4
+     - in
+     - LVCMOS25
+
+.. list-table:: SRAM A
+   :header-rows: 1
+
+   * - Port
+     - Pin
+     - Bank
+     - Dir
+     - I/O standard
+   * - ``sram_a_address[0]``
+     - B3
+     - 0
+     - out
+     - LVCMOS25
+   * - ``sram_a_address[1]``
+     - B4
+     - 0
+     - out
+     - LVCMOS25
+   * - ``sram_a_address[2]``
+     - A2
+     - 0
+     - out
+     - LVCMOS25
+   * - ``sram_a_address[3]``
+     - A3
+     - 0
+     - out
+     - LVCMOS25
+   * - ``sram_a_address[4]``
+     - A4
+     - 0
+     - out
+     - LVCMOS25
+   * - ``sram_a_address[5]``
+     - A5
+     - 0
+     - out
+     - LVCMOS25
+   * - ``sram_a_address[6]``
+     - D7
+     - 0
+     - out
+     - LVCMOS25
+   * - ``sram_a_address[7]``
+     - C7
+     - 0
+     - out
+     - LVCMOS25
+   * - ``sram_a_address[8]``
+     - B7
+     - 0
+     - out
+     - LVCMOS25
+   * - ``sram_a_address[9]``
+     - A7
+     - 0
+     - out
+     - LVCMOS25
+   * - ``sram_a_address[10]``
+     - F8
+     - 0
+     - out
+     - LVCMOS25
+   * - ``sram_a_address[11]``
+     - E8
+     - 0
+     - out
+     - LVCMOS25
+   * - ``sram_a_address[12]``
+     - D8
+     - 0
+     - out
+     - LVCMOS25
+   * - ``sram_a_address[13]``
+     - C8
+     - 0
+     - out
+     - LVCMOS25
+   * - ``sram_a_address[14]``
+     - B8
+     - 0
+     - out
+     - LVCMOS25
+   * - ``sram_a_address[15]``
+     - A8
+     - 0
+     - out
+     - LVCMOS25
+   * - ``sram_a_address[16]``
+     - F9
+     - 0
+     - out
+     - LVCMOS25
+   * - ``sram_a_address[17]``
+     - D9
+     - 0
+     - out
+     - LVCMOS25
+   * - ``sram_a_address[18]``
+     - C9
+     - 0
+     - out
+     - LVCMOS25
+   * - ``sram_a_address[19]``
+     - A9
+     - 0
+     - out
+     - LVCMOS25
+   * - ``sram_a_address[20]``
+     - F10
+     - 0
+     - out
+     - LVCMOS25
+   * - ``sram_a_dq[0]``
+     - B10
+     - 0
+     - inout
+     - LVCMOS25
+   * - ``sram_a_dq[1]``
+     - A10
+     - 0
+     - inout
+     - LVCMOS25
+   * - ``sram_a_dq[2]``
+     - F11
+     - 0
+     - inout
+     - LVCMOS25
+   * - ``sram_a_dq[3]``
+     - E11
+     - 0
+     - inout
+     - LVCMOS25
+   * - ``sram_a_dq[4]``
+     - D11
+     - 0
+     - inout
+     - LVCMOS25
+   * - ``sram_a_dq[5]``
+     - C11
+     - 0
+     - inout
+     - LVCMOS25
+   * - ``sram_a_dq[6]``
+     - B11
+     - 0
+     - inout
+     - LVCMOS25
+   * - ``sram_a_dq[7]``
+     - A11
+     - 0
+     - inout
+     - LVCMOS25
+   * - ``sram_a_dq[8]``
+     - F13
+     - 0
+     - inout
+     - LVCMOS25
+   * - ``sram_a_dq[9]``
+     - D13
+     - 0
+     - inout
+     - LVCMOS25
+   * - ``sram_a_dq[10]``
+     - C13
+     - 0
+     - inout
+     - LVCMOS25
+   * - ``sram_a_dq[11]``
+     - A13
+     - 0
+     - inout
+     - LVCMOS25
+   * - ``sram_a_dq[12]``
+     - F14
+     - 0
+     - inout
+     - LVCMOS25
+   * - ``sram_a_dq[13]``
+     - E14
+     - 0
+     - inout
+     - LVCMOS25
+   * - ``sram_a_dq[14]``
+     - D14
+     - 0
+     - inout
+     - LVCMOS25
+   * - ``sram_a_dq[15]``
+     - C14
+     - 0
+     - inout
+     - LVCMOS25
+   * - ``sram_a_dq[16]``
+     - B14
+     - 0
+     - inout
+     - LVCMOS25
+   * - ``sram_a_dq[17]``
+     - A14
+     - 0
+     - inout
+     - LVCMOS25
+   * - ``sram_a_dq[18]``
+     - F15
+     - 0
+     - inout
+     - LVCMOS25
+   * - ``sram_a_dq[19]``
+     - D15
+     - 0
+     - inout
+     - LVCMOS25
+   * - ``sram_a_dq[20]``
+     - C15
+     - 0
+     - inout
+     - LVCMOS25
+   * - ``sram_a_dq[21]``
+     - A15
+     - 0
+     - inout
+     - LVCMOS25
+   * - ``sram_a_dq[22]``
+     - F16
+     - 0
+     - inout
+     - LVCMOS25
+   * - ``sram_a_dq[23]``
+     - E16
+     - 0
+     - inout
+     - LVCMOS25
+   * - ``sram_a_dq[24]``
+     - D16
+     - 0
+     - inout
+     - LVCMOS25
+   * - ``sram_a_dq[25]``
+     - C16
+     - 0
+     - inout
+     - LVCMOS25
+   * - ``sram_a_dq[26]``
+     - B16
+     - 0
+     - inout
+     - LVCMOS25
+   * - ``sram_a_dq[27]``
+     - A16
+     - 0
+     - inout
+     - LVCMOS25
+   * - ``sram_a_dq[28]``
+     - A17
+     - 0
+     - inout
+     - LVCMOS25
+   * - ``sram_a_dq[29]``
+     - B17
+     - 0
+     - inout
+     - LVCMOS25
+   * - ``sram_a_dq[30]``
+     - C17
+     - 0
+     - inout
+     - LVCMOS25
+   * - ``sram_a_dq[31]``
+     - D17
+     - 0
+     - inout
+     - LVCMOS25
+   * - ``sram_a_clock``
+     - C10
+     - 0
+     - out
+     - LVCMOS25
+   * - ``sram_a_ce_n``
+     - E10
+     - 0
+     - out
+     - LVCMOS25
+   * - ``sram_a_we_n``
+     - D10
+     - 0
+     - out
+     - LVCMOS25
+
+.. list-table:: SRAM B
+   :header-rows: 1
+
+   * - Port
+     - Pin
+     - Bank
+     - Dir
+     - I/O standard
+   * - ``sram_b_address[0]``
+     - D25
+     - 1
+     - out
+     - LVCMOS25
+   * - ``sram_b_address[1]``
+     - E25
+     - 1
+     - out
+     - LVCMOS25
+   * - ``sram_b_address[2]``
+     - F25
+     - 1
+     - out
+     - LVCMOS25
+   * - ``sram_b_address[3]``
+     - A26
+     - 1
+     - out
+     - LVCMOS25
+   * - ``sram_b_address[4]``
+     - B26
+     - 1
+     - out
+     - LVCMOS25
+   * - ``sram_b_address[5]``
+     - C26
+     - 1
+     - out
+     - LVCMOS25
+   * - ``sram_b_address[6]``
+     - D26
+     - 1
+     - out
+     - LVCMOS25
+   * - ``sram_b_address[7]``
+     - A28
+     - 1
+     - out
+     - LVCMOS25
+   * - ``sram_b_address[8]``
+     - A29
+     - 1
+     - out
+     - LVCMOS25
+   * - ``sram_b_address[9]``
+     - A30
+     - 1
+     - out
+     - LVCMOS25
+   * - ``sram_b_address[10]``
+     - A31
+     - 1
+     - out
+     - LVCMOS25
+   * - ``sram_b_address[11]``
+     - B29
+     - 1
+     - out
+     - LVCMOS25
+   * - ``sram_b_address[12]``
+     - B30
+     - 1
+     - out
+     - LVCMOS25
+   * - ``sram_b_address[13]``
+     - AJ31
+     - 4
+     - out
+     - LVCMOS25
+   * - ``sram_b_address[14]``
+     - AM31
+     - 4
+     - out
+     - LVCMOS25
+   * - ``sram_b_address[15]``
+     - AL32
+     - 4
+     - out
+     - LVCMOS25
+   * - ``sram_b_address[16]``
+     - AG28
+     - 4
+     - out
+     - LVCMOS25
+   * - ``sram_b_address[17]``
+     - AG29
+     - 4
+     - out
+     - LVCMOS25
+   * - ``sram_b_address[18]``
+     - AJ28
+     - 4
+     - out
+     - LVCMOS25
+   * - ``sram_b_address[19]``
+     - AH28
+     - 4
+     - out
+     - LVCMOS25
+   * - ``sram_b_address[20]``
+     - AH30
+     - 4
+     - out
+     - LVCMOS25
+   * - ``sram_b_dq[0]``
+     - E17
+     - 1
+     - inout
+     - LVCMOS25
+   * - ``sram_b_dq[1]``
+     - F17
+     - 1
+     - inout
+     - LVCMOS25
+   * - ``sram_b_dq[2]``
+     - A18
+     - 1
+     - inout
+     - LVCMOS25
+   * - ``sram_b_dq[3]``
+     - C18
+     - 1
+     - inout
+     - LVCMOS25
+   * - ``sram_b_dq[4]``
+     - D18
+     - 1
+     - inout
+     - LVCMOS25
+   * - ``sram_b_dq[5]``
+     - F18
+     - 1
+     - inout
+     - LVCMOS25
+   * - ``sram_b_dq[6]``
+     - A19
+     - 1
+     - inout
+     - LVCMOS25
+   * - ``sram_b_dq[7]``
+     - B19
+     - 1
+     - inout
+     - LVCMOS25
+   * - ``sram_b_dq[8]``
+     - C19
+     - 1
+     - inout
+     - LVCMOS25
+   * - ``sram_b_dq[9]``
+     - D19
+     - 1
+     - inout
+     - LVCMOS25
+   * - ``sram_b_dq[10]``
+     - E19
+     - 1
+     - inout
+     - LVCMOS25
+   * - ``sram_b_dq[11]``
+     - F19
+     - 1
+     - inout
+     - LVCMOS25
+   * - ``sram_b_dq[12]``
+     - A20
+     - 1
+     - inout
+     - LVCMOS25
+   * - ``sram_b_dq[13]``
+     - C20
+     - 1
+     - inout
+     - LVCMOS25
+   * - ``sram_b_dq[14]``
+     - D20
+     - 1
+     - inout
+     - LVCMOS25
+   * - ``sram_b_dq[15]``
+     - F20
+     - 1
+     - inout
+     - LVCMOS25
+   * - ``sram_b_dq[16]``
+     - A22
+     - 1
+     - inout
+     - LVCMOS25
+   * - ``sram_b_dq[17]``
+     - B22
+     - 1
+     - inout
+     - LVCMOS25
+   * - ``sram_b_dq[18]``
+     - C22
+     - 1
+     - inout
+     - LVCMOS25
+   * - ``sram_b_dq[19]``
+     - D22
+     - 1
+     - inout
+     - LVCMOS25
+   * - ``sram_b_dq[20]``
+     - E22
+     - 1
+     - inout
+     - LVCMOS25
+   * - ``sram_b_dq[21]``
+     - F22
+     - 1
+     - inout
+     - LVCMOS25
+   * - ``sram_b_dq[22]``
+     - A23
+     - 1
+     - inout
+     - LVCMOS25
+   * - ``sram_b_dq[23]``
+     - B23
+     - 1
+     - inout
+     - LVCMOS25
+   * - ``sram_b_dq[24]``
+     - C23
+     - 1
+     - inout
+     - LVCMOS25
+   * - ``sram_b_dq[25]``
+     - D23
+     - 1
+     - inout
+     - LVCMOS25
+   * - ``sram_b_dq[26]``
+     - E23
+     - 1
+     - inout
+     - LVCMOS25
+   * - ``sram_b_dq[27]``
+     - F23
+     - 1
+     - inout
+     - LVCMOS25
+   * - ``sram_b_dq[28]``
+     - A24
+     - 1
+     - inout
+     - LVCMOS25
+   * - ``sram_b_dq[29]``
+     - C24
+     - 1
+     - inout
+     - LVCMOS25
+   * - ``sram_b_dq[30]``
+     - D24
+     - 1
+     - inout
+     - LVCMOS25
+   * - ``sram_b_dq[31]``
+     - F24
+     - 1
+     - inout
+     - LVCMOS25
+   * - ``sram_b_clock``
+     - A25
+     - 1
+     - out
+     - LVCMOS25
+   * - ``sram_b_ce_n``
+     - B25
+     - 1
+     - out
+     - LVCMOS25
+   * - ``sram_b_we_n``
+     - C25
+     - 1
+     - out
+     - LVCMOS25
+
+.. list-table:: SFP status
+   :header-rows: 1
+
+   * - Port
+     - Pin
+     - Bank
+     - Dir
+     - I/O standard
+   * - ``sfp_tx_fault[0]``
+     - AM28
+     - 4
+     - in
+     - LVCMOS25
+   * - ``sfp_tx_fault[1]``
+     - AM29
+     - 4
+     - in
+     - LVCMOS25
+   * - ``sfp_tx_fault[2]``
+     - AL28
+     - 4
+     - in
+     - LVCMOS25
+   * - ``sfp_tx_fault[3]``
+     - AK28
+     - 4
+     - in
+     - LVCMOS25
+   * - ``sfp_tx_fault[4]``
+     - AK32
+     - 4
+     - in
+     - LVCMOS25
+   * - ``sfp_tx_fault[5]``
+     - AJ32
+     - 4
+     - in
+     - LVCMOS25
+   * - ``sfp_tx_fault[6]``
+     - AM30
+     - 4
+     - in
+     - LVCMOS25
+   * - ``sfp_tx_fault[7]``
+     - AL30
+     - 4
+     - in
+     - LVCMOS25
+   * - ``sfp_los_0``
+     - AK31
+     - 4
+     - in
+     - LVCMOS25
+
+.. list-table:: Management
+   :header-rows: 1
+
+   * - Port
+     - Pin
+     - Bank
+     - Dir
+     - I/O standard
    * - ``i2c_scl``
      - AG1
      - 8
+     - inout
      - LVCMOS33
-     - 3.3 V
    * - ``i2c_sda``
      - AH1
      - 8
+     - inout
      - LVCMOS33
-     - 3.3 V
    * - ``expander_interrupt_n``
      - AJ1
      - 8
+     - in
      - LVCMOS33
-     - 3.3 V
    * - ``led[0]``
      - AK1
      - 8
+     - out
      - LVCMOS33
-     - 3.3 V
    * - ``led[1]``
      - AG3
      - 8
+     - out
      - LVCMOS33
-     - 3.3 V
    * - ``led[2]``
      - AH3
      - 8
+     - out
      - LVCMOS33
-     - 3.3 V
    * - ``led[3]``
      - AL3
      - 8
+     - out
      - LVCMOS33
-     - 3.3 V

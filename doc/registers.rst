@@ -27,7 +27,8 @@ System, window 0 (uplink domain)
      - ``VERSION``
      - RO
      - 0x00010000
-     -
+     - [31:16] major version, [15:0] minor version. This release reads
+       1.0.
    * - 0x0008
      - ``SCRATCH``
      - RW

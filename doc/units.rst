@@ -43,17 +43,25 @@ synchronous reset.
      - ``clock_uplink[3:0]`` (phases 0, 90, 180, 270 degrees)
      - ``reset_uplink``
      - 125 MHz
+   * - tracking
+     - ``clock_tracking`` (``clock_reference`` at 25 MHz beside it)
+     - ``reset_tracking``
+     - 125 MHz
 
-A domain reset comes from power-up, loss of lock of its PLL, a missing source
-clock (sensor only), or a soft reset bit in ``DOMAIN_RESET``. A soft reset
-holds the domain in reset for 64 cycles of the uplink clock.
+A domain reset comes from power-up, loss of lock of its own PLL or of the
+uplink PLL, a missing source clock (sensor only), or a soft reset bit in
+``DOMAIN_RESET``. A soft reset holds the domain in reset for 64 cycles of
+the uplink clock. The phase step controller of the tracking domain has a
+reset of its own, ``reset_tracking_steps``, which only a loss of pixel PLL
+lock asserts, and the logic on ``clock_reference`` has no reset at all
+(see *Clocks and resets*).
 
-A second signal, ``power_up`` (uplink domain, high for the first 64 cycles
-after configuration), resets only the state that survives domain resets: the
-packet epoch and the restart flag. Register settings (fields that the host
-writes) also survive domain resets. They take their reset values from the
-configuration and are not cleared by a domain reset, while status, counters
-and the state of the data path are.
+A second signal, ``power_up`` (uplink domain, high from configuration until
+64 uplink cycles after the uplink PLL first locks), resets only the state
+that survives domain resets: the packet epoch and the restart flag.
+Register settings (fields that the host writes) also survive domain resets.
+They take their reset values from the configuration and are not cleared by
+a domain reset, while status, counters and the state of the data path are.
 
 Shared cells
 ------------
@@ -338,8 +346,23 @@ line, where ``w`` is the region width.
 Control acknowledge payload, 8 bytes: tag, status, address[15:8],
 address[7:0], data (4 bytes). A write returns the written data on success.
 
-Event payload, 16 bytes: code, flags (bit 0 time base synchronized), two zero
-bytes, argument (4 bytes), timestamp in nanoseconds (8 bytes).
+Event payload, 16 bytes: code, flags, two zero bytes, argument (4 bytes),
+timestamp in nanoseconds (8 bytes).
+
+.. list-table:: Event flags byte
+   :header-rows: 1
+
+   * - Bit
+     - Meaning
+   * - 0
+     - time base synchronized when the event reached the event collector
+   * - 1
+     - not aligned, in events 0x01, 0x02 and 0x08 only: the tracking clock
+       was not locked or the sensor reference not aligned when the tracking
+       domain took the trigger, or the trigger was seen by only one of the
+       uplink and tracking domains. 0 in every other event.
+   * - 7 to 2
+     - zero
 
 .. list-table::
    :header-rows: 1
@@ -372,7 +395,8 @@ bytes, argument (4 bytes), timestamp in nanoseconds (8 bytes).
      - uplink symbol lock regained
      - 0
    * - 0x08
-     - trigger ignored (during a pending request or exposure)
+     - trigger ignored (during a pending request or exposure, or not
+       decoded by the tracking domain)
      - trigger count
    * - 0x09
      - time base set
@@ -503,7 +527,8 @@ Top-level ports
 ---------------
 
 LVDS pairs are named by their true pin (``_p``); the complement is implied by
-the I/O standard.
+the I/O standard. Pins, banks and I/O standards are given in *Pin and
+bank plan*.
 
 .. list-table::
    :header-rows: 1
@@ -532,32 +557,57 @@ the I/O standard.
      - in
      - 7
      - uplink on the receive fiber of link 0, LVDS
-   * - ``sram_a_address[20:0]``, ``sram_a_dq[31:0]`` (inout),
-       ``sram_a_clock``, ``sram_a_ce_n``, ``sram_a_we_n``
+   * - ``sram_a_address[20:0]``, ``sram_a_clock``, ``sram_a_ce_n``,
+       ``sram_a_we_n``
      - out
      - 0
-     - SRAM A
-   * - ``sram_b_address[20:0]``, ``sram_b_dq[31:0]`` (inout),
-       ``sram_b_clock``, ``sram_b_ce_n``, ``sram_b_we_n``
+     - SRAM A address, clock and control
+   * - ``sram_a_dq[31:0]``
+     - inout
+     - 0
+     - SRAM A data
+   * - ``sram_b_address[20:0]``, ``sram_b_clock``, ``sram_b_ce_n``,
+       ``sram_b_we_n``
      - out
+     - 1, and 4 for ``sram_b_address[20:13]``
+     - SRAM B address, clock and control
+   * - ``sram_b_dq[31:0]``
+     - inout
      - 1
-     - SRAM B; ``sram_b_address`` is one 21-bit port whose bits [20:13] sit
-       in bank 4
-   * - ``sensor_reference_clock``, ``sensor_exposure``, ``sensor_reset_n``
+     - SRAM B data
+   * - ``sensor_reference_clock``
      - out
      - 4
-     - 25 MHz sensor reference, exposure request, sensor reset
-   * - ``sensor_spi_clock``, ``sensor_spi_select_n``, ``sensor_spi_mosi``,
-       ``sensor_spi_miso``
-     - out, in
+     - 25 MHz sensor reference
+   * - ``sensor_exposure``
+     - out
+     - 4
+     - exposure request
+   * - ``sensor_reset_n``
+     - out
+     - 4
+     - sensor reset
+   * - ``sensor_spi_clock``, ``sensor_spi_select_n``, ``sensor_spi_mosi``
+     - out
+     - 4
+     - sensor configuration
+   * - ``sensor_spi_miso``
+     - in
      - 4
      - sensor configuration
    * - ``sfp_tx_fault[7:0]``, ``sfp_los_0``
      - in
      - 4
      - SFP status
-   * - ``i2c_scl``, ``i2c_sda`` (inout), ``expander_interrupt_n``,
-       ``led[3:0]``
-     - 
+   * - ``i2c_scl``, ``i2c_sda``
+     - inout, open drain
      - 8
-     - SFP management mux and expander, status LEDs, 3.3 V
+     - I2C to the SFP management mux and the expander
+   * - ``expander_interrupt_n``
+     - in
+     - 8
+     - expander interrupt
+   * - ``led[3:0]``
+     - out
+     - 8
+     - status LEDs

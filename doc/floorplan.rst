@@ -1,0 +1,304 @@
+Floorplan
+=========
+
+The design is placed so that each block that runs close to its clock limit
+sits beside the pins it serves. The two sides of the frame store are on the
+top edge beside their SRAM banks, the link transmitters on the left edge
+beside bank 6 and the sensor receiver on the right edge beside bank 3. The
+uplink sampling and tracking flip-flops are locked beside the uplink pad,
+and the exposure request and sensor reference leave from the I/O cells of
+their own pads. Everything else is left to the placer.
+
+Device grid
+-----------
+
+Locations are given in nextpnr's tile coordinates, X across from the left
+edge and Y down from the top edge. The LFE5U-85F is 127 by 96 tiles
+(X0 to X126, Y0 to Y95), with the I/O pads in the edge columns X0 and X126
+and the edge rows Y0 and Y95.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Location
+   * - slice tiles, 8 LUTs and 8 flip-flops each
+     - X2 to X124, rows Y2 to Y93 except the rows below, 85 rows of 123
+       tiles (10,455 tiles, 83,640 LUTs)
+   * - block RAM rows
+     - Y22, Y46, Y70, Y82
+   * - DSP rows
+     - Y10, Y34, Y58
+   * - PLLs
+     - X1/Y4 (upper left, uplink), X125/Y4 (upper right, SRAM and packet),
+       X2/Y94 (lower left, link), X124/Y94 (lower right, pixel, tracking
+       and sensor reference)
+
+The grid was read from the Trellis database of the LFE5U-85F, and the PLL
+sites are set by ``BEL`` attributes in ``clock_reset``.
+
+Pins on the grid
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Bank
+     - Pad tiles
+   * - SRAM A
+     - 0
+     - top edge, X4 to X65
+   * - SRAM B
+     - 1
+     - top edge, X69 to X121
+   * - SRAM B address bits 20 to 13
+     - 4
+     - bottom edge, X105 to X114
+   * - link lanes 0 to 7
+     - 6
+     - left edge, Y53 to Y74
+   * - 25 MHz oscillator
+     - 6
+     - X0/Y92
+   * - uplink
+     - 7
+     - X0/Y35
+   * - sensor clock and lanes
+     - 3
+     - right edge, Y47 to Y77
+   * - exposure request and sensor reference
+     - 4
+     - X121/Y95, PIO A and PIO B
+   * - sensor reset and SPI, SFP status
+     - 4
+     - bottom edge, X96 to X121
+   * - management
+     - 8
+     - bottom edge, X4 to X18
+
+Pins, banks and I/O standards are given in *Pin and bank plan*.
+
+Placement of the units
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Placement
+     - Reason
+   * - frame store, side of SRAM A: bank controller and the SRAM A half
+       of every region engine
+     - region on the top edge over the SRAM A pins
+     - The SRAM clock runs at 150 MHz, and a side's state reaches its
+       bank's pins and counters without crossing the device.
+   * - frame store, side of SRAM B
+     - region on the top edge over the SRAM B pins, the two address stages
+       of the port excepted
+     - As for SRAM A. The address stages also feed the output registers of
+       address bits 20 to 13 in bank 4 on the bottom edge, so they are left
+       to the placer. Held in the region, the route from the second stage
+       into those registers grew from 1.6 ns to 4.96 ns
+       (``runs/pnr_floorplan.md``, seed 4 of the first table).
+   * - link transmitters, link buffers, the link register window, the
+       link edge clock start sequencer and the link word reset
+       synchronizer
+     - region on the left edge, around the bank 6 pins
+     - The 66:4 gearbox runs at 150 MHz beside ODDRX2F serializers on the
+       300 MHz edge clock of the left side.
+   * - sensor receiver, the sensor edge clock start sequencer and the
+       sensor word reset synchronizer
+     - region on the right edge, around the bank 3 pins
+     - The lane capture, word alignment and deskew run at 150 MHz behind
+       IDDRX2F cells on the edge clock of the right side. Left out of the
+       region, the reset synchronizer was placed at X61 and the worst
+       sensor word path ran from it to the sensor register window at X92
+       and back, at 145.7 MHz (``runs/pnr_floorplan.md``).
+   * - uplink sampling flip-flops, phases 0 to 3
+     - locked at X2/Y35, X3/Y35, X2/Y36 and X3/Y36, each SLICEA.FF0
+     - Data recovery needs nearly equal routes from the pad to the four
+       phases, and a slice has one clock, so the phases take one slice in
+       each of four neighbouring tiles.
+   * - tracking edge and centre sample flip-flops
+     - locked at X2/Y37 and X3/Y37, each SLICEA.FF0 (X3/Y34 is not a
+       slice tile)
+     - The route from the pad to the edge sample sets the request time,
+       and its drift is a term of the latency budget (see *I/O timing*,
+       section Trigger to exposure).
+   * - exposure request and sensor reference
+     - ODDRX1F in the IOLOGIC of their pads, X121/Y95
+     - No fabric route sets their timing.
+   * - SRAM ports
+     - every pin registered in its own I/O cell
+     - See *I/O timing*, section SRAM ports.
+   * - pixel correction, frame writer, buffer manager, region sequencers
+       and packet sides, packet framer and distributor, uplink receiver,
+       register bus and management
+     - free
+     - Every clock but the SRAM clock met its target without a region on
+       seed 1 of 561ee7e, whose worst SRAM path was inside a region engine
+       (``runs/pnr_reset_tree.md``).
+
+Each region engine was first built as one block that served both banks.
+The banks are at the two top corners, so every signal that both sides of
+an engine used crossed about 40 columns. The SRAM clock reached
+137.2 MHz on seed 1 of 2c80b39 and 132.9 MHz on seed 1 of 561ee7e against
+150 MHz, with an engine's state register driving the credit count of its
+bank B side through 6.66 ns of routing (``runs/pnr_reset_tree.md``). Each
+engine is therefore built as a sequencer, a packet side and one half for
+each bank (see *Frame buffer and regions*, section Region engines). Only
+registers lie between the sequencer and a half, so a half can be placed
+beside its bank with the whole cycle for the route.
+
+Regions
+-------
+
+The regions are set before placement by ``flow/floorplan.py``
+(``nextpnr-ecp5 --pre-place``) from the table in ``flow/floorplan.tsv``.
+
+.. list-table:: ``flow/floorplan.tsv``
+   :header-rows: 1
+
+   * - Region
+     - Side
+     - Span (tiles)
+     - Fill
+     - Instances
+   * - ``sram_a``
+     - top
+     - X2 to X62
+     - 0.35
+     - ``store.bank_a``
+   * - ``sram_b``
+     - top
+     - X66 to X124
+     - 0.35
+     - ``store.bank_b``, less ``store.bank_b.port.address_stage``
+   * - ``link``
+     - left
+     - Y40 to Y90
+     - 0.35
+     - ``packets.lane``, ``packets.registers``,
+       ``packets.leaf_reset_link_registers``, ``clocks.link_start``,
+       ``clocks.sync_reset_link``
+   * - ``sensor``
+     - right
+     - Y40 to Y86
+     - 0.35
+     - ``sensor``, ``clocks.sensor_start``, ``clocks.sync_reset_sensor``
+
+Each region starts as one tile row or column along its side of the device,
+over the given span, and is made one tile deeper until its cells fill no
+more than the given fraction of the LUT, flip-flop and LUT RAM sites in it
+and all of its block RAMs fit. An instance path takes every cell below it,
+and a path written with a leading minus is taken back out. A slice or carry
+chain goes whole into the region of its cells, and one whose cells are
+named in two regions is left to the placer. The script stops the run when
+a path matches no cell, a cell is named in two regions, a region cannot be
+filled within half the device or two regions overlap. Cells that already
+have a location are not counted.
+
+The fill is 0.35 because the heap placer legalises a region by walking
+every cell spread out of it back in, one tile at a time. At a fill of 0.6
+its first two iterations took 360 s and 299 s, against 79 s and 21 s
+without regions, and at 0.35 the later iterations matched the run without
+them (``runs/pnr_floorplan.md``). The static placer is not used, because it
+honours regions only when it legalises and then puts the cells on the
+nearest edge of their region.
+
+On the netlist of 2144469 (seed 1, ``runs/pnr_floorplan.md``) the regions
+came out as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Box
+     - LUT4 and flip-flops, of sites
+     - Block RAMs, of sites
+   * - ``sram_a``
+     - X2/Y0 to X62/Y6
+     - 417 and 846 of 2,440
+     - none
+   * - ``sram_b``
+     - X66/Y0 to X124/Y7
+     - 409 and 875 of 2,832
+     - none
+   * - ``link``
+     - X0/Y40 to X48/Y90
+     - 6,092 and 5,818 of 17,672
+     - 32 of 60
+   * - ``sensor``
+     - X92/Y40 to X126/Y86
+     - 3,896 and 2,735 of 11,352
+     - 3 of 39
+
+.. figure:: ../runs/placement_2144469_seed1.png
+   :alt: placement of seed 1 of 2144469 with the regions outlined
+
+   Seed 1 of 2144469, drawn from its routed netlist by
+   ``flow/placement_picture.py`` (``runs/placement_2144469_seed1.png``).
+   Each tile takes the colour of the unit with most cells in it: sensor
+   receiver orange, pixel correction yellow, region engines green, frame
+   store and SRAM ports light blue, link transmitters pink, packet framer
+   and distributor vermilion, uplink, register bus and trigger blue,
+   clocks and resets black, other logic grey. The regions are outlined in
+   purple.
+
+On seeds 1 to 3 of that run the sensor word clock reached 166.9 to
+176.4 MHz and the link word clock 165.7 to 186.3 MHz, against 165.9 MHz and
+173.6 MHz on seed 1 of 561ee7e without regions. The slowest route into a
+bank 4 address register of SRAM B took 1.58 to 2.19 ns. The SRAM clock
+reached only 122.1 to 134.1 MHz, with its worst path inside a region engine
+on every seed.
+
+That netlist still had one region engine serving both banks, so only the
+bank controllers went into the SRAM regions. With the engine halves the two
+SRAM rows name the two sides of the frame store instead (``store.side_a``
+and ``store.side_b``, each holding its bank controller), and each region
+grows to hold its eight halves, which the same record estimates at about
+10,000 cells a side reaching down to the block RAM row at Y22.
+
+Locked cells
+------------
+
+nextpnr takes no fabric locations from the LPF, so the uplink flip-flops
+are locked by setting their ``BEL`` attributes before placement
+(``flow/place_io.py``, ``nextpnr-ecp5 --pre-place``). The exposure request
+and the sensor reference need no lock, because an ODDRX1F is packed into
+the I/O cell of the pad it drives.
+
+The routed delays from the pad to the locked flip-flops were read from a
+probe of the uplink and tracking samplers on the production pins, at the
+slow corner (``runs/ooc_tracking.md``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sink
+     - Seed 1
+     - Seed 2
+   * - edge sample
+     - 0.624 ns
+     - 0.533 ns
+   * - centre sample
+     - 0.627 ns
+     - 0.529 ns
+   * - sampling phases 0 to 3
+     - 0.428 to 0.617 ns
+     - 0.401 to 0.526 ns
+
+Status
+------
+
+The regions have been run only on the netlist of 2144469, with one region
+engine for both banks and the four-phase exposure request, so the region
+boxes of the released design are not yet recorded, and the two SRAM rows
+for the split frame store have not been run. ``flow/place_io.py``
+still locks the sampling flip-flops and the four exposure flip-flops that
+the tracking clock replaced, and it does not lock the two tracking sample
+flip-flops. On the released netlist it therefore stops before placement,
+and the routes in ``runs/ooc_tracking.md`` were made with the six locations
+above set as ``BEL`` attributes in a copy of the netlist. The picture above is of
+2144469, and the picture of the release run has not been drawn yet.
