@@ -8,6 +8,13 @@ the newest complete one into their own line stores. From there each region
 line is sent as Mono10p payload in one or two stream packets. Both banks run
 on the SRAM clock.
 
+The two banks are at opposite top corners of the device, so the logic of
+each bank is kept in its own side of the frame store. A side holds the bank
+controller and one half of every region engine, which reads only that bank
+and fills only that bank's part of the line store. The parts shared by both
+sides (writer, buffer manager, register window and the sequencer and packet
+side of each engine) talk to the sides through registers only.
+
 Layout
 ------
 
@@ -209,9 +216,7 @@ A region engine reads the groups that cover each region line, from line
 ``REGION_Y`` onwards, into a line-store bank. The region line of width ``w``
 is ``5w / 4`` bytes of Mono10p. Because the memory words hold the line bit
 stream in the same order as Mono10p, the region line is a byte-aligned slice
-of those groups. It starts ``5 (x mod 16) / 4`` bytes into the first group,
-where ``x`` is the origin column, so extraction is a byte shift with no
-pixel repacking.
+of those groups, so extraction is a byte shift with no pixel repacking.
 
 A stream packet carries at most 1,280 payload bytes (1,024 pixels). A region
 line of up to 1,024 pixels is one packet, and a longer one is two, so a
@@ -220,15 +225,333 @@ given in *Unit interfaces and data formats*, section Packet format. Lines are
 sent in order, and the last packet of the region frame has its last flag
 set. Packets of different regions interleave in an order that is free.
 
+Region engines
+--------------
+
+Each region engine is built from a sequencer, a packet side and two halves.
+The sequencer and the packet side are shared by both banks. Each half reads
+one bank and fills that bank's part of the line store.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Instance in ``frame_store``
+     - Clock
+     - Contents
+   * - sequencer
+     - ``regions[g].engine``
+     - SRAM
+     - buffer claim and release, region geometry, line sequencing, the
+       count of free line-store banks, the fill and release toggles
+   * - packet side
+     - ``regions[g].engine``
+     - packet
+     - header load, packet setup, the selection of 64-bit words from the
+       ten-word register, byte shift and stream port
+   * - half of SRAM A
+     - ``side_a.halves[g].half``
+     - SRAM, packet
+     - reads of the even groups, the count of words in flight, the return
+       register, three line-store EBR and words 0 to 4 of the ten-word
+       register
+   * - half of SRAM B
+     - ``side_b.halves[g].half``
+     - SRAM, packet
+     - the same for the odd groups and words 5 to 9
+
+The sequencer owns the region frame state. The claim, the grant and the
+geometry come from the buffer manager and the register window, which serve
+both banks, and every line needs both halves, so neither half is a better
+owner. The sequencer sends each line to both halves as a line command and
+waits for both done flags. The fields are registered in the sequencer and
+registered again as they enter a half, and each half's flags are registered
+in the half and again in the sequencer. A command therefore acts in a half
+two cycles after the sequencer issues it, and a flag is seen two cycles
+after the half raises it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Meaning
+   * - ``half_running``
+     - sequencer to halves
+     - the fetch is allowed (``fetch_running``)
+   * - ``command_valid``
+     - sequencer to halves
+     - one-cycle pulse, a line to fetch
+   * - ``command_bank[1:0]``
+     - sequencer to halves
+     - line-store bank to fill
+   * - ``command_address[20:0]``
+     - sequencer to each half
+     - SRAM address of the half's first group
+   * - ``command_groups[6:0]``
+     - sequencer to each half
+     - number of the half's groups, 0 to 64
+   * - ``command_skip``
+     - sequencer to each half
+     - the half's first group goes to pair 1, so its first entry is 5
+   * - ``command_header[31:0]``
+     - sequencer to each half
+     - the half's word of the line header (see Line store)
+   * - ``line_done``
+     - half to sequencer
+     - one-cycle pulse, every word of the line and the header are written
+   * - ``quiet``
+     - half to sequencer
+     - no line, no request, no accept pending and no word owed
+
+For a line of region frame buffer ``b``, line ``l`` of the frame, first
+group ``f`` and last group ``e``, with ``n = e - f + 1`` groups and
+``q = floor(f / 2)``, the command fields are as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Half of SRAM A
+     - Half of SRAM B
+   * - groups
+     - ``ceil(n / 2)`` if ``f`` is even, else ``floor(n / 2)``
+     - ``floor(n / 2)`` if ``f`` is even, else ``ceil(n / 2)``
+   * - first address
+     - ``base(b) + 320 l + 5 q``, plus 5 if ``f`` is odd
+     - ``base(b) + 320 l + 5 q``
+   * - first entry
+     - 5 if ``f`` is odd, else 0
+     - 0
+
+The sequencer issues a command when a line-store bank is free, moves to
+the next line when both ``line_done`` pulses have arrived, and then flips
+the fill toggle of the bank. It releases its claim after the last line, or
+at once for a region that starts below a shorter frame.
+
+Group reads
+-----------
+
+A half raises ``read_request`` with the address and tag of its next group
+while it has groups left. The bank's accept is registered in the half, and
+the request, address and tag move in the second cycle after the accept.
+The tag is the line-store entry of the group's first word, which advances
+by 5 for each group.
+
+The bank returns at most one word a cycle, and the half writes each word
+into its own line-store EBR two cycles after the word leaves the bank (one
+return register and the write port register). The half therefore needs no
+return queue and no credit limit, and the time from an accept to its first
+word does not limit how many reads it has in flight. The words in flight
+are counted, five for each accept and one less for each word taken, only to
+tell when the half is quiet. With accepts at least five cycles apart and up
+to 48 SRAM cycles from an accept to its first word, at most 12 groups
+(60 words) are in flight, well within the 9-bit count.
+
+The time from an accept to the first word is paid once for each line. A
+command reaches the bank's first accept 7 cycles after the sequencer issues
+it, and the sequencer issues the next command 7 cycles after the last word
+of the line leaves the bank. With 48 cycles to the first word and 4 more
+for the rest of the burst, a line costs 66 cycles more than the time between
+its first and last accept. No grant is held during that time, so the other
+engines use the bank. Over
+a line slot of 1,144 SRAM cycles (see *Rates and buffers*, section Frame
+buffer bandwidth) a bank writes 320 words, and even with a turnaround pair
+for every two groups written (64 idle cycles) 760 cycles are left for reads.
+The worst layout reads 370 words a line on one bank, so the largest region,
+whose half may wait behind every other read, has its line within
+760 + 66 = 826 cycles, 72% of the slot.
+
+A half takes a returned word only while it owes words. After an SRAM
+domain reset its count is zero, so the words of reads issued before the
+reset are dropped.
+
+Stopping and restarting
+-----------------------
+
+The sequencer stops on ``fetch_running``, which falls in the cycle after an
+SRAM reset or a packet reset reaches it. It releases its claim and frees
+every line-store bank. A half sees ``half_running`` fall two cycles later,
+drops its request and its line without a done pulse, and keeps counting its
+words in flight. Words that still arrive are written into the line store,
+which the packet side has flushed.
+
+A request that the bank has already chosen can still be accepted after it
+falls, at most three cycles later, because the bank chooses among requests
+registered twice. The sequencer therefore starts again only
+after the packet side has reported flushed and both halves have been quiet
+for 16 cycles in a row, so that a late accept or a late word clears
+``quiet`` before the next line is issued.
+
 Line store
 ----------
 
-Each region engine has three line-store banks of 1024 x 36 (two EBR each).
-One region line fills at most 640 words of a bank. The SRAM side fills a
-bank with the groups of one line, placing each word by its tag, and flips
-the bank's fill toggle when the last word has arrived. The toggle comes with
-a descriptor of the line: frame number, region line, first byte offset,
-byte count and last-line flag. The packet side raises
-``stream_header_valid`` for a packet only when its bank is full, and flips
-the bank's release toggle after the last packet of the line has been read.
-The banks are used in turn.
+Each region engine has three line-store banks of 1024 x 36 words. Each bank
+is two EBR of 512 x 36, one in each half, and only 32 bits of each word are
+used. A line is stored by group pairs: pair ``p`` holds groups
+``2(q + p)`` (SRAM A) and ``2(q + p) + 1`` (SRAM B), and word ``k`` (0 to
+4) of each group is at entry ``5p + k`` of its half's EBR. A line of up to
+128 groups takes entries 0 to 319. When the line starts on an odd group, the
+first pair has no word from SRAM A, and when it ends on an even group, the
+last pair has none from SRAM B.
+
+Entry 511 of each half holds one word of the line header, written when the
+half takes its command, before any word of the line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Half
+     - Bits
+     - Field
+   * - SRAM A
+     - [31:0]
+     - frame number
+   * - SRAM B
+     - [11:0]
+     - line within the region
+   * - SRAM B
+     - [20:12]
+     - ``REGION_WIDTH / 4 - 1``
+   * - SRAM B
+     - [23:21]
+     - ``REGION_X`` bits [4:2]
+   * - SRAM B
+     - [24]
+     - last line of the region frame
+   * - SRAM B
+     - [31:25]
+     - zero
+
+The sequencer flips the fill toggle of a bank after both halves have
+written their last word. The packet side raises ``stream_header_valid`` for
+a packet only when its bank is full, and flips the bank's release toggle
+after the last packet of the line has been read. The banks are used in
+turn.
+
+Packet side
+-----------
+
+The packet side reads entry ``e`` of both halves in the same cycle, so each
+read gives the same word of the two groups of a pair. Each half registers
+the output of each EBR beside it, selects the bank being read into a word
+register, and loads that into its part of a ten-word register (slots 0 to 4
+in the half of SRAM A, 5 to 9 in the half of SRAM B), from which a 64-bit
+word is taken every cycle. Word ``j`` (0 to 4) of a pair is {A1, A0},
+{A3, A2}, {B0, A4}, {B2, B1} and {B4, B3}, where A\ ``k`` and B\ ``k`` are
+word ``k`` of the group on SRAM A and SRAM B. These are the 64-bit words of
+the pair's 40 bytes in stream order.
+
+A step is a packet clock cycle in which ``stream_valid`` is low or
+``stream_ready`` is high. Every register from the read address to the stream
+register moves only in a step, so a stall freezes the whole pipeline and the
+schedule below counts steps. The read and load enables of both halves come
+straight from this condition, so ``stream_ready`` reaches both sides within
+one packet cycle, unlike the line commands. Step 0 is the first cycle after packet setup.
+The first read is at entry ``e0``, which is 0 for the first packet of a line
+and 160 (pair 32, byte 1280) for the second.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Action
+   * - ``s``, from 0
+     - entry ``e0 + s`` is read from the EBR of both halves
+   * - ``s``, from 1
+     - the EBR output registers of each half take the words read in step
+       ``s - 1``
+   * - ``s``, from 2
+     - the word register of each half takes the output register of the bank
+       being read
+   * - ``s``, from 3
+     - slot ``(s - 3) mod 5`` of both halves takes its word register
+   * - ``s``, from 6
+     - aligned word ``s - 6`` of the packet (word ``(s - 1) mod 5`` of its
+       pair) is taken from the slots into the aligned register
+   * - ``8 + m + i``
+     - beat ``i`` is taken into the stream register from aligned words
+       ``m + i`` and ``m + i + 1``, shifted down by ``d`` bytes
+
+A line starts ``o = 5 x[4:2]`` bytes into its first pair, where ``x`` is
+``REGION_X``, because a pair starts on an even group and ``x[3:2]`` counts
+5-byte steps within a group. Then ``m = floor(o / 8)`` and ``d = o mod 8``.
+A packet of ``P`` payload bytes has ``ceil(P / 8)`` beats, and
+``stream_valid`` is high with beat ``i`` from step ``9 + m + i``. Bytes after
+the last payload byte of the last beat are zero.
+
+Slot ``k`` of pair ``p`` (counted from the first pair of the packet) is
+loaded at the end of step ``5p + k + 3`` and the next pair overwrites it at
+the end of step ``5p + k + 8``. Aligned word 1 reads slot 3 in the first step
+after it is loaded, and aligned word 2 reads slot 0 (B0) in the last step
+before it is overwritten, so the reads of one pair must follow those of the
+previous pair without a gap, and the pipeline stalls only as a whole.
+
+With ``stream_ready`` high, every packet delivers one beat a cycle from its
+first beat to its last. After the last beat of a packet is taken in cycle
+``c``, the next packet starts as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Second packet of the line
+     - First packet of the next line, bank already full
+   * - ``c + 1``
+     - packet setup
+     - entry 511 read from both halves
+   * - ``c + 2``
+     - step 0
+     - the EBR output registers take the header words
+   * - ``c + 3``
+     -
+     - the word registers take the header words
+   * - ``c + 4``
+     -
+     - all ten slots take the word registers
+   * - ``c + 5``
+     -
+     - the header words ({B0, A4}) go into the aligned register
+   * - ``c + 6``
+     -
+     - header fields taken
+   * - ``c + 7``
+     -
+     - packet setup
+   * - ``c + 8``
+     -
+     - step 0
+   * - first beat valid
+     - ``c + 11 + m``
+     - ``c + 17 + m``
+
+A full-width line (``m = 0``) therefore takes 2 x 160 + 11 + 17 = 348 of the
+687 packet cycles of a line slot with ``stream_ready`` high.
+
+The packet side is on its own leaf of ``reset_packet``. From the first
+packet clock edge at which the leaf is high, ``stream_valid`` and
+``stream_header_valid`` are low and the packet side waits in its flushed
+state until the sequencer has stopped and started again.
+
+Hierarchy
+---------
+
+The floorplan places each side next to its bank's pins, so all logic of one
+bank in the SRAM domain sits under one instance. After synthesis of the
+whole design the cell names begin as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Prefix
+     - Contents
+   * - ``store.side_a.``
+     - SRAM A: ``bank`` (bank controller and port), ``halves[g].half``
+       (engine halves with their line-store EBR ``banks[0]`` to
+       ``banks[2]``) and their reset leaves
+   * - ``store.side_b.``
+     - the same for SRAM B
+   * - ``store.regions[g].engine.``
+     - sequencer and packet side of engine ``g``
+   * - ``store.writer.``, ``store.buffers.``, ``store.registers.``
+     - writer, buffer manager and window 3 registers

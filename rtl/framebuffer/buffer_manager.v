@@ -35,7 +35,7 @@ module buffer_manager #(
     reg [2:0]  valid = 3'b000;
     reg        writing = 1'b0;
     reg [1:0]  write_buffer = 2'd0;
-    reg [1:0]  rank [0:2];
+    reg [2:0]  newer [0:2];
     reg [31:0] frame [0:2];
     reg [11:0] height [0:2];
     reg [REGIONS-1:0] readers [0:2];
@@ -49,7 +49,7 @@ module buffer_manager #(
 
     initial
         for (b = 0; b < 3; b = b + 1) begin
-            rank[b] = b[1:0];
+            newer[b] = b == 2 ? 3'b011 : b == 1 ? 3'b001 : 3'b000;
             frame[b] = 32'd0;
             height[b] = 12'd0;
             readers[b] = {REGIONS{1'b0}};
@@ -57,19 +57,18 @@ module buffer_manager #(
         end
 
     // newest complete buffer, registered, and its frame number a cycle later
-    reg       found_newest;
-    reg [1:0] newest;
-    integer   bn;
+    // The order of the buffers is kept as a matrix, newer[b][c] when buffer b
+    // was completed after buffer c, so each choice is a single compare deep.
+    wire       found_newest = valid != 3'b000;
+    wire [2:0] newest_one;
+    wire [1:0] newest = {newest_one[2], newest_one[1]};
 
-    always @* begin
-        found_newest = 1'b0;
-        newest = 2'd0;
-        for (bn = 0; bn < 3; bn = bn + 1)
-            if (valid[bn] && (!found_newest || rank[bn] > rank[newest])) begin
-                found_newest = 1'b1;
-                newest = bn[1:0];
-            end
-    end
+    genvar bo;
+    generate
+        for (bo = 0; bo < 3; bo = bo + 1) begin : order
+            assign newest_one[bo] = valid[bo] && (valid & ~newer[bo] & ~(3'b001 << bo)) == 3'b000;
+        end
+    endgenerate
 
     reg [1:0] newest_buffer = 2'd0;
 
@@ -115,31 +114,22 @@ module buffer_manager #(
         claim_grant <= reset ? {REGIONS{1'b0}} : claim_now;
     end
 
-    // the writer takes an empty buffer first, then the oldest complete one
-    reg       found_choice;
-    reg       choice_empty;
-    reg [1:0] choice;
-    integer   bc;
-    integer   bf;
+    // the writer takes the lowest empty buffer first, then the oldest complete one
+    wire [2:0] empty_free = free_buffers & ~valid;
+    wire [2:0] complete_free = free_buffers & valid;
+    wire [2:0] empty_one = empty_free & ~{empty_free[1] | empty_free[0], empty_free[0], 1'b0};
+    wire [2:0] oldest_one;
+    wire       found_choice = free_buffers != 3'b000;
+    wire [2:0] choice_one = empty_free != 3'b000 ? empty_one : oldest_one;
+    wire [1:0] choice = {choice_one[2], choice_one[1]};
+    wire       unused_first_buffer = newest_one[0] | choice_one[0];
+    integer    bf;
 
-    always @* begin
-        found_choice = 1'b0;
-        choice_empty = 1'b0;
-        choice = 2'd0;
-        for (bc = 0; bc < 3; bc = bc + 1)
-            if (free_buffers[bc]) begin
-                if (!valid[bc]) begin
-                    if (!choice_empty) begin
-                        found_choice = 1'b1;
-                        choice_empty = 1'b1;
-                        choice = bc[1:0];
-                    end
-                end else if (!choice_empty && (!found_choice || rank[bc] < rank[choice])) begin
-                    found_choice = 1'b1;
-                    choice = bc[1:0];
-                end
-            end
-    end
+    generate
+        for (bo = 0; bo < 3; bo = bo + 1) begin : age
+            assign oldest_one[bo] = complete_free[bo] && (complete_free & newer[bo]) == 3'b000;
+        end
+    endgenerate
 
     // Readers can only leave a buffer while claims are closed, so the free
     // set registered in the first cycle stays safe for the choice.
@@ -163,16 +153,8 @@ module buffer_manager #(
     wire refused = decided_start & ~decided_found;
 
     // buffer state
-    // The rank compare is registered, because the ranks and the buffer
-    // being written stay unchanged from the frame start to its end.
-    reg [2:0] newer_than_written = 3'b000;
     integer bs;
     integer rs;
-    integer bw;
-
-    always @(posedge clock)
-        for (bw = 0; bw < 3; bw = bw + 1)
-            newer_than_written[bw] <= rank[bw] > rank[write_buffer];
 
     always @(posedge clock) begin
         start_done <= decided_start;
@@ -186,9 +168,8 @@ module buffer_manager #(
             frames_written <= 32'd0;
             frames_dropped <= 32'd0;
             for (bs = 0; bs < 3; bs = bs + 1) begin
-                rank[bs] <= bs[1:0];
+                newer[bs] <= bs == 2 ? 3'b011 : bs == 1 ? 3'b001 : 3'b000;
                 readers[bs] <= {REGIONS{1'b0}};
-                read_by[bs] <= {REGIONS{1'b0}};
             end
         end else begin
             if (cut)
@@ -203,14 +184,12 @@ module buffer_manager #(
                     write_buffer <= decided_buffer;
                     valid[decided_buffer] <= 1'b0;
                     frame[decided_buffer] <= frame_count;
-                    read_by[decided_buffer] <= {REGIONS{1'b0}};
                 end
             end
 
             for (rs = 0; rs < REGIONS; rs = rs + 1) begin
                 if (claim_now[rs]) begin
                     readers[newest_buffer][rs] <= 1'b1;
-                    read_by[newest_buffer][rs] <= 1'b1;
                 end else if (release_buffer[rs]) begin
                     for (bs = 0; bs < 3; bs = bs + 1)
                         readers[bs][rs] <= 1'b0;
@@ -223,12 +202,32 @@ module buffer_manager #(
                 height[write_buffer] <= writer_height;
                 frames_written <= frames_written + 32'd1;
                 for (bs = 0; bs < 3; bs = bs + 1)
-                    if (newer_than_written[bs])
-                        rank[bs] <= rank[bs] - 2'd1;
-                rank[write_buffer] <= 2'd2;
+                    newer[bs] <= write_buffer == bs[1:0] ? ~(3'b001 << bs) : newer[bs] & ~(3'b001 << write_buffer);
             end
         end
     end
+
+    // regions that claimed each buffer's frame
+    // Only the skip events read these, so they follow the grants and the
+    // writer's choice a cycle late from one-hot registers. No grant comes
+    // while a writer decision is open.
+    reg [2:0]         clear_read_by = 3'b000;
+    reg [REGIONS-1:0] granted_on [0:2];
+    integer           bg;
+
+    initial
+        for (bg = 0; bg < 3; bg = bg + 1)
+            granted_on[bg] = {REGIONS{1'b0}};
+
+    always @(posedge clock)
+        for (bg = 0; bg < 3; bg = bg + 1) begin
+            clear_read_by[bg] <= choice_start & found_choice & choice == bg[1:0] & ~reset;
+            granted_on[bg] <= claim_now & {REGIONS{newest_buffer == bg[1:0] && !reset}};
+            if (reset)
+                read_by[bg] <= {REGIONS{1'b0}};
+            else
+                read_by[bg] <= (clear_read_by[bg] ? {REGIONS{1'b0}} : read_by[bg]) | granted_on[bg];
+        end
 
     // events
     // Two drops can come in one cycle (a cut frame and a refused start), and
@@ -249,17 +248,23 @@ module buffer_manager #(
     reg               event_slot = 1'b1;
     reg [REGIONS-1:0] skip_pending = {REGIONS{1'b0}};
     reg [REGIONS-1:0] skip_new = {REGIONS{1'b0}};
+    reg [REGIONS-1:0] skip_candidates = {REGIONS{1'b0}};
+    reg               skip_take = 1'b0;
     reg [REGIONS-1:0] skip_sent = {REGIONS{1'b0}};
     reg [REGIONS-1:0] enabled_copy = {REGIONS{1'b0}};
     reg [2:0]         skip_choice;
+    reg [REGIONS-1:0] skip_lowest;
     integer           j;
     integer           e;
 
+    // the lowest pending region, as a number and one-hot
     always @* begin
         skip_choice = 3'd0;
         for (j = REGIONS - 1; j >= 0; j = j - 1)
             if (skip_pending[j])
                 skip_choice = j[2:0];
+        for (j = 0; j < REGIONS; j = j + 1)
+            skip_lowest[j] = skip_pending[j] & ~|(skip_pending & ~({REGIONS{1'b1}} << j));
     end
 
     wire        send_drop = event_slot & (drop_count != 3'd0);
@@ -288,6 +293,7 @@ module buffer_manager #(
             refused_waiting <= 1'b0;
             skip_pending <= {REGIONS{1'b0}};
             skip_new <= {REGIONS{1'b0}};
+            skip_take <= 1'b0;
             skip_sent <= {REGIONS{1'b0}};
             event_gap <= 4'd0;
             event_slot <= 1'b1;
@@ -321,9 +327,11 @@ module buffer_manager #(
 
             // A skip leaves the pending set a cycle after it is sent, which
             // the event gap covers. The regions that lose a buffer are found
-            // in the cycle it is taken and join the set in the next.
-            skip_sent <= send_skip ? {{(REGIONS-1){1'b0}}, 1'b1} << skip_choice : {REGIONS{1'b0}};
-            skip_new <= taken && valid[decided_buffer] ? enabled_copy & ~read_by[decided_buffer] : {REGIONS{1'b0}};
+            // in the cycle it is taken and join the set two cycles later.
+            skip_sent <= send_skip ? skip_lowest : {REGIONS{1'b0}};
+            skip_candidates <= enabled_copy & ~read_by[decided_buffer];
+            skip_take <= taken & valid[decided_buffer];
+            skip_new <= skip_take ? skip_candidates : {REGIONS{1'b0}};
             skip_pending <= (skip_pending & ~skip_sent) | skip_new;
         end
     end

@@ -176,110 +176,54 @@ module frame_store (
         .region_enable(region_enable)
     );
 
-    // bank controllers
-    wire [15:0]  read_request;
-    wire [335:0] read_address;
-    wire [159:0] read_tag;
-    wire [15:0]  read_accept;
-    wire [7:0]   accept_a;
-    wire [7:0]   accept_b;
-    wire [7:0]   request_a;
-    wire [7:0]   request_b;
+    // region engines
+    // Each engine sequences its lines here and drives one half beside each
+    // bank. Every SRAM domain signal between an engine and a half is a
+    // register at both ends.
+    wire [7:0]    half_running;
+    wire [7:0]    command_valid;
+    wire [15:0]   command_bank;
+    wire [335:0]  command_address;
+    wire [111:0]  command_groups;
+    wire [15:0]   command_skip;
+    wire [511:0]  command_header;
+    wire [7:0]    line_done_a;
+    wire [7:0]    line_done_b;
+    wire [7:0]    quiet_a;
+    wire [7:0]    quiet_b;
+    wire [7:0]    store_read_enable;
+    wire [15:0]   store_read_bank;
+    wire [71:0]   store_read_entry;
+    wire [7:0]    store_word_load;
+    wire [39:0]   slot_load;
+    wire [1279:0] slots_a;
+    wire [1279:0] slots_b;
+
     wire [167:0] address_a;
     wire [167:0] address_b;
-    wire [79:0]  tag_a;
-    wire [79:0]  tag_b;
+    wire [55:0]  groups_a;
+    wire [55:0]  groups_b;
+    wire [7:0]   skip_a;
+    wire [7:0]   skip_b;
+    wire [255:0] header_a;
+    wire [255:0] header_b;
 
-    wire [1:0]  return_valid;
-    wire [5:0]  return_region;
-    wire [19:0] return_tag;
-    wire [5:0]  return_word;
-    wire [63:0] return_data;
-
-    genvar r;
-
-    generate
-        for (r = 0; r < 8; r = r + 1) begin : split
-            assign request_a[r] = read_request[2*r];
-            assign request_b[r] = read_request[2*r+1];
-            assign address_a[r*21 +: 21] = read_address[r*42 +: 21];
-            assign address_b[r*21 +: 21] = read_address[r*42+21 +: 21];
-            assign tag_a[r*10 +: 10] = read_tag[r*20 +: 10];
-            assign tag_b[r*10 +: 10] = read_tag[r*20+10 +: 10];
-        end
-    endgenerate
-
-    wire reset_sram_bank_a;
-    reset_leaf leaf_reset_sram_bank_a (.clock(clock_sram), .reset_in(reset_sram), .reset_out(reset_sram_bank_a));
-
-    sram_bank #(.EXTRA_STAGE(0), .REGIONS(8)) bank_a (
-        .clock(clock_sram),
-        .clock_device(clock_sram_capture),
-        .reset(reset_sram_bank_a),
-        .write_valid(write_valid[0]),
-        .write_address(write_address[20:0]),
-        .write_data(write_data[159:0]),
-        .write_accept(write_accept[0]),
-        .read_request(request_a),
-        .read_address(address_a),
-        .read_tag(tag_a),
-        .read_accept(accept_a),
-        .return_valid(return_valid[0]),
-        .return_region(return_region[2:0]),
-        .return_tag(return_tag[9:0]),
-        .return_word(return_word[2:0]),
-        .return_data(return_data[31:0]),
-        .sram_clock(sram_a_clock),
-        .sram_address(sram_a_address),
-        .sram_ce_n(sram_a_ce_n),
-        .sram_we_n(sram_a_we_n),
-        .sram_dq_out(sram_a_dq_out),
-        .sram_dq_oe(sram_a_dq_oe),
-        .sram_dq_in(sram_a_dq_in)
-    );
-
-    // address bits [20:13] of SRAM B are in a far bank, so the whole port
-    // gets one more register stage
-    wire reset_sram_bank_b;
-    reset_leaf leaf_reset_sram_bank_b (.clock(clock_sram), .reset_in(reset_sram), .reset_out(reset_sram_bank_b));
-
-    sram_bank #(.EXTRA_STAGE(1), .REGIONS(8)) bank_b (
-        .clock(clock_sram),
-        .clock_device(clock_sram_capture),
-        .reset(reset_sram_bank_b),
-        .write_valid(write_valid[1]),
-        .write_address(write_address[41:21]),
-        .write_data(write_data[319:160]),
-        .write_accept(write_accept[1]),
-        .read_request(request_b),
-        .read_address(address_b),
-        .read_tag(tag_b),
-        .read_accept(accept_b),
-        .return_valid(return_valid[1]),
-        .return_region(return_region[5:3]),
-        .return_tag(return_tag[19:10]),
-        .return_word(return_word[5:3]),
-        .return_data(return_data[63:32]),
-        .sram_clock(sram_b_clock),
-        .sram_address(sram_b_address),
-        .sram_ce_n(sram_b_ce_n),
-        .sram_we_n(sram_b_we_n),
-        .sram_dq_out(sram_b_dq_out),
-        .sram_dq_oe(sram_b_dq_oe),
-        .sram_dq_in(sram_b_dq_in)
-    );
-
-    // region engines
     genvar g;
     generate
         for (g = 0; g < 8; g = g + 1) begin : regions
-            assign read_accept[2*g] = accept_a[g];
-            assign read_accept[2*g+1] = accept_b[g];
+            assign address_a[g*21 +: 21] = command_address[g*42 +: 21];
+            assign address_b[g*21 +: 21] = command_address[g*42+21 +: 21];
+            assign groups_a[g*7 +: 7] = command_groups[g*14 +: 7];
+            assign groups_b[g*7 +: 7] = command_groups[g*14+7 +: 7];
+            assign skip_a[g] = command_skip[2*g];
+            assign skip_b[g] = command_skip[2*g+1];
+            assign header_a[g*32 +: 32] = command_header[g*64 +: 32];
+            assign header_b[g*32 +: 32] = command_header[g*64+32 +: 32];
 
             wire reset_sram_engine;
             reset_leaf leaf_reset_sram_engine (.clock(clock_sram), .reset_in(reset_sram), .reset_out(reset_sram_engine));
 
-            region_engine #(.INDEX(g)) engine (
+            region_engine engine (
                 .clock_sram(clock_sram),
                 .reset_sram(reset_sram_engine),
                 .enable(region_enable[g]),
@@ -295,17 +239,24 @@ module frame_store (
                 .grant_frame(grant_frame),
                 .grant_height(grant_height),
                 .release_buffer(release_buffer[g]),
-                .read_request(read_request[2*g +: 2]),
-                .read_address(read_address[g*42 +: 42]),
-                .read_tag(read_tag[g*20 +: 20]),
-                .read_accept(read_accept[2*g +: 2]),
-                .return_valid(return_valid),
-                .return_region(return_region),
-                .return_tag(return_tag),
-                .return_word(return_word),
-                .return_data(return_data),
+                .half_running(half_running[g]),
+                .command_valid(command_valid[g]),
+                .command_bank(command_bank[g*2 +: 2]),
+                .command_address(command_address[g*42 +: 42]),
+                .command_groups(command_groups[g*14 +: 14]),
+                .command_skip(command_skip[g*2 +: 2]),
+                .command_header(command_header[g*64 +: 64]),
+                .line_done({line_done_b[g], line_done_a[g]}),
+                .quiet({quiet_b[g], quiet_a[g]}),
                 .clock_packet(clock_packet),
                 .reset_packet(reset_packet),
+                .store_read_enable(store_read_enable[g]),
+                .store_read_bank(store_read_bank[g*2 +: 2]),
+                .store_read_entry(store_read_entry[g*9 +: 9]),
+                .store_word_load(store_word_load[g]),
+                .slot_load(slot_load[g*5 +: 5]),
+                .slots_a(slots_a[g*160 +: 160]),
+                .slots_b(slots_b[g*160 +: 160]),
                 .stream_header_valid(stream_header_valid[g]),
                 .stream_frame(stream_frame[g*32 +: 32]),
                 .stream_line(stream_line[g*12 +: 12]),
@@ -320,5 +271,75 @@ module frame_store (
             );
         end
     endgenerate
+
+    // bank sides
+    // Everything of one bank in the SRAM domain sits in its own side: the bank
+    // controller, the engine halves with their line stores, and their reset
+    // leaves.
+    frame_store_side #(.BANK(0)) side_a (
+        .clock_sram(clock_sram),
+        .clock_sram_capture(clock_sram_capture),
+        .reset_sram(reset_sram),
+        .write_valid(write_valid[0]),
+        .write_address(write_address[20:0]),
+        .write_data(write_data[159:0]),
+        .write_accept(write_accept[0]),
+        .half_running(half_running),
+        .command_valid(command_valid),
+        .command_bank(command_bank),
+        .command_address(address_a),
+        .command_groups(groups_a),
+        .command_skip(skip_a),
+        .command_header(header_a),
+        .line_done(line_done_a),
+        .quiet(quiet_a),
+        .clock_packet(clock_packet),
+        .store_read_enable(store_read_enable),
+        .store_read_bank(store_read_bank),
+        .store_read_entry(store_read_entry),
+        .store_word_load(store_word_load),
+        .slot_load(slot_load),
+        .slots(slots_a),
+        .sram_clock(sram_a_clock),
+        .sram_address(sram_a_address),
+        .sram_ce_n(sram_a_ce_n),
+        .sram_we_n(sram_a_we_n),
+        .sram_dq_out(sram_a_dq_out),
+        .sram_dq_oe(sram_a_dq_oe),
+        .sram_dq_in(sram_a_dq_in)
+    );
+
+    frame_store_side #(.BANK(1)) side_b (
+        .clock_sram(clock_sram),
+        .clock_sram_capture(clock_sram_capture),
+        .reset_sram(reset_sram),
+        .write_valid(write_valid[1]),
+        .write_address(write_address[41:21]),
+        .write_data(write_data[319:160]),
+        .write_accept(write_accept[1]),
+        .half_running(half_running),
+        .command_valid(command_valid),
+        .command_bank(command_bank),
+        .command_address(address_b),
+        .command_groups(groups_b),
+        .command_skip(skip_b),
+        .command_header(header_b),
+        .line_done(line_done_b),
+        .quiet(quiet_b),
+        .clock_packet(clock_packet),
+        .store_read_enable(store_read_enable),
+        .store_read_bank(store_read_bank),
+        .store_read_entry(store_read_entry),
+        .store_word_load(store_word_load),
+        .slot_load(slot_load),
+        .slots(slots_b),
+        .sram_clock(sram_b_clock),
+        .sram_address(sram_b_address),
+        .sram_ce_n(sram_b_ce_n),
+        .sram_we_n(sram_b_we_n),
+        .sram_dq_out(sram_b_dq_out),
+        .sram_dq_oe(sram_b_dq_oe),
+        .sram_dq_in(sram_b_dq_in)
+    );
 
 endmodule

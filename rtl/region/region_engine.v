@@ -1,6 +1,4 @@
-module region_engine #(
-    parameter INDEX = 0
-) (
+module region_engine (
     input  wire         clock_sram,
     input  wire         reset_sram,
 
@@ -19,19 +17,26 @@ module region_engine #(
     input  wire [11:0]  grant_height,
     output reg          release_buffer = 1'b0,
 
-    output wire [1:0]   read_request,
-    output wire [41:0]  read_address,
-    output wire [19:0]  read_tag,
-    input  wire [1:0]   read_accept,
-
-    input  wire [1:0]   return_valid,
-    input  wire [5:0]   return_region,
-    input  wire [19:0]  return_tag,
-    input  wire [5:0]   return_word,
-    input  wire [63:0]  return_data,
+    output reg          half_running = 1'b0,
+    output reg          command_valid = 1'b0,
+    output reg  [1:0]   command_bank = 2'd0,
+    output reg  [41:0]  command_address = 42'd0,
+    output reg  [13:0]  command_groups = 14'd0,
+    output reg  [1:0]   command_skip = 2'd0,
+    output reg  [63:0]  command_header = 64'd0,
+    input  wire [1:0]   line_done,
+    input  wire [1:0]   quiet,
 
     input  wire         clock_packet,
     input  wire         reset_packet,
+
+    output wire         store_read_enable,
+    output reg  [1:0]   store_read_bank = 2'd0,
+    output reg  [8:0]   store_read_entry = 9'd0,
+    output wire         store_word_load,
+    output wire [4:0]   slot_load,
+    input  wire [159:0] slots_a,
+    input  wire [159:0] slots_b,
 
     output reg          stream_header_valid = 1'b0,
     output reg  [31:0]  stream_frame = 32'd0,
@@ -46,6 +51,9 @@ module region_engine #(
     output reg  [2:0]   stream_last_bytes = 3'd0
 );
 
+    wire reset_drain;
+    reset_leaf leaf_reset_packet (.clock(clock_packet), .reset_in(reset_packet), .reset_out(reset_drain));
+
     // line store crossing
     wire packet_in_reset;
     wire drain_flushed_sync;
@@ -58,17 +66,17 @@ module region_engine #(
     wire bank_filled_packet;
     wire bank_emptied_crossed;
 
-    sync_bit #(.RESET_VALUE(1'b1)) sync_packet_reset (.clock(clock_sram), .in(reset_packet), .out(packet_in_reset));
+    sync_bit #(.RESET_VALUE(1'b1)) sync_packet_reset (.clock(clock_sram), .in(reset_drain), .out(packet_in_reset));
     sync_bit sync_drain_flushed (.clock(clock_sram), .in(drain_flushed), .out(drain_flushed_sync));
     sync_bit sync_fetch_running (.clock(clock_packet), .in(fetch_running), .out(fetch_running_sync));
 
     pulse_crossing fill_crossing (
         .clock_in(clock_sram), .reset_in(reset_sram), .pulse_in(bank_announced),
-        .clock_out(clock_packet), .reset_out(reset_packet), .pulse_out(bank_filled_packet)
+        .clock_out(clock_packet), .reset_out(reset_drain), .pulse_out(bank_filled_packet)
     );
 
     pulse_crossing empty_crossing (
-        .clock_in(clock_packet), .reset_in(reset_packet), .pulse_in(bank_emptied),
+        .clock_in(clock_packet), .reset_in(reset_drain), .pulse_in(bank_emptied),
         .clock_out(clock_sram), .reset_out(reset_sram), .pulse_out(bank_emptied_crossed)
     );
 
@@ -78,9 +86,21 @@ module region_engine #(
     always @(posedge clock_sram)
         bank_emptied_sram <= bank_emptied_crossed;
 
+    // halves, registered on arrival
+    reg [1:0] done_seen = 2'b00;
+    reg [1:0] quiet_seen = 2'b00;
+    reg [1:0] done_flags = 2'b00;
+
+    always @(posedge clock_sram) begin
+        done_seen <= line_done;
+        quiet_seen <= quiet;
+        half_running <= fetch_running;
+    end
+
     // The fetch side starts only after the drain side has reported flushed
-    // for 16 cycles, so a bank-empty pulse still in flight cannot return a
-    // bank twice.
+    // and both halves have had no word in flight for 16 cycles, so neither a
+    // bank-empty pulse nor a late word of an abandoned line can reach the
+    // next line.
     reg [3:0] settle_count = 4'd0;
 
     always @(posedge clock_sram)
@@ -88,7 +108,7 @@ module region_engine #(
             fetch_running <= 1'b0;
             settle_count <= 4'd0;
         end else if (!fetch_running) begin
-            if (!drain_flushed_sync)
+            if (!drain_flushed_sync || quiet_seen != 2'b11)
                 settle_count <= 4'd0;
             else if (settle_count == 4'd15)
                 fetch_running <= 1'b1;
@@ -96,18 +116,17 @@ module region_engine #(
                 settle_count <= settle_count + 4'd1;
         end
 
-    // fetch side
+    // line sequencing
     // The state is one-hot so that every decision reads one state bit. The
-    // fetch stops on fetch_running alone, which falls the cycle after an SRAM
-    // reset, so reset_sram reaches only the few registers that a packet reset
-    // keeps.
+    // sequence stops on fetch_running alone, which falls the cycle after an
+    // SRAM reset.
     localparam IDLE = 0;
     localparam START = 1;
     localparam SIZE = 2;
     localparam ALIGN = 3;
     localparam WAIT_BANK = 4;
     localparam FETCH = 5;
-    localparam HEADER = 6;
+    localparam FILLED = 6;
 
     reg [6:0]  state = 7'd1;
     reg        read_any = 1'b0;
@@ -127,39 +146,16 @@ module region_engine #(
     reg        region_below = 1'b0;
     reg [8:0]  width_field = 9'd0;
     reg [7:0]  group_count = 8'd0;
-    reg [11:0] final_line = 12'd0;
-    reg        line_is_last = 1'b0;
-    reg        header_write = 1'b0;
-
-    reg [11:0] lines = 12'd0;
-    reg [11:0] line = 12'd0;
-    reg [20:0] line_base = 21'd0;
     reg [6:0]  first_group = 7'd0;
     reg [6:0]  last_group = 7'd0;
-    reg [9:0]  words_left = 10'd0;
-    reg        words_done = 1'b0;
-    reg        several_groups = 1'b0;
+    reg [11:0] lines = 12'd0;
+    reg [11:0] lines_after = 12'd0;
+    reg        line_is_last = 1'b0;
+
+    reg [11:0] line = 12'd0;
+    reg [20:0] line_base = 21'd0;
     reg [1:0]  free_banks = 2'd3;
     reg [1:0]  fill_bank = 2'd0;
-
-    reg [6:0]  groups_left [0:1];
-    reg [20:0] group_address [0:1];
-    reg [9:0]  group_tag [0:1];
-    reg [4:0]  outstanding [0:1];
-    reg [1:0]  more_groups = 2'b00;
-    reg [1:0]  room = 2'b00;
-
-    // known at configuration, so the bank never registers an unknown address
-    initial begin
-        groups_left[0] = 7'd0;
-        groups_left[1] = 7'd0;
-        group_address[0] = 21'd0;
-        group_address[1] = 21'd0;
-        group_tag[0] = 10'd0;
-        group_tag[1] = 10'd0;
-        outstanding[0] = 5'd0;
-        outstanding[1] = 5'd0;
-    end
 
     // claim decision
     // The newest buffer can be older than the last frame read, after the
@@ -200,168 +196,20 @@ module region_engine #(
     wire [4:0]  unused_column_bits = {last_column[11], last_column[3:0]};
     wire [20:0] line_step = state[ALIGN] ? {12'd0, first_offset} : 21'd320;
 
-    // group burst issue, even groups to bank A and odd groups to bank B
-    genvar side;
-    generate
-        for (side = 0; side < 2; side = side + 1) begin : issue
-            assign read_request[side] = state[FETCH] && more_groups[side] && room[side];
-            assign read_address[side*21 +: 21] = group_address[side];
-            assign read_tag[side*10 +: 10] = group_tag[side];
-        end
-    endgenerate
+    // The half whose bank holds the first group takes the extra group of an
+    // odd count. A pair starts on an even group, so the half of SRAM A skips
+    // the first pair of a line that starts on an odd group.
+    wire [6:0]  groups_more = group_count[7:1] + {6'd0, group_count[0]};
 
-    // returns wait in one small queue per bank
-    // The return buses reach all eight engines, so each engine registers its
-    // own words first, and a word seen outside FETCH is dropped. A word of a
-    // burst accepted before a packet reset can arrive up to about 25 cycles
-    // later, while the fetch needs more than 30 to come back to FETCH, so
-    // such a word always meets an idle queue.
-    reg  [1:0]  return_mine = 2'b00;
-    reg  [41:0] return_entry [0:1];
-    wire [1:0]  queue_empty;
-    wire [1:0]  queue_empty_next;
-    wire [41:0] queue_head [0:1];
-    wire [1:0]  queue_pop;
-
-    generate
-        for (side = 0; side < 2; side = side + 1) begin : returns
-            always @(posedge clock_sram) begin
-                return_mine[side] <= return_valid[side] && return_region[side*3 +: 3] == INDEX[2:0] && state[FETCH];
-                return_entry[side] <= {return_tag[side*10 +: 10] + {7'd0, return_word[side*3 +: 3]}, return_data[side*32 +: 32]};
-            end
-
-            return_fifo #(.WIDTH(42)) queue (
-                .clock(clock_sram),
-                .reset(~state[FETCH]),
-                .push(return_mine[side]),
-                .push_data(return_entry[side]),
-                .pop(queue_pop[side]),
-                .head(queue_head[side]),
-                .empty(queue_empty[side]),
-                .empty_next(queue_empty_next[side])
-            );
-        end
-    endgenerate
-
-    // The queues sit beside their banks, far apart. The queue to read is
-    // chosen a cycle ahead from the flags each queue will have, so a pop
-    // never waits on the other queue's flag, and the two alternate while
-    // both hold words.
-    reg  choose_b = 1'b0;
-    reg  last_from_a = 1'b0;
-    wire pop_a = ~queue_empty[0] & ~choose_b;
-    wire last_from_a_next = pop_a | (last_from_a & ~choose_b);
-
-    always @(posedge clock_sram) begin
-        last_from_a <= last_from_a_next;
-        choose_b <= state[FETCH] & ~queue_empty_next[1] & (queue_empty_next[0] | last_from_a_next);
-    end
-
-`ifndef SYNTHESIS
     always @(posedge clock_sram)
-        if (state[FETCH] && choose_b && queue_empty[1]) begin
-            $display("FAIL region engine %0d chose an empty return queue", INDEX);
-            $finish;
-        end
-`endif
-
-    assign queue_pop[0] = pop_a;
-    assign queue_pop[1] = choose_b;
-    wire [41:0] store_entry = choose_b ? queue_head[1] : queue_head[0];
-    wire        store_word = |queue_pop;
-
-    // credit
-    // Words in flight or queued are kept to 16, the depth of a return queue.
-    // A request falls only after its accept or when the fetch leaves FETCH,
-    // and the fetch returns to FETCH long after a late accept could arrive,
-    // so an accept in FETCH is used alone. A pop frees its credit a cycle
-    // late, which keeps the queue logic off the count and only overstates
-    // the words in flight.
-    // The accept is registered here to keep the route from the bank off the
-    // counters. The request then moves in the second cycle after the accept,
-    // and the bank masks this engine out of its choice until it has seen the
-    // moved request.
-    wire [4:0] outstanding_next [0:1];
-    wire [1:0] room_next;
-    reg  [1:0] accepted = 2'b00;
-    reg  [1:0] popped = 2'b00;
-
-    always @(posedge clock_sram) begin
-        accepted <= read_accept;
-        popped <= queue_pop;
-    end
-
-    generate
-        for (side = 0; side < 2; side = side + 1) begin : credit
-            wire [4:0] count = outstanding[side];
-            assign outstanding_next[side] = accepted[side] ? (popped[side] ? count + 5'd4 : count + 5'd5)
-                                                           : (popped[side] ? count - 5'd1 : count);
-            assign room_next[side] = accepted[side] ? (popped[side] ? count <= 5'd7 : count <= 5'd6)
-                                                    : (popped[side] ? count <= 5'd12 : count <= 5'd11);
-
-            always @(posedge clock_sram)
-                if (!state[FETCH]) begin
-                    outstanding[side] <= 5'd0;
-                    room[side] <= 1'b1;
-                end else begin
-                    outstanding[side] <= outstanding_next[side];
-                    room[side] <= room_next[side];
-                end
-        end
-    endgenerate
-
-    // line store writes, one cycle after the queue pop
-    reg         stored = 1'b0;
-    reg [41:0]  stored_entry = 42'd0;
-    reg [1:0]   stored_bank = 2'd0;
-
-    always @(posedge clock_sram) begin
-        stored <= store_word & fetch_running;
-        stored_entry <= store_entry;
-        stored_bank <= fill_bank;
-    end
-
-    wire [8:0]  store_address = header_write ? 9'd511 : stored_entry[41:33];
-    wire [31:0] header_even = frame;
-    wire [31:0] header_odd = {8'd0, line_is_last, region_x[3:2], width_field, line};
-    wire [31:0] store_even = header_write ? header_even : stored_entry[31:0];
-    wire [31:0] store_odd = header_write ? header_odd : stored_entry[31:0];
-    wire        store_even_enable = header_write | (stored & ~stored_entry[32]);
-    wire        store_odd_enable = header_write | (stored & stored_entry[32]);
-    wire [1:0]  store_bank = header_write ? fill_bank : stored_bank;
-
-    // The write port is registered once more so that it can sit next to the
-    // block RAM. The fill toggle is delayed by the same cycle, so the header
-    // is written one cycle before the toggle moves, as it was before.
-    reg [8:0]  ram_address = 9'd0;
-    reg [31:0] ram_even = 32'd0;
-    reg [31:0] ram_odd = 32'd0;
-    reg [2:0]  ram_even_enable = 3'd0;
-    reg [2:0]  ram_odd_enable = 3'd0;
-    integer    b;
-
-    always @(posedge clock_sram) begin
-        ram_address <= store_address;
-        ram_even <= store_even;
-        ram_odd <= store_odd;
-        for (b = 0; b < 3; b = b + 1) begin
-            ram_even_enable[b] <= store_even_enable && store_bank == b[1:0];
-            ram_odd_enable[b] <= store_odd_enable && store_bank == b[1:0];
-        end
-    end
-
-    integer k;
-
-    always @(posedge clock_sram) begin
-        line_is_last <= line == final_line;
         bank_announced <= bank_filled;
-    end
 
     always @(posedge clock_sram) begin
         release_buffer <= 1'b0;
         bank_filled <= 1'b0;
-        header_write <= 1'b0;
         claim_request <= 1'b0;
+        command_valid <= 1'b0;
+        done_flags <= done_flags | done_seen;
 
         if (!fetch_running) begin
             if (!state[IDLE] || claim_grant)
@@ -370,7 +218,7 @@ module region_engine #(
             free_banks <= 2'd3;
             fill_bank <= 2'd0;
         end else begin
-            if (bank_emptied_sram && !header_write)
+            if (bank_emptied_sram && !state[FILLED])
                 free_banks <= free_banks + 2'd1;
 
             if (state[IDLE]) begin
@@ -415,57 +263,35 @@ module region_engine #(
 
             if (state[ALIGN]) begin
                 group_count <= {1'b0, last_group} - {1'b0, first_group} + 8'd1;
-                several_groups <= last_group != first_group;
-                final_line <= lines - 12'd1;
+                lines_after <= lines - 12'd1;
+                line_is_last <= lines == 12'd1;
                 state <= 7'd1 << WAIT_BANK;
             end
 
-            if (state[ALIGN] || state[HEADER])
+            if (state[ALIGN] || state[FILLED])
                 line_base <= line_base + line_step;
 
-            if (state[WAIT_BANK]) begin
-                words_left <= {group_count, 2'd0} + {2'd0, group_count};
-                words_done <= 1'b0;
-                for (k = 0; k < 2; k = k + 1) begin
-                    if (first_group[0] == k[0]) begin
-                        groups_left[k] <= group_count[7:1] + {6'd0, group_count[0]};
-                        more_groups[k] <= 1'b1;
-                        group_tag[k] <= 10'd0;
-                        group_address[k] <= line_base;
-                    end else begin
-                        groups_left[k] <= group_count[7:1];
-                        more_groups[k] <= several_groups;
-                        group_tag[k] <= 10'd5;
-                        group_address[k] <= line_base + (k == 1 ? 21'd0 : 21'd5);
-                    end
-                end
-                if (free_banks != 2'd0 || bank_emptied_sram)
-                    state <= 7'd1 << FETCH;
+            if (state[WAIT_BANK] && (free_banks != 2'd0 || bank_emptied_sram)) begin
+                command_valid <= 1'b1;
+                command_bank <= fill_bank;
+                command_address <= {line_base, line_base + (first_group[0] ? 21'd5 : 21'd0)};
+                command_groups <= first_group[0] ? {groups_more, group_count[7:1]} : {group_count[7:1], groups_more};
+                command_skip <= {1'b0, first_group[0]};
+                command_header <= {7'd0, line_is_last, region_x[4:2], width_field, line, frame};
+                done_flags <= 2'b00;
+                state <= 7'd1 << FETCH;
             end
 
-            if (state[FETCH]) begin
-                for (k = 0; k < 2; k = k + 1)
-                    if (accepted[k]) begin
-                        groups_left[k] <= groups_left[k] - 7'd1;
-                        more_groups[k] <= groups_left[k] != 7'd1;
-                        group_address[k] <= group_address[k] + 21'd5;
-                        group_tag[k] <= group_tag[k] + 10'd10;
-                    end
-                if (store_word) begin
-                    words_left <= words_left - 10'd1;
-                    words_done <= words_left == 10'd1;
-                end
-                if (words_done) begin
-                    header_write <= 1'b1;
-                    state <= 7'd1 << HEADER;
-                end
-            end
+            if (state[FETCH] && done_flags == 2'b11)
+                state <= 7'd1 << FILLED;
 
-            if (state[HEADER]) begin
+            if (state[FILLED]) begin
                 bank_filled <= 1'b1;
                 fill_bank <= fill_bank == 2'd2 ? 2'd0 : fill_bank + 2'd1;
                 free_banks <= free_banks - (bank_emptied_sram ? 2'd0 : 2'd1);
                 line <= line + 12'd1;
+                lines_after <= lines_after - 12'd1;
+                line_is_last <= lines_after == 12'd1;
                 if (line_is_last) begin
                     release_buffer <= 1'b1;
                     state <= 7'd1 << IDLE;
@@ -476,85 +302,83 @@ module region_engine #(
         end
     end
 
-    // line store banks, each split into even and odd words
-    wire [31:0] even_read [0:2];
-    wire [31:0] odd_read [0:2];
-    reg  [1:0]  read_bank = 2'd0;
-    reg  [8:0]  read_entry = 9'd0;
-    wire        read_enable;
-
-    genvar bank;
-    generate
-        for (bank = 0; bank < 3; bank = bank + 1) begin : banks
-            line_store_ram even_words (
-                .write_clock(clock_sram),
-                .write_enable(ram_even_enable[bank]),
-                .write_address(ram_address),
-                .write_data(ram_even),
-                .read_clock(clock_packet),
-                .read_enable(read_enable),
-                .read_address(read_entry),
-                .read_data(even_read[bank])
-            );
-            line_store_ram odd_words (
-                .write_clock(clock_sram),
-                .write_enable(ram_odd_enable[bank]),
-                .write_address(ram_address),
-                .write_data(ram_odd),
-                .read_clock(clock_packet),
-                .read_enable(read_enable),
-                .read_address(read_entry),
-                .read_data(odd_read[bank])
-            );
-        end
-    endgenerate
-
-    wire [63:0] entry_read = {odd_read[read_bank], even_read[read_bank]};
-    reg  [63:0] entry = 64'd0;
-
     // drain side
-    localparam FLUSHED = 3'd0;
-    localparam READY = 3'd1;
-    localparam LOAD_WAIT = 3'd2;
-    localparam LOAD_HEADER = 3'd3;
-    localparam SETUP = 3'd4;
-    localparam STREAM = 3'd5;
+    // Word k of a group pair is read from both halves in the same cycle into
+    // slot k of the ten-word register. Every stage from the read address to
+    // the stream register moves on advance, so a stall freezes the whole
+    // pipeline and the slot timing below holds in steps of advance.
+    localparam FLUSHED = 4'd0;
+    localparam READY = 4'd1;
+    localparam LOAD_WAIT = 4'd2;
+    localparam LOAD_WORD = 4'd3;
+    localparam LOAD_SLOT = 4'd4;
+    localparam LOAD_ALIGN = 4'd5;
+    localparam LOAD_HEADER = 4'd6;
+    localparam SETUP = 4'd7;
+    localparam STREAM = 4'd8;
 
-    reg [2:0]  drain_state = FLUSHED;
+    reg [3:0]  drain_state = FLUSHED;
     reg        seen_stop = 1'b0;
     reg [1:0]  full_banks = 2'd0;
 
     reg        line_last = 1'b0;
-    reg [1:0]  line_phase = 2'd0;
+    reg [2:0]  line_phase = 3'd0;
     reg [11:0] line_bytes = 12'd0;
 
-    reg [8:0]  reads_left = 9'd0;
-    reg        read_first = 1'b0;
-    reg        fetched = 1'b0;
-    reg        fetched_first = 1'b0;
-    reg        held = 1'b0;
-    reg        held_first = 1'b0;
+    reg [4:0]  slot_phase = 5'b00100;
+    reg [4:0]  pair_phase = 5'b10000;
+    reg [63:0] aligned = 64'd0;
     reg [63:0] previous = 64'd0;
     reg [2:0]  shift = 3'd0;
+    reg [3:0]  lead = 4'd0;
     reg [7:0]  beats_left = 8'd0;
 
     wire advance = ~stream_valid | stream_ready;
     wire beat_taken = stream_valid & stream_ready;
     wire packet_done = beat_taken & stream_last;
     wire second_packet = ~stream_packet_index & (line_bytes > 12'd1280);
+    wire streaming = drain_state == STREAM;
 
-    assign read_enable = (drain_state == READY) || (drain_state == STREAM && advance);
+    assign store_read_enable = (drain_state == READY) || (streaming && advance);
+    assign store_word_load = (drain_state == LOAD_WAIT) || (drain_state == LOAD_WORD) || (streaming && advance);
+    assign slot_load = drain_state == LOAD_SLOT ? 5'b11111 : slot_phase & {5{streaming & advance}};
 
-    // the block RAM output is registered once more before any logic
+    // The 64-bit words of a pair are {A1, A0}, {A3, A2}, {B0, A4}, {B2, B1}
+    // and {B4, B3}. Slot k is loaded four steps after its read. Word 1 takes
+    // slot 3 in the step after it is loaded, and word 2 takes slot 0 in the
+    // step in which the next pair overwrites it, so the reads of one pair
+    // must follow the previous pair's without a gap.
+    wire [31:0] slot_a [0:4];
+    wire [31:0] slot_b [0:4];
+
+    genvar word;
+    generate
+        for (word = 0; word < 5; word = word + 1) begin : split
+            assign slot_a[word] = slots_a[word*32 +: 32];
+            assign slot_b[word] = slots_b[word*32 +: 32];
+        end
+    endgenerate
+
+    wire [31:0] aligned_low = (slot_a[0] & {32{pair_phase[0]}}) | (slot_a[2] & {32{pair_phase[1]}})
+                            | (slot_a[4] & {32{pair_phase[2]}}) | (slot_b[1] & {32{pair_phase[3]}})
+                            | (slot_b[3] & {32{pair_phase[4]}});
+    wire [31:0] aligned_high = (slot_a[1] & {32{pair_phase[0]}}) | (slot_a[3] & {32{pair_phase[1]}})
+                             | (slot_b[0] & {32{pair_phase[2]}}) | (slot_b[2] & {32{pair_phase[3]}})
+                             | (slot_b[4] & {32{pair_phase[4]}});
+
     always @(posedge clock_packet)
-        if (drain_state == LOAD_WAIT || (drain_state == STREAM && advance))
-            entry <= entry_read;
+        if (drain_state == LOAD_ALIGN || (streaming && advance)) begin
+            aligned <= {aligned_high, aligned_low};
+            previous <= aligned;
+        end
 
-    wire [11:0] packet_start = {7'd0, line_phase, 2'd0} + {9'd0, line_phase} + (stream_packet_index ? 12'd1280 : 12'd0);
+    // A line starts 5 x[4:2] bytes into its first pair, because a pair
+    // starts on an even group and x[3:2] counts 4-pixel steps of 5 bytes.
+    wire [5:0]  pair_start = {1'b0, line_phase, 2'd0} + {3'd0, line_phase};
     wire [11:0] packet_bytes = stream_packet_index ? line_bytes - 12'd1280 : second_packet ? 12'd1280 : line_bytes;
-    wire [11:0] line_bytes_from_header = {entry[52:44], 2'd0} + {2'd0, entry[52:44]} + 12'd5;
+    wire [11:0] line_bytes_from_header = {aligned[52:44], 2'd0} + {2'd0, aligned[52:44]} + 12'd5;
 
-    wire [127:0] window = {entry, previous};
+    wire [127:0] window = {aligned, previous};
     wire [63:0]  shifted;
     wire [63:0]  unused_shifted_high;
 
@@ -572,12 +396,12 @@ module region_engine #(
     always @(posedge clock_packet) begin
         bank_emptied <= 1'b0;
 
-        if (reset_packet) begin
+        if (reset_drain) begin
             drain_state <= FLUSHED;
             drain_flushed <= 1'b1;
             seen_stop <= 1'b0;
             full_banks <= 2'd0;
-            read_bank <= 2'd0;
+            store_read_bank <= 2'd0;
             stream_header_valid <= 1'b0;
             stream_valid <= 1'b0;
         end else begin
@@ -589,8 +413,8 @@ module region_engine #(
             case (drain_state)
                 FLUSHED: begin
                     full_banks <= 2'd0;
-                    read_entry <= 9'd511;
-                    read_bank <= 2'd0;
+                    store_read_entry <= 9'd511;
+                    store_read_bank <= 2'd0;
                     drain_flushed <= 1'b1;
                     if (seen_stop && fetch_running_sync) begin
                         drain_state <= READY;
@@ -600,7 +424,8 @@ module region_engine #(
                 end
 
                 READY: begin
-                    read_entry <= 9'd511;
+                    store_read_entry <= 9'd511;
+                    pair_phase <= 5'b00100;
                     if (!fetch_running_sync)
                         drain_state <= FLUSHED;
                     else if (full_banks != 2'd0)
@@ -608,68 +433,71 @@ module region_engine #(
                 end
 
                 LOAD_WAIT:
+                    drain_state <= LOAD_WORD;
+
+                LOAD_WORD:
+                    drain_state <= LOAD_SLOT;
+
+                LOAD_SLOT:
+                    drain_state <= LOAD_ALIGN;
+
+                LOAD_ALIGN:
                     drain_state <= LOAD_HEADER;
 
                 LOAD_HEADER: begin
-                    stream_frame <= entry[31:0];
-                    stream_line <= entry[43:32];
+                    stream_frame <= aligned[31:0];
+                    stream_line <= aligned[43:32];
                     line_bytes <= line_bytes_from_header;
-                    line_phase <= entry[54:53];
-                    line_last <= entry[55];
+                    line_phase <= aligned[55:53];
+                    line_last <= aligned[56];
                     stream_packet_index <= 1'b0;
                     drain_state <= fetch_running_sync ? SETUP : FLUSHED;
                 end
 
+                // The reads start at pair 0 or 32 with word 0. Aligned word n
+                // of the packet is in the register from step n + 7, and a beat
+                // needs the aligned words on both sides of its bytes.
                 SETUP: begin
                     stream_payload_bytes <= packet_bytes[10:0];
                     stream_frame_last <= line_last & ~second_packet;
-                    read_entry <= packet_start[11:3];
-                    shift <= packet_start[2:0];
-                    reads_left <= {1'b0, packet_bytes[10:3]} + (packet_bytes[2:0] != 3'd0 ? 9'd2 : 9'd1);
+                    store_read_entry <= stream_packet_index ? 9'd160 : 9'd0;
+                    slot_phase <= 5'b00100;
+                    pair_phase <= 5'b10000;
+                    shift <= pair_start[2:0];
+                    lead <= 4'd8 + {1'b0, pair_start[5:3]};
                     beats_left <= packet_bytes[10:3] + (packet_bytes[2:0] != 3'd0 ? 8'd1 : 8'd0);
-                    read_first <= 1'b1;
-                    fetched <= 1'b0;
-                    held <= 1'b0;
                     drain_state <= fetch_running_sync ? STREAM : FLUSHED;
                 end
 
                 default: begin
                     if (advance) begin
-                        fetched <= reads_left != 9'd0;
-                        fetched_first <= read_first;
-                        if (reads_left != 9'd0) begin
-                            read_entry <= read_entry + 9'd1;
-                            reads_left <= reads_left - 9'd1;
-                            read_first <= 1'b0;
-                        end
-
-                        held <= fetched;
-                        held_first <= fetched_first;
+                        store_read_entry <= store_read_entry + 9'd1;
+                        slot_phase <= {slot_phase[3:0], slot_phase[4]};
+                        pair_phase <= {pair_phase[3:0], pair_phase[4]};
 
                         stream_valid <= 1'b0;
-                        if (held) begin
-                            previous <= entry;
-                            if (!held_first && beats_left != 8'd0) begin
-                                stream_valid <= 1'b1;
-                                stream_header_valid <= 1'b1;
-                                stream_data <= shifted & byte_mask;
-                                stream_last <= beats_left == 8'd1;
-                                stream_last_bytes <= final_bytes;
-                                beats_left <= beats_left - 8'd1;
-                            end
+                        if (lead != 4'd0) begin
+                            lead <= lead - 4'd1;
+                        end else if (beats_left != 8'd0) begin
+                            stream_valid <= 1'b1;
+                            stream_header_valid <= 1'b1;
+                            stream_data <= shifted & byte_mask;
+                            stream_last <= beats_left == 8'd1;
+                            stream_last_bytes <= final_bytes;
+                            beats_left <= beats_left - 8'd1;
                         end
                     end
 
                     if (packet_done) begin
                         stream_header_valid <= 1'b0;
                         stream_valid <= 1'b0;
-                        read_entry <= 9'd511;
+                        store_read_entry <= 9'd511;
                         if (second_packet && fetch_running_sync) begin
                             stream_packet_index <= 1'b1;
                             drain_state <= SETUP;
                         end else begin
                             bank_emptied <= 1'b1;
-                            read_bank <= read_bank == 2'd2 ? 2'd0 : read_bank + 2'd1;
+                            store_read_bank <= store_read_bank == 2'd2 ? 2'd0 : store_read_bank + 2'd1;
                             full_banks <= full_banks - (bank_filled_packet ? 2'd0 : 2'd1);
                             drain_state <= fetch_running_sync ? READY : FLUSHED;
                         end

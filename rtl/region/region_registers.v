@@ -159,12 +159,18 @@ module region_registers #(
     reg [2:0]  step = 3'd0;
 
     // the edges and the total are registered in CHECK, the decision in TOTAL
+    // The edge sums are registered before their compare. The new geometry
+    // is held from the first multiply step, eight cycles before TOTAL.
+    reg [12:0] x_end = 13'd0;
+    reg [12:0] y_end = 13'd0;
     reg        edges_ok = 1'b0;
     reg [25:0] checked_total = 26'd0;
     wire       write_ok = new_field_ok && (!new_enabled || (edges_ok && checked_total <= AREA_LIMIT));
 
     always @(posedge clock) begin
-        edges_ok <= {1'b0, new_x} + {1'b0, new_width} <= 13'd2048 && {1'b0, new_y} + {1'b0, new_height} <= 13'd2048;
+        x_end <= {1'b0, new_x} + {1'b0, new_width};
+        y_end <= {1'b0, new_y} + {1'b0, new_height};
+        edges_ok <= x_end <= 13'd2048 && y_end <= 13'd2048;
         checked_total <= total_without + (new_enabled ? {2'd0, product} : 26'd0);
     end
 

@@ -705,11 +705,14 @@ module frame_store_tb;
             for (s = 0; s < 2; s = s + 1) begin : bank
                 reg [20:0] accepted_address [0:1];
                 reg [1:0]  accept_seen = 2'b00;
+                wire        read_accept = s == 0 ? dut.side_a.read_accept[g] : dut.side_b.read_accept[g];
+                wire        read_request = s == 0 ? dut.side_a.read_request[g] : dut.side_b.read_request[g];
+                wire [20:0] read_address = s == 0 ? dut.side_a.read_address[g*21 +: 21] : dut.side_b.read_address[g*21 +: 21];
                 always @(posedge clock_sram) begin
-                    accept_seen <= {accept_seen[0], dut.read_accept[2*g+s] & !reset_sram};
-                    accepted_address[0] <= dut.read_address[g*42+s*21 +: 21];
+                    accept_seen <= {accept_seen[0], read_accept & !reset_sram};
+                    accepted_address[0] <= read_address;
                     accepted_address[1] <= accepted_address[0];
-                    if (accept_seen[1] && !reset_sram && dut.read_request[2*g+s] && dut.read_address[g*42+s*21 +: 21] == accepted_address[1])
+                    if (accept_seen[1] && !reset_sram && read_request && read_address == accepted_address[1])
                         fail(g, "request not moved two cycles after its accept");
                 end
             end
@@ -1105,10 +1108,13 @@ module frame_store_tb;
                 send_frame(LINES);
             end
             begin
+                // The reset changes on the falling edge. Set at a rising edge,
+                // it reaches the clocked blocks of that edge in a Verilator
+                // run, but a reset leaf rises only after them.
                 wait (in_packet[0] && packet_line[0] == 2);
-                @(posedge clock_packet);
+                @(negedge clock_packet);
                 reset_packet <= 1'b1;
-                repeat (8) @(posedge clock_packet);
+                repeat (8) @(negedge clock_packet);
                 reset_packet <= 1'b0;
             end
         join

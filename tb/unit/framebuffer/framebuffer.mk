@@ -37,8 +37,8 @@ unit-framebuffer-planted:
 	            edit='s/reg select_register = 1.b1;/reg select_register = 1'"'"'b0;/' ;; \
 	        device-read-edge) file=tb/unit/framebuffer/sram_device.v; expect='payload byte'; \
 	            edit='s/parameter READ_EDGES = 1,/parameter READ_EDGES = 2,/' ;; \
-	        late-accept) file=rtl/region/region_engine.v; expect='request not moved two cycles after its accept'; \
-	            edit='s/accepted <= read_accept;/accepted <= accept_delayed; accept_delayed <= read_accept;/; s/reg  \[1:0\] accepted = 2.b00;/reg [1:0] accepted = 0; reg [1:0] accept_delayed = 0;/' ;; \
+	        late-accept) file=rtl/region/region_half.v; expect='request not moved two cycles after its accept'; \
+	            edit='s/accepted <= read_accept;/accepted <= accept_delayed; accept_delayed <= read_accept;/; s/reg         accepted = 1.b0;/reg accepted = 0; reg accept_delayed = 0;/' ;; \
 	        short-bank-mask) file=rtl/framebuffer/sram_bank.v; expect='payload byte'; \
 	            edit='s/ | loaded_3)/)/' ;; \
 	        settings-reset) file=rtl/region/region_registers.v; expect='register read'; until='SRAM reset done'; \

@@ -235,3 +235,68 @@ The SRAM domain is not at 200 MHz. The tree as handed over reached 147.06 MHz on
 The earlier netlist of runs 33 to 35 missed the pixel target on seed 2 (158.93 MHz at 166.7), in the write side of the shared `async_fifo` of the pixel crossing, where the full compare and `write_accept` route to the LUT RAM write enable and back (5.00 ns of 6.29 ns in routing). Runs 36 and 37 passed at 236.57 and 229.15 MHz, but the path is placement-sensitive and outside the frame store's files. The packet domain passed in every run, with 0.99 MHz to spare in run 29, on the line-store block RAM clock to output (4.26 ns) and its route to the drain.
 
 Each change was placed once, on the seed of its row, so single figures differ by more than the changes between them. The bank controller runs do not time paths from its ports (the engine requests and addresses, and the writer's slot), because they have no driver out of context. The writer's slot rule depends on every line being 512 beats, so a malformed line from the pixel unit would overwrite a group instead of stalling. Hold, the crossings and the I/O paths were not checked here, and the static placer was not tried.
+
+## Runs 38 to 53: engine halves per bank
+
+Every region engine used both banks: its requests went to both bank controllers, it took both return buses and one line store held the words of both. Its state therefore fanned out to logic at both banks, which sit at the two top corners of the device. In the top-level routes this limited the SRAM clock to 132.9 to 137.2 MHz, on the path from the engine state to `outstanding[1]` (one LUT and 6.66 ns of routing).
+
+Each engine is now split as *Frame buffer and regions*, section Region engines, describes. A half per bank issues that bank's reads and writes each returned word straight into its own line-store EBR, with no return queue and no credit limit. A sequencer outside both sides keeps the claim, the geometry and the line sequence, and sends each line to both halves through registers at both ends. The packet side reads the same entry of both halves into a ten-word register and takes 64 bits a cycle from it. Everything of one bank in the SRAM domain (bank controller, halves, their EBR and reset leaves) sits under `side_a` or `side_b`.
+
+Runs 38 and 39 are the commit base 2144469 placed again with the recipe above (heap placer, stand-ins, `ooc_clocks.py`). They differ from runs 36 and 37, which were made on an earlier tree. Runs 40 to 53 are this change on 2144469, each row adding to the one above. Runs 52 and 53 are the tree as handed over.
+
+| Run | Seed | Change | SRAM (MHz) | Packet (MHz) | Pixel (MHz) | Worst SRAM path |
+|---|---|---|---|---|---|---|
+| 38 | 1 | 2144469 | 174.64 | 133.58 | 270.20 | engine `line_base` through the group address adder, 5.73 ns |
+| 39 | 2 | 2144469 | 156.47 | 141.06 | 263.71 | bank B `eligible` to `chosen_one`, 6.39 ns (4.81 ns routing) |
+| 40 | 1 | engine halves, sequencer and packet side | 178.86 | 113.74 | 278.09 | writer `beat_line_start` through the `pair_offset` adder, 5.59 ns |
+| 41 | 2 | the same netlist | 148.37 | 115.96 | 219.11 | buffer manager `decided_start` to the `read_by` enables, 6.74 ns |
+| 42 | 1 | block RAM output registered before the slots, `read_by` set from the grants | 167.28 | 124.33 | 253.29 | writer `crossing_level` through `fifo_take` to the spare beat enables, 5.98 ns |
+| 43 | 2 | the same netlist | 157.08 | 125.49 | 215.19 | buffer manager `decided_found` to the `read_by` enables, 6.37 ns |
+| 44 | 1 | `read_by` from one-hot registers | 156.94 | 129.97 | 156.27 | writer `crossing_level` through `fifo_take` to the spare beat enables, 6.37 ns |
+| 45 | 2 | the same netlist | 148.92 | 126.74 | 195.81 | buffer manager ranks through the newest-buffer search, 6.72 ns |
+| 46 | 1 | buffer order kept as a matrix instead of ranks | 168.46 | 122.74 | 215.98 | window 3 `new_width` through the edge sum and compare to `edges_ok`, 5.94 ns |
+| 47 | 2 | the same netlist | 176.15 | 121.27 | 198.41 | buffer manager `decided_start` to `skip_new`, 5.68 ns |
+| 48 | 2 | skip events a cycle later, each EBR output registered on its own | 157.88 | 139.16 | 263.37 | bank B `eligible` through the round robin to `chosen_one`, 6.33 ns |
+| 49 | 1 | window 3 edge sums registered before the compare | 181.06 | 140.41 | 231.96 | bank B `eligible` through the round robin to `chosen_one`, 5.52 ns |
+| 50 | 2 | the same netlist | 171.00 | 135.23 | 224.01 | writer `crossing_level` through `fifo_take` to the spare beat enables, 5.85 ns |
+| 51 | 3 | the same netlist | 173.85 | 139.28 | 209.16 | buffer manager `skip_pending` through the skip choice to `skip_sent`, 5.75 ns |
+| 52 | 1 | the sent skip taken one-hot from the pending set | 169.72 | 141.88 | 268.53 | bank B `eligible` through the round robin to `chosen_one`, 5.89 ns |
+| 53 | 2 | the same netlist | 176.87 | 141.16 | 241.37 | engine 6 state through the stop to the `line_base` reset, 5.65 ns |
+
+Runs 52 and 53 used 48 of 208 DP16KD, as before the change, 16,045 TRELLIS_COMB cells against 16,444 and 31 RAM write cells instead of 207, because the return queues are gone. The flip-flops went from 11,725 to 17,983, mostly the ten-word registers, the block RAM output registers and the command registers at both ends.
+
+### Causes and fixes
+
+No worst path in runs 40 to 53 runs between the logic of the two banks. The worst SRAM paths left are inside the shared units (writer, buffer manager, window 3 registers) or inside one bank controller, and three quarters of each is routing within that unit.
+
+The first netlist lost the packet target on the block RAM output. The 4.26 ns clock to output went through the bank select into the slots, which the placer pulled towards the packet side (run 40):
+
+```
+Info:   clk-to-q  4.26  4.26 Source side_b.halves[3].half.banks[1].words.memory.0.0.DOB5
+Info:    routing  1.73  6.00 Net side_b.halves[3].half.bank_read[1][23] (71,22) -> (46,21)
+Info:    routing  1.73  7.91 Net side_b.halves[3].half.store_word_LUT4_Z_10_D[3] (46,21) -> (43,3)
+Info:      setup  0.00  8.79 Source side_b.halves[3].half.slot[1]_TRELLIS_FF_Q_23.M
+```
+
+Each EBR output now has its own register, the bank is selected into a word register, and only then are the slots loaded. The pipeline is two steps longer, which the packet side timing in the specification carries. The worst packet path of runs 48 to 53 is the block RAM output to its own register alone (7.05 to 7.39 ns, because the placer puts the block RAM far from the register).
+
+The buffer manager is spread between the eight sequencers, and its writer decision reached the skip bookkeeping and the newest-buffer search over routes of 1.5 to 2 ns (run 41):
+
+```
+Info:   clk-to-q  0.40  0.40 Source buffers.decided_start_TRELLIS_FF_Q.Q
+Info:    routing  2.00  3.24 Net buffers.decided_found_LUT4_C_Z[1] (72,20) -> (51,35)
+Info:    routing  1.58  5.00 Net buffers.valid_LUT4_D_Z[3] (51,35) -> (63,20)
+Info:    routing  1.56  6.74 Net buffers.read_by[3]_TRELLIS_FF_Q_CE (63,20) -> (69,2)
+```
+
+The regions that claimed a buffer's frame (`read_by`) now follow one-hot registers of the grants and of the writer's choice, a cycle late, which only the skip events read. The order of the buffers is kept as a matrix (`newer[b][c]`) instead of three ranks, so the newest and the oldest free buffer are found one compare deep. A scratch Icarus testbench compared both searches with the rank searches over every order, valid set and free set (384 cases, no mismatch). The skip candidates are registered in the cycle the writer takes a buffer and join the pending set a cycle later. The skip sent is taken one-hot from the pending set instead of through the number of the region. In the window 3 registers the edge sums are registered before their compare, eight cycles before the decision reads it.
+
+### Tests
+
+`make unit-framebuffer` passes. The testbench now reads the request checks from `side_a` and `side_b`, and its mid-traffic packet reset changes on the falling packet clock edge: set at a rising edge, a Verilator run commits it before the clocked blocks of that edge read it, while a reset leaf rises only after them, so the check saw the stream one cycle late. A drain whose reset is one register later still fails that check in four regions. `make unit-framebuffer-planted` catches all ten faults, with `late-accept` moved to `region_half.v`. `make lint` and `make xcheck` pass. All 26 short top-level cases passed on the short build of the tree before the last change (runs 49 to 51), and tb_smoke, tb_regions, tb_resets and tb_link_packet_reset pass on the tree as handed over. `make tb-short`, with its coverage build and check, was not run. With 40 cycles added to the return path in a scratch copy of the side (50 to 58 cycles from an accept to the first word, measured), the unit testbench still passes.
+
+### Not met and not checked
+
+The SRAM domain is not at 200 MHz on any seed. The tree as handed over reached 169.72 and 176.87 MHz on seeds 1 and 2, against 174.64 and 156.47 MHz for 2144469, and the netlist before the last change reached 181.06, 171.00 and 173.85 MHz on seeds 1 to 3. The worst paths are now spread over the units: the bank controller's round robin (runs 48, 49, 52) and the writer's crossing read (runs 42, 44, 50), which are outside the files of this change, and the buffer manager and an engine's sequencer (runs 51, 53), where the stop of an engine reaches its line registers through three LUTs over 4.4 ns of routing. Each run names only the worst path of each clock, so the margin of the other units is not known.
+
+The pixel domain missed 166.7 MHz in run 44 (156.27 MHz) in the write side of the writer's `async_fifo`, as in run 34. Each netlist was placed once on each seed named. Hold, the crossings and the I/O paths were not checked here, and the static placer was not tried.
