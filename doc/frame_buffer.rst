@@ -214,9 +214,9 @@ started and a batch of writes takes the next boundary. It then waits out
 the read burst, an idle cycle, four write bursts and a second idle cycle,
 and its first word returns 34 SRAM cycles after its accept on SRAM A and
 35 on SRAM B, counted from the cycle in which ``read_accept`` is high to the
-cycle in which ``return_valid`` is high with word 0. The region engines are
-sized for 48. The engine's credit
-count covers the wait, because the count starts at the accept.
+cycle in which ``return_valid`` is high with word 0. An engine half counts
+its words in flight from the accept and writes every returned word into its
+line store at once, so a late start costs only latency.
 
 The writer never writes a buffer that a region engine reads, so a write and
 a read never meet on one address.

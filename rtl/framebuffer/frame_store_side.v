@@ -33,7 +33,7 @@ module frame_store_side #(
     output wire          sram_ce_n,
     output wire          sram_we_n,
     output wire [31:0]   sram_dq_out,
-    output wire          sram_dq_oe,
+    output wire [31:0]   sram_dq_oe,
     input  wire [31:0]   sram_dq_in
 );
 

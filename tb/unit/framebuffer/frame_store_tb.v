@@ -12,12 +12,6 @@ module frame_store_tb;
     parameter real OUT_DELAY = 1.75;
     parameter real IN_DELAY = 0.9;
 
-    // The drive enable comes from fabric flip-flops and must reach the pads
-    // 1.5 ns to 2.6 ns after the I/O registers would, at nominal figures. The
-    // middle is modelled,
-    // in two steps because each transport delay must be shorter than the
-    // half-cycle enable pulse.
-    parameter real ENABLE_DELAY = OUT_DELAY + 2.05;
     localparam LINES = 6;
 
     // clocks
@@ -92,14 +86,14 @@ module frame_store_tb;
     wire        sram_a_ce_n;
     wire        sram_a_we_n;
     wire [31:0] sram_a_dq_out;
-    wire        sram_a_dq_oe;
+    wire [31:0] sram_a_dq_oe;
     reg  [31:0] sram_a_dq_in = 32'd0;
     wire        sram_b_clock;
     wire [20:0] sram_b_address;
     wire        sram_b_ce_n;
     wire        sram_b_we_n;
     wire [31:0] sram_b_dq_out;
-    wire        sram_b_dq_oe;
+    wire [31:0] sram_b_dq_oe;
     reg  [31:0] sram_b_dq_in = 32'd0;
 
     frame_store dut (
@@ -162,15 +156,13 @@ module frame_store_tb;
     reg        pin_a_ce_n = 1'b1;
     reg        pin_a_we_n = 1'b1;
     reg [31:0] pin_a_dq_out = 32'd0;
-    reg        pin_a_dq_oe = 1'b0;
-    reg        enable_a_route = 1'b0;
+    reg [31:0] pin_a_dq_oe = 32'd0;
     reg        pin_b_clock = 1'b0;
     reg [20:0] pin_b_address = 21'd0;
     reg        pin_b_ce_n = 1'b1;
     reg        pin_b_we_n = 1'b1;
     reg [31:0] pin_b_dq_out = 32'd0;
-    reg        pin_b_dq_oe = 1'b0;
-    reg        enable_b_route = 1'b0;
+    reg [31:0] pin_b_dq_oe = 32'd0;
     wire [31:0] bus_a;
     wire [31:0] bus_b;
 
@@ -188,33 +180,31 @@ module frame_store_tb;
     always @(sram_a_ce_n) pin_a_ce_n <= #(OUT_DELAY) sram_a_ce_n;
     always @(sram_a_we_n) pin_a_we_n <= #(OUT_DELAY) sram_a_we_n;
     always @(sram_a_dq_out) pin_a_dq_out <= #(OUT_DELAY) sram_a_dq_out;
-    always @(sram_a_dq_oe) enable_a_route <= #(OUT_DELAY) sram_a_dq_oe;
-    always @(enable_a_route) pin_a_dq_oe <= #(ENABLE_DELAY - OUT_DELAY) enable_a_route;
+    always @(sram_a_dq_oe) pin_a_dq_oe <= #(OUT_DELAY) sram_a_dq_oe;
     wire        device_a_drive;
     wire [31:0] device_a_value;
     always @(bus_a) sram_a_dq_in <= #(IN_DELAY) bus_a;
-    assign bus_a = pin_a_dq_oe ? pin_a_dq_out : device_a_drive ? device_a_value : 32'h5A5A_A5A5;
+    assign bus_a = pin_a_dq_oe & pin_a_dq_out | ~pin_a_dq_oe & (device_a_drive ? device_a_value : 32'h5A5A_A5A5);
 
     always @(sram_b_clock) pin_b_clock <= #(OUT_DELAY) sram_b_clock;
     always @(sram_b_address) pin_b_address <= #(OUT_DELAY) sram_b_address;
     always @(sram_b_ce_n) pin_b_ce_n <= #(OUT_DELAY) sram_b_ce_n;
     always @(sram_b_we_n) pin_b_we_n <= #(OUT_DELAY) sram_b_we_n;
     always @(sram_b_dq_out) pin_b_dq_out <= #(OUT_DELAY) sram_b_dq_out;
-    always @(sram_b_dq_oe) enable_b_route <= #(OUT_DELAY) sram_b_dq_oe;
-    always @(enable_b_route) pin_b_dq_oe <= #(ENABLE_DELAY - OUT_DELAY) enable_b_route;
+    always @(sram_b_dq_oe) pin_b_dq_oe <= #(OUT_DELAY) sram_b_dq_oe;
     wire        device_b_drive;
     wire [31:0] device_b_value;
     always @(bus_b) sram_b_dq_in <= #(IN_DELAY) bus_b;
-    assign bus_b = pin_b_dq_oe ? pin_b_dq_out : device_b_drive ? device_b_value : 32'h5A5A_A5A5;
+    assign bus_b = pin_b_dq_oe & pin_b_dq_out | ~pin_b_dq_oe & (device_b_drive ? device_b_value : 32'h5A5A_A5A5);
 
     sram_device #(.NAME("SRAM A")) device_a (
         .clock(pin_a_clock), .address(pin_a_address), .ce_n(pin_a_ce_n), .we_n(pin_a_we_n),
-        .dq(bus_a), .controller_drive(pin_a_dq_oe), .driving(device_a_drive), .drive_value(device_a_value)
+        .dq(bus_a), .controller_drive(|pin_a_dq_oe), .driving(device_a_drive), .drive_value(device_a_value)
     );
 
     sram_device #(.NAME("SRAM B")) device_b (
         .clock(pin_b_clock), .address(pin_b_address), .ce_n(pin_b_ce_n), .we_n(pin_b_we_n),
-        .dq(bus_b), .controller_drive(pin_b_dq_oe), .driving(device_b_drive), .drive_value(device_b_value)
+        .dq(bus_b), .controller_drive(|pin_b_dq_oe), .driving(device_b_drive), .drive_value(device_b_value)
     );
 
     // Every SRAM B access must show one address on all 21 pins, or the

@@ -21,7 +21,7 @@ unit-framebuffer:
 # named for the fault, which is the first test (normal traffic) unless the
 # fault says otherwise. The run is stopped at that line. The device-read-edge fault checks the device model
 # itself, with its read data one edge late.
-FRAMEBUFFER_PLANTED := read-latency full-cycle-enable select-starts-low device-read-edge \
+FRAMEBUFFER_PLANTED := read-latency turnaround-idle select-starts-low device-read-edge \
                        late-accept short-bank-mask settings-reset stream-error-kept crossing-level \
                        accept-lost
 
@@ -31,8 +31,8 @@ unit-framebuffer-planted:
 	    case $$fault in \
 	        read-latency) file=rtl/framebuffer/sram_port.v; expect='payload byte'; \
 	            edit='s/CONTROL_STAGES + 3 + IDDR_CYCLES + 2;/CONTROL_STAGES + 3 + IDDR_CYCLES + 1;/' ;; \
-	        full-cycle-enable) file=rtl/framebuffer/sram_port.v; expect='both sides drive the data bus'; \
-	            edit='s/always @(negedge clock)/always @(posedge clock)/' ;; \
+	        turnaround-idle) file=rtl/framebuffer/sram_bank.v; expect='read and write at adjacent edges'; \
+	            edit='s/localparam TURNAROUND_IDLE = 1;/localparam TURNAROUND_IDLE = 0;/' ;; \
 	        select-starts-low) file=rtl/framebuffer/sram_port.v; expect='CE# or WE# not high before the clock runs'; \
 	            edit='s/reg select_register = 1.b1;/reg select_register = 1'"'"'b0;/' ;; \
 	        device-read-edge) file=tb/unit/framebuffer/sram_device.v; expect='payload byte'; \
