@@ -2,7 +2,8 @@ TB_BUILD := build/tb
 TB_JOBS ?= $(shell nproc)
 TB_LINK_CASES := $(sort $(patsubst tests/cases/tb_%.txt,%,$(wildcard tests/cases/tb_link_*.txt)))
 TB_CASES := smoke regions corrections resets sram_b area_cap stalls errors sensor_clock_stop $(TB_LINK_CASES)
-TB_FULL_CASES := full_one_region full_eight_regions full_link_down
+TB_FULL_CASES := full_one_region full_eight_regions full_link_down full_sram_worst full_link_worst full_cord0_cut \
+                 full_slow_sensor
 TB_RTL := $(sort $(foreach unit,common top sensor pixel framebuffer region packet link uplink management sim,\
               $(wildcard rtl/$(unit)/*.v)))
 TB_SOURCES := tb/top/tb_top.sv tb/top/tb_sram.sv
@@ -72,6 +73,7 @@ tb-coverage:
 $(addprefix tb-,$(TB_CASES)): tb-%: $(TB_BUILD)/short/tb_top
 	$(TB_BUILD)/short/tb_top +case=tests/cases/tb_$*.txt
 
+# tb_full_slow_sensor gives the sensor 59.3 frames/s and must fail on its rate alone
 tb-full: $(TB_BUILD)/short/tb_top
 	mkdir -p $(TB_BUILD)/full
 	rm -f $(TB_BUILD)/full/*.status
@@ -81,8 +83,18 @@ tb-full: $(TB_BUILD)/short/tb_top
 	done; wait
 	@failed=0; for name in $(TB_FULL_CASES); do \
 	    status=$$(cat $(TB_BUILD)/full/$$name.status 2>/dev/null || echo none); \
-	    grep -E '^rate|^[0-9]+ passed' $(TB_BUILD)/full/$$name.log || true; \
-	    echo "tb_$$name exit $$status"; test "$$status" = 0 || failed=1; done; test $$failed -eq 0
+	    grep -E '^rate|^FAIL|^[0-9]+ passed' $(TB_BUILD)/full/$$name.log || true; \
+	    line=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(TB_BUILD)/full/$$name.log | tail -1 || true); \
+	    if [ $$name = full_slow_sensor ]; then \
+	        if [ "$$status" = 1 ] && [ -n "$$line" ] && [ "$$(grep -c '^FAIL: ' $(TB_BUILD)/full/$$name.log)" = 1 ] && \
+	           grep -q '^FAIL: .*rate over 3 or more completion intervals' $(TB_BUILD)/full/$$name.log; then \
+	            echo "tb_$$name failed on its rate, as it must"; \
+	        else echo "tb_$$name exit $$status: the rate check did not fail alone"; failed=1; fi; \
+	        continue; \
+	    fi; \
+	    echo "tb_$$name exit $$status"; \
+	    if [ "$$status" != 0 ] || [ -z "$$line" ]; then failed=1; fi; \
+	done; test $$failed -eq 0
 
 # The self-test passes only when every planted fault is reported. The shell runs with -e, so a run
 # that must fail is tested with if, because a negated command never stops the recipe.

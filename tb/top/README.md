@@ -10,12 +10,27 @@ The testbench drives `camera_top` at its pins in Verilator with `--timing` and c
 | `sensor_clock_p`, `sensor_data_p` | The forwarded clock is 12 times the measured `sensor_reference_clock` and runs only while `sensor_reset_n` is high. Lane data trails each clock edge by 0.4 ns plus a drift that moves between set limits. `SensorEncoder` gives the lane bits, with whole-bit skew per lane. |
 | `link_tx_p` | Each lane is sampled 0.83 ns after every edge of the camera's link edge clock, the middle of the bit, and fed to the `Grabber`. A cut fiber delivers zeros. |
 | `uplink_rx_p` | `UplinkEncoder` bits at 125 Mb/s with an offset in ppm and uniform edge jitter. A cut fiber holds the pin low. |
-| `sram_a_*`, `sram_b_*` | 2M x 32 pipelined SRAM with no turnaround cycles (`tb_sram.sv`). |
+| `sram_a_*`, `sram_b_*` | 2M x 32 pipelined SRAM with no turnaround cycles (`tb_sram.sv`), which checks the timing at its own pins against the assumed device and I/O figures. |
 | `sensor_spi_*` | Answers each transfer with the complement of the word received in the one before, so the first answer is 0xFFFF. |
 | `i2c_scl`, `i2c_sda` | Pull-ups and a device that counts bits on rising SCL, acknowledges every byte and reads back 0x5A. It stops the run if the master acknowledges its only read byte, if a start or stop falls inside a byte, or if the read byte on the bus differs from the one driven. |
 | `sfp_tx_fault`, `sfp_los_0`, `expander_interrupt_n` | Set by the case. |
 
-The SRAM model takes address, CE# and WE# on rising edge k of its clock pin, write data on edge k+2, and drives read data from edge k+2 with a clock-to-output time of 3.2 ns. The previous word is held 1.5 ns after each edge, and the bus carries the complement of the new word until the clock-to-output time. Every camera output reaches the device 2.0 ns late (1.5 ns from I/O register to pad and 0.5 ns of flight) and the read data reaches the camera 0.5 ns late, which are the testbench figures of *I/O timing*, section SRAM ports. The device setup of 1.4 ns and hold of 0.4 ns, assumed in the same section, are checked at the device pins for CE# and WE# at every edge, for the address at every edge that selects the device, and for write data at every edge that takes it. The model also reports write data not driven at its edge, both sides driving the bus (at the device and at the camera pins) and an access presented while the clock is stopped. The camera's drive enable is read at its I/O cells (`dut.sram_a_dq_oe`), because a two-state simulation cannot see a contention on the bus. Unknown address or control bits can be seen only in a four-state simulator.
+The SRAM model takes address, CE# and WE# on rising edge k of its clock pin, write data on edge k+2, and drives read data from edge k+2 with a clock-to-output time of 3.2 ns. The previous word is held 1.5 ns after each edge, and the bus carries the complement of the new word until the clock-to-output time. The device turns its outputs on 1.5 ns after the edge that starts a read slot and off 3.0 ns after the edge that ends it, the earliest and latest that *I/O timing*, section SRAM ports, allows. Every camera output reaches the device 2.0 ns late (1.5 ns from I/O register to pad and 0.5 ns of flight), the forwarded clock and the DQ drive enable included, and the read data reaches the camera 0.5 ns late. The drive enables of the 32 DQ cells are taken from inside the camera (`dut.sram_a_dq_oe`), because a two-state simulation cannot see a contention on the bus. The first pin to turn on and the last to turn off count for contention, and the last to turn on and the first to turn off for the write data.
+
+Since the clock is delayed as much as the other outputs, the model widens every window by the spread that the assumed figures allow between two I/O cells of the port. That is 0.5 ns of I/O register or tristate control delay (1.0 ns to 1.5 ns), 0.1 ns of flight mismatch and 0.1 ns of clock network skew, 0.7 ns in all. Each figure is a parameter of `tb_sram`.
+
+| Check at the device pins | Fails when |
+|---|---|
+| setup | address (in an access), CE#, WE# or write data changes less than 1.4 ns plus the spread before the edge that takes it |
+| hold | one of them changes less than 0.4 ns plus the spread after that edge |
+| camera turn-on | the drive enable rises while the device drives, or less than the spread after the device may have released the bus |
+| device turn-on | the device turns on while the drive enable is high, or less than the spread after it fell |
+| write data driven | the enable is low at an edge that takes write data, rose less than the setup time plus the spread before it, or falls less than the hold time plus the spread after it |
+| enable only for writes | the enable is high at an edge that takes no write data |
+| idle cycle | an access follows an access in the other direction at the next edge |
+| stopped clock | CE# is low while the clock has stopped |
+
+The testbench also reports both sides driving at the camera pins. Unknown address or control bits can be seen only in a four-state simulator.
 
 ## Link loss
 
