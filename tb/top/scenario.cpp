@@ -313,6 +313,7 @@ private:
     bool packet_after_fall_[8] = {};
     std::vector<JoinRecord> joins_;
     std::vector<Step> end_checks_;
+    std::vector<Step> rate_checks_;
     double link_fall_time_[8] = {};
     double no_link_until_ = 0;
     bool trigger_hit_ = false;
@@ -858,24 +859,54 @@ void Scenario::finish() {
                                                " domain while in reset",
               std::to_string(transfers_in_reset_[d]) + " seen");
 
+    // a frame counts when every region image of it has matched
+    std::vector<std::pair<uint32_t, double>> complete;
+    for (const SentFrame& f : frames_) {
+        bool all = true;
+        for (int r = 0; r < kRegionCount; ++r)
+            if (f.regions[size_t(r)].enable && f.regions[size_t(r)].y < f.raw.height) {
+                auto found = images_ok_.find({f.number, r});
+                all = all && found != images_ok_.end() && found->second;
+            }
+        if (all && frame_complete_.count(f.number))
+            complete.push_back({f.number, frame_complete_[f.number]});
+    }
+
+    // A frame that is lost or wrong leaves a gap of two frame times, because the
+    // rate counts complete frames over the span from the first to the last.
+    for (const Step& s : rate_checks_) {
+        double wanted = real(s.args[0]);
+        double tolerance = s.args.size() > 1 ? real(s.args[1]) : 0.5;
+        size_t intervals = s.args.size() > 2 ? size_t(number(s.args[2])) : 3;
+        double floor = wanted * (1.0 - tolerance / 100.0);
+        std::string text = std::to_string(complete.size()) + " complete frames";
+        double rate = 0;
+        if (complete.size() >= 2) {
+            double span = (complete.back().second - complete.front().second) * 1e-9;
+            rate = double(complete.size() - 1) / span;
+            text += ", intervals";
+            for (size_t i = 1; i < complete.size(); ++i) {
+                char part[32];
+                std::snprintf(part, sizeof part, " %.3f", (complete[i].second - complete[i - 1].second) / 1e6);
+                text += part;
+            }
+            char tail[96];
+            std::snprintf(tail, sizeof tail, " ms, %.2f frames/s, at least %.2f needed", rate, floor);
+            text += tail;
+        }
+        check(complete.size() >= intervals + 1 && rate >= floor,
+              case_name_ + " line " + std::to_string(s.line) + ": rate over " + std::to_string(intervals) +
+                  " or more completion intervals",
+              text);
+        std::printf("rate check: %s\n", text.c_str());
+    }
+
     if (first_image_time_ >= 0) {
         // blocks on the links for every delivered packet, start and terminate included
         uint64_t blocks = 0;
         for (const GrabberPacket& p : grabber_->delivered())
             blocks += uint64_t(p.packet.bytes.size() / 8 + 3);
 
-        // a frame counts when every region image of it has matched
-        std::vector<std::pair<uint32_t, double>> complete;
-        for (const SentFrame& f : frames_) {
-            bool all = true;
-            for (int r = 0; r < kRegionCount; ++r)
-                if (f.regions[size_t(r)].enable && f.regions[size_t(r)].y < f.raw.height) {
-                    auto found = images_ok_.find({f.number, r});
-                    all = all && found != images_ok_.end() && found->second;
-                }
-            if (all && frame_complete_.count(f.number))
-                complete.push_back({f.number, frame_complete_[f.number]});
-        }
         std::string text;
         for (const auto& c : complete) {
             char part[64];
@@ -2026,6 +2057,13 @@ bool Scenario::run_step(const Step& s) {
             return false;
         check(!x.open && x.answers == 1, "error acknowledge within " + a[1] + " us",
               x.open ? "none" : "after " + std::to_string(int(now_ - step_start_)) + " ns");
+        return true;
+    }
+
+    // frames/s, tolerance in percent (0.5 by default), completion intervals (3 by default)
+    if (s.op == "expect_rate") {
+        if (need(1))
+            rate_checks_.push_back(s);
         return true;
     }
 

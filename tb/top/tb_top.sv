@@ -205,13 +205,17 @@ module tb_top;
     localparam real BOARD_OUT = 1.5 + 0.5;
     localparam real BOARD_IN = 0.5;
 
+    // The DQ drive enables leave from the tristate registers of the DQ cells with the write data,
+    // so they reach the pads and the device as late as the data.
+    localparam real PAD_OUT = 1.5;
+
     wire        sram_a_device_clock;
     wire [20:0] sram_a_device_address;
     wire        sram_a_device_ce_n;
     wire        sram_a_device_we_n;
     wire [31:0] sram_a_device_dq;
-    wire        sram_a_pad_oe;
-    wire        sram_a_device_oe;
+    wire [31:0] sram_a_pad_oe;
+    wire [31:0] sram_a_device_oe;
     wire        sram_a_drive;
     wire [31:0] sram_a_value;
     wire        sram_a_drive_pin;
@@ -222,8 +226,8 @@ module tb_top;
     assign #(BOARD_OUT) sram_a_device_ce_n = sram_a_ce_n;
     assign #(BOARD_OUT) sram_a_device_we_n = sram_a_we_n;
     assign #(BOARD_OUT) sram_a_device_dq = dut.sram_a_dq_out;
-    assign #(BOARD_OUT - BOARD_IN) sram_a_pad_oe = dut.sram_a_dq_oe[0];
-    assign #(BOARD_IN) sram_a_device_oe = sram_a_pad_oe;
+    assign #(PAD_OUT) sram_a_pad_oe = dut.sram_a_dq_oe;
+    assign #(BOARD_OUT - PAD_OUT) sram_a_device_oe = sram_a_pad_oe;
     assign #(BOARD_IN) sram_a_drive_pin = sram_a_drive;
     assign #(BOARD_IN) sram_a_value_pin = sram_a_value;
     assign sram_a_dq = sram_a_drive_pin ? sram_a_value_pin : 32'bz;
@@ -233,8 +237,8 @@ module tb_top;
     wire        sram_b_device_ce_n;
     wire        sram_b_device_we_n;
     wire [31:0] sram_b_device_dq;
-    wire        sram_b_pad_oe;
-    wire        sram_b_device_oe;
+    wire [31:0] sram_b_pad_oe;
+    wire [31:0] sram_b_device_oe;
     wire        sram_b_drive;
     wire [31:0] sram_b_value;
     wire        sram_b_drive_pin;
@@ -245,8 +249,8 @@ module tb_top;
     assign #(BOARD_OUT) sram_b_device_ce_n = sram_b_ce_n;
     assign #(BOARD_OUT) sram_b_device_we_n = sram_b_we_n;
     assign #(BOARD_OUT) sram_b_device_dq = dut.sram_b_dq_out;
-    assign #(BOARD_OUT - BOARD_IN) sram_b_pad_oe = dut.sram_b_dq_oe[0];
-    assign #(BOARD_IN) sram_b_device_oe = sram_b_pad_oe;
+    assign #(PAD_OUT) sram_b_pad_oe = dut.sram_b_dq_oe;
+    assign #(BOARD_OUT - PAD_OUT) sram_b_device_oe = sram_b_pad_oe;
     assign #(BOARD_IN) sram_b_drive_pin = sram_b_drive;
     assign #(BOARD_IN) sram_b_value_pin = sram_b_value;
     assign sram_b_dq = sram_b_drive_pin ? sram_b_value_pin : 32'bz;
@@ -254,11 +258,11 @@ module tb_top;
     import "DPI-C" function void tb_sram_error(input int port, input string text);
 
     always @(sram_a_pad_oe or sram_a_drive_pin)
-        if (sram_a_pad_oe && sram_a_drive_pin)
+        if (sram_a_pad_oe != 32'd0 && sram_a_drive_pin)
             tb_sram_error(0, "controller and device both drive the bus at the controller pins");
 
     always @(sram_b_pad_oe or sram_b_drive_pin)
-        if (sram_b_pad_oe && sram_b_drive_pin)
+        if (sram_b_pad_oe != 32'd0 && sram_b_drive_pin)
             tb_sram_error(1, "controller and device both drive the bus at the controller pins");
 
     // the data and its drive enable are read at the I/O cells, because two-state simulation cannot see a contention
