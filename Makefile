@@ -57,13 +57,16 @@ $(BUILD)/synth/$(TOP).json: $(RTL_SOURCES) flow/synth.tcl
 synth: $(BUILD)/synth/$(TOP).json
 
 # place and route
-$(BUILD)/pnr/%/report.json: $(BUILD)/synth/$(TOP).json constraints/camera.lpf flow/pnr.sh flow/place_io.py
+$(BUILD)/pnr/%/report.json: $(BUILD)/synth/$(TOP).json constraints/camera.lpf flow/pnr.sh flow/place_io.py \
+                            flow/floorplan.py flow/floorplan.tsv
 	flow/pnr.sh $< $* $(BUILD)/pnr/$*
 
 route: $(BUILD)/pnr/$(SEED)/report.json
 
 define seed_checks
 	status=0; for seed in $(1); do \
+	    echo "=== seed $$seed: run time"; \
+	    cat $(BUILD)/pnr/$$seed/time.txt || status=1; \
 	    echo "=== seed $$seed: clock crossings"; \
 	    $(PYTHON) scripts/crossing_report.py $(CROSSING_BOUNDS) $(BUILD)/pnr/$$seed/report.json || status=1; \
 	    echo "=== seed $$seed: uplink, exposure and SRAM I/O paths"; \
@@ -98,21 +101,28 @@ $(BUILD)/pack/$(TOP).bit: $(BUILD)/pnr/$(SEED)/report.json
 
 pack: $(BUILD)/pack/$(TOP).bit
 
-# CI packs a route that may miss timing, so that a landing is not held up by a timing miss that
-# make pnr-seeds reports, and nothing else in the flow uses this option
+# CI proves that the design places, routes and packs on a quicker placement that is not timing-driven,
+# and make pnr-seeds checks timing
 ci-pack: $(BUILD)/synth/$(TOP).json
-	@echo "ci-pack: WAIVER: this route uses --timing-allow-fail and proves packing only, not timing"
-	flow/pnr.sh $< $(SEED) $(BUILD)/ci/pnr --timing-allow-fail
+	@echo "ci-pack: WAIVER: this placement is not timing-driven and proves placement, routing and packing only"
+	flow/pnr.sh $< $(SEED) $(BUILD)/ci/pnr --no-tmdriv
 	ecppack --compress $(BUILD)/ci/pnr/$(TOP).config $(BUILD)/ci/$(TOP).bit
-	@grep -h 'Max frequency for clock' $(BUILD)/ci/pnr/pnr.log | tail -n $(words $(TIMED_CLOCKS))
-	@echo "ci-pack: packed $(BUILD)/ci/$(TOP).bit from seed $(SEED), timing waived"
+	@echo "ci-pack: packed $(BUILD)/ci/$(TOP).bit from seed $(SEED), timing not checked"
 
-# self-tests of the flow checks
+# self-tests of the flow checks, and a crossing from a LUT taken from a route of the design, which
+# must be refused while the flip-flop crossing beside it passes
 flow-selftest:
 	$(PYTHON) flow/place_io.py --self-test
+	$(PYTHON) flow/floorplan.py --self-test
 	$(PYTHON) scripts/io_timing.py --self-test
 	$(PYTHON) scripts/timing_report.py --self-test
 	$(PYTHON) scripts/crossing_report.py --self-test
+	mkdir -p $(BUILD)/flow_selftest
+	! $(PYTHON) scripts/crossing_report.py tests/cases/crossing_lut_driver.json > $(BUILD)/flow_selftest/crossing.log
+	cat $(BUILD)/flow_selftest/crossing.log
+	grep -q '^FAIL: .*reset_in is driven by clocks.sync_reset_sram.reset_in_LUT4_Z.F, not a flip-flop' \
+	    $(BUILD)/flow_selftest/crossing.log
+	test "$$(grep -c '^FAIL' $(BUILD)/flow_selftest/crossing.log)" -eq 1
 
 # one unit out of context, e.g. make ooc UNIT=packet_path FREQ=120
 ooc:
@@ -160,7 +170,7 @@ ci-steps:
 	@echo "top_selftest='$(if $(TB_CASES),tb-selftest)'"
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/pack $(BUILD)/ooc $(BUILD)/check_pins $(BUILD)/ci
+	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/pack $(BUILD)/ooc $(BUILD)/check_pins $(BUILD)/ci $(BUILD)/flow_selftest
 
 # clock targets in the constraints against the specification
 check-clocks:

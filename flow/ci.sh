@@ -63,7 +63,8 @@ finish_step() {
 }
 
 # synthesis, route and pack of the whole design, beside the tests
-echo "ci: WAIVER: the CI route is run with --timing-allow-fail to prove packing only; timing is checked by make pnr-seeds"
+echo "ci: WAIVER: the CI placement is not timing-driven and proves placement, routing and packing only;" \
+     "make pnr-seeds checks timing"
 ( run_step synth && [ "$(cat "$logs/synth.status")" = 0 ] && run_step ci-pack ) &
 design=$!
 
@@ -137,7 +138,8 @@ for name in "${!reason[@]}"; do
         echo "  FAILED: $misses lists $name, which CI does not run"
     fi
 done
-echo "  WAIVER: ci-pack routes with --timing-allow-fail; make pnr-seeds checks timing without it"
+echo "  WAIVER: ci-pack places without timing-driven placement, and its clock figures are not checked;" \
+     "make pnr-seeds checks timing"
 echo "ci: $known known misses, not counted as passed; $(( $(date +%s) - start )) s"
 echo "$passed passed, $failed failed"
 test "$failed" -eq 0

@@ -6,7 +6,8 @@ import struct
 import sys
 import zlib
 
-WIDTH = 126
+# tile grid of the LFE5U-85F, pads included (X 0 to 126, Y 0 to 95)
+WIDTH = 127
 HEIGHT = 96
 SCALE = 6
 
@@ -22,7 +23,9 @@ UNITS = [
 ]
 OTHER = (150, 150, 150)
 EMPTY = (255, 255, 255)
+OUTLINE = (120, 0, 60)
 BEL = re.compile(r"^X(\d+)/Y(\d+)/")
+REGION = re.compile(r"^floorplan: (\S+) X(\d+)/Y(\d+) to X(\d+)/Y(\d+),")
 
 
 def unit_of(name):
@@ -48,7 +51,19 @@ def main():
                                                  "cells in it, from a routed nextpnr --write netlist")
     parser.add_argument("routed", help="netlist written by nextpnr --write")
     parser.add_argument("picture", help="PNG file to write")
+    parser.add_argument("--regions", help="log of flow/floorplan.py, whose regions are outlined")
     arguments = parser.parse_args()
+
+    regions = []
+    if arguments.regions:
+        with open(arguments.regions) as handle:
+            for line in handle:
+                match = REGION.match(line)
+                if match:
+                    regions.append((match.group(1),) + tuple(int(value) for value in match.groups()[1:]))
+        if not regions:
+            print("FAIL: no floorplan region in %s" % arguments.regions)
+            return 1
 
     with open(arguments.routed) as handle:
         design = json.load(handle)
@@ -63,8 +78,12 @@ def main():
             match = BEL.match(bel)
             if not match:
                 continue
+            x, y = int(match.group(1)), int(match.group(2))
+            if x >= WIDTH or y >= HEIGHT:
+                print("FAIL: %s of %s lies outside the %d by %d tile grid" % (bel, name, WIDTH, HEIGHT))
+                return 1
             placed += 1
-            counts = tiles.setdefault((int(match.group(1)), int(match.group(2))), [0] * (len(UNITS) + 1))
+            counts = tiles.setdefault((x, y), [0] * (len(UNITS) + 1))
             counts[unit_of(name)] += 1
     if not placed:
         print("FAIL: no placed cell in %s" % arguments.routed)
@@ -78,6 +97,13 @@ def main():
         for row in range(y * SCALE, y * SCALE + SCALE - 1):
             for column in range(x * SCALE, x * SCALE + SCALE - 1):
                 pixels[row * width + column] = colour
+    for _, x0, y0, x1, y1 in regions:
+        for column in range(x0 * SCALE, (x1 + 1) * SCALE):
+            pixels[y0 * SCALE * width + column] = OUTLINE
+            pixels[((y1 + 1) * SCALE - 1) * width + column] = OUTLINE
+        for row in range(y0 * SCALE, (y1 + 1) * SCALE):
+            pixels[row * width + x0 * SCALE] = OUTLINE
+            pixels[row * width + (x1 + 1) * SCALE - 1] = OUTLINE
     with open(arguments.picture, "wb") as handle:
         handle.write(png(pixels, width, height))
 
@@ -88,6 +114,8 @@ def main():
     for index, (label, _, colour) in enumerate(UNITS):
         print("%-32s #%02x%02x%02x %7d cells" % ((label,) + colour + (totals[index],)))
     print("%-32s #%02x%02x%02x %7d cells" % (("other",) + OTHER + (totals[-1],)))
+    for region in regions:
+        print("%-32s #%02x%02x%02x X%d/Y%d to X%d/Y%d" % (("region " + region[0],) + OUTLINE + region[1:]))
     return 0
 
 

@@ -8,14 +8,17 @@ shift 3
 
 mkdir -p "$output"
 rm -f "$output"/report.json "$output"/camera_top.* "$output"/camera_top_routed.json "$output"/pnr.log
+start=$(date +%s)
+load=$(cut -d' ' -f1 /proc/loadavg)
 
-# the sampling and exposure flip-flops are locked beside their pads by flow/place_io.py,
-# and any further arguments go to nextpnr unchanged
+# the sampling and exposure flip-flops are locked beside their pads by flow/place_io.py, the regions of
+# flow/floorplan.tsv are set by flow/floorplan.py, and any further arguments go to nextpnr unchanged
 status=0
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
     --json "$netlist" \
     --lpf constraints/camera.lpf \
     --pre-place flow/place_io.py \
+    --pre-place flow/floorplan.py \
     --placer heap \
     --seed "$seed" \
     --report "$output/report.json" \
@@ -27,6 +30,14 @@ nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
     --quiet \
     "$@" > "$output/place_io.log" || status=$?
 cat "$output/place_io.log"
+
+# wall time with the load of the machine, because other runs share it
+placer=$(grep -oP '^Info: HeAP Placer Time: \K[0-9.]+' "$output/pnr.log" || echo '?')
+refine=$(grep -oP '^Info: SA placement time \K[0-9.]+' "$output/pnr.log" || echo '?')
+router=$(grep -oP '^Info: Router1 time \K[0-9.]+' "$output/pnr.log" || echo '?')
+echo "pnr: seed $seed took $(( $(date +%s) - start )) s (analytic placer $placer s, refinement $refine s," \
+     "router $router s), load average $load at the start and $(cut -d' ' -f1 /proc/loadavg) at the end" |
+    tee "$output/time.txt"
 
 # A timing miss ends nextpnr with an error after every output is written. The route is kept,
 # because scripts/timing_report.py reads it and fails the check, and any other error stops here.

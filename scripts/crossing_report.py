@@ -8,6 +8,9 @@ import sys
 import tempfile
 
 FREQUENCY = re.compile(r'^\s*FREQUENCY\s+(NET|PORT)\s+"([^"]+)"\s+([\d.]+)\s*MHZ\s*;', re.IGNORECASE)
+# a crossing must leave a flip-flop (Q) or a block RAM output register (DOA0, DOB17), never a LUT,
+# whose output can glitch into the other domain
+REGISTERED = re.compile(r"^(Q|DO[AB]\d+)$")
 
 
 def clock_name(event):
@@ -34,6 +37,7 @@ def read_crossings(path):
     if "detailed_net_timings" not in report:
         raise ValueError("%s: no detailed_net_timings section (route with --detailed-timing-report)" % path)
     pairs = {}
+    unregistered = []
     for net in report["detailed_net_timings"]:
         source = clock_name(net["event"])
         for endpoint in net["endpoints"]:
@@ -44,13 +48,16 @@ def read_crossings(path):
             delay = float(max(endpoint["delay"]))
             entry = (delay, net["net"], "%s.%s" % (endpoint["cell"], endpoint["port"]))
             pairs.setdefault((source, target), []).append(entry)
-    return pairs
+            key = (source, target, net["net"], "%s.%s" % (net["driver"], net["port"]))
+            if not REGISTERED.match(net["port"]) and key not in unregistered:
+                unregistered.append(key)
+    return pairs, unregistered
 
 
 def run(arguments, out):
     try:
         periods = read_periods(arguments.lpf)
-        pairs = read_crossings(arguments.report)
+        pairs, unregistered = read_crossings(arguments.report)
     except (OSError, ValueError, KeyError, TypeError) as error:
         print("FAIL: cannot read %s: %s" % (arguments.report, error), file=out)
         return 1
@@ -76,6 +83,9 @@ def run(arguments, out):
                 print("    %8.3f  %s -> %s" % (delay, net, sink), file=out)
         if worst[0] > bound:
             errors.append("%s -> %s: %.3f ns on %s exceeds %.3f ns" % (source, target, worst[0], worst[1], bound))
+    for source, target, net, driver in unregistered:
+        errors.append("%s -> %s: %s is driven by %s, not a flip-flop or block RAM output"
+                      % (source, target, net, driver))
     if not pairs:
         errors.append("no crossing nets in %s" % arguments.report)
     for source, target in bounds:
@@ -86,10 +96,10 @@ def run(arguments, out):
     return 1 if errors else 0
 
 
-def sample(delay=3.0, pairs=(("clock_a", "clock_b"), ("clock_b", "clock_c"))):
+def sample(delay=3.0, pairs=(("clock_a", "clock_b"), ("clock_b", "clock_c")), port="Q"):
     nets = []
     for source, target in pairs:
-        nets.append({"driver": "x", "event": "posedge %s" % source, "net": "%s_to_%s" % (source, target), "port": "Q",
+        nets.append({"driver": "x", "event": "posedge %s" % source, "net": "%s_to_%s" % (source, target), "port": port,
                      "endpoints": [{"cell": "y", "port": "M", "event": "posedge $glbnet$%s" % target,
                                     "delay": [delay - 0.1, delay]}]})
     nets.append({"driver": "pad", "event": "<async>", "net": "pad", "port": "O",
@@ -108,6 +118,8 @@ def self_test():
         "bound on no net": (sample(), lpf, [("clock_c", "clock_a", "4.0")], 1),
         "no crossings": (sample(pairs=()), lpf, [], 1),
         "no detailed timing": ({"fmax": {}}, lpf, [], 1),
+        "LUT driver": (sample(port="F"), lpf, [("clock_b", "clock_c", "4.0")], 1),
+        "block RAM driver": (sample(port="DOB7"), lpf, [("clock_b", "clock_c", "4.0")], 0),
     }
     failures = []
     with tempfile.TemporaryDirectory() as directory:
