@@ -17,8 +17,8 @@ SIM_MODELS := $(sort $(wildcard rtl/sim/*.v))
 # clocks with paths inside their own domain, which must appear in the routed report, and the global
 # clocks of the plan; uplink phases 1 to 3 and the SRAM device clock have none and are covered by the
 # crossing bounds and scripts/io_timing.py
-TIMED_CLOCKS := clock_sensor_word clock_pixel clock_sram clock_packet clock_link_word clock_uplink[0]
-GLOBAL_CLOCKS := 11
+TIMED_CLOCKS := clock_sensor_word clock_pixel clock_sram clock_packet clock_link_word clock_uplink[0] clock_tracking
+GLOBAL_CLOCKS := 13
 
 # fragments that land with their owners, where unit testbenches add their targets
 # to UNIT_TESTS and the top-level testbench names its target in TOP_TEST
@@ -81,8 +81,7 @@ endef
 # phase-related crossings get their window less the flip-flop clock to output and setup (0.5 ns),
 # and every other crossing one period of the faster clock
 CROSSING_BOUNDS := --bound 'clock_uplink[1]' 'clock_uplink[0]' 5.5 --bound 'clock_uplink[2]' 'clock_uplink[0]' 3.5 \
-                   --bound 'clock_uplink[3]' 'clock_uplink[1]' 3.5 --bound 'clock_uplink[0]' 'clock_uplink[3]' 5.5 \
-                   --bound 'clock_uplink[0]' 'clock_uplink[2]' 3.5
+                   --bound 'clock_uplink[3]' 'clock_uplink[1]' 3.5
 
 pnr: route
 	@$(call seed_checks,$(SEED),)

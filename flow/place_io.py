@@ -3,10 +3,11 @@ import sys
 
 PHASES = 4
 SAMPLE_FLOP = "uplink.sampler.uplink_sample_phase_%d_TRELLIS_FF_Q"
-EXPOSURE_FLOP = "uplink.exposure.exposure_phase_%d_TRELLIS_FF_Q"
+TRACKING_FLOPS = ("uplink.tracking.sampler.tracking_edge_sample_TRELLIS_FF_Q",
+                  "uplink.tracking.sampler.tracking_centre_sample_TRELLIS_FF_Q")
 UPLINK_PAD = "uplink_rx_p$tr_io"
-EXPOSURE_PAD = "sensor_exposure$tr_io"
 CLOCK_NET = re.compile(r"^(\$glbnet\$)?clock_uplink\[(\d)\]$")
+TRACKING_CLOCK_NET = re.compile(r"^(\$glbnet\$)?clock_tracking$")
 SEARCH = 6
 WIDTH = 126
 HEIGHT = 96
@@ -96,23 +97,20 @@ def plan(context):
             raise PlacementError("%s does not sample %s" % (flop.name, UPLINK_PAD))
         placements.append((flop, "X%d/Y%d/SLICEA.FF0" % tiles[phase]))
 
-    # output flip-flops and their join
-    exposure_bel = pad_bel(context, EXPOSURE_PAD)
-    join = net_of(cell_named(context, EXPOSURE_PAD), "I").driver.cell
-    if join is None or join.type != "TRELLIS_COMB":
-        raise PlacementError("%s is not driven by a LUT" % EXPOSURE_PAD)
-    join_inputs = set()
-    for port in ("A", "B", "C", "D"):
-        if port in join.ports and join.ports[port].net is not None and join.ports[port].net.driver.cell is not None:
-            join_inputs.add(join.ports[port].net.driver.cell.name)
-    tiles = tile_block(context, exposure_bel)
-    for phase in range(PHASES):
-        flop = cell_named(context, EXPOSURE_FLOP % phase)
-        check_clock(flop, phase)
-        if flop.name not in join_inputs:
-            raise PlacementError("%s does not reach the join LUT %s" % (flop.name, join.name))
-        placements.append((flop, "X%d/Y%d/SLICEA.FF0" % tiles[phase]))
-    placements.append((join, "X%d/Y%d/SLICEB.K0" % nearest(tiles, exposure_bel)))
+    # tracking detector flip-flops, on the nearest free slice tiles beside the block
+    pad_x, pad_y = tile_location(uplink_bel)
+    free = [(x, y) for x in range(pad_x - SEARCH, pad_x + SEARCH) for y in range(pad_y - SEARCH, pad_y + SEARCH)
+            if (x, y) not in tiles and is_slice_tile(context, x, y)]
+    free.sort(key=lambda tile: (abs(tile[0] - pad_x) + abs(tile[1] - pad_y), tile[0], tile[1]))
+    if len(free) < len(TRACKING_FLOPS):
+        raise PlacementError("no free slice tiles for the tracking samples within %d tiles of %s" % (SEARCH, uplink_bel))
+    for name, tile in zip(TRACKING_FLOPS, free):
+        flop = cell_named(context, name)
+        if not TRACKING_CLOCK_NET.match(net_of(flop, "CLK").name):
+            raise PlacementError("%s is clocked by %s, not clock_tracking" % (name, net_of(flop, "CLK").name))
+        if net_of(flop, "M").name != pad_net.name:
+            raise PlacementError("%s does not sample %s" % (name, UPLINK_PAD))
+        placements.append((flop, "X%d/Y%d/SLICEA.FF0" % tile))
 
     for cell, bel in placements:
         if not context.checkBelAvail(bel):
@@ -159,21 +157,19 @@ class FakeCell:
 
 class FakeContext:
     # a fabric of slice tiles from x 2 to 123 and y 2 to 93, with pads on the edges
-    def __init__(self, uplink_site, exposure_site):
+    def __init__(self, uplink_site):
         self.cells = {}
         uplink = self.add(UPLINK_PAD, "TRELLIS_IO", {"BEL": uplink_site})
         pad_net = FakeNet("uplink_rx_p$TRELLIS_IO_IN", uplink)
         uplink.connect("O", pad_net)
-        join = self.add("sensor_exposure_LUT4_Z", "TRELLIS_COMB")
-        exposure = self.add(EXPOSURE_PAD, "TRELLIS_IO", {"BEL": exposure_site})
-        exposure.connect("I", FakeNet("sensor_exposure$TRELLIS_IO_OUT", join))
         for phase in range(PHASES):
             sample = self.add(SAMPLE_FLOP % phase, "TRELLIS_FF")
             sample.connect("M", pad_net)
             sample.connect("CLK", FakeNet("clock_uplink[%d]" % phase))
-            output = self.add(EXPOSURE_FLOP % phase, "TRELLIS_FF")
-            output.connect("CLK", FakeNet("$glbnet$clock_uplink[%d]" % phase))
-            join.connect("ABCD"[phase], FakeNet("exposure_phase_%d" % phase, output))
+        for name in TRACKING_FLOPS:
+            sample = self.add(name, "TRELLIS_FF")
+            sample.connect("M", pad_net)
+            sample.connect("CLK", FakeNet("$glbnet$clock_tracking"))
 
     def add(self, name, cell_type, attrs=None):
         self.cells[name] = FakeCell(name, cell_type, attrs)
@@ -191,28 +187,33 @@ class FakeContext:
 
 def self_test():
     failures = []
-    context = FakeContext("X0/Y35/PIOA", "X121/Y95/PIOA")
+    context = FakeContext("X0/Y35/PIOA")
     expected = ["X2/Y35/SLICEA.FF0", "X3/Y35/SLICEA.FF0", "X2/Y36/SLICEA.FF0", "X3/Y36/SLICEA.FF0",
-                "X120/Y93/SLICEA.FF0", "X121/Y93/SLICEA.FF0", "X120/Y92/SLICEA.FF0", "X121/Y92/SLICEA.FF0",
-                "X121/Y93/SLICEB.K0"]
+                "X2/Y34/SLICEA.FF0", "X2/Y33/SLICEA.FF0"]
     placed = [bel for _, bel in plan(context)]
     if placed != expected:
         failures.append("placed %s, expected %s" % (placed, expected))
 
     broken = {}
-    context = FakeContext("X0/Y35/PIOA", "X121/Y95/PIOA")
+    context = FakeContext("X0/Y35/PIOA")
     del context.cells[SAMPLE_FLOP % 2]
     broken["missing flip-flop"] = context
-    context = FakeContext("X0/Y35/PIOA", "X121/Y95/PIOA")
-    context.cells[EXPOSURE_FLOP % 1].connect("CLK", FakeNet("clock_uplink[3]"))
+    context = FakeContext("X0/Y35/PIOA")
+    context.cells[SAMPLE_FLOP % 1].connect("CLK", FakeNet("clock_uplink[3]"))
     broken["wrong phase"] = context
-    context = FakeContext("X0/Y35/PIOA", "X121/Y95/PIOA")
+    context = FakeContext("X0/Y35/PIOA")
+    context.cells[TRACKING_FLOPS[1]].connect("CLK", FakeNet("$glbnet$clock_uplink[0]"))
+    broken["tracking sample on the wrong clock"] = context
+    context = FakeContext("X0/Y35/PIOA")
+    context.cells[TRACKING_FLOPS[0]].connect("M", FakeNet("uplink.other"))
+    broken["tracking sample not on the pad"] = context
+    context = FakeContext("X0/Y35/PIOA")
     context.cells[SAMPLE_FLOP % 0].connect("M", FakeNet("uplink.other"))
     broken["not on the pad"] = context
-    context = FakeContext("X0/Y35/PIOA", "X121/Y95/PIOA")
+    context = FakeContext("X0/Y35/PIOA")
     del context.cells[UPLINK_PAD].attrs["BEL"]
     broken["unplaced pad"] = context
-    context = FakeContext("X0/Y35/PIOA", "X60/Y140/PIOA")
+    context = FakeContext("X60/Y140/PIOA")
     broken["no fabric near the pad"] = context
     for name, context in broken.items():
         try:

@@ -41,6 +41,14 @@ module register_crossing #(
     reg [31:0] unit_read_data = 32'd0;
     reg [7:0]  unit_status = 8'd0;
 
+    // The unit status is sampled every cycle before the multiplexer, so the
+    // crossing leaves a flip-flop. It is stable for two cycles before the
+    // done toggle is seen, as the read data is.
+    reg [7:0] unit_status_seen = 8'd0;
+
+    always @(posedge clock_master)
+        unit_status_seen <= unit_status;
+
     wire done_toggle_synced;
     wire unit_ready_synced;
     wire unit_in_reset;
@@ -83,7 +91,7 @@ module register_crossing #(
                 busy <= 1'b0;
                 master_done <= 1'b1;
                 master_read_data <= unit_read_data;
-                master_status <= unit_status;
+                master_status <= unit_status_seen;
             end else if (timeout_reached) begin
                 busy <= 1'b0;
                 master_done <= 1'b1;

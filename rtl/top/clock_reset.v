@@ -292,12 +292,15 @@ module clock_reset (
 
     // power-up pulse, counted from the first uplink lock and never again
     reg [6:0] power_up_count = 7'd0;
+    reg       power_up_register = 1'b1;
 
-    always @(posedge clock_uplink[0])
+    always @(posedge clock_uplink[0]) begin
         if (uplink_locked && !power_up_count[6])
             power_up_count <= power_up_count + 1'b1;
+        power_up_register <= ~power_up_count[6];
+    end
 
-    assign power_up = ~power_up_count[6];
+    assign power_up = power_up_register;
 
     reset_sync sync_reset_uplink (
         .clock(clock_uplink[0]),
@@ -388,44 +391,72 @@ module clock_reset (
     );
 
     // domain reset sources
-    reg [4:0] hold = 5'b11111;
+    // A lost lock sets the hold register at once, without waiting for a clock
+    // edge, so each synchronizer's reset comes straight from one flip-flop.
+    reg  hold_sensor = 1'b1;
+    reg  hold_pixel = 1'b1;
+    reg  hold_sram = 1'b1;
+    reg  hold_packet = 1'b1;
+    reg  hold_link = 1'b1;
+    wire sensor_lock_lost = ~uplink_lock_raw;
+    wire pixel_lock_lost = ~pixel_lock_raw | ~uplink_lock_raw;
+    wire core_lock_lost = ~core_lock_raw | ~uplink_lock_raw;
+    wire link_lock_lost = ~link_lock_raw | ~uplink_lock_raw;
 
-    always @(posedge clock_uplink[0]) begin
-        hold[SENSOR] <= power_up | soft_hold[SENSOR] | ~sensor_running;
-        hold[PIXEL] <= power_up | soft_hold[PIXEL] | ~pixel_locked;
-        hold[SRAM] <= power_up | soft_hold[SRAM] | ~core_locked;
-        hold[PACKET] <= power_up | soft_hold[PACKET] | ~core_locked;
-        hold[LINK] <= power_up | soft_hold[LINK] | ~link_running;
-    end
+    always @(posedge clock_uplink[0] or posedge sensor_lock_lost)
+        if (sensor_lock_lost)
+            hold_sensor <= 1'b1;
+        else
+            hold_sensor <= power_up | soft_hold[SENSOR] | ~sensor_running;
 
-    // a lost lock asserts the resets at once, without waiting for a clock edge
+    always @(posedge clock_uplink[0] or posedge pixel_lock_lost)
+        if (pixel_lock_lost)
+            hold_pixel <= 1'b1;
+        else
+            hold_pixel <= power_up | soft_hold[PIXEL] | ~pixel_locked;
+
+    always @(posedge clock_uplink[0] or posedge core_lock_lost)
+        if (core_lock_lost) begin
+            hold_sram <= 1'b1;
+            hold_packet <= 1'b1;
+        end else begin
+            hold_sram <= power_up | soft_hold[SRAM] | ~core_locked;
+            hold_packet <= power_up | soft_hold[PACKET] | ~core_locked;
+        end
+
+    always @(posedge clock_uplink[0] or posedge link_lock_lost)
+        if (link_lock_lost)
+            hold_link <= 1'b1;
+        else
+            hold_link <= power_up | soft_hold[LINK] | ~link_running;
+
     reset_sync sync_reset_sensor (
         .clock(clock_sensor_word),
-        .reset_in(hold[SENSOR] | ~uplink_lock_raw),
+        .reset_in(hold_sensor),
         .reset_out(reset_sensor)
     );
 
     reset_sync sync_reset_pixel (
         .clock(clock_pixel),
-        .reset_in(hold[PIXEL] | ~pixel_lock_raw | ~uplink_lock_raw),
+        .reset_in(hold_pixel),
         .reset_out(reset_pixel)
     );
 
     reset_sync sync_reset_sram (
         .clock(clock_sram),
-        .reset_in(hold[SRAM] | ~core_lock_raw | ~uplink_lock_raw),
+        .reset_in(hold_sram),
         .reset_out(reset_sram)
     );
 
     reset_sync sync_reset_packet (
         .clock(clock_packet),
-        .reset_in(hold[PACKET] | ~core_lock_raw | ~uplink_lock_raw),
+        .reset_in(hold_packet),
         .reset_out(reset_packet)
     );
 
     reset_sync sync_reset_link (
         .clock(clock_link_word),
-        .reset_in(hold[LINK] | ~link_lock_raw | ~uplink_lock_raw),
+        .reset_in(hold_link),
         .reset_out(reset_link)
     );
 
@@ -434,19 +465,23 @@ module clock_reset (
     reg [6:0] tracking_soft_count = 7'd0;
     reg       tracking_hold = 1'b1;
 
-    always @(posedge clock_uplink[0]) begin
+    always @(posedge clock_uplink[0])
         if (reset_uplink)
             tracking_soft_count <= 7'd0;
         else if (tracking_reset_request)
             tracking_soft_count <= 7'd64;
         else if (tracking_soft_count != 7'd0)
             tracking_soft_count <= tracking_soft_count - 1'b1;
-        tracking_hold <= power_up | (tracking_soft_count != 7'd0) | ~pixel_locked;
-    end
+
+    always @(posedge clock_uplink[0] or posedge pixel_lock_lost)
+        if (pixel_lock_lost)
+            tracking_hold <= 1'b1;
+        else
+            tracking_hold <= power_up | (tracking_soft_count != 7'd0) | ~pixel_locked;
 
     reset_sync sync_reset_tracking (
         .clock(clock_tracking),
-        .reset_in(tracking_hold | ~pixel_lock_raw | ~uplink_lock_raw),
+        .reset_in(tracking_hold),
         .reset_out(reset_tracking)
     );
 

@@ -250,7 +250,13 @@ module uplink_control (
         .step_earlier(stream_step_earlier)
     );
 
-    assign link_zero_uplink_down = !symbol_lock;
+    // registered, because the packet domain synchronizes it
+    reg uplink_down = 1'b1;
+
+    always @(posedge clock)
+        uplink_down <= !symbol_lock;
+
+    assign link_zero_uplink_down = uplink_down;
 
     // time base and trigger
     wire [63:0] time_now;
