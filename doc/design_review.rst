@@ -100,8 +100,10 @@ architecture add rows here.
      - Carrying the 25 MHz reference to three PLLs takes an eleventh global
        clock.
      - low
-     - *Clocks and resets* counts eleven of sixteen.
-     - make pnr: 11 DCCA cells in every routed seed (*runs/pnr_full.md*)
+     - *Clocks and resets* counts eleven of sixteen, and thirteen with the
+       tracking clock and the sensor reference of row 24.
+     - make pnr-seeds: the global clock count is checked on every routed
+       seed (13 DCCA cells)
    * - a
      - A link domain or packet domain reset flushes packets and leaves a
        gap in the sequence numbers, and the grabber's reordering waits for
@@ -119,9 +121,10 @@ architecture add rows here.
        trigger-to-exposure latency varies by almost two sensor clocks.
      - high
      - The budget is taken to the sensor's sampling edge. The sensor
-       reference follows the recovered bit phase by dynamic PLL phase steps
-       and is aligned to symbol boundaries. Not built, open.
-     - none yet, the tracking is not built
+       reference follows the uplink bit edges by dynamic PLL phase steps
+       and is aligned to symbol boundaries (rows 24 to 27).
+     - make tb-trigger and tb-trigger-restarts (latency at the sensor
+       model's sampling edge over nine runs), tracking-test
    * - c
      - A fault on the receive fiber of link 0 alone. Status messages that
        report only changes are lost while the uplink is down, and link 0
@@ -152,12 +155,14 @@ architecture add rows here.
      - The device model had read data one edge late. Read then write on
        one bank made the controller and the device drive the bus together.
      - high
-     - The model is corrected in *I/O timing*. The drive enable is high for
-       half a cycle. Setup and hold close on the assumed figures, but the
-       turnaround window (3.21 to 3.41 ns) is narrower than the enable
-       path's spread, so it is open.
-     - unit-framebuffer and unit-framebuffer-planted (the old read edge is a
-       planted fault)
+     - The model is corrected in *I/O timing*. The controller leaves one
+       idle cycle at each change of bus direction, and each DQ pin takes
+       its drive enable from the tristate register of its own I/O cell, so
+       the budget closes on the assumed figures (*I/O timing*, section SRAM
+       ports).
+     - unit-framebuffer and unit-framebuffer-planted (the old read edge and
+       the removed idle cycle are planted faults), the SRAM pin checks of
+       the top-level testbench with fault F05
    * - 12
      - A unit reset after the unit had taken a register request left the
        crossing's toggles apart for good, and every later access to that
@@ -185,8 +190,9 @@ architecture add rows here.
      - nextpnr left uplink phases 1 to 3 on fabric routing, 1.9 to 2.3 ns
        behind phase 0, which spent the whole trigger budget.
      - high
-     - Every phase has its own DCCA. The sampling and exposure flip-flops
-       are placed in neighbouring tiles beside their pads.
+     - Every phase has its own DCCA. The sampling flip-flops are placed in
+       neighbouring tiles beside their pad. The exposure request now leaves
+       from an I/O register (row 27).
      - scripts/io_timing.py on every routed seed
    * - 16
      - A region engine whose fetch side had stopped ignored a grant
@@ -252,3 +258,71 @@ architecture add rows here.
      - low
      - The reset keeps ``I2C_DATA`` like every other setting.
      - management-test, unit-management-planted
+   * - 24
+     - The fiber of link 0 is out for 0.7 ms at 64 frames/s. At 200 ppm the
+       grabber's bit grid moves 140 ns against the free-running tracking
+       clock, and after relock the symbol boundary lies 2 or 3 bits from
+       the reference edges. Realigning the reference at once jumps it 16 ns
+       in mid-frame and the sensor loses its clock. Leaving it moves the
+       sampling grid against the trigger. A late grabber and a tracking
+       domain reset do the same.
+     - high
+     - The reference is its own pixel PLL output and takes every phase step
+       of the tracking clock from the first lock after the pull-in. It is
+       walked onto the new symbol grid one 0.25 ns step per walk interval,
+       triggers before the walk ends are flagged not aligned, and only a
+       loss of pixel PLL lock resets it.
+     - tb_trigger_outage, tb_trigger_late_grabber, tb_trigger_resets,
+       tracking-test (0.7 ms outage at 200 ppm)
+   * - 25
+     - With one block RAM per half and the halves read group by group
+       through one multiplexer, an engine gives the packet side 32 bits a
+       cycle, and the worst link layout needs more packet cycles than there
+       are.
+     - medium
+     - The packet side reads the same entry of both halves in one cycle
+       into a ten-word register and takes 64 bits a cycle from it, with no
+       extra block RAM.
+     - unit-engine-packet (with five planted faults), tb_full_link_worst
+   * - 26
+     - A request leaves only on 8 ns tracking edges and the sensor samples
+       every 3.33 ns, so for some delay settings the request lies within
+       0.33 ns of a sampling edge and the sampled edge changes from trigger
+       to trigger.
+     - medium
+     - The delay counts whole reference periods, plus a fixed residue of 0
+       to 4 bits derived from the budget, which a register can override.
+     - tb_trigger_residues (residue 0 lies within 0.08 ns of a sampling
+       edge, the derived residue keeps 1.33 ns)
+   * - 27
+     - The phase detector aligns the tracking clock to the bit edges as they
+       reach its flip-flops after a fabric route, whose drift moves the
+       request one for one.
+     - low
+     - nextpnr-ecp5 refuses an IDDRX1F on a pad that also feeds fabric
+       flip-flops, so the two detector flip-flops are placed beside the pad
+       and their route, at most 0.67 ns, is a term of the budget. The
+       request leaves from an ODDRX1F on the tracking clock.
+     - flow/place_io.py self-test, scripts/io_timing.py on every routed
+       seed
+   * - 28
+     - Sixteen nets that cross between clocks left LUTs: the OR of a hold
+       register and the PLL locks into each reset synchronizer, the OR at
+       each synchronizer's output, the status multiplexer of the register
+       crossings and two uplink flags. A LUT output can glitch into the
+       other domain.
+     - medium
+     - A lost lock sets the hold register asynchronously, each synchronizer
+       output is one flip-flop, the unit status is sampled ahead of the
+       multiplexer and both flags leave registers.
+     - the crossing check of make pnr-seeds, which refuses a crossing net
+       driven by a LUT (flow self-test on a real net)
+   * - 29
+     - During the walk the reference did not take the tracking clock's
+       steps, so it drifted against the grabber's grid at the oscillator
+       offset, and a drift of one step per walk interval the other way
+       would have held the walk still.
+     - medium
+     - Steps are copied to the reference from the first lock of the
+       tracking clock.
+     - tb_trigger_outage, tb_trigger_late_grabber (both failed before)
