@@ -193,6 +193,8 @@ def apply(row, tree):
     if index is None:
         return None
     mutated = mutate(row["operator"], lines[index])
+    if mutated is None:
+        return None
     lines[index] = mutated
     with open(path, "w") as handle:
         handle.write("\n".join(lines))

@@ -156,6 +156,7 @@ public:
     void latency_file(const std::string& path) { latency_path_ = path; }
     uint32_t sram_access(int port, bool write, uint32_t address, uint32_t data);
     void sram_error(int port, const char* text);
+    void store_error(const char* text);
     void spi_word(int word) { spi_words_.push_back(word); }
     void i2c_byte(int value) { i2c_bytes_.push_back(value); }
     void packet_word(int source, int link, int beat, uint64_t data, double now);
@@ -329,6 +330,7 @@ private:
     uint64_t sram_writes_[2] = {};
     uint64_t sram_errors_[2] = {};
     std::array<std::map<std::string, uint64_t>, 2> sram_error_kinds_;
+    std::map<std::string, uint64_t> store_errors_;
 
     // sensor clock stop
     double clock_stopped_ = -1;
@@ -853,6 +855,15 @@ void Scenario::finish() {
             detail += "; " + std::to_string(kind.second) + " x " + kind.first;
         check(sram_errors_[port] == 0 && sram_writes_[port] > 0, std::string("SRAM ") + char('A' + port) + " pins",
               detail);
+    }
+    {
+        uint64_t total = 0;
+        std::string detail;
+        for (const auto& kind : store_errors_) {
+            total += kind.second;
+            detail += (detail.empty() ? "" : "; ") + std::to_string(kind.second) + " x " + kind.first;
+        }
+        check(total == 0, "frame store rules", detail.empty() ? "none broken" : detail);
     }
     for (int d = 0; d < 5; ++d)
         check(transfers_in_reset_[d] == 0, std::string("no register transfer into the ") + kDomainNames[d] +
@@ -2296,6 +2307,11 @@ uint32_t Scenario::sram_access(int port, bool write, uint32_t address, uint32_t 
     return m[address & 0x1FFFFF];
 }
 
+void Scenario::store_error(const char* text) {
+    if (store_errors_[text]++ < 3)
+        note("frame store: %s", text);
+}
+
 void Scenario::sram_error(int port, const char* text) {
     ++sram_errors_[port];
     if (sram_error_kinds_[size_t(port)][text]++ < 3)
@@ -2325,6 +2341,7 @@ unsigned tb_sram_access(int port, int write, unsigned address, unsigned data) {
     return scenario.sram_access(port, write != 0, address, data);
 }
 void tb_sram_error(int port, const char* text) { scenario.sram_error(port, text); }
+void tb_store_error(const char* text) { scenario.store_error(text); }
 int tb_failed() { return scenario.failed() ? 1 : 0; }
 void tb_packet_word(int source, int link, int beat, long long data, double now) {
     scenario.packet_word(source, link, beat, uint64_t(data), now);

@@ -279,6 +279,61 @@ module tb_top;
     );
 
 `ifndef NETLIST
+    // frame store rules
+    // The writer hands a group to its bank slot without waiting, which is safe
+    // only while every line at its input is 512 beats. A half takes a new line
+    // only with no word of an earlier one in flight, and words that return
+    // while none is owed are dropped, which must happen only after an SRAM reset.
+    import "DPI-C" function void tb_store_error(input string text);
+
+    int unsigned writer_beats = 0;
+    bit          writer_in_line = 1'b0;
+
+    always @(posedge dut.clock_pixel)
+        if (dut.reset_pixel) begin
+            writer_in_line <= 1'b0;
+        end else if (dut.store.corrected_pixel_valid) begin
+            if (dut.store.corrected_pixel_line_start) begin
+                if (writer_in_line)
+                    tb_store_error("line start inside a line at the writer");
+                writer_in_line <= !dut.store.corrected_pixel_line_end;
+                writer_beats <= 1;
+            end else begin
+                writer_beats <= writer_beats + 1;
+                if (dut.store.corrected_pixel_line_end)
+                    writer_in_line <= 1'b0;
+            end
+            if (dut.store.corrected_pixel_line_end &&
+                    (dut.store.corrected_pixel_line_start ? 1 : writer_beats + 1) != 512)
+                tb_store_error("line at the writer not 512 beats");
+        end
+
+    always @(posedge dut.clock_sram)
+        if (!dut.reset_sram && dut.store.writer.store_group && dut.store.writer.pending[dut.store.writer.group_bank])
+            tb_store_error("group stored into a busy bank slot");
+
+    int unsigned since_sram_reset = 0;
+
+    always @(posedge dut.clock_sram)
+        since_sram_reset <= dut.reset_sram ? 0 : since_sram_reset + (since_sram_reset < 1000 ? 1 : 0);
+
+    for (genvar region = 0; region < 8; region++) begin : half_rules
+        always @(posedge dut.clock_sram) begin
+            if (dut.store.side_a.halves[region].half.command_seen && dut.store.side_a.halves[region].half.running_copy &&
+                    (dut.store.side_a.halves[region].half.outstanding != 0 || dut.store.side_a.halves[region].half.accepted))
+                tb_store_error("line command to a half with words in flight");
+            if (dut.store.side_b.halves[region].half.command_seen && dut.store.side_b.halves[region].half.running_copy &&
+                    (dut.store.side_b.halves[region].half.outstanding != 0 || dut.store.side_b.halves[region].half.accepted))
+                tb_store_error("line command to a half with words in flight");
+            if (dut.store.side_a.halves[region].half.return_valid && dut.store.side_a.halves[region].half.return_region == region &&
+                    !dut.store.side_a.halves[region].half.owed && since_sram_reset > 64)
+                tb_store_error("word returned to a half that owes none");
+            if (dut.store.side_b.halves[region].half.return_valid && dut.store.side_b.halves[region].half.return_region == region &&
+                    !dut.store.side_b.halves[region].half.owed && since_sram_reset > 64)
+                tb_store_error("word returned to a half that owes none");
+        end
+    end
+
     // register requests into a unit in reset
     wire [4:0] unit_reset = {dut.reset_link, dut.reset_packet, dut.reset_sram, dut.reset_pixel, dut.reset_sensor};
     wire [4:0] unit_clock = {dut.clock_link_word, dut.clock_packet, dut.clock_sram, dut.clock_pixel,
