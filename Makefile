@@ -69,7 +69,7 @@ define seed_checks
 	    cat $(BUILD)/pnr/$$seed/time.txt || status=1; \
 	    echo "=== seed $$seed: clock crossings"; \
 	    $(PYTHON) scripts/crossing_report.py $(CROSSING_BOUNDS) $(BUILD)/pnr/$$seed/report.json || status=1; \
-	    echo "=== seed $$seed: uplink, exposure and SRAM I/O paths"; \
+	    echo "=== seed $$seed: uplink, tracking and SRAM I/O paths"; \
 	    $(PYTHON) scripts/io_timing.py $(BUILD)/pnr/$$seed/camera_top.sdf || status=1; \
 	done; \
 	echo "=== per-clock frequency and hold"; \

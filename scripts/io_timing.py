@@ -12,13 +12,13 @@ INSTANCE_LINE = re.compile(r'^\s*\(INSTANCE\s*(.*?)\)\s*$')
 TRIPLE = r'\((-?\d+):(-?\d+):(-?\d+)\)'
 INTERCONNECT_LINE = re.compile(r'^\s*\(INTERCONNECT\s+(\S+)\s+(\S+)\s+' + TRIPLE + r'\s+' + TRIPLE + r'\)\s*$')
 IOPATH_LINE = re.compile(r'^\s*\(IOPATH\s+(\S+)\s+(\S+)\s+' + TRIPLE + r'\s+' + TRIPLE + r'\)\s*$')
-SETUPHOLD_LINE = re.compile(r'^\s*\(SETUPHOLD\s+\((?:posedge|negedge)\s+\S+\)\s+\((?:posedge|negedge)\s+\S+\)\s+'
+SETUPHOLD_LINE = re.compile(r'^\s*\(SETUPHOLD\s+\((?:posedge|negedge)\s+(\S+)\)\s+\((posedge|negedge)\s+(\S+)\)\s+'
                             + TRIPLE + r'\s+' + TRIPLE + r'\)\s*$')
 
 PAD_INPUT = "uplink_rx_p$tr_io"
-PAD_EXPOSURE = "sensor_exposure$tr_io"
 SAMPLE_CELL = re.compile(r'(^|\.)sampler\.uplink_sample_phase_(\d)_TRELLIS_FF_Q$')
-EXPOSURE_CELL = re.compile(r'(^|\.)exposure\.exposure_phase_(\d)_TRELLIS_FF_Q$')
+TRACKING_FLOPS = (("edge", "uplink.tracking.sampler.tracking_edge_sample_TRELLIS_FF_Q", "posedge"),
+                  ("centre", "uplink.tracking.sampler.tracking_centre_sample_TRELLIS_FF_Q", "negedge"))
 SRAM_IOLOGIC = re.compile(r'^sram_([ab])_(address|dq|ce_n|we_n|clock)(\[\d+\])?\$tr_io\$IOL$')
 FAR_ADDRESS = re.compile(r'^sram_b_address\[(1[3-9]|20)\]')
 
@@ -82,7 +82,7 @@ def parse_sdf(lines):
             instance = unescape(match.group(1).strip())
             if cell_type is None:
                 raise ReportError("line %d: instance before its cell type" % number)
-            cells.setdefault(instance, {"type": cell_type, "paths": {}})
+            cells.setdefault(instance, {"type": cell_type, "paths": {}, "edges": {}})
             continue
         match = INTERCONNECT_LINE.match(line)
         if match:
@@ -97,7 +97,11 @@ def parse_sdf(lines):
                 raise ReportError("line %d: IOPATH outside a cell instance" % number)
             cells[instance]["paths"][(match.group(1), match.group(2))] = span(match.groups()[2:])
             continue
-        if SETUPHOLD_LINE.match(line):
+        match = SETUPHOLD_LINE.match(line)
+        if match:
+            if not instance:
+                raise ReportError("line %d: SETUPHOLD outside a cell instance" % number)
+            cells[instance]["edges"].setdefault(match.group(1), set()).add((match.group(2), match.group(3)))
             continue
         raise ReportError("line %d: unparsed: %s" % (number, line.strip()))
     if depth != 0:
@@ -195,22 +199,22 @@ def input_paths(design):
     return rows
 
 
-def output_paths(design):
-    flops = design.find_phases(EXPOSURE_CELL, "exposure output")
-    join, join_pin = design.driver((PAD_EXPOSURE, "I"))[0]
-    common = design.arc((join, join_pin), (PAD_EXPOSURE, "I"))
+def tracking_paths(design):
+    pad = (PAD_INPUT, "O")
     rows = []
-    for phase, cell in enumerate(flops):
-        sinks = [sink for sink, _ in design.out_of.get((cell, "Q"), []) if sink[0] == join]
-        if len(sinks) != 1:
-            raise ReportError("%s.Q does not reach the join cell %s exactly once" % (cell, join))
-        route = design.arc((cell, "Q"), sinks[0])
-        logic = design.cell_path(join, sinks[0][1], join_pin)
-        clock_to_q = design.cell_path(cell, "CLK", "Q")
-        clock_low, clock_high, source = design.clock_arrival(cell)
-        total = (clock_low + clock_to_q[0] + route[0] + logic[0], clock_high + clock_to_q[1] + route[1] + logic[1])
-        rows.append((phase, cell, source, (clock_low, clock_high), clock_to_q, route, sinks[0][1], logic, total))
-    return rows, join, common
+    for sample, cell, edge in TRACKING_FLOPS:
+        if cell not in design.cells:
+            raise ReportError("no tracking %s sample flip-flop %s" % (sample, cell))
+        pin = data_pin(design, pad, cell)
+        edges = design.cells[cell]["edges"].get(pin, set())
+        if edges != {(edge, "CLK")}:
+            found = " and ".join("%s %s" % pair for pair in sorted(edges)) or "no clock edge"
+            raise ReportError("%s takes %s on %s, not on %s CLK alone" % (cell, pin, found, edge))
+        _, _, source = design.clock_arrival(cell)
+        rows.append((sample, cell, source, edge, design.arc(pad, (cell, pin))))
+    if rows[0][2] != rows[1][2]:
+        raise ReportError("tracking sample flip-flops clocked from %s and %s" % (rows[0][2], rows[1][2]))
+    return rows
 
 
 def sram_paths(design):
@@ -238,6 +242,8 @@ def sram_paths(design):
         out_of_registers = [(delay[1], name) for name in ports["dq"]
                             for pin in ("RXDATA0", "RXDATA1")
                             for (_, delay) in design.out_of.get((name, pin), [])]
+        into_enables = [(delay[1], name) for name in ports["dq"]
+                        for (_, delay) in design.into.get((name, "TSDATA0"), [])]
         results.append({
             "bank": bank.upper(),
             "launch": (min(value[0] for value in launch), max(value[1] for value in launch),
@@ -246,15 +252,17 @@ def sram_paths(design):
             "into": max(into_registers) if into_registers else None,
             "far": max(far_bits) if far_bits else None,
             "out_of": max(out_of_registers) if out_of_registers else None,
+            "enable": max(into_enables) if into_enables else None,
+            "enables": (len(into_enables), len(ports["dq"])),
         })
     return results
 
 
-def analyse(lines, input_allowance, output_allowance, out):
+def analyse(lines, input_allowance, tracking_allowance, out):
     cells, arcs = parse_sdf(lines)
     design = Design(cells, arcs)
     inputs = input_paths(design)
-    outputs, join, common = output_paths(design)
+    tracking = tracking_paths(design)
     srams = sram_paths(design)
 
     print("uplink sampling, pad %s to the flip-flop of each phase (ns, min/max)" % PAD_INPUT, file=out)
@@ -266,15 +274,13 @@ def analyse(lines, input_allowance, output_allowance, out):
     print("input spread %.3f ns (allowance %.2f ns)" % (input_spread, input_allowance), file=out)
 
     print("", file=out)
-    print("exposure request, each output flip-flop to the join cell %s (ns, max)" % join, file=out)
-    print("%5s  %-22s %7s %7s %7s %5s %7s %7s" % ("phase", "clock from", "clock", "clk-q", "route", "pin", "logic", "total"),
-          file=out)
-    for phase, cell, source, clock, clock_to_q, route, pin, logic, total in outputs:
-        print("%5d  %-22s %7.3f %7.3f %7.3f %5s %7.3f %7.3f"
-              % (phase, source.split(".")[-1], clock[1], clock_to_q[1], route[1], pin, logic[1], total[1]), file=out)
-    output_spread = max(spread([row[8][0] for row in outputs]), spread([row[8][1] for row in outputs]))
-    print("join to pad %.3f ns, common to every phase" % common[1], file=out)
-    print("output spread %.3f ns (allowance %.2f ns)" % (output_spread, output_allowance), file=out)
+    print("tracking detector, pad %s to each sample flip-flop (ns, max)" % PAD_INPUT, file=out)
+    print("%6s  %-24s %-8s %7s" % ("sample", "clock from", "edge", "route"), file=out)
+    for sample, cell, source, edge, route in tracking:
+        print("%6s  %-24s %-8s %7.3f" % (sample, source, edge, route[1]), file=out)
+    routes = [row[4][1] for row in tracking]
+    print("edge less centre %.3f ns, longest %.3f ns (allowance %.2f ns)"
+          % (routes[0] - routes[1], max(routes), tracking_allowance), file=out)
 
     print("", file=out)
     if not srams:
@@ -287,17 +293,21 @@ def analyse(lines, input_allowance, output_allowance, out):
         print("SRAM %s: forwarded clock register clocked %.3f ns after %s" % (bank["bank"], forwarded[1], forwarded[2]),
               file=out)
         for key, text in (("into", "slowest route into an output register"),
+                          ("enable", "slowest route into a DQ tristate register"),
                           ("far", "slowest route into an address register in bank 4"),
                           ("out_of", "slowest route out of a capture register")):
             if bank[key] is not None:
                 print("SRAM %s: %s %.3f ns (%s)" % (bank["bank"], text, bank[key][0], bank[key][1]), file=out)
+        print("SRAM %s: tristate registers on %d of %d DQ pins" % ((bank["bank"],) + bank["enables"]), file=out)
 
     failures = []
     if input_spread > input_allowance:
         failures.append("input spread %.3f ns exceeds %.2f ns" % (input_spread, input_allowance))
-    if output_spread > output_allowance:
-        failures.append("output spread %.3f ns exceeds %.2f ns" % (output_spread, output_allowance))
-    return input_spread, output_spread, failures
+    for sample, cell, source, edge, route in tracking:
+        if route[1] > tracking_allowance:
+            failures.append("route to the tracking %s sample %.3f ns exceeds %.2f ns"
+                            % (sample, route[1], tracking_allowance))
+    return input_spread, routes, failures
 
 
 # a routed design reduced to the cells that the analysis reads, in nextpnr's own layout
@@ -317,22 +327,45 @@ SAMPLE_SDF = r"""(DELAYFILE
         (INTERCONNECT uplink_rx_p\$tr_io/O uplink.sampler.uplink_sample_phase_1_TRELLIS_FF_Q/M (400:430:500) (400:430:500))
         (INTERCONNECT uplink_rx_p\$tr_io/O uplink.sampler.uplink_sample_phase_2_TRELLIS_FF_Q/M (500:550:600) (500:550:600))
         (INTERCONNECT uplink_rx_p\$tr_io/O uplink.sampler.uplink_sample_phase_3_TRELLIS_FF_Q/M (300:320:350) (300:320:350))
+        (INTERCONNECT uplink_rx_p\$tr_io/O uplink.tracking.sampler.tracking_edge_sample_TRELLIS_FF_Q/M (520:560:600) (520:560:600))
+        (INTERCONNECT uplink_rx_p\$tr_io/O uplink.tracking.sampler.tracking_centre_sample_TRELLIS_FF_Q/M (470:500:530) (470:500:530))
         (INTERCONNECT clocks.pll_uplink/CLKOP \$gbuf\$clock_uplink\[0\]/CLKI (150:150:150) (150:150:150))
         (INTERCONNECT clocks.pll_uplink/CLKOS \$gbuf\$clock_uplink\[1\]/CLKI (150:150:150) (150:150:150))
         (INTERCONNECT clocks.pll_uplink/CLKOS2 \$gbuf\$clock_uplink\[2\]/CLKI (150:150:150) (150:150:150))
         (INTERCONNECT clocks.pll_uplink/CLKOS3 uplink.sampler.uplink_sample_phase_3_TRELLIS_FF_Q/CLK (1900:2000:2100) (1900:2000:2100))
-        (INTERCONNECT clocks.pll_uplink/CLKOS3 uplink.exposure.exposure_phase_3_TRELLIS_FF_Q/CLK (1900:2000:2100) (1900:2000:2100))
         (INTERCONNECT \$gbuf\$clock_uplink\[0\]/CLKO uplink.sampler.uplink_sample_phase_0_TRELLIS_FF_Q/CLK (0:0:0) (0:0:0))
         (INTERCONNECT \$gbuf\$clock_uplink\[1\]/CLKO uplink.sampler.uplink_sample_phase_1_TRELLIS_FF_Q/CLK (0:0:0) (0:0:0))
         (INTERCONNECT \$gbuf\$clock_uplink\[2\]/CLKO uplink.sampler.uplink_sample_phase_2_TRELLIS_FF_Q/CLK (0:0:0) (0:0:0))
-        (INTERCONNECT \$gbuf\$clock_uplink\[0\]/CLKO uplink.exposure.exposure_phase_0_TRELLIS_FF_Q/CLK (0:0:0) (0:0:0))
-        (INTERCONNECT \$gbuf\$clock_uplink\[1\]/CLKO uplink.exposure.exposure_phase_1_TRELLIS_FF_Q/CLK (0:0:0) (0:0:0))
-        (INTERCONNECT \$gbuf\$clock_uplink\[2\]/CLKO uplink.exposure.exposure_phase_2_TRELLIS_FF_Q/CLK (0:0:0) (0:0:0))
-        (INTERCONNECT uplink.exposure.exposure_phase_0_TRELLIS_FF_Q/Q sensor_exposure_LUT4_Z/A (400:450:500) (400:450:500))
-        (INTERCONNECT uplink.exposure.exposure_phase_1_TRELLIS_FF_Q/Q sensor_exposure_LUT4_Z/B (400:450:600) (400:450:600))
-        (INTERCONNECT uplink.exposure.exposure_phase_2_TRELLIS_FF_Q/Q sensor_exposure_LUT4_Z/C (400:450:500) (400:450:500))
-        (INTERCONNECT uplink.exposure.exposure_phase_3_TRELLIS_FF_Q/Q sensor_exposure_LUT4_Z/D (300:350:400) (300:350:400))
-        (INTERCONNECT sensor_exposure_LUT4_Z/F sensor_exposure\$tr_io/I (5000:5200:5400) (5000:5200:5400))
+        (INTERCONNECT clocks.pll_pixel/CLKOS \$gbuf\$clock_tracking/CLKI (150:150:150) (150:150:150))
+        (INTERCONNECT \$gbuf\$clock_tracking/CLKO uplink.tracking.sampler.tracking_edge_sample_TRELLIS_FF_Q/CLK (0:0:0) (0:0:0))
+        (INTERCONNECT \$gbuf\$clock_tracking/CLKO uplink.tracking.sampler.tracking_centre_sample_TRELLIS_FF_Q/CLK (0:0:0) (0:0:0))
+        (INTERCONNECT uplink.tracking.sampler.tracking_edge_sample_TRELLIS_FF_Q/Q uplink.tracking.sampler.edge_sample_TRELLIS_FF_Q/M (2094:2205:2316) (2094:2205:2316))
+        (INTERCONNECT clocks.pll_sram_packet/CLKOP \$gbuf\$clock_sram/CLKI (150:150:150) (150:150:150))
+        (INTERCONNECT clocks.pll_sram_packet/CLKOS \$gbuf\$clock_sram_capture/CLKI (150:150:150) (150:150:150))
+        (INTERCONNECT \$gbuf\$clock_sram/CLKO sram_a_address\[0\]\$tr_io\$IOL/CLK (0:0:0) (0:0:0))
+        (INTERCONNECT \$gbuf\$clock_sram/CLKO sram_a_dq\[0\]\$tr_io\$IOL/CLK (0:0:0) (0:0:0))
+        (INTERCONNECT \$gbuf\$clock_sram/CLKO sram_a_dq\[1\]\$tr_io\$IOL/CLK (0:0:0) (0:0:0))
+        (INTERCONNECT \$gbuf\$clock_sram/CLKO sram_a_ce_n\$tr_io\$IOL/CLK (0:0:0) (0:0:0))
+        (INTERCONNECT \$gbuf\$clock_sram/CLKO sram_a_we_n\$tr_io\$IOL/CLK (0:0:0) (0:0:0))
+        (INTERCONNECT \$gbuf\$clock_sram_capture/CLKO sram_a_clock\$tr_io\$IOL/CLK (0:0:0) (0:0:0))
+        (INTERCONNECT store.bank_a.port.address_stage\[0\]_TRELLIS_FF_Q/Q sram_a_address\[0\]\$tr_io\$IOL/TXDATA0 (1190:1301:1412) (1190:1301:1412))
+        (INTERCONNECT store.bank_a.port.address_stage\[0\]_TRELLIS_FF_Q/Q sram_a_address\[0\]\$tr_io\$IOL/TXDATA1 (1341:1459:1578) (1341:1459:1578))
+        (INTERCONNECT store.bank_a.port.data_stage\[2\]_TRELLIS_FF_Q/Q sram_a_dq\[0\]\$tr_io\$IOL/TXDATA0 (842:956:1070) (842:956:1070))
+        (INTERCONNECT store.bank_a.port.data_stage\[2\]_TRELLIS_FF_Q/Q sram_a_dq\[0\]\$tr_io\$IOL/TXDATA1 (807:920:1033) (807:920:1033))
+        (INTERCONNECT store.bank_a.port.data_stage\[2\]_TRELLIS_FF_Q_1/Q sram_a_dq\[1\]\$tr_io\$IOL/TXDATA0 (652:756:860) (652:756:860))
+        (INTERCONNECT store.bank_a.port.data_stage\[2\]_TRELLIS_FF_Q_1/Q sram_a_dq\[1\]\$tr_io\$IOL/TXDATA1 (641:739:838) (641:739:838))
+        (INTERCONNECT store.bank_a.port.drive_stage_LUT4_D/F sram_a_dq\[0\]\$tr_io\$IOL/TSDATA0 (1128:1253:1378) (1128:1253:1378))
+        (INTERCONNECT store.bank_a.port.drive_stage_LUT4_D/F sram_a_dq\[1\]\$tr_io\$IOL/TSDATA0 (632:733:834) (632:733:834))
+        (INTERCONNECT sram_a_dq\[0\]\$tr_io\$IOL/IOLTO sram_a_dq\[0\]\$tr_io/IOLTO (50:50:50) (50:50:50))
+        (INTERCONNECT sram_a_dq\[0\]\$tr_io\$IOL/IOLDO sram_a_dq\[0\]\$tr_io/IOLDO (100:100:100) (100:100:100))
+        (INTERCONNECT sram_a_dq\[0\]\$tr_io/O sram_a_dq\[0\]\$tr_io\$IOL/PADDI (50:50:50) (50:50:50))
+        (INTERCONNECT sram_a_dq\[0\]\$tr_io\$IOL/RXDATA0 store.bank_a.port.read_data_TRELLIS_FF_Q/M (577:641:705) (577:641:705))
+        (INTERCONNECT sram_a_dq\[1\]\$tr_io\$IOL/RXDATA0 store.bank_a.port.read_data_TRELLIS_FF_Q_1/M (560:610:660) (560:610:660))
+        (INTERCONNECT store.bank_a.port.select_register_TRELLIS_FF_Q_DI_LUT4_Z/F sram_a_ce_n\$tr_io\$IOL/TXDATA0 (460:549:638) (460:549:638))
+        (INTERCONNECT store.bank_a.port.write_register_TRELLIS_FF_Q_DI_LUT4_Z/F sram_a_we_n\$tr_io\$IOL/TXDATA0 (1047:1166:1286) (1047:1166:1286))
+        (INTERCONNECT \$PACKER_VCC/F sram_a_clock\$tr_io\$IOL/TXDATA0 (5177:5503:5830) (5177:5503:5830))
+        (INTERCONNECT \$PACKER_GND/F sram_a_clock\$tr_io\$IOL/TXDATA1 (5947:6300:6653) (5947:6300:6653))
+        (INTERCONNECT \$PACKER_GND/F sram_a_dq\[0\]\$tr_io\$IOL/LSR (1053:1107:1162) (1053:1107:1162))
       )
     )
   )
@@ -341,41 +374,21 @@ SAMPLE_SDF = r"""(DELAYFILE
     (INSTANCE clocks.pll_uplink)
   )
   (CELL
+    (CELLTYPE "EHXPLLL")
+    (INSTANCE clocks.pll_pixel)
+  )
+  (CELL
+    (CELLTYPE "EHXPLLL")
+    (INSTANCE clocks.pll_sram_packet)
+  )
+"""
+
+SAMPLE_BUFFER = r"""  (CELL
     (CELLTYPE "DCCA")
-    (INSTANCE \$gbuf\$clock_uplink\[0\])
+    (INSTANCE \$gbuf\$%s)
     (DELAY
       (ABSOLUTE
         (IOPATH CLKI CLKO (0:0:0) (0:0:0))
-      )
-    )
-  )
-  (CELL
-    (CELLTYPE "DCCA")
-    (INSTANCE \$gbuf\$clock_uplink\[1\])
-    (DELAY
-      (ABSOLUTE
-        (IOPATH CLKI CLKO (0:0:0) (0:0:0))
-      )
-    )
-  )
-  (CELL
-    (CELLTYPE "DCCA")
-    (INSTANCE \$gbuf\$clock_uplink\[2\])
-    (DELAY
-      (ABSOLUTE
-        (IOPATH CLKI CLKO (0:0:0) (0:0:0))
-      )
-    )
-  )
-  (CELL
-    (CELLTYPE "TRELLIS_COMB")
-    (INSTANCE sensor_exposure_LUT4_Z)
-    (DELAY
-      (ABSOLUTE
-        (IOPATH D F (150:165:180) (150:165:180))
-        (IOPATH C F (150:165:180) (150:165:180))
-        (IOPATH B F (150:165:180) (150:165:180))
-        (IOPATH A F (150:165:180) (150:165:180))
       )
     )
   )
@@ -383,61 +396,128 @@ SAMPLE_SDF = r"""(DELAYFILE
 
 SAMPLE_FLOP = r"""  (CELL
     (CELLTYPE "TRELLIS_FF")
-    (INSTANCE uplink.%s_phase_%d_TRELLIS_FF_Q)
+    (INSTANCE %s)
     (DELAY
       (ABSOLUTE
         (IOPATH CLK Q (330:360:400) (330:360:400))
       )
     )
     (TIMINGCHECK
-      (SETUPHOLD (posedge M) (posedge CLK) (0:0:0) (200:210:230))
+      (SETUPHOLD (posedge M) (%s CLK) (0:0:0) (200:210:230))
+      (SETUPHOLD (negedge M) (%s CLK) (0:0:0) (200:210:230))
     )
   )
+"""
+
+# the DQ cells hold a tristate register, and the forwarded clock cell has no delay entry at all
+SAMPLE_IOLOGIC = r"""  (CELL
+    (CELLTYPE "SIOLOGIC")
+    (INSTANCE sram_a_%s\$tr_io\$IOL)
+%s    (TIMINGCHECK
+      (SETUPHOLD (posedge TXDATA0) (posedge CLK) (100:100:100) (0:0:0))
+      (SETUPHOLD (negedge TXDATA0) (posedge CLK) (100:100:100) (0:0:0))
+%s    )
+  )
+"""
+
+SAMPLE_CAPTURE = r"""    (DELAY
+      (ABSOLUTE
+        (IOPATH CLK RXDATA1 (500:500:500) (500:500:500))
+        (IOPATH CLK RXDATA0 (500:500:500) (500:500:500))
+      )
+    )
+"""
+
+SAMPLE_TRISTATE = r"""      (SETUPHOLD (posedge TSDATA0) (posedge CLK) (100:100:100) (0:0:0))
+      (SETUPHOLD (negedge TSDATA0) (posedge CLK) (100:100:100) (0:0:0))
 """
 
 
 def sample_lines():
     text = SAMPLE_SDF
-    for group in ("sampler.uplink_sample", "exposure.exposure"):
-        for phase in range(PHASES):
-            text += SAMPLE_FLOP % (group, phase)
+    for network in (r"clock_uplink\[0\]", r"clock_uplink\[1\]", r"clock_uplink\[2\]", "clock_tracking",
+                    "clock_sram", "clock_sram_capture"):
+        text += SAMPLE_BUFFER % network
+    for phase in range(PHASES):
+        text += SAMPLE_FLOP % ("uplink.sampler.uplink_sample_phase_%d_TRELLIS_FF_Q" % phase, "posedge", "posedge")
+    for _, cell, edge in TRACKING_FLOPS:
+        text += SAMPLE_FLOP % (cell, edge, edge)
+    for pin in (r"address\[0\]", "ce_n", "we_n", "clock"):
+        text += SAMPLE_IOLOGIC % (pin, "", "")
+    for pin in (r"dq\[0\]", r"dq\[1\]"):
+        text += SAMPLE_IOLOGIC % (pin, SAMPLE_CAPTURE, SAMPLE_TRISTATE)
     return (text + ")\n").splitlines(True)
 
 
 def self_test():
     import io
 
-    # phase 3 of the sample is clocked off the global network, which puts its bin edge 2.20 ns late at the
-    # slow corner and its output edge 1.85 ns late
+    # phase 3 of the sample is clocked off the global network, which puts its bin edge 2.20 ns late
+    # at the slow corner, and its tracking routes are 0.600 ns (edge) and 0.530 ns (centre)
     failures = []
     good = sample_lines()
     try:
-        input_spread, output_spread, budget = analyse(good, 0.35, 0.35, io.StringIO())
-        if abs(input_spread - 2.20) > 1e-6 or abs(output_spread - 1.85) > 1e-6:
-            failures.append("sample read as %.3f / %.3f ns, expected 2.200 / 1.850" % (input_spread, output_spread))
-        if len(budget) != 2:
-            failures.append("sample spreads not reported over their allowances")
-        _, _, budget = analyse(good, 2.5, 2.5, io.StringIO())
+        report = io.StringIO()
+        input_spread, tracking, budget = analyse(good, 0.35, 0.67, report)
+        if abs(input_spread - 2.20) > 1e-6 or abs(tracking[0] - 0.600) > 1e-6 or abs(tracking[1] - 0.530) > 1e-6:
+            failures.append("sample read as %.3f ns spread, %.3f and %.3f ns tracking routes, expected 2.200, "
+                            "0.600 and 0.530" % (input_spread, tracking[0], tracking[1]))
+        if len(budget) != 1 or not budget[0].startswith("input spread"):
+            failures.append("sample input spread not reported over 0.35 ns alone: %s" % budget)
+        for expected in ("edge less centre 0.070 ns, longest 0.600 ns",
+                         "SRAM A: slowest route into an output register 1.578 ns (sram_a_address[0]$tr_io$IOL)",
+                         "SRAM A: slowest route into a DQ tristate register 1.378 ns (sram_a_dq[0]$tr_io$IOL)",
+                         "SRAM A: slowest route out of a capture register 0.705 ns (sram_a_dq[0]$tr_io$IOL)",
+                         "SRAM A: tristate registers on 2 of 2 DQ pins"):
+            if expected not in report.getvalue():
+                failures.append("sample report lacks '%s'" % expected)
+        _, _, budget = analyse(good, 2.5, 0.67, io.StringIO())
         if budget:
-            failures.append("sample failed allowances of 2.5 ns: %s" % budget)
+            failures.append("sample failed a spread allowance of 2.5 ns and a route allowance of 0.67 ns: %s" % budget)
+        slow = [line.replace("(520:560:600) (520:560:600)", "(600:650:700) (600:650:700)") for line in good]
+        _, _, budget = analyse(slow, 2.5, 0.67, io.StringIO())
+        if len(budget) != 1 or "tracking edge sample 0.700 ns" not in budget[0]:
+            failures.append("tracking route of 0.700 ns not reported over 0.67 ns alone: %s" % budget)
+        else:
+            print("self-test: tracking route of 0.700 ns failed: %s" % budget[0])
     except ReportError as error:
         failures.append("sample refused: %s" % error)
 
+    # each broken copy with a part of the message that must refuse it
     broken = {
-        "missing pad net": [line for line in good if "uplink_sample_phase_2_TRELLIS_FF_Q/M" not in line],
-        "missing flip-flop": [line.replace("exposure_phase_1_", "exposure_spare_1_") for line in good],
-        "missing section": [line for line in good if "TIMESCALE" not in line],
-        "unparsed line": good[:12] + ["        (INTERCONNECT a/b c/d 1.0 2.0)\n"] + good[12:],
-        "other time unit": [line.replace("1ps", "1ns") for line in good],
-        "clock not from a PLL": [line.replace("clocks.pll_uplink/CLKOS3", "uplink.divider/Q") for line in good],
-        "truncated": good[:-40],
+        "missing pad net": ([line for line in good if "uplink_sample_phase_2_TRELLIS_FF_Q/M" not in line],
+                            "no net from uplink_rx_p$tr_io.O"),
+        "missing flip-flop": ([line.replace("uplink_sample_phase_1_", "uplink_spare_phase_1_") for line in good],
+                              "no uplink sampling flip-flop for phase 1"),
+        "missing tracking flip-flop": ([line.replace("tracking_centre_sample_", "tracking_spare_sample_")
+                                        for line in good], "no tracking centre sample flip-flop"),
+        "missing tracking route": ([line for line in good
+                                    if not ("uplink_rx_p" in line and "tracking_edge_sample_TRELLIS_FF_Q/M" in line)],
+                                   "no net from uplink_rx_p$tr_io.O to uplink.tracking.sampler.tracking_edge"),
+        "centre sample on the rising edge": ([line.replace("(negedge CLK)", "(posedge CLK)") for line in good],
+                                             "not on negedge CLK alone"),
+        "tracking samples on two clocks": ([line.replace(r"\$gbuf\$clock_tracking/CLKO uplink.tracking.sampler."
+                                                         "tracking_centre", r"\$gbuf\$clock_uplink\[0\]/CLKO "
+                                                         "uplink.tracking.sampler.tracking_centre") for line in good],
+                                           "tracking sample flip-flops clocked from"),
+        "SRAM port without its clock register": ([line.replace("sram_a_clock", "sram_a_spare") for line in good],
+                                                 "SRAM A: no I/O register on the clock pins"),
+        "missing section": ([line for line in good if "TIMESCALE" not in line], "no TIMESCALE section"),
+        "unparsed line": (good[:12] + ["        (INTERCONNECT a/b c/d 1.0 2.0)\n"] + good[12:], "unparsed"),
+        "other time unit": ([line.replace("1ps", "1ns") for line in good], "only 1ps is read"),
+        "clock not from a PLL": ([line.replace("clocks.pll_uplink/CLKOS3", "uplink.divider/Q") for line in good],
+                                 "not a PLL output"),
+        "truncated": (good[:-40], "unbalanced parentheses"),
     }
-    for name, lines in broken.items():
+    for name, (lines, reason) in broken.items():
         try:
-            analyse(lines, 0.35, 0.35, io.StringIO())
+            analyse(lines, 0.35, 0.67, io.StringIO())
             failures.append("%s: accepted" % name)
         except ReportError as error:
-            print("self-test: %s refused: %s" % (name, error))
+            if reason not in str(error):
+                failures.append("%s: refused for another reason: %s" % (name, error))
+            else:
+                print("self-test: %s refused: %s" % (name, error))
     for failure in failures:
         print("FAIL: self-test: %s" % failure)
     if not failures:
@@ -446,10 +526,11 @@ def self_test():
 
 
 def main():
-    parser = argparse.ArgumentParser(description="I/O path delays of the uplink, exposure and SRAM ports "
-                                                 "from a routed nextpnr SDF file")
+    parser = argparse.ArgumentParser(description="I/O path delays of the uplink sampling and tracking flip-flops "
+                                                 "and the SRAM ports from a routed nextpnr SDF file")
     parser.add_argument("--input-allowance", type=float, default=0.35, help="input spread allowance, ns")
-    parser.add_argument("--output-allowance", type=float, default=0.35, help="output spread allowance, ns")
+    parser.add_argument("--tracking-allowance", type=float, default=0.67,
+                        help="longest route from the uplink pad to a tracking sample flip-flop, ns")
     parser.add_argument("--self-test", action="store_true", help="check the reader on a sample and broken copies")
     parser.add_argument("sdf", nargs="?", help="nextpnr --sdf output of a routed design")
     arguments = parser.parse_args()
@@ -461,7 +542,7 @@ def main():
     try:
         with open(arguments.sdf) as handle:
             lines = handle.readlines()
-        _, _, failures = analyse(lines, arguments.input_allowance, arguments.output_allowance, sys.stdout)
+        _, _, failures = analyse(lines, arguments.input_allowance, arguments.tracking_allowance, sys.stdout)
     except (OSError, ReportError) as error:
         print("FAIL: %s: %s" % (arguments.sdf, error))
         return 2
