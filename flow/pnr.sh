@@ -11,7 +11,7 @@ rm -f "$output"/report.json "$output"/camera_top.* "$output"/camera_top_routed.j
 start=$(date +%s)
 load=$(cut -d' ' -f1 /proc/loadavg)
 
-# the sampling and exposure flip-flops are locked beside their pads by flow/place_io.py, the regions of
+# the sampling and tracking flip-flops are locked beside the uplink pad by flow/place_io.py, the regions of
 # flow/floorplan.tsv are set by flow/floorplan.py, and any further arguments go to nextpnr unchanged
 status=0
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
