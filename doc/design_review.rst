@@ -56,10 +56,11 @@ architecture add rows here.
        flip-flop groups are locked into neighbouring tiles beside their pads
        (a slice's two flip-flops share one clock), and the delay is
        counted in uplink bits. The sensor's sampling is row b.
-     - scripts/io_timing.py on every routed seed (the output spread is
-       over its share, see the known issues), uplink-test placement sweep,
-       and the trigger spread check of the top-level cases. Not written: a
-       case with random uplink phase and resets of each domain.
+     - scripts/io_timing.py on every routed seed (input spread), uplink-test
+       placement sweep and the trigger spread check of the top-level cases.
+       The output join was replaced by the I/O register of row 27, and
+       tb_trigger_resets and the restarts cover random uplink phases and
+       resets.
    * - 5
      - Scheduled triggers step with the 8 ns bit time. Cameras with
        corrections of 100 and 104 ns expose 4 ns apart.

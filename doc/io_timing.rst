@@ -27,11 +27,12 @@ carry the launching clock route but not the capturing one.
 ``scripts/io_timing.py`` reads the SDF file and prints the terms below. It
 stops with exit code 2 on a missing section, net, flip-flop or clock path
 and on any line that it cannot parse, and with exit code 1 when a spread
-exceeds its allowance. ``make pnr`` and ``make pnr-seeds`` run it on the
+or a route exceeds its allowance. ``make pnr`` and ``make pnr-seeds`` run it on the
 SDF file of every routed seed (``build/pnr/<seed>/camera_top.sdf``), and CI
 runs its self-test. ``scripts/io_timing.py --self-test`` runs it on a
-small routed sample and on seven broken copies of it, and fails unless the
-sample is read to the expected spreads and every broken copy is refused.
+small routed sample and on twelve broken copies of it, and fails unless the
+sample is read to the expected figures and every broken copy is refused
+with its own message.
 
 .. list-table::
    :header-rows: 1
@@ -43,15 +44,17 @@ sample is read to the expected spreads and every broken copy is refused.
        less the route from ``uplink_rx_p`` to its data input
    * - input spread
      - largest less smallest bin edge, at the slower of the two corners
-   * - exposure edge of phase k
-     - clock route to the output flip-flop of phase k, its clock to output,
-       the route to the join LUT and the LUT delay from that input
-   * - output spread
-     - largest less smallest exposure edge, at the slower corner
+   * - tracking sample routes
+     - route from ``uplink_rx_p`` to the data input of the edge and the
+       centre sample flip-flops of the tracking detector, each at most
+       0.67 ns, with the edge sample on the rising and the centre sample on
+       the falling edge of one PLL output
    * - SRAM registers
      - clock route to the output registers and to the forwarded clock
        register of each port, the slowest route into an output register
-       (bank 4 bits of SRAM B listed apart) and out of a capture register
+       (bank 4 bits of SRAM B listed apart), out of a capture register and
+       into each DQ tristate register, and the number of DQ pins whose
+       tristate register is in the I/O cell
 
 The figures below were measured before the SRAM data pins moved to one clock
 per I/O cell, when the full design did not yet pack. They come from an

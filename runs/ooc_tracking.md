@@ -144,6 +144,7 @@ sample flip-flop to its retiming register. The flip-flop is in the netlist
 with an inverted clock, but nextpnr printed no falling-to-rising report for
 it, so the path was not read. No hold figures are reported out of context.
 The full design was routed on seed 1 only, without `make pnr`, because
-`flow/place_io.py` and `scripts/io_timing.py` still look for the four
-exposure flip-flops that this change removes. Hold was not read from that
+`flow/place_io.py` and `scripts/io_timing.py` still looked for the four
+exposure flip-flops that this change removes (both were brought up to date
+afterwards). Hold was not read from that
 route, and the other three seeds were not run.
