@@ -20,6 +20,8 @@ SAMPLE_CELL = re.compile(r'(^|\.)sampler\.uplink_sample_phase_(\d)_TRELLIS_FF_Q$
 TRACKING_FLOPS = (("edge", "uplink.tracking.sampler.tracking_edge_sample_TRELLIS_FF_Q", "posedge"),
                   ("centre", "uplink.tracking.sampler.tracking_centre_sample_TRELLIS_FF_Q", "negedge"))
 SRAM_IOLOGIC = re.compile(r'^sram_([ab])_(address|dq|ce_n|we_n|clock)(\[\d+\])?\$tr_io\$IOL$')
+# the DQ pads are BB instances in a generate loop, so their cells are named after the loop
+SRAM_DQ_IOLOGIC = re.compile(r'^sram_dq_pads\[\d+\]\.sram_([ab])_pad\$IOL$')
 FAR_ADDRESS = re.compile(r'^sram_b_address\[(1[3-9]|20)\]')
 
 
@@ -221,8 +223,11 @@ def sram_paths(design):
     banks = {}
     for name, cell in design.cells.items():
         match = SRAM_IOLOGIC.match(name)
+        dq_match = SRAM_DQ_IOLOGIC.match(name)
         if match and cell["type"] in ("IOLOGIC", "SIOLOGIC"):
             banks.setdefault(match.group(1), {}).setdefault(match.group(2), []).append(name)
+        elif dq_match and cell["type"] in ("IOLOGIC", "SIOLOGIC"):
+            banks.setdefault(dq_match.group(1), {}).setdefault("dq", []).append(name)
     results = []
     for bank in sorted(banks):
         ports = banks[bank]

@@ -71,6 +71,21 @@ module trigger_unit #(
             rose_line <= {rose_line[REPORT_DELAY-2:0], rose};
         end
 
+    // The tracking domain's fields are taken into registers of this domain
+    // before any logic reads them, so every crossing leaves a flip-flop. They
+    // are stable from their report pulse on, which waits REPORT_DELAY cycles here.
+    reg        accepted_unaligned_seen = 1'b0;
+    reg        ignored_unaligned_seen = 1'b0;
+    reg [23:0] accepted_delay_seen = 24'd0;
+    reg [2:0]  accepted_residue_seen = 3'd0;
+
+    always @(posedge clock) begin
+        accepted_unaligned_seen <= accepted_unaligned;
+        ignored_unaligned_seen <= ignored_unaligned;
+        accepted_delay_seen <= accepted_delay;
+        accepted_residue_seen <= accepted_residue;
+    end
+
     wire report_accepted = accepted_line[REPORT_DELAY-1];
     wire report_ignored = ignored_line[REPORT_DELAY-1];
     wire report_rose = rose_line[REPORT_DELAY-1];
@@ -133,15 +148,15 @@ module trigger_unit #(
         if (report || expired) begin
             received_timestamp <= pop ? stamp[head] : unstamped_time;
             received_argument <= pop ? stamp_count[head] : trigger_count;
-            received_unaligned <= report_accepted ? accepted_unaligned || !pop
-                                : report_ignored ? ignored_unaligned || !pop : 1'b1;
+            received_unaligned <= report_accepted ? accepted_unaligned_seen || !pop
+                                : report_ignored ? ignored_unaligned_seen || !pop : 1'b1;
         end
         if (report_accepted) begin
             accepted_stamp <= filled != 3'd0 ? stamp[head] : unstamped_time;
             accepted_argument <= filled != 3'd0 ? stamp_count[head] : trigger_count;
-            accepted_flag <= accepted_unaligned || filled == 3'd0;
-            exposure_offset <= 64'd160 + {35'd0, accepted_delay, 5'd0} + {37'd0, accepted_delay, 3'd0}
-                             + {58'd0, accepted_residue, 3'd0};
+            accepted_flag <= accepted_unaligned_seen || filled == 3'd0;
+            exposure_offset <= 64'd160 + {35'd0, accepted_delay_seen, 5'd0} + {37'd0, accepted_delay_seen, 3'd0}
+                             + {58'd0, accepted_residue_seen, 3'd0};
         end
         issued_event <= !reset && report_rose;
         if (report_rose) begin
