@@ -350,3 +350,31 @@ enum: PIOA.TRIMUX_TSREG IOLTO
 ```
 
 The first line is from a scratch reader of the routed JSON, which also reported 0 of 4 on the output-only pads of a smaller probe. Not checked: the timing of the tristate register at the pad (nextpnr has IOLOGIC placeholders only), whether the tristate register works beside IDDRX1F and ODDRX1F in one IOLOGIC on the device (nextpnr and Trellis accept it, no hardware was run), and the full route, which was stopped before it finished.
+
+## Runs 54 to 67: round robin search, writer crossing and sequencer stop
+
+The worst SRAM paths of runs 49 to 53 lay in three places: the round robin of a bank controller, the writer's read of the pixel crossing and the stop of an engine's sequencer reaching its line registers. Each is a few LUTs deep, with most of its delay in routing. The frame store was placed and routed with the recipe of runs 38 to 53 (`make ooc-framebuffer`, heap placer, stand-ins, `ooc_clocks.py`) on seeds 1 and 2 after each round of changes. Runs 54 and 55 are 061515f placed again. Runs 56 to 67 are a set of changes made on top of 061515f, each row adding to the rows above it.
+
+| Run | Seed | Change | SRAM (MHz) | Packet (MHz) | Pixel (MHz) | Worst SRAM path |
+|---|---|---|---|---|---|---|
+| 54 | 1 | 061515f | 159.72 | 138.89 | 224.01 | bank B `eligible` through the round robin to the `chosen_one` reset input, 6 LUTs, 6.26 ns (4.50 ns routing) |
+| 55 | 2 | 061515f | 165.48 | 137.21 | 210.84 | half 7 of bank B, `accepted` through the request enable to the `read_tag` reset input, 3 LUTs, 6.04 ns (4.82 ns routing) |
+| 56 | 1 | `later` registered beside the eligible set, crossing level compared before its register, `pair_offset` and pending address multiplexed after the adders, line registers off the stop | 141.28 | 144.57 | 251.26 | engine 1 state through the `line` enable back to a state reset input, 4 LUTs, 7.08 ns (5.68 ns routing) |
+| 57 | 2 | the same netlist | 168.80 | 134.50 | 254.26 | writer crossing level, Gray decode and subtraction into the compare chain of `crossing_over_one`, 5.92 ns |
+| 58 | 1 | one next-state term per sequencer state bit, half address and tag off the stop | 148.83 | 133.14 | 262.26 | the same writer path, 6.72 ns |
+| 59 | 2 | the same netlist | 155.30 | 131.41 | 278.78 | the same writer path, 6.44 ns |
+| 60 | 2 | search in a cycle of its own, level compare as an OR, beat and spare loaded without the flags, `clear_read_by` from the one-hot choice | 180.15 | 138.95 | 236.35 | the same writer path ending in the OR, 5.55 ns |
+| 61 | 1 | crossing level registered again, compared after its register | 149.59 | 139.37 | 216.97 | writer queue 1 `stored` through `refill` back to `stored`, 5 LUTs, 6.68 ns (5.21 ns routing) |
+| 62 | 2 | empty and full flags beside the queue count, batch test in bits | 187.62 | 146.28 | 220.41 | writer `deciding` through the beat take to the `pair_offset` reset input, 5 LUTs, 5.33 ns |
+| 63 | 1 | the same netlist | 175.32 | 130.09 | 231.11 | window 3 `held_data` through the field check to `new_field_ok`, 4 LUTs, 5.70 ns (3.21 ns in one route) |
+| 64 | 2 | queue head loaded whenever it is free | 191.17 | 132.54 | 234.08 | buffer manager `drop_count` through `send_drop` to the `dropped_frame` enables, 2 LUTs, 5.23 ns (4.48 ns routing) |
+| 65 | 1 | `pair_offset` off the resets | 174.86 | 151.08 | 228.36 | window 3 `commit_late` to the enables of the copy in engine 5, 2 LUTs, 5.72 ns (3.51 ns in one route) |
+| 66 | 2 | dropped frame number following its queue head, window 3 field check registered, late commit registered for each engine | 180.44 | 149.57 | 245.76 | window 3 reset leaf through `commit` and `commit_region` to the enables of `x[2]`, 3 LUTs, 5.54 ns (4.61 ns routing) |
+| 67 | 1 | the same netlist | 182.72 | 140.02 | 156.20 | writer queue 1 `head_valid` through the start of a write in bank B and `refill` to `stored_none`, 4 LUTs, 5.47 ns (4.36 ns routing) |
+
+Runs 66 and 67 used 16,597 TRELLIS_COMB cells (16,708 for 061515f), 18,491 flip-flops (18,442), 123 RAM write cells and 48 of 208 DP16KD.
+
+### Outcome
+
+The changes of runs 56 to 67 raised the SRAM domain out of context from 159.7 and 165.5 MHz (runs 54 and 55, the same netlist placed again) to 182.7 and 180.4 MHz, still below the 200 MHz bar, and run 67 missed the pixel target (156.2 MHz) on the write side of the writer's `async_fifo`, as runs 34 and 44 did. They are not in the design at this commit. The search cycle that they add to the round robin moves every read accept a cycle later and spaces loads three cycles apart, which shifted the unit testbench's events by up to 1.2 us, and they came after the netlist that was routed on four seeds and simulated at full size (`runs/pnr_closure.md`, `runs/tb_full.md`). The full device meets the SRAM clock on three of four seeds without them. What limits the out-of-context run now is short control paths with long routes: abc9 maps the whole netlist to one delay target set by its slowest path (`Del = 3115.00` for 061515f) and folds other logic for area up to that depth, and the out-of-context run has no pins to hold the two sides at their banks.
+

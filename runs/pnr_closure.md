@@ -1,0 +1,71 @@
+# Closing the full device
+
+The SRAM clock was the one clock that no full route met (132.9 MHz on seed 1 of 561ee7e against 150). Three changes took it there: each region engine split into a half per SRAM bank, the SRAM bus turnaround with its batched writer, and every crossing made to leave a flip-flop. The frame store sides were first held in floorplan regions beside their banks, which stalled the router, and are now left to the placer.
+
+## Frame store sides in regions
+
+With `store.side_a` and `store.side_b` in regions on the top edge beside their pins (fill 0.35, X2 to X62 and X66 to X124, down to Y30 and Y31), each side held about 7,100 cells, and all 48 line-store block RAMs went into the one block RAM row (Y22) that the regions reached. Router1 made almost no progress on any of the four seeds and was stopped:
+
+```
+seed 1  Info:     108000 |    25142      82857 |  304   696 |    143190|     122.45    2592.84|
+seed 3  Info:      94000 |    22385      71614 |  282   718 |    146516|     110.74    2235.94|
+```
+
+143,190 of 182,486 arcs were still unrouted after 2,593 s of routing on seed 1, with each thousand iterations taking 100 to 120 s. The placer's own estimates were poor as well (SRAM 98.8, pixel 94.3, packet 77.9 MHz on seed 1). Two single-seed trials on the same netlist separated the causes. With the block RAMs taken out of the regions (`-store.side_X.halves[g].half.banks`) the router slowed the same way (155,527 arcs left after 67,000 iterations, 17 s per thousand) and was stopped. With no SRAM regions at all the route finished in 731 s:
+
+```
+Info: Max frequency for clock        'clock_sram': 149.97 MHz (FAIL at 150.01 MHz)
+Info: Max frequency for clock       'clock_pixel': 152.93 MHz (PASS at 125.00 MHz)
+Info: Max frequency for clock      'clock_packet': 110.31 MHz (PASS at 90.00 MHz)
+```
+
+The regions therefore hold only the link word domain on the left and the sensor receiver on the right (`flow/floorplan.tsv`). The placer puts both frame store sides along the top third of the device without them (`runs/placement_8f01764_seed2.png`).
+
+## Four seeds of 8f01764
+
+`make pnr-seeds` on the netlist of commit 8f01764 (RTL of 85cb08f), heap placer, the link and sensor regions, no allow-fail option. The machine also ran a CI run of the same commit and other simulations, at load averages of about 6 to 25.
+
+| Clock (target MHz) | 561ee7e seed 1, before | 8f01764 seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|---|
+| SRAM (150) | 132.9 | 150.0 (149.97, fail) | 155.2 | 154.5 | 158.0 |
+| pixel (125) | 153.3 | 152.9 | 156.0 | 136.8 | 133.9 |
+| packet (90) | 113.5 | 110.3 | 115.9 | 115.3 | 116.3 |
+| sensor word (150) | 165.9 | 195.5 | 170.7 | 192.2 | 189.2 |
+| link word (150) | 173.6 | 176.6 | 163.3 | 170.4 | 165.8 |
+| uplink phase 0 (125) | 145.5 | 138.4 | 152.6 | 144.8 | 156.7 |
+| tracking (125) | none | 178.7 | 186.2 | 185.8 | 181.6 |
+| hold violations | 0 | 0 | 0 | 0 | 0 |
+| wall time | | 1,975 s | 1,770 s | 1,580 s | 2,003 s |
+
+Seeds 2, 3 and 4 meet every clock with no hold violation listed, and seed 1 misses the SRAM clock by 0.04 MHz. Seed 2 is now the committed seed. The netlist has 38,902 LUT4, 35,930 flip-flops, 105 of 208 block RAMs, 13 global clocks and 154 pins. Every seed placed and routed in 27 to 34 minutes.
+
+The worst SRAM path of every seed is now the enable of a region sequencer's line command registers, which the placer puts beside one of the halves:
+
+```
+Info:   clk-to-q  0.40  0.40 Source store.regions[7].engine.free_banks_TRELLIS_FF_Q_1.Q
+Info:    routing  2.28  3.49 Net store.regions[7].engine.bank_emptied_sram_LUT4_C_Z[1] (79,36) -> (62,11)
+Info:    routing  2.77  6.44 Net store.regions[7].engine.bank_emptied_sram_LUT4_C_Z_LUT4_D_Z[2] (62,11) -> (10,8)
+Info:      setup  0.00  6.44 Source store.regions[7].engine.command_header_TRELLIS_FF_Q_44.CE
+Info: 0.75 ns logic, 5.69 ns routing
+```
+
+No worst path of any clock runs between the two sides of the frame store.
+
+### Crossings and I/O paths
+
+Every crossing was inside its bound on every seed; the largest was the tracking to uplink crossing, 4.82 ns against 8 ns on seed 3. The crossing check failed on every seed on 29 nets, all in the trigger unit: the uplink domain read the delay, residue and alignment flags of the tracking domain through its adder and multiplexers, so those nets left LUTs and carry cells. Commit efd4769 takes the fields into uplink registers first. The sixteen LUT-driven crossings of the earlier netlists (reset synchronizers, register crossing status, two uplink flags) are gone.
+
+| Check (allowance) | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|
+| uplink input spread (0.35 ns) | 0.114 | 0.177 | 0.114 | 0.322 |
+| longest tracking sample route (0.67 ns) | 0.610 | 0.624 | 0.730, fail | 0.610 |
+| DQ tristate registers in the I/O cells | 64 of 64 | 64 of 64 | 64 of 64 | 64 of 64 |
+
+Seed 3 routed the pad to the centre sample flip-flop (X2/Y37) in 0.730 ns. `flow/place_io.py` puts the two tracking samples on the nearest free slice tiles, two rows above and below the four sampling tiles, and the route differs by seed.
+
+## Not met and not checked
+
+- The crossing check of 8f01764 fails on the 29 trigger nets above. The route of efd4769 is recorded below once it has run.
+- Seed 3 of 8f01764 fails the tracking route allowance by 0.06 ns.
+- Hold is read only from the violations that nextpnr lists, in its model without clock network delay.
+- The SRAM domain of the frame store alone out of context stays below its 200 MHz bar (`runs/ooc_framebuffer.md`).
