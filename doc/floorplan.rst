@@ -2,12 +2,13 @@ Floorplan
 =========
 
 The design is placed so that each block that runs close to its clock limit
-sits beside the pins it serves. The two sides of the frame store are on the
-top edge beside their SRAM banks, the link transmitters on the left edge
-beside bank 6 and the sensor receiver on the right edge beside bank 3. The
-uplink sampling and tracking flip-flops are locked beside the uplink pad,
-and the exposure request and sensor reference leave from the I/O cells of
-their own pads. Everything else is left to the placer.
+sits beside the pins it serves. The link transmitters are held on the left
+edge beside bank 6 and the sensor receiver on the right edge beside bank 3.
+The uplink sampling and tracking flip-flops are locked beside the uplink
+pad, and the exposure request and sensor reference leave from the I/O cells
+of their own pads. Everything else is left to the placer, which puts the two
+sides of the frame store along the top third of the device, beside their
+SRAM banks.
 
 Device grid
 -----------
@@ -88,19 +89,16 @@ Placement of the units
    * - Unit
      - Placement
      - Reason
-   * - frame store, side of SRAM A: bank controller and the SRAM A half
-       of every region engine
-     - region on the top edge over the SRAM A pins
-     - The SRAM clock runs at 150 MHz, and a side's state reaches its
-       bank's pins and counters without crossing the device.
-   * - frame store, side of SRAM B
-     - region on the top edge over the SRAM B pins, the two address stages
-       of the port excepted
-     - As for SRAM A. The address stages also feed the output registers of
-       address bits 20 to 13 in bank 4 on the bottom edge, so they are left
-       to the placer. Held in the region, the route from the second stage
-       into those registers grew from 1.6 ns to 4.96 ns
-       (``runs/pnr_floorplan.md``, seed 4 of the first table).
+   * - frame store, the side of each SRAM bank (bank controller and that
+       bank's half of every region engine)
+     - free
+     - Held in regions on the top edge beside their banks, the two sides
+       put all 48 line-store block RAMs into the block RAM row at Y22, and
+       router1 stalled on every seed with 143,000 of 182,000 arcs still
+       unrouted after 2,600 s. It stalled as well with the block RAMs left
+       free. Without the regions the placer still puts both sides along the
+       top third, and three of four seeds meet the SRAM clock
+       (``runs/pnr_closure.md``).
    * - link transmitters, link buffers, the link register window, the
        link edge clock start sequencer and the link word reset
        synchronizer
@@ -121,8 +119,8 @@ Placement of the units
        phases, and a slice has one clock, so the phases take one slice in
        each of four neighbouring tiles.
    * - tracking edge and centre sample flip-flops
-     - locked at X2/Y37 and X3/Y37, each SLICEA.FF0 (X3/Y34 is not a
-       slice tile)
+     - locked on the two nearest free slice tiles beside the sampling
+       block, X2/Y33 and X2/Y37, each SLICEA.FF0 (Y34 is a DSP row)
      - The route from the pad to the edge sample sets the request time,
        and its drift is a term of the latency budget (see *I/O timing*,
        section Trigger to exposure).
@@ -136,9 +134,8 @@ Placement of the units
        and packet sides, packet framer and distributor, uplink receiver,
        register bus and management
      - free
-     - Every clock but the SRAM clock met its target without a region on
-       seed 1 of 561ee7e, whose worst SRAM path was inside a region engine
-       (``runs/pnr_reset_tree.md``).
+     - Every clock met its target without a region on seeds 2, 3 and 4 of
+       8f01764 (``runs/pnr_closure.md``).
 
 Each region engine was first built as one block that served both banks.
 The banks are at the two top corners, so every signal that both sides of
@@ -165,16 +162,6 @@ The regions are set before placement by ``flow/floorplan.py``
      - Span (tiles)
      - Fill
      - Instances
-   * - ``sram_a``
-     - top
-     - X2 to X62
-     - 0.35
-     - ``store.bank_a``
-   * - ``sram_b``
-     - top
-     - X66 to X124
-     - 0.35
-     - ``store.bank_b``, less ``store.bank_b.port.address_stage``
    * - ``link``
      - left
      - Y40 to Y90
@@ -207,8 +194,7 @@ them (``runs/pnr_floorplan.md``). The static placer is not used, because it
 honours regions only when it legalises and then puts the cells on the
 nearest edge of their region.
 
-On the netlist of 2144469 (seed 1, ``runs/pnr_floorplan.md``) the regions
-came out as follows.
+On the netlist of 8f01764 the regions came out as follows on every seed.
 
 .. list-table::
    :header-rows: 1
@@ -217,28 +203,20 @@ came out as follows.
      - Box
      - LUT4 and flip-flops, of sites
      - Block RAMs, of sites
-   * - ``sram_a``
-     - X2/Y0 to X62/Y6
-     - 417 and 846 of 2,440
-     - none
-   * - ``sram_b``
-     - X66/Y0 to X124/Y7
-     - 409 and 875 of 2,832
-     - none
    * - ``link``
      - X0/Y40 to X48/Y90
-     - 6,092 and 5,818 of 17,672
+     - 6,140 and 5,842 of 17,672
      - 32 of 60
    * - ``sensor``
      - X92/Y40 to X126/Y86
-     - 3,896 and 2,735 of 11,352
+     - 3,908 and 2,736 of 11,352
      - 3 of 39
 
-.. figure:: ../runs/placement_2144469_seed1.png
-   :alt: placement of seed 1 of 2144469 with the regions outlined
+.. figure:: ../runs/placement_8f01764_seed2.png
+   :alt: placement of seed 2 of 8f01764 with the regions outlined
 
-   Seed 1 of 2144469, drawn from its routed netlist by
-   ``flow/placement_picture.py`` (``runs/placement_2144469_seed1.png``).
+   Seed 2 of 8f01764, drawn from its routed netlist by
+   ``flow/placement_picture.py`` (``runs/placement_8f01764_seed2.png``).
    Each tile takes the colour of the unit with most cells in it: sensor
    receiver orange, pixel correction yellow, region engines green, frame
    store and SRAM ports light blue, link transmitters pink, packet framer
@@ -246,19 +224,12 @@ came out as follows.
    clocks and resets black, other logic grey. The regions are outlined in
    purple.
 
-On seeds 1 to 3 of that run the sensor word clock reached 166.9 to
-176.4 MHz and the link word clock 165.7 to 186.3 MHz, against 165.9 MHz and
-173.6 MHz on seed 1 of 561ee7e without regions. The slowest route into a
-bank 4 address register of SRAM B took 1.58 to 2.19 ns. The SRAM clock
-reached only 122.1 to 134.1 MHz, with its worst path inside a region engine
-on every seed.
-
-That netlist still had one region engine serving both banks, so only the
-bank controllers went into the SRAM regions. With the engine halves the two
-SRAM rows name the two sides of the frame store instead (``store.side_a``
-and ``store.side_b``, each holding its bank controller), and each region
-grows to hold its eight halves, which the same record estimates at about
-10,000 cells a side reaching down to the block RAM row at Y22.
+The address stages of the SRAM B port feed the output registers of address
+bits 20 to 13 in bank 4 on the bottom edge. While the bank controller was
+held in a region on the top edge, the route from the second stage into
+those registers grew from 1.6 ns to 4.96 ns (``runs/pnr_floorplan.md``). Left
+to the placer, the slowest route into a bank 4 address register is 3.12 ns
+on seed 2 of 8f01764.
 
 Locked cells
 ------------
@@ -292,13 +263,7 @@ slow corner (``runs/ooc_tracking.md``).
 Status
 ------
 
-The regions have been run only on the netlist of 2144469, with one region
-engine for both banks and the four-phase exposure request, so the region
-boxes of the released design are not yet recorded, and the two SRAM rows
-for the split frame store have not been run. ``flow/place_io.py``
-still locks the sampling flip-flops and the four exposure flip-flops that
-the tracking clock replaced, and it does not lock the two tracking sample
-flip-flops. On the released netlist it therefore stops before placement,
-and the routes in ``runs/ooc_tracking.md`` were made with the six locations
-above set as ``BEL`` attributes in a copy of the netlist. The picture above is of
-2144469, and the picture of the release run has not been drawn yet.
+The regions and locks above were run on four seeds of 8f01764
+(``runs/pnr_closure.md``). The route from the uplink pad to the tracking
+centre sample took 0.730 ns on seed 3 against the 0.67 ns of the latency
+budget, and 0.610 to 0.624 ns on the other seeds.
