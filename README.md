@@ -57,7 +57,7 @@ The design at this commit is that of efd4769. Its routes on four seeds are recor
 | SRAM clock on the full device | seeds 2, 3 and 4 of 8f01764 meet every clock with no hold violation listed: SRAM 155.2, 154.5 and 158.0 MHz against 150; pixel 156.0, 136.8, 133.9 (125); packet 115.9, 115.3, 116.3 (90); sensor word 170.7, 192.2, 189.2 (150); link word 163.3, 170.4, 165.8 (150); uplink 152.6, 144.8, 156.7 (125); tracking 186.2, 185.8, 181.6 (125). Seed 2 is the committed seed. Each seed took 27 to 34 minutes (`runs/pnr_closure.md`) |
 | Crossing bounds | every crossing inside its bound on every seed of 8f01764, the largest 4.82 ns of 8 ns (tracking to uplink) |
 | SRAM bus turnaround | one idle cycle at each change of direction, the drive enable from the tristate register of each DQ I/O cell (64 of 64 in every routed seed), writes batched four groups at a time: 131.0 M of 150 M cycles/s per bank (87.3%) at the worst read rounding; the budget at the device pins closes with 5.19 ns (turn-on) and 5.24 ns (turn-off) on assumed figures (*I/O timing*); the SRAM pin checks of the top-level testbench pass and catch the removed idle cycle (F05) |
-| Trigger latency at the sensor's sampling edge | 173 triggers over nine runs (restarts with oscillator offsets up to 200 ppm and different PLL start phases, resets on the trigger path, 1 ms at 200 ppm, a 0.7 ms uplink outage, a late grabber, all five residues) within 1.208 ns against 3.33 ns, smallest margin from a sampling edge 0.805 ns (`make tb-trigger` on commit 3cbbae8); budget 3.00 ns on assumed figures (*Uplink, time base and trigger*) |
+| Trigger latency at the sensor's sampling edge | 173 triggers over nine runs (restarts with oscillator offsets up to 200 ppm and different PLL start phases, resets on the trigger path, 1 ms at 200 ppm, a 0.7 ms uplink outage, a late grabber, all five residues) within 1.208 ns against 3.33 ns, smallest margin from a sampling edge 0.838 ns (`make tb-trigger` on commit efd4769); budget 3.00 ns on assumed figures (*Uplink, time base and trigger*) |
 | Tracking clock and sensor reference | the reference is walked onto the symbol grid and never jumped, triggers before the walk ends are flagged, the sensor model never lost its clock; `tracking-test` holds lock within 0.334 ns across ±200 ppm and outages up to 0.7 ms |
 | Full-size simulation | on 85cb08f, every region image equal to the reference model: one full-frame region and eight tiled regions 64.0 frames/s; the SRAM worst layout 63.96, the link worst layout with link 3 down for good 63.81, link 0 lost with the uplink and rejoined at a frame boundary 63.98 frames/s, each over three completion intervals against 63.68 (`runs/tb_full.md`) |
 | Engine packet side at 64 bits a cycle | `unit-engine-packet` passes and catches its five planted faults |
