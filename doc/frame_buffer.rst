@@ -638,9 +638,10 @@ state until the sequencer has stopped and started again.
 Hierarchy
 ---------
 
-The floorplan places each side next to its bank's pins, so all logic of one
-bank in the SRAM domain sits under one instance. After synthesis of the
-whole design the cell names begin as follows.
+All logic of one bank in the SRAM domain sits under one instance, so that
+each side can be placed next to its bank's pins. The placer does this
+without a region (see *Floorplan*). After synthesis of the whole design the
+cell names begin as follows.
 
 .. list-table::
    :header-rows: 1
