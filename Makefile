@@ -3,7 +3,7 @@ SHELL := bash
 .DEFAULT_GOAL := ci
 
 TOP := camera_top
-SEED ?= 2
+SEED ?= 3
 SEEDS := 1 2 3 4
 BUILD := build
 PYTHON ?= python3

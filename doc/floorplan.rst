@@ -97,7 +97,7 @@ Placement of the units
        router1 stalled on every seed with 143,000 of 182,000 arcs still
        unrouted after 2,600 s. It stalled as well with the block RAMs left
        free. Without the regions the placer still puts both sides along the
-       top third, and three of four seeds meet the SRAM clock
+       top third, and two or three of four seeds meet the SRAM clock
        (``runs/pnr_closure.md``).
    * - link transmitters, link buffers, the link register window, the
        link edge clock start sequencer and the link word reset
@@ -134,8 +134,8 @@ Placement of the units
        and packet sides, packet framer and distributor, uplink receiver,
        register bus and management
      - free
-     - Every clock met its target without a region on seeds 2, 3 and 4 of
-       8f01764 (``runs/pnr_closure.md``).
+     - Every clock met its target without a region on seeds 3 and 4 of
+       efd4769 and seeds 2, 3 and 4 of 8f01764 (``runs/pnr_closure.md``).
 
 Each region engine was first built as one block that served both banks.
 The banks are at the two top corners, so every signal that both sides of
@@ -194,7 +194,7 @@ them (``runs/pnr_floorplan.md``). The static placer is not used, because it
 honours regions only when it legalises and then puts the cells on the
 nearest edge of their region.
 
-On the netlist of 8f01764 the regions came out as follows on every seed.
+On the netlist of efd4769 the regions came out as follows on every seed.
 
 .. list-table::
    :header-rows: 1
@@ -205,18 +205,18 @@ On the netlist of 8f01764 the regions came out as follows on every seed.
      - Block RAMs, of sites
    * - ``link``
      - X0/Y40 to X48/Y90
-     - 6,140 and 5,842 of 17,672
+     - 6,149 and 5,818 of 17,672
      - 32 of 60
    * - ``sensor``
      - X92/Y40 to X126/Y86
-     - 3,908 and 2,736 of 11,352
+     - 3,910 and 2,735 of 11,352
      - 3 of 39
 
-.. figure:: ../runs/placement_8f01764_seed2.png
-   :alt: placement of seed 2 of 8f01764 with the regions outlined
+.. figure:: ../runs/placement_efd4769_seed3.png
+   :alt: placement of seed 3 of efd4769 with the regions outlined
 
-   Seed 2 of 8f01764, drawn from its routed netlist by
-   ``flow/placement_picture.py`` (``runs/placement_8f01764_seed2.png``).
+   Seed 3 of efd4769, the committed seed, drawn from its routed netlist by
+   ``flow/placement_picture.py`` (``runs/placement_efd4769_seed3.png``).
    Each tile takes the colour of the unit with most cells in it: sensor
    receiver orange, pixel correction yellow, region engines green, frame
    store and SRAM ports light blue, link transmitters pink, packet framer
@@ -228,8 +228,7 @@ The address stages of the SRAM B port feed the output registers of address
 bits 20 to 13 in bank 4 on the bottom edge. While the bank controller was
 held in a region on the top edge, the route from the second stage into
 those registers grew from 1.6 ns to 4.96 ns (``runs/pnr_floorplan.md``). Left
-to the placer, the slowest route into a bank 4 address register is 3.12 ns
-on seed 2 of 8f01764.
+to the placer, it took 3.12 ns on seed 2 of 8f01764.
 
 Locked cells
 ------------
@@ -263,7 +262,9 @@ slow corner (``runs/ooc_tracking.md``).
 Status
 ------
 
-The regions and locks above were run on four seeds of 8f01764
-(``runs/pnr_closure.md``). The route from the uplink pad to the tracking
-centre sample took 0.730 ns on seed 3 against the 0.67 ns of the latency
-budget, and 0.610 to 0.624 ns on the other seeds.
+The regions and locks above were run on four seeds of 8f01764 and of
+efd4769 (``runs/pnr_closure.md``). The route from the uplink pad to a
+tracking sample flip-flop took 0.730 ns on seed 3 of 8f01764 and 0.799 ns on
+seed 4 of efd4769 against the 0.67 ns of the latency budget, and 0.610 to
+0.637 ns on the other six seeds. The uplink input spread was 0.378 ns on
+seed 2 of efd4769 against 0.35 ns.

@@ -21,7 +21,7 @@ The flow needs Yosys, nextpnr-ecp5 with Project Trellis, Verilator, Icarus Veril
 |---|---|
 | `make ci` | every CI step, listed against `tests/known_misses.txt` |
 | `make synth` | netlist and utilization of the whole design |
-| `make pnr` | place and route of the committed seed (`SEED`, 2), with its timing, hold, crossing and I/O path checks |
+| `make pnr` | place and route of the committed seed (`SEED`, 3), with its timing, hold, crossing and I/O path checks |
 | `make pnr-seeds` | seeds 1 to 4 side by side, every check on each, and the rule that the committed seed and one other seed meet every clock |
 | `make pack` | bitstream of the committed seed, packed only when its route meets timing |
 | `make check-pins` | pin and I/O standard check of the LPF |
@@ -47,16 +47,16 @@ Waiver: CI packs the bitstream from a route whose placement is not timing-driven
 
 ## Status
 
-The design at this commit is that of efd4769. Its routes on four seeds are recorded in `runs/pnr_closure.md`. The CI figures, the short top-level cases, the full-size simulations and the routes of the table below come from commit 8f01764 (RTL of 85cb08f), which differs from efd4769 only in `rtl/uplink/trigger_unit.v`, where the tracking domain's trigger fields now enter registers before the uplink domain reads them. The CI run was made on a fresh clone with an empty home.
+The design at this commit is that of efd4769, whose four routed seeds are recorded in `runs/pnr_closure.md`. The CI figures, the short top-level cases and the full-size simulations come from commit 8f01764 (RTL of 85cb08f), which differs from efd4769 only in `rtl/uplink/trigger_unit.v`, where the tracking domain's trigger fields now enter registers before the uplink domain reads them. On efd4769 the trigger cases, `uplink-test`, `tracking-test` and `xcheck` were run again and pass. The CI run was made on a fresh clone with an empty home.
 
 ### Met
 
 | Item | Result |
 |---|---|
 | Specification, host interface, register map, review table | `doc/`, starting at `doc/index.rst`, with the pin and bank plan, the clock and reset plan (the tracking clock included) and the floorplan as chapters; `doc/design_review.rst` has the plan's faults of both rounds, four later cases and the faults found while building |
-| SRAM clock on the full device | seeds 2, 3 and 4 of 8f01764 meet every clock with no hold violation listed: SRAM 155.2, 154.5 and 158.0 MHz against 150; pixel 156.0, 136.8, 133.9 (125); packet 115.9, 115.3, 116.3 (90); sensor word 170.7, 192.2, 189.2 (150); link word 163.3, 170.4, 165.8 (150); uplink 152.6, 144.8, 156.7 (125); tracking 186.2, 185.8, 181.6 (125). Seed 2 is the committed seed. Each seed took 27 to 34 minutes (`runs/pnr_closure.md`) |
-| Crossing bounds | every crossing inside its bound on every seed of 8f01764, the largest 4.82 ns of 8 ns (tracking to uplink) |
-| SRAM bus turnaround | one idle cycle at each change of direction, the drive enable from the tristate register of each DQ I/O cell (64 of 64 in every routed seed), writes batched four groups at a time: 131.0 M of 150 M cycles/s per bank (87.3%) at the worst read rounding; the budget at the device pins closes with 5.19 ns (turn-on) and 5.24 ns (turn-off) on assumed figures (*I/O timing*); the SRAM pin checks of the top-level testbench pass and catch the removed idle cycle (F05) |
+| Committed seed and one other meet every clock | seeds 3 and 4 of efd4769 meet every clock with no hold violation listed: SRAM 160.7 and 161.6 MHz against 150; pixel 157.0, 147.4 (125); packet 119.7, 118.5 (90); sensor word 201.7, 183.4 (150); link word 184.5, 195.9 (150); uplink 159.6, 145.0 (125); tracking 175.1, 173.8 (125). Seed 3 is the committed seed, passes every check and packs (`make pack`). Seeds 1 and 2 miss the SRAM clock (142.7, 148.0). Each seed took 24 to 32 minutes (`runs/pnr_closure.md`) |
+| Crossings | on every seed of efd4769 every crossing is inside its bound (largest 4.00 ns of 8 ns, uplink to tracking) and none is driven by a LUT; the check refuses a LUT-driven net in its self-test |
+| SRAM bus turnaround | one idle cycle at each change of direction, the drive enable from the tristate register of each DQ I/O cell (64 of 64 on every routed seed), writes batched four groups at a time: 131.0 M of 150 M cycles/s per bank (87.3%) at the worst read rounding; the budget at the device pins closes with 5.19 ns (turn-on) and 5.24 ns (turn-off) on assumed figures (*I/O timing*); the SRAM pin checks of the top-level testbench pass and catch the removed idle cycle (F05) |
 | Trigger latency at the sensor's sampling edge | 173 triggers over nine runs (restarts with oscillator offsets up to 200 ppm and different PLL start phases, resets on the trigger path, 1 ms at 200 ppm, a 0.7 ms uplink outage, a late grabber, all five residues) within 1.208 ns against 3.33 ns, smallest margin from a sampling edge 0.838 ns (`make tb-trigger` on commit efd4769); budget 3.00 ns on assumed figures (*Uplink, time base and trigger*) |
 | Tracking clock and sensor reference | the reference is walked onto the symbol grid and never jumped, triggers before the walk ends are flagged, the sensor model never lost its clock; `tracking-test` holds lock within 0.334 ns across ±200 ppm and outages up to 0.7 ms |
 | Full-size simulation | on 85cb08f, every region image equal to the reference model: one full-frame region and eight tiled regions 64.0 frames/s; the SRAM worst layout 63.96, the link worst layout with link 3 down for good 63.81, link 0 lost with the uplink and rejoined at a frame boundary 63.98 frames/s, each over three completion intervals against 63.68 (`runs/tb_full.md`) |
@@ -71,7 +71,7 @@ The design at this commit is that of efd4769. Its routes on four seeds are recor
 | Crossing cells | `make cells-test`: 20 passed, 0 failed; the register crossing proofs pass after its status capture (`formal/register_crossing.sby`, 4 tasks) |
 | Planted faults | `make faults`: F02 to F08 caught, F01 listed as equivalent with its reason |
 | Four-state reset check | `make xcheck`: every control output known 100 cycles after its domain's reset is released |
-| Utilization | 38,902 LUT4 (47%), 35,930 FF, 105 of 208 EBR, 13 of 16 global clocks, 154 of 365 pins (8f01764) |
+| Utilization | 38,906 LUT4 (47%), 35,959 FF, 105 of 208 EBR, 13 of 16 global clocks, 154 of 365 pins (efd4769) |
 
 ### Open
 
@@ -79,7 +79,8 @@ Each of these is in the known-issues list below with its reason.
 
 | Item | Best figure |
 |---|---|
-| Committed seed and one other meet every clock, with every check | seeds 2, 3 and 4 of 8f01764 meet every clock, but its crossing check refuses 29 LUT-driven nets of the trigger unit on every seed and seed 3 misses the tracking route allowance; efd4769 fixes the nets, see `runs/pnr_closure.md` for its route |
+| Every I/O check on every seed | efd4769: the tracking sample route is 0.799 ns on seed 4 against 0.67, and the uplink input spread 0.378 ns on seed 2 against 0.35; seeds 1 and 3 pass |
+| SRAM clock on every seed | two of four seeds of efd4769 (three of four of 8f01764) |
 | The SRAM domain of the whole frame store a third faster than its clock out of context | 169.7 and 176.9 MHz on the design at this commit, 182.7 and 180.4 MHz with further changes not taken in, against 200 |
 | CI time | 2,075 s on a loaded machine, against the twenty-minute aim |
 | Full-size rate with one link down | 62.94 frames/s over three intervals against 63.68 |
@@ -87,9 +88,9 @@ Each of these is in the known-issues list below with its reason.
 ## Known issues
 
 1. The SRAM domain of the whole frame store out of context reaches 169.7 and 176.9 MHz (seeds 1 and 2, `runs/ooc_framebuffer.md` runs 52 and 53) against 200, although no worst path runs between the two sides any more. A further round (runs 54 to 67) reached 182.7 and 180.4 MHz by giving the round robin search a cycle of its own and registering the writer queue flags and the engine line registers, but it moves every read accept a cycle later and came after the routed netlist, so it is not in the design. What limits it is short control paths with long routes, because abc9 maps the whole netlist to one delay target set by its slowest path and the out-of-context run has no pins to hold the sides at their banks. On the full device three of four seeds meet the SRAM clock.
-2. Seed 1 of 8f01764 misses the SRAM clock by 0.04 MHz (149.97 against 150.01), on the enable of a region sequencer's line command registers, which the placer puts beside one of the halves (5.7 to 5.9 ns of routing). Seed 2 is the committed seed.
-3. The crossing check refused 29 nets on every seed of 8f01764: the trigger unit read the tracking domain's delay, residue and alignment flags through its adder and multiplexers. efd4769 registers them first; its route is in `runs/pnr_closure.md`.
-4. On seed 3 of 8f01764 the route from the uplink pad to the tracking centre sample flip-flop took 0.730 ns against the 0.67 ns of the latency budget (0.610 to 0.624 ns on the other seeds). `flow/place_io.py` locks the two samples on the nearest free slice tiles, two rows from the pad, and the route differs by seed. nextpnr-ecp5 refuses an IDDRX1F on a pad that also feeds fabric flip-flops, which would have removed this route.
+2. Seeds 1 and 2 of efd4769 miss the SRAM clock (142.7 and 148.0 MHz), and seed 1 of 8f01764 missed it by 0.04 MHz, on the enable of a region sequencer's line command registers, which the placer puts beside one of the halves (5.5 to 5.9 ns of routing). Registering that enable a cycle ahead, or a copy of the command registers beside each half, is the next step. Seed 3 is the committed seed.
+3. The crossing check refused 29 nets on every seed of 8f01764, where the trigger unit read the tracking domain's delay, residue and alignment flags through its adder and multiplexers. efd4769 registers them first, and the check passes on all its seeds. The full-size simulations were run before that change.
+4. The route from the uplink pad to a tracking sample flip-flop took 0.799 ns on seed 4 of efd4769 and 0.730 ns on seed 3 of 8f01764 against the 0.67 ns of the latency budget (0.610 to 0.637 ns on the other six seeds), and the uplink input spread was 0.378 ns on seed 2 of efd4769 against 0.35 ns. `flow/place_io.py` locks the two samples on the nearest free slice tiles, two rows from the pad, and the route differs by seed. nextpnr-ecp5 refuses an IDDRX1F on a pad that also feeds fabric flip-flops, which would have removed this route.
 5. The frame store sides are not held in floorplan regions. With each side in a region beside its bank, all 48 line-store block RAMs went into one block RAM row and router1 stalled on every seed, also with the block RAMs left free (`runs/pnr_closure.md`). The placer puts them along the top third on its own.
 6. The static placer stalls because 49 of the 105 block RAMs sit in 12 groups that share every address and control net and stay stacked just above its 15% legalisation threshold, so the flow uses the heap placer (`runs/pnr_floorplan.md`).
 7. nextpnr models the global clock networks and the I/O buffers with no delay, and it reports hold only where it finds a violation. Hold and the pad-side terms are therefore checked only in that model or from assumed figures (`doc/io_timing.rst`). The clock-to-pad time of the DQ tristate registers is an assumed figure.

@@ -19,7 +19,7 @@ Info: Max frequency for clock       'clock_pixel': 152.93 MHz (PASS at 125.00 MH
 Info: Max frequency for clock      'clock_packet': 110.31 MHz (PASS at 90.00 MHz)
 ```
 
-The regions therefore hold only the link word domain on the left and the sensor receiver on the right (`flow/floorplan.tsv`). The placer puts both frame store sides along the top third of the device without them (`runs/placement_8f01764_seed2.png`).
+The regions therefore hold only the link word domain on the left and the sensor receiver on the right (`flow/floorplan.tsv`). The placer puts both frame store sides along the top third of the device without them (`runs/placement_efd4769_seed3.png`, a later netlist drawn the same way).
 
 ## Four seeds of 8f01764
 
@@ -37,7 +37,7 @@ The regions therefore hold only the link word domain on the left and the sensor 
 | hold violations | 0 | 0 | 0 | 0 | 0 |
 | wall time | | 1,975 s | 1,770 s | 1,580 s | 2,003 s |
 
-Seeds 2, 3 and 4 meet every clock with no hold violation listed, and seed 1 misses the SRAM clock by 0.04 MHz. Seed 2 is now the committed seed. The netlist has 38,902 LUT4, 35,930 flip-flops, 105 of 208 block RAMs, 13 global clocks and 154 pins. Every seed placed and routed in 27 to 34 minutes.
+Seeds 2, 3 and 4 meet every clock with no hold violation listed, and seed 1 misses the SRAM clock by 0.04 MHz. The netlist has 38,902 LUT4, 35,930 flip-flops, 105 of 208 block RAMs, 13 global clocks and 154 pins. Every seed placed and routed in 27 to 34 minutes.
 
 The worst SRAM path of every seed is now the enable of a region sequencer's line command registers, which the placer puts beside one of the halves:
 
@@ -53,7 +53,7 @@ No worst path of any clock runs between the two sides of the frame store.
 
 ### Crossings and I/O paths
 
-Every crossing was inside its bound on every seed; the largest was the tracking to uplink crossing, 4.82 ns against 8 ns on seed 3. The crossing check failed on every seed on 29 nets, all in the trigger unit: the uplink domain read the delay, residue and alignment flags of the tracking domain through its adder and multiplexers, so those nets left LUTs and carry cells. Commit efd4769 takes the fields into uplink registers first. The sixteen LUT-driven crossings of the earlier netlists (reset synchronizers, register crossing status, two uplink flags) are gone.
+Every crossing was inside its bound on every seed; the largest was the tracking to uplink crossing, 4.82 ns against 8 ns on seed 3. The crossing check failed on every seed on 29 nets, all in the trigger unit: the uplink domain read the delay, residue and alignment flags of the tracking domain through its adder and multiplexers, so those nets left LUTs and carry cells. Commit efd4769 takes the fields into uplink registers first (next section). The sixteen LUT-driven crossings of the earlier netlists (reset synchronizers, register crossing status, two uplink flags) are gone.
 
 | Check (allowance) | seed 1 | seed 2 | seed 3 | seed 4 |
 |---|---|---|---|---|
@@ -63,9 +63,38 @@ Every crossing was inside its bound on every seed; the largest was the tracking 
 
 Seed 3 routed the pad to the centre sample flip-flop (X2/Y37) in 0.730 ns. `flow/place_io.py` puts the two tracking samples on the nearest free slice tiles, two rows above and below the four sampling tiles, and the route differs by seed.
 
+## Four seeds of efd4769
+
+efd4769 registers the trigger fields of the tracking domain before the uplink domain reads them, and changes nothing else in the RTL. `make pnr-seeds` ran on its netlist with the same flow, on an otherwise quiet machine (load average 1 to 4).
+
+| Clock (target MHz) | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|
+| SRAM (150) | 142.7, fail | 148.0, fail | 160.7 | 161.6 |
+| pixel (125) | 163.3 | 146.2 | 157.0 | 147.4 |
+| packet (90) | 107.3 | 109.4 | 119.7 | 118.5 |
+| sensor word (150) | 200.6 | 199.0 | 201.7 | 183.4 |
+| link word (150) | 172.4 | 187.6 | 184.5 | 195.9 |
+| uplink phase 0 (125) | 149.6 | 142.0 | 159.6 | 145.0 |
+| tracking (125) | 167.2 | 166.3 | 175.1 | 173.8 |
+| hold violations | 0 | 0 | 0 | 0 |
+| largest crossing delay (bound) | 2.64 ns (6.67) | 3.52 ns (8) | 3.75 ns (8) | 4.00 ns (8) |
+| crossings driven by a LUT | 0 | 0 | 0 | 0 |
+| uplink input spread (0.35 ns) | 0.114 | 0.378, fail | 0.177 | 0.117 |
+| longest tracking sample route (0.67 ns) | 0.610 | 0.637 | 0.624 | 0.799, fail |
+| DQ tristate registers in the I/O cells | 64 of 64 | 64 of 64 | 64 of 64 | 64 of 64 |
+| wall time | 1,479 s | 1,429 s | 1,885 s | 1,588 s |
+
+Seeds 3 and 4 meet every clock, the tracking clock included, with no hold violation listed, and the crossing check passes on all four seeds. Seed 3 also passes every I/O check and is the committed seed; `make pack` packed its bitstream. Seeds 1 and 2 miss the SRAM clock on the same kind of path as seed 1 of 8f01764, the line command register enable of a region sequencer:
+
+```
+seed 3  clock_sram  store.regions[3].engine.state_TRELLIS_FF_Q_1 -> store.regions[3].engine.command_header_TRELLIS_FF_Q_39, 2 LUT levels, 0.76 ns logic, 5.47 ns routing
+```
+
+The netlist has 38,906 LUT4, 35,959 flip-flops, 105 of 208 block RAMs and 13 global clocks. The placement picture is that of seed 3 (`runs/placement_efd4769_seed3.png`).
+
 ## Not met and not checked
 
-- The crossing check of 8f01764 fails on the 29 trigger nets above. The route of efd4769 is recorded below once it has run.
-- Seed 3 of 8f01764 fails the tracking route allowance by 0.06 ns.
+- Seeds 1 and 2 of efd4769 miss the SRAM clock (142.7 and 148.0 MHz) on the enable of a region sequencer's line command registers, which the placer puts beside one of the halves. Registering that enable a cycle ahead, or keeping a copy of the command registers beside each half, is the next step.
+- The tracking sample route exceeded 0.67 ns on seed 3 of 8f01764 (0.730 ns) and seed 4 of efd4769 (0.799 ns), and the uplink input spread exceeded 0.35 ns on seed 2 of efd4769 (0.378 ns). The locks put the samples on the nearest free tiles, and the route differs by seed.
 - Hold is read only from the violations that nextpnr lists, in its model without clock network delay.
 - The SRAM domain of the frame store alone out of context stays below its 200 MHz bar (`runs/ooc_framebuffer.md`).
