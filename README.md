@@ -47,7 +47,7 @@ Waiver: CI packs the bitstream from a route whose placement is not timing-driven
 
 ## Status
 
-The design at this commit is that of efd4769, whose four routed seeds are recorded in `runs/pnr_closure.md`. The CI figures, the short top-level cases and the full-size simulations come from commit 8f01764 (RTL of 85cb08f), which differs from efd4769 only in `rtl/uplink/trigger_unit.v`, where the tracking domain's trigger fields now enter registers before the uplink domain reads them. On efd4769 the trigger cases, `uplink-test`, `tracking-test` and `xcheck` were run again and pass. The CI run was made on a fresh clone with an empty home.
+The design at this commit is that of efd4769, whose four routed seeds are recorded in `runs/pnr_closure.md`. The CI figures, the short top-level cases and the full-size simulations come from commit 8f01764 (RTL of 85cb08f), which differs from efd4769 only in `rtl/uplink/trigger_unit.v`, where the tracking domain's trigger fields now enter registers before the uplink domain reads them. On efd4769 the nine trigger cases, seven other short cases (smoke, resets, stalls, errors, regions, sram_b, link_packet_reset), `uplink-test`, `tracking-test`, `xcheck`, `lint`, `flow-selftest` and `check-clocks` were run again and pass. The CI run was made on a fresh clone with an empty home.
 
 ### Met
 
