@@ -112,3 +112,4 @@ Each of these is in the known-issues list below with its reason.
 23. CI took 2,075 s on commit 8f01764 with four routes running beside it, above the twenty-minute aim. Its route alone takes about 19 CPU minutes and synthesis 4 to 10 minutes. A route with router2 did not converge.
 24. The smoke test on the synthesized netlist was not run on this design. The netlist has no `sram_a_dq_oe` net after synthesis, so the testbench must read the DQ tristate registers there instead.
 25. Full-size cases run two or four frames each. The one-region and eight-region cases were not extended to four frames.
+26. `tb_trigger_resets` resets the tracking, pixel, sensor, SRAM, packet and link domains one at a time with triggers around each reset, but not the uplink domain alone: a reset of the uplink domain comes only with a loss of the uplink PLL lock (an oscillator stop), which also stops the reference, so it is covered only by the restart runs of `make tb-trigger-restarts`.
