@@ -64,7 +64,7 @@ The design at this commit is that of efd4769, whose four routed seeds are record
 | Link protocol model-checked before its RTL | `make model` on commit 4cef91a (`runs/model.md`) |
 | Reference model and testbench models | `make ref-test`: 22 passed, 0 failed |
 | Every unit at full size behind the real pins | `make lint` clean; 154 port pins, every one with its pin and I/O standard (`make check-pins`) |
-| CI on a fresh clone | 66 passed, 0 failed in 2,075 s on commit 8f01764 |
+| CI on a fresh clone | 66 passed, 0 failed in 2,075 s on commit 8f01764 and in 2,280 s on commit b1ffccc (the design of efd4769; only this README changed after it) |
 | Top-level testbench, short cases | all 31 cases pass (the five trigger cases included), none listed as a known miss; line coverage 95.4% (5,226 of 5,479 lines) |
 | Frame store rules under every top-level case | 512-beat lines at the writer, no busy bank slot, no line command to a half with words in flight, no word to a half that owes none; each rule caught on a planted fault (F06 to F08) |
 | Queues, link ready guard and management settings | `unit-queue-rate` (events at one a cycle, found and fixed a lost event), `unit-link-flush`, `management-test` (found and fixed a cleared setting), each with a planted fault |
