@@ -370,7 +370,10 @@ waits for both done flags. The fields are registered in the sequencer and
 registered again as they enter a half, and each half's flags are registered
 in the half and again in the sequencer. A command therefore acts in a half
 two cycles after the sequencer issues it, and a flag is seen two cycles
-after the half raises it.
+after the half raises it. The sequencer loads the command fields on every
+cycle that it waits for a free bank, when none of their sources can change,
+so their register enable is the state flip-flop itself. The halves take the
+fields only with ``command_valid``, which also waits for the bank.
 
 .. list-table::
    :header-rows: 1

@@ -204,6 +204,19 @@ module region_engine (
     always @(posedge clock_sram)
         bank_announced <= bank_filled;
 
+    // line command
+    // The command fields are loaded on every cycle of WAIT_BANK, when all of
+    // their sources are steady, so their enable is one state flip-flop. The
+    // halves take them only with command_valid.
+    always @(posedge clock_sram)
+        if (state[WAIT_BANK]) begin
+            command_bank <= fill_bank;
+            command_address <= {line_base, line_base + (first_group[0] ? 21'd5 : 21'd0)};
+            command_groups <= first_group[0] ? {groups_more, group_count[7:1]} : {group_count[7:1], groups_more};
+            command_skip <= {1'b0, first_group[0]};
+            command_header <= {7'd0, line_is_last, region_x[4:2], width_field, line, frame};
+        end
+
     always @(posedge clock_sram) begin
         release_buffer <= 1'b0;
         bank_filled <= 1'b0;
@@ -273,11 +286,6 @@ module region_engine (
 
             if (state[WAIT_BANK] && (free_banks != 2'd0 || bank_emptied_sram)) begin
                 command_valid <= 1'b1;
-                command_bank <= fill_bank;
-                command_address <= {line_base, line_base + (first_group[0] ? 21'd5 : 21'd0)};
-                command_groups <= first_group[0] ? {groups_more, group_count[7:1]} : {group_count[7:1], groups_more};
-                command_skip <= {1'b0, first_group[0]};
-                command_header <= {7'd0, line_is_last, region_x[4:2], width_field, line, frame};
                 done_flags <= 2'b00;
                 state <= 7'd1 << FETCH;
             end
