@@ -68,12 +68,12 @@ tb-short: $(TB_BUILD)/coverage/tb_top
 	    if [ "$$status" != 0 ] || [ -z "$$line" ]; then failed=$$((failed + 1)); fi; \
 	done; \
 	verilator_coverage --write-info $(TB_BUILD)/runs/coverage.info $(TB_BUILD)/runs/*.dat || failed=$$((failed + 1)); \
-	python3 tb/top/coverage_units.py $(TB_BUILD)/runs/coverage.info || failed=$$((failed + 1)); \
+	python3 tb/top/coverage_units.py --target 90 $(TB_BUILD)/runs/coverage.info || failed=$$((failed + 1)); \
 	test $$failed -eq 0
 
 tb-coverage:
 	verilator_coverage --write-info $(TB_BUILD)/runs/coverage.info $(TB_BUILD)/runs/*.dat
-	python3 tb/top/coverage_units.py $(TB_BUILD)/runs/coverage.info
+	python3 tb/top/coverage_units.py --target 90 $(TB_BUILD)/runs/coverage.info
 
 $(addprefix tb-,$(sort $(TB_CASES) $(TB_TRIGGER_CASES))): tb-%: $(TB_BUILD)/short/tb_top
 	$(TB_BUILD)/short/tb_top +case=tests/cases/tb_$*.txt
@@ -153,4 +153,6 @@ tb-selftest: $(TB_BUILD)/short/tb_top
 	grep -q 'FAIL: latency spread at the sensor sampling edge' $(TB_BUILD)/runs/selftest_trigger.log
 	if python3 tb/top/coverage_units.py tests/cases/tb_coverage_bad.info; then \
 	    echo "tb-selftest: the coverage script took a malformed file" >&2; exit 1; fi
+	python3 tb/top/coverage_units.py --target 90 tests/cases/tb_coverage_low.info > $(TB_BUILD)/runs/coverage_low.log || true
+	grep -q 'coverage: 50.0% is below the target of 90%' $(TB_BUILD)/runs/coverage_low.log
 	@echo "tb-selftest: every planted fault was caught"
