@@ -39,7 +39,7 @@ ref ref-test:
 	@echo "$@: ref/ref.mk is not in the tree" >&2; exit 1
 endif
 
-.PHONY: ci ci-steps ci-pack flow-selftest lint synth pnr route pnr-seeds pack ooc check-pins check-pins-selftest \
+.PHONY: ci ci-steps ci-pack release flow-selftest lint synth pnr route pnr-seeds pack ooc check-pins check-pins-selftest \
         model ref ref-test clean
 
 # lint
@@ -160,6 +160,10 @@ check-pins-selftest:
 # continuous integration, every step run and listed against tests/known_misses.txt
 ci:
 	flow/ci.sh
+
+# every full-size result of a release, from a clean checkout
+release:
+	flow/release.sh
 
 ci-steps:
 	@echo "unit_tests='$(UNIT_TESTS)'"
