@@ -11,14 +11,16 @@ rm -f "$output"/report.json "$output"/camera_top.* "$output"/camera_top_routed.j
 start=$(date +%s)
 load=$(cut -d' ' -f1 /proc/loadavg)
 
-# the sampling and tracking flip-flops are locked beside the uplink pad by flow/place_io.py, the regions of
-# flow/floorplan.tsv are set by flow/floorplan.py, and any further arguments go to nextpnr unchanged
+# flow/place_io.py locks the sampling and tracking flip-flops beside the uplink pad before placement and
+# their routes from the pad before routing, the regions of flow/floorplan.tsv are set by flow/floorplan.py,
+# and any further arguments go to nextpnr unchanged
 status=0
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
     --json "$netlist" \
     --lpf constraints/camera.lpf \
     --pre-place flow/place_io.py \
     --pre-place flow/floorplan.py \
+    --pre-route flow/place_io.py \
     --placer heap \
     --seed "$seed" \
     --report "$output/report.json" \
