@@ -113,17 +113,18 @@ Placement of the units
        region, the reset synchronizer was placed at X61 and the worst
        sensor word path ran from it to the sensor register window at X92
        and back, at 145.7 MHz (``runs/pnr_floorplan.md``).
-   * - uplink sampling flip-flops, phases 0 to 3
-     - locked at X2/Y35, X3/Y35, X2/Y36 and X3/Y36, each SLICEA.FF0
-     - Data recovery needs nearly equal routes from the pad to the four
-       phases, and a slice has one clock, so the phases take one slice in
-       each of four neighbouring tiles.
    * - tracking edge and centre sample flip-flops
-     - locked on the two nearest free slice tiles beside the sampling
-       block, X2/Y33 and X2/Y37, each SLICEA.FF0 (Y34 is a DSP row)
+     - locked at X2/Y35 and X3/Y35, each SLICEA.FF1, with their routes
+       from the pad
      - The route from the pad to the edge sample sets the request time,
        and its drift is a term of the latency budget (see *I/O timing*,
        section Trigger to exposure).
+   * - uplink sampling flip-flops, phases 0 to 3
+     - locked at X5/Y35 FF1, X3/Y32 FF0, X3/Y38 FF0 and X4/Y35 FF1, each
+       in SLICEA, with their routes from the pad
+     - Data recovery needs nearly equal routes from the pad to the four
+       phases, and a tile has one clock, so each phase takes a tile of its
+       own.
    * - exposure request and sensor reference
      - ODDRX1F in the IOLOGIC of their pads, X121/Y95
      - No fabric route sets their timing.
@@ -234,37 +235,34 @@ Locked cells
 ------------
 
 nextpnr takes no fabric locations from the LPF, so the uplink flip-flops
-are locked by setting their ``BEL`` attributes before placement
-(``flow/place_io.py``, ``nextpnr-ecp5 --pre-place``). The exposure request
-and the sensor reference need no lock, because an ODDRX1F is packed into
-the I/O cell of the pad it drives.
+are locked by setting their ``BEL`` attributes before placement, on the
+flip-flops with the fastest routes from the pad, and those routes are bound
+and locked before routing (``flow/place_io.py``, ``nextpnr-ecp5
+--pre-place`` and ``--pre-route``). The exposure request and the sensor
+reference need no lock, because an ODDRX1F is packed into the I/O cell of
+the pad it drives.
 
-The routed delays from the pad to the locked flip-flops were read from a
-probe of the uplink and tracking samplers on the production pins, at the
-slow corner (``runs/ooc_tracking.md``).
+The locked routes give the same delays on every seed (``runs/pnr_io_locks.md``).
 
 .. list-table::
    :header-rows: 1
 
    * - Sink
-     - Seed 1
-     - Seed 2
+     - Routed delay, slow corner
    * - edge sample
-     - 0.624 ns
-     - 0.533 ns
+     - 0.438 ns
    * - centre sample
-     - 0.627 ns
-     - 0.529 ns
+     - 0.426 ns
    * - sampling phases 0 to 3
-     - 0.428 to 0.617 ns
-     - 0.401 to 0.526 ns
+     - 0.451 to 0.456 ns
 
 Status
 ------
 
-The regions and locks above were run on four seeds of 8f01764 and of
-efd4769 (``runs/pnr_closure.md``). The route from the uplink pad to a
-tracking sample flip-flop took 0.730 ns on seed 3 of 8f01764 and 0.799 ns on
-seed 4 of efd4769 against the 0.67 ns of the latency budget, and 0.610 to
-0.637 ns on the other six seeds. The uplink input spread was 0.378 ns on
-seed 2 of efd4769 against 0.35 ns.
+Before the routes were locked, the regions and locks above were run on four
+seeds of 8f01764 and of efd4769 (``runs/pnr_closure.md``). The route from the
+uplink pad to a tracking sample flip-flop took 0.730 ns on seed 3 of 8f01764
+and 0.799 ns on seed 4 of efd4769 against the 0.67 ns of the latency budget,
+and the uplink input spread was 0.378 ns on seed 2 of efd4769 against
+0.35 ns. With the routes locked, all four seeds of the efd4769 netlist gave
+0.438 ns and 0.018 ns (``runs/pnr_io_locks.md``).

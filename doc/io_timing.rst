@@ -414,7 +414,18 @@ clock for its two flip-flops, so the four phases cannot share a slice.
 Locations are given as tile and cell and are applied before placement by
 setting the ``BEL`` attribute of each cell, because nextpnr does not take
 fabric locations from the LPF. ``flow/place_io.py`` does this (``nextpnr-ecp5
---pre-place``) for the cells below.
+--pre-place``) for the cells below. It searches the routing graph near the
+pad for the flip-flop with the fastest route in each free slice tile, gives
+the two fastest tiles to the tracking samples, because their route is a
+term of the trigger latency, and the next four to the phases. A tile takes
+one clock and one clock polarity, so each sample has a tile of its own.
+After placement the same script binds those six routes from the pad and
+locks them (``--pre-route``). Left to the router, a later arc of the pad
+net could branch off an earlier one by a longer path, because the router
+favours wires that the net already holds and its order depends on the seed.
+The tracking route then varied from 0.610 to 0.799 ns and the input spread
+from 0.114 to 0.378 ns over eight routed seeds. With the locks every seed
+gives the same routes (``runs/pnr_io_locks.md``).
 
 .. list-table:: Locations
    :header-rows: 1
@@ -422,13 +433,13 @@ fabric locations from the LPF. ``flow/place_io.py`` does this (``nextpnr-ecp5
    * - Cell
      - Location
      - Pad
-   * - sampling flip-flops, phases 0 to 3
-     - X2/Y35, X3/Y35, X2/Y36, X3/Y36, each SLICEA.FF0
-     - ``uplink_rx_p``, X0/Y35
    * - edge sample (``tracking_edge_sample``, rising edge) and centre
        sample (``tracking_centre_sample``, falling edge)
-     - X2/Y37 and X3/Y37, each SLICEA.FF0, the row below the sampling
-       flip-flops (X3/Y34 is not a slice tile)
+     - X2/Y35 and X3/Y35, each SLICEA.FF1
+     - ``uplink_rx_p``, X0/Y35
+   * - sampling flip-flops, phases 0 to 3
+     - X5/Y35 SLICEA.FF1, X3/Y32 SLICEA.FF0, X3/Y38 SLICEA.FF0,
+       X4/Y35 SLICEA.FF1
      - ``uplink_rx_p``, X0/Y35
    * - request and reference output registers
      - the IOLOGIC of their pads (ODDRX1F), X121/Y95 PIOA and PIOB
@@ -442,8 +453,8 @@ one more flip-flop showed. The same probe without the extra flip-flop packs
 and routes.
 
 A second probe placed the production ``clock_reset``, ``uplink_sampler``
-and ``tracking_sampler`` on the production pins, with the six flip-flops at
-the locations above, and routed it on seeds 1 and 2 (nextpnr 0.11.1, heap
+and ``tracking_sampler`` on the production pins, with the six flip-flops in
+SLICEA.FF0 of X2/Y35 to X3/Y37, before the locations above were chosen, and routed it on seeds 1 and 2 (nextpnr 0.11.1, heap
 placer). The route from the pad to the edge sample flip-flop took 0.624 ns
 and 0.533 ns at the slow corner, and to the centre sample flip-flop 0.627 ns
 and 0.529 ns, against 0.428 ns to 0.617 ns for the four sampling
@@ -460,7 +471,7 @@ on assumed sensor and board figures. The routed design gives two of its
 inputs. The route from ``uplink_rx_p`` to the edge sample flip-flop is the
 only fabric route in the trigger path, and its drift is budgeted as 15% of
 its routed delay within the 0.30 ns input path term, which holds for a
-route up to 0.67 ns. The probe's 0.624 ns holds with 0.006 ns to spare. The tracking clock and the sensor reference each reach
+route up to 0.67 ns. The locked route of 0.438 ns holds with 0.23 ns to spare. The tracking clock and the sensor reference each reach
 their ODDRX1F on a global, whose delay nextpnr does not model, so their
 skew stays in the assumed output terms.
 
