@@ -37,10 +37,10 @@ module async_fifo_check #(
         assume(read_idle < HALF_PERIOD_MAX);
     end
 
-    // Domain resets come from the real reset synchronizer. The bounded tasks
-    // shorten its hold from 16 cycles to 1 so that 56 steps still reach a
-    // flush between the two marks. Requests are free, so a longer request
-    // makes every reset that the full hold makes.
+    // Domain resets come from the real reset synchronizer. Except in the
+    // full-hold tasks its hold is shortened from 16 cycles to 1, so that 56
+    // steps of BMC still reach a flush between the two marks. Requests are
+    // free, so a longer request makes every reset that the full hold makes.
     reg write_request = 1'b1;
     reg read_request = 1'b1;
 
@@ -71,7 +71,7 @@ module async_fifo_check #(
     end
 
     // The cell needs a reset to be seen by the far side before it ends. The
-    // broken build drops this rule to show what a short reset does.
+    // full-hold tasks drop this rule and leave it to the synchronizer's hold.
 `ifndef SHORT_RESETS
     always @($global_clock)
         if (write_request && !write_reset_request)
