@@ -20,7 +20,7 @@ TB_VERILATOR := verilator --timing --cc --exe --build -j $(TB_JOBS) -O3 --timesc
 
 TOP_TEST := tb-short
 
-.PHONY: tb-build tb-short tb-full tb-coverage tb-selftest tb-netlist-smoke tb-trigger tb-trigger-restarts \
+.PHONY: tb-build tb-short tb-full tb-coverage tb-selftest tb-netlist-smoke tb-netlist-selftest tb-trigger tb-trigger-restarts \
     $(addprefix tb-,$(sort $(TB_CASES) $(TB_TRIGGER_CASES)))
 
 $(TB_BUILD)/short/tb_top: $(TB_SOURCES) $(TB_CPP) $(TB_HEADERS) $(TB_RTL) tb/top/tb.mk
@@ -37,17 +37,50 @@ $(TB_BUILD)/coverage/tb_top: $(TB_SOURCES) $(TB_CPP) $(TB_HEADERS) $(TB_RTL) tb/
 # evaluation functions are split and compiled with little optimization, because one function of the
 # whole netlist takes over an hour to compile at the usual level.
 ifeq ($(NETLIST),)
-tb-netlist-smoke:
-	@echo "tb-netlist-smoke: no netlist rule in the tree (tb/netlist/netlist.mk)" >&2; exit 1
+tb-netlist-smoke tb-netlist-selftest:
+	@echo "$@: no netlist rule in the tree (tb/netlist/netlist.mk)" >&2; exit 1
 else
-$(TB_BUILD)/netlist/tb_top: $(TB_SOURCES) $(TB_CPP) $(TB_HEADERS) $(NETLIST) $(NETLIST_BUILD)/models.f tb/top/tb.mk
+TB_NETLIST_VERILATOR := $(TB_VERILATOR) -DNETLIST --output-split-cfuncs 2000 -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0"
+
+# the SRAM DQ pins are read at their pad cells, which the probe file names
+$(NETLIST_BUILD)/sram_pad_probes.svh: $(NETLIST) tb/netlist/pad_probes.py
+	python3 tb/netlist/pad_probes.py --netlist $(NETLIST) --output $@
+
+$(TB_BUILD)/netlist/tb_top: $(TB_SOURCES) $(TB_CPP) $(TB_HEADERS) $(NETLIST) $(NETLIST_BUILD)/models.f \
+        $(NETLIST_BUILD)/sram_pad_probes.svh tb/top/tb.mk
 	mkdir -p $(TB_BUILD)/netlist
-	$(TB_VERILATOR) -DNETLIST --output-split-cfuncs 2000 -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0" \
-	    -Mdir $(TB_BUILD)/netlist/obj -o ../tb_top $(TB_SOURCES) -f $(NETLIST_BUILD)/models.f \
-	    $(NETLIST) $(TB_CPP) > $(TB_BUILD)/netlist/build.log 2>&1 || { tail -40 $(TB_BUILD)/netlist/build.log; exit 1; }
+	$(TB_NETLIST_VERILATOR) +incdir+$(NETLIST_BUILD) -Mdir $(TB_BUILD)/netlist/obj -o ../tb_top $(TB_SOURCES) \
+	    -f $(NETLIST_BUILD)/models.f $(NETLIST) $(TB_CPP) > $(TB_BUILD)/netlist/build.log 2>&1 \
+	    || { tail -40 $(TB_BUILD)/netlist/build.log; exit 1; }
 
 tb-netlist-smoke: $(TB_BUILD)/netlist/tb_top
 	$(TB_BUILD)/netlist/tb_top +case=tests/cases/tb_smoke.txt
+
+# The self-test copy of the netlist keeps sram_a_dq[7] driven for the cycle after each write, the idle
+# cycle before a read, and tb_smoke must fail on the SRAM A pins alone.
+TB_PLANTED := $(TB_BUILD)/netlist_planted
+
+$(TB_PLANTED)/camera_top_syn.v: $(NETLIST) tb/netlist/plant_pad_fault.py
+	mkdir -p $(TB_PLANTED)
+	python3 tb/netlist/plant_pad_fault.py --netlist $(NETLIST) --pin 'sram_a_dq[7]' --output $@
+
+$(TB_PLANTED)/sram_pad_probes.svh: $(TB_PLANTED)/camera_top_syn.v tb/netlist/pad_probes.py
+	python3 tb/netlist/pad_probes.py --netlist $(TB_PLANTED)/camera_top_syn.v --output $@
+
+$(TB_PLANTED)/tb_top: $(TB_SOURCES) $(TB_CPP) $(TB_HEADERS) $(TB_PLANTED)/camera_top_syn.v $(NETLIST_BUILD)/models.f \
+        $(TB_PLANTED)/sram_pad_probes.svh tb/top/tb.mk
+	$(TB_NETLIST_VERILATOR) +incdir+$(TB_PLANTED) -Mdir $(TB_PLANTED)/obj -o ../tb_top $(TB_SOURCES) \
+	    -f $(NETLIST_BUILD)/models.f $(TB_PLANTED)/camera_top_syn.v $(TB_CPP) > $(TB_PLANTED)/build.log 2>&1 \
+	    || { tail -40 $(TB_PLANTED)/build.log; exit 1; }
+
+tb-netlist-selftest: $(TB_PLANTED)/tb_top
+	if $(TB_PLANTED)/tb_top +case=tests/cases/tb_smoke.txt > $(TB_PLANTED)/smoke.log 2>&1; then \
+	    echo "tb-netlist-selftest: tb_smoke passed with sram_a_dq[7] driven after its writes" >&2; exit 1; fi
+	grep -q 'SRAM A: drive enable asserted at an edge that takes no write data' $(TB_PLANTED)/smoke.log
+	grep -q '^FAIL: SRAM A pins' $(TB_PLANTED)/smoke.log
+	if [ "$$(grep -c '^FAIL: ' $(TB_PLANTED)/smoke.log)" != 1 ]; then \
+	    echo "tb-netlist-selftest: tb_smoke failed on more than the SRAM A pins" >&2; exit 1; fi
+	@echo "tb-netlist-selftest: the pad driven after its writes was caught"
 endif
 
 tb-build: $(TB_BUILD)/short/tb_top

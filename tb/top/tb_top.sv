@@ -209,6 +209,23 @@ module tb_top;
     // so they reach the pads and the device as late as the data.
     localparam real PAD_OUT = 1.5;
 
+    // DQ data and drive enable at the I/O cells
+    // The netlist keeps no drive enable net, because each T input comes straight from the tristate
+    // register of its cell, so there the I and T inputs of the 32 pad cells are read instead.
+    wire [31:0] sram_a_dq_cell_data;
+    wire [31:0] sram_a_dq_cell_drive;
+    wire [31:0] sram_b_dq_cell_data;
+    wire [31:0] sram_b_dq_cell_drive;
+
+`ifdef NETLIST
+`include "sram_pad_probes.svh"
+`else
+    assign sram_a_dq_cell_data = dut.sram_a_dq_out;
+    assign sram_a_dq_cell_drive = dut.sram_a_dq_oe;
+    assign sram_b_dq_cell_data = dut.sram_b_dq_out;
+    assign sram_b_dq_cell_drive = dut.sram_b_dq_oe;
+`endif
+
     wire        sram_a_device_clock;
     wire [20:0] sram_a_device_address;
     wire        sram_a_device_ce_n;
@@ -225,8 +242,8 @@ module tb_top;
     assign #(BOARD_OUT) sram_a_device_address = sram_a_address;
     assign #(BOARD_OUT) sram_a_device_ce_n = sram_a_ce_n;
     assign #(BOARD_OUT) sram_a_device_we_n = sram_a_we_n;
-    assign #(BOARD_OUT) sram_a_device_dq = dut.sram_a_dq_out;
-    assign #(PAD_OUT) sram_a_pad_oe = dut.sram_a_dq_oe;
+    assign #(BOARD_OUT) sram_a_device_dq = sram_a_dq_cell_data;
+    assign #(PAD_OUT) sram_a_pad_oe = sram_a_dq_cell_drive;
     assign #(BOARD_OUT - PAD_OUT) sram_a_device_oe = sram_a_pad_oe;
     assign #(BOARD_IN) sram_a_drive_pin = sram_a_drive;
     assign #(BOARD_IN) sram_a_value_pin = sram_a_value;
@@ -248,8 +265,8 @@ module tb_top;
     assign #(BOARD_OUT) sram_b_device_address = sram_b_address;
     assign #(BOARD_OUT) sram_b_device_ce_n = sram_b_ce_n;
     assign #(BOARD_OUT) sram_b_device_we_n = sram_b_we_n;
-    assign #(BOARD_OUT) sram_b_device_dq = dut.sram_b_dq_out;
-    assign #(PAD_OUT) sram_b_pad_oe = dut.sram_b_dq_oe;
+    assign #(BOARD_OUT) sram_b_device_dq = sram_b_dq_cell_data;
+    assign #(PAD_OUT) sram_b_pad_oe = sram_b_dq_cell_drive;
     assign #(BOARD_OUT - PAD_OUT) sram_b_device_oe = sram_b_pad_oe;
     assign #(BOARD_IN) sram_b_drive_pin = sram_b_drive;
     assign #(BOARD_IN) sram_b_value_pin = sram_b_value;
