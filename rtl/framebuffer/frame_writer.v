@@ -171,16 +171,16 @@ module frame_writer (
     reg [1:0]   pending = 2'b00;
     reg [20:0]  pending_address [0:1];
     reg [159:0] pending_data [0:1];
-    wire [1:0]  queue_push;
     wire [1:0]  queue_empty;
 
     wire       group_done = beat_position[1:0] == 2'd3;
     wire       group_bank = beat_position[2];
 
     // A beat is taken without looking at the bank slots. Groups for one bank
-    // are eight beats apart, so eight cycles at least, and a slot moves into
-    // its bank queue in the next cycle unless the queue is full. A frame start
-    // waits until the frame before it has been reported complete.
+    // are eight beats apart, so eight cycles at least. A group moves from its
+    // slot to the landing register of its bank queue in the next cycle, and
+    // into the queue unless the queue is full. A frame start waits until the
+    // frame before it has been reported complete.
     assign beat_take = beat_valid & ~pixel_in_reset & ~deciding & ~(completing & beat_frame_start);
 
     wire        take_start = beat_take & beat_frame_start;
@@ -189,7 +189,6 @@ module frame_writer (
     wire        store_group = beat_take & group_done & in_frame & ~beat_cut & ~line_full;
 
     integer slot;
-    integer bank;
 
     // A staged beat stays until it is taken and the next one has its own
     // place, so each part of the group is copied while its beat waits.
@@ -290,13 +289,14 @@ module frame_writer (
                 pending_data[slot] <= {beat_pixels, group_low};
             end
 
+    // The slot is held for one cycle and then taken by the landing register
+    // of its queue, which sits beside the bank, so that no handshake crosses
+    // between the writer and the queue in one cycle.
     always @(posedge clock_sram)
         if (reset_sram) begin
             pending <= 2'b00;
         end else begin
-            for (bank = 0; bank < 2; bank = bank + 1)
-                if (queue_push[bank])
-                    pending[bank] <= 1'b0;
+            pending <= 2'b00;
             if (store_group)
                 pending[group_bank] <= 1'b1;
         end
@@ -323,35 +323,51 @@ module frame_writer (
             reg [3:0]   stored = 4'd0;
             reg [2:0]   batch_left = 3'd0;
             reg [2:0]   rest = 3'd0;
+            reg         landing = 1'b0;
+            reg [180:0] landing_entry = 181'd0;
+            reg         room = 1'b1;
+            reg         any_stored = 1'b0;
 
-            wire       push = pending[queue_index] & (stored != QUEUE_DEPTH);
+            wire       push = landing & room;
             wire       pop = write_accept[queue_index];
-            wire       refill = (~head_valid | pop) & (stored != 4'd0);
+            wire       refill = (~head_valid | pop) & any_stored;
+            wire [3:0] stored_next = stored + {3'd0, push} - {3'd0, refill};
             wire [3:0] level = stored + {3'd0, head_valid};
             wire       batch_start = batch_left == 3'd0 && rest == 3'd0
                                      && (level >= BATCH_GROUPS || completing && level != 4'd0);
 
             always @(posedge clock_sram) begin
+                if (pending[queue_index])
+                    landing_entry <= {pending_address[queue_index], pending_data[queue_index]};
                 if (push)
-                    entries[write_pointer] <= {pending_address[queue_index], pending_data[queue_index]};
+                    entries[write_pointer] <= landing_entry;
                 if (refill)
                     head <= entries[read_pointer];
             end
 
+            // room and any_stored are stored != QUEUE_DEPTH and stored != 0,
+            // registered from the next count so that push and refill start
+            // from flip-flops
             always @(posedge clock_sram)
                 if (reset_sram) begin
+                    landing <= 1'b0;
                     head_valid <= 1'b0;
                     write_pointer <= 3'd0;
                     read_pointer <= 3'd0;
                     stored <= 4'd0;
+                    room <= 1'b1;
+                    any_stored <= 1'b0;
                     batch_left <= 3'd0;
                     rest <= 3'd0;
                 end else begin
+                    landing <= pending[queue_index] | (landing & ~push);
                     if (push)
                         write_pointer <= write_pointer + 3'd1;
                     if (refill)
                         read_pointer <= read_pointer + 3'd1;
-                    stored <= stored + {3'd0, push} - {3'd0, refill};
+                    stored <= stored_next;
+                    room <= stored_next != QUEUE_DEPTH;
+                    any_stored <= stored_next != 4'd0;
                     head_valid <= refill | (head_valid & ~pop);
 
                     if (batch_start)
@@ -365,8 +381,7 @@ module frame_writer (
                         rest <= rest - 3'd1;
                 end
 
-            assign queue_push[queue_index] = push;
-            assign queue_empty[queue_index] = ~pending[queue_index] & ~head_valid & (stored == 4'd0);
+            assign queue_empty[queue_index] = ~pending[queue_index] & ~landing & ~head_valid & ~any_stored;
             assign write_valid[queue_index] = head_valid & (batch_left != 3'd0);
             assign write_address[queue_index*21 +: 21] = head[180:160];
             assign write_data[queue_index*160 +: 160] = head[159:0];

@@ -3,6 +3,7 @@
 module tb_top;
 
     import "DPI-C" function int tb_start(input string path);
+    import "DPI-C" function void tb_design_monitors(input int present);
     import "DPI-C" function int tb_tick(input real now);
     import "DPI-C" function real tb_knob(input int knob);
     import "DPI-C" function int tb_sensor_bits();
@@ -92,6 +93,11 @@ module tb_top;
             case_path = "";
         if ($value$plusargs("latencies=%s", latency_path))
             tb_latency_file(latency_path);
+`ifdef NETLIST
+        tb_design_monitors(0);
+`else
+        tb_design_monitors(1);
+`endif
         if (tb_start(case_path) != 0)
             $finish;
         oscillator_ppm = tb_knob(KNOB_OSCILLATOR_PPM);
@@ -328,6 +334,13 @@ module tb_top;
     always @(posedge dut.clock_sram)
         if (!dut.reset_sram && dut.store.writer.store_group && dut.store.writer.pending[dut.store.writer.group_bank])
             tb_store_error("group stored into a busy bank slot");
+
+    always @(posedge dut.clock_sram)
+        if (!dut.reset_sram && (dut.store.writer.pending[0] && dut.store.writer.queues[0].landing &&
+                                !dut.store.writer.queues[0].push ||
+                                dut.store.writer.pending[1] && dut.store.writer.queues[1].landing &&
+                                !dut.store.writer.queues[1].push))
+            tb_store_error("group handed to a busy landing register");
 
     int unsigned since_sram_reset = 0;
 

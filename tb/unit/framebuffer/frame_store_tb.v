@@ -717,6 +717,15 @@ module frame_store_tb;
             $display("%t group stored into a busy bank slot", $realtime);
         end
 
+    // and the landing register of each queue must be free or moving on when
+    // the slot hands it the next group
+    always @(posedge clock_sram)
+        if (!reset_sram && (dut.writer.pending[0] && dut.writer.queues[0].landing && !dut.writer.queues[0].push ||
+                            dut.writer.pending[1] && dut.writer.queues[1].landing && !dut.writer.queues[1].push)) begin
+            errors = errors + 1;
+            $display("%t group handed to a busy landing register", $realtime);
+        end
+
     // the writer reads the crossing on its level of the cycle before, which
     // must never find it empty outside a flush
     always @(posedge clock_sram)

@@ -45,7 +45,7 @@ unit-framebuffer-planted:
 	            edit='s/if (commit \&\& !reset) begin/if (reset) enabled <= 0; else if (commit) begin/' ;; \
 	        stream-error-kept) file=rtl/framebuffer/frame_writer.v; expect='frame with a stream error: '; until='frame with a stream error done'; \
 	            edit='s/ | (pixel_frame_end \& pixel_frame_error);/;/' ;; \
-	        accept-lost) file=rtl/framebuffer/sram_bank.v; expect='group stored into a busy bank slot'; \
+	        accept-lost) file=rtl/framebuffer/sram_bank.v; expect='group handed to a busy landing register'; \
 	            edit='s/write_accept <= start_write;/write_accept <= 1'"'"'b0;/' ;; \
 	        crossing-level) file=rtl/framebuffer/frame_writer.v; expect='pixel crossing read while empty'; \
 	            edit='s/crossing_level > 5.d1 | (crossing_level == 5.d1 \& ~crossing_read)/crossing_level != 5'"'"'d0/' ;; \
