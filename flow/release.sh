@@ -65,15 +65,18 @@ lane_ci=$!
 (
     step netlist make --no-print-directory netlist
     step tb-netlist-smoke make --no-print-directory tb-netlist-smoke
+    step tb-netlist-selftest make --no-print-directory tb-netlist-selftest
 ) &
 lane_netlist=$!
 
 wait "$first" "$second" "$lane_route" "$lane_full" "$lane_ci" "$lane_netlist"
 
 # results in a fixed order, each from its own result file
+passed=0
 failed=0
 printf '%-18s %-8s %8s\n' step result seconds
-for name in synth tb-build model netlist pnr-seeds pack tb-full tb-trigger formal ci tb-netlist-smoke; do
+for name in synth tb-build model netlist pnr-seeds pack tb-full tb-trigger formal ci tb-netlist-smoke \
+        tb-netlist-selftest; do
     if [ -f "$logs/$name.result" ]; then
         read -r status seconds < "$logs/$name.result"
     else
@@ -82,6 +85,7 @@ for name in synth tb-build model netlist pnr-seeds pack tb-full tb-trigger forma
     fi
     if [ "$status" = 0 ]; then
         verdict=passed
+        passed=$((passed + 1))
     else
         verdict=FAILED
         failed=$((failed + 1))
@@ -89,5 +93,5 @@ for name in synth tb-build model netlist pnr-seeds pack tb-full tb-trigger forma
     printf '%-18s %-8s %8s\n' "$name" "$verdict" "$seconds"
 done
 echo "release: commit $(cat "$logs/commit.txt"), $(( $(date +%s) - start )) s, logs in $logs"
-echo "$(( 11 - failed )) passed, $failed failed"
+echo "$passed passed, $failed failed"
 test "$failed" -eq 0

@@ -162,11 +162,13 @@ public:
     void packet_word(int source, int link, int beat, uint64_t data, double now);
     void links_up(int mask, double now);
     void buffer_overwrite(int link, int occupancy, double now);
+    void design_monitors(bool present) { monitors_ = present; }
     bool failed() const { return failed_ != 0; }
 
 private:
     // checks
     void check(bool ok, const std::string& name, const std::string& detail = "");
+    void check_inside(bool ok, const std::string& name, const std::string& detail);
     void note(const char* format, ...);
 
     // case file
@@ -307,6 +309,7 @@ private:
     std::map<uint64_t, int> buffer_copies_;
     uint64_t replayed_ = 0;
     uint64_t overwrites_ = 0;
+    bool monitors_ = true;
     std::map<uint32_t, double> frame_first_packet_;
     uint8_t links_up_ = 0;
     bool links_up_known_ = false;
@@ -367,6 +370,15 @@ void Scenario::check(bool ok, const std::string& name, const std::string& detail
         ++failed_;
         std::printf("FAIL: %s%s%s\n", name.c_str(), detail.empty() ? "" : ": ", detail.c_str());
     }
+}
+
+// The monitors inside the design are absent from the synthesized netlist,
+// so their checks are reported there as not run rather than passed.
+void Scenario::check_inside(bool ok, const std::string& name, const std::string& detail) {
+    if (monitors_)
+        check(ok, name, detail);
+    else
+        std::printf("not run on the netlist: %s\n", name.c_str());
 }
 
 void Scenario::note(const char* format, ...) {
@@ -828,7 +840,7 @@ void Scenario::finish() {
          (unsigned long long)counters.lock_losses, (unsigned long long)counters.frame_errors);
     for (size_t i = 0; i < grabber_->errors().size() && i < 8; ++i)
         note("grabber: %s", grabber_->errors()[i].c_str());
-    check(overwrites_ == 0, "link buffers", std::to_string(overwrites_) + " words written over retained ones");
+    check_inside(overwrites_ == 0, "link buffers", std::to_string(overwrites_) + " words written over retained ones");
     for (const JoinRecord& j : joins_) {
         if (j.seen)
             note("link %d down at %.3f us, up at %.3f us%s, first stream packet of frame %u, which opened at %.3f us",
@@ -863,10 +875,10 @@ void Scenario::finish() {
             total += kind.second;
             detail += (detail.empty() ? "" : "; ") + std::to_string(kind.second) + " x " + kind.first;
         }
-        check(total == 0, "frame store rules", detail.empty() ? "none broken" : detail);
+        check_inside(total == 0, "frame store rules", detail.empty() ? "none broken" : detail);
     }
     for (int d = 0; d < 5; ++d)
-        check(transfers_in_reset_[d] == 0, std::string("no register transfer into the ") + kDomainNames[d] +
+        check_inside(transfers_in_reset_[d] == 0, std::string("no register transfer into the ") + kDomainNames[d] +
                                                " domain while in reset",
               std::to_string(transfers_in_reset_[d]) + " seen");
 
@@ -1270,7 +1282,7 @@ void Scenario::check_link_result(const Step& s) {
     }
 
     if (phrase == "no word overwritten") {
-        check(overwrites_ == 0, name, std::to_string(overwrites_) + " words written over retained ones");
+        check_inside(overwrites_ == 0, name, std::to_string(overwrites_) + " words written over retained ones");
         return;
     }
 
@@ -2342,6 +2354,7 @@ unsigned tb_sram_access(int port, int write, unsigned address, unsigned data) {
 }
 void tb_sram_error(int port, const char* text) { scenario.sram_error(port, text); }
 void tb_store_error(const char* text) { scenario.store_error(text); }
+void tb_design_monitors(int present) { scenario.design_monitors(present != 0); }
 int tb_failed() { return scenario.failed() ? 1 : 0; }
 void tb_packet_word(int source, int link, int beat, long long data, double now) {
     scenario.packet_word(source, link, beat, uint64_t(data), now);

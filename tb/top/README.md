@@ -16,7 +16,7 @@ The testbench drives `camera_top` at its pins in Verilator with `--timing` and c
 | `i2c_scl`, `i2c_sda` | Pull-ups and a device that counts bits on rising SCL, acknowledges every byte and reads back 0x5A. It stops the run if the master acknowledges its only read byte, if a start or stop falls inside a byte, or if the read byte on the bus differs from the one driven. |
 | `sfp_tx_fault`, `sfp_los_0`, `expander_interrupt_n` | Set by the case. |
 
-The SRAM model takes address, CE# and WE# on rising edge k of its clock pin, write data on edge k+2, and drives read data from edge k+2 with a clock-to-output time of 3.2 ns. The previous word is held 1.5 ns after each edge, and the bus carries the complement of the new word until the clock-to-output time. The device turns its outputs on 1.5 ns after the edge that starts a read slot and off 3.0 ns after the edge that ends it, the earliest and latest that *I/O timing*, section SRAM ports, allows. Every camera output reaches the device 2.0 ns late (1.5 ns from I/O register to pad and 0.5 ns of flight), the forwarded clock and the DQ drive enable included, and the read data reaches the camera 0.5 ns late. The drive enables of the 32 DQ cells are taken from inside the camera (`dut.sram_a_dq_oe`), because a two-state simulation cannot see a contention on the bus. The first pin to turn on and the last to turn off count for contention, and the last to turn on and the first to turn off for the write data.
+The SRAM model takes address, CE# and WE# on rising edge k of its clock pin, write data on edge k+2, and drives read data from edge k+2 with a clock-to-output time of 3.2 ns. The previous word is held 1.5 ns after each edge, and the bus carries the complement of the new word until the clock-to-output time. The device turns its outputs on 1.5 ns after the edge that starts a read slot and off 3.0 ns after the edge that ends it, the earliest and latest that *I/O timing*, section SRAM ports, allows. Every camera output reaches the device 2.0 ns late (1.5 ns from I/O register to pad and 0.5 ns of flight), the forwarded clock and the DQ drive enable included, and the read data reaches the camera 0.5 ns late. The drive enables of the 32 DQ cells are taken from inside the camera, because a two-state simulation cannot see a contention on the bus: from `dut.sram_a_dq_oe` in RTL, and from the tristate input of each DQ pad cell in the synthesized netlist (`tb/netlist/pad_probes.py`). The first pin to turn on and the last to turn off count for contention, and the last to turn on and the first to turn off for the write data.
 
 Since the clock is delayed as much as the other outputs, the model widens every window by the spread that the assumed figures allow between two I/O cells of the port. That is 0.5 ns of I/O register or tristate control delay (1.0 ns to 1.5 ns), 0.1 ns of flight mismatch and 0.1 ns of clock network skew, 0.7 ns in all. Each figure is a parameter of `tb_sram`.
 
@@ -210,7 +210,7 @@ A run given `+latencies=FILE` writes the latency and margin of every trigger to 
 
 `tb_selftest` plants a wrong expected register value, a flipped reference pixel and a bit error on link 3, and `make tb-selftest` passes only when each of them is reported as a failure and the coverage script refuses the malformed `tests/cases/tb_coverage_bad.info`. `tb_selftest_trigger` runs the reference 120 ppm fast against a sensor figure of 50 ppm and asks for a margin of 1.7 ns and a spread of 0.001 ns, and the lost sensor clock and both latency checks must be reported. `tb_selftest_link` lowers the buffer limit of the occupancy monitor to 16 words, leaves replayed copies uncounted, and expects a link down that is never cut, a rejoin one frame late and a drop of a frame that completes, and each of these must be reported.
 
-The netlist build defines `NETLIST`, which leaves out every probe inside the design except `clock_link_edge` and the SRAM drive enables, because the synthesized netlist keeps other internal names only as escaped flat identifiers. The register, reset and packet path monitors are therefore absent there, and only the checks at the pins run.
+The netlist build defines `NETLIST`, which leaves out every probe inside the design except `clock_link_edge`, because the synthesized netlist keeps other internal names only as escaped flat identifiers. The register, reset, link buffer and frame store monitors are therefore absent there, and their checks print `not run on the netlist` instead of counting as passed. Only the checks at the pins run.
 
 ## Results
 
