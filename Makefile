@@ -3,7 +3,7 @@ SHELL := bash
 .DEFAULT_GOAL := ci
 
 TOP := camera_top
-SEED ?= 3
+SEED ?= 4
 SEEDS := 1 2 3 4
 BUILD := build
 PYTHON ?= python3
@@ -39,7 +39,7 @@ ref ref-test:
 	@echo "$@: ref/ref.mk is not in the tree" >&2; exit 1
 endif
 
-.PHONY: ci ci-steps ci-pack release flow-selftest lint synth pnr route pnr-seeds pack ooc check-pins check-pins-selftest \
+.PHONY: ci ci-steps ci-pack release picture flow-selftest lint synth pnr route pnr-seeds pack ooc check-pins check-pins-selftest \
         model ref ref-test clean
 
 # lint
@@ -99,6 +99,12 @@ $(BUILD)/pack/$(TOP).bit: $(BUILD)/pnr/$(SEED)/report.json
 	ecppack --compress $(BUILD)/pnr/$(SEED)/$(TOP).config $@
 
 pack: $(BUILD)/pack/$(TOP).bit
+
+# placement of the committed seed with the floorplan regions outlined
+picture: $(BUILD)/pnr/$(SEED)/report.json
+	mkdir -p $(BUILD)/pack
+	$(PYTHON) flow/placement_picture.py --regions $(BUILD)/pnr/$(SEED)/place_io.log \
+	    $(BUILD)/pnr/$(SEED)/$(TOP)_routed.json $(BUILD)/pack/placement_seed$(SEED).png
 
 # CI proves that the design places, routes and packs on a quicker placement that is not timing-driven,
 # and make pnr-seeds checks timing

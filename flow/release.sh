@@ -40,6 +40,7 @@ second=$!
     await synth
     step pnr-seeds make --no-print-directory pnr-seeds
     step pack make --no-print-directory pack
+    step picture make --no-print-directory picture
 ) &
 lane_route=$!
 
@@ -75,7 +76,7 @@ wait "$first" "$second" "$lane_route" "$lane_full" "$lane_ci" "$lane_netlist"
 passed=0
 failed=0
 printf '%-18s %-8s %8s\n' step result seconds
-for name in synth tb-build model netlist pnr-seeds pack tb-full tb-trigger formal ci tb-netlist-smoke \
+for name in synth tb-build model netlist pnr-seeds pack picture tb-full tb-trigger formal ci tb-netlist-smoke \
         tb-netlist-selftest; do
     if [ -f "$logs/$name.result" ]; then
         read -r status seconds < "$logs/$name.result"

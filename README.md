@@ -21,7 +21,7 @@ The flow needs Yosys, nextpnr-ecp5 with Project Trellis, Verilator, Icarus Veril
 |---|---|
 | `make ci` | every CI step, listed against `tests/known_misses.txt` |
 | `make synth` | netlist and utilization of the whole design |
-| `make pnr` | place and route of the committed seed (`SEED`, 3), with its timing, hold, crossing and I/O path checks |
+| `make pnr` | place and route of the committed seed (`SEED`, 4), with its timing, hold, crossing and I/O path checks |
 | `make pnr-seeds` | seeds 1 to 4 side by side, every check on each, and the rule that the committed seed and one other seed meet every clock |
 | `make pack` | bitstream of the committed seed, packed only when its route meets timing |
 | `make check-pins` | pin and I/O standard check of the LPF |
