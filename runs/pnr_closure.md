@@ -92,9 +92,65 @@ seed 3  clock_sram  store.regions[3].engine.state_TRELLIS_FF_Q_1 -> store.region
 
 The netlist has 38,906 LUT4, 35,959 flip-flops, 105 of 208 block RAMs and 13 global clocks. The placement picture is that of seed 3 (`runs/placement_efd4769_seed3.png`).
 
+## Four seeds of 90762b1
+
+90762b1 loads the region sequencer's line command fields on every cycle of WAIT_BANK, so their register enable is the state flip-flop alone rather than two LUT levels on `free_banks` and `bank_emptied_sram`. The flow is that of efd4769 (uplink routes not yet locked). The machine ran other routes and simulations beside it (load average 30 at the start).
+
+| Clock (target MHz) | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|
+| SRAM (150) | 138.3, fail | 142.2, fail | 146.3, fail | 155.3 |
+| pixel (125) | 150.4 | 146.3 | 139.6 | 142.6 |
+| packet (90) | 121.9 | 124.1 | 110.1 | 115.2 |
+| sensor word (150) | 183.3 | 175.0 | 202.9 | 198.9 |
+| link word (150) | 188.2 | 185.7 | 170.8 | 179.1 |
+| uplink phase 0 (125) | 142.5 | 142.8 | 167.0 | 149.7 |
+| tracking (125) | 180.7 | 171.1 | 189.3 | 169.1 |
+| hold violations | 0 | 0 | 0 | 0 |
+| wall time | 2,446 s | 2,029 s | 1,845 s | 1,756 s |
+
+The sequencer left the worst paths, and the writer's bank queues took its place on every seed:
+
+```
+seed 1  clock_sram  store.writer.queues[1].stored_TRELLIS_FF_Q_1 -> store.writer.queues[1].stored_TRELLIS_FF_Q_3, 4 LUT levels, 1.12 ns logic, 5.92 ns routing
+Info:    routing  2.37  3.61 Net store.writer.queues[1].push_LUT4_Z_D[1] (113,2) -> (73,7)
+Info:    routing  2.36  6.16 Net store.writer.queue_push[1] (73,7) -> (113,2)
+```
+
+The queue's count sits beside the bank and the `push` LUT beside the writer's group slots, so the handshake between the slot and the queue crossed the top of the device twice in one cycle.
+
+## Four seeds of f1bde46
+
+f1bde46 hands each group from its slot to a landing register of the bank queue a cycle later, and registers the queue's `room` and `any_stored` flags from the next count, so that `push` and `refill` start from flip-flops. The uplink sample routes are locked (`runs/pnr_io_locks.md`). Load average 12 at the start and 5 at the end.
+
+| Clock (target MHz) | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|
+| SRAM (150) | 152.0 | 151.6 | 145.2, fail | 165.2 |
+| pixel (125) | 138.7 | 132.7 | 140.2 | 139.0 |
+| packet (90) | 116.3 | 119.5 | 111.0 | 108.1 |
+| sensor word (150) | 201.5 | 196.6 | 181.2 | 200.4 |
+| link word (150) | 170.0 | 162.9 | 160.1 | 171.8 |
+| uplink phase 0 (125) | 147.0 | 160.1 | 152.0 | 161.7 |
+| tracking (125) | 169.7 | 170.2 | 173.0 | 188.0 |
+| hold violations | 0 | 0 | 0 | 0 |
+| uplink input spread (0.35 ns) | 0.018 | 0.018 | 0.018 | 0.018 |
+| longest tracking sample route (0.67 ns) | 0.438 | 0.438 | 0.438 | 0.438 |
+| DQ tristate registers in the I/O cells | 64 of 64 | 64 of 64 | 64 of 64 | 64 of 64 |
+| wall time | 1,179 s | 1,414 s | 1,449 s | 1,356 s |
+
+Seeds 1, 2 and 4 meet every clock and pass every check; every crossing is inside its bound (largest 4.50 ns of 8 ns) and none is driven by a LUT. The netlist has 38,899 LUT4 and 36,327 flip-flops (368 more for the landing registers and flags). Seed 4 is now the committed seed. Seed 3 misses the SRAM clock on the same queue, because the `push` LUT also drives the write enable of the queue's 46 distributed RAM cells, which sit with the 181-bit data path in the middle of the top edge, and the placer put the LUT there:
+
+```
+Info:   clk-to-q  0.40  0.40 Source store.writer.queues[0].landing_TRELLIS_FF_Q.Q
+Info:    routing  2.07  2.46 Net store.writer.frame_closing_LUT4_A_Z[1] (108,4) -> (64,4)
+Info:    routing  2.26  4.91 Net store.writer.queues[0].push (64,4) -> (107,3)
+Info:      setup  0.00  6.89 Source store.writer.queues[0].room_TRELLIS_FF_Q.DI
+```
+
+Writing the queue's distributed RAM a cycle after the push, from a registered enable and address, with the count following the writes, would leave only one long route on this path.
+
 ## Not met and not checked
 
-- Seeds 1 and 2 of efd4769 miss the SRAM clock (142.7 and 148.0 MHz) on the enable of a region sequencer's line command registers, which the placer puts beside one of the halves. Registering that enable a cycle ahead, or keeping a copy of the command registers beside each half, is the next step.
-- The tracking sample route exceeded 0.67 ns on seed 3 of 8f01764 (0.730 ns) and seed 4 of efd4769 (0.799 ns), and the uplink input spread exceeded 0.35 ns on seed 2 of efd4769 (0.378 ns). The locks put the samples on the nearest free tiles, and the route differs by seed.
+- Seeds 1 and 2 of efd4769 missed the SRAM clock (142.7 and 148.0 MHz) on the enable of a region sequencer's line command registers, fixed in 90762b1. Seed 3 of f1bde46 misses it (145.2 MHz) on the writer's bank queue, whose `push` LUT is placed beside the queue's distributed RAM.
+- The tracking sample route exceeded 0.67 ns on seed 3 of 8f01764 (0.730 ns) and seed 4 of efd4769 (0.799 ns), and the uplink input spread exceeded 0.35 ns on seed 2 of efd4769 (0.378 ns). With the routes locked (`runs/pnr_io_locks.md`) every seed of f1bde46 gives 0.438 ns and 0.018 ns.
 - Hold is read only from the violations that nextpnr lists, in its model without clock network delay.
 - The SRAM domain of the frame store alone out of context stays below its 200 MHz bar (`runs/ooc_framebuffer.md`).
