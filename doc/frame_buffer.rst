@@ -189,15 +189,21 @@ and buffers*, section Frame buffer bandwidth.
    * - offer held down after a batch (``REST_CYCLES``)
      - 4 cycles
 
-The writer stores each group into a slot for its bank without waiting, and
-the slot moves into the bank queue in the next cycle. Groups for one bank
-are eight beats apart, so the slot is always free again in time as long as
-the queue has room. This holds because every line is 512 beats, as *Unit
-interfaces and data formats*, section Stream formats, requires. The unit
-testbench checks that no group meets a busy slot.
+The writer stores each group into a slot for its bank without waiting. In
+the next cycle the slot hands it to the landing register of the bank queue,
+and the landing register moves it into the queue once the queue has room.
+The queue's room and fill flags are registered from its next count, so the
+push into the queue and the refill of its head register start from
+flip-flops beside the queue, and no handshake between the writer and the
+queue spans the device in one cycle. Groups for one bank are eight beats
+apart, so the slot and the landing register are always free again in time
+as long as the queue has room. This holds because every line is 512 beats,
+as *Unit interfaces and data formats*, section Stream formats, requires.
+The unit and top-level testbenches check that no group meets a busy slot or
+a busy landing register.
 
 A frame is reported complete (``writer_complete``) only when both bank
-queues and slots are empty, because a region engine may claim the frame and
+queues, landing registers and slots are empty, because a region engine may claim the frame and
 read its last line at once. A frame start that arrives before then waits in
 the pixel crossing.
 
