@@ -195,7 +195,7 @@ them (``runs/pnr_floorplan.md``). The static placer is not used, because it
 honours regions only when it legalises and then puts the cells on the
 nearest edge of their region.
 
-On the netlist of efd4769 the regions came out as follows on every seed.
+On the netlist of 81413b6 the regions came out as follows on every seed.
 
 .. list-table::
    :header-rows: 1
@@ -206,18 +206,19 @@ On the netlist of efd4769 the regions came out as follows on every seed.
      - Block RAMs, of sites
    * - ``link``
      - X0/Y40 to X48/Y90
-     - 6,149 and 5,818 of 17,672
+     - 6,155 and 5,843 of 17,672
      - 32 of 60
    * - ``sensor``
      - X92/Y40 to X126/Y86
-     - 3,910 and 2,735 of 11,352
+     - 3,902 and 2,735 of 11,352
      - 3 of 39
 
-.. figure:: ../runs/placement_efd4769_seed3.png
-   :alt: placement of seed 3 of efd4769 with the regions outlined
+.. figure:: ../runs/placement_81413b6_seed4.png
+   :alt: placement of seed 4 of 81413b6 with the regions outlined
 
-   Seed 3 of efd4769, the committed seed, drawn from its routed netlist by
-   ``flow/placement_picture.py`` (``runs/placement_efd4769_seed3.png``).
+   Seed 4 of 81413b6, the committed seed of release 1.0, drawn from its
+   routed netlist by
+   ``flow/placement_picture.py`` (``runs/placement_81413b6_seed4.png``).
    Each tile takes the colour of the unit with most cells in it: sensor
    receiver orange, pixel correction yellow, region engines green, frame
    store and SRAM ports light blue, link transmitters pink, packet framer

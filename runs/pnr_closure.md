@@ -19,7 +19,7 @@ Info: Max frequency for clock       'clock_pixel': 152.93 MHz (PASS at 125.00 MH
 Info: Max frequency for clock      'clock_packet': 110.31 MHz (PASS at 90.00 MHz)
 ```
 
-The regions therefore hold only the link word domain on the left and the sensor receiver on the right (`flow/floorplan.tsv`). The placer puts both frame store sides along the top third of the device without them (`runs/placement_efd4769_seed3.png`, a later netlist drawn the same way).
+The regions therefore hold only the link word domain on the left and the sensor receiver on the right (`flow/floorplan.tsv`). The placer puts both frame store sides along the top third of the device without them (`runs/placement_81413b6_seed4.png`, a later netlist drawn the same way).
 
 ## Four seeds of 8f01764
 
@@ -90,7 +90,7 @@ Seeds 3 and 4 meet every clock, the tracking clock included, with no hold violat
 seed 3  clock_sram  store.regions[3].engine.state_TRELLIS_FF_Q_1 -> store.regions[3].engine.command_header_TRELLIS_FF_Q_39, 2 LUT levels, 0.76 ns logic, 5.47 ns routing
 ```
 
-The netlist has 38,906 LUT4, 35,959 flip-flops, 105 of 208 block RAMs and 13 global clocks. The placement picture is that of seed 3 (`runs/placement_efd4769_seed3.png`).
+The netlist has 38,906 LUT4, 35,959 flip-flops, 105 of 208 block RAMs and 13 global clocks. The placement picture was replaced by that of seed 4 of 81413b6 (`runs/placement_81413b6_seed4.png`), drawn the same way.
 
 ## Four seeds of 90762b1
 

@@ -43,7 +43,7 @@ Strict legalising 409 cells...
 
 The picture of seed 1 of 561ee7e has no logic in columns X2 to X18 and rows Y80 to Y93, and the netlist agrees: those columns hold 0 to 2 LUTs each against 300 to 450 in the others. The slice columns run from X2 to X124 and the slice rows from Y2 to Y93, broken by the block RAM rows Y22, Y46, Y70 and Y82 and the DSP rows Y10, Y34 and Y58, so the gap is real. Without regions the heap placer packs the design into one block pulled towards the 104 SRAM pins on the top edge and the sensor on the right. The picture had one fault of its own. It was drawn 126 tiles wide, so the right pad column X126 wrapped onto the left edge one row lower, where the sensor pads looked like pads beside the link pins. It is now 127 tiles wide, fails on a tile outside the grid, and outlines the regions of a run when given its floorplan log.
 
-The picture of seed 1 of this change was replaced by that of the closing route (`runs/placement_efd4769_seed3.png`, `runs/pnr_closure.md`), drawn the same way.
+The picture of seed 1 of this change was replaced by that of the closing route (`runs/placement_81413b6_seed4.png`, `runs/pnr_closure.md`), drawn the same way.
 
 ## Results
 

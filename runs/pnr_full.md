@@ -71,7 +71,7 @@ FAIL: output spread 0.474 ns exceeds 0.35 ns
 
 The two runs differ in the placer and in the RTL (link loss handling and the frame store change came in between), so the drop in frequency is not the placer alone.
 
-The placement picture of seed 1 was replaced by that of a later route (`runs/placement_efd4769_seed3.png`, `runs/pnr_closure.md`), drawn the same way, one block per tile in the colour of the unit with most cells there: sensor receiver orange, pixel correction yellow, region engines green, frame store and SRAM ports light blue, link transmitters pink, packet framer and distributor red, uplink dark blue, clocks black and top-level glue grey.
+The placement picture of seed 1 was replaced by that of a later route (`runs/placement_81413b6_seed4.png`, `runs/pnr_closure.md`), drawn the same way, one block per tile in the colour of the unit with most cells there: sensor receiver orange, pixel correction yellow, region engines green, frame store and SRAM ports light blue, link transmitters pink, packet framer and distributor red, uplink dark blue, clocks black and top-level glue grey.
 
 ## Causes and fixes
 

@@ -95,7 +95,7 @@ clock_sram  store.regions[0].engine.state -> store.regions[0].engine.outstanding
 ```
 
 Both SRAM banks are on the top edge, bank A at the left and bank B at the
-right (the picture was replaced by that of a later route, `runs/placement_efd4769_seed3.png`; region engines were in green, the
+right (the picture was replaced by that of a later route, `runs/placement_81413b6_seed4.png`; region engines were in green, the
 frame store and SRAM ports in light blue), and every engine has one side
 next to each bank. Any signal inside an engine that both sides use therefore
 crosses about 40 columns. The next step is to split each engine into a half
