@@ -251,7 +251,7 @@ Five cases failed on commit e8846e2 and pass now. `tb_resets` lost its regions a
 
 Each SRAM check added here was seen to fail on a bad input. With the SRAM clock phase of the tree before bc291f2 (1.11 ns), `tb_smoke` reported 20,479 address and 6,935 CE# or WE# setup errors on SRAM B. With a phase of 6.39 ns, built from a copy of `clock_reset.v` with `CLKOS_FPHASE` 7, it reported 17,534 address and 6,938 CE# or WE# hold errors on SRAM A.
 
-`make tb-netlist-smoke` was run again on commit c2015bc, from a netlist synthesized at 17:07, and `tb_smoke` on it closed with 74 passed, 0 failed. An earlier netlist, from before bc291f2, delivered no packet at all, every register access went without an acknowledge, and the SRAM checks failed.
+`make tb-netlist-smoke` was run again on commit c2015bc, from a netlist synthesized at 17:07, and `tb_smoke` on it closed with 74 passed, 0 failed. In the release run of commit 81413b6 it closed with 69 passed, 0 failed, and seven checks of monitors inside the design printed as not run (`runs/release_1.0.md`). An earlier netlist, from before bc291f2, delivered no packet at all, every register access went without an acknowledge, and the SRAM checks failed.
 
 The full-size cases were run with the binary of the CI runs from 11:46, after their limits were raised to a 65 ms wait and a 70 ms run, because a region reads a frame only once it is complete and the second frame ends more than 35 ms after the first is queued.
 
