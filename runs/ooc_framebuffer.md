@@ -378,3 +378,14 @@ Runs 66 and 67 used 16,597 TRELLIS_COMB cells (16,708 for 061515f), 18,491 flip-
 
 The changes of runs 56 to 67 raised the SRAM domain out of context from 159.7 and 165.5 MHz (runs 54 and 55, the same netlist placed again) to 182.7 and 180.4 MHz, still below the 200 MHz bar, and run 67 missed the pixel target (156.2 MHz) on the write side of the writer's `async_fifo`, as runs 34 and 44 did. They are not in the design at this commit. The search cycle that they add to the round robin moves every read accept a cycle later and spaces loads three cycles apart, which shifted the unit testbench's events by up to 1.2 us, and they came after the netlist that was routed on four seeds and simulated at full size (`runs/pnr_closure.md`, `runs/tb_full.md`). The full device meets the SRAM clock on three of four seeds without them. What limits the out-of-context run now is short control paths with long routes: abc9 maps the whole netlist to one delay target set by its slowest path (`Del = 3115.00` for 061515f) and folds other logic for area up to that depth, and the out-of-context run has no pins to hold the two sides at their banks.
 
+
+## Runs 68 and 69: the design of release 1.0
+
+The frame store of commit 81413b6 (landing registers in the writer queues, line command fields loaded in WAIT_BANK) was placed and routed again out of context with the same recipe (`make ooc-framebuffer`, heap placer, seeds 1 and 2), beside other runs.
+
+| Run | Seed | SRAM (200 MHz) | pixel (166.7 MHz) | Worst SRAM path |
+|---|---|---|---|---|
+| 68 | 1 | 153.52 | 254.13 | bank B round robin, `eligible` through six LUTs to the reset input of `chosen_one`, 6.51 ns (4.75 ns routing) |
+| 69 | 2 | 160.18 | 240.10 | bank A round robin, the same path, 6.24 ns (4.48 ns routing) |
+
+The writer queues and the sequencers no longer set the worst path. The round robin search is the path that runs 56 to 67 gave a cycle of its own, which is not in the design, so the SRAM domain stays below its bar out of context.
