@@ -148,6 +148,17 @@ Info:      setup  0.00  6.89 Source store.writer.queues[0].room_TRELLIS_FF_Q.DI
 
 Writing the queue's distributed RAM a cycle after the push, from a registered enable and address, with the count following the writes, would leave only one long route on this path.
 
+## A trial after the release: the queue RAM written from registers
+
+On top of the release design (81413b6), each writer bank queue wrote its distributed RAM a cycle after the push from a registered enable and slot, with the count following the writes and `room` counting the write in flight, and loaded its head register whenever the head was free. The unit testbench with its planted faults and seven short top-level cases passed. `make pnr-seeds` on its netlist (load average 10 at the start):
+
+| Clock (target MHz) | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|
+| SRAM (150) | 143.5, fail | 150.2 | 157.2 | 145.3, fail |
+| every other clock | met | met | met | met |
+
+The `push` path left the worst paths, and the next one took its place: the bank's `write_accept` (seed 1) or the head flag (seed 4) through `refill` and the next count to `room`, 6 and 7 LUT levels with 5.2 and 4.9 ns of routing, because the count now also waits on the accept from the bank controller. Two of four seeds met the SRAM clock against three of four for the release design, so the trial is not taken in. Registering the accept into the queue as well, with the head loaded a cycle later, would be the next step.
+
 ## Not met and not checked
 
 - Seeds 1 and 2 of efd4769 missed the SRAM clock (142.7 and 148.0 MHz) on the enable of a region sequencer's line command registers, fixed in 90762b1. Seed 3 of f1bde46 misses it (145.2 MHz) on the writer's bank queue, whose `push` LUT is placed beside the queue's distributed RAM.
