@@ -76,5 +76,5 @@ The committed seed and seeds 1 and 2 meet every clock. Seed 3 misses the SRAM cl
 - `tb_full_link_down` misses its rate (62.94 against 63.68 frames/s).
 - Seed 3 misses the SRAM clock (145.2 MHz). The release rule, the committed seed and one other, is met by three seeds.
 - The frame store alone out of context is not a step of `make release`. Run afterwards on the same RTL, its SRAM domain reached 153.5 and 160.2 MHz against 200 (`runs/ooc_framebuffer.md`, runs 68 and 69).
-- CI's own time on a fresh clone is not measured by this run, because its synthesis was shared with the route lane.
+- CI's own time on a fresh clone is not measured by this run, because its synthesis was shared with the route lane. A later CI run on a fresh clone of cc2042a (the same design and flow) with an empty home took 2,399 s, 66 passed, 0 failed, against the twenty-minute aim.
 - Nothing was run on hardware. Hold is read from the violations that nextpnr lists, in a model without clock network delay, and every I/O budget rests on the assumed figures of *I/O timing*.
