@@ -31,3 +31,7 @@ The phase routes are 0.451 to 0.456 ns, the edge route 0.438 ns and the centre r
 ## Not checked
 
 The sites are chosen from nextpnr's pip delays without the fanout terms that it adds later, which raise the spread to 18 ps. Every seed now gives the same routes, so the per-seed check tests nextpnr's delay model rather than the router, and an error in that model would repeat on every seed. The 22 locked pips are unavailable to other nets near the pad, with no effect seen. The self-test of `flow/place_io.py` runs on a small routing graph of its own, not the device, and one of its planted faults (the already-routed check removed) ends in a Python traceback rather than a FAIL line. The SRAM clock on seeds 1 and 2 was the region sequencer path of known issue 2, which this change does not touch.
+
+## Router time with the lock
+
+The CI route of the release netlist (commit 81413b6, seed 4, `--no-tmdriv`) was run twice side by side on an otherwise quiet machine, once with `--pre-route flow/place_io.py` and once without it. Router1 took 1,144 s with the lock and 1,177 s without, and the whole runs 1,642 s and 1,673 s, so the lock does not slow routing.
