@@ -30,7 +30,7 @@ The phase routes are 0.451 to 0.456 ns, the edge route 0.438 ns and the centre r
 
 ## Not checked
 
-The sites are chosen from nextpnr's pip delays without the fanout terms that it adds later, which raise the spread to 18 ps. Every seed now gives the same routes, so the per-seed check tests nextpnr's delay model rather than the router, and an error in that model would repeat on every seed. The 22 locked pips are unavailable to other nets near the pad, with no effect seen. The self-test of `flow/place_io.py` runs on a small routing graph of its own, not the device, and one of its planted faults (the already-routed check removed) ends in a Python traceback rather than a FAIL line. The SRAM clock on seeds 1 and 2 was the region sequencer path of known issue 2, which this change does not touch.
+The sites are chosen from nextpnr's pip delays without the fanout terms that it adds later, which raise the spread to 18 ps. Every seed now gives the same routes, so the per-seed check tests nextpnr's delay model rather than the router, and an error in that model would repeat on every seed. The 22 locked pips are unavailable to other nets near the pad, with no effect seen. The self-test of `flow/place_io.py` runs on a small routing graph of its own, not the device, and one of its planted faults (the already-routed check removed) ends in a Python traceback rather than a FAIL line. The SRAM misses on seeds 1 and 2 were on the region sequencer path, which this change does not touch and 90762b1 fixed.
 
 ## Router time with the lock
 
