@@ -31,4 +31,5 @@ register bus, the time base and the trigger.
    uplink
    io_timing
    interface
+   decimation_trailer
    design_review
