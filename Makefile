@@ -39,7 +39,7 @@ ref ref-test:
 	@echo "$@: ref/ref.mk is not in the tree" >&2; exit 1
 endif
 
-.PHONY: ci ci-steps ci-pack release picture flow-selftest lint synth pnr route pnr-seeds pack ooc check-pins check-pins-selftest \
+.PHONY: unit-count unit-count-baseline ci ci-steps ci-pack release picture flow-selftest lint synth pnr route pnr-seeds pack ooc check-pins check-pins-selftest \
         model ref ref-test clean
 
 # lint
@@ -189,6 +189,30 @@ check-clocks-selftest:
 	mkdir -p $(BUILD)/check_clocks
 	sed 's/"clock_packet" 90 MHZ/"clock_packet" 45 MHZ/' constraints/camera.lpf > $(BUILD)/check_clocks/halved.lpf
 	! $(PYTHON) scripts/check_clocks.py $(BUILD)/check_clocks/halved.lpf
+
+# per-unit counts with the hierarchy kept, against the release 1.0 baseline
+UNIT_COUNT_BASELINE := runs/unit_count_1.0.tsv
+BASELINE_COMMIT := 81413b6
+
+$(BUILD)/unit_count/$(TOP).json: $(RTL_SOURCES) flow/unit_count.tcl
+	mkdir -p $(BUILD)/unit_count
+	SYNTH_TOP=$(TOP) SYNTH_OUTPUT=$(BUILD)/unit_count SYNTH_SOURCES="$(RTL_SOURCES)" \
+	    yosys -q -l $(BUILD)/unit_count/synth.log -c flow/unit_count.tcl
+
+unit-count: $(BUILD)/unit_count/$(TOP).json
+	$(PYTHON) scripts/unit_count.py --netlist $< --output $(BUILD)/unit_count/counts.tsv --baseline $(UNIT_COUNT_BASELINE)
+
+# the baseline again from the release commit, which must give the committed counts
+unit-count-baseline:
+	rm -rf $(BUILD)/unit_count_baseline
+	mkdir -p $(BUILD)/unit_count_baseline/src
+	git archive $(BASELINE_COMMIT) rtl | tar -x -C $(BUILD)/unit_count_baseline/src
+	cd $(BUILD)/unit_count_baseline/src && SYNTH_TOP=$(TOP) SYNTH_OUTPUT=.. \
+	    SYNTH_SOURCES="$$(find rtl -name '*.v' -not -path 'rtl/sim/*' -not -path 'rtl/include/*' | sort | tr '\n' ' ')" \
+	    yosys -q -l ../synth.log -c $(CURDIR)/flow/unit_count.tcl
+	$(PYTHON) scripts/unit_count.py --netlist $(BUILD)/unit_count_baseline/$(TOP).json \
+	    --output $(BUILD)/unit_count_baseline/counts.tsv
+	grep -v '^#' $(UNIT_COUNT_BASELINE) | diff - $(BUILD)/unit_count_baseline/counts.tsv
 
 # planted faults, each of which a check must catch
 faults:
