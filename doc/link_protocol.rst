@@ -366,6 +366,16 @@ is not injected, for the reason given under *Link 0 and the uplink*. Control
 acknowledges and events other than frame-dropped are left out, and the
 grabber's window is the whole epoch.
 
+The trailer packet of release 1.1 (*Decimation and exposure trailer*)
+changes neither model. To the distributor, the link buffers and the
+grabber's frame rule, a trailer is one more stream packet of its region
+frame, and it is the packet with the last-packet flag. The message model
+already sends frames of two packets whose second one closes the frame, so a
+frame of one line packet and its trailer is a case it covers, with the
+replay, duplicate and join rules applied to the trailer as to any packet.
+The pipeline model has no frames. The models were therefore not changed
+and not rerun for the trailer.
+
 The pipeline model (``distributor_pipeline.m``) follows the distributor one
 packet clock cycle at a time, with three links of four words, three packets
 of one or two words and up to two losses. It has the link state table, the

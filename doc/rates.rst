@@ -132,6 +132,10 @@ takes ``ceil(L / 8)`` words.
      - 64
      - 11
      - 8
+   * - trailer, 40-byte payload
+     - 76
+     - 12
+     - 10
 
 A full stream packet spends 1,336 bytes of block payload on 1,280 bytes of
 pixels. The 56 bytes of overhead are the start block (8), the header (32),
@@ -181,6 +185,13 @@ a second. The uplink can carry up to about 1.67 M register reads a second
 (two 7-symbol reads in every 15 symbols), so the stream rates hold with a
 link down only while register traffic stays below 800 k accesses a second.
 With eight links up, 1.65 M control packets a second fit.
+
+Decimation lowers the link load of a region and leaves its packet count
+unchanged. Trailers add one packet per region frame. Their load grows with
+the frame rate, so a region frame gets one only when it sends at least 7
+lines, derived in *Decimation and exposure trailer*, section Trailer load,
+which keeps the heaviest layout with one link down at 89.7% of seven links
+for frames of any height.
 
 Packet path
 -----------

@@ -26,9 +26,9 @@ System, window 0 (uplink domain)
    * - 0x0004
      - ``VERSION``
      - RO
-     - 0x00010000
+     - 0x00010001
      - [31:16] major version, [15:0] minor version. This release reads
-       1.0.
+       1.1.
    * - 0x0008
      - ``SCRATCH``
      - RW
@@ -120,6 +120,18 @@ System, window 0 (uplink domain)
        reference distance from its target in steps of 0.25 ns (signed,
        -80 to 79, 0 when aligned), [23:16] tracking steps taken, later less
        earlier, modulo 256, [26:24] residue in use
+   * - 0x0050
+     - ``EXPOSURE_STALE``
+     - RO
+     - 0
+     - pending exposure entries discarded unpaired (*Decimation and
+       exposure trailer*, section Exposure records)
+   * - 0x0054
+     - ``READOUT_WINDOW``
+     - RW
+     - 3125
+     - [23:0] pairing window beyond the exposure width, in uplink cycles of
+       8 ns. A write of 0 is refused with ERROR.
 
 ``TRACKING_STATUS`` is a copy taken in the tracking domain at most 1 us
 before the read. Bits [23:16] count since the pixel PLL last locked, so
@@ -254,6 +266,11 @@ Frame buffer and regions, window 3 (SRAM domain)
      - 0
      - pixels of all enabled regions, kept with the region settings through
        an SRAM domain reset
+   * - 0x3010
+     - ``TRAILER_CONTROL``
+     - RW
+     - 0
+     - bit 0 trailer enable for every region
    * - 0x3100 + 0x20r
      - ``REGION_X`` r
      - RW
@@ -279,6 +296,11 @@ Frame buffer and regions, window 3 (SRAM domain)
      - RW
      - 0
      - bit 0
+   * - 0x3114 + 0x20r
+     - ``REGION_FACTOR`` r
+     - RW
+     - 1
+     - [3:0] horizontal decimation factor, 1, 2, 4 or 8
 
 Geometry takes effect at the next frame that the region starts. The geometry
 registers take bits [11:0] of the written data, and a write of 0 to
@@ -287,7 +309,11 @@ refused with an error acknowledge, and the register keeps its value, when the
 origin or width is not a multiple of 4, the width is 0 or the height is 0, a
 value exceeds 2048, or, for an enabled region or a write to
 ``REGION_ENABLE``, the region would cross the frame edge or the enabled area
-would exceed 2048 x 2048 pixels.
+would exceed 2048 x 2048 pixels. A write to ``REGION_FACTOR`` of any other
+value, and a write to ``REGION_WIDTH`` or ``REGION_FACTOR`` that leaves the
+width no multiple of four times the factor, is refused the same way. The
+factor and ``TRAILER_CONTROL`` take effect with the geometry (*Decimation
+and exposure trailer*).
 
 Packet framer and distributor, window 4 (packet domain)
 -------------------------------------------------------

@@ -304,8 +304,8 @@ big-endian. Byte 0 of the destination MAC is bits [15:8] of
    * - 12 .. 13
      - EtherType (``ETHERTYPE``, reset value 0x88B5)
    * - 14
-     - packet type in bits [7:4] (1 stream, 2 control acknowledge, 3 event),
-       header version 1 in bits [3:0]
+     - packet type in bits [7:4] (1 stream, 2 control acknowledge, 3 event,
+       4 trailer), header version 1 in bits [3:0]
    * - 15
      - flags: bit 0 restart (first packet after power-up), bit 1 epoch start
        (first packet of an epoch), bit 2 last packet of the region frame,
@@ -341,7 +341,8 @@ below the last line sends nothing for that frame.
 
 Stream payload is the Mono10p bit stream of the region line: packet ``p`` of a
 line carries bytes ``1280p`` to ``min(1280(p+1), 5w/4) - 1`` of the region
-line, where ``w`` is the region width.
+line, where ``w`` is the region width. A decimated region and the trailer
+packet are described in *Decimation and exposure trailer*.
 
 Control acknowledge payload, 8 bytes: tag, status, address[15:8],
 address[7:0], data (4 bytes). A write returns the written data on success.
