@@ -39,7 +39,7 @@ ref ref-test:
 	@echo "$@: ref/ref.mk is not in the tree" >&2; exit 1
 endif
 
-.PHONY: unit-count unit-count-baseline ci ci-steps ci-pack release picture flow-selftest lint synth pnr route pnr-seeds pack ooc check-pins check-pins-selftest \
+.PHONY: unit-count unit-count-baseline unit-count-selftest ci ci-steps ci-pack release picture flow-selftest lint synth pnr route pnr-seeds pack ooc check-pins check-pins-selftest \
         model ref ref-test clean
 
 # lint
@@ -213,6 +213,16 @@ unit-count-baseline:
 	$(PYTHON) scripts/unit_count.py --netlist $(BUILD)/unit_count_baseline/$(TOP).json \
 	    --output $(BUILD)/unit_count_baseline/counts.tsv
 	grep -v '^#' $(UNIT_COUNT_BASELINE) | diff - $(BUILD)/unit_count_baseline/counts.tsv
+
+# the budget check must fail on the baseline netlist against a baseline with a framer of 40% its size
+unit-count-selftest: unit-count-baseline
+	awk -F'\t' 'BEGIN { OFS = "\t" } $$1 == "packet framer with FCS" { $$2 = int($$2 * 0.4) } { print }' \
+	    $(UNIT_COUNT_BASELINE) > $(BUILD)/unit_count_baseline/smaller_framer.tsv
+	if $(PYTHON) scripts/unit_count.py --netlist $(BUILD)/unit_count_baseline/$(TOP).json \
+	        --output $(BUILD)/unit_count_baseline/selftest.tsv --baseline $(BUILD)/unit_count_baseline/smaller_framer.tsv \
+	        > $(BUILD)/unit_count_baseline/selftest.log; then \
+	    echo "unit-count-selftest: a framer 2.5 times its baseline passed the budget" >&2; exit 1; fi
+	grep '^FAIL: region engines and packet framer' $(BUILD)/unit_count_baseline/selftest.log
 
 # planted faults, each of which a check must catch
 faults:
