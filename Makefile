@@ -187,8 +187,25 @@ check-clocks:
 
 check-clocks-selftest:
 	mkdir -p $(BUILD)/check_clocks
-	sed 's/"clock_packet" 90 MHZ/"clock_packet" 45 MHZ/' constraints/camera.lpf > $(BUILD)/check_clocks/halved.lpf
-	! $(PYTHON) scripts/check_clocks.py $(BUILD)/check_clocks/halved.lpf
+	$(PYTHON) scripts/check_clocks.py constraints/camera.lpf
+	for fault in packet-halved tracking-at-125; do \
+	    case $$fault in \
+	        packet-halved) edit='s/"clock_packet" 90 MHZ/"clock_packet" 45 MHZ/'; \
+	            expected='FAIL clock_packet constrained at 45 MHz' ;; \
+	        tracking-at-125) edit='s/"clock_tracking" 133\.33 MHZ/"clock_tracking" 125 MHZ/'; \
+	            expected='FAIL clock_tracking constrained at 125 MHz' ;; \
+	    esac; \
+	    sed "$$edit" constraints/camera.lpf > $(BUILD)/check_clocks/$$fault.lpf; \
+	    if cmp -s constraints/camera.lpf $(BUILD)/check_clocks/$$fault.lpf; then \
+	        echo "check-clocks-selftest: $$fault did not change the file" >&2; exit 1; fi; \
+	    if $(PYTHON) scripts/check_clocks.py $(BUILD)/check_clocks/$$fault.lpf > $(BUILD)/check_clocks/$$fault.log 2>&1; then \
+	        echo "check-clocks-selftest: $$fault was not caught" >&2; exit 1; fi; \
+	    if ! grep -q "^$$expected" $(BUILD)/check_clocks/$$fault.log || \
+	            [ "$$(grep -c '^FAIL' $(BUILD)/check_clocks/$$fault.log)" -ne 1 ]; then \
+	        echo "check-clocks-selftest: $$fault failed for another reason" >&2; \
+	        cat $(BUILD)/check_clocks/$$fault.log >&2; exit 1; fi; \
+	    echo "check-clocks-selftest: $$fault caught: $$(grep -m1 '^FAIL' $(BUILD)/check_clocks/$$fault.log)"; \
+	done
 
 # per-unit counts with the hierarchy kept, against the release 1.0 baseline
 UNIT_COUNT_BASELINE := runs/unit_count_1.0.tsv

@@ -13,8 +13,9 @@ FREQUENCY NET "clock_uplink[1]" 125 MHZ;
 FREQUENCY NET "clock_uplink[2]" 125 MHZ;
 FREQUENCY NET "clock_uplink[3]" 125 MHZ;
 
-# tracking clock, moved in 0.25 ns steps, which leave every cycle at least 7.75 ns
-FREQUENCY NET "clock_tracking" 125 MHZ;
+# tracking clock, 125 MHz moved in 0.25 ns steps, constrained at 7.5 ns so that the half-cycle path
+# from its falling-edge centre sample is timed against the 3.75 ns that a step leaves
+FREQUENCY NET "clock_tracking" 133.33 MHZ;
 
 # sensor reference, forwarded to its pin by an ODDRX1F
 FREQUENCY NET "clock_reference" 25 MHZ;

@@ -272,6 +272,21 @@ resets around them.
 The reference pin therefore changes phase only in single steps of 0.25 ns,
 and only the pixel PLL can stop it.
 
+A step moves both edges of ``clock_tracking`` by 0.25 ns. A step earlier
+shortens the cycle in which it is taken to 7.75 ns and the half cycle that
+contains it to 3.75 ns, so every tracking path must close in these windows
+rather than in the 8 ns and 4 ns of the nominal clock. The paths of the
+domain run from a rising edge to the next rising edge, those into the
+request ODDRX1F and the phase controls of the PLL included, with one
+exception. The centre sample (``tracking_centre_sample``) is taken from the
+pad on the falling edge and retimed into the domain on the next rising edge
+in ``tracking_sampler``, which is a fabric path of half a cycle. nextpnr
+times a path between opposite edges against half the constrained period,
+so the tracking clock is constrained at 7.5 ns (133.33 MHz), whose half is
+the 3.75 ns window of the centre sample. The full-cycle paths are then timed
+0.25 ns tighter than they need. The route from the pad to the two sample
+flip-flops is not timed by nextpnr and has its own limit in *I/O timing*.
+
 Sensor clock monitor
 --------------------
 
@@ -494,7 +509,7 @@ when the reset net is no slower than the pointer bus of that FIFO.
      - centre sample
      - inside the tracking domain
      - none
-     - 4 ns less setup
+     - 3.75 ns less setup, the half cycle that a step leaves
    * - uplink to tracking
      - trigger enable, delay, width, residue and walk interval
      - held data with toggle, copied every 16 uplink cycles

@@ -345,8 +345,7 @@ def route_problems(context, routes):
     return problems
 
 
-def self_test():
-    failures = []
+def test_cases(failures):
     context = FakeContext("X0/Y35/PIOA")
     expected = ["X2/Y34/SLICEA.FF1", "X2/Y36/SLICEA.FF1", "X4/Y35/SLICEA.FF1", "X3/Y34/SLICEA.FF1",
                 "X2/Y35/SLICEA.FF1", "X3/Y35/SLICEA.FF1"]
@@ -366,6 +365,8 @@ def self_test():
         failures.extend(route_problems(context, routes))
     except PlacementError as error:
         failures.append("route refused: %s" % error)
+    except Exception as error:
+        failures.append("route failed: %s: %s" % (type(error).__name__, error))
 
     broken = {}
     context = FakeContext("X0/Y35/PIOA")
@@ -398,6 +399,8 @@ def self_test():
             failures.append("%s: accepted" % name)
         except PlacementError as error:
             print("place_io self-test: %s refused: %s" % (name, error))
+        except Exception as error:
+            failures.append("%s: not refused, failed with %s: %s" % (name, type(error).__name__, error))
 
     # each broken routing stage with a part of the message that must refuse it
     broken = {}
@@ -422,7 +425,17 @@ def self_test():
                 failures.append("%s: refused for another reason: %s" % (name, error))
             else:
                 print("place_io self-test: %s refused: %s" % (name, error))
+        except Exception as error:
+            failures.append("%s: not refused, failed with %s: %s" % (name, type(error).__name__, error))
 
+
+def self_test():
+    # a crash outside the named cases still ends in a FAIL line, after those already found
+    failures = []
+    try:
+        test_cases(failures)
+    except Exception as error:
+        failures.append("stopped by %s: %s" % (type(error).__name__, error))
     for failure in failures:
         print("FAIL: place_io self-test: %s" % failure)
     if not failures:

@@ -19,7 +19,8 @@ TARGETS = {
     "clock_uplink[1]": 125.0,
     "clock_uplink[2]": 125.0,
     "clock_uplink[3]": 125.0,
-    "clock_tracking": 125.0,
+    # 125 MHz, constrained so that half a period is the 3.75 ns left by a phase step
+    "clock_tracking": 133.33,
     "clock_reference": 25.0,
 }
 OPTIONAL = {"clock_sram_capture": 150.0}

@@ -92,7 +92,7 @@ Each of these is in the known-issues list below with its reason.
 1. `tb_full_link_down` misses its rate (62.94 frames/s over three intervals against 63.68). The cut comes in frame 0's readout, so frame 1 is the first read entirely over seven links and completes 0.77 ms later than over eight; the two intervals after it are 64.0 frames/s, and no frame is dropped. Holding the readout to the seven-link pace at all times would remove the step at the cost of 0.77 ms of latency. The case stays as written.
 2. Seed 3 of 81413b6 misses the SRAM clock (145.2 MHz) on the writer's bank queue. The `push` LUT also drives the write enable of the queue's 46 distributed RAM cells, which sit with the 181-bit data path in the middle of the top edge, so the placer put it there, two long routes from the queue's count. A trial that wrote the RAM a cycle after the push from registers, with the count following the writes, moved the worst path to the bank's accept through the refill into the count and met the SRAM clock on two of four seeds, so it is not taken in (`runs/pnr_closure.md`). Earlier rounds moved this path off the region sequencer (90762b1) and off the slot handshake (f1bde46), `runs/pnr_closure.md`.
 3. The SRAM domain of the whole frame store out of context reaches 153.5 and 160.2 MHz on the design of 81413b6 (`runs/ooc_framebuffer.md` runs 68 and 69) against 200, on the round robin search of a bank controller, six LUTs with most of the delay in routing. A round on an earlier design reached 182.7 and 180.4 MHz by giving that search a cycle of its own, but it moves every read accept a cycle later, so it is not in the design. The out-of-context run has no pins to hold the sides at their banks. On the full device three of four seeds meet the SRAM clock.
-4. The uplink sample routes are locked, so every seed gives the same routes and the per-seed check now tests nextpnr's delay model rather than the router. The sites are chosen from pip delays without the fanout terms that nextpnr adds later. The 22 locked pips are unavailable to other nets near the pad. The self-test of `flow/place_io.py` runs on a small routing graph of its own, and one of its planted faults ends in a Python traceback rather than a FAIL line. The lock does not slow the router: the CI route of the release netlist (seed 4, `--no-tmdriv`), run twice side by side on an otherwise quiet machine, spent 1,144 s in router1 with the lock and 1,177 s without it.
+4. The uplink sample routes are locked, so every seed gives the same routes and the per-seed check now tests nextpnr's delay model rather than the router. The sites are chosen from pip delays without the fanout terms that nextpnr adds later. The 22 locked pips are unavailable to other nets near the pad. The self-test of `flow/place_io.py` runs on a small routing graph of its own. The lock does not slow the router: the CI route of the release netlist (seed 4, `--no-tmdriv`), run twice side by side on an otherwise quiet machine, spent 1,144 s in router1 with the lock and 1,177 s without it.
 5. The frame store sides are not held in floorplan regions. With each side in a region beside its bank, all 48 line-store block RAMs went into one block RAM row and router1 stalled on every seed (`runs/pnr_closure.md`).
 6. The static placer stalls because 49 of the 105 block RAMs sit in 12 groups that share every address and control net and stay stacked just above its 15% legalisation threshold, so the flow uses the heap placer (`runs/pnr_floorplan.md`).
 7. nextpnr models the global clock networks and the I/O buffers with no delay, and it reports hold only where it finds a violation. Hold and the pad-side terms are therefore checked only in that model or from assumed figures (`doc/io_timing.rst`). The clock-to-pad time of the DQ tristate registers is an assumed figure.
