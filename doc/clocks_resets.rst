@@ -472,6 +472,30 @@ when the reset net is no slower than the pointer bus of that FIFO.
      - ``async_fifo``, four entries for each kind of event
      - Gray pointers, two flops each way
      - 6.67 ns skew (sensor word, SRAM), 8 ns (packet)
+   * - SRAM to uplink
+     - frame start report with its frame number, 32 bits
+     - ``register_crossing`` with the SRAM side as master, answered once
+       the record is written
+     - request toggle
+     - 16 ns
+   * - uplink to SRAM
+     - answer to a frame start report, ready and reset levels of the
+       uplink side
+     - ``register_crossing``
+     - done toggle, ready and reset levels
+     - none
+   * - SRAM reset to uplink
+     - the SRAM domain reset level, which drops a frame start report that
+       arrives during the reset
+     - ``sync_bit`` in the exposure records
+     - two flops
+     - none
+   * - uplink to packet
+     - exposure records, 16 entries of eight 32-bit words
+     - dual-clock EBR (``record_ring``)
+     - none, the reader checks the frame number in words 0 and 7
+     - none, the crossing lies inside the EBR and a torn read fails the
+       check (*Decimation and exposure trailer*, section Record ring)
    * - every domain to uplink
      - domain reset levels and PLL lock, read in ``DOMAIN_RESET`` and
        ``STATUS``
@@ -623,6 +647,18 @@ frame start. The table gives what this means for traffic on each side.
      - The copy goes on during the reset, with bit 5 set and bits 0 to 2,
        bit 4 and [15:8] cleared until the tracking clock is locked again.
      - Occurs only with every other domain.
+   * - frame start reports
+     - The SRAM side sends no report. A report that reaches the uplink
+       side while it sees the SRAM reset is answered and dropped, and one
+       that was taken before is paired and written as usual.
+     - Occurs only with every other domain. A report in flight is lost,
+       and reports are refused until the uplink side has been out of
+       reset for 8 of its cycles, as seen through two SRAM flops.
+   * - exposure record ring
+     - Occurs only with every other domain. The ring keeps its contents,
+       and a record burst in progress stops part written, so that entry
+       fails the reader's check until it is written again.
+     - A read in progress is abandoned. The ring is unchanged.
 
 The phase-related paths of the four uplink phases lie inside the uplink
 domain and reset with it.

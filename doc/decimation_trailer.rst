@@ -286,8 +286,12 @@ and then takes the stream's beats through the decimator, which sits between
 the framer's stream multiplexer and its beat stage. The decimator takes one
 raw 64-bit word a cycle, keeps every Nth pixel counted from the packet's
 first pixel, and packs the kept pixels into 64-bit words again. Its output
-therefore has gaps but never more words than its input, and a packet leaves
-it at most a few cycles after its last raw word. The framer fills the
+therefore has gaps but never more words than its input. The last word of a
+packet leaves the decimator after the packet's last raw word, at most 8
+cycles later, and the decimator is then empty. At N = 8 the raw words at the
+end of a packet can hold no kept pixel (the last word of a packet of 256
+pixels), so the decimator counts its words from the payload length and holds
+a last word that is complete early until the last raw word. The framer fills the
 beat FIFO only with whole beats, and the FCS and the distributor take beats
 with gaps between them. A link transmitter starts a packet only when the
 packet is whole in its link buffer, so no gap reaches a lane.
@@ -349,9 +353,17 @@ Resets
      - normal
 
 No port takes a transfer while the logic behind it is in reset. The frame
-start crossing is flushed while either side is in reset and carries the
-next frame start that the SRAM domain reports after both sides are out of
-reset.
+start crossing is a ``register_crossing`` with the SRAM side as master, and
+the uplink side answers a report once its record is written. A report is
+refused, and lost, while either side is in reset, until the uplink side has
+been out of reset for 8 of its cycles and the SRAM side has seen this
+through two flip-flops (under 100 ns), and while the answer to the previous
+report has not come back, which takes at most 40 SRAM cycles after that
+report. Frame starts are at least a line slot apart, so only a reset can
+lose a report. A report that the uplink side has taken before it sees an
+SRAM reset, which reaches it through two flip-flops, is paired and written.
+One that arrives later is dropped. The frame of a lost report keeps an
+unwritten ring entry, and its trailer has the record-lost flag.
 
 Where requests meet
 -------------------
@@ -381,8 +393,9 @@ Where requests meet
      - the first frame start takes it, the second gets no exposure record
        unless another entry pairs with it
    * - a request rising in the cycle of a frame start
-     - the order is free; the entry is younger than its width in either
-       case, so it cannot pair with that frame start
+     - the order is free. With an ``EXPOSURE_WIDTH`` above 0 the entry is
+       younger than its width, so it cannot pair with that frame start.
+       With a width of 0 it may pair.
    * - two trailers ready in the same cycle
      - the framer's round robin over the streams decides, as for line
        packets

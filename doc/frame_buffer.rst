@@ -253,6 +253,13 @@ frame claims that frame like any other, sends no packet for it and releases
 the claim at once. It raises no event 0x0B, because its geometry is legal
 and it did not miss the frame.
 
+Every start decision spends a frame number, whether the writer takes a
+buffer or the frame is refused. The buffer manager reports each one on
+``frame_start_report``, a one-cycle pulse in the SRAM domain, with the number
+of that frame on ``frame_start_number[31:0]``, which is held until the next
+report. The pulse comes one cycle after the decision, and none comes while
+the buffer manager is in reset.
+
 The writer's choice takes three cycles after its frame start reaches the
 buffer manager. The free buffers are registered first, the choice next, and
 the buffer state changes in the third cycle. No claim is granted from the
@@ -313,9 +320,15 @@ A region is given by its origin, width and height (``REGION_X``,
 width are multiples of 4 pixels, so every region line is a whole number of
 5-byte Mono10p groups. The enabled regions together cover at most 2048 x 2048
 pixels, counting overlaps twice. A write that breaks a rule is refused with
-an error acknowledge (see *Register map*, section Frame buffer and regions).
-A region takes its geometry and enable at its next frame start, which is its
+an error acknowledge (see *Register map*, section Frame buffer and regions,
+and *Decimation and exposure trailer*, section Registers).
+A region takes its geometry, its enable, its decimation factor and the
+trailer enable of ``TRAILER_CONTROL`` at its next frame start, which is its
 next buffer claim, and keeps them until that region frame ends.
+
+The engines read, store and send every pixel of a decimated region, and the
+header they give the framer carries the undecimated payload length. The
+framer drops the pixels that are not sent.
 
 Region lines to packets
 -----------------------
@@ -356,7 +369,7 @@ one bank and fills that bank's part of the line store.
      - ``regions[g].engine``
      - packet
      - header load, packet setup, the selection of 64-bit words from the
-       ten-word register, byte shift and stream port
+       ten-word register, byte shift, trailer request and stream port
    * - half of SRAM A
      - ``side_a.halves[g].half``
      - SRAM, packet
@@ -378,8 +391,10 @@ in the half and again in the sequencer. A command therefore acts in a half
 two cycles after the sequencer issues it, and a flag is seen two cycles
 after the half raises it. The sequencer loads the command fields on every
 cycle that it waits for a free bank, when none of their sources can change,
-so their register enable is the state flip-flop itself. The halves take the
-fields only with ``command_valid``, which also waits for the bank.
+so their register enable is the state flip-flop itself. The trailer word is
+the same for every line and is loaded once, in the cycle before the first
+line of the region frame waits for a bank. The halves take the fields only
+with ``command_valid``, which also waits for the bank.
 
 .. list-table::
    :header-rows: 1
@@ -408,9 +423,13 @@ fields only with ``command_valid``, which also waits for the bank.
    * - ``command_header[31:0]``
      - sequencer to each half
      - the half's word of the line header (see Line store)
+   * - ``command_trailer[31:0]``
+     - sequencer to each half
+     - the half's word of the trailer beat (see Line store)
    * - ``line_done``
      - half to sequencer
-     - one-cycle pulse, every word of the line and the header are written
+     - one-cycle pulse, every word of the line and both header words are
+       written
    * - ``quiet``
      - half to sequencer
      - no line, no request, no accept pending and no word owed
@@ -506,8 +525,9 @@ used. A line is stored by group pairs: pair ``p`` holds groups
 first pair has no word from SRAM A, and when it ends on an even group, the
 last pair has none from SRAM B.
 
-Entry 511 of each half holds one word of the line header, written when the
-half takes its command, before any word of the line.
+Entry 511 of each half holds one word of the line header, and entry 510 one
+word of the trailer beat of the region frame. The half writes them in the
+two cycles after it takes its command, before any word of the line.
 
 .. list-table::
    :header-rows: 1
@@ -531,14 +551,36 @@ half takes its command, before any word of the line.
      - [24]
      - last line of the region frame
    * - SRAM B
-     - [31:25]
+     - [25]
+     - a trailer follows this line
+   * - SRAM B
+     - [27:26]
+     - log2 of the decimation factor
+   * - SRAM B
+     - [31:28]
      - zero
+
+Bit 25 is set on the last line of a region frame that started with the
+trailer enable set and sends at least 7 lines. Entry 510 holds bits [31:0]
+of the trailer beat in the half of SRAM A and bits [63:32] in the half of
+SRAM B, in the layout of *Decimation and exposure trailer*, section Unit
+interfaces, with the origin, width, height and factor that the region frame
+started with and its number of lines.
+
+Every line carries the beat, although only the last line of a region frame
+with a trailer uses it. The settings of a region frame thus travel with its
+lines, and the next claim, which can come while three banks of the previous
+frame still wait to be drained, cannot change the beat of a trailer that has
+not been sent. The beat crosses to the packet clock in the line-store EBR
+with the header and needs no crossing of its own. The cost is a third input
+on the write data of each half and the 32-bit registers that carry the word
+there.
 
 The sequencer flips the fill toggle of a bank after both halves have
 written their last word. The packet side raises ``stream_header_valid`` for
 a packet only when its bank is full, and flips the bank's release toggle
-after the last packet of the line has been read. The banks are used in
-turn.
+after the last packet of the line, or its trailer, has been read. The banks
+are used in turn.
 
 Packet side
 -----------
@@ -643,6 +685,31 @@ The packet side is on its own leaf of ``reset_packet``. From the first
 packet clock edge at which the leaf is high, ``stream_valid`` and
 ``stream_header_valid`` are low and the packet side waits in its flushed
 state until the sequencer has stopped and started again.
+
+Trailer
+-------
+
+When the header of a line has bit 25 set, the packet side keeps the bank
+after the last packet of that line. It reads entry 510 of both halves as it
+reads a header, so the beat arrives in the aligned register, and then
+presents the trailer request with ``stream_trailer`` set. The header fields
+are those of the last line except ``stream_line`` and
+``stream_packet_index``, which are 0, ``stream_payload_bytes``, which is 40,
+and ``stream_frame_last``, which is 1 (the last line packet carried 0).
+One step later the beat moves to the previous word and is sent unshifted as
+the request's only beat, with ``stream_last`` set and ``stream_last_bytes``
+0. The bank is released when the beat is taken. With ``stream_ready`` high
+the beat is valid in cycle ``c + 10`` after the last beat of the line was
+taken in cycle ``c``.
+
+``stream_factor`` gives log2 N from the header of each line and keeps it for
+the trailer.
+
+Once the last packet of the line has been taken, the trailer is sent even if
+the fetch stops meanwhile, because its beat is already in the bank and the
+sequencer cannot start again before the packet side has flushed. A region
+frame stopped before its last packet sends no trailer. A packet domain reset
+drops a trailer that has not been taken.
 
 Hierarchy
 ---------

@@ -27,6 +27,9 @@ module buffer_manager #(
     output reg                region_skipped = 1'b0,
     output reg  [2:0]         skipped_region = 3'd0,
 
+    output reg                frame_start_report = 1'b0,
+    output reg  [31:0]        frame_start_number = 32'd0,
+
     output wire [31:0]        buffer_status,
     output reg  [31:0]        frames_written = 32'd0,
     output reg  [31:0]        frames_dropped = 32'd0
@@ -151,6 +154,13 @@ module buffer_manager #(
 
     wire cut = decided_abort;
     wire refused = decided_start & ~decided_found;
+
+    // every start decision spends a frame number, refused starts included
+    always @(posedge clock) begin
+        frame_start_report <= decided_start & ~reset;
+        if (decided_start && !reset)
+            frame_start_number <= frame_count;
+    end
 
     // buffer state
     integer bs;

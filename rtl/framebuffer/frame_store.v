@@ -42,6 +42,8 @@ module frame_store (
     output wire [31:0]  dropped_frame,
     output wire         region_skipped,
     output wire [2:0]   skipped_region,
+    output wire         frame_start_report,
+    output wire [31:0]  frame_start_number,
 
     input  wire         clock_packet,
     input  wire         reset_packet,
@@ -51,6 +53,8 @@ module frame_store (
     output wire [7:0]   stream_packet_index,
     output wire [87:0]  stream_payload_bytes,
     output wire [7:0]   stream_frame_last,
+    output wire [15:0]  stream_factor,
+    output wire [7:0]   stream_trailer,
     output wire [7:0]   stream_valid,
     input  wire [7:0]   stream_ready,
     output wire [511:0] stream_data,
@@ -142,6 +146,8 @@ module frame_store (
         .dropped_frame(dropped_frame),
         .region_skipped(region_skipped),
         .skipped_region(skipped_region),
+        .frame_start_report(frame_start_report),
+        .frame_start_number(frame_start_number),
         .buffer_status(buffer_status),
         .frames_written(frames_written),
         .frames_dropped(frames_dropped)
@@ -152,6 +158,8 @@ module frame_store (
     wire [95:0] region_y;
     wire [95:0] region_width;
     wire [95:0] region_height;
+    wire [15:0] region_factor;
+    wire        trailer_enable;
 
     wire reset_sram_registers;
     reset_leaf leaf_reset_sram_registers (.clock(clock_sram), .reset_in(reset_sram), .reset_out(reset_sram_registers));
@@ -173,7 +181,9 @@ module frame_store (
         .region_y(region_y),
         .region_width(region_width),
         .region_height(region_height),
-        .region_enable(region_enable)
+        .region_factor(region_factor),
+        .region_enable(region_enable),
+        .trailer_enable(trailer_enable)
     );
 
     // region engines
@@ -187,6 +197,7 @@ module frame_store (
     wire [111:0]  command_groups;
     wire [15:0]   command_skip;
     wire [511:0]  command_header;
+    wire [511:0]  command_trailer;
     wire [7:0]    line_done_a;
     wire [7:0]    line_done_b;
     wire [7:0]    quiet_a;
@@ -207,6 +218,8 @@ module frame_store (
     wire [7:0]   skip_b;
     wire [255:0] header_a;
     wire [255:0] header_b;
+    wire [255:0] trailer_a;
+    wire [255:0] trailer_b;
 
     genvar g;
     generate
@@ -219,6 +232,8 @@ module frame_store (
             assign skip_b[g] = command_skip[2*g+1];
             assign header_a[g*32 +: 32] = command_header[g*64 +: 32];
             assign header_b[g*32 +: 32] = command_header[g*64+32 +: 32];
+            assign trailer_a[g*32 +: 32] = command_trailer[g*64 +: 32];
+            assign trailer_b[g*32 +: 32] = command_trailer[g*64+32 +: 32];
 
             wire reset_sram_engine;
             reset_leaf leaf_reset_sram_engine (.clock(clock_sram), .reset_in(reset_sram), .reset_out(reset_sram_engine));
@@ -231,6 +246,8 @@ module frame_store (
                 .geometry_y(region_y[g*12 +: 12]),
                 .geometry_width(region_width[g*12 +: 12]),
                 .geometry_height(region_height[g*12 +: 12]),
+                .geometry_factor(region_factor[g*2 +: 2]),
+                .trailer_enable(trailer_enable),
                 .newest_valid(newest_valid),
                 .newest_frame(newest_frame),
                 .claim_request(claim_request[g]),
@@ -246,6 +263,7 @@ module frame_store (
                 .command_groups(command_groups[g*14 +: 14]),
                 .command_skip(command_skip[g*2 +: 2]),
                 .command_header(command_header[g*64 +: 64]),
+                .command_trailer(command_trailer[g*64 +: 64]),
                 .line_done({line_done_b[g], line_done_a[g]}),
                 .quiet({quiet_b[g], quiet_a[g]}),
                 .clock_packet(clock_packet),
@@ -263,6 +281,8 @@ module frame_store (
                 .stream_packet_index(stream_packet_index[g]),
                 .stream_payload_bytes(stream_payload_bytes[g*11 +: 11]),
                 .stream_frame_last(stream_frame_last[g]),
+                .stream_factor(stream_factor[g*2 +: 2]),
+                .stream_trailer(stream_trailer[g]),
                 .stream_valid(stream_valid[g]),
                 .stream_ready(stream_ready[g]),
                 .stream_data(stream_data[g*64 +: 64]),
@@ -291,6 +311,7 @@ module frame_store (
         .command_groups(groups_a),
         .command_skip(skip_a),
         .command_header(header_a),
+        .command_trailer(trailer_a),
         .line_done(line_done_a),
         .quiet(quiet_a),
         .clock_packet(clock_packet),
@@ -324,6 +345,7 @@ module frame_store (
         .command_groups(groups_b),
         .command_skip(skip_b),
         .command_header(header_b),
+        .command_trailer(trailer_b),
         .line_done(line_done_b),
         .quiet(quiet_b),
         .clock_packet(clock_packet),

@@ -18,6 +18,8 @@ module packet_framer (
     input  wire [7:0]      stream_packet_index,
     input  wire [8*11-1:0] stream_payload_bytes,
     input  wire [7:0]      stream_frame_last,
+    input  wire [15:0]     stream_factor,
+    input  wire [7:0]      stream_trailer,
     input  wire [7:0]      stream_valid,
     output wire [7:0]      stream_ready,
     input  wire [8*64-1:0] stream_data,
@@ -37,6 +39,10 @@ module packet_framer (
     input  wire [7:0]      links_up,
     input  wire [8*11-1:0] link_free,
 
+    output reg             record_read_enable = 1'b0,
+    output reg  [6:0]      record_read_address = 7'd0,
+    input  wire [31:0]     record_read_data,
+
     input  wire            register_request,
     input  wire            register_write,
     input  wire [11:0]     register_address,
@@ -49,6 +55,7 @@ module packet_framer (
     localparam KIND_STREAM = 2'd1;
     localparam KIND_ACK = 2'd2;
     localparam KIND_EVENT = 2'd3;
+    localparam TYPE_TRAILER = 4'd4;
 
     localparam FIFO_DEPTH = 16;
 
@@ -184,6 +191,19 @@ module packet_framer (
                         round_one_hot[7] | round_one_hot[5] | round_one_hot[3] | round_one_hot[1]};
     end
 
+    // The length fields of the pick are registered as well, so in the cycle
+    // after a choice they belong to source and the decimated length starts
+    // at flip-flops. A trailer keeps its length of 40.
+    reg [10:0] pick_bytes = 11'd0;
+    reg [1:0]  pick_shift = 2'd0;
+    reg        pick_trailer = 1'b0;
+
+    always @(posedge clock) begin
+        pick_bytes <= stream_payload_bytes[11*stream_pick +: 11];
+        pick_shift <= stream_trailer[stream_pick] ? 2'd0 : stream_factor[2*stream_pick +: 2];
+        pick_trailer <= stream_trailer[stream_pick];
+    end
+
     // The choice, the header fields and the lengths take one cycle each to
     // keep the round robin, the field multiplexers and the length arithmetic
     // in separate register stages.
@@ -296,7 +316,10 @@ module packet_framer (
     // header fields
     wire        stream_kind = kind == KIND_STREAM;
     wire [10:0] selected_bytes = (kind == KIND_ACK) ? 11'd8 : (kind == KIND_EVENT) ? 11'd16 :
-                                 stream_payload_bytes[11*source +: 11];
+                                 pick_bytes >> pick_shift;
+    wire [3:0]  packet_type = (stream_kind && pick_trailer) ? TYPE_TRAILER : {2'd0, kind};
+    reg         trailer = 1'b0;
+    reg  [1:0]  packet_factor = 2'd0;
     wire [7:0]  packet_flags = {4'd0,
                                 time_synchronized,
                                 stream_kind && stream_frame_last[source],
@@ -305,7 +328,7 @@ module packet_framer (
 
     always @(posedge clock)
         if (setup_fields) begin
-            header <= {destination_mac, source_mac, ethertype, 2'd0, kind, 4'd1, packet_flags,
+            header <= {destination_mac, source_mac, ethertype, packet_type, 4'd1, packet_flags,
                        stream_kind ? {5'd0, source} : 8'd0,
                        epoch, sequence_number,
                        stream_kind ? stream_frame[32*source +: 32] : 32'd0,
@@ -317,6 +340,8 @@ module packet_framer (
                              byte_lanes({event_entry[111:96], 16'd0, event_entry[95:64]});
             payload_second <= packet_local ? 64'd0 : byte_lanes(event_entry[63:0]);
             payload_bytes <= selected_bytes;
+            trailer <= stream_kind && pick_trailer;
+            packet_factor <= pick_shift;
         end
 
     // lengths
@@ -341,7 +366,10 @@ module packet_framer (
     reg         payload_final = 1'b0;
     reg         first_payload = 1'b0;
     reg         beat_final = 1'b0;
-    // stream_open is active, a stream packet, in the payload and not done
+    // payload_stream is a payload beat of a stream packet, which waits for
+    // its word from the decimator or the trailer builder
+    reg         payload_stream = 1'b0;
+    // stream_open is active, a stream packet and not done
     reg         stream_open = 1'b0;
     reg  [7:0]  open_select = 8'd0;
     reg  [7:0]  sink_select = 8'd0;
@@ -349,20 +377,17 @@ module packet_framer (
     reg  [63:0] selected_data;
     reg         selected_valid;
     reg         selected_last;
-    reg  [2:0]  selected_last_bytes;
     integer     lane;
 
     always @(*) begin
         selected_data = 64'd0;
         selected_valid = 1'b0;
         selected_last = 1'b0;
-        selected_last_bytes = 3'd0;
         for (lane = 0; lane < 8; lane = lane + 1)
             if (source_select[lane]) begin
                 selected_data = selected_data | stream_data[64*lane +: 64];
                 selected_valid = selected_valid | stream_valid[lane];
                 selected_last = selected_last | stream_last[lane];
-                selected_last_bytes = selected_last_bytes | stream_last_bytes[3*lane +: 3];
             end
     end
 
@@ -374,12 +399,37 @@ module packet_framer (
         end
 `endif
 
-    wire        stream_taken = stream_open && space && selected_valid;
-    wire        beat_issue = active && space && (!stream_open || (selected_valid && payload_beat));
+    // The stream is open from the first header beat, so the decimator is
+    // full when the payload starts. Its stages all move together, and they
+    // stop while a word waits for a payload beat.
+    wire        decimated_valid;
+    wire [63:0] decimated_data;
+    wire        decimator_idle;
+    wire        decimator_advance = !decimated_valid || (space && payload_stream);
+    wire        stream_taken = stream_open && selected_valid && decimator_advance;
+    wire        trailer_ready;
+    wire        payload_ready = trailer ? trailer_ready : decimated_valid;
+    wire        beat_issue = active && space && (!payload_stream || payload_ready);
+
+    decimator decimator (
+        .clock(clock),
+        .reset(reset),
+        .start(setup_lengths),
+        .factor(packet_factor),
+        .last_bytes(payload_bytes[2:0]),
+        .words(payload_words),
+        .advance(decimator_advance),
+        .word_valid(stream_open && selected_valid && !trailer),
+        .word_data(selected_data),
+        .word_last(selected_last),
+        .out_valid(decimated_valid),
+        .out_data(decimated_data),
+        .idle(decimator_idle)
+    );
 
     // The region engines gate wide enables with stream_ready, so it is
-    // formed in one LUT from registers.
-    assign stream_ready = ~{8{reset}} & ((open_select & {8{space}}) | sink_select);
+    // formed from registers only.
+    assign stream_ready = ~{8{reset}} & ((open_select & {8{decimator_advance}}) | sink_select);
 
     // issued beat, masked and selected a cycle later
     reg        issue_valid = 1'b0;
@@ -392,8 +442,7 @@ module packet_framer (
     reg        issue_first = 1'b0;
     reg        issue_payload_final = 1'b0;
     reg [63:0] issue_data = 64'd0;
-    reg        issue_last = 1'b0;
-    reg [2:0]  issue_last_bytes = 3'd0;
+    wire [63:0] trailer_word;
 
     always @(posedge clock) begin
         issue_valid <= !reset && beat_issue;
@@ -402,17 +451,15 @@ module packet_framer (
         issue_header <= !in_payload;
         issue_word <= beat_index[1:0];
         issue_payload <= payload_beat;
-        issue_stream <= kind == KIND_STREAM && !stream_done;
+        issue_stream <= kind == KIND_STREAM;
         issue_first <= first_payload;
         issue_payload_final <= payload_final;
-        issue_data <= selected_data;
-        issue_last <= selected_last;
-        issue_last_bytes <= selected_last_bytes;
+        issue_data <= trailer_word | decimated_data;
     end
 
-    wire [63:0] stream_beat = issue_data &
-                              (issue_last ? byte_mask(issue_last_bytes) : {64{1'b1}}) &
-                              (issue_payload_final ? byte_mask(payload_tail) : {64{1'b1}});
+    // The last word is cut to the payload, which also clears the pixels
+    // that the decimator took from beyond the end of the raw packet.
+    wire [63:0] stream_beat = issue_data & (issue_payload_final ? byte_mask(payload_tail) : {64{1'b1}});
 
     reg [63:0] beat_data;
 
@@ -473,21 +520,22 @@ module packet_framer (
     // the chain above to keep the round robin off their enables.
     wire stream_finishing = stream_taken && selected_last;
     wire packet_finishing = beat_issue && beat_final;
-    wire payload_reached = in_payload || (beat_issue && beat_index[1:0] == 2'd3);
-    wire stream_open_next = !reset && active && !packet_finishing && kind == KIND_STREAM &&
-                            payload_reached && !stream_done && !stream_finishing;
+    wire stream_open_next = !reset && kind == KIND_STREAM &&
+                            (setup_lengths || (active && !packet_finishing && !stream_done && !stream_finishing));
 
     always @(posedge clock) begin
         if (reset) begin
             active <= 1'b0;
             beat_index <= 8'd0;
             stream_done <= 1'b0;
+            payload_stream <= 1'b0;
         end else if (setup_lengths) begin
             active <= 1'b1;
             beat_index <= 8'd0;
             stream_done <= 1'b0;
             in_payload <= 1'b0;
             payload_beat <= 1'b0;
+            payload_stream <= 1'b0;
             payload_final <= 1'b0;
             first_payload <= 1'b0;
             beat_final <= 1'b0;
@@ -504,12 +552,14 @@ module packet_framer (
                     if (beat_index[1:0] == 2'd3) begin
                         in_payload <= 1'b1;
                         payload_beat <= 1'b1;
+                        payload_stream <= kind == KIND_STREAM;
                         payload_final <= payload_left == 8'd1;
                         first_payload <= 1'b1;
                     end
                 end else if (payload_beat) begin
                     payload_left <= payload_left - 1'b1;
                     payload_beat <= !payload_final;
+                    payload_stream <= !payload_final && kind == KIND_STREAM;
                     payload_final <= payload_left == 8'd2;
                     first_payload <= 1'b0;
                 end
@@ -541,11 +591,174 @@ module packet_framer (
     end
 
     always @(posedge clock)
-        if (stream_open != (active && kind == KIND_STREAM && in_payload && !stream_done) ||
-                stream_ready != (~{8{reset}} & (({8{active && kind == KIND_STREAM && in_payload && !stream_done && space}} &
-                                                  (8'd1 << source)) | ({8{sinking}} & (8'd1 << sink_source))))) begin
-            $display("FAIL framer stream_open %b or stream_ready %b out of step", stream_open, stream_ready);
+        if (stream_open != (active && kind == KIND_STREAM && !stream_done) ||
+                payload_stream != (active && kind == KIND_STREAM && payload_beat) ||
+                stream_ready != (~{8{reset}} & (({8{active && kind == KIND_STREAM && !stream_done &&
+                                                    (!decimated_valid || (space && payload_beat))}} & (8'd1 << source)) |
+                                                 ({8{sinking}} & (8'd1 << sink_source))))) begin
+            $display("FAIL framer stream_open %b, payload_stream %b or stream_ready %b out of step",
+                     stream_open, payload_stream, stream_ready);
             $finish;
+        end
+
+    reg [2:0] pick_raw_tail = 3'd0;
+    reg       stream_finished = 1'b0;
+
+    always @(posedge clock) begin
+        if (setup_fields)
+            pick_raw_tail <= pick_bytes[2:0];
+        stream_finished <= !reset && packet_finishing && kind == KIND_STREAM;
+    end
+
+    // Every raw word and every decimated word of a stream packet is used by
+    // its last beat, so the decimator gave exactly the payload words that
+    // the header states, and a decimated packet is a whole number of kept
+    // 4-pixel groups.
+    always @(posedge clock)
+        if (!reset) begin
+            if ((packet_finishing && kind == KIND_STREAM && !stream_done) || (stream_finished && !decimator_idle)) begin
+                $display("FAIL framer stream packet ends with raw or decimated words left");
+                $finish;
+            end
+            if (stream_taken && selected_last && stream_last_bytes[3*source +: 3] != pick_raw_tail) begin
+                $display("FAIL framer stream %0d ends on %0d bytes, its length gives %0d", source,
+                         stream_last_bytes[3*source +: 3], pick_raw_tail);
+                $finish;
+            end
+            if (decimated_valid && !(active && kind == KIND_STREAM && !trailer)) begin
+                $display("FAIL framer decimated word outside a stream packet");
+                $finish;
+            end
+            if (setup_fields && kind == KIND_STREAM &&
+                    (pick_bytes != stream_payload_bytes[11*source +: 11] || pick_trailer != stream_trailer[source] ||
+                     pick_shift != (stream_trailer[source] ? 2'd0 : stream_factor[2*source +: 2]))) begin
+                $display("FAIL framer pick fields of stream %0d out of step", source);
+                $finish;
+            end
+            if (setup_fields && kind == KIND_STREAM && pick_shift != 2'd0 && pick_bytes % (11'd5 << pick_shift) != 11'd0) begin
+                $display("FAIL framer stream %0d offers %0d bytes at a factor of %0d", source, pick_bytes, 1 << pick_shift);
+                $finish;
+            end
+            if (setup_fields && kind == KIND_STREAM && pick_trailer &&
+                    (pick_bytes != 11'd40 || !stream_frame_last[source] || stream_line[12*source +: 12] != 12'd0 ||
+                     stream_packet_index[source])) begin
+                $display("FAIL framer trailer request of stream %0d with %0d bytes, line %0d, index %0d, last %0d",
+                         source, pick_bytes, stream_line[12*source +: 12], stream_packet_index[source],
+                         stream_frame_last[source]);
+                $finish;
+            end
+        end
+`endif
+
+    // Trailer record, read from the ring in one run of eight words while
+    // the header goes out. The entry is the trailer's only if its first and
+    // last words both hold the frame number, because a writer that overlaps
+    // the run always changes one of them.
+    reg         record_arriving = 1'b0;
+    reg [2:0]   record_word = 3'd0;
+    reg         record_first_match = 1'b0;
+    reg         record_done = 1'b0;
+    reg         record_good = 1'b0;
+    reg [127:0] exposure = 128'd0;
+    reg [2:0]   record_flags = 3'd0;
+    wire        record_matches = record_read_data == last_frame;
+
+    always @(posedge clock) begin
+        if (reset) begin
+            record_read_enable <= 1'b0;
+            record_arriving <= 1'b0;
+            record_done <= 1'b0;
+        end else begin
+            if (setup_fields && stream_kind && pick_trailer) begin
+                record_read_enable <= 1'b1;
+                record_read_address <= {stream_frame[32*source +: 4], 3'd0};
+            end else if (record_read_enable) begin
+                record_read_enable <= record_read_address[2:0] != 3'd7;
+                record_read_address[2:0] <= record_read_address[2:0] + 1'b1;
+            end
+            record_arriving <= record_read_enable;
+            if (setup_fields)
+                record_done <= 1'b0;
+            else if (record_arriving && record_word == 3'd7)
+                record_done <= 1'b1;
+        end
+        record_word <= record_read_address[2:0];
+        if (record_arriving)
+            case (record_word)
+                3'd0: record_first_match <= record_matches;
+                3'd5: record_flags <= record_read_data[2:0];
+                3'd7: record_good <= record_first_match && record_matches;
+                default: ;
+            endcase
+
+        // exposure fields, cleared once the record is found lost or empty
+        if (record_arriving && record_word == 3'd7 && (!record_first_match || !record_matches || record_flags[2]))
+            exposure <= 128'd0;
+        else if (record_arriving && record_word >= 3'd1 && record_word <= 3'd4)
+            exposure <= {exposure[95:0], record_read_data};
+    end
+
+    // trailer payload, from the record and the region fields of the
+    // engine's single beat
+    reg  [63:0] region_fields = 64'd0;
+    reg  [11:0] sent_width = 12'd0;
+    reg  [12:0] packets_of_frame = 13'd0;
+    // one-hot payload beat of a trailer, zero in other packets, so that the
+    // payload word is the sum of the two sources
+    reg  [4:0]  trailer_beat = 5'd0;
+    wire [11:0] region_width = region_fields[39:28];
+    wire [11:0] lines_sent = region_fields[11:0];
+    wire [1:0]  region_factor = region_fields[15:14];
+
+    always @(posedge clock) begin
+        if (stream_taken && trailer)
+            region_fields <= selected_data;
+        sent_width <= region_width >> region_factor;
+        packets_of_frame <= (region_width > 12'd1024) ? {lines_sent, 1'b0} : {1'b0, lines_sent};
+        if (setup_fields)
+            trailer_beat <= {4'd0, stream_kind && pick_trailer};
+        else if (beat_issue && payload_stream && trailer)
+            trailer_beat <= {trailer_beat[3:0], 1'b0};
+    end
+
+    assign trailer_ready = record_done && stream_done;
+
+    wire        exposure_kept = record_good && !record_flags[2];
+    wire [7:0]  trailer_flags = {4'd0, !record_good, record_good && record_flags[2],
+                                 exposure_kept && record_flags[1], exposure_kept && record_flags[0]};
+    wire [319:0] trailer_words = {4'd0, lines_sent, 3'd0, packets_of_frame, 32'd0,
+                                  4'd0, region_fields[51:40], 4'd0, region_width, 4'd0, region_fields[27:16],
+                                  4'd0, sent_width,
+                                  last_frame, trailer_flags, 4'd0, 4'd1 << region_factor, 4'd0, region_fields[63:52],
+                                  exposure[63:32], 8'd0, exposure[23:0],
+                                  exposure[127:64]};
+
+    reg [63:0] trailer_payload;
+    integer    word;
+
+    always @(*) begin
+        trailer_payload = 64'd0;
+        for (word = 0; word < 5; word = word + 1)
+            trailer_payload = trailer_payload | ({64{trailer_beat[word]}} & trailer_words[64*word +: 64]);
+    end
+
+    assign trailer_word = byte_lanes(trailer_payload);
+
+`ifndef SYNTHESIS
+    always @(posedge clock)
+        if (!reset && beat_issue && payload_stream && trailer) begin
+            if (!record_done || !stream_done || trailer_beat == 5'd0) begin
+                $display("FAIL framer trailer payload beat before its record and region fields");
+                $finish;
+            end
+            if (decimated_data != 64'd0) begin
+                $display("FAIL framer decimator holds data in a trailer");
+                $finish;
+            end
+            if (region_fields[13:12] != 2'd0) begin
+                $display("FAIL framer trailer region fields with bits 13 and 12 set");
+                $finish;
+            end
         end
 `endif
 

@@ -7,6 +7,8 @@ module region_engine (
     input  wire [11:0]  geometry_y,
     input  wire [11:0]  geometry_width,
     input  wire [11:0]  geometry_height,
+    input  wire [1:0]   geometry_factor,
+    input  wire         trailer_enable,
 
     input  wire         newest_valid,
     input  wire [31:0]  newest_frame,
@@ -24,6 +26,7 @@ module region_engine (
     output reg  [13:0]  command_groups = 14'd0,
     output reg  [1:0]   command_skip = 2'd0,
     output reg  [63:0]  command_header = 64'd0,
+    output reg  [63:0]  command_trailer = 64'd0,
     input  wire [1:0]   line_done,
     input  wire [1:0]   quiet,
 
@@ -44,6 +47,8 @@ module region_engine (
     output reg          stream_packet_index = 1'b0,
     output reg  [10:0]  stream_payload_bytes = 11'd0,
     output reg          stream_frame_last = 1'b0,
+    output reg  [1:0]   stream_factor = 2'd0,
+    output reg          stream_trailer = 1'b0,
     output reg          stream_valid = 1'b0,
     input  wire         stream_ready,
     output reg  [63:0]  stream_data = 64'd0,
@@ -136,6 +141,8 @@ module region_engine (
     reg [11:0] region_y = 12'd0;
     reg [11:0] region_width = 12'd0;
     reg [11:0] region_height = 12'd0;
+    reg [1:0]  region_factor = 2'd0;
+    reg        region_trailer = 1'b0;
     reg [1:0]  buffer = 2'd0;
 
     // region frame setup, one adder deep per cycle
@@ -151,6 +158,7 @@ module region_engine (
     reg [11:0] lines = 12'd0;
     reg [11:0] lines_after = 12'd0;
     reg        line_is_last = 1'b0;
+    reg        trailer_follows = 1'b0;
 
     reg [11:0] line = 12'd0;
     reg [20:0] line_base = 21'd0;
@@ -191,6 +199,10 @@ module region_engine (
         else if (fetch_running && state[IDLE] && claim_grant)
             read_any <= 1'b1;
 
+    // A region frame of fewer than 7 lines ends without a trailer, which
+    // bounds the trailer load of short frames.
+    wire        enough_lines = lines[11:3] != 9'd0 || lines[2:0] == 3'd7;
+
     wire [20:0] buffer_base = buffer == 2'd0 ? 21'd0 : buffer == 2'd1 ? 21'd655360 : 21'd1310720;
     wire [11:0] last_column = end_column - 12'd1;
     wire [4:0]  unused_column_bits = {last_column[11], last_column[3:0]};
@@ -214,8 +226,18 @@ module region_engine (
             command_address <= {line_base, line_base + (first_group[0] ? 21'd5 : 21'd0)};
             command_groups <= first_group[0] ? {groups_more, group_count[7:1]} : {group_count[7:1], groups_more};
             command_skip <= {1'b0, first_group[0]};
-            command_header <= {7'd0, line_is_last, region_x[4:2], width_field, line, frame};
+            command_header <= {4'd0, region_factor, line_is_last & trailer_follows, line_is_last,
+                               region_x[4:2], width_field, line, frame};
         end
+
+    // trailer beat, the same for every line of a region frame
+    // Every line carries it into its bank, so a trailer never reads settings
+    // that a later claim has replaced. It changes in ALIGN, long after the
+    // halves took the last command of the previous region frame.
+    always @(posedge clock_sram)
+        if (state[ALIGN])
+            command_trailer <= {region_x[11:2], 2'd0, region_y, region_width[11:2], 2'd0, region_height,
+                                region_factor, 2'd0, lines};
 
     always @(posedge clock_sram) begin
         release_buffer <= 1'b0;
@@ -242,6 +264,8 @@ module region_engine (
                     region_y <= geometry_y;
                     region_width <= geometry_width;
                     region_height <= geometry_height;
+                    region_factor <= geometry_factor;
+                    region_trailer <= trailer_enable;
                     buffer <= grant_buffer;
                     state <= 7'd1 << START;
                 end else begin
@@ -278,6 +302,7 @@ module region_engine (
                 group_count <= {1'b0, last_group} - {1'b0, first_group} + 8'd1;
                 lines_after <= lines - 12'd1;
                 line_is_last <= lines == 12'd1;
+                trailer_follows <= region_trailer && enough_lines;
                 state <= 7'd1 << WAIT_BANK;
             end
 
@@ -330,6 +355,7 @@ module region_engine (
     reg [1:0]  full_banks = 2'd0;
 
     reg        line_last = 1'b0;
+    reg        line_trailer = 1'b0;
     reg [2:0]  line_phase = 3'd0;
     reg [11:0] line_bytes = 12'd0;
 
@@ -339,12 +365,15 @@ module region_engine (
     reg [63:0] previous = 64'd0;
     reg [2:0]  shift = 3'd0;
     reg [3:0]  lead = 4'd0;
+    reg        lead_done = 1'b0;
     reg [7:0]  beats_left = 8'd0;
+    reg        final_beat = 1'b0;
+    reg        beats_remain = 1'b0;
 
     wire advance = ~stream_valid | stream_ready;
     wire beat_taken = stream_valid & stream_ready;
     wire packet_done = beat_taken & stream_last;
-    wire second_packet = ~stream_packet_index & (line_bytes > 12'd1280);
+    wire second_packet = ~stream_packet_index & ~stream_trailer & (line_bytes > 12'd1280);
     wire streaming = drain_state == STREAM;
 
     assign store_read_enable = (drain_state == READY) || (streaming && advance);
@@ -397,7 +426,7 @@ module region_engine (
 
     always @* begin
         byte_mask = {64{1'b1}};
-        if (beats_left == 8'd1 && final_bytes != 3'd0)
+        if (final_beat && final_bytes != 3'd0)
             byte_mask = ~({64{1'b1}} << {final_bytes, 3'd0});
     end
 
@@ -412,6 +441,7 @@ module region_engine (
             store_read_bank <= 2'd0;
             stream_header_valid <= 1'b0;
             stream_valid <= 1'b0;
+            stream_trailer <= 1'b0;
         end else begin
             if (bank_filled_packet)
                 full_banks <= full_banks + 2'd1;
@@ -431,10 +461,11 @@ module region_engine (
                     end
                 end
 
+                // a trailer reads its beat from entry 510 of the bank it follows
                 READY: begin
-                    store_read_entry <= 9'd511;
+                    store_read_entry <= {8'hFF, ~stream_trailer};
                     pair_phase <= 5'b00100;
-                    if (!fetch_running_sync)
+                    if (!fetch_running_sync && !stream_trailer)
                         drain_state <= FLUSHED;
                     else if (full_banks != 2'd0)
                         drain_state <= LOAD_WAIT;
@@ -453,28 +484,41 @@ module region_engine (
                     drain_state <= LOAD_HEADER;
 
                 LOAD_HEADER: begin
-                    stream_frame <= aligned[31:0];
-                    stream_line <= aligned[43:32];
-                    line_bytes <= line_bytes_from_header;
-                    line_phase <= aligned[55:53];
-                    line_last <= aligned[56];
                     stream_packet_index <= 1'b0;
-                    drain_state <= fetch_running_sync ? SETUP : FLUSHED;
+                    if (stream_trailer) begin
+                        stream_line <= 12'd0;
+                        drain_state <= SETUP;
+                    end else begin
+                        stream_frame <= aligned[31:0];
+                        stream_line <= aligned[43:32];
+                        line_bytes <= line_bytes_from_header;
+                        line_phase <= aligned[55:53];
+                        line_last <= aligned[56];
+                        line_trailer <= aligned[57];
+                        stream_factor <= aligned[59:58];
+                        drain_state <= fetch_running_sync ? SETUP : FLUSHED;
+                    end
                 end
 
                 // The reads start at pair 0 or 32 with word 0. Aligned word n
                 // of the packet is in the register from step n + 7, and a beat
                 // needs the aligned words on both sides of its bytes.
+                // The trailer beat is already in the aligned register, so one
+                // step moves it to the previous word and the next sends it
+                // unshifted.
                 SETUP: begin
-                    stream_payload_bytes <= packet_bytes[10:0];
-                    stream_frame_last <= line_last & ~second_packet;
+                    stream_payload_bytes <= stream_trailer ? 11'd40 : packet_bytes[10:0];
+                    stream_frame_last <= stream_trailer | (line_last & ~line_trailer & ~second_packet);
                     store_read_entry <= stream_packet_index ? 9'd160 : 9'd0;
                     slot_phase <= 5'b00100;
                     pair_phase <= 5'b10000;
-                    shift <= pair_start[2:0];
-                    lead <= 4'd8 + {1'b0, pair_start[5:3]};
-                    beats_left <= packet_bytes[10:3] + (packet_bytes[2:0] != 3'd0 ? 8'd1 : 8'd0);
-                    drain_state <= fetch_running_sync ? STREAM : FLUSHED;
+                    shift <= stream_trailer ? 3'd0 : pair_start[2:0];
+                    lead <= stream_trailer ? 4'd1 : 4'd8 + {1'b0, pair_start[5:3]};
+                    lead_done <= 1'b0;
+                    beats_remain <= 1'b1;
+                    beats_left <= stream_trailer ? 8'd1 : packet_bytes[10:3] + (packet_bytes[2:0] != 3'd0 ? 8'd1 : 8'd0);
+                    final_beat <= stream_trailer || (packet_bytes[11:4] == 8'd0 && (!packet_bytes[3] || packet_bytes[2:0] == 3'd0));
+                    drain_state <= fetch_running_sync || stream_trailer ? STREAM : FLUSHED;
                 end
 
                 default: begin
@@ -484,18 +528,23 @@ module region_engine (
                         pair_phase <= {pair_phase[3:0], pair_phase[4]};
 
                         stream_valid <= 1'b0;
-                        if (lead != 4'd0) begin
+                        if (!lead_done) begin
                             lead <= lead - 4'd1;
-                        end else if (beats_left != 8'd0) begin
+                            lead_done <= lead == 4'd1;
+                        end else if (beats_remain) begin
                             stream_valid <= 1'b1;
                             stream_header_valid <= 1'b1;
                             stream_data <= shifted & byte_mask;
-                            stream_last <= beats_left == 8'd1;
+                            stream_last <= final_beat;
                             stream_last_bytes <= final_bytes;
                             beats_left <= beats_left - 8'd1;
+                            final_beat <= beats_left == 8'd2;
+                            beats_remain <= !final_beat;
                         end
                     end
 
+                    // Once the last line packet has left, the trailer is sent
+                    // even if the fetch has stopped meanwhile.
                     if (packet_done) begin
                         stream_header_valid <= 1'b0;
                         stream_valid <= 1'b0;
@@ -503,7 +552,12 @@ module region_engine (
                         if (second_packet && fetch_running_sync) begin
                             stream_packet_index <= 1'b1;
                             drain_state <= SETUP;
+                        end else if (line_trailer && !second_packet && !stream_trailer) begin
+                            stream_trailer <= 1'b1;
+                            store_read_entry <= 9'd510;
+                            drain_state <= READY;
                         end else begin
+                            stream_trailer <= 1'b0;
                             bank_emptied <= 1'b1;
                             store_read_bank <= store_read_bank == 2'd2 ? 2'd0 : store_read_bank + 2'd1;
                             full_banks <= full_banks - (bank_filled_packet ? 2'd0 : 2'd1);

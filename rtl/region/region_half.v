@@ -11,6 +11,7 @@ module region_half #(
     input  wire [6:0]   command_groups,
     input  wire         command_skip,
     input  wire [31:0]  command_header,
+    input  wire [31:0]  command_trailer,
     output reg          line_done = 1'b0,
     output reg          quiet = 1'b1,
 
@@ -42,6 +43,7 @@ module region_half #(
     reg  [6:0]  line_groups = 7'd0;
     reg         line_skip = 1'b0;
     reg  [31:0] line_header = 32'd0;
+    reg  [31:0] line_trailer = 32'd0;
 
     always @(posedge clock_sram) begin
         running_copy <= running & ~reset_sram;
@@ -52,6 +54,7 @@ module region_half #(
             line_groups <= command_groups;
             line_skip <= command_skip;
             line_header <= command_header;
+            line_trailer <= command_trailer;
         end
     end
 
@@ -91,6 +94,7 @@ module region_half #(
     // as the round robin of the bank expects.
     reg        busy = 1'b0;
     reg        header_write = 1'b0;
+    reg        trailer_write = 1'b0;
     reg  [6:0] groups_left = 7'd0;
     reg  [8:0] words_left = 9'd0;
     reg        words_done = 1'b0;
@@ -98,6 +102,7 @@ module region_half #(
     always @(posedge clock_sram) begin
         line_done <= 1'b0;
         header_write <= 1'b0;
+        trailer_write <= header_write;
 
         if (!running_copy) begin
             busy <= 1'b0;
@@ -126,7 +131,7 @@ module region_half #(
                 words_done <= words_left == 9'd1;
             end
 
-            if (busy && words_done && !header_write) begin
+            if (busy && words_done && !header_write && !trailer_write) begin
                 busy <= 1'b0;
                 line_done <= 1'b1;
             end
@@ -143,10 +148,10 @@ module region_half #(
     integer    b;
 
     always @(posedge clock_sram) begin
-        ram_address <= header_write ? 9'd511 : taken_address;
-        ram_data <= header_write ? line_header : taken_data;
+        ram_address <= header_write ? 9'd511 : trailer_write ? 9'd510 : taken_address;
+        ram_data <= header_write ? line_header : trailer_write ? line_trailer : taken_data;
         for (b = 0; b < 3; b = b + 1)
-            ram_enable[b] <= (header_write | taken) && line_bank == b[1:0];
+            ram_enable[b] <= (header_write | trailer_write | taken) && line_bank == b[1:0];
     end
 
     // line store banks, with this half's words of each group pair

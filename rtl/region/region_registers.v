@@ -20,7 +20,9 @@ module region_registers #(
     output wire [REGIONS*12-1:0] region_y,
     output wire [REGIONS*12-1:0] region_width,
     output wire [REGIONS*12-1:0] region_height,
-    output wire [REGIONS-1:0]    region_enable
+    output wire [REGIONS*2-1:0]  region_factor,
+    output wire [REGIONS-1:0]    region_enable,
+    output reg                   trailer_enable = 1'b0
 );
 
     localparam AREA_LIMIT = 26'd4194304;
@@ -33,8 +35,10 @@ module region_registers #(
     reg [11:0] width [0:REGIONS-1];
     reg [11:0] height [0:REGIONS-1];
     reg [23:0] area [0:REGIONS-1];
+    reg [1:0]  factor [0:REGIONS-1];
     reg [REGIONS-1:0] enabled = {REGIONS{1'b0}};
     reg [25:0] area_total = 26'd0;
+    reg        trailer_control = 1'b0;
 
     // The engines and the buffer manager get their own copy, written a
     // cycle after this one, so that these registers can stay next to the
@@ -43,6 +47,7 @@ module region_registers #(
     reg [11:0] engine_y [0:REGIONS-1];
     reg [11:0] engine_width [0:REGIONS-1];
     reg [11:0] engine_height [0:REGIONS-1];
+    reg [1:0]  engine_factor [0:REGIONS-1];
     reg [REGIONS-1:0] engine_enabled = {REGIONS{1'b0}};
 
     integer r;
@@ -54,10 +59,12 @@ module region_registers #(
             width[r] = 12'd2048;
             height[r] = 12'd2048;
             area[r] = 24'd4194304;
+            factor[r] = 2'd0;
             engine_x[r] = 12'd0;
             engine_y[r] = 12'd0;
             engine_width[r] = 12'd2048;
             engine_height[r] = 12'd2048;
+            engine_factor[r] = 2'd0;
         end
 
     genvar g;
@@ -67,6 +74,7 @@ module region_registers #(
             assign region_y[g*12 +: 12] = engine_y[g];
             assign region_width[g*12 +: 12] = engine_width[g];
             assign region_height[g*12 +: 12] = engine_height[g];
+            assign region_factor[g*2 +: 2] = engine_factor[g];
         end
     endgenerate
 
@@ -85,10 +93,12 @@ module region_registers #(
     reg [11:0] held_address = 12'd0;
     reg [31:0] held_data = 32'd0;
 
-    wire       region_space = held_address[11:8] == 4'h1 && held_address[4:2] <= 3'd4;
+    wire       region_space = held_address[11:8] == 4'h1 && held_address[4:2] <= 3'd5;
     wire       region_write = held_write && held_address[11:8] == 4'h1;
+    wire       control_space = held_address == 12'h010;
     wire [2:0] field = held_address[4:2];
     wire [11:0] value = held_data[11:0];
+    wire [1:0] value_factor = {held_data[3] | held_data[2], held_data[3] | held_data[1]};
 
     // fields of the addressed region, a cycle after the request
     reg [11:0] current_x = 12'd0;
@@ -96,8 +106,12 @@ module region_registers #(
     reg [11:0] current_width = 12'd0;
     reg [11:0] current_height = 12'd0;
     reg [23:0] current_area = 24'd0;
+    reg [1:0]  current_factor = 2'd0;
     reg        current_enabled = 1'b0;
     reg        value_fits = 1'b0;
+    reg        value_aligned = 1'b0;
+    reg        value_zero = 1'b0;
+    reg        value_is_factor = 1'b0;
 
     // the region is selected one-hot, which is two levels of logic
     reg [REGIONS-1:0] held_region = {REGIONS{1'b0}};
@@ -106,6 +120,7 @@ module region_registers #(
     reg [11:0] select_width;
     reg [11:0] select_height;
     reg [23:0] select_area;
+    reg [1:0]  select_factor;
     reg        select_enabled;
     integer    q;
 
@@ -115,6 +130,7 @@ module region_registers #(
         select_width = 12'd0;
         select_height = 12'd0;
         select_area = 24'd0;
+        select_factor = 2'd0;
         select_enabled = 1'b0;
         for (q = 0; q < REGIONS; q = q + 1) begin
             select_x = select_x | (x[q] & {12{held_region[q]}});
@@ -122,6 +138,7 @@ module region_registers #(
             select_width = select_width | (width[q] & {12{held_region[q]}});
             select_height = select_height | (height[q] & {12{held_region[q]}});
             select_area = select_area | (area[q] & {24{held_region[q]}});
+            select_factor = select_factor | (factor[q] & {2{held_region[q]}});
             select_enabled = select_enabled | (enabled[q] & held_region[q]);
         end
     end
@@ -132,15 +149,30 @@ module region_registers #(
         current_width <= select_width;
         current_height <= select_height;
         current_area <= select_area;
+        current_factor <= select_factor;
         current_enabled <= select_enabled;
         value_fits <= held_data <= 32'd2048;
+        value_aligned <= value[1:0] == 2'd0;
+        value_zero <= value == 12'd0;
+        value_is_factor <= held_data == 32'd1 || held_data == 32'd2 || held_data == 32'd4 || held_data == 32'd8;
     end
 
-    wire field_ok = field == 3'd0 ? value_fits && value[1:0] == 2'd0
+    wire field_ok = field == 3'd0 ? value_fits && value_aligned
                   : field == 3'd1 ? value_fits
-                  : field == 3'd2 ? value_fits && value[1:0] == 2'd0 && value != 12'd0
-                  : field == 3'd3 ? value_fits && value != 12'd0
+                  : field == 3'd2 ? value_fits && value_aligned && !value_zero
+                  : field == 3'd3 ? value_fits && !value_zero
+                  : field == 3'd5 ? value_is_factor
                   : 1'b1;
+
+    // width a multiple of 4N, registered with the fields of the addressed region
+    wire [2:0] width_mask = {select_factor == 2'd3, select_factor[1], select_factor != 2'd0};
+    wire [2:0] factor_mask = {value_factor == 2'd3, value_factor[1], value_factor != 2'd0};
+    reg        multiple_ok = 1'b0;
+
+    always @(posedge clock)
+        multiple_ok <= field == 3'd2 ? (value[4:2] & width_mask) == 3'd0
+                     : field == 3'd5 ? (select_width[4:2] & factor_mask) == 3'd0
+                     : 1'b1;
 
     // geometry after the write, held while the area is worked out
     reg [11:0] new_x = 12'd0;
@@ -176,23 +208,29 @@ module region_registers #(
 
     // one-hot write selects, so a setting is written from registers only
     reg [REGIONS-1:0] commit_region = {REGIONS{1'b0}};
-    reg [3:0]         commit_field = 4'd0;
+    reg [4:0]         commit_field = 5'd0;
     reg               commit = 1'b0;
+    reg               control_commit = 1'b0;
 
     always @(posedge clock) begin
         commit_region <= held_region;
-        commit_field <= 4'd1 << field;
+        commit_field <= {field == 3'd5, 4'd1 << field};
         commit <= state == TOTAL && region_write && region_space && write_ok && !reset;
+        control_commit <= state == TOTAL && held_write && control_space && !reset;
     end
 
     // commit is high in DECIDE only, and the held request stays until the
     // next one is taken in IDLE, so the engine copy follows a cycle later
     reg commit_late = 1'b0;
+    reg control_commit_late = 1'b0;
     integer m;
     integer n;
 
     always @(posedge clock) begin
         commit_late <= commit & ~reset;
+        control_commit_late <= control_commit & ~reset;
+        if (control_commit_late)
+            trailer_enable <= trailer_control;
         if (commit_late)
             for (m = 0; m < REGIONS; m = m + 1)
                 if (commit_region[m]) begin
@@ -205,6 +243,8 @@ module region_registers #(
                         engine_width[m] <= value;
                     if (commit_field[3])
                         engine_height[m] <= value;
+                    if (commit_field[4])
+                        engine_factor[m] <= value_factor;
                 end
     end
 
@@ -223,8 +263,14 @@ module region_registers #(
                         width[n] <= value;
                     if (commit_field[3])
                         height[n] <= value;
+                    if (commit_field[4])
+                        factor[n] <= value_factor;
                 end
         end
+
+    always @(posedge clock)
+        if (control_commit && !reset)
+            trailer_control <= held_data[0];
 
     // reads
     // Every read word is registered in TOTAL, and the decision adds nothing
@@ -239,11 +285,14 @@ module region_registers #(
             3'd1: field_value <= current_y;
             3'd2: field_value <= current_width;
             3'd3: field_value <= current_height;
+            3'd5: field_value <= {8'd0, 4'd1 << current_factor};
             default: field_value <= {11'd0, current_enabled};
         endcase
 
         status_read <= held_address[11:8] == 4'h0;
-        if (held_address[7:4] != 4'h0 || held_address[1:0] != 2'd0)
+        if (control_space)
+            status_value <= {31'd0, trailer_control};
+        else if (held_address[7:4] != 4'h0 || held_address[1:0] != 2'd0)
             status_value <= 32'd0;
         else
             case (held_address[3:2])
@@ -254,7 +303,7 @@ module region_registers #(
             endcase
     end
 
-    wire known_status = held_address[11:4] == 8'h00;
+    wire known_status = held_address[11:4] == 8'h00 || control_space;
 
     always @(posedge clock) begin
         register_done <= 1'b0;
@@ -285,7 +334,7 @@ module region_registers #(
                         new_width <= field == 3'd2 ? value : current_width;
                         new_height <= field == 3'd3 ? value : current_height;
                         new_enabled <= field == 3'd4 ? held_data[0] : current_enabled;
-                        new_field_ok <= field_ok;
+                        new_field_ok <= field_ok && multiple_ok;
                         old_area <= current_enabled ? current_area : 24'd0;
                     end else if (step == 3'd1) begin
                         multiplicand <= {12'd0, new_width};
@@ -314,7 +363,7 @@ module region_registers #(
                     if (!held_write)
                         register_error <= !(known_status || region_space);
                     else
-                        register_error <= !commit;
+                        register_error <= !(commit || control_commit);
                 end
             endcase
     end

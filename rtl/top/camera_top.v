@@ -225,6 +225,10 @@ module camera_top (
     wire [511:0] stream_data;
     wire [7:0]   stream_last;
     wire [23:0]  stream_last_bytes;
+    wire [15:0]  stream_factor;
+    wire [7:0]   stream_trailer;
+    wire         frame_start_report;
+    wire [31:0]  frame_start_number;
 
     frame_store store (
         .clock_pixel(clock_pixel),
@@ -277,7 +281,11 @@ module camera_top (
         .stream_ready(stream_ready),
         .stream_data(stream_data),
         .stream_last(stream_last),
-        .stream_last_bytes(stream_last_bytes)
+        .stream_last_bytes(stream_last_bytes),
+        .stream_factor(stream_factor),
+        .stream_trailer(stream_trailer),
+        .frame_start_report(frame_start_report),
+        .frame_start_number(frame_start_number)
     );
 
     // SRAM data pads
@@ -328,6 +336,11 @@ module camera_top (
     wire [2:0]   link_up_index;
     wire [7:0]   links_in_use;
 
+    // exposure record ring, read by the framer
+    wire        record_read_enable;
+    wire [6:0]  record_read_address;
+    wire [31:0] record_read_data;
+
     // the uplink does not report the arrival of each link status message yet
     packet_path packets (
         .clock_packet(clock_packet),
@@ -348,6 +361,11 @@ module camera_top (
         .stream_data(stream_data),
         .stream_last(stream_last),
         .stream_last_bytes(stream_last_bytes),
+        .stream_factor(stream_factor),
+        .stream_trailer(stream_trailer),
+        .record_read_enable(record_read_enable),
+        .record_read_address(record_read_address),
+        .record_read_data(record_read_data),
         .ack_write(ack_write),
         .ack_entry(ack_entry),
         .ack_full(ack_full),
@@ -451,6 +469,11 @@ module camera_top (
         .event_write(event_write),
         .event_entry(event_entry),
         .event_full(event_full),
+        .frame_start_report(frame_start_report),
+        .frame_start_number(frame_start_number),
+        .record_read_enable(record_read_enable),
+        .record_read_address(record_read_address),
+        .record_read_data(record_read_data),
         .frame_dropped(frame_dropped),
         .frame_dropped_number(dropped_frame),
         .region_skipped(region_skipped),

@@ -25,6 +25,7 @@ module system_registers (
     input  wire [3:0]  events_discarded,
     input  wire        tracking_in_reset,
     input  wire [31:0] tracking_status,
+    input  wire [31:0] exposure_stale,
 
     output reg  [4:0]  domain_reset_request = 5'd0,
     output reg         tracking_reset_request = 1'b0,
@@ -33,7 +34,8 @@ module system_registers (
     output reg         trigger_enable = 1'b0,
     output reg  [23:0] trigger_delay = 24'd0,
     output reg  [23:0] exposure_width = 24'd125,
-    output reg  [31:0] tracking_control = 32'h04E20000
+    output reg  [31:0] tracking_control = 32'h04E20000,
+    output reg  [23:0] readout_window = 24'd3125
 );
 
     localparam [11:0] ID = 12'h000;
@@ -53,6 +55,8 @@ module system_registers (
     localparam [11:0] EVENTS_DISCARDED = 12'h044;
     localparam [11:0] TRACKING_CONTROL = 12'h048;
     localparam [11:0] TRACKING_STATUS = 12'h04C;
+    localparam [11:0] EXPOSURE_STALE = 12'h050;
+    localparam [11:0] READOUT_WINDOW = 12'h054;
 
     reg [31:0] scratch = 32'd0;
     reg [31:0] time_high = 32'd0;
@@ -88,7 +92,7 @@ module system_registers (
     // holds the address until the answer, so the address is decoded into one
     // select line per register on every cycle, and the values are sampled
     // beside it, so that the cycle after the request only reads selects.
-    localparam SELECTS = 17;
+    localparam SELECTS = 19;
 
     reg [SELECTS-1:0] select = {SELECTS{1'b0}};
     reg               known_held = 1'b0;
@@ -101,11 +105,13 @@ module system_registers (
     reg [6:0]         domain_held = 7'd0;
     reg [31:0]        tracking_status_held = 32'd0;
     reg               tracking_valid_held = 1'b0;
+    reg               window_valid_held = 1'b0;
     reg [7:0]         status_held = 8'd0;
     reg [15:0]        link_status_held = 16'd0;
     reg [31:0]        trigger_count_held = 32'd0;
     reg [31:0]        uplink_errors_held = 32'd0;
     reg [31:0]        discarded_events_held = 32'd0;
+    reg [31:0]        exposure_stale_held = 32'd0;
 
     always @(posedge clock) begin
         select[0] <= address == ID;
@@ -125,17 +131,21 @@ module system_registers (
         select[14] <= address == EVENTS_DISCARDED;
         select[15] <= address == TRACKING_CONTROL;
         select[16] <= address == TRACKING_STATUS;
+        select[17] <= address == EXPOSURE_STALE;
+        select[18] <= address == READOUT_WINDOW;
         known_held <= address == ID || address == VERSION || address == SCRATCH || address == DOMAIN_RESET ||
                       address == STATUS || address == LINK_STATUS || address == TIME_HIGH ||
                       address == TIME_LOW || address == DELAY_CORRECTION || address == TRIGGER_CONTROL ||
                       address == TRIGGER_DELAY || address == EXPOSURE_WIDTH || address == TRIGGER_COUNT ||
                       address == UPLINK_ERRORS || address == EVENTS_DISCARDED ||
-                      address == TRACKING_CONTROL || address == TRACKING_STATUS;
+                      address == TRACKING_CONTROL || address == TRACKING_STATUS ||
+                      address == EXPOSURE_STALE || address == READOUT_WINDOW;
         writable_held <= address == SCRATCH || address == DOMAIN_RESET || address == DELAY_CORRECTION ||
                          address == TRIGGER_CONTROL || address == TRIGGER_DELAY || address == EXPOSURE_WIDTH ||
-                         address == TRACKING_CONTROL;
-        // a residue above 4 or a walk interval below 16 is refused
+                         address == TRACKING_CONTROL || address == READOUT_WINDOW;
+        // a residue above 4, a walk interval below 16 or a readout window of 0 is refused
         tracking_valid_held <= write_data[2:0] <= 3'd4 && write_data[31:16] >= 16'd16;
+        window_valid_held <= write_data[23:0] != 24'd0;
 
         time_held <= time_now;
         time_low_held <= time_held[31:0];
@@ -147,6 +157,7 @@ module system_registers (
         trigger_count_held <= trigger_count;
         uplink_errors_held <= {discarded_messages, code_errors};
         discarded_events_held <= discarded_events;
+        exposure_stale_held <= exposure_stale;
         request_held <= request && !reset;
         write_held <= write;
     end
@@ -155,7 +166,7 @@ module system_registers (
 
     always @(*)
         value = ({32{select[0]}} & 32'h43585046) |
-                ({32{select[1]}} & 32'h00010000) |
+                ({32{select[1]}} & 32'h00010001) |
                 ({32{select[2]}} & scratch) |
                 ({32{select[3]}} & {25'd0, domain_held}) |
                 ({32{select[4]}} & {24'd0, status_held}) |
@@ -170,7 +181,9 @@ module system_registers (
                 ({32{select[13]}} & uplink_errors_held) |
                 ({32{select[14]}} & discarded_events_held) |
                 ({32{select[15]}} & tracking_control) |
-                ({32{select[16]}} & tracking_status_held);
+                ({32{select[16]}} & tracking_status_held) |
+                ({32{select[17]}} & exposure_stale_held) |
+                ({32{select[18]}} & {8'd0, readout_window});
 
     always @(posedge clock) begin
         done <= 1'b0;
@@ -182,7 +195,8 @@ module system_registers (
             time_high <= 32'd0;
         end else if (request_held) begin
             done <= 1'b1;
-            error <= !known_held || (write_held && !writable_held) || (write_held && select[15] && !tracking_valid_held);
+            error <= !known_held || (write_held && !writable_held) || (write_held && select[15] && !tracking_valid_held) ||
+                     (write_held && select[18] && !window_valid_held);
             read_data <= write_held ? 32'd0 : value;
             if (!write_held && select[7])
                 time_high <= time_high_held;
@@ -203,6 +217,8 @@ module system_registers (
                     exposure_width <= write_data[23:0];
                 if (select[15] && tracking_valid_held)
                     tracking_control <= {write_data[31:16], 12'd0, write_data[3:0]};
+                if (select[18] && window_valid_held)
+                    readout_window <= write_data[23:0];
             end
         end
     end

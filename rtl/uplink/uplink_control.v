@@ -77,6 +77,12 @@ module uplink_control (
     input  wire         link_up,
     input  wire [2:0]   link_up_index,
 
+    input  wire         frame_start_report,
+    input  wire [31:0]  frame_start_number,
+    input  wire         record_read_enable,
+    input  wire [6:0]   record_read_address,
+    output wire [31:0]  record_read_data,
+
     input  wire [4:0]   domain_in_reset,
     input  wire         sensor_clock_missing,
     input  wire [3:0]   pll_lock,
@@ -461,6 +467,34 @@ module uplink_control (
         .events_discarded(events_discarded)
     );
 
+    // exposure records
+    wire [23:0] readout_window;
+    wire [31:0] exposure_stale;
+
+    wire reset_uplink_records;
+    reset_leaf leaf_reset_uplink_records (.clock(clock), .reset_in(reset_uplink), .reset_out(reset_uplink_records));
+
+    exposure_records records (
+        .clock(clock),
+        .reset(reset_uplink_records),
+        .issued_event(issued_event),
+        .issued_argument(issued_argument),
+        .issued_timestamp(issued_timestamp),
+        .issued_unaligned(issued_unaligned),
+        .time_synchronized(time_synchronized),
+        .exposure_width(exposure_width),
+        .readout_window(readout_window),
+        .stale_count(exposure_stale),
+        .clock_sram(clock_sram),
+        .reset_sram(reset_sram),
+        .frame_start_report(frame_start_report),
+        .frame_start_number(frame_start_number),
+        .clock_packet(clock_packet),
+        .record_read_enable(record_read_enable),
+        .record_read_address(record_read_address),
+        .record_read_data(record_read_data)
+    );
+
     // register master and its windows
     wire         access_write;
     wire [11:0]  access_address;
@@ -648,6 +682,7 @@ module uplink_control (
         .events_discarded(events_discarded),
         .tracking_in_reset(tracking_in_reset),
         .tracking_status(tracking_status),
+        .exposure_stale(exposure_stale),
         .domain_reset_request(domain_reset_request),
         .tracking_reset_request(tracking_reset_request),
         .link_lock_mask(link_lock_mask),
@@ -655,7 +690,8 @@ module uplink_control (
         .trigger_enable(trigger_enable),
         .trigger_delay(trigger_delay),
         .exposure_width(exposure_width),
-        .tracking_control(tracking_control_setting)
+        .tracking_control(tracking_control_setting),
+        .readout_window(readout_window)
     );
 
     // management window

@@ -77,6 +77,8 @@ module engine_packet_tb;
     wire [31:0] dropped_frame;
     wire        region_skipped;
     wire [2:0]  skipped_region;
+    wire        frame_start_report;
+    wire [31:0] frame_start_number;
 
     // streams
     wire [7:0]   stream_header_valid;
@@ -85,6 +87,8 @@ module engine_packet_tb;
     wire [7:0]   stream_packet_index;
     wire [87:0]  stream_payload_bytes;
     wire [7:0]   stream_frame_last;
+    wire [15:0]  stream_factor;
+    wire [7:0]   stream_trailer;
     wire [7:0]   stream_valid;
     wire [7:0]   stream_ready;
     wire [511:0] stream_data;
@@ -146,6 +150,8 @@ module engine_packet_tb;
         .dropped_frame(dropped_frame),
         .region_skipped(region_skipped),
         .skipped_region(skipped_region),
+        .frame_start_report(frame_start_report),
+        .frame_start_number(frame_start_number),
         .clock_packet(clock_packet),
         .reset_packet(reset_packet),
         .stream_header_valid(stream_header_valid),
@@ -154,6 +160,8 @@ module engine_packet_tb;
         .stream_packet_index(stream_packet_index),
         .stream_payload_bytes(stream_payload_bytes),
         .stream_frame_last(stream_frame_last),
+        .stream_factor(stream_factor),
+        .stream_trailer(stream_trailer),
         .stream_valid(stream_valid),
         .stream_ready(stream_ready),
         .stream_data(stream_data),

@@ -66,6 +66,8 @@ module frame_store_tb;
     wire [31:0] dropped_frame;
     wire        region_skipped;
     wire [2:0]  skipped_region;
+    wire        frame_start_report;
+    wire [31:0] frame_start_number;
 
     // streams
     wire [7:0]   stream_header_valid;
@@ -74,6 +76,8 @@ module frame_store_tb;
     wire [7:0]   stream_packet_index;
     wire [87:0]  stream_payload_bytes;
     wire [7:0]   stream_frame_last;
+    wire [15:0]  stream_factor;
+    wire [7:0]   stream_trailer;
     wire [7:0]   stream_valid;
     reg  [7:0]   stream_ready = 8'd0;
     wire [511:0] stream_data;
@@ -135,6 +139,8 @@ module frame_store_tb;
         .dropped_frame(dropped_frame),
         .region_skipped(region_skipped),
         .skipped_region(skipped_region),
+        .frame_start_report(frame_start_report),
+        .frame_start_number(frame_start_number),
         .clock_packet(clock_packet),
         .reset_packet(reset_packet),
         .stream_header_valid(stream_header_valid),
@@ -143,6 +149,8 @@ module frame_store_tb;
         .stream_packet_index(stream_packet_index),
         .stream_payload_bytes(stream_payload_bytes),
         .stream_frame_last(stream_frame_last),
+        .stream_factor(stream_factor),
+        .stream_trailer(stream_trailer),
         .stream_valid(stream_valid),
         .stream_ready(stream_ready),
         .stream_data(stream_data),
@@ -1017,7 +1025,7 @@ module frame_store_tb;
         write_expect(12'h004, 32'd0, 1'b1);
         read_refused(12'h200);
         read_refused(12'h014);
-        read_refused(12'h114);
+        read_refused(12'h118);
         read_expect(12'h100, 32'd0);
         read_expect(12'h108, 32'd2048);
         read_expect(12'h10C, 32'd6);

@@ -306,6 +306,7 @@ module uplink_control_tb;
     wire         scl_drive_low;
     wire         sda_drive_low;
     wire [3:0]   led;
+    wire [31:0]  record_read_data;
 
     uplink_control dut (
         .clock_uplink(clock_uplink), .reset_uplink(reset_uplink), .uplink_rx_p(uplink_line),
@@ -345,6 +346,8 @@ module uplink_control_tb;
         .sensor_error(sensor_error), .sensor_error_flags(sensor_error_flags),
         .link_down(link_down), .link_down_index(link_down_index), .link_down_cause(link_down_cause),
         .link_up(link_up), .link_up_index(link_up_index),
+        .frame_start_report(1'b0), .frame_start_number(32'd0),
+        .record_read_enable(1'b0), .record_read_address(7'd0), .record_read_data(record_read_data),
         .domain_in_reset(domain_in_reset), .sensor_clock_missing(sensor_clock_missing),
         .pll_lock(4'b0111), .links_in_use(8'h3C),
         .domain_reset_request(domain_reset_request), .link_lock_mask(link_lock_mask),
@@ -633,7 +636,7 @@ module uplink_control_tb;
         expect_ack(8'h01, 16'h0000, OK, 32'h43585046, 1);
         expect_ack(8'h02, 16'h0008, OK, 32'h12345678, 1);
         expect_ack(8'h03, 16'h0008, OK, 32'h12345678, 1);
-        expect_ack(8'h04, 16'h0004, OK, 32'h00010000, 1);
+        expect_ack(8'h04, 16'h0004, OK, 32'h00010001, 1);
         register_write(8'h05, 16'h0000, 32'd1, -1, -1, 0);
         register_read(8'h06, 16'h0FF0);
         register_read(8'h07, 16'h7000);
