@@ -18,7 +18,7 @@ unit-fcs:
 unit-framer:
 	mkdir -p $(PACKET_TB_BUILD)/framer
 	$(PACKET_TB_VERILATOR) --top-module packet_framer_tb -Mdir $(PACKET_TB_BUILD)/framer/obj -o ../framer_tb \
-	    tb/unit/packet/packet_framer_tb.sv rtl/packet/packet_framer.v rtl/packet/fcs_generator.v \
+	    tb/unit/packet/packet_framer_tb.sv rtl/packet/packet_framer.v rtl/packet/decimator.v rtl/packet/fcs_generator.v \
 	    > $(PACKET_TB_BUILD)/framer/build.log 2>&1
 	cd $(PACKET_TB_BUILD)/framer && ./framer_tb | tee run.log | grep -v '^- ' && grep -q '^1 passed, 0 failed' run.log
 	$(PYTHON) tb/unit/packet/check_frames.py $(PACKET_TB_BUILD)/framer/framer_frames.txt
@@ -77,3 +77,30 @@ unit-queue-rate-planted:
 	grep -q '^0 passed, 1 failed' $(PACKET_TB_BUILD)/queue_rate_planted/run.log
 	grep -q '^ERROR .* events raised, .* lost' $(PACKET_TB_BUILD)/queue_rate_planted/run.log
 	@echo "unit-queue-rate-planted: caught ($$(grep -m1 '^ERROR .* lost' $(PACKET_TB_BUILD)/queue_rate_planted/run.log))"
+
+UNIT_TESTS += unit-decimator unit-decimator-planted
+
+.PHONY: unit-decimator unit-decimator-planted
+
+# every length of every factor against a Mono10p model, with stalls, back-to-back packets and resets
+unit-decimator:
+	mkdir -p $(PACKET_TB_BUILD)/decimator
+	$(PACKET_TB_VERILATOR) --top-module decimator_tb -Mdir $(PACKET_TB_BUILD)/decimator/obj -o ../decimator_tb \
+	    tb/unit/packet/decimator_tb.sv rtl/packet/decimator.v > $(PACKET_TB_BUILD)/decimator/build.log 2>&1
+	cd $(PACKET_TB_BUILD)/decimator && ./decimator_tb | tee run.log | grep -v '^- ' && grep -q '^[1-9][0-9]* passed, 0 failed' run.log
+
+# The same test on a copy whose shift by one byte drops bit 15, which only
+# a factor of 8 uses, must report a wrong byte.
+unit-decimator-planted:
+	mkdir -p $(PACKET_TB_BUILD)/decimator_planted
+	sed 's/{16{packed_shift\[0\]}} & packed_bits\[15:0\]}/{16{packed_shift[0]}} \& {1'"'"'b0, packed_bits[14:0]}}/' \
+	    rtl/packet/decimator.v > $(PACKET_TB_BUILD)/decimator_planted/decimator.v
+	if cmp -s rtl/packet/decimator.v $(PACKET_TB_BUILD)/decimator_planted/decimator.v; then \
+	    echo "unit-decimator-planted: edit does not apply" >&2; exit 1; fi
+	$(PACKET_TB_VERILATOR) --top-module decimator_tb -Mdir $(PACKET_TB_BUILD)/decimator_planted/obj -o ../decimator_tb \
+	    tb/unit/packet/decimator_tb.sv $(PACKET_TB_BUILD)/decimator_planted/decimator.v \
+	    > $(PACKET_TB_BUILD)/decimator_planted/build.log 2>&1
+	cd $(PACKET_TB_BUILD)/decimator_planted && { ./decimator_tb > run.log 2>&1 || true; }
+	grep -q '^[0-9]* passed, [1-9][0-9]* failed' $(PACKET_TB_BUILD)/decimator_planted/run.log
+	grep -q '^ERROR factor 8, .* byte .* is .*, model' $(PACKET_TB_BUILD)/decimator_planted/run.log
+	@echo "unit-decimator-planted: caught ($$(grep -m1 '^ERROR factor 8' $(PACKET_TB_BUILD)/decimator_planted/run.log))"

@@ -63,3 +63,36 @@ management-test: $(UPLINK_BUILD)/management_tb
 	vvp -n $(UPLINK_BUILD)/management_tb > $(UPLINK_BUILD)/management.log
 	grep -E '^(PASS|FAIL)' $(UPLINK_BUILD)/management.log
 	grep -q '^PASS' $(UPLINK_BUILD)/management.log
+
+UNIT_TESTS += unit-exposure-records unit-exposure-records-planted
+
+.PHONY: unit-exposure-records unit-exposure-records-planted
+
+EXPOSURE_RECORDS_RTL := rtl/uplink/exposure_records.v rtl/uplink/record_ring.v rtl/common/register_crossing.v \
+    rtl/common/sync_bit.v
+EXPOSURE_RECORDS_VERILATOR := verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+    --top-module exposure_records_tb
+
+# pairing limits, ring contents and torn reads, each reset of the record path, at drifting clocks
+unit-exposure-records:
+	mkdir -p $(UPLINK_BUILD)/exposure_records
+	$(EXPOSURE_RECORDS_VERILATOR) -Mdir $(UPLINK_BUILD)/exposure_records/obj -o ../exposure_records_tb \
+	    tb/unit/uplink/exposure_records_tb.sv $(EXPOSURE_RECORDS_RTL) > $(UPLINK_BUILD)/exposure_records/build.log 2>&1
+	cd $(UPLINK_BUILD)/exposure_records && ./exposure_records_tb | tee run.log | grep -v '^- ' && \
+	    grep -q '^[1-9][0-9]* passed, 0 failed' run.log
+
+# The same test on a copy whose window ends one cycle early must refuse the pairing at age W + R.
+unit-exposure-records-planted:
+	mkdir -p $(UPLINK_BUILD)/exposure_records_planted
+	sed 's/elapsed\[slot\]\[30:0\] > {7.d0, readout_window}/elapsed[slot][30:0] >= {7'"'"'d0, readout_window}/' \
+	    rtl/uplink/exposure_records.v > $(UPLINK_BUILD)/exposure_records_planted/exposure_records.v
+	if cmp -s rtl/uplink/exposure_records.v $(UPLINK_BUILD)/exposure_records_planted/exposure_records.v; then \
+	    echo "unit-exposure-records-planted: edit does not apply" >&2; exit 1; fi
+	$(EXPOSURE_RECORDS_VERILATOR) -Mdir $(UPLINK_BUILD)/exposure_records_planted/obj -o ../exposure_records_tb \
+	    tb/unit/uplink/exposure_records_tb.sv $(UPLINK_BUILD)/exposure_records_planted/exposure_records.v \
+	    $(filter-out rtl/uplink/exposure_records.v,$(EXPOSURE_RECORDS_RTL)) \
+	    > $(UPLINK_BUILD)/exposure_records_planted/build.log 2>&1
+	cd $(UPLINK_BUILD)/exposure_records_planted && { ./exposure_records_tb > run.log 2>&1 || true; }
+	grep -q '^[0-9]* passed, [1-9][0-9]* failed' $(UPLINK_BUILD)/exposure_records_planted/run.log
+	grep -q '^ERROR age .* with W .*: frame .* flagged none' $(UPLINK_BUILD)/exposure_records_planted/run.log
+	@echo "unit-exposure-records-planted: caught ($$(grep -m1 '^ERROR age' $(UPLINK_BUILD)/exposure_records_planted/run.log))"
