@@ -327,3 +327,35 @@ architecture add rows here.
      - Steps are copied to the reference from the first lock of the
        tracking clock.
      - tb_trigger_outage, tb_trigger_late_grabber (both failed before)
+   * - 30
+     - The camera has run 20 s unsynchronized when the first time message
+       sets its time base to the time of day plus the delay correction,
+       about 1.7 x 10^18 ns. A request that rose 0.5 ms before then looks
+       1.7 x 10^18 ns old at its frame start, its entry is discarded as
+       stale and the trailer reports no exposure. A new delay correction
+       or the time set after an uplink outage breaks any narrower window,
+       and a step backwards leaves an entry that is neither paired nor
+       discarded.
+     - medium
+     - Requests and frame starts are stamped from a free-running count of
+       uplink cycles that no time message changes, and the pairing window
+       is applied to that count. The corrected time is only reported.
+     - tb_trailer_time (time sets forwards by 1.7 x 10^18 ns and backwards
+       by one second, corrections of 9 us and -3 us, each between a request
+       and its frame start), tb_trailer_pairing, the pairing tests of make
+       ref-test. Both cases fail on the release 1.0 RTL, which has no
+       trailer.
+   * - 31
+     - The sensor sends 2-line frames in its 7.63 us line slots. The worst
+       layout with one link down then takes 87% of seven links, and eight
+       trailers of 127 payload bytes add 12.1 M blocks/s, 106% in all, so
+       regions skip frames with one link down.
+     - low
+     - A trailer follows a region frame only when it sent at least 7 lines,
+       derived in *Decimation and exposure trailer*, section Trailer load,
+       which keeps the worst layout with one link down at 89.7% of seven
+       links. A shorter region frame ends as in release 1.0.
+     - tb_trailer_short_frames (7-line and 6-line frames back to back with
+       the heaviest layout and link 3 down, the rate of each run and no
+       region frame skipped), tb_full_trailer_link_worst. The short case
+       fails on the release 1.0 RTL, which has no trailer.

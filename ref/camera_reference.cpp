@@ -284,15 +284,30 @@ static void apply_write(Region& r, RegionField field, uint32_t value) {
     case RegionField::width: r.width = field_value; break;
     case RegionField::height: r.height = field_value; break;
     case RegionField::enable: r.enable = (value & 1) != 0; break;
+    case RegionField::factor: r.factor = int(value); break;
     }
 }
 
+bool valid_factor(uint32_t value) {
+    return value == 1 || value == 2 || value == 4 || value == 8;
+}
+
 std::string region_write_refusal(const RegionSet& regions, int index, RegionField field, uint32_t value) {
+    const Region& now = regions[size_t(index)];
+    if (field == RegionField::factor) {
+        if (!valid_factor(value))
+            return "factor not 1, 2, 4 or 8";
+        if (now.width % (4 * int(value)) != 0)
+            return "width not a multiple of 4N";
+        return "";
+    }
     if (field != RegionField::enable) {
         std::string refusal = value_refusal(field, int(value & 0xFFF));
         if (!refusal.empty())
             return refusal;
     }
+    if (field == RegionField::width && int(value & 0xFFF) % (4 * now.factor) != 0)
+        return "width not a multiple of 4N";
 
     RegionSet after = regions;
     apply_write(after[size_t(index)], field, value);
@@ -322,6 +337,10 @@ std::string check_regions(const RegionSet& regions) {
             else if (refusal.empty())
                 refusal = value_refusal(f.first, f.second);
         }
+        if (refusal.empty() && !valid_factor(uint32_t(r.factor)))
+            refusal = "factor not 1, 2, 4 or 8";
+        if (refusal.empty() && r.width % (4 * r.factor) != 0)
+            refusal = "width not a multiple of 4N";
         if (refusal.empty() && r.enable)
             refusal = placement_refusal(regions, i);
         if (!refusal.empty())
@@ -336,6 +355,30 @@ Image region_image(const Image& frame, const Region& region) {
         for (int c = 0; c < region.width; ++c)
             out.at(l, c) = frame.at(region.y + l, region.x + c);
     return out;
+}
+
+// decimation
+
+Image decimate(const Image& region, int factor) {
+    Image out(region.width / factor, region.height);
+    for (int l = 0; l < out.height; ++l)
+        for (int c = 0; c < out.width; ++c)
+            out.at(l, c) = region.at(l, c * factor);
+    return out;
+}
+
+int lines_sent(const Region& region, int frame_height) {
+    return std::max(0, std::min(region.height, frame_height - region.y));
+}
+
+int line_packets(int width) {
+    return (width + kPacketPixels - 1) / kPacketPixels;
+}
+
+// packets are cut at 1,024 sensor pixels, so packet p carries the kept pixels among 1,024p onwards
+int packet_payload_bytes(int width, int factor, int index) {
+    int pixels = std::min(kPacketPixels * (index + 1), width) - kPacketPixels * index;
+    return pixels * 5 / 4 / factor;
 }
 
 // packets
@@ -408,7 +451,7 @@ std::string parse_packet(const std::vector<uint8_t>& bytes, Packet& packet, cons
 
     if (h.version != 1)
         return "header version " + std::to_string(h.version);
-    if (h.type < kStreamPacket || h.type > kEventPacket)
+    if (h.type < kStreamPacket || h.type > kTrailerPacket)
         return "packet type " + std::to_string(h.type);
     if (bytes[29] != 0)
         return "reserved byte not zero";
@@ -426,16 +469,18 @@ std::string parse_packet(const std::vector<uint8_t>& bytes, Packet& packet, cons
     return "";
 }
 
-std::vector<Packet> region_packets(const Image& region, int stream, uint32_t frame, uint32_t first_sequence,
-                                   int epoch, int extra_flags, const EthernetSettings& ethernet) {
-    std::vector<Packet> packets;
-    uint32_t sequence = first_sequence;
+// The region image holds every sensor pixel of the lines sent, and the line packets
+// carry the pixels of each 1,024-pixel part that the factor keeps.
+static void add_line_packets(std::vector<Packet>& packets, const Image& region, int factor, bool closed, int stream,
+                             uint32_t frame, uint32_t& sequence, int epoch, int extra_flags,
+                             const EthernetSettings& ethernet) {
+    int count = line_packets(region.width);
     for (int l = 0; l < region.height; ++l) {
-        std::vector<uint8_t> line = pack_mono10p(&region.pixels[size_t(l) * region.width], size_t(region.width));
-        int count = int((line.size() + kMaximumPayload - 1) / kMaximumPayload);
         for (int p = 0; p < count; ++p) {
-            size_t begin = size_t(p) * kMaximumPayload;
-            size_t end = std::min(line.size(), begin + kMaximumPayload);
+            std::vector<uint16_t> kept;
+            int end = std::min(kPacketPixels * (p + 1), region.width);
+            for (int c = kPacketPixels * p; c < end; c += factor)
+                kept.push_back(region.at(l, c));
             PacketHeader h;
             h.type = kStreamPacket;
             h.stream = stream;
@@ -445,12 +490,248 @@ std::vector<Packet> region_packets(const Image& region, int stream, uint32_t fra
             h.epoch = epoch;
             h.sequence = sequence++;
             h.flags = extra_flags & ~kFlagFrameLast;
-            if (l == region.height - 1 && p == count - 1)
+            if (closed && l == region.height - 1 && p == count - 1)
                 h.flags |= kFlagFrameLast;
-            packets.push_back(build_packet(h, std::vector<uint8_t>(line.begin() + begin, line.begin() + end), ethernet));
+            packets.push_back(build_packet(h, pack_mono10p(kept.data(), kept.size()), ethernet));
         }
     }
+}
+
+std::vector<Packet> region_packets(const Image& region, int stream, uint32_t frame, uint32_t first_sequence,
+                                   int epoch, int extra_flags, const EthernetSettings& ethernet) {
+    std::vector<Packet> packets;
+    uint32_t sequence = first_sequence;
+    add_line_packets(packets, region, 1, true, stream, frame, sequence, epoch, extra_flags, ethernet);
     return packets;
+}
+
+// exposure records and the trailer
+
+ExposureRecord no_exposure_record() {
+    ExposureRecord record;
+    record.no_exposure = true;
+    return record;
+}
+
+ExposureRecord lost_record() {
+    ExposureRecord record;
+    record.lost = true;
+    return record;
+}
+
+// the fields that a trailer carries, so a no-exposure or lost record compares by its flags alone
+bool same_record(const ExposureRecord& a, const ExposureRecord& b) {
+    if (a.lost || b.lost)
+        return a.lost == b.lost;
+    if (a.no_exposure || b.no_exposure)
+        return a.no_exposure == b.no_exposure;
+    return a.exposure == b.exposure && a.request_time == b.request_time && (a.width & 0xFFFFFF) == (b.width & 0xFFFFFF) &&
+           a.synchronized == b.synchronized && a.aligned == b.aligned;
+}
+
+std::string describe_record(const ExposureRecord& record) {
+    if (record.lost)
+        return "record lost";
+    if (record.no_exposure)
+        return "no exposure record";
+    return "exposure " + std::to_string(record.exposure) + " at " + std::to_string(record.request_time) +
+           " ns, width " + std::to_string(record.width) + (record.synchronized ? ", synchronized" : "") +
+           (record.aligned ? ", aligned" : "");
+}
+
+bool trailer_due(bool enabled, int lines) {
+    return enabled && lines >= kTrailerMinimumLines;
+}
+
+TrailerFields trailer_fields(const Region& region, int lines, uint32_t frame, const ExposureRecord& record) {
+    TrailerFields f;
+    f.record = record;
+    f.frame = frame;
+    f.factor = region.factor;
+    f.x = region.x;
+    f.y = region.y;
+    f.width = region.width;
+    f.height = region.height;
+    f.sent_width = region.width / region.factor;
+    f.lines = lines;
+    f.packets = lines * line_packets(region.width);
+    return f;
+}
+
+std::vector<uint8_t> trailer_payload(const TrailerFields& f) {
+    const ExposureRecord& r = f.record;
+    bool exposure = !r.lost && !r.no_exposure;
+    std::vector<uint8_t> b;
+    put_big(b, exposure ? r.exposure : 0, 4);
+    put_big(b, exposure ? r.request_time : 0, 8);
+    put_big(b, exposure ? r.width & 0xFFFFFF : 0, 4);
+    put_big(b, f.frame, 4);
+    int flags = 0;
+    if (r.lost)
+        flags = kTrailerLost;
+    else if (r.no_exposure)
+        flags = kTrailerNoExposure;
+    else
+        flags = (r.synchronized ? kTrailerSynchronized : 0) | (r.aligned ? kTrailerAligned : 0);
+    b.push_back(uint8_t(flags));
+    b.push_back(uint8_t(f.factor));
+    put_big(b, uint32_t(f.x), 2);
+    put_big(b, uint32_t(f.y), 2);
+    put_big(b, uint32_t(f.width), 2);
+    put_big(b, uint32_t(f.height), 2);
+    put_big(b, uint32_t(f.sent_width), 2);
+    put_big(b, uint32_t(f.lines), 2);
+    put_big(b, uint32_t(f.packets), 2);
+    put_big(b, 0, 4);
+    return b;
+}
+
+// the layout rules of the payload alone, whatever the frame
+std::string parse_trailer(const std::vector<uint8_t>& b, TrailerFields& f) {
+    if (b.size() != size_t(kTrailerPayload))
+        return "trailer payload of " + std::to_string(b.size()) + " bytes";
+    int flags = b[20];
+    ExposureRecord& r = f.record;
+    r.exposure = uint32_t(get_big(b, 0, 4));
+    r.request_time = get_big(b, 4, 8);
+    r.width = uint32_t(get_big(b, 12, 4));
+    r.synchronized = flags & kTrailerSynchronized;
+    r.aligned = flags & kTrailerAligned;
+    r.no_exposure = flags & kTrailerNoExposure;
+    r.lost = flags & kTrailerLost;
+    f.frame = uint32_t(get_big(b, 16, 4));
+    f.factor = b[21];
+    f.x = int(get_big(b, 22, 2));
+    f.y = int(get_big(b, 24, 2));
+    f.width = int(get_big(b, 26, 2));
+    f.height = int(get_big(b, 28, 2));
+    f.sent_width = int(get_big(b, 30, 2));
+    f.lines = int(get_big(b, 32, 2));
+    f.packets = int(get_big(b, 34, 2));
+
+    if (get_big(b, 36, 4) != 0)
+        return "trailer bytes 36 to 39 not zero";
+    if (flags & 0xF0)
+        return "trailer flag bits 7 to 4 not zero";
+    if (b[12] != 0)
+        return "trailer exposure width bits 31 to 24 not zero";
+    bool exposure_zero = std::all_of(b.begin(), b.begin() + 16, [](uint8_t v) { return v == 0; });
+    if (r.lost && (!exposure_zero || (flags & 0x07)))
+        return "record-lost trailer with exposure fields or other flags set";
+    if (r.no_exposure && (!exposure_zero || (flags & 0x03)))
+        return "no-exposure trailer with exposure fields or flags set";
+    return "";
+}
+
+std::vector<std::string> trailer_differences(const TrailerFields& got, const TrailerFields& expected) {
+    std::vector<std::string> d;
+    auto compare = [&](const char* name, uint64_t a, uint64_t b) {
+        if (a != b)
+            d.push_back(std::string(name) + " " + std::to_string(a) + ", expected " + std::to_string(b));
+    };
+    const ExposureRecord& a = got.record;
+    const ExposureRecord& b = expected.record;
+    compare("record lost flag", a.lost, b.lost);
+    compare("no exposure flag", a.no_exposure, b.no_exposure);
+    if (!b.lost && !b.no_exposure) {
+        compare("exposure number", a.exposure, b.exposure);
+        compare("request time", a.request_time, b.request_time);
+        compare("exposure width", a.width, b.width & 0xFFFFFF);
+        compare("time synchronized flag", a.synchronized, b.synchronized);
+        compare("aligned flag", a.aligned, b.aligned);
+    }
+    compare("frame number", got.frame, expected.frame);
+    compare("factor", uint64_t(got.factor), uint64_t(expected.factor));
+    compare("origin column", uint64_t(got.x), uint64_t(expected.x));
+    compare("origin line", uint64_t(got.y), uint64_t(expected.y));
+    compare("width", uint64_t(got.width), uint64_t(expected.width));
+    compare("height", uint64_t(got.height), uint64_t(expected.height));
+    compare("sent width", uint64_t(got.sent_width), uint64_t(expected.sent_width));
+    compare("lines sent", uint64_t(got.lines), uint64_t(expected.lines));
+    compare("packets sent", uint64_t(got.packets), uint64_t(expected.packets));
+    return d;
+}
+
+std::vector<Packet> stream_packets(const Image& frame, const Region& region, bool trailers, const ExposureRecord& record,
+                                   int stream, uint32_t frame_number, uint32_t first_sequence, int epoch, int extra_flags,
+                                   const EthernetSettings& ethernet) {
+    std::vector<Packet> packets;
+    int lines = lines_sent(region, frame.height);
+    if (lines == 0)
+        return packets;
+    Region cut = region;
+    cut.height = lines;
+    bool trailer = trailer_due(trailers, lines);
+    uint32_t sequence = first_sequence;
+    add_line_packets(packets, region_image(frame, cut), region.factor, !trailer, stream, frame_number, sequence, epoch,
+                     extra_flags, ethernet);
+    if (trailer) {
+        PacketHeader h;
+        h.type = kTrailerPacket;
+        h.stream = stream;
+        h.frame = frame_number;
+        h.epoch = epoch;
+        h.sequence = sequence++;
+        h.flags = (extra_flags & ~kFlagFrameLast) | kFlagFrameLast;
+        packets.push_back(build_packet(h, trailer_payload(trailer_fields(region, lines, frame_number, record)), ethernet));
+    }
+    return packets;
+}
+
+// exposure pairing
+
+void ExposurePairing::request(uint64_t stamp, const ExposureRecord& record) {
+    if (pending_.size() == kPending) {
+        pending_.erase(pending_.begin());
+        ++stale_;
+    }
+    pending_.push_back(Entry{stamp, record});
+}
+
+void ExposurePairing::advance(uint64_t now) {
+    for (auto e = pending_.begin(); e != pending_.end();) {
+        if (now > e->stamp && now - e->stamp > uint64_t(e->record.width) + window_) {
+            e = pending_.erase(e);
+            ++stale_;
+        } else {
+            ++e;
+        }
+    }
+}
+
+// the oldest entry of age W to W + R pairs, and a younger one stays for a later frame
+ExposureRecord ExposurePairing::frame_start(uint64_t stamp) {
+    advance(stamp);
+    for (auto e = pending_.begin(); e != pending_.end(); ++e) {
+        if (stamp < e->stamp)
+            continue;
+        uint64_t age = stamp - e->stamp;
+        if (age >= e->record.width && age <= uint64_t(e->record.width) + window_) {
+            ExposureRecord record = e->record;
+            pending_.erase(e);
+            return record;
+        }
+    }
+    return no_exposure_record();
+}
+
+void ExposurePairing::reset() {
+    pending_.clear();
+    stale_ = 0;
+}
+
+void RecordRing::write(uint32_t frame, const ExposureRecord& record) {
+    Entry& e = entries_[frame % kEntries];
+    e.written = true;
+    e.frame = frame;
+    e.record = record;
+}
+
+ExposureRecord RecordRing::read(uint32_t frame) const {
+    const Entry& e = entries_[frame % kEntries];
+    if (!e.written || e.frame != frame)
+        return lost_record();
+    return e.record;
 }
 
 // 8b/10b

@@ -16,6 +16,9 @@ constexpr int kMinimumFrameBytes = 64;
 constexpr uint32_t kWordsPerBankLine = 320;
 constexpr uint32_t kWordsPerBankBuffer = 655360;
 constexpr uint32_t kCrc32Residue = 0x2144DF1C;
+constexpr int kPacketPixels = 1024;
+constexpr int kTrailerPayload = 40;
+constexpr int kTrailerMinimumLines = 7;
 
 struct Image {
     int width = 0;
@@ -75,11 +78,12 @@ struct Region {
     int width = 2048;
     int height = 2048;
     bool enable = false;
+    int factor = 1;
 };
 
 using RegionSet = std::array<Region, kRegionCount>;
 
-enum class RegionField { x, y, width, height, enable };
+enum class RegionField { x, y, width, height, enable, factor };
 
 std::string region_write_refusal(const RegionSet& regions, int index, RegionField field, uint32_t value);
 bool write_region(RegionSet& regions, int index, RegionField field, uint32_t value);
@@ -87,8 +91,15 @@ std::string check_regions(const RegionSet& regions);
 uint64_t enabled_area(const RegionSet& regions);
 Image region_image(const Image& frame, const Region& region);
 
+// decimation
+bool valid_factor(uint32_t value);
+Image decimate(const Image& region, int factor);
+int lines_sent(const Region& region, int frame_height);
+int line_packets(int width);
+int packet_payload_bytes(int width, int factor, int index);
+
 // packets
-enum PacketType { kStreamPacket = 1, kAcknowledgePacket = 2, kEventPacket = 3 };
+enum PacketType { kStreamPacket = 1, kAcknowledgePacket = 2, kEventPacket = 3, kTrailerPacket = 4 };
 
 enum PacketFlag {
     kFlagRestart = 0x01,
@@ -130,6 +141,95 @@ std::string parse_packet(const std::vector<uint8_t>& bytes, Packet& packet,
                          const EthernetSettings& ethernet = EthernetSettings());
 std::vector<Packet> region_packets(const Image& region, int stream, uint32_t frame, uint32_t first_sequence,
                                    int epoch, int extra_flags, const EthernetSettings& ethernet = EthernetSettings());
+
+// exposure records and the trailer
+enum TrailerFlag {
+    kTrailerSynchronized = 0x01,
+    kTrailerAligned = 0x02,
+    kTrailerNoExposure = 0x04,
+    kTrailerLost = 0x08,
+};
+
+struct ExposureRecord {
+    uint32_t exposure = 0;
+    uint64_t request_time = 0;
+    uint32_t width = 0;
+    bool synchronized = false;
+    bool aligned = false;
+    bool no_exposure = false;
+    bool lost = false;
+};
+
+ExposureRecord no_exposure_record();
+ExposureRecord lost_record();
+bool same_record(const ExposureRecord& a, const ExposureRecord& b);
+std::string describe_record(const ExposureRecord& record);
+
+struct TrailerFields {
+    ExposureRecord record;
+    uint32_t frame = 0;
+    int factor = 1;
+    int x = 0;
+    int y = 0;
+    int width = 0;
+    int height = 0;
+    int sent_width = 0;
+    int lines = 0;
+    int packets = 0;
+};
+
+bool trailer_due(bool enabled, int lines);
+TrailerFields trailer_fields(const Region& region, int lines, uint32_t frame, const ExposureRecord& record);
+std::vector<uint8_t> trailer_payload(const TrailerFields& fields);
+std::string parse_trailer(const std::vector<uint8_t>& payload, TrailerFields& fields);
+std::vector<std::string> trailer_differences(const TrailerFields& got, const TrailerFields& expected);
+
+// every packet of one region frame, decimated, with its trailer when one is due
+std::vector<Packet> stream_packets(const Image& frame, const Region& region, bool trailers, const ExposureRecord& record,
+                                   int stream, uint32_t frame_number, uint32_t first_sequence, int epoch, int extra_flags,
+                                   const EthernetSettings& ethernet = EthernetSettings());
+
+// exposure pairing, stamps in uplink cycles
+class ExposurePairing {
+public:
+    static constexpr size_t kPending = 4;
+
+    explicit ExposurePairing(uint32_t window = 3125) : window_(window) {}
+    void set_window(uint32_t window) { window_ = window; }
+    uint32_t window() const { return window_; }
+    void request(uint64_t stamp, const ExposureRecord& record);
+    ExposureRecord frame_start(uint64_t stamp);
+    void advance(uint64_t now);
+    void reset();
+    uint32_t stale() const { return stale_; }
+    size_t pending() const { return pending_.size(); }
+
+private:
+    struct Entry {
+        uint64_t stamp = 0;
+        ExposureRecord record;
+    };
+    uint32_t window_;
+    uint32_t stale_ = 0;
+    std::vector<Entry> pending_;
+};
+
+// record ring
+class RecordRing {
+public:
+    static constexpr uint32_t kEntries = 16;
+
+    void write(uint32_t frame, const ExposureRecord& record);
+    ExposureRecord read(uint32_t frame) const;
+
+private:
+    struct Entry {
+        bool written = false;
+        uint32_t frame = 0;
+        ExposureRecord record;
+    };
+    std::array<Entry, kEntries> entries_{};
+};
 
 // 8b/10b, bit a of a code is bit 0 and is sent first
 constexpr uint8_t kK28_3 = 0x7C;

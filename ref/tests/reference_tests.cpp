@@ -409,6 +409,261 @@ static void test_packet_layout() {
     EXPECT(!(w[0].header.flags & kFlagFrameLast) && (w[1].header.flags & kFlagFrameLast));
 }
 
+// decimation and the trailer
+
+static void test_region_factor() {
+    RegionSet regions;
+    for (uint32_t value : {0u, 3u, 5u, 6u, 7u, 9u, 16u, 0x18u, 0x101u, 0x80000001u})
+        EXPECT(!region_write_refusal(regions, 0, RegionField::factor, value).empty());
+    for (uint32_t value : {1u, 2u, 4u, 8u})
+        EXPECT(region_write_refusal(regions, 0, RegionField::factor, value).empty());
+
+    // the width must be a multiple of 4N, and a refused write keeps the register
+    EXPECT(write_region(regions, 0, RegionField::width, 36));
+    EXPECT(!write_region(regions, 0, RegionField::factor, 2));
+    EXPECT(regions[0].factor == 1);
+    EXPECT(write_region(regions, 0, RegionField::width, 48));
+    EXPECT(write_region(regions, 0, RegionField::factor, 4));
+    EXPECT(!write_region(regions, 0, RegionField::width, 40));
+    EXPECT(regions[0].width == 48);
+    EXPECT(write_region(regions, 0, RegionField::width, 16));
+    EXPECT(!write_region(regions, 0, RegionField::factor, 8));
+    EXPECT(write_region(regions, 0, RegionField::width, 32));
+    EXPECT(write_region(regions, 0, RegionField::factor, 8));
+    EXPECT(!write_region(regions, 0, RegionField::width, 0x1010));
+    EXPECT(write_region(regions, 0, RegionField::width, 0x1020));
+    EXPECT(regions[0].width == 32 && regions[0].factor == 8);
+
+    // the origin stays a multiple of 4 for every factor, and the area counts sensor pixels
+    EXPECT(write_region(regions, 0, RegionField::x, 4));
+    EXPECT(write_region(regions, 0, RegionField::width, 2016));
+    EXPECT(write_region(regions, 0, RegionField::enable, 1));
+    EXPECT(!write_region(regions, 0, RegionField::width, 2048));
+    EXPECT(!write_region(regions, 0, RegionField::x, 36));
+    EXPECT(enabled_area(regions) == 2016u * 2048u);
+
+    RegionSet bad;
+    bad[2].factor = 4;
+    bad[2].width = 24;
+    EXPECT(check_regions(bad) == "region 2: width not a multiple of 4N");
+    bad[2].factor = 3;
+    bad[2].width = 24;
+    EXPECT(check_regions(bad) == "region 2: factor not 1, 2, 4 or 8");
+}
+
+// Every factor with the origin at each multiple of 4 modulo 32, widths of 4N, 1,024 + 4N
+// and the widest that fits the line, against pixels picked by index from the frame.
+static void test_decimation() {
+    Image frame = random_frame(3, 91);
+    int checked = 0;
+    for (int factor : {1, 2, 4, 8}) {
+        for (int position = 0; position < 32; position += 4) {
+            int x = 64 + position;
+            for (int width : {4 * factor, 1024 + 4 * factor, (2048 - x) / (4 * factor) * (4 * factor)}) {
+                Region region{x, 1, width, 2, true, factor};
+                std::vector<Packet> packets =
+                    stream_packets(frame, region, false, ExposureRecord(), 3, 5, 100, 0, 0);
+                int per_line = width > 1024 ? 2 : 1;
+                EXPECT(int(packets.size()) == 2 * per_line);
+                EXPECT(line_packets(width) == per_line);
+                for (const Packet& p : packets) {
+                    int first = 1024 * p.header.index;
+                    int end = std::min(1024 * (p.header.index + 1), width);
+                    EXPECT(p.header.payload_length == (end - first) * 5 / 4 / factor);
+                    EXPECT(p.header.payload_length == packet_payload_bytes(width, factor, p.header.index));
+                    std::vector<uint16_t> pixels = unpack_mono10p(p.payload.data(), p.payload.size());
+                    bool same = int(pixels.size()) == (end - first) / factor;
+                    for (size_t i = 0; same && i < pixels.size(); ++i)
+                        same = pixels[i] == frame.at(1 + p.header.line, x + first + int(i) * factor);
+                    EXPECT(same);
+                    ++checked;
+                }
+                EXPECT((packets.back().header.flags & kFlagFrameLast) && packets.back().header.line == 1);
+                EXPECT(!(packets.front().header.flags & kFlagFrameLast));
+
+                Image decimated = decimate(region_image(frame, region), factor);
+                EXPECT(decimated.width == width / factor && decimated.height == 2);
+                EXPECT(decimated.at(1, decimated.width - 1) == frame.at(2, x + width - factor));
+            }
+        }
+    }
+    EXPECT(checked == 4 * 8 * 2 * (1 + 2 + 2));
+
+    // with N = 1 the packets are those of release 1.0
+    Region plain{12, 0, 1028, 3, true, 1};
+    std::vector<Packet> a = stream_packets(frame, plain, false, ExposureRecord(), 1, 2, 7, 3, kFlagTimeSynchronized);
+    std::vector<Packet> b = region_packets(region_image(frame, plain), 1, 2, 7, 3, kFlagTimeSynchronized);
+    bool same = a.size() == b.size();
+    for (size_t i = 0; same && i < a.size(); ++i)
+        same = a[i].bytes == b[i].bytes;
+    EXPECT(same);
+}
+
+static void test_trailer_layout() {
+    Region region{1020, 6, 1028, 300, true, 4};
+    ExposureRecord record;
+    record.exposure = 0x01020304;
+    record.request_time = 0x1112131415161718ull;
+    record.width = 0x7F00A1;
+    record.synchronized = true;
+    record.aligned = false;
+    TrailerFields fields = trailer_fields(region, 9, 0xA0B0C0D0, record);
+    EXPECT(fields.sent_width == 257 && fields.packets == 18 && fields.lines == 9);
+
+    std::vector<uint8_t> b = trailer_payload(fields);
+    const std::vector<uint8_t> wanted = {0x01, 0x02, 0x03, 0x04, 0x11, 0x12, 0x13, 0x14, 0x15, 0x16, 0x17, 0x18, 0x00, 0x7F,
+                                         0x00, 0xA1, 0xA0, 0xB0, 0xC0, 0xD0, 0x01, 0x04, 0x03, 0xFC, 0x00, 0x06, 0x04, 0x04,
+                                         0x01, 0x2C, 0x01, 0x01, 0x00, 0x09, 0x00, 0x12, 0x00, 0x00, 0x00, 0x00};
+    EXPECT(b == wanted);
+    TrailerFields parsed;
+    EXPECT(parse_trailer(b, parsed).empty());
+    EXPECT(trailer_differences(parsed, fields).empty());
+
+    record.aligned = true;
+    record.synchronized = false;
+    EXPECT(trailer_payload(trailer_fields(region, 9, 1, record))[20] == kTrailerAligned);
+
+    // no exposure and record lost clear the exposure fields and the flags below their own
+    std::vector<uint8_t> none = trailer_payload(trailer_fields(region, 9, 7, no_exposure_record()));
+    std::vector<uint8_t> lost = trailer_payload(trailer_fields(region, 9, 7, lost_record()));
+    EXPECT(std::all_of(none.begin(), none.begin() + 16, [](uint8_t v) { return v == 0; }) && none[20] == 0x04);
+    EXPECT(std::all_of(lost.begin(), lost.begin() + 16, [](uint8_t v) { return v == 0; }) && lost[20] == 0x08);
+    EXPECT(parse_trailer(none, parsed).empty() && parsed.record.no_exposure);
+    EXPECT(parse_trailer(lost, parsed).empty() && parsed.record.lost);
+
+    std::vector<uint8_t> bad = none;
+    bad[3] = 1;
+    EXPECT(!parse_trailer(bad, parsed).empty());
+    bad = lost;
+    bad[20] |= 0x01;
+    EXPECT(!parse_trailer(bad, parsed).empty());
+    bad = b;
+    bad[39] = 1;
+    EXPECT(!parse_trailer(bad, parsed).empty());
+    bad = b;
+    bad[20] |= 0x10;
+    EXPECT(!parse_trailer(bad, parsed).empty());
+    bad = b;
+    bad[12] = 1;
+    EXPECT(!parse_trailer(bad, parsed).empty());
+    EXPECT(!parse_trailer(std::vector<uint8_t>(39, 0), parsed).empty());
+
+    parse_trailer(b, parsed);
+    parsed.lines = 8;
+    parsed.record.exposure = 3;
+    std::vector<std::string> d = trailer_differences(parsed, fields);
+    EXPECT(d.size() == 2);
+}
+
+// a trailer follows a region frame of 7 lines or more, never one of 6 or fewer
+static void test_trailer_frames() {
+    Image frame = random_frame(12, 17);
+    ExposureRecord record;
+    record.exposure = 9;
+    for (int lines : {1, 6, 7, 12}) {
+        Region region{2000, 0, 48, lines, true, 2};
+        std::vector<Packet> on = stream_packets(frame, region, true, record, 6, 33, 0, 2, kFlagTimeSynchronized);
+        std::vector<Packet> off = stream_packets(frame, region, false, record, 6, 33, 0, 2, kFlagTimeSynchronized);
+        EXPECT(int(off.size()) == lines && (off.back().header.flags & kFlagFrameLast));
+        if (lines < kTrailerMinimumLines) {
+            EXPECT(on.size() == off.size());
+            continue;
+        }
+        EXPECT(int(on.size()) == lines + 1);
+        const Packet& t = on.back();
+        EXPECT(t.header.type == kTrailerPacket && t.header.line == 0 && t.header.index == 0);
+        EXPECT(t.header.payload_length == kTrailerPayload && t.header.stream == 6 && t.header.frame == 33);
+        EXPECT(t.header.flags == (kFlagFrameLast | kFlagTimeSynchronized) && t.header.sequence == uint32_t(lines));
+        EXPECT(t.bytes.size() == 76 && t.bytes.size() / 8 + 3 == 12);
+        EXPECT(t.bytes[14] == 0x41);
+        EXPECT(!(on[size_t(lines - 1)].header.flags & kFlagFrameLast));
+        Packet parsed;
+        EXPECT(parse_packet(t.bytes, parsed).empty());
+    }
+
+    // a region that reaches below a shorter frame sends the lines that exist, one below it nothing
+    Region below{0, 5, 2048, 100, true, 1};
+    EXPECT(lines_sent(below, 12) == 7);
+    std::vector<Packet> cut = stream_packets(frame, below, true, record, 0, 1, 0, 0, 0);
+    EXPECT(cut.size() == 15);
+    TrailerFields fields;
+    EXPECT(parse_trailer(cut.back().payload, fields).empty());
+    EXPECT(fields.lines == 7 && fields.height == 100 && fields.packets == 14 && fields.sent_width == 2048);
+    Region under{0, 12, 2048, 100, true, 1};
+    EXPECT(lines_sent(under, 12) == 0 && stream_packets(frame, under, true, record, 0, 1, 0, 0, 0).empty());
+}
+
+static ExposureRecord numbered(uint32_t exposure, uint32_t width = 125) {
+    ExposureRecord r;
+    r.exposure = exposure;
+    r.width = width;
+    return r;
+}
+
+static void test_exposure_pairing() {
+    // the window is W to W + R cycles after the request, ends included
+    for (uint64_t age : {124u, 125u, 3250u, 3251u}) {
+        ExposurePairing p;
+        p.request(1000, numbered(1));
+        ExposureRecord r = p.frame_start(1000 + age);
+        bool pairs = age >= 125 && age <= 3250;
+        EXPECT(r.no_exposure != pairs);
+        EXPECT(p.stale() == (age > 3250 ? 1u : 0u));
+        EXPECT(p.pending() == (age < 125 ? 1u : 0u));
+    }
+
+    // the oldest entry that pairs is taken, a younger one waits for the next frame start
+    ExposurePairing p(4000);
+    p.request(0, numbered(1));
+    p.request(400, numbered(2));
+    EXPECT(p.frame_start(1500).exposure == 1);
+    EXPECT(p.frame_start(1600).exposure == 2);
+    EXPECT(p.frame_start(1700).no_exposure);
+    EXPECT(p.stale() == 0);
+
+    // a fifth request discards the oldest, and entries past their window go as soon as they are seen
+    ExposurePairing q;
+    for (uint32_t i = 1; i <= 5; ++i)
+        q.request(100 * i, numbered(i));
+    EXPECT(q.stale() == 1 && q.pending() == 4);
+    EXPECT(q.frame_start(1500).exposure == 2);
+    q.advance(300 + 3251);
+    EXPECT(q.stale() == 2 && q.pending() == 2);
+    q.advance(10000);
+    EXPECT(q.stale() == 4 && q.pending() == 0);
+
+    // each entry has its own width, and the window register applies to every entry
+    ExposurePairing w(100);
+    w.request(0, numbered(1, 2000));
+    w.request(10, numbered(2, 10));
+    EXPECT(w.frame_start(150).no_exposure);
+    EXPECT(w.stale() == 1);
+    EXPECT(w.frame_start(2050).exposure == 1);
+    w.set_window(5000);
+    w.request(3000, numbered(3, 10));
+    EXPECT(w.frame_start(7000).exposure == 3);
+
+    // an uplink domain reset clears the entries and the count
+    w.request(8000, numbered(4));
+    w.reset();
+    EXPECT(w.pending() == 0 && w.stale() == 0 && w.frame_start(9000).no_exposure);
+}
+
+static void test_record_ring() {
+    RecordRing ring;
+    EXPECT(ring.read(3).lost);
+    ring.write(3, numbered(7));
+    EXPECT(!ring.read(3).lost && ring.read(3).exposure == 7);
+    EXPECT(ring.read(19).lost);
+    ring.write(19, no_exposure_record());
+    EXPECT(ring.read(3).lost && ring.read(19).no_exposure);
+    for (uint32_t f = 20; f < 35; ++f)
+        ring.write(f, numbered(f));
+    EXPECT(!ring.read(34).lost && ring.read(19).no_exposure && ring.read(20).exposure == 20);
+    ring.write(36, numbered(36));
+    EXPECT(ring.read(20).lost);
+}
+
 // 8b/10b
 
 static int longest_run(const std::vector<int>& bits) {
@@ -865,6 +1120,77 @@ static void test_grabber_epochs() {
     EXPECT(repeat.counters().incomplete_images == 1);
 }
 
+// The trailer closes its region frame, a replayed trailer is a duplicate, and a trailer
+// after a frame closed by its last line packet breaks the frame rules.
+static void test_grabber_trailer() {
+    Image frame = random_frame(8, 61);
+    Region region{8, 0, 1040, 8, true, 4};
+    ExposureRecord record = numbered(4);
+    auto epoch_start = [](std::vector<Packet>& packets) {
+        PacketHeader h = packets[0].header;
+        h.flags |= kFlagEpochStart | kFlagRestart;
+        packets[0] = build_packet(h, packets[0].payload);
+    };
+    std::vector<Packet> packets = stream_packets(frame, region, true, record, 2, 11, 0, 0, 0);
+    EXPECT(packets.size() == 17);
+    epoch_start(packets);
+
+    Grabber grabber(GrabberSettings{2, 64, true, false, EthernetSettings()});
+    for (size_t i = 0; i < packets.size(); ++i)
+        grabber.receive_frame(int(i % 2), packets[i].bytes);
+    grabber.receive_frame(0, packets.back().bytes);
+    grabber.flush();
+    EXPECT(grabber.counters().duplicates == 1 && grabber.counters().header_errors == 0);
+    EXPECT(grabber.images().size() == 1);
+    if (!grabber.images().empty()) {
+        const RegionImage& image = grabber.images()[0];
+        std::string report;
+        EXPECT(image.complete && image.closed_by_trailer && image.trailers == 1 && !image.line_flag);
+        EXPECT(image.trailer_problem.empty() && image.trailer_payload == packets.back().payload);
+        EXPECT(Grabber::compare_images(image, decimate(region_image(frame, region), 4), report));
+        EXPECT(image.packet_bytes.size() == 8 && image.packet_bytes[3][0] == 320 && image.packet_bytes[3][1] == 5);
+    }
+
+    // the flag on the last line packet and a trailer after it
+    std::vector<Packet> flagged = stream_packets(frame, region, false, record, 2, 12, 0, 1, 0);
+    epoch_start(flagged);
+    Packet trailer = packets.back();
+    PacketHeader h = trailer.header;
+    h.frame = 12;
+    h.epoch = 1;
+    h.sequence = uint32_t(flagged.size());
+    h.flags = kFlagFrameLast;
+    flagged.push_back(build_packet(h, trailer_payload(trailer_fields(region, 8, 12, record))));
+    Grabber late(GrabberSettings{1, 64, true, false, EthernetSettings()});
+    for (const Packet& p : flagged)
+        late.receive_frame(0, p.bytes);
+    EXPECT(late.images().size() == 1);
+    if (!late.images().empty()) {
+        const RegionImage& image = late.images()[0];
+        EXPECT(!image.complete && image.line_flag && image.trailers == 1);
+        EXPECT(!image.problems.empty() && image.problems.back() == "trailer after the last-packet flag of a line packet");
+    }
+
+    // a trailer with a wrong length is a header error, and one without the flag still closes its frame
+    Grabber checked(GrabberSettings{1, 64, true, false, EthernetSettings()});
+    PacketHeader wrong = trailer.header;
+    wrong.sequence = 0;
+    wrong.flags = kFlagEpochStart;
+    checked.receive_frame(0, build_packet(wrong, std::vector<uint8_t>(41, 0)).bytes);
+    EXPECT(checked.counters().header_errors == 1);
+    std::vector<Packet> unflagged = stream_packets(frame, region, true, record, 2, 13, 0, 2, 0);
+    epoch_start(unflagged);
+    PacketHeader bare = unflagged.back().header;
+    bare.flags = 0;
+    unflagged.back() = build_packet(bare, unflagged.back().payload);
+    for (const Packet& p : unflagged)
+        checked.receive_frame(0, p.bytes);
+    EXPECT(checked.images().size() == 1);
+    if (!checked.images().empty())
+        EXPECT(checked.images()[0].closed_by_trailer &&
+               checked.images()[0].trailer_problem == "trailer without the last-packet flag");
+}
+
 // uplink
 
 struct UplinkMessage {
@@ -1057,6 +1383,20 @@ static void test_sensor_encoder() {
     EXPECT(framing);
     EXPECT(rebuilt.pixels == raw.pixels);
 
+    // the tag of a frame is reported once lane 0 has started its frame start code
+    SensorEncoder tagged(timing);
+    tagged.set_skew(0, 20);
+    tagged.add_training(5);
+    tagged.add_frame_words(SensorEncoder::frame_words(raw, timing), 42);
+    size_t started = 0;
+    for (size_t t = 0; t < size_t(2 + 5 + 3 + 1) * 10; ++t) {
+        tagged.next_bits();
+        std::vector<int64_t> tags = tagged.take_started();
+        if (!tags.empty() && tags[0] == 42 && started == 0)
+            started = t + 1;
+    }
+    EXPECT(started == size_t(2 + 5 + 3) * 10 + 1);
+
     bool refused = false;
     try {
         encoder.set_skew(0, 3);
@@ -1112,12 +1452,19 @@ int main(int argc, char** argv) {
         {"frame_buffer_words", test_frame_buffer_words},
         {"region_geometry", test_region_geometry},
         {"packet_layout", test_packet_layout},
+        {"region_factor", test_region_factor},
+        {"decimation", test_decimation},
+        {"trailer_layout", test_trailer_layout},
+        {"trailer_frames", test_trailer_frames},
+        {"exposure_pairing", test_exposure_pairing},
+        {"record_ring", test_record_ring},
         {"8b10b", test_8b10b},
         {"scrambler", test_scrambler},
         {"block_round_trip", test_block_round_trip},
         {"grabber_end_to_end", test_grabber_end_to_end},
         {"grabber_link_errors", test_grabber_link_errors},
         {"grabber_epochs", test_grabber_epochs},
+        {"grabber_trailer", test_grabber_trailer},
         {"uplink_encoder", test_uplink_encoder},
         {"sensor_encoder", test_sensor_encoder},
         {"tool_small_case", test_tool_small_case},

@@ -124,6 +124,11 @@ bool Grabber::block_lock(int link) const {
     return links_.at(size_t(link)).locked;
 }
 
+bool Grabber::in_frame(int link) const {
+    const LinkReceiver& r = links_.at(size_t(link));
+    return r.locked && r.in_frame;
+}
+
 uint8_t Grabber::block_lock_mask() const {
     uint8_t mask = 0;
     for (size_t i = 0; i < links_.size() && i < 8; ++i)
@@ -152,6 +157,9 @@ void Grabber::receive_frame(int link, const std::vector<uint8_t>& bytes) {
             if (h.stream >= kRegionCount || h.index > 1 || h.payload_length == 0 || h.payload_length > kMaximumPayload ||
                 h.payload_length % 5 != 0)
                 problem = "stream header out of range";
+        } else if (h.type == kTrailerPacket) {
+            if (h.stream >= kRegionCount || h.line != 0 || h.index != 0 || h.payload_length != kTrailerPayload)
+                problem = "trailer header out of range";
         } else if (h.stream != 0 || h.frame != 0 || h.line != 0 || h.index != 0) {
             problem = "nonzero stream fields in a control packet";
         } else if (h.payload_length != (h.type == kAcknowledgePacket ? 8 : 16)) {
@@ -277,7 +285,7 @@ void Grabber::deliver(const GrabberPacket& item) {
     if (settings_.keep_packets)
         delivered_.push_back(item);
 
-    if (p.header.type == kStreamPacket) {
+    if (p.header.type == kStreamPacket || p.header.type == kTrailerPacket) {
         assemble(p);
     } else if (p.header.type == kAcknowledgePacket) {
         AcknowledgeRecord a;
@@ -313,13 +321,29 @@ void Grabber::expect_region(int stream, int width, int height) {
 void Grabber::assemble(const Packet& packet) {
     const PacketHeader& h = packet.header;
     Assembly& a = assembly_[size_t(h.stream)];
-    if (a.active && a.frame != h.frame)
-        finish(h.stream, "no last packet before frame " + std::to_string(h.frame));
+    if (a.active && (a.frame != h.frame || a.epoch != h.epoch))
+        finish(h.stream, "no last packet before frame " + std::to_string(h.frame) + " of epoch " + std::to_string(h.epoch));
+    if (!a.active && h.type == kTrailerPacket) {
+        late_trailer(packet);
+        if (!a.active)
+            return;
+    }
     if (!a.active) {
         a = Assembly();
         a.active = true;
         a.frame = h.frame;
         a.epoch = h.epoch;
+    }
+
+    // a trailer closes its region frame, flag or not, and the flag's absence is a trailer problem
+    if (h.type == kTrailerPacket) {
+        ++a.trailers;
+        a.trailer_header = h;
+        a.trailer_payload = packet.payload;
+        if (!(h.flags & kFlagFrameLast))
+            a.trailer_problem = "trailer without the last-packet flag";
+        finish(h.stream, "");
+        return;
     }
 
     auto key = std::make_pair(h.line, h.index);
@@ -330,10 +354,38 @@ void Grabber::assemble(const Packet& packet) {
 
     if (h.flags & kFlagFrameLast) {
         a.last_seen = true;
+        a.line_flag = true;
         a.last_line = h.line;
         a.last_index = h.index;
         finish(h.stream, "");
     }
+}
+
+// A trailer that follows a region frame already closed by a line packet belongs to that
+// frame, which then breaks the frame rules. Any other lone trailer opens an assembly.
+void Grabber::late_trailer(const Packet& packet) {
+    const PacketHeader& h = packet.header;
+    for (auto it = images_.rbegin(); it != images_.rend(); ++it) {
+        if (it->stream != h.stream)
+            continue;
+        if (it->frame != h.frame || it->epoch != h.epoch)
+            break;
+        ++it->trailers;
+        it->trailer_header = h;
+        it->trailer_payload = packet.payload;
+        it->problems.push_back(it->closed_by_trailer ? "second trailer" : "trailer after the last-packet flag of a line packet");
+        if (it->complete) {
+            it->complete = false;
+            ++counters_.incomplete_images;
+        }
+        note("region " + std::to_string(h.stream) + " frame " + std::to_string(h.frame) + ": " + it->problems.back());
+        return;
+    }
+    Assembly& a = assembly_[size_t(h.stream)];
+    a = Assembly();
+    a.active = true;
+    a.frame = h.frame;
+    a.epoch = h.epoch;
 }
 
 void Grabber::finish_images() {
@@ -348,6 +400,9 @@ void Grabber::finish(int stream, const std::string& problem) {
     if (!problem.empty())
         problems.push_back(problem);
 
+    if (a.parts.empty())
+        problems.push_back("no line packets");
+
     int height = 0, per_line = 1;
     if (a.last_seen) {
         height = a.last_line + 1;
@@ -359,7 +414,9 @@ void Grabber::finish(int stream, const std::string& problem) {
         }
     }
 
+    // a packet before the last of its line holds 1,024 sensor pixels, decimated or not
     std::vector<int> line_bytes(size_t(height), -1);
+    std::vector<std::array<int, 2>> packet_bytes(size_t(height), std::array<int, 2>{{-1, -1}});
     for (int l = 0; l < height; ++l) {
         int bytes = 0;
         bool whole = true;
@@ -370,9 +427,13 @@ void Grabber::finish(int stream, const std::string& problem) {
                 whole = false;
                 continue;
             }
-            if (p + 1 < per_line && found->second.size() != size_t(kMaximumPayload))
+            size_t size = found->second.size();
+            if (p < 2)
+                packet_bytes[size_t(l)][size_t(p)] = int(size);
+            if (p + 1 < per_line && size != size_t(kMaximumPayload) && size != size_t(kMaximumPayload / 2) &&
+                size != size_t(kMaximumPayload / 4) && size != size_t(kMaximumPayload / 8))
                 problems.push_back("line " + std::to_string(l) + " packet " + std::to_string(p) + " is short");
-            bytes += int(found->second.size());
+            bytes += int(size);
         }
         if (whole)
             line_bytes[size_t(l)] = bytes;
@@ -416,6 +477,18 @@ void Grabber::finish(int stream, const std::string& problem) {
         }
         std::vector<uint16_t> pixels = unpack_mono10p(line.data(), line.size());
         std::copy(pixels.begin(), pixels.end(), image.image.pixels.begin() + std::ptrdiff_t(size_t(l) * width));
+    }
+
+    image.trailers = a.trailers;
+    image.closed_by_trailer = a.trailers > 0;
+    image.line_flag = a.line_flag;
+    image.trailer_header = a.trailer_header;
+    image.trailer_payload = a.trailer_payload;
+    image.trailer_problem = a.trailer_problem;
+    image.packet_bytes = packet_bytes;
+    if (a.trailers > 0 && image.trailer_problem.empty()) {
+        TrailerFields fields;
+        image.trailer_problem = parse_trailer(a.trailer_payload, fields);
     }
 
     image.problems = problems;

@@ -44,6 +44,15 @@ struct RegionImage {
     reference::Image image;
     bool complete = false;
     std::vector<std::string> problems;
+
+    // frame rules of the trailer, and the payload bytes of every line packet (-1 when missing)
+    int trailers = 0;
+    bool closed_by_trailer = false;
+    bool line_flag = false;
+    reference::PacketHeader trailer_header;
+    std::vector<uint8_t> trailer_payload;
+    std::string trailer_problem;
+    std::vector<std::array<int, 2>> packet_bytes;
 };
 
 struct AcknowledgeRecord {
@@ -75,6 +84,7 @@ public:
 
     // link state and the faults that the next status message must report
     bool block_lock(int link) const;
+    bool in_frame(int link) const;
     uint8_t block_lock_mask() const;
     uint64_t link_faults(int link) const;
 
@@ -127,6 +137,11 @@ private:
         bool last_seen = false;
         int last_line = 0;
         int last_index = 0;
+        bool line_flag = false;
+        int trailers = 0;
+        reference::PacketHeader trailer_header;
+        std::vector<uint8_t> trailer_payload;
+        std::string trailer_problem;
         std::map<std::pair<int, int>, std::vector<uint8_t>> parts;
         std::vector<std::string> problems;
     };
@@ -137,6 +152,7 @@ private:
     void start_epoch(int epoch);
     void deliver(const GrabberPacket& item);
     void assemble(const reference::Packet& packet);
+    void late_trailer(const reference::Packet& packet);
     void finish(int stream, const std::string& problem);
     void note(const std::string& text);
 

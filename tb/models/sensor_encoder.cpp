@@ -10,6 +10,11 @@ void SensorEncoder::set_skew(int lane, int bits) {
         throw std::logic_error("sensor lane skew must be set before the first bit");
     Lane& l = lanes_.at(size_t(lane));
     l.words.insert(l.words.begin(), size_t(bits / 10), kTraining);
+    if (lane == 0) {
+        lane0_added_ += uint64_t(bits / 10);
+        for (auto& mark : marks_)
+            mark.first += uint64_t(bits / 10);
+    }
 
     // the partial word is the tail of a training word, so the lane still shows an unbroken pattern
     if (bits % 10) {
@@ -46,11 +51,25 @@ void SensorEncoder::add_frame(const reference::Image& raw) {
 void SensorEncoder::add_training(int words) {
     for (Lane& l : lanes_)
         l.words.insert(l.words.end(), size_t(words), kTraining);
+    lane0_added_ += uint64_t(words);
 }
 
 void SensorEncoder::add_words(const LaneWords& words) {
     for (int k = 0; k < kLanes; ++k)
         lanes_[size_t(k)].words.insert(lanes_[size_t(k)].words.end(), words[size_t(k)].begin(), words[size_t(k)].end());
+    lane0_added_ += words[0].size();
+}
+
+// the frame start code is the fourth word of a frame
+void SensorEncoder::add_frame_words(const LaneWords& words, int64_t tag) {
+    marks_.push_back({lane0_added_ + 3, tag});
+    add_words(words);
+}
+
+std::vector<int64_t> SensorEncoder::take_started() {
+    std::vector<int64_t> started;
+    started.swap(frames_started_);
+    return started;
 }
 
 uint8_t SensorEncoder::next_bits() {
@@ -64,6 +83,13 @@ uint8_t SensorEncoder::next_bits() {
             } else {
                 l.word = l.words.front();
                 l.words.pop_front();
+                if (k == 0) {
+                    if (!marks_.empty() && marks_.front().first == lane0_taken_) {
+                        frames_started_.push_back(marks_.front().second);
+                        marks_.pop_front();
+                    }
+                    ++lane0_taken_;
+                }
             }
             l.bit = 9;
         }

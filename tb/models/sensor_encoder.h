@@ -33,6 +33,10 @@ public:
     void add_training(int words);
     void add_words(const LaneWords& words);
 
+    // frame words with a tag that is reported once lane 0 starts their frame start word
+    void add_frame_words(const LaneWords& words, int64_t tag);
+    std::vector<int64_t> take_started();
+
     // bit k is lane k, most significant bit of each word first
     uint8_t next_bits();
     size_t pending_words() const;
@@ -49,4 +53,9 @@ private:
     SensorTiming timing_;
     std::array<Lane, kLanes> lanes_;
     bool started_ = false;
+
+    uint64_t lane0_added_ = 0;
+    uint64_t lane0_taken_ = 0;
+    std::deque<std::pair<uint64_t, int64_t>> marks_;
+    std::vector<int64_t> frames_started_;
 };

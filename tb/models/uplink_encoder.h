@@ -38,6 +38,7 @@ public:
     int next_bit();
 
     bool busy() const { return in_message_ || !messages_.empty() || !inserts_.empty(); }
+    bool inserts_pending() const { return !inserts_.empty(); }
     size_t messages_queued() const { return messages_.size() + (in_message_ ? 1 : 0); }
     uint64_t symbols_sent() const { return symbols_sent_; }
     const std::vector<uint64_t>& trigger_symbols() const { return trigger_symbols_; }

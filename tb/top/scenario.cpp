@@ -44,6 +44,7 @@ enum Knob {
 enum Status { kOk = 0, kError = 1, kInReset = 2, kTimeout = 3, kBadWindow = 4 };
 
 const char* kDomainNames[5] = {"sensor", "pixel", "sram", "packet", "link"};
+constexpr int kUplinkDomain = 7;
 constexpr double kUplinkCycle = 8.0;
 
 struct Step {
@@ -80,8 +81,10 @@ struct SentFrame {
     Image raw;
     Image corrected;
     RegionSet regions;
+    bool trailers = false;
     bool lossy = false;
     bool buffer_checked = false;
+    double start = -1;
 };
 
 struct Shadow {
@@ -89,6 +92,44 @@ struct Shadow {
     RegionSet regions;
     uint32_t defect_address = 0;
     uint32_t column_address = 0;
+    bool trailers = false;
+    uint32_t readout_window = 3125;
+    int32_t delay_correction = 0;
+    uint32_t exposure_width = 125;
+    uint32_t trigger_delay = 0;
+    int residue = 1;
+};
+
+// an exposure request at the sensor pin and the trigger that made it
+struct RequestRecord {
+    double rise = 0;
+    double fall = -1;
+    int trigger = -1;
+    uint32_t width = 0;
+};
+
+// a time set at a marker, counted in uplink bits from the first
+struct TimeSet {
+    uint64_t marker_bit = 0;
+    double marker = 0;
+    uint64_t value = 0;
+    int32_t correction = 0;
+};
+
+// a delivered trailer whose exposure fields are checked once every event is in
+struct TrailerCheck {
+    uint32_t frame = 0;
+    int stream = 0;
+    ExposureRecord record;
+    uint64_t key = 0;
+    double delivered = 0;
+};
+
+// a domain reset as the master saw it, or an oscillator stop
+struct ResetWindow {
+    int domain = 0;
+    double begin = 0;
+    double end = -1;
 };
 
 // a packet header as the framer offered it or as it was written into a link buffer
@@ -121,6 +162,9 @@ struct TriggerRecord {
     bool cut = false;
     int sample = -1;
     std::string group;
+    uint64_t bit = 0;
+    int latency_bits = 0;
+    bool requested = false;
 };
 
 struct LatencyView {
@@ -200,6 +244,21 @@ private:
     void check_sequence();
     void finish();
 
+    // decimation, trailers and exposure records
+    bool run_trailer_step(const Step& step);
+    void update_shadow(uint16_t address, uint32_t data);
+    void frames_started();
+    bool check_trailer_rules(const RegionImage& image, const SentFrame& frame, const Region& region, int lines,
+                             std::string& report);
+    void pairing_records(std::map<uint32_t, std::vector<ExposureRecord>>& records, uint32_t stale[2], double until,
+                         bool events_only) const;
+    ExposureRecord request_record(const RequestRecord& request, const EventRecord* event) const;
+    const EventRecord* request_event(const RequestRecord& request) const;
+    void check_trailer_records();
+    void check_request_times();
+    void check_trailer_result(const Step& step);
+    bool synchronized_at(double time, const TimeSet** set) const;
+
     // sensor sampling and reference alignment
     bool run_trigger_step(const Step& step);
     std::vector<LatencyView> latency_views(const std::string& group) const;
@@ -233,7 +292,7 @@ private:
     uint32_t seed_ = 1;
 
     // uplink symbol tracking
-    int uplink_bits_ = 0;
+    int64_t uplink_bits_ = 0;
     double symbol_start_ = 0;
     uint16_t uplink_code_ = 0;
     int uplink_disparity_ = -1;
@@ -280,6 +339,7 @@ private:
     int transfers_in_reset_[5] = {};
     int link_resets_ = 0;
     int expected_epoch_ = 0;
+    int epoch_slack_ = 0;
 
     // frames and images
     std::vector<SentFrame> frames_;
@@ -345,6 +405,30 @@ private:
     bool corrupt_reference_ = false;
     bool uncounted_replays_ = false;
     int corrupt_link_ = -1;
+
+    // sensor trigger mode, exposure requests and the time base
+    int trigger_lines_ = 0;
+    double trigger_frame_delay_ = 10000.0;
+    std::deque<double> frames_due_;
+    std::vector<RequestRecord> requests_;
+    std::vector<TimeSet> time_sets_;
+    std::deque<uint64_t> time_messages_;
+    std::vector<std::pair<double, double>> uplink_dark_;
+    uint64_t symbol_bit_ = 0;
+    std::vector<std::pair<double, uint32_t>> window_changes_;
+    std::vector<ResetWindow> reset_windows_;
+    std::vector<TrailerCheck> trailer_checks_;
+    std::map<uint64_t, double> trailer_framer_time_;
+    std::map<uint64_t, double> buffer_write_time_;
+    std::map<int, double> epoch_last_write_;
+    uint64_t replayed_trailers_ = 0;
+    std::vector<Step> trailer_results_;
+    int bit_error_link_ = -1;
+    int bit_error_offset_ = 0;
+    int bit_error_count_ = 0;
+    int bit_errors_[8] = {};
+    bool trigger_trailer_ = false;
+    int trigger_trailer_link_ = -1;
 
     // rate figures
     double first_image_time_ = -1;
@@ -489,8 +573,11 @@ int Scenario::start(const std::string& path) {
         else if (s.op == "sensor_skew" && s.args.size() >= 8)
             for (int k = 0; k < 8; ++k)
                 skews_.push_back(int(number(s.args[size_t(k)])));
-        else if (s.op == "lossy_frame" && !s.args.empty())
-            lossy_frames_.insert(number(s.args[0]));
+        else if (s.op == "lossy_frame" && !s.args.empty()) {
+            uint32_t last = s.args.size() > 1 ? number(s.args[1]) : number(s.args[0]);
+            for (uint32_t f = number(s.args[0]); f <= last; ++f)
+                lossy_frames_.insert(f);
+        }
         else if (s.op == "expect" && s.args.size() == 3 && s.args[0] == "frame" && s.args[2] == "dropped")
             lossy_frames_.insert(number(s.args[1]));
     }
@@ -498,6 +585,8 @@ int Scenario::start(const std::string& path) {
     random_.seed(seed_);
     sampling_.configure(sensor_figures_, seed_);
     uplink_held_ = uplink_start_ > 0;
+    if (uplink_held_)
+        uplink_dark_.push_back({0.0, uplink_start_});
 
     GrabberSettings settings;
     settings.window = 4096;
@@ -635,6 +724,7 @@ void Scenario::send_frame(int height, bool lossy, bool bad_line) {
         p = uint16_t(pixel(random_));
     f.corrected = correct_frame(f.raw, shadow_.correction);
     f.regions = shadow_.regions;
+    f.trailers = shadow_.trailers;
     f.lossy = lossy || bad_line || lossy_frames_.count(f.number);
 
     SensorEncoder::LaneWords words = SensorEncoder::frame_words(f.raw, timing_);
@@ -644,7 +734,7 @@ void Scenario::send_frame(int height, bool lossy, bool bad_line) {
         for (auto& lane : words)
             lane.erase(lane.begin() + std::ptrdiff_t(line_words + 4 + 255));
     }
-    sensor_->add_words(words);
+    sensor_->add_frame_words(words, int64_t(f.number));
     note("frame %u queued, %d lines%s", f.number, height, f.lossy ? ", may be lost" : "");
     frames_.push_back(std::move(f));
 }
@@ -668,35 +758,74 @@ void Scenario::check_image(const RegionImage& image) {
         check(false, name, "no frame with that number was sent");
         return;
     }
+    const Region& set = frame->regions[size_t(image.stream)];
+    int lines = lines_sent(set, frame->corrected.height);
     if (!image.complete && frame->lossy) {
         note("%s incomplete, the frame was cut", name.c_str());
+        // A trailer comes after every line of its region frame, and a frame cut or flushed
+        // loses the trailer with the lines, so a trailer means that every line arrived.
+        if (image.trailers > 0) {
+            std::string report;
+            bool ok = check_trailer_rules(image, *frame, set, lines, report);
+            int missing = 0;
+            for (int l = 0; l < lines; ++l)
+                for (int p = 0; p < line_packets(set.width) && p < 2; ++p)
+                    missing += size_t(l) >= image.packet_bytes.size() || image.packet_bytes[size_t(l)][size_t(p)] < 0;
+            if (missing)
+                report = std::to_string(missing) + " line packets missing before the trailer" +
+                         (image.problems.empty() ? "" : " (" + image.problems.front() + ")");
+            check(ok && missing == 0, name + " trailer after its last line", report);
+        }
         return;
     }
-    Region region = frame->regions[size_t(image.stream)];
-    if (!region.enable) {
+    if (!set.enable) {
         check(false, name, "region was not enabled for this frame");
         return;
     }
-    region.height = std::min(region.height, frame->corrected.height - region.y);
+    Region region = set;
+    region.height = lines;
     std::string report;
-    Image expected_image = region.height > 0 ? region_image(frame->corrected, region) : Image();
+    Image expected_image = lines > 0 ? decimate(region_image(frame->corrected, region), set.factor) : Image();
     if (corrupt_reference_ && !expected_image.pixels.empty())
         expected_image.pixels[0] ^= 1;
-    bool ok = region.height > 0 && Grabber::compare_images(image, expected_image, report);
+    bool ok = lines > 0 && Grabber::compare_images(image, expected_image, report);
+
+    // every line packet carries b / N bytes
+    if (ok) {
+        int per_line = line_packets(set.width);
+        for (size_t l = 0; l < image.packet_bytes.size() && ok; ++l)
+            for (int p = 0; p < per_line && p < 2 && ok; ++p) {
+                int wanted = packet_payload_bytes(set.width, set.factor, p);
+                if (image.packet_bytes[l][size_t(p)] != wanted) {
+                    ok = false;
+                    report = name + ": line " + std::to_string(l) + " packet " + std::to_string(p) + " has " +
+                             std::to_string(image.packet_bytes[l][size_t(p)]) + " payload bytes, expected " +
+                             std::to_string(wanted);
+                }
+            }
+    }
+    if (set.factor != 1 && ok)
+        report += ", decimated by " + std::to_string(set.factor);
     check(ok, name + " matches the reference", report);
+
+    std::string rules;
+    bool rules_ok = check_trailer_rules(image, *frame, set, lines, rules);
+    check(rules_ok, name + " trailer and last-packet flag", rules);
+    ok = ok && rules_ok;
+
     images_ok_[key] = ok;
     if (ok)
         frame_complete_[image.frame] = now_;
-    if (!ok && verbose_ && image.complete && image.image.width == region.width) {
-        Image expected = region_image(frame->corrected, region);
+    if (!ok && verbose_ && image.complete && image.image.width == expected_image.width) {
         int shown = 0;
         std::map<int, int> per_line;
-        for (int l = 0; l < expected.height; ++l)
-            for (int c = 0; c < expected.width; ++c)
-                if (image.image.at(l, c) != expected.at(l, c)) {
+        for (int l = 0; l < expected_image.height; ++l)
+            for (int c = 0; c < expected_image.width; ++c)
+                if (image.image.at(l, c) != expected_image.at(l, c)) {
                     ++per_line[l];
                     if (shown++ < 12)
-                        note("  line %d column %d: %d, expected %d", l, c, image.image.at(l, c), expected.at(l, c));
+                        note("  line %d column %d: %d, expected %d", l, c, image.image.at(l, c),
+                             expected_image.at(l, c));
                 }
         for (const auto& p : per_line)
             note("  line %d: %d pixels differ", p.first, p.second);
@@ -707,6 +836,65 @@ void Scenario::check_image(const RegionImage& image) {
     }
 }
 
+// A region frame of at least 7 lines started with trailers on ends with one trailer that
+// takes the last-packet flag. Any other ends with the flag on its last line packet. The
+// trailer's region fields are checked here and its exposure fields once every event is in.
+bool Scenario::check_trailer_rules(const RegionImage& image, const SentFrame& frame, const Region& region, int lines,
+                                   std::string& report) {
+    bool due = trailer_due(frame.trailers, lines);
+    std::string setting = std::to_string(lines) + " lines sent, trailers " + (frame.trailers ? "on" : "off");
+    if (!due) {
+        if (image.trailers > 0) {
+            report = "trailer after " + setting;
+            return false;
+        }
+        if (!image.line_flag) {
+            report = "no last-packet flag on a line packet, " + setting;
+            return false;
+        }
+        report = "no trailer, " + setting;
+        return true;
+    }
+    if (image.trailers == 0) {
+        report = "no trailer, " + setting;
+        return false;
+    }
+    if (image.line_flag) {
+        report = "last-packet flag on a line packet as well as the trailer, " + setting;
+        return false;
+    }
+    if (image.trailers > 1) {
+        report = std::to_string(image.trailers) + " trailers, " + setting;
+        return false;
+    }
+    if (!image.trailer_problem.empty()) {
+        report = image.trailer_problem;
+        return false;
+    }
+    TrailerFields got;
+    parse_trailer(image.trailer_payload, got);
+    TrailerFields expected = trailer_fields(region, lines, image.frame, got.record);
+    std::vector<std::string> differences = trailer_differences(got, expected);
+    if (image.trailer_header.frame != image.frame)
+        differences.push_back("header frame " + std::to_string(image.trailer_header.frame));
+    if (!differences.empty()) {
+        report.clear();
+        for (const std::string& d : differences)
+            report += (report.empty() ? "" : ", ") + d;
+        return false;
+    }
+    TrailerCheck c;
+    c.frame = image.frame;
+    c.stream = image.stream;
+    c.record = got.record;
+    c.key = uint64_t(image.trailer_header.epoch) << 32 | image.trailer_header.sequence;
+    c.delivered = now_;
+    trailer_checks_.push_back(c);
+    report = "trailer after " + setting + ", factor " + std::to_string(got.factor) + ", " + std::to_string(got.packets) +
+             " packets, " + describe_record(got.record);
+    return true;
+}
+
 void Scenario::take_images() {
     const auto& images = grabber_->images();
     for (; images_seen_ < images.size(); ++images_seen_)
@@ -714,6 +902,25 @@ void Scenario::take_images() {
 }
 
 bool Scenario::images_done() const {
+    if (!frames_due_.empty())
+        return false;
+
+    // in trigger mode a trigger still owes its frame until its request has ended, or until
+    // it is clearly not coming
+    if (trigger_lines_ > 0) {
+        if (uplink_.inserts_pending() || uplink_.trigger_symbols().size() > triggers_.size())
+            return false;
+        for (const TriggerRecord& t : triggers_) {
+            if (t.cut)
+                continue;
+            bool ended = false;
+            for (const RequestRecord& r : requests_)
+                ended = ended || (r.trigger >= 0 && &triggers_[size_t(r.trigger)] == &t && r.fall >= 0);
+            double bound = kUplinkCycle * (t.latency_bits + shadow_.exposure_width) + 2000.0;
+            if (!ended && now_ - t.nominal < bound)
+                return false;
+        }
+    }
     for (const SentFrame& f : frames_) {
         if (f.lossy)
             continue;
@@ -757,6 +964,7 @@ void Scenario::check_sequence() {
     int last_epoch = -1;
     uint32_t expected = 0;
     int holes = 0;
+    uint32_t flushed = 0;
     int bad_flags = 0;
     int tail_holes = 0;
     std::string first_problem;
@@ -786,13 +994,27 @@ void Scenario::check_sequence() {
             if (first_problem.empty())
                 first_problem = "restart or epoch start flag inside an epoch at sequence " + std::to_string(h.sequence);
         }
+        // A flush loses the packets still unsent in the link buffers, while other links may
+        // have sent later ones, so a packet of an epoch that a later one follows is excused
+        // when it was written no more than 120 us, the longest queue of a link buffer,
+        // before the last packet of its epoch.
         if (h.sequence != expected) {
-            bool last_of_epoch = i + 1 == delivered.size() || delivered[i + 1].packet.header.epoch != h.epoch;
-            (void)last_of_epoch;
-            ++holes;
-            if (first_problem.empty())
-                first_problem = "epoch " + std::to_string(h.epoch) + " jumps from " + std::to_string(expected) +
-                                " to " + std::to_string(h.sequence);
+            bool later_epoch = false;
+            for (size_t j = i + 1; j < delivered.size() && !later_epoch; ++j)
+                later_epoch = delivered[j].packet.header.epoch != h.epoch;
+            bool excused = later_epoch && h.sequence > expected;
+            for (uint32_t missing = expected; excused && missing < h.sequence; ++missing) {
+                auto written = buffer_write_time_.find(uint64_t(h.epoch) << 32 | missing);
+                excused = written != buffer_write_time_.end() && epoch_last_write_[h.epoch] - written->second <= 120000.0;
+            }
+            if (excused) {
+                flushed += h.sequence - expected;
+            } else {
+                ++holes;
+                if (first_problem.empty())
+                    first_problem = "epoch " + std::to_string(h.epoch) + " jumps from " + std::to_string(expected) +
+                                    " to " + std::to_string(h.sequence);
+            }
         }
         expected = h.sequence + 1;
     }
@@ -800,10 +1022,14 @@ void Scenario::check_sequence() {
     const GrabberCounters& c = grabber_->counters();
     check(!delivered.empty(), "packets delivered", std::to_string(delivered.size()) + " packets");
     check(holes == 0 && c.order_violations == 0 && c.duplicates <= replayed_, "sequence within each epoch",
-          "holes " + std::to_string(holes) + ", duplicates removed " + std::to_string(c.duplicates) +
+          "holes " + std::to_string(holes) + ", " + std::to_string(flushed) + " packets lost in flushes, duplicates removed " +
+              std::to_string(c.duplicates) +
               " of " + std::to_string(replayed_) + " replayed, order violations " +
               std::to_string(c.order_violations) + (first_problem.empty() ? "" : ", " + first_problem));
-    check(bad_flags == 0 && last_epoch == (expected_epoch_ & 0xFF), "epoch and restart flags",
+    bool epoch_ok = false;
+    for (int e = expected_epoch_; e <= expected_epoch_ + epoch_slack_; ++e)
+        epoch_ok = epoch_ok || last_epoch == (e & 0xFF);
+    check(bad_flags == 0 && epoch_ok, "epoch and restart flags",
           std::to_string(epochs) + " epochs, last " + std::to_string(last_epoch) + ", expected " +
               std::to_string(expected_epoch_) + (first_problem.empty() ? "" : ", " + first_problem));
     for (int link = 0; link < 8; ++link) {
@@ -812,9 +1038,10 @@ void Scenario::check_sequence() {
         std::snprintf(text, sizeof text, "%llu frames, %llu bad FCS, %llu header errors, %llu block errors",
                       (unsigned long long)l.frames, (unsigned long long)l.fcs_errors,
                       (unsigned long long)l.header_errors, (unsigned long long)l.block_errors);
-        // a link domain reset or a fiber cut breaks blocks, so block errors are then expected
+        // a link domain reset or a fiber cut breaks blocks, so block errors are then expected,
+        // and a planted bit error breaks at most one frame
         bool cut = link_resets_ > 0 || (disturbed_links_ >> link & 1);
-        check(l.fcs_errors == 0 && l.header_errors == 0 && (cut || l.block_errors == 0),
+        check(l.fcs_errors <= uint64_t(bit_errors_[link]) && l.header_errors == 0 && (cut || l.block_errors == 0),
               "link " + std::to_string(link) + " packets", text);
     }
 }
@@ -857,6 +1084,10 @@ void Scenario::finish() {
     }
     for (const Step& s : end_checks_)
         check_link_result(s);
+    check_trailer_records();
+    check_request_times();
+    for (const Step& s : trailer_results_)
+        check_trailer_result(s);
 
     for (int port = 0; port < 2; ++port) {
         char text[128];
@@ -898,10 +1129,26 @@ void Scenario::finish() {
     // A frame that is lost or wrong leaves a gap of two frame times, because the
     // rate counts complete frames over the span from the first to the last.
     for (const Step& s : rate_checks_) {
-        double wanted = real(s.args[0]);
-        double tolerance = s.args.size() > 1 ? real(s.args[1]) : 0.5;
-        size_t intervals = s.args.size() > 2 ? size_t(number(s.args[2])) : 3;
+        std::vector<std::string> values;
+        uint32_t first_frame = 0, last_frame = 0xFFFFFFFF;
+        for (const std::string& w : s.args) {
+            if (w.rfind("frames=", 0) == 0) {
+                size_t dash = w.find('-');
+                first_frame = number(w.substr(7, dash - 7));
+                last_frame = dash == std::string::npos ? first_frame : number(w.substr(dash + 1));
+            } else {
+                values.push_back(w);
+            }
+        }
+        double wanted = real(values[0]);
+        double tolerance = values.size() > 1 ? real(values[1]) : 0.5;
+        size_t intervals = values.size() > 2 ? size_t(number(values[2])) : 3;
         double floor = wanted * (1.0 - tolerance / 100.0);
+        std::vector<std::pair<uint32_t, double>> all = complete;
+        complete.clear();
+        for (const auto& c : all)
+            if (c.first >= first_frame && c.first <= last_frame)
+                complete.push_back(c);
         std::string text = std::to_string(complete.size()) + " complete frames";
         double rate = 0;
         if (complete.size() >= 2) {
@@ -916,12 +1163,29 @@ void Scenario::finish() {
             char tail[96];
             std::snprintf(tail, sizeof tail, " ms, %.2f frames/s, at least %.2f needed", rate, floor);
             text += tail;
+
+            // a rate that is not held shows as a latency that grows from frame to frame
+            double first_latency = -1, last_latency = -1;
+            for (const SentFrame& f : frames_) {
+                if (f.start < 0)
+                    continue;
+                if (f.number == complete.front().first)
+                    first_latency = complete.front().second - f.start;
+                if (f.number == complete.back().first)
+                    last_latency = complete.back().second - f.start;
+            }
+            if (first_latency >= 0 && last_latency >= 0) {
+                std::snprintf(tail, sizeof tail, ", %.1f us from start code to image, %.1f us for the last",
+                              first_latency / 1000.0, last_latency / 1000.0);
+                text += tail;
+            }
         }
         check(complete.size() >= intervals + 1 && rate >= floor,
               case_name_ + " line " + std::to_string(s.line) + ": rate over " + std::to_string(intervals) +
                   " or more completion intervals",
               text);
         std::printf("rate check: %s\n", text.c_str());
+        complete = all;
     }
 
     if (first_image_time_ >= 0) {
@@ -1001,11 +1265,21 @@ void Scenario::packet_word(int source, int link, int beat, uint64_t data, double
 
 void Scenario::take_header(int source, int link, const HeaderSeen& h) {
     if (source == 0) {
-        if (h.type != kStreamPacket)
+        if (h.type == kTrailerPacket) {
+            trailer_framer_time_[h.key()] = now_;
+            if (trigger_frame_ >= 0 && trigger_trailer_ && h.frame == uint32_t(trigger_frame_)) {
+                trigger_frame_ = -1;
+                trigger_trailer_ = false;
+                trigger_hit_ = true;
+                advance();
+            }
+        }
+        if (h.type != kStreamPacket && h.type != kTrailerPacket)
             return;
         if (!frame_first_packet_.count(h.frame))
             frame_first_packet_[h.frame] = now_;
-        if (trigger_frame_ >= 0 && h.frame == uint32_t(trigger_frame_) && h.line == trigger_line_ && h.index == 0) {
+        if (h.type == kStreamPacket && trigger_frame_ >= 0 && !trigger_trailer_ && h.frame == uint32_t(trigger_frame_) &&
+            h.line == trigger_line_ && h.index == 0) {
             trigger_frame_ = -1;
             trigger_hit_ = true;
             advance();
@@ -1015,13 +1289,23 @@ void Scenario::take_header(int source, int link, const HeaderSeen& h) {
 
     // a second write of one epoch and sequence number is a replayed copy
     int copies = ++buffer_copies_[h.key()];
-    if (copies == 2 && !uncounted_replays_)
+    if (copies == 1)
+        buffer_write_time_[h.key()] = now_;
+    epoch_last_write_[h.epoch] = now_;
+    if (copies == 2 && !uncounted_replays_) {
         ++replayed_;
+        replayed_trailers_ += h.type == kTrailerPacket;
+    }
+    if (h.type == kTrailerPacket && trigger_trailer_link_ == link) {
+        trigger_trailer_link_ = -1;
+        trigger_hit_ = true;
+        advance();
+    }
     if (verbose_)
         note("link %d buffer takes type %d epoch %d sequence %u frame %u line %d, copy %d", link, h.type, h.epoch,
              h.sequence, h.frame, h.line, copies);
 
-    if (packet_after_fall_[link] && h.type == kStreamPacket) {
+    if (packet_after_fall_[link] && (h.type == kStreamPacket || h.type == kTrailerPacket)) {
         packet_after_fall_[link] = false;
         awaiting_join_[link] = false;
         for (auto j = joins_.rbegin(); j != joins_.rend(); ++j)
@@ -1105,11 +1389,13 @@ bool Scenario::run_link_step(const Step& s) {
     }
 
     // at frame F line L, when link K takes a packet, after T us
+    // at frame F line L, or at frame F trailer for its first trailer at the framer
     if (s.op == "at") {
         if (step_phase_ == 0) {
             trigger_hit_ = false;
             trigger_frame_ = int(number(word(1)));
-            trigger_line_ = int(number(word(3)));
+            trigger_trailer_ = word(2) == "trailer";
+            trigger_line_ = trigger_trailer_ ? -1 : int(number(word(3)));
             step_phase_ = 1;
         }
         if (!trigger_hit_)
@@ -1117,10 +1403,14 @@ bool Scenario::run_link_step(const Step& s) {
         note("%s", phrase.c_str());
         return true;
     }
+    // when link K takes a packet, or when link K takes a trailer once its header is written
     if (s.op == "when") {
         if (step_phase_ == 0) {
             trigger_hit_ = false;
-            trigger_link_ = int(number(word(1)));
+            if (word(4) == "trailer")
+                trigger_trailer_link_ = int(number(word(1)));
+            else
+                trigger_link_ = int(number(word(1)));
             step_phase_ = 1;
         }
         if (!trigger_hit_)
@@ -1143,6 +1433,10 @@ bool Scenario::run_link_step(const Step& s) {
             uplink_cut_ = cut;
             if (!cut)
                 uplink_mended_ = now_;
+            if (cut)
+                uplink_dark_.push_back({now_, -1.0});
+            else if (!uplink_dark_.empty() && uplink_dark_.back().second < 0)
+                uplink_dark_.back().second = now_;
         }
         if (link >= 0) {
             uint8_t bit = uint8_t(1 << link);
@@ -1176,6 +1470,22 @@ bool Scenario::run_link_step(const Step& s) {
             fault_due_[link] = -1;
             knobs_[kSfpTxFault] = double(int(knobs_[kSfpTxFault]) & ~int(bit));
         }
+        note("%s", phrase.c_str());
+        return true;
+    }
+
+    // bit error link K [BIT]: bit BIT (34 by default, a payload bit) of the first data block
+    // of the next frame that link K sends is flipped, 0 and 1 being its sync header
+    if (s.op == "bit") {
+        int link = int(number(word(2)));
+        if (word(0) != "error" || word(1) != "link" || link < 0 || link > 7) {
+            step_error("unknown step");
+            return true;
+        }
+        bit_error_link_ = link;
+        bit_error_offset_ = a.size() > 3 ? int(number(word(3))) : 34;
+        bit_error_count_ = 0;
+        disturbed_links_ = uint8_t(disturbed_links_ | 1 << link);
         note("%s", phrase.c_str());
         return true;
     }
@@ -1278,6 +1588,21 @@ void Scenario::check_link_result(const Step& s) {
                       (unsigned long long)c.duplicates, (unsigned long long)replayed_,
                       grabber_->delivered().size() - keys.size());
         check(c.duplicates <= replayed_ && keys.size() == grabber_->delivered().size(), name, text);
+        return;
+    }
+
+    if (phrase == "trailer replayed") {
+        std::set<uint64_t> keys;
+        size_t trailers = 0;
+        for (const GrabberPacket& p : grabber_->delivered())
+            if (p.packet.header.type == kTrailerPacket) {
+                ++trailers;
+                keys.insert(uint64_t(p.packet.header.epoch) << 32 | p.packet.header.sequence);
+            }
+        char text[128];
+        std::snprintf(text, sizeof text, "%llu trailers written twice into the link buffers, %zu delivered, %zu twice",
+                      (unsigned long long)replayed_trailers_, trailers, trailers - keys.size());
+        check(replayed_trailers_ > 0 && keys.size() == trailers, name, text);
         return;
     }
 
@@ -1626,6 +1951,385 @@ bool Scenario::run_trigger_step(const Step& s) {
     return true;
 }
 
+// decimation, trailers and exposure records
+
+void Scenario::update_shadow(uint16_t address, uint32_t data) {
+    if (address == 0x3010) {
+        shadow_.trailers = data & 1;
+    } else if (address >= 0x3114 && address < 0x3114 + 0x20 * kRegionCount && (address - 0x3114) % 0x20 == 0) {
+        shadow_.regions[size_t((address - 0x3114) / 0x20)].factor = int(data);
+    } else if (address == 0x0054) {
+        shadow_.readout_window = data & 0xFFFFFF;
+        window_changes_.push_back({now_, shadow_.readout_window});
+    } else if (address == 0x0028) {
+        shadow_.delay_correction = int32_t(data);
+    } else if (address == 0x0038) {
+        shadow_.exposure_width = data & 0xFFFFFF;
+    } else if (address == 0x0034) {
+        shadow_.trigger_delay = data & 0xFFFFFF;
+    } else if (address == 0x0048) {
+        shadow_.residue = (data & 8) ? int(data & 7) : 1;
+    }
+}
+
+void Scenario::frames_started() {
+    for (int64_t tag : sensor_->take_started())
+        for (SentFrame& f : frames_)
+            if (int64_t(f.number) == tag && f.start < 0) {
+                f.start = now_;
+                if (verbose_)
+                    note("frame %u starts at the sensor", f.number);
+            }
+}
+
+// the first event 0x01 of the request's trigger count, in request order
+const EventRecord* Scenario::request_event(const RequestRecord& request) const {
+    if (request.trigger < 0)
+        return nullptr;
+    uint32_t count = uint32_t(triggers_[size_t(request.trigger)].received);
+    size_t earlier = 0;
+    for (const RequestRecord& r : requests_) {
+        if (&r == &request)
+            break;
+        earlier += r.trigger >= 0 && uint32_t(triggers_[size_t(r.trigger)].received) == count;
+    }
+    for (const EventRecord& e : grabber_->events())
+        if (e.code == 0x01 && e.argument == count && earlier-- == 0)
+            return &e;
+    return nullptr;
+}
+
+ExposureRecord Scenario::request_record(const RequestRecord& request, const EventRecord* event) const {
+    ExposureRecord record;
+    record.exposure = request.trigger >= 0 ? uint32_t(triggers_[size_t(request.trigger)].received) : 0;
+    record.width = request.width;
+    if (event) {
+        record.request_time = event->timestamp;
+        record.synchronized = event->event_flags & 1;
+        record.aligned = !(event->event_flags >> not_aligned_bit_ & 1);
+    }
+    return record;
+}
+
+// The pairing is run twice over the requests and frame starts seen until a time: once with
+// the youngest ages that the stamps allow and once with the oldest. A request is stamped
+// when its event forms, -0.1 to 0.3 us from the pin, and a frame start when its report
+// arrives, 0 to 2.5 us after the sensor sent its start code.
+void Scenario::pairing_records(std::map<uint32_t, std::vector<ExposureRecord>>& records, uint32_t stale[2],
+                               double until, bool events_only) const {
+    for (int bound = 0; bound < 2; ++bound) {
+        struct Item {
+            double time;
+            int kind;
+            size_t index;
+        };
+        std::vector<Item> items;
+        for (const ResetWindow& w : reset_windows_)
+            if (w.domain == kUplinkDomain && w.begin < until)
+                items.push_back({w.begin, 0, 0});
+        for (size_t i = 0; i < window_changes_.size(); ++i)
+            if (window_changes_[i].first < until)
+                items.push_back({window_changes_[i].first, 1, i});
+        for (size_t i = 0; i < requests_.size(); ++i) {
+            const RequestRecord& r = requests_[i];
+            if (r.rise >= until || (events_only && !request_event(r)))
+                continue;
+            items.push_back({r.rise + (bound == 0 ? 300.0 : -100.0), 2, i});
+        }
+        for (size_t i = 0; i < frames_.size(); ++i)
+            if (frames_[i].start >= 0 && frames_[i].start < until)
+                items.push_back({frames_[i].start + (bound == 0 ? 0.0 : 2500.0), 3, i});
+        std::stable_sort(items.begin(), items.end(), [](const Item& a, const Item& b) {
+            return a.time < b.time || (a.time == b.time && a.kind < b.kind);
+        });
+
+        ExposurePairing pairing;
+        auto cycles = [](double time) { return uint64_t(std::max(time, 0.0) / kUplinkCycle); };
+        for (const Item& item : items) {
+            if (item.kind == 0) {
+                pairing.reset();
+            } else if (item.kind == 1) {
+                pairing.set_window(window_changes_[item.index].second);
+            } else if (item.kind == 2) {
+                const RequestRecord& r = requests_[item.index];
+                pairing.request(cycles(item.time), request_record(r, events_only ? request_event(r) : nullptr));
+            } else {
+                ExposureRecord record = pairing.frame_start(cycles(item.time));
+                auto& list = records[frames_[item.index].number];
+                bool known = false;
+                for (const ExposureRecord& k : list)
+                    known = known || same_record(k, record);
+                if (!known)
+                    list.push_back(record);
+            }
+        }
+        pairing.advance(cycles(until));
+        stale[bound] = pairing.stale();
+    }
+}
+
+// A record is lost when a frame 16k later has written its ring entry before the trailer is
+// built, or when a reset may have lost the frame's report. The entry is written at most 3 us
+// after the sensor started that frame. Without the framer's time of the trailer (on the
+// netlist) its delivery time stands in, and the record may then be lost but need not be.
+void Scenario::check_trailer_records() {
+    std::map<uint32_t, std::vector<ExposureRecord>> records;
+    uint32_t stale[2];
+    pairing_records(records, stale, now_, true);
+    if (!requests_.empty())
+        for (const auto& r : records) {
+            std::string text;
+            for (const ExposureRecord& e : r.second)
+                text += (text.empty() ? "" : " or ") + describe_record(e);
+            note("frame %u pairs to %s", r.first, text.c_str());
+        }
+    if (trailer_checks_.empty())
+        return;
+
+    for (const TrailerCheck& c : trailer_checks_) {
+        const SentFrame* frame = nullptr;
+        for (const SentFrame& f : frames_)
+            if (f.number == c.frame)
+                frame = &f;
+        std::string name = "region " + std::to_string(c.stream) + " frame " + std::to_string(c.frame) + " trailer record";
+        if (!frame || frame->start < 0) {
+            check(false, name, "the testbench never saw this frame start at the sensor");
+            continue;
+        }
+        // the ring with every record written as late, then as early, as its frame start allows
+        auto built = trailer_framer_time_.find(c.key);
+        double time = built == trailer_framer_time_.end() ? c.delivered : built->second;
+        bool lost_at[2];
+        for (int bound = 0; bound < 2; ++bound) {
+            RecordRing ring;
+            for (const SentFrame& g : frames_)
+                if (g.start >= 0 && g.start + (bound == 0 ? 3000.0 : -100.0) <= time)
+                    ring.write(g.number, ExposureRecord());
+            lost_at[bound] = ring.read(c.frame).lost;
+        }
+        bool lost = lost_at[0] && built != trailer_framer_time_.end();
+        bool maybe_lost = lost_at[1];
+        for (const ResetWindow& w : reset_windows_)
+            if ((w.domain == 2 || w.domain == kUplinkDomain) && w.begin <= frame->start + 3000.0 &&
+                (w.end < 0 || w.end >= frame->start - 100.0))
+                maybe_lost = true;
+
+        std::vector<ExposureRecord> expected;
+        if (lost)
+            expected.push_back(lost_record());
+        else
+            expected = records[c.frame];
+        if (maybe_lost && !lost)
+            expected.push_back(lost_record());
+
+        bool ok = false;
+        std::string wanted;
+        for (const ExposureRecord& e : expected) {
+            ok = ok || same_record(c.record, e);
+            wanted += (wanted.empty() ? "" : " or ") + describe_record(e);
+        }
+        check(ok, name, describe_record(c.record) + (ok ? "" : ", expected " + wanted));
+    }
+}
+
+// whether a time set holds at that time, with no uplink loss since its marker
+bool Scenario::synchronized_at(double time, const TimeSet** set) const {
+    *set = nullptr;
+    for (const TimeSet& t : time_sets_)
+        if (t.marker < time)
+            *set = &t;
+    if (!*set)
+        return false;
+    for (const auto& dark : uplink_dark_)
+        if (dark.first > (*set)->marker && dark.first < time) {
+            *set = nullptr;
+            return false;
+        }
+    return true;
+}
+
+// Event 0x01 is stamped with its trigger's time plus 8 ns for each bit of the request's
+// latency, on the time base that the last time set started at its marker.
+void Scenario::check_request_times() {
+    if (time_sets_.empty())
+        return;
+    int checked = 0, wrong = 0, flags_wrong = 0, missing = 0;
+    double worst = 0;
+    std::string first;
+    for (const RequestRecord& r : requests_) {
+        if (r.trigger < 0)
+            continue;
+        const TriggerRecord& t = triggers_[size_t(r.trigger)];
+        const EventRecord* e = request_event(r);
+        if (!e) {
+            ++missing;
+            continue;
+        }
+        bool near = false;
+        for (const TimeSet& set : time_sets_)
+            near = near || std::fabs(set.marker - t.nominal) < 2000.0;
+        for (const auto& dark : uplink_dark_)
+            near = near || (t.nominal > dark.first - 2000.0 && (dark.second < 0 || t.nominal < dark.second + 2000.0));
+        if (near)
+            continue;
+        const TimeSet* set = nullptr;
+        bool synchronized = synchronized_at(t.nominal, &set);
+        ++checked;
+        if (synchronized != bool(e->event_flags & 1)) {
+            ++flags_wrong;
+            if (first.empty())
+                first = "trigger " + std::to_string(t.received) + " flagged " +
+                        ((e->event_flags & 1) ? "synchronized" : "not synchronized");
+        }
+        if (!synchronized)
+            continue;
+        int64_t expected = int64_t(set->value) + set->correction + 8 * int64_t(t.bit - set->marker_bit) +
+                           8 * int64_t(t.latency_bits);
+        double difference = double(int64_t(e->timestamp) - expected);
+        worst = std::max(worst, std::fabs(difference));
+        if (std::fabs(difference) > 4.0) {
+            ++wrong;
+            if (first.empty())
+                first = "trigger " + std::to_string(t.received) + " at " + std::to_string(e->timestamp) + " ns, expected " +
+                        std::to_string(expected);
+        }
+    }
+    char text[256];
+    std::snprintf(text, sizeof text, "%d requests checked against %zu time sets, %d off by more than 4 ns, largest %.0f ns, "
+                  "%d with a wrong synchronized flag, %d without event 0x01%s%s",
+                  checked, time_sets_.size(), wrong, worst, flags_wrong, missing, first.empty() ? "" : ", first ",
+                  first.c_str());
+    check(checked > 0 && wrong == 0 && flags_wrong == 0, "event 0x01 timestamps on the time base the testbench set", text);
+}
+
+// expect_trailer FRAME REGION exposure [N] | no_exposure | lost | none
+void Scenario::check_trailer_result(const Step& s) {
+    const auto& a = s.args;
+    std::string name = case_name_ + " line " + std::to_string(s.line) + ": trailer of region " + a[1] + " frame " +
+                       a[0] + " " + a[2] + (a.size() > 3 ? " " + a[3] : "");
+    const RegionImage* image = grabber_->find_image(number(a[0]), int(number(a[1])));
+    if (!image || image->trailers == 0) {
+        check(a[2] == "none", name, image ? "region frame ended with no trailer" : "no image of the region frame");
+        return;
+    }
+    TrailerFields fields;
+    parse_trailer(image->trailer_payload, fields);
+    const ExposureRecord& r = fields.record;
+    bool ok = false;
+    if (a[2] == "exposure")
+        ok = !r.lost && !r.no_exposure && (a.size() < 4 || r.exposure == number(a[3]));
+    else if (a[2] == "no_exposure")
+        ok = r.no_exposure && !r.lost;
+    else if (a[2] == "lost")
+        ok = r.lost;
+    check(ok, name, describe_record(r));
+}
+
+bool Scenario::run_trailer_step(const Step& s) {
+    const auto& a = s.args;
+    auto need = [&](size_t n) {
+        if (a.size() < n) {
+            step_error("needs " + std::to_string(n) + " arguments");
+            return false;
+        }
+        return true;
+    };
+
+    // factor R N: REGION_FACTOR write, refused exactly when the model refuses it
+    if (s.op == "factor") {
+        if (!need(2))
+            return true;
+        int r = int(number(a[0]));
+        uint32_t value = number(a[1]);
+        std::string refusal = region_write_refusal(shadow_.regions, r, RegionField::factor, value);
+        issue(true, uint16_t(0x3114 + 0x20 * r), value, refusal.empty() ? 1u << kOk : 1u << kError,
+              "region " + std::to_string(r) + " factor" + (refusal.empty() ? "" : " (refused: " + refusal + ")"));
+        write_region(shadow_.regions, r, RegionField::factor, value);
+        return true;
+    }
+
+    if (s.op == "read_factor") {
+        if (!need(1))
+            return true;
+        int r = int(number(a[0]));
+        Access& access = issue(false, uint16_t(0x3114 + 0x20 * r), 0, 1u << kOk, "region " + std::to_string(r) + " factor");
+        access.check_data = true;
+        access.expect_data = uint32_t(shadow_.regions[size_t(r)].factor);
+        return true;
+    }
+
+    // sensor_trigger LINES [DELAY_US], or sensor_trigger off
+    if (s.op == "sensor_trigger") {
+        if (!need(1))
+            return true;
+        trigger_lines_ = a[0] == "off" ? 0 : int(number(a[0]));
+        if (a.size() > 1)
+            trigger_frame_delay_ = real(a[1]) * 1000.0;
+        return true;
+    }
+
+    // time_of_day VALUE: the message, then its marker once the message has left
+    if (s.op == "time_of_day") {
+        if (!need(1))
+            return true;
+        if (step_phase_ == 0) {
+            if (uplink_cut_ || uplink_held_) {
+                step_error("time message on a dark uplink");
+                return true;
+            }
+            uint64_t value = std::strtoull(a[0].c_str(), nullptr, 0);
+            uplink_.time_of_day(value);
+            message_owners_.push_back(-1);
+            time_messages_.push_back(value);
+            step_phase_ = 1;
+            return false;
+        }
+        if (uplink_.messages_queued() != 0)
+            return false;
+        uplink_.time_marker();
+        return true;
+    }
+
+    // wait_frame_start F [LINES]: frame F has started at the sensor and LINES line slots have passed
+    if (s.op == "wait_frame_start") {
+        if (!need(1))
+            return true;
+        uint32_t wanted = number(a[0]);
+        double slot = (264.0 + timing_.line_blanking) * 10.0 / 0.6;
+        double lines = a.size() > 1 ? real(a[1]) : 0.0;
+        for (const SentFrame& f : frames_)
+            if (f.number == wanted && f.start >= 0 && now_ >= f.start + lines * slot)
+                return true;
+        if (now_ - step_start_ > 5.0e6) {
+            step_error("frame " + a[0] + " never started");
+            return true;
+        }
+        return false;
+    }
+
+    // read_stale: EXPOSURE_STALE against the pairing of the requests and frame starts so far
+    if (s.op == "read_stale") {
+        std::map<uint32_t, std::vector<ExposureRecord>> records;
+        uint32_t stale[2];
+        pairing_records(records, stale, now_, false);
+        Access& access = issue(false, 0x0050, 0, 1u << kOk, "exposure stale");
+        access.check_data = stale[0] == stale[1];
+        access.expect_data = stale[0];
+        note("EXPOSURE_STALE expected %u%s", stale[0],
+             stale[0] == stale[1] ? "" : (" or " + std::to_string(stale[1]) + ", so not compared").c_str());
+        return true;
+    }
+
+    if (s.op == "expect_trailer") {
+        if (need(3))
+            trailer_results_.push_back(s);
+        return true;
+    }
+
+    step_error("unknown step");
+    return true;
+}
+
 // one step, returns true when it is done
 
 bool Scenario::run_step(const Step& s) {
@@ -1641,9 +2345,14 @@ bool Scenario::run_step(const Step& s) {
     static const std::set<std::string> link_steps{"frames", "frame_lines", "lossy_frame", "buffer_capacity",
                                                   "uncounted_replays", "at",
                                                   "when", "after", "cut", "mend", "tx", "clear", "los", "hold",
-                                                  "release", "expect"};
+                                                  "release", "expect", "bit"};
     if (link_steps.count(s.op) || (s.op == "reset" && a.size() > 1 && a[1] == "domain"))
         return run_link_step(s);
+
+    static const std::set<std::string> trailer_steps{"factor", "read_factor", "sensor_trigger", "time_of_day",
+                                                     "wait_frame_start", "read_stale", "expect_trailer"};
+    if (trailer_steps.count(s.op))
+        return run_trailer_step(s);
 
     static const std::set<std::string> trigger_steps{"latency_group", "triggers", "wait_aligned", "reference_phase",
                                                      "expect_reference_phase", "expect_reference_walk",
@@ -1768,6 +2477,8 @@ bool Scenario::run_step(const Step& s) {
         access.check_data = check_data;
         access.expect_data = expect;
         access.data_mask = mask;
+        if (write && statuses == (1u << kOk))
+            update_shadow(address, data);
         if (write && statuses == (1u << kOk)) {
             // shadow of the correction registers
             if (address == 0x2000) {
@@ -1992,6 +2703,14 @@ bool Scenario::run_step(const Step& s) {
         if (step_phase_ == 0) {
             knobs_[kOscillatorStop] = 1;
             sampling_.excuse_loss();
+            // Every domain resets, and the packet and link domains leave their resets apart,
+            // so the flush may open one epoch or two.
+            reset_windows_.push_back({kUplinkDomain, now_, now_ + real(a[0]) * 1000.0});
+            triggers_received_ = 0;
+            time_messages_.clear();
+            ++expected_epoch_;
+            ++epoch_slack_;
+            ++link_resets_;
             step_phase_ = 1;
             return false;
         }
@@ -2167,6 +2886,12 @@ int Scenario::tick(double now) {
         note("grabber starts sending on the uplink");
     }
 
+    while (!frames_due_.empty() && now_ >= frames_due_.front()) {
+        frames_due_.pop_front();
+        send_frame(trigger_lines_, false, false);
+    }
+    frames_started();
+
     advance();
 
     if (step_index_ >= steps_.size()) {
@@ -2190,6 +2915,7 @@ int Scenario::sensor_bits() {
 int Scenario::uplink_bit(double now, double nominal) {
     if (uplink_bits_ % 10 == 0) {
         symbol_start_ = now;
+        symbol_bit_ = uint64_t(uplink_bits_);
         last_symbol_nominal_ = symbol_nominal_;
         symbol_nominal_ = nominal;
     }
@@ -2213,7 +2939,20 @@ int Scenario::uplink_bit(double now, double nominal) {
             t.cut = dark;
             t.received = dark ? 0 : ++triggers_received_;
             t.group = latency_group_;
+            t.bit = symbol_bit_;
+            t.latency_bits = 20 + 5 * int(shadow_.trigger_delay) + shadow_.residue;
             triggers_.push_back(t);
+        }
+        // the time base takes the last time message at the marker's first bit
+        if (d.control && d.value == kK28_3 && !dark && !time_messages_.empty()) {
+            TimeSet set;
+            set.marker_bit = symbol_bit_;
+            set.marker = symbol_nominal_;
+            set.value = time_messages_.back();
+            set.correction = shadow_.delay_correction;
+            time_messages_.clear();
+            time_sets_.push_back(set);
+            note("time marker, time base set to %llu ns plus %d ns", (unsigned long long)set.value, set.correction);
         }
     }
     return dark ? 0 : bit;
@@ -2223,6 +2962,17 @@ void Scenario::link_bits(int bits) {
     if (corrupt_link_ >= 0) {
         bits ^= 1 << corrupt_link_;
         corrupt_link_ = -1;
+    }
+    // the bit counts from the first bit of the block after the start block
+    if (bit_error_link_ >= 0) {
+        if (!grabber_->in_frame(bit_error_link_)) {
+            bit_error_count_ = 0;
+        } else if (bit_error_count_++ == bit_error_offset_) {
+            bits ^= 1 << bit_error_link_;
+            ++bit_errors_[bit_error_link_];
+            note("bit error on link %d, bit %d of the frame's first data block", bit_error_link_, bit_error_offset_);
+            bit_error_link_ = -1;
+        }
     }
     bits &= ~int(fiber_cut_);
     for (int k = 0; k < 8; ++k)
@@ -2251,10 +3001,17 @@ void Scenario::master_request(double now) {
 }
 
 void Scenario::master_reset(int domain, int level, double now) {
-    if (level)
+    if (level) {
         master_reset_start_[size_t(domain)] = now;
-    else
+        reset_windows_.push_back({domain, now, -1.0});
+    } else {
         master_reset_end_[size_t(domain)] = now;
+        for (auto w = reset_windows_.rbegin(); w != reset_windows_.rend(); ++w)
+            if (w->domain == domain && w->end < 0) {
+                w->end = now;
+                break;
+            }
+    }
 }
 
 void Scenario::exposure(double now) {
@@ -2268,14 +3025,35 @@ void Scenario::exposure(double now) {
             t.sample = int(sampling_.samples().size() - 1);
             break;
         }
+    // the trigger of a request is the oldest one without a request whose latency ends within
+    // 1 us of the rise
+    RequestRecord r;
+    r.rise = now;
+    r.width = shadow_.exposure_width;
+    for (size_t i = 0; i < triggers_.size(); ++i) {
+        TriggerRecord& t = triggers_[i];
+        if (!t.requested && !t.cut && std::fabs(t.nominal + kUplinkCycle * t.latency_bits - now) < 1000.0) {
+            t.requested = true;
+            r.trigger = int(i);
+            break;
+        }
+    }
+    if (r.trigger < 0)
+        note("request with no trigger of a matching latency");
+    requests_.push_back(r);
     if (!trigger_times_.empty()) {
         latencies_.push_back({trigger_times_.back(), now});
         note("exposure %.2f ns after its trigger symbol", now - trigger_times_.back());
     }
 }
 
+// in trigger mode the sensor starts a frame a set delay after each request ends
 void Scenario::exposure_fall(double now) {
     sampling_.request_fall(now);
+    if (!requests_.empty() && requests_.back().fall < 0)
+        requests_.back().fall = now;
+    if (trigger_lines_ > 0)
+        frames_due_.push_back(now + trigger_frame_delay_);
 }
 
 // The reference phase is taken against the nominal symbol boundaries at the uplink pin,

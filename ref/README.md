@@ -2,7 +2,7 @@
 
 The reference model is a bit-exact description of the camera data path, written from the chapters *Unit interfaces and data formats* and *Register map* without reference to the RTL. It is a small C++17 library (`camera_reference.h`) with no dependencies beyond the standard library, and a command-line tool, `camera_ref`, that turns a case into the outputs the camera must produce. The testbench models in `tb/models` (grabber, uplink encoder, sensor lane encoder) are built on the same library.
 
-The library covers pixel correction, the frame buffer word layout, region cutting with the register geometry checks, stream packet building with the FCS, Mono10p packing, CRC-32 and the CRC-8 of the uplink, 8b/10b coding with running disparity, and 64b/66b block coding with the `x^58 + x^39 + 1` scrambler.
+The library covers pixel correction, the frame buffer word layout, region cutting with the register geometry checks, stream packet building with the FCS, Mono10p packing, CRC-32 and the CRC-8 of the uplink, 8b/10b coding with running disparity, and 64b/66b block coding with the `x^58 + x^39 + 1` scrambler. For release 1.1 it adds the rules of *Decimation and exposure trailer*: the decimation factor and its register rules, decimated packets, the trailer layout and when a trailer is due, the pairing of requests and frame starts (`ExposurePairing`) and the record ring (`RecordRing`). The command-line tool does not use them yet.
 
 ## Building and running
 
@@ -72,7 +72,7 @@ The specification leaves these points open, and the model fixes them as follows.
 | `UplinkEncoder` | builds the uplink symbol stream with idle commas, messages, triggers and time markers, and keeps a comma in every 16 symbols |
 | `SensorEncoder` | builds the eight sensor lane bit streams of a raw frame with line and frame blanking and per-lane skew |
 
-The grabber locks after 64 consecutive valid sync headers and slips one bit on an invalid one while unlocked. It loses lock on 16 invalid headers in a window of 64. Bits seen before the first idle or start block after lock are dropped without an error, because they belong to a frame that was cut. A packet is a duplicate when its sequence number was already delivered or held in the current epoch. A packet from a newer epoch, or any packet with the restart flag from another epoch, delivers what the window holds, counts its holes as gaps and starts the new epoch at sequence number 0. A packet from an older epoch, or one whose sequence number the window has already passed, is dropped and counted as an order violation. A region image is finished at the packet with the last-packet flag, and it is complete only when every line and packet index up to that packet was delivered exactly once, all lines are equally long and the size matches any size given with `expect_region`.
+The grabber locks after 64 consecutive valid sync headers and slips one bit on an invalid one while unlocked. It loses lock on 16 invalid headers in a window of 64. Bits seen before the first idle or start block after lock are dropped without an error, because they belong to a frame that was cut. A packet is a duplicate when its sequence number was already delivered or held in the current epoch. A packet from a newer epoch, or any packet with the restart flag from another epoch, delivers what the window holds, counts its holes as gaps and starts the new epoch at sequence number 0. A packet from an older epoch, or one whose sequence number the window has already passed, is dropped and counted as an order violation. A region image is finished at the packet with the last-packet flag, or at a trailer (packet type 4), which also closes its region frame without the flag, or when a packet of its stream comes with another frame or epoch. It is complete only when every line and packet index up to that packet was delivered exactly once, a packet before the last of its line holds 1,280 / N bytes for a factor N of 1, 2, 4 or 8, all lines are equally long and the size matches any size given with `expect_region`. A trailer that comes after its region frame was closed by a line packet is added to that image as a problem.
 
 The uplink encoder places a requested trigger or time marker at the next symbol boundary, unless that would leave the rest of a message in progress no room before the comma that is due. It then waits until after that comma, and `deferred_inserts` counts such cases. `trigger_symbols` gives the symbol index at which each trigger was sent, for latency checks. Inserted symbols go ahead of queued messages, so a time marker that must follow its time message is requested once `messages_queued` is 0.
 
@@ -90,12 +90,17 @@ The uplink encoder places a requested trigger or time marker at the next symbol 
 | `frame_buffer_words` | bank, address and bit position of single pixels |
 | `region_geometry` | every refusal of the region registers |
 | `packet_layout` | header bytes, padding, FCS, packet split at 1280 bytes |
+| `region_factor` | `REGION_FACTOR` values, a factor that the width does not allow and a width that the factor does not allow, refused writes keeping the register |
+| `decimation` | every factor with the origin at each multiple of 4 modulo 32, widths of 4N, 1,024 + 4N and the widest that fits, against pixels picked by index; factor 1 equal to release 1.0 |
+| `trailer_layout`, `trailer_frames` | the trailer bytes of a hand-filled record, no exposure and record lost, layout errors refused, a trailer at 7 and 12 lines and none at 1 and 6, a region reaching below or starting below a shorter frame |
+| `exposure_pairing`, `record_ring` | the window ends, the oldest entry first, a younger one kept, four pending, stale counts, the uplink reset; ring entries overwritten 16 frames later |
 | `8b10b` | every code from both disparities, run length, bit errors detected |
 | `scrambler` | round trip, resynchronization, three errors from one line error |
 | `block_round_trip` | frames of 64 to 72 bytes through every terminate type |
 | `grabber_end_to_end` | four links with random delays, one duplicate, one reordering, images, acknowledge and event |
 | `grabber_link_errors` | a line bit error fails the FCS, lock and loss of lock counts |
 | `grabber_epochs` | epoch change with reordering, stragglers, window overrun, a repeated line |
+| `grabber_trailer` | a decimated region frame closed by its trailer, a replayed trailer removed, a trailer after a frame closed by its last line packet, a trailer of the wrong length and one without the flag |
 | `uplink_encoder` | messages and CRC-8, comma spacing with inserted symbols, code error |
-| `sensor_encoder` | lane order, sync codes, blanking, skew |
+| `sensor_encoder` | lane order, sync codes, blanking, skew, the frame start reported when lane 0 sends its code |
 | `tool_small_case`, `tool_refusals` | the command-line tool and the Python cross-check |

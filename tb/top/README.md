@@ -147,14 +147,18 @@ The link loss cases use the steps of *Link protocol*, section Test cases, as wri
 |---|---|
 | `frame_lines H`, `frames N` | sets the height of the default frame, queues N such frames |
 | `lossy_frame F` | frame F may be cut without an event (a packet domain reset drops the frame in flight) |
+| `lossy_frame F [LAST]` | frames F to LAST may be cut without an event |
 | `at frame F line L:` | waits until the framer offers the first packet of line L of frame F |
+| `at frame F trailer:` | waits until the framer offers the first trailer of frame F |
 | `when link K takes a packet:` | waits until a packet starts to be written into link K, and acts in that cycle |
+| `when link K takes a trailer:` | waits until the header of a trailer is written into link K, and acts in that cycle, while the trailer is still being written |
 | `after T us:` | waits T us after the step before |
 | `cut link K`, `mend link K` | darkens or restores the transmit fiber of link K |
 | `cut link 0 and uplink`, `mend link 0 and uplink` | the duplex cord of link 0 |
 | `cut uplink`, `mend uplink` | the receive fiber of link 0 alone |
 | `tx fault link K [T]`, `clear tx fault link K` | the transmitter of link K stops at once and its TX_FAULT input rises T us later (100 by default, the module's bound) |
 | `los V` | drives `sfp_los_0` |
+| `bit error link K [BIT]` | flips one bit of the first data block of the next frame that link K sends (see Decimation and trailers) |
 | `reset link domain`, `reset packet domain` | `DOMAIN_RESET` write with no probes behind it, whose acknowledge may be lost |
 | `hold status`, `release status` | stops or resumes the grabber's link status messages |
 | `expect: RESULT` | one of the results below |
@@ -165,11 +169,66 @@ The link loss cases use the steps of *Link protocol*, section Test cases, as wri
 | `frame F dropped` | some region image of frame F is missing or incomplete and exactly one frame-dropped event names F |
 | `no duplicate delivered` | the grabber removed no more duplicates than packets were replayed, and delivered each epoch and sequence number once |
 | `link K down within T us` | `LINKS_UP` bit K clears within T us of the step before, checked at once |
-| `link K joins at frame F` | the first stream packet written into link K after its loss belongs to frame F |
+| `link K joins at frame F` | the first stream packet or trailer written into link K after its loss belongs to frame F |
+| `trailer replayed` | at least one trailer was written into the link buffers twice, and each delivered trailer has its own epoch and sequence number |
 | `epoch E` | the last epoch delivered is E, and its first packet has sequence 0 and the epoch start flag |
 | `no word overwritten` | the occupancy monitor saw no write over a retained word |
 
 The frame size of each translation is chosen so that a relocked link becomes ready inside the frame before the one it is expected to join. A mended link needs 64 good blocks (7 us) for block lock and then the next status message before it is ready, and a link lost with the uplink waits for symbol lock too. `tb_link_uplink_only` uses 12-line frames, `tb_link_second_loss` 32 lines, and the others 24. `tb_link_choice_bypass` leaves a single link of 72.7 MB/s for 61 KB frames, so its frames are 1.2 ms apart.
+
+## Decimation and trailers
+
+The reference model cuts each region frame as *Decimation and exposure trailer* states: the lines sent (the height, or fewer below a shorter frame), every Nth pixel from the origin, packets cut at 1,024 sensor pixels with payloads of `b / N` bytes, and, when the region frame started with trailers on and sent at least 7 lines, a trailer of packet type 4 that takes the last-packet flag. The grabber model accepts the trailer, closes the region frame with it, removes a replayed trailer as a duplicate like any packet, and reports a trailer that follows a region frame already closed by a line packet.
+
+The exposure fields come from the testbench's own triggers. Each request at `sensor_exposure` is tied to its trigger symbol, whose trigger count, event 0x01 timestamp and flags give the exposure number, request time and flags, and whose width is `EXPOSURE_WIDTH` as written. The sensor's frame starts are taken from the lane encoder when lane 0 sends a frame start code. The pairing model of the reference (`ExposurePairing`) then runs over requests and frame starts twice, with the youngest and the oldest ages that the stamps allow. A request is stamped when its event forms, taken as 0.1 us before to 0.3 us after the pin, and a frame start when its report arrives, 0 to 2.5 us after the start code, which covers the 2.2 us that the specification allows. A trailer must match the record of one of the two runs. It must carry the record-lost flag when a frame 16k later started at least 3 us before the framer took the trailer, and may carry it when that frame started at most 3 us before, or when an SRAM domain reset or an oscillator stop came within 3 us of its own frame start.
+
+### Sensor in trigger mode
+
+`sensor_trigger LINES [DELAY]` makes the sensor start a frame of LINES lines DELAY us (10 by default) after each request ends, which lies inside the reset `READOUT_WINDOW` of 25 us. A frame whose time comes while the sensor is still sending is queued behind it. `sensor_trigger off` returns to frames queued by the case. In trigger mode `wait_images` and `wait_idle` also wait until every trigger sent has ended its request, or could no longer make one, and its frame is queued.
+
+| Step | Action |
+|---|---|
+| `factor R N` | writes `REGION_FACTOR` R, expected to be refused exactly when the model refuses it |
+| `read_factor R` | reads `REGION_FACTOR` R and compares it with the model |
+| `sensor_trigger LINES [DELAY]`, `sensor_trigger off` | the sensor in trigger mode, or free-running |
+| `time_of_day VALUE` | a time message, then a time marker once the message has left the encoder |
+| `wait_frame_start F [LINES]` | waits until frame F has started at the sensor and LINES line slots have passed |
+| `read_stale` | reads `EXPOSURE_STALE` and compares it with the pairing model, unless the two runs disagree |
+| `expect_trailer F R OUTCOME [N]` | at the end of the run, the trailer of region R frame F has an exposure record (with exposure number N when given), `no_exposure`, `lost`, or is `none` |
+| `expect_rate F [TOL] [N] frames=A-B` | the rate check over frames A to B only |
+
+Writes of `TRAILER_CONTROL`, `REGION_FACTOR`, `READOUT_WINDOW`, `DELAY_CORRECTION`, `EXPOSURE_WIDTH`, `TRIGGER_DELAY` and `TRACKING_CONTROL` that expect OK update the testbench's copy of the settings. A frame takes the region settings and the trailer enable held when it is queued, so a case changes them only between frames.
+
+| Check | Passes when |
+|---|---|
+| region image | the image equals the decimated reference, and every line packet has `b / N` payload bytes |
+| trailer and last-packet flag | a region frame of 7 lines or more with trailers on ends with exactly one trailer that has the flag and no line packet with it, and any other ends with the flag on a line packet and no trailer. The trailer's layout, frame number and region fields are those of the reference. |
+| trailer after its last line | an incomplete image of a frame that was cut carries a trailer only when all its lines arrived, with the region fields of the whole region frame |
+| trailer record | the exposure fields and flags equal the pairing model's record, or record lost as stated above |
+| event 0x01 timestamps | with time messages in the case, each request time is the time message value plus `DELAY_CORRECTION` at its marker, plus 8 ns for each uplink bit from the marker to the trigger and for each bit of the request latency, within 4 ns, and its synchronized flag is set exactly while such a time set holds with no uplink loss since. Triggers within 2 us of a marker or an uplink loss are not judged. |
+
+When every link goes down, the packets still unsent in the link buffers are lost while other links may have sent later ones. The sequence check therefore excuses a missing packet of an epoch that a later epoch follows, when it was written into a link buffer no more than 120 us, the longest queue of a link buffer, before the last packet written in its epoch.
+
+| Case | What it covers |
+|---|---|
+| `tb_decimation_factors` | factors 1, 2, 4 and 8, each with eight regions at origins 0 to 28 modulo 32, widths of 4N, 1,024 + 4N, exactly 1,024, and the widest multiple of 4N that fits the line, the factor raised between frames |
+| `tb_decimation_refusals` | factors other than 1, 2, 4 and 8 and with other bits set, a factor that the width does not allow and a width that the factor does not allow, each refused with the register kept, a region of 7 lines and one of 6 below a shorter frame's end, a region below the frame, the factor lowered and raised and trailers switched between frames |
+| `tb_trailer_triggers` | six triggers 75 us apart with the sensor in trigger mode, a 6-line region with no trailer, then free-running frames with no exposure record |
+| `tb_trailer_pairing` | a request with no frame, two requests in one window with the reset window and with a window of 100 us, five requests of which the fifth discards the oldest, a frame that starts while its request is high, a frame that the writer drops, `READOUT_WINDOW` refusing 0, `EXPOSURE_STALE` after each |
+| `tb_trailer_resets` | a tracking domain reset with a request pending and one with an entry pending, sensor, pixel and SRAM domain resets in mid-frame with the probes behind them |
+| `tb_trailer_stream` | packet and link domain resets in mid-frame, and no link up with the last line and the trailers of a frame in flight |
+| `tb_trailer_links` | the uplink dark from 3 us after a request until after its trailer, a link that joins right after the trailers of a frame, a link cut as it takes a trailer |
+| `tb_trailer_pause` | `PACKET_CONTROL` cleared while 19 frames start, so the region frame that waited has the record-lost flag |
+| `tb_trailer_time` | time messages between requests and their frame starts, forwards by 1.7 x 10^18 ns and backwards by one second, with corrections of 9 us and -3 us |
+| `tb_trailer_short_frames` | 24 frames of 7 lines and 24 of 6 lines back to back in 7.63 us line slots, with the heaviest layout of *Rates and buffers*, section Link load, and link 3 down, every frame complete, no region frame skipped, the rate of each run from its third frame within 2% |
+| `tb_trailer_uplink_reset` | an oscillator stop of 20 us with an entry pending and `EXPOSURE_STALE` at 1, after which the count is 0 and the next frame has no exposure record |
+| `tb_link_bit_error` | one bit error in a frame's payload on link 5 and one in a sync header on link 0, each link reported, replayed and rejoining at the next frame, and no frame lost |
+| `tb_full_trailer_regions` (full size) | eight regions with factors 1, 2, 4 and 8, trailers on, the sensor in trigger mode with triggers 15.645 ms apart, four frames at 63.9 frames/s |
+| `tb_full_trailer_link_worst` (full size) | the heaviest link layout with trailers on and link 3 cut in the first frame |
+
+The uplink domain reset cannot be asked for on its own (see Sensor sampling), so `tb_trailer_uplink_reset` takes it with an oscillator stop, which resets every other domain as well. The testbench then expects one epoch more, or two, because the packet and link domains leave their resets apart, and accepts block errors on every link.
+
+`tb_link_bit_error` follows *Link protocol*, section Detection. The step `bit error link K [BIT]` flips bit BIT (34 by default, a payload bit, and 0 for the sync header) of the first data block of the next frame that link K sends, and the packets check of that link then accepts one bad FCS.
 
 ## Checks
 
@@ -180,7 +239,7 @@ The frame size of each translation is chosen so that a relocked link becomes rea
 | register access | one acknowledge with an expected status, written data echoed, zero data on any status but OK, read data as expected |
 | reset probes | a probe that reached the master while it saw the domain in reset ended with IN_RESET, the first probe after the reset end was served normally; the log gives its distance from the reset end in uplink cycles |
 | packets per link | no bad FCS or header errors at the grabber, and no block errors unless the link was cut or the link domain reset |
-| sequence | no hole or order violation within an epoch, and no more duplicates removed by the grabber than packets replayed |
+| sequence | no hole or order violation within an epoch, other than packets lost in a flush (see Decimation and trailers), and no more duplicates removed by the grabber than packets replayed |
 | epochs | each epoch starts at sequence 0 with the epoch start flag, the first also with the restart flag, every later one is 1 to 127 ahead of the one before, and the last is the count of packet and link domain resets |
 | link buffers | no word written over a retained one |
 | rejoin | a link that comes back while another is up takes as its first stream packet one of a frame that opened no more than 2 us before `LINKS_UP` showed it, so it joined at a frame boundary |
@@ -201,7 +260,7 @@ Each run ends with the line `N passed, N failed` and exits with 1 when a check f
 | `make tb-smoke` (and each case name, such as `make tb-link_cord0_cut`) | one case |
 | `make tb-short` | every CI case in parallel with line coverage, then the coverage per unit |
 | `make tb-selftest` | `tb_selftest` and `tb_selftest_link`, which must fail on their planted faults |
-| `make tb-full` | the full-size cases, 2048 x 2048 frames at 64 frames/s line timing |
+| `make tb-full` | the full-size cases, 2048 x 2048 frames at 64 frames/s line timing, the two trailer cases included |
 | `make tb-netlist-smoke` | `tb_smoke` on `build/netlist/camera_top_syn.v` with the cell models of `build/netlist/models.f` |
 | `make tb-trigger-restarts` | the `tb_trigger_restart_*` cases in parallel, each with its own `+pll_start_seed`, and their latencies combined |
 | `make tb-trigger` | every `tb_trigger_*` case in the same way, with the latencies of all of them combined |
@@ -301,3 +360,26 @@ With the sensor model in, `make tb-short` and `make tb-selftest` were run again 
 The 26 CI cases also passed on the RTL with the tracking clock, in the same copy of the tree, with the sensor model in and no sensor clock lost.
 
 Coverage was not collected for the trigger cases, and none of them ran on the synthesized netlist.
+
+### Decimation and trailers on the release 1.0 RTL
+
+The new cases were written from *Decimation and exposure trailer* before its RTL, and were run one by one with `build/tb/short/tb_top`, four at a time, on the release 1.0 RTL of the tree in which the specification was committed. Every CI case of release 1.0 passed again with the new checks, and the three self-test cases reported each of their planted faults. Each region image now adds one check (its trailer and last-packet flag), so `tb_smoke` closes with 79 passed, `tb_regions` 143 and `tb_resets` 161.
+
+| Case | Closing line | Wall |
+|---|---|---|
+| `tb_decimation_factors` | 238 passed, 121 failed | 45 s |
+| `tb_decimation_refusals` | 129 passed, 38 failed | 45 s |
+| `tb_trailer_triggers` | 116 passed, 35 failed | 44 s |
+| `tb_trailer_pairing` | 90 passed, 26 failed | 36 s |
+| `tb_trailer_resets` | 152 passed, 24 failed | 65 s |
+| `tb_trailer_stream` | 96 passed, 19 failed | 54 s |
+| `tb_trailer_links` | 94 passed, 18 failed | 147 s |
+| `tb_trailer_pause` | 84 passed, 13 failed | 59 s |
+| `tb_trailer_time` | 86 passed, 17 failed | 44 s |
+| `tb_trailer_short_frames` | 692 passed, 196 failed | 85 s |
+| `tb_trailer_uplink_reset` | 113 passed, 6 failed | 50 s |
+| `tb_link_bit_error` | 99 passed, 0 failed | 46 s |
+
+Each failure comes from a feature that release 1.0 lacks. `REGION_FACTOR`, `TRAILER_CONTROL`, `READOUT_WINDOW` and `EXPOSURE_STALE` answer ERROR, widths that break the 4N rule are taken, images arrive undecimated and no region frame ends with a trailer. Frames are then never complete, so the checks of `frame F complete`, `expect_trailer` and the rate of the 7-line frames fail with them, and `tb_trailer_links` waits for a trailer on link 5 until its time-out. The parts that need no new feature passed: the 6-line frames of `tb_trailer_short_frames` with link 3 down kept 21,766 frames/s against 21,834 (116 us and 119 us from the start code to the last image of the first and last frame measured) with no frame skipped, the request times of `tb_trailer_time` matched the four time sets within 0 ns on seven requests, and `tb_link_bit_error` passed, with one frame lost to a bad FCS on link 5 and one to a sync header on link 0.
+
+The pairing model's results were checked by hand for `tb_trailer_pairing`: `EXPOSURE_STALE` 1, 2, 6 and 6 at its reads, and frames 0 to 8 paired to triggers 2, none, 4, 5, 7, none, 11, 12 and 13. The two full-size trailer cases were only started, with a run limit of 1.8 ms, to see that every step up to the first frame is taken. No case ran on the synthesized netlist, and coverage was not collected, because `make tb-short` starts every case at once.
