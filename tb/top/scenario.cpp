@@ -429,6 +429,7 @@ private:
     int bit_errors_[8] = {};
     bool trigger_trailer_ = false;
     int trigger_trailer_link_ = -1;
+    int hit_link_ = -1;
 
     // rate figures
     double first_image_time_ = -1;
@@ -1296,8 +1297,11 @@ void Scenario::take_header(int source, int link, const HeaderSeen& h) {
         ++replayed_;
         replayed_trailers_ += h.type == kTrailerPacket;
     }
-    if (h.type == kTrailerPacket && trigger_trailer_link_ == link) {
+    // "when a link takes a trailer" waits for any link but link 0, and a cut of
+    // "that link" then cuts it
+    if (h.type == kTrailerPacket && (trigger_trailer_link_ == link || (trigger_trailer_link_ == 8 && link != 0))) {
         trigger_trailer_link_ = -1;
+        hit_link_ = link;
         trigger_hit_ = true;
         advance();
     }
@@ -1408,7 +1412,7 @@ bool Scenario::run_link_step(const Step& s) {
         if (step_phase_ == 0) {
             trigger_hit_ = false;
             if (word(4) == "trailer")
-                trigger_trailer_link_ = int(number(word(1)));
+                trigger_trailer_link_ = word(0) == "a" ? 8 : int(number(word(1)));
             else
                 trigger_link_ = int(number(word(1)));
             step_phase_ = 1;
@@ -1424,7 +1428,7 @@ bool Scenario::run_link_step(const Step& s) {
     if (s.op == "cut" || s.op == "mend") {
         bool cut = s.op == "cut";
         bool uplink = std::find(a.begin(), a.end(), "uplink") != a.end();
-        int link = word(0) == "link" ? int(number(word(1))) : -1;
+        int link = word(0) == "link" ? int(number(word(1))) : word(0) == "that" ? hit_link_ : -1;
         if (!uplink && (link < 0 || link > 7)) {
             step_error("no link or uplink named");
             return true;

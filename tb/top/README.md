@@ -152,6 +152,7 @@ The link loss cases use the steps of *Link protocol*, section Test cases, as wri
 | `at frame F trailer:` | waits until the framer offers the first trailer of frame F |
 | `when link K takes a packet:` | waits until a packet starts to be written into link K, and acts in that cycle |
 | `when link K takes a trailer:` | waits until the header of a trailer is written into link K, and acts in that cycle, while the trailer is still being written |
+| `when a link takes a trailer:` | the same for the first link other than link 0, which `cut that link` and `mend that link` then name |
 | `after T us:` | waits T us after the step before |
 | `cut link K`, `mend link K` | darkens or restores the transmit fiber of link K |
 | `cut link 0 and uplink`, `mend link 0 and uplink` | the duplex cord of link 0 |
