@@ -661,7 +661,19 @@ module packet_framer (
     reg         record_good = 1'b0;
     reg [127:0] exposure = 128'd0;
     reg [2:0]   record_flags = 3'd0;
-    wire        record_matches = record_read_data == last_frame;
+
+    // The ring sits with the uplink unit, so its output is registered here
+    // before any compare.
+    reg         record_valid = 1'b0;
+    reg [2:0]   record_index = 3'd0;
+    reg [31:0]  record_data = 32'd0;
+    wire        record_matches = record_data == last_frame;
+
+    always @(posedge clock) begin
+        record_valid <= !reset && record_arriving;
+        record_index <= record_word;
+        record_data <= record_read_data;
+    end
 
     always @(posedge clock) begin
         if (reset) begin
@@ -679,23 +691,23 @@ module packet_framer (
             record_arriving <= record_read_enable;
             if (setup_fields)
                 record_done <= 1'b0;
-            else if (record_arriving && record_word == 3'd7)
+            else if (record_valid && record_index == 3'd7)
                 record_done <= 1'b1;
         end
         record_word <= record_read_address[2:0];
-        if (record_arriving)
-            case (record_word)
+        if (record_valid)
+            case (record_index)
                 3'd0: record_first_match <= record_matches;
-                3'd5: record_flags <= record_read_data[2:0];
+                3'd5: record_flags <= record_data[2:0];
                 3'd7: record_good <= record_first_match && record_matches;
                 default: ;
             endcase
 
         // exposure fields, cleared once the record is found lost or empty
-        if (record_arriving && record_word == 3'd7 && (!record_first_match || !record_matches || record_flags[2]))
+        if (record_valid && record_index == 3'd7 && (!record_first_match || !record_matches || record_flags[2]))
             exposure <= 128'd0;
-        else if (record_arriving && record_word >= 3'd1 && record_word <= 3'd4)
-            exposure <= {exposure[95:0], record_read_data};
+        else if (record_valid && record_index >= 3'd1 && record_index <= 3'd4)
+            exposure <= {exposure[95:0], record_data};
     end
 
     // trailer payload, from the record and the region fields of the
