@@ -197,7 +197,6 @@ module frame_store (
     wire [111:0]  command_groups;
     wire [15:0]   command_skip;
     wire [511:0]  command_header;
-    wire [511:0]  command_trailer;
     wire [7:0]    line_done_a;
     wire [7:0]    line_done_b;
     wire [7:0]    quiet_a;
@@ -218,8 +217,6 @@ module frame_store (
     wire [7:0]   skip_b;
     wire [255:0] header_a;
     wire [255:0] header_b;
-    wire [255:0] trailer_a;
-    wire [255:0] trailer_b;
 
     genvar g;
     generate
@@ -232,8 +229,6 @@ module frame_store (
             assign skip_b[g] = command_skip[2*g+1];
             assign header_a[g*32 +: 32] = command_header[g*64 +: 32];
             assign header_b[g*32 +: 32] = command_header[g*64+32 +: 32];
-            assign trailer_a[g*32 +: 32] = command_trailer[g*64 +: 32];
-            assign trailer_b[g*32 +: 32] = command_trailer[g*64+32 +: 32];
 
             wire reset_sram_engine;
             reset_leaf leaf_reset_sram_engine (.clock(clock_sram), .reset_in(reset_sram), .reset_out(reset_sram_engine));
@@ -263,7 +258,6 @@ module frame_store (
                 .command_groups(command_groups[g*14 +: 14]),
                 .command_skip(command_skip[g*2 +: 2]),
                 .command_header(command_header[g*64 +: 64]),
-                .command_trailer(command_trailer[g*64 +: 64]),
                 .line_done({line_done_b[g], line_done_a[g]}),
                 .quiet({quiet_b[g], quiet_a[g]}),
                 .clock_packet(clock_packet),
@@ -311,7 +305,6 @@ module frame_store (
         .command_groups(groups_a),
         .command_skip(skip_a),
         .command_header(header_a),
-        .command_trailer(trailer_a),
         .line_done(line_done_a),
         .quiet(quiet_a),
         .clock_packet(clock_packet),
@@ -345,7 +338,6 @@ module frame_store (
         .command_groups(groups_b),
         .command_skip(skip_b),
         .command_header(header_b),
-        .command_trailer(trailer_b),
         .line_done(line_done_b),
         .quiet(quiet_b),
         .clock_packet(clock_packet),

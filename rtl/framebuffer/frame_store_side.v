@@ -17,7 +17,6 @@ module frame_store_side #(
     input  wire [55:0]   command_groups,
     input  wire [7:0]    command_skip,
     input  wire [255:0]  command_header,
-    input  wire [255:0]  command_trailer,
     output wire [7:0]    line_done,
     output wire [7:0]    quiet,
 
@@ -98,7 +97,6 @@ module frame_store_side #(
                 .command_groups(command_groups[g*7 +: 7]),
                 .command_skip(command_skip[g]),
                 .command_header(command_header[g*32 +: 32]),
-                .command_trailer(command_trailer[g*32 +: 32]),
                 .line_done(line_done[g]),
                 .quiet(quiet[g]),
                 .read_request(read_request[g]),

@@ -26,7 +26,6 @@ module region_engine (
     output reg  [13:0]  command_groups = 14'd0,
     output reg  [1:0]   command_skip = 2'd0,
     output reg  [63:0]  command_header = 64'd0,
-    output reg  [63:0]  command_trailer = 64'd0,
     input  wire [1:0]   line_done,
     input  wire [1:0]   quiet,
 
@@ -226,18 +225,26 @@ module region_engine (
             command_address <= {line_base, line_base + (first_group[0] ? 21'd5 : 21'd0)};
             command_groups <= first_group[0] ? {groups_more, group_count[7:1]} : {group_count[7:1], groups_more};
             command_skip <= {1'b0, first_group[0]};
-            command_header <= {4'd0, region_factor, line_is_last & trailer_follows, line_is_last,
-                               region_x[4:2], width_field, line, frame};
         end
 
     // trailer beat, the same for every line of a region frame
     // Every line carries it into its bank, so a trailer never reads settings
-    // that a later claim has replaced. It changes in ALIGN, long after the
-    // halves took the last command of the previous region frame.
+    // that a later claim has replaced. The halves take the header words with
+    // command_valid and the beat in the next cycle, which keeps the choice
+    // between them here rather than beside the banks.
+    reg [63:0] trailer_beat = 64'd0;
+
     always @(posedge clock_sram)
         if (state[ALIGN])
-            command_trailer <= {region_x[11:2], 2'd0, region_y, region_width[11:2], 2'd0, region_height,
-                                region_factor, 2'd0, lines};
+            trailer_beat <= {region_x[11:2], 2'd0, region_y, region_width[11:2], 2'd0, region_height,
+                             region_factor, 2'd0, lines};
+
+    always @(posedge clock_sram)
+        if (state[WAIT_BANK])
+            command_header <= {4'd0, region_factor, line_is_last & trailer_follows, line_is_last,
+                               region_x[4:2], width_field, line, frame};
+        else if (command_valid)
+            command_header <= trailer_beat;
 
     always @(posedge clock_sram) begin
         release_buffer <= 1'b0;
@@ -359,21 +366,27 @@ module region_engine (
     reg [2:0]  line_phase = 3'd0;
     reg [11:0] line_bytes = 12'd0;
 
+    // width over 1,024 pixels, bit 8 of the width field
+    reg        line_split = 1'b0;
+
     reg [4:0]  slot_phase = 5'b00100;
     reg [4:0]  pair_phase = 5'b10000;
     reg [63:0] aligned = 64'd0;
     reg [63:0] previous = 64'd0;
     reg [2:0]  shift = 3'd0;
     reg [3:0]  lead = 4'd0;
-    reg        lead_done = 1'b0;
     reg [7:0]  beats_left = 8'd0;
+
+    // The counts are also kept as flags, so the enable of the 64-bit stream
+    // register decodes no counter.
+    reg        lead_done = 1'b0;
     reg        final_beat = 1'b0;
     reg        beats_remain = 1'b0;
 
     wire advance = ~stream_valid | stream_ready;
     wire beat_taken = stream_valid & stream_ready;
     wire packet_done = beat_taken & stream_last;
-    wire second_packet = ~stream_packet_index & ~stream_trailer & (line_bytes > 12'd1280);
+    wire second_packet = ~stream_packet_index & ~stream_trailer & line_split;
     wire streaming = drain_state == STREAM;
 
     assign store_read_enable = (drain_state == READY) || (streaming && advance);
@@ -492,6 +505,7 @@ module region_engine (
                         stream_frame <= aligned[31:0];
                         stream_line <= aligned[43:32];
                         line_bytes <= line_bytes_from_header;
+                        line_split <= aligned[52];
                         line_phase <= aligned[55:53];
                         line_last <= aligned[56];
                         line_trailer <= aligned[57];

@@ -11,7 +11,6 @@ module region_half #(
     input  wire [6:0]   command_groups,
     input  wire         command_skip,
     input  wire [31:0]  command_header,
-    input  wire [31:0]  command_trailer,
     output reg          line_done = 1'b0,
     output reg          quiet = 1'b1,
 
@@ -43,7 +42,6 @@ module region_half #(
     reg  [6:0]  line_groups = 7'd0;
     reg         line_skip = 1'b0;
     reg  [31:0] line_header = 32'd0;
-    reg  [31:0] line_trailer = 32'd0;
 
     always @(posedge clock_sram) begin
         running_copy <= running & ~reset_sram;
@@ -53,10 +51,13 @@ module region_half #(
             line_address <= command_address;
             line_groups <= command_groups;
             line_skip <= command_skip;
-            line_header <= command_header;
-            line_trailer <= command_trailer;
         end
     end
+
+    // the header word comes with the command and the trailer word a cycle later
+    always @(posedge clock_sram)
+        if (command_valid || command_seen)
+            line_header <= command_header;
 
     // returns
     // The return bus of the bank reaches the eight halves of this side, so
@@ -93,7 +94,6 @@ module region_half #(
     // The request and the address move in the second cycle after the accept,
     // as the round robin of the bank expects.
     reg        busy = 1'b0;
-    reg        header_write = 1'b0;
     reg        trailer_write = 1'b0;
     reg  [6:0] groups_left = 7'd0;
     reg  [8:0] words_left = 9'd0;
@@ -101,8 +101,7 @@ module region_half #(
 
     always @(posedge clock_sram) begin
         line_done <= 1'b0;
-        header_write <= 1'b0;
-        trailer_write <= header_write;
+        trailer_write <= 1'b0;
 
         if (!running_copy) begin
             busy <= 1'b0;
@@ -110,7 +109,7 @@ module region_half #(
         end else begin
             if (command_seen) begin
                 busy <= 1'b1;
-                header_write <= 1'b1;
+                trailer_write <= 1'b1;
                 groups_left <= line_groups;
                 read_request <= line_groups != 7'd0;
                 read_address <= line_address;
@@ -131,7 +130,7 @@ module region_half #(
                 words_done <= words_left == 9'd1;
             end
 
-            if (busy && words_done && !header_write && !trailer_write) begin
+            if (busy && words_done && !trailer_write) begin
                 busy <= 1'b0;
                 line_done <= 1'b1;
             end
@@ -145,11 +144,12 @@ module region_half #(
     reg [8:0]  ram_address = 9'd0;
     reg [31:0] ram_data = 32'd0;
     reg [2:0]  ram_enable = 3'd0;
+    wire       header_write = command_seen & running_copy;
     integer    b;
 
     always @(posedge clock_sram) begin
         ram_address <= header_write ? 9'd511 : trailer_write ? 9'd510 : taken_address;
-        ram_data <= header_write ? line_header : trailer_write ? line_trailer : taken_data;
+        ram_data <= header_write || trailer_write ? line_header : taken_data;
         for (b = 0; b < 3; b = b + 1)
             ram_enable[b] <= (header_write | trailer_write | taken) && line_bank == b[1:0];
     end

@@ -164,14 +164,20 @@ module region_registers #(
                   : field == 3'd5 ? value_is_factor
                   : 1'b1;
 
-    // width a multiple of 4N, registered with the fields of the addressed region
-    wire [2:0] width_mask = {select_factor == 2'd3, select_factor[1], select_factor != 2'd0};
+    // both checks are registered before they meet in new_field_ok
+    reg field_checked = 1'b0;
+
+    always @(posedge clock)
+        field_checked <= field_ok;
+
+    // width a multiple of 4N
+    wire [2:0] width_mask = {current_factor == 2'd3, current_factor[1], current_factor != 2'd0};
     wire [2:0] factor_mask = {value_factor == 2'd3, value_factor[1], value_factor != 2'd0};
     reg        multiple_ok = 1'b0;
 
     always @(posedge clock)
         multiple_ok <= field == 3'd2 ? (value[4:2] & width_mask) == 3'd0
-                     : field == 3'd5 ? (select_width[4:2] & factor_mask) == 3'd0
+                     : field == 3'd5 ? (current_width[4:2] & factor_mask) == 3'd0
                      : 1'b1;
 
     // geometry after the write, held while the area is worked out
@@ -334,9 +340,9 @@ module region_registers #(
                         new_width <= field == 3'd2 ? value : current_width;
                         new_height <= field == 3'd3 ? value : current_height;
                         new_enabled <= field == 3'd4 ? held_data[0] : current_enabled;
-                        new_field_ok <= field_ok && multiple_ok;
                         old_area <= current_enabled ? current_area : 24'd0;
                     end else if (step == 3'd1) begin
+                        new_field_ok <= field_checked && multiple_ok;
                         multiplicand <= {12'd0, new_width};
                         multiplier <= new_height;
                         total_without <= area_total - {2'd0, old_area};
