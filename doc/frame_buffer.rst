@@ -391,10 +391,12 @@ in the half and again in the sequencer. A command therefore acts in a half
 two cycles after the sequencer issues it, and a flag is seen two cycles
 after the half raises it. The sequencer loads the command fields on every
 cycle that it waits for a free bank, when none of their sources can change,
-so their register enable is the state flip-flop itself. The trailer word is
-the same for every line and is loaded once, in the cycle before the first
-line of the region frame waits for a bank. The halves take the fields only
-with ``command_valid``, which also waits for the bank.
+so their register enable is the state flip-flop itself. The halves take the
+fields only with ``command_valid``, which also waits for the bank. In the
+cycle after ``command_valid`` the sequencer puts the trailer beat on
+``command_header`` and each half takes its word again. The beat is the same
+for every line and is loaded once, in the cycle before the first line of the
+region frame waits for a bank.
 
 .. list-table::
    :header-rows: 1
@@ -422,14 +424,12 @@ with ``command_valid``, which also waits for the bank.
      - the half's first group goes to pair 1, so its first entry is 5
    * - ``command_header[31:0]``
      - sequencer to each half
-     - the half's word of the line header (see Line store)
-   * - ``command_trailer[31:0]``
-     - sequencer to each half
-     - the half's word of the trailer beat (see Line store)
+     - the half's word of the line header with ``command_valid``, and of the
+       trailer beat in the next cycle (see Line store)
    * - ``line_done``
      - half to sequencer
-     - one-cycle pulse, every word of the line and both header words are
-       written
+     - one-cycle pulse, every word of the line, the header word and the
+       beat word are written
    * - ``quiet``
      - half to sequencer
      - no line, no request, no accept pending and no word owed
@@ -572,9 +572,9 @@ with a trailer uses it. The settings of a region frame thus travel with its
 lines, and the next claim, which can come while three banks of the previous
 frame still wait to be drained, cannot change the beat of a trailer that has
 not been sent. The beat crosses to the packet clock in the line-store EBR
-with the header and needs no crossing of its own. The cost is a third input
-on the write data of each half and the 32-bit registers that carry the word
-there.
+with the header and needs no crossing of its own. The choice between header
+and beat is made in the sequencer, so the halves beside the banks gain only
+the write address and enable of the second word.
 
 The sequencer flips the fill toggle of a bank after both halves have
 written their last word. The packet side raises ``stream_header_valid`` for
