@@ -328,19 +328,10 @@ module frame_writer (
             reg         room = 1'b1;
             reg         any_stored = 1'b0;
 
-            // The count is also kept one-hot, so that room and any_stored
-            // follow push and refill through one LUT each instead of the
-            // adder. The accept comes from the bank at the far corner.
-            reg [QUEUE_DEPTH:0] occupancy = 1;
-
             wire       push = landing & room;
             wire       pop = write_accept[queue_index];
             wire       refill = (~head_valid | pop) & any_stored;
-            wire       rise = push & ~refill;
-            wire       fall = refill & ~push;
             wire [3:0] stored_next = stored + {3'd0, push} - {3'd0, refill};
-            wire [QUEUE_DEPTH:0] occupancy_next = rise ? {occupancy[QUEUE_DEPTH-1:0], 1'b0}
-                                                : fall ? {1'b0, occupancy[QUEUE_DEPTH:1]} : occupancy;
             wire [3:0] level = stored + {3'd0, head_valid};
             wire       batch_start = batch_left == 3'd0 && rest == 3'd0
                                      && (level >= BATCH_GROUPS || completing && level != 4'd0);
@@ -364,7 +355,6 @@ module frame_writer (
                     write_pointer <= 3'd0;
                     read_pointer <= 3'd0;
                     stored <= 4'd0;
-                    occupancy <= 1;
                     room <= 1'b1;
                     any_stored <= 1'b0;
                     batch_left <= 3'd0;
@@ -376,9 +366,8 @@ module frame_writer (
                     if (refill)
                         read_pointer <= read_pointer + 3'd1;
                     stored <= stored_next;
-                    occupancy <= occupancy_next;
-                    room <= ~occupancy_next[QUEUE_DEPTH];
-                    any_stored <= ~occupancy_next[0];
+                    room <= stored_next != QUEUE_DEPTH;
+                    any_stored <= stored_next != 4'd0;
                     head_valid <= refill | (head_valid & ~pop);
 
                     if (batch_start)
@@ -391,14 +380,6 @@ module frame_writer (
                     else if (rest != 3'd0)
                         rest <= rest - 3'd1;
                 end
-
-`ifndef SYNTHESIS
-            always @(posedge clock_sram)
-                if (!reset_sram && occupancy != ({{QUEUE_DEPTH{1'b0}}, 1'b1} << stored)) begin
-                    $display("FAIL writer queue %0d one-hot count %b against %0d stored", queue_index, occupancy, stored);
-                    $finish;
-                end
-`endif
 
             assign queue_empty[queue_index] = ~pending[queue_index] & ~landing & ~head_valid & ~any_stored;
             assign write_valid[queue_index] = head_valid & (batch_left != 3'd0);

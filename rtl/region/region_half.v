@@ -144,11 +144,10 @@ module region_half #(
     reg [8:0]  ram_address = 9'd0;
     reg [31:0] ram_data = 32'd0;
     reg [2:0]  ram_enable = 3'd0;
-    reg        header_write = 1'b0;
+    wire       header_write = command_seen & running_copy;
     integer    b;
 
     always @(posedge clock_sram) begin
-        header_write <= command_valid & running & ~reset_sram;
         ram_address <= header_write ? 9'd511 : trailer_write ? 9'd510 : taken_address;
         ram_data <= header_write || trailer_write ? line_header : taken_data;
         for (b = 0; b < 3; b = b + 1)

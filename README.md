@@ -1,6 +1,6 @@
 # Fiber camera controller
 
-The controller takes a 2048 x 2048 global-shutter sensor on eight LVDS lanes at 64 frames/s, keeps three frames in two external SRAM banks, cuts up to eight regions of interest and sends them over eight 600 Mb/s fiber links to the frame grabber. A 125 Mb/s uplink on the receive fiber of link 0 carries register accesses, triggers and time of day. The device is the LFE5U-85F in the CABGA756 package, speed grade 8, and the RTL is Verilog-2005. The reference manual is in `doc/`, starting at `doc/index.rst`.
+The controller takes a 2048 x 2048 global-shutter sensor on eight LVDS lanes at 64 frames/s, keeps three frames in two external SRAM banks, cuts up to eight regions of interest, each optionally decimated horizontally by 2, 4 or 8 and closed by an exposure trailer, and sends them over eight 600 Mb/s fiber links to the frame grabber. A 125 Mb/s uplink on the receive fiber of link 0 carries register accesses, triggers and time of day. The device is the LFE5U-85F in the CABGA756 package, speed grade 8, and the RTL is Verilog-2005. The reference manual is in `doc/`, starting at `doc/index.rst`.
 
 | Directory | Contents |
 |---|---|
@@ -38,6 +38,8 @@ The flow needs Yosys, nextpnr-ecp5 with Project Trellis, Verilator, Icarus Veril
 | `make xcheck` | four-state reset check of camera_top in Icarus |
 | `make faults` | the planted faults of `tests/faults.tsv`, each of which a check must catch |
 | `make model` | the Murphi models, outside CI |
+| `make unit-count` | LUT4, flip-flop and block RAM counts of every unit with the hierarchy kept, against the release 1.0 baseline of `runs/unit_count_1.0.tsv`, with the budget of the decimation and trailer change |
+| `make unit-count-baseline`, `make unit-count-selftest` | the baseline again from commit 81413b6, which must give the committed counts, and the budget check seen to fail on a baseline with a smaller framer |
 
 The test command is `make ci`, which `.ci/run` calls. Full-size results come from `make release` run from a clean checkout.
 
@@ -49,9 +51,24 @@ Waiver: CI packs the bitstream from a route whose placement is not timing-driven
 
 ## Status
 
-Release 1.0 is commit 81413b6. Its figures come from `make release` on a clean clone of that commit (`runs/release_1.0.md`), which ran every step and failed one, `tb-full`, on the rate of `tb_full_link_down`. The commits after it change documents and run records, and add a read of `VERSION` to `tb_smoke`. CI on a fresh clone with an empty home was run on commit cc2042a, whose design and flow are those of 81413b6: 66 passed, 0 failed in 2,399 s.
+Release 1.0 is commit 81413b6, and its figures come from `make release` on a clean clone of that commit (`runs/release_1.0.md`). The change of release 1.1, region decimation and the exposure trailer (*Decimation and exposure trailer*), is in the design from commit f29e3ff on, with `VERSION` reading 1.1. The RTL of the current commit is that of 1246032. Release 1.1 has not been made from a clean checkout yet, so its figures below come from the runs that each row names, on the commits given.
 
-### Met
+### Release 1.1 change
+
+| Item | Result |
+|---|---|
+| Specification | `doc/decimation_trailer.rst`: registers, decimation, the trailer layout, exposure records and the pairing window on a free-running cycle count, the record ring and its torn-read check, the minimum of 7 lines for a trailer derived from the trailer load (89.7% of seven links at 7 lines), the reset table, where requests meet and the unit interfaces; the link models are unchanged, with the reason in *Link protocol*; third-round faults 14 and 15 in `doc/design_review.rst` with their cases |
+| Baseline and budget | `make unit-count-baseline` recounts release 1.0 with the hierarchy kept (`runs/unit_count_1.0.tsv`); on 1246032 the region engines and the framer grew from 15,799 to 17,118 LUT4, +8.35% against 10%, with one block RAM added and no pin or clock (`runs/unit_count.md`); the budget check is seen to fail in `make unit-count-selftest` |
+| Short top-level cases | CI on a fresh clone of 1246032 with an empty home: 81 passed, 0 failed, one known miss (`tb_trigger_outage`), 2,235 s; 12 new cases (`tb_decimation_*`, `tb_trailer_*`, `tb_link_bit_error`) pass; line coverage 94.7% (5,720 of 6,037 lines) against 90%. |
+| Unit tests of the new units | `unit-decimator` 7 passed (2,069 packets of every factor and length against a Mono10p model), `unit-exposure-records` 11 passed (pairing limits, ring contents, torn reads, reset rules), each with a planted variant that is caught |
+| Out of context | decimator 206.4 and 199.1 MHz, framer 142.8 and 148.2 MHz against 120 on two seeds (`runs/ooc_decimator.md`); exposure records 183.3 and 208.5 MHz against 170 (`runs/ooc_exposure_records.md`) |
+| Full size | on 890b4c9 (`runs/tb_full_1.1.md`): eight regions with factors 1, 2, 4 and 8 and trailers, frames made by triggers, 63.93 frames/s with every image and trailer equal to the reference; the link worst layout with trailers and link 3 down for good 63.78 frames/s; the release 1.0 cases give their release figures to the last digit |
+| Netlist smoke test and four-state check | on cc2cd0a: `tb_smoke` on the synthesized netlist 72 passed, 0 failed; `make xcheck` 2 passed |
+| Place and route | on 1246032, whose RTL is the current one, the committed seed 4 meets every clock with no hold violation listed: SRAM 154.8 MHz, pixel 138.4, packet 98.0, sensor word 169.9, link word 190.3, uplink 133.5, tracking 176.5 against 133.3; every crossing of every seed inside its bound, the new SRAM to uplink crossing included, none driven by a LUT, uplink input spread 0.018 ns, 64 of 64 DQ tristate registers (`runs/pnr_1.1.md`) |
+| Tracking clock | constrained at 7.5 ns (133.33 MHz), the 3.75 ns half cycle that a phase step leaves for the centre sample, derived in *Clocks and resets*; `make check-clocks-selftest` fails a copy with the old 125 MHz |
+| Bit error in a frame | `tb_link_bit_error`: one bit error in a frame on link 5 and one in a sync header on link 0; no frame lost, no duplicate delivered, each link rejoins at the next frame boundary |
+
+### Release 1.0, commit 81413b6
 
 | Item | Result |
 |---|---|
@@ -82,6 +99,9 @@ Each of these is in the known-issues list below with its reason.
 
 | Item | Best figure |
 |---|---|
+| Release 1.1 from a clean checkout | not made yet |
+| Committed seed and one other of the release 1.1 design meet every clock | the committed seed only, on 1246032; seeds 1 to 3 miss the SRAM clock (127.6, 136.1, 134.4 MHz) and seeds 1 and 3 the uplink clock (121.4, 117.7) |
+| `tb_trigger_outage` | fails on the initial values of the release 1.1 build (262 ppm against 250) |
 | Full-size rate with one link down | 62.94 frames/s over three intervals against 63.68 |
 | SRAM clock on every seed | three of four seeds of 81413b6 |
 | The SRAM domain of the whole frame store a third faster than its clock out of context | 153.5 and 160.2 MHz on the design of 81413b6, against 200; 182.7 and 180.4 MHz on an earlier design with further changes not taken in |
@@ -104,13 +124,21 @@ Each of these is in the known-issues list below with its reason.
 13. The Murphi message model injects TX_FAULT and the link domain reset in separate runs, because together they took 299 to 417 s; a second fault while the uplink is down is not injected; in the pipeline model the replay FIFO limit never binds, and three links with three packets were not run. The replay pacing figure of *Link protocol* (25 us for a buffer of minimum packets) was not measured; a count from the source gives about 21 us.
 14. `UPLINK_ERRORS` counts a code error and the disparity error that follows it separately; the specification does not say whether it should.
 15. In Verilator a reset set by a non-blocking assignment at a rising clock edge is seen raw one edge before any `reset_leaf` behind it, while Icarus shows both at once. The frame store testbench changes its packet reset on the falling edge; other unit testbenches that set a reset at a rising edge have the same race.
-16. A bit error inside a frame takes its link down until the next frame boundary (*Link protocol*, section Detection), about once in five minutes across the eight links at an assumed bit error ratio of 10^-12. No case puts a single bit error inside a frame.
+16. A bit error inside a frame takes its link down until the next frame boundary (*Link protocol*, section Detection), about once in five minutes across the eight links at an assumed bit error ratio of 10^-12. `tb_link_bit_error` puts one in a frame on link 5 and one on link 0, each in a frame of one region; a bit error while several regions interleave is not run.
 17. After a packet domain reset and after configuration, each link takes new packets only after a fixed hold of 18.5 us, rather than as soon as the slowest link has ended its packet.
 18. `EVENTS_DISCARDED` can undercount when the event FIFO of another domain overflows more often than once every four cycles of both clocks, because those pulses merge when they cross (found by `unit-queue-rate`).
 19. The link buffer's ready guard after a flush is shown necessary at unit level (`unit-link-flush`); whether the distributor can give a link back within a cycle of its flush is not shown.
 20. The writer's completion can come up to about 50 SRAM cycles after a frame end while its queues are written out, and a new frame start waits in the 16-entry pixel crossing meanwhile. This fits in the sensor's frame gap, but a malformed stream could overflow the crossing.
 21. Pixel correction met 166.7 MHz out of context with 0.12 to 0.40 ns to spare, and one out-of-context frame store run missed the pixel target in the writer's `async_fifo` (156.2 MHz).
-22. CI took 2,399 s on a fresh clone of cc2042a (2,115 s on the landing of efd4769), above the twenty-minute aim. Synthesis (504 s) and the pack route (1,894 s, of which 1,238 s in the router while the load fell from 11 to 1) run one after the other; router1 alone takes about 1,150 s on this netlist without timing-driven placement, with or without the uplink route lock. Three attempts to shorten the route did not: router2 never converged, timing-driven or not (overused wires rose again after iteration 23 to 57), `--parallel-refine` made refinement slower in both runs, and the static placer stalls (item 6). Synthesis with `abc` in place of `abc9` saved 24 to 140 s but would change the released netlist.
+22. CI took 2,235 s on a fresh clone of 1246032 (2,399 s on cc2042a), above the twenty-minute aim. Synthesis (504 s) and the pack route (1,894 s, of which 1,238 s in the router while the load fell from 11 to 1) run one after the other; router1 alone takes about 1,150 s on this netlist without timing-driven placement, with or without the uplink route lock. Three attempts to shorten the route did not: router2 never converged, timing-driven or not (overused wires rose again after iteration 23 to 57), `--parallel-refine` made refinement slower in both runs, and the static placer stalls (item 6). Synthesis with `abc` in place of `abc9` saved 24 to 140 s but would change the released netlist.
 23. On the synthesized netlist, seven checks of monitors inside the design (link buffers, frame store rules, five register transfers during a reset) do not run and are printed as not run. The SRAM probes read the pad cells' inputs, not the pads, and the link lanes are sampled on `clock_link_edge`, which the netlist keeps as a top-level wire. The netlist testbench is compiled at `-O2`, because the testbench's C++ flags come after the rule's lower levels.
 24. `tb_trigger_resets` resets the tracking, pixel, sensor, SRAM, packet and link domains one at a time with triggers around each reset, but not the uplink domain alone: a reset of the uplink domain comes only with a loss of the uplink PLL lock (an oscillator stop), which also stops the reference, so it is covered only by the restart runs of `make tb-trigger-restarts`.
 25. Each nextpnr run starts about 15 OpenMP threads in its analytic placer, so four seeds side by side load the machine more than four cores, and the wall times of `runs/` depend on the load beside them.
+26. `tb_trigger_outage` fails on the initial values of the release 1.1 build (Verilator seeds 0 and 1; seeds 2 and 3 pass): after the 0.7 ms uplink outage the sensor reference changes by 262 ppm over 20 us as its walk onto the symbol grid starts, against the 250 ppm that the sensor model's PLL follows. The tracking and reference RTL is that of release 1.0, whose build passed the case, so the case depends on the start phases that the random initial values give the PLL models. The cause in the step sequence after relock has not been found. Listed in `tests/known_misses.txt`.
+27. After a flush for no link up, the framer drops the rest of the frame in flight only when the last stream packet it sent did not close its region frame. With several regions interleaved, a frame whose last packet closed one region's frame is taken as closed, and the other regions' lines of that frame go into the new epoch with no frame-dropped event. This is release 1.0 behaviour that the trailer cases showed; the specification says the frame in flight is dropped and does not define it for several regions.
+28. On the release 1.1 design only the committed seed meets every clock (1246032, `runs/pnr_1.1.md`). Seeds 1 to 3 miss the SRAM clock on the writer's bank queues (the path of item 2, now on three seeds) and seeds 1 and 3 miss the uplink clock on release crossing logic with over 7 ns of routing, in an uplink unit that grew by 27%. Three changes were routed: the ring output registered in the framer (cc2cd0a) closed the packet clock on every seed, the width rule check registered (1246032) took the new register logic off the SRAM clock, and a one-hot writer queue count with a registered header write in the halves (1c02149) left no seed meeting the SRAM clock and was taken out again. No placement picture of the release 1.1 design is committed yet.
+29. A frame start report is refused, and its frame's trailer has the record-lost flag, while either side of its crossing is in reset, for under 100 ns after the uplink side leaves its reset, and within 40 SRAM cycles of the previous report (*Decimation and exposure trailer*, section Resets). Frame starts are at least a line slot apart, so only a reset loses one.
+30. With `EXPOSURE_WIDTH` 0, a request rising in the cycle of a frame start can pair with that frame start.
+31. The pairing window `READOUT_WINDOW` (25 us) rests on an assumed sensor readout delay of at most 20 us. The testbench's sensor starts a triggered frame 10 us after its request ends, and its pairing model assumes that the frame start reaches the uplink domain within 2.5 us of the start code, which was not measured separately.
+32. The framer takes the region fields of a trailer and a raw length that is a multiple of 5N from the engine as given; only simulation checks catch a violation. A decimated packet of a few words can take up to 3 cycles more than at a factor of 1, and a trailer's payload waits about 4 cycles past its header for the last ring word. `TRAILER_CONTROL` takes bit 0 of a write and ignores the other bits, which the specification does not state.
+33. Test weaknesses found while building release 1.1: in `packet_framer_tb`, `distributor_tb`, `link_loss_tb` and `packet_path_tb` a variable declared with its random initial value inside a loop is set only once under Verilator, so their random phases send one stream and one length; the grabber model excuses a missing packet written at most 120 us before a flush that starts a later epoch, which a link domain reset allows but which would also hide a real loss in that time; the record-lost flag is allowed, not required, where the testbench cannot time the framer's read (on the netlist); trailer exposure fields are checked at the end of a run, so a wrong field does not delay a frame's completion in the rate checks; the exposure records test reads the crossing's request and the ring's write port inside the unit. The full-size figures of release 1.1 are from 890b4c9, before the framer's register stage on the ring output (cc2cd0a) and the region and writer changes after it.
