@@ -88,6 +88,16 @@ framer sends no stream packet after the one in progress, and the region
 engines wait with their line stores full. Acknowledges and events are still
 sent. When the bit is set again, each stream resumes where it stopped.
 
+With decimation and trailers enabled (*Decimation and exposure trailer*), a
+region frame may end with a trailer packet, which follows every rule of a
+stream packet above. Where a trailer or an exposure record meets another
+request on one resource (a ring entry written while it is read, a setting
+written during a region frame, a ``PACKET_CONTROL`` pause, the flush of no
+link up, a frame start report against an uplink reset, two frame starts
+against one pending request), the outcome is given in that chapter, section
+Where requests meet, and the effect of each domain reset in its section
+Resets.
+
 Register bus
 ------------
 
