@@ -64,7 +64,7 @@ Release 1.0 is commit 81413b6, and its figures come from `make release` on a cle
 | Out of context | decimator 206.4 and 199.1 MHz, framer 142.8 and 148.2 MHz against 120 on two seeds (`runs/ooc_decimator.md`); exposure records 183.3 and 208.5 MHz against 170 (`runs/ooc_exposure_records.md`) |
 | Full size | on 890b4c9 (`runs/tb_full_1.1.md`): eight regions with factors 1, 2, 4 and 8 and trailers, frames made by triggers, 63.93 frames/s with every image and trailer equal to the reference; the link worst layout with trailers and link 3 down for good 63.78 frames/s; the release 1.0 cases give their release figures to the last digit |
 | Netlist smoke test and four-state check | on cc2cd0a: `tb_smoke` on the synthesized netlist 72 passed, 0 failed; `make xcheck` 2 passed |
-| Place and route | on 1246032, whose RTL is the current one, the committed seed 4 meets every clock with no hold violation listed: SRAM 154.8 MHz, pixel 138.4, packet 98.0, sensor word 169.9, link word 190.3, uplink 133.5, tracking 176.5 against 133.3; every crossing of every seed inside its bound, the new SRAM to uplink crossing included, none driven by a LUT, uplink input spread 0.018 ns, 64 of 64 DQ tristate registers (`runs/pnr_1.1.md`) |
+| Place and route | on 1246032, whose RTL is the current one, the committed seed 4 meets every clock with no hold violation listed: SRAM 154.8 MHz, pixel 138.4, packet 98.0, sensor word 169.9, link word 190.3, uplink 133.5, tracking 176.5 against 133.3; every crossing of every seed inside its bound, the new SRAM to uplink crossing included, none driven by a LUT, uplink input spread 0.018 ns, 64 of 64 DQ tristate registers (`runs/pnr_1.1.md`); seed 4 routed again on 30af162, whose RTL is the same, gave the same figures, `make pack` packed it and its placement is `runs/placement_30af162_seed4.png` |
 | Tracking clock | constrained at 7.5 ns (133.33 MHz), the 3.75 ns half cycle that a phase step leaves for the centre sample, derived in *Clocks and resets*; `make check-clocks-selftest` fails a copy with the old 125 MHz |
 | Bit error in a frame | `tb_link_bit_error`: one bit error in a frame on link 5 and one in a sync header on link 0; no frame lost, no duplicate delivered, each link rejoins at the next frame boundary |
 
@@ -136,7 +136,7 @@ Each of these is in the known-issues list below with its reason.
 25. Each nextpnr run starts about 15 OpenMP threads in its analytic placer, so four seeds side by side load the machine more than four cores, and the wall times of `runs/` depend on the load beside them.
 26. `tb_trigger_outage` fails on the initial values of the release 1.1 build (Verilator seeds 0 and 1; seeds 2 and 3 pass): after the 0.7 ms uplink outage the sensor reference changes by 262 ppm over 20 us as its walk onto the symbol grid starts, against the 250 ppm that the sensor model's PLL follows. The tracking and reference RTL is that of release 1.0, whose build passed the case, so the case depends on the start phases that the random initial values give the PLL models. The cause in the step sequence after relock has not been found. Listed in `tests/known_misses.txt`.
 27. After a flush for no link up, the framer drops the rest of the frame in flight only when the last stream packet it sent did not close its region frame. With several regions interleaved, a frame whose last packet closed one region's frame is taken as closed, and the other regions' lines of that frame go into the new epoch with no frame-dropped event. This is release 1.0 behaviour that the trailer cases showed; the specification says the frame in flight is dropped and does not define it for several regions.
-28. On the release 1.1 design only the committed seed meets every clock (1246032, `runs/pnr_1.1.md`). Seeds 1 to 3 miss the SRAM clock on the writer's bank queues (the path of item 2, now on three seeds) and seeds 1 and 3 miss the uplink clock on release crossing logic with over 7 ns of routing, in an uplink unit that grew by 27%. Three changes were routed: the ring output registered in the framer (cc2cd0a) closed the packet clock on every seed, the width rule check registered (1246032) took the new register logic off the SRAM clock, and a one-hot writer queue count with a registered header write in the halves (1c02149) left no seed meeting the SRAM clock and was taken out again. No placement picture of the release 1.1 design is committed yet.
+28. On the release 1.1 design only the committed seed meets every clock (1246032, `runs/pnr_1.1.md`). Seeds 1 to 3 miss the SRAM clock on the writer's bank queues (the path of item 2, now on three seeds) and seeds 1 and 3 miss the uplink clock on release crossing logic with over 7 ns of routing, in an uplink unit that grew by 27%. Three changes were routed: the ring output registered in the framer (cc2cd0a) closed the packet clock on every seed, the width rule check registered (1246032) took the new register logic off the SRAM clock, and a one-hot writer queue count with a registered header write in the halves (1c02149) left no seed meeting the SRAM clock and was taken out again.
 29. A frame start report is refused, and its frame's trailer has the record-lost flag, while either side of its crossing is in reset, for under 100 ns after the uplink side leaves its reset, and within 40 SRAM cycles of the previous report (*Decimation and exposure trailer*, section Resets). Frame starts are at least a line slot apart, so only a reset loses one.
 30. With `EXPOSURE_WIDTH` 0, a request rising in the cycle of a frame start can pair with that frame start.
 31. The pairing window `READOUT_WINDOW` (25 us) rests on an assumed sensor readout delay of at most 20 us. The testbench's sensor starts a triggered frame 10 us after its request ends, and its pairing model assumes that the frame start reaches the uplink domain within 2.5 us of the start code, which was not measured separately.

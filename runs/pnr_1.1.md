@@ -55,3 +55,7 @@ clock_sram    store.side_a.halves[6].half.accepted_TRELLIS_FF_Q -> store.side_a.
 Both changes were taken out again, so the RTL is that of 1246032, on which the committed seed meets every clock and no other seed does. In every round the misses are routes of 5 to 7 ns between the writer, the bank controllers and the halves, whose placement moves from seed to seed with the larger design; the logic depth of those paths is 3 to 5 LUTs.
 
 On every seed of every round each crossing was inside its bound and none was driven by a LUT; the new frame start crossing appears as SRAM to uplink (78 nets, 1.357 ns against 6.667 on seed 4 of 1246032), and the record ring has no fabric net between its clocks. The uplink input spread stayed 0.018 ns, and 64 of 64 DQ tristate registers sat in their I/O cells.
+
+## Committed seed of the current RTL
+
+`make pack` and `make picture` on 30af162, whose RTL equals that of 1246032, routed seed 4 again and gave its figures to the last digit (SRAM 154.8, packet 98.0, uplink 133.5, tracking 176.5 MHz, no hold violation listed, 41,671 LUT4, 39,085 flip-flops, 106 EBR), because synthesis and nextpnr are deterministic. ecppack packed the bitstream, and the placement is `runs/placement_30af162_seed4.png`, drawn with the link and sensor regions outlined.
