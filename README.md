@@ -59,7 +59,7 @@ Release 1.0 is commit 81413b6, and its figures come from `make release` on a cle
 |---|---|
 | Specification | `doc/decimation_trailer.rst`: registers, decimation, the trailer layout, exposure records and the pairing window on a free-running cycle count, the record ring and its torn-read check, the minimum of 7 lines for a trailer derived from the trailer load (89.7% of seven links at 7 lines), the reset table, where requests meet and the unit interfaces; the link models are unchanged, with the reason in *Link protocol*; third-round faults 14 and 15 in `doc/design_review.rst` with their cases |
 | Baseline and budget | `make unit-count-baseline` recounts release 1.0 with the hierarchy kept (`runs/unit_count_1.0.tsv`); on 1246032 the region engines and the framer grew from 15,799 to 17,118 LUT4, +8.35% against 10%, with one block RAM added and no pin or clock (`runs/unit_count.md`); the budget check is seen to fail in `make unit-count-selftest` |
-| Short top-level cases | CI on a fresh clone of 1246032 with an empty home: 81 passed, 0 failed, one known miss (`tb_trigger_outage`), 2,235 s; 12 new cases (`tb_decimation_*`, `tb_trailer_*`, `tb_link_bit_error`) pass; line coverage 94.7% (5,720 of 6,037 lines) against 90%. |
+| Short top-level cases | CI on a fresh clone of 30af162 (the current RTL and flow) with an empty home: 81 passed, 0 failed, one known miss (`tb_trigger_outage`), 2,174 s, and the same on 1246032 in 2,235 s; 12 new cases (`tb_decimation_*`, `tb_trailer_*`, `tb_link_bit_error`) pass; line coverage 94.7% (5,720 of 6,037 lines) against 90%. |
 | Unit tests of the new units | `unit-decimator` 7 passed (2,069 packets of every factor and length against a Mono10p model), `unit-exposure-records` 11 passed (pairing limits, ring contents, torn reads, reset rules), each with a planted variant that is caught |
 | Out of context | decimator 206.4 and 199.1 MHz, framer 142.8 and 148.2 MHz against 120 on two seeds (`runs/ooc_decimator.md`); exposure records 183.3 and 208.5 MHz against 170 (`runs/ooc_exposure_records.md`) |
 | Full size | on 890b4c9 (`runs/tb_full_1.1.md`): eight regions with factors 1, 2, 4 and 8 and trailers, frames made by triggers, 63.93 frames/s with every image and trailer equal to the reference; the link worst layout with trailers and link 3 down for good 63.78 frames/s; the release 1.0 cases give their release figures to the last digit |
@@ -105,7 +105,7 @@ Each of these is in the known-issues list below with its reason.
 | Full-size rate with one link down | 62.94 frames/s over three intervals against 63.68 |
 | SRAM clock on every seed | three of four seeds of 81413b6 |
 | The SRAM domain of the whole frame store a third faster than its clock out of context | 153.5 and 160.2 MHz on the design of 81413b6, against 200; 182.7 and 180.4 MHz on an earlier design with further changes not taken in |
-| CI time | 2,399 s on a fresh clone of cc2042a, against the twenty-minute aim |
+| CI time | 2,174 s on a fresh clone of 30af162, against the twenty-minute aim |
 
 ## Known issues
 
@@ -130,7 +130,7 @@ Each of these is in the known-issues list below with its reason.
 19. The link buffer's ready guard after a flush is shown necessary at unit level (`unit-link-flush`); whether the distributor can give a link back within a cycle of its flush is not shown.
 20. The writer's completion can come up to about 50 SRAM cycles after a frame end while its queues are written out, and a new frame start waits in the 16-entry pixel crossing meanwhile. This fits in the sensor's frame gap, but a malformed stream could overflow the crossing.
 21. Pixel correction met 166.7 MHz out of context with 0.12 to 0.40 ns to spare, and one out-of-context frame store run missed the pixel target in the writer's `async_fifo` (156.2 MHz).
-22. CI took 2,235 s on a fresh clone of 1246032 (2,399 s on cc2042a), above the twenty-minute aim. Synthesis (504 s) and the pack route (1,894 s, of which 1,238 s in the router while the load fell from 11 to 1) run one after the other; router1 alone takes about 1,150 s on this netlist without timing-driven placement, with or without the uplink route lock. Three attempts to shorten the route did not: router2 never converged, timing-driven or not (overused wires rose again after iteration 23 to 57), `--parallel-refine` made refinement slower in both runs, and the static placer stalls (item 6). Synthesis with `abc` in place of `abc9` saved 24 to 140 s but would change the released netlist.
+22. CI took 2,174 s on a fresh clone of 30af162 (2,235 s on 1246032, 2,399 s on cc2042a), above the twenty-minute aim. Synthesis (504 s) and the pack route (1,894 s, of which 1,238 s in the router while the load fell from 11 to 1) run one after the other; router1 alone takes about 1,150 s on this netlist without timing-driven placement, with or without the uplink route lock. Three attempts to shorten the route did not: router2 never converged, timing-driven or not (overused wires rose again after iteration 23 to 57), `--parallel-refine` made refinement slower in both runs, and the static placer stalls (item 6). Synthesis with `abc` in place of `abc9` saved 24 to 140 s but would change the released netlist.
 23. On the synthesized netlist, seven checks of monitors inside the design (link buffers, frame store rules, five register transfers during a reset) do not run and are printed as not run. The SRAM probes read the pad cells' inputs, not the pads, and the link lanes are sampled on `clock_link_edge`, which the netlist keeps as a top-level wire. The netlist testbench is compiled at `-O2`, because the testbench's C++ flags come after the rule's lower levels.
 24. `tb_trigger_resets` resets the tracking, pixel, sensor, SRAM, packet and link domains one at a time with triggers around each reset, but not the uplink domain alone: a reset of the uplink domain comes only with a loss of the uplink PLL lock (an oscillator stop), which also stops the reference, so it is covered only by the restart runs of `make tb-trigger-restarts`.
 25. Each nextpnr run starts about 15 OpenMP threads in its analytic placer, so four seeds side by side load the machine more than four cores, and the wall times of `runs/` depend on the load beside them.
