@@ -430,16 +430,20 @@ when the reset net is no slower than the pointer bus of that FIFO.
    * - windows 1 to 5 to uplink
      - read data and error
      - ``register_crossing``
-     - done toggle, ready and reset levels
+     - done toggle, ready and reset levels; the done toggle's match with
+       the request toggle is registered once more before a new request is
+       judged on it
      - 16 ns
    * - uplink to packet
      - acknowledge entries, 64 bits
-     - ``async_fifo``
+     - ``async_fifo``, 16 entries with a registered full flag one entry
+       early, so 15 are used
      - Gray pointers, two flops each way
      - 8 ns skew
    * - uplink to packet
      - event entries, 112 bits
-     - ``async_fifo``
+     - ``async_fifo``, 16 entries with a registered full flag one entry
+       early, so 15 are used
      - Gray pointers, two flops each way
      - 8 ns skew
    * - uplink to packet

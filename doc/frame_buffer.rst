@@ -192,10 +192,18 @@ and buffers*, section Frame buffer bandwidth.
 The writer stores each group into a slot for its bank without waiting. In
 the next cycle the slot hands it to the landing register of the bank queue,
 and the landing register moves it into the queue once the queue has room.
-The queue's room and fill flags are registered from its next count, so the
-push into the queue and the refill of its head register start from
-flip-flops beside the queue, and no handshake between the writer and the
-queue spans the device in one cycle. Groups for one bank are eight beats
+The queue counts with a write and a read pointer. Its room and fill flags
+are registered from the pointers and the push of the cycle, without the
+refill of that cycle, so a refill only enables flip-flops: room comes back
+one cycle late after the queue was full, and the fill flag is low in the
+cycle after a refill, when no refill can follow. The bank's accept is
+registered in the writer before it pops the head, so no route from the bank
+controller ends in the queue's logic. The bank starts a write burst only at
+a burst boundary, five cycles apart, so the head it has taken, still offered
+for two more cycles, is never taken twice; the writer's simulation checks
+stop a run on an accept within two cycles of the one before, a push into a
+full queue, a refill from an empty one, and an accept of an empty head.
+Groups for one bank are eight beats
 apart, so the slot and the landing register are always free again in time
 as long as the queue has room. This holds because every line is 512 beats,
 as *Unit interfaces and data formats*, section Stream formats, requires.

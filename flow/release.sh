@@ -62,11 +62,14 @@ lane_full=$!
 ) &
 lane_ci=$!
 
-# smoke test on the synthesized netlist
+# smoke test on the synthesized netlist, then the budget of the region engines and the
+# framer against the baseline, and the budget check's own self-test
 (
     step netlist make --no-print-directory netlist
     step tb-netlist-smoke make --no-print-directory tb-netlist-smoke
     step tb-netlist-selftest make --no-print-directory tb-netlist-selftest
+    step unit-count make --no-print-directory unit-count
+    step unit-count-selftest make --no-print-directory unit-count-selftest
 ) &
 lane_netlist=$!
 
@@ -77,7 +80,7 @@ passed=0
 failed=0
 printf '%-18s %-8s %8s\n' step result seconds
 for name in synth tb-build model netlist pnr-seeds pack picture tb-full tb-trigger formal ci tb-netlist-smoke \
-        tb-netlist-selftest; do
+        tb-netlist-selftest unit-count unit-count-selftest; do
     if [ -f "$logs/$name.result" ]; then
         read -r status seconds < "$logs/$name.result"
     else

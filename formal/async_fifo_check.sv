@@ -2,6 +2,7 @@ module async_fifo_check #(
     parameter DEPTH_LOG2 = 2,
     parameter HALF_PERIOD_MAX = 2,
     parameter RESET_EDGES_MIN = 6,
+    parameter REGISTERED_FULL = 0,
 `ifdef SHORT_RESETS
     parameter RESET_HOLD = 16
 `else
@@ -96,7 +97,7 @@ module async_fifo_check #(
     reg [1:0] chosen = 2'b00;
     wire [1:0] write_data = {mark_next && chosen == 2'b01, mark_next && chosen == 2'b00};
 
-    async_fifo #(.WIDTH(2), .DEPTH_LOG2(DEPTH_LOG2)) fifo (
+    async_fifo #(.WIDTH(2), .DEPTH_LOG2(DEPTH_LOG2), .REGISTERED_FULL(REGISTERED_FULL)) fifo (
         .write_clock(write_clock),
         .write_reset(write_reset),
         .write_enable(write_enable),

@@ -1,6 +1,9 @@
 module async_fifo #(
     parameter WIDTH = 8,
-    parameter DEPTH_LOG2 = 4
+    parameter DEPTH_LOG2 = 4,
+    // 1: the full flag is a register one entry early, so that a writer placed
+    // far from the memory sees a flip-flop; the FIFO then holds DEPTH - 1
+    parameter REGISTERED_FULL = 0
 ) (
     input  wire                  write_clock,
     input  wire                  write_reset,
@@ -62,7 +65,13 @@ module async_fifo #(
     wire [DEPTH_LOG2:0] used_at_write = write_pointer - read_pointer_at_write;
     wire [DEPTH_LOG2:0] full_pattern = {~read_gray_write[DEPTH_LOG2:DEPTH_LOG2-1], read_gray_write[DEPTH_LOG2-2:0]};
     assign write_level = write_hold ? DEPTH[DEPTH_LOG2:0] : used_at_write;
-    assign write_full = write_hold | (write_pointer_gray == full_pattern);
+
+    // The registered flag is set when DEPTH - 1 entries are in use against a
+    // read pointer one cycle older, so it is never late: at most one write is
+    // accepted in the cycle before it is seen.
+    reg  full_registered = 1'b1;
+    wire full_now = REGISTERED_FULL != 0 ? full_registered : write_pointer_gray == full_pattern;
+    assign write_full = write_hold | full_now;
 
     wire write_accept = write_enable & ~write_full;
 
@@ -70,6 +79,7 @@ module async_fifo #(
         read_gray_meta <= read_pointer_gray;
         read_gray_write <= read_gray_meta;
         read_pointer_at_write <= from_gray(read_gray_write);
+        full_registered <= used_at_write >= DEPTH - 1;
         if (write_accept) begin
             write_pointer <= write_pointer + 1'b1;
             write_pointer_gray <= to_gray(write_pointer + 1'b1);

@@ -61,6 +61,15 @@ module register_crossing #(
     wire unit_settled = unit_ready_synced & ~unit_in_reset;
     wire unit_caught_up = done_toggle_synced == request_toggle;
 
+    // A new request is judged on the catch-up of the cycle before, so that
+    // the request, which comes from the register master, meets flip-flops
+    // here. While busy it is not used, and when busy ends it holds the state
+    // in which busy ended.
+    reg caught_up_seen = 1'b1;
+
+    always @(posedge clock_master)
+        caught_up_seen <= unit_caught_up;
+
     always @(posedge clock_master) begin
         master_done <= 1'b0;
         timeout_reached <= busy && wait_count == TIMEOUT_CYCLES - 2;
@@ -69,7 +78,7 @@ module register_crossing #(
             wait_count <= 9'd0;
         end else if (!busy) begin
             if (master_request) begin
-                if (!unit_settled || !unit_caught_up) begin
+                if (!unit_settled || !caught_up_seen) begin
                     master_done <= 1'b1;
                     master_read_data <= 32'd0;
                     master_status <= unit_settled ? STATUS_TIMEOUT : STATUS_IN_RESET;

@@ -312,26 +312,36 @@ module frame_writer (
     localparam QUEUE_DEPTH = 8;
     localparam REST_CYCLES = 4;
 
+    // The bank's accept is registered here before it pops the head, so no
+    // route from the bank controller ends in the queue's logic. The bank
+    // takes at most one write in five cycles (a burst is five SRAM words), and
+    // it looks at write_valid only at its burst boundaries, so the head it
+    // has taken, still shown for one more cycle, is never taken twice.
+    // The count is two pointers with one bit above the queue index. room and
+    // any_stored are registered from the pointers alone, so a push or refill
+    // reaches only clock enables. room is cleared at seven, since one more
+    // push may come before it is seen. any_stored follows a push a cycle late
+    // and is low in the cycle after a refill, in which no second refill can
+    // come because the head is valid and the next pop is cycles away.
     genvar queue_index;
     generate
         for (queue_index = 0; queue_index < 2; queue_index = queue_index + 1) begin : queues
             reg [180:0] entries [0:QUEUE_DEPTH-1];
             reg [180:0] head = 181'd0;
             reg         head_valid = 1'b0;
-            reg [2:0]   write_pointer = 3'd0;
-            reg [2:0]   read_pointer = 3'd0;
-            reg [3:0]   stored = 4'd0;
+            reg [3:0]   write_pointer = 4'd0;
+            reg [3:0]   read_pointer = 4'd0;
             reg [2:0]   batch_left = 3'd0;
             reg [2:0]   rest = 3'd0;
             reg         landing = 1'b0;
             reg [180:0] landing_entry = 181'd0;
             reg         room = 1'b1;
             reg         any_stored = 1'b0;
+            reg         pop = 1'b0;
 
             wire       push = landing & room;
-            wire       pop = write_accept[queue_index];
             wire       refill = (~head_valid | pop) & any_stored;
-            wire [3:0] stored_next = stored + {3'd0, push} - {3'd0, refill};
+            wire [3:0] stored = write_pointer - read_pointer;
             wire [3:0] level = stored + {3'd0, head_valid};
             wire       batch_start = batch_left == 3'd0 && rest == 3'd0
                                      && (level >= BATCH_GROUPS || completing && level != 4'd0);
@@ -340,34 +350,31 @@ module frame_writer (
                 if (pending[queue_index])
                     landing_entry <= {pending_address[queue_index], pending_data[queue_index]};
                 if (push)
-                    entries[write_pointer] <= landing_entry;
+                    entries[write_pointer[2:0]] <= landing_entry;
                 if (refill)
-                    head <= entries[read_pointer];
+                    head <= entries[read_pointer[2:0]];
             end
 
-            // room and any_stored are stored != QUEUE_DEPTH and stored != 0,
-            // registered from the next count so that push and refill start
-            // from flip-flops
             always @(posedge clock_sram)
                 if (reset_sram) begin
+                    pop <= 1'b0;
                     landing <= 1'b0;
                     head_valid <= 1'b0;
-                    write_pointer <= 3'd0;
-                    read_pointer <= 3'd0;
-                    stored <= 4'd0;
+                    write_pointer <= 4'd0;
+                    read_pointer <= 4'd0;
                     room <= 1'b1;
                     any_stored <= 1'b0;
                     batch_left <= 3'd0;
                     rest <= 3'd0;
                 end else begin
+                    pop <= write_accept[queue_index];
                     landing <= pending[queue_index] | (landing & ~push);
                     if (push)
-                        write_pointer <= write_pointer + 3'd1;
+                        write_pointer <= write_pointer + 4'd1;
                     if (refill)
-                        read_pointer <= read_pointer + 3'd1;
-                    stored <= stored_next;
-                    room <= stored_next != QUEUE_DEPTH;
-                    any_stored <= stored_next != 4'd0;
+                        read_pointer <= read_pointer + 4'd1;
+                    room <= stored < QUEUE_DEPTH - 1;
+                    any_stored <= stored != 4'd0 && !refill;
                     head_valid <= refill | (head_valid & ~pop);
 
                     if (batch_start)
@@ -381,7 +388,36 @@ module frame_writer (
                         rest <= rest - 3'd1;
                 end
 
-            assign queue_empty[queue_index] = ~pending[queue_index] & ~landing & ~head_valid & ~any_stored;
+`ifndef SYNTHESIS
+            // the rules above: no push into a full queue, no refill from an
+            // empty one, no accept of an empty head, and no accept in the two
+            // cycles after the one before, in which the taken head is still
+            // shown (the bank keeps its accepts five cycles apart)
+            reg [2:0] since_accept = 3'd7;
+            always @(posedge clock_sram)
+                if (!reset_sram) begin
+                    since_accept <= write_accept[queue_index] ? 3'd0 : since_accept == 3'd7 ? 3'd7 : since_accept + 3'd1;
+                    if (push && stored == QUEUE_DEPTH) begin
+                        $display("FAIL frame writer queue %0d: push into a full queue", queue_index);
+                        $finish;
+                    end
+                    if (refill && stored == 4'd0) begin
+                        $display("FAIL frame writer queue %0d: refill from an empty queue", queue_index);
+                        $finish;
+                    end
+                    if (pop && !head_valid) begin
+                        $display("FAIL frame writer queue %0d: accept of an empty head", queue_index);
+                        $finish;
+                    end
+                    if (write_accept[queue_index] && since_accept < 3'd2) begin
+                        $display("FAIL frame writer queue %0d: accept %0d cycles after the one before",
+                                 queue_index, since_accept + 3'd1);
+                        $finish;
+                    end
+                end
+`endif
+
+            assign queue_empty[queue_index] = ~pending[queue_index] & ~landing & ~head_valid & (write_pointer == read_pointer);
             assign write_valid[queue_index] = head_valid & (batch_left != 3'd0);
             assign write_address[queue_index*21 +: 21] = head[180:160];
             assign write_data[queue_index*160 +: 160] = head[159:0];

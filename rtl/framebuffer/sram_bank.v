@@ -64,7 +64,7 @@ module sram_bank #(
     reg  [REGIONS-1:0] loaded_1 = {REGIONS{1'b0}};
     reg  [REGIONS-1:0] loaded_2 = {REGIONS{1'b0}};
     reg  [REGIONS-1:0] loaded_3 = {REGIONS{1'b0}};
-    reg  [REGIONS-1:0] after_last = {REGIONS{1'b0}};
+    reg  [REGIONS-1:0] later = {REGIONS{1'b0}};
     reg  [2:0]         last_served = 3'd7;
     reg  [2:0]         chosen;
     reg                chosen_valid = 1'b0;
@@ -72,7 +72,6 @@ module sram_bank #(
     // The choice is made one-hot: the lowest request after the last one
     // served, or the lowest of all when there is none. Both searches run side
     // by side, and the number of the engine is encoded from the register.
-    wire [REGIONS-1:0] later = eligible & after_last;
     reg  [REGIONS-1:0] lowest_later;
     reg  [REGIONS-1:0] lowest_any;
     reg  [REGIONS-1:0] chosen_one = {REGIONS{1'b0}};
@@ -100,13 +99,17 @@ module sram_bank #(
     wire               load = chosen_valid & ~next_valid;
     wire [REGIONS-1:0] loaded = chosen_one & {REGIONS{load}};
 
+    // the requests after the last one served are registered beside the
+    // eligible ones, so the search starts from flip-flops
+    wire [REGIONS-1:0] eligible_next = reset ? {REGIONS{1'b0}} : requests_seen & ~(loaded | loaded_1 | loaded_2 | loaded_3);
+
     always @(posedge clock) begin
         requests_seen <= reset ? {REGIONS{1'b0}} : read_request;
-        eligible <= reset ? {REGIONS{1'b0}} : requests_seen & ~(loaded | loaded_1 | loaded_2 | loaded_3);
+        eligible <= eligible_next;
+        later <= eligible_next & ~({REGIONS{1'b1}} >> (REGIONS - 1 - last_served));
         loaded_1 <= loaded;
         loaded_2 <= loaded_1;
         loaded_3 <= loaded_2;
-        after_last <= ~({REGIONS{1'b1}} >> (REGIONS - 1 - last_served));
         chosen_valid <= (eligible != {REGIONS{1'b0}}) & ~reset;
     end
 

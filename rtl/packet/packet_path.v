@@ -89,7 +89,7 @@ module packet_path (
     wire reset_packet_ack_crossing;
     reset_leaf leaf_reset_packet_ack_crossing (.clock(clock_packet), .reset_in(reset_packet), .reset_out(reset_packet_ack_crossing));
 
-    async_fifo #(.WIDTH(64), .DEPTH_LOG2(4)) ack_crossing (
+    async_fifo #(.WIDTH(64), .DEPTH_LOG2(4), .REGISTERED_FULL(1)) ack_crossing (
         .write_clock(clock_uplink),
         .write_reset(reset_uplink_ack_crossing),
         .write_enable(ack_write),
@@ -109,7 +109,7 @@ module packet_path (
     wire reset_packet_event_crossing;
     reset_leaf leaf_reset_packet_event_crossing (.clock(clock_packet), .reset_in(reset_packet), .reset_out(reset_packet_event_crossing));
 
-    async_fifo #(.WIDTH(112), .DEPTH_LOG2(4)) event_crossing (
+    async_fifo #(.WIDTH(112), .DEPTH_LOG2(4), .REGISTERED_FULL(1)) event_crossing (
         .write_clock(clock_uplink),
         .write_reset(reset_uplink_event_crossing),
         .write_enable(event_write),

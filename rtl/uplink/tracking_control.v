@@ -97,6 +97,13 @@ module tracking_control #(
 
     wire locked = symbol_lock && converged;
 
+    // lock as the step logic sees it, registered because it gates the walk
+    // step and the target on the far side of the unit
+    reg steps_locked = 1'b0;
+
+    always @(posedge clock)
+        steps_locked <= locked && !reset;
+
     // sensor reference, free of every domain reset
     reg reference_toggle = 1'b0;
 
@@ -125,7 +132,7 @@ module tracking_control #(
         .tracking_request(step_request),
         .tracking_later(step_later),
         .tracking_done(step_done),
-        .locked(locked && !reset),
+        .locked(steps_locked),
         .symbol_lock(symbol_lock),
         .tracking_in_reset(reset),
         .symbol_end(symbol_end),

@@ -5,6 +5,7 @@ module async_fifo_tb;
     parameter DEPTH_LOG2 = 2;
     parameter CYCLES = 200000;
     parameter RESET_MIN = 8;
+    parameter REGISTERED_FULL = 0;
 
     localparam DEPTH = 1 << DEPTH_LOG2;
 
@@ -73,7 +74,7 @@ module async_fifo_tb;
     wire [DEPTH_LOG2:0] write_level;
     wire [DEPTH_LOG2:0] read_level;
 
-    async_fifo #(.WIDTH(32), .DEPTH_LOG2(DEPTH_LOG2)) dut (
+    async_fifo #(.WIDTH(32), .DEPTH_LOG2(DEPTH_LOG2), .REGISTERED_FULL(REGISTERED_FULL)) dut (
         .write_clock(write_clock),
         .write_reset(write_reset),
         .write_enable(write_enable),

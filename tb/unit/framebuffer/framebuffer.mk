@@ -23,7 +23,7 @@ unit-framebuffer:
 # itself, with its read data one edge late.
 FRAMEBUFFER_PLANTED := read-latency turnaround-idle select-starts-low device-read-edge \
                        late-accept short-bank-mask settings-reset stream-error-kept crossing-level \
-                       accept-lost
+                       accept-lost refill-empty fast-accept
 
 unit-framebuffer-planted:
 	for fault in $(FRAMEBUFFER_PLANTED); do \
@@ -47,6 +47,10 @@ unit-framebuffer-planted:
 	            edit='s/ | (pixel_frame_end \& pixel_frame_error);/;/' ;; \
 	        accept-lost) file=rtl/framebuffer/sram_bank.v; expect='group handed to a busy landing register'; \
 	            edit='s/write_accept <= start_write;/write_accept <= 1'"'"'b0;/' ;; \
+	        refill-empty) file=rtl/framebuffer/frame_writer.v; expect='refill from an empty queue'; \
+	            edit='s/wire       refill = (~head_valid | pop) \& any_stored;/wire       refill = ~head_valid | pop;/' ;; \
+	        fast-accept) file=rtl/framebuffer/sram_bank.v; expect='cycles after the one before'; \
+	            edit='s/burst_ends <= word == 3.d3;/burst_ends <= word == 3'"'"'d0;/' ;; \
 	        crossing-level) file=rtl/framebuffer/frame_writer.v; expect='pixel crossing read while empty'; \
 	            edit='s/crossing_level > 5.d1 | (crossing_level == 5.d1 \& ~crossing_read)/crossing_level != 5'"'"'d0/' ;; \
 	    esac; \

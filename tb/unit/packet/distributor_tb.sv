@@ -95,6 +95,8 @@ module distributor_tb;
         end
 
     int placed_link = -1;
+    int sizes_drawn[int];
+    bit [7:0] links_placed;
 
     task automatic send_frame(int words, int expect_link);
         frame_valid = 1'b1;
@@ -152,7 +154,9 @@ module distributor_tb;
 
         // random choices, checked against the model
         for (int n = 0; n < 500; n++) begin
-            int words = $urandom_range(8, 165);
+            int words;
+            words = $urandom_range(8, 165);
+            sizes_drawn[words] = 1;
             links_enabled = 8'($urandom) | 8'h01;
             for (int link = 0; link < 8; link++)
                 if ($urandom_range(3) == 0)
@@ -161,7 +165,9 @@ module distributor_tb;
             if (best_link(words) < 0)
                 link_free[0 +: 11] = 11'd1024;
             send_frame(words, best_link(words));
+            links_placed[placed_link] = 1'b1;
         end
+        $display("random choices: 500 frames of %0d sizes on %0d links", sizes_drawn.num(), $countones(links_placed));
 
         // reset in mid-frame, a frame offered in the first cycle after it
         link_free = {8{11'd1024}};

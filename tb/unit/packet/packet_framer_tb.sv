@@ -336,6 +336,8 @@ module packet_framer_tb;
     reg [31:0] value;
     reg        error;
     int        count_before;
+    bit [7:0]  streams_drawn;
+    int        lengths_drawn[int];
 
     initial begin
         dump = $fopen("framer_frames.txt", "w");
@@ -366,8 +368,12 @@ module packet_framer_tb;
         ready_percent = 70;
         time_synchronized = 1'b1;
         for (int n = 0; n < 600; n++) begin
-            int s = $urandom_range(7);
-            int length = (n < 36) ? 5 + n : $urandom_range(5, 1280);
+            int s;
+            int length;
+            s = $urandom_range(7);
+            length = (n < 36) ? 5 + n : $urandom_range(5, 1280);
+            streams_drawn[s] = 1'b1;
+            lengths_drawn[length] = 1;
             queue_stream(s, length, $urandom, $urandom_range(2047), $urandom_range(1), $urandom_range(1));
             if (n % 7 == 0)
                 queue_ack({$urandom, $urandom});
@@ -375,6 +381,7 @@ module packet_framer_tb;
                 queue_event({16'($urandom), $urandom, $urandom, $urandom});
         end
         wait_drained(400000);
+        $display("random traffic: 600 packets on %0d streams with %0d lengths", $countones(streams_drawn), lengths_drawn.num());
         time_synchronized = 1'b0;
         repeat (3) @(posedge clock);
 

@@ -314,13 +314,6 @@ module packet_path_tb;
             return;
         end
         seen[{body[17], body[18], body[19], body[20], body[21]}] = 1;
-        if ((body[14] >> 4) == 3 && body[32] == 8'h03) begin
-            dropped_events++;
-            sequences[body[17]].push_back({body[18], body[19], body[20], body[21]});
-            if (body[15] & 2)
-                epoch_flags[body[17]] = {body[18], body[19], body[20], body[21]};
-            return;
-        end
         key = (body[14] >> 4) == 1 ? 16 + body[16] : (body[14] >> 4);
         found = 0;
         if (expected.exists(key))
@@ -340,6 +333,15 @@ module packet_path_tb;
                     break;
                 end
             end
+        // Random events can carry code 0x03 as well, so only an event that
+        // matches none of them counts as a frame-dropped event.
+        if (!found && key == 3 && body[32] == 8'h03) begin
+            dropped_events++;
+            sequences[body[17]].push_back({body[18], body[19], body[20], body[21]});
+            if (body[15] & 2)
+                epoch_flags[body[17]] = {body[18], body[19], body[20], body[21]};
+            return;
+        end
         if (!found) begin
             $display("ERROR link %0d packet type %02x stream %0d of %0d bytes not expected at %t", link, body[14], body[16], body.size(), $time);
             errors++;
@@ -546,7 +548,8 @@ module packet_path_tb;
 
         // sequence numbers are unique in every epoch and start at zero
         foreach (sequences[epoch]) begin
-            int sorted[$] = sequences[epoch];
+            int sorted[$];
+            sorted = sequences[epoch];
             sorted.sort();
             for (int i = 1; i < sorted.size(); i++)
                 check(sorted[i] != sorted[i-1], $sformatf("sequence %0d repeated in epoch %0d", sorted[i], epoch));
