@@ -189,30 +189,33 @@ and buffers*, section Frame buffer bandwidth.
    * - offer held down after a batch (``REST_CYCLES``)
      - 4 cycles
 
-The writer stores each group into a slot for its bank without waiting. In
-the next cycle the slot hands it to the landing register of the bank queue,
-and the landing register moves it into the queue once the queue has room.
-The queue counts with a write and a read pointer. Its room and fill flags
-are registered from the pointers and the push of the cycle, without the
-refill of that cycle, so a refill only enables flip-flops: room comes back
-one cycle late after the queue was full, and the fill flag is low in the
-cycle after a refill, when no refill can follow. The bank's accept is
-registered in the writer before it pops the head, so no route from the bank
-controller ends in the queue's logic. The bank starts a write burst only at
-a burst boundary, five cycles apart, so the head it has taken, still offered
-for two more cycles, is never taken twice; the writer's simulation checks
-stop a run on an accept within two cycles of the one before, a push into a
-full queue, a refill from an empty one, and an accept of an empty head.
-Groups for one bank are eight beats
-apart, so the slot and the landing register are always free again in time
-as long as the queue has room. This holds because every line is 512 beats,
-as *Unit interfaces and data formats*, section Stream formats, requires.
-The unit and top-level testbenches check that no group meets a busy slot or
-a busy landing register.
+The writer stores each group into a stage register without waiting. The
+stage follows the group being formed in every cycle and only its flag
+depends on the store. In the next cycle the landing register of the group's
+bank queue takes it from the stage, and moves it into the queue once the
+queue has room. Groups for one bank are eight beats apart, so the landing
+register is always free again in time as long as the queue has room. This
+holds because every line is 512 beats, as *Unit interfaces and data
+formats*, section Stream formats, requires. The unit and top-level
+testbenches check that no group meets a staged group of the same bank or a
+busy landing register.
 
-A frame is reported complete (``writer_complete``) only when both bank
-queues, landing registers and slots are empty, because a region engine may claim the frame and
-read its last line at once. A frame start that arrives before then waits in
+The queue counts with a write and a read pointer. Its room and fill flags
+are registered from the pointers alone, so a push or a refill only enables
+flip-flops. Room is cleared at seven groups, because one more push can come
+before the flag is seen. The fill flag follows a push one cycle late and is
+low in the cycle after a refill, when no second refill can come. The bank's
+accept is registered in the writer before it pops the head, so no route
+from the bank controller ends in the queue's logic. The bank registers the
+offer in turn, and starts a write burst only at a burst boundary, five
+cycles apart, so the head that it has taken, still seen for three more
+cycles, is never taken twice. The writer's simulation checks stop a run on
+an accept within three cycles of the one before, a push into a full queue, a refill from an empty queue and an
+accept of an empty head.
+
+A frame is reported complete (``writer_complete``) only when the stage and
+both bank queues with their landing registers are empty, because a region
+engine may claim the frame and read its last line at once. A frame start that arrives before then waits in
 the pixel crossing.
 
 The round robin works ahead of the bursts. It chooses among the requests of

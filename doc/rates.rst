@@ -92,14 +92,15 @@ that 48.5 M reads/s need. Over one line slot a bank has 1,144 cycles for
 320 writes, at most 370 reads and 32 idle cycles.
 
 The writer queue of a bank must hold a batch. A batch is offered when the
-fourth group is queued, and the bank takes the first group at most 8 cycles
+fourth group is queued, and the bank takes the first group at most 9 cycles
 later (a read burst that has just started, or an idle cycle and a read
-burst, and then two cycles for the accept, which the writer registers
-before it pops the head). Groups for one bank are at least 8 cycles apart,
-so a fifth group arrives no earlier than the first leaves. During
+burst, one cycle in which the bank registers the offer, and two cycles for
+the accept, which the writer registers before it pops the head). Groups for
+one bank are at least 8 cycles apart, so a fifth group can arrive one cycle
+before the first leaves. During
 the batch a group leaves every 5 cycles, and after it at most three groups
 are queued, so the queue never holds more than five. It is 8 groups deep,
-so a bank may fall behind by three more groups before the writer's slot
+so a bank may fall behind by three more groups before the writer's landing
 check fails, and the LUT RAM that holds it is 16 deep in any case.
 
 The batch also bounds the wait of a read behind the writer. Its longest

@@ -167,28 +167,28 @@ module frame_writer (
     reg [20:0]  pair_offset = 21'd0;
     reg [119:0] group_low = 120'd0;
 
-    // one pending group per bank, on its way into the bank queue
-    reg [1:0]   pending = 2'b00;
-    reg [20:0]  pending_address [0:1];
-    reg [159:0] pending_data [0:1];
+    // one staged group on its way into a bank queue
+    reg         group_staged = 1'b0;
+    reg         group_staged_bank = 1'b0;
+    reg [20:0]  group_address = 21'd0;
+    reg [159:0] group_data = 160'd0;
+    wire [1:0]  pending = {group_staged & group_staged_bank, group_staged & ~group_staged_bank};
     wire [1:0]  queue_empty;
 
     wire       group_done = beat_position[1:0] == 2'd3;
     wire       group_bank = beat_position[2];
 
-    // A beat is taken without looking at the bank slots. Groups for one bank
-    // are eight beats apart, so eight cycles at least. A group moves from its
-    // slot to the landing register of its bank queue in the next cycle, and
-    // into the queue unless the queue is full. A frame start waits until the
-    // frame before it has been reported complete.
+    // A beat is taken without looking at the bank queues. Groups for one
+    // bank are eight beats apart, so eight cycles at least. A group moves
+    // from the stage to the landing register of its bank queue in the next
+    // cycle, and into the queue unless the queue is full. A frame start waits
+    // until the frame before it has been reported complete.
     assign beat_take = beat_valid & ~pixel_in_reset & ~deciding & ~(completing & beat_frame_start);
 
     wire        take_start = beat_take & beat_frame_start;
     wire [20:0] frame_base = start_buffer == 2'd0 ? 21'd0 : start_buffer == 2'd1 ? 21'd655360 : 21'd1310720;
     wire [20:0] current_offset = beat_line_start ? 21'd0 : pair_offset;
     wire        store_group = beat_take & group_done & in_frame & ~beat_cut & ~line_full;
-
-    integer slot;
 
     // A staged beat stays until it is taken and the next one has its own
     // place, so each part of the group is copied while its beat waits.
@@ -280,26 +280,17 @@ module frame_writer (
     end
 
     // bank hand-off
-    // An empty slot follows the group being formed, so the slot is loaded
-    // from its own flag and the store only sets that flag.
-    always @(posedge clock_sram)
-        for (slot = 0; slot < 2; slot = slot + 1)
-            if (!pending[slot]) begin
-                pending_address[slot] <= line_base + current_offset;
-                pending_data[slot] <= {beat_pixels, group_low};
-            end
-
-    // The slot is held for one cycle and then taken by the landing register
-    // of its queue, which sits beside the bank, so that no handshake crosses
-    // between the writer and the queue in one cycle.
-    always @(posedge clock_sram)
-        if (reset_sram) begin
-            pending <= 2'b00;
-        end else begin
-            pending <= 2'b00;
-            if (store_group)
-                pending[group_bank] <= 1'b1;
-        end
+    // The stage follows the group being formed in every cycle, and only its
+    // flag depends on the store, so the store's logic ends in one flip-flop.
+    // The stage is taken by the landing register of its queue in the next
+    // cycle, which sits beside the bank, so no handshake crosses between the
+    // writer and the queue in one cycle.
+    always @(posedge clock_sram) begin
+        group_address <= line_base + current_offset;
+        group_data <= {beat_pixels, group_low};
+        group_staged_bank <= group_bank;
+        group_staged <= store_group & ~reset_sram;
+    end
 
     // bank queues
     // A bank is offered writes in batches of BATCH_GROUPS groups, so that it
@@ -315,8 +306,9 @@ module frame_writer (
     // The bank's accept is registered here before it pops the head, so no
     // route from the bank controller ends in the queue's logic. The bank
     // takes at most one write in five cycles (a burst is five SRAM words), and
-    // it looks at write_valid only at its burst boundaries, so the head it
-    // has taken, still shown for one more cycle, is never taken twice.
+    // it looks at write_valid through a register at its burst boundaries, so
+    // the head it has taken, still seen for three more cycles, is never taken
+    // twice.
     // The count is two pointers with one bit above the queue index. room and
     // any_stored are registered from the pointers alone, so a push or refill
     // reaches only clock enables. room is cleared at seven, since one more
@@ -348,7 +340,7 @@ module frame_writer (
 
             always @(posedge clock_sram) begin
                 if (pending[queue_index])
-                    landing_entry <= {pending_address[queue_index], pending_data[queue_index]};
+                    landing_entry <= {group_address, group_data};
                 if (push)
                     entries[write_pointer[2:0]] <= landing_entry;
                 if (refill)
@@ -390,9 +382,9 @@ module frame_writer (
 
 `ifndef SYNTHESIS
             // the rules above: no push into a full queue, no refill from an
-            // empty one, no accept of an empty head, and no accept in the two
-            // cycles after the one before, in which the taken head is still
-            // shown (the bank keeps its accepts five cycles apart)
+            // empty one, no accept of an empty head, and no accept in the three
+            // cycles after the one before, in which the bank still sees the
+            // taken head (it keeps its accepts five cycles apart)
             reg [2:0] since_accept = 3'd7;
             always @(posedge clock_sram)
                 if (!reset_sram) begin
@@ -409,7 +401,7 @@ module frame_writer (
                         $display("FAIL frame writer queue %0d: accept of an empty head", queue_index);
                         $finish;
                     end
-                    if (write_accept[queue_index] && since_accept < 3'd2) begin
+                    if (write_accept[queue_index] && since_accept < 3'd3) begin
                         $display("FAIL frame writer queue %0d: accept %0d cycles after the one before",
                                  queue_index, since_accept + 3'd1);
                         $finish;
@@ -417,7 +409,16 @@ module frame_writer (
                 end
 `endif
 
-            assign queue_empty[queue_index] = ~pending[queue_index] & ~landing & ~head_valid & (write_pointer == read_pointer);
+            // Empty is registered, so it is a cycle late. That is safe because
+            // the last group of a frame is staged in the cycle in which the
+            // frame starts closing, and completion waits for that cycle, and
+            // no group is stored while a frame is completing.
+            reg idle = 1'b1;
+
+            always @(posedge clock_sram)
+                idle <= ~pending[queue_index] & ~landing & ~head_valid & (write_pointer == read_pointer);
+
+            assign queue_empty[queue_index] = idle;
             assign write_valid[queue_index] = head_valid & (batch_left != 3'd0);
             assign write_address[queue_index*21 +: 21] = head[180:160];
             assign write_data[queue_index*160 +: 160] = head[159:0];

@@ -145,8 +145,17 @@ module sram_bank #(
             next_region <= chosen;
         end
 
-    wire start_write = burst_ends & write_valid;
-    wire start_read = burst_ends & ~write_valid & next_valid;
+    // The writer's offer is registered here, so the burst choice starts from
+    // flip-flops beside the bank. The offer seen is one cycle old, which is
+    // safe because the writer takes down the head it has given by the third
+    // cycle after a start, and the next burst boundary is five cycles after it.
+    reg write_offered = 1'b0;
+
+    always @(posedge clock)
+        write_offered <= write_valid & ~reset;
+
+    wire start_write = burst_ends & write_offered;
+    wire start_read = burst_ends & ~write_offered & next_valid;
 
     always @(posedge clock)
         if (reset) begin
@@ -167,8 +176,8 @@ module sram_bank #(
     // in adjacent slots with about 1 ns between them at the device pins.
     localparam TURNAROUND_IDLE = 1;
 
-    wire start = write_valid | next_valid;
-    wire turn = TURNAROUND_IDLE != 0 && active && burst_write != write_valid;
+    wire start = write_offered | next_valid;
+    wire turn = TURNAROUND_IDLE != 0 && active && burst_write != write_offered;
 
     // Every burst register loads at a burst boundary, which is a register,
     // and the writer or the next read only select what it loads. The idle
@@ -183,9 +192,9 @@ module sram_bank #(
             active <= start & ~turn;
             idle <= start & turn;
             burst_ends <= ~start;
-            burst_write <= write_valid;
+            burst_write <= write_offered;
             word <= 3'd0;
-            address <= write_valid ? write_address : next_address;
+            address <= write_offered ? write_address : next_address;
             region <= next_region;
             tag <= next_tag;
         end else if (idle) begin
@@ -200,14 +209,14 @@ module sram_bank #(
     // The write data follows the head of the writer's queue except during a
     // write burst, so its 160 registers are enabled by two flags and not by
     // the start. The head is still there when the burst starts, because its
-    // accept comes a cycle later.
+    // accept comes a cycle later and the writer pops it a cycle after that.
     reg [31:0] command_data;
 
     always @(posedge clock) begin
         if (reset)
             write_burst <= 1'b0;
         else if (burst_ends)
-            write_burst <= write_valid;
+            write_burst <= write_offered;
 
         if (!write_burst || burst_ends)
             data <= write_data;
