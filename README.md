@@ -25,7 +25,7 @@ The flow needs Yosys, nextpnr-ecp5 with Project Trellis, Verilator, Icarus Veril
 | `make pnr-seeds` | seeds 1 to 4 side by side, every check on each, and the rule that the committed seed and one other seed meet every clock |
 | `make pack` | bitstream of the committed seed, packed only when its route meets timing |
 | `make picture` | placement of the committed seed with the floorplan regions outlined |
-| `make release` | every full-size result of a release in one run, listed step by step (`flow/release.sh`) |
+| `make release` | every full-size result of a release and the budget of the change in one run, listed step by step (`flow/release.sh`) |
 | `make check-pins` | pin and I/O standard check of the LPF |
 | `make ooc UNIT=<module> FREQ=<MHz>` | one unit placed and routed out of context |
 | `make check-clocks` | every clock target of the constraints against the specification |
@@ -51,22 +51,31 @@ Waiver: CI packs the bitstream from a route whose placement is not timing-driven
 
 ## Status
 
-Release 1.0 is commit 81413b6, and its figures come from `make release` on a clean clone of that commit (`runs/release_1.0.md`). The change of release 1.1, region decimation and the exposure trailer (*Decimation and exposure trailer*), is in the design from commit f29e3ff on, with `VERSION` reading 1.1. The RTL of the current commit is that of 1246032. Release 1.1 has not been made from a clean checkout yet, so its figures below come from the runs that each row names, on the commits given.
+Release 1.1 is commit 0d7e035, and every figure of its table below comes from `make release` on a clean clone of that commit (`runs/release_1.1.md`), except the CI run on a fresh clone with an empty home, which the row names. Release 1.1 adds region decimation and the exposure trailer (*Decimation and exposure trailer*) to release 1.0, and `VERSION` reads 1.1. The commits after 0d7e035 change only the run records and this file.
 
-### Release 1.1 change
+### Release 1.1, commit 0d7e035
 
 | Item | Result |
 |---|---|
-| Specification | `doc/decimation_trailer.rst`: registers, decimation, the trailer layout, exposure records and the pairing window on a free-running cycle count, the record ring and its torn-read check, the minimum of 7 lines for a trailer derived from the trailer load (89.7% of seven links at 7 lines), the reset table, where requests meet and the unit interfaces; the link models are unchanged, with the reason in *Link protocol*; third-round faults 14 and 15 in `doc/design_review.rst` with their cases |
-| Baseline and budget | `make unit-count-baseline` recounts release 1.0 with the hierarchy kept (`runs/unit_count_1.0.tsv`); on 1246032 the region engines and the framer grew from 15,799 to 17,118 LUT4, +8.35% against 10%, with one block RAM added and no pin or clock (`runs/unit_count.md`); the budget check is seen to fail in `make unit-count-selftest` |
-| Short top-level cases | CI on a fresh clone of 30af162 (the current RTL and flow) with an empty home: 81 passed, 0 failed, one known miss (`tb_trigger_outage`), 2,174 s, and the same on 1246032 in 2,235 s; 12 new cases (`tb_decimation_*`, `tb_trailer_*`, `tb_link_bit_error`) pass; line coverage 94.7% (5,720 of 6,037 lines) against 90%. |
-| Unit tests of the new units | `unit-decimator` 7 passed (2,069 packets of every factor and length against a Mono10p model), `unit-exposure-records` 11 passed (pairing limits, ring contents, torn reads, reset rules), each with a planted variant that is caught |
-| Out of context | decimator 206.4 and 199.1 MHz, framer 142.8 and 148.2 MHz against 120 on two seeds (`runs/ooc_decimator.md`); exposure records 183.3 and 208.5 MHz against 170 (`runs/ooc_exposure_records.md`) |
-| Full size | on 890b4c9 (`runs/tb_full_1.1.md`): eight regions with factors 1, 2, 4 and 8 and trailers, frames made by triggers, 63.93 frames/s with every image and trailer equal to the reference; the link worst layout with trailers and link 3 down for good 63.78 frames/s; the release 1.0 cases give their release figures to the last digit |
-| Netlist smoke test and four-state check | on cc2cd0a: `tb_smoke` on the synthesized netlist 72 passed, 0 failed; `make xcheck` 2 passed |
-| Place and route | on 1246032, whose RTL is the current one, the committed seed 4 meets every clock with no hold violation listed: SRAM 154.8 MHz, pixel 138.4, packet 98.0, sensor word 169.9, link word 190.3, uplink 133.5, tracking 176.5 against 133.3; every crossing of every seed inside its bound, the new SRAM to uplink crossing included, none driven by a LUT, uplink input spread 0.018 ns, 64 of 64 DQ tristate registers (`runs/pnr_1.1.md`); seed 4 routed again on 30af162, whose RTL is the same, gave the same figures, `make pack` packed it and its placement is `runs/placement_30af162_seed4.png` |
+| Specification | `doc/decimation_trailer.rst`: registers, decimation, the trailer layout, exposure records and the pairing window on a free-running cycle count, the record ring and its torn-read check, the minimum of 7 lines for a trailer derived from the trailer load (89.7% of seven links at 7 lines), the reset table, where requests meet and the unit interfaces; the interface, register, packet, rate and link chapters describe release 1.1; the link models are unchanged, with the reason in *Link protocol*; third-round faults 14 and 15 in `doc/design_review.rst` with their cases |
+| Committed seed and one other meet every clock | seed 4, the committed seed, and seeds 2 and 3 meet every clock with no hold violation listed; seed 4: SRAM 170.3 MHz against 150, pixel 140.4 (125), packet 108.0 (90), sensor word 180.6 (150), link word 158.4 (150), uplink 147.3 (125), tracking 186.1 (133.3). Seed 1 misses the SRAM (130.9), packet (85.8) and uplink (119.6) clocks. The rounds that led there are in `runs/pnr_1.1.md` |
 | Tracking clock | constrained at 7.5 ns (133.33 MHz), the 3.75 ns half cycle that a phase step leaves for the centre sample, derived in *Clocks and resets*; `make check-clocks-selftest` fails a copy with the old 125 MHz |
+| Crossings | on every seed every crossing is inside its bound (largest 4.48 ns of 7.5 ns) and none is driven by a LUT; the frame start crossing (SRAM to uplink) 1.489 ns of 6.667 on seed 4, and the record ring has no fabric net between its clocks |
+| Uplink, tracking and SRAM I/O paths | input spread 0.018 ns against 0.35, tracking sample route 0.438 ns against 0.67, 64 of 64 DQ tristate registers in their I/O cells, on every seed |
+| Bitstream | `make pack` packs seed 4; placement `runs/placement_0d7e035_seed4.png` |
+| Budget of the change | region engines and framer 15,799 -> 17,118 LUT4, +8.35% against 10%, one block RAM added, no pin or clock (`make unit-count` against `runs/unit_count_1.0.tsv`); `make unit-count-selftest` sees the check fail on a smaller baseline framer |
+| Full-size simulation | four 2048 x 2048 frames per case, every region image and trailer equal to the reference model, rate over three completion intervals against 63.68 frames/s: one full-frame region 63.97, eight tiled regions 63.98, the SRAM worst layout 63.97, the link worst layout with link 3 down 63.81, link 0 lost with the uplink 63.98, eight regions decimated by 1, 2, 4 and 8 with trailers from triggers 63.92, the link worst layout with trailers and link 3 down 63.79; the slow sensor case fails on its rate as it must |
 | Bit error in a frame | `tb_link_bit_error`: one bit error in a frame on link 5 and one in a sync header on link 0; no frame lost, no duplicate delivered, each link rejoins at the next frame boundary |
+| Trigger latency at the sensor's sampling edge | 176 triggers over nine runs within 1.208 ns against 3.33 ns, smallest margin from a sampling edge 0.845 ns; the step fails because `tb_trigger_outage` does |
+| CI | 81 passed, 0 failed, one known miss (`tb_trigger_outage`) in the release run (1,585 s); and again through `.ci/run` on a fresh clone of 0d7e035 with an empty home, 81 passed, 0 failed, the same known miss, 1,634 s |
+| Top-level testbench, short cases | 42 of 43 cases pass, `tb_trigger_outage` listed as a known miss; line coverage 94.6% (5,740 of 6,066 lines), checked against 90% |
+| Unit tests of the new units | `unit-decimator` and `unit-exposure-records`, each with a planted variant that is caught; the writer queue's simulation checks with two planted faults (`refill-empty`, `fast-accept`) |
+| Smoke test on the synthesized netlist | `tb_smoke` 72 passed, 0 failed; its self-test catches a DQ pin driven into the idle cycle and nothing else; `make netlist` 16 passed |
+| Four-state reset check | `make xcheck` passed |
+| Crossing cell proofs | `make formal`: 18 passed, 0 failed, every proof decided (585 s), the FIFO with a registered full flag and its mutant included |
+| Link protocol models | `make model`: every run passes and every broken variant is caught or shown equivalent at its size (500 s) |
+| Planted faults | `make faults`: F02 to F08 caught, F01 listed as equivalent with its reason |
+| Utilization | 41,668 LUT4 (50%), 38,925 FF, 106 of 208 EBR, 13 of 16 global clocks, 154 of 365 pins |
 
 ### Release 1.0, commit 81413b6
 
@@ -99,18 +108,16 @@ Each of these is in the known-issues list below with its reason.
 
 | Item | Best figure |
 |---|---|
-| Release 1.1 from a clean checkout | not made yet |
-| Committed seed and one other of the release 1.1 design meet every clock | the committed seed only, on 1246032; seeds 1 to 3 miss the SRAM clock (127.6, 136.1, 134.4 MHz) and seeds 1 and 3 the uplink clock (121.4, 117.7) |
-| `tb_trigger_outage` | fails on the initial values of the release 1.1 build (262 ppm against 250) |
+| `tb_trigger_outage`, and with it `make tb-trigger` | fails on the initial values of the release 1.1 build (262 ppm against 250) |
 | Full-size rate with one link down | 62.94 frames/s over three intervals against 63.68 |
-| SRAM clock on every seed | three of four seeds of 81413b6 |
-| The SRAM domain of the whole frame store a third faster than its clock out of context | 153.5 and 160.2 MHz on the design of 81413b6, against 200; 182.7 and 180.4 MHz on an earlier design with further changes not taken in |
-| CI time | 2,174 s on a fresh clone of 30af162, against the twenty-minute aim |
+| Every clock on every seed | three of four seeds of 0d7e035; seed 1 misses the SRAM (130.9 MHz), packet (85.8) and uplink (119.6) clocks |
+| The SRAM domain of the whole frame store a third faster than its clock out of context | 153.5 and 160.2 MHz on the design of 81413b6, against 200, not run again on release 1.1 |
+| CI time | 1,634 s on a fresh clone of 0d7e035, against the twenty-minute aim |
 
 ## Known issues
 
 1. `tb_full_link_down` misses its rate (62.94 frames/s over three intervals against 63.68). The cut comes in frame 0's readout, so frame 1 is the first read entirely over seven links and completes 0.77 ms later than over eight; the two intervals after it are 64.0 frames/s, and no frame is dropped. Holding the readout to the seven-link pace at all times would remove the step at the cost of 0.77 ms of latency. The case stays as written.
-2. Seed 3 of 81413b6 misses the SRAM clock (145.2 MHz) on the writer's bank queue. The `push` LUT also drives the write enable of the queue's 46 distributed RAM cells, which sit with the 181-bit data path in the middle of the top edge, so the placer put it there, two long routes from the queue's count. A trial that wrote the RAM a cycle after the push from registers, with the count following the writes, moved the worst path to the bank's accept through the refill into the count and met the SRAM clock on two of four seeds, so it is not taken in (`runs/pnr_closure.md`). Earlier rounds moved this path off the region sequencer (90762b1) and off the slot handshake (f1bde46), `runs/pnr_closure.md`.
+2. The writer's bank queues set the SRAM clock on the seeds that miss it. Seed 3 of 81413b6 missed it (145.2 MHz) on the queue's `push` into its count, and the seeds of the first release 1.1 netlists on the bank's accept and the queue's flags. Release 1.1 registers the accept in the writer, counts with two pointers and registers the flags from them, stages each group in one register with no clock enable, registers the writer's offer in the bank and registers each queue's empty flag (`runs/pnr_1.1.md`). Seed 1 of 0d7e035 still misses the SRAM clock (130.9 MHz) on a queue's pointers into its batch count, 6 LUT levels with 6.16 ns of routing. Earlier rounds moved this path off the region sequencer (90762b1) and off the slot handshake (f1bde46), `runs/pnr_closure.md`.
 3. The SRAM domain of the whole frame store out of context reaches 153.5 and 160.2 MHz on the design of 81413b6 (`runs/ooc_framebuffer.md` runs 68 and 69) against 200, on the round robin search of a bank controller, six LUTs with most of the delay in routing. A round on an earlier design reached 182.7 and 180.4 MHz by giving that search a cycle of its own, but it moves every read accept a cycle later, so it is not in the design. The out-of-context run has no pins to hold the sides at their banks. On the full device three of four seeds meet the SRAM clock.
 4. The uplink sample routes are locked, so every seed gives the same routes and the per-seed check now tests nextpnr's delay model rather than the router. The sites are chosen from pip delays without the fanout terms that nextpnr adds later. The 22 locked pips are unavailable to other nets near the pad. The self-test of `flow/place_io.py` runs on a small routing graph of its own. The lock does not slow the router: the CI route of the release netlist (seed 4, `--no-tmdriv`), run twice side by side on an otherwise quiet machine, spent 1,144 s in router1 with the lock and 1,177 s without it.
 5. The frame store sides are not held in floorplan regions. With each side in a region beside its bank, all 48 line-store block RAMs went into one block RAM row and router1 stalled on every seed (`runs/pnr_closure.md`).
@@ -130,15 +137,16 @@ Each of these is in the known-issues list below with its reason.
 19. The link buffer's ready guard after a flush is shown necessary at unit level (`unit-link-flush`); whether the distributor can give a link back within a cycle of its flush is not shown.
 20. The writer's completion can come up to about 50 SRAM cycles after a frame end while its queues are written out, and a new frame start waits in the 16-entry pixel crossing meanwhile. This fits in the sensor's frame gap, but a malformed stream could overflow the crossing.
 21. Pixel correction met 166.7 MHz out of context with 0.12 to 0.40 ns to spare, and one out-of-context frame store run missed the pixel target in the writer's `async_fifo` (156.2 MHz).
-22. CI took 2,174 s on a fresh clone of 30af162 (2,235 s on 1246032, 2,399 s on cc2042a), above the twenty-minute aim. Synthesis (504 s) and the pack route (1,894 s, of which 1,238 s in the router while the load fell from 11 to 1) run one after the other; router1 alone takes about 1,150 s on this netlist without timing-driven placement, with or without the uplink route lock. Three attempts to shorten the route did not: router2 never converged, timing-driven or not (overused wires rose again after iteration 23 to 57), `--parallel-refine` made refinement slower in both runs, and the static placer stalls (item 6). Synthesis with `abc` in place of `abc9` saved 24 to 140 s but would change the released netlist.
+22. CI took 1,634 s on a fresh clone of 0d7e035 with an empty home, above the twenty-minute aim (2,174 s on 30af162, 2,399 s on cc2042a). Synthesis (about 500 s) and the pack route (about 1,900 s, most of it in the router) run one after the other; router1 alone takes about 1,150 s on this netlist without timing-driven placement, with or without the uplink route lock. Three attempts to shorten the route did not: router2 never converged, timing-driven or not (overused wires rose again after iteration 23 to 57), `--parallel-refine` made refinement slower in both runs, and the static placer stalls (item 6). Synthesis with `abc` in place of `abc9` saved 24 to 140 s but would change the released netlist.
 23. On the synthesized netlist, seven checks of monitors inside the design (link buffers, frame store rules, five register transfers during a reset) do not run and are printed as not run. The SRAM probes read the pad cells' inputs, not the pads, and the link lanes are sampled on `clock_link_edge`, which the netlist keeps as a top-level wire. The netlist testbench is compiled at `-O2`, because the testbench's C++ flags come after the rule's lower levels.
 24. `tb_trigger_resets` resets the tracking, pixel, sensor, SRAM, packet and link domains one at a time with triggers around each reset, but not the uplink domain alone: a reset of the uplink domain comes only with a loss of the uplink PLL lock (an oscillator stop), which also stops the reference, so it is covered only by the restart runs of `make tb-trigger-restarts`.
 25. Each nextpnr run starts about 15 OpenMP threads in its analytic placer, so four seeds side by side load the machine more than four cores, and the wall times of `runs/` depend on the load beside them.
-26. `tb_trigger_outage` fails on the initial values of the release 1.1 build (Verilator seeds 0 and 1; seeds 2 and 3 pass): after the 0.7 ms uplink outage the sensor reference changes by 262 ppm over 20 us as its walk onto the symbol grid starts, against the 250 ppm that the sensor model's PLL follows. The tracking and reference RTL is that of release 1.0, whose build passed the case, so the case depends on the start phases that the random initial values give the PLL models. The cause in the step sequence after relock has not been found. Listed in `tests/known_misses.txt`.
+26. `tb_trigger_outage` fails on the initial values of the release 1.1 build (Verilator seeds 0 and 1; seeds 2 and 3 pass): after the 0.7 ms uplink outage the sensor reference changes by 262 ppm over 20 us as its walk onto the symbol grid starts, against the 250 ppm that the sensor model's PLL follows. The tracking and reference RTL is that of release 1.0, whose build passed the case, so the case depends on the start phases that the random initial values give the PLL models. The cause in the step sequence after relock has not been found. Listed in `tests/known_misses.txt`; `make tb-trigger` fails on it as well.
 27. After a flush for no link up, the framer drops the rest of the frame in flight only when the last stream packet it sent did not close its region frame. With several regions interleaved, a frame whose last packet closed one region's frame is taken as closed, and the other regions' lines of that frame go into the new epoch with no frame-dropped event. This is release 1.0 behaviour that the trailer cases showed; the specification says the frame in flight is dropped and does not define it for several regions.
-28. On the release 1.1 design only the committed seed meets every clock (1246032, `runs/pnr_1.1.md`). Seeds 1 to 3 miss the SRAM clock on the writer's bank queues (the path of item 2, now on three seeds) and seeds 1 and 3 miss the uplink clock on release crossing logic with over 7 ns of routing, in an uplink unit that grew by 27%. Three changes were routed: the ring output registered in the framer (cc2cd0a) closed the packet clock on every seed, the width rule check registered (1246032) took the new register logic off the SRAM clock, and a one-hot writer queue count with a registered header write in the halves (1c02149) left no seed meeting the SRAM clock and was taken out again.
+28. Seed 1 of 0d7e035 misses three clocks on long routes: SRAM (130.9 MHz) on the writer queue of item 2, packet (85.8) on the framer's reset leaf into its choice and frame-in-flight flag (5 LUT levels, 10.08 ns of routing), and uplink (119.6) on the exposure records' state into their older-entry register (7.25 ns of routing), in an uplink unit that grew by 27.7%. The same framer path missed the packet clock on two seeds of an earlier round, and one seed of that round missed the SRAM clock on the SRAM reset synchronizer into the write side of an event FIFO, which takes `reset_sram` with no leaf of its own (`runs/pnr_1.1.md`). A reset leaf of their own for the framer's choice and for the event FIFOs' write sides passed the unit tests but was not routed before the release, so it is not in the design. Eight rounds were routed for release 1.1; the first to give the committed seed and one other was 0d7e035.
 29. A frame start report is refused, and its frame's trailer has the record-lost flag, while either side of its crossing is in reset, for under 100 ns after the uplink side leaves its reset, and within 40 SRAM cycles of the previous report (*Decimation and exposure trailer*, section Resets). Frame starts are at least a line slot apart, so only a reset loses one.
 30. With `EXPOSURE_WIDTH` 0, a request rising in the cycle of a frame start can pair with that frame start.
 31. The pairing window `READOUT_WINDOW` (25 us) rests on an assumed sensor readout delay of at most 20 us. The testbench's sensor starts a triggered frame 10 us after its request ends, and its pairing model assumes that the frame start reaches the uplink domain within 2.5 us of the start code, which was not measured separately.
 32. The framer takes the region fields of a trailer and a raw length that is a multiple of 5N from the engine as given; only simulation checks catch a violation. A decimated packet of a few words can take up to 3 cycles more than at a factor of 1, and a trailer's payload waits about 4 cycles past its header for the last ring word. `TRAILER_CONTROL` takes bit 0 of a write and ignores the other bits, which the specification does not state.
-33. Test weaknesses found while building release 1.1: in `packet_framer_tb`, `distributor_tb`, `link_loss_tb` and `packet_path_tb` a variable declared with its random initial value inside a loop is set only once under Verilator, so their random phases send one stream and one length; the grabber model excuses a missing packet written at most 120 us before a flush that starts a later epoch, which a link domain reset allows but which would also hide a real loss in that time; the record-lost flag is allowed, not required, where the testbench cannot time the framer's read (on the netlist); trailer exposure fields are checked at the end of a run, so a wrong field does not delay a frame's completion in the rate checks; the exposure records test reads the crossing's request and the ring's write port inside the unit. The full-size figures of release 1.1 are from 890b4c9, before the framer's register stage on the ring output (cc2cd0a) and the region and writer changes after it.
+33. Test weaknesses found while building release 1.1: the grabber model excuses a missing packet written at most 120 us before a flush that starts a later epoch, which a link domain reset allows but which would also hide a real loss in that time; the record-lost flag is allowed, not required, where the testbench cannot time the framer's read (on the netlist); trailer exposure fields are checked at the end of a run, so a wrong field does not delay a frame's completion in the rate checks; the exposure records test reads the crossing's request and the ring's write port inside the unit. In `packet_framer_tb`, `distributor_tb` and `packet_path_tb` a variable declared with its random initial value inside a loop was set only once under Verilator; it is now drawn in each pass (the framer's random phase went from one stream and one length to 8 streams and 464 lengths, the distributor's from one frame size to 149), and `packet_path_tb` now compares sequence numbers per epoch and takes a random event with code 0x03 for a frame-dropped event only when it matches no expected event, which had failed 2 of 6 extra Verilator seeds. Still weak: in the distributor's random phase only link 0 was up in 498 of 500 passes, so the most-free-space choice seldom has two candidates; the packet path's repeated-sequence check cannot fire, because a packet with the same epoch and sequence is discarded as a duplicate before it is listed; and the distributor's `PLANT_NO_FREEZE` variant is not caught by `unit-link-loss` and no target runs it.
+34. The writer's registered empty flag, its registered accept and the bank's registered offer rest on timing arguments: the bank's write bursts are five cycles apart, and the completion waits out the cycle in which the last group of a frame is staged. The writer's simulation checks stop a run on an accept within three cycles of the one before, a push into a full queue, a refill from an empty one and an accept of an empty head, each seen to fail on a planted fault, and every frame of every top-level case is compared with the reference; none of it is proven.
