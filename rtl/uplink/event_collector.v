@@ -88,8 +88,16 @@ module event_collector (
     wire [2:0] up_read_level;
     /* verilator lint_on UNUSEDSIGNAL */
 
+    // the writing sides take their resets from leaves of their own
+    wire reset_sram_events;
+    wire reset_sensor_events;
+    wire reset_packet_events;
+    reset_leaf leaf_reset_sram_events (.clock(clock_sram), .reset_in(reset_sram), .reset_out(reset_sram_events));
+    reset_leaf leaf_reset_sensor_events (.clock(clock_sensor_word), .reset_in(reset_sensor), .reset_out(reset_sensor_events));
+    reset_leaf leaf_reset_packet_events (.clock(clock_packet), .reset_in(reset_packet), .reset_out(reset_packet_events));
+
     async_fifo #(.WIDTH(32), .DEPTH_LOG2(2)) frame_fifo (
-        .write_clock(clock_sram), .write_reset(reset_sram),
+        .write_clock(clock_sram), .write_reset(reset_sram_events),
         .write_enable(frame_dropped), .write_data(frame_dropped_number),
         .write_full(frame_full), .write_level(frame_write_level),
         .read_clock(clock), .read_reset(reset),
@@ -98,7 +106,7 @@ module event_collector (
     );
 
     async_fifo #(.WIDTH(3), .DEPTH_LOG2(2)) region_fifo (
-        .write_clock(clock_sram), .write_reset(reset_sram),
+        .write_clock(clock_sram), .write_reset(reset_sram_events),
         .write_enable(region_skipped), .write_data(region_skipped_index),
         .write_full(region_full), .write_level(region_write_level),
         .read_clock(clock), .read_reset(reset),
@@ -107,7 +115,7 @@ module event_collector (
     );
 
     async_fifo #(.WIDTH(8), .DEPTH_LOG2(2)) sensor_fifo (
-        .write_clock(clock_sensor_word), .write_reset(reset_sensor),
+        .write_clock(clock_sensor_word), .write_reset(reset_sensor_events),
         .write_enable(sensor_error), .write_data(sensor_error_flags),
         .write_full(sensor_full), .write_level(sensor_write_level),
         .read_clock(clock), .read_reset(reset),
@@ -116,7 +124,7 @@ module event_collector (
     );
 
     async_fifo #(.WIDTH(11), .DEPTH_LOG2(2)) down_fifo (
-        .write_clock(clock_packet), .write_reset(reset_packet),
+        .write_clock(clock_packet), .write_reset(reset_packet_events),
         .write_enable(link_down), .write_data({link_down_cause, link_down_index}),
         .write_full(down_full), .write_level(down_write_level),
         .read_clock(clock), .read_reset(reset),
@@ -138,7 +146,7 @@ module event_collector (
     end
 
     async_fifo #(.WIDTH(3), .DEPTH_LOG2(2)) up_fifo (
-        .write_clock(clock_packet), .write_reset(reset_packet),
+        .write_clock(clock_packet), .write_reset(reset_packet_events),
         .write_enable(rejoin), .write_data(link_up_index),
         .write_full(up_full), .write_level(up_write_level),
         .read_clock(clock), .read_reset(reset),
@@ -150,23 +158,23 @@ module event_collector (
     wire [4:0] overflow;
 
     pulse_crossing frame_overflow (
-        .clock_in(clock_sram), .reset_in(reset_sram), .pulse_in(frame_dropped && frame_full),
+        .clock_in(clock_sram), .reset_in(reset_sram_events), .pulse_in(frame_dropped && frame_full),
         .clock_out(clock), .reset_out(reset), .pulse_out(overflow[0])
     );
     pulse_crossing region_overflow (
-        .clock_in(clock_sram), .reset_in(reset_sram), .pulse_in(region_skipped && region_full),
+        .clock_in(clock_sram), .reset_in(reset_sram_events), .pulse_in(region_skipped && region_full),
         .clock_out(clock), .reset_out(reset), .pulse_out(overflow[1])
     );
     pulse_crossing sensor_overflow (
-        .clock_in(clock_sensor_word), .reset_in(reset_sensor), .pulse_in(sensor_error && sensor_full),
+        .clock_in(clock_sensor_word), .reset_in(reset_sensor_events), .pulse_in(sensor_error && sensor_full),
         .clock_out(clock), .reset_out(reset), .pulse_out(overflow[2])
     );
     pulse_crossing down_overflow (
-        .clock_in(clock_packet), .reset_in(reset_packet), .pulse_in(link_down && down_full),
+        .clock_in(clock_packet), .reset_in(reset_packet_events), .pulse_in(link_down && down_full),
         .clock_out(clock), .reset_out(reset), .pulse_out(overflow[3])
     );
     pulse_crossing up_overflow (
-        .clock_in(clock_packet), .reset_in(reset_packet), .pulse_in(rejoin && up_full),
+        .clock_in(clock_packet), .reset_in(reset_packet_events), .pulse_in(rejoin && up_full),
         .clock_out(clock), .reset_out(reset), .pulse_out(overflow[4])
     );
 

@@ -109,8 +109,11 @@ module exposure_records (
     reg [3:0]  entry_aligned = 4'd0;
     reg [31:0] entry_end [0:3];
 
-    // older[4k + j] is set when slot k was filled before slot j
+    // older[4k + j] is set when slot k was filled before slot j. It is
+    // written a cycle after the push from older_set, so the push target and
+    // the next push wait that cycle out through slots_changed.
     reg [15:0] older = 16'd0;
+    reg [3:0]  older_set = 4'd0;
 
     integer k;
     integer j;
@@ -216,8 +219,9 @@ module exposure_records (
             stale_count <= 32'd0;
             stale_added <= 3'd0;
             slots_changed <= 1'b1;
+            older_set <= 4'd0;
         end else begin
-            slots_changed <= push_apply || decide || expire;
+            slots_changed <= push_apply || older_set != 4'd0 || decide || expire;
             stale_added <= (push_apply && full) ? 3'd1 : (decide || expire) ? ones(stale) : 3'd0;
             stale_count <= stale_sum[32] ? 32'hFFFFFFFF : stale_sum[31:0];
 
@@ -236,14 +240,19 @@ module exposure_records (
                         entry_synchronized[k] <= push_synchronized;
                         entry_aligned[k] <= push_aligned;
                         entry_end[k] <= push_end;
-                        for (j = 0; j < 4; j = j + 1)
-                            if (j != k) begin
-                                older[4 * k + j] <= 1'b0;
-                                older[4 * j + k] <= 1'b1;
-                            end
                     end
                 valid <= valid | target;
             end
+
+            // age order a cycle behind the push
+            older_set <= push_apply ? target : 4'd0;
+            for (k = 0; k < 4; k = k + 1)
+                if (older_set[k])
+                    for (j = 0; j < 4; j = j + 1)
+                        if (j != k) begin
+                            older[4 * k + j] <= 1'b0;
+                            older[4 * j + k] <= 1'b1;
+                        end
 
             // continuous expiry
             if (expire)
