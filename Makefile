@@ -39,7 +39,7 @@ ref ref-test:
 	@echo "$@: ref/ref.mk is not in the tree" >&2; exit 1
 endif
 
-.PHONY: unit-count unit-count-baseline unit-count-selftest ci ci-steps ci-pack release picture flow-selftest lint synth pnr route pnr-seeds pack ooc check-pins check-pins-selftest \
+.PHONY: unit-count unit-count-baseline unit-count-previous unit-count-selftest ci ci-steps ci-pack release picture flow-selftest lint synth pnr route pnr-seeds pack ooc check-pins check-pins-selftest \
         model ref ref-test clean
 
 # lint
@@ -207,9 +207,12 @@ check-clocks-selftest:
 	    echo "check-clocks-selftest: $$fault caught: $$(grep -m1 '^FAIL' $(BUILD)/check_clocks/$$fault.log)"; \
 	done
 
-# per-unit counts with the hierarchy kept, against the release 1.0 baseline
+# per-unit counts with the hierarchy kept, against the release 1.0 baseline with the budget of
+# the decimation and trailer change, and against release 1.1 for the growth of every unit
 UNIT_COUNT_BASELINE := runs/unit_count_1.0.tsv
 BASELINE_COMMIT := 81413b6
+UNIT_COUNT_PREVIOUS := runs/unit_count_1.1.tsv
+PREVIOUS_COMMIT := 0d7e035
 
 $(BUILD)/unit_count/$(TOP).json: $(RTL_SOURCES) flow/unit_count.tcl
 	mkdir -p $(BUILD)/unit_count
@@ -218,18 +221,27 @@ $(BUILD)/unit_count/$(TOP).json: $(RTL_SOURCES) flow/unit_count.tcl
 
 unit-count: $(BUILD)/unit_count/$(TOP).json
 	$(PYTHON) scripts/unit_count.py --netlist $< --output $(BUILD)/unit_count/counts.tsv --baseline $(UNIT_COUNT_BASELINE)
+	$(PYTHON) scripts/unit_count.py --netlist $< --output $(BUILD)/unit_count/counts.tsv --baseline $(UNIT_COUNT_PREVIOUS) \
+	    --no-budget
 
-# the baseline again from the release commit, which must give the committed counts
-unit-count-baseline:
-	rm -rf $(BUILD)/unit_count_baseline
-	mkdir -p $(BUILD)/unit_count_baseline/src
-	git archive $(BASELINE_COMMIT) rtl | tar -x -C $(BUILD)/unit_count_baseline/src
-	cd $(BUILD)/unit_count_baseline/src && SYNTH_TOP=$(TOP) SYNTH_OUTPUT=.. \
+# each baseline again from its release commit, which must give the committed counts
+define unit_count_baseline
+	rm -rf $(BUILD)/unit_count_$(1)
+	mkdir -p $(BUILD)/unit_count_$(1)/src
+	git archive $(2) rtl | tar -x -C $(BUILD)/unit_count_$(1)/src
+	cd $(BUILD)/unit_count_$(1)/src && SYNTH_TOP=$(TOP) SYNTH_OUTPUT=.. \
 	    SYNTH_SOURCES="$$(find rtl -name '*.v' -not -path 'rtl/sim/*' -not -path 'rtl/include/*' | sort | tr '\n' ' ')" \
 	    yosys -q -l ../synth.log -c $(CURDIR)/flow/unit_count.tcl
-	$(PYTHON) scripts/unit_count.py --netlist $(BUILD)/unit_count_baseline/$(TOP).json \
-	    --output $(BUILD)/unit_count_baseline/counts.tsv
-	grep -v '^#' $(UNIT_COUNT_BASELINE) | diff - $(BUILD)/unit_count_baseline/counts.tsv
+	$(PYTHON) scripts/unit_count.py --netlist $(BUILD)/unit_count_$(1)/$(TOP).json \
+	    --output $(BUILD)/unit_count_$(1)/counts.tsv
+	grep -v '^#' $(3) | diff - $(BUILD)/unit_count_$(1)/counts.tsv
+endef
+
+unit-count-baseline:
+	$(call unit_count_baseline,baseline,$(BASELINE_COMMIT),$(UNIT_COUNT_BASELINE))
+
+unit-count-previous:
+	$(call unit_count_baseline,previous,$(PREVIOUS_COMMIT),$(UNIT_COUNT_PREVIOUS))
 
 # the budget check must fail on the baseline netlist against a baseline with a framer of 40% its size
 unit-count-selftest: unit-count-baseline

@@ -25,6 +25,7 @@ UNITS = [
     ("distributor", r"packets/distributor/"),
     ("link buffers and transmitters", r"packets/lane\[\d\]\."),
     ("packet path, FIFOs and registers", r"packets/"),
+    ("flash controller", r"uplink/flash/"),
     ("uplink, trigger, time base, management", r"uplink/"),
     ("clocks and resets", r"clocks/"),
     ("top level, pads and the rest", r""),
@@ -77,6 +78,8 @@ def main():
     parser.add_argument("--output", required=True, help="tab-separated counts")
     parser.add_argument("--baseline", help="counts of the baseline, tab-separated, to compare with")
     parser.add_argument("--limit", type=float, default=10.0, help="budget growth in percent")
+    parser.add_argument("--no-budget", action="store_true",
+                        help="report the growth of every unit against the baseline without the budget check")
     args = parser.parse_args()
 
     with open(args.netlist) as handle:
@@ -118,9 +121,15 @@ def main():
         if name not in base:
             sys.exit(f"FAIL: {name} missing from the baseline")
         before, after = base[name]["lut4"], now[name]["lut4"]
+        if before == 0 and after != 0:
+            print(f"{name:48s} {before:7d} -> {after:7d} LUT4 (new)     "
+                  f"FF {base[name]['ff']} -> {now[name]['ff']}  EBR {base[name]['ebr']} -> {now[name]['ebr']}")
+            continue
         growth = 100.0 * (after - before) / before if before else 0.0
         print(f"{name:48s} {before:7d} -> {after:7d} LUT4 ({growth:+5.1f}%)  "
               f"FF {base[name]['ff']} -> {now[name]['ff']}  EBR {base[name]['ebr']} -> {now[name]['ebr']}")
+    if args.no_budget:
+        return
     before = sum(base[name]["lut4"] for name in BUDGET_UNITS)
     after = sum(now[name]["lut4"] for name in BUDGET_UNITS)
     growth = 100.0 * (after - before) / before

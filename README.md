@@ -15,7 +15,20 @@ The controller takes a 2048 x 2048 global-shutter sensor on eight LVDS lanes at 
 
 ## Building
 
-The flow needs Yosys, nextpnr-ecp5 with Project Trellis, Verilator, Icarus Verilog, Python 3 and make. Everything is written under `build/`.
+Everything is written under `build/`. `make release` needs every tool below, `.ci/run` checks for those that CI uses and installs its Debian packages, and a target whose tool is missing fails.
+
+| Tool | Used by | Installed |
+|---|---|---|
+| Yosys with `yosys-abc` | synthesis, unit counts, proofs | built from source into `/usr/local/bin` on this machine type, not packaged |
+| nextpnr-ecp5 | place and route | built from source with the Project Trellis chip database |
+| Project Trellis: `ecppack`, `ecpmulti` and its database | bitstream, production flash image, the master SPI port check of the host module | built from source, database in `/usr/local/share/trellis` |
+| Verilator 5 with `--timing`, `verilator_coverage` | unit and top-level testbenches, coverage, netlist smoke test | built from source |
+| Icarus Verilog (`iverilog`, `vvp`) | unit testbenches, four-state reset check | built from source |
+| SymbiYosys (`sby`) with Yices 2 (`yices-smt2`) | `make formal` | built from source |
+| Rumur | `make model`; its C output is compiled with `gcc -O2 -mcx16` | Debian package `rumur` |
+| GCC and G++ | Verilator models, Rumur models | Debian packages `gcc`, `g++` |
+| Python 3, standard library only | checkers, report readers, host module | Debian package `python3` |
+| GNU make, bash, git, GNU time (`/usr/bin/time`) | every target, `flow/release.sh`, the trigger runs | Debian packages `make`, `bash`, `git`, `time` |
 
 | Target | Result |
 |---|---|
