@@ -308,6 +308,25 @@ The monitor detects a stopped clock well inside the 256 uplink cycles after
 which the register crossing gives up. TIMEOUT is the backstop for a unit
 that has a clock but does not answer.
 
+Flash SPI clock
+---------------
+
+The flash controller of the field update (*Field update*) runs in the
+uplink domain on phase 0 and adds no clock. Its SPI clock is a register of
+that domain, low for the first half and high for the second half of every
+``DIVIDER`` uplink cycles (4 by default, 31.25 MHz), which a USRMCLK cell
+puts on the dedicated MCLK pin. To nextpnr it is data, and it takes no
+global. CS# and D0 leave from I/O registers on uplink edges, and D1 is taken
+by an I/O register on an uplink edge, so the SPI is a timed interface of the
+uplink domain with no crossing (*I/O timing*, section Configuration flash).
+
+An uplink domain reset raises CS# and holds SCK low at once, abandons the
+command in progress and clears the key. The flash finishes a program or
+erase that it has started, and the next command waits for it. The same
+reset releases ``reboot_n`` and cancels a pending reboot. Resets of the
+other domains do not reach the controller, and a flash command goes on
+through them.
+
 Clock crossings
 ---------------
 
@@ -570,7 +589,7 @@ when the reset net is no slower than the pointer bus of that FIFO.
      - ``sync_bit``
      - 8 ns less setup
 
-Windows 0 and 6 are in the uplink domain and have no crossing. Events cross
+Windows 0, 6 and 7 are in the uplink domain and have no crossing. Events cross
 in small FIFOs rather than as pulses, so two events raised close together
 are never merged.
 

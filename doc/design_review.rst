@@ -359,3 +359,83 @@ architecture add rows here.
        the heaviest layout and link 3 down, the rate of each run and no
        region frame skipped), tb_full_trailer_link_worst. The short case
        fails on the release 1.0 RTL, which has no trailer.
+   * - 32
+     - The host reads the flash status in a loop through each of about 30
+       erases of 0.15 to 2 s. The uplink carries about 1.5 M reads a
+       second, each answered by an acknowledge of 11 blocks that goes ahead
+       of the stream, and the heaviest layout with one link down then needs
+       112% of seven links, so regions skip frames.
+     - medium
+     - Every flash command raises event 0x0C when it ends, so the host does
+       not poll. *Rates and buffers*, section Control traffic, derives
+       14,798 acknowledges and events a second as the most that the
+       heaviest layout with one link down carries within 90% of seven
+       links, and gives the row of an update. The host module keeps to
+       14,700 a second and counts each command twice.
+     - tb_flash_update (a few pages and one erase at shortened busy times
+       while streaming at the heaviest layout with one link down, no frame
+       skipped), the rate check of make host-test
+   * - 33
+     - The host writes the image sector by sector from address 0, and power
+       fails after sector 12. The new preamble and frames sit in front of
+       the old frames, every frame carries its own check and two releases
+       share the frame layout, so the device can load a mix of two designs
+       and never falls back to the golden image.
+     - high
+     - The host erases the sector of the preamble first, programs the first
+       page last after the CRC of the rest has matched, checks the CRC of
+       the whole image and only then reboots (*Field update*, section
+       Order).
+     - the power-loss test of make host-test, which cuts power at every
+       step of the sequence and requires a whole image or no preamble at
+       address 0, and fails on a planted sequence that programs the first
+       page early; tb_flash_uplink_loss (resume after an uplink loss)
+   * - 34
+     - A camera is rolled back to release 1.1. The image is written,
+       checked and configures, so the golden image never loads, and 1.1
+       has no flash window, so the camera can then be changed only over
+       JTAG. An image of another product that drives the reboot pin low
+       after start-up restarts configuration without end, and a reboot
+       drive on DOUT/CSON is pulsed by configuration itself.
+     - high
+     - USERCODE carries the product code and release, and the host module
+       refuses, before any erase, another IDCODE, another product, a
+       release older than 1.2, the master SPI port set to persist and an
+       image larger than the space below the golden image. Window 7 stays
+       as it is from release 1.2 on. The reboot drive is open drain on
+       WRITEN, which configuration never drives, with a board pull-up on
+       PROGRAMN, and ``led[3]`` takes DOUT/CSON.
+     - the refusal tests of make host-test (each wrong image refused before
+       any flash access), make check-pins and its self-test, which refuses
+       ``reboot_n`` on DOUT/CSON, tb_flash_reboot (no pulse in any reset,
+       at power-up or after a refused write)
+   * - 35
+     - The trigger budget leaves out loop dither because the reference
+       takes every tracking step together with it. A slew limiter that lets
+       a copy wait, after a relock with walk steps filling its window,
+       moves a request edge 0.25 ns per waiting step against the sampling
+       grid, and two waiting steps exceed the 0.28 ns left in the residue
+       table.
+     - medium
+     - The limiter gates the tracking steps themselves. A tracking step
+       starts only when the window has room for its copy, the pair goes out
+       together inside the existing guard, and walk steps use only the
+       spare (*Uplink, time base and trigger*).
+     - the step bound proof on the step unit with a mutant that must fail
+       (make formal), the outage and restart cases over many start phases
+       with the latency checked at the sampling edge (make tb-trigger)
+   * - 36
+     - A whole update takes about 40 s of simulated time at the host's
+       access rate, and the full-device simulation runs about 23 s for
+       each simulated millisecond, so one run would take about eleven days,
+       and a check that cannot run fails.
+     - medium
+     - The whole image runs on a smaller testbench of the uplink side, the
+       flash controller and a flash model, with acknowledges held to the
+       rate of the heaviest layout with one link down. The whole camera
+       runs a few pages and one erase at shortened busy times while it
+       streams. *Field update*, section Update time, derives the total
+       from the per-page and per-sector times, 40.3 s at typical and
+       95.8 s at maximum flash times.
+     - make update-time (the whole release bitstream at typical and maximum
+       flash times, against 60 s at typical times), tb_flash_update

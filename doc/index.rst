@@ -15,7 +15,9 @@ The device is the LFE5U-85F in the CABGA756 package, speed grade 8, and the
 RTL is Verilog-2005. Pixels pass through the sensor receiver, pixel
 correction, frame buffer writer, region engines, packet framer, distributor
 and link transmitters in that order. The uplink receiver serves the
-register bus, the time base and the trigger.
+register bus, the time base and the trigger, and a flash controller on the
+register bus lets the grabber write a new image into the configuration
+flash and restart the device from it.
 
 .. toctree::
    :maxdepth: 2
@@ -32,4 +34,5 @@ register bus, the time base and the trigger.
    io_timing
    interface
    decimation_trailer
+   field_update
    design_review

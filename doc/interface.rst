@@ -67,6 +67,20 @@ Pins
      - read in ``SFP_STATUS`` bit 9
    * - ``led[3:0]``
      - follow ``LEDS``
+   * - ``flash_cs_n``, ``flash_d0``, ``flash_d1``, MCLK
+     - SPI mode 0 with the flash, one command at a time as in *Field
+       update*. CS# is high and MCLK low after configuration and in an
+       uplink domain reset. SCK is 125 MHz / ``DIVIDER``, low for the first
+       half of each period. D0 and CS# change with the falling SCK edge,
+       and D1 is taken at the end of the period (*I/O timing*, section
+       Configuration flash).
+   * - ``flash_d2``, ``flash_d3``
+     - always high
+   * - ``reboot_n``
+     - released (high impedance) except for one low pulse of
+       ``REBOOT_PULSE`` that starts ``REBOOT_WAIT`` after an accepted
+       ``FLASH_REBOOT`` write (*Field update*, section Reboot). Never
+       driven low in any reset or at power-up.
 
 Packets
 -------
@@ -116,6 +130,18 @@ Register bus. Beyond the statuses of *Unit interfaces and data formats*:
   their reset values and keeps every setting, so the image resumes with the
   same regions, corrections and link settings. Settings return to their
   reset values only when the device is configured.
+
+The flash window (window 7) answers every access at once and never waits
+for the flash. A command is started by a write and runs on its own, and its
+end raises event 0x0C. A write to ``FLASH_COMMAND`` or ``FLASH_REBOOT``
+while a command runs or a reboot is pending, an access to the page buffer of
+a running program or read, a ``FLASH_REBOOT`` write of another value than
+its key and an access to an unused address of the window end with ERROR and
+have no effect beyond the refused bit of ``FLASH_STATUS``. The commands,
+checks and errors, the key, the reboot, what each reset does and the
+outcome where flash requests meet are given in *Field update*. The
+acknowledge and event rate that the stream carries with one link down is
+given in *Rates and buffers*, section Control traffic.
 
 When the acknowledge FIFO is full, the master holds its acknowledge until
 there is room, and requests wait in its queue of four. A request that finds
@@ -179,6 +205,10 @@ Events
      - an enabled region misses a frame (see *Frame buffer and regions*,
        section Buffer ownership)
      - arrival in the uplink domain
+   * - 0x0C
+     - a flash command ends, once for every accepted command, also one
+       that ends at once on a check (*Field update*, section Event 0x0C)
+     - the cycle in which the command ends
 
 The flags byte of each event is given in *Unit interfaces and data
 formats*, section Packet format. Every enabled trigger symbol that the uplink domain receives
@@ -295,12 +325,12 @@ Where requests meet
        once the tracking clock is locked again.
    * - several events held in the event collector at once
      - They enter the event FIFO one a cycle in this order: 0x01, 0x02 or
-       0x08, 0x06 or 0x07, 0x09, then the events of other domains, 0x03,
-       0x0B, 0x0A, 0x04 and 0x05. An event of another domain is stamped
-       when it leaves its own four-entry FIFO. An uplink-domain event that
-       finds the entry of its source still held or the event FIFO full is
-       discarded, and so is an event of another domain that finds its own
-       FIFO full. Both are counted in ``EVENTS_DISCARDED``.
+       0x08, 0x06 or 0x07, 0x09, 0x0C, then the events of other domains,
+       0x03, 0x0B, 0x0A, 0x04 and 0x05. An event of another domain is
+       stamped when it leaves its own four-entry FIFO. An uplink-domain
+       event that finds the entry of its source still held or the event
+       FIFO full is discarded, and so is an event of another domain that
+       finds its own FIFO full. Both are counted in ``EVENTS_DISCARDED``.
    * - time message or marker during a trigger
      - The delay counts bits, so the request is unaffected. Events stamped
        after the marker carry the new time.

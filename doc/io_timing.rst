@@ -1,10 +1,11 @@
 I/O timing
 ==========
 
-The controller has five groups of external interfaces. The two SRAM ports
+The controller has six groups of external interfaces. The two SRAM ports
 run at 150 MHz with a forwarded clock, the sensor lanes and the link lanes
 carry 600 Mb/s on LVDS, the uplink is sampled at 125 Mb/s on four clock
-phases and places the exposure request, and the management ports are slow.
+phases and places the exposure request, the configuration flash runs SPI at
+31.25 MHz from the uplink clock, and the management ports are slow.
 Each group has a timing budget in this chapter. A figure is either read from
 a routed design, with the run named, or marked as assumed, with its basis.
 The trigger timing requirement is the limit that matters most.
@@ -480,6 +481,128 @@ output spreads of the former four-phase request no longer enter the
 budget. The input spread still bounds data recovery and the 2 ns timestamp
 bins.
 
+Configuration flash
+-------------------
+
+The flash controller runs SPI mode 0 from the uplink clock of 8 ns. An SCK
+period P is ``DIVIDER`` uplink cycles, 4 by default (32 ns, 31.25 MHz) and 8
+allowed, and SCK is low for its first half H and high for its second. At
+the uplink edge that starts a period, a fabric register drives SCK low
+through USRMCLK to MCLK, and the output registers of ``flash_cs_n`` and
+``flash_d0`` change. The flash takes D0 at the rising SCK edge in the
+middle of the period. It drives a bit on D1 after the falling edge that
+starts the period, and the input register of ``flash_d1`` takes that bit at
+the uplink edge that ends the period, which is also the edge that launches
+the next falling SCK edge. The hold of D1 therefore rests on the USRMCLK
+path and the flash's output hold, and it does not depend on the divider. A
+capture at the uplink edge that raises SCK, in the middle of the period,
+would leave -1.7 ns of setup with the figures below.
+
+.. list-table:: Flash SPI figures, all assumed
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Basis
+   * - uplink edge to MCLK pin (U), through the SCK register, USRMCLK and
+       the configuration pad
+     - 3.0 ns to 8.0 ns
+     - assumed, nextpnr does not time the path through USRMCLK
+   * - I/O register clock to pad (O), CS# and D0
+     - 1.0 ns to 1.5 ns
+     - as for the SRAM pins, assumed the same at LVCMOS33
+   * - pad to input register (I), D1
+     - 0.3 ns to 0.5 ns, setup and hold 0.5 ns each
+     - as for the IDDRX1F of the SRAM pins
+   * - board flight (F), each way
+     - 0.1 ns to 0.3 ns
+     - assumed, flash beside the device
+   * - uplink clock network skew between the SCK register and the I/O
+       registers
+     - 0.1 ns
+     - assumed
+   * - flash data input setup and hold (tSU, tH)
+     - 2 ns, 3 ns
+     - assumed, common 133 MHz parts
+   * - flash CS# setup before the first and hold after the last rising
+       SCK edge
+     - 5 ns each
+     - assumed
+   * - flash clock low to output valid (tV), maximum
+     - 8 ns
+     - assumed
+   * - flash output hold after clock low (tHO), minimum
+     - 1 ns
+     - assumed
+   * - flash CS# high between commands, minimum
+     - 50 ns
+     - assumed, the figure after a program or erase
+   * - flash clock for command 0x03, maximum, and its high and low times
+     - 50 MHz, 8 ns
+     - assumed, 33 MHz on older parts
+
+Counted from the uplink edge that starts a period, with the worst case of
+each figure:
+
+* D0 setup at the flash = H + U\ :sub:`min` + F\ :sub:`min` - O\ :sub:`max`
+  - F\ :sub:`max` - skew - tSU
+* D0 hold at the flash = P - H + O\ :sub:`min` + F\ :sub:`min` - skew -
+  U\ :sub:`max` - F\ :sub:`max` - tH
+* CS# setup and hold, the same with 5 ns in place of tSU and tH
+* D1 setup at the input register = P - U\ :sub:`max` - 2F\ :sub:`max` - tV
+  - I\ :sub:`max` - skew - 0.5 ns
+* D1 hold at the input register = U\ :sub:`min` + 2F\ :sub:`min` + tHO +
+  I\ :sub:`min` - skew - 0.5 ns
+
+.. list-table:: Flash SPI slack with the assumed figures (ns)
+   :header-rows: 1
+
+   * - Relation
+     - ``DIVIDER`` 4, 31.25 MHz
+     - ``DIVIDER`` 8, 15.6 MHz
+   * - D0 setup
+     - 15.2
+     - 31.2
+   * - D0 hold
+     - 5.7
+     - 21.7
+   * - CS# setup
+     - 12.2
+     - 28.2
+   * - CS# hold
+     - 3.7
+     - 19.7
+   * - D1 setup
+     - 14.3
+     - 46.3
+   * - D1 hold
+     - 3.9
+     - 3.9
+
+The budget closes at the default divider. The USRMCLK path sets the
+tightest margin, the CS# hold, which holds for a path of up to 11.7 ns at a
+divider of 4 and up to 27.7 ns at a divider of 8. If the path turns out
+slower than 11.7 ns, the divider of 8 is the fallback. An update then
+spends about 1 s more on its two CRCs, while its pages stay paced by the
+access rate (*Field update*, section Update time). D1 hold would still
+hold with no delay at all in the USRMCLK path (0.9 ns). SCK at 31.25 MHz is
+below the limit of command 0x03, and its high and low times of 16 ns, less
+an assumed 1 ns of duty cycle error on the USRMCLK path, are above 8 ns.
+CS# must stay high for at least 50 ns between two commands, which is two SCK
+periods at the default divider.
+
+Reboot output
+~~~~~~~~~~~~~
+
+``reboot_n`` is open drain, its drive enable from the tristate register of
+its I/O cell and its output tied to 0. The pulse at the pin is 125 uplink
+cycles within the 0.5 ns spread of that register's clock to pad, and no
+fabric route can shorten or glitch it. The pin has no other timing
+requirement. That the tristate register of ``reboot_n`` and the registers of
+``flash_cs_n``, ``flash_d0`` and ``flash_d1`` sit in their I/O cells must be
+read from the routed design on every seed, as for the DQ tristate
+registers.
+
 Management ports
 ----------------
 
@@ -530,6 +653,14 @@ Status
        Latency budget). The pad to edge sample route took 0.533 ns on seed
        1 of the full design and at most 0.624 ns in the probe, within
        0.67 ns. It is not yet read on every seed by ``make pnr-seeds``.
+   * - configuration flash SPI
+     - met on assumed figures
+     - at 31.25 MHz, setup and hold slack of D0 15.2 ns and 5.7 ns, of CS#
+       12.2 ns and 3.7 ns, of D1 14.3 ns and 3.9 ns. The USRMCLK path is
+       not timed by nextpnr.
+   * - reboot output
+     - met by construction
+     - 1 us pulse from the tristate register of its I/O cell
    * - management ports
      - met on assumed figures
      - sensor SPI output delay not specified

@@ -1,12 +1,13 @@
 Pin and bank plan
 =================
 
-The controller places its 154 port bits on 172 package pins, and the
-configuration flash uses five more. The LVDS interfaces sit on the left and
-right banks at 2.5 V, the sensor on the right side and the SFP lanes and
-the uplink on the left, because the sensor flex and the SFP cages are at
-opposite ends of the board. The SRAM ports, the sensor control and SFP
-status pins and the management signals take the top and bottom banks.
+The controller places its 160 port bits on 178 package pins. The LVDS
+interfaces sit on the left and right banks at 2.5 V, the sensor on the
+right side and the SFP lanes and the uplink on the left, because the sensor
+flex and the SFP cages are at opposite ends of the board. The SRAM ports,
+the sensor control and SFP status pins, the management signals, the
+configuration flash and the reboot output take the top and bottom banks,
+which are full.
 Every port bit has its pin and I/O standard in ``constraints/camera.lpf``.
 
 Banks
@@ -67,8 +68,8 @@ Banks
    * - 8
      - bottom, left end
      - 3.3 V
-     - I2C, expander interrupt, LEDs, configuration flash
-     - 7, and 5 for the flash
+     - I2C, expander interrupt, LEDs, configuration flash, reboot
+     - 13
      - 13
 
 Bank 5 is not bonded in this package. Every bank on the left and right can
@@ -98,17 +99,19 @@ hold 141 of them and the left and right banks 224.
      - 9
    * - I2C (2), expander interrupt, 4 LEDs
      - 7
-   * - configuration flash, quad SPI
+   * - configuration flash: CS#, D0 to D3
      - 5
+   * - reboot (PROGRAMN net)
+     - 1
    * - total, of 141
-     - 140
+     - 141
 
 The left and right banks need 37 pins: 18 for the sensor, 16 for the link
 lanes, 2 for the uplink and 1 for the oscillator. With the top and bottom
 banks full, the bank rule allows 141 + 37 = 178 used pins, against the
 estimate of about 230 in the requirements. The bank rule is kept and the
-estimate is not reached. The ports were fitted into the 141 top and bottom
-pins in four ways:
+estimate is not reached, and release 1.2 uses all 178. The ports were
+fitted into the 141 top and bottom pins in four ways:
 
 * ADV/LD#, OE#, the byte writes and ZZ of both SRAMs are tied on the
   board, so every cycle loads a new address and the device turns its bus
@@ -118,7 +121,9 @@ pins in four ways:
 * Bank 1 holds 48 pins and SRAM B needs 56, so address bits 20 to 13 of
   SRAM B go to bank 4 (see SRAM ports below).
 
-Bank 4 is then full, and bank 8 has one pin left (DOUT/CSON, AK3).
+Banks 4 and 8 are then full. The last free pin, DOUT/CSON (AK3) of bank 8,
+takes ``led[3]`` in release 1.2, because its former pin drives the reboot
+net (see Configuration pins below).
 
 LVDS pairs
 ----------
@@ -186,12 +191,27 @@ timing*, section SRAM B address bits in bank 4.
 Configuration pins
 ------------------
 
-The configuration flash is read in quad SPI mode. Its pins in bank 8
-(D0/MOSI AK2, D1/MISO AJ2, D2 AM2, D3 AL1 and CSSPIN AJ3) are left to the
-device and carry no port, and MCLK is a dedicated pin outside the 13 of
-bank 8. The management ports use D4 to D7, SN/CSN, CS1N and WRITEN, which
-the master SPI mode does not use after configuration. DOUT/CSON (AK3) is
-left unused.
+The device configures itself from the flash through the configuration pins
+of bank 8 and MCLK, a dedicated pin outside the 13 of bank 8. Once it is
+configured, the flash pins are ports of the flash controller (*Field
+update*), with the pins and functions of the table Configuration flash and
+reboot below. The SPI clock has no port. The controller drives the USRMCLKI
+input of a USRMCLK cell, with USRMCLKTS tied to 0, which puts the clock on
+MCLK after configuration. The constraints must not set SYSCONFIG
+``MASTER_SPI_PORT=ENABLE``, because USRMCLK does not work with the master
+SPI port kept. ``flash_cs_n`` and ``flash_d0`` leave from the output
+registers of their I/O cells, ``flash_d1`` is taken by the input register
+of its cell, and the drive enable of ``reboot_n`` comes from the tristate
+register of its cell, as the SRAM DQ drive enables do.
+
+``reboot_n`` pulls the board's PROGRAMN net low and is otherwise released,
+and a board pull-up holds the net high. It is on WRITEN (AL3), an input of
+the slave parallel port that configuration never drives in SPI master mode.
+DOUT/CSON (AK3) can be driven by the configuration logic during and at the
+end of configuration, so it takes ``led[3]`` and never the reboot net
+(*Field update*, section Pulse and pin). The other management ports use D4
+to D7, SN/CSN and CS1N, which the master SPI mode does not use after
+configuration.
 
 Checks
 ------
@@ -201,15 +221,17 @@ the top-level ports and the Trellis database, and fails when a port bit
 has no pin or I/O standard, a pin is not in the package or is used twice,
 a pin is not in the bank of this plan, a differential port is on a
 complement pin or its complement is used, an LVDS output is not on PIO A
-of a left or right bank, the sensor clock is not on PCLKT3_0, or a
-single-ended standard does not match its bank VCCIO. ``make
+of a left or right bank, the sensor clock is not on PCLKT3_0, a
+single-ended standard does not match its bank VCCIO, or ``reboot_n`` is on
+DOUT/CSON or on another pin that configuration can drive. ``make
 check-pins-selftest`` runs it on copies of the LPF with one fault each and
-fails unless every copy is refused. Both pass on deb1752, where
-``make check-pins`` reports:
+fails unless every copy is refused, among them a copy with ``reboot_n``
+on DOUT/CSON. Release 1.1 passed both on deb1752 with 154 port bits on 172
+pins and 7 in bank 8. For release 1.2 the check must report:
 
 .. code-block:: text
 
-   constraints/camera.lpf: 154 port bits on 172 pins, per bank 0: 56, 1: 48, 3: 18, 4: 24, 6: 17, 7: 2, 8: 7
+   constraints/camera.lpf: 160 port bits on 178 pins, per bank 0: 56, 1: 48, 3: 18, 4: 24, 6: 17, 7: 2, 8: 13
 
 Port pins
 ---------
@@ -1054,7 +1076,53 @@ driven low or released, and the board pulls them up.
      - out
      - LVCMOS33
    * - ``led[3]``
-     - AL3
+     - AK3
      - 8
      - out
+     - LVCMOS33
+
+.. list-table:: Configuration flash and reboot
+   :header-rows: 1
+
+   * - Port
+     - Pin
+     - Function of the pin
+     - Bank
+     - Dir
+     - I/O standard
+   * - ``flash_cs_n``
+     - AJ3
+     - CSSPIN
+     - 8
+     - out
+     - LVCMOS33
+   * - ``flash_d0``
+     - AK2
+     - D0/MOSI
+     - 8
+     - out
+     - LVCMOS33
+   * - ``flash_d1``
+     - AJ2
+     - D1/MISO
+     - 8
+     - in
+     - LVCMOS33
+   * - ``flash_d2``
+     - AM2
+     - D2
+     - 8
+     - out, held high (WP#)
+     - LVCMOS33
+   * - ``flash_d3``
+     - AL1
+     - D3
+     - 8
+     - out, held high (HOLD# or RESET#)
+     - LVCMOS33
+   * - ``reboot_n``
+     - AL3
+     - WRITEN
+     - 8
+     - out, open drain
      - LVCMOS33

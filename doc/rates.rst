@@ -181,19 +181,51 @@ widths and heights under the cap found no heavier layout.
      - 75%
      - 86%
 
-Control acknowledges and events are minimum packets. With the heaviest
-layout and one link down, 9.05 M blocks/s are left, enough for 823 k of them
-a second. The uplink can carry up to about 1.67 M register reads a second
-(two 7-symbol reads in every 15 symbols), so the stream rates hold with a
-link down only while register traffic stays below 800 k accesses a second.
-With eight links up, 1.65 M control packets a second fit.
-
 Decimation lowers the link load of a region and leaves its packet count
 unchanged. Trailers add one packet per region frame. Their load grows with
 the frame rate, so a region frame gets one only when it sends at least 7
 lines, derived in *Decimation and exposure trailer*, section Trailer load,
 which keeps the heaviest layout with one link down at 89.7% of seven links
 for frames of any height.
+
+Control traffic
+---------------
+
+Control acknowledges and events are minimum packets of 11 blocks, and they
+go ahead of the stream. Their rate is bounded by the 90% rule at the
+heaviest stream load with one link down, which is the heaviest layout in
+frames of 7 lines with trailers, 422 x 131,072 + 96 x 131,072 / 7 =
+57,109,943 blocks/s (*Decimation and exposure trailer*, section Trailer
+load). 90% of seven links is 57,272,727 blocks/s, which leaves
+
+``57,272,727 - 57,109,943 = 162,784 blocks/s``, or 14,798 minimum packets
+a second.
+
+Register acknowledges and events together must stay within 14,798 a second
+for the stream to hold with one link down, whatever sends the accesses. The
+host module of the field update keeps them at 14,700 a second or fewer,
+counting each flash command twice for its acknowledge and its event
+(*Field update*, section Access rate). In full frames of 2,048 lines the
+heaviest layout would leave room for about 244 k a second, but the limit
+must hold for every frame height. The uplink carries up to about 1.67 M
+register reads a second (two 7-symbol reads in every 15 symbols), so the
+links and not the uplink set the limit.
+
+.. list-table:: Link load with one link down, short frames
+   :header-rows: 1
+
+   * - Load
+     - Blocks/s
+     - Seven links
+   * - heaviest layout, 7-line frames with trailers
+     - 57.11 M
+     - 89.7%
+   * - acknowledges and events of a field update, 14,700 a second
+     - 0.16 M
+     - 0.3%
+   * - both
+     - 57.27 M
+     - 90.0%
 
 Packet path
 -----------

@@ -26,9 +26,9 @@ System, window 0 (uplink domain)
    * - 0x0004
      - ``VERSION``
      - RO
-     - 0x00010001
+     - 0x00010002
      - [31:16] major version, [15:0] minor version. This release reads
-       1.1.
+       1.2.
    * - 0x0008
      - ``SCRATCH``
      - RW
@@ -457,3 +457,81 @@ Management, window 6 (uplink domain)
      - RW
      - 0
      - [3:0]
+
+Flash controller, window 7 (uplink domain)
+------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x7000
+     - ``FLASH_ID``
+     - RO
+     - 0
+     - [23:0] JEDEC ID read by the last command 1: [23:16] manufacturer,
+       [15:8] memory type, [7:0] capacity
+   * - 0x7004
+     - ``FLASH_STATUS``
+     - RO
+     - 0
+     - bit 0 busy, bit 1 done, bit 2 key armed, bit 3 refused, bit 4 reboot
+       pending, [11:8] error of the last command, [14:12] code of the last
+       command, [23:16] status register 1 of the flash as last read
+   * - 0x7008
+     - ``FLASH_ADDRESS``
+     - RW
+     - 0
+     - [23:0] flash byte address
+   * - 0x700C
+     - ``FLASH_LENGTH``
+     - RW
+     - 0
+     - [24:0] byte count of a CRC command, 0 to 16,777,216
+   * - 0x7010
+     - ``FLASH_COMMAND``
+     - RW
+     - 0
+     - [2:0] command, bit 4 page buffer. A write starts the command, and
+       reads give the last command accepted.
+   * - 0x7014
+     - ``FLASH_CRC``
+     - RO
+     - 0
+     - CRC-32 of the last CRC command
+   * - 0x7018
+     - ``FLASH_KEY``
+     - W, RO
+     - 0
+     - a write of 0x55504454 arms erase and program, and a write of any
+       other value disarms. Reads give bit 0 armed.
+   * - 0x701C
+     - ``FLASH_REBOOT``
+     - W, RO
+     - 0
+     - a write of 0x424F4F54 restarts configuration. Reads give bit 0
+       reboot pending.
+   * - 0x7400 + 4k
+     - ``FLASH_BUFFER_0`` word k, k = 0 to 63
+     - RW
+     -
+     - page bytes 4k to 4k + 3, byte 4k in [31:24]
+   * - 0x7500 + 4k
+     - ``FLASH_BUFFER_1`` word k, k = 0 to 63
+     - RW
+     -
+     - the same for buffer 1
+
+Done is set when a command ends and cleared when the next one is accepted.
+Refused is set when a write to ``FLASH_COMMAND`` or ``FLASH_REBOOT`` is
+refused because a command runs or a reboot is pending, and cleared when a
+command is accepted. Every other address of the window ends with ERROR.
+The window answers every access at once and never waits for the flash.
+Commands, checks, errors, the key and the reboot are specified in *Field
+update*. ``FLASH_ADDRESS`` and ``FLASH_LENGTH`` keep their values through an
+uplink domain reset like every setting, and the other registers of the
+window return to 0.

@@ -106,8 +106,8 @@ Register bus
 The register master sits in the uplink domain. An address is 16 bits, bytes,
 aligned to 4. Bits [14:12] select a window, bits [11:0] are the offset inside
 it. Windows 1 to 5 are served in their own clocks through a
-``register_crossing``. Windows 0 and 6 are in the uplink domain and are served
-directly.
+``register_crossing``. Windows 0, 6 and 7 are in the uplink domain and are
+served directly.
 
 .. list-table::
    :header-rows: 1
@@ -143,6 +143,10 @@ directly.
    * - 6
      - 0x6000
      - management: sensor SPI and reset, SFP, I2C, LEDs
+     - uplink
+   * - 7
+     - 0x7000
+     - flash controller: configuration flash and reboot
      - uplink
 
 Every unit window has the same port, in the unit's own clock:
@@ -204,7 +208,8 @@ Unknown offsets return ``register_error``. Reserved bits read as zero.
        to the window timed out and is still unanswered
    * - BAD_WINDOW
      - 0x04
-     - window 7
+     - not returned from release 1.2, in which window 7 became the flash
+       window
    * - BAD_MESSAGE
      - 0x05
      - reserved for the parser
@@ -212,6 +217,47 @@ Unknown offsets return ``register_error``. Reserved bits read as zero.
 After IN_RESET or TIMEOUT the crossing stays flushed until the unit domain has
 been out of reset for 8 of its own cycles, so the first request after that is
 served normally.
+
+Flash controller
+----------------
+
+The flash controller (``flash_controller``) serves window 7 and drives the
+configuration flash and the reboot net. Its behaviour is specified in
+*Field update*. It runs in the uplink domain on ``clock_uplink[0]`` with
+``reset_uplink``, and the register master serves its window directly, like
+windows 0 and 6. Its page buffers take one block RAM.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Behaviour
+   * - register port
+     - address, write flag and data from the register master, read data
+       and an error flag back. Every access is answered at once, and ERROR
+       marks each refusal of *Field update*.
+   * - event
+     - one request at the end of every accepted command, with code 0x0C
+       and its argument, into a slot of its own in the event collector,
+       after that of event 0x09
+   * - SPI clock
+     - the USRMCLKI input of a USRMCLK cell, whose USRMCLKTS is tied to 0
+   * - ``flash_cs_n``, ``flash_d0``
+     - from the output registers of their I/O cells
+   * - ``flash_d1``
+     - into the input register of its I/O cell
+   * - ``flash_d2``, ``flash_d3``
+     - tied high
+   * - ``reboot_n``
+     - drive enable into the tristate register of its I/O cell, output
+       tied to 0
+
+``rtl/sim/USRMCLK.v`` is the project's own simulation model of the USRMCLK
+cell. The module parameters are ``DIVIDER``, ``PROGRAM_TIMEOUT``,
+``ERASE_TIMEOUT``, ``KEY_TIMEOUT``, ``REBOOT_WAIT``, ``REBOOT_PULSE``,
+``GOLDEN_BASE``, ``JUMP_SECTOR`` and ``FLASH_SIZE``, with the defaults that
+*Field update* gives and derives. ``camera_top`` never overrides them, and a
+testbench may shorten the times or move ``GOLDEN_BASE``.
 
 Stream formats
 --------------
@@ -409,6 +455,10 @@ timestamp in nanoseconds (8 bytes).
    * - 0x0B
      - region frame skipped
      - region index in [7:0]
+   * - 0x0C
+     - flash command ended
+     - [2:0] command code, [7:4] error code, [31:8] ``FLASH_ADDRESS``
+       [23:0] of the command
 
 Sequence numbers count every packet of every type across all links. The epoch
 increments, and the sequence number restarts at zero, on every flush of the
@@ -612,3 +662,16 @@ bank plan*.
      - out
      - 8
      - status LEDs
+   * - ``flash_cs_n``, ``flash_d0``, ``flash_d2``, ``flash_d3``
+     - out
+     - 8
+     - configuration flash chip select, data to the flash, WP# and HOLD#
+       held high
+   * - ``flash_d1``
+     - in
+     - 8
+     - configuration flash data from the flash
+   * - ``reboot_n``
+     - out, open drain
+     - 8
+     - PROGRAMN net, pulled low to restart configuration
