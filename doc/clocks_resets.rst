@@ -357,7 +357,8 @@ when the reset net is no slower than the pointer bus of that FIFO.
      - two flops
      - none
    * - pixel to SRAM
-     - 4 pixels with line and frame flags (writer FIFO)
+     - 4 pixels with line and frame flags, the cut mark and the overflow
+       mark (writer FIFO)
      - ``async_fifo``
      - Gray pointers, two flops each way
      - 6.67 ns skew
@@ -596,10 +597,12 @@ frame start. The table gives what this means for traffic on each side.
      - Lines arriving from the sensor are discarded until the next frame
        start after the pixel domain is released.
    * - pixel to SRAM
-     - As above, the writer drops the cut frame.
+     - As above, the writer drops the cut frame. An overflow mark still in
+       the crossing is lost and not counted.
      - Buffers are emptied and region engines lose their claims. Frame
        numbers carry on from the count kept through the reset. Pixels are
-       discarded until the next frame start.
+       discarded until the next frame start, with no overflow mark (see
+       *Frame buffer and regions*, section Crossing overflow).
    * - SRAM and packet line stores
      - The packet side finishes the packet it has started, whose data is
        already in the EBR, then drops the rest of the region frame.

@@ -216,7 +216,8 @@ accept of an empty head.
 A frame is reported complete (``writer_complete``) only when the stage and
 both bank queues with their landing registers are empty, because a region
 engine may claim the frame and read its last line at once. A frame start that arrives before then waits in
-the pixel crossing.
+the pixel crossing, and a stream that sends more beats meanwhile than the
+crossing holds is handled as in Crossing overflow.
 
 The round robin works ahead of the bursts. It chooses among the requests of
 two cycles before, loads the chosen request into a next-read register and
@@ -290,13 +291,14 @@ Cut frames
 
 A frame that is cut before its frame end is dropped like a frame with no
 free buffer. Its buffer becomes empty, no region engine can claim it, and
-event 0x03 carries its number. The writer sees a cut in four ways:
+event 0x03 carries its number. The writer sees a cut in five ways:
 
 * a frame start comes before the frame end,
 * the pixel domain resets, which flushes the pixel crossing,
-* the sensor domain resets, or its clock stops, while the frame is open, or
+* the sensor domain resets, or its clock stops, while the frame is open,
 * the frame end comes with ``corrected_frame_error``, because the sensor
-  receiver found a stream error in one of its lines.
+  receiver found a stream error in one of its lines, or
+* the pixel crossing overflows (see Crossing overflow).
 
 A frame with a stream error keeps its shape, since the receiver pads or cuts
 a wrong line to 2048 pixels, but its pixels cannot be trusted. Its last
@@ -320,8 +322,79 @@ region settings of window 3 (geometry and enables) take their values from
 configuration and are kept through the reset, so the regions resume with
 the next frame without being written again. ``AREA_TOTAL`` follows the
 enabled regions and is kept with them. ``BUFFER_STATUS``,
-``FRAMES_WRITTEN`` and ``FRAMES_DROPPED`` return to their reset values. The
-frame count is kept, so no number is used twice.
+``FRAMES_WRITTEN``, ``FRAMES_DROPPED`` and ``CROSSING_OVERFLOWS`` return to
+their reset values. The frame count is kept, so no number is used twice.
+
+Crossing overflow
+-----------------
+
+The pixel crossing is the writer FIFO from the pixel domain into the SRAM
+domain, 16 beats deep. The writer takes every beat as it arrives except a
+frame start, which waits until the frame before it is complete, up to about
+50 SRAM cycles after that frame end. A sensor that keeps its line and frame
+gaps never fills the crossing in that time (*Rates and buffers*, section
+Buffers). A malformed stream can, for example a frame start that comes
+during the writer's completion or frames of one line sent back to back.
+
+The overflow is detected on the pixel side of the crossing, before any beat
+is lost. The pixel side counts the entries in use from the crossing's write
+level, which lags the reads but never the writes, so it can only overstate
+them. A beat that finds 15 entries in use, as the pixel side counts them,
+takes the last entry and enters marked as an overflow and as cut. Every
+later beat of that frame is dropped on the pixel side. The marked beat keeps
+its flags, so a frame start that overflows still reaches the writer.
+
+The writer handles the marked beat like any other cut (see Cut frames):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Writer state when it takes the marked beat
+     - Outcome
+   * - writing the frame
+     - The frame is dropped at once. Its buffer becomes empty,
+       ``FRAMES_DROPPED`` increments and event 0x03 carries its number.
+   * - the marked beat is the frame start
+     - The frame takes its number and is dropped as soon as the buffer
+       choice is known, with event 0x03 carrying that number.
+   * - the frame was already dropped, for want of a buffer or by a cut
+     - No second event.
+   * - no frame open, because an SRAM domain reset came during the frame
+     - No event, as for the rest of any frame after that reset.
+
+In every case ``CROSSING_OVERFLOWS`` increments as the writer takes the
+marked beat, so it counts one per frame that overflowed. An overflow raises
+no event 0x0A, which the sensor receiver keeps for the errors that it finds
+itself. Every frame start that arrives outside a reset reaches the writer,
+so a frame lost to an overflow always has its number and its event 0x03.
+
+The drop ends at the next frame start that finds fewer than 15 entries in
+use. That beat enters the crossing unmarked and the frame is written as
+usual. After the marked beat the writer waits at most for one completion
+and one buffer choice, and then reads the crossing faster than the pixel
+side fills it, so the next frame start, a whole line of 512 beats later,
+finds room.
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - Reset
+     - Effect on an overflow
+   * - pixel domain
+     - The drop ends and the crossing is flushed. A marked beat still in
+       the crossing or in the writer's stage is lost and not counted, and
+       the writer drops its open frame, if any, for the reset (see Cut
+       frames). The next frame start is written as usual.
+   * - SRAM domain
+     - ``CROSSING_OVERFLOWS`` returns to 0. A marked beat in the crossing
+       is lost.
+   * - either side, while it is held
+     - The pixel side sees the crossing full and drops the beats of the
+       open frame without a mark, so a reset is never counted as an
+       overflow. The next frame start after the release is written as
+       usual.
+   * - sensor domain
+     - No effect on the crossing beyond the cut frame of Cut frames.
 
 Regions
 -------

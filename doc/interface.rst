@@ -149,7 +149,7 @@ Events
      - the trigger's first bit at the pin
    * - 0x03
      - the writer drops a frame, for want of a buffer or because the frame
-       was cut
+       was cut, an overflow of the pixel crossing included
      - arrival in the uplink domain
    * - 0x04
      - the distributor stops using a link. The cause is 1 for the link
@@ -237,6 +237,13 @@ Where requests meet
    * - writer queue with fewer than a batch of groups at a frame end
      - The queued groups are written as one shorter batch, and the frame
        is reported complete only when both bank queues are empty.
+   * - frame start while the writer completes the frame before it, and
+       frames of one line back to back
+     - The frame start waits in the pixel crossing. A frame whose beats
+       fill the crossing meanwhile is dropped with event 0x03 and counted
+       in ``CROSSING_OVERFLOWS``, and the next frame start that finds room
+       is written as usual (see *Frame buffer and regions*, section
+       Crossing overflow).
    * - two region engines on one bank
      - Round robin by group. The order between engines is free, and the
        groups that one engine reads from one bank return in the order it

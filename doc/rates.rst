@@ -222,14 +222,15 @@ Buffers
        the pointer latency of about 3 are in before it starts. The receiver
        collects 32 in a FIFO of 64.
    * - writer FIFO, pixel to SRAM
-     - 4 pixels and 5 flags, 45 bits
+     - 4 pixels and 6 flags, 46 bits
      - at least 16
      - the writer takes every beat as it arrives, except a frame start,
        which waits until the frame before it is complete. That takes at
        most about 50 SRAM cycles (0.33 us) after the frame end, while the
        sensor sends no pixel for at least 3.23 us after a line, so the wait
        falls in the gap. The depth covers the pointer latency and clock
-       jitter.
+       jitter. The last entry is kept for an overflow mark, so a frame is
+       dropped when 15 entries are in use.
    * - writer queue, per bank
      - one group and its address, 181 bits
      - at least 4, 8 built

@@ -271,6 +271,12 @@ Frame buffer and regions, window 3 (SRAM domain)
      - RW
      - 0
      - bit 0 trailer enable for every region
+   * - 0x3014
+     - ``CROSSING_OVERFLOWS``
+     - RO
+     - 0
+     - [31:0] frames dropped because the pixel crossing overflowed (*Frame
+       buffer and regions*, section Crossing overflow)
    * - 0x3100 + 0x20r
      - ``REGION_X`` r
      - RW

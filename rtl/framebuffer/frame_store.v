@@ -70,6 +70,7 @@ module frame_store (
     wire         start_done;
     wire         start_taken;
     wire [1:0]   start_buffer;
+    wire [31:0]  crossing_overflows;
     wire [1:0]   write_valid;
     wire [41:0]  write_address;
     wire [319:0] write_data;
@@ -100,6 +101,7 @@ module frame_store (
         .start_done(start_done),
         .start_taken(start_taken),
         .start_buffer(start_buffer),
+        .crossing_overflows(crossing_overflows),
         .write_valid(write_valid),
         .write_address(write_address),
         .write_data(write_data),
@@ -177,6 +179,7 @@ module frame_store (
         .buffer_status(buffer_status),
         .frames_written(frames_written),
         .frames_dropped(frames_dropped),
+        .crossing_overflows(crossing_overflows),
         .region_x(region_x),
         .region_y(region_y),
         .region_width(region_width),

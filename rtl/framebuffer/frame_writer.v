@@ -20,6 +20,7 @@ module frame_writer (
     input  wire         start_done,
     input  wire         start_taken,
     input  wire [1:0]   start_buffer,
+    output reg  [31:0]  crossing_overflows = 32'd0,
 
     output wire [1:0]   write_valid,
     output wire [41:0]  write_address,
@@ -64,21 +65,50 @@ module frame_writer (
     end
 
     // pixel to SRAM crossing
-    wire [44:0] fifo_beat;
+    wire [45:0] fifo_beat;
     wire        unused_fifo_empty;
     wire        fifo_take;
     wire        beat_take;
-    wire [4:0]  unused_write_level;
+    wire [4:0]  write_level;
     wire [4:0]  read_level;
     wire        unused_write_full;
 
-    async_fifo #(.WIDTH(45), .DEPTH_LOG2(4)) pixel_fifo (
+    // overflow mark
+    // Room is judged on the level of the cycle before, counting every valid
+    // beat of that cycle as written, so the write enable comes from
+    // flip-flops. The level lags only the reads, so neither term can show
+    // fewer entries than are in use. The compares on the level are written
+    // out bit by bit to keep them off a carry chain. The last entry is kept
+    // for the marked beat. A reset of either side reads as a full crossing,
+    // so its beats are dropped without a mark.
+    localparam CROSSING_DEPTH_LOG2 = 4;
+
+    reg  crossing_open = 1'b0;
+    reg  crossing_last = 1'b0;
+    reg  dropping = 1'b0;
+    wire beat_kept = pixel_valid & (~dropping | pixel_frame_start);
+    wire crossing_write = beat_kept & (crossing_open | crossing_last);
+    wire overflow_mark = beat_kept & crossing_last;
+    wire level_below_14 = ~write_level[4] & ~&write_level[3:1];
+    wire level_14_or_15 = ~write_level[4] & &write_level[3:1];
+
+    always @(posedge clock_pixel) begin
+        crossing_open <= level_below_14 | (level_14_or_15 & ~write_level[0] & ~pixel_valid);
+        crossing_last <= level_14_or_15 & (write_level[0] ^ pixel_valid);
+        if (reset_pixel)
+            dropping <= 1'b0;
+        else if (beat_kept)
+            dropping <= ~crossing_open;
+    end
+
+    async_fifo #(.WIDTH(46), .DEPTH_LOG2(CROSSING_DEPTH_LOG2)) pixel_fifo (
         .write_clock(clock_pixel),
         .write_reset(reset_pixel),
-        .write_enable(pixel_valid),
-        .write_data({beat_cut_mark, pixel_frame_end, pixel_line_end, pixel_line_start, pixel_frame_start, pixel_data}),
+        .write_enable(crossing_write),
+        .write_data({overflow_mark, beat_cut_mark | overflow_mark, pixel_frame_end, pixel_line_end, pixel_line_start,
+                     pixel_frame_start, pixel_data}),
         .write_full(unused_write_full),
-        .write_level(unused_write_level),
+        .write_level(write_level),
         .read_clock(clock_sram),
         .read_reset(reset_sram),
         .read_enable(fifo_take),
@@ -93,10 +123,10 @@ module frame_writer (
     // two staged beats, so that the crossing is read on registers only
     // Each beat carries its place in the group, counted as it leaves the
     // crossing, so the group decode needs no logic after the stage.
-    reg [44:0] beat = 45'd0;
+    reg [45:0] beat = 46'd0;
     reg [2:0]  beat_position = 3'd0;
     reg        beat_valid = 1'b0;
-    reg [44:0] spare = 45'd0;
+    reg [45:0] spare = 46'd0;
     reg [2:0]  spare_position = 3'd0;
     reg        spare_valid = 1'b0;
     reg [2:0]  load_position = 3'd0;
@@ -147,6 +177,7 @@ module frame_writer (
     wire beat_line_end = beat[42];
     wire beat_frame_end = beat[43];
     wire beat_cut = beat[44];
+    wire beat_overflow = beat[45];
 
     // frame state
     // Beats wait after a frame start until the buffer manager has chosen,
@@ -278,6 +309,13 @@ module frame_writer (
             end
         end
     end
+
+    // a mark flushed by a pixel reset is not counted
+    always @(posedge clock_sram)
+        if (reset_sram)
+            crossing_overflows <= 32'd0;
+        else if (beat_take && beat_overflow)
+            crossing_overflows <= crossing_overflows + 32'd1;
 
     // bank hand-off
     // The stage follows the group being formed in every cycle, and only its

@@ -15,6 +15,7 @@ module region_registers #(
     input  wire [31:0]          buffer_status,
     input  wire [31:0]          frames_written,
     input  wire [31:0]          frames_dropped,
+    input  wire [31:0]          crossing_overflows,
 
     output wire [REGIONS*12-1:0] region_x,
     output wire [REGIONS*12-1:0] region_y,
@@ -96,6 +97,7 @@ module region_registers #(
     wire       region_space = held_address[11:8] == 4'h1 && held_address[4:2] <= 3'd5;
     wire       region_write = held_write && held_address[11:8] == 4'h1;
     wire       control_space = held_address == 12'h010;
+    wire       overflow_space = held_address == 12'h014;
     wire [2:0] field = held_address[4:2];
     wire [11:0] value = held_data[11:0];
     wire [1:0] value_factor = {held_data[3] | held_data[2], held_data[3] | held_data[1]};
@@ -298,6 +300,8 @@ module region_registers #(
         status_read <= held_address[11:8] == 4'h0;
         if (control_space)
             status_value <= {31'd0, trailer_control};
+        else if (overflow_space)
+            status_value <= crossing_overflows;
         else if (held_address[7:4] != 4'h0 || held_address[1:0] != 2'd0)
             status_value <= 32'd0;
         else
@@ -309,7 +313,7 @@ module region_registers #(
             endcase
     end
 
-    wire known_status = held_address[11:4] == 8'h00 || control_space;
+    wire known_status = held_address[11:4] == 8'h00 || control_space || overflow_space;
 
     always @(posedge clock) begin
         register_done <= 1'b0;

@@ -265,6 +265,7 @@ module frame_store_tb;
     reg [1023:0] id_cut = 1024'd0;
     reg reset_sensor = 1'b0;
     reg error_frame = 1'b0;
+    integer line_gap = 40;
 
     // The sensor side closes a frame that its reset cuts with zero pixels and
     // a frame end, as the sensor receiver does.
@@ -340,7 +341,7 @@ module frame_store_tb;
                 if (line <= last_line) begin
                     @(posedge clock_pixel);
                     pixel_valid <= 1'b0;
-                    repeat (40) @(posedge clock_pixel);
+                    repeat (line_gap) @(posedge clock_pixel);
                 end
                 if (line == sensor_stop_line && line < last_line) begin
                     reset_sensor <= 1'b1;
@@ -742,11 +743,24 @@ module frame_store_tb;
             $display("%t pixel crossing read while empty", $realtime);
         end
 
-    // the writer crossing must never overflow while the SRAM side runs
+    // no beat may be written into a full crossing, and the crossing may
+    // overflow only in the malformed stream test
+    integer overflow_marks = 0;
+    reg     overflow_allowed = 1'b0;
+
     always @(posedge clock_pixel)
-        if (pixel_valid && dut.writer.unused_write_full && !dut.writer.pixel_fifo.write_hold) begin
+        if (dut.writer.crossing_write && dut.writer.unused_write_full && !dut.writer.pixel_fifo.write_hold) begin
             errors = errors + 1;
-            $display("%t pixel crossing overflow", $realtime);
+            $display("%t beat written into a full pixel crossing", $realtime);
+        end
+
+    always @(posedge clock_sram)
+        if (!reset_sram && dut.writer.beat_take && dut.writer.beat_overflow) begin
+            overflow_marks = overflow_marks + 1;
+            if (!overflow_allowed) begin
+                errors = errors + 1;
+                $display("%t pixel crossing overflow", $realtime);
+            end
         end
 
     task wait_quiet;
@@ -956,6 +970,95 @@ module frame_store_tb;
         end
     endtask
 
+    // Frames of one line back to back, the next frame start arriving while
+    // the writer completes the frame before, overflow the crossing. Every
+    // frame still gets its number and is either written or dropped with its
+    // event, and the frames after the burst are delivered.
+    integer marks_before;
+    integer written_before;
+    integer numbers_before;
+    integer burst_frames;
+
+    task check_crossing_overflow;
+        begin
+            wait_quiet;
+            drops_before = drop_events;
+            marks_before = overflow_marks;
+            numbers_before = dut.buffers.frame_count;
+            access(1'b0, 12'h004, 32'd0);
+            written_before = read_value;
+            access(1'b0, 12'h008, 32'd0);
+            dropped_before = read_value;
+            read_expect(12'h014, 32'd0);
+
+            overflow_allowed = 1'b1;
+            line_gap = 0;
+            burst_frames = 8;
+            for (f = 0; f < burst_frames; f = f + 1)
+                send_frame(1);
+            line_gap = 40;
+            repeat (40) @(posedge clock_pixel);
+            overflow_allowed = 1'b0;
+
+            // each overflow has dropped its frame without waiting for the next frame start
+            repeat (100) @(posedge clock_sram);
+            access(1'b0, 12'h000, 32'd0);
+            if (read_value[1:0] != 2'd3 || drop_events - drops_before < overflow_marks - marks_before) begin
+                errors = errors + 1;
+                $display("%t open frame after an overflow: buffer status %h, %0d drop events for %0d overflows",
+                         $realtime, read_value, drop_events - drops_before, overflow_marks - marks_before);
+            end
+            expected_drop = next_id + current_frame[3] - current_id[3];
+            send_frame(LINES);
+            send_frame(LINES);
+            wait_quiet;
+
+            if (overflow_marks == marks_before) begin
+                errors = errors + 1;
+                $display("%t no overflow from frames back to back", $realtime);
+            end
+            read_expect(12'h014, overflow_marks - marks_before);
+            if (dut.buffers.frame_count - numbers_before != burst_frames + 2) begin
+                errors = errors + 1;
+                $display("%t %0d frame numbers spent on %0d frames", $realtime, dut.buffers.frame_count - numbers_before,
+                         burst_frames + 2);
+            end
+            access(1'b0, 12'h004, 32'd0);
+            written_before = read_value - written_before;
+            access(1'b0, 12'h008, 32'd0);
+            dropped_before = read_value - dropped_before;
+            if (written_before + dropped_before != burst_frames + 2 || dropped_before != drop_events - drops_before
+                    || dropped_before < overflow_marks - marks_before) begin
+                errors = errors + 1;
+                $display("%t %0d frames written and %0d dropped with %0d events, for %0d frames and %0d overflows",
+                         $realtime, written_before, dropped_before, drop_events - drops_before, burst_frames + 2,
+                         overflow_marks - marks_before);
+            end
+            for (r = 0; r < 8; r = r + 1)
+                if (current_frame[r] != expected_drop + 1)
+                    fail(r, "frame after an overflow not delivered");
+
+            // an SRAM domain reset clears the count, read in the first cycle after
+            @(posedge clock_sram);
+            reset_sram <= 1'b1;
+            fork
+                begin
+                    repeat (10) @(posedge clock_packet);
+                    restart = 8'hFF;
+                end
+            join_none
+            repeat (10) @(posedge clock_sram);
+            reset_sram <= 1'b0;
+            read_expect(12'h014, 32'd0);
+            send_frame(LINES);
+            send_frame(LINES);
+            wait_quiet;
+            expect_progress(1);
+            $display("%t crossing overflow done, %0d overflows in %0d frames", $realtime, overflow_marks - marks_before,
+                     burst_frames);
+        end
+    endtask
+
     // A second initial block keeps the first small enough that Verilator
     // does not split it, which breaks its fork joins.
     reg run_later_checks = 1'b0;
@@ -969,6 +1072,7 @@ module frame_store_tb;
         check_sram_reset_mid_frame;
         check_short_frame;
         check_frame_error;
+        check_crossing_overflow;
         later_checks_done = 1'b1;
     end
 
@@ -1009,6 +1113,7 @@ module frame_store_tb;
         read_expect(12'h110, 32'd0);
         read_expect(12'h000, 32'h00000003);
         read_expect(12'h00C, 32'd0);
+        read_expect(12'h014, 32'd0);
 
         configure_regions;
         read_expect(12'h00C, 2048 * 6 + 1032 * 3 + 4 * 2 + 24 * 6 + 4 * 1 + 1028 * 3 + 1024 * 10 + 200 * 6);
@@ -1023,8 +1128,9 @@ module frame_store_tb;
         write_expect(12'h10C, 32'd2048, 1'b1);
         write_expect(12'h114, 32'd0, 1'b1);
         write_expect(12'h004, 32'd0, 1'b1);
+        write_expect(12'h014, 32'd0, 1'b1);
         read_refused(12'h200);
-        read_refused(12'h014);
+        read_refused(12'h018);
         read_refused(12'h118);
         read_expect(12'h100, 32'd0);
         read_expect(12'h108, 32'd2048);

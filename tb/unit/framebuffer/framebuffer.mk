@@ -23,7 +23,7 @@ unit-framebuffer:
 # itself, with its read data one edge late.
 FRAMEBUFFER_PLANTED := read-latency turnaround-idle select-starts-low device-read-edge \
                        late-accept short-bank-mask settings-reset stream-error-kept crossing-level \
-                       accept-lost refill-empty fast-accept
+                       accept-lost refill-empty fast-accept overflow-unmarked overflow-open-frame overflow-own-write
 
 unit-framebuffer-planted:
 	for fault in $(FRAMEBUFFER_PLANTED); do \
@@ -53,6 +53,12 @@ unit-framebuffer-planted:
 	            edit='s/burst_ends <= word == 3.d3;/burst_ends <= word == 3'"'"'d0;/' ;; \
 	        crossing-level) file=rtl/framebuffer/frame_writer.v; expect='pixel crossing read while empty'; \
 	            edit='s/crossing_level > 5.d1 | (crossing_level == 5.d1 \& ~crossing_read)/crossing_level != 5'"'"'d0/' ;; \
+	        overflow-unmarked) file=rtl/framebuffer/frame_writer.v; expect='no overflow from frames back to back'; \
+	            until='crossing overflow done'; edit='s/wire overflow_mark = beat_kept \& crossing_last;/wire overflow_mark = 1'"'"'b0;/' ;; \
+	        overflow-open-frame) file=rtl/framebuffer/frame_writer.v; expect='open frame after an overflow'; \
+	            until='crossing overflow done'; edit='s/beat_cut_mark | overflow_mark, /beat_cut_mark, /' ;; \
+	        overflow-own-write) file=rtl/framebuffer/frame_writer.v; expect='beat written into a full pixel crossing'; \
+	            until='crossing overflow done'; edit='s/ \& ~pixel_valid);/);/; s/ ^ pixel_valid);/);/' ;; \
 	    esac; \
 	    dir=$(FRAMEBUFFER_TB_BUILD)/planted/$$fault; mkdir -p $$dir; \
 	    sed "$$edit" $$file > $$dir/$$(basename $$file); \
