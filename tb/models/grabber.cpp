@@ -299,14 +299,23 @@ void Grabber::deliver(const GrabberPacket& item) {
     } else {
         EventRecord e;
         e.sequence = p.header.sequence;
+        e.epoch = p.header.epoch;
         e.flags = p.header.flags;
         e.code = p.payload[0];
         e.event_flags = p.payload[1];
+        e.detail[0] = p.payload[2];
+        e.detail[1] = p.payload[3];
         e.argument = uint32_t(big_endian(p.payload, 4, 4));
         e.timestamp = big_endian(p.payload, 8, 8);
-        if (p.payload[2] != 0 || p.payload[3] != 0) {
-            ++counters_.header_errors;
-            note("event " + std::to_string(e.code) + " with nonzero reserved bytes");
+        bool region_drop = e.code == 0x03 && e.detail[0] == 1 && e.detail[1] < kRegionCount;
+        if ((e.detail[0] != 0 || e.detail[1] != 0) && !region_drop) {
+            ++counters_.event_errors;
+            note("event " + std::to_string(e.code) + " with detail bytes " + std::to_string(e.detail[0]) + " " +
+                 std::to_string(e.detail[1]));
+        }
+        if (region_drop && (e.event_flags != 0 || e.timestamp != 0)) {
+            ++counters_.event_errors;
+            note("frame-dropped event of region " + std::to_string(e.detail[1]) + " with flags or a timestamp");
         }
         events_.push_back(e);
     }

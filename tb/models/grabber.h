@@ -25,6 +25,7 @@ struct GrabberCounters {
     uint64_t frame_errors = 0;
     uint64_t block_errors = 0;
     uint64_t header_errors = 0;
+    uint64_t event_errors = 0;
     uint64_t duplicates = 0;
     uint64_t gaps = 0;
     uint64_t order_violations = 0;
@@ -66,11 +67,17 @@ struct AcknowledgeRecord {
 
 struct EventRecord {
     uint32_t sequence = 0;
+    int epoch = 0;
     int flags = 0;
     uint8_t code = 0;
     uint8_t event_flags = 0;
+    uint8_t detail[2] = {0, 0};
     uint32_t argument = 0;
     uint64_t timestamp = 0;
+
+    // event 0x03 of a region frame that the framer dropped at a flush names its region
+    bool flush_drop() const { return code == 0x03 && detail[0] == 1; }
+    int region() const { return flush_drop() ? detail[1] : -1; }
 };
 
 class Grabber {

@@ -6,6 +6,7 @@
 
 #include <algorithm>
 #include <array>
+#include <cctype>
 #include <cmath>
 #include <cstdarg>
 #include <cstdio>
@@ -63,6 +64,7 @@ struct Access {
     bool check_data = false;
     uint32_t expect_data = 0;
     uint32_t data_mask = 0xFFFFFFFF;
+    uint32_t minimum = 0;
     bool may_lose = false;
     bool open = true;
     int answers = 0;
@@ -83,8 +85,18 @@ struct SentFrame {
     RegionSet regions;
     bool trailers = false;
     bool lossy = false;
+    bool cut = false;
     bool buffer_checked = false;
     double start = -1;
+};
+
+// how a queued frame leaves the sensor
+struct FrameShape {
+    bool lossy = false;
+    bool bad_line = false;
+    int gap = -1;
+    int cut_line = -1;
+    int cut_words = 0;
 };
 
 struct Shadow {
@@ -125,6 +137,22 @@ struct TrailerCheck {
     double delivered = 0;
 };
 
+// every transmit fiber dark at once, and the time the distributor had no link left
+struct DarkSpell {
+    double begin = 0;
+    double flush = -1;
+    double end = -1;
+};
+
+// a region frame of a lossy frame that arrived without every line
+struct PartialImage {
+    uint32_t frame = 0;
+    int stream = 0;
+    int epoch = 0;
+    double closed = 0;
+    std::string problem;
+};
+
 // a domain reset as the master saw it, or an oscillator stop
 struct ResetWindow {
     int domain = 0;
@@ -136,6 +164,7 @@ struct ResetWindow {
 struct HeaderSeen {
     int type = 0;
     int flags = 0;
+    int stream = 0;
     int epoch = 0;
     uint32_t sequence = 0;
     uint32_t frame = 0;
@@ -236,12 +265,17 @@ private:
 
     // data path
     void send_frame(int height, bool lossy, bool bad_line);
+    void send_frame(int height, const FrameShape& shape);
     void take_images();
     void check_image(const RegionImage& image);
     bool images_done() const;
     void finish_frames();
     void check_frame_buffer(const SentFrame& frame);
     void check_sequence();
+    bool flush_explains(int epoch, double written, std::string& cause) const;
+    void note_dark();
+    int dropped_events(uint32_t frame, int stream) const;
+    void check_partial_images();
     void finish();
 
     // decimation, trailers and exposure records
@@ -417,6 +451,9 @@ private:
     uint64_t symbol_bit_ = 0;
     std::vector<std::pair<double, uint32_t>> window_changes_;
     std::vector<ResetWindow> reset_windows_;
+    std::vector<DarkSpell> dark_spells_;
+    std::vector<PartialImage> partial_images_;
+    std::map<std::pair<uint32_t, int>, int> framer_closed_;
     std::vector<TrailerCheck> trailer_checks_;
     std::map<uint64_t, double> trailer_framer_time_;
     std::map<uint64_t, double> buffer_write_time_;
@@ -579,7 +616,8 @@ int Scenario::start(const std::string& path) {
             for (uint32_t f = number(s.args[0]); f <= last; ++f)
                 lossy_frames_.insert(f);
         }
-        else if (s.op == "expect" && s.args.size() == 3 && s.args[0] == "frame" && s.args[2] == "dropped")
+        else if (s.op == "expect" && s.args.size() >= 3 && s.args[0] == "frame" &&
+                 (s.args[2] == "dropped" || s.args[2] == "whole"))
             lossy_frames_.insert(number(s.args[1]));
     }
     knobs_[kBufferCapacity] = 1024;
@@ -664,11 +702,15 @@ void Scenario::close_access(Access& a) {
     } else if (a.check_data) {
         data_ok = (a.read_data & a.data_mask) == a.expect_data;
     }
+    if (!a.write && a.status == kOk && a.read_data < a.minimum)
+        data_ok = false;
     std::snprintf(detail, sizeof detail, "status %d, data 0x%08X (expected status set 0x%02X%s)", a.status, a.read_data,
                   a.statuses, a.check_data ? "" : "");
     if (a.check_data && a.status == kOk)
         std::snprintf(detail + std::strlen(detail), sizeof detail - std::strlen(detail), ", expected data 0x%08X",
                       a.expect_data);
+    if (a.minimum)
+        std::snprintf(detail + std::strlen(detail), sizeof detail - std::strlen(detail), ", at least %u", a.minimum);
     check(status_ok && data_ok && a.answers == 1, name, detail);
 }
 
@@ -715,6 +757,13 @@ bool Scenario::accesses_settled() const {
 // frames
 
 void Scenario::send_frame(int height, bool lossy, bool bad_line) {
+    FrameShape shape;
+    shape.lossy = lossy;
+    shape.bad_line = bad_line;
+    send_frame(height, shape);
+}
+
+void Scenario::send_frame(int height, const FrameShape& shape) {
     SentFrame f;
     f.number = frame_count_++;
     if (stream_start_ < 0)
@@ -726,17 +775,31 @@ void Scenario::send_frame(int height, bool lossy, bool bad_line) {
     f.corrected = correct_frame(f.raw, shadow_.correction);
     f.regions = shadow_.regions;
     f.trailers = shadow_.trailers;
-    f.lossy = lossy || bad_line || lossy_frames_.count(f.number);
+    f.cut = shape.cut_line >= 0;
+    f.lossy = shape.lossy || shape.bad_line || f.cut || lossy_frames_.count(f.number);
 
     SensorEncoder::LaneWords words = SensorEncoder::frame_words(f.raw, timing_);
-    if (bad_line) {
+    size_t line_words = 264 + size_t(timing_.line_blanking);
+    if (shape.bad_line) {
         // line 1 loses its last pixel word on every lane
-        size_t line_words = 264 + size_t(timing_.line_blanking);
         for (auto& lane : words)
             lane.erase(lane.begin() + std::ptrdiff_t(line_words + 4 + 255));
     }
+    if (f.cut) {
+        // the lanes stop inside line L, with no line end, frame end or blanking
+        size_t keep = size_t(shape.cut_line) * line_words + 4 + size_t(shape.cut_words);
+        for (auto& lane : words)
+            lane.resize(std::min(keep, lane.size()));
+    } else if (shape.gap >= 0 && shape.gap < timing_.frame_blanking) {
+        for (auto& lane : words)
+            lane.resize(lane.size() - size_t(timing_.frame_blanking - shape.gap));
+    }
     sensor_->add_frame_words(words, int64_t(f.number));
-    note("frame %u queued, %d lines%s", f.number, height, f.lossy ? ", may be lost" : "");
+    if (f.cut)
+        note("frame %u queued, %d lines, cut after %d pixel words of line %d", f.number, height, shape.cut_words,
+             shape.cut_line);
+    else
+        note("frame %u queued, %d lines%s", f.number, height, f.lossy ? ", may be lost" : "");
     frames_.push_back(std::move(f));
 }
 
@@ -763,6 +826,13 @@ void Scenario::check_image(const RegionImage& image) {
     int lines = lines_sent(set, frame->corrected.height);
     if (!image.complete && frame->lossy) {
         note("%s incomplete, the frame was cut", name.c_str());
+        PartialImage partial;
+        partial.frame = image.frame;
+        partial.stream = image.stream;
+        partial.epoch = image.epoch;
+        partial.closed = now_;
+        partial.problem = image.problems.empty() ? "" : image.problems.front();
+        partial_images_.push_back(partial);
         // A trailer comes after every line of its region frame, and a frame cut or flushed
         // loses the trailer with the lines, so a trailer means that every line arrived.
         if (image.trailers > 0) {
@@ -968,6 +1038,7 @@ void Scenario::check_sequence() {
     uint32_t flushed = 0;
     int bad_flags = 0;
     int tail_holes = 0;
+    std::vector<std::string> flush_causes;
     std::string first_problem;
     for (size_t i = 0; i < delivered.size(); ++i) {
         const PacketHeader& h = delivered[i].packet.header;
@@ -996,25 +1067,36 @@ void Scenario::check_sequence() {
                 first_problem = "restart or epoch start flag inside an epoch at sequence " + std::to_string(h.sequence);
         }
         // A flush loses the packets still unsent in the link buffers, while other links may
-        // have sent later ones, so a packet of an epoch that a later one follows is excused
-        // when it was written no more than 120 us, the longest queue of a link buffer,
-        // before the last packet of its epoch.
+        // have sent later ones. A missing packet is excused only when the epoch that a later
+        // one follows was closed by a flush that the case caused, and the packet was written
+        // no more than 120 us, the longest queue of a link buffer, before that cause began.
         if (h.sequence != expected) {
             bool later_epoch = false;
             for (size_t j = i + 1; j < delivered.size() && !later_epoch; ++j)
                 later_epoch = delivered[j].packet.header.epoch != h.epoch;
             bool excused = later_epoch && h.sequence > expected;
+            std::string cause;
             for (uint32_t missing = expected; excused && missing < h.sequence; ++missing) {
                 auto written = buffer_write_time_.find(uint64_t(h.epoch) << 32 | missing);
-                excused = written != buffer_write_time_.end() && epoch_last_write_[h.epoch] - written->second <= 120000.0;
+                excused = written != buffer_write_time_.end() && flush_explains(h.epoch, written->second, cause);
             }
             if (excused) {
                 flushed += h.sequence - expected;
+                if (flush_causes.size() < 4)
+                    flush_causes.push_back(cause);
             } else {
                 ++holes;
-                if (first_problem.empty())
-                    first_problem = "epoch " + std::to_string(h.epoch) + " jumps from " + std::to_string(expected) +
-                                    " to " + std::to_string(h.sequence);
+                if (first_problem.empty()) {
+                    auto written = buffer_write_time_.find(uint64_t(h.epoch) << 32 | expected);
+                    char text[200];
+                    std::snprintf(text, sizeof text, "epoch %d jumps from %u to %u, %u written at %s, %s", h.epoch,
+                                  expected, h.sequence, expected,
+                                  written == buffer_write_time_.end() ? "no time (never written)"
+                                      : (std::to_string(written->second / 1000.0) + " us").c_str(),
+                                  later_epoch ? "no reset or dark spell of the case explains it"
+                                              : "no later epoch");
+                    first_problem = text;
+                }
             }
         }
         expected = h.sequence + 1;
@@ -1022,8 +1104,11 @@ void Scenario::check_sequence() {
     (void)tail_holes;
     const GrabberCounters& c = grabber_->counters();
     check(!delivered.empty(), "packets delivered", std::to_string(delivered.size()) + " packets");
+    check(c.event_errors == 0, "event payloads", std::to_string(grabber_->events().size()) + " events, " +
+                                                   std::to_string(c.event_errors) + " with a wrong detail, flags or timestamp");
     check(holes == 0 && c.order_violations == 0 && c.duplicates <= replayed_, "sequence within each epoch",
-          "holes " + std::to_string(holes) + ", " + std::to_string(flushed) + " packets lost in flushes, duplicates removed " +
+          "holes " + std::to_string(holes) + ", " + std::to_string(flushed) + " packets lost in flushes" +
+              (flush_causes.empty() ? "" : " (" + flush_causes.front() + ")") + ", duplicates removed " +
               std::to_string(c.duplicates) +
               " of " + std::to_string(replayed_) + " replayed, order violations " +
               std::to_string(c.order_violations) + (first_problem.empty() ? "" : ", " + first_problem));
@@ -1047,6 +1132,91 @@ void Scenario::check_sequence() {
     }
 }
 
+// A packet or link domain reset, an oscillator stop, or every fiber dark until the
+// distributor has no link left, each flushes the link buffers.
+bool Scenario::flush_explains(int epoch, double written, std::string& cause) const {
+    auto last = epoch_last_write_.find(epoch);
+    double epoch_end = last == epoch_last_write_.end() ? written : last->second;
+    auto covers = [&](double begin, double end) {
+        return begin <= epoch_end + 5000.0 && written >= begin - 120000.0 && written <= end;
+    };
+    char text[96];
+    for (const ResetWindow& w : reset_windows_) {
+        if (w.domain != 3 && w.domain != 4 && w.domain != kUplinkDomain)
+            continue;
+        if (covers(w.begin, w.end < 0 ? now_ : w.end)) {
+            std::snprintf(text, sizeof text, "%s at %.3f us",
+                          w.domain == kUplinkDomain ? "oscillator stop" : w.domain == 3 ? "packet domain reset"
+                                                                                          : "link domain reset",
+                          w.begin / 1000.0);
+            cause = text;
+            return true;
+        }
+    }
+    for (const DarkSpell& d : dark_spells_) {
+        double end = d.flush >= 0 ? d.flush : d.end >= 0 ? d.end : now_;
+        if (covers(d.begin, end)) {
+            std::snprintf(text, sizeof text, "every fiber dark from %.3f us", d.begin / 1000.0);
+            cause = text;
+            return true;
+        }
+    }
+    return false;
+}
+
+// frame-dropped events of a flush that name this frame, and this region when given
+int Scenario::dropped_events(uint32_t frame, int stream) const {
+    int count = 0;
+    for (const EventRecord& e : grabber_->events())
+        count += e.flush_drop() && e.argument == frame && (stream < 0 || e.region() == stream);
+    return count;
+}
+
+// A region frame that arrives without every line must have been dropped by a flush, which
+// announces it with its frame-dropped event, or cut by a packet or SRAM domain reset or an
+// oscillator stop, which send none, or lost in the link buffers after its last packet.
+void Scenario::check_partial_images() {
+    for (const PartialImage& p : partial_images_) {
+        const SentFrame* frame = nullptr;
+        for (const SentFrame& f : frames_)
+            if (f.number == p.frame)
+                frame = &f;
+        double begin = frame && frame->start >= 0 ? frame->start : 0;
+        std::string reason;
+        for (const ResetWindow& w : reset_windows_)
+            if ((w.domain == 2 || w.domain == 3 || w.domain == kUplinkDomain) && w.begin >= begin - 1000.0 &&
+                w.begin <= p.closed && reason.empty()) {
+                char text[96];
+                std::snprintf(text, sizeof text, "%s at %.3f us",
+                              w.domain == 2 ? "SRAM domain reset" : w.domain == 3 ? "packet domain reset" : "oscillator stop",
+                              w.begin / 1000.0);
+                reason = text;
+            }
+        // a region frame whose last packet left the framer in its epoch gets no event, though the
+        // flush may lose its packets
+        auto closed = framer_closed_.find({p.frame, p.stream});
+        if (reason.empty() && closed != framer_closed_.end() && closed->second == p.epoch)
+            reason = "its last packet left the framer in epoch " + std::to_string(p.epoch);
+        int events = dropped_events(p.frame, p.stream);
+        std::string name = "region " + std::to_string(p.stream) + " frame " + std::to_string(p.frame);
+        std::string detail = (p.problem.empty() ? "" : p.problem + ", ") + std::to_string(events) +
+                             " frame-dropped events" + (reason.empty() ? "" : ", " + reason);
+        check(events > 0 || !reason.empty(), name + " partial region frame announced", detail);
+    }
+}
+
+void Scenario::note_dark() {
+    bool dark = fiber_cut_ == 0xFF;
+    bool open = !dark_spells_.empty() && dark_spells_.back().end < 0;
+    if (dark && !open) {
+        DarkSpell d;
+        d.begin = now_;
+        dark_spells_.push_back(d);
+    } else if (!dark && open) {
+        dark_spells_.back().end = now_;
+    }
+}
+
 void Scenario::finish() {
     if (finished_)
         return;
@@ -1059,6 +1229,7 @@ void Scenario::finish() {
         if (a.open)
             close_access(a);
     finish_frames();
+    check_partial_images();
     check_sequence();
 
     const GrabberCounters& counters = grabber_->counters();
@@ -1256,6 +1427,7 @@ void Scenario::packet_word(int source, int link, int beat, uint64_t data, double
     HeaderSeen h;
     h.type = int(byte(14) >> 4);
     h.flags = int(byte(15));
+    h.stream = int(byte(16));
     h.epoch = int(byte(17));
     h.sequence = byte(18) << 24 | byte(19) << 16 | byte(20) << 8 | byte(21);
     h.frame = byte(22) << 24 | byte(23) << 16 | byte(24) << 8 | byte(25);
@@ -1277,6 +1449,8 @@ void Scenario::take_header(int source, int link, const HeaderSeen& h) {
         }
         if (h.type != kStreamPacket && h.type != kTrailerPacket)
             return;
+        if (h.flags & kFlagFrameLast)
+            framer_closed_[{h.frame, h.stream}] = h.epoch;
         if (!frame_first_packet_.count(h.frame))
             frame_first_packet_[h.frame] = now_;
         if (h.type == kStreamPacket && trigger_frame_ >= 0 && !trigger_trailer_ && h.frame == uint32_t(trigger_frame_) &&
@@ -1350,6 +1524,12 @@ void Scenario::links_up(int mask, double now) {
                     break;
                 }
         }
+    }
+    // with every fiber dark the distributor runs out of links, which flushes and opens an epoch
+    if (after == 0 && before != 0 && !dark_spells_.empty() && dark_spells_.back().flush < 0 &&
+        dark_spells_.back().end < 0) {
+        dark_spells_.back().flush = now;
+        ++expected_epoch_;
     }
     if (links_up_known_)
         note("links up 0x%02X", after);
@@ -1428,8 +1608,9 @@ bool Scenario::run_link_step(const Step& s) {
     if (s.op == "cut" || s.op == "mend") {
         bool cut = s.op == "cut";
         bool uplink = std::find(a.begin(), a.end(), "uplink") != a.end();
+        bool every = word(0) == "every" && word(1) == "link";
         int link = word(0) == "link" ? int(number(word(1))) : word(0) == "that" ? hit_link_ : -1;
-        if (!uplink && (link < 0 || link > 7)) {
+        if (!uplink && !every && (link < 0 || link > 7)) {
             step_error("no link or uplink named");
             return true;
         }
@@ -1442,10 +1623,11 @@ bool Scenario::run_link_step(const Step& s) {
             else if (!uplink_dark_.empty() && uplink_dark_.back().second < 0)
                 uplink_dark_.back().second = now_;
         }
-        if (link >= 0) {
-            uint8_t bit = uint8_t(1 << link);
+        if (link >= 0 || every) {
+            uint8_t bit = every ? uint8_t(0xFF) : uint8_t(1 << link);
             fiber_cut_ = cut ? uint8_t(fiber_cut_ | bit) : uint8_t(fiber_cut_ & ~bit);
             disturbed_links_ = uint8_t(disturbed_links_ | bit);
+            note_dark();
         }
         note("%s", phrase.c_str());
         return true;
@@ -1474,6 +1656,7 @@ bool Scenario::run_link_step(const Step& s) {
             fault_due_[link] = -1;
             knobs_[kSfpTxFault] = double(int(knobs_[kSfpTxFault]) & ~int(bit));
         }
+        note_dark();
         note("%s", phrase.c_str());
         return true;
     }
@@ -1551,6 +1734,108 @@ void Scenario::check_link_result(const Step& s) {
     for (const std::string& w : a)
         phrase += (phrase.empty() ? "" : " ") + w;
     std::string name = case_name_ + " line " + std::to_string(s.line) + ": " + phrase;
+
+    // frame F dropped regions R ...: one frame-dropped event for each region frame dropped, the
+    // events of the flush first in their epoch in ascending region order, and no packet of a
+    // dropped region frame after them
+    if (word(0) == "frame" && word(2) == "dropped" && word(3) == "regions") {
+        uint32_t wanted = number(word(1));
+        std::set<int> listed;
+        for (size_t i = 4; i < a.size(); ++i)
+            listed.insert(int(number(a[i])));
+        std::vector<const EventRecord*> named;
+        for (const EventRecord& e : grabber_->events())
+            if (e.flush_drop() && e.argument == wanted)
+                named.push_back(&e);
+        std::string text = std::to_string(named.size()) + " frame-dropped events of a flush for " +
+                           std::to_string(listed.size()) + " region frames";
+        bool ok = named.size() == listed.size();
+        for (int r = 0; r < kRegionCount; ++r) {
+            int events = dropped_events(wanted, r);
+            auto found = images_ok_.find({wanted, r});
+            bool delivered = found != images_ok_.end() && found->second;
+            if (!listed.count(r)) {
+                if (events)
+                    text += ", region " + std::to_string(r) + " named but not listed";
+                ok = ok && events == 0;
+                continue;
+            }
+            int late = 0;
+            const EventRecord* event = nullptr;
+            for (const EventRecord* e : named)
+                if (e->region() == r)
+                    event = e;
+            for (const GrabberPacket& p : grabber_->delivered()) {
+                const PacketHeader& h = p.packet.header;
+                late += event && (h.type == kStreamPacket || h.type == kTrailerPacket) && h.stream == r &&
+                        h.frame == wanted && ((h.epoch - event->epoch) & 0xFF) < 128;
+            }
+            text += ", region " + std::to_string(r) + (delivered ? " delivered" : " dropped") + " with " +
+                    std::to_string(events) + " events" + (late ? ", " + std::to_string(late) + " packets after its event" : "");
+            ok = ok && !delivered && events == 1 && late == 0;
+        }
+
+        // the events of that flush open their epoch
+        if (!named.empty()) {
+            int epoch = named.front()->epoch;
+            std::vector<const EventRecord*> flush;
+            for (const EventRecord& e : grabber_->events())
+                if (e.flush_drop() && e.epoch == epoch)
+                    flush.push_back(&e);
+            std::stable_sort(flush.begin(), flush.end(),
+                             [](const EventRecord* x, const EventRecord* y) { return x->region() < y->region(); });
+            bool order = true;
+            for (size_t i = 0; i < flush.size(); ++i)
+                order = order && flush[i]->sequence == uint32_t(i) && (i > 0 || (flush[i]->flags & kFlagEpochStart));
+            text += order ? ", first in epoch " + std::to_string(epoch) + " in region order"
+                          : ", not first in epoch " + std::to_string(epoch) + " in region order";
+            ok = ok && order;
+        }
+        check(ok, name, text);
+        return;
+    }
+
+    // frame F whole or dropped: every region image matches, or none arrived and the writer
+    // announced the drop with its own event
+    if (word(0) == "frame" && word(2) == "whole") {
+        uint32_t wanted = number(word(1));
+        int regions = 0, good = 0, arrived = 0, skipped = 0;
+        for (const SentFrame& f : frames_)
+            if (f.number == wanted)
+                for (int r = 0; r < kRegionCount; ++r)
+                    if (f.regions[size_t(r)].enable && f.regions[size_t(r)].y < f.raw.height) {
+                        ++regions;
+                        auto found = images_ok_.find({wanted, r});
+                        good += found != images_ok_.end() && found->second;
+                        bool here = images_checked_.count({wanted, r}) != 0;
+                        arrived += here;
+                        // a region may skip a frame that stopped being the newest, with event 0x0B
+                        bool skip = false;
+                        for (const EventRecord& e : grabber_->events())
+                            skip = skip || (e.code == 0x0B && e.argument == uint32_t(r));
+                        skipped += !here && skip;
+                    }
+        int events = 0;
+        for (const EventRecord& e : grabber_->events())
+            events += e.code == 0x03 && !e.flush_drop() && e.argument == wanted;
+        char text[128];
+        std::snprintf(text, sizeof text,
+                      "%d of %d region images complete, %d arrived, %d skipped with event 0x0B, %d events 0x03 of the writer",
+                      good, regions, arrived, skipped, events);
+        check(regions > 0 && ((good == arrived && good + skipped == regions && good > 0 && events == 0) ||
+                              (arrived == 0 && events == 1)),
+              name, text);
+        return;
+    }
+
+    if (word(0) == "region" && word(2) == "frame" && word(4) == "complete") {
+        int region = int(number(word(1)));
+        uint32_t wanted = number(word(3));
+        auto found = images_ok_.find({wanted, region});
+        bool ok = found != images_ok_.end() && found->second;
+        check(ok, name, found == images_ok_.end() ? "not delivered" : ok ? "matches" : "delivered wrong or incomplete");
+        return;
+    }
 
     if (word(0) == "frame") {
         uint32_t number_wanted = number(word(1));
@@ -2464,9 +2749,12 @@ bool Scenario::run_step(const Step& s) {
         bool check_data = false;
         uint32_t expect = 0;
         uint32_t mask = 0xFFFFFFFF;
+        uint32_t minimum = 0;
         for (size_t i = rest; i < a.size(); ++i) {
             if (a[i].rfind("mask=", 0) == 0) {
                 mask = number(a[i].substr(5));
+            } else if (a[i].rfind("min=", 0) == 0) {
+                minimum = number(a[i].substr(4));
             } else if (status_set(a[i])) {
                 statuses = status_set(a[i]);
             } else if (a[i] == "area") {
@@ -2481,6 +2769,7 @@ bool Scenario::run_step(const Step& s) {
         access.check_data = check_data;
         access.expect_data = expect;
         access.data_mask = mask;
+        access.minimum = minimum;
         if (write && statuses == (1u << kOk))
             update_shadow(address, data);
         if (write && statuses == (1u << kOk)) {
@@ -2558,11 +2847,38 @@ bool Scenario::run_step(const Step& s) {
     if (s.op == "frame") {
         if (!need(1))
             return true;
-        int count = a.size() > 1 && a[1] != "lossy" && a[1] != "bad_line" ? int(number(a[1])) : 1;
-        bool lossy = std::find(a.begin(), a.end(), "lossy") != a.end();
-        bool bad_line = std::find(a.begin(), a.end(), "bad_line") != a.end();
+        int count = a.size() > 1 && std::isdigit(static_cast<unsigned char>(a[1][0])) ? int(number(a[1])) : 1;
+        FrameShape shape;
+        for (size_t i = 1; i < a.size(); ++i) {
+            if (a[i] == "lossy")
+                shape.lossy = true;
+            else if (a[i] == "bad_line")
+                shape.bad_line = true;
+            else if (a[i].rfind("gap=", 0) == 0)
+                shape.gap = int(number(a[i].substr(4)));
+            else if (a[i].rfind("cut=", 0) == 0) {
+                size_t comma = a[i].find(',');
+                shape.cut_line = int(number(a[i].substr(4, comma - 4)));
+                shape.cut_words = comma == std::string::npos ? 0 : int(number(a[i].substr(comma + 1)));
+            } else if (i > 1 || !std::isdigit(static_cast<unsigned char>(a[i][0]))) {
+                step_error("unknown frame option " + a[i]);
+                return true;
+            }
+        }
         for (int i = 0; i < count; ++i)
-            send_frame(int(number(a[0])), lossy, bad_line);
+            send_frame(int(number(a[0])), shape);
+        return true;
+    }
+
+    // a burst of frame starts, each cut after a few pixel words of its first line
+    if (s.op == "frame_starts") {
+        if (!need(1))
+            return true;
+        FrameShape shape;
+        shape.cut_line = 0;
+        shape.cut_words = a.size() > 1 ? int(number(a[1])) : 8;
+        for (uint32_t i = 0; i < number(a[0]); ++i)
+            send_frame(1, shape);
         return true;
     }
 

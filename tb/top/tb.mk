@@ -5,7 +5,8 @@ TB_TRIGGER_CASES := $(sort $(patsubst tests/cases/tb_%.txt,%,$(wildcard tests/ca
 TB_RESTART_CASES := $(filter trigger_restart_%,$(TB_TRIGGER_CASES))
 TB_TRAILER_CASES := $(sort $(patsubst tests/cases/tb_%.txt,%,$(wildcard tests/cases/tb_trailer_*.txt \
     tests/cases/tb_decimation_*.txt)))
-TB_CASES := smoke regions corrections resets sram_b area_cap stalls errors sensor_clock_stop $(TB_LINK_CASES) \
+TB_CASES := smoke regions corrections resets sram_b area_cap stalls errors sensor_clock_stop flush_regions pixel_overflow \
+    $(TB_LINK_CASES) \
     $(filter-out $(TB_RESTART_CASES),$(TB_TRIGGER_CASES)) $(TB_TRAILER_CASES)
 TB_FULL_CASES := full_one_region full_eight_regions full_link_down full_sram_worst full_link_worst full_cord0_cut \
                  full_slow_sensor full_trailer_regions full_trailer_link_worst
@@ -21,6 +22,9 @@ TB_VERILATOR := verilator --timing --cc --exe --build -j $(TB_JOBS) -O3 --timesc
     -CFLAGS "-std=c++17 -O2 -I$(CURDIR)/ref -I$(CURDIR)/tb/models"
 
 TOP_TEST := tb-short
+
+# cases run side by side in tb-short, 0 for all at once
+TB_RUNS ?= 0
 
 .PHONY: tb-build tb-short tb-full tb-coverage tb-selftest tb-netlist-smoke tb-netlist-selftest tb-trigger tb-trigger-restarts \
     $(addprefix tb-,$(sort $(TB_CASES) $(TB_TRIGGER_CASES)))
@@ -91,11 +95,9 @@ tb-build: $(TB_BUILD)/short/tb_top
 tb-short: $(TB_BUILD)/coverage/tb_top
 	mkdir -p $(TB_BUILD)/runs
 	rm -f $(TB_BUILD)/runs/*.dat $(TB_BUILD)/runs/*.status
-	for name in $(TB_CASES); do \
-	    ( status=0; timeout 900 $(TB_BUILD)/coverage/tb_top +case=tests/cases/tb_$$name.txt \
-	        +coverage=$(TB_BUILD)/runs/$$name.dat > $(TB_BUILD)/runs/$$name.log 2>&1 || status=$$?; \
-	      echo $$status > $(TB_BUILD)/runs/$$name.status ) & \
-	done; wait
+	printf '%s\n' $(TB_CASES) | xargs -P $(TB_RUNS) -I{} sh -c 'status=0; \
+	    timeout 900 $(TB_BUILD)/coverage/tb_top +case=tests/cases/tb_{}.txt +coverage=$(TB_BUILD)/runs/{}.dat \
+	        > $(TB_BUILD)/runs/{}.log 2>&1 || status=$$?; echo $$status > $(TB_BUILD)/runs/{}.status'
 	@failed=0; for name in $(TB_CASES); do \
 	    status=$$(cat $(TB_BUILD)/runs/$$name.status 2>/dev/null || echo none); \
 	    line=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(TB_BUILD)/runs/$$name.log | tail -1 || true); \

@@ -97,6 +97,8 @@ module distributor_tb;
     int placed_link = -1;
     int sizes_drawn[int];
     bit [7:0] links_placed;
+    int candidate_passes[2];
+    int links_up_sum = 0;
 
     task automatic send_frame(int words, int expect_link);
         frame_valid = 1'b1;
@@ -113,6 +115,16 @@ module distributor_tb;
         frame_valid = 1'b0;
         repeat (3) @(negedge clock);
         check(placed_link == expect_link, $sformatf("frame of %0d words placed on link %0d, expected %0d", words, placed_link, expect_link));
+    endtask
+
+    task automatic every_link_back();
+        links_enabled = 8'hFF;
+        repeat (2500) @(negedge clock);
+        link_free = {8{11'd1024}};
+        send_frame(20, best_link(20));
+        for (int i = 0; i < 100 && links_up != 8'hFF; i++)
+            @(negedge clock);
+        check(links_up == 8'hFF, $sformatf("every link back after its holdoff (up %b)", links_up));
     endtask
 
     initial begin
@@ -152,22 +164,47 @@ module distributor_tb;
             end
         join
 
-        // random choices, checked against the model
-        for (int n = 0; n < 500; n++) begin
-            int words;
-            words = $urandom_range(8, 165);
-            sizes_drawn[words] = 1;
-            links_enabled = 8'($urandom) | 8'h01;
-            for (int link = 0; link < 8; link++)
-                if ($urandom_range(3) == 0)
-                    link_free[11*link +: 11] = $urandom_range(1024);
-            repeat (10) @(negedge clock);
-            if (best_link(words) < 0)
-                link_free[0 +: 11] = 11'd1024;
-            send_frame(words, best_link(words));
-            links_placed[placed_link] = 1'b1;
+        // random choices, checked against the model, in groups of 20 passes
+        // with one link mask each, because a link that is enabled again waits
+        // out its 22 us holdoff and then joins with the next packet
+        for (int group = 0; group < 25; group++) begin
+            bit [7:0] mask;
+            every_link_back();
+
+            do
+                mask = 8'($urandom);
+            while ($countones(mask) < 2);
+            links_enabled = mask;
+            for (int i = 0; i < 200 && links_up != mask; i++)
+                @(negedge clock);
+            check(links_up == mask, $sformatf("links up %b follow the enable %b", links_up, mask));
+
+            for (int pass = 0; pass < 20; pass++) begin
+                int words;
+                int candidates;
+                words = $urandom_range(8, 165);
+                sizes_drawn[words] = 1;
+                for (int link = 0; link < 8; link++)
+                    if ($urandom_range(1) == 0)
+                        link_free[11*link +: 11] = $urandom_range(1024);
+                repeat (10) @(negedge clock);
+                if (best_link(words) < 0)
+                    for (int link = 7; link >= 0; link--)
+                        if (links_up[link])
+                            link_free[11*link +: 11] = 11'd1024;
+                candidates = 0;
+                for (int link = 0; link < 8; link++)
+                    candidates += links_up[link] && free_of(link) >= words;
+                candidate_passes[candidates > 1 ? 1 : 0]++;
+                links_up_sum += $countones(links_up);
+                send_frame(words, best_link(words));
+                links_placed[placed_link] = 1'b1;
+            end
         end
-        $display("random choices: 500 frames of %0d sizes on %0d links", sizes_drawn.num(), $countones(links_placed));
+        $display("random choices: 500 frames of %0d sizes on %0d links, %.1f links up on average, two or more candidate links in %0d of 500 passes",
+                 sizes_drawn.num(), $countones(links_placed), real'(links_up_sum) / 500.0, candidate_passes[1]);
+        check(candidate_passes[1] >= 250, "two or more candidate links in at least half of the random passes");
+        every_link_back();
 
         // reset in mid-frame, a frame offered in the first cycle after it
         link_free = {8{11'd1024}};

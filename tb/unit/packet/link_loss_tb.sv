@@ -556,6 +556,8 @@ module link_loss_tb;
     int dropped_before;
     int first;
     int fault_link;
+    bit [10:0] committed_before;
+    bit [10:0] committed_after;
 
     initial begin
         dump = $fopen("link_loss_frames.txt", "w");
@@ -688,6 +690,38 @@ module link_loss_tb;
         check(down_cause[fault_link] == 4, "TX_FAULT reported as cause 4");
         queue_frames(2);
         wait_frames(first + 5, 1000);
+
+        // Two links cut at once and reported in one message. Link 6 waits in
+        // draining while link 1 is replayed, and its link side flushes
+        // meanwhile, so only a frozen free pointer keeps its lost packets.
+        first = next_frame;
+        queue_frames(3);
+        wait_line(first, 3);
+        status_on = 0;
+        cut[1] = 1;
+        cut[6] = 1;
+        committed_before = dut.committed_pointers[11*6 +: 11];
+        #8000;
+        for (int i = 0; i < 150 && dut.link_active[6]; i++)
+            #100;
+        committed_after = dut.committed_pointers[11*6 +: 11];
+        status_on = 1;
+        time_down = $time;
+        while ((links_in_use[1] || links_in_use[6]) && $time - time_down < 20000)
+            #100;
+        $display("links 1 and 6 cut at once: link 6 took %0d words on the cut fiber, transmitter %s at the report, free %0d commit %0d",
+                 11'(committed_after - committed_before), dut.link_active[6] ? "busy" : "idle",
+                 dut.free_pointers[11*6 +: 11], dut.committed_pointers[11*6 +: 11]);
+        check(committed_after != committed_before, "link 6 took packets after its fiber was cut");
+        check(!links_in_use[1] && !links_in_use[6], "links 1 and 6 down after the report");
+        #40000;
+        cut = 8'd0;
+        wait_frames(first + 2, 1000);
+        for (int f = first; f < first + 3; f++)
+            check(frame_complete(f), $sformatf("frame %0d complete after two links were cut at once", f));
+        queue_frames(2);
+        wait_frames(first + 4, 1000);
+        check(links_in_use == 8'hFF, "every link back after two were cut at once");
 
         // no link up: link-domain reset in mid-frame
         first = next_frame;

@@ -36,6 +36,26 @@ unit-packet-path:
 	cd $(PACKET_TB_BUILD)/path && ./path_tb | tee run.log | grep -v '^- ' && grep -q '^1 passed, 0 failed' run.log
 	$(PYTHON) tb/unit/packet/check_frames.py $(PACKET_TB_BUILD)/path/path_frames.txt
 
+UNIT_TESTS += unit-packet-path-planted
+
+.PHONY: unit-packet-path-planted
+
+# The same test on a copy of the framer that gives the packet after the 40th sent
+# the sequence number of the one before must report the number repeated.
+unit-packet-path-planted:
+	mkdir -p $(PACKET_TB_BUILD)/path_planted
+	sed 's/sequence_number <= sequence_number + 1.b1;/sequence_number <= sequence_number + {31'"'"'d0, packets_sent != 32'"'"'d40};/' \
+	    rtl/packet/packet_framer.v > $(PACKET_TB_BUILD)/path_planted/packet_framer.v
+	if cmp -s rtl/packet/packet_framer.v $(PACKET_TB_BUILD)/path_planted/packet_framer.v; then \
+	    echo "unit-packet-path-planted: edit does not apply" >&2; exit 1; fi
+	$(PACKET_TB_VERILATOR) --top-module packet_path_tb -Mdir $(PACKET_TB_BUILD)/path_planted/obj -o ../path_tb \
+	    tb/unit/packet/packet_path_tb.sv $(filter-out rtl/packet/packet_framer.v,$(PACKET_RTL)) \
+	    $(PACKET_TB_BUILD)/path_planted/packet_framer.v > $(PACKET_TB_BUILD)/path_planted/build.log 2>&1
+	cd $(PACKET_TB_BUILD)/path_planted && { ./path_tb > run.log 2>&1 || true; }
+	grep -q '^0 passed, 1 failed' $(PACKET_TB_BUILD)/path_planted/run.log
+	grep -q '^ERROR sequence [0-9]* repeated in epoch [0-9]* by a different packet' $(PACKET_TB_BUILD)/path_planted/run.log
+	@echo "unit-packet-path-planted: caught ($$(grep -m1 '^ERROR sequence' $(PACKET_TB_BUILD)/path_planted/run.log))"
+
 UNIT_TESTS += unit-link-loss
 
 .PHONY: unit-link-loss
@@ -46,6 +66,22 @@ unit-link-loss:
 	$(PACKET_TB_VERILATOR) $(LINK_LOSS_DEFINES) --top-module link_loss_tb -Mdir $(PACKET_TB_BUILD)/link_loss/obj -o ../link_loss_tb \
 	    tb/unit/packet/link_loss_tb.sv $(PACKET_RTL) > $(PACKET_TB_BUILD)/link_loss/build.log 2>&1
 	cd $(PACKET_TB_BUILD)/link_loss && ./link_loss_tb | tee run.log | grep -v '^- ' && grep -q '^1 passed, 0 failed' run.log
+
+UNIT_TESTS += unit-link-loss-no-freeze
+
+.PHONY: unit-link-loss-no-freeze
+
+# The distributor built with PLANT_NO_FREEZE keeps sampling the free pointer of a
+# draining link, and the links cut at once must then lose frames.
+unit-link-loss-no-freeze:
+	mkdir -p $(PACKET_TB_BUILD)/link_loss_no_freeze
+	$(PACKET_TB_VERILATOR) +define+PLANT_NO_FREEZE --top-module link_loss_tb \
+	    -Mdir $(PACKET_TB_BUILD)/link_loss_no_freeze/obj -o ../link_loss_tb \
+	    tb/unit/packet/link_loss_tb.sv $(PACKET_RTL) > $(PACKET_TB_BUILD)/link_loss_no_freeze/build.log 2>&1
+	cd $(PACKET_TB_BUILD)/link_loss_no_freeze && { ./link_loss_tb > run.log 2>&1 || true; }
+	grep -q '^0 passed, 1 failed' $(PACKET_TB_BUILD)/link_loss_no_freeze/run.log
+	grep -q '^ERROR frame [0-9]* complete after two links were cut at once' $(PACKET_TB_BUILD)/link_loss_no_freeze/run.log
+	@echo "unit-link-loss-no-freeze: caught ($$(grep -m1 '^ERROR frame .* cut at once' $(PACKET_TB_BUILD)/link_loss_no_freeze/run.log))"
 
 UNIT_TESTS += unit-queue-rate unit-queue-rate-planted
 

@@ -279,7 +279,7 @@ module packet_path_tb;
     int epoch_flags[int];
     int restart_count = 0;
     int dump;
-    bit seen[bit [39:0]];
+    bytes_t seen[bit [39:0]];
     int duplicates = 0;
     int dropped_events = 0;
 
@@ -309,11 +309,20 @@ module packet_path_tb;
             $fwrite(dump, "%02x", frame[i]);
         $fwrite(dump, "\n");
         body = frame[0:frame.size()-5];
+
+        // A copy with the epoch and sequence number of an earlier packet is a
+        // duplicate only when every byte is the same, so a number given to two
+        // packets is caught here, before the duplicate is discarded.
         if (seen.exists({body[17], body[18], body[19], body[20], body[21]})) begin
+            if (seen[{body[17], body[18], body[19], body[20], body[21]}] != body) begin
+                $display("ERROR sequence %0d repeated in epoch %0d by a different packet on link %0d at %t",
+                         {body[18], body[19], body[20], body[21]}, body[17], link, $time);
+                errors++;
+            end
             duplicates++;
             return;
         end
-        seen[{body[17], body[18], body[19], body[20], body[21]}] = 1;
+        seen[{body[17], body[18], body[19], body[20], body[21]}] = body;
         key = (body[14] >> 4) == 1 ? 16 + body[16] : (body[14] >> 4);
         found = 0;
         if (expected.exists(key))
@@ -546,15 +555,9 @@ module packet_path_tb;
         wait_streams_sent();
         drop_droppable();
 
-        // sequence numbers are unique in every epoch and start at zero
-        foreach (sequences[epoch]) begin
-            int sorted[$];
-            sorted = sequences[epoch];
-            sorted.sort();
-            for (int i = 1; i < sorted.size(); i++)
-                check(sorted[i] != sorted[i-1], $sformatf("sequence %0d repeated in epoch %0d", sorted[i], epoch));
+        // every epoch starts at sequence zero
+        foreach (sequences[epoch])
             check(epoch_flags.exists(epoch) && epoch_flags[epoch] == 0, $sformatf("epoch %0d opens at sequence 0", epoch));
-        end
         check(sequences.size() == 3, "one new epoch each for the packet-domain and the link-domain reset");
         check(dropped_events <= 1, "at most one frame-dropped event, for the link-domain reset");
 

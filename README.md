@@ -135,18 +135,18 @@ Each of these is in the known-issues list below with its reason.
 17. After a packet domain reset and after configuration, each link takes new packets only after a fixed hold of 18.5 us, rather than as soon as the slowest link has ended its packet.
 18. `EVENTS_DISCARDED` can undercount when the event FIFO of another domain overflows more often than once every four cycles of both clocks, because those pulses merge when they cross (found by `unit-queue-rate`).
 19. The link buffer's ready guard after a flush is shown necessary at unit level (`unit-link-flush`); whether the distributor can give a link back within a cycle of its flush is not shown.
-20. The writer's completion can come up to about 50 SRAM cycles after a frame end while its queues are written out, and a new frame start waits in the 16-entry pixel crossing meanwhile. This fits in the sensor's frame gap, but a malformed stream could overflow the crossing.
+20. The writer's completion can come up to about 50 SRAM cycles after a frame end while its queues are written out, and a new frame start waits in the 16-entry pixel crossing meanwhile. This fits in the sensor's frame gap, but a malformed stream could overflow the crossing. `tb_pixel_overflow` sends such streams and fails on this RTL, listed in `tests/known_misses.txt`: `CROSSING_OVERFLOWS` does not exist, and frame start codes sent inside a line spend no frame number. Frames of one line back to back, one training word apart, and a frame start one word after a frame end gave no overflow on this RTL (every such frame arrived whole).
 21. Pixel correction met 166.7 MHz out of context with 0.12 to 0.40 ns to spare, and one out-of-context frame store run missed the pixel target in the writer's `async_fifo` (156.2 MHz).
 22. CI took 1,634 s on a fresh clone of 0d7e035 with an empty home, above the twenty-minute aim (2,174 s on 30af162, 2,399 s on cc2042a). Synthesis (about 500 s) and the pack route (about 1,900 s, most of it in the router) run one after the other; router1 alone takes about 1,150 s on this netlist without timing-driven placement, with or without the uplink route lock. Three attempts to shorten the route did not: router2 never converged, timing-driven or not (overused wires rose again after iteration 23 to 57), `--parallel-refine` made refinement slower in both runs, and the static placer stalls (item 6). Synthesis with `abc` in place of `abc9` saved 24 to 140 s but would change the released netlist.
 23. On the synthesized netlist, seven checks of monitors inside the design (link buffers, frame store rules, five register transfers during a reset) do not run and are printed as not run. The SRAM probes read the pad cells' inputs, not the pads, and the link lanes are sampled on `clock_link_edge`, which the netlist keeps as a top-level wire. The netlist testbench is compiled at `-O2`, because the testbench's C++ flags come after the rule's lower levels.
 24. `tb_trigger_resets` resets the tracking, pixel, sensor, SRAM, packet and link domains one at a time with triggers around each reset, but not the uplink domain alone: a reset of the uplink domain comes only with a loss of the uplink PLL lock (an oscillator stop), which also stops the reference, so it is covered only by the restart runs of `make tb-trigger-restarts`.
 25. Each nextpnr run starts about 15 OpenMP threads in its analytic placer, so four seeds side by side load the machine more than four cores, and the wall times of `runs/` depend on the load beside them.
 26. `tb_trigger_outage` fails on the initial values of the release 1.1 build (Verilator seeds 0 and 1; seeds 2 and 3 pass): after the 0.7 ms uplink outage the sensor reference changes by 262 ppm over 20 us as its walk onto the symbol grid starts, against the 250 ppm that the sensor model's PLL follows. The tracking and reference RTL is that of release 1.0, whose build passed the case, so the case depends on the start phases that the random initial values give the PLL models. The cause in the step sequence after relock has not been found. Listed in `tests/known_misses.txt`; `make tb-trigger` fails on it as well.
-27. After a flush for no link up, the framer drops the rest of the frame in flight only when the last stream packet it sent did not close its region frame. With several regions interleaved, a frame whose last packet closed one region's frame is taken as closed, and the other regions' lines of that frame go into the new epoch with no frame-dropped event. This is release 1.0 behaviour that the trailer cases showed; the specification says the frame in flight is dropped and does not define it for several regions.
+27. After a flush for no link up, the framer drops the rest of the frame in flight only when the last stream packet it sent did not close its region frame. With several regions interleaved, a frame whose last packet closed one region's frame is taken as closed, and the other regions' lines of that frame go into the new epoch with no frame-dropped event. This is release 1.0 behaviour that the trailer cases showed; the specification says the frame in flight is dropped and does not define it for several regions. `tb_flush_regions` cuts every fiber while three region frames are open and fails on this RTL with one frame-dropped event for three region frames, and `tb_link_reset_down_link` and `tb_trailer_stream` fail because their frame-dropped events do not name a region; all three are listed in `tests/known_misses.txt`.
 28. Seed 1 of 0d7e035 misses three clocks on long routes: SRAM (130.9 MHz) on the writer queue of item 2, packet (85.8) on the framer's reset leaf into its choice and frame-in-flight flag (5 LUT levels, 10.08 ns of routing), and uplink (119.6) on the exposure records' state into their older-entry register (7.25 ns of routing), in an uplink unit that grew by 27.7%. The same framer path missed the packet clock on two seeds of an earlier round, and one seed of that round missed the SRAM clock on the SRAM reset synchronizer into the write side of an event FIFO, which takes `reset_sram` with no leaf of its own (`runs/pnr_1.1.md`). A reset leaf of their own for the framer's choice and for the event FIFOs' write sides passed the unit tests but was not routed before the release, so it is not in the design. Eight rounds were routed for release 1.1; the first to give the committed seed and one other was 0d7e035.
 29. A frame start report is refused, and its frame's trailer has the record-lost flag, while either side of its crossing is in reset, for under 100 ns after the uplink side leaves its reset, and within 40 SRAM cycles of the previous report (*Decimation and exposure trailer*, section Resets). Frame starts are at least a line slot apart, so only a reset loses one.
 30. With `EXPOSURE_WIDTH` 0, a request rising in the cycle of a frame start can pair with that frame start.
 31. The pairing window `READOUT_WINDOW` (25 us) rests on an assumed sensor readout delay of at most 20 us. The testbench's sensor starts a triggered frame 10 us after its request ends, and its pairing model assumes that the frame start reaches the uplink domain within 2.5 us of the start code, which was not measured separately.
 32. The framer takes the region fields of a trailer and a raw length that is a multiple of 5N from the engine as given; only simulation checks catch a violation. A decimated packet of a few words can take up to 3 cycles more than at a factor of 1, and a trailer's payload waits about 4 cycles past its header for the last ring word. `TRAILER_CONTROL` takes bit 0 of a write and ignores the other bits, which the specification does not state.
-33. Test weaknesses found while building release 1.1: the grabber model excuses a missing packet written at most 120 us before a flush that starts a later epoch, which a link domain reset allows but which would also hide a real loss in that time; the record-lost flag is allowed, not required, where the testbench cannot time the framer's read (on the netlist); trailer exposure fields are checked at the end of a run, so a wrong field does not delay a frame's completion in the rate checks; the exposure records test reads the crossing's request and the ring's write port inside the unit. In `packet_framer_tb`, `distributor_tb` and `packet_path_tb` a variable declared with its random initial value inside a loop was set only once under Verilator; it is now drawn in each pass (the framer's random phase went from one stream and one length to 8 streams and 464 lengths, the distributor's from one frame size to 149), and `packet_path_tb` now compares sequence numbers per epoch and takes a random event with code 0x03 for a frame-dropped event only when it matches no expected event, which had failed 2 of 6 extra Verilator seeds. Still weak: in the distributor's random phase only link 0 was up in 498 of 500 passes, so the most-free-space choice seldom has two candidates; the packet path's repeated-sequence check cannot fire, because a packet with the same epoch and sequence is discarded as a duplicate before it is listed; and the distributor's `PLANT_NO_FREEZE` variant is not caught by `unit-link-loss` and no target runs it.
+33. Test weaknesses found while building release 1.1: the record-lost flag is allowed, not required, where the testbench cannot time the framer's read (on the netlist); trailer exposure fields are checked at the end of a run, so a wrong field does not delay a frame's completion in the rate checks; the exposure records test reads the crossing's request and the ring's write port inside the unit. In `packet_framer_tb`, `distributor_tb` and `packet_path_tb` a variable declared with its random initial value inside a loop was set only once under Verilator; it is now drawn in each pass. Four weaknesses of that list are now closed. The distributor's random phase holds one link mask for 20 packets at a time, after every link has waited out its holdoff and rejoined, and two or more links had room in 486 of 500 passes (4.4 links up on average), against link 0 alone in 498 of 500 before. The packet path's repeated-sequence check compares every copy of an epoch and sequence number byte for byte before the duplicate is discarded, and `unit-packet-path-planted` sees it fire on a framer that repeats sequence 42. `unit-link-loss` cuts links 1 and 6 at once while the grabber's reports are held, so link 6 waits through the replay of link 1 while its own link side flushes, and `unit-link-loss-no-freeze` sees two frames lost with `PLANT_NO_FREEZE`. The sequence check of the top-level testbench excuses a missing packet only where a packet or link domain reset, an oscillator stop or every fiber dark explains it (*Top-level testbench*, section Decimation and trailers). The event detail bytes were counted as errors but never checked, and now fail the run.
 34. The writer's registered empty flag, its registered accept and the bank's registered offer rest on timing arguments: the bank's write bursts are five cycles apart, and the completion waits out the cycle in which the last group of a frame is staged. The writer's simulation checks stop a run on an accept within three cycles of the one before, a push into a full queue, a refill from an empty one and an accept of an empty head, each seen to fail on a planted fault, and every frame of every top-level case is compared with the reference; none of it is proven.

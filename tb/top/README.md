@@ -97,11 +97,12 @@ Cases are in `tests/cases/tb_*.txt`, one step a line, `#` to the end of a line i
 | `start` | waits for block lock on all links, reads `ID`, releases the sensor reset and waits for training |
 | `wait_trained` | polls `SENSOR_STATUS` until the receiver is trained |
 | `write ADDR DATA [STATUS]` | register write, with the status expected (`ok` by default, `error`, `in_reset`, `timeout`, `bad_window`, `failed` for in_reset or timeout, `any`) |
-| `read ADDR [DATA] [mask=M] [STATUS]` | register read, data compared under the mask when given; `area` stands for the enabled area of the model |
+| `read ADDR [DATA] [mask=M] [min=N] [STATUS]` | register read, data compared under the mask when given, and at least N with `min`; `area` stands for the enabled area of the model |
 | `region R X Y W H E` | writes the five registers of region R; each write is expected to be refused exactly when the reference model refuses it |
 | `read_region R` | reads the five registers back and compares them with the model |
 | `column C OFFSET`, `defect LINE COLUMN` | writes a column offset, or the next defect entry |
-| `frame H [COUNT] [lossy] [bad_line]` | queues sensor frames of H lines; `lossy` frames may be cut, `bad_line` drops the last pixel word of line 1 |
+| `frame H [COUNT] [lossy] [bad_line] [gap=W] [cut=L,W]` | queues sensor frames of H lines; `lossy` frames may be cut, `bad_line` drops the last pixel word of line 1, `gap=W` sends W training words after the frame end instead of the frame blanking, and `cut=L,W` stops the frame after W pixel words of its line L, with no line end, frame end or blanking, so the next frame's start code follows at once |
+| `frame_starts N [W]` | queues N frames that are each cut after W (8) pixel words of their first line, a burst of frame start codes |
 | `wait_us T`, `wait_lines N` | waits in simulated time, or for N more sensor lines |
 | `wait_images [T]`, `wait_idle [T]` | waits up to T us until the sensor is idle, every access is answered and every image expected is delivered |
 | `wait_acks [T]` | waits until every access is answered |
@@ -155,6 +156,7 @@ The link loss cases use the steps of *Link protocol*, section Test cases, as wri
 | `when a link takes a trailer:` | the same for the first link other than link 0, which `cut that link` and `mend that link` then name |
 | `after T us:` | waits T us after the step before |
 | `cut link K`, `mend link K` | darkens or restores the transmit fiber of link K |
+| `cut every link`, `mend every link` | the same for all eight transmit fibers at once |
 | `cut link 0 and uplink`, `mend link 0 and uplink` | the duplex cord of link 0 |
 | `cut uplink`, `mend uplink` | the receive fiber of link 0 alone |
 | `tx fault link K [T]`, `clear tx fault link K` | the transmitter of link K stops at once and its TX_FAULT input rises T us later (100 by default, the module's bound) |
@@ -168,6 +170,9 @@ The link loss cases use the steps of *Link protocol*, section Test cases, as wri
 |---|---|
 | `frame F complete` | every region image of frame F is delivered complete and equal to the reference |
 | `frame F dropped` | some region image of frame F is missing or incomplete and exactly one frame-dropped event names F |
+| `frame F dropped regions R ...` | each listed region frame of F is missing or incomplete and named by exactly one frame-dropped event of a flush (argument F, byte 2 set to 1, byte 3 the region), no other region of F is named, no packet of a dropped region frame arrives in the epoch of its event or later, and the events of that flush are the first packets of their epoch, from sequence 0 in ascending region order |
+| `frame F whole or dropped` | every region image of F matches, or no image of F arrived and exactly one event 0x03 of the writer (detail bytes 0) names F |
+| `region R frame F complete` | the image of region R frame F matches |
 | `no duplicate delivered` | the grabber removed no more duplicates than packets were replayed, and delivered each epoch and sequence number once |
 | `link K down within T us` | `LINKS_UP` bit K clears within T us of the step before, checked at once |
 | `link K joins at frame F` | the first stream packet or trailer written into link K after its loss belongs to frame F |
@@ -208,7 +213,7 @@ Writes of `TRAILER_CONTROL`, `REGION_FACTOR`, `READOUT_WINDOW`, `DELAY_CORRECTIO
 | trailer record | the exposure fields and flags equal the pairing model's record, or record lost as stated above |
 | event 0x01 timestamps | with time messages in the case, each request time is the time message value plus `DELAY_CORRECTION` at its marker, plus 8 ns for each uplink bit from the marker to the trigger and for each bit of the request latency, within 4 ns, and its synchronized flag is set exactly while such a time set holds with no uplink loss since. Triggers within 2 us of a marker or an uplink loss are not judged. |
 
-When every link goes down, the packets still unsent in the link buffers are lost while other links may have sent later ones. The sequence check therefore excuses a missing packet of an epoch that a later epoch follows, when it was written into a link buffer no more than 120 us, the longest queue of a link buffer, before the last packet written in its epoch.
+When every link goes down, the packets still unsent in the link buffers are lost while other links may have sent later ones. The sequence check therefore excuses a missing packet of an epoch that a later epoch follows only where a flush that the case caused explains it: a packet or link domain reset as the master saw it, an oscillator stop, or every transmit fiber dark (`cut every link`, or each link cut or faulted) until `LINKS_UP` fell to 0. The packet must have been written into a link buffer no more than 120 us, the longest queue of a link buffer, before that cause began, and no later than its end, and the cause must begin before the last packet of the epoch was written, or within 5 us after it. Any other hole fails the check with the time the packet was written. A dark spell that ends with no link up also counts one more epoch.
 
 | Case | What it covers |
 |---|---|
@@ -231,16 +236,26 @@ The uplink domain reset cannot be asked for on its own (see Sensor sampling), so
 
 `tb_link_bit_error` follows *Link protocol*, section Detection. The step `bit error link K [BIT]` flips bit BIT (34 by default, a payload bit, and 0 for the sync header) of the first data block of the next frame that link K sends, and the packets check of that link then accepts one bad FCS.
 
+## Flushes with several regions
+
+`tb_flush_regions` runs four regions whose lines interleave at the framer, since every engine starts on a frame as soon as it is complete: regions 0 and 2 of 24 lines, region 1 of 20 lines and region 3 of 2 lines. When the framer offers line 10 of frame 1, long after region 3 has ended its frame, every transmit fiber is cut, and 30 us later every fiber is mended. The grabber reports every link unlocked, the distributor runs out of links and flushes, and the first link back joins at once. Regions 0, 1 and 2 of frame 1 must be dropped, each with its own frame-dropped event of the flush, those events must open epoch 1 in region order, no later packet of those region frames may arrive, region 3 of frame 1 must arrive whole, and frames 2 and 3 must be complete. The events follow *Interface*, section Events, which gives byte 2 of a flush's event 0x03 the value 1 and byte 3 the region.
+
+## Malformed sensor streams
+
+`tb_pixel_overflow` follows *Frame buffer and regions*, section Crossing overflow. It sends eight frames of one line, each one training word after the frame end of the one before, then an 8-line frame whose successor starts one training word after its frame end, then a frame cut inside its line 5 by the next frame's start code (`cut=5,200`) and a burst of six frame starts 8 pixel words apart (`frame_starts 6 8`). Without any training word between frames the lanes lose their word alignment (event 0x0A, bit 2), which is a different fault, so the gaps are one word. A frame that may be lost to an overflow must arrive whole, or not at all with exactly one event 0x03 of the writer naming it (`frame F whole or dropped`), and a region may miss such a frame only with event 0x0B. A cut frame must be dropped with its event. The frames that follow each part, with the usual gaps, must be complete, and `CROSSING_OVERFLOWS` (0x3014) must read 0 before the first part and at least 1 after the first part and at the end.
+
 ## Checks
 
 | Check | Passes when |
 |---|---|
 | region image | every complete image of every frame equals the reference region of the corrected frame; an image that was not delivered fails unless its frame was marked `lossy` |
+| partial region frame | a region frame of a `lossy` frame that arrives without every line is named by a frame-dropped event of a flush (region in byte 3), or its last packet left the framer in the same epoch, or an SRAM or packet domain reset or an oscillator stop came between its frame start and its arrival, since none of those sends an event; an incomplete image of any other frame fails the region image check |
+| event payloads | the detail bytes of every event are zero, except in event 0x03 of a flush (byte 2 set to 1, byte 3 a region), whose flags and timestamp are zero |
 | SRAM word image | some buffer holds the reference words of the frame (with `sram_image_check`) |
 | register access | one acknowledge with an expected status, written data echoed, zero data on any status but OK, read data as expected |
 | reset probes | a probe that reached the master while it saw the domain in reset ended with IN_RESET, the first probe after the reset end was served normally; the log gives its distance from the reset end in uplink cycles |
 | packets per link | no bad FCS or header errors at the grabber, and no block errors unless the link was cut or the link domain reset |
-| sequence | no hole or order violation within an epoch, other than packets lost in a flush (see Decimation and trailers), and no more duplicates removed by the grabber than packets replayed |
+| sequence | no hole or order violation within an epoch, other than packets lost in a flush that the case caused (see Decimation and trailers), and no more duplicates removed by the grabber than packets replayed |
 | epochs | each epoch starts at sequence 0 with the epoch start flag, the first also with the restart flag, every later one is 1 to 127 ahead of the one before, and the last is the count of packet and link domain resets |
 | link buffers | no word written over a retained one |
 | rejoin | a link that comes back while another is up takes as its first stream packet one of a frame that opened no more than 2 us before `LINKS_UP` showed it, so it joined at a frame boundary |
@@ -259,7 +274,7 @@ Each run ends with the line `N passed, N failed` and exits with 1 when a check f
 |---|---|
 | `make tb-build` | builds `build/tb/short/tb_top` |
 | `make tb-smoke` (and each case name, such as `make tb-link_cord0_cut`) | one case |
-| `make tb-short` | every CI case in parallel with line coverage, then the coverage per unit |
+| `make tb-short` | every CI case with line coverage, `TB_RUNS` cases side by side (all at once when 0, the default), then the coverage per unit |
 | `make tb-selftest` | `tb_selftest` and `tb_selftest_link`, which must fail on their planted faults |
 | `make tb-full` | the full-size cases, 2048 x 2048 frames at 64 frames/s line timing, the two trailer cases included |
 | `make tb-netlist-smoke` | `tb_smoke` on `build/netlist/camera_top_syn.v` with the cell models of `build/netlist/models.f` |
@@ -384,3 +399,17 @@ The new cases were written from *Decimation and exposure trailer* before its RTL
 Each failure comes from a feature that release 1.0 lacks. `REGION_FACTOR`, `TRAILER_CONTROL`, `READOUT_WINDOW` and `EXPOSURE_STALE` answer ERROR, widths that break the 4N rule are taken, images arrive undecimated and no region frame ends with a trailer. Frames are then never complete, so the checks of `frame F complete`, `expect_trailer` and the rate of the 7-line frames fail with them, and `tb_trailer_links` waits for a trailer on link 5 until its time-out. The parts that need no new feature passed: the 6-line frames of `tb_trailer_short_frames` with link 3 down kept 21,766 frames/s against 21,834 (116 us and 119 us from the start code to the last image of the first and last frame measured) with no frame skipped, the request times of `tb_trailer_time` matched the four time sets within 0 ns on seven requests, and `tb_link_bit_error` passed, with one frame lost to a bad FCS on link 5 and one to a sync header on link 0.
 
 The pairing model's results were checked by hand for `tb_trailer_pairing`: `EXPOSURE_STALE` 1, 2, 6 and 6 at its reads, and frames 0 to 8 paired to triggers 2, none, 4, 5, 7, none, 11, 12 and 13. The two full-size trailer cases were only started, with a run limit of 1.8 ms, to see that every step up to the first frame is taken. No case ran on the synthesized netlist, and coverage was not collected, because `make tb-short` starts every case at once.
+
+### Flush and overflow cases on the release 1.1 RTL
+
+`make tb-short TB_RUNS=3` was run with the stricter sequence excuse, the partial region frame check and the two new cases, on the release 1.1 RTL (`runs/tests_1.2.md`). Every sequence check had no hole, so no case had relied on the wider excuse. Line coverage was 94.6% (5,740 of 6,066 lines), and `make tb-selftest` reported every planted fault.
+
+| Case | Closing line | Cause |
+|---|---|---|
+| `tb_flush_regions` | 120 passed, 4 failed | one frame-dropped event with no region for three open region frames |
+| `tb_pixel_overflow` | 153 passed, 16 failed | `CROSSING_OVERFLOWS` answers ERROR, and frame start codes inside a line spend no frame number; with its run limit raised to 6 ms afterwards it closed with 154 passed, 28 failed in 84 s |
+| `tb_link_reset_down_link` | 89 passed, 1 failed | the partly delivered region frame has no event naming its region |
+| `tb_trailer_stream` | 128 passed, 2 failed | the same for region 1 of frames 3 and 5 |
+| `tb_trigger_outage` | 145 passed, 3 failed | known miss, unchanged |
+
+The frames of one line one training word apart and the frame start one word after a frame end gave no overflow on this RTL, and every one of those frames arrived whole.
