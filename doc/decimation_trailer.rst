@@ -93,8 +93,8 @@ The trailer is a stream packet of its region in every frame rule. It carries
 the region's stream number and frame number, takes a sequence number,
 is kept in the link buffers and replayed after a link loss like any packet,
 and belongs to its region frame when a link joins at a frame boundary. It
-is dropped with its frame when no link is up, and it waits with the other
-streams while ``PACKET_CONTROL`` bit 0 is clear.
+is dropped with its region frame when no link is up, and it waits with the
+other streams while ``PACKET_CONTROL`` bit 0 is clear.
 
 Its header is the stream header of *Unit interfaces and data formats*,
 section Packet format, with packet type 4, the last-packet flag set, line
@@ -384,8 +384,9 @@ Where requests meet
      - the trailer waits with the other streams, and has the record-lost
        flag if its record was overwritten meanwhile
    * - a trailer against the flush of no link up
-     - dropped with the rest of its frame, like any stream packet of the
-       frame in flight
+     - dropped with the rest of its region frame, which stays open until
+       the trailer is sent, so a flush between the last line packet and the
+       trailer drops the region frame with its event
    * - a frame start report against an uplink reset
      - lost if it has not been taken into the uplink domain before the
        reset; the frame's trailer has the record-lost flag

@@ -149,8 +149,9 @@ Events
      - the trigger's first bit at the pin
    * - 0x03
      - the writer drops a frame, for want of a buffer or because the frame
-       was cut
-     - arrival in the uplink domain
+       was cut, or the framer drops an open region frame at the flush of no
+       link up
+     - arrival in the uplink domain, or 0 from the framer
    * - 0x04
      - the distributor stops using a link. The cause is 1 for the link
        reported unlocked by the grabber, 2 for uplink symbol lock lost (link 0), 3 for
@@ -186,6 +187,19 @@ gives exactly one event 0x02 or 0x08, and every request that rises gives one
 event 0x01, after the event 0x02 of its trigger. A trigger that only the
 tracking domain decoded is stamped from the uplink time base at the arrival
 of its report, less 160 ns, and flagged.
+
+A flush of no link up (*Link protocol*, section No link up) gives one
+event 0x03 for every region frame that had sent its first packet and not
+its last, which is the line packet with the last-packet flag or the
+trailer, and none when no region frame was open. Each event carries the
+frame number in its argument and the region in its detail bytes (*Unit
+interfaces and data formats*, section Packet format), with a zero flags
+byte and a zero timestamp. The events of one flush are the first packets
+of the new epoch, with sequence numbers from 0 in ascending region order,
+ahead of every acknowledge and every other event. No other packet of a
+region frame dropped this way is sent, in the new epoch or a later one,
+and its region resumes with the first packet of its next frame. A region
+frame that had not started at the flush is sent whole in the new epoch.
 
 An event from another domain reaches the uplink domain a few uplink cycles
 after it is raised. Events are sent in the order they enter the event FIFO.

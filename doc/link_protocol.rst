@@ -248,25 +248,41 @@ No link up
 
 When the last up link goes down and no link is ready, the distributor
 
-- drops the rest of the frame in flight,
 - flushes every link buffer, including packets waiting for replay,
-- opens a new epoch, and
-- sends a frame-dropped event with the number of the dropped frame as the
-  first packet once a link is back.
+- has the framer drop every open region frame and open a new epoch, and
+- sends a frame-dropped event for each dropped region frame, as the first
+  packets of the new epoch, once a link is back.
 
 If a link is ready at that moment, it joins at once and takes the replay
-instead. A frame is in flight unless the last stream packet closed its
-region frame. After the flush the framer takes the rest of that frame from
-the region engines and drops it before numbering, and the distributor
-discards the old-epoch packets still in its pipeline up to the first packet
-flagged epoch start, acknowledges and events among them. The framer builds
-the frame-dropped event itself, with timestamp 0 and the synchronized flag
-clear. Link events leave the packet domain at most one every eight cycles,
-so that the event crossing is never overrun. A reset of the link domain flushes the link buffers through their
-crossings and is handled the same way.
+instead.
 
-A reset of the packet domain also flushes the link buffers, drops the frame
-in flight and opens a new epoch, but sends no frame-dropped event. Each link
+A region frame is open from its first packet until its last, which is the
+line packet with the last-packet flag or, with trailers on, the trailer.
+The framer keeps one open flag per region, set and cleared as it numbers
+the region's packets, so regions that interleave their lines are tracked
+apart. The flush turns every set flag into a drop of that region frame
+and a frame-dropped event owed for it, and clears the flags. After the
+events the framer takes the rest of each dropped region frame from its
+engine and discards it before numbering, until the region offers a packet
+with another frame number. That packet is the region's next frame start,
+and the region goes on from it as usual. A region whose flag was clear
+loses nothing in the framer, so a region that had closed its frame, or had
+not yet started it, sends its next frame whole in the new epoch. The
+events, their fields and their order are given in *Interface*, section
+Events.
+
+A region frame whose last packet left the framer before the flush gets no
+event, even when some of its packets were still in the link buffers. The
+grabber drops it with the other incomplete frames of the old epoch (section
+Epoch and sequence number). The distributor discards the old-epoch packets
+still in its pipeline up to the first packet flagged epoch start,
+acknowledges and events among them. Link events leave the packet domain at
+most one every eight cycles, so that the event crossing is never overrun. A
+reset of the link domain flushes the link buffers through their crossings
+and is handled the same way.
+
+A reset of the packet domain also flushes the link buffers, clears every
+open flag and opens a new epoch, but sends no frame-dropped event. Each link
 finishes the packet it is sending and takes new packets only 18.5 us after
 it saw the reset, so that no packet of the new epoch overtakes one of the
 old. Links that are reported locked, under the rules of the detection
@@ -375,6 +391,11 @@ frame of one line packet and its trailer is a case it covers, with the
 replay, duplicate and join rules applied to the trailer as to any packet.
 The pipeline model has no frames. The models were therefore not changed
 and not rerun for the trailer.
+
+The message model sends one stream, so its flush drops one frame in flight
+and owes one frame-dropped event. Several regions with open frames at one
+flush, and the events owed for each, are not modelled. They are left to
+simulation, and the models were not changed or rerun for them.
 
 The pipeline model (``distributor_pipeline.m``) follows the distributor one
 packet clock cycle at a time, with three links of four words, three packets

@@ -347,8 +347,9 @@ packet are described in *Decimation and exposure trailer*.
 Control acknowledge payload, 8 bytes: tag, status, address[15:8],
 address[7:0], data (4 bytes). A write returns the written data on success.
 
-Event payload, 16 bytes: code, flags, two zero bytes, argument (4 bytes),
-timestamp in nanoseconds (8 bytes).
+Event payload, 16 bytes: code, flags, two detail bytes, argument (4 bytes),
+timestamp in nanoseconds (8 bytes). The detail bytes are zero except in a
+region frame dropped at a flush (event 0x03).
 
 .. list-table:: Event flags byte
    :header-rows: 1
@@ -379,7 +380,9 @@ timestamp in nanoseconds (8 bytes).
      - trigger count
    * - 0x03
      - frame dropped
-     - frame number
+     - frame number. When the framer drops one region frame at the flush
+       of no link up, the detail bytes (payload bytes 2 and 3) are 1 and
+       the region index. They are zero when the writer drops the frame.
    * - 0x04
      - link down
      - link index in [7:0], cause in [15:8]: 1 grabber report, 2 uplink

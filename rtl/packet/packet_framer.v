@@ -1,6 +1,8 @@
 module packet_framer (
     input  wire            clock,
     input  wire            reset,
+    // the same reset from a leaf of its own, for the choice and the open flags
+    input  wire            reset_choice,
     input  wire            power_up,
     input  wire            flush,
     input  wire            time_synchronized,
@@ -123,16 +125,22 @@ module packet_framer (
     reg [4:0] fifo_count = 5'd0;
     reg       space = 1'b1;
 
-    // After a flush the rest of the frame in flight is taken from the region
-    // engines and dropped before it is numbered, and a frame-dropped event is
-    // sent first in the new epoch. The compare and the round robin pick are
-    // registered, so a stream is offered two cycles after its header appears.
+    // A region frame is open from its first packet to its last. A flush drops
+    // every open one: its frame-dropped event goes out first in the new epoch,
+    // and the rest of it is taken from its engine and dropped before it is
+    // numbered, up to the region's next frame start. The compares and the
+    // round robin pick are registered, so a stream is offered two cycles after
+    // its header appears.
     reg        frame_seen = 1'b0;
-    reg        frame_in_flight = 1'b0;
     reg [31:0] last_frame = 32'd0;
-    reg        drop_active = 1'b0;
-    reg [31:0] dropped_frame = 32'd0;
+    reg [7:0]  frame_open = 8'd0;
+    reg [7:0]  dropping = 8'd0;
+    reg [7:0]  drop_owed = 8'd0;
     reg        local_event_pending = 1'b0;
+    reg [2:0]  dropped_region = 3'd0;
+    reg [31:0] dropped_frame = 32'd0;
+    reg [255:0] region_frame = 256'd0;
+    reg [31:0] open_frame [0:7];
     reg [7:0]  header_seen = 8'd0;
     reg [7:0]  stream_drop = 8'd0;
     reg        sinking = 1'b0;
@@ -143,7 +151,7 @@ module packet_framer (
         for (region = 0; region < 8; region = region + 1) begin
             header_seen[region] <= stream_header_valid[region] && !reset &&
                                    !(stream_ready[region] && stream_valid[region] && stream_last[region]);
-            stream_drop[region] <= drop_active && stream_frame[32*region +: 32] == dropped_frame;
+            stream_drop[region] <= dropping[region] && stream_frame[32*region +: 32] == region_frame[32*region +: 32];
         end
 
     // A header stays valid until its last beat is taken, so header_seen
@@ -212,7 +220,7 @@ module packet_framer (
     reg  [10:0] payload_bytes = 11'd0;
 
     wire idle = !active && !setup_fields && !setup_lengths && !sinking;
-    wire choose = idle && !reset && !power_up && !flush_pending && space &&
+    wire choose = idle && !reset_choice && !power_up && !flush_pending && space &&
                   (local_event_pending || !ack_empty || !event_empty || stream_found);
     wire pick_control = local_event_pending || !ack_empty || !event_empty;
     wire pick_sink = !pick_control && |(pick_one_hot & stream_drop);
@@ -249,7 +257,7 @@ module packet_framer (
     end
 `endif
 
-    assign apply_flush = flush_pending && idle && !reset && !power_up;
+    assign apply_flush = flush_pending && idle && !reset_choice && !power_up;
 
     always @(posedge clock) begin
         if (reset || power_up) begin
@@ -278,24 +286,59 @@ module packet_framer (
             source_select <= pick_one_hot != 8'd0 ? pick_one_hot : 8'd1;
         end
 
-    // frame in flight and the drop after a flush
+    // open region frames and the drops after a flush
+    reg  [7:0] owed_first;
+    integer    owed;
+
+    always @(*)
+        for (owed = 0; owed < 8; owed = owed + 1)
+            owed_first[owed] = drop_owed[owed] && (drop_owed & ~(8'hFF << owed)) == 8'd0;
+
+    wire [7:0] owed_rest = drop_owed & ~owed_first;
+    wire [2:0] owed_region = {|owed_first[7:4],
+                              owed_first[7] | owed_first[6] | owed_first[3] | owed_first[2],
+                              owed_first[7] | owed_first[5] | owed_first[3] | owed_first[1]};
+
     always @(posedge clock) begin
-        if (reset || power_up) begin
-            frame_in_flight <= 1'b0;
-            drop_active <= 1'b0;
+        if (reset_choice || power_up) begin
+            frame_open <= 8'd0;
+            dropping <= 8'd0;
+            drop_owed <= 8'd0;
             local_event_pending <= 1'b0;
-        end else begin
-            if (apply_flush && frame_in_flight) begin
-                drop_active <= 1'b1;
-                dropped_frame <= last_frame;
-                local_event_pending <= 1'b1;
-                frame_in_flight <= 1'b0;
-            end else if (setup_fields && kind == KIND_STREAM) begin
-                frame_in_flight <= !stream_frame_last[source];
-            end
-            if (choose && local_event_pending)
-                local_event_pending <= 1'b0;
+        end else if (apply_flush) begin
+            frame_open <= 8'd0;
+            dropping <= dropping | frame_open;
+            drop_owed <= drop_owed | frame_open;
+            local_event_pending <= local_event_pending || frame_open != 8'd0;
+        end else if (setup_fields && kind == KIND_STREAM) begin
+            frame_open[source] <= !stream_frame_last[source];
+            dropping[source] <= 1'b0;
+        end else if (choose && local_event_pending) begin
+            drop_owed <= owed_rest;
+            local_event_pending <= owed_rest != 8'd0;
         end
+    end
+
+    // Each region's frame number is kept twice: in flip-flops for its own
+    // compare, and in distributed RAM for the events, so that no wide
+    // multiplexer picks one.
+    integer region_index;
+
+    always @(posedge clock)
+        for (region_index = 0; region_index < 8; region_index = region_index + 1)
+            if (setup_fields && kind == KIND_STREAM && source_select[region_index])
+                region_frame[32*region_index +: 32] <= stream_frame[32*region_index +: 32];
+
+    always @(posedge clock) begin
+        if (setup_fields && kind == KIND_STREAM)
+            open_frame[source] <= stream_frame[32*source +: 32];
+        if (choose && local_event_pending) begin
+            dropped_region <= owed_region;
+            dropped_frame <= open_frame[owed_region];
+        end
+    end
+
+    always @(posedge clock) begin
         if (power_up)
             frame_seen <= 1'b0;
         else if (setup_fields && kind == KIND_STREAM) begin
@@ -336,7 +379,7 @@ module packet_framer (
                        stream_kind ? {7'd0, stream_packet_index[source]} : 8'd0,
                        8'd0, 5'd0, selected_bytes};
             payload_first <= (kind == KIND_ACK) ? byte_lanes(ack_entry) :
-                             packet_local ? byte_lanes({8'h03, 7'd0, time_synchronized, 16'd0, dropped_frame}) :
+                             packet_local ? byte_lanes({8'h03, 8'd0, 8'd1, 5'd0, dropped_region, dropped_frame}) :
                              byte_lanes({event_entry[111:96], 16'd0, event_entry[95:64]});
             payload_second <= packet_local ? 64'd0 : byte_lanes(event_entry[63:0]);
             payload_bytes <= selected_bytes;

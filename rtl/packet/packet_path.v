@@ -236,9 +236,15 @@ module packet_path (
     wire reset_packet_framer;
     reset_leaf leaf_reset_packet_framer (.clock(clock_packet), .reset_in(reset_packet), .reset_out(reset_packet_framer));
 
+    // The choice and the open flags take a leaf of their own, because the
+    // framer's leaf reached them only over long routes.
+    wire reset_packet_choice;
+    reset_leaf leaf_reset_packet_choice (.clock(clock_packet), .reset_in(reset_packet), .reset_out(reset_packet_choice));
+
     packet_framer framer (
         .clock(clock_packet),
         .reset(reset_packet_framer),
+        .reset_choice(reset_packet_choice),
         .power_up(power_up_packet),
         .flush(buffer_flush),
         .time_synchronized(time_synchronized_packet),

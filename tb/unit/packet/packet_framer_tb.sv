@@ -44,7 +44,7 @@ module packet_framer_tb;
     wire        register_error;
 
     packet_framer dut (
-        .clock(clock), .reset(reset), .power_up(power_up), .flush(1'b0), .time_synchronized(time_synchronized),
+        .clock(clock), .reset(reset), .reset_choice(reset), .power_up(power_up), .flush(1'b0), .time_synchronized(time_synchronized),
         .ack_empty(ack_empty), .ack_entry(ack_entry), .ack_read(ack_read),
         .event_empty(event_empty), .event_entry(event_entry), .event_read(event_read),
         .stream_header_valid(stream_header_valid), .stream_frame(stream_frame), .stream_line(stream_line),
