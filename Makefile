@@ -14,6 +14,14 @@ IODB := $(TRELLIS_DATABASE)/ECP5/LFE5U-85F/iodb.json
 RTL_SOURCES := $(shell find rtl -name '*.v' -not -path 'rtl/sim/*' -not -path 'rtl/include/*' | sort)
 SIM_MODELS := $(sort $(wildcard rtl/sim/*.v))
 
+# USERCODE 0x4358MMNN: product code, then the major and minor release that VERSION reads
+PRODUCT_CODE := 0x4358
+RELEASE_VERSION := $(shell sed -n "s/^ *localparam \[31:0\] RELEASE_VERSION = 32'h\([0-9A-Fa-f]\{8\}\);$$/0x\1/p" rtl/uplink/system_registers.v)
+ifeq ($(RELEASE_VERSION),)
+$(error RELEASE_VERSION not found in rtl/uplink/system_registers.v)
+endif
+USERCODE := $(shell echo $$(( ($(PRODUCT_CODE) << 16) | ((($(RELEASE_VERSION) >> 16) & 0xFF) << 8) | ($(RELEASE_VERSION) & 0xFF) )))
+
 # clocks with paths inside their own domain, which must appear in the routed report, and the global
 # clocks of the plan; uplink phases 1 to 3 and the SRAM device clock have none and are covered by the
 # crossing bounds and scripts/io_timing.py
@@ -96,7 +104,7 @@ pnr-seeds: $(BUILD)/synth/$(TOP).json
 $(BUILD)/pack/$(TOP).bit: $(BUILD)/pnr/$(SEED)/report.json
 	$(PYTHON) scripts/timing_report.py --global-clocks $(GLOBAL_CLOCKS) $(addprefix --clock ,$(TIMED_CLOCKS)) $<
 	mkdir -p $(BUILD)/pack
-	ecppack --compress $(BUILD)/pnr/$(SEED)/$(TOP).config $@
+	ecppack --compress --usercode $(USERCODE) $(BUILD)/pnr/$(SEED)/$(TOP).config $@
 
 pack: $(BUILD)/pack/$(TOP).bit
 
@@ -111,7 +119,7 @@ picture: $(BUILD)/pnr/$(SEED)/report.json
 ci-pack: $(BUILD)/synth/$(TOP).json
 	@echo "ci-pack: WAIVER: this placement is not timing-driven and proves placement, routing and packing only"
 	flow/pnr.sh $< $(SEED) $(BUILD)/ci/pnr --no-tmdriv
-	ecppack --compress $(BUILD)/ci/pnr/$(TOP).config $(BUILD)/ci/$(TOP).bit
+	ecppack --compress --usercode $(USERCODE) $(BUILD)/ci/pnr/$(TOP).config $(BUILD)/ci/$(TOP).bit
 	@echo "ci-pack: packed $(BUILD)/ci/$(TOP).bit from seed $(SEED), timing not checked"
 
 # self-tests of the flow checks, and a crossing from a LUT taken from a route of the design, which
@@ -133,7 +141,7 @@ flow-selftest:
 ooc:
 	@test -n "$(UNIT)" -a -n "$(FREQ)" || { echo "ooc: give UNIT=<module> FREQ=<MHz>" >&2; exit 1; }
 	mkdir -p $(BUILD)/ooc/$(UNIT)
-	SYNTH_TOP=$(UNIT) SYNTH_OUTPUT=$(BUILD)/ooc/$(UNIT) SYNTH_SOURCES="$(RTL_SOURCES)" \
+	SYNTH_TOP=$(UNIT) SYNTH_OUTPUT=$(BUILD)/ooc/$(UNIT) SYNTH_SOURCES="$(RTL_SOURCES)" SYNTH_OUT_OF_CONTEXT=1 \
 	    yosys -q -l $(BUILD)/ooc/$(UNIT)/synth.log -c flow/synth.tcl
 	flow/ooc.sh $(BUILD)/ooc/$(UNIT)/$(UNIT).json $(FREQ) $(BUILD)/ooc/$(UNIT)
 	$(PYTHON) scripts/timing_report.py --target $(FREQ) $(BUILD)/ooc/$(UNIT)/report.json
@@ -145,7 +153,8 @@ check-pins:
 check-pins-selftest:
 	mkdir -p $(BUILD)/check_pins
 	$(PYTHON) scripts/check_pins.py --iodb $(IODB) --top rtl/top/$(TOP).v constraints/camera.lpf
-	for fault in lvds-on-complement lvds-output-on-c-pair bank-moved port-unplaced no-such-pin wrong-standard; do \
+	for fault in lvds-on-complement lvds-output-on-c-pair bank-moved port-unplaced no-such-pin wrong-standard \
+	        reboot-on-dout reboot-on-data-pin flash-data-swapped master-spi-port; do \
 	    case $$fault in \
 	        lvds-on-complement) edit='s/"link_tx_p\[0\]" SITE "R4"/"link_tx_p[0]" SITE "T5"/' ;; \
 	        lvds-output-on-c-pair) edit='s/"link_tx_p\[0\]" SITE "R4"/"link_tx_p[0]" SITE "T4"/' ;; \
@@ -153,6 +162,10 @@ check-pins-selftest:
 	        port-unplaced) edit='/LOCATE COMP "led\[3\]"/d' ;; \
 	        no-such-pin) edit='s/SITE "H6"/SITE "H99"/' ;; \
 	        wrong-standard) edit='s/PORT "led\[0\]" IO_TYPE=LVCMOS33/PORT "led[0]" IO_TYPE=LVCMOS25/' ;; \
+	        reboot-on-dout) edit='s/"reboot_n" SITE "AL3"/"reboot_n" SITE "AK3"/; s/"led\[3\]" SITE "AK3"/"led[3]" SITE "AL3"/' ;; \
+	        reboot-on-data-pin) edit='s/"reboot_n" SITE "AL3"/"reboot_n" SITE "AK1"/; s/"led\[0\]" SITE "AK1"/"led[0]" SITE "AL3"/' ;; \
+	        flash-data-swapped) edit='s/"flash_d1" SITE "AJ2"/"flash_d1" SITE "AK2"/; s/"flash_d0" SITE "AK2"/"flash_d0" SITE "AJ2"/' ;; \
+	        master-spi-port) edit='$$a SYSCONFIG MASTER_SPI_PORT=ENABLE;' ;; \
 	    esac; \
 	    sed "$$edit" constraints/camera.lpf > $(BUILD)/check_pins/$$fault.lpf; \
 	    if cmp -s constraints/camera.lpf $(BUILD)/check_pins/$$fault.lpf; then \
@@ -162,6 +175,14 @@ check-pins-selftest:
 	        echo "check-pins-selftest: $$fault was not caught" >&2; exit 1; fi; \
 	    echo "check-pins-selftest: $$fault caught: $$(grep -m1 FAIL $(BUILD)/check_pins/$$fault.log)"; \
 	done
+	sed '/^ *output wire *reboot_n$$/d' rtl/top/$(TOP).v > $(BUILD)/check_pins/port-missing.v
+	if cmp -s rtl/top/$(TOP).v $(BUILD)/check_pins/port-missing.v; then \
+	    echo "check-pins-selftest: port-missing did not change the file" >&2; exit 1; fi
+	if $(PYTHON) scripts/check_pins.py --iodb $(IODB) --top $(BUILD)/check_pins/port-missing.v \
+	        constraints/camera.lpf > $(BUILD)/check_pins/port-missing.log 2>&1; then \
+	    echo "check-pins-selftest: port-missing was not caught" >&2; exit 1; fi
+	grep -q 'FAIL: the top level has 159 port bits' $(BUILD)/check_pins/port-missing.log
+	@echo "check-pins-selftest: port-missing caught: $$(grep -m1 'port bits' $(BUILD)/check_pins/port-missing.log)"
 
 # continuous integration, every step run and listed against tests/known_misses.txt
 ci:

@@ -340,7 +340,7 @@ LOCATE COMP "expander_interrupt_n" SITE "AJ1";
 LOCATE COMP "led[0]" SITE "AK1";
 LOCATE COMP "led[1]" SITE "AG3";
 LOCATE COMP "led[2]" SITE "AH3";
-LOCATE COMP "led[3]" SITE "AL3";
+LOCATE COMP "led[3]" SITE "AK3";
 IOBUF PORT "i2c_scl" IO_TYPE=LVCMOS33;
 IOBUF PORT "i2c_sda" IO_TYPE=LVCMOS33;
 IOBUF PORT "expander_interrupt_n" IO_TYPE=LVCMOS33;
@@ -348,3 +348,19 @@ IOBUF PORT "led[0]" IO_TYPE=LVCMOS33;
 IOBUF PORT "led[1]" IO_TYPE=LVCMOS33;
 IOBUF PORT "led[2]" IO_TYPE=LVCMOS33;
 IOBUF PORT "led[3]" IO_TYPE=LVCMOS33;
+
+# configuration flash, bank 8; SCK leaves on MCLK through USRMCLK, so the master SPI port must not persist
+LOCATE COMP "flash_cs_n" SITE "AJ3";
+LOCATE COMP "flash_d0" SITE "AK2";
+LOCATE COMP "flash_d1" SITE "AJ2";
+LOCATE COMP "flash_d2" SITE "AM2";
+LOCATE COMP "flash_d3" SITE "AL1";
+IOBUF PORT "flash_cs_n" IO_TYPE=LVCMOS33;
+IOBUF PORT "flash_d0" IO_TYPE=LVCMOS33;
+IOBUF PORT "flash_d1" IO_TYPE=LVCMOS33;
+IOBUF PORT "flash_d2" IO_TYPE=LVCMOS33;
+IOBUF PORT "flash_d3" IO_TYPE=LVCMOS33;
+
+# PROGRAMN drive, open drain on a pin that configuration never drives, with the pull-up beside the board's
+LOCATE COMP "reboot_n" SITE "AL3";
+IOBUF PORT "reboot_n" IO_TYPE=LVCMOS33 PULLMODE=UP;

@@ -5,6 +5,7 @@ import re
 import sys
 
 PACKAGE = "CABGA756"
+PORT_BITS = 160
 
 # bank of every port, and of single bits where a bus is split
 PLAN = {
@@ -36,11 +37,34 @@ PLAN = {
     "i2c_sda": 8,
     "expander_interrupt_n": 8,
     "led": 8,
+    "flash_cs_n": 8,
+    "flash_d0": 8,
+    "flash_d1": 8,
+    "flash_d2": 8,
+    "flash_d3": 8,
+    "reboot_n": 8,
 }
 PLAN.update({"sram_b_address[%d]" % bit: 4 for bit in range(13, 21)})
 
-# pins with a fixed function
-FUNCTION = {"sensor_clock_p": "PCLKT3_0"}
+# pins with a fixed function, one of the names in the pin's function list
+FUNCTION = {
+    "sensor_clock_p": "PCLKT3_0",
+    "flash_cs_n": "CSSPIN",
+    "flash_d0": "D0",
+    "flash_d1": "D1",
+    "flash_d2": "D2",
+    "flash_d3": "D3",
+}
+
+# The PROGRAMN drive must sit on a pin that configuration never drives, or
+# configuration could restart itself. These functions are outputs of the
+# configuration logic in some mode.
+PROGRAMN_DRIVES = {"reboot_n"}
+CONFIGURATION_OUTPUTS = {"BUSY", "CSON", "CSSPIN", "DOUT", "HOLDN", "MISO", "MISO2", "MOSI", "MOSI2"} | \
+    {"D%d" % bit for bit in range(8)} | {"IO%d" % bit for bit in range(8)}
+
+# USRMCLK does not work while the master SPI port is kept after configuration
+FORBIDDEN_SYSCONFIG = {("MASTER_SPI_PORT", "ENABLE")}
 
 DIFFERENTIAL = {"sensor_clock_p", "sensor_data_p", "link_tx_p", "uplink_rx_p"}
 BANK_VCCIO = {0: 2.5, 1: 2.5, 2: 2.5, 3: 2.5, 4: 2.5, 6: 2.5, 7: 2.5, 8: 3.3}
@@ -51,6 +75,7 @@ PORT_PATTERN = re.compile(r"^\s*(input|output|inout)\s+(?:wire\s+)?(?:\[(\d+):(\
 LOCATE_PATTERN = re.compile(r'^LOCATE\s+COMP\s+"([^"]+)"\s+SITE\s+"([^"]+)"\s*;$')
 IOBUF_PATTERN = re.compile(r'^IOBUF\s+PORT\s+"([^"]+)"((?:\s+\w+=\w+)+)\s*;$')
 FREQUENCY_PATTERN = re.compile(r'^FREQUENCY\s+(PORT|NET)\s+"([^"]+)"\s+[\d.]+\s+MHZ\s*;$')
+SYSCONFIG_PATTERN = re.compile(r'^SYSCONFIG((?:\s+\w+=\w+)+)\s*;$')
 
 
 def read_ports(path):
@@ -100,6 +125,14 @@ def read_lpf(path):
             continue
         if FREQUENCY_PATTERN.match(line):
             continue
+        match = SYSCONFIG_PATTERN.match(line)
+        if match:
+            for item in match.group(1).split():
+                setting = tuple(item.split("="))
+                if setting in FORBIDDEN_SYSCONFIG:
+                    errors.append("line %d: SYSCONFIG %s=%s is not allowed, because USRMCLK then has no clock pin" %
+                                  ((number,) + setting))
+            continue
         errors.append("line %d: cannot parse: %s" % (number, line))
     return locations, standards, errors
 
@@ -129,6 +162,9 @@ def check(ports, locations, standards, pins):
     by_site = {(pin["row"], pin["col"], pin["pio"]): name for name, pin in pins.items()}
     used = {}
 
+    if len(ports) != PORT_BITS:
+        errors.append("the top level has %d port bits, the pin plan has %d" % (len(ports), PORT_BITS))
+
     for port in sorted(set(locations) | set(standards)):
         if port not in ports:
             errors.append("%s is constrained but is not a port of the top level" % port)
@@ -155,8 +191,11 @@ def check(ports, locations, standards, pins):
         elif pin["bank"] != bank:
             errors.append("%s: pin %s is in bank %d, the plan says bank %d" % (port, pin_name, pin["bank"], bank))
 
-        if base in FUNCTION and pin["function"] != FUNCTION[base]:
+        functions = pin["function"].split("/") if pin["function"] else []
+        if base in FUNCTION and FUNCTION[base] not in functions:
             errors.append("%s: pin %s is %s, not %s" % (port, pin_name, pin["function"] or "a plain I/O", FUNCTION[base]))
+        if base in PROGRAMN_DRIVES and CONFIGURATION_OUTPUTS & set(functions):
+            errors.append("%s: pin %s (%s) can be driven by configuration" % (port, pin_name, pin["function"]))
 
         if base in DIFFERENTIAL:
             if standard != "LVDS":

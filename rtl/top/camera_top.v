@@ -33,7 +33,14 @@ module camera_top (
     inout  wire        i2c_scl,
     inout  wire        i2c_sda,
     input  wire        expander_interrupt_n,
-    output wire [3:0]  led
+    output wire [3:0]  led,
+
+    output wire        flash_cs_n,
+    output wire        flash_d0,
+    input  wire        flash_d1,
+    output wire        flash_d2,
+    output wire        flash_d3,
+    output wire        reboot_n
 );
 
     // clocks and resets
@@ -405,6 +412,8 @@ module camera_top (
     // uplink, register bus and management
     wire i2c_scl_drive_low;
     wire i2c_sda_drive_low;
+    wire flash_clock;
+    wire reboot_release;
 
     uplink_control uplink (
         .clock_uplink(clock_uplink),
@@ -509,10 +518,28 @@ module camera_top (
         .i2c_scl_drive_low(i2c_scl_drive_low),
         .i2c_sda_drive_low(i2c_sda_drive_low),
         .expander_interrupt_n(expander_interrupt_n),
-        .led(led)
+        .led(led),
+        .flash_clock(flash_clock),
+        .flash_select_n(flash_cs_n),
+        .flash_data_out(flash_d0),
+        .flash_data_in(flash_d1),
+        .reboot_release(reboot_release)
     );
 
     assign i2c_scl = i2c_scl_drive_low ? 1'b0 : 1'bz;
     assign i2c_sda = i2c_sda_drive_low ? 1'b0 : 1'bz;
+
+    // configuration flash
+    // SCK reaches the dedicated MCLK pin only through USRMCLK, and a
+    // testbench reads that pin as flash_clock_pin.mclk, which is the same
+    // path in the RTL and in the netlist because the cell sits at this level.
+    USRMCLK flash_clock_pin (.USRMCLKI(flash_clock), .USRMCLKTS(1'b0));
+
+    assign flash_d2 = 1'b1;
+    assign flash_d3 = 1'b1;
+
+    // PROGRAMN is pulled low only, its T input straight from the tristate
+    // register in the I/O cell
+    OBZ reboot_pad (.I(1'b0), .T(reboot_release), .O(reboot_n));
 
 endmodule

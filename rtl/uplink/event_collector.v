@@ -17,6 +17,8 @@ module event_collector (
     input  wire [31:0]  issued_argument,
     input  wire         issued_unaligned,
     input  wire [63:0]  issued_timestamp,
+    input  wire         flash_event,
+    input  wire [31:0]  flash_argument,
 
     input  wire         clock_sram,
     input  wire         reset_sram,
@@ -55,6 +57,7 @@ module event_collector (
     localparam [7:0] CODE_TIME_SET = 8'h09;
     localparam [7:0] CODE_SENSOR_ERROR = 8'h0A;
     localparam [7:0] CODE_REGION_SKIPPED = 8'h0B;
+    localparam [7:0] CODE_FLASH = 8'h0C;
 
     // events from other domains, four deep each
     wire        frame_empty;
@@ -173,7 +176,7 @@ module event_collector (
     // one held entry per source, for events raised in the same cycle; a
     // local event raised while the event FIFO is full, or while its source
     // still holds one, is discarded, and remote events wait in their FIFOs
-    localparam SLOTS = 9;
+    localparam SLOTS = 10;
 
     reg [SLOTS*112-1:0] slot_entry = {SLOTS*112{1'b0}};
     reg [SLOTS-1:0]     slot_held = {SLOTS{1'b0}};
@@ -199,24 +202,26 @@ module event_collector (
             chosen = chosen | (grant[k] ? slot_entry[k*112 +: 112] : 112'd0);
     end
 
-    // Local sources in slots 0 to 3 are taken a cycle after they are raised,
-    // with the time and flags of the cycle they were raised in. The trigger
-    // and the time base hold their arguments and timestamps until their next
-    // event, which is always more than a cycle later.
-    reg [5:0]  local_seen = 6'd0;
+    // Local sources in slots 0 to 4 are taken a cycle after they are raised,
+    // with the time and flags of the cycle they were raised in. The trigger,
+    // the time base and the flash controller hold their arguments and
+    // timestamps until their next event, which is always more than a cycle
+    // later.
+    reg [6:0]  local_seen = 7'd0;
     reg [63:0] lock_time = 64'd0;
     reg [7:0]  flags_seen = 8'd0;
 
     always @(posedge clock) begin
-        local_seen <= reset ? 6'd0 : {time_set, lock_lost, lock_gained, ignored_event, received_event, issued_event};
+        local_seen <= reset ? 7'd0 : {flash_event, time_set, lock_lost, lock_gained, ignored_event, received_event, issued_event};
         lock_time <= time_now;
         flags_seen <= flags;
     end
 
-    wire [3:0] raised = {local_seen[5], local_seen[4] || local_seen[3], local_seen[2] || local_seen[1], local_seen[0]};
-    wire [3:0] refused = raised & ({4{event_full}} | (slot_held[3:0] & ~take[3:0]));
+    wire [4:0] raised = {local_seen[6], local_seen[5], local_seen[4] || local_seen[3], local_seen[2] || local_seen[1],
+                         local_seen[0]};
+    wire [4:0] refused = raised & ({5{event_full}} | (slot_held[4:0] & ~take[4:0]));
 
-    wire [111:0] local_entry [0:3];
+    wire [111:0] local_entry [0:4];
     // flags bit 1 marks a trigger that was not aligned
     assign local_entry[0] = {CODE_ISSUED, flags_seen[7:2], issued_unaligned, flags_seen[0],
                              issued_argument, issued_timestamp};
@@ -224,11 +229,12 @@ module event_collector (
                              flags_seen[0], received_argument, received_timestamp};
     assign local_entry[2] = {local_seen[4] ? CODE_LOCK_LOST : CODE_LOCK_GAINED, flags_seen, 32'd0, lock_time};
     assign local_entry[3] = {CODE_TIME_SET, 8'd1, 32'd0, set_timestamp};
+    assign local_entry[4] = {CODE_FLASH, flags_seen, flash_argument, lock_time};
 
 `ifndef SYNTHESIS
     // the grant must always be the first held slot that was not taken in the last cycle
     reg [4:0] remote_fresh = 5'd0;
-    wire [SLOTS-1:0] eligible = slot_held & ~{remote_fresh, 4'd0};
+    wire [SLOTS-1:0] eligible = slot_held & ~{remote_fresh, 5'd0};
 
     always @(posedge clock) begin
         remote_fresh <= remote_take;
@@ -239,7 +245,7 @@ module event_collector (
     end
 `endif
 
-    // remote FIFOs in slots 4 to 8, stamped as they are taken
+    // remote FIFOs in slots 5 to 9, stamped as they are taken
     wire [4:0] remote_empty = {up_empty, down_empty, sensor_empty, region_empty, frame_empty};
 
     // next grant
@@ -255,7 +261,7 @@ module event_collector (
 
     // a remote FIFO is read only into an empty slot
     always @(*)
-        remote_take = reset ? 5'd0 : ~remote_empty & ~slot_held[8:4];
+        remote_take = reset ? 5'd0 : ~remote_empty & ~slot_held[9:5];
 
     wire [111:0] remote_entry [0:4];
     assign remote_entry[0] = {CODE_FRAME_DROPPED, flags, frame_number, time_now};
@@ -276,15 +282,16 @@ module event_collector (
 
     // The discards are counted a cycle after they happen, because the event
     // FIFO full flag and the overflow toggles arrive late in the cycle.
-    reg [3:0] refused_seen = 4'd0;
+    reg [4:0] refused_seen = 5'd0;
     reg [4:0] overflow_seen = 5'd0;
 
     always @(posedge clock) begin
-        refused_seen <= reset ? 4'd0 : refused;
+        refused_seen <= reset ? 5'd0 : refused;
         overflow_seen <= reset ? 5'd0 : overflow;
         events_discarded <= reset ? 4'd0
                           : {3'd0, refused_seen[0]} + {3'd0, refused_seen[1]} + {3'd0, refused_seen[2]}
-                          + {3'd0, refused_seen[3]} + {3'd0, overflow_seen[0]} + {3'd0, overflow_seen[1]}
+                          + {3'd0, refused_seen[3]} + {3'd0, refused_seen[4]} + {3'd0, overflow_seen[0]}
+                          + {3'd0, overflow_seen[1]}
                           + {3'd0, overflow_seen[2]} + {3'd0, overflow_seen[3]} + {3'd0, overflow_seen[4]};
         if (reset) begin
             slot_held <= {SLOTS{1'b0}};
@@ -297,26 +304,26 @@ module event_collector (
             repeating <= event_write && event_full;
             entry_taken <= chosen;
             entry_repeated <= event_entry;
-            for (k = 0; k < 4; k = k + 1)
+            for (k = 0; k < 5; k = k + 1)
                 if (raised[k] && !refused[k])
                     slot_held[k] <= 1'b1;
                 else if (take[k])
                     slot_held[k] <= 1'b0;
             for (k = 0; k < 5; k = k + 1)
                 if (remote_take[k])
-                    slot_held[k+4] <= 1'b1;
-                else if (take[k+4])
-                    slot_held[k+4] <= 1'b0;
+                    slot_held[k+5] <= 1'b1;
+                else if (take[k+5])
+                    slot_held[k+5] <= 1'b0;
         end
 
         // A slot that is empty or being emptied loads its source on every
         // cycle, so it holds the entry of the cycle in which it is filled.
-        for (k = 0; k < 4; k = k + 1)
+        for (k = 0; k < 5; k = k + 1)
             if (!slot_held[k] || take[k])
                 slot_entry[k*112 +: 112] <= local_entry[k];
         for (k = 0; k < 5; k = k + 1)
-            if (!slot_held[k+4])
-                slot_entry[(k+4)*112 +: 112] <= remote_entry[k];
+            if (!slot_held[k+5])
+                slot_entry[(k+5)*112 +: 112] <= remote_entry[k];
     end
 
 endmodule

@@ -31,6 +31,11 @@ module register_master #(
     input  wire [31:0]  management_read_data,
     input  wire         management_error,
 
+    output reg          flash_request = 1'b0,
+    input  wire         flash_done,
+    input  wire [31:0]  flash_read_data,
+    input  wire         flash_error,
+
     output reg  [4:0]   crossing_request = 5'd0,
     input  wire [4:0]   crossing_done,
     input  wire [159:0] crossing_read_data,
@@ -44,7 +49,6 @@ module register_master #(
 
     localparam [7:0] STATUS_OK = 8'h00;
     localparam [7:0] STATUS_ERROR = 8'h01;
-    localparam [7:0] STATUS_BAD_WINDOW = 8'h04;
     localparam [7:0] STATUS_BAD_MESSAGE = 8'h05;
 
     localparam IDLE = 3'd0;
@@ -141,9 +145,9 @@ module register_master #(
     end
 
     always @(posedge clock) begin
-        local_done <= system_done || management_done;
-        local_error <= system_done ? system_error : management_error;
-        local_data <= system_done ? system_read_data : management_read_data;
+        local_done <= system_done || management_done || flash_done;
+        local_error <= system_done ? system_error : management_done ? management_error : flash_error;
+        local_data <= system_done ? system_read_data : management_done ? management_read_data : flash_read_data;
         remote_done <= (crossing_done & remote_select) != 5'd0;
         remote_status <= status_chosen;
         remote_data <= data_chosen;
@@ -160,6 +164,7 @@ module register_master #(
         request_dropped <= 1'b0;
         system_request <= 1'b0;
         management_request <= 1'b0;
+        flash_request <= 1'b0;
         crossing_request <= 5'd0;
         ack_write <= 1'b0;
         if (reset) begin
@@ -199,10 +204,13 @@ module register_master #(
 
                 DISPATCH: begin
                     remote_select <= held_class[8:4];
-                    if (held_class[0] || held_class[1]) begin
-                        answer_status <= held_class[0] ? STATUS_BAD_MESSAGE : STATUS_BAD_WINDOW;
+                    if (held_class[0]) begin
+                        answer_status <= STATUS_BAD_MESSAGE;
                         answer_data <= 32'd0;
                         state <= ANSWER;
+                    end else if (held_class[1]) begin
+                        flash_request <= 1'b1;
+                        state <= LOCAL;
                     end else if (held_class[2]) begin
                         system_request <= 1'b1;
                         state <= LOCAL;

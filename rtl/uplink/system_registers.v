@@ -58,6 +58,9 @@ module system_registers (
     localparam [11:0] EXPOSURE_STALE = 12'h050;
     localparam [11:0] READOUT_WINDOW = 12'h054;
 
+    // the release flow packs the major and minor release into USERCODE from here
+    localparam [31:0] RELEASE_VERSION = 32'h00010002;
+
     reg [31:0] scratch = 32'd0;
     reg [31:0] time_high = 32'd0;
     reg [15:0] code_errors = 16'd0;
@@ -166,7 +169,7 @@ module system_registers (
 
     always @(*)
         value = ({32{select[0]}} & 32'h43585046) |
-                ({32{select[1]}} & 32'h00010001) |
+                ({32{select[1]}} & RELEASE_VERSION) |
                 ({32{select[2]}} & scratch) |
                 ({32{select[3]}} & {25'd0, domain_held}) |
                 ({32{select[4]}} & {24'd0, status_held}) |

@@ -108,7 +108,13 @@ module uplink_control (
     output wire         i2c_scl_drive_low,
     output wire         i2c_sda_drive_low,
     input  wire         expander_interrupt_n,
-    output wire [3:0]   led
+    output wire [3:0]   led,
+
+    output wire         flash_clock,
+    output wire         flash_select_n,
+    output wire         flash_data_out,
+    input  wire         flash_data_in,
+    output wire         reboot_release
 );
 
     wire clock = clock_uplink[0];
@@ -421,7 +427,9 @@ module uplink_control (
     end
 
     // events
-    wire [3:0] events_discarded;
+    wire [3:0]  events_discarded;
+    wire        flash_event;
+    wire [31:0] flash_argument;
 
     wire reset_uplink_events;
     reset_leaf leaf_reset_uplink_events (.clock(clock), .reset_in(reset_uplink), .reset_out(reset_uplink_events));
@@ -444,6 +452,8 @@ module uplink_control (
         .issued_argument(issued_argument),
         .issued_unaligned(issued_unaligned),
         .issued_timestamp(issued_timestamp),
+        .flash_event(flash_event),
+        .flash_argument(flash_argument),
         .clock_sram(clock_sram),
         .reset_sram(reset_sram),
         .frame_dropped(frame_dropped),
@@ -510,6 +520,10 @@ module uplink_control (
     wire         management_done;
     wire [31:0]  management_read_data;
     wire         management_error;
+    wire         flash_request;
+    wire         flash_done;
+    wire [31:0]  flash_read_data;
+    wire         flash_error;
     wire [4:0]   crossing_request;
     wire [4:0]   crossing_done;
     wire [159:0] crossing_read_data;
@@ -549,6 +563,10 @@ module uplink_control (
         .management_done(management_done),
         .management_read_data(management_read_data),
         .management_error(management_error),
+        .flash_request(flash_request),
+        .flash_done(flash_done),
+        .flash_read_data(flash_read_data),
+        .flash_error(flash_error),
         .crossing_request(crossing_request),
         .crossing_done(crossing_done),
         .crossing_read_data(crossing_read_data),
@@ -722,6 +740,29 @@ module uplink_control (
         .i2c_sda_drive_low(i2c_sda_drive_low),
         .led(led),
         .link_zero_los(link_zero_los)
+    );
+
+    // flash window
+    wire reset_uplink_flash;
+    reset_leaf leaf_reset_uplink_flash (.clock(clock), .reset_in(reset_uplink), .reset_out(reset_uplink_flash));
+
+    flash_controller flash (
+        .clock(clock),
+        .reset(reset_uplink_flash),
+        .request(flash_request),
+        .write(access_write),
+        .address(access_address),
+        .write_data(access_write_data),
+        .done(flash_done),
+        .read_data(flash_read_data),
+        .error(flash_error),
+        .event_raise(flash_event),
+        .event_argument(flash_argument),
+        .spi_clock(flash_clock),
+        .spi_select_n(flash_select_n),
+        .spi_data_out(flash_data_out),
+        .spi_data_in(flash_data_in),
+        .reboot_release(reboot_release)
     );
 
 endmodule

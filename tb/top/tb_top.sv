@@ -72,7 +72,18 @@ module tb_top;
     reg         expander_interrupt_n = 1'b1;
     wire [3:0]  led;
 
+    // configuration flash, with no flash model yet: D1 reads low, which the
+    // controller takes as a flash that is never busy
+    wire        flash_cs_n;
+    wire        flash_d0;
+    reg         flash_d1 = 1'b0;
+    wire        flash_d2;
+    wire        flash_d3;
+    wire        reboot_n;
+
     camera_top dut (.*);
+
+    pullup (reboot_n);
 
     // scenario
     real oscillator_ppm = 0.0;

@@ -7,10 +7,12 @@ module TRELLIS_IO #(
     output wire O
 );
 
-    // synthesis maps BB to the bidirectional form, in which T high releases the pad
+    // Synthesis maps BB to the bidirectional form and OBZ to the output form
+    // with T, in both of which T high releases the pad. A plain output leaves
+    // T open.
     generate
         if (DIR == "OUTPUT") begin : output_only
-            assign B = I;
+            assign B = (T === 1'b1) ? 1'bz : I;
         end else if (DIR == "BIDIR") begin : bidirectional
             assign B = T ? 1'bz : I;
         end

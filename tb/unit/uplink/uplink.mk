@@ -1,6 +1,6 @@
 UPLINK_BUILD := build/unit/uplink
 UPLINK_RTL := $(sort $(wildcard rtl/common/*.v rtl/uplink/*.v rtl/management/*.v)) rtl/sim/ODDRX1F.v \
-    rtl/sim/EHXPLLL.v rtl/sim/EHXPLLL_divider.v
+    rtl/sim/EHXPLLL.v rtl/sim/EHXPLLL_divider.v rtl/sim/DP16KD.v
 UPLINK_CASES := tests/cases/uplink_transmitter.txt
 TRACKING_CASES := tests/cases/tracking_runs.txt
 TRACKING_RTL := $(wildcard rtl/uplink/tracking_*.v) rtl/common/sync_bit.v rtl/common/reset_sync.v \

@@ -14,7 +14,6 @@ module uplink_control_tb;
     localparam [7:0] ERROR = 8'h01;
     localparam [7:0] IN_RESET = 8'h02;
     localparam [7:0] TIMEOUT = 8'h03;
-    localparam [7:0] BAD_WINDOW = 8'h04;
     localparam [7:0] BAD_MESSAGE = 8'h05;
 
     // run settings
@@ -307,6 +306,10 @@ module uplink_control_tb;
     wire         sda_drive_low;
     wire [3:0]   led;
     wire [31:0]  record_read_data;
+    wire         flash_clock;
+    wire         flash_select_n;
+    wire         flash_data_out;
+    wire         reboot_release;
 
     uplink_control dut (
         .clock_uplink(clock_uplink), .reset_uplink(reset_uplink), .uplink_rx_p(uplink_line),
@@ -359,7 +362,9 @@ module uplink_control_tb;
         .sfp_tx_fault(8'h81), .sfp_los_0(1'b0),
         .i2c_scl_in(!scl_drive_low), .i2c_sda_in(!sda_drive_low),
         .i2c_scl_drive_low(scl_drive_low), .i2c_sda_drive_low(sda_drive_low),
-        .expander_interrupt_n(1'b0), .led(led)
+        .expander_interrupt_n(1'b0), .led(led),
+        .flash_clock(flash_clock), .flash_select_n(flash_select_n), .flash_data_out(flash_data_out),
+        .flash_data_in(1'b0), .reboot_release(reboot_release)
     );
 
     genvar u;
@@ -636,15 +641,15 @@ module uplink_control_tb;
         expect_ack(8'h01, 16'h0000, OK, 32'h43585046, 1);
         expect_ack(8'h02, 16'h0008, OK, 32'h12345678, 1);
         expect_ack(8'h03, 16'h0008, OK, 32'h12345678, 1);
-        expect_ack(8'h04, 16'h0004, OK, 32'h00010001, 1);
+        expect_ack(8'h04, 16'h0004, OK, 32'h00010002, 1);
         register_write(8'h05, 16'h0000, 32'd1, -1, -1, 0);
         register_read(8'h06, 16'h0FF0);
-        register_read(8'h07, 16'h7000);
+        register_read(8'h07, 16'h7FF0);
         register_read(8'h08, 16'h0006);
         register_read(8'h09, 16'h8000);
         expect_ack(8'h05, 16'h0000, ERROR, 32'd0, 1);
         expect_ack(8'h06, 16'h0FF0, ERROR, 32'd0, 1);
-        expect_ack(8'h07, 16'h7000, BAD_WINDOW, 32'd0, 1);
+        expect_ack(8'h07, 16'h7FF0, ERROR, 32'd0, 1);
         expect_ack(8'h08, 16'h0006, BAD_MESSAGE, 32'd0, 1);
         expect_ack(8'h09, 16'h8000, BAD_MESSAGE, 32'd0, 1);
 
