@@ -84,7 +84,8 @@ listed in *Register map*, window 7.
    * - 1
      - read the JEDEC ID into ``FLASH_ID`` and status register 1 into
        ``FLASH_STATUS`` [23:16]
-     - 0x9F with 3 bytes read, 0x05 with 1 byte read
+     - 0x9F with 3 bytes read. Status register 1 is the value that
+       ended the busy poll.
      - none
      - no
    * - 2
@@ -172,8 +173,11 @@ flash then finishes by itself, and a command sent meanwhile would be
 ignored by the flash. This first poll has the erase time-out, because an
 erase is the longest operation that a reset can leave running. Erase and
 program poll WIP again after their own flash command.
-``FLASH_STATUS`` [23:16] holds the value of the last read by a poll or by
-command 1.
+A poll is one transaction, 0x05 followed by status bytes until WIP is
+clear, and ``FLASH_STATUS`` [23:16] follows every status byte. The time-out
+is judged at each status byte, so it can end up to one byte time (256 ns)
+late. CS# stays high for at least 16 uplink cycles (128 ns) between
+transactions.
 
 Each time-out is the assumed maximum time of its operation (table Flash
 times) with a quarter added, counted in uplink cycles of 8 ns. The
@@ -206,12 +210,15 @@ every byte with the buffer. A mismatch ends the command with error 4. A
 NOR program only clears bits, so a page programmed over old data that was
 not erased reads back as the AND of the two and fails the compare wherever
 the new data has a 1 over an old 0. A program that the flash ignored, for
-instance in a block-protected range, fails it as well.
+instance in a block-protected range, fails it as well. An erase is not
+read back, so an erase that the flash ignored ends with error 0. The host
+procedure finds it in the CRC of the image.
 
 ``FLASH_CRC`` is the IEEE 802.3 CRC-32 of the flash bytes in address order,
 as ``zlib.crc32`` of Python computes it (reflected, polynomial 0x04C11DB7,
 initial value 0xFFFFFFFF, final inversion). A ``FLASH_LENGTH`` of 0 gives
-0x00000000.
+0x00000000. ``FLASH_CRC`` is written only by a CRC command that ends with
+error 0.
 
 The two 256-byte page buffers share one block RAM. Word k of a buffer holds
 page bytes 4k to 4k + 3, byte 4k in bits [31:24]. A program or read command
@@ -314,10 +321,10 @@ the write is accepted.
 
 A reboot write while a command runs or a reboot is pending is refused like
 a command write, with ERROR and the refused bit. A write of any other value
-gets ERROR and changes nothing. Reboot pending stays set after the pulse.
-Only configuration or an uplink domain reset clears it, and meanwhile every
-command and reboot write is refused. An uplink domain reset also cancels a
-pending reboot and releases ``reboot_n`` at once.
+gets ERROR and changes nothing. Reboot pending clears when ``reboot_n`` is
+released, so the window works again if the device did not restart, and
+until then every command and reboot write is refused. An uplink domain reset
+cancels a pending reboot and releases ``reboot_n`` at once.
 
 Wait
 ~~~~

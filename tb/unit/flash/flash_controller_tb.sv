@@ -627,7 +627,7 @@ module flash_controller_tb;
         wait (defaults.reboot_pulses != count);
         wait (defaults.reboot_release);
         repeat (2) @(posedge clock);
-        defaults.check(defaults.reboot_fall - start >= 12500 - 2 && defaults.reboot_fall - start <= 12500 + 4 &&
+        defaults.check(defaults.reboot_fall - start >= 25000 - 2 && defaults.reboot_fall - start <= 25000 + 4 &&
                        defaults.reboot_rise - defaults.reboot_fall >= 125 - 1 &&
                        defaults.reboot_rise - defaults.reboot_fall <= 125 + 1,
                        $sformatf("defaults: reboot pulse %0d cycles after the acknowledge, %0d cycles long",
