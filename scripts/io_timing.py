@@ -23,6 +23,11 @@ SRAM_IOLOGIC = re.compile(r'^sram_([ab])_(address|dq|ce_n|we_n|clock)(\[\d+\])?\
 # the DQ pads are BB instances in a generate loop, so their cells are named after the loop
 SRAM_DQ_IOLOGIC = re.compile(r'^sram_dq_pads\[\d+\]\.sram_([ab])_pad\$IOL$')
 FAR_ADDRESS = re.compile(r'^sram_b_address\[(1[3-9]|20)\]')
+# flash SPI outputs and the reboot drive enable from their I/O cells, D1 taken by the input register
+FLASH_REGISTERS = (("CS#", "flash_cs_n$tr_io$IOL", "TXDATA0", "into"),
+                   ("D0", "flash_d0$tr_io$IOL", "TXDATA0", "into"),
+                   ("D1", "flash_d1$tr_io$IOL", "INFF", "out_of"),
+                   ("reboot drive enable", "reboot_pad$IOL", "TSDATA0", "into"))
 
 
 class ReportError(Exception):
@@ -263,12 +268,25 @@ def sram_paths(design):
     return results
 
 
+def flash_paths(design):
+    results = []
+    for what, name, pin, direction in FLASH_REGISTERS:
+        if design.cells.get(name, {}).get("type") not in ("IOLOGIC", "SIOLOGIC"):
+            raise ReportError("flash %s: no I/O register cell %s" % (what, name))
+        arcs = (design.into if direction == "into" else design.out_of).get((name, pin), [])
+        if not arcs:
+            raise ReportError("flash %s: nothing on %s.%s, so the register is not in its I/O cell" % (what, name, pin))
+        results.append((what, name, pin, max(delay[1] for _, delay in arcs)))
+    return results
+
+
 def analyse(lines, input_allowance, tracking_allowance, out):
     cells, arcs = parse_sdf(lines)
     design = Design(cells, arcs)
     inputs = input_paths(design)
     tracking = tracking_paths(design)
     srams = sram_paths(design)
+    flash = flash_paths(design)
 
     print("uplink sampling, pad %s to the flip-flop of each phase (ns, min/max)" % PAD_INPUT, file=out)
     print("%5s  %-22s %15s %15s %15s" % ("phase", "clock from", "clock", "data", "bin edge"), file=out)
@@ -304,6 +322,10 @@ def analyse(lines, input_allowance, tracking_allowance, out):
             if bank[key] is not None:
                 print("SRAM %s: %s %.3f ns (%s)" % (bank["bank"], text, bank[key][0], bank[key][1]), file=out)
         print("SRAM %s: tristate registers on %d of %d DQ pins" % ((bank["bank"],) + bank["enables"]), file=out)
+
+    print("", file=out)
+    for what, name, pin, delay in flash:
+        print("flash %s: register in its I/O cell %s, route at %s %.3f ns" % (what, name, pin, delay), file=out)
 
     failures = []
     if input_spread > input_allowance:
@@ -371,6 +393,10 @@ SAMPLE_SDF = r"""(DELAYFILE
         (INTERCONNECT \$PACKER_VCC/F sram_a_clock\$tr_io\$IOL/TXDATA0 (5177:5503:5830) (5177:5503:5830))
         (INTERCONNECT \$PACKER_GND/F sram_a_clock\$tr_io\$IOL/TXDATA1 (5947:6300:6653) (5947:6300:6653))
         (INTERCONNECT \$PACKER_GND/F sram_a_dq\[0\]\$tr_io\$IOL/LSR (1053:1107:1162) (1053:1107:1162))
+        (INTERCONNECT uplink.flash.spi.select_register_LUT4_Z/F flash_cs_n\$tr_io\$IOL/TXDATA0 (2263:2423:2584) (2263:2423:2584))
+        (INTERCONNECT uplink.flash.spi.next_data_TRELLIS_FF_Q/Q flash_d0\$tr_io\$IOL/TXDATA0 (3289:3500:3712) (3289:3500:3712))
+        (INTERCONNECT flash_d1\$tr_io\$IOL/INFF uplink.flash.spi.shift_in_TRELLIS_FF_Q/M (2951:3081:3211) (2951:3081:3211))
+        (INTERCONNECT uplink.flash.release_register_LUT4_Z/F reboot_pad\$IOL/TSDATA0 (2029:2174:2320) (2029:2174:2320))
       )
     )
   )
@@ -438,6 +464,13 @@ SAMPLE_TRISTATE = r"""      (SETUPHOLD (posedge TSDATA0) (posedge CLK) (100:100:
 """
 
 
+SAMPLE_FLASH_IOLOGIC = r"""  (CELL
+    (CELLTYPE "SIOLOGIC")
+    (INSTANCE %s)
+  )
+"""
+
+
 def sample_lines():
     text = SAMPLE_SDF
     for network in (r"clock_uplink\[0\]", r"clock_uplink\[1\]", r"clock_uplink\[2\]", "clock_tracking",
@@ -451,6 +484,8 @@ def sample_lines():
         text += SAMPLE_IOLOGIC % (pin, "", "")
     for pin in (r"dq\[0\]", r"dq\[1\]"):
         text += SAMPLE_IOLOGIC % (pin, SAMPLE_CAPTURE, SAMPLE_TRISTATE)
+    for cell in (r"flash_cs_n\$tr_io\$IOL", r"flash_d0\$tr_io\$IOL", r"flash_d1\$tr_io\$IOL", r"reboot_pad\$IOL"):
+        text += SAMPLE_FLASH_IOLOGIC % cell
     return (text + ")\n").splitlines(True)
 
 
@@ -473,7 +508,9 @@ def self_test():
                          "SRAM A: slowest route into an output register 1.578 ns (sram_a_address[0]$tr_io$IOL)",
                          "SRAM A: slowest route into a DQ tristate register 1.378 ns (sram_a_dq[0]$tr_io$IOL)",
                          "SRAM A: slowest route out of a capture register 0.705 ns (sram_a_dq[0]$tr_io$IOL)",
-                         "SRAM A: tristate registers on 2 of 2 DQ pins"):
+                         "SRAM A: tristate registers on 2 of 2 DQ pins",
+                         "flash D1: register in its I/O cell flash_d1$tr_io$IOL, route at INFF 3.211 ns",
+                         "flash reboot drive enable: register in its I/O cell reboot_pad$IOL, route at TSDATA0 2.320 ns"):
             if expected not in report.getvalue():
                 failures.append("sample report lacks '%s'" % expected)
         _, _, budget = analyse(good, 2.5, 0.67, io.StringIO())
@@ -507,6 +544,10 @@ def self_test():
                                            "tracking sample flip-flops clocked from"),
         "SRAM port without its clock register": ([line.replace("sram_a_clock", "sram_a_spare") for line in good],
                                                  "SRAM A: no I/O register on the clock pins"),
+        "flash D0 register in the fabric": ([line.replace(r"flash_d0\$tr_io\$IOL/TXDATA0", r"flash_d0\$tr_io/I")
+                                             for line in good], "flash D0: nothing on flash_d0$tr_io$IOL.TXDATA0"),
+        "reboot drive without its I/O cell": ([line.replace(r"(INSTANCE reboot_pad\$IOL)", r"(INSTANCE reboot_spare)")
+                                               for line in good], "flash reboot drive enable: no I/O register cell"),
         "missing section": ([line for line in good if "TIMESCALE" not in line], "no TIMESCALE section"),
         "unparsed line": (good[:12] + ["        (INTERCONNECT a/b c/d 1.0 2.0)\n"] + good[12:], "unparsed"),
         "other time unit": ([line.replace("1ps", "1ns") for line in good], "only 1ps is read"),
