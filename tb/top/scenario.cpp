@@ -22,7 +22,12 @@
 #include <string>
 #include <vector>
 
+#include "svdpi.h"
+
 using namespace reference;
+
+extern "C" int tb_flash_peek(int address);
+extern "C" int tb_flash_count(int which);
 
 namespace {
 
@@ -39,6 +44,8 @@ enum Knob {
     kOscillatorStop,
     kBufferCapacity,
     kUplinkPhase,
+    kFlashProgramNs,
+    kFlashEraseNs,
     kKnobCount
 };
 
@@ -71,6 +78,7 @@ struct Access {
     double queued = 0;
     double message_end = -1;
     double arrival = -1;
+    double answered = -1;
     std::string label;
     uint8_t status = 0;
     uint32_t read_data = 0;
@@ -212,6 +220,32 @@ struct ResetRecord {
     double probe_arrival = -1;
 };
 
+// a low pulse on the PROGRAMN net
+struct RebootPulse {
+    double fall = 0;
+    double rise = -1;
+    int write = -1;
+};
+
+// one step of the host procedure
+struct FlashOp {
+    enum Kind { kWrite, kRead, kCommand, kWaitEvents, kDecide, kPlan, kCompare } kind = kWrite;
+    uint16_t address = 0;
+    uint32_t data = 0;
+    bool check = false;
+    uint32_t expect = 0;
+    int task = -1;
+};
+
+struct FlashTask {
+    enum Kind { kId, kErase, kProgram, kCrc } kind = kId;
+    uint32_t address = 0;
+    uint32_t length = 0;
+    int buffer = 0;
+    bool issued = false;
+    bool done = false;
+};
+
 class Scenario {
 public:
     int start(const std::string& path);
@@ -221,7 +255,7 @@ public:
     int uplink_bit(double now, double nominal);
     void link_bits(int bits);
     void unit_request(int domain, int in_reset, double now);
-    void master_request(double now);
+    void master_request(double now, int tag);
     void master_reset(int domain, int level, double now);
     void exposure(double now);
     void exposure_fall(double now);
@@ -236,6 +270,10 @@ public:
     void links_up(int mask, double now);
     void buffer_overwrite(int link, int occupancy, double now);
     void design_monitors(bool present) { monitors_ = present; }
+    void reboot_pin(int level, double now);
+    void flash_reset(int level, double now);
+    void flash_parameters(int reboot_wait, int reboot_pulse, int divider, int program_timeout, int erase_timeout,
+                          int key_timeout);
     bool failed() const { return failed_ != 0; }
 
 private:
@@ -292,6 +330,22 @@ private:
     void check_request_times();
     void check_trailer_result(const Step& step);
     bool synchronized_at(double time, const TimeSet** set) const;
+
+    // flash window, reboot pin and the host procedure of a field update
+    bool run_flash_step(const Step& step);
+    void flash_tick();
+    void take_flash_events();
+    void expect_flash_event(uint32_t code, uint32_t error, int task = -1);
+    bool host_pace(int slots);
+    Access& host_issue(bool write, uint16_t address, uint32_t data, const std::string& label);
+    void host_plan(size_t from_task);
+    void host_resume();
+    void host_op_for(const FlashTask& task, int index);
+    void host_finish();
+    void reboot_fall(RebootPulse& pulse);
+    void reboot_rise(RebootPulse& pulse);
+    void finish_flash();
+    uint32_t image_crc(uint32_t offset, uint32_t length) const;
 
     // sensor sampling and reference alignment
     bool run_trigger_step(const Step& step);
@@ -468,6 +522,41 @@ private:
     int trigger_trailer_link_ = -1;
     int hit_link_ = -1;
 
+    // flash window and reboot pin
+    int flash_figures_[6] = {-1, -1, -1, -1, -1, -1};
+    bool flash_figures_known_ = false;
+    std::vector<std::pair<double, double>> flash_resets_;
+    int reboot_level_ = 1;
+    std::vector<RebootPulse> reboot_pulses_;
+    int reboot_write_used_ = -1;
+    uint32_t flash_address_ = 0;
+    std::deque<uint32_t> flash_events_due_;
+    std::deque<int> flash_event_tasks_;
+    double flash_event_since_ = -1;
+    double flash_event_limit_ = 5.0e6;
+    size_t flash_events_seen_ = 0;
+    int flash_events_spare_ = 0;
+
+    // host procedure
+    std::vector<uint8_t> image_;
+    uint32_t image_base_ = 0;
+    std::vector<FlashTask> tasks_;
+    std::deque<FlashOp> host_ops_;
+    bool host_active_ = false;
+    bool host_lost_ = false;
+    int host_losses_ = 0;
+    int host_task_ = -1;
+    int host_decide_access_ = -1;
+    double host_start_ = -1;
+    double host_end_ = -1;
+    double pace_interval_ = 0;
+    double pace_next_ = 0;
+    double pace_rate_ = 0;
+    uint64_t host_accesses_ = 0;
+    uint64_t host_commands_ = 0;
+    int host_next_buffer_ = 0;
+    bool host_polls_ = false;
+
     // rate figures
     double first_image_time_ = -1;
     double stream_start_ = -1;
@@ -633,6 +722,7 @@ int Scenario::start(const std::string& path) {
     sensor_ = std::make_unique<SensorEncoder>(timing_);
     for (size_t k = 0; k < skews_.size(); ++k)
         sensor_->set_skew(int(k), skews_[k]);
+    svSetScope(svGetScopeFromName("TOP.tb_top"));
     std::printf("case %s, %zu steps\n", case_name_.c_str(), steps_.size());
     return 0;
 }
@@ -724,6 +814,8 @@ void Scenario::take_acknowledges() {
             continue;
         }
         Access& a = accesses_[found->second];
+        if (a.answers == 0)
+            a.answered = now_;
         ++a.answers;
         a.status = r.status;
         a.read_data = r.data;
@@ -1256,6 +1348,7 @@ void Scenario::finish() {
     }
     for (const Step& s : end_checks_)
         check_link_result(s);
+    finish_flash();
     check_trailer_records();
     check_request_times();
     for (const Step& s : trailer_results_)
@@ -2619,6 +2712,718 @@ bool Scenario::run_trailer_step(const Step& s) {
     return true;
 }
 
+// flash window
+
+constexpr uint16_t kFlashId = 0x7000;
+constexpr uint16_t kFlashStatus = 0x7004;
+constexpr uint16_t kFlashAddress = 0x7008;
+constexpr uint16_t kFlashLength = 0x700C;
+constexpr uint16_t kFlashCommand = 0x7010;
+constexpr uint16_t kFlashCrc = 0x7014;
+constexpr uint16_t kFlashKey = 0x7018;
+constexpr uint16_t kFlashReboot = 0x701C;
+constexpr uint16_t kFlashBuffer[2] = {0x7400, 0x7500};
+constexpr uint32_t kUnlockKey = 0x55504454;
+constexpr uint32_t kRebootKey = 0x424F4F54;
+
+// figures of *Field update*, in uplink cycles and ns
+constexpr int kRebootWait = 25000;
+constexpr int kRebootPulse = 125;
+constexpr double kProgramnMinimum = 25.0;
+
+// The pulse is counted in uplink cycles from the accepted write, so its edges may move by the
+// register stages behind the count and by an oscillator offset of up to 250 ppm.
+constexpr double kRebootSlack = 2 * kUplinkCycle;
+constexpr double kResetRelease = 500.0;
+
+uint32_t crc32(const uint8_t* data, size_t length) {
+    uint32_t crc = 0xFFFFFFFF;
+    for (size_t i = 0; i < length; ++i) {
+        crc ^= data[i];
+        for (int bit = 0; bit < 8; ++bit)
+            crc = (crc >> 1) ^ ((crc & 1) ? 0xEDB88320u : 0u);
+    }
+    return ~crc;
+}
+
+void Scenario::flash_parameters(int reboot_wait, int reboot_pulse, int divider, int program_timeout,
+                                int erase_timeout, int key_timeout) {
+    int values[6] = {reboot_wait, reboot_pulse, divider, program_timeout, erase_timeout, key_timeout};
+    std::copy(values, values + 6, flash_figures_);
+    flash_figures_known_ = true;
+}
+
+void Scenario::flash_reset(int level, double now) {
+    now_ = now;
+    if (level)
+        flash_resets_.push_back({now, -1.0});
+    else if (!flash_resets_.empty() && flash_resets_.back().second < 0)
+        flash_resets_.back().second = now;
+}
+
+void Scenario::reboot_pin(int level, double now) {
+    if (level == reboot_level_)
+        return;
+    now_ = now;
+    reboot_level_ = level;
+    if (!level) {
+        RebootPulse pulse;
+        pulse.fall = now;
+        reboot_pulses_.push_back(pulse);
+        reboot_fall(reboot_pulses_.back());
+    } else if (!reboot_pulses_.empty()) {
+        reboot_pulses_.back().rise = now;
+        reboot_rise(reboot_pulses_.back());
+    }
+}
+
+// The last reboot write with its key that reached the camera since the last uplink domain reset
+// must have been accepted, answered at the grabber before the fall, and be REBOOT_WAIT old.
+void Scenario::reboot_fall(RebootPulse& pulse) {
+    take_acknowledges();
+    double last_reset = -1;
+    for (const ResetWindow& w : reset_windows_)
+        if (w.domain == kUplinkDomain && w.begin <= pulse.fall)
+            last_reset = std::max(last_reset, w.begin);
+    int found = -1;
+    for (size_t i = 0; i < accesses_.size(); ++i) {
+        const Access& a = accesses_[i];
+        if (a.write && a.address == kFlashReboot && a.data == kRebootKey && a.message_end >= 0 &&
+            a.message_end > last_reset && a.message_end < pulse.fall && (a.answers == 0 || a.status == kOk))
+            found = int(i);
+    }
+    char text[200];
+    if (found < 0 || found == reboot_write_used_ || accesses_[size_t(found)].status != kOk ||
+        accesses_[size_t(found)].answers == 0) {
+        std::snprintf(text, sizeof text, "fell at %.3f us", pulse.fall / 1000.0);
+        check(false, "reboot_n falls only after an accepted reboot write",
+              std::string(text) + (found < 0 ? ", no reboot write since power-up or the last uplink domain reset"
+                                   : found == reboot_write_used_ ? ", a second pulse for one write"
+                                   : accesses_[size_t(found)].answers == 0 ? ", the write has no acknowledge yet"
+                                                                             : ", the write was refused"));
+        return;
+    }
+    pulse.write = found;
+    reboot_write_used_ = found;
+    const Access& a = accesses_[size_t(found)];
+    std::snprintf(text, sizeof text, "acknowledge at %.3f us, reboot_n fell at %.3f us", a.answered / 1000.0,
+                  pulse.fall / 1000.0);
+    check(a.answered >= 0 && a.answered < pulse.fall, "reboot acknowledge at the grabber before reboot_n falls",
+          text);
+
+    // Without the probes inside the design the write is timed at the end of its message on the
+    // uplink, which leaves the decoder's latency in the bound.
+    bool at_master = a.arrival >= 0;
+    double start = at_master ? a.arrival : a.message_end;
+    double wait = kRebootWait * kUplinkCycle;
+    double low = wait * (1 - 250e-6);
+    double high = wait * (1 + 250e-6) + (at_master ? kRebootSlack : 2000.0);
+    std::snprintf(text, sizeof text, "%.3f us from the write %s, %.3f to %.3f us allowed", (pulse.fall - start) / 1000.0,
+                  at_master ? "at the register master" : "message end at the uplink pin", low / 1000.0,
+                  high / 1000.0);
+    check(pulse.fall - start >= low && pulse.fall - start <= high, "reboot wait", text);
+    note("reboot_n fell, %s", text);
+}
+
+void Scenario::reboot_rise(RebootPulse& pulse) {
+    double width = pulse.rise - pulse.fall;
+    double cut = -1;
+    for (const ResetWindow& w : reset_windows_)
+        if (w.domain == kUplinkDomain && w.begin >= pulse.fall && w.begin <= pulse.rise)
+            cut = w.begin;
+    char text[160];
+    if (cut >= 0) {
+        std::snprintf(text, sizeof text, "released %.3f us after the oscillator stopped, %.3f us allowed, pulse %.3f us",
+                      (pulse.rise - cut) / 1000.0, kResetRelease / 1000.0, width / 1000.0);
+        check(pulse.rise - cut <= kResetRelease, "reboot_n released at once in an uplink domain reset", text);
+        note("%s", text);
+        return;
+    }
+    double nominal = kRebootPulse * kUplinkCycle;
+    double low = std::max(nominal * (1 - 250e-6) - kRebootSlack, kProgramnMinimum);
+    double high = nominal * (1 + 250e-6) + kRebootSlack;
+    std::snprintf(text, sizeof text, "%.1f ns low, %.1f to %.1f ns allowed", width, low, high);
+    check(width >= low && width <= high, "reboot pulse width", text);
+    note("reboot_n rose, %s", text);
+}
+
+uint32_t Scenario::image_crc(uint32_t offset, uint32_t length) const {
+    return crc32(image_.data() + offset, length);
+}
+
+void Scenario::expect_flash_event(uint32_t code, uint32_t error, int task) {
+    if (flash_events_due_.empty())
+        flash_event_since_ = now_;
+    flash_events_due_.push_back(flash_address_ << 8 | error << 4 | code);
+    flash_event_tasks_.push_back(task);
+}
+
+// Every event 0x0C must be the one of the oldest command still owed one. After an uplink loss the
+// host cannot know whether its last command reached the camera, so one event more is allowed.
+void Scenario::take_flash_events() {
+    const auto& events = grabber_->events();
+    for (; flash_events_seen_ < events.size(); ++flash_events_seen_) {
+        const EventRecord& e = events[flash_events_seen_];
+        if (e.code != 0x0C)
+            continue;
+        char text[96];
+        if (!flash_events_due_.empty()) {
+            std::snprintf(text, sizeof text, "0x%08X, expected 0x%08X", e.argument, flash_events_due_.front());
+            check(e.argument == flash_events_due_.front(), "event 0x0C argument", text);
+            if (flash_event_tasks_.front() >= 0 && size_t(flash_event_tasks_.front()) < tasks_.size())
+                tasks_[size_t(flash_event_tasks_.front())].done = e.argument == flash_events_due_.front();
+            flash_events_due_.pop_front();
+            flash_event_tasks_.pop_front();
+            flash_event_since_ = now_;
+        } else if (flash_events_spare_ > 0) {
+            --flash_events_spare_;
+            std::snprintf(text, sizeof text, "0x%08X of a command sent before the uplink loss", e.argument);
+            check((e.argument >> 4 & 0xF) == 0, "event 0x0C after the uplink loss has no error", text);
+        } else {
+            std::snprintf(text, sizeof text, "argument 0x%08X", e.argument);
+            check(false, "event 0x0C owed to a command", text);
+        }
+    }
+    if (!flash_events_due_.empty() && now_ - flash_event_since_ > flash_event_limit_) {
+        char text[96];
+        std::snprintf(text, sizeof text, "%zu events owed, the oldest 0x%08X, none for %.0f us", flash_events_due_.size(),
+                      flash_events_due_.front(), flash_event_limit_ / 1000.0);
+        check(false, "event 0x0C within its limit", text);
+        flash_events_due_.clear();
+        flash_event_tasks_.clear();
+        flash_event_tasks_.clear();
+    }
+}
+
+// Each access is spaced from the one before by the time that the acknowledges and events it causes
+// take at the rate limit, two for a command write.
+bool Scenario::host_pace(int slots) {
+    if (pace_interval_ <= 0)
+        return true;
+    if (now_ < pace_next_)
+        return false;
+    pace_next_ = std::max(pace_next_, now_) + slots * pace_interval_;
+    return true;
+}
+
+Access& Scenario::host_issue(bool write, uint16_t address, uint32_t data, const std::string& label) {
+    ++host_accesses_;
+    if (write && address == kFlashAddress)
+        flash_address_ = data & 0xFFFFFF;
+    return issue(write, address, data, 1u << kOk, label);
+}
+
+void Scenario::host_op_for(const FlashTask& task, int index) {
+    auto push = [&](FlashOp::Kind kind, uint16_t address, uint32_t data) {
+        FlashOp op;
+        op.kind = kind;
+        op.address = address;
+        op.data = data;
+        op.task = index;
+        host_ops_.push_back(op);
+    };
+    switch (task.kind) {
+    case FlashTask::kId:
+        push(FlashOp::kCommand, kFlashCommand, 1);
+        push(FlashOp::kWaitEvents, 0, 0);
+        push(FlashOp::kRead, kFlashId, 0);
+        host_ops_.back().check = true;
+        host_ops_.back().expect = uint32_t(tb_flash_count(4)) & 0xFFFFFF;
+        break;
+    case FlashTask::kErase:
+        push(FlashOp::kWrite, kFlashAddress, task.address);
+        push(FlashOp::kWrite, kFlashKey, kUnlockKey);
+        push(FlashOp::kCommand, kFlashCommand, 2);
+        break;
+    case FlashTask::kProgram: {
+        uint32_t offset = task.address - image_base_;
+        for (uint32_t k = 0; k < 64; ++k) {
+            const uint8_t* b = image_.data() + offset + 4 * k;
+            push(FlashOp::kWrite, uint16_t(kFlashBuffer[task.buffer] + 4 * k),
+                 uint32_t(b[0]) << 24 | uint32_t(b[1]) << 16 | uint32_t(b[2]) << 8 | b[3]);
+        }
+        push(FlashOp::kWrite, kFlashAddress, task.address);
+        push(FlashOp::kWrite, kFlashKey, kUnlockKey);
+        push(FlashOp::kCommand, kFlashCommand, uint32_t(3 | task.buffer << 4));
+        break;
+    }
+    case FlashTask::kCrc:
+        push(FlashOp::kWrite, kFlashAddress, task.address);
+        push(FlashOp::kWrite, kFlashLength, task.length);
+        push(FlashOp::kCommand, kFlashCommand, 5);
+        push(FlashOp::kWaitEvents, 0, 0);
+        push(FlashOp::kRead, kFlashCrc, 0);
+        host_ops_.back().check = true;
+        host_ops_.back().expect = image_crc(task.address - image_base_, task.length);
+        break;
+    }
+}
+
+void Scenario::host_plan(size_t from_task) {
+    host_ops_.clear();
+    for (size_t t = from_task; t < tasks_.size(); ++t)
+        host_op_for(tasks_[t], int(t));
+    FlashOp end;
+    end.kind = FlashOp::kWaitEvents;
+    host_ops_.push_back(end);
+    end.kind = FlashOp::kCompare;
+    host_ops_.push_back(end);
+}
+
+// After an uplink loss: the status, then each page whose program was sent, in the order sent,
+// read back by a CRC of the page, and the procedure goes on from the first page that does not match.
+void Scenario::host_resume() {
+    host_ops_.clear();
+    flash_events_due_.clear();
+    flash_event_tasks_.clear();
+    FlashOp status;
+    status.kind = FlashOp::kRead;
+    status.address = kFlashStatus;
+    host_ops_.push_back(status);
+    size_t next = tasks_.size();
+    for (size_t t = 0; t < tasks_.size(); ++t) {
+        const FlashTask& task = tasks_[t];
+        if (!task.issued || (!task.done && task.kind != FlashTask::kProgram)) {
+            next = t;
+            break;
+        }
+        if (task.kind != FlashTask::kProgram)
+            continue;
+        FlashOp op;
+        op.kind = FlashOp::kWrite;
+        op.address = kFlashAddress;
+        op.data = task.address;
+        host_ops_.push_back(op);
+        op.address = kFlashLength;
+        op.data = 256;
+        host_ops_.push_back(op);
+        op.kind = FlashOp::kCommand;
+        op.address = kFlashCommand;
+        op.data = 5;
+        host_ops_.push_back(op);
+        op.kind = FlashOp::kWaitEvents;
+        host_ops_.push_back(op);
+        op.kind = FlashOp::kDecide;
+        op.task = int(t);
+        host_ops_.push_back(op);
+    }
+    FlashOp plan;
+    plan.kind = FlashOp::kPlan;
+    plan.task = int(next);
+    host_ops_.push_back(plan);
+    note("host resumes: %zu operations to check, then from task %zu", host_ops_.size(), next);
+}
+
+void Scenario::host_finish() {
+    host_active_ = false;
+    host_end_ = now_;
+    // the span runs to the time the next access would be allowed, as the pacing accounts it
+    uint64_t packets = host_accesses_ + host_commands_;
+    double span = (std::max(host_end_, pace_next_) - host_start_) * 1e-9;
+    double rate = span > 0 ? double(packets) / span : 0;
+    char text[200];
+    std::snprintf(text, sizeof text, "%llu accesses and %llu events in %.3f ms, %.0f a second",
+                  (unsigned long long)host_accesses_, (unsigned long long)host_commands_, span * 1e3, rate);
+    note("update done: %s", text);
+    if (pace_rate_ > 0)
+        check(rate <= pace_rate_, "update access rate at most " + std::to_string(int(pace_rate_)) + " a second",
+              text);
+}
+
+void Scenario::flash_tick() {
+    take_flash_events();
+    if (!host_active_)
+        return;
+
+    // uplink lost: what was in flight may never be answered
+    if (uplink_cut_ && !host_lost_) {
+        host_lost_ = true;
+        ++host_losses_;
+        for (Access& a : accesses_)
+            if (a.open && a.address >= 0x7000 && a.address < 0x8000)
+                a.may_lose = true;
+        flash_events_spare_ = int(flash_events_due_.size()) + 1;
+        flash_events_due_.clear();
+        flash_event_tasks_.clear();
+        host_ops_.clear();
+        note("host lost the uplink during task %d", host_task_);
+        return;
+    }
+    if (host_lost_) {
+        // symbol lock takes up to 35 us after the uplink returns
+        if (uplink_cut_ || uplink_mended_ < 0 || now_ - uplink_mended_ < 100000.0)
+            return;
+        bool open = false;
+        for (const Access& a : accesses_)
+            open = open || a.open;
+        if (open)
+            return;
+        host_lost_ = false;
+        host_resume();
+    }
+
+    // a host that polls FLASH_STATUS while it waits, as fault 16 of the design review describes
+    if (host_polls_ && !flash_events_due_.empty() && !uplink_.busy())
+        host_issue(false, kFlashStatus, 0, "status poll");
+
+    while (!host_ops_.empty()) {
+        FlashOp& op = host_ops_.front();
+        if (op.task >= 0)
+            host_task_ = op.task;
+        std::string label = "host task " + std::to_string(op.task);
+        switch (op.kind) {
+        case FlashOp::kWrite:
+        case FlashOp::kRead: {
+            if (!host_pace(1))
+                return;
+            Access& a = host_issue(op.kind == FlashOp::kWrite, op.address, op.data, label);
+            a.check_data = op.check;
+            a.expect_data = op.expect;
+            break;
+        }
+        case FlashOp::kCommand: {
+            if (!flash_events_due_.empty() || !host_pace(2))
+                return;
+            host_issue(true, op.address, op.data, label);
+            ++host_commands_;
+            expect_flash_event(op.data & 7, 0, op.task);
+            if (op.task >= 0)
+                tasks_[size_t(op.task)].issued = true;
+            break;
+        }
+        case FlashOp::kWaitEvents:
+            if (!flash_events_due_.empty())
+                return;
+            break;
+        case FlashOp::kDecide: {
+            // the FLASH_CRC read of one page decides whether it was written
+            if (host_decide_access_ < 0) {
+                if (!host_pace(1))
+                    return;
+                host_issue(false, kFlashCrc, 0, label + " check");
+                host_decide_access_ = int(accesses_.size() - 1);
+                return;
+            }
+            const Access& a = accesses_[size_t(host_decide_access_)];
+            if (a.open)
+                return;
+            host_decide_access_ = -1;
+            const FlashTask& task = tasks_[size_t(op.task)];
+            uint32_t want = image_crc(task.address - image_base_, 256);
+            std::vector<uint8_t> erased(256, 0xFF);
+            char text[128];
+            std::snprintf(text, sizeof text, "page 0x%06X CRC 0x%08X, image 0x%08X", task.address, a.read_data, want);
+            if (a.answers && a.status == kOk && a.read_data == want) {
+                note("host check: %s, written", text);
+                break;
+            }
+            bool erased_page = a.answers && a.read_data == crc32(erased.data(), 256);
+            check(erased_page, "page checked after the uplink loss is written or erased", text);
+            note("host check: %s, goes on from here", text);
+            for (size_t t = size_t(op.task); t < tasks_.size(); ++t)
+                tasks_[t].issued = tasks_[t].done = false;
+            host_plan(size_t(op.task));
+            return;
+        }
+        case FlashOp::kPlan: {
+            size_t from = size_t(op.task);
+            host_ops_.pop_front();
+            for (size_t t = from; t < tasks_.size(); ++t)
+                tasks_[t].issued = tasks_[t].done = false;
+            host_plan(from);
+            continue;
+        }
+        case FlashOp::kCompare: {
+            // flash model contents against the image, and the rest of its sector still erased
+            uint32_t wrong = 0, first = 0;
+            uint32_t end = (image_base_ + uint32_t(image_.size()) + 0xFFFF) & ~0xFFFFu;
+            for (uint32_t i = image_base_; i < end; ++i) {
+                uint32_t want = i - image_base_ < image_.size() ? image_[i - image_base_] : 0xFF;
+                if (uint32_t(tb_flash_peek(int(i))) != want && wrong++ == 0)
+                    first = i;
+            }
+            char text[128];
+            std::snprintf(text, sizeof text, "%u of %u bytes wrong from 0x%06X, first at 0x%06X", wrong,
+                          end - image_base_, image_base_, wrong ? first : end);
+            check(wrong == 0, "flash contents equal the image, the rest of its sectors erased", text);
+            host_ops_.pop_front();
+            host_finish();
+            return;
+        }
+        }
+        host_ops_.pop_front();
+    }
+}
+
+void Scenario::finish_flash() {
+    int violations = tb_flash_count(0);
+    char text[160];
+    std::snprintf(text, sizeof text, "%d violations, %d commands, %d programs, %d erases, %d cut commands", violations,
+                  tb_flash_count(6), tb_flash_count(2), tb_flash_count(3), tb_flash_count(1));
+    check(violations == 0, "flash pins and commands within the flash model's rules", text);
+    if (host_active_)
+        check(false, "field update finished", std::to_string(host_ops_.size()) + " operations left");
+    if (!flash_events_due_.empty())
+        check(false, "event 0x0C of every command", std::to_string(flash_events_due_.size()) + " owed at the end");
+    if (!reboot_pulses_.empty() && reboot_pulses_.back().rise < 0)
+        check(false, "reboot_n released at the end", "low since " + std::to_string(reboot_pulses_.back().fall) + " ns");
+}
+
+bool Scenario::run_flash_step(const Step& s) {
+    const auto& a = s.args;
+    auto word = [&](size_t i) { return i < a.size() ? a[i] : std::string(); };
+
+    // flash_times PROGRAM_US ERASE_US: busy times of the flash model
+    if (s.op == "flash_times") {
+        knobs_[kFlashProgramNs] = real(word(0)) * 1000.0;
+        knobs_[kFlashEraseNs] = real(word(1)) * 1000.0;
+        return true;
+    }
+
+    // flash_rate N [polling]: acknowledges and events a second of the host procedure, 0 for no
+    // limit, and with polling FLASH_STATUS read back to back while an event is owed
+    if (s.op == "flash_rate") {
+        host_polls_ = word(1) == "polling";
+        pace_rate_ = real(word(0));
+        pace_interval_ = pace_rate_ > 0 ? 1e9 / pace_rate_ : 0;
+        return true;
+    }
+
+    // flash_command CODE [buffer=B] [error=E] [nowait] [busy] [T]: a command write and its event 0x0C,
+    // with busy for a flash that must still be busy when the write is sent
+    if (s.op == "flash_command") {
+        if (step_phase_ == 0) {
+            uint32_t code = number(word(0));
+            uint32_t buffer = 0, error = 0;
+            for (const std::string& w : a) {
+                if (w.rfind("buffer=", 0) == 0)
+                    buffer = number(w.substr(7));
+                else if (w.rfind("error=", 0) == 0)
+                    error = number(w.substr(6));
+            }
+            if (std::find(a.begin(), a.end(), "busy") != a.end())
+                check(tb_flash_count(5) != 0, case_name_ + " line " + std::to_string(s.line) +
+                                                  ": flash still busy when the command is sent");
+            issue(true, kFlashCommand, code | buffer << 4, 1u << kOk, "line " + std::to_string(s.line));
+            expect_flash_event(code & 7, error);
+            if (std::find(a.begin(), a.end(), "nowait") != a.end())
+                return true;
+            step_phase_ = 1;
+            return false;
+        }
+        double limit = 2000.0;
+        for (size_t i = 1; i < a.size(); ++i)
+            if (std::isdigit(static_cast<unsigned char>(a[i][0])))
+                limit = real(a[i]);
+        if (flash_events_due_.empty())
+            return true;
+        if (now_ - step_start_ > limit * 1000.0) {
+            step_error("event 0x0C not seen within " + std::to_string(int(limit)) + " us");
+            flash_events_due_.clear();
+            flash_event_tasks_.clear();
+            return true;
+        }
+        return false;
+    }
+
+    if (s.op == "wait_flash_events") {
+        double limit = a.empty() ? 2000.0 : real(a[0]);
+        if (flash_events_due_.empty())
+            return true;
+        if (now_ - step_start_ > limit * 1000.0) {
+            step_error("event 0x0C not seen within " + std::to_string(int(limit)) + " us");
+            flash_events_due_.clear();
+            flash_event_tasks_.clear();
+            return true;
+        }
+        return false;
+    }
+
+    // flash_update PAGES [erase] [base=A]: starts the host procedure, which runs beside later steps
+    if (s.op == "flash_update") {
+        uint32_t pages = number(word(0));
+        bool erase = std::find(a.begin(), a.end(), "erase") != a.end();
+        image_base_ = 0;
+        for (const std::string& w : a)
+            if (w.rfind("base=", 0) == 0)
+                image_base_ = number(w.substr(5));
+        if (pages < 1 || pages > 256 || image_base_ % 0x10000 != 0) {
+            step_error("needs 1 to 256 pages at a sector boundary");
+            return true;
+        }
+        std::mt19937 bytes(seed_ * 7919u + image_base_);
+        image_.resize(pages * 256);
+        for (uint8_t& b : image_)
+            b = uint8_t(bytes());
+        tasks_.clear();
+        FlashTask task;
+        tasks_.push_back(task);
+        if (erase) {
+            task.kind = FlashTask::kErase;
+            task.address = image_base_;
+            tasks_.push_back(task);
+        }
+        int buffer = host_next_buffer_;
+        for (uint32_t p = 1; p < pages; ++p) {
+            task.kind = FlashTask::kProgram;
+            task.address = image_base_ + 256 * p;
+            task.buffer = buffer;
+            buffer ^= 1;
+            tasks_.push_back(task);
+        }
+        if (pages > 1) {
+            task.kind = FlashTask::kCrc;
+            task.address = image_base_ + 256;
+            task.length = 256 * (pages - 1);
+            tasks_.push_back(task);
+        }
+        task.kind = FlashTask::kProgram;
+        task.address = image_base_;
+        task.buffer = buffer;
+        tasks_.push_back(task);
+        task.kind = FlashTask::kCrc;
+        task.address = image_base_;
+        task.length = 256 * pages;
+        tasks_.push_back(task);
+        host_next_buffer_ = buffer ^ 1;
+        host_plan(0);
+        host_active_ = true;
+        host_lost_ = false;
+        host_start_ = now_;
+        host_accesses_ = host_commands_ = 0;
+        note("host starts the update: %u pages from 0x%06X%s, %zu tasks", pages, image_base_, erase ? " after an erase" : "",
+             tasks_.size());
+        return true;
+    }
+
+    if (s.op == "wait_flash") {
+        double limit = a.empty() ? 20000.0 : real(a[0]);
+        if (!host_active_)
+            return true;
+        if (now_ - step_start_ > limit * 1000.0) {
+            step_error("update not done within " + std::to_string(int(limit)) + " us");
+            host_active_ = false;
+            return true;
+        }
+        return false;
+    }
+
+    // expect_flash losses N: the update met N uplink losses; expect_flash under_stream: images
+    // arrived from before the update began until after it ended
+    if (s.op == "expect_flash") {
+        if (word(0) == "under_stream") {
+            char text[160];
+            std::snprintf(text, sizeof text, "update from %.3f to %.3f ms, images from %.3f to %.3f ms", host_start_ / 1e6,
+                          host_end_ / 1e6, first_image_time_ / 1e6, last_image_time_ / 1e6);
+            check(host_end_ > 0 && first_image_time_ >= 0 && first_image_time_ <= host_start_ &&
+                      last_image_time_ >= host_end_,
+                  "update ran while the camera streamed", text);
+        } else if (word(0) == "losses") {
+            check(host_losses_ == int(number(word(1))), "uplink losses during the update",
+                  std::to_string(host_losses_) + " seen, " + word(1) + " expected");
+        } else {
+            step_error("unknown flash expectation " + word(0));
+        }
+        return true;
+    }
+
+    // expect_reboot N: N falls of reboot_n since power-up
+    if (s.op == "expect_reboot") {
+        int wanted = int(number(word(0)));
+        std::string times;
+        for (const RebootPulse& p : reboot_pulses_)
+            times += (times.empty() ? " at " : ", ") + std::to_string(int(p.fall / 1000.0)) + " us";
+        check(int(reboot_pulses_.size()) == wanted, case_name_ + " line " + std::to_string(s.line) + ": reboot pulses",
+              std::to_string(reboot_pulses_.size()) + " seen" + times + ", " + std::to_string(wanted) + " expected");
+        return true;
+    }
+
+    // wait_reboot [fall] [T]: waits for the next pulse to end, or with fall for its start
+    if (s.op == "wait_reboot") {
+        bool fall = word(0) == "fall";
+        double limit = real(word(fall ? 1 : 0));
+        if (limit <= 0)
+            limit = 400.0;
+        if (step_phase_ == 0) {
+            step_phase_ = 1;
+            step_value_ = double(reboot_pulses_.size());
+        }
+        bool seen = reboot_pulses_.size() > size_t(step_value_) &&
+                    (fall || reboot_pulses_[size_t(step_value_)].rise >= 0);
+        if (seen)
+            return true;
+        if (now_ - step_start_ > limit * 1000.0) {
+            step_error("no reboot pulse within " + std::to_string(int(limit)) + " us");
+            return true;
+        }
+        return false;
+    }
+
+    // the testbench overrides no figure of the controller, so it runs with those of the chapter
+    if (s.op == "expect_flash_parameters") {
+        if (!monitors_) {
+            std::printf("not run on the netlist: flash controller figures\n");
+            return true;
+        }
+        const int wanted[6] = {kRebootWait, kRebootPulse, 4, 468750, 312500000, 134217728};
+        const char* names[6] = {"REBOOT_WAIT", "REBOOT_PULSE", "DIVIDER", "PROGRAM_TIMEOUT", "ERASE_TIMEOUT",
+                                "KEY_TIMEOUT"};
+        std::string text;
+        bool same = flash_figures_known_;
+        for (int i = 0; i < 6; ++i) {
+            text += std::string(i ? ", " : "") + names[i] + " " + std::to_string(flash_figures_[i]);
+            same = same && flash_figures_[i] == wanted[i];
+        }
+        check(same, "flash controller figures as in the specification, no override", text);
+        return true;
+    }
+
+    // flash_probe [T]: a read of FLASH_STATUS after an uplink domain reset, sent again while the
+    // uplink receiver has not locked, until one reaches the flash window
+    if (s.op == "flash_probe") {
+        double limit = a.empty() ? 500.0 : real(a[0]);
+        if (step_phase_ == 1) {
+            Access& p = accesses_[size_t(step_value_)];
+            bool lost = p.open ? monitors_ && p.arrival < 0 && p.message_end >= 0 && now_ - p.message_end > 5000.0
+                               : p.answers == 0;
+            if (lost && p.open) {
+                p.open = false;
+                open_by_tag_.erase(p.tag);
+            }
+            if (lost)
+                step_phase_ = 0;
+        }
+        if (now_ - step_start_ > limit * 1000.0) {
+            step_error("no flash probe answered within " + std::to_string(int(limit)) + " us");
+            return true;
+        }
+        if (step_phase_ == 0) {
+            Access& p = issue(false, kFlashStatus, 0, 1u << kOk, "flash probe after the uplink domain reset");
+            p.may_lose = true;
+            p.check_data = true;
+            p.expect_data = 0;
+            step_phase_ = 1;
+            step_value_ = double(accesses_.size() - 1);
+            return false;
+        }
+        Access& p = accesses_[size_t(step_value_)];
+        if (p.open)
+            return false;
+        double reset_end = flash_resets_.empty() ? -1 : flash_resets_.back().second;
+        char text[160];
+        if (monitors_ && reset_end >= 0 && p.arrival >= 0)
+            std::snprintf(text, sizeof text, "reached the master %.1f uplink cycles after the flash controller left "
+                          "its reset", (p.arrival - reset_end) / kUplinkCycle);
+        else
+            std::snprintf(text, sizeof text, "answered at %.3f us", p.answered / 1000.0);
+        note("first flash access %s", text);
+        return true;
+    }
+
+    step_error("unknown step");
+    return true;
+}
+
 // one step, returns true when it is done
 
 bool Scenario::run_step(const Step& s) {
@@ -2649,6 +3454,12 @@ bool Scenario::run_step(const Step& s) {
                                                      "expect_sampling_margin", "report_latency", "expect_sensor_clock"};
     if (trigger_steps.count(s.op) || (s.op == "reset" && !a.empty() && a[0] == "tracking"))
         return run_trigger_step(s);
+
+    static const std::set<std::string> flash_steps{"flash_times", "flash_rate", "flash_command", "wait_flash_events",
+                                                   "flash_update", "wait_flash", "expect_reboot", "wait_reboot",
+                                                   "expect_flash_parameters", "expect_flash", "flash_probe"};
+    if (flash_steps.count(s.op))
+        return run_flash_step(s);
     if (s.op == "sensor_model" || s.op == "sensor_reference" || s.op == "uplink_phase" || s.op == "uplink_start_us" ||
         s.op == "not_aligned_flag")
         return true;
@@ -2772,6 +3583,8 @@ bool Scenario::run_step(const Step& s) {
         access.minimum = minimum;
         if (write && statuses == (1u << kOk))
             update_shadow(address, data);
+        if (write && statuses == (1u << kOk) && address == 0x7008)
+            flash_address_ = data & 0xFFFFFF;
         if (write && statuses == (1u << kOk)) {
             // shadow of the correction registers
             if (address == 0x2000) {
@@ -3023,6 +3836,9 @@ bool Scenario::run_step(const Step& s) {
         if (step_phase_ == 0) {
             knobs_[kOscillatorStop] = 1;
             sampling_.excuse_loss();
+            // a command cut by the uplink domain reset raises no event
+            flash_events_due_.clear();
+            flash_event_tasks_.clear();
             // Every domain resets, and the packet and link domains leave their resets apart,
             // so the flush may open one epoch or two.
             reset_windows_.push_back({kUplinkDomain, now_, now_ + real(a[0]) * 1000.0});
@@ -3212,6 +4028,7 @@ int Scenario::tick(double now) {
     }
     frames_started();
 
+    flash_tick();
     advance();
 
     if (step_index_ >= steps_.size()) {
@@ -3308,16 +4125,19 @@ void Scenario::unit_request(int domain, int in_reset, double now) {
     (void)now;
 }
 
-void Scenario::master_request(double now) {
-    // requests reach the master in message order
-    for (Access& a : accesses_)
-        if (a.arrival < 0 && a.message_end >= 0) {
+void Scenario::master_request(double now, int tag) {
+    // The tag names the access, because a message lost on a dark uplink or in an uplink domain
+    // reset never reaches the master. Tags are reused, so the newest access with it is taken.
+    for (auto it = accesses_.rbegin(); it != accesses_.rend(); ++it) {
+        Access& a = *it;
+        if (a.tag == tag && a.arrival < 0 && a.message_end >= 0) {
             a.arrival = now;
             double delay = now - a.message_end;
             if (pipeline_delay_ < 0 || delay < pipeline_delay_)
                 pipeline_delay_ = delay;
             return;
         }
+    }
 }
 
 void Scenario::master_reset(int domain, int level, double now) {
@@ -3439,7 +4259,7 @@ int tb_sensor_bits() { return scenario.sensor_bits(); }
 int tb_uplink_bit(double now, double nominal) { return scenario.uplink_bit(now, nominal); }
 void tb_link_bits(int bits) { scenario.link_bits(bits); }
 void tb_unit_request(int domain, int in_reset, double now) { scenario.unit_request(domain, in_reset, now); }
-void tb_master_request(double now) { scenario.master_request(now); }
+void tb_master_request(double now, int tag) { scenario.master_request(now, tag); }
 void tb_master_reset(int domain, int level, double now) { scenario.master_reset(domain, level, now); }
 void tb_exposure(double now) { scenario.exposure(now); }
 void tb_exposure_fall(double now) { scenario.exposure_fall(now); }
@@ -3454,6 +4274,12 @@ void tb_sram_error(int port, const char* text) { scenario.sram_error(port, text)
 void tb_store_error(const char* text) { scenario.store_error(text); }
 void tb_design_monitors(int present) { scenario.design_monitors(present != 0); }
 int tb_failed() { return scenario.failed() ? 1 : 0; }
+void tb_reboot_pin(int level, double now) { scenario.reboot_pin(level, now); }
+void tb_flash_reset(int level, double now) { scenario.flash_reset(level, now); }
+void tb_flash_parameters(int reboot_wait, int reboot_pulse, int divider, int program_timeout, int erase_timeout,
+                         int key_timeout) {
+    scenario.flash_parameters(reboot_wait, reboot_pulse, divider, program_timeout, erase_timeout, key_timeout);
+}
 void tb_packet_word(int source, int link, int beat, long long data, double now) {
     scenario.packet_word(source, link, beat, uint64_t(data), now);
 }

@@ -5,14 +5,16 @@ TB_TRIGGER_CASES := $(sort $(patsubst tests/cases/tb_%.txt,%,$(wildcard tests/ca
 TB_RESTART_CASES := $(filter trigger_restart_%,$(TB_TRIGGER_CASES))
 TB_TRAILER_CASES := $(sort $(patsubst tests/cases/tb_%.txt,%,$(wildcard tests/cases/tb_trailer_*.txt \
     tests/cases/tb_decimation_*.txt)))
-TB_CASES := smoke regions corrections resets sram_b area_cap stalls errors sensor_clock_stop flush_regions pixel_overflow \
+TB_FLASH_CASES := $(sort $(patsubst tests/cases/tb_%.txt,%,$(wildcard tests/cases/tb_flash_*.txt)))
+TB_CASES := smoke $(TB_FLASH_CASES) regions corrections resets sram_b area_cap stalls errors sensor_clock_stop \
+    flush_regions pixel_overflow \
     $(TB_LINK_CASES) \
     $(filter-out $(TB_RESTART_CASES),$(TB_TRIGGER_CASES)) $(TB_TRAILER_CASES)
 TB_FULL_CASES := full_one_region full_eight_regions full_link_down full_sram_worst full_link_worst full_cord0_cut \
                  full_slow_sensor full_trailer_regions full_trailer_link_worst
 TB_RTL := $(sort $(foreach unit,common top sensor pixel framebuffer region packet link uplink management sim,\
               $(wildcard rtl/$(unit)/*.v)))
-TB_SOURCES := tb/top/tb_top.sv tb/top/tb_sram.sv
+TB_SOURCES := tb/top/tb_top.sv tb/top/tb_sram.sv tb/models/spi_flash.sv
 TB_MODELS := ref/camera_reference.cpp tb/models/grabber.cpp tb/models/sensor_encoder.cpp tb/models/uplink_encoder.cpp \
     tb/models/sensor_sampling.cpp
 TB_CPP := tb/top/tb_main.cpp tb/top/scenario.cpp $(TB_MODELS)

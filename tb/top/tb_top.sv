@@ -10,7 +10,7 @@ module tb_top;
     import "DPI-C" function int tb_uplink_bit(input real now, input real nominal);
     import "DPI-C" function void tb_link_bits(input int bits);
     import "DPI-C" function void tb_unit_request(input int domain, input int in_reset, input real now);
-    import "DPI-C" function void tb_master_request(input real now);
+    import "DPI-C" function void tb_master_request(input real now, input int tag);
     import "DPI-C" function void tb_master_reset(input int domain, input int level, input real now);
     import "DPI-C" function void tb_exposure(input real now);
     import "DPI-C" function void tb_exposure_fall(input real now);
@@ -22,6 +22,11 @@ module tb_top;
                                                 input longint data, input real now);
     import "DPI-C" function void tb_links_up(input int mask, input real now);
     import "DPI-C" function void tb_buffer_overwrite(input int link, input int occupancy, input real now);
+    import "DPI-C" function void tb_reboot_pin(input int level, input real now);
+    import "DPI-C" function void tb_flash_reset(input int level, input real now);
+    import "DPI-C" function void tb_flash_parameters(input int reboot_wait, input int reboot_pulse, input int divider,
+                                                     input int program_timeout, input int erase_timeout,
+                                                     input int key_timeout);
 
     // knob numbers, the same in scenario.cpp
     localparam int KNOB_OSCILLATOR_PPM = 0;
@@ -36,6 +41,8 @@ module tb_top;
     localparam int KNOB_OSCILLATOR_STOP = 9;
     localparam int KNOB_BUFFER_CAPACITY = 10;
     localparam int KNOB_UPLINK_PHASE = 11;
+    localparam int KNOB_FLASH_PROGRAM_NS = 12;
+    localparam int KNOB_FLASH_ERASE_NS = 13;
 
     localparam real TICK = 100.0;
 
@@ -72,17 +79,22 @@ module tb_top;
     reg         expander_interrupt_n = 1'b1;
     wire [3:0]  led;
 
-    // configuration flash, with no flash model yet: D1 reads low, which the
-    // controller takes as a flash that is never busy
     wire        flash_cs_n;
     wire        flash_d0;
-    reg         flash_d1 = 1'b0;
+    wire        flash_d1;
     wire        flash_d2;
     wire        flash_d3;
     wire        reboot_n;
 
     camera_top dut (.*);
 
+    // configuration flash at its short busy times, SCK taken at the MCLK pin of the USRMCLK cell
+    spi_flash #(.TIMING("short")) flash (
+        .sck(dut.flash_clock_pin.mclk), .cs_n(flash_cs_n), .d0(flash_d0), .d1(flash_d1), .d2(flash_d2),
+        .d3(flash_d3)
+    );
+
+    // PROGRAMN net with its board pull-up
     pullup (reboot_n);
 
     // scenario
@@ -94,6 +106,9 @@ module tb_top;
     bit  sensor_clock_stop = 1'b0;
     bit  oscillator_stop = 1'b0;
     int  buffer_capacity = 1024;
+
+    real flash_program_ns = 0.0;
+    real flash_erase_ns = 0.0;
 
     string case_path;
     string latency_path;
@@ -128,8 +143,41 @@ module tb_top;
             sfp_los_0 = tb_knob(KNOB_SFP_LOS) != 0.0;
             expander_interrupt_n = tb_knob(KNOB_EXPANDER_INTERRUPT) == 0.0;
             buffer_capacity = int'(tb_knob(KNOB_BUFFER_CAPACITY));
+            if (tb_knob(KNOB_FLASH_PROGRAM_NS) != flash_program_ns || tb_knob(KNOB_FLASH_ERASE_NS) != flash_erase_ns) begin
+                flash_program_ns = tb_knob(KNOB_FLASH_PROGRAM_NS);
+                flash_erase_ns = tb_knob(KNOB_FLASH_ERASE_NS);
+                if (flash_program_ns > 0.0 && flash_erase_ns > 0.0)
+                    flash.set_times(flash_program_ns, flash_erase_ns);
+            end
         end
     end
+
+    // flash model back door for the scenario
+    export "DPI-C" function tb_flash_peek;
+    export "DPI-C" function tb_flash_count;
+
+    function int tb_flash_peek(input int address);
+        return int'(flash.peek(address));
+    endfunction
+
+    function int tb_flash_count(input int which);
+        case (which)
+            0: return flash.violations;
+            1: return flash.cut_commands;
+            2: return flash.programs;
+            3: return flash.erases;
+            4: return int'(flash.JEDEC_ID);
+            5: return int'(flash.write_in_progress);
+            default: return flash.commands;
+        endcase
+    endfunction
+
+    // every edge of the PROGRAMN net, from power-up on
+    always @(reboot_n)
+        tb_reboot_pin(int'(reboot_n !== 1'b0), $realtime);
+
+    initial
+        tb_reboot_pin(int'(reboot_n !== 1'b0), $realtime);
 
     // The PLL models take the period of their first input cycles, so the
     // oscillator waits for the case's offset before its first edge.
@@ -375,6 +423,15 @@ module tb_top;
         end
     end
 
+    // the flash controller's reset, and the figures it was built with
+    always @(dut.uplink.reset_uplink_flash)
+        tb_flash_reset(int'(dut.uplink.reset_uplink_flash), $realtime);
+
+    initial
+        tb_flash_parameters(dut.uplink.flash.REBOOT_WAIT, dut.uplink.flash.REBOOT_PULSE, dut.uplink.flash.DIVIDER,
+                            dut.uplink.flash.PROGRAM_TIMEOUT, dut.uplink.flash.ERASE_TIMEOUT,
+                            dut.uplink.flash.KEY_TIMEOUT);
+
     // register requests into a unit in reset
     wire [4:0] unit_reset = {dut.reset_link, dut.reset_packet, dut.reset_sram, dut.reset_pixel, dut.reset_sensor};
     wire [4:0] unit_clock = {dut.clock_link_word, dut.clock_packet, dut.clock_sram, dut.clock_pixel,
@@ -393,7 +450,7 @@ module tb_top;
 
     always @(posedge dut.clock_uplink[0]) begin
         if (dut.uplink.request_valid)
-            tb_master_request($realtime);
+            tb_master_request($realtime, int'(dut.uplink.request_tag));
         for (int domain = 0; domain < 5; domain++)
             if (dut.domain_in_reset[domain] != master_in_reset[domain])
                 tb_master_reset(domain, int'(dut.domain_in_reset[domain]), $realtime);

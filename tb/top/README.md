@@ -15,6 +15,8 @@ The testbench drives `camera_top` at its pins in Verilator with `--timing` and c
 | `sensor_spi_*` | Answers each transfer with the complement of the word received in the one before, so the first answer is 0xFFFF. |
 | `i2c_scl`, `i2c_sda` | Pull-ups and a device that counts bits on rising SCL, acknowledges every byte and reads back 0x5A. It stops the run if the master acknowledges its only read byte, if a start or stop falls inside a byte, or if the read byte on the bus differs from the one driven. |
 | `sfp_tx_fault`, `sfp_los_0`, `expander_interrupt_n` | Set by the case. |
+| `flash_cs_n`, `flash_d0` to `flash_d3` | The SPI NOR flash model `tb/models/spi_flash.sv` at its short busy times (see Configuration flash and reboot), with SCK taken from the MCLK pin of the USRMCLK cell, `dut.flash_clock_pin.mclk`, which keeps its name in the synthesized netlist. |
+| `reboot_n` | The PROGRAMN net with a pull-up, whose every edge is recorded from power-up on. |
 
 The SRAM model takes address, CE# and WE# on rising edge k of its clock pin, write data on edge k+2, and drives read data from edge k+2 with a clock-to-output time of 3.2 ns. The previous word is held 1.5 ns after each edge, and the bus carries the complement of the new word until the clock-to-output time. The device turns its outputs on 1.5 ns after the edge that starts a read slot and off 3.0 ns after the edge that ends it, the earliest and latest that *I/O timing*, section SRAM ports, allows. Every camera output reaches the device 2.0 ns late (1.5 ns from I/O register to pad and 0.5 ns of flight), the forwarded clock and the DQ drive enable included, and the read data reaches the camera 0.5 ns late. The drive enables of the 32 DQ cells are taken from inside the camera, because a two-state simulation cannot see a contention on the bus: from `dut.sram_a_dq_oe` in RTL, and from the tristate input of each DQ pad cell in the synthesized netlist (`tb/netlist/pad_probes.py`). The first pin to turn on and the last to turn off count for contention, and the last to turn on and the first to turn off for the write data.
 
@@ -244,6 +246,40 @@ The uplink domain reset cannot be asked for on its own (see Sensor sampling), so
 
 `tb_pixel_overflow` follows *Frame buffer and regions*, section Crossing overflow. It sends eight frames of one line, each one training word after the frame end of the one before, then an 8-line frame whose successor starts one training word after its frame end, then a frame cut inside its line 5 by the next frame's start code (`cut=5,200`) and a burst of six frame starts 8 pixel words apart (`frame_starts 6 8`). Without any training word between frames the lanes lose their word alignment (event 0x0A, bit 2), which is a different fault, so the gaps are one word. A frame that may be lost to an overflow must arrive whole, or not at all with exactly one event 0x03 of the writer naming it (`frame F whole or dropped`), and a region may miss such a frame only with event 0x0B. A cut frame must be dropped with its event. The frames that follow each part, with the usual gaps, must be complete, and `CROSSING_OVERFLOWS` (0x3014) must read 0 before the first part and at least 1 after the first part and at the end.
 
+## Configuration flash and reboot
+
+The flash model holds 16 MB erased to 0xFF, answers with the JEDEC ID 0xEF4018 and checks the SPI timing and command rules at its pins. Its busy times are the short ones, 20 us for a page program and 200 us for a sector erase, and a case can set others. Every case ends with the check that the model saw no violation, which a command sent while the flash is busy also counts. The testbench overrides no parameter of the flash controller, so `REBOOT_WAIT` is 25,000 cycles (200 us) and the time-outs are those of *Field update*, section Busy poll and time-outs. `expect_flash_parameters` reads the figures that the design was built with and compares them with the chapter's.
+
+Every fall of `reboot_n` is checked when it happens. The last write of the reboot key that the camera answered with OK since power-up or the last uplink domain reset must have its acknowledge at the grabber before the fall, and the fall must come `REBOOT_WAIT` after the write reached the register master, within 250 ppm and 16 ns. A fall with no such write, or a second fall for one write, fails. At the rise the pulse must be 1 us within 250 ppm and 16 ns, which is far above the 25 ns minimum of PROGRAMN. When an oscillator stop begins during the pulse, `reboot_n` must instead rise within 0.5 us of the stop. On the netlist the write is timed at the end of its message at the uplink pin, and the wait may then be up to 2 us longer.
+
+| Step | Action |
+|---|---|
+| `flash_times PROGRAM ERASE` | busy times of the flash model in us |
+| `flash_command CODE [buffer=B] [error=E] [nowait] [busy] [T]` | writes `FLASH_COMMAND`, expects event 0x0C with the code, error E (0 by default) and the `FLASH_ADDRESS` last written, and waits up to T us (2000) for it unless `nowait`; `busy` checks that the flash model is still busy when the write is sent |
+| `wait_flash_events [T]` | waits until every event 0x0C owed has arrived |
+| `flash_rate N [polling]` | the host procedure keeps N acknowledges and events a second or fewer, 0 for no limit; with `polling` it also reads `FLASH_STATUS` back to back while it waits for an event, the host of fault 16 in *Design review* |
+| `flash_update PAGES [erase] [base=A]` | starts the host procedure for an image of PAGES pseudo-random pages at A (0), which runs beside the steps after it |
+| `wait_flash [T]` | waits up to T us (20,000) until the update has ended |
+| `expect_flash losses N` | the update met N uplink losses |
+| `expect_flash under_stream` | images arrived from before the update began until after it ended |
+| `expect_reboot N` | N falls of `reboot_n` since power-up |
+| `wait_reboot [fall] [T]` | waits up to T us (400) for the next pulse to end, or with `fall` for it to begin |
+| `expect_flash_parameters` | the controller figures in the design equal those of the chapter, not run on the netlist |
+| `flash_probe [T]` | after an uplink domain reset, reads `FLASH_STATUS` until one read reaches the window, sending it again while the uplink receiver has not locked, and expects 0 |
+
+The host procedure follows *Field update*, section Host procedure. It reads the ID and checks it against the model's, erases the image's first sector when asked, programs every page but the first from the two buffers in turn, each after its own key write, checks the CRC from byte 256, programs the first page, checks the CRC of the whole image, and compares the model's bytes with the image and the rest of the sector with 0xFF. A command is written only after the event of the one before, and each event 0x0C must carry the code, address and error 0 of its command. The next buffer is filled while a program runs. With a rate set, each access waits 1/N s after the one before, and a command write twice as long, because it also causes an event. The rate over the update is checked at its end.
+
+When the uplink is cut during the update, the host stops and takes the accesses in flight as possibly lost. After one event more is allowed, from a command that reached the camera before the cut, with no error. 100 us after the uplink is mended, the host reads `FLASH_STATUS`, checks the page of every program it sent by a CRC command of 256 bytes, and goes on from the first page whose CRC is not the image's. Such a page must read as erased. A page whose program was not sent is filled and programmed again.
+
+| Case | What it covers |
+|---|---|
+| `tb_flash_update` | two pages and one erase at 14,700 acknowledges and events a second, while 7-line frames with trailers stream in the heaviest layout of *Rates and buffers*, section Control traffic, with link 3 down; every frame complete at the rate of `tb_trailer_short_frames`, no region skipped, no frame dropped, and the flash written |
+| `tb_flash_reboot` | the checks at acceptance in their order, the register rules of the window, a buffer held by a page read, reboot and command writes refused while a CRC runs and while a reboot is pending, no pulse at power-up, after a write without the key, while a command runs or in any domain reset, one pulse with its acknowledge ahead of it, and an uplink domain reset before and during the pulse |
+| `tb_flash_uplink_loss` | the uplink cut during the third page of a five-page update and the resume, then an oscillator stop 30 us into an erase of 300 us, the window read as soon as the uplink is back (`FLASH_STATUS`, `FLASH_COMMAND`, `FLASH_ID`, `FLASH_CRC` and the key at 0, `FLASH_ADDRESS` and `FLASH_LENGTH` kept), and a command whose first poll waits for the erase |
+| `tb_smoke` | command 1 and `FLASH_ID` against the model's ID, which also runs on the netlist |
+
+An uplink domain reset comes only with an oscillator stop, which takes the uplink receiver down as well. The first access to reach the flash window after it therefore arrives once the receiver has locked again, about 700 uplink cycles after the controller leaves its reset, and the log gives that distance.
+
 ## Checks
 
 | Check | Passes when |
@@ -264,7 +300,7 @@ The uplink domain reset cannot be asked for on its own (see Sensor sampling), so
 | transfers in reset | no `register_request` into a unit while its reset is asserted |
 | events, trigger spread, link results | as set by the case |
 
-Acknowledges of the `DOMAIN_RESET` write and of an access inside a packet or link domain reset may be lost, as *Interface*, section Register bus, allows. A soft reset lasts 64 uplink cycles, which is shorter than one register message, so the probes queued behind the reset write reach the master in the first symbols after the reset ends rather than in its first cycle. Every link sends a link-up event (0x05) when it first joins after power-up, and the link loss cases count these.
+Acknowledges of the `DOMAIN_RESET` write and of an access inside a packet or link domain reset may be lost, as *Interface*, section Register bus, allows. The monitor at the register master names each request by its tag, so that an access lost on a dark uplink or in an uplink domain reset is not taken for a later one. A soft reset lasts 64 uplink cycles, which is shorter than one register message, so the probes queued behind the reset write reach the master in the first symbols after the reset ends rather than in its first cycle. Every link sends a link-up event (0x05) when it first joins after power-up, and the link loss cases count these.
 
 Each run ends with the line `N passed, N failed` and exits with 1 when a check failed, when the case timed out or when the simulation stopped without finishing.
 
@@ -413,3 +449,18 @@ The pairing model's results were checked by hand for `tb_trailer_pairing`: `EXPO
 | `tb_trigger_outage` | 145 passed, 3 failed | known miss, unchanged |
 
 The frames of one line one training word apart and the frame start one word after a frame end gave no overflow on this RTL, and every one of those frames arrived whole.
+
+### Field update cases
+
+The three flash cases and `tb_smoke` with its ID read were run on the release 1.2 RTL with the flash model connected. `tb_flash_uplink_loss` closed with 521 passed, 0 failed in 64 s. The uplink was cut during the fill of the third page, the program of the second page ended during the cut with its event, and the host found pages 1 and 2 written by their CRC and went on from page 3. The first flash access after the oscillator stop reached the master 744 uplink cycles after the controller left its reset. `tb_flash_update` closed with 5,198 passed, 0 failed. Its update ran from 1.19 ms to 11.58 ms of simulated time at 14,640 acknowledges and events a second, beside 213 complete frames at 18,704 frames/s with no region skipped and no frame dropped, and the run takes about 4 minutes and 20 seconds, because the access rate alone sets 10.4 ms for two pages. Line coverage of the first 15 cases of `make tb-short` was 94.4% (6,190 of 6,558 lines), with 353 of the 359 lines of `flash_controller.v`. Its key time-out, the compare mismatch and the flash time-out are not reached by these cases.
+
+`tb_flash_reboot` fails on two checks, which stay in the case:
+
+| Check | Seen | *Field update* |
+|---|---|---|
+| `FLASH_STATUS` read after the pulse | reboot pending (bit 4) reads 0 once the pulse has ended, and a second reboot write is then accepted | reboot pending stays set after the pulse until configuration or an uplink domain reset |
+| `reboot_n` released at once in an uplink domain reset | an oscillator stop during the pulse holds `reboot_n` low for 20.4 us, until the uplink clock returns, because the tristate register of the pad is set only on a clock edge | an uplink domain reset releases `reboot_n` at once |
+
+The acknowledge of each accepted reboot write reached the grabber about 2 us after the write, and `reboot_n` fell 200.04 us after the write reached the register master, for 1.000 us. No pulse came at power-up, in any domain reset, after a write without the key, while a command ran, or after an oscillator stop in the wait.
+
+Each case was seen to fail on a bad input. `tb_smoke` with `FLASH_ID` expected as 0xEF4017 failed on that read alone. A copy of `flash_controller.v` under `build/` with `REBOOT_WAIT` at 20,000 and no busy poll at the start of a command made `tb_flash_reboot` fail on the figures and on a wait of 160.04 us, and `tb_flash_uplink_loss` fail on the figures, on a flash that was no longer busy when the next command was sent, and on one event 0x0C fewer. A copy of `tb_flash_update` with `flash_rate 0 polling`, whose host read `FLASH_STATUS` back to back while it waited (1.49 M acknowledges a second), failed with 18 regions skipped and frames never delivered, which is fault 16 of *Design review*.
