@@ -69,10 +69,20 @@ its own. Its symbol lock is gained after three commas at one alignment with
 no comma at another alignment between them, and it is lost when 16 symbol
 times pass without a comma at that alignment or a comma is found at another
 one. The tracking clock is called locked when this symbol lock is held and
-the detector has seen at least one early and one late vote in the last
-complete window of 256 cycles. In the pull-in after the detector starts,
-every vote has the same sign, so the loop is not locked until its edge has
-reached the bit edges.
+the detector has seen at least one early and one late vote in each of the
+last two complete windows of 256 cycles. Once locked, it stays locked while
+every window has votes of both signs. In the pull-in after the detector
+starts, every vote has the same sign, so the loop is not locked until its
+edge has reached the bit edges.
+
+The first window starts when the detector is enabled. If the tracking edge
+then lies near the middle of a bit, the centre samples fall on the bit
+edges and the first votes have either sign, although the pull-in still has
+up to 16 steps to go. A lock taken from that window alone would let the
+reference copy the rest of the pull-in (see Sensor reference). Inside the
+pull-in the votes have one sign, so the second window has both only when it
+holds the end of the pull-in, and lock comes after its last step. The edge
+would have to stay near mid-bit for a whole window to defeat this.
 
 Sensor reference
 ----------------

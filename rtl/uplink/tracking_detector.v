@@ -60,21 +60,27 @@ module tracking_detector #(
         end
     end
 
-    // converged when a window holds votes of both signs
+    // Converged needs two windows in a row with votes of both signs, and keeps
+    // while each window has them. A first window that starts with the edge
+    // near mid-bit gets votes of both signs from the pull-in's start alone.
     reg [WINDOW_BITS-1:0] window_count = {WINDOW_BITS{1'b0}};
     reg                   seen_early = 1'b0;
     reg                   seen_late = 1'b0;
+    reg                   mixed_before = 1'b0;
+    wire                  mixed = (seen_early || vote_early) && (seen_late || vote_late);
 
     always @(posedge clock) begin
         if (reset || !enable) begin
             window_count <= {WINDOW_BITS{1'b0}};
             seen_early <= 1'b0;
             seen_late <= 1'b0;
+            mixed_before <= 1'b0;
             converged <= 1'b0;
         end else begin
             window_count <= window_count + 1'b1;
             if (&window_count) begin
-                converged <= (seen_early || vote_early) && (seen_late || vote_late);
+                converged <= mixed && (converged || mixed_before);
+                mixed_before <= mixed;
                 seen_early <= 1'b0;
                 seen_late <= 1'b0;
             end else begin

@@ -23,6 +23,7 @@ TB_VERILATOR := verilator --timing --cc --exe --build -j $(TB_JOBS) -O3 --timesc
 TOP_TEST := tb-short
 
 .PHONY: tb-build tb-short tb-full tb-coverage tb-selftest tb-netlist-smoke tb-netlist-selftest tb-trigger tb-trigger-restarts \
+    tb-trigger-phases \
     $(addprefix tb-,$(sort $(TB_CASES) $(TB_TRIGGER_CASES)))
 
 $(TB_BUILD)/short/tb_top: $(TB_SOURCES) $(TB_CPP) $(TB_HEADERS) $(TB_RTL) tb/top/tb.mk
@@ -139,6 +140,37 @@ tb-trigger tb-trigger-restarts: $(TB_BUILD)/short/tb_top
 	python3 tb/top/latency_spread.py $(addprefix $(TB_BUILD)/trigger/,$(addsuffix .lat,$(TRIGGER_RUNS))) \
 	    || failed=$$((failed + 1)); \
 	test $$failed -eq 0
+
+# The outage and restart cases again over PHASE_SEEDS start phases of the PLL models each,
+# PHASE_JOBS runs at a time, with the latencies of each case combined over its start phases
+# and then over every run. Seeds 1 to 16 start the pixel PLL only 0, 1 or 2 feedback periods
+# late, so seeds 93 and 281 are added for 4 and 3.
+PHASE_CASES := trigger_outage $(TB_RESTART_CASES)
+PHASE_SEEDS ?= $(shell seq 1 16) 93 281
+PHASE_JOBS ?= 4
+PHASE_RUNS := $(foreach name,$(PHASE_CASES),$(addprefix $(name)/,$(PHASE_SEEDS)))
+
+tb-trigger-phases: $(TB_BUILD)/short/tb_top
+	if python3 tb/top/latency_spread.py tests/cases/trigger_latency_bad.lat > /dev/null 2>&1; then \
+	    echo "$@: the latency script took a malformed run" >&2; exit 1; fi
+	rm -rf $(TB_BUILD)/phases
+	mkdir -p $(addprefix $(TB_BUILD)/phases/,$(PHASE_CASES))
+	printf '%s\n' $(PHASE_RUNS) | xargs -P $(PHASE_JOBS) -I RUN sh -c 'name=$${1%/*}; seed=$${1#*/}; status=0; \
+	    $(TB_BUILD)/short/tb_top +case=tests/cases/tb_$$name.txt +pll_start_seed=$$seed \
+	        +latencies=$(TB_BUILD)/phases/$$1.lat > $(TB_BUILD)/phases/$$1.log 2>&1 || status=$$?; \
+	    echo $$status > $(TB_BUILD)/phases/$$1.status' run RUN
+	@failed=0; for run in $(PHASE_RUNS); do \
+	    status=$$(cat $(TB_BUILD)/phases/$$run.status 2>/dev/null || echo none); \
+	    line=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(TB_BUILD)/phases/$$run.log | tail -1 || true); \
+	    printf 'tb_%-28s seed %-3s exit %-4s %s\n' "$${run%/*}" "$${run#*/}" "$$status" "$${line:-no closing line}"; \
+	    { grep '^FAIL' $(TB_BUILD)/phases/$$run.log || true; } | sort -u | head -3; \
+	    if [ "$$status" != 0 ] || [ -z "$$line" ]; then failed=$$((failed + 1)); fi; \
+	done; \
+	for name in $(PHASE_CASES); do \
+	    python3 tb/top/latency_spread.py $(TB_BUILD)/phases/$$name/*.lat || failed=$$((failed + 1)); \
+	done; \
+	python3 tb/top/latency_spread.py $(TB_BUILD)/phases/*/*.lat || failed=$$((failed + 1)); \
+	echo "tb-trigger-phases: $$failed failed"; test $$failed -eq 0
 
 # tb_full_slow_sensor gives the sensor 59.3 frames/s and must fail on its rate alone
 tb-full: $(TB_BUILD)/short/tb_top

@@ -32,6 +32,7 @@ The flow needs Yosys, nextpnr-ecp5 with Project Trellis, Verilator, Icarus Veril
 | `make ref-test` | reference model and testbench model tests |
 | `make tb-short` | the short top-level cases of `tests/cases/tb_*.txt`, the trigger cases included |
 | `make tb-trigger`, `make tb-trigger-restarts` | the trigger cases with the latency at the sensor model's sampling edge combined over all runs, outside CI |
+| `make tb-trigger-phases` | the outage and restart trigger cases over 18 start phases of the PLL models each, with the latency at the sampling edge, outside CI |
 | `make tb-full` | 2048 x 2048 frames at 64 frames/s: one full-frame region, eight tiled regions, the SRAM and link worst layouts, one link down, link 0 lost with the uplink, eight decimated regions with trailers, the link worst layout with trailers, and a slow sensor that must fail on its rate, outside CI |
 | `make tb-netlist-smoke`, `make tb-netlist-selftest` | `tb_smoke` on the synthesized netlist with the cell models of `rtl/sim/ecp5`, and the same on a copy with a planted pin fault that must fail, outside CI |
 | `make cells-test`, `make formal` | randomized tests and sby proofs of the crossing cells (`formal` outside CI, about 15 minutes) |

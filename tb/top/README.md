@@ -265,8 +265,9 @@ Each run ends with the line `N passed, N failed` and exits with 1 when a check f
 | `make tb-netlist-smoke` | `tb_smoke` on `build/netlist/camera_top_syn.v` with the cell models of `build/netlist/models.f` |
 | `make tb-trigger-restarts` | the `tb_trigger_restart_*` cases in parallel, each with its own `+pll_start_seed`, and their latencies combined |
 | `make tb-trigger` | every `tb_trigger_*` case in the same way, with the latencies of all of them combined |
+| `make tb-trigger-phases` | `tb_trigger_outage` and the four restart cases, each with `+pll_start_seed` 1 to 16, 93 and 281 (`PHASE_SEEDS`), which start the pixel PLL in each of its five phases, four runs at a time (`PHASE_JOBS`), with the latencies of each case combined over its start phases and then over all 90 runs, outside CI |
 
-A run given `+latencies=FILE` writes the latency and margin of every trigger to FILE, and a closing line with its counts. `tb/top/latency_spread.py` combines such files. It takes the triggers outside any latency group that are not flagged, needs ten from each run, and fails when the spread over all runs is not below 3.33 ns, when the smallest margin is below 0.3 ns (the sensor's setup or hold time, assumed), when a request was never sampled or when a run had failed checks. It stops with exit code 2 on a file that it cannot read or parse or that has no closing line, and both targets first check that it refuses `tests/cases/trigger_latency_bad.lat`. `+pll_start_seed=N` goes to the PLL models, which pick the start phase of their divided outputs from it.
+A run given `+latencies=FILE` writes the latency and margin of every trigger to FILE, and a closing line with its counts. `tb/top/latency_spread.py` combines such files. It takes the triggers outside any latency group that are not flagged, needs ten from each run, and fails when the spread over all runs is not below 3.33 ns, when the smallest margin is below 0.3 ns (the sensor's setup or hold time, assumed), when a request was never sampled or when a run had failed checks. It stops with exit code 2 on a file that it cannot read or parse or that has no closing line, and the three targets first check that it refuses `tests/cases/trigger_latency_bad.lat`. `+pll_start_seed=N` goes to the PLL models, which pick the start phase of their divided outputs from it.
 
 `tb_selftest` plants a wrong expected register value, a flipped reference pixel and a bit error on link 3, and `make tb-selftest` passes only when each of them is reported as a failure and the coverage script refuses the malformed `tests/cases/tb_coverage_bad.info`. `tb_selftest_trigger` runs the reference 120 ppm fast against a sensor figure of 50 ppm and asks for a margin of 1.7 ns and a spread of 0.001 ns, and the lost sensor clock and both latency checks must be reported. `tb_selftest_link` lowers the buffer limit of the occupancy monitor to 16 words, leaves replayed copies uncounted, and expects a link down that is never cut, a rejoin one frame late and a drop of a frame that completes, and each of these must be reported.
 
