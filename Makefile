@@ -27,6 +27,7 @@ TOP_TEST :=
 -include model/model.mk
 -include ref/ref.mk
 -include formal/formal.mk
+-include host/host.mk
 -include $(shell find tb -name '*.mk' | sort)
 
 ifeq ($(wildcard model/model.mk),)

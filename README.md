@@ -37,6 +37,10 @@ The flow needs Yosys, nextpnr-ecp5 with Project Trellis, Verilator, Icarus Veril
 | `make cells-test`, `make formal` | randomized tests and sby proofs of the crossing cells (`formal` outside CI, about 15 minutes) |
 | `make xcheck` | four-state reset check of camera_top in Icarus |
 | `make faults` | the planted faults of `tests/faults.tsv`, each of which a check must catch |
+| `make host-test` | the field update host module (`host/`) against its model of the flash window and a NOR flash: image refusals on small bitstreams packed by ecppack, the command order, the access rate, resumes after uplink losses and the power-loss check at every flash change, which must fail on a copy that programs the first page early |
+| `make flash-layout-selftest` | the flash layout check on a right layout and on wrong ones, among them the one that ecpmulti assembles |
+| `make flash-image` | the production flash image from the packed bitstream and a golden image (`FLASH_GOLDEN`, by default the same bitstream) by ecpmulti, with its layout checked against the flash layout of the specification |
+| `make update-time` | a whole release bitstream written, compared and CRC-checked by the host module through the flash controller RTL and the flash model, at typical flash times against 60 s and at maximum times beside it, outside CI |
 | `make model` | the Murphi models, outside CI |
 | `make unit-count` | LUT4, flip-flop and block RAM counts of every unit with the hierarchy kept, against the release 1.0 baseline of `runs/unit_count_1.0.tsv`, with the budget of the decimation and trailer change |
 | `make unit-count-baseline`, `make unit-count-selftest` | the baseline again from commit 81413b6, which must give the committed counts, and the budget check seen to fail on a baseline with a smaller framer |
