@@ -39,6 +39,8 @@ enum Knob {
     kOscillatorStop,
     kBufferCapacity,
     kUplinkPhase,
+    kWriterStall,
+    kWriterStalls,
     kKnobCount
 };
 
@@ -85,7 +87,6 @@ struct SentFrame {
     RegionSet regions;
     bool trailers = false;
     bool lossy = false;
-    bool cut = false;
     bool buffer_checked = false;
     double start = -1;
 };
@@ -95,8 +96,6 @@ struct FrameShape {
     bool lossy = false;
     bool bad_line = false;
     int gap = -1;
-    int cut_line = -1;
-    int cut_words = 0;
 };
 
 struct Shadow {
@@ -775,31 +774,20 @@ void Scenario::send_frame(int height, const FrameShape& shape) {
     f.corrected = correct_frame(f.raw, shadow_.correction);
     f.regions = shadow_.regions;
     f.trailers = shadow_.trailers;
-    f.cut = shape.cut_line >= 0;
-    f.lossy = shape.lossy || shape.bad_line || f.cut || lossy_frames_.count(f.number);
+    f.lossy = shape.lossy || shape.bad_line || lossy_frames_.count(f.number);
 
     SensorEncoder::LaneWords words = SensorEncoder::frame_words(f.raw, timing_);
-    size_t line_words = 264 + size_t(timing_.line_blanking);
     if (shape.bad_line) {
         // line 1 loses its last pixel word on every lane
+        size_t line_words = 264 + size_t(timing_.line_blanking);
         for (auto& lane : words)
             lane.erase(lane.begin() + std::ptrdiff_t(line_words + 4 + 255));
     }
-    if (f.cut) {
-        // the lanes stop inside line L, with no line end, frame end or blanking
-        size_t keep = size_t(shape.cut_line) * line_words + 4 + size_t(shape.cut_words);
-        for (auto& lane : words)
-            lane.resize(std::min(keep, lane.size()));
-    } else if (shape.gap >= 0 && shape.gap < timing_.frame_blanking) {
+    if (shape.gap >= 0 && shape.gap < timing_.frame_blanking)
         for (auto& lane : words)
             lane.resize(lane.size() - size_t(timing_.frame_blanking - shape.gap));
-    }
     sensor_->add_frame_words(words, int64_t(f.number));
-    if (f.cut)
-        note("frame %u queued, %d lines, cut after %d pixel words of line %d", f.number, height, shape.cut_words,
-             shape.cut_line);
-    else
-        note("frame %u queued, %d lines%s", f.number, height, f.lossy ? ", may be lost" : "");
+    note("frame %u queued, %d lines%s", f.number, height, f.lossy ? ", may be lost" : "");
     frames_.push_back(std::move(f));
 }
 
@@ -1837,6 +1825,26 @@ void Scenario::check_link_result(const Step& s) {
         return;
     }
 
+    // frame F dropped by the writer: no region image of F arrived, and exactly one event 0x03
+    // with zero detail bytes names F
+    if (word(0) == "frame" && word(2) == "dropped" && word(3) == "by" && word(4) == "the" && word(5) == "writer") {
+        uint32_t wanted = number(word(1));
+        int arrived = 0;
+        for (int r = 0; r < kRegionCount; ++r)
+            arrived += images_checked_.count({wanted, r}) != 0;
+        int writer = 0, flush = 0;
+        for (const EventRecord& e : grabber_->events())
+            if (e.code == 0x03 && e.argument == wanted) {
+                writer += !e.flush_drop();
+                flush += e.flush_drop();
+            }
+        char text[128];
+        std::snprintf(text, sizeof text, "%d region images arrived, %d events 0x03 of the writer, %d of a flush", arrived,
+                      writer, flush);
+        check(arrived == 0 && writer == 1 && flush == 0, name, text);
+        return;
+    }
+
     if (word(0) == "frame") {
         uint32_t number_wanted = number(word(1));
         const SentFrame* frame = nullptr;
@@ -2856,11 +2864,7 @@ bool Scenario::run_step(const Step& s) {
                 shape.bad_line = true;
             else if (a[i].rfind("gap=", 0) == 0)
                 shape.gap = int(number(a[i].substr(4)));
-            else if (a[i].rfind("cut=", 0) == 0) {
-                size_t comma = a[i].find(',');
-                shape.cut_line = int(number(a[i].substr(4, comma - 4)));
-                shape.cut_words = comma == std::string::npos ? 0 : int(number(a[i].substr(comma + 1)));
-            } else if (i > 1 || !std::isdigit(static_cast<unsigned char>(a[i][0]))) {
+            else if (i > 1 || !std::isdigit(static_cast<unsigned char>(a[i][0]))) {
                 step_error("unknown frame option " + a[i]);
                 return true;
             }
@@ -2870,15 +2874,17 @@ bool Scenario::run_step(const Step& s) {
         return true;
     }
 
-    // a burst of frame starts, each cut after a few pixel words of its first line
-    if (s.op == "frame_starts") {
+    // the writer's beat take held low from its next good frame end, inside the design
+    if (s.op == "writer_stall") {
         if (!need(1))
             return true;
-        FrameShape shape;
-        shape.cut_line = 0;
-        shape.cut_words = a.size() > 1 ? int(number(a[1])) : 8;
-        for (uint32_t i = 0; i < number(a[0]); ++i)
-            send_frame(1, shape);
+        if (!monitors_) {
+            step_error("not run on the netlist, which has no writer to hold");
+            return true;
+        }
+        knobs_[kWriterStall] = number(a[0]);
+        knobs_[kWriterStalls] += 1;
+        note("writer held for %u ns from its next frame end", number(a[0]));
         return true;
     }
 

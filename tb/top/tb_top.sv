@@ -36,6 +36,8 @@ module tb_top;
     localparam int KNOB_OSCILLATOR_STOP = 9;
     localparam int KNOB_BUFFER_CAPACITY = 10;
     localparam int KNOB_UPLINK_PHASE = 11;
+    localparam int KNOB_WRITER_STALL = 12;
+    localparam int KNOB_WRITER_STALLS = 13;
 
     localparam real TICK = 100.0;
 
@@ -94,6 +96,8 @@ module tb_top;
     bit  sensor_clock_stop = 1'b0;
     bit  oscillator_stop = 1'b0;
     int  buffer_capacity = 1024;
+    real writer_stall = 0.0;
+    int  writer_stalls = 0;
 
     string case_path;
     string latency_path;
@@ -128,8 +132,31 @@ module tb_top;
             sfp_los_0 = tb_knob(KNOB_SFP_LOS) != 0.0;
             expander_interrupt_n = tb_knob(KNOB_EXPANDER_INTERRUPT) == 0.0;
             buffer_capacity = int'(tb_knob(KNOB_BUFFER_CAPACITY));
+            writer_stall = tb_knob(KNOB_WRITER_STALL);
+            writer_stalls = int'(tb_knob(KNOB_WRITER_STALLS));
         end
     end
+
+`ifndef NETLIST
+    // The writer's beat take is held low for writer_stall ns from the next
+    // frame end that it closes, as a completion that outlasts the frame gap,
+    // so the next frame start waits in the pixel crossing while its line
+    // fills it. No stream at the sensor pins can do this, because the
+    // receiver preloads 32 entries before each line.
+    int writer_stalls_done = 0;
+
+    initial forever begin
+        @(posedge dut.clock_sram);
+        if (writer_stalls > writer_stalls_done && dut.store.writer.frame_closing) begin
+            writer_stalls_done++;
+            @(negedge dut.clock_sram);
+            force dut.store.writer.beat_take = 1'b0;
+            #(writer_stall);
+            @(negedge dut.clock_sram);
+            release dut.store.writer.beat_take;
+        end
+    end
+`endif
 
     // The PLL models take the period of their first input cycles, so the
     // oscillator waits for the case's offset before its first edge.

@@ -56,6 +56,26 @@ unit-packet-path-planted:
 	grep -q '^ERROR sequence [0-9]* repeated in epoch [0-9]* by a different packet' $(PACKET_TB_BUILD)/path_planted/run.log
 	@echo "unit-packet-path-planted: caught ($$(grep -m1 '^ERROR sequence' $(PACKET_TB_BUILD)/path_planted/run.log))"
 
+UNIT_TESTS += unit-packet-path-one-event
+
+.PHONY: unit-packet-path-one-event
+
+# The same test on a copy of the framer that sends only the first event owed
+# at a flush must report the region frames left without one.
+unit-packet-path-one-event:
+	mkdir -p $(PACKET_TB_BUILD)/path_one_event
+	sed 's/local_event_pending <= owed_rest != 8.d0;/local_event_pending <= 1'"'"'b0;/' \
+	    rtl/packet/packet_framer.v > $(PACKET_TB_BUILD)/path_one_event/packet_framer.v
+	if cmp -s rtl/packet/packet_framer.v $(PACKET_TB_BUILD)/path_one_event/packet_framer.v; then \
+	    echo "unit-packet-path-one-event: edit does not apply" >&2; exit 1; fi
+	$(PACKET_TB_VERILATOR) --top-module packet_path_tb -Mdir $(PACKET_TB_BUILD)/path_one_event/obj -o ../path_tb \
+	    tb/unit/packet/packet_path_tb.sv $(filter-out rtl/packet/packet_framer.v,$(PACKET_RTL)) \
+	    $(PACKET_TB_BUILD)/path_one_event/packet_framer.v > $(PACKET_TB_BUILD)/path_one_event/build.log 2>&1
+	cd $(PACKET_TB_BUILD)/path_one_event && { ./path_tb > run.log 2>&1 || true; }
+	grep -q '^0 passed, 1 failed' $(PACKET_TB_BUILD)/path_one_event/run.log
+	grep -q '^ERROR one frame-dropped event per open region frame (1 for [2-8])' $(PACKET_TB_BUILD)/path_one_event/run.log
+	@echo "unit-packet-path-one-event: caught ($$(grep -m1 '^ERROR one frame-dropped' $(PACKET_TB_BUILD)/path_one_event/run.log))"
+
 UNIT_TESTS += unit-link-loss
 
 .PHONY: unit-link-loss

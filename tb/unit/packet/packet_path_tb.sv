@@ -153,6 +153,25 @@ module packet_path_tb;
         add_expected(16 + stream, packet);
     endtask
 
+    // Every packet of these regions has the last-packet flag clear, so a region
+    // frame is open from the first packet that the framer takes after a
+    // packet-domain reset or a flush. The set open at each flush is kept.
+    bit frame_taken[8];
+    int last_frame_taken[8];
+    bit open_at_flush[8];
+    int frame_at_flush[8];
+    int flushes = 0;
+
+    always @(negedge clock_packet)
+        if (reset_packet)
+            frame_taken = '{default: 0};
+        else if (dut.framer.apply_flush) begin
+            open_at_flush = frame_taken;
+            frame_at_flush = last_frame_taken;
+            frame_taken = '{default: 0};
+            flushes++;
+        end
+
     // region models, driven at the falling edge
     for (genvar s = 0; s < 8; s++) begin : region
         initial begin
@@ -187,6 +206,10 @@ module packet_path_tb;
                     end
                     if (reset_packet)
                         break;
+                    if (b == 0) begin
+                        frame_taken[s] = 1;
+                        last_frame_taken[s] = stream_frame[32*s +: 32];
+                    end
                     if (b != beats - 1)
                         @(negedge clock_packet);
                 end
@@ -282,6 +305,7 @@ module packet_path_tb;
     bytes_t seen[bit [39:0]];
     int duplicates = 0;
     int dropped_events = 0;
+    bytes_t dropped_event_packets[$];
 
     initial
         for (int link = 0; link < 8; link++)
@@ -346,6 +370,7 @@ module packet_path_tb;
         // matches none of them counts as a frame-dropped event.
         if (!found && key == 3 && body[32] == 8'h03) begin
             dropped_events++;
+            dropped_event_packets.push_back(body);
             sequences[body[17]].push_back({body[18], body[19], body[20], body[21]});
             if (body[15] & 2)
                 epoch_flags[body[17]] = {body[18], body[19], body[20], body[21]};
@@ -454,6 +479,10 @@ module packet_path_tb;
     reg        error;
     int        count_before[8];
     int        epoch_before;
+    int        link_epoch;
+    int        flushes_before;
+    int        open_regions[$];
+    bytes_t    flush_events[$];
 
     initial begin
         dump = $fopen("path_frames.txt", "w");
@@ -523,6 +552,7 @@ module packet_path_tb;
         traffic(200, 1280);
         #20000;
         mark_droppable();
+        flushes_before = flushes;
         @(posedge clock_link_word) reset_link <= 1'b1;
         repeat (40) @(posedge clock_link_word);
         reset_link <= 1'b0;
@@ -531,6 +561,10 @@ module packet_path_tb;
         check(!error && value == 32'hFF, "LINK_CONTROL read in the first cycle after the reset");
         #30000;
         wait_locked();
+        packet_access(1'b0, 12'h01C, 0, value, error);
+        link_epoch = value;
+        check(!error && link_epoch == epoch_before + 2, "EPOCH after the link reset");
+        check(flushes == flushes_before + 1, $sformatf("one flush for the link reset (%0d)", flushes - flushes_before));
         mark_droppable();
         traffic(100, 1280);
         wait_delivered(600);
@@ -559,7 +593,39 @@ module packet_path_tb;
         foreach (sequences[epoch])
             check(epoch_flags.exists(epoch) && epoch_flags[epoch] == 0, $sformatf("epoch %0d opens at sequence 0", epoch));
         check(sequences.size() == 3, "one new epoch each for the packet-domain and the link-domain reset");
-        check(dropped_events <= 1, "at most one frame-dropped event, for the link-domain reset");
+
+        // The link reset drops every open region frame, each with an event of
+        // its own, first in the new epoch and in ascending region order.
+        for (int region = 0; region < 8; region++)
+            if (open_at_flush[region])
+                open_regions.push_back(region);
+        foreach (dropped_event_packets[n])
+            if (dropped_event_packets[n][17] == 8'(link_epoch))
+                flush_events.push_back(dropped_event_packets[n]);
+        flush_events.sort() with ({item[18], item[19], item[20], item[21]});
+        $display("- link reset in epoch %0d: %0d region frames open, %0d frame-dropped events", link_epoch,
+                 open_regions.size(), flush_events.size());
+        check(open_regions.size() >= 2, $sformatf("several region frames open at the link reset (%0d)",
+                                                  open_regions.size()));
+        check(dropped_events == flush_events.size(), $sformatf("frame-dropped events only for the link reset (%0d of %0d)",
+                                                              flush_events.size(), dropped_events));
+        check(flush_events.size() == open_regions.size(),
+              $sformatf("one frame-dropped event per open region frame (%0d for %0d)",
+                        flush_events.size(), open_regions.size()));
+        foreach (flush_events[n])
+            if (n < open_regions.size())
+                check({flush_events[n][18], flush_events[n][19], flush_events[n][20], flush_events[n][21]} == n &&
+                      flush_events[n][34] == 8'd1 && flush_events[n][35] == 8'(open_regions[n]) &&
+                      {flush_events[n][36], flush_events[n][37], flush_events[n][38], flush_events[n][39]} ==
+                          frame_at_flush[open_regions[n]] &&
+                      flush_events[n][33] == 8'd0 &&
+                      {flush_events[n][40], flush_events[n][41], flush_events[n][42], flush_events[n][43],
+                       flush_events[n][44], flush_events[n][45], flush_events[n][46], flush_events[n][47]} == 64'd0,
+                      $sformatf("event %0d of the flush: sequence %0d, detail %02x %02x, frame %08x, flags %02x, want region %0d frame %08x",
+                                n, {flush_events[n][18], flush_events[n][19], flush_events[n][20], flush_events[n][21]},
+                                flush_events[n][34], flush_events[n][35],
+                                {flush_events[n][36], flush_events[n][37], flush_events[n][38], flush_events[n][39]},
+                                flush_events[n][33], open_regions[n], frame_at_flush[open_regions[n]]));
 
         // acknowledge and event FIFO depths, filled while no link is up and a
         // stream packet holds the framer

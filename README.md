@@ -148,14 +148,14 @@ Each of these is in the known-issues list below with its reason.
 17. After a packet domain reset and after configuration, each link takes new packets only after a fixed hold of 18.5 us, rather than as soon as the slowest link has ended its packet.
 18. `EVENTS_DISCARDED` can undercount when the event FIFO of another domain overflows more often than once every four cycles of both clocks, because those pulses merge when they cross (found by `unit-queue-rate`).
 19. The link buffer's ready guard after a flush is shown necessary at unit level (`unit-link-flush`); whether the distributor can give a link back within a cycle of its flush is not shown.
-20. The writer's completion can come up to about 50 SRAM cycles after a frame end while its queues are written out, and a new frame start waits in the 16-entry pixel crossing meanwhile. This fits in the sensor's frame gap, but a malformed stream could overflow the crossing. `tb_pixel_overflow` sends such streams and fails on this RTL, listed in `tests/known_misses.txt`: `CROSSING_OVERFLOWS` does not exist, and frame start codes sent inside a line spend no frame number. Frames of one line back to back, one training word apart, and a frame start one word after a frame end gave no overflow on this RTL (every such frame arrived whole).
+20. The writer's completion can come up to about 50 SRAM cycles after a frame end while its queues are written out, and a new frame start waits in the 16-entry pixel crossing meanwhile. An overflow of the crossing drops its frame with event 0x03 and counts it in `CROSSING_OVERFLOWS` (*Frame buffer and regions*, section Crossing overflow). No stream at the sensor pins overflows the crossing on this design, because the sensor receiver starts a line at its pixel output only once 32 entries of it are in its FIFO. Frames of one line one training word apart reach the writer 392 ns to 400 ns after the frame end before them, and the completions took 209 ns to 260 ns. `tb_pixel_overflow` therefore holds the writer inside the design (`writer_stall`) to overflow the crossing, and the frame store unit test drives frames of one line back to back at the writer's input. The specification gives a frame start during the completion and frames of one line back to back as streams that can overflow, which this receiver does not let through. What the receiver does with a frame start code inside a line is not specified: it is taken as pixel data, the wrong line length ends the frame and the receiver trains again, so the frame whose code was swallowed is lost with no frame number. No case sends one.
 21. Pixel correction met 166.7 MHz out of context with 0.12 to 0.40 ns to spare, and one out-of-context frame store run missed the pixel target in the writer's `async_fifo` (156.2 MHz).
 22. CI took 1,634 s on a fresh clone of 0d7e035 with an empty home, above the twenty-minute aim (2,174 s on 30af162, 2,399 s on cc2042a). Synthesis (about 500 s) and the pack route (about 1,900 s, most of it in the router) run one after the other; router1 alone takes about 1,150 s on this netlist without timing-driven placement, with or without the uplink route lock. Three attempts to shorten the route did not: router2 never converged, timing-driven or not (overused wires rose again after iteration 23 to 57), `--parallel-refine` made refinement slower in both runs, and the static placer stalls (item 6). Synthesis with `abc` in place of `abc9` saved 24 to 140 s but would change the released netlist.
 23. On the synthesized netlist, seven checks of monitors inside the design (link buffers, frame store rules, five register transfers during a reset) do not run and are printed as not run. The SRAM probes read the pad cells' inputs, not the pads, and the link lanes are sampled on `clock_link_edge`, which the netlist keeps as a top-level wire. The netlist testbench is compiled at `-O2`, because the testbench's C++ flags come after the rule's lower levels.
 24. `tb_trigger_resets` resets the tracking, pixel, sensor, SRAM, packet and link domains one at a time with triggers around each reset, but not the uplink domain alone: a reset of the uplink domain comes only with a loss of the uplink PLL lock (an oscillator stop), which also stops the reference, so it is covered only by the restart runs of `make tb-trigger-restarts`.
 25. Each nextpnr run starts about 15 OpenMP threads in its analytic placer, so four seeds side by side load the machine more than four cores, and the wall times of `runs/` depend on the load beside them.
 26. `tb_trigger_outage` fails on the initial values of the release 1.1 build (Verilator seeds 0 and 1; seeds 2 and 3 pass): after the 0.7 ms uplink outage the sensor reference changes by 262 ppm over 20 us as its walk onto the symbol grid starts, against the 250 ppm that the sensor model's PLL follows. The tracking and reference RTL is that of release 1.0, whose build passed the case, so the case depends on the start phases that the random initial values give the PLL models. The cause in the step sequence after relock has not been found. Listed in `tests/known_misses.txt`; `make tb-trigger` fails on it as well.
-27. After a flush for no link up, the framer drops the rest of the frame in flight only when the last stream packet it sent did not close its region frame. With several regions interleaved, a frame whose last packet closed one region's frame is taken as closed, and the other regions' lines of that frame go into the new epoch with no frame-dropped event. This is release 1.0 behaviour that the trailer cases showed; the specification says the frame in flight is dropped and does not define it for several regions. `tb_flush_regions` cuts every fiber while three region frames are open and fails on this RTL with one frame-dropped event for three region frames, and `tb_link_reset_down_link` and `tb_trailer_stream` fail because their frame-dropped events do not name a region; all three are listed in `tests/known_misses.txt`.
+27. A flush for no link up drops every open region frame with an event of its own, in region order, and each region resumes at its next frame start. `packet_path_tb` checks the events of a link domain reset with eight region frames open, but each of its packets is a region frame of its own, so the discard of the rest of a dropped region frame is checked only by the top-level cases (`tb_flush_regions`, `tb_link_reset_down_link`, `tb_trailer_stream`). No case is known to flush just after one region has closed its frame while others are open, the case in which release 1.1 lost the events.
 28. Seed 1 of 0d7e035 misses three clocks on long routes: SRAM (130.9 MHz) on the writer queue of item 2, packet (85.8) on the framer's reset leaf into its choice and frame-in-flight flag (5 LUT levels, 10.08 ns of routing), and uplink (119.6) on the exposure records' state into their older-entry register (7.25 ns of routing), in an uplink unit that grew by 27.7%. The same framer path missed the packet clock on two seeds of an earlier round, and one seed of that round missed the SRAM clock on the SRAM reset synchronizer into the write side of an event FIFO, which takes `reset_sram` with no leaf of its own (`runs/pnr_1.1.md`). A reset leaf of their own for the framer's choice and for the event FIFOs' write sides passed the unit tests but was not routed before the release, so it is not in the design. Eight rounds were routed for release 1.1; the first to give the committed seed and one other was 0d7e035.
 29. A frame start report is refused, and its frame's trailer has the record-lost flag, while either side of its crossing is in reset, for under 100 ns after the uplink side leaves its reset, and within 40 SRAM cycles of the previous report (*Decimation and exposure trailer*, section Resets). Frame starts are at least a line slot apart, so only a reset loses one.
 30. With `EXPOSURE_WIDTH` 0, a request rising in the cycle of a frame start can pair with that frame start.

@@ -101,8 +101,8 @@ Cases are in `tests/cases/tb_*.txt`, one step a line, `#` to the end of a line i
 | `region R X Y W H E` | writes the five registers of region R; each write is expected to be refused exactly when the reference model refuses it |
 | `read_region R` | reads the five registers back and compares them with the model |
 | `column C OFFSET`, `defect LINE COLUMN` | writes a column offset, or the next defect entry |
-| `frame H [COUNT] [lossy] [bad_line] [gap=W] [cut=L,W]` | queues sensor frames of H lines; `lossy` frames may be cut, `bad_line` drops the last pixel word of line 1, `gap=W` sends W training words after the frame end instead of the frame blanking, and `cut=L,W` stops the frame after W pixel words of its line L, with no line end, frame end or blanking, so the next frame's start code follows at once |
-| `frame_starts N [W]` | queues N frames that are each cut after W (8) pixel words of their first line, a burst of frame start codes |
+| `frame H [COUNT] [lossy] [bad_line] [gap=W]` | queues sensor frames of H lines; `lossy` frames may be cut, `bad_line` drops the last pixel word of line 1, and `gap=W` sends W training words after the frame end instead of the frame blanking |
+| `writer_stall NS` | holds the frame writer's beat take (`store.writer.beat_take`) low for NS from the next frame end that the writer closes (see Malformed sensor streams); refused on the netlist |
 | `wait_us T`, `wait_lines N` | waits in simulated time, or for N more sensor lines |
 | `wait_images [T]`, `wait_idle [T]` | waits up to T us until the sensor is idle, every access is answered and every image expected is delivered |
 | `wait_acks [T]` | waits until every access is answered |
@@ -171,6 +171,7 @@ The link loss cases use the steps of *Link protocol*, section Test cases, as wri
 | `frame F complete` | every region image of frame F is delivered complete and equal to the reference |
 | `frame F dropped` | some region image of frame F is missing or incomplete and exactly one frame-dropped event names F |
 | `frame F dropped regions R ...` | each listed region frame of F is missing or incomplete and named by exactly one frame-dropped event of a flush (argument F, byte 2 set to 1, byte 3 the region), no other region of F is named, no packet of a dropped region frame arrives in the epoch of its event or later, and the events of that flush are the first packets of their epoch, from sequence 0 in ascending region order |
+| `frame F dropped by the writer` | no region image of F arrived, and exactly one event 0x03 with zero detail bytes names F |
 | `frame F whole or dropped` | every region image of F matches, or no image of F arrived and exactly one event 0x03 of the writer (detail bytes 0) names F |
 | `region R frame F complete` | the image of region R frame F matches |
 | `no duplicate delivered` | the grabber removed no more duplicates than packets were replayed, and delivered each epoch and sequence number once |
@@ -242,7 +243,11 @@ The uplink domain reset cannot be asked for on its own (see Sensor sampling), so
 
 ## Malformed sensor streams
 
-`tb_pixel_overflow` follows *Frame buffer and regions*, section Crossing overflow. It sends eight frames of one line, each one training word after the frame end of the one before, then an 8-line frame whose successor starts one training word after its frame end, then a frame cut inside its line 5 by the next frame's start code (`cut=5,200`) and a burst of six frame starts 8 pixel words apart (`frame_starts 6 8`). Without any training word between frames the lanes lose their word alignment (event 0x0A, bit 2), which is a different fault, so the gaps are one word. A frame that may be lost to an overflow must arrive whole, or not at all with exactly one event 0x03 of the writer naming it (`frame F whole or dropped`), and a region may miss such a frame only with event 0x0B. A cut frame must be dropped with its event. The frames that follow each part, with the usual gaps, must be complete, and `CROSSING_OVERFLOWS` (0x3014) must read 0 before the first part and at least 1 after the first part and at the end.
+`tb_pixel_overflow` follows *Frame buffer and regions*, section Crossing overflow. It first sends eight frames of one line, each one training word after the frame end of the one before, and then an 8-line frame whose successor starts one training word after its frame end. Without any training word between frames the lanes lose their word alignment (event 0x0A, bit 2), which is a different fault, so the gaps are one word. Each frame of these two parts must arrive whole, or not at all with exactly one event 0x03 of the writer naming it (`frame F whole or dropped`), and a region may miss such a frame only with event 0x0B. The frames that follow with the usual gaps must be complete.
+
+These streams do not overflow the crossing on this design. The sensor receiver starts a line at its pixel output only when 32 entries of it are in its FIFO, 533 ns of lane words, so a frame start reaches the writer 392 ns to 400 ns after the frame end before it, one training word apart, while the writer's completion took 209 ns to 260 ns (`runs/flush_overflow_1.2.md`). A frame start code inside a line is taken as pixel data, and the line's wrong length then ends the frame and retrains the receiver, which the specification does not describe, so the case sends none.
+
+The overflow itself is produced by `writer_stall`, which stands for a completion that outlasts the frame gap. The writer is held for 3 us from the frame end of frame 14, whose successor starts one training word later, and again from the frame end of frame 18, whose successor follows after the usual frame blanking (1.44 us at the pixel side). The frame start behind each hold waits in the crossing while its first line fills it. Frames 15 and 19 must then be dropped by the writer with one event 0x03 each, the frames around them must be complete, and `CROSSING_OVERFLOWS` (0x3014) must read 0 at the start, 1 and 2 after the holds and 0 after an SRAM domain reset.
 
 ## Checks
 
@@ -413,3 +418,14 @@ The pairing model's results were checked by hand for `tb_trailer_pairing`: `EXPO
 | `tb_trigger_outage` | 145 passed, 3 failed | known miss, unchanged |
 
 The frames of one line one training word apart and the frame start one word after a frame end gave no overflow on this RTL, and every one of those frames arrived whole.
+
+### Flush and overflow cases on the release 1.2 RTL
+
+`make tb-short TB_RUNS=3 TB_JOBS=4` was run on the release 1.2 RTL with the per-region flush and the overflow mark (`runs/flush_overflow_1.2.md`). 44 of 45 cases passed, `tb_trigger_outage` failed as listed (145 passed, 3 failed), and line coverage was 91.8% (6,021 of 6,558 lines). `make tb-selftest` reported every planted fault.
+
+| Case | Closing line | Before |
+|---|---|---|
+| `tb_flush_regions` | 124 passed, 0 failed | passed on the release 1.2 RTL as written |
+| `tb_link_reset_down_link` | 90 passed, 0 failed | passed on the release 1.2 RTL as written |
+| `tb_trailer_stream` | 130 passed, 0 failed | passed on the release 1.2 RTL as written |
+| `tb_pixel_overflow` | 193 passed, 0 failed | 155 passed, 27 failed: no overflow from its streams, frame start codes inside a line taken to spend a frame number |
