@@ -49,6 +49,7 @@ lane_route=$!
     await tb-build
     step tb-full make --no-print-directory tb-full
     step tb-trigger make --no-print-directory tb-trigger
+    step tb-trigger-phases make --no-print-directory tb-trigger-phases
 ) &
 lane_full=$!
 
@@ -70,17 +71,26 @@ lane_ci=$!
     step tb-netlist-selftest make --no-print-directory tb-netlist-selftest
     step unit-count make --no-print-directory unit-count
     step unit-count-selftest make --no-print-directory unit-count-selftest
+    step unit-count-previous make --no-print-directory unit-count-previous
 ) &
 lane_netlist=$!
 
-wait "$first" "$second" "$lane_route" "$lane_full" "$lane_ci" "$lane_netlist"
+# production flash image and the whole-image field update on the packed bitstream
+(
+    await pack
+    step flash-image make --no-print-directory flash-image
+    step update-time make --no-print-directory update-time
+) &
+lane_update=$!
+
+wait "$first" "$second" "$lane_route" "$lane_full" "$lane_ci" "$lane_netlist" "$lane_update"
 
 # results in a fixed order, each from its own result file
 passed=0
 failed=0
-printf '%-18s %-8s %8s\n' step result seconds
-for name in synth tb-build model netlist pnr-seeds pack picture tb-full tb-trigger formal ci tb-netlist-smoke \
-        tb-netlist-selftest unit-count unit-count-selftest; do
+printf '%-20s %-8s %8s\n' step result seconds
+for name in synth tb-build model netlist pnr-seeds pack picture flash-image tb-full tb-trigger tb-trigger-phases \
+        update-time formal ci tb-netlist-smoke tb-netlist-selftest unit-count unit-count-selftest unit-count-previous; do
     if [ -f "$logs/$name.result" ]; then
         read -r status seconds < "$logs/$name.result"
     else
@@ -94,7 +104,7 @@ for name in synth tb-build model netlist pnr-seeds pack picture tb-full tb-trigg
         verdict=FAILED
         failed=$((failed + 1))
     fi
-    printf '%-18s %-8s %8s\n' "$name" "$verdict" "$seconds"
+    printf '%-20s %-8s %8s\n' "$name" "$verdict" "$seconds"
 done
 echo "release: commit $(cat "$logs/commit.txt"), $(( $(date +%s) - start )) s, logs in $logs"
 echo "$passed passed, $failed failed"

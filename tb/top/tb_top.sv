@@ -43,6 +43,8 @@ module tb_top;
     localparam int KNOB_UPLINK_PHASE = 11;
     localparam int KNOB_FLASH_PROGRAM_NS = 12;
     localparam int KNOB_FLASH_ERASE_NS = 13;
+    localparam int KNOB_WRITER_STALL = 14;
+    localparam int KNOB_WRITER_STALLS = 15;
 
     localparam real TICK = 100.0;
 
@@ -106,6 +108,8 @@ module tb_top;
     bit  sensor_clock_stop = 1'b0;
     bit  oscillator_stop = 1'b0;
     int  buffer_capacity = 1024;
+    real writer_stall = 0.0;
+    int  writer_stalls = 0;
 
     real flash_program_ns = 0.0;
     real flash_erase_ns = 0.0;
@@ -143,6 +147,8 @@ module tb_top;
             sfp_los_0 = tb_knob(KNOB_SFP_LOS) != 0.0;
             expander_interrupt_n = tb_knob(KNOB_EXPANDER_INTERRUPT) == 0.0;
             buffer_capacity = int'(tb_knob(KNOB_BUFFER_CAPACITY));
+            writer_stall = tb_knob(KNOB_WRITER_STALL);
+            writer_stalls = int'(tb_knob(KNOB_WRITER_STALLS));
             if (tb_knob(KNOB_FLASH_PROGRAM_NS) != flash_program_ns || tb_knob(KNOB_FLASH_ERASE_NS) != flash_erase_ns) begin
                 flash_program_ns = tb_knob(KNOB_FLASH_PROGRAM_NS);
                 flash_erase_ns = tb_knob(KNOB_FLASH_ERASE_NS);
@@ -178,6 +184,28 @@ module tb_top;
 
     initial
         tb_reboot_pin(int'(reboot_n !== 1'b0), $realtime);
+
+
+`ifndef NETLIST
+    // The writer's beat take is held low for writer_stall ns from the next
+    // frame end that it closes, as a completion that outlasts the frame gap,
+    // so the next frame start waits in the pixel crossing while its line
+    // fills it. No stream at the sensor pins can do this, because the
+    // receiver preloads 32 entries before each line.
+    int writer_stalls_done = 0;
+
+    initial forever begin
+        @(posedge dut.clock_sram);
+        if (writer_stalls > writer_stalls_done && dut.store.writer.frame_closing) begin
+            writer_stalls_done++;
+            @(negedge dut.clock_sram);
+            force dut.store.writer.beat_take = 1'b0;
+            #(writer_stall);
+            @(negedge dut.clock_sram);
+            release dut.store.writer.beat_take;
+        end
+    end
+`endif
 
     // The PLL models take the period of their first input cycles, so the
     // oscillator waits for the case's offset before its first edge.

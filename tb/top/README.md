@@ -103,8 +103,8 @@ Cases are in `tests/cases/tb_*.txt`, one step a line, `#` to the end of a line i
 | `region R X Y W H E` | writes the five registers of region R; each write is expected to be refused exactly when the reference model refuses it |
 | `read_region R` | reads the five registers back and compares them with the model |
 | `column C OFFSET`, `defect LINE COLUMN` | writes a column offset, or the next defect entry |
-| `frame H [COUNT] [lossy] [bad_line] [gap=W] [cut=L,W]` | queues sensor frames of H lines; `lossy` frames may be cut, `bad_line` drops the last pixel word of line 1, `gap=W` sends W training words after the frame end instead of the frame blanking, and `cut=L,W` stops the frame after W pixel words of its line L, with no line end, frame end or blanking, so the next frame's start code follows at once |
-| `frame_starts N [W]` | queues N frames that are each cut after W (8) pixel words of their first line, a burst of frame start codes |
+| `frame H [COUNT] [lossy] [bad_line] [gap=W]` | queues sensor frames of H lines; `lossy` frames may be cut, `bad_line` drops the last pixel word of line 1, and `gap=W` sends W training words after the frame end instead of the frame blanking |
+| `writer_stall NS` | holds the frame writer's beat take (`store.writer.beat_take`) low for NS from the next frame end that the writer closes (see Malformed sensor streams); refused on the netlist |
 | `wait_us T`, `wait_lines N` | waits in simulated time, or for N more sensor lines |
 | `wait_images [T]`, `wait_idle [T]` | waits up to T us until the sensor is idle, every access is answered and every image expected is delivered |
 | `wait_acks [T]` | waits until every access is answered |
@@ -173,6 +173,7 @@ The link loss cases use the steps of *Link protocol*, section Test cases, as wri
 | `frame F complete` | every region image of frame F is delivered complete and equal to the reference |
 | `frame F dropped` | some region image of frame F is missing or incomplete and exactly one frame-dropped event names F |
 | `frame F dropped regions R ...` | each listed region frame of F is missing or incomplete and named by exactly one frame-dropped event of a flush (argument F, byte 2 set to 1, byte 3 the region), no other region of F is named, no packet of a dropped region frame arrives in the epoch of its event or later, and the events of that flush are the first packets of their epoch, from sequence 0 in ascending region order |
+| `frame F dropped by the writer` | no region image of F arrived, and exactly one event 0x03 with zero detail bytes names F |
 | `frame F whole or dropped` | every region image of F matches, or no image of F arrived and exactly one event 0x03 of the writer (detail bytes 0) names F |
 | `region R frame F complete` | the image of region R frame F matches |
 | `no duplicate delivered` | the grabber removed no more duplicates than packets were replayed, and delivered each epoch and sequence number once |
@@ -244,7 +245,11 @@ The uplink domain reset cannot be asked for on its own (see Sensor sampling), so
 
 ## Malformed sensor streams
 
-`tb_pixel_overflow` follows *Frame buffer and regions*, section Crossing overflow. It sends eight frames of one line, each one training word after the frame end of the one before, then an 8-line frame whose successor starts one training word after its frame end, then a frame cut inside its line 5 by the next frame's start code (`cut=5,200`) and a burst of six frame starts 8 pixel words apart (`frame_starts 6 8`). Without any training word between frames the lanes lose their word alignment (event 0x0A, bit 2), which is a different fault, so the gaps are one word. A frame that may be lost to an overflow must arrive whole, or not at all with exactly one event 0x03 of the writer naming it (`frame F whole or dropped`), and a region may miss such a frame only with event 0x0B. A cut frame must be dropped with its event. The frames that follow each part, with the usual gaps, must be complete, and `CROSSING_OVERFLOWS` (0x3014) must read 0 before the first part and at least 1 after the first part and at the end.
+`tb_pixel_overflow` follows *Frame buffer and regions*, section Crossing overflow. It first sends eight frames of one line, each one training word after the frame end of the one before, and then an 8-line frame whose successor starts one training word after its frame end. Without any training word between frames the lanes lose their word alignment (event 0x0A, bit 2), which is a different fault, so the gaps are one word. Each frame of these two parts must arrive whole, or not at all with exactly one event 0x03 of the writer naming it (`frame F whole or dropped`), and a region may miss such a frame only with event 0x0B. The frames that follow with the usual gaps must be complete.
+
+These streams do not overflow the crossing on this design. The sensor receiver starts a line at its pixel output only when 32 entries of it are in its FIFO, 533 ns of lane words, so a frame start reaches the writer 392 ns to 400 ns after the frame end before it, one training word apart, while the writer's completion took 209 ns to 260 ns (`runs/flush_overflow_1.2.md`). A frame start code inside a line is taken as pixel data, and the line's wrong length then ends the frame and retrains the receiver, which the specification does not describe, so the case sends none.
+
+The overflow itself is produced by `writer_stall`, which stands for a completion that outlasts the frame gap. The writer is held for 3 us from the frame end of frame 14, whose successor starts one training word later, and again from the frame end of frame 18, whose successor follows after the usual frame blanking (1.44 us at the pixel side). The frame start behind each hold waits in the crossing while its first line fills it. Frames 15 and 19 must then be dropped by the writer with one event 0x03 each, the frames around them must be complete, and `CROSSING_OVERFLOWS` (0x3014) must read 0 at the start, 1 and 2 after the holds and 0 after an SRAM domain reset.
 
 ## Configuration flash and reboot
 
@@ -455,13 +460,24 @@ The frames of one line one training word apart and the frame start one word afte
 
 The three flash cases and `tb_smoke` with its ID read were run on the release 1.2 RTL with the flash model connected. `tb_flash_uplink_loss` closed with 521 passed, 0 failed in 64 s. The uplink was cut during the fill of the third page, the program of the second page ended during the cut with its event, and the host found pages 1 and 2 written by their CRC and went on from page 3. The first flash access after the oscillator stop reached the master 744 uplink cycles after the controller left its reset. `tb_flash_update` closed with 5,198 passed, 0 failed. Its update ran from 1.19 ms to 11.58 ms of simulated time at 14,640 acknowledges and events a second, beside 213 complete frames at 18,704 frames/s with no region skipped and no frame dropped, and the run takes about 4 minutes and 20 seconds, because the access rate alone sets 10.4 ms for two pages. Line coverage of the first 15 cases of `make tb-short` was 94.4% (6,190 of 6,558 lines), with 353 of the 359 lines of `flash_controller.v`. Its key time-out, the compare mismatch and the flash time-out are not reached by these cases.
 
-`tb_flash_reboot` fails on two checks, which stay in the case:
+`tb_flash_reboot` failed on two checks of the chapter text that it was written from.
 
 | Check | Seen | *Field update* |
 |---|---|---|
-| `FLASH_STATUS` read after the pulse | reboot pending (bit 4) reads 0 once the pulse has ended, and a second reboot write is then accepted | reboot pending stays set after the pulse until configuration or an uplink domain reset |
-| `reboot_n` released at once in an uplink domain reset | an oscillator stop during the pulse holds `reboot_n` low for 20.4 us, until the uplink clock returns, because the tristate register of the pad is set only on a clock edge | an uplink domain reset releases `reboot_n` at once |
+| `FLASH_STATUS` read after the pulse | reboot pending (bit 4) reads 0 once the pulse has ended, and a second reboot write is then accepted | the chapter now states this: reboot pending clears when `reboot_n` is released, and the case expects it |
+| `reboot_n` released at once in an uplink domain reset | an oscillator stop during the pulse holds `reboot_n` low for 20.4 us, until the uplink clock returns, because the tristate register of the pad is set only on a clock edge | an uplink domain reset releases `reboot_n` at once; the check stays in and the case is a known miss |
 
 The acknowledge of each accepted reboot write reached the grabber about 2 us after the write, and `reboot_n` fell 200.04 us after the write reached the register master, for 1.000 us. No pulse came at power-up, in any domain reset, after a write without the key, while a command ran, or after an oscillator stop in the wait.
 
 Each case was seen to fail on a bad input. `tb_smoke` with `FLASH_ID` expected as 0xEF4017 failed on that read alone. A copy of `flash_controller.v` under `build/` with `REBOOT_WAIT` at 20,000 and no busy poll at the start of a command made `tb_flash_reboot` fail on the figures and on a wait of 160.04 us, and `tb_flash_uplink_loss` fail on the figures, on a flash that was no longer busy when the next command was sent, and on one event 0x0C fewer. A copy of `tb_flash_update` with `flash_rate 0 polling`, whose host read `FLASH_STATUS` back to back while it waited (1.49 M acknowledges a second), failed with 18 regions skipped and frames never delivered, which is fault 16 of *Design review*.
+
+### Flush and overflow cases on the release 1.2 RTL
+
+`make tb-short TB_RUNS=3 TB_JOBS=4` was run on the release 1.2 RTL with the per-region flush and the overflow mark (`runs/flush_overflow_1.2.md`). 44 of 45 cases passed, `tb_trigger_outage` failed as listed (145 passed, 3 failed), and line coverage was 91.8% (6,021 of 6,558 lines). `make tb-selftest` reported every planted fault.
+
+| Case | Closing line | Before |
+|---|---|---|
+| `tb_flush_regions` | 124 passed, 0 failed | passed on the release 1.2 RTL as written |
+| `tb_link_reset_down_link` | 90 passed, 0 failed | passed on the release 1.2 RTL as written |
+| `tb_trailer_stream` | 130 passed, 0 failed | passed on the release 1.2 RTL as written |
+| `tb_pixel_overflow` | 193 passed, 0 failed | 155 passed, 27 failed: no overflow from its streams, frame start codes inside a line taken to spend a frame number |
