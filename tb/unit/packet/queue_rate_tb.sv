@@ -87,6 +87,13 @@ module queue_rate_tb;
     reg  [15:0] request_address = 16'd0;
     wire        request_dropped;
 
+    // the requests go to window 7, answered at once
+    wire        flash_request;
+    reg         flash_done = 1'b0;
+
+    always @(posedge clock_uplink)
+        flash_done <= flash_request;
+
     register_master master (
         .clock(clock_uplink), .reset(reset_uplink),
         .request_valid(request_valid), .request_write(1'b0), .request_tag(request_tag),
@@ -95,6 +102,7 @@ module queue_rate_tb;
         .management_write(), .management_address(), .management_write_data(),
         .system_request(), .system_done(1'b0), .system_read_data(32'd0), .system_error(1'b0),
         .management_request(), .management_done(1'b0), .management_read_data(32'd0), .management_error(1'b0),
+        .flash_request(flash_request), .flash_done(flash_done), .flash_read_data(32'd0), .flash_error(1'b0),
         .crossing_request(), .crossing_done(5'd0), .crossing_read_data(160'd0), .crossing_status(40'd0),
         .unit_in_reset(5'd0),
         .ack_write(ack_write), .ack_entry(ack_entry), .ack_full(ack_full)

@@ -1,6 +1,6 @@
 # Fiber camera controller
 
-The controller takes a 2048 x 2048 global-shutter sensor on eight LVDS lanes at 64 frames/s, keeps three frames in two external SRAM banks, cuts up to eight regions of interest, each optionally decimated horizontally by 2, 4 or 8 and closed by an exposure trailer, and sends them over eight 600 Mb/s fiber links to the frame grabber. A 125 Mb/s uplink on the receive fiber of link 0 carries register accesses, triggers and time of day. The device is the LFE5U-85F in the CABGA756 package, speed grade 8, and the RTL is Verilog-2005. The reference manual is in `doc/`, starting at `doc/index.rst`.
+The controller takes a 2048 x 2048 global-shutter sensor on eight LVDS lanes at 64 frames/s, keeps three frames in two external SRAM banks, cuts up to eight regions of interest, each optionally decimated horizontally by 2, 4 or 8 and closed by an exposure trailer, and sends them over eight 600 Mb/s fiber links to the frame grabber. A 125 Mb/s uplink on the receive fiber of link 0 carries register accesses, triggers and time of day, and a new image for the configuration flash, which the host module in `host/` writes in the field. The device is the LFE5U-85F in the CABGA756 package, speed grade 8, and the RTL is Verilog-2005. The reference manual is in `doc/`, starting at `doc/index.rst`.
 
 | Directory | Contents |
 |---|---|
@@ -10,6 +10,7 @@ The controller takes a 2048 x 2048 global-shutter sensor on eight LVDS lanes at 
 | `scripts/` | report readers and checkers for the flow |
 | `tb/` | unit and top-level testbenches |
 | `ref/`, `model/` | reference model and the Murphi models of the link protocol |
+| `host/` | host module of the field update, its tests and the flash layout check |
 | `tests/` | test cases and the known misses of CI |
 | `runs/` | records of the runs that decided something |
 
@@ -21,7 +22,7 @@ Everything is written under `build/`. `make release` needs every tool below, `.c
 |---|---|---|
 | Yosys with `yosys-abc` | synthesis, unit counts, proofs | built from source into `/usr/local/bin` on this machine type, not packaged |
 | nextpnr-ecp5 | place and route | built from source with the Project Trellis chip database |
-| Project Trellis: `ecppack`, `ecpmulti` and its database | bitstream, production flash image, the master SPI port check of the host module | built from source, database in `/usr/local/share/trellis` |
+| Project Trellis: `ecppack`, `ecpmulti` and its database | bitstream, production flash image, the test images of `make host-test`, and the generator of the host module's master SPI port bit | built from source, database in `/usr/local/share/trellis` |
 | Verilator 5 with `--timing`, `verilator_coverage` | unit and top-level testbenches, coverage, netlist smoke test | built from source |
 | Icarus Verilog (`iverilog`, `vvp`) | unit testbenches, four-state reset check | built from source |
 | SymbiYosys (`sby`) with Yices 2 (`yices-smt2`) | `make formal` | built from source |
@@ -56,8 +57,8 @@ Everything is written under `build/`. `make release` needs every tool below, `.c
 | `make flash-image` | the production flash image from the packed bitstream and a golden image (`FLASH_GOLDEN`, by default the same bitstream) by ecpmulti, with its layout checked against the flash layout of the specification |
 | `make update-time` | a whole release bitstream written, compared and CRC-checked by the host module through the flash controller RTL and the flash model, at typical flash times against 60 s and at maximum times beside it, outside CI |
 | `make model` | the Murphi models, outside CI |
-| `make unit-count` | LUT4, flip-flop and block RAM counts of every unit with the hierarchy kept, against the release 1.0 baseline of `runs/unit_count_1.0.tsv`, with the budget of the decimation and trailer change |
-| `make unit-count-baseline`, `make unit-count-selftest` | the baseline again from commit 81413b6, which must give the committed counts, and the budget check seen to fail on a baseline with a smaller framer |
+| `make unit-count` | LUT4, flip-flop and block RAM counts of every unit with the hierarchy kept, against the release 1.0 baseline of `runs/unit_count_1.0.tsv` with the budget of the decimation and trailer change, and the growth of every unit against release 1.1 (`runs/unit_count_1.1.tsv`) |
+| `make unit-count-baseline`, `make unit-count-previous`, `make unit-count-selftest` | each baseline again from its commit (81413b6, 0d7e035), which must give the committed counts, and the budget check seen to fail on a baseline with a smaller framer |
 
 The test command is `make ci`, which `.ci/run` calls. Full-size results come from `make release` run from a clean checkout.
 
@@ -142,7 +143,7 @@ Each of these is in the known-issues list below with its reason.
 6. The static placer stalls because 49 of the 105 block RAMs sit in 12 groups that share every address and control net and stay stacked just above its 15% legalisation threshold, so the flow uses the heap placer (`runs/pnr_floorplan.md`).
 7. nextpnr models the global clock networks and the I/O buffers with no delay, and it reports hold only where it finds a violation. Hold and the pad-side terms are therefore checked only in that model or from assumed figures (`doc/io_timing.rst`). The clock-to-pad time of the DQ tristate registers is an assumed figure.
 8. The SRAM budget closes on assumed device and board figures. Whether the tristate register works beside the IDDRX1F and ODDRX1F in one I/O cell is accepted by nextpnr and Trellis but not shown on hardware.
-9. The trigger latency budget (3.00 ns against 3.33 ns) uses assumed sensor figures (its PLL follows at most 250 ppm of reference change and its reference-to-sampling variation), and the PLL's phase-step handshake and `PHASESEL` mapping in the simulation model are assumptions, because the PLL usage guide was not available. Two PLL instances can draw the same start phase from one `pll_start_seed`.
+9. The trigger latency budget (3.00 ns against 3.33 ns) uses assumed sensor figures (its PLL follows at most 250 ppm of reference change and its reference-to-sampling variation), and the PLL's phase-step handshake and `PHASESEL` mapping in the simulation model are assumptions, because the PLL usage guide was not available. Two PLL instances can draw the same start phase from one `pll_start_seed`. `make tb-trigger-phases` runs `+pll_start_seed` 1 to 16, which reach only the pixel PLL start phases 0 to 2, and 93 and 281, which reach phases 4 and 3.
 10. The crossing cell proofs pass after ABC retimes the model (`abc dretime`), so a pass relies on that transformation; a failure is replayed on the original model. The FIFO harness takes its resets straight from `reset_sync`, while some resets of the design also pass a `reset_leaf`, which is argued, not proven, to be covered by the free reset request. Clock ratios are limited to 2. `close_pulses` is bounded at 60 steps and checks only that no more pulses come out than were sent.
 11. The IDDRX1F and ODDRX1F latencies of the simulation models, and the power-up state of the CE# and WE# I/O registers, are assumptions to be confirmed on hardware.
 12. A loss of a second link while the uplink is down cannot be reported within the retention time (*Link protocol*).
@@ -157,14 +158,26 @@ Each of these is in the known-issues list below with its reason.
 21. Pixel correction met 166.7 MHz out of context with 0.12 to 0.40 ns to spare, and one out-of-context frame store run missed the pixel target in the writer's `async_fifo` (156.2 MHz).
 22. CI took 1,634 s on a fresh clone of 0d7e035 with an empty home, above the twenty-minute aim (2,174 s on 30af162, 2,399 s on cc2042a). Synthesis (about 500 s) and the pack route (about 1,900 s, most of it in the router) run one after the other; router1 alone takes about 1,150 s on this netlist without timing-driven placement, with or without the uplink route lock. Three attempts to shorten the route did not: router2 never converged, timing-driven or not (overused wires rose again after iteration 23 to 57), `--parallel-refine` made refinement slower in both runs, and the static placer stalls (item 6). Synthesis with `abc` in place of `abc9` saved 24 to 140 s but would change the released netlist.
 23. On the synthesized netlist, seven checks of monitors inside the design (link buffers, frame store rules, five register transfers during a reset) do not run and are printed as not run. The SRAM probes read the pad cells' inputs, not the pads, and the link lanes are sampled on `clock_link_edge`, which the netlist keeps as a top-level wire. The netlist testbench is compiled at `-O2`, because the testbench's C++ flags come after the rule's lower levels.
-24. `tb_trigger_resets` resets the tracking, pixel, sensor, SRAM, packet and link domains one at a time with triggers around each reset, but not the uplink domain alone: a reset of the uplink domain comes only with a loss of the uplink PLL lock (an oscillator stop), which also stops the reference, so it is covered only by the restart runs of `make tb-trigger-restarts`.
+24. `tb_trigger_resets` resets the tracking, pixel, sensor, SRAM, packet and link domains one at a time with triggers around each reset, but not the uplink domain alone: a reset of the uplink domain comes only with a loss of the uplink PLL lock (an oscillator stop), which also stops the reference, so it is covered only by the restart runs of `make tb-trigger-restarts`. `make tb-trigger-phases` runs those restarts over 18 start seeds.
 25. Each nextpnr run starts about 15 OpenMP threads in its analytic placer, so four seeds side by side load the machine more than four cores, and the wall times of `runs/` depend on the load beside them.
-26. `tb_trigger_outage` fails on the initial values of the release 1.1 build (Verilator seeds 0 and 1; seeds 2 and 3 pass): after the 0.7 ms uplink outage the sensor reference changes by 262 ppm over 20 us as its walk onto the symbol grid starts, against the 250 ppm that the sensor model's PLL follows. The tracking and reference RTL is that of release 1.0, whose build passed the case, so the case depends on the start phases that the random initial values give the PLL models. The cause in the step sequence after relock has not been found. Listed in `tests/known_misses.txt`; `make tb-trigger` fails on it as well.
+26. The sensor reference slew after an uplink outage of release 1.1 (262 ppm against 250 in `tb_trigger_outage` on some PLL start phases) came from the tracking lock: after a relock near mid-bit the detector's first window held votes of both signs and declared lock with pull-in steps still to go, and those steps were copied to the reference (`runs/trigger_outage_1.2.md`). The registered lock of e949fff is not the cause; the tracking RTL of release 1.1 was not that of release 1.0, as this item said before. Lock now needs two windows in a row, the worst offset of the outage case is 225 ppm, and the outage and restart cases pass over 18 start seeds each (90 runs). The slew limiter of the plan (fault 19 of *Design review*), one limit over every reference step in any window of the sensor PLL's measuring time, is not in the design, and its proof was not made. A limit of 18 steps in 2,560 tracking cycles cannot carry the loop at 200 ppm with 0.3 ns of jitter, which takes about 40 steps in 20 us, 16.4 of them net; a limit on net movement tracked within 0.32 ns but left the walk about one step in 20 us against the drift's direction, so the outage case failed on the walk's return to its phase. The proof harness was undecided after 900 s (PDR, a 48-cycle window). Nothing bounds the reference's offset by construction, and the trigger budget still rests on the reference taking each tracking step with it.
 27. A flush for no link up drops every open region frame with an event of its own, in region order, and each region resumes at its next frame start. `packet_path_tb` checks the events of a link domain reset with eight region frames open, but each of its packets is a region frame of its own, so the discard of the rest of a dropped region frame is checked only by the top-level cases (`tb_flush_regions`, `tb_link_reset_down_link`, `tb_trailer_stream`). No case is known to flush just after one region has closed its frame while others are open, the case in which release 1.1 lost the events.
-28. Seed 1 of 0d7e035 misses three clocks on long routes: SRAM (130.9 MHz) on the writer queue of item 2, packet (85.8) on the framer's reset leaf into its choice and frame-in-flight flag (5 LUT levels, 10.08 ns of routing), and uplink (119.6) on the exposure records' state into their older-entry register (7.25 ns of routing), in an uplink unit that grew by 27.7%. The same framer path missed the packet clock on two seeds of an earlier round, and one seed of that round missed the SRAM clock on the SRAM reset synchronizer into the write side of an event FIFO, which takes `reset_sram` with no leaf of its own (`runs/pnr_1.1.md`). A reset leaf of their own for the framer's choice and for the event FIFOs' write sides passed the unit tests but was not routed before the release, so it is not in the design. Eight rounds were routed for release 1.1; the first to give the committed seed and one other was 0d7e035.
+28. Seed 1 of 0d7e035 missed three clocks on long routes: the writer queue of item 2, the framer's reset leaf into its choice and frame-in-flight flag, and the exposure records' state into their older-entry register. The framer's choice and open flags now have a reset leaf of their own, the event FIFOs' write sides take leaves of their own clocks, and the records write their age order a cycle after the push. In the two rounds of `runs/pnr_1.2.md` none of these paths is the worst of its clock on any seed. The framer's main reset leaf into the line stores beside bank B (8 to 9 ns of routing) is the worst packet path on most seeds and meets at 92.2 MHz or more; the records' state into their entry registers meets on every seed. The writer's queue still misses the SRAM clock on seeds 2 and 3 of a3d1477 (139.2 and 127.4 MHz), and a bank's burst count missed it on the committed seed of 3012ca3 (145.1 MHz).
 29. A frame start report is refused, and its frame's trailer has the record-lost flag, while either side of its crossing is in reset, for under 100 ns after the uplink side leaves its reset, and within 40 SRAM cycles of the previous report (*Decimation and exposure trailer*, section Resets). Frame starts are at least a line slot apart, so only a reset loses one.
 30. With `EXPOSURE_WIDTH` 0, a request rising in the cycle of a frame start can pair with that frame start.
 31. The pairing window `READOUT_WINDOW` (25 us) rests on an assumed sensor readout delay of at most 20 us. The testbench's sensor starts a triggered frame 10 us after its request ends, and its pairing model assumes that the frame start reaches the uplink domain within 2.5 us of the start code, which was not measured separately.
 32. The framer takes the region fields of a trailer and a raw length that is a multiple of 5N from the engine as given; only simulation checks catch a violation. A decimated packet of a few words can take up to 3 cycles more than at a factor of 1, and a trailer's payload waits about 4 cycles past its header for the last ring word. `TRAILER_CONTROL` takes bit 0 of a write and ignores the other bits, which the specification does not state.
 33. Test weaknesses found while building release 1.1: the record-lost flag is allowed, not required, where the testbench cannot time the framer's read (on the netlist); trailer exposure fields are checked at the end of a run, so a wrong field does not delay a frame's completion in the rate checks; the exposure records test reads the crossing's request and the ring's write port inside the unit. In `packet_framer_tb`, `distributor_tb` and `packet_path_tb` a variable declared with its random initial value inside a loop was set only once under Verilator; it is now drawn in each pass. Four weaknesses of that list are now closed. The distributor's random phase holds one link mask for 20 packets at a time, after every link has waited out its holdoff and rejoined, and two or more links had room in 486 of 500 passes (4.4 links up on average), against link 0 alone in 498 of 500 before. The packet path's repeated-sequence check compares every copy of an epoch and sequence number byte for byte before the duplicate is discarded, and `unit-packet-path-planted` sees it fire on a framer that repeats sequence 42. `unit-link-loss` cuts links 1 and 6 at once while the grabber's reports are held, so link 6 waits through the replay of link 1 while its own link side flushes, and `unit-link-loss-no-freeze` sees two frames lost with `PLANT_NO_FREEZE`. The sequence check of the top-level testbench excuses a missing packet only where a packet or link domain reset, an oscillator stop or every fiber dark explains it (*Top-level testbench*, section Decimation and trailers). The event detail bytes were counted as errors but never checked, and now fail the run.
 34. The writer's registered empty flag, its registered accept and the bank's registered offer rest on timing arguments: the bank's write bursts are five cycles apart, and the completion waits out the cycle in which the last group of a frame is staged. The writer's simulation checks stop a run on an accept within three cycles of the one before, a push into a full queue, a refill from an empty one and an accept of an empty head, each seen to fail on a planted fault, and every frame of every top-level case is compared with the reference; none of it is proven.
+35. `make flash-image` fails: Trellis's multi-boot assembler `ecpmulti` (1.4-12) does not give the flash layout of *Field update*. It writes 256 bytes of 0xFF before every image, so the primary starts at 0x100 and the golden image at 0x800100; it re-serialises each image uncompressed with a rewritten BOOTADDR, so the golden image points at a third image; and it writes the golden image and the jump command only when a second `--input` is given, which puts that extra image at 0xC00000. Other orders were refused ("Addresses must be ordered") and `--golden` with one input stopped on `map::at`. The layout check (`host/flash_layout.py`) refuses the result, and its self-test passes on a right layout and refuses ecpmulti's. The field update writes the bitstream as packed at address 0, whose preamble is in the first page.
+36. `ecppack` ignores a textual `.sysconfig MASTER_SPI_PORT ENABLE` line; only the tile setting that nextpnr writes for `SYSCONFIG MASTER_SPI_PORT=ENABLE` (bit F64B1 of EFB1_PICB1) sets the bit, so the test image of the master SPI port refusal carries both. The host module reads that bit from the configuration frames (`host/config_bits.py`, generated from the Trellis database by `host/make_config_bits.py`). `check-pins` refuses the LPF setting itself.
+37. The flash controller synthesizes to 754 LUT4, 98 CCU2C, 576 flip-flops and one block RAM (992 TRELLIS_COMB placed out of context, `runs/ooc_flash.md`), above the plan's estimate of 800 LUTs, mostly in its wide transfer, timer and key counters.
+38. `tb_flash_reboot` fails one check and is a known miss: an oscillator stop during the 1 us reboot pulse holds `reboot_n` low until the uplink clock returns (20.4 us in the case), because its drive enable is released by a register on the uplink clock. PROGRAMN has then started configuration already, and no reset starts a pulse. An asynchronous set of that I/O register was tried on a small design only; nextpnr packed it into the I/O cell but its configuration showed `IOLOGICA.FF.REGSET SET` rather than a set tristate register, so it was not taken in.
+39. `REBOOT_WAIT` (200 us) covers the acknowledge of a reboot write behind a full link buffer of minimum packets and behind a link that has just rejoined (157 us, *Field update*, section Reboot), but not a link lost during the wait, whose replay can hold the acknowledge longer. The host module then takes a missing acknowledge as a reboot that may have started.
+40. The whole-image update run (`make update-time`) plays the host module against the flash controller RTL and the flash model, with the acknowledges spaced at the access rate and 10 us of latency rather than derived from the link layout, and `VERSION` after the reboot given by a plusarg, since no reconfiguration is simulated. It takes about 25 minutes of wall time at typical flash times and about 70 at maximum. Uplink losses and resumes run on the Python model (`make host-test`) and in `tb_flash_uplink_loss` on the whole camera, not in this run.
+41. The power-loss test of `make host-test` cuts the flash model at every flash change of the sequence (3,292 states on a small image); 2 of them are torn states, an erase of sector 0 cut before it reached the preamble and a page 0 half programmed, which hold a preamble and neither whole image. The device is assumed to refuse them on the bitstream's own checks and load the golden image. That fallback, its time, the minimum PROGRAMN pulse (25 ns), the flash's times and SPI figures, the block-protect value and the USRMCLK path delay are assumed figures (*Field update*, *I/O timing*), and nextpnr does not time the SCK register through USRMCLK.
+42. At the top level the flash controller's key time-out, compare mismatch and flash time-out are not reached (the unit test covers them), and an access in the first cycle after an uplink domain reset cannot be made: that reset comes only with an oscillator stop, and the first flash access reached the controller 699 to 744 uplink cycles after its reset. `tb_flash_update` writes two pages and takes about 4 minutes 20 seconds, because the access rate sets 10.4 ms of simulated time for them.
+43. A flush for no link up sends its frame-dropped events into the new epoch; a second flush before any link is back discards that epoch and its events, as release 1.1 did for its single event. The Murphi message model has one stream and was not extended to several open regions, so the per-region flush was not model-checked before its RTL. The framer's own event 0x03 now has a zero flags byte (release 1.1 set bit 0) and detail bytes naming the region.
+44. The overflow rule of the pixel crossing reserves one of its 16 entries for the mark, so 15 are usable; its unit test in `frame_store_tb` was written with the RTL, and the top-level case was written separately from the specification. A frame that had already been dropped when it overflowed is counted in `CROSSING_OVERFLOWS` but gets no second event.
+45. Line coverage of the short cases is above 90% in total, but the packet unit (86.5%) and the uplink unit (87.4%) were each below 90% in a run of the short cases without the flash cases.
+46. A golden image of the same release as the primary reads the same `VERSION`, so the host cannot tell which one configured.
