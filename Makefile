@@ -155,7 +155,7 @@ check-pins-selftest:
 	mkdir -p $(BUILD)/check_pins
 	$(PYTHON) scripts/check_pins.py --iodb $(IODB) --top rtl/top/$(TOP).v constraints/camera.lpf
 	for fault in lvds-on-complement lvds-output-on-c-pair bank-moved port-unplaced no-such-pin wrong-standard \
-	        reboot-on-dout reboot-on-data-pin flash-data-swapped master-spi-port; do \
+	        reboot-on-dout reboot-on-data-pin reboot-without-io-logic flash-data-swapped master-spi-port; do \
 	    case $$fault in \
 	        lvds-on-complement) edit='s/"link_tx_p\[0\]" SITE "R4"/"link_tx_p[0]" SITE "T5"/' ;; \
 	        lvds-output-on-c-pair) edit='s/"link_tx_p\[0\]" SITE "R4"/"link_tx_p[0]" SITE "T4"/' ;; \
@@ -163,8 +163,9 @@ check-pins-selftest:
 	        port-unplaced) edit='/LOCATE COMP "led\[3\]"/d' ;; \
 	        no-such-pin) edit='s/SITE "H6"/SITE "H99"/' ;; \
 	        wrong-standard) edit='s/PORT "led\[0\]" IO_TYPE=LVCMOS33/PORT "led[0]" IO_TYPE=LVCMOS25/' ;; \
-	        reboot-on-dout) edit='s/"reboot_n" SITE "AL3"/"reboot_n" SITE "AK3"/; s/"led\[3\]" SITE "AK3"/"led[3]" SITE "AL3"/' ;; \
-	        reboot-on-data-pin) edit='s/"reboot_n" SITE "AL3"/"reboot_n" SITE "AK1"/; s/"led\[0\]" SITE "AK1"/"led[0]" SITE "AL3"/' ;; \
+	        reboot-on-dout) edit='s/"reboot_n" SITE "AG3"/"reboot_n" SITE "AK3"/; s/"led\[1\]" SITE "AK3"/"led[1]" SITE "AG3"/' ;; \
+	        reboot-on-data-pin) edit='s/"reboot_n" SITE "AG3"/"reboot_n" SITE "AK1"/; s/"led\[0\]" SITE "AK1"/"led[0]" SITE "AG3"/' ;; \
+	        reboot-without-io-logic) edit='s/"reboot_n" SITE "AG3"/"reboot_n" SITE "AL3"/; s/"led\[3\]" SITE "AL3"/"led[3]" SITE "AG3"/' ;; \
 	        flash-data-swapped) edit='s/"flash_d1" SITE "AJ2"/"flash_d1" SITE "AK2"/; s/"flash_d0" SITE "AK2"/"flash_d0" SITE "AJ2"/' ;; \
 	        master-spi-port) edit='$$a SYSCONFIG MASTER_SPI_PORT=ENABLE;' ;; \
 	    esac; \

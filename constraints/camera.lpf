@@ -338,9 +338,9 @@ LOCATE COMP "i2c_scl" SITE "AG1";
 LOCATE COMP "i2c_sda" SITE "AH1";
 LOCATE COMP "expander_interrupt_n" SITE "AJ1";
 LOCATE COMP "led[0]" SITE "AK1";
-LOCATE COMP "led[1]" SITE "AG3";
+LOCATE COMP "led[1]" SITE "AK3";
 LOCATE COMP "led[2]" SITE "AH3";
-LOCATE COMP "led[3]" SITE "AK3";
+LOCATE COMP "led[3]" SITE "AL3";
 IOBUF PORT "i2c_scl" IO_TYPE=LVCMOS33;
 IOBUF PORT "i2c_sda" IO_TYPE=LVCMOS33;
 IOBUF PORT "expander_interrupt_n" IO_TYPE=LVCMOS33;
@@ -362,5 +362,5 @@ IOBUF PORT "flash_d2" IO_TYPE=LVCMOS33;
 IOBUF PORT "flash_d3" IO_TYPE=LVCMOS33;
 
 # PROGRAMN drive, open drain on a pin that configuration never drives, with the pull-up beside the board's
-LOCATE COMP "reboot_n" SITE "AL3";
+LOCATE COMP "reboot_n" SITE "AG3";
 IOBUF PORT "reboot_n" IO_TYPE=LVCMOS33 PULLMODE=UP;

@@ -6,7 +6,7 @@ of release 1.0. A region can send every second, fourth or eighth pixel of its
 lines, and each region frame can end with a trailer packet that carries the
 exposure that made the frame and the region's settings for it. Both are off
 after configuration, so a grabber written for release 1.0 receives the same
-stream until it enables them. ``VERSION`` reads 0x00010001.
+stream until it enables them. ``VERSION`` of release 1.1 reads 0x00010001.
 
 Registers
 ---------

@@ -403,8 +403,8 @@ architecture add rows here.
        release older than 1.2, the master SPI port set to persist and an
        image larger than the space below the golden image. Window 7 stays
        as it is from release 1.2 on. The reboot drive is open drain on
-       WRITEN, which configuration never drives, with a board pull-up on
-       PROGRAMN, and ``led[3]`` takes DOUT/CSON.
+       SN/CSN, which configuration never drives, with a board pull-up on
+       PROGRAMN, and ``led[1]`` takes DOUT/CSON.
      - the refusal tests of make host-test (each wrong image refused before
        any flash access), make check-pins and its self-test, which refuses
        ``reboot_n`` on DOUT/CSON, tb_flash_reboot (no pulse in any reset,

@@ -384,11 +384,13 @@ pulse early without harm. The pull-up must hold the net high
 against the weak pull of the pin during configuration, for example
 4.7 kOhm or less to 3.3 V against an assumed weak pull of 100 uA.
 
-The pin is WRITEN (AL3) of bank 8, an input of the slave parallel port that
-the configuration logic never drives in SPI master mode. It carried
-``led[3]`` before release 1.2, and that LED moves to DOUT/CSON (AK3).
-DOUT/CSON cannot drive PROGRAMN, because the configuration logic can drive
-it during and at the end of configuration, which would pull PROGRAMN low
+The pin is SN/CSN (AG3) of bank 8, the chip select input of the slave SPI
+port, which the configuration logic never drives in SPI master mode. It
+carried ``led[1]`` before release 1.2, and that LED moves to DOUT/CSON
+(AK3). WRITEN (AL3) was the first choice, but the bitstream tools cannot
+set the I/O logic of its tile, so the tristate register could not be packed
+there. DOUT/CSON cannot drive PROGRAMN, because the configuration logic can
+drive it during and at the end of configuration, which would pull PROGRAMN low
 again and restart configuration without end.
 
 Resets

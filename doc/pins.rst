@@ -122,7 +122,7 @@ fitted into the 141 top and bottom pins in four ways:
   SRAM B go to bank 4 (see SRAM ports below).
 
 Banks 4 and 8 are then full. The last free pin, DOUT/CSON (AK3) of bank 8,
-takes ``led[3]`` in release 1.2, because its former pin drives the reboot
+takes ``led[1]`` in release 1.2, because its former pin drives the reboot
 net (see Configuration pins below).
 
 LVDS pairs
@@ -205,13 +205,16 @@ of its cell, and the drive enable of ``reboot_n`` comes from the tristate
 register of its cell, as the SRAM DQ drive enables do.
 
 ``reboot_n`` pulls the board's PROGRAMN net low and is otherwise released,
-and a board pull-up holds the net high. It is on WRITEN (AL3), an input of
-the slave parallel port that configuration never drives in SPI master mode.
-DOUT/CSON (AK3) can be driven by the configuration logic during and at the
-end of configuration, so it takes ``led[3]`` and never the reboot net
-(*Field update*, section Pulse and pin). The other management ports use D4
-to D7, SN/CSN and CS1N, which the master SPI mode does not use after
-configuration.
+and a board pull-up holds the net high. It is on SN/CSN (AG3), the chip
+select input of the slave SPI port, which configuration never drives in SPI
+master mode. It took that pin from ``led[1]``, which moves to DOUT/CSON
+(AK3). DOUT/CSON can be driven by the configuration logic during and at the
+end of configuration, so it never carries the reboot net (*Field update*,
+section Pulse and pin). WRITEN (AL3), the other candidate, lies in a tile
+whose I/O logic the bitstream tools cannot set, so the tristate register of
+``reboot_n`` could not be packed there, and ``make check-pins`` refuses it.
+The other management ports use D4 to D7, CS1N and WRITEN, which the master
+SPI mode does not use after configuration.
 
 Checks
 ------
@@ -222,8 +225,10 @@ has no pin or I/O standard, a pin is not in the package or is used twice,
 a pin is not in the bank of this plan, a differential port is on a
 complement pin or its complement is used, an LVDS output is not on PIO A
 of a left or right bank, the sensor clock is not on PCLKT3_0, a
-single-ended standard does not match its bank VCCIO, or ``reboot_n`` is on
-DOUT/CSON or on another pin that configuration can drive. ``make
+single-ended standard does not match its bank VCCIO, ``reboot_n`` is on
+DOUT/CSON or on another pin that configuration can drive, or a flash or
+reboot register would sit in an I/O cell whose logic the bitstream tools
+cannot set. ``make
 check-pins-selftest`` runs it on copies of the LPF with one fault each and
 fails unless every copy is refused, among them a copy with ``reboot_n``
 on DOUT/CSON. Release 1.1 passed both on deb1752 with 154 port bits on 172
@@ -1066,7 +1071,7 @@ driven low or released, and the board pulls them up.
      - out
      - LVCMOS33
    * - ``led[1]``
-     - AG3
+     - AK3
      - 8
      - out
      - LVCMOS33
@@ -1076,7 +1081,7 @@ driven low or released, and the board pulls them up.
      - out
      - LVCMOS33
    * - ``led[3]``
-     - AK3
+     - AL3
      - 8
      - out
      - LVCMOS33
@@ -1121,8 +1126,8 @@ driven low or released, and the board pulls them up.
      - out, held high (HOLD# or RESET#)
      - LVCMOS33
    * - ``reboot_n``
-     - AL3
-     - WRITEN
+     - AG3
+     - SN/CSN
      - 8
      - out, open drain
      - LVCMOS33

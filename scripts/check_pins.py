@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import json
 import re
 import sys
@@ -62,6 +63,11 @@ FUNCTION = {
 PROGRAMN_DRIVES = {"reboot_n"}
 CONFIGURATION_OUTPUTS = {"BUSY", "CSON", "CSSPIN", "DOUT", "HOLDN", "MISO", "MISO2", "MOSI", "MOSI2"} | \
     {"D%d" % bit for bit in range(8)} | {"IO%d" % bit for bit in range(8)}
+
+# These ports take their register in the I/O cell, so the bitstream tools must
+# be able to set the I/O logic of their pin. The I/O logic of PIO A sits in the
+# tile of the pin's column and that of PIO B in the next column's tile.
+IO_REGISTER_PORTS = {"reboot_n", "flash_cs_n", "flash_d0", "flash_d1"}
 
 # USRMCLK does not work while the master SPI port is kept after configuration
 FORBIDDEN_SYSCONFIG = {("MASTER_SPI_PORT", "ENABLE")}
@@ -153,11 +159,36 @@ def read_iodb(path):
     return pins
 
 
+def read_io_logic(iodb_path):
+    folder = os.path.dirname(os.path.abspath(iodb_path))
+    tiles = {}
+    for name in json.load(open(os.path.join(folder, "tilegrid.json"))):
+        location, kind = name.split(":")
+        match = re.match(r"^\w+_R(\d+)C(\d+)$", location)
+        if match and "PIC" in kind:
+            tiles.setdefault((int(match.group(1)), int(match.group(2))), []).append(kind)
+    database = os.path.join(folder, "..", "tiledata")
+    settable = {}
+    for kinds in tiles.values():
+        for kind in kinds:
+            if kind not in settable:
+                text = open(os.path.join(database, kind, "bits.db")).read()
+                settable[kind] = {pio for pio in "AB" if "IOLOGIC%s." % pio in text}
+    return tiles, settable
+
+
+def io_logic_settable(pin, io_logic):
+    tiles, settable = io_logic
+    column = pin["col"] + (1 if pin["pio"] == "B" else 0)
+    kinds = tiles.get((pin["row"], column), [])
+    return any(pin["pio"] in settable[kind] for kind in kinds), kinds
+
+
 def planned_bank(port, base):
     return PLAN.get(port, PLAN.get(base))
 
 
-def check(ports, locations, standards, pins):
+def check(ports, locations, standards, pins, io_logic=None):
     errors = []
     by_site = {(pin["row"], pin["col"], pin["pio"]): name for name, pin in pins.items()}
     used = {}
@@ -194,6 +225,11 @@ def check(ports, locations, standards, pins):
         functions = pin["function"].split("/") if pin["function"] else []
         if base in FUNCTION and FUNCTION[base] not in functions:
             errors.append("%s: pin %s is %s, not %s" % (port, pin_name, pin["function"] or "a plain I/O", FUNCTION[base]))
+        if base in IO_REGISTER_PORTS and io_logic is not None:
+            ok, kinds = io_logic_settable(pin, io_logic)
+            if not ok:
+                errors.append("%s: pin %s has no I/O logic that the bitstream tools can set (tile %s)"
+                              % (port, pin_name, ", ".join(kinds) or "none"))
         if base in PROGRAMN_DRIVES and CONFIGURATION_OUTPUTS & set(functions):
             errors.append("%s: pin %s (%s) can be driven by configuration" % (port, pin_name, pin["function"]))
 
@@ -234,11 +270,12 @@ def main():
         ports = read_ports(arguments.top)
         locations, standards, errors = read_lpf(arguments.lpf)
         pins = read_iodb(arguments.iodb)
+        io_logic = read_io_logic(arguments.iodb)
     except (OSError, ValueError, KeyError) as error:
         print("FAIL: %s" % error)
         return 1
 
-    found, used = check(ports, locations, standards, pins)
+    found, used = check(ports, locations, standards, pins, io_logic)
     errors += found
     for error in errors:
         print("FAIL: %s" % error)

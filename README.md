@@ -172,7 +172,7 @@ Each of these is in the known-issues list below with its reason.
 35. `make flash-image` fails: Trellis's multi-boot assembler `ecpmulti` (1.4-12) does not give the flash layout of *Field update*. It writes 256 bytes of 0xFF before every image, so the primary starts at 0x100 and the golden image at 0x800100; it re-serialises each image uncompressed with a rewritten BOOTADDR, so the golden image points at a third image; and it writes the golden image and the jump command only when a second `--input` is given, which puts that extra image at 0xC00000. Other orders were refused ("Addresses must be ordered") and `--golden` with one input stopped on `map::at`. The layout check (`host/flash_layout.py`) refuses the result, and its self-test passes on a right layout and refuses ecpmulti's. The field update writes the bitstream as packed at address 0, whose preamble is in the first page.
 36. `ecppack` ignores a textual `.sysconfig MASTER_SPI_PORT ENABLE` line; only the tile setting that nextpnr writes for `SYSCONFIG MASTER_SPI_PORT=ENABLE` (bit F64B1 of EFB1_PICB1) sets the bit, so the test image of the master SPI port refusal carries both. The host module reads that bit from the configuration frames (`host/config_bits.py`, generated from the Trellis database by `host/make_config_bits.py`). `check-pins` refuses the LPF setting itself.
 37. The flash controller synthesizes to 754 LUT4, 98 CCU2C, 576 flip-flops and one block RAM (992 TRELLIS_COMB placed out of context, `runs/ooc_flash.md`), above the plan's estimate of 800 LUTs, mostly in its wide transfer, timer and key counters.
-38. `tb_flash_reboot` fails one check and is a known miss: an oscillator stop during the 1 us reboot pulse holds `reboot_n` low until the uplink clock returns (20.4 us in the case), because its drive enable is released by a register on the uplink clock. PROGRAMN has then started configuration already, and no reset starts a pulse. An asynchronous set of that I/O register was tried on a small design only; nextpnr packed it into the I/O cell but its configuration showed `IOLOGICA.FF.REGSET SET` rather than a set tristate register, so it was not taken in.
+38. `tb_flash_reboot` fails one check and is a known miss: an oscillator stop during the 1 us reboot pulse holds `reboot_n` low until the uplink clock returns (20.4 us in the case), because its drive enable is released by a register on the uplink clock. PROGRAMN has then started configuration already, and no reset starts a pulse.
 39. `REBOOT_WAIT` (200 us) covers the acknowledge of a reboot write behind a full link buffer of minimum packets and behind a link that has just rejoined (157 us, *Field update*, section Reboot), but not a link lost during the wait, whose replay can hold the acknowledge longer. The host module then takes a missing acknowledge as a reboot that may have started.
 40. The whole-image update run (`make update-time`) plays the host module against the flash controller RTL and the flash model, with the acknowledges spaced at the access rate and 10 us of latency rather than derived from the link layout, and `VERSION` after the reboot given by a plusarg, since no reconfiguration is simulated. It takes about 25 minutes of wall time at typical flash times and about 70 at maximum. Uplink losses and resumes run on the Python model (`make host-test`) and in `tb_flash_uplink_loss` on the whole camera, not in this run.
 41. The power-loss test of `make host-test` cuts the flash model at every flash change of the sequence (3,292 states on a small image); 2 of them are torn states, an erase of sector 0 cut before it reached the preamble and a page 0 half programmed, which hold a preamble and neither whole image. The device is assumed to refuse them on the bitstream's own checks and load the golden image. That fallback, its time, the minimum PROGRAMN pulse (25 ns), the flash's times and SPI figures, the block-protect value and the USRMCLK path delay are assumed figures (*Field update*, *I/O timing*), and nextpnr does not time the SCK register through USRMCLK.
@@ -181,3 +181,4 @@ Each of these is in the known-issues list below with its reason.
 44. The overflow rule of the pixel crossing reserves one of its 16 entries for the mark, so 15 are usable; its unit test in `frame_store_tb` was written with the RTL, and the top-level case was written separately from the specification. A frame that had already been dropped when it overflowed is counted in `CROSSING_OVERFLOWS` but gets no second event.
 45. Line coverage of the short cases is above 90% in total, but the packet unit (86.5%) and the uplink unit (87.4%) were each below 90% in a run of the short cases without the flash cases.
 46. A golden image of the same release as the primary reads the same `VERSION`, so the host cannot tell which one configured.
+47. `reboot_n` was first placed on WRITEN (AL3). Its tile (SPICB0) has no I/O logic in the Trellis database, so nextpnr packed the tristate register there but `ecppack` stopped (`no word named 'IOLOGICA.DELAY.DEL_VALUE'`), which the CI pack of 30d192d showed after two place and route rounds that do not run `ecppack` (`runs/pnr_1.2.md`). `reboot_n` is now on SN/CSN (AG3), `led[1]` on DOUT/CSON (AK3) and `led[3]` back on AL3, and `make check-pins` refuses a flash or reboot register on a pin whose I/O logic the tools cannot set. The rounds of `runs/pnr_1.2.md` used the old pin.
