@@ -2788,7 +2788,8 @@ void Scenario::reboot_pin(int level, double now) {
 // The last reboot write with its key that reached the camera since the last uplink domain reset
 // must have been accepted, answered at the grabber before the fall, and be REBOOT_WAIT old.
 void Scenario::reboot_fall(RebootPulse& pulse) {
-    take_acknowledges();
+    if (grabber_)
+        take_acknowledges();
     double last_reset = -1;
     for (const ResetWindow& w : reset_windows_)
         if (w.domain == kUplinkDomain && w.begin <= pulse.fall)

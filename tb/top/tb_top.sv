@@ -178,12 +178,17 @@ module tb_top;
         endcase
     endfunction
 
-    // every edge of the PROGRAMN net, from power-up on
+    // Every edge of the PROGRAMN net, from power-up on. The first level is
+    // taken 1 ps in, because the netlist sets its I/O registers in initial
+    // blocks and the net can read low until they have run.
     always @(reboot_n)
-        tb_reboot_pin(int'(reboot_n !== 1'b0), $realtime);
+        if ($realtime > 0.0)
+            tb_reboot_pin(int'(reboot_n !== 1'b0), $realtime);
 
-    initial
+    initial begin
+        #0.001;
         tb_reboot_pin(int'(reboot_n !== 1'b0), $realtime);
+    end
 
 
 `ifndef NETLIST
