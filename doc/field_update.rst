@@ -657,14 +657,17 @@ packed by ``make pack`` (``build/pack/camera_top.bit``):
 
 .. code-block:: text
 
-   python3 host/camera_update.py build/pack/camera_top.bit
+   python3 host/camera_update.py --transport MODULE:CLASS --connect ADDRESS build/pack/camera_top.bit
+   python3 host/camera_update.py --check build/pack/camera_top.bit
 
-``--help`` lists the options for the grabber connection. The module
-refuses a wrong image before it touches the flash, prints each step, and
-ends after it has read ``VERSION`` from the camera restarted on the new
-image. The camera streams on during the update. An update that is cut by a
-power loss, an uplink loss or a stopped host is started again with the same
-command, and the module goes on from the first page that does not match.
+The transport is the grabber driver's class with the module's register
+access calls, constructed with the ``--connect`` argument. ``--check``
+checks the image alone. The module refuses a wrong image before it touches
+the flash, prints each step, and ends after it has read ``VERSION`` from the
+camera restarted on the new image. The camera streams on during the update.
+The module resumes by itself after an uplink loss. An update cut by a power
+loss or a stopped host is started again with the same command, which runs
+the whole sequence again from the erase of the preamble's sector.
 
 When the new image does not configure, the device loads the golden image,
 and the host reads the golden image's ``VERSION`` in place of the new
