@@ -70,7 +70,31 @@ Waiver: CI packs the bitstream from a route whose placement is not timing-driven
 
 ## Status
 
-Release 1.1 is commit 0d7e035, and every figure of its table below comes from `make release` on a clean clone of that commit (`runs/release_1.1.md`), except the CI run on a fresh clone with an empty home, which the row names. Release 1.1 adds region decimation and the exposure trailer (*Decimation and exposure trailer*) to release 1.0, and `VERSION` reads 1.1. The commits after 0d7e035 change only the run records and this file.
+Release 1.2 is commit 6ae7a75, and every figure of its table below comes from `make release` on a clean clone of that commit (`runs/release_1.2.md`), except the budget rows, which were taken from the same run's netlist after a fix to the budget check (25f367c), as the row says. Release 1.2 adds the field update over the uplink (*Field update*) to release 1.1 and removes the defects that release 1.1 left open, except the slew limiter of the sensor reference (item 26 below). `VERSION` reads 1.2 (0x00010002) and the bitstream's USERCODE is 0x43580102. The commits after 6ae7a75 change only the budget check, the user guide's command line, the run records and this file.
+
+### Release 1.2, commit 6ae7a75
+
+| Item | Result |
+|---|---|
+| Specification | *Field update* (`doc/field_update.rst`): flash layout, commands, checks and error codes, key, time-outs from the maximum flash times, reboot wait derived from the link buffers, host procedure and why its order survives a power loss, refusals, the access rate of 14,700 acknowledges and events a second (*Rates and buffers*), the update time, resets, where requests meet and the user guide; the pin, clock, I/O timing, register, rate, interface and unit chapters brought to release 1.2; the per-region flush (*Link protocol*, section No link up) and the crossing overflow (*Frame buffer and regions*); fourth-round faults 16 to 20 in `doc/design_review.rst` |
+| Committed seed and one other meet every clock | all four seeds meet every clock with no hold violation listed; seed 4: SRAM 159.7 MHz against 150, pixel 145.6 (125), packet 101.0 (90), sensor word 156.6 (150), link word 176.4 (150), uplink 143.5 (125), tracking 163.2 (133.3). The rounds before are in `runs/pnr_1.2.md` |
+| Crossings | on every seed every crossing is inside its bound (largest 3.954 ns of 7.5 ns) and none is driven by a LUT |
+| I/O paths | uplink input spread 0.018 ns against 0.35, tracking sample route 0.438 ns against 0.67, 64 of 64 DQ tristate registers, and the flash CS#, D0 and D1 registers and the reboot drive enable in their I/O cells, on every seed; the SPI budget closes on assumed figures (*I/O timing*) |
+| Pins | 160 port bits on 178 pins, bank 8 at 13 and the top and bottom banks at 141 of 141 (`make check-pins`); `reboot_n` on SN/CSN (AG3), `led[1]` on DOUT/CSON; the self-test refuses the reboot drive on DOUT/CSON, on a data pin and on a pin whose I/O logic the tools cannot set, and a kept master SPI port |
+| Bitstream | `make pack` packs seed 4 with USERCODE 0x43580102; placement `runs/placement_6ae7a75_seed4.png` |
+| Production flash image | `make flash-image` fails: ecpmulti does not give the specified layout (item 35) |
+| Whole-image update | `make update-time` on the packed bitstream (1,304,504 bytes, 5,096 pages, 341,507 accesses at 14,700 acknowledges and events a second): written, compared and CRC-checked in 27.246 s at typical flash times against 60 s, and in 64.251 s at maximum times; the flash held the image and no flash protocol violation was seen |
+| Budget | flash controller 962 LUT4, 577 FF, 1 EBR, new; whole design +3.0% against release 1.1 (39,720 -> 40,909 LUT4); region engines and framer +8.71% against release 1.0 with one block RAM for the decimation and trailer change. In the release run `make unit-count` failed because its check counted the flash controller's block RAM in that change; the check was fixed in 25f367c and gives the figures above on the same netlist |
+| Full-size simulation | one full-frame region 63.97 frames/s, eight tiled regions 63.98, SRAM worst layout 63.97, link worst layout with link 3 down 63.81, link 0 lost with the uplink 63.98, decimated regions with trailers 63.93, link worst layout with trailers 63.79, against 63.68; `tb_full_link_down` 62.94 (item 1); the slow sensor fails as it must |
+| Trigger latency at the sensor's sampling edge | `make tb-trigger` passes: 172 triggers over nine runs within 1.208 ns against 3.33 ns, smallest margin 0.845 ns; `make tb-trigger-phases` passes: 90 runs of the outage and restart cases over 18 PLL start seeds, 1,546 triggers within 1.001 ns, smallest margin 0.825 ns |
+| CI | 94 passed, 0 failed, one known miss (`tb_flash_reboot`, item 38), 2,146 s in the release run |
+| Top-level testbench, short cases | 47 of 48 cases pass; line coverage 94.9% (6,225 of 6,561 lines) against 90% |
+| Smoke test on the synthesized netlist | `tb_smoke` with the JEDEC ID read through USRMCLK and the SPI pins, 79 passed, 0 failed; its self-test catches the planted pad fault |
+| Four-state reset check | `make xcheck` passed |
+| Proofs | `make formal`: 18 passed, 0 failed, every proof decided (548 s); the step-bound proof of the slew limiter was not made (item 26) |
+| Link protocol models | `make model` passes (500 s); the per-region flush is not in the models (item 43) |
+| Planted faults | `make faults`: F02 to F08 caught, F01 listed as equivalent |
+| Utilization | 42,946 LUT4 (51%), 39,931 FF, 107 of 208 EBR, 13 of 16 global clocks, 160 of 365 pins |
 
 ### Release 1.1, commit 0d7e035
 
@@ -127,11 +151,12 @@ Each of these is in the known-issues list below with its reason.
 
 | Item | Best figure |
 |---|---|
-| `tb_trigger_outage`, and with it `make tb-trigger` | fails on the initial values of the release 1.1 build (262 ppm against 250) |
+| Slew limiter of the sensor reference and its proof (fault 19) | not in the design; two limiters built and not taken in, proof undecided (item 26) |
+| Production flash image with the specified layout | ecpmulti puts the primary at 0x100 and needs an extra image for the golden one (item 35) |
+| `tb_flash_reboot` | 198 passed, 1 failed: the reboot drive stays low while the uplink clock is stopped (item 38) |
 | Full-size rate with one link down | 62.94 frames/s over three intervals against 63.68 |
-| Every clock on every seed | three of four seeds of 0d7e035; seed 1 misses the SRAM (130.9 MHz), packet (85.8) and uplink (119.6) clocks |
-| The SRAM domain of the whole frame store a third faster than its clock out of context | 153.5 and 160.2 MHz on the design of 81413b6, against 200, not run again on release 1.1 |
-| CI time | 1,634 s on a fresh clone of 0d7e035, against the twenty-minute aim |
+| The SRAM domain of the whole frame store a third faster than its clock out of context | 153.5 and 160.2 MHz on the design of 81413b6, against 200, not run again |
+| CI time | 2,146 s in the release run and 1,731 s through `.ci/run` on a fresh clone of 30d192d, against the twenty-minute aim |
 
 ## Known issues
 
@@ -156,7 +181,7 @@ Each of these is in the known-issues list below with its reason.
 19. The link buffer's ready guard after a flush is shown necessary at unit level (`unit-link-flush`); whether the distributor can give a link back within a cycle of its flush is not shown.
 20. The writer's completion can come up to about 50 SRAM cycles after a frame end while its queues are written out, and a new frame start waits in the 16-entry pixel crossing meanwhile. An overflow of the crossing drops its frame with event 0x03 and counts it in `CROSSING_OVERFLOWS` (*Frame buffer and regions*, section Crossing overflow). No stream at the sensor pins overflows the crossing on this design, because the sensor receiver starts a line at its pixel output only once 32 entries of it are in its FIFO. Frames of one line one training word apart reach the writer 392 ns to 400 ns after the frame end before them, and the completions took 209 ns to 260 ns. `tb_pixel_overflow` therefore holds the writer inside the design (`writer_stall`) to overflow the crossing, and the frame store unit test drives frames of one line back to back at the writer's input. The specification gives a frame start during the completion and frames of one line back to back as streams that can overflow, which this receiver does not let through. What the receiver does with a frame start code inside a line is not specified: it is taken as pixel data, the wrong line length ends the frame and the receiver trains again, so the frame whose code was swallowed is lost with no frame number. No case sends one.
 21. Pixel correction met 166.7 MHz out of context with 0.12 to 0.40 ns to spare, and one out-of-context frame store run missed the pixel target in the writer's `async_fifo` (156.2 MHz).
-22. CI took 1,634 s on a fresh clone of 0d7e035 with an empty home, above the twenty-minute aim (2,174 s on 30af162, 2,399 s on cc2042a). Synthesis (about 500 s) and the pack route (about 1,900 s, most of it in the router) run one after the other; router1 alone takes about 1,150 s on this netlist without timing-driven placement, with or without the uplink route lock. Three attempts to shorten the route did not: router2 never converged, timing-driven or not (overused wires rose again after iteration 23 to 57), `--parallel-refine` made refinement slower in both runs, and the static placer stalls (item 6). Synthesis with `abc` in place of `abc9` saved 24 to 140 s but would change the released netlist.
+22. CI took 2,146 s in the release run of 6ae7a75 beside the other lanes, and 1,731 s through `.ci/run` on a fresh clone of 30d192d with an empty home (92 passed, 2 failed, both fixed before 6ae7a75: the queue rate test and the pack of the reboot drive on WRITEN), above the twenty-minute aim (1,634 s on 0d7e035, 2,174 s on 30af162, 2,399 s on cc2042a). The planted controller faults of `unit-flash-planted` take 731 s of it, beside the pack route. Synthesis (about 500 s) and the pack route (about 1,900 s, most of it in the router) run one after the other; router1 alone takes about 1,150 s on this netlist without timing-driven placement, with or without the uplink route lock. Three attempts to shorten the route did not: router2 never converged, timing-driven or not (overused wires rose again after iteration 23 to 57), `--parallel-refine` made refinement slower in both runs, and the static placer stalls (item 6). Synthesis with `abc` in place of `abc9` saved 24 to 140 s but would change the released netlist.
 23. On the synthesized netlist, seven checks of monitors inside the design (link buffers, frame store rules, five register transfers during a reset) do not run and are printed as not run. The SRAM probes read the pad cells' inputs, not the pads, and the link lanes are sampled on `clock_link_edge`, which the netlist keeps as a top-level wire. The netlist testbench is compiled at `-O2`, because the testbench's C++ flags come after the rule's lower levels.
 24. `tb_trigger_resets` resets the tracking, pixel, sensor, SRAM, packet and link domains one at a time with triggers around each reset, but not the uplink domain alone: a reset of the uplink domain comes only with a loss of the uplink PLL lock (an oscillator stop), which also stops the reference, so it is covered only by the restart runs of `make tb-trigger-restarts`. `make tb-trigger-phases` runs those restarts over 18 start seeds.
 25. Each nextpnr run starts about 15 OpenMP threads in its analytic placer, so four seeds side by side load the machine more than four cores, and the wall times of `runs/` depend on the load beside them.
@@ -174,11 +199,11 @@ Each of these is in the known-issues list below with its reason.
 37. The flash controller synthesizes to 754 LUT4, 98 CCU2C, 576 flip-flops and one block RAM (992 TRELLIS_COMB placed out of context, `runs/ooc_flash.md`), above the plan's estimate of 800 LUTs, mostly in its wide transfer, timer and key counters.
 38. `tb_flash_reboot` fails one check and is a known miss: an oscillator stop during the 1 us reboot pulse holds `reboot_n` low until the uplink clock returns (20.4 us in the case), because its drive enable is released by a register on the uplink clock. PROGRAMN has then started configuration already, and no reset starts a pulse.
 39. `REBOOT_WAIT` (200 us) covers the acknowledge of a reboot write behind a full link buffer of minimum packets and behind a link that has just rejoined (157 us, *Field update*, section Reboot), but not a link lost during the wait, whose replay can hold the acknowledge longer. The host module then takes a missing acknowledge as a reboot that may have started.
-40. The whole-image update run (`make update-time`) plays the host module against the flash controller RTL and the flash model, with the acknowledges spaced at the access rate and 10 us of latency rather than derived from the link layout, and `VERSION` after the reboot given by a plusarg, since no reconfiguration is simulated. It takes about 25 minutes of wall time at typical flash times and about 70 at maximum. Uplink losses and resumes run on the Python model (`make host-test`) and in `tb_flash_uplink_loss` on the whole camera, not in this run.
+40. The whole-image update run (`make update-time`) plays the host module against the flash controller RTL and the flash model, with the acknowledges spaced at the access rate and 10 us of latency rather than derived from the link layout, and `VERSION` after the reboot given by a plusarg, since no reconfiguration is simulated. In the release run it took 1,488 s of wall time at typical flash times and 4,641 s at maximum. Uplink losses and resumes run on the Python model (`make host-test`) and in `tb_flash_uplink_loss` on the whole camera, not in this run.
 41. The power-loss test of `make host-test` cuts the flash model at every flash change of the sequence (3,292 states on a small image); 2 of them are torn states, an erase of sector 0 cut before it reached the preamble and a page 0 half programmed, which hold a preamble and neither whole image. The device is assumed to refuse them on the bitstream's own checks and load the golden image. That fallback, its time, the minimum PROGRAMN pulse (25 ns), the flash's times and SPI figures, the block-protect value and the USRMCLK path delay are assumed figures (*Field update*, *I/O timing*), and nextpnr does not time the SCK register through USRMCLK.
 42. At the top level the flash controller's key time-out, compare mismatch and flash time-out are not reached (the unit test covers them), and an access in the first cycle after an uplink domain reset cannot be made: that reset comes only with an oscillator stop, and the first flash access reached the controller 699 to 744 uplink cycles after its reset. `tb_flash_update` writes two pages and takes about 4 minutes 20 seconds, because the access rate sets 10.4 ms of simulated time for them.
 43. A flush for no link up sends its frame-dropped events into the new epoch; a second flush before any link is back discards that epoch and its events, as release 1.1 did for its single event. The Murphi message model has one stream and was not extended to several open regions, so the per-region flush was not model-checked before its RTL. The framer's own event 0x03 now has a zero flags byte (release 1.1 set bit 0) and detail bytes naming the region.
 44. The overflow rule of the pixel crossing reserves one of its 16 entries for the mark, so 15 are usable; its unit test in `frame_store_tb` was written with the RTL, and the top-level case was written separately from the specification. A frame that had already been dropped when it overflowed is counted in `CROSSING_OVERFLOWS` but gets no second event.
-45. Line coverage of the short cases is above 90% in total, but the packet unit (86.5%) and the uplink unit (87.4%) were each below 90% in a run of the short cases without the flash cases.
+45. Line coverage of the short cases is 94.9% in total, but the packet unit alone is at 86.5% (1,087 of 1,257 lines) in the release run.
 46. A golden image of the same release as the primary reads the same `VERSION`, so the host cannot tell which one configured.
 47. `reboot_n` was first placed on WRITEN (AL3). Its tile (SPICB0) has no I/O logic in the Trellis database, so nextpnr packed the tristate register there but `ecppack` stopped (`no word named 'IOLOGICA.DELAY.DEL_VALUE'`), which the CI pack of 30d192d showed after two place and route rounds that do not run `ecppack` (`runs/pnr_1.2.md`). `reboot_n` is now on SN/CSN (AG3), `led[1]` on DOUT/CSON (AK3) and `led[3]` back on AL3, and `make check-pins` refuses a flash or reboot register on a pin whose I/O logic the tools cannot set. The rounds of `runs/pnr_1.2.md` used the old pin.
