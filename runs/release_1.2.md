@@ -3,6 +3,8 @@
 `make release` on a clean clone of commit 6ae7a75 (`git clone`, an empty `build/`), 2026-12-23, beside other work on the machine. The target runs synthesis, the four seeds with every check, pack with the USERCODE, the placement picture, the production flash image, the whole-image field update, the full-size and trigger cases with the trigger phase runs, the Murphi models, the proofs, CI, the netlist smoke test with its self-test, and the unit counts with their self-test and the release 1.1 baseline, in five lanes side by side (`flow/release.sh`). Its last lines:
 
 ```
+step                 result    seconds
+synth                passed        231
 tb-build             passed         26
 model                passed        500
 netlist              passed        686
@@ -23,7 +25,6 @@ unit-count-selftest  passed        123
 unit-count-previous  passed        136
 release: commit 6ae7a752085dccae8f89825435d558a09cd5968f, 7313 s, logs in build/release
 16 passed, 3 failed
-make: *** [Makefile:195: release] Error 1
 ```
 
 The run took 7,313 s, most of it in the whole-image update at maximum flash times (4,647 s for both runs side by side). Three steps failed. `flash-image` fails because ecpmulti does not give the specified layout, and `tb-full` because `tb_full_link_down` misses its rate, both known issues of the README. `unit-count` failed on its own budget check, which counted the flash controller's block RAM in the release 1.1 change; that check was fixed after the run (section Budget). Every other figure below is from this run.
