@@ -131,9 +131,45 @@ one step at a time. The longest walk is 80 steps, 0.8 ms at the default
 interval. The walk adds at most 25 ppm to the reference frequency, on top
 of the 200 ppm that the tracking already gives it. The sensor's PLL is
 assumed to follow a reference that changes phase by 0.25 ns steps at up to
-250 ppm on average without losing lock or slipping a cycle (sensor figure,
-assumed). The walk interval register exists for sensors that need a slower
-walk, and testbenches can shorten it.
+250 ppm on average over its measuring time of 20 us without losing lock or
+slipping a cycle (sensor figure, assumed). The walk interval register exists
+for sensors that need a slower walk, and testbenches can shorten it.
+
+Slew limit
+~~~~~~~~~~
+
+Every step of the reference, copy or walk, passes one slew limiter, which
+bounds the reference by construction. Within any 2,500 consecutive tracking
+cycles (20 us, the sensor PLL's measuring time) the positions that the
+reference takes differ by at most 20 steps (5 ns, 250 ppm of 20 us). The
+limit counts only steps of the reference. The camera's own clock offset is
+outside it.
+
+The limiter keeps, for the later and the earlier side of the present
+position, each position held in the last 2,500 cycles and the cycle at which
+the reference last left it. The last leave of a position is never later than
+that of any position between it and the present one, so each side is a
+stack whose oldest entry expires first. The positions in the window span the
+two stack depths. A step is allowed when the span after it is at most 20.
+A step towards a side whose nearest position is still in the window leaves
+the span as it is.
+
+A tracking step that is copied starts only when the limiter has room for
+its copy, and the two go out together as before, never while the trigger's
+step hold is asserted. The loop waits meanwhile, with the detector's request
+held. At 200 ppm it needs 16 of the 20 steps in each window, plus up to two
+more of dither. A walk step is taken only from the spare, when the span
+after it is at most 19 steps, and never while a tracking step waits. Going
+the drift's way at 200 ppm, the walk therefore gets about two steps in
+20 us, the rate of the default interval, and a shorter interval gives no
+faster walk. The other way it keeps its interval.
+
+A step is counted in the limiter when its ``PHASESTEP`` pulse ends, which
+is the same cycle of the operation for copies and walk steps, so the counts
+keep the spacing of the steps at the PLL. The room for a step can only grow
+between its start and its count, because entries only expire in that time.
+The limiter is reset with the step controller, at a loss of pixel PLL lock,
+when the reference stops.
 
 The reference is reported aligned (``TRACKING_STATUS`` bit 1) when the
 position has been measured, the tracking clock is locked and the position

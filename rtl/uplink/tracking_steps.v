@@ -1,6 +1,11 @@
 module tracking_steps #(
     parameter [2:0] MEASURE_LATENCY = 3'd0,
-    parameter [2:0] BOUNDARY_LATENCY = 3'd0
+    parameter [2:0] BOUNDARY_LATENCY = 3'd0,
+    parameter SLEW_WINDOW = 2500,
+    parameter SLEW_LIMIT = 20,
+    parameter SLEW_RESERVE = 1,
+    parameter SLEW_STAMP_BITS = 12,
+    parameter SLEW_DEPTH_BITS = 5
 ) (
     input  wire        clock,
     input  wire        reset,
@@ -72,6 +77,34 @@ module tracking_steps #(
     always @(posedge clock)
         difference <= around;
 
+    // Every reference step is counted in the slew limiter when its PHASESTEP
+    // pulse ends, the same cycle of the operation for walk steps and copies.
+    // A step is started only when the limiter has room for it, and the room
+    // cannot shrink before the step is counted.
+    wire reference_moved;
+    wire room_later;
+    wire room_earlier;
+    wire spare_later;
+    wire spare_earlier;
+
+    tracking_slew #(
+        .WINDOW(SLEW_WINDOW),
+        .LIMIT(SLEW_LIMIT),
+        .RESERVE(SLEW_RESERVE),
+        .STAMP_BITS(SLEW_STAMP_BITS),
+        .DEPTH_BITS(SLEW_DEPTH_BITS)
+    ) slew (
+        .clock(clock),
+        .reset(reset),
+        .moved(reference_moved),
+        .moved_later(!phase_direction),
+        .room_later(room_later),
+        .room_earlier(room_earlier),
+        .spare_later(spare_later),
+        .spare_earlier(spare_earlier),
+        .span()
+    );
+
     // step operations: selects for 2 cycles, step low for 2, selects held 4 more
     reg  [2:0]  cycle = 3'd0;
     reg         busy = 1'b0;
@@ -89,6 +122,12 @@ module tracking_steps #(
     // drift of one step per walk interval the other way.
     reg following = 1'b0;
     reg symbol_lock_seen = 1'b0;
+
+    assign reference_moved = busy && cycle == 3'd3 && phase_select == SELECT_REFERENCE;
+
+    // a copy needs room, a walk step only the spare
+    wire tracking_room = !following || (tracking_later ? room_later : room_earlier);
+    wire walk_room = difference[7] ? spare_later : spare_earlier;
 
     always @(posedge clock) begin
         tracking_done <= 1'b0;
@@ -148,7 +187,7 @@ module tracking_steps #(
                         phase_direction <= !copy_later;
                     end
                 end
-            end else if (measured && !step_hold && tracking_request && !tracking_done) begin
+            end else if (measured && !step_hold && tracking_request && !tracking_done && tracking_room) begin
                 busy <= 1'b1;
                 serving_tracking <= 1'b1;
                 cycle <= 3'd0;
@@ -159,7 +198,8 @@ module tracking_steps #(
                 tracking_steps <= tracking_later ? tracking_steps + 8'd1 : tracking_steps - 8'd1;
                 if (!following)
                     position <= tracking_later ? position_less(position) : position_more(position);
-            end else if (!step_hold && !tracking_done && walk_due && walk_wanted && locked) begin
+            end else if (!step_hold && !tracking_request && !tracking_done && walk_due && walk_wanted && locked
+                         && walk_room) begin
                 busy <= 1'b1;
                 serving_tracking <= 1'b0;
                 cycle <= 3'd0;

@@ -1,0 +1,214 @@
+module tracking_slew_check #(
+    parameter WINDOW = 40,
+    parameter LIMIT = 2,
+    parameter RESERVE = 1,
+    parameter STAMP_BITS = 6,
+    parameter DEPTH_BITS = 2
+) (
+    input wire        clock,
+    input wire        reset,
+    input wire        tracking_request,
+    input wire        tracking_later,
+    input wire        locked,
+    input wire        symbol_lock,
+    input wire        tracking_in_reset,
+    input wire        symbol_end,
+    input wire        step_hold,
+    input wire        reference_toggle,
+    input wire [15:0] walk_interval
+);
+
+    wire [1:0] phase_select;
+    wire       phase_direction;
+    wire       phase_step;
+    wire       tracking_done;
+
+    tracking_steps #(
+        .MEASURE_LATENCY(3'd2),
+        .BOUNDARY_LATENCY(3'd2),
+        .SLEW_WINDOW(WINDOW),
+        .SLEW_LIMIT(LIMIT),
+        .SLEW_RESERVE(RESERVE),
+        .SLEW_STAMP_BITS(STAMP_BITS),
+        .SLEW_DEPTH_BITS(DEPTH_BITS)
+    ) steps (
+        .clock(clock),
+        .reset(reset),
+        .tracking_request(tracking_request),
+        .tracking_later(tracking_later),
+        .tracking_done(tracking_done),
+        .locked(locked),
+        .symbol_lock(symbol_lock),
+        .tracking_in_reset(tracking_in_reset),
+        .symbol_end(symbol_end),
+        .step_hold(step_hold),
+        .reference_toggle(reference_toggle),
+        .walk_interval(walk_interval),
+        .phase_select(phase_select),
+        .phase_direction(phase_direction),
+        .phase_step(phase_step),
+        .measured(),
+        .aligned(),
+        .walking(),
+        .distance(),
+        .tracking_steps()
+    );
+
+    // state of the step unit named by the invariants and covers
+    wire       unit_busy = steps.busy;
+    wire [2:0] unit_cycle = steps.cycle;
+    wire [1:0] unit_select = steps.phase_select;
+    wire       unit_direction = steps.phase_direction;
+    wire       unit_copy_next = steps.copy_next;
+    wire       unit_copy_later = steps.copy_later;
+    wire       unit_serving = steps.serving_tracking;
+    wire       unit_following = steps.following;
+    wire       unit_measured = steps.measured;
+    wire       unit_walking = steps.walking;
+    wire       unit_done = steps.tracking_done;
+    wire       unit_tracking_room = steps.tracking_room;
+    wire       room_later = steps.room_later;
+    wire       room_earlier = steps.room_earlier;
+
+    // reference position as the pll sees it, counted at the end of each
+    // PHASESTEP pulse with the reference selected
+    reg       step_seen = 1'b1;
+    reg       reset_seen = 1'b1;
+    reg [4:0] position = 5'd0;
+    reg [5*(WINDOW-1)-1:0] past = {5*(WINDOW-1){1'b0}};
+
+    // A pulse cut short by a reset of the step unit ends without a count. The
+    // reset follows only a loss of pll lock, after which the window starts again.
+    wire       reference_step = phase_step && !step_seen && !reset_seen && phase_select == 2'd1;
+    wire [4:0] here = !reference_step ? position : !phase_direction ? position + 5'd1 : position - 5'd1;
+
+    always @(posedge clock) begin
+        step_seen <= phase_step;
+        reset_seen <= reset;
+        position <= here;
+        past <= reset ? {(WINDOW-1){here}} : {past[5*(WINDOW-2)-1:0], here};
+    end
+
+    // position g cycles ago and its signed offset from the present one
+    genvar g;
+    generate
+        for (g = 1; g < WINDOW; g = g + 1) begin : window
+            wire [4:0]        past_position = past[5*(g-1) +: 5];
+            wire [4:0]        difference = past_position - here;
+            wire signed [5:0] offset = {difference[4], difference};
+
+            // every position of the last WINDOW cycles lies within LIMIT of the present one
+            always @(*)
+                if (!reset_seen)
+                    assert (offset <= LIMIT && offset >= -LIMIT);
+        end
+    endgenerate
+
+`ifdef INVARIANTS
+    // Induction invariants. Each side holds the levels visited in the window,
+    // nearest first, and since the last leave of a level the position has
+    // stayed on the near side of it.
+    localparam ENTRIES = 1 << DEPTH_BITS;
+
+    function automatic [STAMP_BITS-1:0] stamp(input [ENTRIES*STAMP_BITS-1:0] stamps, input [DEPTH_BITS-1:0] index);
+        stamp = stamps >> (index * STAMP_BITS);
+    endfunction
+
+    wire [DEPTH_BITS:0]            later_count = steps.slew.later_count;
+    wire [DEPTH_BITS:0]            earlier_count = steps.slew.earlier_count;
+    wire [DEPTH_BITS-1:0]          later_top = steps.slew.later_top;
+    wire [DEPTH_BITS-1:0]          earlier_top = steps.slew.earlier_top;
+    wire [STAMP_BITS-1:0]          stamp_now = steps.slew.now;
+    wire [ENTRIES*STAMP_BITS-1:0]  later_stamps = steps.slew.later_stamps_flat;
+    wire [ENTRIES*STAMP_BITS-1:0]  earlier_stamps = steps.slew.earlier_stamps_flat;
+
+    wire       unit_step = steps.phase_step;
+
+    // the PHASESTEP pulse and its copy in the monitor follow the operation
+    // cycle, and an operation of the reference records no further copy
+    always @(*) begin
+        assert (unit_select[1] == 1'b0);
+        assert (unit_step == !(unit_busy && (unit_cycle == 3'd2 || unit_cycle == 3'd3)));
+        if (!reset_seen)
+            assert (step_seen == !(unit_busy && (unit_cycle == 3'd3 || unit_cycle == 3'd4)));
+        if (!unit_busy || unit_select == 2'd1)
+            assert (!unit_copy_next);
+        if (reset_seen) begin
+            assert (!unit_busy && later_count == 0 && earlier_count == 0);
+            assert (past == {(WINDOW-1){position}});
+        end
+    end
+
+    always @(*)
+        if (!reset_seen) begin
+            assert (later_count + earlier_count <= LIMIT);
+            if (unit_busy && unit_select == 2'd1 && unit_cycle <= 3'd3)
+                assert (unit_direction ? room_earlier : room_later);
+            if (unit_busy && unit_select == 2'd0 && unit_copy_next)
+                assert (unit_copy_later ? room_later : room_earlier);
+        end
+
+    genvar depth;
+    generate
+        for (depth = 0; depth < ENTRIES; depth = depth + 1) begin : side_check
+            wire [DEPTH_BITS-1:0] later_index = later_top - depth;
+            wire [DEPTH_BITS-1:0] earlier_index = earlier_top - depth;
+            wire [STAMP_BITS-1:0] later_age = stamp_now - stamp(later_stamps, later_index);
+            wire [STAMP_BITS-1:0] earlier_age = stamp_now - stamp(earlier_stamps, earlier_index);
+            wire later_valid = depth < later_count;
+            wire earlier_valid = depth < earlier_count;
+
+            always @(*)
+                if (!reset_seen) begin
+                    if (later_valid)
+                        assert (later_age >= 1 && later_age <= WINDOW);
+                    if (earlier_valid)
+                        assert (earlier_age >= 1 && earlier_age <= WINDOW);
+                end
+
+            if (depth > 0) begin : order
+                wire [DEPTH_BITS-1:0] later_nearer = later_top - (depth - 1);
+                wire [DEPTH_BITS-1:0] earlier_nearer = earlier_top - (depth - 1);
+                wire [STAMP_BITS-1:0] later_nearer_age = stamp_now - stamp(later_stamps, later_nearer);
+                wire [STAMP_BITS-1:0] earlier_nearer_age = stamp_now - stamp(earlier_stamps, earlier_nearer);
+
+                always @(*)
+                    if (!reset_seen) begin
+                        if (later_valid)
+                            assert (later_nearer_age < later_age);
+                        if (earlier_valid)
+                            assert (earlier_nearer_age < earlier_age);
+                    end
+            end
+
+            for (g = 1; g < WINDOW; g = g + 1) begin : since_leave
+                always @(*)
+                    if (!reset_seen) begin
+                        if (later_valid && g < later_age)
+                            assert (window[g].offset < depth + 1);
+                        if (earlier_valid && g < earlier_age)
+                            assert (window[g].offset > -(depth + 1));
+                    end
+            end
+        end
+
+        for (g = 1; g < WINDOW; g = g + 1) begin : window_range
+            always @(*)
+                if (!reset_seen)
+                    assert (window[g].offset <= $signed({1'b0, later_count})
+                            && window[g].offset >= -$signed({1'b0, earlier_count}));
+        end
+    endgenerate
+`endif
+
+`ifdef COVER
+    // the limit is reached by a walk and by copies, and a copy is held back
+    always @(*) begin
+        cover (window[WINDOW-1].offset == -LIMIT && unit_walking);
+        cover (unit_busy && unit_serving && window[WINDOW-1].offset == LIMIT);
+        cover (unit_following && tracking_request && !step_hold && unit_measured && !unit_busy
+               && !unit_done && !unit_tracking_room);
+    end
+`endif
+
+endmodule
