@@ -421,9 +421,12 @@ architecture add rows here.
        starts only when the window has room for its copy, the pair goes out
        together inside the existing guard, and walk steps use only the
        spare (*Uplink, time base and trigger*).
-     - the step bound proof on the step unit with a mutant that must fail
-       (make formal), the outage and restart cases over many start phases
-       with the latency checked at the sampling edge (make tb-trigger)
+     - the window bound proved by k-induction on the step unit, with a
+       cover and two mutants that must fail (``tracking_slew`` in make
+       formal), the slew check at the PLL port of make tracking-test with a
+       raised limit that must fail, and the outage and restart cases over 18
+       start seeds of the PLL models with the latency checked at the
+       sampling edge (make tb-trigger-phases)
    * - 36
      - A whole update takes about 40 s of simulated time at the host's
        access rate, and the full-device simulation runs about 23 s for

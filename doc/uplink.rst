@@ -162,7 +162,9 @@ more of dither. A walk step is taken only from the spare, when the span
 after it is at most 19 steps, and never while a tracking step waits. Going
 the drift's way at 200 ppm, the walk therefore gets about two steps in
 20 us, the rate of the default interval, and a shorter interval gives no
-faster walk. The other way it keeps its interval.
+faster walk. The other way it keeps its interval, unless the walk and the
+tracking together still move the reference by more than 20 steps in a
+window, which at 200 ppm takes an interval below about 70 cycles.
 
 A step is counted in the limiter when its ``PHASESTEP`` pulse ends, which
 is the same cycle of the operation for copies and walk steps, so the counts

@@ -8,12 +8,14 @@ build=$3
 limit=$4
 mkdir -p "$build/mutants"
 
-# broken copies of the cells for the mutant tasks
+# broken copies of the cells for the mutant tasks, a cell named with its
+# folder under rtl/ or else one of rtl/common
 while read -r name cell edit; do
     case $name in ''|'#'*) continue ;; esac
-    perl -0pe "$edit" "rtl/common/$cell.v" > "$build/mutants/$name.v"
-    if cmp -s "rtl/common/$cell.v" "$build/mutants/$name.v"; then
-        echo "mutant $name did not change rtl/common/$cell.v" >&2
+    case $cell in */*) source=rtl/$cell.v ;; *) source=rtl/common/$cell.v ;; esac
+    perl -0pe "$edit" "$source" > "$build/mutants/$name.v"
+    if cmp -s "$source" "$build/mutants/$name.v"; then
+        echo "mutant $name did not change $source" >&2
         rm -f "$build/mutants/$name.v"
     fi
 done < "$mutants"

@@ -67,8 +67,6 @@ module tracking_slew_check #(
     wire       unit_walking = steps.walking;
     wire       unit_done = steps.tracking_done;
     wire       unit_tracking_room = steps.tracking_room;
-    wire       room_later = steps.room_later;
-    wire       room_earlier = steps.room_earlier;
 
     // reference position as the pll sees it, counted at the end of each
     // PHASESTEP pulse with the reference selected
@@ -105,26 +103,47 @@ module tracking_slew_check #(
     endgenerate
 
 `ifdef INVARIANTS
-    // Induction invariants. Each side holds the levels visited in the window,
-    // nearest first, and since the last leave of a level the position has
-    // stayed on the near side of it.
+    // Induction invariants. Each side holds the positions visited in the
+    // window, nearest first, and since the last leave of a position the
+    // present one has stayed on the near side of it.
     localparam ENTRIES = 1 << DEPTH_BITS;
 
     function automatic [STAMP_BITS-1:0] stamp(input [ENTRIES*STAMP_BITS-1:0] stamps, input [DEPTH_BITS-1:0] index);
         stamp = stamps >> (index * STAMP_BITS);
     endfunction
 
-    wire [DEPTH_BITS:0]            later_count = steps.slew.later_count;
-    wire [DEPTH_BITS:0]            earlier_count = steps.slew.earlier_count;
-    wire [DEPTH_BITS-1:0]          later_top = steps.slew.later_top;
-    wire [DEPTH_BITS-1:0]          earlier_top = steps.slew.earlier_top;
-    wire [STAMP_BITS-1:0]          stamp_now = steps.slew.now;
-    wire [ENTRIES*STAMP_BITS-1:0]  later_stamps = steps.slew.later_stamps_flat;
-    wire [ENTRIES*STAMP_BITS-1:0]  earlier_stamps = steps.slew.earlier_stamps_flat;
+    wire [STAMP_BITS-1:0]         stamp_now = steps.slew.now;
+    wire                          unit_step = steps.phase_step;
+    wire                          room_later_held = steps.slew.room_later_held;
+    wire                          room_earlier_held = steps.slew.room_earlier_held;
+    wire                          spare_later_held = steps.slew.spare_later_held;
+    wire                          spare_earlier_held = steps.slew.spare_earlier_held;
 
-    wire       unit_step = steps.phase_step;
+    wire [DEPTH_BITS:0]           later_count = steps.slew.later_side.count;
+    wire [DEPTH_BITS-1:0]         later_top = steps.slew.later_side.top;
+    wire [DEPTH_BITS-1:0]         later_oldest = steps.slew.later_side.oldest;
+    wire [STAMP_BITS-1:0]         later_oldest_stamp = steps.slew.later_side.oldest_stamp;
+    wire                          later_expire_ready = steps.slew.later_side.expire_ready;
+    wire [1:0]                    later_settle = steps.slew.later_side.settle;
+    wire                          later_occupied = steps.slew.later_side.occupied;
+    wire [ENTRIES*STAMP_BITS-1:0] later_stamps = steps.slew.later_side.stamps_flat;
 
-    // the PHASESTEP pulse and its copy in the monitor follow the operation
+    wire [DEPTH_BITS:0]           earlier_count = steps.slew.earlier_side.count;
+    wire [DEPTH_BITS-1:0]         earlier_top = steps.slew.earlier_side.top;
+    wire [DEPTH_BITS-1:0]         earlier_oldest = steps.slew.earlier_side.oldest;
+    wire [STAMP_BITS-1:0]         earlier_oldest_stamp = steps.slew.earlier_side.oldest_stamp;
+    wire                          earlier_expire_ready = steps.slew.earlier_side.expire_ready;
+    wire [1:0]                    earlier_settle = steps.slew.earlier_side.settle;
+    wire                          earlier_occupied = steps.slew.earlier_side.occupied;
+    wire [ENTRIES*STAMP_BITS-1:0] earlier_stamps = steps.slew.earlier_side.stamps_flat;
+
+    // span after one more step, from the counts of this cycle
+    wire [DEPTH_BITS:0] later_after = earlier_count + (later_count == 0 ? 1 : later_count);
+    wire [DEPTH_BITS:0] earlier_after = later_count + (earlier_count == 0 ? 1 : earlier_count);
+    wire                room_later_now = later_after <= LIMIT;
+    wire                room_earlier_now = earlier_after <= LIMIT;
+
+    // the PHASESTEP pulse and its count in the monitor follow the operation
     // cycle, and an operation of the reference records no further copy
     always @(*) begin
         assert (unit_select[1] == 1'b0);
@@ -139,14 +158,92 @@ module tracking_slew_check #(
         end
     end
 
+    // the held room is never more than the room of this cycle, except in
+    // the cycle after a count, when no step can start
+    always @(*)
+        if (!(unit_busy && unit_cycle == 3'd4)) begin
+            if (room_later_held)
+                assert (room_later_now);
+            if (room_earlier_held)
+                assert (room_earlier_now);
+            if (spare_later_held)
+                assert (room_later_now);
+            if (spare_earlier_held)
+                assert (room_earlier_now);
+        end
+
     always @(*)
         if (!reset_seen) begin
             assert (later_count + earlier_count <= LIMIT);
             if (unit_busy && unit_select == 2'd1 && unit_cycle <= 3'd3)
-                assert (unit_direction ? room_earlier : room_later);
+                assert (unit_direction ? room_earlier_now : room_later_now);
             if (unit_busy && unit_select == 2'd0 && unit_copy_next)
-                assert (unit_copy_later ? room_later : room_earlier);
+                assert (unit_copy_later ? room_later_now : room_earlier_now);
         end
+
+    // Cycles since the last count, saturating, so that counts are seen to
+    // lie at least 8 cycles apart. It equals the age of the newest entry.
+    reg [3:0] since_count = 4'd15;
+
+    always @(posedge clock)
+        since_count <= reset ? 4'd15 : steps.reference_moved ? 4'd1 : since_count == 4'd15 ? 4'd15 : since_count + 4'd1;
+
+    always @(*)
+        if (!reset_seen) begin
+            if (!unit_busy)
+                assert (since_count >= 4'd5);
+            if (unit_busy && (unit_select == 2'd0 || unit_cycle <= 3'd3))
+                assert (since_count >= unit_cycle + 4'd5);
+            if (unit_busy && unit_select == 2'd1 && unit_cycle >= 3'd4)
+                assert (since_count >= unit_cycle - 3'd3);
+        end
+
+    // the expiry pipeline of each side
+    wire [STAMP_BITS-1:0] later_oldest_age = stamp_now - stamp(later_stamps, later_oldest);
+    wire [STAMP_BITS-1:0] earlier_oldest_age = stamp_now - stamp(earlier_stamps, earlier_oldest);
+
+    always @(*) begin
+        if (later_occupied) begin
+            if (later_settle == 2'd2)
+                assert (later_oldest_age <= WINDOW - 5);
+            if (later_settle == 2'd1)
+                assert (later_oldest_age <= WINDOW - 4);
+            if (later_settle == 2'd0)
+                assert (later_oldest_age <= WINDOW + 1);
+            if (later_settle == 2'd0 && later_oldest_age >= WINDOW + 1)
+                assert (later_expire_ready);
+        end
+        if (earlier_occupied) begin
+            if (earlier_settle == 2'd2)
+                assert (earlier_oldest_age <= WINDOW - 5);
+            if (earlier_settle == 2'd1)
+                assert (earlier_oldest_age <= WINDOW - 4);
+            if (earlier_settle == 2'd0)
+                assert (earlier_oldest_age <= WINDOW + 1);
+            if (earlier_settle == 2'd0 && earlier_oldest_age >= WINDOW + 1)
+                assert (earlier_expire_ready);
+        end
+    end
+
+    always @(*) begin
+        assert (later_occupied == (later_count != 0));
+        assert (earlier_occupied == (earlier_count != 0));
+        assert (later_settle <= 2'd2 && earlier_settle <= 2'd2);
+        if (later_occupied) begin
+            assert (later_oldest == later_top - later_count[DEPTH_BITS-1:0] + 1'b1);
+            if (later_settle <= 2'd1)
+                assert (later_oldest_stamp == stamp(later_stamps, later_oldest));
+            if (later_settle == 2'd0 && later_expire_ready)
+                assert (later_oldest_age >= WINDOW);
+        end
+        if (earlier_occupied) begin
+            assert (earlier_oldest == earlier_top - earlier_count[DEPTH_BITS-1:0] + 1'b1);
+            if (earlier_settle <= 2'd1)
+                assert (earlier_oldest_stamp == stamp(earlier_stamps, earlier_oldest));
+            if (earlier_settle == 2'd0 && earlier_expire_ready)
+                assert (earlier_oldest_age >= WINDOW);
+        end
+    end
 
     genvar depth;
     generate
@@ -161,9 +258,9 @@ module tracking_slew_check #(
             always @(*)
                 if (!reset_seen) begin
                     if (later_valid)
-                        assert (later_age >= 1 && later_age <= WINDOW);
+                        assert (later_age >= since_count && later_age >= 1 && later_age <= WINDOW + 1);
                     if (earlier_valid)
-                        assert (earlier_age >= 1 && earlier_age <= WINDOW);
+                        assert (earlier_age >= since_count && earlier_age >= 1 && earlier_age <= WINDOW + 1);
                 end
 
             if (depth > 0) begin : order
@@ -175,9 +272,9 @@ module tracking_slew_check #(
                 always @(*)
                     if (!reset_seen) begin
                         if (later_valid)
-                            assert (later_nearer_age < later_age);
+                            assert (later_nearer_age + 8 <= later_age);
                         if (earlier_valid)
-                            assert (earlier_nearer_age < earlier_age);
+                            assert (earlier_nearer_age + 8 <= earlier_age);
                     end
             end
 

@@ -101,8 +101,7 @@ module tracking_steps #(
         .room_later(room_later),
         .room_earlier(room_earlier),
         .spare_later(spare_later),
-        .spare_earlier(spare_earlier),
-        .span()
+        .spare_earlier(spare_earlier)
     );
 
     // step operations: selects for 2 cycles, step low for 2, selects held 4 more

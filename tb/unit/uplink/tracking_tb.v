@@ -303,6 +303,90 @@ module tracking_tb;
         if (phase_select == 2'd1 && !dut.steps.serving_tracking)
             reference_walked = reference_walked + 1;
 
+    // reference slew at the pll port
+    localparam SLEW_WINDOW = 2500;
+    localparam SLEW_LIMIT = 20;
+    localparam SLEW_HISTORY = 512;
+
+`ifdef SLEW_LIMIT_PLANTED
+    defparam dut.steps.SLEW_LIMIT = 200;
+`endif
+
+    integer tracking_cycle = 0;
+    integer slew_position = 0;
+    integer slew_steps = 0;
+    integer slew_worst = 0;
+    integer slew_violations = 0;
+    integer step_cycle [0:SLEW_HISTORY-1];
+    integer step_position [0:SLEW_HISTORY-1];
+    integer span_high;
+    integer span_low;
+    integer older;
+    reg     window_open;
+
+    always @(posedge clock_tracking)
+        tracking_cycle = tracking_cycle + 1;
+
+    // The positions of any window are among those of the window that ends at its last step, so
+    // only the windows that end at a step are scanned.
+    always @(posedge phase_step)
+        if (phase_select === 2'd1) begin
+            slew_position = slew_position + (direction_at_pll ? -1 : 1);
+            step_cycle[slew_steps % SLEW_HISTORY] = tracking_cycle;
+            step_position[slew_steps % SLEW_HISTORY] = slew_position;
+            slew_steps = slew_steps + 1;
+
+            span_high = slew_position;
+            span_low = slew_position;
+            window_open = 1'b1;
+            older = slew_steps - 2;
+            while (window_open && older >= 0 && older >= slew_steps - SLEW_HISTORY) begin
+                if (step_position[older % SLEW_HISTORY] > span_high) span_high = step_position[older % SLEW_HISTORY];
+                if (step_position[older % SLEW_HISTORY] < span_low) span_low = step_position[older % SLEW_HISTORY];
+                if (step_cycle[older % SLEW_HISTORY] <= tracking_cycle - SLEW_WINDOW + 1)
+                    window_open = 1'b0;
+                older = older - 1;
+            end
+            if (window_open && older < 0) begin
+                if (span_high < 0) span_high = 0;
+                if (span_low > 0) span_low = 0;
+            end else if (window_open)
+                fail("reference step history too short for the slew window");
+
+            if (span_high - span_low > slew_worst)
+                slew_worst = span_high - span_low;
+            if (span_high - span_low > SLEW_LIMIT) begin
+                slew_violations = slew_violations + 1;
+                failures = failures + 1;
+                if (slew_violations == 1 || failures <= 10)
+                    $display("FAIL reference moved %0d steps within 2,500 tracking cycles (to cycle %0d) at %0.3f ns",
+                             span_high - span_low, tracking_cycle, $realtime);
+            end
+        end
+
+    // walk time, the drift's way at the limiter's spare
+    real    drift_steps;
+    real    walk_room;
+    real    walk_step_cycles;
+    real    walk_limit;
+
+    initial begin
+        #1;
+        drift_steps = $ceil((ppm < 0.0 ? -ppm : ppm) * SLEW_WINDOW * 32.0 / 1.0e6);
+
+        // A walk step leaves one step of the limit clear, and the loop may add two steps of dither.
+        walk_room = SLEW_LIMIT - 1 - 2 - drift_steps;
+        if (walk_room < 1.0) begin
+            fail("no spare for the walk at this frequency offset");
+            walk_room = 1.0;
+        end
+
+        walk_step_cycles = SLEW_WINDOW / walk_room;
+        if (walk > walk_step_cycles)
+            walk_step_cycles = walk;
+        walk_limit = 80.0 * walk_step_cycles * 8.0 + 200000.0;
+    end
+
     integer k;
 
     initial begin
@@ -315,7 +399,7 @@ module tracking_tb;
         wait (rises == triggers_wanted);
         if (unaligned_seen == 0 && !aligned)
             fail("trigger before alignment not flagged");
-        wait_aligned(80.0 * walk * 8.0 + 200000.0);
+        wait_aligned(walk_limit);
 
         // steady state, several delays
         for (k = 0; k < 6; k = k + 1)
@@ -328,7 +412,7 @@ module tracking_tb;
             cut_start = $realtime + 1000.0;
             cut_end = cut_start + cut_length;
             #(cut_length + 6000.0);
-            wait_aligned(80.0 * walk * 8.0 + 200000.0);
+            wait_aligned(walk_limit);
             for (k = 0; k < 3; k = k + 1)
                 trigger_and_wait(k * 3 + 1);
         end
@@ -348,9 +432,10 @@ module tracking_tb;
             $display("reference periods with a step: %0d", reference_steps);
         trigger_and_wait(2);
 
-        $display("run ppm %0.0f jitter %0.2f ns cut %0.0f ns: tracking within %0.3f ns over %0d edges, reference period within %0.3f ns, %0d reference edges checked, latency within %0.3f ns",
-                 ppm, jitter, cut_length, worst_tracking, tracking_checked, worst_period, reference_checked, worst_latency);
-        if (tracking_checked == 0 || reference_checked == 0 || rises == 0)
+        $display("run ppm %0.0f jitter %0.2f ns cut %0.0f ns: tracking within %0.3f ns over %0d edges, reference period within %0.3f ns, %0d reference edges checked, latency within %0.3f ns, reference span within %0d steps over any 2,500 cycles, %0d reference steps counted",
+                 ppm, jitter, cut_length, worst_tracking, tracking_checked, worst_period, reference_checked, worst_latency,
+                 slew_worst, slew_steps);
+        if (tracking_checked == 0 || reference_checked == 0 || rises == 0 || slew_steps == 0)
             fail("nothing checked");
         if (failures == 0)
             $display("PASS");

@@ -42,14 +42,21 @@ $(UPLINK_BUILD)/tracking_tb: tb/unit/uplink/tracking_tb.v tb/unit/uplink/encoder
 	mkdir -p $(UPLINK_BUILD)
 	iverilog -g2005 -Itb/unit/uplink -o $@ tb/unit/uplink/tracking_tb.v $(TRACKING_RTL)
 
-# the runs go side by side, and a run with every phase step turned the wrong way must fail
-tracking-test: $(UPLINK_BUILD)/tracking_tb
+$(UPLINK_BUILD)/tracking_tb_slew_planted: tb/unit/uplink/tracking_tb.v tb/unit/uplink/encoder_8b10b.vh $(TRACKING_RTL)
+	mkdir -p $(UPLINK_BUILD)
+	iverilog -g2005 -DSLEW_LIMIT_PLANTED -Itb/unit/uplink -o $@ tb/unit/uplink/tracking_tb.v $(TRACKING_RTL)
+
+# The runs go side by side. A run with every phase step turned the wrong way must fail, and so must
+# a fast walk through a slew limiter raised to 200 steps.
+tracking-test: $(UPLINK_BUILD)/tracking_tb $(UPLINK_BUILD)/tracking_tb_slew_planted
 	rm -f $(UPLINK_BUILD)/tracking_*.log
 	grep -v '^#' $(TRACKING_CASES) | { run=0; while read -r settings; do \
 	    run=$$((run + 1)); \
 	    vvp -n $(UPLINK_BUILD)/tracking_tb $$settings > $(UPLINK_BUILD)/tracking_$$run.log 2>&1 & \
 	done; \
 	vvp -n $(UPLINK_BUILD)/tracking_tb +ppm=200 +jitter=0.3 +invert_steps=1 > $(UPLINK_BUILD)/tracking_inverted.log 2>&1 & \
+	vvp -n $(UPLINK_BUILD)/tracking_tb_slew_planted +ppm=-200 +jitter=0.3 +offset=3.3 +walk=64 +pll_start_seed=3 +seed=7 \
+	    > $(UPLINK_BUILD)/tracking_slew_planted.log 2>&1 & \
 	wait; }
 	status=0; for log in $(UPLINK_BUILD)/tracking_[0-9]*.log; do \
 	    grep -E '^(run|PASS|FAIL)' $$log; grep -q '^PASS' $$log || status=1; \
@@ -57,6 +64,10 @@ tracking-test: $(UPLINK_BUILD)/tracking_tb
 	if grep -q '^PASS' $(UPLINK_BUILD)/tracking_inverted.log || ! grep -q '^FAIL' $(UPLINK_BUILD)/tracking_inverted.log; then \
 	    echo "tracking-test: the run with inverted steps was not caught"; status=1; \
 	else echo "tracking-test: the run with inverted steps failed as it must: $$(grep -m1 '^FAIL' $(UPLINK_BUILD)/tracking_inverted.log)"; fi; \
+	slew_fail='^FAIL reference moved [0-9]* steps within 2,500 tracking cycles'; \
+	if grep -q '^PASS' $(UPLINK_BUILD)/tracking_slew_planted.log || ! grep -q "$$slew_fail" $(UPLINK_BUILD)/tracking_slew_planted.log; then \
+	    echo "tracking-test: the run with the slew limit raised was not caught"; status=1; \
+	else echo "tracking-test: the run with the slew limit raised failed as it must: $$(grep -m1 "$$slew_fail" $(UPLINK_BUILD)/tracking_slew_planted.log)"; fi; \
 	exit $$status
 
 management-test: $(UPLINK_BUILD)/management_tb

@@ -1,4 +1,4 @@
-# Crossing cell proofs
+# Proofs
 
 The proofs check the common crossing cells of `rtl/common` against the rules in *Unit interfaces and data formats* (section Shared cells and section Register bus) and *Clocks and resets* (section Reset of one side). Each harness runs the cell between two free-running clocks of unrelated rates, built on the formal global clock with `multiclock on`. A clock may toggle on any step and must toggle at least every `HALF_PERIOD_MAX` steps, so the two rates differ by up to that ratio and their phases drift freely. Domain resets come from free requests through the real `reset_sync`, so a reset is asserted at any time and released on its own clock. The FIFO tasks other than `short_resets` and `mutant_short_hold`, and the register crossing tasks, shorten the hold of `reset_sync` from 16 cycles (`RESET_HOLD`, 1 for the FIFO and 2 for the register crossing), so that the bounded FIFO tasks still reach a flush between the two marks within 56 steps and the register proof stays small. Because the request is free, a longer request makes every reset that the full hold makes, and the assertions cover the real cell.
 
@@ -37,3 +37,16 @@ A counterexample is written to `build/formal/<proof>_<task>/engine_0/trace.vcd`.
 ```
 formal/trace_table.py build/formal/register_crossing_prove/engine_0/trace.vcd clock_master clock_unit reset_unit master_request master_done master_status
 ```
+
+## Sensor reference slew limit
+
+`tracking_slew.sby` proves the slew limit of *Uplink, time base and trigger* (section Slew limit) on the step unit, `tracking_steps` with its limiter, at the PLL port. The harness counts a reference step at the end of every `PHASESTEP` pulse with `PHASESEL` = 1, keeps the position of each of the last `WINDOW` cycles and asserts that every one lies within `LIMIT` steps of the present position. Every input of the unit is free in every cycle: the detector's requests and their direction, lock, symbol lock and boundaries, the trigger's step hold, the reference toggle, the walk interval and the unit's reset. A reset of the step unit, which only a loss of pixel PLL lock gives, starts the window again, and a pulse that it cuts short is not counted.
+
+The proof runs the RTL with a window of 40 cycles, a limit of 2 steps, a reserve of 1, 6-bit stamps and 4 entries a side, against 2,500 cycles, 20 steps, 1, 12 bits and 32 entries in the design. In 40 cycles three copies (16 cycles apart) or five walk steps (8 apart) fit, so the limit is reached by copies alone, by walks alone and by both. The invariants in the harness tie each entry of the two stacks to the harness's own history of positions, and tie the expiry pipeline, the held room and the PHASESTEP timing to the state of the unit, so that k-induction over 2 steps closes.
+
+| Task | Method | Checks |
+|---|---|---|
+| prove | k-induction, Yices 2 | the window bound above, with the invariants |
+| cover | BMC, 120 steps | a walk step taken with the span at the limit, a copy counted at the limit, and a copy held back for want of room |
+| mutant_copy_unchecked | BMC, 120 steps, ABC `bmc3` | `tracking_steps_copy_unchecked`, a copied tracking step starts without room for its copy; the window bound fails |
+| mutant_early_expiry | BMC, 120 steps, ABC `bmc3` | `tracking_slew_side_early_expiry`, an entry leaves the window at half its length; the window bound fails |
