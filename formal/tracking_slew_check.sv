@@ -138,10 +138,12 @@ module tracking_slew_check #(
     wire [ENTRIES*STAMP_BITS-1:0] earlier_stamps = steps.slew.earlier_side.stamps_flat;
 
     // span after one more step, from the counts of this cycle
-    wire [DEPTH_BITS:0] later_after = earlier_count + (later_count == 0 ? 1 : later_count);
-    wire [DEPTH_BITS:0] earlier_after = later_count + (earlier_count == 0 ? 1 : earlier_count);
-    wire                room_later_now = later_after <= LIMIT;
-    wire                room_earlier_now = earlier_after <= LIMIT;
+    wire [DEPTH_BITS:0] later_after_now = earlier_count + (later_count == 0 ? 1 : later_count);
+    wire [DEPTH_BITS:0] earlier_after_now = later_count + (earlier_count == 0 ? 1 : earlier_count);
+    wire                room_later_now = later_after_now <= LIMIT;
+    wire                room_earlier_now = earlier_after_now <= LIMIT;
+    wire [DEPTH_BITS:0] later_after_held = steps.slew.later_after;
+    wire [DEPTH_BITS:0] earlier_after_held = steps.slew.earlier_after;
 
     // the PHASESTEP pulse and its count in the monitor follow the operation
     // cycle, and an operation of the reference records no further copy
@@ -158,10 +160,14 @@ module tracking_slew_check #(
         end
     end
 
-    // the held room is never more than the room of this cycle, except in
-    // the cycle after a count, when no step can start
+    // the held span and room are never less and more than those of this
+    // cycle, except in the two cycles after a count, when no step can start
     always @(*)
-        if (!(unit_busy && unit_cycle == 3'd4)) begin
+        if (!(unit_busy && unit_cycle == 3'd4))
+            assert (later_after_held >= later_after_now && earlier_after_held >= earlier_after_now);
+
+    always @(*)
+        if (!(unit_busy && (unit_cycle == 3'd4 || unit_cycle == 3'd5))) begin
             if (room_later_held)
                 assert (room_later_now);
             if (room_earlier_held)

@@ -53,21 +53,22 @@ module tracking_slew #(
         .count(earlier_count)
     );
 
-    // Span after one more step either way, registered. A count grows only
-    // when a step is counted, in cycle 3 of its operation, and no step is
-    // started before cycle 7, so the registered room is never stale when
-    // a step starts on it. Expiries only add room.
+    // Span after one more step either way, summed and compared in two
+    // registered stages. A count changes the span only in cycle 3 of its
+    // operation, and no step starts before cycle 8, so the held room is never
+    // stale when a step starts on it. Expiries only add room.
     localparam [DEPTH_BITS:0] ONE = 1;
 
-    wire [DEPTH_BITS:0] later_after = earlier_count + (later_count == 0 ? ONE : later_count);
-    wire [DEPTH_BITS:0] earlier_after = later_count + (earlier_count == 0 ? ONE : earlier_count);
-
-    reg room_later_held = 1'b0;
-    reg room_earlier_held = 1'b0;
-    reg spare_later_held = 1'b0;
-    reg spare_earlier_held = 1'b0;
+    reg [DEPTH_BITS:0] later_after = {(DEPTH_BITS+1){1'b1}};
+    reg [DEPTH_BITS:0] earlier_after = {(DEPTH_BITS+1){1'b1}};
+    reg                room_later_held = 1'b0;
+    reg                room_earlier_held = 1'b0;
+    reg                spare_later_held = 1'b0;
+    reg                spare_earlier_held = 1'b0;
 
     always @(posedge clock) begin
+        later_after <= earlier_count + (later_count == 0 ? ONE : later_count);
+        earlier_after <= later_count + (earlier_count == 0 ? ONE : earlier_count);
         room_later_held <= later_after <= LIMIT;
         room_earlier_held <= earlier_after <= LIMIT;
         spare_later_held <= later_after <= LIMIT - RESERVE;
