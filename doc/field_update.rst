@@ -685,8 +685,14 @@ Programming a flash in production
 ---------------------------------
 
 ``make flash-image`` builds the 16 MB production image from the packed
-release bitstream and a golden image, with the Trellis multi-boot assembler
-(``ecpmulti``), and checks it against the flash layout above. The golden
+release bitstream and a golden image and checks it against the flash layout
+above. Both bitstreams are placed as packed, the primary at 0 and the golden
+image at ``GOLDEN_BASE``, and the last 256 bytes hold the dual-boot jump
+command: a preamble, control register 0 cleared, and JUMP with the SPI read
+opcode 0x03 and the address 0x800000. The Trellis multi-boot assembler
+(``ecpmulti``) is not used for the image, because it moves every image 256
+bytes up and rewrites each bitstream's boot address. Its jump command is
+the same, and ``make flash-layout-selftest`` compares the two. The golden
 image is a release bitstream of release 1.2 or later, made by the release
 flow. The image is written with an SPI flash programmer. The programmer then
 sets the quad-enable bit and the block-protect bits over the upper half of

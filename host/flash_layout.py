@@ -113,11 +113,35 @@ def report(flash, primary, golden):
     return failures
 
 
+def jump_command(address):
+    # Dual-boot jump: a preamble, control register 0 cleared, then JUMP with the
+    # SPI read opcode (0x03) and the 24-bit address. These are the bytes that
+    # ecpmulti writes in its last 256, which the self-test compares.
+    command = b"\xff" * 16 + bitstream.PREAMBLE + b"\xff" * 4
+    command += bytes([bitstream.LSC_PROG_CNTRL0, 0, 0, 0, 0, 0, 0, 0])
+    command += bytes([bitstream.JUMP, 0, 0, 0, 0x03]) + address.to_bytes(3, "big")
+    return command.ljust(256, b"\xff")
+
+
+def layout(primary, golden):
+    if len(primary) > GOLDEN_BASE or GOLDEN_BASE + len(golden) > JUMP_SECTOR:
+        raise ValueError("the primary or the golden image does not fit its region of the flash")
+    flash = bytearray(b"\xff") * FLASH_SIZE
+    flash[:len(primary)] = primary
+    flash[GOLDEN_BASE:GOLDEN_BASE + len(golden)] = golden
+    flash[JUMP_BASE:] = jump_command(GOLDEN_BASE)
+    return bytes(flash)
+
+
 def assemble(primary, golden, output):
+    with open(output, "wb") as image:
+        image.write(layout(open(primary, "rb").read(), open(golden, "rb").read()))
+
+
+def assemble_ecpmulti(primary, golden, output):
     # the golden image only comes with a second input, which ecpmulti places after it
     command = ["ecpmulti", "--input", primary, "--input", golden, "--address", "0xC00000",
                "--golden", golden, "--goldenaddr", "0x%06x" % GOLDEN_BASE, "--flashsize", "128", output]
-    print(" ".join(command))
     with open(output + ".log", "w") as log:
         subprocess.run(command, check=True, stdout=log, stderr=log)
 
@@ -134,13 +158,19 @@ def self_test(work):
     primary = open(names["primary"], "rb").read()
     golden = open(names["golden"], "rb").read()
     assembled = os.path.join(work, "ecpmulti.bin")
-    assemble(names["primary"], names["golden"], assembled)
+    assemble_ecpmulti(names["primary"], names["golden"], assembled)
     multi = open(assembled, "rb").read().ljust(FLASH_SIZE, b"\xff")
 
-    right = bytearray(b"\xff") * FLASH_SIZE
-    right[:len(primary)] = primary
-    right[GOLDEN_BASE:GOLDEN_BASE + len(golden)] = golden
-    right[JUMP_BASE:] = multi[JUMP_BASE:]
+    # our jump command must be the one that the Trellis assembler writes
+    status = 0
+    if jump_command(GOLDEN_BASE) != multi[JUMP_BASE:]:
+        print("self-test: the jump command differs from ecpmulti's: %s against %s"
+              % (jump_command(GOLDEN_BASE)[:48].hex(), multi[JUMP_BASE:JUMP_BASE + 48].hex()))
+        status = 1
+    else:
+        print("self-test: the jump command equals the last 256 bytes that ecpmulti writes")
+
+    right = bytearray(layout(primary, golden))
 
     moved = bytearray(b"\xff") * FLASH_SIZE
     moved[:len(primary)] = primary
@@ -166,7 +196,6 @@ def self_test(work):
         ("images swapped", swapped, "the primary at 0x000000 is not the release bitstream as packed"),
         ("stray data", stray, "data at 0xc00000 between the golden image and the jump command"),
     ]
-    status = 0
     for name, flash, expected in cases:
         failures = check(bytes(flash), primary, golden)
         if expected is None and failures:
@@ -183,7 +212,7 @@ def self_test(work):
 def main():
     parser = argparse.ArgumentParser(description="layout of the production flash image")
     parser.add_argument("--self-test", metavar="WORK")
-    parser.add_argument("--assemble", action="store_true", help="assemble the image with ecpmulti first")
+    parser.add_argument("--assemble", action="store_true", help="assemble the image first")
     parser.add_argument("--primary")
     parser.add_argument("--golden")
     parser.add_argument("image", nargs="?")

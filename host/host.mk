@@ -27,7 +27,8 @@ host-test:
 	grep -q 'preamble at address 0 but neither the whole new nor the whole old image' $(HOST_BUILD)/planted/run.log
 	@echo "host-test: the planted sequence that programs the first page early is caught"
 
-# layout check on the right layout, on ecpmulti's own and on planted wrong ones
+# layout check on the right layout, on ecpmulti's own and on planted wrong ones, and the jump
+# command against ecpmulti's
 flash-layout-selftest:
 	$(PYTHON) host/flash_layout.py --self-test $(HOST_BUILD)/layout
 

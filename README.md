@@ -20,9 +20,9 @@ Everything is written under `build/`. `make release` needs every tool below, `.c
 
 | Tool | Used by | Installed |
 |---|---|---|
-| Yosys with `yosys-abc` | synthesis, unit counts, proofs | built from source into `/usr/local/bin` on this machine type, not packaged |
+| Yosys with `yosys-abc` and its built-in `read_slang` | synthesis, unit counts, proofs (the slew limit proof reads its harness with `read_slang`) | built from source into `/usr/local/bin` on this machine type, not packaged |
 | nextpnr-ecp5 | place and route | built from source with the Project Trellis chip database |
-| Project Trellis: `ecppack`, `ecpmulti` and its database | bitstream, production flash image, the test images of `make host-test`, and the generator of the host module's master SPI port bit | built from source, database in `/usr/local/share/trellis` |
+| Project Trellis: `ecppack`, `ecpmulti` and its database | bitstream, the test images of `make host-test`, the jump command check of `make flash-layout-selftest`, and the generator of the host module's master SPI port bit | built from source, database in `/usr/local/share/trellis` |
 | Verilator 5 with `--timing`, `verilator_coverage` | unit and top-level testbenches, coverage, netlist smoke test | built from source |
 | Icarus Verilog (`iverilog`, `vvp`) | unit testbenches, four-state reset check | built from source |
 | SymbiYosys (`sby`) with Yices 2 (`yices-smt2`) | `make formal` | built from source |
@@ -53,8 +53,8 @@ Everything is written under `build/`. `make release` needs every tool below, `.c
 | `make xcheck` | four-state reset check of camera_top in Icarus |
 | `make faults` | the planted faults of `tests/faults.tsv`, each of which a check must catch |
 | `make host-test` | the field update host module (`host/`) against its model of the flash window and a NOR flash: image refusals on small bitstreams packed by ecppack, the command order, the access rate, resumes after uplink losses and the power-loss check at every flash change, which must fail on a copy that programs the first page early |
-| `make flash-layout-selftest` | the flash layout check on a right layout and on wrong ones, among them the one that ecpmulti assembles |
-| `make flash-image` | the production flash image from the packed bitstream and a golden image (`FLASH_GOLDEN`, by default the same bitstream) by ecpmulti, with its layout checked against the flash layout of the specification |
+| `make flash-layout-selftest` | the flash layout check on a right layout and on wrong ones, among them the one that ecpmulti assembles, and the project's jump command against the one that ecpmulti writes |
+| `make flash-image` | the production flash image from the packed bitstream and a golden image (`FLASH_GOLDEN`, by default the same bitstream), both as packed, with the jump command, its layout checked against the flash layout of the specification |
 | `make update-time` | a whole release bitstream written, compared and CRC-checked by the host module through the flash controller RTL and the flash model, at typical flash times against 60 s and at maximum times beside it, outside CI |
 | `make model` | the Murphi models, outside CI |
 | `make unit-count` | LUT4, flip-flop and block RAM counts of every unit with the hierarchy kept, against the release 1.0 baseline of `runs/unit_count_1.0.tsv` with the budget of the decimation and trailer change, and the growth of every unit against release 1.1 (`runs/unit_count_1.1.tsv`) |

@@ -43,12 +43,49 @@ tracking-test: 5 of 5 PASS, the run with inverted steps caught
 
 Seeds 1 to 16 reach only pixel PLL start phases 0 to 2; seeds 93 and 281 reach phases 4 and 3. The target was not run on a planted copy; the same runs on the release 1.1 RTL failed on 4 of 4 seeds, outside the target.
 
-## Slew limiter not in the design
+## Slew limiter
 
-The plan bounds the reference by one limiter over every reference step in any window of the sensor PLL's measuring time, with a tracking step started only when the window has room for its copy. Two versions were built and neither is in the design.
+The plan bounds the reference by one limiter over every reference step in any window of the sensor PLL's measuring time, with a tracking step started only when the window has room for its copy and walk steps only in the spare. Three versions were built. The third is in the design (d3b8979, pipelined in b339b0f and a3c32b3).
 
-A limit of 18 reference steps in 2,560 tracking cycles (20.48 us, 225 ppm) cannot carry the loop. At 200 ppm with 0.3 ns of uplink jitter the loop takes about 40 steps in 20 us, 16.4 of them net. In `tracking-test` at ±200 ppm the window sat at 18 of 18, the request latency was off by up to 2.4 ns against 0.5, and the reference never aligned.
+| Version | Limit | Outcome |
+|---|---|---|
+| 1 | 18 reference steps of either sign in 2,560 tracking cycles | cannot carry the loop: at 200 ppm with 0.3 ns of jitter the loop takes about 40 steps in 20 us, 16.4 of them net; in `tracking-test` the window sat at 18 of 18, the request latency was off by up to 2.4 ns against 0.5 and the reference never aligned |
+| 2 | the reference within 18 steps of every position of the last 2,560 cycles (225 ppm) | tracked within 0.32 ns, but the drift took 16.4 of the 18 steps, so a walk the drift's way got about one step in 20 us and `tb_trigger_outage` failed on the walk's return (seeds 3 and 6); its proof (PDR, a 48-cycle window) was undecided after 900 s |
+| 3 | the positions of any 2,500 cycles (20 us) within 20 steps (5 ns, 250 ppm of 20 us); walk steps only to a span of 19 | every case passes, proved by k-induction |
 
-A limit on net movement, the reference kept within 18 steps of every phase it had in the last 2,560 cycles, tracked within 0.32 ns. At 200 ppm the drift takes 16.4 of the 18 steps, so a walk in the drift's direction got about one step every 20 us. In `tb_trigger_outage` (seeds 3 and 6 of six run) the first walk took about 860 us to go from 25.7 to 37.4 ns, and the case failed on the reference's return to its phase. The limiter synthesized alone to 808 LUT4 against 180 for the step unit without it.
+The second version had the right measure. A limiter that admits a step only from what has already happened must keep the span of every window, not only the net movement of whole windows, because a step stays in every window that ends in the next 20 us. Its fault was the limit: 225 ppm is the sum of the 200 ppm of tracking and the 25 ppm of the default walk, so it left the walk only the jitter's share. The third version takes the sensor's own figure (250 ppm over its 20 us) as the limit, on a window of exactly 2,500 cycles, and keeps one step of it for the tracking loop. At 200 ppm the loop takes 16 to 18 of the 20 steps, so a walk the drift's way still gets about two steps in 20 us, the rate of the default interval.
 
-The proof of the step bound was written as a harness with a window bound, a tracking step followed by its copy, and three mutants. PDR at a 48-cycle window and 3 steps was undecided after 900 s, k-induction at 24 cycles failed its induction step because the harness did not tie `following` to the unit, and PDR at 32 cycles was stopped undecided. No mutant was run. Nothing in the design bounds the reference's offset by construction.
+The limiter keeps one stack for each side of the present position, with the cycle at which each position was last left (`rtl/uplink/tracking_slew_side.v`). The oldest entry is always the next to expire, so only it is aged, in two registered stages. The room for a step is summed and compared in two more, which is safe because a step changes the span only in cycle 3 of its operation and no step starts before cycle 8. A copy of a tracking step starts only with room for it, and a walk step only with the spare and no tracking step waiting.
+
+```
+make ooc UNIT=tracking_steps FREQ=178       (seed 1; seeds 2 and 3 by the same nextpnr command)
+first netlist, expiry aged in one cycle            81.2 MHz
+expiry in two registered stages, room held         169.6, 175.8, 168.8 MHz
+room summed and compared in two stages             212.4, 204.9, 197.7 MHz
+Info:           TRELLIS_COMB:     677/  83640     0%     (237 without the limiter)
+Info:           TRELLIS_RAMW:      12/  10455     0%
+```
+
+### Proof
+
+`formal/tracking_slew.sby` checks the bound at the PLL port of the step unit, every input free, with a window of 40 cycles and a limit of 2, so that three copies or five walk steps fit in a window. Its invariants tie both stacks to the harness's own history of positions, the expiry pipeline and the held room to the unit's state, and the counts to the operation cycle, at least 8 cycles apart. The first induction runs failed on states that the invariants did not yet exclude (an operation with `PHASESEL` 3, the `PHASESTEP` pulse out of step with its operation, an oldest entry aged past the window while its expiry waited), and each was answered by an invariant. A mutant that expires entries 8 cycles early could not be caught at this size, because three counts 16 cycles apart need more than the 32 cycles that remain, so the mutant expires them at half the window.
+
+```
+tracking_slew prove                   k-induction, depth 2, Yices 2      PASS  232 s
+tracking_slew cover                   BMC 120 steps                      PASS   51 s  (walk at the limit, copy at the limit, copy held back)
+tracking_slew mutant_copy_unchecked   ABC bmc3                           FAIL at step 59, window bound (as it must)
+tracking_slew mutant_early_expiry     ABC bmc3                           FAIL at step 59, window bound (as it must)
+```
+
+### Simulation
+
+`make tracking-test` checks the span at the PLL port over every 2,500-cycle window, independently of the limiter's internals, and a build with the limit raised to 200 steps must fail on that check. Its walk wait limits now follow the spare. The check found a fault in the first pipelined version: the age of the oldest stamp was compared at 32 bits, so a stamp that had wrapped expired at once and the span reached 23.
+
+```
+run ppm 200 ... cut 0 ns: ... reference span within 20 steps over any 2,500 cycles, 209 reference steps counted
+run ppm -200 ... cut 300000 ns: ... reference span within 20 steps over any 2,500 cycles, 529 reference steps counted
+run ppm 200 ... cut 700000 ns: ... reference span within 16 steps over any 2,500 cycles, 2070 reference steps counted
+tracking-test: the run with the slew limit raised failed as it must: FAIL reference moved 21 steps within 2,500 tracking cycles (to cycle 1834) at 15072.500 ns
+```
+
+`make tb-trigger-phases` on the RTL of b339b0f without its lint fixes (before the last pipeline stage) passed: 90 runs, 1,546 triggers, spread 1.001 ns, smallest margin 0.825 ns, worst offset of the outage case 225 ppm, the same figures as release 1.2 without the limiter. The runs of the release commit are in `runs/release_1.2.md`.
