@@ -107,9 +107,10 @@ System, window 0 (uplink domain)
      - 0x04E20000
      - [2:0] residue override, 0 to 4 bits, bit 3 override enable (0 uses
        the residue of 1), [31:16] walk interval of the sensor reference in
-       tracking cycles (8 ns), 16 to 65535. A write with a residue of 5 to
-       7 or a walk interval below 16 is refused with ERROR and has no
-       effect.
+       tracking cycles (8 ns), 16 to 65535. The walk takes at most one
+       step in 1,250 cycles whatever the interval (*Uplink, time base and
+       trigger*, section Slew limit). A write with a residue of 5 to 7 or
+       a walk interval below 16 is refused with ERROR and has no effect.
    * - 0x004C
      - ``TRACKING_STATUS``
      - RO

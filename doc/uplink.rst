@@ -156,15 +156,21 @@ the span as it is.
 
 A tracking step that is copied starts only when the limiter has room for
 its copy, and the two go out together as before, never while the trigger's
-step hold is asserted. The loop waits meanwhile, with the detector's request
-held. At 200 ppm it needs 16 of the 20 steps in each window, plus up to two
-more of dither. A walk step is taken only from the spare, when the span
-after it is at most 19 steps, and never while a tracking step waits. Going
-the drift's way at 200 ppm, the walk therefore gets about two steps in
-20 us, the rate of the default interval, and a shorter interval gives no
-faster walk. The other way it keeps its interval, unless the walk and the
-tracking together still move the reference by more than 20 steps in a
-window, which at 200 ppm takes an interval below about 70 cycles.
+step hold is asserted. A request with no room is refused: the step
+controller answers it without a step, and the detector settles and votes
+again from zero. A request held until the window frees could keep its
+direction for up to 20 us, while the drift turns the loop's need the other
+way. At 200 ppm the loop needs 16 of the 20 steps in each window, plus up
+to two more of dither, and a step towards positions still in the window is
+never refused. A walk step is taken only from the spare: at most one in
+1,250 tracking cycles (two in a window, the share that 250 ppm leaves
+beside 200 ppm of tracking and two steps of dither), only when the span
+after it is at most 19 steps, and never while a tracking request is
+pending. A shorter walk interval therefore gives no faster walk. The
+spacing matters as much as the span. A walk that filled the window in a
+burst at a short interval left the tracking no room until the burst's
+first positions expired, up to 20 us later, and the tracking edge then
+fell more than 0.5 ns behind the bit edge.
 
 A step is counted in the limiter when its ``PHASESTEP`` pulse ends, which
 is the same cycle of the operation for copies and walk steps, so the counts

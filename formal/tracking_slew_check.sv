@@ -30,7 +30,8 @@ module tracking_slew_check #(
         .SLEW_LIMIT(LIMIT),
         .SLEW_RESERVE(RESERVE),
         .SLEW_STAMP_BITS(STAMP_BITS),
-        .SLEW_DEPTH_BITS(DEPTH_BITS)
+        .SLEW_DEPTH_BITS(DEPTH_BITS),
+        .WALK_SPACING(WINDOW / 2)
     ) steps (
         .clock(clock),
         .reset(reset),

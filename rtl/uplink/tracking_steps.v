@@ -5,7 +5,8 @@ module tracking_steps #(
     parameter SLEW_LIMIT = 20,
     parameter SLEW_RESERVE = 1,
     parameter SLEW_STAMP_BITS = 12,
-    parameter SLEW_DEPTH_BITS = 5
+    parameter SLEW_DEPTH_BITS = 5,
+    parameter WALK_SPACING = 1250
 ) (
     input  wire        clock,
     input  wire        reset,
@@ -170,7 +171,11 @@ module tracking_steps #(
 
             if (walk_wait != 16'hFFFF)
                 walk_wait <= walk_wait + 16'd1;
-            walk_due <= walk_wait >= walk_interval;
+            // The walk never goes faster than the spare of the slew limit, two steps
+            // in its window beside 200 ppm of tracking and its dither. A faster walk
+            // fills the window in a burst, and the tracking then finds no room
+            // until the burst's first positions expire.
+            walk_due <= walk_wait >= walk_interval && walk_wait >= WALK_SPACING;
             walk_wanted <= measured && target_valid && locked && difference != 8'd0;
 
             if (busy) begin
@@ -197,6 +202,11 @@ module tracking_steps #(
                 tracking_steps <= tracking_later ? tracking_steps + 8'd1 : tracking_steps - 8'd1;
                 if (!following)
                     position <= tracking_later ? position_less(position) : position_more(position);
+            end else if (measured && !step_hold && tracking_request && !tracking_done) begin
+                // Refused for want of room, answered without a step. A request held
+                // until the window frees could keep its direction long after the
+                // drift has turned the loop's need the other way.
+                tracking_done <= 1'b1;
             end else if (!step_hold && !tracking_request && !tracking_done && walk_due && walk_wanted && locked
                          && walk_room) begin
                 busy <= 1'b1;

@@ -310,6 +310,7 @@ module tracking_tb;
 
 `ifdef SLEW_LIMIT_PLANTED
     defparam dut.steps.SLEW_LIMIT = 200;
+    defparam dut.steps.WALK_SPACING = 0;
 `endif
 
     integer tracking_cycle = 0;
@@ -384,6 +385,10 @@ module tracking_tb;
         walk_step_cycles = SLEW_WINDOW / walk_room;
         if (walk > walk_step_cycles)
             walk_step_cycles = walk;
+
+        // and never faster than two steps in the window
+        if (walk_step_cycles < SLEW_WINDOW / 2)
+            walk_step_cycles = SLEW_WINDOW / 2;
         walk_limit = 80.0 * walk_step_cycles * 8.0 + 200000.0;
     end
 

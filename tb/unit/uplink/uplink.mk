@@ -47,7 +47,7 @@ $(UPLINK_BUILD)/tracking_tb_slew_planted: tb/unit/uplink/tracking_tb.v tb/unit/u
 	iverilog -g2005 -DSLEW_LIMIT_PLANTED -Itb/unit/uplink -o $@ tb/unit/uplink/tracking_tb.v $(TRACKING_RTL)
 
 # The runs go side by side. A run with every phase step turned the wrong way must fail, and so must
-# a fast walk through a slew limiter raised to 200 steps.
+# a fast walk through a slew limiter raised to 200 steps with no walk spacing.
 tracking-test: $(UPLINK_BUILD)/tracking_tb $(UPLINK_BUILD)/tracking_tb_slew_planted
 	rm -f $(UPLINK_BUILD)/tracking_*.log
 	grep -v '^#' $(TRACKING_CASES) | { run=0; while read -r settings; do \
