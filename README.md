@@ -70,31 +70,32 @@ Waiver: CI packs the bitstream from a route whose placement is not timing-driven
 
 ## Status
 
-Release 1.2 is commit 6ae7a75, and every figure of its table below comes from `make release` on a clean clone of that commit (`runs/release_1.2.md`), except the budget rows, which were taken from the same run's netlist after a fix to the budget check (25f367c), as the row says. Release 1.2 adds the field update over the uplink (*Field update*) to release 1.1 and removes the defects that release 1.1 left open, except the slew limiter of the sensor reference (item 26 below). `VERSION` reads 1.2 (0x00010002) and the bitstream's USERCODE is 0x43580102. The commits after 6ae7a75 change only the budget check, the user guide's command line, the run records and this file.
+Release 1.2 is commit 85d480a, and every figure of its table below comes from `make release` on a clean clone of that commit (`runs/release_1.2.md`). Release 1.2 adds the field update over the uplink (*Field update*) to release 1.1 and removes the defects that release 1.1 left open, with the slew limiter of the sensor reference (*Uplink, time base and trigger*, section Slew limit). `VERSION` reads 1.2 (0x00010002) and the bitstream's USERCODE is 0x43580102. The commits after 85d480a change only the run records and this file. Two earlier release runs of 1.2 are superseded: 6ae7a75 (`runs/release_1.2_6ae7a75.md`), without the limiter, and ef52938, whose CI failed in `tracking-test` (`runs/trigger_outage_1.2.md`).
 
-### Release 1.2, commit 6ae7a75
+### Release 1.2, commit 85d480a
 
 | Item | Result |
 |---|---|
-| Specification | *Field update* (`doc/field_update.rst`): flash layout, commands, checks and error codes, key, time-outs from the maximum flash times, reboot wait derived from the link buffers, host procedure and why its order survives a power loss, refusals, the access rate of 14,700 acknowledges and events a second (*Rates and buffers*), the update time, resets, where requests meet and the user guide; the pin, clock, I/O timing, register, rate, interface and unit chapters brought to release 1.2; the per-region flush (*Link protocol*, section No link up) and the crossing overflow (*Frame buffer and regions*); fourth-round faults 16 to 20 in `doc/design_review.rst` |
-| Committed seed and one other meet every clock | all four seeds meet every clock with no hold violation listed; seed 4: SRAM 159.7 MHz against 150, pixel 145.6 (125), packet 101.0 (90), sensor word 156.6 (150), link word 176.4 (150), uplink 143.5 (125), tracking 163.2 (133.3). The rounds before are in `runs/pnr_1.2.md` |
-| Crossings | on every seed every crossing is inside its bound (largest 3.954 ns of 7.5 ns) and none is driven by a LUT |
+| Specification | *Field update* (`doc/field_update.rst`): flash layout, commands, checks and error codes, key, time-outs from the maximum flash times, reboot wait derived from the link buffers, host procedure and why its order survives a power loss, refusals, the access rate of 14,700 acknowledges and events a second (*Rates and buffers*), the update time, resets, where requests meet, the production image and the user guide; the slew limit of the sensor reference (*Uplink, time base and trigger*, section Slew limit); the pin, clock, I/O timing, register, rate, interface and unit chapters brought to release 1.2; the per-region flush (*Link protocol*, section No link up) and the crossing overflow (*Frame buffer and regions*); fourth-round faults 16 to 20 in `doc/design_review.rst` |
+| Committed seed and one other meet every clock | seeds 4 and 1 meet every clock with no hold violation listed; seed 4: SRAM 164.2 MHz against 150, pixel 137.3 (125), packet 98.4 (90), sensor word 173.9 (150), link word 166.2 (150), uplink 136.0 (125), tracking 176.6 (133.3). Seed 2 misses the SRAM clock (143.2) and seed 3 the uplink clock (115.9), neither in the tracking domain |
+| Crossings | on every seed every crossing is inside its bound (largest 5.112 ns of 6.667 ns, seed 2) and none is driven by a LUT |
 | I/O paths | uplink input spread 0.018 ns against 0.35, tracking sample route 0.438 ns against 0.67, 64 of 64 DQ tristate registers, and the flash CS#, D0 and D1 registers and the reboot drive enable in their I/O cells, on every seed; the SPI budget closes on assumed figures (*I/O timing*) |
-| Pins | 160 port bits on 178 pins, bank 8 at 13 and the top and bottom banks at 141 of 141 (`make check-pins`); `reboot_n` on SN/CSN (AG3), `led[1]` on DOUT/CSON; the self-test refuses the reboot drive on DOUT/CSON, on a data pin and on a pin whose I/O logic the tools cannot set, and a kept master SPI port |
-| Bitstream | `make pack` packs seed 4 with USERCODE 0x43580102; placement `runs/placement_6ae7a75_seed4.png` |
-| Production flash image | `make flash-image` fails: ecpmulti does not give the specified layout (item 35) |
-| Whole-image update | `make update-time` on the packed bitstream (1,304,504 bytes, 5,096 pages, 341,507 accesses at 14,700 acknowledges and events a second): written, compared and CRC-checked in 27.246 s at typical flash times against 60 s, and in 64.251 s at maximum times; the flash held the image and no flash protocol violation was seen |
-| Budget | flash controller 962 LUT4, 577 FF, 1 EBR, new; whole design +3.0% against release 1.1 (39,720 -> 40,909 LUT4); region engines and framer +8.71% against release 1.0 with one block RAM for the decimation and trailer change. In the release run `make unit-count` failed because its check counted the flash controller's block RAM in that change; the check was fixed in 25f367c and gives the figures above on the same netlist |
+| Pins | 160 port bits on 178 pins, bank 8 at 13 and the top and bottom banks at 141 of 141 (`make check-pins`); `reboot_n` on SN/CSN (AG3), `led[1]` on DOUT/CSON |
+| Bitstream | `make pack` packs seed 4 with USERCODE 0x43580102; placement `runs/placement_85d480a_seed4.png` |
+| Production flash image | `make flash-image` passes: primary as packed at 0, golden image at 0x800000, jump command at 0xFFFF00 to it |
+| Whole-image update | `make update-time` on the packed bitstream (1,294,588 bytes, 5,057 pages, 338,894 accesses at 14,700 a second): written, compared and CRC-checked in 27.061 s at typical flash times against 60 s, and in 64.065 s at maximum times |
+| Slew limit of the sensor reference | proved by k-induction on the step unit at a window of 40 cycles and a limit of 2 (724 s), with a cover and two mutants that fail; `tracking-test` sees the span at the PLL port within 20 steps over every 2,500-cycle window and catches a raised limit; the step unit alone routes at 207.4 to 218.0 MHz against 178 (`runs/trigger_outage_1.2.md`) |
+| Budget | flash controller 962 LUT4, 577 FF, 1 EBR, new; uplink unit with the slew limiter +8.5% (5,525 -> 5,995 LUT4); whole design +3.8% against release 1.1 (39,720 -> 41,247 LUT4); region engines and framer +8.71% against release 1.0 with one block RAM, `make unit-count` passed |
 | Full-size simulation | one full-frame region 63.97 frames/s, eight tiled regions 63.98, SRAM worst layout 63.97, link worst layout with link 3 down 63.81, link 0 lost with the uplink 63.98, decimated regions with trailers 63.93, link worst layout with trailers 63.79, against 63.68; `tb_full_link_down` 62.94 (item 1); the slow sensor fails as it must |
 | Trigger latency at the sensor's sampling edge | `make tb-trigger` passes: 172 triggers over nine runs within 1.208 ns against 3.33 ns, smallest margin 0.845 ns; `make tb-trigger-phases` passes: 90 runs of the outage and restart cases over 18 PLL start seeds, 1,546 triggers within 1.001 ns, smallest margin 0.825 ns |
-| CI | 94 passed, 0 failed, one known miss (`tb_flash_reboot`, item 38), 2,146 s in the release run |
-| Top-level testbench, short cases | 47 of 48 cases pass; line coverage 94.9% (6,225 of 6,561 lines) against 90% |
-| Smoke test on the synthesized netlist | `tb_smoke` with the JEDEC ID read through USRMCLK and the SPI pins, 79 passed, 0 failed; its self-test catches the planted pad fault |
+| CI | 94 passed, 0 failed, one known miss (`tb_flash_reboot`, item 38), 2,096 s in the release run |
+| Top-level testbench, short cases | 47 of 48 cases pass; line coverage 94.9% (6,292 of 6,630 lines) against 90% |
+| Smoke test on the synthesized netlist | `tb_smoke` with the JEDEC ID read, 79 passed, 0 failed; its self-test catches the planted pad fault |
 | Four-state reset check | `make xcheck` passed |
-| Proofs | `make formal`: 18 passed, 0 failed, every proof decided (548 s); the step-bound proof of the slew limiter was not made (item 26) |
+| Proofs | `make formal`: 22 passed, 0 failed, every proof decided (724 s), the slew limit proof and its mutants included |
 | Link protocol models | `make model` passes (500 s); the per-region flush is not in the models (item 43) |
-| Planted faults | `make faults`: F02 to F08 caught, F01 listed as equivalent |
-| Utilization | 42,946 LUT4 (51%), 39,931 FF, 107 of 208 EBR, 13 of 16 global clocks, 160 of 365 pins |
+| Planted faults | `make faults` (in CI): F02 to F08 caught, F01 listed as equivalent |
+| Utilization | 43,386 LUT4 (52%), 40,023 FF, 107 of 208 EBR, 13 of 16 global clocks, 160 of 365 pins |
 
 ### Release 1.1, commit 0d7e035
 
@@ -151,12 +152,11 @@ Each of these is in the known-issues list below with its reason.
 
 | Item | Best figure |
 |---|---|
-| Slew limiter of the sensor reference and its proof (fault 19) | not in the design; two limiters built and not taken in, proof undecided (item 26) |
-| Production flash image with the specified layout | ecpmulti puts the primary at 0x100 and needs an extra image for the golden one (item 35) |
 | `tb_flash_reboot` | 198 passed, 1 failed: the reboot drive stays low while the uplink clock is stopped (item 38) |
 | Full-size rate with one link down | 62.94 frames/s over three intervals against 63.68 |
 | The SRAM domain of the whole frame store a third faster than its clock out of context | 153.5 and 160.2 MHz on the design of 81413b6, against 200, not run again |
-| CI time | 2,146 s in the release run and 1,731 s through `.ci/run` on a fresh clone of 30d192d, against the twenty-minute aim |
+| CI time | 2,096 s in the release run of 85d480a and 1,731 s through `.ci/run` on a fresh clone of 30d192d, against the twenty-minute aim |
+| Seeds 2 and 3 of 85d480a | SRAM 143.2 MHz against 150 (seed 2) and uplink 115.9 MHz against 125 (seed 3), on paths outside the change (item 48) |
 
 ## Known issues
 
@@ -181,11 +181,11 @@ Each of these is in the known-issues list below with its reason.
 19. The link buffer's ready guard after a flush is shown necessary at unit level (`unit-link-flush`); whether the distributor can give a link back within a cycle of its flush is not shown.
 20. The writer's completion can come up to about 50 SRAM cycles after a frame end while its queues are written out, and a new frame start waits in the 16-entry pixel crossing meanwhile. An overflow of the crossing drops its frame with event 0x03 and counts it in `CROSSING_OVERFLOWS` (*Frame buffer and regions*, section Crossing overflow). No stream at the sensor pins overflows the crossing on this design, because the sensor receiver starts a line at its pixel output only once 32 entries of it are in its FIFO. Frames of one line one training word apart reach the writer 392 ns to 400 ns after the frame end before them, and the completions took 209 ns to 260 ns. `tb_pixel_overflow` therefore holds the writer inside the design (`writer_stall`) to overflow the crossing, and the frame store unit test drives frames of one line back to back at the writer's input. The specification gives a frame start during the completion and frames of one line back to back as streams that can overflow, which this receiver does not let through. What the receiver does with a frame start code inside a line is not specified: it is taken as pixel data, the wrong line length ends the frame and the receiver trains again, so the frame whose code was swallowed is lost with no frame number. No case sends one.
 21. Pixel correction met 166.7 MHz out of context with 0.12 to 0.40 ns to spare, and one out-of-context frame store run missed the pixel target in the writer's `async_fifo` (156.2 MHz).
-22. CI took 2,146 s in the release run of 6ae7a75 beside the other lanes, and 1,731 s through `.ci/run` on a fresh clone of 30d192d with an empty home (92 passed, 2 failed, both fixed before 6ae7a75: the queue rate test and the pack of the reboot drive on WRITEN), above the twenty-minute aim (1,634 s on 0d7e035, 2,174 s on 30af162, 2,399 s on cc2042a). The planted controller faults of `unit-flash-planted` take 731 s of it, beside the pack route. Synthesis (about 500 s) and the pack route (about 1,900 s, most of it in the router) run one after the other; router1 alone takes about 1,150 s on this netlist without timing-driven placement, with or without the uplink route lock. Three attempts to shorten the route did not: router2 never converged, timing-driven or not (overused wires rose again after iteration 23 to 57), `--parallel-refine` made refinement slower in both runs, and the static placer stalls (item 6). Synthesis with `abc` in place of `abc9` saved 24 to 140 s but would change the released netlist.
+22. CI took 2,096 s in the release run of 85d480a beside the other lanes (2,146 s in that of 6ae7a75), and 1,731 s through `.ci/run` on a fresh clone of 30d192d with an empty home (92 passed, 2 failed, both fixed before 6ae7a75: the queue rate test and the pack of the reboot drive on WRITEN), above the twenty-minute aim (1,634 s on 0d7e035, 2,174 s on 30af162, 2,399 s on cc2042a). The planted controller faults of `unit-flash-planted` take 731 s of it, beside the pack route. Synthesis (about 500 s) and the pack route (about 1,900 s, most of it in the router) run one after the other; router1 alone takes about 1,150 s on this netlist without timing-driven placement, with or without the uplink route lock. Three attempts to shorten the route did not: router2 never converged, timing-driven or not (overused wires rose again after iteration 23 to 57), `--parallel-refine` made refinement slower in both runs, and the static placer stalls (item 6). Synthesis with `abc` in place of `abc9` saved 24 to 140 s but would change the released netlist.
 23. On the synthesized netlist, seven checks of monitors inside the design (link buffers, frame store rules, five register transfers during a reset) do not run and are printed as not run. The SRAM probes read the pad cells' inputs, not the pads, and the link lanes are sampled on `clock_link_edge`, which the netlist keeps as a top-level wire. The netlist testbench is compiled at `-O2`, because the testbench's C++ flags come after the rule's lower levels.
 24. `tb_trigger_resets` resets the tracking, pixel, sensor, SRAM, packet and link domains one at a time with triggers around each reset, but not the uplink domain alone: a reset of the uplink domain comes only with a loss of the uplink PLL lock (an oscillator stop), which also stops the reference, so it is covered only by the restart runs of `make tb-trigger-restarts`. `make tb-trigger-phases` runs those restarts over 18 start seeds.
 25. Each nextpnr run starts about 15 OpenMP threads in its analytic placer, so four seeds side by side load the machine more than four cores, and the wall times of `runs/` depend on the load beside them.
-26. The sensor reference slew after an uplink outage of release 1.1 (262 ppm against 250 in `tb_trigger_outage` on some PLL start phases) came from the tracking lock: after a relock near mid-bit the detector's first window held votes of both signs and declared lock with pull-in steps still to go, and those steps were copied to the reference (`runs/trigger_outage_1.2.md`). The registered lock of e949fff is not the cause; the tracking RTL of release 1.1 was not that of release 1.0, as this item said before. Lock now needs two windows in a row, the worst offset of the outage case is 225 ppm, and the outage and restart cases pass over 18 start seeds each (90 runs). The slew limiter of the plan (fault 19 of *Design review*), one limit over every reference step in any window of the sensor PLL's measuring time, is not in the design, and its proof was not made. A limit of 18 steps in 2,560 tracking cycles cannot carry the loop at 200 ppm with 0.3 ns of jitter, which takes about 40 steps in 20 us, 16.4 of them net; a limit on net movement tracked within 0.32 ns but left the walk about one step in 20 us against the drift's direction, so the outage case failed on the walk's return to its phase. The proof harness was undecided after 900 s (PDR, a 48-cycle window). Nothing bounds the reference's offset by construction, and the trigger budget still rests on the reference taking each tracking step with it.
+26. The sensor reference slew after an uplink outage of release 1.1 (262 ppm against 250 in `tb_trigger_outage` on some PLL start phases) came from the tracking lock: after a relock near mid-bit the detector's first window held votes of both signs and declared lock with pull-in steps still to go, and those steps were copied to the reference (`runs/trigger_outage_1.2.md`). The registered lock of e949fff is not the cause. Lock now needs two windows in a row, and the worst offset of the outage case is 225 ppm. The slew limiter of fault 19 of *Design review* is in the design on its third version: the positions of the reference in any 2,500 tracking cycles lie within 20 steps, copies start only with room, a request with no room is refused, and walk steps use only the spare, at most one in 1,250 cycles. The first two versions (18 steps of either sign, and 18 steps of span in 2,560 cycles) could not carry the loop or starved the walk. The limit counts the reference's own steps, so the camera oscillator's offset is outside it: a reference that runs free at 200 ppm and then takes copied steps the same way can still exceed 250 ppm over 20 us, which the lock rule, not the limiter, prevents. The proof runs at a window of 40 cycles and a limit of 2, not at the design's 2,500 and 20, with invariants in the harness that name the unit's internal state. A walk interval below 1,250 cycles no longer shortens the walk, so the testbenches that set 312 or 64 align in up to 0.8 ms. The outage and restart cases give the same figures with and without the limiter, so the limiter is not known to have bound in them.
 27. A flush for no link up drops every open region frame with an event of its own, in region order, and each region resumes at its next frame start. `packet_path_tb` checks the events of a link domain reset with eight region frames open, but each of its packets is a region frame of its own, so the discard of the rest of a dropped region frame is checked only by the top-level cases (`tb_flush_regions`, `tb_link_reset_down_link`, `tb_trailer_stream`). No case is known to flush just after one region has closed its frame while others are open, the case in which release 1.1 lost the events.
 28. Seed 1 of 0d7e035 missed three clocks on long routes: the writer queue of item 2, the framer's reset leaf into its choice and frame-in-flight flag, and the exposure records' state into their older-entry register. The framer's choice and open flags now have a reset leaf of their own, the event FIFOs' write sides take leaves of their own clocks, and the records write their age order a cycle after the push. In the two rounds of `runs/pnr_1.2.md` none of these paths is the worst of its clock on any seed. The framer's main reset leaf into the line stores beside bank B (8 to 9 ns of routing) is the worst packet path on most seeds and meets at 92.2 MHz or more; the records' state into their entry registers meets on every seed. The writer's queue still misses the SRAM clock on seeds 2 and 3 of a3d1477 (139.2 and 127.4 MHz), and a bank's burst count missed it on the committed seed of 3012ca3 (145.1 MHz).
 29. A frame start report is refused, and its frame's trailer has the record-lost flag, while either side of its crossing is in reset, for under 100 ns after the uplink side leaves its reset, and within 40 SRAM cycles of the previous report (*Decimation and exposure trailer*, section Resets). Frame starts are at least a line slot apart, so only a reset loses one.
@@ -194,7 +194,7 @@ Each of these is in the known-issues list below with its reason.
 32. The framer takes the region fields of a trailer and a raw length that is a multiple of 5N from the engine as given; only simulation checks catch a violation. A decimated packet of a few words can take up to 3 cycles more than at a factor of 1, and a trailer's payload waits about 4 cycles past its header for the last ring word. `TRAILER_CONTROL` takes bit 0 of a write and ignores the other bits, which the specification does not state.
 33. Test weaknesses found while building release 1.1: the record-lost flag is allowed, not required, where the testbench cannot time the framer's read (on the netlist); trailer exposure fields are checked at the end of a run, so a wrong field does not delay a frame's completion in the rate checks; the exposure records test reads the crossing's request and the ring's write port inside the unit. In `packet_framer_tb`, `distributor_tb` and `packet_path_tb` a variable declared with its random initial value inside a loop was set only once under Verilator; it is now drawn in each pass. Four weaknesses of that list are now closed. The distributor's random phase holds one link mask for 20 packets at a time, after every link has waited out its holdoff and rejoined, and two or more links had room in 486 of 500 passes (4.4 links up on average), against link 0 alone in 498 of 500 before. The packet path's repeated-sequence check compares every copy of an epoch and sequence number byte for byte before the duplicate is discarded, and `unit-packet-path-planted` sees it fire on a framer that repeats sequence 42. `unit-link-loss` cuts links 1 and 6 at once while the grabber's reports are held, so link 6 waits through the replay of link 1 while its own link side flushes, and `unit-link-loss-no-freeze` sees two frames lost with `PLANT_NO_FREEZE`. The sequence check of the top-level testbench excuses a missing packet only where a packet or link domain reset, an oscillator stop or every fiber dark explains it (*Top-level testbench*, section Decimation and trailers). The event detail bytes were counted as errors but never checked, and now fail the run.
 34. The writer's registered empty flag, its registered accept and the bank's registered offer rest on timing arguments: the bank's write bursts are five cycles apart, and the completion waits out the cycle in which the last group of a frame is staged. The writer's simulation checks stop a run on an accept within three cycles of the one before, a push into a full queue, a refill from an empty one and an accept of an empty head, each seen to fail on a planted fault, and every frame of every top-level case is compared with the reference; none of it is proven.
-35. `make flash-image` fails: Trellis's multi-boot assembler `ecpmulti` (1.4-12) does not give the flash layout of *Field update*. It writes 256 bytes of 0xFF before every image, so the primary starts at 0x100 and the golden image at 0x800100; it re-serialises each image uncompressed with a rewritten BOOTADDR, so the golden image points at a third image; and it writes the golden image and the jump command only when a second `--input` is given, which puts that extra image at 0xC00000. Other orders were refused ("Addresses must be ordered") and `--golden` with one input stopped on `map::at`. The layout check (`host/flash_layout.py`) refuses the result, and its self-test passes on a right layout and refuses ecpmulti's. The field update writes the bitstream as packed at address 0, whose preamble is in the first page.
+35. The production flash image is assembled by the project (`host/flash_layout.py`), not by Trellis's multi-boot assembler `ecpmulti` (1.4-12), which writes 256 bytes of 0xFF before every image, re-serialises each image with a rewritten BOOTADDR, and writes the golden image and the jump command only when a second `--input` is given. The project's jump command is checked byte for byte against the last 256 bytes that ecpmulti writes, and the layout check still refuses ecpmulti's own image. No image has been written to a flash or booted.
 36. `ecppack` ignores a textual `.sysconfig MASTER_SPI_PORT ENABLE` line; only the tile setting that nextpnr writes for `SYSCONFIG MASTER_SPI_PORT=ENABLE` (bit F64B1 of EFB1_PICB1) sets the bit, so the test image of the master SPI port refusal carries both. The host module reads that bit from the configuration frames (`host/config_bits.py`, generated from the Trellis database by `host/make_config_bits.py`). `check-pins` refuses the LPF setting itself.
 37. The flash controller synthesizes to 754 LUT4, 98 CCU2C, 576 flip-flops and one block RAM (992 TRELLIS_COMB placed out of context, `runs/ooc_flash.md`), above the plan's estimate of 800 LUTs, mostly in its wide transfer, timer and key counters.
 38. `tb_flash_reboot` fails one check and is a known miss: an oscillator stop during the 1 us reboot pulse holds `reboot_n` low until the uplink clock returns (20.4 us in the case), because its drive enable is released by a register on the uplink clock. PROGRAMN has then started configuration already, and no reset starts a pulse.
@@ -207,3 +207,5 @@ Each of these is in the known-issues list below with its reason.
 45. Line coverage of the short cases is 94.9% in total, but the packet unit alone is at 86.5% (1,087 of 1,257 lines) in the release run.
 46. A golden image of the same release as the primary reads the same `VERSION`, so the host cannot tell which one configured.
 47. `reboot_n` was first placed on WRITEN (AL3). Its tile (SPICB0) has no I/O logic in the Trellis database, so nextpnr packed the tristate register there but `ecppack` stopped (`no word named 'IOLOGICA.DELAY.DEL_VALUE'`), which the CI pack of 30d192d showed after two place and route rounds that do not run `ecppack` (`runs/pnr_1.2.md`). `reboot_n` is now on SN/CSN (AG3), `led[1]` on DOUT/CSON (AK3) and `led[3]` back on AL3, and `make check-pins` refuses a flash or reboot register on a pin whose I/O logic the tools cannot set. The rounds of `runs/pnr_1.2.md` used the old pin.
+48. In the release run of 85d480a two of four seeds miss a clock: seed 2 the SRAM clock (143.2 MHz against 150) on a 6.23 ns route inside the frame start crossing's request logic, and seed 3 the uplink clock (115.9 MHz against 125) on the link start sequencer in `clock_reset`, 6 LUT levels with 7.15 ns of routing. Neither path is in the tracking domain. The same netlist less the refusal and walk spacing (ef52938) met every clock on all four seeds, so the misses follow the placement, not the change. The committed seed and seed 1 meet every clock. No round was run against these paths.
+49. The slew limiter's first pipelined version compared the age of the oldest stamp at 32 bits, so a wrapped stamp expired at once. It was found by the span check of `tracking-test`, written from the specification, before the proof had been run on that version. The proof of the committed RTL passes with the age kept to its own width.
