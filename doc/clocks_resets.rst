@@ -320,12 +320,19 @@ global. CS# and D0 leave from I/O registers on uplink edges, and D1 is taken
 by an I/O register on an uplink edge, so the SPI is a timed interface of the
 uplink domain with no crossing (*I/O timing*, section Configuration flash).
 
-An uplink domain reset raises CS# and holds SCK low at once, abandons the
-command in progress and clears the key. The flash finishes a program or
-erase that it has started, and the next command waits for it. The same
-reset releases ``reboot_n`` and cancels a pending reboot. Resets of the
-other domains do not reach the controller, and a flash command goes on
-through them.
+An uplink domain reset raises CS# and holds SCK low from the next uplink
+edge, abandons the command in progress and clears the key. A reset that
+comes from a stopped oscillator has no such edge until the uplink clock
+returns, so a low CS# stays low until then, about 0.4 us after the
+oscillator starts again in simulation. SCK keeps its level meanwhile and,
+if high, falls at that first edge, so the flash sees no rising SCK edge
+before CS# rises. The flash finishes a program or erase that it has
+started, and the next command waits for it. The same reset releases
+``reboot_n`` and cancels a pending reboot. A pulse in progress when the
+oscillator stops is released in the same way only at that first edge, so
+``reboot_n`` stays low until the uplink clock returns. Resets of the other
+domains do not reach the controller, and a flash command goes on through
+them.
 
 Clock crossings
 ---------------
@@ -542,11 +549,13 @@ when the reset net is no slower than the pointer bus of that FIFO.
      - ``sync_bit``
      - two flops
      - none
-   * - uplink phases 90, 180, 270 to phase 0
-     - input samples
+   * - uplink phases 90 and 180 to phase 0, phase 270 to phase 90
+     - input samples, the phase 270 sample retimed into phase 90 before
+       phase 0
      - phase-related, no synchronizer
      - none
-     - 6, 4 and 2 ns less setup
+     - 5.5 ns (90 to 0) and 3.5 ns (180 to 0, 270 to 90), the windows of
+       6 and 4 ns less setup
    * - ``uplink_rx_p`` to tracking
      - edge and centre samples
      - two flip-flops beside the pad, on the rising and the falling edge
@@ -614,7 +623,9 @@ frame start. The table gives what this means for traffic on each side.
        through its own synchronizer and drops the frame with event 0x03
        (see *Frame buffer and regions*, section Cut frames).
      - Lines arriving from the sensor are discarded until the next frame
-       start after the pixel domain is released.
+       start after the pixel domain is released. A line that the reset cuts
+       in the sensor receiver raises event 0x0A with bit 3, at most once for
+       each reset.
    * - pixel to SRAM
      - As above, the writer drops the cut frame. An overflow mark still in
        the crossing is lost and not counted.

@@ -69,9 +69,10 @@ Pins
      - follow ``LEDS``
    * - ``flash_cs_n``, ``flash_d0``, ``flash_d1``, MCLK
      - SPI mode 0 with the flash, one command at a time as in *Field
-       update*. CS# is high and MCLK low after configuration and in an
-       uplink domain reset. SCK is 125 MHz / ``DIVIDER``, low for the first
-       half of each period. D0 and CS# change with the falling SCK edge,
+       update*. CS# is high and MCLK low after configuration and from the
+       first uplink edge of an uplink domain reset (*Clocks and resets*,
+       section Flash SPI clock). SCK is 125 MHz / ``DIVIDER``, low for the
+       first half of each period. D0 and CS# change with the falling SCK edge,
        and D1 is taken at the end of the period (*I/O timing*, section
        Configuration flash).
    * - ``flash_d2``, ``flash_d3``
@@ -188,7 +189,8 @@ Events
      - a link rejoins
      - arrival in the uplink domain
    * - 0x06, 0x07
-     - symbol lock is lost, or regained
+     - symbol lock is lost (0x06) or gained (0x07). The first lock after
+       configuration or after an uplink domain reset also raises 0x07.
      - the cycle of the change
    * - 0x08
      - an enabled trigger symbol arrives while a request is pending or
@@ -200,7 +202,12 @@ Events
    * - 0x0A
      - the sensor receiver finds a wrong sync code (argument bit 0), a wrong
        line length (bit 1), a lane that lost its word alignment (bit 2) or
-       an overflow or underflow of the pixel FIFO (bit 3)
+       an overflow or underflow of the pixel FIFO (bit 3). A frame start
+       before the frame end of the open frame is a wrong sync code, counted
+       in ``SENSOR_ERRORS``. The open frame is dropped as cut and the new
+       one is received. A lane that slips gives bit 0 at its first wrong
+       word, and bit 2 once it has shown no training word for 511 words
+       (8.5 us). The receiver then trains that lane again.
      - arrival in the uplink domain
    * - 0x0B
      - an enabled region misses a frame (see *Frame buffer and regions*,

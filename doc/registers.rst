@@ -45,8 +45,9 @@ System, window 0 (uplink domain)
      - ``STATUS``
      - RO
      -
-     - bit 0 symbol lock, bit 1 time base synchronized, bits [7:4] PLL lock
-       (pixel/SRAM/packet, link, uplink, spare)
+     - bit 0 symbol lock, bit 1 time base synchronized, bit 4 pixel PLL
+       and SRAM/packet PLL both locked, bit 5 link PLL locked, bit 6
+       uplink PLL locked. Bit 7 reads 0.
    * - 0x0014
      - ``LINK_STATUS``
      - RO
@@ -132,7 +133,8 @@ System, window 0 (uplink domain)
      - RW
      - 3125
      - [23:0] pairing window beyond the exposure width, in uplink cycles of
-       8 ns. A write of 0 is refused with ERROR.
+       8 ns. A write whose bits [23:0] are 0 is refused with ERROR,
+       whatever the upper bits.
 
 ``TRACKING_STATUS`` is a copy taken in the tracking domain at most 1 us
 before the read. Bits [23:16] count since the pixel PLL last locked, so
@@ -174,7 +176,9 @@ Sensor receiver, window 1 (sensor word domain)
      - ``SENSOR_FRAMES``
      - RO
      - 0
-     - frames received
+     - frames closed by their frame end with no sync code, line length or
+       pixel FIFO overflow error. A frame with a pixel FIFO underflow is
+       still counted.
    * - 0x1020 + 4k
      - ``LANE_DELAY`` k
      - RO
@@ -206,12 +210,15 @@ Pixel correction, window 2 (pixel domain)
      - ``DEFECT_COUNT``
      - RW
      - 0
-     - [13:0] entries in use, at most 8192
+     - [13:0] entries in use, at most 8192. A write whose bits [13:0]
+       exceed 8192 is refused with ERROR.
    * - 0x200C
      - ``DEFECT_ADDRESS``
      - RW
      - 0
-     - [12:0] next entry written, increments after each ``DEFECT_DATA`` write
+     - [13:0] next entry written, increments after each ``DEFECT_DATA``
+       write and stops at 8192 after entry 8191. While it reads 8192 or
+       more, a ``DEFECT_DATA`` write ends with ERROR.
    * - 0x2010
      - ``DEFECT_DATA``
      - W
@@ -309,14 +316,14 @@ Frame buffer and regions, window 3 (SRAM domain)
      - 1
      - [3:0] horizontal decimation factor, 1, 2, 4 or 8
 
-Geometry takes effect at the next frame that the region starts. The geometry
-registers take bits [11:0] of the written data, and a write of 0 to
-``REGION_ENABLE`` is never refused. A write is
+Geometry takes effect at the next frame that the region starts. A write is
 refused with an error acknowledge, and the register keeps its value, when the
-origin or width is not a multiple of 4, the width is 0 or the height is 0, a
-value exceeds 2048, or, for an enabled region or a write to
+origin or width is not a multiple of 4, the width is 0 or the height is 0, the
+written data exceeds 2048 as a 32-bit value (0x1010 is refused, not taken as
+0x010), or, for an enabled region or a write to
 ``REGION_ENABLE``, the region would cross the frame edge or the enabled area
-would exceed 2048 x 2048 pixels. A write to ``REGION_FACTOR`` of any other
+would exceed 2048 x 2048 pixels. ``REGION_ENABLE`` takes bit 0, and a write
+that clears it is never refused. A write to ``REGION_FACTOR`` of any other
 value, and a write to ``REGION_WIDTH`` or ``REGION_FACTOR`` that leaves the
 width no multiple of four times the factor, is refused the same way. The
 factor and ``TRAILER_CONTROL`` take effect with the geometry (*Decimation
@@ -447,7 +454,8 @@ Management, window 6 (uplink domain)
      - ``SFP_STATUS``
      - RO
      -
-     - [7:0] TX_FAULT, bit 8 link 0 LOS, bit 9 expander interrupt
+     - [7:0] TX_FAULT, bit 8 link 0 LOS, bit 9 expander interrupt, 1 while
+       ``expander_interrupt_n`` is low
    * - 0x6010
      - ``I2C_CONTROL``
      - RW / W1P

@@ -104,8 +104,8 @@ Register bus
 ------------
 
 The register master sits in the uplink domain. An address is 16 bits, bytes,
-aligned to 4. Bits [14:12] select a window, bits [11:0] are the offset inside
-it. Windows 1 to 5 are served in their own clocks through a
+aligned to 4, with bit 15 zero. Bits [14:12] select a window, bits [11:0] are
+the offset inside it. Windows 1 to 5 are served in their own clocks through a
 ``register_crossing``. Windows 0, 6 and 7 are in the uplink domain and are
 served directly.
 
@@ -212,7 +212,9 @@ Unknown offsets return ``register_error``. Reserved bits read as zero.
        window
    * - BAD_MESSAGE
      - 0x05
-     - reserved for the parser
+     - given by the master itself for an address that is not a multiple of
+       4 or has bit 15 set. The access reaches no window and returns zero
+       data, and it is not counted in ``UPLINK_ERRORS``.
 
 After IN_RESET or TIMEOUT the crossing stays flushed until the unit domain has
 been out of reset for 8 of its own cycles, so the first request after that is
@@ -442,7 +444,7 @@ region frame dropped at a flush (event 0x03).
      - uplink symbol lock lost
      - 0
    * - 0x07
-     - uplink symbol lock regained
+     - uplink symbol lock gained, at the first lock too
      - 0
    * - 0x08
      - trigger ignored (during a pending request or exposure, or not
@@ -521,9 +523,11 @@ A message is K27.7, a type byte, the payload, a CRC-8 over type and payload,
 and K29.7. The CRC-8 has polynomial 0x07 and initial value 0, is computed most
 significant bit first without reflection or final XOR, and its check value
 for the ASCII string 123456789 is 0xF4. Multi-byte payload fields are sent
-most significant byte first. A message with a wrong
-length, CRC, a code error or any other control symbol inside it is discarded
-and counted. The grabber sends a K28.5 at least once in every 16 symbols.
+most significant byte first. A message of an unknown type, or with a wrong
+length, CRC, a code error or any other control symbol inside it, is discarded
+and counted. A K27.7 inside a message discards that message and starts a new
+one, which is then served or discarded on its own. The grabber sends a K28.5
+at least once in every 16 symbols.
 
 .. list-table::
    :header-rows: 1

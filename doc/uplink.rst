@@ -231,13 +231,15 @@ that the tracking domain decodes but the uplink domain did not receive
 timestamp taken from the uplink time base on the report's arrival, less
 160 ns.
 
-Events 0x01, 0x02 and 0x08 carry the trigger count of the uplink domain at
-the trigger as their argument and bit 1 of the event flags byte as the
-not-aligned flag. The flag is set when, at the cycle the tracking domain
-decides the trigger, the tracking clock is not locked or the reference is
-not aligned, and in the cases above. Event 0x01 takes the flag of its
-trigger. Its timestamp is that of its trigger plus 8 ns x N, the nominal
-time of the request edge at the pin with the pad delays left out.
+Events 0x01, 0x02 and 0x08 carry as their argument ``TRIGGER_COUNT``
+including their own trigger, so the first trigger symbol after configuration
+or an uplink domain reset carries 1. A trigger that only the tracking domain
+decoded carries the count as it stands at its report. Bit 1 of the event
+flags byte is the not-aligned flag. The flag is set when, at the cycle the
+tracking domain decides the trigger, the tracking clock is not locked or the
+reference is not aligned, and in the cases above. Event 0x01 takes the flag
+of its trigger. Its timestamp is that of its trigger plus 8 ns x N, the
+nominal time of the request edge at the pin with the pad delays left out.
 
 Because the delay counts tracking cycles, which follow the grabber's bits,
 it does not drift with the local oscillator. There are no scheduled
