@@ -254,11 +254,24 @@ pixels until the next frame start. At a frame end the buffer becomes the
 newest complete buffer and ``FRAMES_WRITTEN`` increments.
 
 A region engine starts a region frame by claiming the newest complete
-buffer that it has not read. With no such buffer it waits. It releases the
-claim when the last group of its last line has returned. An enabled region
-misses a frame, and raises event 0x0B, when a complete frame that it wants
-stops being the newest before it can claim it. Frames can be shorter than
-2048 lines, and a region then reads only the lines that the frame has.
+buffer when its frame is later than the last frame that the region claimed
+and the region has not raised event 0x0B for it. Otherwise it waits. It
+releases the claim when the last group of its last line has returned. An
+enabled region misses a frame, and raises event 0x0B, when a complete frame
+that it wants stops being the newest before it can claim it. Frames can be
+shorter than 2048 lines, and a region then reads only the lines that the
+frame has.
+
+A frame stops being the newest when a later frame completes, or when the
+writer takes its buffer because every other buffer is being read. Each
+enabled region that has claimed neither that frame nor a later one then
+raises event 0x0B once for it, four SRAM cycles after the completion or the
+writer's choice. A claim granted in the cycle of the completion counts as a
+claim. When the writer later takes the buffer of the frame that superseded
+it, the older frame is the newest again, and it is not granted to a region
+that has raised event 0x0B for it. The events of several regions leave one
+at a time, 9 SRAM cycles apart, lowest region first and after any waiting
+event 0x03. Up to seven events of each region can wait.
 
 A region whose first line (``REGION_Y``) is at or below the end of a shorter
 frame claims that frame like any other, sends no packet for it and releases

@@ -42,7 +42,8 @@ module buffer_manager #(
     reg [31:0] frame [0:2];
     reg [11:0] height [0:2];
     reg [REGIONS-1:0] readers [0:2];
-    reg [REGIONS-1:0] read_by [0:2];
+    reg [REGIONS-1:0] claimed_by [0:2];
+    reg [REGIONS-1:0] missed_by [0:2];
 
     // frame numbers start at configuration and run on through SRAM resets,
     // so a cut frame never shares its number with a later one
@@ -56,7 +57,8 @@ module buffer_manager #(
             frame[b] = 32'd0;
             height[b] = 12'd0;
             readers[b] = {REGIONS{1'b0}};
-            read_by[b] = {REGIONS{1'b0}};
+            claimed_by[b] = {REGIONS{1'b0}};
+            missed_by[b] = {REGIONS{1'b0}};
         end
 
     // newest complete buffer, registered, and its frame number a cycle later
@@ -102,11 +104,14 @@ module buffer_manager #(
     // claim is granted only when no buffer has changed in the last seven
     // cycles and no writer decision is open, so the granted buffer is the
     // one the engine saw. The open flag is registered from the conditions
-    // that hold in the next cycle.
-    reg        claims_open = 1'b0;
-    reg [5:0]  recent_change = 6'd0;
-    wire       taken = decided_start & decided_found;
-    wire [REGIONS-1:0] claim_now = claim_request & ~claim_grant & {REGIONS{claims_open}};
+    // that hold in the next cycle. A region is never granted a frame that it
+    // has been reported to miss, which it can see again as the newest after
+    // the writer takes a newer buffer.
+    reg                claims_open = 1'b0;
+    reg [5:0]          recent_change = 6'd0;
+    reg [REGIONS-1:0]  missed_newest = {REGIONS{1'b0}};
+    wire               taken = decided_start & decided_found;
+    wire [REGIONS-1:0] claim_now = claim_request & ~claim_grant & ~missed_newest & {REGIONS{claims_open}};
 
     always @(posedge clock) begin
         claims_open <= ~reset & (valid != 3'b000) & (recent_change == 6'd0) & ~taken & ~writer_complete
@@ -217,34 +222,58 @@ module buffer_manager #(
         end
     end
 
-    // regions that claimed each buffer's frame
-    // Only the skip events read these, so they follow the grants and the
-    // writer's choice a cycle late from one-hot registers. No grant comes
-    // while a writer decision is open.
-    reg [2:0]         clear_read_by = 3'b000;
+    // regions done with each buffer's frame
+    // An engine claims only a frame later than its last, so a grant marks
+    // every complete buffer as claimed. A region misses the newest frame when
+    // a completion supersedes it or the writer takes it, and the claims of
+    // that cycle are counted, because grants close only a cycle later. The
+    // marks of a buffer are cleared a cycle after the writer takes it, once
+    // its own misses are found.
+    reg [REGIONS-1:0] enabled_copy = {REGIONS{1'b0}};
+    reg [2:0]         leaving = 3'b000;
+    reg [2:0]         clear_marks = 3'b000;
     reg [REGIONS-1:0] granted_on [0:2];
+    reg [REGIONS-1:0] skip_found;
     integer           bg;
 
     initial
         for (bg = 0; bg < 3; bg = bg + 1)
             granted_on[bg] = {REGIONS{1'b0}};
 
-    always @(posedge clock)
+    always @* begin
+        skip_found = {REGIONS{1'b0}};
+        for (bg = 0; bg < 3; bg = bg + 1)
+            skip_found = skip_found | ({REGIONS{leaving[bg]}} & enabled_copy & ~claimed_by[bg] & ~granted_on[bg]
+                                       & ~missed_by[bg]);
+    end
+
+    always @(posedge clock) begin
+        enabled_copy <= region_enable;
+        missed_newest <= missed_by[newest_buffer];
         for (bg = 0; bg < 3; bg = bg + 1) begin
-            clear_read_by[bg] <= choice_start & found_choice & choice == bg[1:0] & ~reset;
-            granted_on[bg] <= claim_now & {REGIONS{newest_buffer == bg[1:0] && !reset}};
-            if (reset)
-                read_by[bg] <= {REGIONS{1'b0}};
-            else
-                read_by[bg] <= (clear_read_by[bg] ? {REGIONS{1'b0}} : read_by[bg]) | granted_on[bg];
+            leaving[bg] <= newest_one[bg] & ~reset
+                         & (writer_complete & writing | taken & decided_buffer == bg[1:0]);
+            clear_marks[bg] <= taken & decided_buffer == bg[1:0] & ~reset;
+            granted_on[bg] <= claim_now & {REGIONS{valid[bg] && !reset}};
+            if (reset || clear_marks[bg]) begin
+                claimed_by[bg] <= {REGIONS{1'b0}};
+                missed_by[bg] <= {REGIONS{1'b0}};
+            end else begin
+                claimed_by[bg] <= claimed_by[bg] | granted_on[bg];
+                missed_by[bg] <= missed_by[bg] | ({REGIONS{leaving[bg]}} & enabled_copy & ~claimed_by[bg] & ~granted_on[bg]);
+            end
         end
+    end
 
     // events
     // Two drops can come in one cycle (a cut frame and a refused start), and
-    // several regions can skip one buffer. They leave one at a time, 8
+    // several regions can miss one frame. They leave one at a time, 8
     // cycles apart, so a pulse crossing to the uplink never merges them. A
     // refused start that comes with a cut is queued a cycle after it, and the
     // room in the queue is registered, so a push depends on registers only.
+    // Each region counts the misses it still has to send, up to seven,
+    // because a stream of very short frames can raise a second one for a
+    // region before the first has left.
     reg [31:0]        drop_queue [0:3];
     reg [1:0]         drop_head = 2'd0;
     reg [3:0]         drop_slot = 4'b0001;
@@ -258,14 +287,22 @@ module buffer_manager #(
     reg               event_slot = 1'b1;
     reg [REGIONS-1:0] skip_pending = {REGIONS{1'b0}};
     reg [REGIONS-1:0] skip_new = {REGIONS{1'b0}};
-    reg [REGIONS-1:0] skip_candidates = {REGIONS{1'b0}};
-    reg               skip_take = 1'b0;
     reg [REGIONS-1:0] skip_sent = {REGIONS{1'b0}};
-    reg [REGIONS-1:0] enabled_copy = {REGIONS{1'b0}};
+    reg [3*REGIONS-1:0] skip_owed = {3*REGIONS{1'b0}};
+    reg [3*REGIONS-1:0] owed_next;
     reg [2:0]         skip_choice;
     reg [REGIONS-1:0] skip_lowest;
     integer           j;
     integer           e;
+
+    always @*
+        for (j = 0; j < REGIONS; j = j + 1)
+            if (skip_new[j] && !skip_sent[j] && skip_owed[3*j +: 3] != 3'd7)
+                owed_next[3*j +: 3] = skip_owed[3*j +: 3] + 3'd1;
+            else if (skip_sent[j] && !skip_new[j])
+                owed_next[3*j +: 3] = skip_owed[3*j +: 3] - 3'd1;
+            else
+                owed_next[3*j +: 3] = skip_owed[3*j +: 3];
 
     // the lowest pending region, as a number and one-hot
     always @* begin
@@ -284,7 +321,6 @@ module buffer_manager #(
     wire [2:0]  drop_count_next = drop_count - {2'd0, send_drop} + {2'd0, push_drop};
 
     always @(posedge clock) begin
-        enabled_copy <= region_enable;
         if (!cut_waiting)
             cut_frame <= frame[write_buffer];
         if (!refused_waiting || !cut_waiting)
@@ -303,8 +339,8 @@ module buffer_manager #(
             refused_waiting <= 1'b0;
             skip_pending <= {REGIONS{1'b0}};
             skip_new <= {REGIONS{1'b0}};
-            skip_take <= 1'b0;
             skip_sent <= {REGIONS{1'b0}};
+            skip_owed <= {3*REGIONS{1'b0}};
             event_gap <= 4'd0;
             event_slot <= 1'b1;
         end else begin
@@ -335,14 +371,13 @@ module buffer_manager #(
                 event_gap <= 4'd8;
             end
 
-            // A skip leaves the pending set a cycle after it is sent, which
-            // the event gap covers. The regions that lose a buffer are found
-            // in the cycle it is taken and join the set two cycles later.
+            // A skip leaves its count a cycle after it is sent, which the
+            // event gap covers.
             skip_sent <= send_skip ? skip_lowest : {REGIONS{1'b0}};
-            skip_candidates <= enabled_copy & ~read_by[decided_buffer];
-            skip_take <= taken & valid[decided_buffer];
-            skip_new <= skip_take ? skip_candidates : {REGIONS{1'b0}};
-            skip_pending <= (skip_pending & ~skip_sent) | skip_new;
+            skip_new <= skip_found;
+            skip_owed <= owed_next;
+            for (e = 0; e < REGIONS; e = e + 1)
+                skip_pending[e] <= owed_next[3*e +: 3] != 3'd0;
         end
     end
 

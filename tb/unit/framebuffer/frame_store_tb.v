@@ -488,6 +488,7 @@ module frame_store_tb;
     integer     dropped_number [0:255];
     integer     frame_number_seen [0:255];
     integer     frame_content [0:255];
+    integer     unwanted_frame [0:7];
 
     function integer region_lines;
         input integer r;
@@ -567,6 +568,8 @@ module frame_store_tb;
                             fail(r, "frame number did not advance");
                         if (dropped_known[packet_frame[r] & 255] && dropped_number[packet_frame[r] & 255] == packet_frame[r])
                             fail(r, "packet from a dropped frame");
+                        if (packet_frame[r] == unwanted_frame[r])
+                            fail(r, "packet of a frame reported skipped");
                         if (current_id[r] >= 0 && (((id - current_id[r]) & 1023) == 0 || ((id - current_id[r]) & 1023) > 64))
                             fail(r, "content older than the last region frame");
                         if (frame_known[packet_frame[r] & 255] && frame_number_seen[packet_frame[r] & 255] == packet_frame[r]) begin
@@ -672,7 +675,19 @@ module frame_store_tb;
         if (region_skipped) begin
             skip_events = skip_events + 1;
             skips_by_region[skipped_region] = skips_by_region[skipped_region] + 1;
+            skip_cycle[skipped_region] = sram_cycles;
         end
+    end
+
+    // cycle of the last frame completion and of the last skip of each region
+    integer sram_cycles = 0;
+    integer completion_cycle = 0;
+    integer skip_cycle [0:7];
+
+    always @(posedge clock_sram) begin
+        sram_cycles = sram_cycles + 1;
+        if (dut.writer_complete)
+            completion_cycle = sram_cycles;
     end
 
     // every grant names a frame later than the one the engine read last
@@ -1059,6 +1074,118 @@ module frame_store_tb;
         end
     endtask
 
+    // Region 0 holds frame a while b and c complete. It misses b when c
+    // completes, so the event must come then, with no frame after c.
+    integer number_b;
+    integer skip_delay;
+
+    task check_skips_expected;
+        input integer region_zero;
+        input integer region_seven;
+        input [8*48-1:0] text;
+        begin
+            for (r = 0; r < 8; r = r + 1)
+                if (skips_by_region[r] - skips_before[r] != (r == 0 ? region_zero : r == 7 ? region_seven : 0)) begin
+                    errors = errors + 1;
+                    $display("%t region %0d: %0d skips %0s", $realtime, r, skips_by_region[r] - skips_before[r], text);
+                end
+        end
+    endtask
+
+    task check_skip_at_completion;
+        begin
+            wait_quiet;
+            for (r = 0; r < 8; r = r + 1)
+                skips_before[r] = skips_by_region[r];
+            drops_before = drop_events;
+
+            stalled[0] = 1'b1;
+            send_frame(LINES);
+            number_b = dut.buffers.frame_count;
+            unwanted_frame[0] = number_b;
+            send_frame(LINES);
+            send_frame(LINES);
+            repeat (300) @(posedge clock_sram);
+            check_skips_expected(1, 0, "after a newer frame completed");
+            skip_delay = skip_cycle[0] - completion_cycle;
+            if (skips_by_region[0] != skips_before[0] && (skip_delay < 0 || skip_delay > 100)) begin
+                errors = errors + 1;
+                $display("%t region 0 skip %0d cycles after the frame that superseded it", $realtime, skip_delay);
+            end
+
+            stalled[0] = 1'b0;
+            wait_quiet;
+            for (f = 0; f < 2; f = f + 1)
+                send_frame(LINES);
+            wait_quiet;
+            check_skips_expected(1, 0, "after its buffer was taken again");
+            if (drop_events != drops_before)
+                fail(0, "frame dropped with a buffer free");
+            expect_progress(1);
+            unwanted_frame[0] = -1;
+            $display("%t skip at a completion done, %0d cycles after it", $realtime, skip_delay);
+        end
+    endtask
+
+    // Region 0 holds frame a and region 7 frame b. Region 0 misses b when c
+    // completes. The writer then takes c, which regions 0 and 7 miss, and b
+    // is the newest frame again while d is written. Region 0 finishes a then
+    // and must not claim b, whose skip it has already reported.
+    task check_skip_newest_again;
+        begin
+            wait_quiet;
+            for (r = 0; r < 8; r = r + 1)
+                skips_before[r] = skips_by_region[r];
+            drops_before = drop_events;
+
+            stalled[0] = 1'b1;
+            send_frame(LINES);
+            number_b = dut.buffers.frame_count;
+            unwanted_frame[0] = number_b;
+            fork
+                send_frame(LINES);
+                begin
+                    while (last_header_frame[7] != number_b)
+                        @(posedge clock_packet);
+                    stalled[7] = 1'b1;
+                end
+            join
+            send_frame(LINES);
+            repeat (3000) @(posedge clock_sram);
+            check_skips_expected(1, 0, "before the newest buffer was taken");
+
+            fork
+                send_frame(20);
+                begin
+                    @(posedge clock_sram);
+                    while (!frame_start_report)
+                        @(posedge clock_sram);
+                    repeat (20) @(posedge clock_sram);
+                    if (dut.buffers.newest_frame != number_b) begin
+                        errors = errors + 1;
+                        $display("%t newest frame %0d after the newest buffer was taken, wanted %0d", $realtime,
+                                 dut.buffers.newest_frame, number_b);
+                    end
+                    stalled[0] = 1'b0;
+                end
+            join
+            repeat (300) @(posedge clock_sram);
+            stalled[7] = 1'b0;
+            wait_quiet;
+            check_skips_expected(2, 1, "with a skipped frame newest again");
+            if (drop_events != drops_before)
+                fail(0, "frame dropped with a buffer free");
+
+            for (f = 0; f < 2; f = f + 1)
+                send_frame(LINES);
+            wait_quiet;
+            check_skips_expected(2, 1, "after the frames that followed");
+            expect_progress(1);
+            unwanted_frame[0] = -1;
+            $display("%t skipped frame newest again done", $realtime);
+        end
+    endtask
+
     // A second initial block keeps the first small enough that Verilator
     // does not split it, which breaks its fork joins.
     reg run_later_checks = 1'b0;
@@ -1073,6 +1200,8 @@ module frame_store_tb;
         check_short_frame;
         check_frame_error;
         check_crossing_overflow;
+        check_skip_at_completion;
+        check_skip_newest_again;
         later_checks_done = 1'b1;
     end
 
@@ -1088,6 +1217,8 @@ module frame_store_tb;
             region_errors[r] = 0;
             frames_before[r] = 0;
             skips_by_region[r] = 0;
+            skip_cycle[r] = 0;
+            unwanted_frame[r] = -1;
         end
         for (f = 0; f < 1024; f = f + 1)
             frame_lines[f] = LINES;

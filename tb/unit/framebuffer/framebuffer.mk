@@ -23,7 +23,8 @@ unit-framebuffer:
 # itself, with its read data one edge late.
 FRAMEBUFFER_PLANTED := read-latency turnaround-idle select-starts-low device-read-edge \
                        late-accept short-bank-mask settings-reset stream-error-kept crossing-level \
-                       accept-lost refill-empty fast-accept overflow-unmarked overflow-open-frame overflow-own-write
+                       accept-lost refill-empty fast-accept overflow-unmarked overflow-open-frame overflow-own-write \
+                       skip-at-take skip-granted-again
 
 unit-framebuffer-planted:
 	for fault in $(FRAMEBUFFER_PLANTED); do \
@@ -59,6 +60,10 @@ unit-framebuffer-planted:
 	            until='crossing overflow done'; edit='s/beat_cut_mark | overflow_mark, /beat_cut_mark, /' ;; \
 	        overflow-own-write) file=rtl/framebuffer/frame_writer.v; expect='beat written into a full pixel crossing'; \
 	            until='crossing overflow done'; edit='s/ \& ~pixel_valid);/);/; s/ ^ pixel_valid);/);/' ;; \
+	        skip-at-take) file=rtl/framebuffer/buffer_manager.v; expect='skips after a newer frame completed'; \
+	            until='skip at a completion done'; edit='s/(writer_complete \& writing | taken/(taken/' ;; \
+	        skip-granted-again) file=rtl/framebuffer/buffer_manager.v; expect='packet of a frame reported skipped'; \
+	            until='skipped frame newest again done'; edit='s/ \& ~missed_newest \&/ \&/' ;; \
 	    esac; \
 	    dir=$(FRAMEBUFFER_TB_BUILD)/planted/$$fault; mkdir -p $$dir; \
 	    sed "$$edit" $$file > $$dir/$$(basename $$file); \
