@@ -98,10 +98,8 @@ module sensor_framer #(
     reg        fifo_write = 1'b0;
     reg [1:0]  fifo_flags = 2'd0;
     reg [79:0] fifo_pixels = 80'd0;
-    reg        pad_active = 1'b0;
-    reg [7:0]  pad_index = 8'd0;
-    reg        write_is_pad = 1'b0;
-    reg [7:0]  write_index = 8'd0;
+    reg        close_pending = 1'b0;
+    reg        write_is_close = 1'b0;
     reg        resync = 1'b0;
     reg        frame_error = 1'b0;
     reg        fifo_error = 1'b0;
@@ -167,41 +165,25 @@ module sensor_framer #(
 
     // the fifo flags are registered, so a refused write is seen a cycle late
     // and the write behind it is held off
-    reg       fifo_room = 1'b0;
-    reg       refused = 1'b0;
-    reg [7:0] refused_index = 8'd0;
-    reg       refused_last = 1'b0;
+    reg fifo_room = 1'b0;
+    reg refused = 1'b0;
 
     always @(posedge clock_sensor_word) begin
         fifo_room <= !fifo_full && !fifo_level[DEPTH_LOG2] && !fifo_level[DEPTH_LOG2-1];
-        refused <= fifo_write & fifo_full & ~write_is_pad & ~refused;
-        refused_index <= write_index;
-        refused_last <= write_index == 8'd255;
+        refused <= fifo_write & fifo_full & ~write_is_close & ~refused;
     end
 
-    // The padding resumes from the refused write, or from the line in
-    // progress, which is loaded on every cycle of an open frame because
-    // padding only runs outside one. pad_last stands for pad_index at 255.
-    reg  pad_last = 1'b0;
-    wire pad_go = ~reset_sensor & pad_active & ~in_frame & ~fifo_write & fifo_room;
-
-    always @(posedge clock_sensor_word)
-        if (refused) begin
-            pad_index <= refused_index;
-            pad_last <= refused_last;
-        end else if (in_frame) begin
-            pad_index <= (line_active && group_index != 9'd0) ? group_index[7:0] : 8'd0;
-            pad_last <= line_active & group_last;
-        end else if (pad_go) begin
-            pad_index <= pad_index + 1'b1;
-            pad_last <= pad_index == 8'd254;
-        end
+    // A frame cut inside a line, or at a line end by anything but a frame
+    // start, is closed with one zero entry flagged as frame end and error.
+    // The pixel side pads the rest of that line itself, so a cut costs the
+    // crossing one entry and a frame start can follow at once.
+    wire close_go = ~reset_sensor & close_pending & ~fifo_write & fifo_room;
 
     assign fifo_enable = fifo_write & ~refused;
 
-    // Every write outside a frame is padding, and a held group is always
-    // the next one written, so the pixel field needs no enable. The held
-    // group follows the words until it is taken.
+    // Every write outside a frame is a close entry, and a held group is
+    // always the next one written, so the pixel field needs no enable. The
+    // held group follows the words until it is taken.
     always @(posedge clock_sensor_word) begin
         fifo_pixels <= !in_frame ? 80'd0 : pending_valid ? pending : words;
         if (!pending_valid)
@@ -213,29 +195,25 @@ module sensor_framer #(
 `ifndef SYNTHESIS
     // group_last stands for group_index at 255, decoded a cycle ahead
     always @(posedge clock_sensor_word)
-        if (group_last != (group_index == 9'd255) || pad_last != (pad_index == 8'd255)) begin
-            $display("FAIL framer group_last %b at group %0d, pad_last %b at pad %0d", group_last, group_index,
-                     pad_last, pad_index);
+        if (group_last != (group_index == 9'd255)) begin
+            $display("FAIL framer group_last %b at group %0d", group_last, group_index);
             $finish;
         end
 `endif
 
-    // frame closing
+    // frame closing, always as a cut
     task close_frame;
-        input is_error;
         begin
             if (in_frame) begin
                 if (pending_valid) begin
                     fifo_write <= 1'b1;
                     fifo_flags <= 2'b10;
-                    fifo_error <= frame_error | stream_fault | is_error;
-                    frame_error <= 1'b0;
-                    write_index <= 8'd255;
+                    fifo_error <= 1'b1;
                 end else begin
-                    pad_active <= 1'b1;
-                    frame_error <= frame_error | stream_fault | is_error;
+                    close_pending <= 1'b1;
                 end
             end
+            frame_error <= 1'b0;
             in_frame <= 1'b0;
             pending_valid <= 1'b0;
             line_active <= 1'b0;
@@ -250,21 +228,20 @@ module sensor_framer #(
             fifo_error <= frame_error | stream_fault;
             if (frame_end)
                 frame_error <= 1'b0;
-            write_index <= 8'd255;
             pending_valid <= 1'b0;
         end
     endtask
 
     always @(posedge clock_sensor_word) begin
         fifo_write <= 1'b0;
-        write_is_pad <= 1'b0;
+        write_is_close <= 1'b0;
         deskew_restart <= 1'b0;
         sync_error <= 1'b0;
         length_error <= 1'b0;
         overflow_error <= 1'b0;
         frame_done <= 1'b0;
         line_done <= 1'b0;
-        if (stream_fault && (in_frame || pad_active))
+        if (stream_fault && in_frame)
             frame_error <= 1'b1;
 
         if (reset_sensor) begin
@@ -274,21 +251,13 @@ module sensor_framer #(
             in_frame <= 1'b0;
             line_active <= 1'b0;
             pending_valid <= 1'b0;
-            pad_active <= 1'b0;
-        end else if (refused) begin
-            // the pixel side is in reset or the fifo overflowed
-            overflow_error <= 1'b1;
-            frame_error <= 1'b1;
-            in_frame <= 1'b0;
-            line_active <= 1'b0;
-            pending_valid <= 1'b0;
-            pad_active <= 1'b1;
+            close_pending <= 1'b0;
         end else if (!deskewed) begin
             // a frame cut by the loss of lane alignment is flagged, even when
             // a retrain or a disable caused it and no stream error was raised
             state <= 9'd1 << GAP;
             resync <= 1'b0;
-            close_frame(1'b1);
+            close_frame;
         end else if (word_valid && !resync) begin
             state <= word_state;
 
@@ -297,20 +266,23 @@ module sensor_framer #(
                 length_error <= word_length_error;
                 deskew_restart <= 1'b1;
                 resync <= 1'b1;
-                close_frame(1'b1);
+                close_frame;
             end
 
             if (word_training && pending_valid)
                 release_pending(1'b0);
 
-            // a frame start inside a frame closes the old one first
+            // A frame start inside a frame cuts the old one. Its held group
+            // closes it, and with none held the old frame ends at its last
+            // line, which the writer drops when the new frame start reaches it.
             if (word_frame_start) begin
                 pixel_count <= 8'd0;
                 if (in_frame) begin
                     sync_error <= 1'b1;
-                    close_frame(1'b1);
+                    if (pending_valid)
+                        close_frame;
                 end
-                if (!pad_active && !(in_frame && !pending_valid)) begin
+                if (!close_pending || close_go) begin
                     in_frame <= 1'b1;
                     frame_error <= 1'b0;
                     first_line <= 1'b1;
@@ -339,7 +311,7 @@ module sensor_framer #(
                     frame_done <= 1'b1;
                 end else if (in_frame) begin
                     sync_error <= 1'b1;
-                    close_frame(1'b1);
+                    close_frame;
                 end
             end
 
@@ -354,7 +326,6 @@ module sensor_framer #(
                     end else begin
                         fifo_write <= 1'b1;
                         fifo_flags <= {1'b0, first_line && group_index == 9'd0};
-                        write_index <= group_index[7:0];
                     end
                 end
             end
@@ -365,16 +336,26 @@ module sensor_framer #(
             end
         end
 
-        // padding
-        if (pad_go) begin
+        // A refusal is seen two cycles after the word that wrote, when the
+        // next word may already be here. That word still makes its step in
+        // the parser, and any write that it asks for is cancelled with the
+        // frame.
+        if (refused && !reset_sensor) begin
+            overflow_error <= 1'b1;
+            fifo_write <= 1'b0;
+            in_frame <= 1'b0;
+            line_active <= 1'b0;
+            pending_valid <= 1'b0;
+            close_pending <= 1'b1;
+        end
+
+        // close entry
+        if (close_go) begin
             fifo_write <= 1'b1;
-            write_is_pad <= 1'b1;
-            fifo_flags <= {pad_last, 1'b0};
-            fifo_error <= frame_error | stream_fault;
-            if (pad_last) begin
-                pad_active <= 1'b0;
-                frame_error <= refused;
-            end
+            write_is_close <= 1'b1;
+            fifo_flags <= 2'b10;
+            fifo_error <= 1'b1;
+            close_pending <= 1'b0;
         end
     end
 

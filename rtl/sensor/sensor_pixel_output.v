@@ -65,10 +65,12 @@ module sensor_pixel_output #(
     always @(posedge clock_pixel)
         preloaded <= |fifo_level[DEPTH_LOG2:PRELOAD_LOG2];
 
-    // Every line leaves as 512 beats back to back. A line that runs dry, or a
-    // frame left open by a sensor reset, is finished with zero pixels. The
-    // beat is chosen here and its pixels are taken a cycle later from a
-    // fabric copy of the head entry.
+    // Every line leaves as 512 beats back to back. A line that runs dry or
+    // meets a close entry, and a frame left open by a sensor reset or closed
+    // between lines, is finished with zero pixels. A frame start that comes
+    // between lines leaves the open frame without a frame end. The beat is
+    // chosen here and its pixels are taken a cycle later from a fabric copy
+    // of the head entry.
     reg        beat_valid = 1'b0;
     reg [3:0]  beat_flags = 4'd0;
     reg        beat_error = 1'b0;
@@ -109,10 +111,16 @@ module sensor_pixel_output #(
                     beat <= 9'd0;
                     first_line <= 1'b0;
                     pad_error <= 1'b0;
-                    if (sensor_in_reset || (head_stable && head_starts_frame))
+                    if (sensor_in_reset) begin
                         state <= PAD;
-                    else if (head_valid && preloaded)
+                    end else if (head_stable && head_starts_frame) begin
+                        state <= OUTSIDE;
+                    end else if (head_stable && head_ends_frame) begin
+                        pad_error <= 1'b1;
+                        state <= PAD;
+                    end else if (head_stable && preloaded) begin
                         state <= LINE;
+                    end
                 end
 
                 LINE: begin
@@ -122,6 +130,9 @@ module sensor_pixel_output #(
                     beat_zero <= !head_valid;
                     if (!head_valid) begin
                         underflow <= 1'b1;
+                        pad_error <= 1'b1;
+                        state <= PAD;
+                    end else if (beat[0] && head_ends_frame) begin
                         pad_error <= 1'b1;
                         state <= PAD;
                     end

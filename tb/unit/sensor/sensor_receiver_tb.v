@@ -8,8 +8,10 @@ module sensor_receiver_tb;
     localparam MUST = 0;
     localparam CORRUPT = 1;
     localparam PADDED = 2;
+    localparam CUT = 3;
 
     integer line_gap = 6;
+    integer frame_tail = -1;
 
     // sensor timing: the bit period wanders by 3 ps a bit, data wanders
     // against the clock by up to 40 ps, and every edge has 30 ps of jitter
@@ -211,6 +213,7 @@ module sensor_receiver_tb;
     integer   expected_error [0:FRAMES-1];
     integer   frames_queued = 0;
     integer   pixel_seed = 5;
+    integer   frame_first_slot = 0;
 
     task send_frame;
         input integer lines;
@@ -223,6 +226,7 @@ module sensor_receiver_tb;
             if (fill_slot < slot_now(12))
                 fill_slot = slot_now(12);
             f = frames_queued % FRAMES;
+            frame_first_slot = fill_slot;
             expected_kind[f] = kind;
             expected_lines[f] = lines;
             // a frame cut by a reset may carry either flag, and bad type 5
@@ -258,11 +262,35 @@ module sensor_receiver_tb;
                     put_all(10'h000);
                     put_all(10'h0B6);
                 end
-                for (j = 0; j < line_gap; j = j + 1)
-                    put_all(10'h3A6);
+                if (line != lines - 1 || frame_tail < 0)
+                    for (j = 0; j < line_gap; j = j + 1)
+                        put_all(10'h3A6);
             end
-            for (j = 0; j < FRAME_SLOTS; j = j + 1)
+            for (j = 0; j < (frame_tail < 0 ? FRAME_SLOTS : frame_tail); j = j + 1)
                 put_all(10'h3A6);
+        end
+    endtask
+
+    // a frame that must arrive whole but closed with the error flag
+    task expect_last_flagged;
+        begin
+            expected_error[(frames_queued - 1) % FRAMES] = 1;
+        end
+    endtask
+
+    // pixel reset pulse a given time after the first pixel of a line
+    task reset_pixel_in_line;
+        input integer line;
+        input real    offset;
+        input real    length;
+        real          at;
+        begin
+            at = bit_time(10 * (frame_first_slot + line * (264 + line_gap) + 4)) + offset;
+            if (at > $realtime)
+                #(at - $realtime);
+            reset_pixel = 1'b1;
+            #(length);
+            reset_pixel = 1'b0;
         end
     endtask
 
@@ -340,6 +368,7 @@ module sensor_receiver_tb;
     integer frames_exact = 0;
     integer frames_corrupt = 0;
     integer frames_flagged = 0;
+    integer frames_cut = 0;
     integer head_slot;
     integer candidate;
     integer k2;
@@ -357,6 +386,22 @@ module sensor_receiver_tb;
             fail("gap inside a line");
             out_beat = 0;
         end else if (pixel_valid) begin
+            if (in_frame && pixel_frame_start && out_beat == 0) begin
+                head_slot = frame_head % FRAMES;
+                if (frame_exact && expected_kind[head_slot] != CUT) begin
+                    fail("frame start inside a frame");
+                    $display("  frame %0d cut after %0d lines", frame_head, out_line);
+                end
+                if (frame_exact && out_line != expected_lines[head_slot])
+                    fail("line count of a cut frame");
+                if (frame_exact)
+                    frames_cut = frames_cut + 1;
+                else
+                    frames_corrupt = frames_corrupt + 1;
+                $display("- %0t frame %0d cut by the next frame start", $time, frame_head);
+                frame_head = frame_head + 1;
+                in_frame = 0;
+            end
             if (pixel_line_start !== (out_beat == 0) || pixel_line_end !== (out_beat == 511))
                 fail("line flags");
             if (pixel_frame_start !== (!in_frame && out_beat == 0))
@@ -400,6 +445,8 @@ module sensor_receiver_tb;
                     end
             if (pixel_frame_end && !pixel_line_end)
                 fail("frame end off a line end");
+            if (pixel_frame_end && frame_exact && expected_kind[head_slot] == CUT)
+                fail("frame end on a cut frame");
             if (pixel_frame_error && !pixel_frame_end)
                 fail("error flag off a frame end");
             if (pixel_frame_end && pixel_frame_error) begin
@@ -451,6 +498,7 @@ module sensor_receiver_tb;
 
     integer k3;
     real    centre_error;
+    reg [31:0] errors_before;
 
     initial begin
         #200;
@@ -498,11 +546,11 @@ module sensor_receiver_tb;
         expect_frames_done;
         line_gap = 6;
 
-        // a frame end that does not follow the line end directly, or none at
-        // all, closes the frame with one padded line; a frame that starts
-        // while the padding drains is dropped
-        send_frame(3, PADDED, -1, 3);
-        send_frame(2, CORRUPT, -1, 0);
+        // a frame end that does not follow the line end directly closes the
+        // frame with one padded line, and a frame start with no frame end
+        // before it ends the frame at its last line
+        send_frame(3, CUT, -1, 3);
+        send_frame(2, MUST, -1, 0);
         send_frame(2, PADDED, -1, 4);
         expect_frames_done;
         #5000;
@@ -607,9 +655,77 @@ module sensor_receiver_tb;
         send_frame(3, MUST, -1, 0);
         expect_frames_done;
 
-        $display("sensor_receiver_tb: %0d exact frames, %0d corrupt frames closed, %0d frames flagged, error flags %b, %0d failures",
-                 frames_exact, frames_corrupt, frames_flagged, flags_seen, failures);
-        if (failures == 0 && frames_exact == 15 && frames_flagged == 6)
+        // A frame start right after the last line end finds the last group
+        // still held, which closes the frame. With no training word for two
+        // lines the lanes may lose lock in the next frame and cut it.
+        access(1'b0, 12'h008, 0, 1'b0);
+        errors_before = read_value;
+        flags_seen = 4'd0;
+        frame_tail = 0;
+        send_frame(1, MUST, -1, 3);
+        expect_last_flagged;
+        frame_tail = -1;
+        send_frame(2, CORRUPT, -1, 0);
+        expect_frames_done;
+        if (flags_seen[1:0] !== 2'b01)
+            fail("error flags after a frame start with the last group held");
+        wait_trained;
+        send_frame(1, MUST, -1, 0);
+
+        // frame start with no frame end after one training word, and in the
+        // next line slot
+        flags_seen = 4'd0;
+        frame_tail = 1;
+        send_frame(3, CUT, -1, 3);
+        frame_tail = -1;
+        send_frame(2, MUST, -1, 0);
+        frame_tail = 194;
+        send_frame(4, CUT, -1, 3);
+        frame_tail = -1;
+        send_frame(1, MUST, -1, 0);
+        expect_frames_done;
+
+        // a frame start in the next line slot while the pixel side still
+        // pads the line of a frame end that came late
+        frame_tail = 194;
+        send_frame(2, PADDED, -1, 4);
+        frame_tail = -1;
+        send_frame(2, MUST, -1, 0);
+        expect_frames_done;
+        access(1'b0, 12'h008, 0, 1'b0);
+        if (read_value !== errors_before + 4)
+            fail("error count after frame start cases");
+        if (flags_seen !== 4'b0001)
+            fail("error flags after frame start cases");
+
+        // pixel domain resets 1 to 3.4 us into a line, at steps that are not
+        // a multiple of the word time, so that a refused write meets a word
+        access(1'b0, 12'h008, 0, 1'b0);
+        errors_before = read_value;
+        flags_seen = 4'd0;
+        for (k3 = 0; k3 < 12; k3 = k3 + 1) begin
+            send_frame(2, CORRUPT, -1, 0);
+            reset_pixel_in_line(k3 % 2, 1000.0 + 211.3 * k3, 100.0);
+            send_frame(2, MUST, -1, 0);
+            expect_frames_done;
+        end
+
+        // a long pixel reset released shortly before the next frame start
+        frame_tail = 194;
+        send_frame(2, CORRUPT, -1, 0);
+        frame_tail = -1;
+        reset_pixel_in_line(1, 1500.0, 5000.0);
+        send_frame(2, MUST, -1, 0);
+        expect_frames_done;
+        access(1'b0, 12'h008, 0, 1'b0);
+        if (read_value !== errors_before)
+            fail("error count after pixel resets");
+        if (flags_seen[2:0] !== 3'b000)
+            fail("stream error on a pixel reset");
+
+        $display("sensor_receiver_tb: %0d exact frames, %0d cut frames, %0d corrupt frames closed, %0d frames flagged, error flags %b, %0d failures",
+                 frames_exact, frames_cut, frames_corrupt, frames_flagged, flags_seen, failures);
+        if (failures == 0 && frames_exact == 34 && frames_cut == 3 && frames_flagged == 7)
             $display("PASS");
         else
             $display("FAIL");
