@@ -316,7 +316,11 @@ event 0x03 carries its number. The writer sees a cut in five ways:
 A frame with a stream error keeps its shape, since the receiver pads or cuts
 a wrong line to 2048 pixels, but its pixels cannot be trusted. Its last
 beat is marked as cut when it enters the pixel crossing, so the frame is
-dropped at its frame end, and event 0x0A has already given the cause.
+dropped at its frame end, and event 0x0A has already given the cause. A
+frame start that follows a line end with no frame end is reported as a wrong
+sync code. The frame that it cuts ends at its last line with no frame end
+and is dropped when the new frame start reaches the writer, which takes the
+new frame as usual.
 
 The sensor receiver closes a frame that its own reset cuts with zero pixels
 and a frame end, so that frame looks whole at the writer. The writer

@@ -278,7 +278,9 @@ Sensor receiver to pixel correction (pixel domain)
    comes with the first beat of line 0, ``pixel_line_start`` with the first
    beat of every line, ``pixel_line_end`` with the last beat of every line,
    ``pixel_frame_end`` with the last beat of the last line. The 512 beats of a
-   line come on consecutive cycles. No back pressure.
+   line come on consecutive cycles. No back pressure. A frame that a frame
+   start cuts between two lines has no ``pixel_frame_end``, and the first
+   beat of the new frame follows the last line of the cut frame.
    ``pixel_frame_error`` is valid with ``pixel_frame_end`` and is high when
    the receiver raised a stream error (event 0x0A) for any line of the frame,
    or cut the frame because its lanes lost their alignment, which a retrain
