@@ -92,6 +92,7 @@ struct SentFrame {
     uint32_t number = 0;
     Image raw;
     Image corrected;
+    Image corrected_later;
     RegionSet regions;
     bool trailers = false;
     bool lossy = false;
@@ -329,6 +330,11 @@ private:
     void check_request_times();
     void check_trailer_result(const Step& step);
     bool synchronized_at(double time, const TimeSet** set) const;
+
+    // correction settings between and during frames, and region frames skipped
+    bool run_correction_step(const Step& step);
+    bool run_skip_step(const Step& step);
+    Image table_switch(const RegionImage& image, const SentFrame& frame, const Region& region, const Image& before);
 
     // flash window, reboot pin and the host procedure of a field update
     bool run_flash_step(const Step& step);
@@ -937,6 +943,8 @@ void Scenario::check_image(const RegionImage& image) {
     region.height = lines;
     std::string report;
     Image expected_image = lines > 0 ? decimate(region_image(frame->corrected, region), set.factor) : Image();
+    if (lines > 0 && !frame->corrected_later.pixels.empty())
+        expected_image = table_switch(image, *frame, region, expected_image);
     if (corrupt_reference_ && !expected_image.pixels.empty())
         expected_image.pixels[0] ^= 1;
     bool ok = lines > 0 && Grabber::compare_images(image, expected_image, report);
@@ -2720,6 +2728,248 @@ bool Scenario::run_trailer_step(const Step& s) {
     return true;
 }
 
+// correction settings and region skips
+
+// A table write during a frame may reach that frame from any line on, so the frame
+// matches the old table up to some line and the new one from there. The mixed image
+// is returned when such a line exists, and the old one otherwise, which then fails.
+Image Scenario::table_switch(const RegionImage& image, const SentFrame& frame, const Region& region,
+                             const Image& before) {
+    Image after = decimate(region_image(frame.corrected_later, region), region.factor);
+    const Image& got = image.image;
+    if (!image.complete || got.width != before.width || got.height != before.height)
+        return before;
+    auto same_line = [&](const Image& table, int line) {
+        for (int c = 0; c < got.width; ++c)
+            if (got.at(line, c) != table.at(line, c))
+                return false;
+        return true;
+    };
+    int first_new = got.height;
+    for (int l = 0; l < got.height && first_new == got.height; ++l)
+        if (!same_line(before, l))
+            first_new = l;
+    int last_old = -1;
+    for (int l = got.height - 1; l >= 0 && last_old < 0; --l)
+        if (!same_line(after, l))
+            last_old = l;
+    if (last_old >= first_new) {
+        note("region %d frame %u: line %d differs from the new defect table and line %d from the old one",
+             image.stream, frame.number, last_old, first_new);
+        return before;
+    }
+    Image mixed = before;
+    for (int l = first_new; l < got.height; ++l)
+        for (int c = 0; c < got.width; ++c)
+            mixed.at(l, c) = after.at(l, c);
+    note("region %d frame %u takes the new defect table from line %d of %d", image.stream, frame.number, first_new,
+         got.height);
+    return mixed;
+}
+
+bool Scenario::run_correction_step(const Step& s) {
+    const auto& a = s.args;
+    auto need = [&](size_t n) {
+        if (a.size() < n) {
+            step_error("needs " + std::to_string(n) + " arguments");
+            return false;
+        }
+        return true;
+    };
+
+    // frame_after_ack T H: a frame of H lines starts T us after the last acknowledge reached the grabber
+    if (s.op == "frame_after_ack") {
+        if (!need(2))
+            return true;
+        if (step_phase_ == 0) {
+            if (!accesses_settled()) {
+                if (now_ - step_start_ > 200000.0) {
+                    step_error("accesses still open after 200 us");
+                    return true;
+                }
+                return false;
+            }
+            double last = -1;
+            for (const Access& x : accesses_)
+                last = std::max(last, x.answered);
+            if (last < 0) {
+                step_error("no acknowledge to start from");
+                return true;
+            }
+            step_value_ = last + real(a[0]) * 1000.0;
+            step_phase_ = 1;
+        }
+        if (now_ < step_value_)
+            return false;
+
+        // a frame queued behind words still pending would start late
+        if (sensor_->pending_words() != 0) {
+            step_error("the sensor is still sending");
+            return true;
+        }
+        send_frame(int(number(a[1])), FrameShape());
+        note("frame %u starts %.1f us after the last acknowledge", frames_.back().number,
+             (now_ - step_value_) / 1000.0 + real(a[0]));
+        return true;
+    }
+
+    // defect_at INDEX LINE COLUMN: one entry written, taken by frames in flight from any line on
+    if (s.op == "defect_at") {
+        if (!need(3))
+            return true;
+        size_t index = number(a[0]);
+        Defect d;
+        d.line = int(number(a[1]));
+        d.column = int(number(a[2]));
+        std::vector<Defect>& table = shadow_.correction.defects;
+        if (index > table.size()) {
+            step_error("entry " + a[0] + " would leave a hole in the table");
+            return true;
+        }
+        issue(true, 0x200C, uint32_t(index), 1u << kOk, "defect address");
+        issue(true, 0x2010, uint32_t(d.line) << 16 | uint32_t(d.column), 1u << kOk, "defect entry");
+        if (index == table.size())
+            table.push_back(d);
+        else
+            table[index] = d;
+
+        double word = 10.0 / 0.6;
+        for (SentFrame& f : frames_) {
+            int words = f.raw.height * 264 + (f.raw.height - 1) * timing_.line_blanking;
+            if (f.start >= 0 && f.start + words * word < now_)
+                continue;
+            f.corrected_later = correct_frame(f.raw, shadow_.correction);
+            note("frame %u in flight may take the new entry %zu", f.number, index);
+        }
+        return true;
+    }
+
+    step_error("unknown step");
+    return true;
+}
+
+bool Scenario::run_skip_step(const Step& s) {
+    const auto& a = s.args;
+    auto need = [&](size_t n) {
+        if (a.size() < n) {
+            step_error("needs " + std::to_string(n) + " arguments");
+            return false;
+        }
+        return true;
+    };
+
+    // expect_event_after F CODE T [arg=A] [mask=M]: an event stamped from the frame end of F
+    // at the sensor lanes to T us after it, on the time base that a time message set
+    if (s.op == "expect_event_after") {
+        if (!need(3))
+            return true;
+        uint32_t wanted = number(a[0]);
+        int code = int(number(a[1]));
+        double window = real(a[2]) * 1000.0;
+        bool filter = false;
+        uint32_t argument = 0, mask = 0xFFFFFFFF;
+        for (const std::string& option : a) {
+            if (option.rfind("arg=", 0) == 0) {
+                filter = true;
+                argument = number(option.substr(4));
+            } else if (option.rfind("mask=", 0) == 0) {
+                mask = number(option.substr(5));
+            }
+        }
+        char name[128];
+        std::snprintf(name, sizeof name, "%s line %d: event 0x%02X%s within %s us of the end of frame %u",
+                      case_name_.c_str(), s.line, code,
+                      filter ? (" argument " + std::to_string(argument)).c_str() : "", a[2].c_str(), wanted);
+        const SentFrame* frame = nullptr;
+        for (const SentFrame& f : frames_)
+            if (f.number == wanted)
+                frame = &f;
+        if (!frame || frame->start < 0) {
+            check(false, name, "the frame never started");
+            return true;
+        }
+        if (time_sets_.empty()) {
+            check(false, name, "no time set, so the timestamps cannot be placed");
+            return true;
+        }
+        int words = frame->raw.height * 264 + (frame->raw.height - 1) * timing_.line_blanking;
+        double end = frame->start + words * 10.0 / 0.6;
+
+        int inside = 0, unsynchronized = 0;
+        std::string seen;
+        for (const EventRecord& e : grabber_->events()) {
+            if (e.code != code || (filter && (e.argument & mask) != (argument & mask)))
+                continue;
+            if (!(e.event_flags & 1)) {
+                ++unsynchronized;
+                continue;
+            }
+            const TimeSet* set = &time_sets_.front();
+            for (const TimeSet& t : time_sets_)
+                if (int64_t(e.timestamp) >= int64_t(t.value) + t.correction)
+                    set = &t;
+            double at = set->marker + double(int64_t(e.timestamp) - int64_t(set->value) - set->correction);
+            inside += at >= end && at <= end + window;
+            char part[48];
+            std::snprintf(part, sizeof part, "%s%+.3f", seen.empty() ? "" : ", ", (at - end) / 1000.0);
+            seen += part;
+        }
+        char detail[320];
+        std::snprintf(detail, sizeof detail, "frame end at the lanes %.3f us, %s%s%s%s", end / 1000.0,
+                      seen.empty() ? "no event" : "events at ", seen.c_str(), seen.empty() ? "" : " us from it",
+                      unsynchronized ? (", " + std::to_string(unsynchronized) + " not synchronized").c_str() : "");
+        check(inside > 0, name, detail);
+        note("event 0x%02X after frame %u: %s", code, wanted, detail);
+        return true;
+    }
+
+    // expect_region_frames R: every frame with lines for region R ended in its image, an
+    // event 0x03 of the writer, or one of the events 0x0B of the region
+    if (s.op == "expect_region_frames") {
+        if (!need(1))
+            return true;
+        int region = int(number(a[0]));
+        int delivered = 0, dropped = 0, below = 0;
+        std::string skipped;
+        int missed = 0;
+        for (const SentFrame& f : frames_) {
+            const Region& g = f.regions[size_t(region)];
+            if (!g.enable)
+                continue;
+            if (g.y >= f.raw.height) {
+                ++below;
+                continue;
+            }
+            auto found = images_ok_.find({f.number, region});
+            if (found != images_ok_.end() && found->second) {
+                ++delivered;
+                continue;
+            }
+            bool writer_drop = false;
+            for (const EventRecord& e : grabber_->events())
+                writer_drop = writer_drop || (e.code == 0x03 && !e.flush_drop() && e.argument == f.number);
+            if (writer_drop) {
+                ++dropped;
+                continue;
+            }
+            ++missed;
+            skipped += (skipped.empty() ? "" : " ") + std::to_string(f.number);
+        }
+        int events = 0;
+        for (const EventRecord& e : grabber_->events())
+            events += e.code == 0x0B && int(e.argument & 0xFF) == region;
+        char detail[256];
+        std::snprintf(detail, sizeof detail, "%d delivered, %d dropped by the writer, %d below the region, "
+                      "%d without an image (%s), %d events 0x0B",
+                      delivered, dropped, below, missed, skipped.empty() ? "none" : skipped.c_str(), events);
+        check(missed == events, "region " + a[0] + " frames end in packets, 0x03 or 0x0B", detail);
+        return true;
+    }
+
+    step_error("unknown step");
+    return true;
+}
+
 // flash window
 
 constexpr uint16_t kFlashId = 0x7000;
@@ -3469,6 +3719,14 @@ bool Scenario::run_step(const Step& s) {
                                                    "expect_flash_parameters", "expect_flash", "flash_probe"};
     if (flash_steps.count(s.op))
         return run_flash_step(s);
+
+    static const std::set<std::string> correction_steps{"frame_after_ack", "defect_at"};
+    if (correction_steps.count(s.op))
+        return run_correction_step(s);
+
+    static const std::set<std::string> skip_steps{"expect_event_after", "expect_region_frames"};
+    if (skip_steps.count(s.op))
+        return run_skip_step(s);
     if (s.op == "sensor_model" || s.op == "sensor_reference" || s.op == "uplink_phase" || s.op == "uplink_start_us" ||
         s.op == "not_aligned_flag")
         return true;

@@ -243,6 +243,25 @@ The uplink domain reset cannot be asked for on its own (see Sensor sampling), so
 
 `tb_flush_regions` runs four regions whose lines interleave at the framer, since every engine starts on a frame as soon as it is complete: regions 0 and 2 of 24 lines, region 1 of 20 lines and region 3 of 2 lines. When the framer offers line 10 of frame 1, long after region 3 has ended its frame, every transmit fiber is cut, and 30 us later every fiber is mended. The grabber reports every link unlocked, the distributor runs out of links and flushes, and the first link back joins at once. Regions 0, 1 and 2 of frame 1 must be dropped, each with its own frame-dropped event of the flush, those events must open epoch 1 in region order, no later packet of those region frames may arrive, region 3 of frame 1 must arrive whole, and frames 2 and 3 must be complete. The events follow *Interface*, section Events, which gives byte 2 of a flush's event 0x03 the value 1 and byte 3 the region.
 
+## Correction settings and region skips
+
+These cases follow *Interface*, section Where requests meet, and *Frame buffer and regions*, section Buffer ownership. A correction setting written between frames applies to the next frame however soon that frame starts. A defect table written during a frame may reach that frame from any line on, so its image must match the old table up to some line and the new table from that line on. The testbench takes a frame as reachable by a table write when it had not ended at the sensor lanes as the write was sent.
+
+Event 0x0B names the region but not the frame, so a skip is judged by its time. The timestamp of the event (arrival in the uplink domain) is placed in simulated time through the last time message and its marker, and must lie between the frame end of the frame that superseded the skipped one at the sensor lanes and a set time after it. The frame end is counted from the frame start on lane 0 at 16.67 ns a word. `tb_region_skip` allows 5 us, in which the frame end must pass the receiver, the pixel crossing and the correction pipeline, complete the frame in the writer, and the event must cross into the uplink domain. The case sends one trigger, whose event 0x01 is checked on the same time base.
+
+| Step | Action |
+|---|---|
+| `frame_after_ack T H` | waits until every access is answered, then queues a frame of H lines T us after the last acknowledge reached the grabber (to 0.1 us), and fails when the sensor is still sending |
+| `defect_at INDEX LINE COLUMN` | writes `DEFECT_ADDRESS` and `DEFECT_DATA` for one entry and expects OK, and the frames that have not ended at the lanes may take the new entry from any line on |
+| `expect_event_after F CODE T [arg=A] [mask=M]` | an event CODE, with argument A under M when given, is stamped from the frame end of frame F at the lanes to T us after it, and needs a `time_of_day` before |
+| `expect_region_frames R` | the frames with lines for region R that have no matching image and were not dropped by the writer (event 0x03 naming them) are as many as the events 0x0B of region R |
+
+| Case | What it covers |
+|---|---|
+| `tb_correction_enable` | a defect at line 0, column 108, one region 16 pixels wide at column 100, and `CORRECTION_CONTROL` written 1 and 0 in turn between 2-line frames, each frame started 0, 0.5, 1, 2, 4 or 8 us after the acknowledge of the write |
+| `tb_defect_table` | with defect correction on, entry 1 written as line 1, column 210 with `DEFECT_COUNT` 2 between frames, so the next frame uses both entries, then entry 1 moved to line 5, column 150 while line 3 of an 8-line frame streams |
+| `tb_region_skip` | region 0 at line 2, 2048 x 2046, busy with a 30-line frame while a 4-line and a 3-line frame complete, then training words only, and again with a 2-line last frame that ends above the region. The region must miss each 4-line frame with one event 0x0B within 5 us of the end of the frame after it. |
+
 ## Malformed sensor streams
 
 `tb_pixel_overflow` follows *Frame buffer and regions*, section Crossing overflow. It first sends eight frames of one line, each one training word after the frame end of the one before, and then an 8-line frame whose successor starts one training word after its frame end. Without any training word between frames the lanes lose their word alignment (event 0x0A, bit 2), which is a different fault, so the gaps are one word. Each frame of these two parts must arrive whole, or not at all with exactly one event 0x03 of the writer naming it (`frame F whole or dropped`), and a region may miss such a frame only with event 0x0B. The frames that follow with the usual gaps must be complete.
