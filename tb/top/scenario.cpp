@@ -57,6 +57,9 @@ const char* kDomainNames[5] = {"sensor", "pixel", "sram", "packet", "link"};
 constexpr int kUplinkDomain = 7;
 constexpr double kUplinkCycle = 8.0;
 
+// stream frames that the camera has not numbered yet are held at numbers from here
+constexpr uint32_t kUnnumbered = 1000000;
+
 struct Step {
     int line = 0;
     std::string op;
@@ -96,6 +99,8 @@ struct SentFrame {
     bool trailers = false;
     bool lossy = false;
     bool buffer_checked = false;
+    bool stream = false;
+    int64_t tag = -1;
     double start = -1;
 };
 
@@ -104,6 +109,9 @@ struct FrameShape {
     bool lossy = false;
     bool bad_line = false;
     int gap = -1;
+    bool no_end = false;
+    bool stream = false;
+    bool unnumbered = false;
 };
 
 struct Shadow {
@@ -314,6 +322,13 @@ private:
     int dropped_events(uint32_t frame, int stream) const;
     void check_partial_images();
     void finish();
+
+    // continuous sensor stream and the receiver's training
+    bool run_stream_step(const Step& step);
+    void feed_stream();
+    void number_stream_frame(const RegionImage& image);
+    const SentFrame* frame_at_sensor(double time) const;
+    int stream_frames_delivered() const;
 
     // decimation, trailers and exposure records
     bool run_trailer_step(const Step& step);
@@ -562,6 +577,12 @@ private:
     double last_image_time_ = -1;
     uint64_t link_bits_total_ = 0;
     uint64_t link_frames_start_ = 0;
+
+    // continuous stream
+    int stream_lines_ = 0;
+    bool stream_numbered_ = true;
+    uint32_t stream_resume_number_ = 0;
+    uint32_t unnumbered_frames_ = 0;
 };
 
 Scenario scenario;
@@ -856,7 +877,7 @@ void Scenario::send_frame(int height, bool lossy, bool bad_line) {
 
 void Scenario::send_frame(int height, const FrameShape& shape) {
     SentFrame f;
-    f.number = frame_count_++;
+    f.number = shape.unnumbered ? kUnnumbered + unnumbered_frames_++ : frame_count_++;
     if (stream_start_ < 0)
         stream_start_ = now_;
     f.raw = Image(kLineLength, height);
@@ -866,7 +887,8 @@ void Scenario::send_frame(int height, const FrameShape& shape) {
     f.corrected = correct_frame(f.raw, shadow_.correction);
     f.regions = shadow_.regions;
     f.trailers = shadow_.trailers;
-    f.lossy = shape.lossy || shape.bad_line || lossy_frames_.count(f.number);
+    f.stream = shape.stream;
+    f.lossy = shape.lossy || shape.bad_line || shape.no_end || shape.unnumbered || lossy_frames_.count(f.number);
 
     SensorEncoder::LaneWords words = SensorEncoder::frame_words(f.raw, timing_);
     if (shape.bad_line) {
@@ -875,10 +897,17 @@ void Scenario::send_frame(int height, const FrameShape& shape) {
         for (auto& lane : words)
             lane.erase(lane.begin() + std::ptrdiff_t(line_words + 4 + 255));
     }
-    if (shape.gap >= 0 && shape.gap < timing_.frame_blanking)
+    if (shape.no_end) {
+        // the frame end code is left out, and the next frame starts in the next line slot
+        for (auto& lane : words) {
+            lane.resize(lane.size() - 4 - size_t(timing_.frame_blanking));
+            lane.insert(lane.end(), size_t(timing_.line_blanking), SensorEncoder::kTraining);
+        }
+    } else if (shape.gap >= 0 && shape.gap < timing_.frame_blanking)
         for (auto& lane : words)
             lane.resize(lane.size() - size_t(timing_.frame_blanking - shape.gap));
-    sensor_->add_frame_words(words, int64_t(f.number));
+    f.tag = int64_t(f.number);
+    sensor_->add_frame_words(words, f.tag);
     note("frame %u queued, %d lines%s", f.number, height, f.lossy ? ", may be lost" : "");
     frames_.push_back(std::move(f));
 }
@@ -1048,8 +1077,10 @@ bool Scenario::check_trailer_rules(const RegionImage& image, const SentFrame& fr
 
 void Scenario::take_images() {
     const auto& images = grabber_->images();
-    for (; images_seen_ < images.size(); ++images_seen_)
+    for (; images_seen_ < images.size(); ++images_seen_) {
+        number_stream_frame(images[images_seen_]);
         check_image(images[images_seen_]);
+    }
 }
 
 bool Scenario::images_done() const {
@@ -1106,6 +1137,233 @@ void Scenario::check_frame_buffer(const SentFrame& frame) {
     }
     check(found, "frame " + std::to_string(frame.number) + " word image in the SRAM",
           found ? "" : "no buffer holds the reference words");
+}
+
+// continuous stream
+
+void Scenario::feed_stream() {
+    if (stream_lines_ == 0)
+        return;
+    size_t words = size_t(stream_lines_) * size_t(264 + timing_.line_blanking) - size_t(timing_.line_blanking) + 4 +
+                   size_t(timing_.frame_blanking);
+    if (sensor_->pending_words() >= words)
+        return;
+    FrameShape shape;
+    shape.stream = true;
+    shape.unnumbered = !stream_numbered_;
+    send_frame(stream_lines_, shape);
+}
+
+const SentFrame* Scenario::frame_at_sensor(double time) const {
+    for (auto f = frames_.rbegin(); f != frames_.rend(); ++f)
+        if (f->start >= 0 && f->start <= time)
+            return &*f;
+    return nullptr;
+}
+
+int Scenario::stream_frames_delivered() const {
+    int count = 0;
+    for (const SentFrame& f : frames_) {
+        if (!f.stream || f.number >= kUnnumbered)
+            continue;
+        int regions = 0;
+        bool all = true;
+        for (int r = 0; r < kRegionCount; ++r) {
+            if (!f.regions[size_t(r)].enable || f.regions[size_t(r)].y >= f.raw.height)
+                continue;
+            ++regions;
+            auto found = images_ok_.find({f.number, r});
+            all = all && found != images_ok_.end() && found->second;
+        }
+        count += regions > 0 && all;
+    }
+    return count;
+}
+
+// The camera numbers only the frames whose start its trained receiver passes on, so the
+// first stream frame to arrive after a retrain is found by its pixels. The frames queued
+// after it take the numbers that follow, and those before it were never seen.
+void Scenario::number_stream_frame(const RegionImage& image) {
+    if (stream_numbered_ || !image.complete)
+        return;
+    for (const SentFrame& f : frames_)
+        if (f.number == image.frame)
+            return;
+    size_t found = frames_.size();
+    int unseen = 0;
+    for (size_t i = 0; i < frames_.size() && found == frames_.size(); ++i) {
+        const SentFrame& f = frames_[i];
+        if (!f.stream || f.number < kUnnumbered)
+            continue;
+        const Region& set = f.regions[size_t(image.stream)];
+        int lines = lines_sent(set, f.corrected.height);
+        if (set.enable && lines > 0) {
+            Region region = set;
+            region.height = lines;
+            std::string report;
+            if (Grabber::compare_images(image, decimate(region_image(f.corrected, region), set.factor), report)) {
+                found = i;
+                break;
+            }
+        }
+        ++unseen;
+    }
+    if (found == frames_.size())
+        return;
+
+    char text[160];
+    std::snprintf(text, sizeof text, "frame number %u, expected %u, after %d stream frames that the camera did not see",
+                  image.frame, stream_resume_number_, unseen);
+    check(image.frame == stream_resume_number_, "first stream frame after training", text);
+    uint32_t waiting = frames_[found].number - kUnnumbered;
+    uint32_t next = image.frame;
+    for (size_t i = found; i < frames_.size(); ++i)
+        if (frames_[i].stream && frames_[i].number >= kUnnumbered) {
+            frames_[i].number = next++;
+            frames_[i].lossy = lossy_frames_.count(frames_[i].number) != 0;
+        }
+    frame_count_ = next;
+    stream_numbered_ = true;
+    note("waiting stream frame %u arrived as frame %u, after %d that the receiver did not see", waiting, image.frame,
+         unseen);
+}
+
+bool Scenario::run_stream_step(const Step& s) {
+    const auto& a = s.args;
+    double word = 10.0 / 0.6;
+    double slot = (264.0 + timing_.line_blanking) * word;
+    if (s.op != "expect_frame_counts" && a.empty()) {
+        step_error("needs an argument");
+        return true;
+    }
+
+    if (s.op == "stream" && a[0] == "off") {
+        stream_lines_ = 0;
+        return true;
+    }
+
+    // The frame at the sensor will be cut, and the frames not yet started are numbered only
+    // once one of them arrives.
+    if (s.op == "stream" && a[0] == "untrained") {
+        SentFrame* current = nullptr;
+        for (SentFrame& f : frames_)
+            if (f.start >= 0 && f.start <= now_)
+                current = &f;
+        double lines_end = current ? current->raw.height * slot - timing_.line_blanking * word : 0.0;
+        if (!current || !current->stream || current->number >= kUnnumbered || now_ - current->start > lines_end - 2000.0) {
+            step_error("no numbered stream frame at the sensor with 2 us of its lines left");
+            return true;
+        }
+        current->lossy = true;
+        Step cut;
+        cut.line = s.line;
+        cut.op = "expect";
+        cut.args = {"frame", std::to_string(current->number), "dropped", "by", "the", "writer"};
+        end_checks_.push_back(cut);
+        for (SentFrame& f : frames_)
+            if (f.stream && f.number < kUnnumbered && f.start < 0) {
+                f.number = kUnnumbered + unnumbered_frames_++;
+                f.lossy = true;
+                --frame_count_;
+            }
+        stream_numbered_ = false;
+        stream_resume_number_ = frame_count_;
+        note("frame %u cut at the sensor, the stream frames after it wait for their numbers", current->number);
+        return true;
+    }
+
+    if (s.op == "stream") {
+        stream_lines_ = int(number(a[0]));
+        if (stream_lines_ < 1 || stream_lines_ > 2048) {
+            stream_lines_ = 0;
+            step_error("stream frames are 1 to 2048 lines");
+        }
+        return true;
+    }
+
+    // wait_stream N [T]: N more stream frames delivered whole and matching within T us
+    if (s.op == "wait_stream") {
+        if (step_phase_ == 0) {
+            step_phase_ = 1;
+            step_value_ = stream_frames_delivered();
+            return false;
+        }
+        int arrived = stream_frames_delivered() - int(step_value_);
+        double limit = a.size() > 1 ? real(a[1]) : 1000.0;
+        if (arrived >= int(number(a[0]))) {
+            note("%d stream frames delivered after %.1f us", arrived, (now_ - step_start_) / 1000.0);
+            return true;
+        }
+        if (now_ - step_start_ > limit * 1000.0) {
+            step_error(std::to_string(arrived) + " of " + a[0] + " stream frames delivered in " + std::to_string(int(limit)) +
+                       " us");
+            return true;
+        }
+        return false;
+    }
+
+    // wait_sensor_line SLOTS: the frame at the sensor has sent SLOTS line slots from its start code
+    if (s.op == "wait_sensor_line") {
+        const SentFrame* f = frame_at_sensor(now_);
+        double wanted = real(a[0]) * slot;
+        if (f && now_ - f->start >= wanted && now_ - f->start < wanted + 500.0)
+            return true;
+        if (now_ - step_start_ > 1.0e6) {
+            step_error("no frame at the sensor reached " + a[0] + " line slots");
+            return true;
+        }
+        return false;
+    }
+
+    // expect_reset_in_line DOMAIN LOW HIGH: the master saw the last reset of DOMAIN begin LOW to
+    // HIGH us after the first pixel word of a line at the sensor pins
+    if (s.op == "expect_reset_in_line") {
+        int domain = -1;
+        for (int d = 0; d < 5; ++d)
+            if (a[0] == kDomainNames[d])
+                domain = d;
+        if (domain < 0 || a.size() < 3) {
+            step_error("needs a domain and two times");
+            return true;
+        }
+        double at = master_reset_start_[size_t(domain)];
+        const SentFrame* f = at >= 0 ? frame_at_sensor(at) : nullptr;
+        std::string name = std::string(kDomainNames[domain]) + " reset " + a[1] + " to " + a[2] + " us into a line";
+        if (!f) {
+            check(false, name, at < 0 ? "the master saw no reset" : "no frame had started");
+            return true;
+        }
+        double into = at - f->start - word;
+        int line = int(std::floor(into / slot));
+        double offset = into - line * slot;
+        char text[128];
+        std::snprintf(text, sizeof text, "began %.2f us into line %d of frame %u", offset / 1000.0, line, f->number);
+        note("%s reset %s", kDomainNames[domain], text);
+        check(line >= 0 && line < f->raw.height && offset >= real(a[1]) * 1000.0 && offset <= real(a[2]) * 1000.0, name,
+              text);
+        return true;
+    }
+
+    // expect_frame_counts: FRAMES_WRITTEN is the numbered frames that delivered an image, and
+    // FRAMES_DROPPED the numbered frames that may be lost and delivered none
+    uint32_t written = 0, dropped = 0;
+    for (const SentFrame& f : frames_) {
+        if (f.number >= kUnnumbered)
+            continue;
+        bool delivered = false;
+        for (int r = 0; r < kRegionCount; ++r)
+            delivered = delivered || images_ok_.count({f.number, r}) != 0;
+        written += delivered;
+        dropped += !delivered && f.lossy;
+    }
+    note("FRAMES_WRITTEN expected %u, FRAMES_DROPPED %u", written, dropped);
+    Access& write_count = issue(false, 0x3004, 0, 1u << kOk, "frames written");
+    write_count.check_data = true;
+    write_count.expect_data = written;
+    Access& drop_count = issue(false, 0x3008, 0, 1u << kOk, "frames dropped");
+    drop_count.check_data = true;
+    drop_count.expect_data = dropped;
+    return true;
 }
 
 // the delivered order within each epoch, and the epoch and restart flags
@@ -2365,7 +2623,7 @@ void Scenario::update_shadow(uint16_t address, uint32_t data) {
 void Scenario::frames_started() {
     for (int64_t tag : sensor_->take_started())
         for (SentFrame& f : frames_)
-            if (int64_t(f.number) == tag && f.start < 0) {
+            if (f.tag == tag && f.start < 0) {
                 f.start = now_;
                 if (verbose_)
                     note("frame %u starts at the sensor", f.number);
@@ -3469,6 +3727,11 @@ bool Scenario::run_step(const Step& s) {
                                                    "expect_flash_parameters", "expect_flash", "flash_probe"};
     if (flash_steps.count(s.op))
         return run_flash_step(s);
+
+    static const std::set<std::string> stream_steps{"stream", "wait_stream", "wait_sensor_line", "expect_reset_in_line",
+                                                    "expect_frame_counts"};
+    if (stream_steps.count(s.op))
+        return run_stream_step(s);
     if (s.op == "sensor_model" || s.op == "sensor_reference" || s.op == "uplink_phase" || s.op == "uplink_start_us" ||
         s.op == "not_aligned_flag")
         return true;
@@ -3541,8 +3804,9 @@ bool Scenario::run_step(const Step& s) {
                     note("sensor trained");
                     return true;
                 }
-                if (now_ - step_start_ > 3.0e6) {
-                    step_error("sensor receiver not trained after 3 ms");
+                double limit = s.op == "wait_trained" && !a.empty() ? real(a[0]) : 3000.0;
+                if (now_ - step_start_ > limit * 1000.0) {
+                    step_error("sensor receiver not trained after " + std::to_string(int(limit)) + " us");
                     return true;
                 }
                 issue(false, 0x1004, 0, 0xFF, "training poll");
@@ -3676,6 +3940,8 @@ bool Scenario::run_step(const Step& s) {
                 shape.lossy = true;
             else if (a[i] == "bad_line")
                 shape.bad_line = true;
+            else if (a[i] == "no_end")
+                shape.no_end = true;
             else if (a[i].rfind("gap=", 0) == 0)
                 shape.gap = int(number(a[i].substr(4)));
             else if (i > 1 || !std::isdigit(static_cast<unsigned char>(a[i][0]))) {
@@ -4033,6 +4299,7 @@ int Scenario::tick(double now) {
         frames_due_.pop_front();
         send_frame(trigger_lines_, false, false);
     }
+    feed_stream();
     frames_started();
 
     flash_tick();

@@ -97,13 +97,13 @@ Cases are in `tests/cases/tb_*.txt`, one step a line, `#` to the end of a line i
 | `sensor_drift RATE LIMIT` | drift of the sensor data against its clock in ps per us, up to LIMIT ns either way |
 | `sfp FAULTS LOS` | `sfp_tx_fault` bits and `sfp_los_0` |
 | `start` | waits for block lock on all links, reads `ID`, releases the sensor reset and waits for training |
-| `wait_trained` | polls `SENSOR_STATUS` until the receiver is trained |
+| `wait_trained [T]` | polls `SENSOR_STATUS` until the receiver is trained, and fails after T us (3000 by default) |
 | `write ADDR DATA [STATUS]` | register write, with the status expected (`ok` by default, `error`, `in_reset`, `timeout`, `bad_window`, `failed` for in_reset or timeout, `any`) |
 | `read ADDR [DATA] [mask=M] [min=N] [STATUS]` | register read, data compared under the mask when given, and at least N with `min`; `area` stands for the enabled area of the model |
 | `region R X Y W H E` | writes the five registers of region R; each write is expected to be refused exactly when the reference model refuses it |
 | `read_region R` | reads the five registers back and compares them with the model |
 | `column C OFFSET`, `defect LINE COLUMN` | writes a column offset, or the next defect entry |
-| `frame H [COUNT] [lossy] [bad_line] [gap=W]` | queues sensor frames of H lines; `lossy` frames may be cut, `bad_line` drops the last pixel word of line 1, and `gap=W` sends W training words after the frame end instead of the frame blanking |
+| `frame H [COUNT] [lossy] [bad_line] [gap=W] [no_end]` | queues sensor frames of H lines; `lossy` frames may be cut, `bad_line` drops the last pixel word of line 1, `gap=W` sends W training words after the frame end instead of the frame blanking, and `no_end` leaves out the frame end code, so the next frame starts in the next line slot |
 | `writer_stall NS` | holds the frame writer's beat take (`store.writer.beat_take`) low for NS from the next frame end that the writer closes (see Malformed sensor streams); refused on the netlist |
 | `wait_us T`, `wait_lines N` | waits in simulated time, or for N more sensor lines |
 | `wait_images [T]`, `wait_idle [T]` | waits up to T us until the sensor is idle, every access is answered and every image expected is delivered |
@@ -250,6 +250,30 @@ The uplink domain reset cannot be asked for on its own (see Sensor sampling), so
 These streams do not overflow the crossing on this design. The sensor receiver starts a line at its pixel output only when 32 entries of it are in its FIFO, 533 ns of lane words, so a frame start reaches the writer 392 ns to 400 ns after the frame end before it, one training word apart, while the writer's completion took 209 ns to 260 ns (`runs/flush_overflow_1.2.md`). A frame start code inside a line is taken as pixel data, and the line's wrong length then ends the frame and retrains the receiver, which the specification does not describe, so the case sends none.
 
 The overflow itself is produced by `writer_stall`, which stands for a completion that outlasts the frame gap. The writer is held for 3 us from the frame end of frame 14, whose successor starts one training word later, and again from the frame end of frame 18, whose successor follows after the usual frame blanking (1.44 us at the pixel side). The frame start behind each hold waits in the crossing while its first line fills it. Frames 15 and 19 must then be dropped by the writer with one event 0x03 each, the frames around them must be complete, and `CROSSING_OVERFLOWS` (0x3014) must read 0 at the start, 1 and 2 after the holds and 0 after an SRAM domain reset.
+
+## Training while the sensor streams
+
+`stream LINES` queues a frame of LINES lines whenever less than one frame is left at the sensor, so the sensor sends frames back to back at the case's line and frame blanking while the steps after it run. With 194 training words for both, every line takes its 7.63 us slot. The camera numbers only the frames whose start its trained receiver passes on, so `stream untrained` is placed right before the step that takes the receiver out of training. The frame at the sensor must then have at least 2 us of its lines left, and it must be dropped by the writer with one event 0x03 naming it, which is checked at the end. The frames not yet started wait for their numbers, and the log shows them from 1,000,000 up. The first of them to deliver an image is found by its pixels and must carry the number after the last one used. The frames queued after it take the numbers that follow and must all arrive, while those before it were never seen by the receiver and are not expected. Frames are queued only by the stream while its frames wait for their numbers.
+
+| Step | Action |
+|---|---|
+| `stream LINES`, `stream off` | starts the stream of LINES-line frames, or stops queueing them |
+| `stream untrained` | the receiver is about to lose its training, as above |
+| `wait_stream N [T]` | waits until N more stream frames have delivered every region image whole and equal to the reference, and fails after T us (1000 by default) |
+| `wait_sensor_line SLOTS` | waits until the frame at the sensor has sent for SLOTS line slots from its frame start code, within 0.5 us, taking the next frame when this one is past that point |
+| `expect_reset_in_line DOMAIN LOW HIGH` | the master saw the last reset of DOMAIN begin LOW to HIGH us after the first pixel word of a line at the sensor pins |
+| `expect_frame_counts` | reads `FRAMES_WRITTEN` and `FRAMES_DROPPED` and expects the numbered frames that delivered an image, and the numbered frames that may be lost and delivered none |
+
+Each stream case runs one region of 64 x 8 pixels over 8-line frames and takes the receiver out of training twice, in line 3 of a frame. Training must start by itself each time (*Register map*, `SENSOR_CONTROL`), and the receiver trains in about 0.9 ms on training words alone, so `SENSOR_STATUS` must read trained within 1.5 ms. Three region frames must then follow within 400 us, `SENSOR_STATUS` must read 0x0001FF01, and `SENSOR_ERRORS` must read 0 once the stream has stopped, because the sensor sent no wrong code. At the end exactly two events 0x03 must have come, none of the events 0x0A may carry bit 0 or 1, and the frame counts must match. Events 0x0A with bit 2 or 3 are not judged here, since the specification does not say whether a retrain raises them. Before each part the receiver trains on training words alone, so a part that fails does not hold up the next.
+
+| Case | How the receiver loses its training |
+|---|---|
+| `tb_stream_retrain` | `DOMAIN_RESET` bit 0, then `SENSOR_CONTROL` bit 1 |
+| `tb_stream_restart` | `SENSOR_CONTROL` bit 0 cleared and set 10 us later, then the sensor clock stopped for 10 us |
+
+`tb_pixel_reset_lines` sends ten 8-line frames at the line rate and writes `DOMAIN_RESET` bit 1 four times, about 100 us apart, so that each reset lands 1 to 3.5 us after the first pixel word of a line at the sensor pins (frames 1, 2, 4 and 6). `expect_reset_in_line` checks each landing. Each cut frame must be dropped by the writer and the others must be complete, as *Clocks and resets*, section Reset of one side, states. No event 0x0A may carry bit 0, 1 or 2, and `SENSOR_ERRORS` must read 0, `SENSOR_STATUS` 0x0001FF01, `FRAMES_WRITTEN` 6 and `FRAMES_DROPPED` 4. Up to four events 0x0A with bit 3 are allowed, one a reset, because the crossing is held full for the sending side during the reset and the specification does not say whether that is reported.
+
+`tb_missing_frame_end` sends four 4-line frames. Frame 1 ends with the line end of its last line and training words to the end of that line slot, with no frame end, and frame 2 starts in the next slot. That frame start cuts frame 1 (*Frame buffer and regions*, section Cut frames), so frame 1 must be dropped by the writer, with one event 0x0A whose argument is 1 and `SENSOR_ERRORS` at 1, since a frame start code stands where a line start or frame end belongs. Frames 0, 2 and 3 must be complete, `FRAMES_WRITTEN` must read 3 and `FRAMES_DROPPED` 1.
 
 ## Configuration flash and reboot
 
