@@ -48,7 +48,7 @@ ref ref-test:
 	@echo "$@: ref/ref.mk is not in the tree" >&2; exit 1
 endif
 
-.PHONY: unit-count unit-count-baseline unit-count-previous unit-count-selftest ci ci-steps ci-pack release picture flow-selftest lint synth pnr route pnr-seeds pack ooc check-pins check-pins-selftest \
+.PHONY: unit-count unit-count-baseline unit-count-previous unit-count-selftest ci ci-steps ci-pack release picture flow-selftest crossing-clocks-case lint synth pnr route pnr-seeds pack ooc check-pins check-pins-selftest \
         model ref ref-test clean
 
 # lint
@@ -77,7 +77,8 @@ define seed_checks
 	    echo "=== seed $$seed: run time"; \
 	    cat $(BUILD)/pnr/$$seed/time.txt || status=1; \
 	    echo "=== seed $$seed: clock crossings"; \
-	    $(PYTHON) scripts/crossing_report.py $(CROSSING_BOUNDS) $(BUILD)/pnr/$$seed/report.json || status=1; \
+	    $(PYTHON) scripts/crossing_report.py $(CROSSING_BOUNDS) --netlist $(BUILD)/synth/$(TOP).json \
+	        $(BUILD)/pnr/$$seed/report.json || status=1; \
 	    echo "=== seed $$seed: uplink, tracking and SRAM I/O paths"; \
 	    $(PYTHON) scripts/io_timing.py $(BUILD)/pnr/$$seed/camera_top.sdf || status=1; \
 	done; \
@@ -88,9 +89,10 @@ define seed_checks
 endef
 
 # phase-related crossings get their window less the flip-flop clock to output and setup (0.5 ns),
-# and every other crossing one period of the faster clock
+# and every other crossing one period of the faster clock; a pair of PLL outputs whose phases
+# differ, or that dynamic steps can move, is refused unless it is listed here
 CROSSING_BOUNDS := --bound 'clock_uplink[1]' 'clock_uplink[0]' 5.5 --bound 'clock_uplink[2]' 'clock_uplink[0]' 3.5 \
-                   --bound 'clock_uplink[3]' 'clock_uplink[1]' 3.5
+                   --bound 'clock_uplink[3]' 'clock_uplink[1]' 3.5 --bound clock_reference clock_tracking 7.5
 
 pnr: route
 	@$(call seed_checks,$(SEED),)
@@ -123,8 +125,9 @@ ci-pack: $(BUILD)/synth/$(TOP).json
 	ecppack --compress --usercode $(USERCODE) $(BUILD)/ci/pnr/$(TOP).config $(BUILD)/ci/$(TOP).bit
 	@echo "ci-pack: packed $(BUILD)/ci/$(TOP).bit from seed $(SEED), timing not checked"
 
-# self-tests of the flow checks, and a crossing from a LUT taken from a route of the design, which
-# must be refused while the flip-flop crossing beside it passes
+# self-tests of the flow checks, and two reports taken from routes of the design with the clocks of
+# its netlist: a crossing from a LUT must be refused while the flip-flop crossing beside it passes,
+# and a new path from uplink phase 3 to phase 0 must be refused while the bounded sampler paths pass
 flow-selftest:
 	$(PYTHON) flow/place_io.py --self-test
 	$(PYTHON) flow/floorplan.py --self-test
@@ -132,11 +135,22 @@ flow-selftest:
 	$(PYTHON) scripts/timing_report.py --self-test
 	$(PYTHON) scripts/crossing_report.py --self-test
 	mkdir -p $(BUILD)/flow_selftest
-	! $(PYTHON) scripts/crossing_report.py tests/cases/crossing_lut_driver.json > $(BUILD)/flow_selftest/crossing.log
+	! $(PYTHON) scripts/crossing_report.py --netlist tests/cases/crossing_clocks.json \
+	    tests/cases/crossing_lut_driver.json > $(BUILD)/flow_selftest/crossing.log
 	cat $(BUILD)/flow_selftest/crossing.log
 	grep -q '^FAIL: .*reset_in is driven by clocks.sync_reset_sram.reset_in_LUT4_Z.F, not a flip-flop' \
 	    $(BUILD)/flow_selftest/crossing.log
 	test "$$(grep -c '^FAIL' $(BUILD)/flow_selftest/crossing.log)" -eq 1
+	! $(PYTHON) scripts/crossing_report.py $(CROSSING_BOUNDS) --netlist tests/cases/crossing_clocks.json \
+	    tests/cases/crossing_phase_pair.json > $(BUILD)/flow_selftest/phase.log
+	cat $(BUILD)/flow_selftest/phase.log
+	grep -q '^FAIL: clock_uplink\[3\] -> clock_uplink\[0\]: phase-related clocks of clocks.pll_uplink with no bound' \
+	    $(BUILD)/flow_selftest/phase.log
+	test "$$(grep -c '^FAIL' $(BUILD)/flow_selftest/phase.log)" -eq 1
+
+# clock cells and nets of the crossing self-test, cut from the netlist again after a clock change
+crossing-clocks-case: $(BUILD)/synth/$(TOP).json
+	$(PYTHON) scripts/clock_cells.py --commit $$(git rev-parse --short HEAD) $< tests/cases/crossing_clocks.json
 
 # one unit out of context, e.g. make ooc UNIT=packet_path FREQ=120
 ooc:

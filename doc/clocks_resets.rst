@@ -338,7 +338,10 @@ pointer bus, from the launching flip-flops to the first synchronizer stage,
 must be below one period of the faster clock. Held data that crosses with a
 toggle must reach its capturing register within two periods of the receiving
 clock. A single synchronized bit has no bound. A phase-related path must
-arrive before the capturing edge less setup.
+arrive before the capturing edge less setup. Two clocks are phase-related
+when they are outputs of one PLL whose phases differ or can be moved by
+dynamic steps, which the crossing check reads from the synthesized netlist.
+The check refuses such a pair with a crossing net unless its bound is given.
 
 Each side's reset must also reach the other side's synchronizer no later than
 the first pointer change that the reset causes, to avoid the far side seeing

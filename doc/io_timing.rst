@@ -26,12 +26,14 @@ These differences are read from the SDF file that nextpnr writes with
 ``--sdf``. The ``--report`` file is not enough, because its arrival times
 carry the launching clock route but not the capturing one.
 ``scripts/io_timing.py`` reads the SDF file and prints the terms below. It
-stops with exit code 2 on a missing section, net, flip-flop or clock path
-and on any line that it cannot parse, and with exit code 1 when a spread
-or a route exceeds its allowance. ``make pnr`` and ``make pnr-seeds`` run it on the
+stops with exit code 2 on a missing section, net, flip-flop, clock path or
+SRAM port and on any line that it cannot parse, and with exit code 1 when a
+spread or a route exceeds its allowance or when a DQ pin of either SRAM port
+does not have its tristate register in its I/O cell. ``make pnr`` and ``make pnr-seeds`` run it on the
 SDF file of every routed seed (``build/pnr/<seed>/camera_top.sdf``), and CI
 runs its self-test. ``scripts/io_timing.py --self-test`` runs it on a
-small routed sample and on twelve broken copies of it, and fails unless the
+small routed sample and on sixteen broken copies of it, one with a DQ drive
+enable left in the fabric, and fails unless the
 sample is read to the expected figures and every broken copy is refused
 with its own message.
 
@@ -55,7 +57,8 @@ with its own message.
        register of each port, the slowest route into an output register
        (bank 4 bits of SRAM B listed apart), out of a capture register and
        into each DQ tristate register, and the number of DQ pins whose
-       tristate register is in the I/O cell
+       tristate register is in the I/O cell, which must be all 32 of each
+       port
 
 The figures below were measured before the SRAM data pins moved to one clock
 per I/O cell, when the full design did not yet pack. They come from an

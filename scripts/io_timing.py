@@ -19,9 +19,10 @@ PAD_INPUT = "uplink_rx_p$tr_io"
 SAMPLE_CELL = re.compile(r'(^|\.)sampler\.uplink_sample_phase_(\d)_TRELLIS_FF_Q$')
 TRACKING_FLOPS = (("edge", "uplink.tracking.sampler.tracking_edge_sample_TRELLIS_FF_Q", "posedge"),
                   ("centre", "uplink.tracking.sampler.tracking_centre_sample_TRELLIS_FF_Q", "negedge"))
-SRAM_IOLOGIC = re.compile(r'^sram_([ab])_(address|dq|ce_n|we_n|clock)(\[\d+\])?\$tr_io\$IOL$')
+SRAM_IOLOGIC = re.compile(r'^sram_([ab])_(address|dq|ce_n|we_n|clock)(?:\[(\d+)\])?\$tr_io\$IOL$')
 # the DQ pads are BB instances in a generate loop, so their cells are named after the loop
-SRAM_DQ_IOLOGIC = re.compile(r'^sram_dq_pads\[\d+\]\.sram_([ab])_pad\$IOL$')
+SRAM_DQ_IOLOGIC = re.compile(r'^sram_dq_pads\[(\d+)\]\.sram_([ab])_pad\$IOL$')
+SRAM_DQ_PINS = {"A": 32, "B": 32}
 FAR_ADDRESS = re.compile(r'^sram_b_address\[(1[3-9]|20)\]')
 # flash SPI outputs and the reboot drive enable from their I/O cells, D1 taken by the input register
 FLASH_REGISTERS = (("CS#", "flash_cs_n$tr_io$IOL", "TXDATA0", "into"),
@@ -224,15 +225,29 @@ def tracking_paths(design):
     return rows
 
 
-def sram_paths(design):
+def sram_paths(design, dq_pins):
     banks = {}
+    dq_cells = {}
     for name, cell in design.cells.items():
+        if cell["type"] not in ("IOLOGIC", "SIOLOGIC"):
+            continue
         match = SRAM_IOLOGIC.match(name)
         dq_match = SRAM_DQ_IOLOGIC.match(name)
-        if match and cell["type"] in ("IOLOGIC", "SIOLOGIC"):
+        if match:
             banks.setdefault(match.group(1), {}).setdefault(match.group(2), []).append(name)
-        elif dq_match and cell["type"] in ("IOLOGIC", "SIOLOGIC"):
-            banks.setdefault(dq_match.group(1), {}).setdefault("dq", []).append(name)
+            if match.group(2) == "dq":
+                dq_cells.setdefault(match.group(1), {})[int(match.group(3))] = name
+        elif dq_match:
+            banks.setdefault(dq_match.group(2), {}).setdefault("dq", []).append(name)
+            dq_cells.setdefault(dq_match.group(2), {})[int(dq_match.group(1))] = name
+    for bank in sorted(set(dq_pins) | set(name.upper() for name in banks)):
+        if bank not in dq_pins:
+            raise ReportError("SRAM %s: I/O registers of a port that is not expected" % bank)
+        if bank.lower() not in banks:
+            raise ReportError("SRAM %s: no I/O registers" % bank)
+        beyond = [pin for pin in dq_cells.get(bank.lower(), {}) if pin >= dq_pins[bank]]
+        if beyond:
+            raise ReportError("SRAM %s: DQ I/O cell for pin %d of %d" % (bank, max(beyond), dq_pins[bank]))
     results = []
     for bank in sorted(banks):
         ports = banks[bank]
@@ -254,6 +269,15 @@ def sram_paths(design):
                             for (_, delay) in design.out_of.get((name, pin), [])]
         into_enables = [(delay[1], name) for name in ports["dq"]
                         for (_, delay) in design.into.get((name, "TSDATA0"), [])]
+        # the enable is in the I/O cell when it enters at TSDATA0 and nothing reaches the pad's own T
+        in_cell = []
+        outside = []
+        for pin in range(dq_pins[bank.upper()]):
+            name = dq_cells.get(bank, {}).get(pin)
+            if name and design.into.get((name, "TSDATA0")) and not design.into.get((name[:-len("$IOL")], "T")):
+                in_cell.append(name)
+            else:
+                outside.append(name or "DQ pin %d, which has no I/O cell" % pin)
         results.append({
             "bank": bank.upper(),
             "launch": (min(value[0] for value in launch), max(value[1] for value in launch),
@@ -263,7 +287,8 @@ def sram_paths(design):
             "far": max(far_bits) if far_bits else None,
             "out_of": max(out_of_registers) if out_of_registers else None,
             "enable": max(into_enables) if into_enables else None,
-            "enables": (len(into_enables), len(ports["dq"])),
+            "enables": (len(in_cell), dq_pins[bank.upper()]),
+            "outside": outside,
         })
     return results
 
@@ -280,12 +305,12 @@ def flash_paths(design):
     return results
 
 
-def analyse(lines, input_allowance, tracking_allowance, out):
+def analyse(lines, input_allowance, tracking_allowance, out, dq_pins=SRAM_DQ_PINS):
     cells, arcs = parse_sdf(lines)
     design = Design(cells, arcs)
     inputs = input_paths(design)
     tracking = tracking_paths(design)
-    srams = sram_paths(design)
+    srams = sram_paths(design, dq_pins)
     flash = flash_paths(design)
 
     print("uplink sampling, pad %s to the flip-flop of each phase (ns, min/max)" % PAD_INPUT, file=out)
@@ -306,8 +331,6 @@ def analyse(lines, input_allowance, tracking_allowance, out):
           % (routes[0] - routes[1], max(routes), tracking_allowance), file=out)
 
     print("", file=out)
-    if not srams:
-        print("SRAM ports: no SRAM I/O registers in this design", file=out)
     for bank in srams:
         low, high, sources = bank["launch"]
         forwarded = bank["forwarded"]
@@ -334,6 +357,10 @@ def analyse(lines, input_allowance, tracking_allowance, out):
         if route[1] > tracking_allowance:
             failures.append("route to the tracking %s sample %.3f ns exceeds %.2f ns"
                             % (sample, route[1], tracking_allowance))
+    for bank in srams:
+        if bank["outside"]:
+            failures.append("SRAM %s: tristate registers on %d of %d DQ pins, not in the I/O cell of %s"
+                            % ((bank["bank"],) + bank["enables"] + (", ".join(bank["outside"]),)))
     return input_spread, routes, failures
 
 
@@ -492,13 +519,16 @@ def sample_lines():
 def self_test():
     import io
 
+    # the sample has one SRAM port with two DQ pins
+    pins = {"A": 2}
+
     # phase 3 of the sample is clocked off the global network, which puts its bin edge 2.20 ns late
     # at the slow corner, and its tracking routes are 0.600 ns (edge) and 0.530 ns (centre)
     failures = []
     good = sample_lines()
     try:
         report = io.StringIO()
-        input_spread, tracking, budget = analyse(good, 0.35, 0.67, report)
+        input_spread, tracking, budget = analyse(good, 0.35, 0.67, report, pins)
         if abs(input_spread - 2.20) > 1e-6 or abs(tracking[0] - 0.600) > 1e-6 or abs(tracking[1] - 0.530) > 1e-6:
             failures.append("sample read as %.3f ns spread, %.3f and %.3f ns tracking routes, expected 2.200, "
                             "0.600 and 0.530" % (input_spread, tracking[0], tracking[1]))
@@ -513,19 +543,35 @@ def self_test():
                          "flash reboot drive enable: register in its I/O cell reboot_pad$IOL, route at TSDATA0 2.320 ns"):
             if expected not in report.getvalue():
                 failures.append("sample report lacks '%s'" % expected)
-        _, _, budget = analyse(good, 2.5, 0.67, io.StringIO())
+        _, _, budget = analyse(good, 2.5, 0.67, io.StringIO(), pins)
         if budget:
             failures.append("sample failed a spread allowance of 2.5 ns and a route allowance of 0.67 ns: %s" % budget)
         slow = [line.replace("(520:560:600) (520:560:600)", "(600:650:700) (600:650:700)") for line in good]
-        _, _, budget = analyse(slow, 2.5, 0.67, io.StringIO())
+        _, _, budget = analyse(slow, 2.5, 0.67, io.StringIO(), pins)
         if len(budget) != 1 or "tracking edge sample 0.700 ns" not in budget[0]:
             failures.append("tracking route of 0.700 ns not reported over 0.67 ns alone: %s" % budget)
         else:
             print("self-test: tracking route of 0.700 ns failed: %s" % budget[0])
+
+        # a DQ enable left in the fabric reaches the pad's T input instead of TSDATA0
+        fabric = [line.replace(r"store.bank_a.port.drive_stage_LUT4_D/F sram_a_dq\[1\]\$tr_io\$IOL/TSDATA0",
+                               r"store.bank_a.port.drive_pins\[1\].released_TRELLIS_FF_Q/Q sram_a_dq\[1\]\$tr_io/T")
+                  for line in good]
+        for name, lines, expected, reason in (
+                ("DQ enable in the fabric", fabric, pins, "tristate registers on 1 of 2 DQ pins, not in the I/O cell "
+                                                          "of sram_a_dq[1]$tr_io$IOL"),
+                ("DQ pin without its I/O cell", good, {"A": 3}, "tristate registers on 2 of 3 DQ pins, not in the I/O "
+                                                               "cell of DQ pin 2, which has no I/O cell")):
+            report = io.StringIO()
+            _, _, budget = analyse(lines, 2.5, 0.67, report, expected)
+            if len(budget) != 1 or reason not in budget[0]:
+                failures.append("%s not reported alone: %s" % (name, budget))
+            else:
+                print("self-test: %s failed: %s" % (name, budget[0]))
     except ReportError as error:
         failures.append("sample refused: %s" % error)
 
-    # each broken copy with a part of the message that must refuse it
+    # each broken copy with the DQ pins it expects and a part of the message that must refuse it
     broken = {
         "missing pad net": ([line for line in good if "uplink_sample_phase_2_TRELLIS_FF_Q/M" not in line],
                             "no net from uplink_rx_p$tr_io.O"),
@@ -555,9 +601,12 @@ def self_test():
                                  "not a PLL output"),
         "truncated": (good[:-40], "unbalanced parentheses"),
     }
-    for name, (lines, reason) in broken.items():
+    broken = {name: (lines, pins, reason) for name, (lines, reason) in broken.items()}
+    broken["second SRAM port missing"] = (good, {"A": 2, "B": 2}, "SRAM B: no I/O registers")
+    broken["DQ cell beyond the port"] = (good, {"A": 1}, "SRAM A: DQ I/O cell for pin 1 of 1")
+    for name, (lines, expected, reason) in broken.items():
         try:
-            analyse(lines, 0.35, 0.67, io.StringIO())
+            analyse(lines, 0.35, 0.67, io.StringIO(), expected)
             failures.append("%s: accepted" % name)
         except ReportError as error:
             if reason not in str(error):

@@ -4,6 +4,9 @@ XCHECK_BUILD := build/xcheck
 XCHECK_RTL := $(shell find rtl -name '*.v' -not -path 'rtl/sim/*' -not -path 'rtl/include/*' | sort)
 XCHECK_MODELS := $(sort $(wildcard rtl/sim/*.v))
 
+# outputs that the injected run forces unknown, each of which must be reported
+XCHECK_INJECTED := flash_clock flash_cs_n i2c_sda_enable reboot_n sram_b_we_n
+
 xcheck:
 	rm -rf $(XCHECK_BUILD)
 	mkdir -p $(XCHECK_BUILD)
@@ -20,6 +23,9 @@ xcheck:
 	    verdict=$$(grep -x -E 'PASS|FAIL' $(XCHECK_BUILD)/$$run.log | tail -n 1 || true); \
 	    echo "=== xcheck $$run (expect $$expect, got $${verdict:-no verdict})"; \
 	    sed -n '/^output /,/outputs failed/p' $(XCHECK_BUILD)/$$run.log; \
+	    caught=$$(awk '/UNKNOWN after settling/ {print $$1}' $(XCHECK_BUILD)/$$run.log | sort | xargs); \
+	    if [ $$run = injected ] && [ "$$caught" != "$(XCHECK_INJECTED)" ]; then \
+	        echo "xcheck injected: reported unknown: $${caught:-none}, forced: $(XCHECK_INJECTED)"; verdict=MISMATCH; fi; \
 	    if [ "$$verdict" = "$$expect" ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \

@@ -33,9 +33,16 @@ module xcheck_tb;
     wire i2c_sda;
     reg expander_interrupt_n = 1'b1;
     wire [3:0] led;
+    wire flash_cs_n;
+    wire flash_d0;
+    reg flash_d1 = 1'b1;
+    wire flash_d2;
+    wire flash_d3;
+    wire reboot_n;
 
     pullup (i2c_scl);
     pullup (i2c_sda);
+    pullup (reboot_n);
 
     camera_top dut (
         .oscillator_25m(oscillator_25m),
@@ -65,7 +72,13 @@ module xcheck_tb;
         .i2c_scl(i2c_scl),
         .i2c_sda(i2c_sda),
         .expander_interrupt_n(expander_interrupt_n),
-        .led(led)
+        .led(led),
+        .flash_cs_n(flash_cs_n),
+        .flash_d0(flash_d0),
+        .flash_d1(flash_d1),
+        .flash_d2(flash_d2),
+        .flash_d3(flash_d3),
+        .reboot_n(reboot_n)
     );
 
     // board clocks; the sensor line idles at training words
@@ -135,16 +148,28 @@ module xcheck_tb;
     `WATCH(i2c_scl_enable, dut.i2c_scl_drive_low, uplink)
     `WATCH(i2c_sda_enable, dut.i2c_sda_drive_low, uplink)
     `WATCH(led, led, uplink)
+    `WATCH(flash_clock, dut.flash_clock_pin.mclk, uplink)
+    `WATCH(flash_cs_n, flash_cs_n, uplink)
+    `WATCH(flash_d0, flash_d0, uplink)
+    `WATCH(flash_d2, flash_d2, uplink)
+    `WATCH(flash_d3, flash_d3, uplink)
+    `WATCH(reboot_n, reboot_n, uplink)
 
-    // checker self-test: an output and an enable go unknown late in the run
+    // checker self-test: outputs and drive enables go unknown late in the run
 `ifdef INJECT_UNKNOWN
     initial begin
         #(RUN_TIME / 2);
         force dut.sram_b_we_n = 1'bx;
         force dut.i2c_sda_drive_low = 1'bz;
+        force dut.flash_clock = 1'bx;
+        force dut.flash_cs_n = 1'bx;
+        force dut.reboot_release = 1'bx;
         #100.0;
         release dut.sram_b_we_n;
         release dut.i2c_sda_drive_low;
+        release dut.flash_clock;
+        release dut.flash_cs_n;
+        release dut.reboot_release;
     end
 `endif
 
@@ -189,6 +214,12 @@ module xcheck_tb;
         `REPORT(i2c_scl_enable, uplink)
         `REPORT(i2c_sda_enable, uplink)
         `REPORT(led, uplink)
+        `REPORT(flash_clock, uplink)
+        `REPORT(flash_cs_n, uplink)
+        `REPORT(flash_d0, uplink)
+        `REPORT(flash_d2, uplink)
+        `REPORT(flash_d3, uplink)
+        `REPORT(reboot_n, uplink)
         $display("reset released at: sensor %0.1f ns, pixel %0.1f ns, sram %0.1f ns, packet %0.1f ns, link %0.1f ns, uplink %0.1f ns",
                  sensor_release, pixel_release, sram_release, packet_release, link_release, uplink_release);
         $display("%0d outputs failed", errors);
