@@ -11,9 +11,16 @@ module defect_bitmap_ram (
 );
 
     // a read never meets a write to the same word on the other port, because
-    // lookups and expansion always use different memories
+    // no scan writes the area that is being looked up
     (* no_rw_check *)
     reg [15:0] memory [0:1023];
+    integer    i;
+
+    // the map is never cleared, so it relies on the zeros that configuration
+    // loads into every block RAM
+    initial
+        for (i = 0; i < 1024; i = i + 1)
+            memory[i] = 16'd0;
 
     always @(posedge clock) begin
         if (write_a)

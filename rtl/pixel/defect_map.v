@@ -7,13 +7,14 @@ module defect_map (
     input  wire [21:0] list_entry,
     output reg         list_write_done = 1'b0,
     input  wire [13:0] list_count,
+    input  wire        count_write,
 
-    input  wire        build_enable,
-    output reg         ready = 1'b0,
+    input  wire        frame_start,
+    input  wire        map_in_use,
+    input  wire        odd_line,
     input  wire        expand_start,
     input  wire [10:0] expand_line,
     input  wire        expand_second,
-    output wire        busy,
 
     input  wire        lookup_enable,
     input  wire [10:0] lookup_line,
@@ -23,48 +24,55 @@ module defect_map (
 
     // one-hot sequencer states
     localparam IDLE = 0;
-    localparam STORE_READ = 1;
-    localparam STORE_WAIT = 2;
-    localparam STORE_WRITE = 3;
-    localparam CLEAR = 4;
-    localparam RUN = 5;
-    localparam SECOND = 6;
-    localparam FLUSH = 7;
+    localparam SCRUB = 1;
+    localparam RUN = 2;
+    localparam SECOND = 3;
+    localparam FLUSH = 4;
 
-    reg [7:0]  state = 8'd1 << IDLE;
+    reg [4:0]  state = 5'd1 << IDLE;
     reg        building = 1'b0;
-    reg [8:0]  clear_address = 9'd0;
-    reg        clear_last = 1'b0;
+    reg        rebuild_pending = 1'b0;
+    reg        scrub_last = 1'b0;
+    reg        scan_empty = 1'b0;
     reg [10:0] target_line = 11'd0;
     reg [12:0] start_index = 13'd0;
     reg [13:0] next_index = 14'd0;
     reg [13:0] line_one_index = 14'd0;
+    reg [13:0] built_index = 14'd0;
     reg        slot_write_0 = 1'b0;
     reg        slot_write_1 = 1'b0;
 
-    assign busy = ~state[IDLE] | slot_write_0 | slot_write_1;
-
 `ifndef SYNTHESIS
     always @(posedge clock_pixel)
-        if (state == 8'd0 || (state & (state - 1'b1)) != 8'd0) begin
+        if (state == 5'd0 || (state & (state - 1'b1)) != 5'd0) begin
             $display("FAIL defect map state %b is not one-hot", state);
             $finish;
         end
 `endif
 
     // defect list
+    (* no_rw_check *)
     reg  [87:0] list_memory [0:2047];
     reg  [87:0] quad_read = 88'd0;
     reg  [87:0] quad_held = 88'd0;
+    reg  [87:0] store_held = 88'd0;
     reg  [10:0] fetch_quad = 11'd0;
+    reg  [10:0] read_quad = 11'd0;
     reg         fetching = 1'b0;
+    reg  [2:0]  store_step = 3'd0;
+    reg         freeze = 1'b0;
     wire        advance;
-    wire        fetch_enable = state[STORE_READ] | advance;
-    wire [10:0] fetch_address = state[STORE_READ] ? list_index[12:2] : fetch_quad;
+
+    // A store takes the list memory for three cycles, in which the scan
+    // stands still. The quad that the scan had read is read again in the
+    // second cycle, and nothing is read while the store writes, so no read
+    // ever meets a write to the same quad.
+    wire        fetch_enable = store_step[0] | store_step[1] | advance;
+    wire [10:0] fetch_address = store_step[0] ? list_index[12:2] : store_step[1] ? read_quad : fetch_quad;
     reg  [87:0] store_data;
 
     always @(*) begin
-        store_data = quad_held;
+        store_data = store_held;
         case (list_index[1:0])
             2'd0: store_data[21:0] = list_entry;
             2'd1: store_data[43:22] = list_entry;
@@ -76,15 +84,34 @@ module defect_map (
     always @(posedge clock_pixel) begin
         if (fetch_enable)
             quad_read <= list_memory[fetch_address];
-        if (state[STORE_WRITE])
+        if (store_step[2])
             list_memory[list_index[12:2]] <= store_data;
         if (advance)
             quad_held <= quad_read;
+        if (store_step[1])
+            store_held <= quad_read;
     end
+
+    // the freeze is registered, because it gates the whole scan
+    always @(posedge clock_pixel)
+        if (reset_pixel) begin
+            store_step <= 3'd0;
+            freeze <= 1'b0;
+        end else begin
+            store_step <= {store_step[1:0], list_write};
+            freeze <= list_write | store_step[0] | store_step[1];
+        end
+
+    // the count of the frame in progress, and the register count for line 0
+    reg  [13:0] frame_count = 14'd0;
+    wire [13:0] scan_count = building ? list_count : frame_count;
+
+    always @(posedge clock_pixel)
+        if (frame_start)
+            frame_count <= list_count;
 
     // pipeline valid flags, all stages move together
     reg        read_valid = 1'b0;
-    reg [10:0] read_quad = 11'd0;
     reg        a_valid = 1'b0;
     reg [10:0] a_quad = 11'd0;
     reg [3:0]  a_after_start = 4'd0;
@@ -111,7 +138,7 @@ module defect_map (
         if (advance) begin
             for (i = 0; i < 4; i = i + 1) begin
                 a_after_start[i] <= {read_quad, i[1:0]} >= start_index;
-                a_in_count[i] <= {1'b0, read_quad, i[1:0]} < list_count;
+                a_in_count[i] <= {1'b0, read_quad, i[1:0]} < scan_count;
             end
             a_last_quad <= read_quad == 11'h7FF;
 
@@ -230,7 +257,7 @@ module defect_map (
     reg [8:0]  accumulator_group = 9'd0;
     reg [3:0]  accumulator_bits = 4'd0;
 
-    wire       processing = state[RUN] & b_valid;
+    wire       processing = state[RUN] & b_valid & ~freeze;
     reg        continues = 1'b0;
     wire [3:0] extended_bits = accumulator_bits | b_bits[3:0];
 
@@ -281,7 +308,7 @@ module defect_map (
     end
 
     wire needs_second = processing & (b_four | (accumulator_valid & ~continues & b_three));
-    assign advance = ~needs_second;
+    assign advance = ~needs_second & ~freeze;
 
     reg [17:0] second_group = 18'd0;
     reg [7:0]  second_bits = 8'd0;
@@ -308,9 +335,24 @@ module defect_map (
             second_end_index <= b_end_index;
         end
 
+    // Every bitmap word carries the serial of the scan that wrote it, and a
+    // lookup takes a word only when it matches the last scan of that area,
+    // so a new table needs no clear. Each scan first zeroes up to four words
+    // of its own area and only then takes its serial, so every word is swept
+    // within 256 serials, long before an 11-bit serial comes round again.
+    reg [10:0] first_serial = 11'd0;
+    reg [10:0] build_serial = 11'd0;
+    reg [10:0] even_serial = 11'd0;
+    reg [10:0] odd_serial = 11'd0;
+    reg [10:0] target_serial = 11'd0;
+    reg [7:0]  first_sweep = 8'd0;
+    reg [7:0]  even_sweep = 8'd0;
+    reg [7:0]  odd_sweep = 8'd0;
+
     // registered writes towards the bitmap memories
     wire       target_odd = target_line[0];
     reg        target_first = 1'b1;
+    wire [7:0] sweep = target_first ? first_sweep : target_odd ? odd_sweep : even_sweep;
     reg        slot_odd = 1'b0;
     reg [9:0]  slot_address_0 = 10'd0;
     reg [9:0]  slot_address_1 = 10'd0;
@@ -320,9 +362,14 @@ module defect_map (
     // the write fields load every cycle, only the enables follow the sequencer
     always @(posedge clock_pixel) begin
         slot_odd <= target_odd;
-        slot_data_0[15:4] <= {1'b1, target_line};
-        slot_data_1[15:4] <= {1'b1, target_line};
-        if (state[SECOND]) begin
+        slot_data_0[15:4] <= {1'b1, target_serial};
+        slot_data_1[15:4] <= {1'b1, target_serial};
+        if (state[SCRUB]) begin
+            slot_address_0 <= {target_first, sweep, 1'b0};
+            slot_address_1 <= {target_first, sweep, 1'b1};
+            slot_data_0 <= 16'd0;
+            slot_data_1 <= 16'd0;
+        end else if (state[SECOND]) begin
             slot_address_0 <= {target_first, second_group[8:0]};
             slot_address_1 <= {target_first, second_group[17:9]};
             slot_data_0[3:0] <= second_bits[3:0];
@@ -349,36 +396,37 @@ module defect_map (
 
     // bitmap memories, even lines and line 0 in one, odd lines in the other
     wire        lookup_odd = lookup_line[0];
-    wire [9:0]  lookup_address = {lookup_line == 11'd0, lookup_group};
+    wire        lookup_first = lookup_line == 11'd0;
+    wire [9:0]  lookup_address = {lookup_first, lookup_group};
+    wire [10:0] lookup_serial = lookup_first ? first_serial : lookup_odd ? odd_serial : even_serial;
     wire [15:0] even_read_a;
     wire [15:0] even_read_b;
     wire [15:0] odd_read_a;
     wire [15:0] odd_read_b;
-    wire        clearing = state[CLEAR];
     wire        lookup_even_port = lookup_enable & ~lookup_odd;
     wire        lookup_odd_port = lookup_enable & lookup_odd;
 
     defect_bitmap_ram even_lines (
         .clock(clock_pixel),
-        .address_a(clearing ? {1'b0, clear_address} : lookup_even_port ? lookup_address : slot_address_0),
-        .write_a(clearing | (~lookup_even_port & slot_write_0 & ~slot_odd)),
-        .write_data_a(clearing ? 16'd0 : slot_data_0),
+        .address_a(lookup_even_port ? lookup_address : slot_address_0),
+        .write_a(~lookup_even_port & slot_write_0 & ~slot_odd),
+        .write_data_a(slot_data_0),
         .read_data_a(even_read_a),
-        .address_b(clearing ? {1'b1, clear_address} : slot_address_1),
-        .write_b(clearing | (slot_write_1 & ~slot_odd)),
-        .write_data_b(clearing ? 16'd0 : slot_data_1),
+        .address_b(slot_address_1),
+        .write_b(slot_write_1 & ~slot_odd),
+        .write_data_b(slot_data_1),
         .read_data_b(even_read_b)
     );
 
     defect_bitmap_ram odd_lines (
         .clock(clock_pixel),
-        .address_a(clearing ? {1'b0, clear_address} : lookup_odd_port ? lookup_address : slot_address_0),
-        .write_a(clearing | (~lookup_odd_port & slot_write_0 & slot_odd)),
-        .write_data_a(clearing ? 16'd0 : slot_data_0),
+        .address_a(lookup_odd_port ? lookup_address : slot_address_0),
+        .write_a(~lookup_odd_port & slot_write_0 & slot_odd),
+        .write_data_a(slot_data_0),
         .read_data_a(odd_read_a),
-        .address_b(clearing ? {1'b1, clear_address} : slot_address_1),
-        .write_b(clearing | (slot_write_1 & slot_odd)),
-        .write_data_b(clearing ? 16'd0 : slot_data_1),
+        .address_b(slot_address_1),
+        .write_b(slot_write_1 & slot_odd),
+        .write_data_b(slot_data_1),
         .read_data_b(odd_read_b)
     );
 
@@ -387,9 +435,9 @@ module defect_map (
     // the tag check, so the bits follow the lookup by three cycles.
     reg        lookup_odd_seen = 1'b0;
     reg        lookup_odd_held = 1'b0;
-    reg [10:0] lookup_line_seen = 11'd0;
-    reg [10:0] lookup_line_held = 11'd0;
-    reg [10:0] lookup_line_chosen = 11'd0;
+    reg [10:0] lookup_serial_seen = 11'd0;
+    reg [10:0] lookup_serial_held = 11'd0;
+    reg [10:0] lookup_serial_chosen = 11'd0;
     reg [15:0] even_word = 16'd0;
     reg [15:0] odd_word = 16'd0;
     reg [15:0] lookup_word = 16'd0;
@@ -397,24 +445,34 @@ module defect_map (
     always @(posedge clock_pixel) begin
         lookup_odd_seen <= lookup_odd;
         lookup_odd_held <= lookup_odd_seen;
-        lookup_line_seen <= lookup_line;
-        lookup_line_held <= lookup_line_seen;
-        lookup_line_chosen <= lookup_line_held;
+        lookup_serial_seen <= lookup_serial;
+        lookup_serial_held <= lookup_serial_seen;
+        lookup_serial_chosen <= lookup_serial_held;
         even_word <= even_read_a;
         odd_word <= odd_read_a;
         lookup_word <= lookup_odd_held ? odd_word : even_word;
     end
 
-    // a word counts only when it was written for this line
-    assign lookup_bits = (lookup_word[15:4] == {1'b1, lookup_line_chosen}) ? lookup_word[3:0] : 4'd0;
+    // a word counts only when the last scan of its area wrote it
+    assign lookup_bits = (lookup_word[15:4] == {1'b1, lookup_serial_chosen}) ? lookup_word[3:0] : 4'd0;
 
     wire unused_read_ports = &{1'b0, even_read_b, odd_read_b};
 
-    always @(posedge clock_pixel) begin
-        if (state[FLUSH] && target_first)
-            line_one_index <= next_index;
-        clear_last <= state[CLEAR] && clear_address == 9'd510;
-    end
+    // A serial is taken in the last cycle of a sweep, also when the scan is
+    // cut there, so every serial follows at least two swept words.
+    always @(posedge clock_pixel)
+        if (state[SCRUB] && scrub_last && !freeze) begin
+            if (target_first) begin
+                build_serial <= build_serial + 1'b1;
+                target_serial <= build_serial + 1'b1;
+            end else if (target_odd) begin
+                odd_serial <= odd_serial + 1'b1;
+                target_serial <= odd_serial + 1'b1;
+            end else begin
+                even_serial <= even_serial + 1'b1;
+                target_serial <= even_serial + 1'b1;
+            end
+        end
 
     // sequencing
     task flush_pipeline;
@@ -426,6 +484,17 @@ module defect_map (
             k_valid <= 1'b0;
             b_valid <= 1'b0;
             accumulator_valid <= 1'b0;
+        end
+    endtask
+
+    task start_scan;
+        input empty;
+        begin
+            flush_pipeline;
+            fetching <= !empty;
+            scan_empty <= empty;
+            scrub_last <= 1'b0;
+            state <= 5'd1 << SCRUB;
         end
     endtask
 
@@ -449,75 +518,63 @@ module defect_map (
             end
         end
 
-        if (!build_enable)
-            ready <= 1'b0;
-
         if (reset_pixel) begin
-            state <= 8'd1 << IDLE;
-            ready <= 1'b0;
+            state <= 5'd1 << IDLE;
             building <= 1'b0;
+            rebuild_pending <= rebuild_pending | building;
             flush_pipeline;
-        end else if (!build_enable && (state[RUN] || state[SECOND] || state[FLUSH] || state[CLEAR])) begin
-            state <= 8'd1 << IDLE;
+        end else if (expand_start) begin
+            // a new line always wins over a scan still running, and its area
+            // is swept and gets a new serial even when it has no entries
+            rebuild_pending <= rebuild_pending | building;
             building <= 1'b0;
-            flush_pipeline;
-        end else if (expand_start && (state[IDLE] || state[RUN] || state[SECOND] || state[FLUSH]) && !building) begin
-            // a new line always wins over an expansion still running
-            flush_pipeline;
             target_line <= expand_line;
             target_first <= expand_line == 11'd0;
             start_index <= expand_second ? line_one_index[12:0] : next_index[12:0];
             fetch_quad <= expand_second ? line_one_index[12:2] : next_index[12:2];
-            if (expand_second ? line_one_index[13] : next_index[13]) begin
-                state <= 8'd1 << IDLE;
+            // a line past the end of the list still sweeps its area
+            start_scan(expand_second ? line_one_index[13] : next_index[13]);
+            if (expand_second ? line_one_index[13] : next_index[13])
                 next_index <= 14'd8192;
-            end else begin
-                state <= 8'd1 << RUN;
-                fetching <= 1'b1;
-            end
-        end else begin
+        end else if (building && (frame_start || (map_in_use && !odd_line))) begin
+            // a frame start keeps the line 0 bitmap it finds, which is scanned
+            // again later in that frame or after it
+            state <= 5'd1 << IDLE;
+            building <= 1'b0;
+            rebuild_pending <= 1'b1;
+            flush_pipeline;
+        end else if (rebuild_pending && !building && !freeze && !frame_start
+                     && (!map_in_use || (odd_line && state[IDLE] && !slot_write_0 && !slot_write_1))) begin
+            // Line 0 is scanned again after a table change, between frames or
+            // during an odd line of a frame once the next line is expanded,
+            // because the even memory is then free. Between frames this also
+            // ends the scan that the last line starts for a line that never
+            // comes.
+            building <= 1'b1;
+            rebuild_pending <= 1'b0;
+            target_line <= 11'd0;
+            target_first <= 1'b1;
+            start_index <= 13'd0;
+            fetch_quad <= 11'd0;
+            start_scan(1'b0);
+        end else if (!freeze) begin
             (* parallel_case *)
             case (1'b1)
-                state[IDLE]: begin
-                    if (list_write) begin
-                        state[IDLE] <= 1'b0;
-                        state[STORE_READ] <= 1'b1;
-                    end else if (build_enable && !ready) begin
-                        state[IDLE] <= 1'b0;
-                        state[CLEAR] <= 1'b1;
-                        building <= 1'b1;
-                        clear_address <= 9'd0;
+                state[SCRUB]: begin
+                    queue_writes(1'b1, 1'b1);
+                    scrub_last <= 1'b1;
+                    if (target_first)
+                        first_sweep <= first_sweep + 1'b1;
+                    else if (target_odd)
+                        odd_sweep <= odd_sweep + 1'b1;
+                    else
+                        even_sweep <= even_sweep + 1'b1;
+                    if (scrub_last) begin
+                        state[SCRUB] <= 1'b0;
+                        state[RUN] <= !scan_empty;
+                        state[IDLE] <= scan_empty;
                     end
-                end
 
-                state[STORE_READ]: begin
-                    state[STORE_READ] <= 1'b0;
-                    state[STORE_WAIT] <= 1'b1;
-                end
-
-                state[STORE_WAIT]: begin
-                    state[STORE_WAIT] <= 1'b0;
-                    state[STORE_WRITE] <= 1'b1;
-                end
-
-                state[STORE_WRITE]: begin
-                    state[STORE_WRITE] <= 1'b0;
-                    state[IDLE] <= 1'b1;
-                    list_write_done <= 1'b1;
-                end
-
-                state[CLEAR]: begin
-                    clear_address <= clear_address + 1'b1;
-                    if (clear_last) begin
-                        state[CLEAR] <= 1'b0;
-                        state[RUN] <= 1'b1;
-                        target_line <= 11'd0;
-                        target_first <= 1'b1;
-                        start_index <= 13'd0;
-                        fetch_quad <= 11'd0;
-                        flush_pipeline;
-                        fetching <= 1'b1;
-                    end
                 end
 
                 state[RUN]: begin
@@ -534,7 +591,10 @@ module defect_map (
                         end else if (b_stop) begin
                             state[RUN] <= 1'b0;
                             state[FLUSH] <= 1'b1;
-                            next_index <= b_end_index;
+                            if (building)
+                                built_index <= b_end_index;
+                            else
+                                next_index <= b_end_index;
                         end
                     end
                 end
@@ -544,7 +604,9 @@ module defect_map (
                     state[SECOND] <= 1'b0;
                     state[FLUSH] <= second_stop;
                     state[RUN] <= !second_stop;
-                    if (second_stop)
+                    if (second_stop && building)
+                        built_index <= second_end_index;
+                    else if (second_stop)
                         next_index <= second_end_index;
                 end
 
@@ -553,15 +615,24 @@ module defect_map (
                     state[FLUSH] <= 1'b0;
                     state[IDLE] <= 1'b1;
                     flush_pipeline;
-                    if (target_first) begin
-                        if (building) begin
-                            building <= 1'b0;
-                            ready <= build_enable;
-                        end
+                    if (building) begin
+                        building <= 1'b0;
+                        first_serial <= target_serial;
+                        line_one_index <= built_index;
                     end
                 end
+
+                default: ;
             endcase
         end
+
+        // table changes, last so that they are never lost to a scan starting
+        if (store_step[2]) begin
+            list_write_done <= 1'b1;
+            rebuild_pending <= 1'b1;
+        end
+        if (count_write)
+            rebuild_pending <= 1'b1;
     end
 
 endmodule

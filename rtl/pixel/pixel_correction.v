@@ -35,9 +35,7 @@ module pixel_correction (
     reg [10:0] column_address = 11'd0;
     reg [31:0] uncorrected_count = 32'd0;
     reg        defect_in_use = 1'b0;
-
-    wire       map_ready;
-    wire       map_busy;
+    reg        count_write = 1'b0;
 
     // frame settings
     reg        frame_defect = 1'b0;
@@ -58,7 +56,7 @@ module pixel_correction (
         else if (starting)
             accepting <= 1'b1;
 
-    wire       use_defect = starting ? (control[0] & map_ready) : frame_defect;
+    wire       use_defect = starting ? control[0] : frame_defect;
     wire       use_black = starting ? control[1] : frame_black;
     wire       use_column = starting ? control[2] : frame_column;
     wire [9:0] use_black_level = starting ? black_level : frame_black_level;
@@ -131,13 +129,11 @@ module pixel_correction (
     reg         expand_start = 1'b0;
     reg  [10:0] expand_line = 11'd0;
     reg         expand_second = 1'b0;
-    reg         map_enable = 1'b0;
 
     always @(posedge clock_pixel) begin
         expand_start <= p0_valid & p0_line_start & p0_defect & (p0_line != 11'h7FF) & ~reset_pixel;
         expand_line <= p0_line + 1'b1;
         expand_second <= p0_line == 11'd0;
-        map_enable <= control[0] | defect_in_use;
     end
 
     wire        list_write_done;
@@ -151,12 +147,13 @@ module pixel_correction (
         .list_entry({register_write_data[26:16], register_write_data[10:0]}),
         .list_write_done(list_write_done),
         .list_count(defect_count),
-        .build_enable(map_enable),
-        .ready(map_ready),
+        .count_write(count_write),
+        .frame_start(starting),
+        .map_in_use(defect_in_use),
+        .odd_line(p0_line[0]),
         .expand_start(expand_start),
         .expand_line(expand_line),
         .expand_second(expand_second),
-        .busy(map_busy),
         .lookup_enable(p0_valid & p0_defect),
         .lookup_line(p0_line),
         .lookup_group(p0_group),
@@ -363,7 +360,6 @@ module pixel_correction (
 
     // register window, decoded a cycle ahead of the access
     wire unused_write_bits = &{1'b0, register_write_data[31:27], register_write_data[15:14]};
-    wire defect_locked = control[0] | defect_in_use | map_busy;
     reg  waiting_list = 1'b0;
     reg  access = 1'b0;
     reg  access_write = 1'b0;
@@ -399,6 +395,7 @@ module pixel_correction (
         register_done <= 1'b0;
         register_error <= 1'b0;
         list_write <= 1'b0;
+        count_write <= 1'b0;
 
         // the written fields are settings, so a domain reset leaves them alone
         if (reset_pixel) begin
@@ -422,8 +419,8 @@ module pixel_correction (
                                       | ({32{select_column_address}} & {21'd0, column_address})
                                       | ({32{select_uncorrected}} & uncorrected_count);
                 register_error <= !selected
-                                  || (select_count && access_write && (defect_locked || count_too_large))
-                                  || (select_data && (!access_write || defect_locked || defect_address[13]))
+                                  || (select_count && access_write && count_too_large)
+                                  || (select_data && (!access_write || defect_address[13]))
                                   || (select_column_data && !access_write)
                                   || (select_uncorrected && access_write);
                 if (access_write) begin
@@ -431,8 +428,10 @@ module pixel_correction (
                         control <= register_write_data[2:0];
                     if (select_black)
                         black_level <= register_write_data[9:0];
-                    if (select_count && !defect_locked && !count_too_large)
+                    if (select_count && !count_too_large) begin
                         defect_count <= register_write_data[13:0];
+                        count_write <= 1'b1;
+                    end
                     if (select_address)
                         defect_address <= register_write_data[13:0];
                     if (select_column_address)
@@ -440,7 +439,7 @@ module pixel_correction (
                     if (select_column_data)
                         column_address <= column_address + 1'b1;
                 end
-                if (select_data && access_write && !defect_locked && !defect_address[13]) begin
+                if (select_data && access_write && !defect_address[13]) begin
                     register_done <= 1'b0;
                     list_write <= 1'b1;
                     waiting_list <= 1'b1;

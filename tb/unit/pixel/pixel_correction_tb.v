@@ -3,6 +3,8 @@ module pixel_correction_tb;
 
     localparam LINE_GAP = 38;
     localparam LIST_SIZE = 8192;
+    // line 0 of the test list is scanned again within this many cycles of a table write
+    localparam REBUILD_CYCLES = 32;
 
     reg clock = 1'b0;
     reg reset = 1'b1;
@@ -72,6 +74,7 @@ module pixel_correction_tb;
     integer model_uncorrected = 0;
     integer frame_control = 0;
     integer frame_black = 0;
+    integer frame_count = 0;
 
     // expected beats, one line per slot
     localparam SLOTS = 16;
@@ -209,7 +212,7 @@ module pixel_correction_tb;
                 line_defect[c] = 1'b0;
             end
             if (frame_control & 1)
-                for (e = 0; e < model_count; e = e + 1)
+                for (e = 0; e < frame_count; e = e + 1)
                     if (list_line[e] == line)
                         line_defect[list_column[e]] = 1'b1;
             for (c = 0; c < 2048; c = c + 1) begin
@@ -257,6 +260,7 @@ module pixel_correction_tb;
         begin
             frame_control = model_control;
             frame_black = model_black;
+            frame_count = model_count;
             for (line = 0; line < lines; line = line + 1) begin
                 for (c = 0; c < 2048; c = c + 1) begin
                     value = $random(seed) & 1023;
@@ -354,17 +358,42 @@ module pixel_correction_tb;
     // each line bitmap must be complete when that line reaches the lookup
     integer busy_cycles = 0;
     integer busy_longest = 0;
+    wire    map_busy = !dut.map.state[0] || dut.map.slot_write_0 || dut.map.slot_write_1;
 
     always @(posedge clock) begin
-        if (dut.map.busy && !dut.map.building) begin
+        if (map_busy && !dut.map.building) begin
             busy_cycles = busy_cycles + 1;
             if (busy_cycles > busy_longest)
                 busy_longest = busy_cycles;
         end else begin
             busy_cycles = 0;
         end
-        if (dut.p0_valid && dut.p0_flags[2] && dut.p0_defect && dut.p0_line != 0 && dut.map.busy)
+        if (dut.p0_valid && dut.p0_flags[2] && dut.p0_defect && dut.p0_line != 0 && map_busy)
             fail("bitmap not ready at line start");
+    end
+
+    // longest line 0 scan after a table change
+    integer rebuild_cycles = 0;
+    integer rebuild_longest = 0;
+
+    always @(posedge clock) begin
+        if (dut.map.building) begin
+            rebuild_cycles = rebuild_cycles + 1;
+            if (rebuild_cycles > rebuild_longest)
+                rebuild_longest = rebuild_cycles;
+        end else begin
+            rebuild_cycles = 0;
+        end
+    end
+
+    // line 0 scans finished inside a frame, in an odd line
+    integer rebuilds_in_frame = 0;
+    reg [10:0] last_first_serial = 11'd0;
+
+    always @(posedge clock) begin
+        if (dut.map.first_serial != last_first_serial && dut.defect_in_use)
+            rebuilds_in_frame = rebuilds_in_frame + 1;
+        last_first_serial <= dut.map.first_serial;
     end
 
     task load_tables;
@@ -393,6 +422,9 @@ module pixel_correction_tb;
 
     integer c0;
     integer wait_ready;
+    integer rounds;
+    reg [10:0] first_full;
+    reg [10:0] odd_full;
 
     initial begin
         for (c0 = 0; c0 < 2048; c0 = c0 + 1) begin
@@ -412,6 +444,8 @@ module pixel_correction_tb;
         access(1'b0, 12'h018, 0, 1'b1, scratch);
         access(1'b0, 12'h040, 0, 1'b1, scratch);
         access(1'b1, 12'h008, 8193, 1'b1, scratch);
+        write_register(12'h00C, 8192);
+        access(1'b1, 12'h010, 0, 1'b1, scratch);
 
         load_tables;
         expect_read(12'h00C, list_entries);
@@ -433,8 +467,6 @@ module pixel_correction_tb;
         write_register(12'h008, model_count);
         model_control = 7;
         write_register(12'h000, model_control);
-        access(1'b1, 12'h010, 0, 1'b1, scratch);
-        access(1'b1, 12'h008, 5, 1'b1, scratch);
         repeat (700) @(negedge clock);
         send_frame(10, 1);
         send_frame(8, 0);
@@ -458,6 +490,48 @@ module pixel_correction_tb;
         write_register(12'h000, model_control);
         repeat (700) @(negedge clock);
         send_frame(4, 0);
+
+        // defect correction switched on between frames applies to a frame
+        // that starts in the cycle after the acknowledge
+        model_control = 6;
+        write_register(12'h000, model_control);
+        send_frame(2, 0);
+        repeat (200) @(negedge clock);
+        model_control = 7;
+        write_register(12'h000, model_control);
+        send_frame(2, 1);
+        model_control = 6;
+        write_register(12'h000, model_control);
+        send_frame(1, 0);
+        model_control = 7;
+        write_register(12'h000, model_control);
+        send_frame(3, 0);
+
+        // table writes with correction on, between frames, end with OK and
+        // the next frame uses the new line 0 entry and count
+        write_register(12'h00C, 3);
+        list_column[3] = 7;
+        write_register(12'h010, 7);
+        model_count = 16 + 2048 + 1024 + 7;
+        write_register(12'h008, model_count);
+        repeat (REBUILD_CYCLES) @(negedge clock);
+        send_frame(4, 1);
+
+        // and during a frame: that frame keeps its count, and line 0 has
+        // passed, so the next frame is the first to see the change
+        fork
+            send_frame(6, 0);
+            begin
+                repeat (2 * (512 + LINE_GAP) + 100) @(negedge clock);
+                write_register(12'h00C, 3);
+                list_column[3] = 5;
+                write_register(12'h010, 5);
+                model_count = 16 + 2048 + 100;
+                write_register(12'h008, model_count);
+            end
+        join
+        send_frame(10, 1);
+        write_register(12'h00C, list_entries);
 
         repeat (100) @(negedge clock);
         if (lines_checked != lines_sent)
@@ -509,8 +583,78 @@ module pixel_correction_tb;
         if (frames_flagged != 3)
             fail("frames with the error flag");
 
-        $display("pixel_correction_tb: %0d lines, %0d pixels checked, latency %0d cycles, longest expansion %0d cycles, %0d frames flagged, %0d failures",
-                 lines_checked, checked_pixels, latency, busy_longest, frames_flagged, failures);
+        // a reset during the line 0 scan after a table write, which is
+        // scanned again once the reset ends
+        write_register(12'h00C, 3);
+        list_column[3] = 6;
+        fork
+            write_register(12'h010, 6);
+            begin
+                rounds = 0;
+                while (!dut.map.building && rounds < 100) begin
+                    @(negedge clock);
+                    rounds = rounds + 1;
+                end
+                if (!dut.map.building)
+                    fail("no line 0 scan after a table write");
+                @(negedge clock);
+                reset = 1'b1;
+                repeat (4) @(negedge clock);
+                reset = 1'b0;
+            end
+        join
+        model_uncorrected = 0;
+        repeat (REBUILD_CYCLES) @(negedge clock);
+        send_frame(3, 1);
+        repeat (100) @(negedge clock);
+        if (lines_checked != lines_sent)
+            fail("lines lost after a reset in a line 0 scan");
+        expect_read(12'h01C, model_uncorrected);
+
+        // Words left by a scan must not match again when the serial of their
+        // area comes round: line 3 of a long frame for line 1 of the short
+        // frames after it, and line 0 before the table was emptied.
+        model_count = 16 + 2048 + 1024 + 1536;
+        write_register(12'h008, model_count);
+        repeat (REBUILD_CYCLES) @(negedge clock);
+        send_frame(4, 0);
+        odd_full = dut.map.odd_serial;
+        model_count = 16;
+        write_register(12'h008, model_count);
+        repeat (REBUILD_CYCLES) @(negedge clock);
+        first_full = dut.map.first_serial;
+        send_frame(2, 0);
+        rounds = 1;
+        while (dut.map.odd_serial != odd_full && rounds < 2100) begin
+            send_frame(2, 0);
+            rounds = rounds + 1;
+        end
+        if (rounds < 2047 || rounds >= 2100)
+            fail("odd serial did not come round");
+        model_count = 0;
+        write_register(12'h008, model_count);
+        repeat (REBUILD_CYCLES) @(negedge clock);
+        rounds = 1;
+        while (dut.map.first_serial != first_full && rounds < 2100) begin
+            write_register(12'h008, model_count);
+            repeat (REBUILD_CYCLES) @(negedge clock);
+            rounds = rounds + 1;
+        end
+        if (rounds < 2047 || rounds >= 2100)
+            fail("line 0 serial did not come round");
+        send_frame(2, 0);
+        repeat (100) @(negedge clock);
+        if (lines_checked != lines_sent)
+            fail("lines lost while the serials came round");
+        expect_read(12'h01C, model_uncorrected);
+
+        $display("pixel_correction_tb: %0d lines, %0d pixels checked, latency %0d cycles, longest expansion %0d cycles, longest line 0 scan %0d cycles, %0d inside a frame, %0d frames flagged, %0d failures",
+                 lines_checked, checked_pixels, latency, busy_longest, rebuild_longest, rebuilds_in_frame,
+                 frames_flagged, failures);
+        if (rebuild_longest >= REBUILD_CYCLES)
+            fail("line 0 scan too long");
+        if (rebuilds_in_frame == 0)
+            fail("no line 0 scan inside a frame");
         if (failures == 0)
             $display("PASS");
         else
