@@ -371,8 +371,14 @@ Where requests meet
        served normally.
    * - defect or column table written during a frame
      - The frame in progress may use old or new entries from any line on,
-       the order being free. The table is scanned afresh at every frame
-       start, so the next whole frame uses the new table.
+       the order being free. A column offset is used from the next beat of
+       its column. Each line after line 0 is scanned from the table during
+       the line before it, and line 0 is scanned again after every
+       ``DEFECT_DATA`` or ``DEFECT_COUNT`` write, between frames or in an
+       odd line of a frame. That scan takes at most 12 + n/2 pixel cycles
+       for n entries on line 0. Every frame that starts after it uses the
+       new table, and a frame that starts during it may use old entries of
+       line 0 or miss some of them.
    * - ``CORRECTION_CONTROL``, ``BLACK_LEVEL`` or ``DEFECT_COUNT`` written
        during a frame
      - Applies from the next frame start.
