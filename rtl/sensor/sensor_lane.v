@@ -19,11 +19,28 @@ module sensor_lane #(
 );
 
     reg word_is_training = 1'b0;
+    reg word_second = 1'b0;
 
     localparam TRAINING_WORD = 10'h3A6;
     localparam SETTLE_CYCLES = 16;
     localparam MATCHES_NEEDED = 16;
     localparam SLIP_LIMIT = 20;
+
+    // Taps are judged only on stretches of training words, which the sensor
+    // also sends between lines while it streams. A stretch counts once the
+    // pattern has held for RUN_CYCLES. A miss is an error if the pattern
+    // then matches for RECOVERY_CYCLES more cycles, and ends the stretch if
+    // it does not within GAP_END_CYCLES, as at a line start. A tap passes
+    // after DWELL_CYCLES clean cycles, or at the end of a stretch of
+    // GAP_JUDGED_CYCLES, which every line gap (at least 484 cycles) holds.
+    // No line keeps a lane off the pattern for SEARCH_CYCLES, since 268
+    // words take 670 cycles.
+    localparam RUN_CYCLES = 16;
+    localparam RECOVERY_CYCLES = 8;
+    localparam GAP_END_CYCLES = 128;
+    localparam SEARCH_CYCLES = 768;
+    localparam GAP_JUDGED_CYCLES = DWELL_CYCLES / 4;
+    localparam [19:0] TRAINING_PAIR = {TRAINING_WORD, TRAINING_WORD};
 
     // one-hot training states
     localparam IDLE = 0;
@@ -51,14 +68,21 @@ module sensor_lane #(
     reg  [3:0]  nibble = 4'd0;
     reg  [9:0]  bits = 10'd0;
     reg  [4:0]  phase = 5'b00001;
-    reg         periodic_miss = 1'b0;
     reg         gearbox_skip = 1'b0;
     wire [13:0] bits_next = {bits[9:0], nibble};
+
+    // Each cycle moves the window four bits along the ten-bit period, so
+    // within five cycles a run of training words shows the word either as
+    // sent or turned by one bit. A periodic run that has shown one of the
+    // two is a run of training words, whatever the word boundary.
+    reg  pattern_match = 1'b0;
+    wire periodic = bits_next[3:0] == bits_next[13:10];
+    wire training_turn = bits_next[9:0] == TRAINING_PAIR[9:0] || bits_next[9:0] == TRAINING_PAIR[10:1];
 
     always @(posedge clock_sensor_word) begin
         nibble <= captured;
         bits <= bits_next[9:0];
-        periodic_miss <= bits_next[3:0] != bits_next[13:10];
+        pattern_match <= periodic && (training_turn || pattern_match);
         word_valid <= 1'b0;
         if (reset_sensor)
             phase <= 5'b00001;
@@ -67,6 +91,7 @@ module sensor_lane #(
         if (!reset_sensor && !gearbox_skip && (phase[2] || phase[4])) begin
             word_valid <= 1'b1;
             word <= phase[4] ? bits_next[9:0] : bits_next[11:2];
+            word_second <= phase[4];
             word_is_training <= phase[4] ? bits_next[9:0] == TRAINING_WORD : bits_next[11:2] == TRAINING_WORD;
         end
     end
@@ -111,13 +136,96 @@ module sensor_lane #(
     // entered with the counter at zero, and training_overdue follows
     // since_training reaching its last count
     reg settle_last = 1'b0;
-    reg dwell_last = 1'b0;
     reg matches_last = 1'b0;
 
     always @(posedge clock_sensor_word) begin
         settle_last <= count == SETTLE_CYCLES - 2 && (state[SETTLE] || state[ALIGN_SETTLE]);
-        dwell_last <= count == DWELL_CYCLES - 2 && state[DWELL];
         matches_last <= count == MATCHES_NEEDED - 1 && state[ALIGN_CHECK];
+    end
+
+    // pattern runs, restarted wherever the tap or the word boundary moves
+    reg  [4:0] run_count = 5'd0;
+    reg        run_long = 1'b0;
+    reg        run_entered = 1'b0;
+    wire       run_clear = ~(state[DWELL] | state[ALIGN_CHECK]);
+    wire       word_judged = word_valid & pattern_match & run_long;
+
+    always @(posedge clock_sensor_word) begin
+        if (run_clear || !pattern_match)
+            run_count <= 5'd0;
+        else if (run_count != RUN_CYCLES - 1)
+            run_count <= run_count + 1'b1;
+        run_long <= !run_clear && pattern_match && (run_long || run_count == RUN_CYCLES - 1);
+        run_entered <= !run_clear && pattern_match && !run_long && run_count == RUN_CYCLES - 1;
+    end
+
+    // tap judgement over training stretches
+    reg        in_training = 1'b0;
+    reg        broken = 1'b0;
+    reg        second_gap = 1'b0;
+    reg  [3:0] recovery_count = 4'd0;
+    reg        recovered = 1'b0;
+    reg  [9:0] quiet_count = 10'd0;
+    reg        gap_ended = 1'b0;
+    reg        search_over = 1'b0;
+    reg        judged_enough = 1'b0;
+    reg        dwell_full = 1'b0;
+    wire       judged = in_training & ~broken & pattern_match;
+    wire       gap_over = broken & gap_ended;
+    wire       gap_retry = gap_over & ~judged_enough & ~second_gap;
+    wire       dwell_open = dwell_full | (gap_over & judged_enough);
+    wire       dwell_closed = recovered | (~in_training & search_over) | (gap_over & ~judged_enough & second_gap);
+    wire       quiet_clear = ~state[DWELL] | run_entered | (in_training & ~broken);
+
+    always @(posedge clock_sensor_word) begin
+        if (!state[DWELL] || gap_retry) begin
+            in_training <= 1'b0;
+            broken <= 1'b0;
+            second_gap <= state[DWELL];
+        end else begin
+            if (run_entered)
+                in_training <= 1'b1;
+            if (in_training && !pattern_match)
+                broken <= 1'b1;
+        end
+
+        if (!broken) begin
+            recovery_count <= 4'd0;
+            recovered <= 1'b0;
+        end else if (pattern_match) begin
+            recovery_count <= recovery_count + 1'b1;
+            recovered <= recovered | recovery_count == RECOVERY_CYCLES - 1;
+        end
+
+        if (quiet_clear) begin
+            quiet_count <= 10'd0;
+            gap_ended <= 1'b0;
+            search_over <= 1'b0;
+        end else begin
+            if (!search_over)
+                quiet_count <= quiet_count + 1'b1;
+            gap_ended <= gap_ended | quiet_count == GAP_END_CYCLES - 1;
+            search_over <= search_over | quiet_count == SEARCH_CYCLES - 1;
+        end
+
+        judged_enough <= count >= GAP_JUDGED_CYCLES;
+        dwell_full <= count >= DWELL_CYCLES - RUN_CYCLES;
+    end
+
+    // A tap that sees the training word a bit earlier or later than the
+    // open tap before it has crossed a bit boundary, and counts as closed.
+    // An edge narrower than a tap, or one that moves while lines hide it,
+    // shows no errors at any tap. The low four bits of the word differ
+    // between every two neighbouring turns, so only they are kept.
+    reg [3:0] turn_seen = 4'd0;
+    reg [3:0] turn_before = 4'd0;
+    reg       before_open = 1'b0;
+    reg       turn_moved = 1'b0;
+
+    always @(posedge clock_sensor_word) begin
+        if (state[DWELL] && word_valid && word_second && judged)
+            turn_seen <= word[3:0];
+        turn_moved <= before_open && turn_seen != turn_before;
     end
 
     // Run lengths and the choices made from them are worked out ahead of
@@ -164,9 +272,9 @@ module sensor_lane #(
     // The counter restarts on entry to every state that uses it, and waits
     // for words while they are checked.
     wire count_clear = restart_held | state[IDLE] | (state[LOAD] & count[1]) | settle_last | state[STEP_LOW]
-                       | state[CHOOSE] | state[CENTRE_HIGH] | state[ALIGN_SLIP]
+                       | state[CHOOSE] | state[CENTRE_HIGH] | state[ALIGN_SLIP] | gap_retry
                        | (state[LOCKED] & word_valid & ~word_is_training & training_overdue);
-    wire count_hold = state[ALIGN_CHECK] & ~word_valid;
+    wire count_hold = (state[ALIGN_CHECK] & ~word_judged) | (state[DWELL] & ~judged);
 
     always @(posedge clock_sensor_word)
         if (count_clear)
@@ -217,6 +325,7 @@ module sensor_lane #(
                     delay_load_n <= 1'b0;
                     sweep_tap <= 7'd0;
                     run_active <= 1'b0;
+                    before_open <= 1'b0;
                     closed_length <= 8'd0;
                     open_length <= 8'd0;
                     slip_attempts <= 5'd0;
@@ -227,7 +336,6 @@ module sensor_lane #(
                 end
 
                 state[SETTLE]: begin
-                    eye_error <= 1'b0;
                     if (settle_last) begin
                         state[SETTLE] <= 1'b0;
                         state[DWELL] <= 1'b1;
@@ -235,14 +343,16 @@ module sensor_lane #(
                 end
 
                 state[DWELL]: begin
-                    eye_error <= eye_error | periodic_miss;
-                    if (dwell_last) begin
+                    if (dwell_open || dwell_closed) begin
+                        eye_error <= dwell_closed | turn_moved;
                         state[DWELL] <= 1'b0;
                         state[DWELL_END] <= 1'b1;
                     end
                 end
 
                 state[DWELL_END]: begin
+                    before_open <= !eye_error;
+                    turn_before <= turn_seen;
                     if (eye_error) begin
                         run_active <= 1'b0;
                         if (open_run_ends) begin
@@ -335,7 +445,8 @@ module sensor_lane #(
 
                 // ALIGNWD wraps after four slips, so every fourth slip also
                 // drops a nibble in the gearbox. Each step moves the word
-                // boundary one bit later.
+                // boundary one bit later. Only words inside a run of the
+                // training pattern are judged, so lines pass unjudged.
                 state[ALIGN_SETTLE]: begin
                     if (settle_last) begin
                         state[ALIGN_SETTLE] <= 1'b0;
@@ -344,7 +455,7 @@ module sensor_lane #(
                 end
 
                 state[ALIGN_CHECK]: begin
-                    if (word_valid) begin
+                    if (word_judged) begin
                         if (!word_is_training) begin
                             state[ALIGN_CHECK] <= 1'b0;
                             state[ALIGN_SLIP] <= 1'b1;

@@ -3,7 +3,7 @@ module sensor_receiver_tb;
 
     localparam real UI = 1.6666667;
     localparam real CLOCK_OFFSET = 0.3;
-    localparam SLOTS = 131072;
+    localparam SLOTS = 524288;
     localparam FRAME_SLOTS = 8;
     localparam MUST = 0;
     localparam CORRUPT = 1;
@@ -119,6 +119,50 @@ module sensor_receiver_tb;
         .sensor_error_flags(sensor_error_flags)
     );
 
+    // a second receiver at the default dwell, held in reset until its case
+    reg         rate_reset = 1'b1;
+    wire        rate_pixel_valid;
+    wire        rate_pixel_frame_start;
+    wire        rate_pixel_line_start;
+    wire        rate_pixel_line_end;
+    wire        rate_pixel_frame_end;
+    wire        rate_pixel_frame_error;
+    wire [39:0] rate_pixel_data;
+    reg         rate_request = 1'b0;
+    reg         rate_write = 1'b0;
+    reg  [11:0] rate_address = 12'd0;
+    reg  [31:0] rate_write_data = 32'd0;
+    wire        rate_done;
+    wire [31:0] rate_read_data;
+    wire        rate_error;
+    wire        rate_sensor_error;
+    wire [3:0]  rate_sensor_error_flags;
+
+    sensor_receiver line_rate (
+        .clock_sensor_edge(clock_sensor_edge),
+        .clock_sensor_word(clock_sensor_word),
+        .reset_sensor(rate_reset),
+        .sensor_data_p(sensor_data),
+        .clock_pixel(clock_pixel),
+        .reset_pixel(reset_pixel),
+        .pixel_valid(rate_pixel_valid),
+        .pixel_frame_start(rate_pixel_frame_start),
+        .pixel_line_start(rate_pixel_line_start),
+        .pixel_line_end(rate_pixel_line_end),
+        .pixel_frame_end(rate_pixel_frame_end),
+        .pixel_frame_error(rate_pixel_frame_error),
+        .pixel_data(rate_pixel_data),
+        .register_request(rate_request),
+        .register_write(rate_write),
+        .register_address(rate_address),
+        .register_write_data(rate_write_data),
+        .register_done(rate_done),
+        .register_read_data(rate_read_data),
+        .register_error(rate_error),
+        .sensor_error(rate_sensor_error),
+        .sensor_error_flags(rate_sensor_error_flags)
+    );
+
     // pixel clock, free running
     always #4.0 clock_pixel = ~clock_pixel;
 
@@ -161,10 +205,19 @@ module sensor_receiver_tb;
 
     integer jitter_seed = 11;
 
+    // extra bit delay of each lane, which moves its word boundary
+    integer lane_delay_bits [0:7];
+    integer s1;
+
+    initial
+        for (s1 = 0; s1 < 8; s1 = s1 + 1)
+            lane_delay_bits[s1] = 0;
+
     genvar lane;
     generate
         for (lane = 0; lane < 8; lane = lane + 1) begin : lanes
             integer n = 0;
+            integer data_bit;
             real    change_at;
             reg [9:0] current;
             initial begin
@@ -173,18 +226,21 @@ module sensor_receiver_tb;
                                 + 0.001 * (($random(jitter_seed) % 31));
                     if (change_at > $realtime)
                         #(change_at - $realtime);
-                    current = lane_word(lane, n / 10 - lane_word_skew(lane));
-                    sensor_data[lane] = current[9 - (n % 10)];
+                    data_bit = n - lane_delay_bits[lane];
+                    current = lane_word(lane, data_bit / 10 - lane_word_skew(lane));
+                    sensor_data[lane] = current[9 - (data_bit % 10)];
                     n = n + 1;
                 end
             end
         end
     endgenerate
 
+    // the mean bit period is UI + 1.5 ps, which over milliseconds puts the
+    // lanes hundreds of words behind the nominal rate
     function integer slot_now;
         input integer dummy;
         begin
-            slot_now = $rtoi($realtime / (10.0 * UI)) + dummy;
+            slot_now = $rtoi($realtime / (10.0 * (UI + 0.0015))) + dummy;
         end
     endfunction
 
@@ -210,6 +266,7 @@ module sensor_receiver_tb;
     integer   expected_lines [0:FRAMES-1];
     integer   expected_error [0:FRAMES-1];
     integer   frames_queued = 0;
+    integer   frames_whole = 0;
     integer   pixel_seed = 5;
 
     task send_frame;
@@ -229,6 +286,8 @@ module sensor_receiver_tb;
             // marks a frame cut by training or a disable
             expected_error[f] = (kind == MUST) ? 0 : (bad_type != 0) ? 1 : -1;
             frames_queued = frames_queued + 1;
+            if (kind != CORRUPT)
+                frames_whole = frames_whole + 1;
             for (line = 0; line < lines; line = line + 1) begin
                 put_all(10'h3FF);
                 put_all(10'h000);
@@ -311,6 +370,68 @@ module sensor_receiver_tb;
             if (register_error !== expect_error)
                 fail("register error flag");
             read_value = register_read_data;
+        end
+    endtask
+
+    task access_rate;
+        input        write;
+        input [11:0] address;
+        input [31:0] data;
+        integer cycles;
+        begin
+            @(negedge clock_sensor_word);
+            rate_request = 1'b1;
+            rate_write = write;
+            rate_address = address;
+            rate_write_data = data;
+            @(negedge clock_sensor_word);
+            rate_request = 1'b0;
+            cycles = 1;
+            while (!rate_done && cycles < 16) begin
+                @(negedge clock_sensor_word);
+                cycles = cycles + 1;
+            end
+            if (!rate_done || rate_error)
+                fail("line rate receiver register access");
+            read_value = rate_read_data;
+        end
+    endtask
+
+    // the wait of the top-level case, 1.5 ms
+    real    rate_started;
+    integer rate_lane;
+    real    rate_centre;
+
+    task wait_rate_trained;
+        input [8*24-1:0] way;
+        integer polls;
+        begin
+            polls = 0;
+            read_value = 0;
+            while (read_value[0] !== 1'b1 && polls < 750) begin
+                #2000;
+                access_rate(1'b0, 12'h004, 0);
+                polls = polls + 1;
+            end
+            if (read_value[0] !== 1'b1) begin
+                fail("line rate receiver did not train");
+                $display("  after %0s, status %h", way, read_value);
+            end else begin
+                $display("%0t line rate receiver trained %0.1f us after %0s", $time,
+                         ($realtime - rate_started) / 1000.0, way);
+            end
+            for (rate_lane = 0; rate_lane < 8; rate_lane = rate_lane + 1) begin
+                access_rate(1'b0, 12'h020 + 4 * rate_lane, 0);
+                rate_centre = read_value[6:0] * 0.025 - (CLOCK_OFFSET - lane_skew(rate_lane) + UI / 2.0);
+                while (rate_centre > UI / 2.0)
+                    rate_centre = rate_centre - UI;
+                while (rate_centre < -UI / 2.0)
+                    rate_centre = rate_centre + UI;
+                if (rate_centre > 0.2 || rate_centre < -0.2) begin
+                    fail("line rate receiver tap off the eye centre");
+                    $display("  lane %0d tap %0d, %0.3f ns", rate_lane, read_value[6:0], rate_centre);
+                end
+            end
         end
     endtask
 
@@ -431,6 +552,90 @@ module sensor_receiver_tb;
             end
         end
     end
+
+    // The line rate receiver's frames are matched to a queued frame by their
+    // first four pixels. A frame that closes without the error flag must be
+    // whole and exact, unless a sensor reset cut it.
+    integer rate_exact = 0;
+    reg     rate_cut = 1'b0;
+    integer rate_flagged = 0;
+    integer rate_frame = -1;
+    integer rate_line = 0;
+    integer rate_beat = 0;
+    integer rate_good = 0;
+    integer rate_candidate;
+    integer rate_k;
+    integer rate_match;
+
+    always @(posedge clock_pixel)
+        if (rate_reset) begin
+            rate_cut = 1'b1;
+        end else if (rate_pixel_valid) begin
+            if (rate_pixel_frame_start) begin
+                rate_cut = 1'b0;
+                rate_frame = -1;
+                for (rate_candidate = frames_queued - 1;
+                     rate_candidate >= 0 && rate_candidate >= frames_queued - FRAMES && rate_frame < 0;
+                     rate_candidate = rate_candidate - 1) begin
+                    rate_match = 1;
+                    for (rate_k = 0; rate_k < 4; rate_k = rate_k + 1)
+                        if (rate_pixel_data[10*rate_k +: 10]
+                                !== expected_pixels[(rate_candidate % FRAMES) * 4 * 2048 + rate_k])
+                            rate_match = 0;
+                    if (rate_match)
+                        rate_frame = rate_candidate;
+                end
+                rate_good = rate_frame >= 0;
+                rate_line = 0;
+                rate_beat = 0;
+            end
+            if (rate_good && (rate_line >= expected_lines[rate_frame % FRAMES]))
+                rate_good = 0;
+            if (rate_good)
+                for (rate_k = 0; rate_k < 4; rate_k = rate_k + 1)
+                    if (rate_pixel_data[10*rate_k +: 10]
+                            !== expected_pixels[((rate_frame % FRAMES) * 4 + rate_line) * 2048 + 4 * rate_beat + rate_k])
+                        rate_good = 0;
+            if (rate_beat == 511) begin
+                rate_beat = 0;
+                rate_line = rate_line + 1;
+            end else begin
+                rate_beat = rate_beat + 1;
+            end
+            if (rate_pixel_frame_end) begin
+                if (rate_pixel_frame_error)
+                    rate_flagged = rate_flagged + 1;
+                else if (rate_good && rate_line == expected_lines[rate_frame % FRAMES])
+                    rate_exact = rate_exact + 1;
+                else if (!rate_cut)
+                    fail("line rate receiver frame closed without its error flag");
+            end
+        end
+
+    // sensor streaming at its line rate, one frame queued ahead
+    reg     streaming = 1'b0;
+    integer stream_kind = MUST;
+
+    initial
+        forever begin
+            wait (streaming);
+            if (fill_slot < slot_now(1000))
+                send_frame(4, stream_kind, -1, 0);
+            else
+                #1000;
+        end
+
+    task expect_rate_frames;
+        integer exact_before;
+        begin
+            exact_before = rate_exact;
+            #100000;
+            if (rate_exact < exact_before + 2) begin
+                fail("line rate receiver frames after training");
+                $display("  %0d exact frames in 100 us", rate_exact - exact_before);
+            end
+        end
+    endtask
 
     // error pulses
     reg [3:0] flags_seen = 4'd0;
@@ -607,9 +812,62 @@ module sensor_receiver_tb;
         send_frame(3, MUST, -1, 0);
         expect_frames_done;
 
+        // The receiver at its default dwell trains from training words,
+        // then again from each way into training while the sensor streams
+        // lines in their 7.63 us slots (194 training words between lines).
+        line_gap = 194;
+        rate_started = $realtime;
+        rate_reset = 1'b0;
+        wait_rate_trained("reset, sensor idle");
+
+        streaming = 1'b1;
+        expect_rate_frames;
+
+        rate_reset = 1'b1;
+        #100;
+        @(posedge clock_sensor_word);
+        rate_reset = 1'b0;
+        rate_started = $realtime;
+        wait_rate_trained("a domain reset");
+        expect_rate_frames;
+
+        rate_started = $realtime;
+        access_rate(1'b1, 12'h000, 3);
+        wait_rate_trained("SENSOR_CONTROL bit 1");
+        expect_rate_frames;
+
+        access_rate(1'b1, 12'h000, 0);
+        #20000;
+        rate_started = $realtime;
+        access_rate(1'b1, 12'h000, 1);
+        wait_rate_trained("the receiver enabled");
+        expect_rate_frames;
+
+        // lane 3 slips a bit, loses its lock and trains again in both
+        // receivers, and the frames meanwhile may be cut
+        stream_kind = CORRUPT;
+        k3 = fill_slot;
+        while (slot_now(0) < k3)
+            #1000;
+        lane_delay_bits[3] = 1;
+        rate_started = $realtime;
+        #20000;
+        access_rate(1'b0, 12'h004, 0);
+        if (read_value[11] !== 1'b0)
+            fail("lane 3 kept its alignment after a slip");
+        wait_rate_trained("a lane slip");
+        wait_trained;
+        #20000;
+        stream_kind = MUST;
+        expect_rate_frames;
+
+        streaming = 1'b0;
+        expect_frames_done;
+
         $display("sensor_receiver_tb: %0d exact frames, %0d corrupt frames closed, %0d frames flagged, error flags %b, %0d failures",
                  frames_exact, frames_corrupt, frames_flagged, flags_seen, failures);
-        if (failures == 0 && frames_exact == 15 && frames_flagged == 6)
+        $display("sensor_receiver_tb: line rate receiver %0d exact frames, %0d frames flagged", rate_exact, rate_flagged);
+        if (failures == 0 && frames_exact == frames_whole && frames_flagged == 6)
             $display("PASS");
         else
             $display("FAIL");
@@ -617,7 +875,7 @@ module sensor_receiver_tb;
     end
 
     initial begin
-        #3000000;
+        #12000000;
         $display("FAIL: timeout");
         $finish;
     end
