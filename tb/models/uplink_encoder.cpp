@@ -104,8 +104,9 @@ uint16_t UplinkEncoder::next_symbol() {
     since_comma_ = c.control && c.value == kK28_5 ? 0 : since_comma_ + 1;
 
     uint16_t code = encode_8b10b(c.value, c.control, disparity_);
-    // the invalid code has as many ones as the real one, so the receiver keeps the running disparity
-    if (pending_code_errors_ > 0) {
+    // The invalid code has as many ones as the real one, so the receiver keeps the running disparity.
+    // It replaces an idle comma, so no message is discarded for it.
+    if (pending_code_errors_ > 0 && c.control && c.value == kK28_5) {
         --pending_code_errors_;
         int ones = int(std::bitset<10>(code).count());
         code = ones > 5 ? 0x03F : ones < 5 ? 0x00F : 0x01F;

@@ -112,7 +112,7 @@ Cases are in `tests/cases/tb_*.txt`, one step a line, `#` to the end of a line i
 | `sensor_clock stop`, `sensor_clock run` | stops or restarts the forwarded clock; the sensor loses what it had queued |
 | `oscillator_stop T` | stops the oscillator for T us, which takes every PLL out of lock |
 | `error_response ADDR T` | a read that must end with IN_RESET or TIMEOUT within T us |
-| `bad_crc`, `code_error [N]`, `trigger [DELAY]` | uplink register write with a wrong CRC-8, invalid symbols, trigger symbol |
+| `bad_crc`, `code_error [N]`, `trigger [DELAY]` | uplink register write with a wrong CRC-8, invalid symbols in place of the next idle commas (so no message is discarded for them), trigger symbol |
 | `expect_event CODE MIN [MAX] [arg=A] [mask=M] [first]` | count of events of that code since the start, only those whose argument equals A under the mask when `arg` is given, and only those with sequence number 0 when `first` is given |
 | `expect_trigger_spread NS` | spread of the trigger-to-exposure latency at the pins |
 | `expect_rate F [TOL] [N]` | at the end of the run, at least N (3) completion intervals of frames whose every region image matched, and a rate over the whole span of at least F less TOL percent (0.5) |
