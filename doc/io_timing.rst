@@ -299,11 +299,46 @@ Sensor lanes
 Each lane is 600 Mb/s, a unit interval of 1.667 ns. The forwarded 300 MHz
 clock enters on PCLKT3_0 and reaches the IDDRX2F cells of bank 3 through the
 ECLKSYNCB, and every lane passes a DELAYF first. Training sweeps the DELAYF
-over its 128 taps, finds the widest error-free run of taps that has a closed
-region on both sides and sets the tap to its middle (see *Register map*,
+over its 128 taps, finds the widest run of open taps that has a closed tap on
+both sides and sets the tap to its middle (see *Register map*,
 ``LANE_DELAY``). The static offset between clock and data, on the sensor and
 inside the device, is therefore trained out, and only the eye width and the
 drift after training count.
+
+A tap is judged only on training words, which the sensor also sends between
+lines, so training completes while the sensor streams. The lane recognizes
+them at any word boundary, as bits that repeat every 10 bits and hold the
+training word or the training word turned by one bit. The rules are counted
+in sensor word cycles (150 MHz).
+
+.. list-table:: Tap judgement
+   :header-rows: 1
+
+   * - Rule
+     - Cycles
+   * - a stretch of training words starts when the pattern has held for
+     - 16
+   * - a tap is open when the pattern has held without a miss for
+     - 1,024
+   * - a tap is also open when a stretch that it saw without a miss ends after at least
+     - 256
+   * - a stretch ends when, after a miss, the pattern does not match again within
+     - 128
+   * - a tap is closed when, after a miss in a stretch, the pattern matches again for
+     - 8
+   * - a tap is closed when no stretch starts within
+     - 768
+
+A tap is given at most two stretches. A tap at which the training word
+arrives one bit earlier or later than at the open tap before it also counts
+as closed, because its sampling point has crossed a bit boundary. Every line
+gap of at least 3.23 us (484 cycles) holds a stretch of 256 cycles, and no
+line keeps a lane off the pattern for 768 cycles, because a line with its
+frame end is 268 words (670 cycles). While the sensor streams at its line
+rate the sweep judges one tap in each line slot, and training takes about
+1 ms, against about 0.9 ms from training words alone. The word boundary is
+then found by bit slips, and only words inside a stretch of training words
+are checked, so lines use no slips.
 
 .. list-table:: Sensor eye, all figures assumed
    :header-rows: 1
