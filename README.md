@@ -70,81 +70,40 @@ Waiver: CI packs the bitstream from a route whose placement is not timing-driven
 
 ## Status
 
-Release 1.2 is commit 85d480a, and every figure of its table below comes from `make release` on a clean clone of that commit (`runs/release_1.2.md`). Release 1.2 adds the field update over the uplink (*Field update*) to release 1.1 and removes the defects that release 1.1 left open, with the slew limiter of the sensor reference (*Uplink, time base and trigger*, section Slew limit). `VERSION` reads 1.2 (0x00010002) and the bitstream's USERCODE is 0x43580102. The commits after 85d480a change only the run records and this file. Two earlier release runs of 1.2 are superseded: 6ae7a75 (`runs/release_1.2_6ae7a75.md`), without the limiter, and ef52938, whose CI failed in `tracking-test` (`runs/trigger_outage_1.2.md`).
+Release 1.3 is commit 2dbaa8d, and every figure of its table below comes from `make release` on a clean clone of that commit (`runs/release_1.3.md`). Release 1.3 removes five defects of the sensor receiver, pixel correction and frame buffer that showed at the pins against the reference manual, makes three sign-off checks able to fail, and corrects seventeen statements of the manual (`runs/defects_1.3.md`). It adds no feature. `VERSION` reads 1.3 (0x00010003) and the bitstream's USERCODE is 0x43580103. The commits after 2dbaa8d change only the run records and this file. The project has no ECO script or patch, so none is kept for an earlier layout.
 
-### Release 1.2, commit 85d480a
+### Release 1.3, commit 2dbaa8d
 
 | Item | Result |
 |---|---|
-| Specification | *Field update* (`doc/field_update.rst`): flash layout, commands, checks and error codes, key, time-outs from the maximum flash times, reboot wait derived from the link buffers, host procedure and why its order survives a power loss, refusals, the access rate of 14,700 acknowledges and events a second (*Rates and buffers*), the update time, resets, where requests meet, the production image and the user guide; the slew limit of the sensor reference (*Uplink, time base and trigger*, section Slew limit); the pin, clock, I/O timing, register, rate, interface and unit chapters brought to release 1.2; the per-region flush (*Link protocol*, section No link up) and the crossing overflow (*Frame buffer and regions*); fourth-round faults 16 to 20 in `doc/design_review.rst` |
-| Committed seed and one other meet every clock | seeds 4 and 1 meet every clock with no hold violation listed; seed 4: SRAM 164.2 MHz against 150, pixel 137.3 (125), packet 98.4 (90), sensor word 173.9 (150), link word 166.2 (150), uplink 136.0 (125), tracking 176.6 (133.3). Seed 2 misses the SRAM clock (143.2) and seed 3 the uplink clock (115.9), neither in the tracking domain |
-| Crossings | on every seed every crossing is inside its bound (largest 5.112 ns of 6.667 ns, seed 2) and none is driven by a LUT |
-| I/O paths | uplink input spread 0.018 ns against 0.35, tracking sample route 0.438 ns against 0.67, 64 of 64 DQ tristate registers, and the flash CS#, D0 and D1 registers and the reboot drive enable in their I/O cells, on every seed; the SPI budget closes on assumed figures (*I/O timing*) |
-| Pins | 160 port bits on 178 pins, bank 8 at 13 and the top and bottom banks at 141 of 141 (`make check-pins`); `reboot_n` on SN/CSN (AG3), `led[1]` on DOUT/CSON |
-| Bitstream | `make pack` packs seed 4 with USERCODE 0x43580102; placement `runs/placement_85d480a_seed4.png` |
+| Training while the sensor streams | a lane judges its taps only on training words (*I/O timing*, section Sensor lanes); `tb_stream_retrain` and `tb_stream_restart` train again in mid-stream after a sensor domain reset, `SENSOR_CONTROL` bit 1, a disable and enable and a stopped sensor clock, about 995 us each, and the frames resume with the next numbers; the old lane never trained while the sensor streamed |
+| Defect correction enabled and its table written | a frame that starts right after the acknowledge of bit 0 is corrected (`tb_correction_enable`, frames 0 to 8 us after it); `DEFECT_DATA` and `DEFECT_COUNT` writes are accepted while correction is on and the next frame uses the new table (`tb_defect_table`) |
+| Pixel domain reset inside a line | no line length report and no `SENSOR_ERRORS` count for four resets 1.27 to 3.10 us into a line (`tb_pixel_reset_lines`) |
+| Event 0x0B | raised when the wanted frame stops being the newest, 0.69 us after the superseding frame end at the lanes, and every wanted frame ends in packets, 0x03 or 0x0B (`tb_region_skip`) |
+| Frame start after a line end with no frame end | the cut frame dropped with 0x03 and 0x0A bit 0, the next frame numbered and written, `FRAMES_WRITTEN` 3 (`tb_missing_frame_end`) |
+| Each defect's case before and after | every one of the seven cases fails on the RTL of c5df116 and passes on 2dbaa8d (`runs/defects_1.3.md`) |
+| Sign-off checks that can fail | the I/O path check fails unless all 32 DQ pins of each SRAM port have their tristate register in the I/O cell (31 of 32 refused); the crossing check refuses a phase-related pair with no bound, read from the netlist's PLL outputs, and bounds the reference to tracking toggle at 7.5 ns; the four-state reset check watches the flash pins, `reboot_n` and the flash SCK, and its injected run must report exactly the five outputs it forces |
+| Committed seed and one other meet every clock | all four seeds meet every clock with no hold violation listed; seed 4: SRAM 152.9 MHz against 150, pixel 143.3 (125), packet 94.1 (90), sensor word 171.1 (150), link word 171.2 (150), uplink 136.6 (125), tracking 163.3 (133.3) |
+| Crossings | on every seed every crossing is inside its bound (largest 4.803 ns of 6.667 ns, seed 4), none is driven by a LUT and every phase-related pair has its bound |
+| I/O paths | uplink input spread 0.018 ns against 0.35, tracking sample route 0.438 ns against 0.67, 32 of 32 DQ tristate registers on each SRAM port, and the flash CS#, D0 and D1 registers and the reboot drive enable in their I/O cells, on every seed |
+| Bitstream | `make pack` packs seed 4 with USERCODE 0x43580103; placement `runs/placement_2dbaa8d_seed4.png` |
 | Production flash image | `make flash-image` passes: primary as packed at 0, golden image at 0x800000, jump command at 0xFFFF00 to it |
-| Whole-image update | `make update-time` on the packed bitstream (1,294,588 bytes, 5,057 pages, 338,894 accesses at 14,700 a second): written, compared and CRC-checked in 27.061 s at typical flash times against 60 s, and in 64.065 s at maximum times |
-| Slew limit of the sensor reference | proved by k-induction on the step unit at a window of 40 cycles and a limit of 2 (724 s), with a cover and two mutants that fail; `tracking-test` sees the span at the PLL port within 20 steps over every 2,500-cycle window and catches a raised limit; the step unit alone routes at 207.4 to 218.0 MHz against 178 (`runs/trigger_outage_1.2.md`) |
-| Budget | flash controller 962 LUT4, 577 FF, 1 EBR, new; uplink unit with the slew limiter +8.5% (5,525 -> 5,995 LUT4); whole design +3.8% against release 1.1 (39,720 -> 41,247 LUT4); region engines and framer +8.71% against release 1.0 with one block RAM, `make unit-count` passed |
-| Full-size simulation | one full-frame region 63.97 frames/s, eight tiled regions 63.98, SRAM worst layout 63.97, link worst layout with link 3 down 63.81, link 0 lost with the uplink 63.98, decimated regions with trailers 63.93, link worst layout with trailers 63.79, against 63.68; `tb_full_link_down` 62.94 (item 1); the slow sensor fails as it must |
-| Trigger latency at the sensor's sampling edge | `make tb-trigger` passes: 172 triggers over nine runs within 1.208 ns against 3.33 ns, smallest margin 0.845 ns; `make tb-trigger-phases` passes: 90 runs of the outage and restart cases over 18 PLL start seeds, 1,546 triggers within 1.001 ns, smallest margin 0.825 ns |
-| CI | 94 passed, 0 failed, one known miss (`tb_flash_reboot`, item 38), 2,096 s in the release run |
-| Top-level testbench, short cases | 47 of 48 cases pass; line coverage 94.9% (6,292 of 6,630 lines) against 90% |
-| Smoke test on the synthesized netlist | `tb_smoke` with the JEDEC ID read, 79 passed, 0 failed; its self-test catches the planted pad fault |
-| Four-state reset check | `make xcheck` passed |
-| Proofs | `make formal`: 22 passed, 0 failed, every proof decided (724 s), the slew limit proof and its mutants included |
-| Link protocol models | `make model` passes (500 s); the per-region flush is not in the models (item 43) |
+| Whole-image update | `make update-time` on the packed bitstream (1,313,102 bytes, 5,130 pages, 343,788 accesses at 14,700 a second): written, compared and CRC-checked in 27.558 s at typical flash times against 60 s, and in 66.413 s at maximum times |
+| Budget | region engines and packet framer 15,799 -> 17,159 LUT4, +8.61% against 10%, block RAM +1 (`make unit-count`); against release 1.2 the sensor receiver grew 3,812 -> 4,215 LUT4 (+10.6%), the frame writer and buffer manager 2,237 -> 2,383 (+6.5%), pixel correction +0.5%, and the whole design 41,247 -> 41,792 (+1.3%) |
+| Full-size simulation | one full-frame region 63.97 frames/s, eight tiled regions 63.98, SRAM worst layout 63.96, link worst layout with link 3 down 63.80, link 0 lost with the uplink 63.97, decimated regions with trailers 63.92, link worst layout with trailers 63.81, against 63.68; `tb_full_link_down` 62.94 (item 1); the slow sensor fails as it must |
+| Trigger latency at the sensor's sampling edge | `make tb-trigger` passes: 173 triggers over nine runs within 1.199 ns against 3.33 ns, smallest margin 0.810 ns; `make tb-trigger-phases` passes: 1,548 triggers over 90 runs within 0.999 ns, smallest margin 0.810 ns |
+| CI | 101 passed, 0 failed, one known miss (`tb_flash_reboot`, item 38), 1,939 s in the release run |
+| Top-level testbench, short cases | 54 of 55 cases pass; line coverage 95.1% (6,412 of 6,740 lines) against 90% |
+| Smoke test on the synthesized netlist | `tb_smoke` with the JEDEC ID read, 78 passed, 0 failed; its self-test catches the planted pad fault |
+| Four-state reset check | `make xcheck` passed, with the flash pins and `reboot_n` watched |
+| Proofs | `make formal`: 22 passed, 0 failed, every proof decided (the slew limit proof 544 s) |
+| Link protocol models | `make model` passes (483 s); the per-region flush is not in the models (item 43) |
 | Planted faults | `make faults` (in CI): F02 to F08 caught, F01 listed as equivalent |
-| Utilization | 43,386 LUT4 (52%), 40,023 FF, 107 of 208 EBR, 13 of 16 global clocks, 160 of 365 pins |
+| Utilization | 44,141 LUT4 (53%), 40,355 FF, 107 of 208 EBR, 13 of 16 global clocks, 160 of 365 pins |
 
-### Release 1.1, commit 0d7e035
+### Earlier releases
 
-| Item | Result |
-|---|---|
-| Specification | `doc/decimation_trailer.rst`: registers, decimation, the trailer layout, exposure records and the pairing window on a free-running cycle count, the record ring and its torn-read check, the minimum of 7 lines for a trailer derived from the trailer load (89.7% of seven links at 7 lines), the reset table, where requests meet and the unit interfaces; the interface, register, packet, rate and link chapters describe release 1.1; the link models are unchanged, with the reason in *Link protocol*; third-round faults 14 and 15 in `doc/design_review.rst` with their cases |
-| Committed seed and one other meet every clock | seed 4, the committed seed, and seeds 2 and 3 meet every clock with no hold violation listed; seed 4: SRAM 170.3 MHz against 150, pixel 140.4 (125), packet 108.0 (90), sensor word 180.6 (150), link word 158.4 (150), uplink 147.3 (125), tracking 186.1 (133.3). Seed 1 misses the SRAM (130.9), packet (85.8) and uplink (119.6) clocks. The rounds that led there are in `runs/pnr_1.1.md` |
-| Tracking clock | constrained at 7.5 ns (133.33 MHz), the 3.75 ns half cycle that a phase step leaves for the centre sample, derived in *Clocks and resets*; `make check-clocks-selftest` fails a copy with the old 125 MHz |
-| Crossings | on every seed every crossing is inside its bound (largest 4.48 ns of 7.5 ns) and none is driven by a LUT; the frame start crossing (SRAM to uplink) 1.489 ns of 6.667 on seed 4, and the record ring has no fabric net between its clocks |
-| Uplink, tracking and SRAM I/O paths | input spread 0.018 ns against 0.35, tracking sample route 0.438 ns against 0.67, 64 of 64 DQ tristate registers in their I/O cells, on every seed |
-| Bitstream | `make pack` packs seed 4; placement `runs/placement_0d7e035_seed4.png` |
-| Budget of the change | region engines and framer 15,799 -> 17,118 LUT4, +8.35% against 10%, one block RAM added, no pin or clock (`make unit-count` against `runs/unit_count_1.0.tsv`); `make unit-count-selftest` sees the check fail on a smaller baseline framer |
-| Full-size simulation | four 2048 x 2048 frames per case, every region image and trailer equal to the reference model, rate over three completion intervals against 63.68 frames/s: one full-frame region 63.97, eight tiled regions 63.98, the SRAM worst layout 63.97, the link worst layout with link 3 down 63.81, link 0 lost with the uplink 63.98, eight regions decimated by 1, 2, 4 and 8 with trailers from triggers 63.92, the link worst layout with trailers and link 3 down 63.79; the slow sensor case fails on its rate as it must |
-| Bit error in a frame | `tb_link_bit_error`: one bit error in a frame on link 5 and one in a sync header on link 0; no frame lost, no duplicate delivered, each link rejoins at the next frame boundary |
-| Trigger latency at the sensor's sampling edge | 176 triggers over nine runs within 1.208 ns against 3.33 ns, smallest margin from a sampling edge 0.845 ns; the step fails because `tb_trigger_outage` does |
-| CI | 81 passed, 0 failed, one known miss (`tb_trigger_outage`) in the release run (1,585 s); and again through `.ci/run` on a fresh clone of 0d7e035 with an empty home, 81 passed, 0 failed, the same known miss, 1,634 s |
-| Top-level testbench, short cases | 42 of 43 cases pass, `tb_trigger_outage` listed as a known miss; line coverage 94.6% (5,740 of 6,066 lines), checked against 90% |
-| Unit tests of the new units | `unit-decimator` and `unit-exposure-records`, each with a planted variant that is caught; the writer queue's simulation checks with two planted faults (`refill-empty`, `fast-accept`) |
-| Smoke test on the synthesized netlist | `tb_smoke` 72 passed, 0 failed; its self-test catches a DQ pin driven into the idle cycle and nothing else; `make netlist` 16 passed |
-| Four-state reset check | `make xcheck` passed |
-| Crossing cell proofs | `make formal`: 18 passed, 0 failed, every proof decided (585 s), the FIFO with a registered full flag and its mutant included |
-| Link protocol models | `make model`: every run passes and every broken variant is caught or shown equivalent at its size (500 s) |
-| Planted faults | `make faults`: F02 to F08 caught, F01 listed as equivalent with its reason |
-| Utilization | 41,668 LUT4 (50%), 38,925 FF, 106 of 208 EBR, 13 of 16 global clocks, 154 of 365 pins |
-
-### Release 1.0, commit 81413b6
-
-| Item | Result |
-|---|---|
-| Specification, host interface, register map, review table | `doc/`, starting at `doc/index.rst`, with the pin and bank plan, the clock and reset plan (the tracking clock included) and the floorplan with its picture as chapters; `doc/design_review.rst` has the plan's faults of both rounds, four later cases and the faults found while building; `VERSION` reads 0x00010000 (1.0), checked by a read in `tb_smoke` that was added after the release and run on the release's testbench build (77 passed, 0 failed), and seen to fail on a wrong value |
-| Committed seed and one other meet every clock | seed 4, the committed seed, and seeds 1 and 2 meet every clock with no hold violation listed; seed 4: SRAM 165.2 MHz against 150, pixel 139.0 (125), packet 108.1 (90), sensor word 200.4 (150), link word 171.8 (150), uplink 161.7 (125), tracking 188.0 (125). Seed 3 misses the SRAM clock (145.2). Each seed took 32 to 39 minutes beside the other release lanes |
-| Crossings | on every seed every crossing is inside its bound (largest 4.50 ns of 8 ns) and none is driven by a LUT; the check refuses a LUT-driven net in its self-test |
-| Uplink and tracking I/O paths | the sample flip-flops sit on the sites with the fastest routes from the pad and those routes are locked: input spread 0.018 ns against 0.35, tracking sample route 0.438 ns against 0.67, on every seed (`runs/pnr_io_locks.md`) |
-| SRAM bus turnaround | one idle cycle at each change of direction, the drive enable from the tristate register of each DQ I/O cell (64 of 64 on every seed), writes batched four groups at a time: 131.0 M of 150 M cycles/s per bank (87.3%) at the worst read rounding; the budget at the device pins closes with 5.19 ns (turn-on) and 5.24 ns (turn-off) on assumed figures (*I/O timing*) |
-| Bitstream | `make pack` packs seed 4 |
-| Full-size simulation | four 2048 x 2048 frames per case, every region image equal to the reference model, rate over three completion intervals against 63.68 frames/s: one full-frame region 63.97, eight tiled regions 63.98, the SRAM worst layout 63.96, the link worst layout with link 3 down for good 63.81, link 0 lost with the uplink and rejoined at a frame boundary 63.98; the slow sensor case fails on its rate as it must |
-| Trigger latency at the sensor's sampling edge | 173 triggers over nine runs within 1.208 ns against 3.33 ns, smallest margin from a sampling edge 0.838 ns; budget 3.00 ns on assumed figures (*Uplink, time base and trigger*) |
-| Tracking clock and sensor reference | the reference is walked onto the symbol grid and never jumped, triggers before the walk ends are flagged, the sensor model never lost its clock; `tracking-test` holds lock within 0.334 ns across ±200 ppm and outages up to 0.7 ms |
-| CI | 66 passed, 0 failed, no known miss, in the release run, and again on a fresh clone of cc2042a with an empty home (2,399 s, `tb_smoke` with its `VERSION` read 77 passed) |
-| Top-level testbench, short cases | all 31 cases pass, none listed as a known miss; line coverage 95.4% (5,247 of 5,500 lines), checked against 90% |
-| Smoke test on the synthesized netlist | `tb_smoke` 69 passed, 0 failed, with the SRAM pin checks read at the pad cells; its self-test catches a DQ pin driven into the idle cycle; `make netlist` 16 passed |
-| Four-state reset check | `make xcheck`: every control output known 100 cycles after its domain's reset is released, and an injected unknown is caught |
-| Crossing cell proofs | `make formal`: 16 passed, 0 failed, every proof decided, the FIFO with the full 16-cycle reset hold included (815 s) |
-| Link protocol models | `make model`: every run passes and every broken variant is caught or shown equivalent at its size (579 s, `runs/model.md`) |
-| Planted faults | `make faults`: F02 to F08 caught, F01 listed as equivalent with its reason |
-| Frame store rules under every top-level case | 512-beat lines at the writer, no busy bank slot or landing register, no line command to a half with words in flight, no word to a half that owes none; each caught on a planted fault |
-| Reference model and testbench models | `make ref-test`: 22 passed, 0 failed |
-| Pins | every one of the 154 port pins has its pin and I/O standard (`make check-pins`) |
-| Utilization | 38,899 LUT4 (47%), 36,327 FF, 105 of 208 EBR, 13 of 16 global clocks, 154 of 365 pins |
+Release 1.2 (commit 85d480a) added the field update over the uplink and the slew limiter of the sensor reference, release 1.1 (0d7e035) region decimation and the exposure trailer, and release 1.0 (81413b6) the first full design. Their figures are in `runs/release_1.2.md`, `runs/release_1.1.md` and `runs/release_1.0.md`.
 
 ### Open
 
@@ -152,11 +111,12 @@ Each of these is in the known-issues list below with its reason.
 
 | Item | Best figure |
 |---|---|
-| `tb_flash_reboot` | 198 passed, 1 failed: the reboot drive stays low while the uplink clock is stopped (item 38) |
+| `tb_flash_reboot` | 197 passed, 1 failed: the reboot drive stays low while the uplink clock is stopped (item 38) |
 | Full-size rate with one link down | 62.94 frames/s over three intervals against 63.68 |
 | The SRAM domain of the whole frame store a third faster than its clock out of context | 153.5 and 160.2 MHz on the design of 81413b6, against 200, not run again |
-| CI time | 2,096 s in the release run of 85d480a and 1,731 s through `.ci/run` on a fresh clone of 30d192d, against the twenty-minute aim |
-| Seeds 2 and 3 of 85d480a | SRAM 143.2 MHz against 150 (seed 2) and uplink 115.9 MHz against 125 (seed 3), on paths outside the change (item 48) |
+| CI time | 1,939 s in the release run of 2dbaa8d, against the twenty-minute aim (item 22) |
+| Packet unit line coverage | 86.5% (item 45) |
+| Sensor lane training on pixel data that repeats a turn of the training word | not run (item 50) |
 
 ## Known issues
 
@@ -181,7 +141,7 @@ Each of these is in the known-issues list below with its reason.
 19. The link buffer's ready guard after a flush is shown necessary at unit level (`unit-link-flush`); whether the distributor can give a link back within a cycle of its flush is not shown.
 20. The writer's completion can come up to about 50 SRAM cycles after a frame end while its queues are written out, and a new frame start waits in the 16-entry pixel crossing meanwhile. An overflow of the crossing drops its frame with event 0x03 and counts it in `CROSSING_OVERFLOWS` (*Frame buffer and regions*, section Crossing overflow). No stream at the sensor pins overflows the crossing on this design, because the sensor receiver starts a line at its pixel output only once 32 entries of it are in its FIFO. Frames of one line one training word apart reach the writer 392 ns to 400 ns after the frame end before them, and the completions took 209 ns to 260 ns. `tb_pixel_overflow` therefore holds the writer inside the design (`writer_stall`) to overflow the crossing, and the frame store unit test drives frames of one line back to back at the writer's input. The specification gives a frame start during the completion and frames of one line back to back as streams that can overflow, which this receiver does not let through. What the receiver does with a frame start code inside a line is not specified: it is taken as pixel data, the wrong line length ends the frame and the receiver trains again, so the frame whose code was swallowed is lost with no frame number. No case sends one.
 21. Pixel correction met 166.7 MHz out of context with 0.12 to 0.40 ns to spare, and one out-of-context frame store run missed the pixel target in the writer's `async_fifo` (156.2 MHz).
-22. CI took 2,096 s in the release run of 85d480a beside the other lanes (2,146 s in that of 6ae7a75), and 1,731 s through `.ci/run` on a fresh clone of 30d192d with an empty home (92 passed, 2 failed, both fixed before 6ae7a75: the queue rate test and the pack of the reboot drive on WRITEN), above the twenty-minute aim (1,634 s on 0d7e035, 2,174 s on 30af162, 2,399 s on cc2042a). The planted controller faults of `unit-flash-planted` take 731 s of it, beside the pack route. Synthesis (about 500 s) and the pack route (about 1,900 s, most of it in the router) run one after the other; router1 alone takes about 1,150 s on this netlist without timing-driven placement, with or without the uplink route lock. Three attempts to shorten the route did not: router2 never converged, timing-driven or not (overused wires rose again after iteration 23 to 57), `--parallel-refine` made refinement slower in both runs, and the static placer stalls (item 6). Synthesis with `abc` in place of `abc9` saved 24 to 140 s but would change the released netlist.
+22. CI took 1,939 s in the release run of 2dbaa8d beside the other lanes (2,096 s in that of 85d480a, 2,146 s in that of 6ae7a75), and 1,731 s through `.ci/run` on a fresh clone of 30d192d with an empty home (92 passed, 2 failed, both fixed before 6ae7a75: the queue rate test and the pack of the reboot drive on WRITEN), above the twenty-minute aim (1,634 s on 0d7e035, 2,174 s on 30af162, 2,399 s on cc2042a). The planted controller faults of `unit-flash-planted` take 731 s of it, beside the pack route. Synthesis (about 500 s) and the pack route (about 1,900 s, most of it in the router) run one after the other; router1 alone takes about 1,150 s on this netlist without timing-driven placement, with or without the uplink route lock. Three attempts to shorten the route did not: router2 never converged, timing-driven or not (overused wires rose again after iteration 23 to 57), `--parallel-refine` made refinement slower in both runs, and the static placer stalls (item 6). Synthesis with `abc` in place of `abc9` saved 24 to 140 s but would change the released netlist.
 23. On the synthesized netlist, seven checks of monitors inside the design (link buffers, frame store rules, five register transfers during a reset) do not run and are printed as not run. The SRAM probes read the pad cells' inputs, not the pads, and the link lanes are sampled on `clock_link_edge`, which the netlist keeps as a top-level wire. The netlist testbench is compiled at `-O2`, because the testbench's C++ flags come after the rule's lower levels.
 24. `tb_trigger_resets` resets the tracking, pixel, sensor, SRAM, packet and link domains one at a time with triggers around each reset, but not the uplink domain alone: a reset of the uplink domain comes only with a loss of the uplink PLL lock (an oscillator stop), which also stops the reference, so it is covered only by the restart runs of `make tb-trigger-restarts`. `make tb-trigger-phases` runs those restarts over 18 start seeds.
 25. Each nextpnr run starts about 15 OpenMP threads in its analytic placer, so four seeds side by side load the machine more than four cores, and the wall times of `runs/` depend on the load beside them.
@@ -204,8 +164,12 @@ Each of these is in the known-issues list below with its reason.
 42. At the top level the flash controller's key time-out, compare mismatch and flash time-out are not reached (the unit test covers them), and an access in the first cycle after an uplink domain reset cannot be made: that reset comes only with an oscillator stop, and the first flash access reached the controller 699 to 744 uplink cycles after its reset. `tb_flash_update` writes two pages and takes about 4 minutes 20 seconds, because the access rate sets 10.4 ms of simulated time for them.
 43. A flush for no link up sends its frame-dropped events into the new epoch; a second flush before any link is back discards that epoch and its events, as release 1.1 did for its single event. The Murphi message model has one stream and was not extended to several open regions, so the per-region flush was not model-checked before its RTL. The framer's own event 0x03 now has a zero flags byte (release 1.1 set bit 0) and detail bytes naming the region.
 44. The overflow rule of the pixel crossing reserves one of its 16 entries for the mark, so 15 are usable; its unit test in `frame_store_tb` was written with the RTL, and the top-level case was written separately from the specification. A frame that had already been dropped when it overflowed is counted in `CROSSING_OVERFLOWS` but gets no second event.
-45. Line coverage of the short cases is 94.9% in total, but the packet unit alone is at 86.5% (1,087 of 1,257 lines) in the release run.
+45. Line coverage of the short cases is 95.1% in total, but the packet unit alone is at 86.5% (1,087 of 1,257 lines) in the release run of 2dbaa8d.
 46. A golden image of the same release as the primary reads the same `VERSION`, so the host cannot tell which one configured.
 47. `reboot_n` was first placed on WRITEN (AL3). Its tile (SPICB0) has no I/O logic in the Trellis database, so nextpnr packed the tristate register there but `ecppack` stopped (`no word named 'IOLOGICA.DELAY.DEL_VALUE'`), which the CI pack of 30d192d showed after two place and route rounds that do not run `ecppack` (`runs/pnr_1.2.md`). `reboot_n` is now on SN/CSN (AG3), `led[1]` on DOUT/CSON (AK3) and `led[3]` back on AL3, and `make check-pins` refuses a flash or reboot register on a pin whose I/O logic the tools cannot set. The rounds of `runs/pnr_1.2.md` used the old pin.
-48. In the release run of 85d480a two of four seeds miss a clock: seed 2 the SRAM clock (143.2 MHz against 150) on a 6.23 ns route inside the frame start crossing's request logic, and seed 3 the uplink clock (115.9 MHz against 125) on the link start sequencer in `clock_reset`, 6 LUT levels with 7.15 ns of routing. Neither path is in the tracking domain. The same netlist less the refusal and walk spacing (ef52938) met every clock on all four seeds, so the misses follow the placement, not the change. The committed seed and seed 1 meet every clock. No round was run against these paths.
+48. In the release run of 85d480a two of four seeds missed a clock: seed 2 the SRAM clock (143.2 MHz against 150) on a 6.23 ns route inside the frame start crossing's request logic, and seed 3 the uplink clock (115.9 MHz against 125) on the link start sequencer in `clock_reset`, 6 LUT levels with 7.15 ns of routing. No round was run against these paths. In the release run of 2dbaa8d all four seeds meet every clock, but the SRAM clock has little to spare on three of them: seed 2 at 152.9 MHz on the writer queue of item 2, seed 3 at 151.2 MHz on the region registers and seed 4 at 152.9 MHz on a region engine's state, against 150.
 49. The slew limiter's first pipelined version compared the age of the oldest stamp at 32 bits, so a wrapped stamp expired at once. It was found by the span check of `tracking-test`, written from the specification, before the proof had been run on that version. The proof of the committed RTL passes with the age kept to its own width.
+50. A sensor lane in training takes any run of about five words that repeats one of the ten turns of the training word (0x3A6, 0x34D, 0x29B, 0x137, 0x26E, 0x0DD, 0x1BA, 0x374, 0x2E9 or 0x1D3) for training words, so pixel data of that kind on one lane can close an open tap or slip the lane off its word boundary, which delays training until such lines stop. No case sends such data. While the sensor streams, each tap is judged over one line gap (about 1,870 bits) rather than 4,096 bits of training words. The top-level cases cannot make one lane lose its word alignment, so `lock_lost` while streaming is run only in `sensor_receiver_tb`, whose run time grew from about 24 s to about 2.5 minutes.
+51. After a defect table write, line 0 is scanned again, which takes at most 12 + n/2 pixel cycles for n entries on line 0 (13 cycles measured with 16 entries in `pixel_correction_tb`), and a frame that starts during that scan may use old entries of line 0 or miss some (*Interface*, section Where requests meet). The scan is derived, not measured, to end before the write's acknowledge reaches the grabber up to about 200 entries on line 0. With a very dense line 0 and frames back to back with no idle odd line, the scan could be cut again and again. The bitmap words are swept ahead of each scan serial's reuse on the argument that a scan is seldom cut in its first two cycles, which the unit testbench exercises with both serials wrapping round and nothing more. Pixel correction now routes at 171.8 MHz alone against 167 (178.6 before).
+52. An SRAM domain reset empties the buffers and clears the 0x0B events still waiting, with no event, and a claim granted just after a packet or SRAM domain reset has stopped its engine's fetch is released unread, so that frame is neither sent nor reported for its region. Both were so before release 1.3. A region can keep seven misses waiting, which only frames much shorter than a line can exceed; a further miss is then lost.
+53. A frame start that comes while the sensor framer's close entry for a cut frame still waits for room in its FIFO is ignored. That happens only during a pixel domain reset, which the manual allows, or within about 0.5 us of a real overflow of the sensor FIFO, after which the new frame is lost with no number. A frame start straight after a line end with no training word between breaks the lane protocol, and the unit case accepts a cut there. Every pixel domain reset that refuses a write raises event 0x0A with bit 3 once.
