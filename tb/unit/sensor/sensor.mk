@@ -21,3 +21,38 @@ unit-pixel:
 	    tb/unit/pixel/pixel_correction_tb.v $(wildcard rtl/pixel/*.v) > $(SENSOR_TB_BUILD)/pixel/build.log 2>&1
 	(cd $(SENSOR_TB_BUILD)/pixel && ./pixel_tb > run.log 2>&1) || true; grep -v '^- ' $(SENSOR_TB_BUILD)/pixel/run.log | tail -n 2
 	test "$$(grep -v '^- ' $(SENSOR_TB_BUILD)/pixel/run.log | tail -n 1 | grep -c '^PASS$$')" = 1
+
+# Training from every way in while the sensor streams lines of one flat pixel word, random words or
+# none, one run a case and the runs side by side. A flat word that is a turn of the training word
+# looks like training words inside its lines.
+SENSOR_LINE_RATE_CASES := 3A6 34D 29B 137 26E 0DD 1BA 374 2E9 1D3 200 random idle
+SENSOR_CASE_JOBS ?= 13
+
+UNIT_TESTS += unit-sensor-line-rate unit-pixel-line0
+
+.PHONY: unit-sensor-line-rate unit-pixel-line0
+
+unit-sensor-line-rate:
+	mkdir -p $(SENSOR_TB_BUILD)/line_rate
+	$(SENSOR_TB_VERILATOR) --top-module sensor_receiver_tb -Mdir $(SENSOR_TB_BUILD)/line_rate/obj -o ../receiver_tb \
+	    tb/unit/sensor/sensor_receiver_tb.v rtl/sim/IDDRX2F.v rtl/sim/DELAYF.v $(wildcard rtl/common/*.v) \
+	    $(wildcard rtl/sensor/*.v) > $(SENSOR_TB_BUILD)/line_rate/build.log 2>&1
+	printf '%s\n' $(SENSOR_LINE_RATE_CASES) | xargs -P $(SENSOR_CASE_JOBS) -I{} \
+	    sh -c 'cd $(SENSOR_TB_BUILD)/line_rate && ./receiver_tb +line_rate={} > {}.log 2>&1; true'
+	status=0; for case in $(SENSOR_LINE_RATE_CASES); do \
+	    grep -v '^- ' $(SENSOR_TB_BUILD)/line_rate/$$case.log | tail -n 2 | head -n 1; \
+	    test "$$(grep -v '^- ' $(SENSOR_TB_BUILD)/line_rate/$$case.log | tail -n 1)" = PASS || status=1; \
+	done; exit $$status
+
+# table writes against line 0 of the next frame, one run a case
+PIXEL_LINE0_CASES := a b c d e f
+
+unit-pixel-line0:
+	mkdir -p $(SENSOR_TB_BUILD)/pixel_line0
+	$(SENSOR_TB_VERILATOR) --top-module pixel_correction_tb -Mdir $(SENSOR_TB_BUILD)/pixel_line0/obj -o ../pixel_tb \
+	    tb/unit/pixel/pixel_correction_tb.v $(wildcard rtl/pixel/*.v) > $(SENSOR_TB_BUILD)/pixel_line0/build.log 2>&1
+	status=0; for case in $(PIXEL_LINE0_CASES); do \
+	    (cd $(SENSOR_TB_BUILD)/pixel_line0 && ./pixel_tb +line0=$$case > $$case.log 2>&1) || true; \
+	    grep -v '^- ' $(SENSOR_TB_BUILD)/pixel_line0/$$case.log | tail -n 2 | head -n 1; \
+	    test "$$(grep -v '^- ' $(SENSOR_TB_BUILD)/pixel_line0/$$case.log | tail -n 1)" = PASS || status=1; \
+	done; exit $$status

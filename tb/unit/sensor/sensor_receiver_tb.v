@@ -5,6 +5,7 @@ module sensor_receiver_tb;
     localparam real CLOCK_OFFSET = 0.3;
     localparam SLOTS = 524288;
     localparam FRAME_SLOTS = 8;
+    localparam FRAME_LINES = 8;
     localparam MUST = 0;
     localparam CORRUPT = 1;
     localparam PADDED = 2;
@@ -12,6 +13,8 @@ module sensor_receiver_tb;
 
     integer line_gap = 6;
     integer frame_tail = -1;
+    integer stream_lines = 4;
+    integer pixel_word = -1;
 
     // sensor timing: the bit period wanders by 3 ps a bit, data wanders
     // against the clock by up to 40 ps, and every edge has 30 ps of jitter
@@ -94,13 +97,20 @@ module sensor_receiver_tb;
     wire        sensor_error;
     wire [3:0]  sensor_error_flags;
 
+    // the line rate cases stop this receiver's clocks and pads, which
+    // saves a third of their run time
+    reg        line_rate_run = 1'b0;
+    wire [7:0] bench_data = line_rate_run ? 8'd0 : sensor_data;
+    wire       bench_edge = clock_sensor_edge & ~line_rate_run;
+    wire       bench_word = clock_sensor_word & ~line_rate_run;
+
     sensor_receiver #(
         .DWELL_CYCLES(128)
     ) dut (
-        .clock_sensor_edge(clock_sensor_edge),
-        .clock_sensor_word(clock_sensor_word),
+        .clock_sensor_edge(bench_edge),
+        .clock_sensor_word(bench_word),
         .reset_sensor(reset_sensor),
-        .sensor_data_p(sensor_data),
+        .sensor_data_p(bench_data),
         .clock_pixel(clock_pixel),
         .reset_pixel(reset_pixel),
         .pixel_valid(pixel_valid),
@@ -187,12 +197,15 @@ module sensor_receiver_tb;
 
     // word slots, eight lanes each; unfilled slots carry the training word
     reg [79:0] slot_words [0:SLOTS-1];
+    reg        slot_pixels [0:SLOTS-1];
     integer    fill_slot = 0;
     integer    s0;
 
     initial
-        for (s0 = 0; s0 < SLOTS; s0 = s0 + 1)
+        for (s0 = 0; s0 < SLOTS; s0 = s0 + 1) begin
             slot_words[s0] = {8{10'h3A6}};
+            slot_pixels[s0] = 1'b0;
+        end
 
     function [9:0] lane_word;
         input integer k;
@@ -263,7 +276,7 @@ module sensor_receiver_tb;
 
     // expected frames
     localparam FRAMES = 32;
-    reg [9:0] expected_pixels [0:FRAMES*4*2048-1];
+    reg [9:0] expected_pixels [0:FRAMES*FRAME_LINES*2048-1];
     integer   expected_kind [0:FRAMES-1];
     integer   expected_lines [0:FRAMES-1];
     integer   expected_error [0:FRAMES-1];
@@ -302,10 +315,11 @@ module sensor_receiver_tb;
                     put_all(line == 0 ? 10'h0AB : 10'h080);
                 for (j = 0; j < ((line == bad_line && bad_type == 1) ? 255 : 256); j = j + 1) begin
                     for (k = 0; k < 8; k = k + 1) begin
-                        value = $random(pixel_seed) & 1023;
+                        value = (pixel_word < 0) ? $random(pixel_seed) & 1023 : pixel_word;
                         group[10*k +: 10] = value;
-                        expected_pixels[(f * 4 + line) * 2048 + 8 * j + k] = value;
+                        expected_pixels[(f * FRAME_LINES + line) * 2048 + 8 * j + k] = value;
                     end
+                    slot_pixels[fill_slot] = 1'b1;
                     put(group);
                 end
                 put_all(10'h3FF);
@@ -427,11 +441,12 @@ module sensor_receiver_tb;
 
     // the wait of the top-level case, 1.5 ms
     real    rate_started;
+    reg     rate_trained;
     integer rate_lane;
     real    rate_centre;
 
     task wait_rate_trained;
-        input [8*24-1:0] way;
+        input [8*40-1:0] way;
         integer polls;
         begin
             polls = 0;
@@ -441,12 +456,15 @@ module sensor_receiver_tb;
                 access_rate(1'b0, 12'h004, 0);
                 polls = polls + 1;
             end
-            if (read_value[0] !== 1'b1) begin
+            rate_trained = read_value[0] === 1'b1;
+            if (!rate_trained) begin
                 fail("line rate receiver did not train");
                 $display("  after %0s, status %h", way, read_value);
             end else begin
                 $display("%0t line rate receiver trained %0.1f us after %0s", $time,
                          ($realtime - rate_started) / 1000.0, way);
+                if ($realtime - rate_started > 1500000.0)
+                    fail("line rate receiver trained later than 1,500 us");
             end
             for (rate_lane = 0; rate_lane < 8; rate_lane = rate_lane + 1) begin
                 access_rate(1'b0, 12'h020 + 4 * rate_lane, 0);
@@ -539,7 +557,7 @@ module sensor_receiver_tb;
                 if (candidate != frame_head && candidate < frames_queued) begin
                     head_matches = 1;
                     for (k2 = 0; k2 < 4; k2 = k2 + 1)
-                        if (pixel_data[10*k2 +: 10] !== expected_pixels[(candidate % FRAMES) * 4 * 2048 + k2])
+                        if (pixel_data[10*k2 +: 10] !== expected_pixels[(candidate % FRAMES) * FRAME_LINES * 2048 + k2])
                             head_matches = 0;
                     if (head_matches) begin
                         frames_corrupt = frames_corrupt + (candidate - frame_head);
@@ -558,11 +576,11 @@ module sensor_receiver_tb;
                 fail("padding not zero");
             if (frame_exact && out_line < expected_lines[head_slot])
                 for (k2 = 0; k2 < 4; k2 = k2 + 1)
-                    if (pixel_data[10*k2 +: 10] !== expected_pixels[(head_slot * 4 + out_line) * 2048 + 4 * out_beat + k2]) begin
+                    if (pixel_data[10*k2 +: 10] !== expected_pixels[(head_slot * FRAME_LINES + out_line) * 2048 + 4 * out_beat + k2]) begin
                         fail("pixel");
                         $display("  frame %0d line %0d column %0d got %h expected %h", frame_head, out_line,
                                  4 * out_beat + k2, pixel_data[10*k2 +: 10],
-                                 expected_pixels[(head_slot * 4 + out_line) * 2048 + 4 * out_beat + k2]);
+                                 expected_pixels[(head_slot * FRAME_LINES + out_line) * 2048 + 4 * out_beat + k2]);
                     end
             if (pixel_frame_end && !pixel_line_end)
                 fail("frame end off a line end");
@@ -627,7 +645,7 @@ module sensor_receiver_tb;
                     rate_match = 1;
                     for (rate_k = 0; rate_k < 4; rate_k = rate_k + 1)
                         if (rate_pixel_data[10*rate_k +: 10]
-                                !== expected_pixels[(rate_candidate % FRAMES) * 4 * 2048 + rate_k])
+                                !== expected_pixels[(rate_candidate % FRAMES) * FRAME_LINES * 2048 + rate_k])
                             rate_match = 0;
                     if (rate_match)
                         rate_frame = rate_candidate;
@@ -641,7 +659,7 @@ module sensor_receiver_tb;
             if (rate_good)
                 for (rate_k = 0; rate_k < 4; rate_k = rate_k + 1)
                     if (rate_pixel_data[10*rate_k +: 10]
-                            !== expected_pixels[((rate_frame % FRAMES) * 4 + rate_line) * 2048 + 4 * rate_beat + rate_k])
+                            !== expected_pixels[((rate_frame % FRAMES) * FRAME_LINES + rate_line) * 2048 + 4 * rate_beat + rate_k])
                         rate_good = 0;
             if (rate_beat == 511) begin
                 rate_beat = 0;
@@ -667,7 +685,7 @@ module sensor_receiver_tb;
         forever begin
             wait (streaming);
             if (fill_slot < slot_now(1000))
-                send_frame(4, stream_kind, -1, 0);
+                send_frame(stream_lines, stream_kind, -1, 0);
             else
                 #1000;
         end
@@ -705,290 +723,443 @@ module sensor_receiver_tb;
     real    centre_error;
     reg [31:0] errors_before;
 
-    initial begin
-        #200;
-        reset_pixel = 1'b0;
-        @(posedge clock_sensor_word);
-        reset_sensor = 1'b0;
-        access(1'b0, 12'h000, 0, 1'b0);
-        if (read_value !== 32'd1)
-            fail("control after reset");
-        access(1'b1, 12'h004, 0, 1'b1);
-        access(1'b0, 12'h010, 0, 1'b1);
+    task bench_cases;
+        begin
+            #200;
+            reset_pixel = 1'b0;
+            @(posedge clock_sensor_word);
+            reset_sensor = 1'b0;
+            access(1'b0, 12'h000, 0, 1'b0);
+            if (read_value !== 32'd1)
+                fail("control after reset");
+            access(1'b1, 12'h004, 0, 1'b1);
+            access(1'b0, 12'h010, 0, 1'b1);
 
-        wait_trained;
-        // the chosen tap must sit within 200 ps of the eye centre
-        for (k3 = 0; k3 < 8; k3 = k3 + 1) begin
-            access(1'b0, 12'h020 + 4 * k3, 0, 1'b0);
-            centre_error = read_value[6:0] * 0.025 - (CLOCK_OFFSET - lane_skew(k3) + UI / 2.0);
-            while (centre_error > UI / 2.0)
-                centre_error = centre_error - UI;
-            while (centre_error < -UI / 2.0)
-                centre_error = centre_error + UI;
-            $display("  lane %0d tap %0d slip %0d, %0.3f ns from the eye centre", k3, read_value[6:0],
-                     read_value[11:8], centre_error);
-            if (centre_error > 0.2 || centre_error < -0.2)
-                fail("tap off the eye centre");
-        end
+            wait_trained;
+            // the chosen tap must sit within 200 ps of the eye centre
+            for (k3 = 0; k3 < 8; k3 = k3 + 1) begin
+                access(1'b0, 12'h020 + 4 * k3, 0, 1'b0);
+                centre_error = read_value[6:0] * 0.025 - (CLOCK_OFFSET - lane_skew(k3) + UI / 2.0);
+                while (centre_error > UI / 2.0)
+                    centre_error = centre_error - UI;
+                while (centre_error < -UI / 2.0)
+                    centre_error = centre_error + UI;
+                $display("  lane %0d tap %0d slip %0d, %0.3f ns from the eye centre", k3, read_value[6:0],
+                         read_value[11:8], centre_error);
+                if (centre_error > 0.2 || centre_error < -0.2)
+                    fail("tap off the eye centre");
+            end
 
-        // clean frames
-        send_frame(4, MUST, -1, 0);
-        send_frame(3, MUST, -1, 0);
-        send_frame(1, MUST, -1, 0);
-        expect_frames_done;
-        access(1'b0, 12'h004, 0, 1'b0);
-        if (read_value[16] !== 1'b1 || read_value[15:8] !== 8'hFF)
-            fail("status after frames");
-        access(1'b0, 12'h00C, 0, 1'b0);
-        if (read_value !== 32'd3)
-            fail("frame count");
-        if (flags_seen !== 4'd0)
-            fail("errors on clean frames");
+            // clean frames
+            send_frame(4, MUST, -1, 0);
+            send_frame(3, MUST, -1, 0);
+            send_frame(1, MUST, -1, 0);
+            expect_frames_done;
+            access(1'b0, 12'h004, 0, 1'b0);
+            if (read_value[16] !== 1'b1 || read_value[15:8] !== 8'hFF)
+                fail("status after frames");
+            access(1'b0, 12'h00C, 0, 1'b0);
+            if (read_value !== 32'd3)
+                fail("frame count");
+            if (flags_seen !== 4'd0)
+                fail("errors on clean frames");
 
-        // one training word between lines
-        line_gap = 1;
-        send_frame(4, MUST, -1, 0);
-        expect_frames_done;
-        line_gap = 6;
+            // one training word between lines
+            line_gap = 1;
+            send_frame(4, MUST, -1, 0);
+            expect_frames_done;
+            line_gap = 6;
 
-        // a frame end that does not follow the line end directly closes the
-        // frame with one padded line, and a frame start with no frame end
-        // before it ends the frame at its last line
-        send_frame(3, CUT, -1, 3);
-        send_frame(2, MUST, -1, 0);
-        send_frame(2, PADDED, -1, 4);
-        expect_frames_done;
-        #5000;
-        send_frame(1, MUST, -1, 0);
-        expect_frames_done;
-        access(1'b0, 12'h008, 0, 1'b0);
-        if (read_value !== 32'd2)
-            fail("error count after frame end cases");
+            // a frame end that does not follow the line end directly closes the
+            // frame with one padded line, and a frame start with no frame end
+            // before it ends the frame at its last line
+            send_frame(3, CUT, -1, 3);
+            send_frame(2, MUST, -1, 0);
+            send_frame(2, PADDED, -1, 4);
+            expect_frames_done;
+            #5000;
+            send_frame(1, MUST, -1, 0);
+            expect_frames_done;
+            access(1'b0, 12'h008, 0, 1'b0);
+            if (read_value !== 32'd2)
+                fail("error count after frame end cases");
 
-        // a short line, then a bad line code
-        send_frame(4, CORRUPT, 1, 1);
-        send_frame(2, MUST, -1, 0);
-        send_frame(3, CORRUPT, 2, 2);
-        send_frame(2, MUST, -1, 0);
-        expect_frames_done;
-        access(1'b0, 12'h008, 0, 1'b0);
-        if (read_value !== 32'd4)
-            fail("error count");
-        if (flags_seen[1:0] !== 2'b11)
-            fail("error flags");
-
-        // four stream errors without a good line in between train again
-        send_frame(1, CORRUPT, 0, 2);
-        send_frame(1, CORRUPT, 0, 2);
-        send_frame(1, CORRUPT, 0, 2);
-        send_frame(1, CORRUPT, 0, 2);
-        wait_sent;
-        access(1'b0, 12'h004, 0, 1'b0);
-        if (read_value[0] !== 1'b0)
-            fail("no training after repeated errors");
-        wait_trained;
-        send_frame(2, MUST, -1, 0);
-        expect_frames_done;
-        access(1'b0, 12'h008, 0, 1'b0);
-        if (read_value !== 32'd8)
-            fail("error count after repeated errors");
-
-        // pixel domain reset in mid-frame
-        send_frame(4, CORRUPT, -1, 0);
-        #7000;
-        reset_pixel = 1'b1;
-        #100;
-        reset_pixel = 1'b0;
-        send_frame(3, MUST, -1, 0);
-        expect_frames_done;
-
-        // sensor domain reset in mid-frame, then training again
-        send_frame(4, CORRUPT, -1, 0);
-        #7000;
-        reset_sensor = 1'b1;
-        #100;
-        @(posedge clock_sensor_word);
-        reset_sensor = 1'b0;
-        access(1'b0, 12'h000, 0, 1'b0);
-        if (read_value !== 32'd1)
-            fail("control after sensor reset");
-        wait_trained;
-        send_frame(2, MUST, -1, 0);
-        expect_frames_done;
-
-        // a disabled receiver stays disabled through a sensor reset, and the
-        // counters return to zero
-        access(1'b1, 12'h000, 0, 1'b0);
-        reset_sensor = 1'b1;
-        #100;
-        @(posedge clock_sensor_word);
-        reset_sensor = 1'b0;
-        access(1'b0, 12'h000, 0, 1'b0);
-        if (read_value !== 32'd0)
-            fail("enable lost in a sensor reset");
-        access(1'b0, 12'h00C, 0, 1'b0);
-        if (read_value !== 32'd0)
-            fail("frame count kept through a sensor reset");
-        #20000;
-        access(1'b0, 12'h004, 0, 1'b0);
-        if (read_value[15:0] !== 16'd0)
-            fail("lanes trained while disabled");
-        access(1'b1, 12'h000, 1, 1'b0);
-        wait_trained;
-        send_frame(2, MUST, -1, 0);
-        expect_frames_done;
-
-        // the receiver disabled in mid-frame
-        send_frame(4, CORRUPT, -1, 5);
-        #7000;
-        access(1'b1, 12'h000, 0, 1'b0);
-        #1000;
-        access(1'b1, 12'h000, 1, 1'b0);
-        wait_trained;
-        send_frame(1, MUST, -1, 0);
-        expect_frames_done;
-
-        // training again on request, in mid-frame
-        send_frame(4, CORRUPT, -1, 5);
-        #7000;
-        access(1'b1, 12'h000, 3, 1'b0);
-        access(1'b0, 12'h000, 0, 1'b0);
-        if (read_value !== 32'd1)
-            fail("retrain bit reads back");
-        #1000;
-        wait_trained;
-        send_frame(3, MUST, -1, 0);
-        expect_frames_done;
-
-        // A frame start right after the last line end finds the last group
-        // still held, which closes the frame. With no training word for two
-        // lines the lanes may lose lock in the next frame and cut it.
-        access(1'b0, 12'h008, 0, 1'b0);
-        errors_before = read_value;
-        flags_seen = 4'd0;
-        frame_tail = 0;
-        send_frame(1, MUST, -1, 3);
-        expect_last_flagged;
-        frame_tail = -1;
-        send_frame(2, CORRUPT, -1, 0);
-        expect_frames_done;
-        if (flags_seen[1:0] !== 2'b01)
-            fail("error flags after a frame start with the last group held");
-        wait_trained;
-        send_frame(1, MUST, -1, 0);
-
-        // frame start with no frame end after one training word, and in the
-        // next line slot
-        flags_seen = 4'd0;
-        frame_tail = 1;
-        send_frame(3, CUT, -1, 3);
-        frame_tail = -1;
-        send_frame(2, MUST, -1, 0);
-        frame_tail = 194;
-        send_frame(4, CUT, -1, 3);
-        frame_tail = -1;
-        send_frame(1, MUST, -1, 0);
-        expect_frames_done;
-
-        // a frame start in the next line slot while the pixel side still
-        // pads the line of a frame end that came late
-        frame_tail = 194;
-        send_frame(2, PADDED, -1, 4);
-        frame_tail = -1;
-        send_frame(2, MUST, -1, 0);
-        expect_frames_done;
-        access(1'b0, 12'h008, 0, 1'b0);
-        if (read_value !== errors_before + 4)
-            fail("error count after frame start cases");
-        if (flags_seen !== 4'b0001)
-            fail("error flags after frame start cases");
-
-        // pixel domain resets 1 to 3.4 us into a line, at steps that are not
-        // a multiple of the word time, so that a refused write meets a word
-        access(1'b0, 12'h008, 0, 1'b0);
-        errors_before = read_value;
-        flags_seen = 4'd0;
-        for (k3 = 0; k3 < 12; k3 = k3 + 1) begin
-            send_frame(2, CORRUPT, -1, 0);
-            reset_pixel_in_line(k3 % 2, 1000.0 + 211.3 * k3, 100.0);
+            // a short line, then a bad line code
+            send_frame(4, CORRUPT, 1, 1);
+            send_frame(2, MUST, -1, 0);
+            send_frame(3, CORRUPT, 2, 2);
             send_frame(2, MUST, -1, 0);
             expect_frames_done;
-        end
+            access(1'b0, 12'h008, 0, 1'b0);
+            if (read_value !== 32'd4)
+                fail("error count");
+            if (flags_seen[1:0] !== 2'b11)
+                fail("error flags");
 
-        // a long pixel reset released shortly before the next frame start
-        frame_tail = 194;
-        send_frame(2, CORRUPT, -1, 0);
-        frame_tail = -1;
-        reset_pixel_in_line(1, 1500.0, 5000.0);
-        send_frame(2, MUST, -1, 0);
-        expect_frames_done;
-        access(1'b0, 12'h008, 0, 1'b0);
-        if (read_value !== errors_before)
-            fail("error count after pixel resets");
-        if (flags_seen[2:0] !== 3'b000)
-            fail("stream error on a pixel reset");
+            // four stream errors without a good line in between train again
+            send_frame(1, CORRUPT, 0, 2);
+            send_frame(1, CORRUPT, 0, 2);
+            send_frame(1, CORRUPT, 0, 2);
+            send_frame(1, CORRUPT, 0, 2);
+            wait_sent;
+            access(1'b0, 12'h004, 0, 1'b0);
+            if (read_value[0] !== 1'b0)
+                fail("no training after repeated errors");
+            wait_trained;
+            send_frame(2, MUST, -1, 0);
+            expect_frames_done;
+            access(1'b0, 12'h008, 0, 1'b0);
+            if (read_value !== 32'd8)
+                fail("error count after repeated errors");
 
+            // pixel domain reset in mid-frame
+            send_frame(4, CORRUPT, -1, 0);
+            #7000;
+            reset_pixel = 1'b1;
+            #100;
+            reset_pixel = 1'b0;
+            send_frame(3, MUST, -1, 0);
+            expect_frames_done;
 
-        // The receiver at its default dwell trains from training words,
-        // then again from each way into training while the sensor streams
-        // lines in their 7.63 us slots (194 training words between lines).
-        line_gap = 194;
-        rate_started = $realtime;
-        rate_reset = 1'b0;
-        wait_rate_trained("reset, sensor idle");
+            // sensor domain reset in mid-frame, then training again
+            send_frame(4, CORRUPT, -1, 0);
+            #7000;
+            reset_sensor = 1'b1;
+            #100;
+            @(posedge clock_sensor_word);
+            reset_sensor = 1'b0;
+            access(1'b0, 12'h000, 0, 1'b0);
+            if (read_value !== 32'd1)
+                fail("control after sensor reset");
+            wait_trained;
+            send_frame(2, MUST, -1, 0);
+            expect_frames_done;
 
-        streaming = 1'b1;
-        expect_rate_frames;
+            // a disabled receiver stays disabled through a sensor reset, and the
+            // counters return to zero
+            access(1'b1, 12'h000, 0, 1'b0);
+            reset_sensor = 1'b1;
+            #100;
+            @(posedge clock_sensor_word);
+            reset_sensor = 1'b0;
+            access(1'b0, 12'h000, 0, 1'b0);
+            if (read_value !== 32'd0)
+                fail("enable lost in a sensor reset");
+            access(1'b0, 12'h00C, 0, 1'b0);
+            if (read_value !== 32'd0)
+                fail("frame count kept through a sensor reset");
+            #20000;
+            access(1'b0, 12'h004, 0, 1'b0);
+            if (read_value[15:0] !== 16'd0)
+                fail("lanes trained while disabled");
+            access(1'b1, 12'h000, 1, 1'b0);
+            wait_trained;
+            send_frame(2, MUST, -1, 0);
+            expect_frames_done;
 
-        rate_reset = 1'b1;
-        #100;
-        @(posedge clock_sensor_word);
-        rate_reset = 1'b0;
-        rate_started = $realtime;
-        wait_rate_trained("a domain reset");
-        expect_rate_frames;
-
-        rate_started = $realtime;
-        access_rate(1'b1, 12'h000, 3);
-        wait_rate_trained("SENSOR_CONTROL bit 1");
-        expect_rate_frames;
-
-        access_rate(1'b1, 12'h000, 0);
-        #20000;
-        rate_started = $realtime;
-        access_rate(1'b1, 12'h000, 1);
-        wait_rate_trained("the receiver enabled");
-        expect_rate_frames;
-
-        // lane 3 slips a bit, loses its lock and trains again in both
-        // receivers, and the frames meanwhile may be cut
-        stream_kind = CORRUPT;
-        k3 = fill_slot;
-        while (slot_now(0) < k3)
+            // the receiver disabled in mid-frame
+            send_frame(4, CORRUPT, -1, 5);
+            #7000;
+            access(1'b1, 12'h000, 0, 1'b0);
             #1000;
-        lane_delay_bits[3] = 1;
-        rate_started = $realtime;
-        #20000;
-        access_rate(1'b0, 12'h004, 0);
-        if (read_value[11] !== 1'b0)
-            fail("lane 3 kept its alignment after a slip");
-        wait_rate_trained("a lane slip");
-        wait_trained;
-        #20000;
-        stream_kind = MUST;
-        expect_rate_frames;
+            access(1'b1, 12'h000, 1, 1'b0);
+            wait_trained;
+            send_frame(1, MUST, -1, 0);
+            expect_frames_done;
 
-        streaming = 1'b0;
-        expect_frames_done;
+            // training again on request, in mid-frame
+            send_frame(4, CORRUPT, -1, 5);
+            #7000;
+            access(1'b1, 12'h000, 3, 1'b0);
+            access(1'b0, 12'h000, 0, 1'b0);
+            if (read_value !== 32'd1)
+                fail("retrain bit reads back");
+            #1000;
+            wait_trained;
+            send_frame(3, MUST, -1, 0);
+            expect_frames_done;
 
-        $display("sensor_receiver_tb: %0d exact frames, %0d cut frames, %0d corrupt frames closed, %0d frames flagged, error flags %b, %0d failures",
-                 frames_exact, frames_cut, frames_corrupt, frames_flagged, flags_seen, failures);
-        $display("sensor_receiver_tb: line rate receiver %0d exact frames, %0d frames flagged", rate_exact, rate_flagged);
-        if (failures == 0 && frames_exact + frames_cut == frames_whole && frames_cut == 3 && frames_flagged == 7)
-            $display("PASS");
-        else
-            $display("FAIL");
-        $finish;
+            // A frame start right after the last line end finds the last group
+            // still held, which closes the frame. With no training word for two
+            // lines the lanes may lose lock in the next frame and cut it.
+            access(1'b0, 12'h008, 0, 1'b0);
+            errors_before = read_value;
+            flags_seen = 4'd0;
+            frame_tail = 0;
+            send_frame(1, MUST, -1, 3);
+            expect_last_flagged;
+            frame_tail = -1;
+            send_frame(2, CORRUPT, -1, 0);
+            expect_frames_done;
+            if (flags_seen[1:0] !== 2'b01)
+                fail("error flags after a frame start with the last group held");
+            wait_trained;
+            send_frame(1, MUST, -1, 0);
+
+            // frame start with no frame end after one training word, and in the
+            // next line slot
+            flags_seen = 4'd0;
+            frame_tail = 1;
+            send_frame(3, CUT, -1, 3);
+            frame_tail = -1;
+            send_frame(2, MUST, -1, 0);
+            frame_tail = 194;
+            send_frame(4, CUT, -1, 3);
+            frame_tail = -1;
+            send_frame(1, MUST, -1, 0);
+            expect_frames_done;
+
+            // a frame start in the next line slot while the pixel side still
+            // pads the line of a frame end that came late
+            frame_tail = 194;
+            send_frame(2, PADDED, -1, 4);
+            frame_tail = -1;
+            send_frame(2, MUST, -1, 0);
+            expect_frames_done;
+            access(1'b0, 12'h008, 0, 1'b0);
+            if (read_value !== errors_before + 4)
+                fail("error count after frame start cases");
+            if (flags_seen !== 4'b0001)
+                fail("error flags after frame start cases");
+
+            // pixel domain resets 1 to 3.4 us into a line, at steps that are not
+            // a multiple of the word time, so that a refused write meets a word
+            access(1'b0, 12'h008, 0, 1'b0);
+            errors_before = read_value;
+            flags_seen = 4'd0;
+            for (k3 = 0; k3 < 12; k3 = k3 + 1) begin
+                send_frame(2, CORRUPT, -1, 0);
+                reset_pixel_in_line(k3 % 2, 1000.0 + 211.3 * k3, 100.0);
+                send_frame(2, MUST, -1, 0);
+                expect_frames_done;
+            end
+
+            // a long pixel reset released shortly before the next frame start
+            frame_tail = 194;
+            send_frame(2, CORRUPT, -1, 0);
+            frame_tail = -1;
+            reset_pixel_in_line(1, 1500.0, 5000.0);
+            send_frame(2, MUST, -1, 0);
+            expect_frames_done;
+            access(1'b0, 12'h008, 0, 1'b0);
+            if (read_value !== errors_before)
+                fail("error count after pixel resets");
+            if (flags_seen[2:0] !== 3'b000)
+                fail("stream error on a pixel reset");
+
+
+            // The receiver at its default dwell trains from training words,
+            // then again from each way into training while the sensor streams
+            // lines in their 7.63 us slots (194 training words between lines).
+            line_gap = 194;
+            rate_started = $realtime;
+            rate_reset = 1'b0;
+            wait_rate_trained("reset, sensor idle");
+
+            streaming = 1'b1;
+            expect_rate_frames;
+
+            rate_reset = 1'b1;
+            #100;
+            @(posedge clock_sensor_word);
+            rate_reset = 1'b0;
+            rate_started = $realtime;
+            wait_rate_trained("a domain reset");
+            expect_rate_frames;
+
+            rate_started = $realtime;
+            access_rate(1'b1, 12'h000, 3);
+            wait_rate_trained("SENSOR_CONTROL bit 1");
+            expect_rate_frames;
+
+            access_rate(1'b1, 12'h000, 0);
+            #20000;
+            rate_started = $realtime;
+            access_rate(1'b1, 12'h000, 1);
+            wait_rate_trained("the receiver enabled");
+            expect_rate_frames;
+
+            // lane 3 slips a bit, loses its lock and trains again in both
+            // receivers, and the frames meanwhile may be cut
+            stream_kind = CORRUPT;
+            k3 = fill_slot;
+            while (slot_now(0) < k3)
+                #1000;
+            lane_delay_bits[3] = 1;
+            rate_started = $realtime;
+            #20000;
+            access_rate(1'b0, 12'h004, 0);
+            if (read_value[11] !== 1'b0)
+                fail("lane 3 kept its alignment after a slip");
+            wait_rate_trained("a lane slip");
+            wait_trained;
+            #20000;
+            stream_kind = MUST;
+            expect_rate_frames;
+
+            streaming = 1'b0;
+            expect_frames_done;
+
+            $display("sensor_receiver_tb: %0d exact frames, %0d cut frames, %0d corrupt frames closed, %0d frames flagged, error flags %b, %0d failures",
+                     frames_exact, frames_cut, frames_corrupt, frames_flagged, flags_seen, failures);
+            $display("sensor_receiver_tb: line rate receiver %0d exact frames, %0d frames flagged", rate_exact, rate_flagged);
+            if (failures == 0 && frames_exact + frames_cut == frames_whole && frames_cut == 3 && frames_flagged == 7)
+                $display("PASS");
+            else
+                $display("FAIL");
+            $finish;
+        end
+    endtask
+
+    // Line rate cases, one a run: +line_rate=V streams lines whose pixel
+    // words all equal V (hex), +line_rate=random streams random pixel words
+    // and +line_rate=idle sends training words only. The receiver at its
+    // default dwell trains from each way in while the stream runs, with the
+    // bench receiver held in reset.
+    reg [8*16-1:0] line_rate_case = 0;
+    reg            training_only = 1'b0;
+
+    task wait_mid_line;
+        begin
+            while (!(slot_pixels[slot_now(-64)] && slot_pixels[slot_now(0)] && slot_pixels[slot_now(64)]))
+                #20;
+        end
+    endtask
+
+    task wait_line_end;
+        begin
+            while (!(slot_pixels[slot_now(-1)] && !slot_pixels[slot_now(0)]))
+                #20;
+        end
+    endtask
+
+    // framer-facing words while only training words arrive
+    reg     words_checked = 1'b0;
+    integer words_seen = 0;
+    integer words_wrong = 0;
+
+    generate
+        for (lane = 0; lane < 8; lane = lane + 1) begin : lane_words
+            always @(posedge clock_sensor_word)
+                if (words_checked && line_rate.core.lanes[lane].receiver.word_valid) begin
+                    words_seen = words_seen + 1;
+                    if (line_rate.core.lanes[lane].receiver.word !== 10'h3A6)
+                        words_wrong = words_wrong + 1;
+                end
+        end
+    endgenerate
+
+    task expect_line_rate_output;
+        integer exact_before;
+        real    since;
+        begin
+            if (!rate_trained) begin
+                $display("  no output check, the receiver is not trained");
+            end else if (training_only) begin
+                words_seen = 0;
+                words_wrong = 0;
+                words_checked = 1'b1;
+                #20000;
+                words_checked = 1'b0;
+                if (words_wrong != 0 || words_seen < 1000) begin
+                    fail("lane words after training");
+                    $display("  %0d of %0d lane words are not the training word", words_wrong, words_seen);
+                end
+            end else begin
+                exact_before = rate_exact;
+                since = $realtime;
+                while (rate_exact < exact_before + 2 && $realtime - since < 250000.0)
+                    #1000;
+                if (rate_exact < exact_before + 2) begin
+                    fail("line rate receiver frames after training");
+                    $display("  %0d exact frames in 250 us", rate_exact - exact_before);
+                end
+            end
+        end
+    endtask
+
+    task line_rate_cases;
+        integer polls;
+        begin
+            #200;
+            reset_pixel = 1'b0;
+            line_gap = 194;
+            stream_lines = 8;
+            streaming = !training_only;
+            #20000;
+
+            // reset released in mid-line
+            if (streaming)
+                wait_mid_line;
+            rate_started = $realtime;
+            rate_reset = 1'b0;
+            wait_rate_trained("a reset in mid-line");
+            expect_line_rate_output;
+
+            // training again on request, in mid-line
+            if (streaming)
+                wait_mid_line;
+            rate_started = $realtime;
+            access_rate(1'b1, 12'h000, 3);
+            wait_rate_trained("SENSOR_CONTROL bit 1 in mid-line");
+            expect_line_rate_output;
+
+            // disabled, then enabled at a line end
+            access_rate(1'b1, 12'h000, 0);
+            #20000;
+            if (streaming)
+                wait_line_end;
+            rate_started = $realtime;
+            access_rate(1'b1, 12'h000, 1);
+            wait_rate_trained("the receiver enabled at a line end");
+            expect_line_rate_output;
+
+            // Lane 3 slips a bit in mid-line. Flat 0x34D then reads as
+            // training words on that lane, which keeps its lock, so the
+            // stream errors must start the training instead.
+            if (streaming)
+                wait_mid_line;
+            lane_delay_bits[3] = 1;
+            rate_started = $realtime;
+            polls = 0;
+            read_value = 1;
+            while (read_value[0] !== 1'b0 && polls < 50) begin
+                #2000;
+                access_rate(1'b0, 12'h004, 0);
+                polls = polls + 1;
+            end
+            if (read_value[0] !== 1'b0)
+                fail("no training within 100 us of a lane slip");
+            else
+                $display("%0t line rate receiver left training %0.1f us after a lane slip, status %h", $time,
+                         ($realtime - rate_started) / 1000.0, read_value);
+            wait_rate_trained("a lane slip in mid-line");
+            expect_line_rate_output;
+
+            streaming = 1'b0;
+            $display("sensor_receiver_tb: line rate case %0s, %0d exact frames, %0d frames flagged, %0d failures",
+                     line_rate_case, rate_exact, rate_flagged, failures);
+            if (failures == 0)
+                $display("PASS");
+            else
+                $display("FAIL");
+            $finish;
+        end
+    endtask
+
+    initial begin
+        if ($value$plusargs("line_rate=%s", line_rate_case)) begin
+            line_rate_run = 1'b1;
+            training_only = line_rate_case == "idle";
+            if (line_rate_case != "idle" && line_rate_case != "random")
+                if (!$value$plusargs("line_rate=%h", pixel_word) || pixel_word < 0 || pixel_word > 1023) begin
+                    $display("FAIL: line rate case %0s is not a 10-bit hex word, random or idle", line_rate_case);
+                    $finish;
+                end
+            line_rate_cases;
+        end else begin
+            bench_cases;
+        end
     end
 
     initial begin
