@@ -245,11 +245,11 @@ check-clocks-selftest:
 	done
 
 # per-unit counts with the hierarchy kept, against the release 1.0 baseline with the budget of
-# the decimation and trailer change, and against release 1.2 for the growth of every unit
+# the decimation and trailer change, and against release 1.3 for the growth of every unit
 UNIT_COUNT_BASELINE := runs/unit_count_1.0.tsv
 BASELINE_COMMIT := 81413b6
-UNIT_COUNT_PREVIOUS := runs/unit_count_1.2.tsv
-PREVIOUS_COMMIT := 85d480a
+UNIT_COUNT_PREVIOUS := runs/unit_count_1.3.tsv
+PREVIOUS_COMMIT := 2dbaa8d
 
 $(BUILD)/unit_count/$(TOP).json: $(RTL_SOURCES) flow/unit_count.tcl
 	mkdir -p $(BUILD)/unit_count

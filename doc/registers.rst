@@ -26,9 +26,9 @@ System, window 0 (uplink domain)
    * - 0x0004
      - ``VERSION``
      - RO
-     - 0x00010003
+     - 0x00010004
      - [31:16] major version, [15:0] minor version. This release reads
-       1.3.
+       1.4.
    * - 0x0008
      - ``SCRATCH``
      - RW

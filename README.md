@@ -57,7 +57,7 @@ Everything is written under `build/`. `make release` needs every tool below, `.c
 | `make flash-image` | the production flash image from the packed bitstream and a golden image (`FLASH_GOLDEN`, by default the same bitstream), both as packed, with the jump command, its layout checked against the flash layout of the specification |
 | `make update-time` | a whole release bitstream written, compared and CRC-checked by the host module through the flash controller RTL and the flash model, at typical flash times against 60 s and at maximum times beside it, outside CI |
 | `make model` | the Murphi models, outside CI |
-| `make unit-count` | LUT4, flip-flop and block RAM counts of every unit with the hierarchy kept, against the release 1.0 baseline of `runs/unit_count_1.0.tsv` with the budget of the decimation and trailer change, and the growth of every unit against release 1.2 (`runs/unit_count_1.2.tsv`) |
+| `make unit-count` | LUT4, flip-flop and block RAM counts of every unit with the hierarchy kept, against the release 1.0 baseline of `runs/unit_count_1.0.tsv` with the budget of the decimation and trailer change, and the growth of every unit against release 1.3 (`runs/unit_count_1.3.tsv`) |
 | `make unit-count-baseline`, `make unit-count-previous`, `make unit-count-selftest` | each baseline again from its commit (81413b6, 85d480a), which must give the committed counts, and the budget check seen to fail on a baseline with a smaller framer |
 
 The test command is `make ci`, which `.ci/run` calls. Full-size results come from `make release` run from a clean checkout.
