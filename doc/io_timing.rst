@@ -308,8 +308,17 @@ drift after training count.
 A tap is judged only on training words, which the sensor also sends between
 lines, so training completes while the sensor streams. The lane recognizes
 them at any word boundary, as bits that repeat every 10 bits and hold the
-training word or the training word turned by one bit. The rules are counted
-in sensor word cycles (150 MHz).
+training word or the training word turned by one bit. Pixel words can take
+any value, and a run of pixels that equal one of the ten turns of the
+training word forms the same pattern. The lane therefore also finds the sync
+sequences (see *Units*, section Sensor lane protocol) at any bit boundary,
+and judges a stretch of the pattern only when it knows what the stretch was.
+A stretch that ends with a line start was training words and is judged at
+once. A stretch that ends with a line end or frame end was pixel words and
+is dropped, and it does not count as one of the tap's stretches. A stretch
+that lasts longer than any run of pixel words is judged when it ends without
+a sync, or when the pattern holds long enough to open the tap. The rules are
+counted in sensor word cycles (150 MHz).
 
 .. list-table:: Tap judgement
    :header-rows: 1
@@ -322,23 +331,43 @@ in sensor word cycles (150 MHz).
      - 1,024
    * - a tap is also open when a stretch that it saw without a miss ends after at least
      - 256
-   * - a stretch ends when, after a miss, the pattern does not match again within
-     - 128
-   * - a tap is closed when, after a miss in a stretch, the pattern matches again for
+   * - a miss is an error when the pattern then matches again for
      - 8
+   * - a stretch that no sync ends is judged once it has lasted
+     - 704
+   * - such a stretch ends when, after a miss, the pattern does not match again within
+     - 128
    * - a tap is closed when no stretch starts within
      - 768
 
-A tap is given at most two stretches. A tap at which the training word
-arrives one bit earlier or later than at the open tap before it also counts
-as closed, because its sampling point has crossed a bit boundary. Every line
-gap of at least 3.23 us (484 cycles) holds a stretch of 256 cycles, and no
-line keeps a lane off the pattern for 768 cycles, because a line with its
-frame end is 268 words (670 cycles). While the sensor streams at its line
-rate the sweep judges one tap in each line slot, and training takes about
-1 ms, against about 0.9 ms from training words alone. The word boundary is
-then found by bit slips, and only words inside a stretch of training words
-are checked, so lines use no slips.
+A tap is closed when a stretch that it judges holds an error. A tap is given
+at most two stretches. A tap at which the training word arrives one bit
+earlier or later than at the open tap before it also counts as closed,
+because its sampling point has crossed a bit boundary. Every line gap of at
+least 3.23 us (484 cycles) holds a stretch of 256 cycles. No line keeps a
+lane off the pattern for 768 cycles, because a line with its frame end is
+268 words (670 cycles), and no run of pixel words lasts 704 cycles, because
+256 pixel words take 640 cycles.
+
+A sync is found 11 or 12 cycles after its first bit arrives, and the
+stretch is judged on its state in that cycle. Pixels that repeat the
+pattern straight after a line start could make the sync's own break count
+as an error 9 cycles later at the earliest. While the sensor streams at
+its line rate the sweep judges one tap in each line slot, whatever the
+pixel values, and training takes about 1 ms. From training words alone it
+takes about 0.95 ms.
+
+The word boundary is then found by bit slips. Only words inside a run of
+the pattern are checked, and only while the bits lie outside a line: from a
+line end or frame end, or from a run of the pattern of 704 cycles without a
+miss, up to the next line start. A slip or a tap load can spoil a sync as it
+passes, so the start of word alignment and every slip wait for the next line
+end, at most one line slot, or for 704 cycles of training words.
+
+A bit error inside a sync hides that sync, and the stretch then runs on into
+the words after it. The stretch can then count as having an error and the
+tap is closed, which is the right outcome for a tap with errors. Pixel words
+that form a whole sync sequence are taken for one.
 
 .. list-table:: Sensor eye, all figures assumed
    :header-rows: 1

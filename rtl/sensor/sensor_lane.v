@@ -27,18 +27,22 @@ module sensor_lane #(
     localparam SLIP_LIMIT = 20;
 
     // Taps are judged only on stretches of training words, which the sensor
-    // also sends between lines while it streams. A stretch counts once the
-    // pattern has held for RUN_CYCLES. A miss is an error if the pattern
-    // then matches for RECOVERY_CYCLES more cycles, and ends the stretch if
-    // it does not within GAP_END_CYCLES, as at a line start. A tap passes
-    // after DWELL_CYCLES clean cycles, or at the end of a stretch of
-    // GAP_JUDGED_CYCLES, which every line gap (at least 484 cycles) holds.
-    // No line keeps a lane off the pattern for SEARCH_CYCLES, since 268
-    // words take 670 cycles.
+    // also sends between lines while it streams. Pixel words can repeat the
+    // training word at any turn, so a stretch is judged only once it ends
+    // with a line start or has lasted LONG_CYCLES, and a stretch that ends
+    // with a line end or frame end was pixel data and is dropped. A stretch
+    // starts once the pattern has held for RUN_CYCLES. A miss is an error if
+    // the pattern then matches for RECOVERY_CYCLES more cycles, and ends the
+    // stretch if it does not within GAP_END_CYCLES. A tap passes after
+    // DWELL_CYCLES clean cycles, or when a stretch of GAP_JUDGED_CYCLES ends,
+    // which every line gap (at least 484 cycles) holds. No line keeps a lane
+    // off the pattern for SEARCH_CYCLES, since 268 words take 670 cycles,
+    // and no run of pixel words lasts LONG_CYCLES.
     localparam RUN_CYCLES = 16;
     localparam RECOVERY_CYCLES = 8;
     localparam GAP_END_CYCLES = 128;
     localparam SEARCH_CYCLES = 768;
+    localparam LONG_CYCLES = 704;
     localparam GAP_JUDGED_CYCLES = DWELL_CYCLES / 4;
     localparam [19:0] TRAINING_PAIR = {TRAINING_WORD, TRAINING_WORD};
 
@@ -64,12 +68,12 @@ module sensor_lane #(
     // Gearbox, four bits in and ten out, oldest bit on top. The fill level
     // only takes the even values 0 to 8, so it is kept as a ring of five
     // phases (fill 0, 4, 8, 2, 6). A skip holds the ring and drops one
-    // nibble, which moves the word boundary by four bits.
-    reg  [3:0]  nibble = 4'd0;
-    reg  [9:0]  bits = 10'd0;
+    // nibble, which moves the word boundary by four bits. The bits stay in
+    // a history long enough to hold a sync sequence at any boundary.
+    reg  [42:0] history = 43'd0;
     reg  [4:0]  phase = 5'b00001;
     reg         gearbox_skip = 1'b0;
-    wire [13:0] bits_next = {bits[9:0], nibble};
+    wire [13:0] bits_next = history[13:0];
 
     // Each cycle moves the window four bits along the ten-bit period, so
     // within five cycles a run of training words shows the word either as
@@ -80,8 +84,7 @@ module sensor_lane #(
     wire training_turn = bits_next[9:0] == TRAINING_PAIR[9:0] || bits_next[9:0] == TRAINING_PAIR[10:1];
 
     always @(posedge clock_sensor_word) begin
-        nibble <= captured;
-        bits <= bits_next[9:0];
+        history <= {history[38:0], captured};
         pattern_match <= periodic && (training_turn || pattern_match);
         word_valid <= 1'b0;
         if (reset_sensor)
@@ -94,6 +97,48 @@ module sensor_lane #(
             word_second <= phase[4];
             word_is_training <= phase[4] ? bits_next[9:0] == TRAINING_WORD : bits_next[11:2] == TRAINING_WORD;
         end
+    end
+
+    // Sync sequences at each of the four bit offsets of the newest nibble.
+    // Every code starts with 001, so that is checked with the prefix. The
+    // bits that the four offsets share are checked once.
+    localparam [32:0] SYNC_PREFIX = {10'h3FF, 20'h00000, 3'b001};
+    reg       ones_common = 1'b0;
+    reg       zeros_common = 1'b0;
+    reg [3:0] prefix_seen = 4'd0;
+    reg [3:0] start_code = 4'd0;
+    reg [3:0] end_code = 4'd0;
+    reg       sync_line_start = 1'b0;
+    reg       sync_line_end = 1'b0;
+    integer   offset;
+
+    // prefix bits of one offset that the shared checks leave out
+    function prefix_rest;
+        input [42:0]  bits;
+        input integer first;
+        integer       i;
+        integer       position;
+        begin
+            prefix_rest = 1'b1;
+            for (i = 0; i < 33; i = i + 1) begin
+                position = first + 7 + i;
+                if ((position < 11 || position > 29) && (position < 33 || position > 39))
+                    prefix_rest = prefix_rest & (bits[position] == SYNC_PREFIX[i]);
+            end
+        end
+    endfunction
+
+    always @(posedge clock_sensor_word) begin
+        ones_common <= &history[39:33];
+        zeros_common <= ~|history[29:11];
+        for (offset = 0; offset < 4; offset = offset + 1) begin
+            prefix_seen[offset] <= prefix_rest(history, offset);
+            start_code[offset] <= history[offset +: 7] == 7'h2B || history[offset +: 7] == 7'h00;
+            end_code[offset] <= history[offset +: 7] == 7'h1D || history[offset +: 7] == 7'h36;
+        end
+
+        sync_line_start <= ones_common & zeros_common & |(prefix_seen & start_code);
+        sync_line_end <= ones_common & zeros_common & |(prefix_seen & end_code);
     end
 
     // Each lane keeps its own registered copies of the shared controls, so
@@ -143,12 +188,19 @@ module sensor_lane #(
         matches_last <= count == MATCHES_NEEDED - 1 && state[ALIGN_CHECK];
     end
 
+    // Word alignment checks words only while the bits arriving lie outside
+    // a line, known from a line end or frame end, or from a run of the
+    // pattern longer than any run of pixel words. The flag is dropped on every
+    // slip and tap load, because either can spoil a sync as it passes.
+    reg  stream_gap = 1'b0;
+    wire align_watch = state[ALIGN_SETTLE] | state[ALIGN_CHECK];
+
     // pattern runs, restarted wherever the tap or the word boundary moves
     reg  [4:0] run_count = 5'd0;
     reg        run_long = 1'b0;
     reg        run_entered = 1'b0;
-    wire       run_clear = ~(state[DWELL] | state[ALIGN_CHECK]);
-    wire       word_judged = word_valid & pattern_match & run_long;
+    wire       run_clear = ~(state[DWELL] | (state[ALIGN_CHECK] & stream_gap));
+    wire       word_judged = word_valid & pattern_match & run_long & stream_gap;
 
     always @(posedge clock_sensor_word) begin
         if (run_clear || !pattern_match)
@@ -171,17 +223,57 @@ module sensor_lane #(
     reg        judged_enough = 1'b0;
     reg        dwell_full = 1'b0;
     wire       judged = in_training & ~broken & pattern_match;
-    wire       gap_over = broken & gap_ended;
-    wire       gap_retry = gap_over & ~judged_enough & ~second_gap;
-    wire       dwell_open = dwell_full | (gap_over & judged_enough);
-    wire       dwell_closed = recovered | (~in_training & search_over) | (gap_over & ~judged_enough & second_gap);
-    wire       quiet_clear = ~state[DWELL] | run_entered | (in_training & ~broken);
+
+    // One counter serves both uses of LONG_CYCLES: the age of the stretch
+    // in DWELL, and the unbroken pattern while the word boundary is checked.
+    reg  [9:0] long_count = 10'd0;
+    reg        long_run = 1'b0;
+    wire       long_clear = ~in_training & (state[DWELL] | ~align_watch | ~pattern_match | sync_line_start);
+
+    always @(posedge clock_sensor_word)
+        if (long_clear) begin
+            long_count <= 10'd0;
+            long_run <= 1'b0;
+        end else begin
+            if (!long_run)
+                long_count <= long_count + 1'b1;
+            long_run <= long_run | long_count == LONG_CYCLES - 1;
+        end
+
+    always @(posedge clock_sensor_word)
+        stream_gap <= align_watch & ~sync_line_start & (stream_gap | sync_line_end | long_run);
+
+    // A stretch ends with a line start, or once it is too old to be pixels.
+    // The outcome is registered from recovered in the cycle the sync is
+    // seen. Pixels that repeat the pattern after the sync can set recovered
+    // 9 cycles later at the earliest.
+    reg  stretch_pass = 1'b0;
+    reg  stretch_fail = 1'b0;
+    reg  stretch_retry = 1'b0;
+    reg  stretch_dropped = 1'b0;
+    wire stretch_ending = state[DWELL] & in_training & ~stretch_pass & ~stretch_fail & ~stretch_retry
+                          & (sync_line_start | (long_run & (recovered | gap_ended)));
+
+    always @(posedge clock_sensor_word) begin
+        stretch_pass <= stretch_ending & ~recovered & judged_enough;
+        stretch_fail <= stretch_ending & (recovered | (~judged_enough & second_gap));
+        stretch_retry <= stretch_ending & ~recovered & ~judged_enough & ~second_gap;
+        stretch_dropped <= state[DWELL] & in_training & ~stretch_ending & sync_line_end;
+    end
+
+    wire gap_retry = stretch_retry;
+    wire dwell_open = dwell_full | stretch_pass;
+    wire dwell_closed = stretch_fail | (~in_training & search_over);
+    wire quiet_clear = ~state[DWELL] | run_entered | (in_training & ~broken) | stretch_dropped;
 
     always @(posedge clock_sensor_word) begin
         if (!state[DWELL] || gap_retry) begin
             in_training <= 1'b0;
             broken <= 1'b0;
             second_gap <= state[DWELL];
+        end else if (stretch_dropped) begin
+            in_training <= 1'b0;
+            broken <= 1'b0;
         end else begin
             if (run_entered)
                 in_training <= 1'b1;
@@ -211,6 +303,31 @@ module sensor_lane #(
         judged_enough <= count >= GAP_JUDGED_CYCLES;
         dwell_full <= count >= DWELL_CYCLES - RUN_CYCLES;
     end
+
+`ifndef SYNTHESIS
+    // The break that a sync makes in the pattern must not count as an error
+    // in a stretch that the sync ends. The first bit of a sync enters the
+    // history 11 cycles (offset 0) or 12 cycles before the sync is seen, and
+    // the pattern breaks within 2 more cycles, so recovered must not rise in
+    // the last 8 or 9 cycles before a sync is seen.
+    integer cycle = 0;
+    integer recovered_rose = -1000;
+    reg     recovered_before = 1'b0;
+    reg     sync_at_offset_zero = 1'b0;
+
+    always @(posedge clock_sensor_word) begin
+        cycle <= cycle + 1;
+        recovered_before <= recovered;
+        if (recovered && !recovered_before)
+            recovered_rose <= cycle;
+        sync_at_offset_zero <= prefix_seen[0] & (start_code[0] | end_code[0]);
+        if ((sync_line_start || sync_line_end) && in_training && state[DWELL]
+                && ((recovered && !recovered_before) || recovered_rose >= cycle - (sync_at_offset_zero ? 8 : 9))) begin
+            $display("FAIL lane recovered after the break of a sync, before its detection");
+            $finish;
+        end
+    end
+`endif
 
     // A tap that sees the training word a bit earlier or later than the
     // open tap before it has crossed a bit boundary, and counts as closed.
@@ -272,7 +389,7 @@ module sensor_lane #(
     // The counter restarts on entry to every state that uses it, and waits
     // for words while they are checked.
     wire count_clear = restart_held | state[IDLE] | (state[LOAD] & count[1]) | settle_last | state[STEP_LOW]
-                       | state[CHOOSE] | state[CENTRE_HIGH] | state[ALIGN_SLIP] | gap_retry
+                       | state[CHOOSE] | state[CENTRE_HIGH] | state[ALIGN_SLIP] | gap_retry | stretch_dropped
                        | (state[LOCKED] & word_valid & ~word_is_training & training_overdue);
     wire count_hold = (state[ALIGN_CHECK] & ~word_judged) | (state[DWELL] & ~judged);
 
