@@ -589,6 +589,9 @@ private:
     bool stream_numbered_ = true;
     uint32_t stream_resume_number_ = 0;
     uint32_t unnumbered_frames_ = 0;
+
+    // every pixel of the frames queued from now on, or random when negative
+    int flat_pixel_ = -1;
 };
 
 Scenario scenario;
@@ -889,7 +892,7 @@ void Scenario::send_frame(int height, const FrameShape& shape) {
     f.raw = Image(kLineLength, height);
     std::uniform_int_distribution<int> pixel(0, 1023);
     for (auto& p : f.raw.pixels)
-        p = uint16_t(pixel(random_));
+        p = flat_pixel_ < 0 ? uint16_t(pixel(random_)) : uint16_t(flat_pixel_);
     f.corrected = correct_frame(f.raw, shadow_.correction);
     f.regions = shadow_.regions;
     f.trailers = shadow_.trailers;
@@ -1197,27 +1200,32 @@ void Scenario::number_stream_frame(const RegionImage& image) {
     for (const SentFrame& f : frames_)
         if (f.number == image.frame)
             return;
+    // Frames of one flat value all match, so the last of them to end at the lanes before the
+    // image arrived is taken. A frame lasts longer than its region takes to arrive.
+    double word = 10.0 / 0.6;
     size_t found = frames_.size();
-    int unseen = 0;
-    for (size_t i = 0; i < frames_.size() && found == frames_.size(); ++i) {
+    for (size_t i = 0; i < frames_.size(); ++i) {
         const SentFrame& f = frames_[i];
         if (!f.stream || f.number < kUnnumbered)
             continue;
         const Region& set = f.regions[size_t(image.stream)];
         int lines = lines_sent(set, f.corrected.height);
-        if (set.enable && lines > 0) {
-            Region region = set;
-            region.height = lines;
-            std::string report;
-            if (Grabber::compare_images(image, decimate(region_image(f.corrected, region), set.factor), report)) {
-                found = i;
-                break;
-            }
-        }
-        ++unseen;
+        if (!set.enable || lines < 1)
+            continue;
+        double end = f.start + (f.raw.height * (264.0 + timing_.line_blanking) - timing_.line_blanking + 4) * word;
+        if (found < frames_.size() && (f.start < 0 || end > now_))
+            continue;
+        Region region = set;
+        region.height = lines;
+        std::string report;
+        if (Grabber::compare_images(image, decimate(region_image(f.corrected, region), set.factor), report))
+            found = i;
     }
     if (found == frames_.size())
         return;
+    int unseen = 0;
+    for (size_t i = 0; i < found; ++i)
+        unseen += frames_[i].stream && frames_[i].number >= kUnnumbered;
 
     char text[160];
     std::snprintf(text, sizeof text, "frame number %u, expected %u, after %d stream frames that the camera did not see",
@@ -3102,6 +3110,48 @@ bool Scenario::run_correction_step(const Step& s) {
         return true;
     }
 
+    // defect_run LINE COLUMN COUNT [RUN PERIOD]: COUNT entries appended on LINE from COLUMN, RUN
+    // adjacent columns out of every PERIOD, one DEFECT_ADDRESS write and a DEFECT_DATA write each
+    if (s.op == "defect_run") {
+        if (!need(3))
+            return true;
+        std::vector<Defect>& table = shadow_.correction.defects;
+        int line = int(number(a[0]));
+        int column = int(number(a[1]));
+        int count = int(number(a[2]));
+        int run = a.size() > 4 ? int(number(a[3])) : 1;
+        int period = a.size() > 4 ? int(number(a[4])) : 1;
+        auto column_of = [&](int i) { return column + i / run * period + i % run; };
+        if (step_phase_ == 0) {
+            if (count < 1 || run < 1 || period < run || line > 2047 || column_of(count - 1) > 2047 ||
+                table.size() + size_t(count) > 8192) {
+                step_error("entries outside the frame or the table");
+                return true;
+            }
+            if (sensor_->pending_words() != 0) {
+                step_error("the sensor is still sending");
+                return true;
+            }
+            issue(true, 0x200C, uint32_t(table.size()), 1u << kOk, "defect address");
+            step_value_ = 0;
+            step_phase_ = 1;
+        }
+
+        // Tags are reused only after their acknowledge, so a few writes are kept open at a time.
+        while (step_value_ < count && open_by_tag_.size() < 8) {
+            Defect d;
+            d.line = line;
+            d.column = column_of(int(step_value_));
+            issue(true, 0x2010, uint32_t(d.line) << 16 | uint32_t(d.column), 1u << kOk, "defect entry");
+            table.push_back(d);
+            step_value_ += 1;
+        }
+        if (step_value_ < count)
+            return false;
+        note("%d defect entries written, %zu in the table", count, table.size());
+        return true;
+    }
+
     step_error("unknown step");
     return true;
 }
@@ -3978,7 +4028,7 @@ bool Scenario::run_step(const Step& s) {
     if (flash_steps.count(s.op))
         return run_flash_step(s);
 
-    static const std::set<std::string> correction_steps{"frame_after_ack", "defect_at"};
+    static const std::set<std::string> correction_steps{"frame_after_ack", "defect_at", "defect_run"};
     if (correction_steps.count(s.op))
         return run_correction_step(s);
 
@@ -4210,6 +4260,22 @@ bool Scenario::run_step(const Step& s) {
         }
         for (int i = 0; i < count; ++i)
             send_frame(int(number(a[0])), shape);
+        return true;
+    }
+
+    if (s.op == "pixels") {
+        if (!need(1))
+            return true;
+        if (a[0] == "random") {
+            flat_pixel_ = -1;
+            return true;
+        }
+        uint32_t value = number(a[0]);
+        if (value > 1023) {
+            step_error("a pixel is 0 to 1023");
+            return true;
+        }
+        flat_pixel_ = int(value);
         return true;
     }
 

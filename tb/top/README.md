@@ -104,6 +104,7 @@ Cases are in `tests/cases/tb_*.txt`, one step a line, `#` to the end of a line i
 | `read_region R` | reads the five registers back and compares them with the model |
 | `column C OFFSET`, `defect LINE COLUMN` | writes a column offset, or the next defect entry |
 | `frame H [COUNT] [lossy] [bad_line] [gap=W] [no_end]` | queues sensor frames of H lines; `lossy` frames may be cut, `bad_line` drops the last pixel word of line 1, `gap=W` sends W training words after the frame end instead of the frame blanking, and `no_end` leaves out the frame end code, so the next frame starts in the next line slot |
+| `pixels V`, `pixels random` | every pixel of the frames queued from then on holds V, or a random value (the default) |
 | `writer_stall NS` | holds the frame writer's beat take (`store.writer.beat_take`) low for NS from the next frame end that the writer closes (see Malformed sensor streams); refused on the netlist |
 | `wait_us T`, `wait_lines N` | waits in simulated time, or for N more sensor lines |
 | `wait_images [T]`, `wait_idle [T]` | waits up to T us until the sensor is idle, every access is answered and every image expected is delivered |
@@ -253,6 +254,7 @@ Event 0x0B names the region but not the frame, so a skip is judged by its time. 
 |---|---|
 | `frame_after_ack T H` | waits until every access is answered, then queues a frame of H lines T us after the last acknowledge reached the grabber (to 0.1 us), and fails when the sensor is still sending |
 | `defect_at INDEX LINE COLUMN` | writes `DEFECT_ADDRESS` and `DEFECT_DATA` for one entry and expects OK, and the frames that have not ended at the lanes may take the new entry from any line on |
+| `defect_run LINE COLUMN COUNT [RUN PERIOD]` | appends COUNT entries on LINE from COLUMN, RUN adjacent columns out of every PERIOD (1 and 1 by default), with one `DEFECT_ADDRESS` write and then one `DEFECT_DATA` write for each entry, eight accesses open at a time, and is refused while the sensor sends |
 | `expect_event_after F CODE T [arg=A] [mask=M]` | an event CODE, with argument A under M when given, is stamped from the frame end of frame F at the lanes to T us after it, and needs a `time_of_day` before |
 | `expect_region_frames R` | the frames with lines for region R that have no matching image and were not dropped by the writer (event 0x03 naming them) are as many as the events 0x0B of region R |
 
@@ -260,7 +262,11 @@ Event 0x0B names the region but not the frame, so a skip is judged by its time. 
 |---|---|
 | `tb_correction_enable` | a defect at line 0, column 108, one region 16 pixels wide at column 100, and `CORRECTION_CONTROL` written 1 and 0 in turn between 2-line frames, each frame started 0, 0.5, 1, 2, 4 or 8 us after the acknowledge of the write |
 | `tb_defect_table` | with defect correction on, entry 1 written as line 1, column 210 with `DEFECT_COUNT` 2 between frames, so the next frame uses both entries, then entry 1 moved to line 5, column 150 while line 3 of an 8-line frame streams |
+| `tb_defect_after_ack` | 1,536 entries on line 0 at columns 4g, 4g + 1 and 4g + 2 (g from 0 to 511) with `DEFECT_COUNT` 1536, one region 2048 pixels wide and 1 line high at line 0, and entry 302 moved between columns 403 and 402 before each 2-line frame, which starts 0, 0.5, 1, 2, 4 or 8 us after the acknowledge of the `DEFECT_DATA` write |
+| `tb_defect_count_after_ack` | the same table and region with `DEFECT_COUNT` raised from 12 to 1536 and lowered again before each 2-line frame, which starts 0, 0.5 or 1 us after the acknowledge of the count |
 | `tb_region_skip` | region 0 at line 2, 2048 x 2046, busy with a 30-line frame while a 4-line and a 3-line frame complete, then training words only, and again with a 2-line last frame that ends above the region. The region must miss each 4-line frame with one event 0x0B within 5 us of the end of the frame after it. |
+
+The acknowledge is the only sign the grabber has that a write has landed, so `tb_defect_after_ack` and `tb_defect_count_after_ack` expect the whole new table, or the new count, in every frame that starts after it, on line 0 as on any other line. Their 1,536 entries on line 0 make the scan of line 0 that follows each write long, about 6 us at 12 + n/2 pixel cycles.
 
 ## Malformed sensor streams
 
@@ -272,7 +278,7 @@ The overflow itself is produced by `writer_stall`, which stands for a completion
 
 ## Training while the sensor streams
 
-`stream LINES` queues a frame of LINES lines whenever less than one frame is left at the sensor, so the sensor sends frames back to back at the case's line and frame blanking while the steps after it run. With 194 training words for both, every line takes its 7.63 us slot. The camera numbers only the frames whose start its trained receiver passes on, so `stream untrained` is placed right before the step that takes the receiver out of training. The frame at the sensor must then have at least 2 us of its lines left, and it must be dropped by the writer with one event 0x03 naming it, which is checked at the end. The frames not yet started wait for their numbers, and the log shows them from 1,000,000 up. The first of them to deliver an image is found by its pixels and must carry the number after the last one used. The frames queued after it take the numbers that follow and must all arrive, while those before it were never seen by the receiver and are not expected. Frames are queued only by the stream while its frames wait for their numbers.
+`stream LINES` queues a frame of LINES lines whenever less than one frame is left at the sensor, so the sensor sends frames back to back at the case's line and frame blanking while the steps after it run. With 194 training words for both, every line takes its 7.63 us slot. The camera numbers only the frames whose start its trained receiver passes on, so `stream untrained` is placed right before the step that takes the receiver out of training. The frame at the sensor must then have at least 2 us of its lines left, and it must be dropped by the writer with one event 0x03 naming it, which is checked at the end. The frames not yet started wait for their numbers, and the log shows them from 1,000,000 up. The first of them to deliver an image is found by its pixels and must carry the number after the last one used. The frames queued after it take the numbers that follow and must all arrive, while those before it were never seen by the receiver and are not expected. Frames are queued only by the stream while its frames wait for their numbers. Frames queued after `pixels V` all match one another, so among the waiting frames that match, the last one to end at the lanes before the image arrived is taken. That holds because a region of these cases arrives well within one frame time.
 
 | Step | Action |
 |---|---|
@@ -289,6 +295,14 @@ Each stream case runs one region of 64 x 8 pixels over 8-line frames and takes t
 |---|---|
 | `tb_stream_retrain` | `DOMAIN_RESET` bit 0, then `SENSOR_CONTROL` bit 1 |
 | `tb_stream_restart` | `SENSOR_CONTROL` bit 0 cleared and set 10 us later, then the sensor clock stopped for 10 us |
+
+A line is the sync sequence and 256 pixel words, and no pixel value is excluded (*Unit interfaces and data formats*, section Sensor lane protocol), so the receiver must also train again from the training words between lines while every pixel of the stream holds one value (*I/O timing*, section Sensor lanes). The three flat stream cases take it out of training with `DOMAIN_RESET` bit 0 in line 3 of a frame, with `expect_reset_in_line` placing the reset 0.5 us to 4 us after the first pixel word of the line, once for each value below, with `pixels V` set before each part. A domain reset keeps every setting (*Interface*, section Register bus), so the region frames must resume as in the cases above. Each part waits for two region frames before the break instead of three, and each case has four parts, so four events 0x03 are expected. The values are the training word 0x3A6 and its nine rotations, and 0x200.
+
+| Case | Values |
+|---|---|
+| `tb_stream_flat_1` | 0x3A6, 0x34D, 0x137, 0x26E |
+| `tb_stream_flat_2` | 0x29B, 0x0DD, 0x1BA, 0x374 |
+| `tb_stream_flat_3` | 0x2E9, 0x1D3, 0x200, and 0x3A6 again with `SENSOR_CONTROL` bit 1 in place of the reset |
 
 `tb_pixel_reset_lines` sends ten 8-line frames at the line rate and writes `DOMAIN_RESET` bit 1 four times, about 100 us apart, so that each reset lands 1 to 3.5 us after the first pixel word of a line at the sensor pins (frames 1, 2, 4 and 6). `expect_reset_in_line` checks each landing. Each cut frame must be dropped by the writer and the others must be complete, as *Clocks and resets*, section Reset of one side, states. No event 0x0A may carry bit 0, 1 or 2, and `SENSOR_ERRORS` must read 0, `SENSOR_STATUS` 0x0001FF01, `FRAMES_WRITTEN` 6 and `FRAMES_DROPPED` 4. Up to four events 0x0A with bit 3 are allowed, one a reset, because the crossing is held full for the sending side during the reset and the specification does not say whether that is reported.
 
