@@ -370,15 +370,23 @@ Where requests meet
        the domain has been out of reset for 32 uplink cycles and is then
        served normally.
    * - defect or column table written during a frame
-     - The frame in progress may use old or new entries from any line on,
-       the order being free. A column offset is used from the next beat of
-       its column. Each line after line 0 is scanned from the table during
-       the line before it, and line 0 is scanned again after every
-       ``DEFECT_DATA`` or ``DEFECT_COUNT`` write, between frames or in an
-       odd line of a frame. That scan takes at most 12 + n/2 pixel cycles
-       for n entries on line 0. Every frame that starts after it uses the
-       new table, and a frame that starts during it may use old entries of
-       line 0 or miss some of them.
+     - Line 0 is read from the defect table while it arrives, and each
+       later line during the line before it, so a ``DEFECT_DATA`` write
+       acknowledged before a frame starts applies to the whole of that
+       frame. The frame in progress may use the old or the new value of a
+       written entry from any line on, the order being free, and keeps
+       every entry that the write did not change. A column offset is used
+       from the next beat of its column. Line 0 is corrected in full when
+       its entries ascend by column, with at most five in any group of four
+       columns and at most eight repeated entries in all. An entry of line
+       0 out of column order may be missed, and so may the entries after
+       it up to its column. Line 1 is read from the first entry that is
+       not on line 0. When entries are added to line 0 other than in
+       ascending index order, that index is found again within n/4 + 8
+       pixel cycles of the last acknowledge (n entries on line 0). Until
+       then line 1 takes (m + k)/4 + 10 pixel cycles for m entries of line
+       0 and k of line 1, so a frame that starts sooner can miss entries
+       at the end of line 1 when m + k exceeds 3,770.
    * - ``CORRECTION_CONTROL``, ``BLACK_LEVEL`` or ``DEFECT_COUNT`` written
        during a frame
      - Applies from the next frame start.

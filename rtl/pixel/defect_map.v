@@ -7,11 +7,8 @@ module defect_map (
     input  wire [21:0] list_entry,
     output reg         list_write_done = 1'b0,
     input  wire [13:0] list_count,
-    input  wire        count_write,
 
     input  wire        frame_start,
-    input  wire        map_in_use,
-    input  wire        odd_line,
     input  wire        expand_start,
     input  wire [10:0] expand_line,
     input  wire        expand_second,
@@ -30,15 +27,12 @@ module defect_map (
     localparam FLUSH = 4;
 
     reg [4:0]  state = 5'd1 << IDLE;
-    reg        building = 1'b0;
-    reg        rebuild_pending = 1'b0;
     reg        scrub_last = 1'b0;
     reg        scan_empty = 1'b0;
     reg [10:0] target_line = 11'd0;
     reg [12:0] start_index = 13'd0;
     reg [13:0] next_index = 14'd0;
     reg [13:0] line_one_index = 14'd0;
-    reg [13:0] built_index = 14'd0;
     reg        slot_write_0 = 1'b0;
     reg        slot_write_1 = 1'b0;
 
@@ -50,7 +44,7 @@ module defect_map (
         end
 `endif
 
-    // defect list
+    // defect list, with configuration zeros as the head copy below assumes
     (* no_rw_check *)
     reg  [87:0] list_memory [0:2047];
     reg  [87:0] quad_read = 88'd0;
@@ -62,6 +56,11 @@ module defect_map (
     reg  [2:0]  store_step = 3'd0;
     reg         freeze = 1'b0;
     wire        advance;
+    integer     initial_quad;
+
+    initial
+        for (initial_quad = 0; initial_quad < 2048; initial_quad = initial_quad + 1)
+            list_memory[initial_quad] = 88'd0;
 
     // A store takes the list memory for three cycles, in which the scan
     // stands still. The quad that the scan had read is read again in the
@@ -69,6 +68,7 @@ module defect_map (
     // ever meets a write to the same quad.
     wire        fetch_enable = store_step[0] | store_step[1] | advance;
     wire [10:0] fetch_address = store_step[0] ? list_index[12:2] : store_step[1] ? read_quad : fetch_quad;
+    wire [10:0] port_a_address = store_step[2] ? list_index[12:2] : fetch_address;
     reg  [87:0] store_data;
 
     always @(*) begin
@@ -81,16 +81,25 @@ module defect_map (
         endcase
     end
 
+    // port A serves the scan and the store, port B the line 0 merge
+    wire        merge_read;
+    wire [10:0] merge_address;
+    reg  [87:0] merge_read_data = 88'd0;
+
     always @(posedge clock_pixel) begin
-        if (fetch_enable)
-            quad_read <= list_memory[fetch_address];
         if (store_step[2])
-            list_memory[list_index[12:2]] <= store_data;
+            list_memory[port_a_address] <= store_data;
+        if (fetch_enable)
+            quad_read <= list_memory[port_a_address];
         if (advance)
             quad_held <= quad_read;
         if (store_step[1])
             store_held <= quad_read;
     end
+
+    always @(posedge clock_pixel)
+        if (merge_read)
+            merge_read_data <= list_memory[merge_address];
 
     // the freeze is registered, because it gates the whole scan
     always @(posedge clock_pixel)
@@ -102,9 +111,8 @@ module defect_map (
             freeze <= list_write | store_step[0] | store_step[1];
         end
 
-    // the count of the frame in progress, and the register count for line 0
+    // the count of the frame in progress
     reg  [13:0] frame_count = 14'd0;
-    wire [13:0] scan_count = building ? list_count : frame_count;
 
     always @(posedge clock_pixel)
         if (frame_start)
@@ -138,7 +146,7 @@ module defect_map (
         if (advance) begin
             for (i = 0; i < 4; i = i + 1) begin
                 a_after_start[i] <= {read_quad, i[1:0]} >= start_index;
-                a_in_count[i] <= {1'b0, read_quad, i[1:0]} < scan_count;
+                a_in_count[i] <= {1'b0, read_quad, i[1:0]} < frame_count;
             end
             a_last_quad <= read_quad == 11'h7FF;
 
@@ -340,46 +348,44 @@ module defect_map (
     // so a new table needs no clear. Each scan first zeroes up to four words
     // of its own area and only then takes its serial, so every word is swept
     // within 256 serials, long before an 11-bit serial comes round again.
-    reg [10:0] first_serial = 11'd0;
-    reg [10:0] build_serial = 11'd0;
     reg [10:0] even_serial = 11'd0;
     reg [10:0] odd_serial = 11'd0;
     reg [10:0] target_serial = 11'd0;
-    reg [7:0]  first_sweep = 8'd0;
     reg [7:0]  even_sweep = 8'd0;
     reg [7:0]  odd_sweep = 8'd0;
 
     // registered writes towards the bitmap memories
     wire       target_odd = target_line[0];
-    reg        target_first = 1'b1;
-    wire [7:0] sweep = target_first ? first_sweep : target_odd ? odd_sweep : even_sweep;
+    wire [7:0] sweep = target_odd ? odd_sweep : even_sweep;
     reg        slot_odd = 1'b0;
     reg [9:0]  slot_address_0 = 10'd0;
     reg [9:0]  slot_address_1 = 10'd0;
     reg [15:0] slot_data_0 = 16'd0;
     reg [15:0] slot_data_1 = 16'd0;
 
-    // the write fields load every cycle, only the enables follow the sequencer
+    // The write fields load every cycle, only the enables follow the
+    // sequencer. The upper half of each memory is unused, because a
+    // smaller memory takes the same block RAM.
     always @(posedge clock_pixel) begin
         slot_odd <= target_odd;
         slot_data_0[15:4] <= {1'b1, target_serial};
         slot_data_1[15:4] <= {1'b1, target_serial};
         if (state[SCRUB]) begin
-            slot_address_0 <= {target_first, sweep, 1'b0};
-            slot_address_1 <= {target_first, sweep, 1'b1};
+            slot_address_0 <= {1'b0, sweep, 1'b0};
+            slot_address_1 <= {1'b0, sweep, 1'b1};
             slot_data_0 <= 16'd0;
             slot_data_1 <= 16'd0;
         end else if (state[SECOND]) begin
-            slot_address_0 <= {target_first, second_group[8:0]};
-            slot_address_1 <= {target_first, second_group[17:9]};
+            slot_address_0 <= {1'b0, second_group[8:0]};
+            slot_address_1 <= {1'b0, second_group[17:9]};
             slot_data_0[3:0] <= second_bits[3:0];
             slot_data_1[3:0] <= second_bits[7:4];
         end else if (state[FLUSH]) begin
-            slot_address_0 <= {target_first, accumulator_group};
+            slot_address_0 <= {1'b0, accumulator_group};
             slot_data_0[3:0] <= accumulator_bits;
         end else begin
-            slot_address_0 <= {target_first, write_group[8:0]};
-            slot_address_1 <= {target_first, write_group[17:9]};
+            slot_address_0 <= {1'b0, write_group[8:0]};
+            slot_address_1 <= {1'b0, write_group[17:9]};
             slot_data_0[3:0] <= write_bits[3:0];
             slot_data_1[3:0] <= write_bits[7:4];
         end
@@ -394,16 +400,16 @@ module defect_map (
         end
     endtask
 
-    // bitmap memories, even lines and line 0 in one, odd lines in the other
+    // bitmap memories, even lines in one, odd lines in the other
     wire        lookup_odd = lookup_line[0];
     wire        lookup_first = lookup_line == 11'd0;
-    wire [9:0]  lookup_address = {lookup_first, lookup_group};
-    wire [10:0] lookup_serial = lookup_first ? first_serial : lookup_odd ? odd_serial : even_serial;
+    wire [9:0]  lookup_address = {1'b0, lookup_group};
+    wire [10:0] lookup_serial = lookup_odd ? odd_serial : even_serial;
     wire [15:0] even_read_a;
     wire [15:0] even_read_b;
     wire [15:0] odd_read_a;
     wire [15:0] odd_read_b;
-    wire        lookup_even_port = lookup_enable & ~lookup_odd;
+    wire        lookup_even_port = lookup_enable & ~lookup_odd & ~lookup_first;
     wire        lookup_odd_port = lookup_enable & lookup_odd;
 
     defect_bitmap_ram even_lines (
@@ -453,19 +459,13 @@ module defect_map (
         lookup_word <= lookup_odd_held ? odd_word : even_word;
     end
 
-    // a word counts only when the last scan of its area wrote it
-    assign lookup_bits = (lookup_word[15:4] == {1'b1, lookup_serial_chosen}) ? lookup_word[3:0] : 4'd0;
-
     wire unused_read_ports = &{1'b0, even_read_b, odd_read_b};
 
     // A serial is taken in the last cycle of a sweep, also when the scan is
     // cut there, so every serial follows at least two swept words.
     always @(posedge clock_pixel)
         if (state[SCRUB] && scrub_last && !freeze) begin
-            if (target_first) begin
-                build_serial <= build_serial + 1'b1;
-                target_serial <= build_serial + 1'b1;
-            end else if (target_odd) begin
+            if (target_odd) begin
                 odd_serial <= odd_serial + 1'b1;
                 target_serial <= odd_serial + 1'b1;
             end else begin
@@ -473,6 +473,359 @@ module defect_map (
                 target_serial <= even_serial + 1'b1;
             end
         end
+
+    // Line 0 has no bitmap. Every frame start begins a pass that reads the
+    // list from entry 0 on port B, and each beat of line 0 takes the entries
+    // of its group from the first two quads still waiting.
+    localparam SLOT = 57;
+    localparam QUEUE_SLOTS = 7;
+
+    // quad in the queue: valid flags, groups, column bits [1:0], last group
+    function [SLOT-1:0] merge_slot;
+        input [43:0] columns;
+        input [3:0]  valid;
+        integer e;
+        begin
+            merge_slot = {SLOT{1'b0}};
+            merge_slot[3:0] = valid;
+            for (e = 0; e < 4; e = e + 1) begin
+                merge_slot[4+9*e +: 9] = columns[11*e+2 +: 9];
+                merge_slot[40+2*e +: 2] = columns[11*e +: 2];
+                if (valid[e])
+                    merge_slot[48 +: 9] = columns[11*e+2 +: 9];
+            end
+        end
+    endfunction
+
+    reg         pass_starting = 1'b0;
+    reg         pass_loading = 1'b0;
+
+    // Entries 0 to 15 are kept here as well and every store updates them,
+    // so a frame start finds them current in the cycle after an
+    // acknowledge. A store in the two cycles after a frame start is held
+    // back a cycle, because the head is read across both.
+    reg  [15:0]  head_zero = 16'hFFFF;
+    reg  [175:0] head_column = 176'd0;
+    reg          head_waiting = 1'b0;
+    reg  [3:0]   head_index = 4'd0;
+    reg          head_entry_zero = 1'b0;
+    reg  [10:0]  head_entry_column = 11'd0;
+    reg          entry_zero = 1'b0;
+    reg  [15:0]  head_select = 16'd0;
+    wire         head_store = store_step[2] && head_select != 16'd0;
+    wire         head_busy = pass_starting | pass_loading;
+    integer      h;
+
+    // the index and entry are steady through a store, so they are decoded a cycle early
+    always @(posedge clock_pixel) begin
+        entry_zero <= list_entry[21:11] == 11'd0;
+        for (h = 0; h < 16; h = h + 1)
+            head_select[h] <= list_index[12:4] == 9'd0 && list_index[3:0] == h[3:0];
+    end
+
+    always @(posedge clock_pixel) begin
+        if (head_store) begin
+            head_index <= list_index[3:0];
+            head_entry_zero <= entry_zero;
+            head_entry_column <= list_entry[10:0];
+        end
+        head_waiting <= head_busy & (head_store | head_waiting);
+        for (h = 0; h < 16; h = h + 1)
+            if (!head_busy && store_step[2] && head_select[h]) begin
+                head_zero[h] <= entry_zero;
+                head_column[11*h +: 11] <= list_entry[10:0];
+            end else if (!head_busy && head_waiting && head_index == h[3:0]) begin
+                head_zero[h] <= head_entry_zero;
+                head_column[11*h +: 11] <= head_entry_column;
+            end
+    end
+
+    // head entries against the frame count, compared as it is taken
+    reg  [15:0] head_in_count = 16'd0;
+    reg  [15:0] head_valid = 16'd0;
+    reg  [15:0] head_group_zero = 16'd0;
+    reg  [3:0]  head_first_other = 4'd0;
+    reg         head_other = 1'b0;
+    reg  [1:0]  head_used;
+
+    always @(posedge clock_pixel) begin
+        if (frame_start)
+            for (h = 0; h < 16; h = h + 1)
+                head_in_count[h] <= list_count > h[13:0];
+        for (h = 0; h < 16; h = h + 1) begin
+            head_valid[h] <= &(head_zero & head_in_count | (16'hFFFE << h));
+            head_group_zero[h] <= head_column[11*h+2 +: 9] == 9'd0;
+        end
+        head_other <= head_zero != 16'hFFFF;
+        for (h = 15; h >= 0; h = h - 1)
+            if (!head_zero[h])
+                head_first_other <= h[3:0];
+    end
+
+    // the first beat is group 0, so a head quad is used up there when its last group is 0
+    always @(*)
+        for (h = 0; h < 2; h = h + 1)
+            head_used[h] = head_valid[4*h+3] ? head_group_zero[4*h+3] : head_valid[4*h+2] ? head_group_zero[4*h+2]
+                           : head_valid[4*h+1] ? head_group_zero[4*h+1] : !head_valid[4*h] || head_group_zero[4*h];
+
+    // pass reads
+    reg         pass_issuing = 1'b0;
+    reg         pass_clean = 1'b0;
+    reg         merge_alive = 1'b0;
+    reg         search_alive = 1'b0;
+    reg         index_settled = 1'b0;
+    reg  [10:0] pass_quad = 11'd0;
+    reg         merge_sent = 1'b0;
+    reg  [10:0] merge_sent_quad = 11'd0;
+    reg         merge_held_valid = 1'b0;
+    reg  [10:0] merge_held_quad = 11'd0;
+    reg  [87:0] merge_held = 88'd0;
+    reg  [3:0]  merge_held_in_count = 4'd0;
+    reg         ready_push = 1'b0;
+    reg  [SLOT-1:0] ready_slot = {SLOT{1'b0}};
+    reg  [QUEUE_SLOTS*SLOT-1:0] queue = {QUEUE_SLOTS*SLOT{1'b0}};
+    reg  [QUEUE_SLOTS-1:0] queue_present = {QUEUE_SLOTS{1'b0}};
+    reg  [1:0]  queue_used = 2'b00;
+    integer     e;
+
+    // Port B never reads while port A writes, because a read that meets a
+    // write to the same word on the other port is undefined.
+    wire [1:0]  in_flight = {1'b0, merge_sent} + {1'b0, merge_held_valid} + {1'b0, ready_push};
+    wire        merge_room = pass_starting | pass_loading
+                             | (in_flight == 2'd0 ? !queue_present[QUEUE_SLOTS-1]
+                                : in_flight == 2'd1 ? !queue_present[QUEUE_SLOTS-2]
+                                : in_flight == 2'd2 ? !queue_present[QUEUE_SLOTS-3] : !queue_present[QUEUE_SLOTS-4]);
+    assign      merge_read = pass_issuing & ~store_step[2] & (~merge_alive | merge_room);
+    assign      merge_address = pass_quad;
+
+    // quad from port B
+    reg  [3:0]  held_zero;
+    reg  [3:0]  held_valid;
+    reg  [43:0] held_columns;
+    reg  [1:0]  held_first_other;
+
+    always @(*) begin
+        for (e = 0; e < 4; e = e + 1) begin
+            held_zero[e] = merge_held[22*e+11 +: 11] == 11'd0;
+            held_columns[11*e +: 11] = merge_held[22*e +: 11];
+        end
+        for (e = 0; e < 4; e = e + 1)
+            held_valid[e] = merge_alive && &(held_zero & merge_held_in_count | (4'hE << e));
+        held_first_other = 2'd0;
+        for (e = 3; e >= 0; e = e - 1)
+            if (!held_zero[e])
+                held_first_other = e[1:0];
+    end
+
+    // beats of line 0, two cycles after their lookup
+    reg         merge_beat_seen = 1'b0;
+    reg         merge_beat = 1'b0;
+    reg         merge_output = 1'b0;
+    reg  [8:0]  merge_group_seen = 9'd0;
+    reg  [8:0]  merge_group = 9'd0;
+    reg  [7:0]  merge_hits = 8'd0;
+    reg  [15:0] merge_columns = 16'd0;
+
+    wire [SLOT-1:0] window_0 = queue[0 +: SLOT];
+    wire [SLOT-1:0] window_1 = queue[SLOT +: SLOT];
+    wire        used_0 = queue_used[0];
+    wire        used_1 = queue_used[1];
+    reg  [7:0]  window_hits;
+
+    always @(*)
+        for (e = 0; e < 4; e = e + 1) begin
+            window_hits[e] = queue_present[0] && window_0[e] && window_0[4+9*e +: 9] == merge_group;
+            window_hits[4+e] = queue_present[1] && window_1[e] && window_1[4+9*e +: 9] == merge_group;
+        end
+
+    always @(posedge clock_pixel) begin
+        merge_beat_seen <= lookup_enable & lookup_first;
+        merge_group_seen <= lookup_group;
+        merge_beat <= merge_beat_seen;
+        merge_group <= merge_group_seen;
+        merge_output <= merge_beat;
+        merge_hits <= {8{merge_beat}} & window_hits;
+        merge_columns <= {window_1[40 +: 8], window_0[40 +: 8]};
+    end
+
+    // Whether the next beat uses up one or two quads is worked out a cycle
+    // ahead, against its group, because the choice of the next queue
+    // cannot wait for a compare.
+    wire [(QUEUE_SLOTS+2)*SLOT-1:0] queue_padded = {{2*SLOT{1'b0}}, queue};
+    wire [QUEUE_SLOTS+2:0] present_padded = {2'b00, queue_present, 1'b1};
+    reg  [3:0]  queue_ahead;
+    wire        ready_ahead = ready_slot[48 +: 9] <= merge_group_seen;
+    integer     s;
+
+    always @(*)
+        for (s = 0; s < 4; s = s + 1)
+            queue_ahead[s] = queue_padded[s*SLOT+48 +: 9] <= merge_group_seen;
+
+    // A slot loads when the queue moves or when the quad from port B lands
+    // in it, and it takes either the quad from port B or one of the next
+    // two slots, so each bit needs one small mux.
+    reg  [QUEUE_SLOTS-1:0] slot_load;
+    reg  [QUEUE_SLOTS-1:0] slot_ready;
+    reg  [QUEUE_SLOTS-1:0] present_next;
+    reg  [1:0]  used_next;
+    reg  [QUEUE_SLOTS*SLOT-1:0] queue_next;
+
+    always @(*)
+        for (s = 0; s < QUEUE_SLOTS; s = s + 1) begin
+            slot_load[s] = used_0 | !present_padded[s+1];
+            slot_ready[s] = used_1 ? !present_padded[s+3] : used_0 ? !present_padded[s+2] : 1'b1;
+            queue_next[s*SLOT +: SLOT] = slot_ready[s] ? ready_slot
+                                         : used_1 ? queue_padded[(s+2)*SLOT +: SLOT] : queue_padded[(s+1)*SLOT +: SLOT];
+            present_next[s] = used_1 ? (ready_push ? present_padded[s+2] : present_padded[s+3])
+                              : used_0 ? (ready_push ? present_padded[s+1] : present_padded[s+2])
+                              : (ready_push ? present_padded[s] : present_padded[s+1]);
+            if (s < 2)
+                used_next[s] = used_1 ? (present_padded[s+3] ? queue_ahead[s+2] : ready_push & present_padded[s+2] & ready_ahead)
+                               : used_0 ? (present_padded[s+2] ? queue_ahead[s+1] : ready_push & present_padded[s+1] & ready_ahead)
+                               : (present_padded[s+1] ? queue_ahead[s] : ready_push & present_padded[s] & ready_ahead);
+        end
+
+    always @(posedge clock_pixel) begin
+        if (pass_loading) begin
+            for (s = 0; s < 4; s = s + 1)
+                queue[s*SLOT +: SLOT] <= merge_slot(head_column[44*s +: 44], head_valid[4*s +: 4]);
+            queue_present <= {{QUEUE_SLOTS-4{1'b0}}, 4'hF};
+            queue_used <= {2{merge_beat_seen}} & {&head_used, head_used[0]};
+        end else begin
+            for (s = 0; s < QUEUE_SLOTS; s = s + 1)
+                if (slot_load[s])
+                    queue[s*SLOT +: SLOT] <= queue_next[s*SLOT +: SLOT];
+            queue_present <= present_next;
+            queue_used <= {2{merge_beat_seen}} & {&used_next, used_next[0]};
+        end
+        if (reset_pixel) begin
+            queue_present <= {QUEUE_SLOTS{1'b0}};
+            queue_used <= 2'b00;
+        end
+    end
+
+    // bits of the beat, in the cycle the bitmap words are checked
+    reg [3:0] merge_bits;
+
+    always @(*) begin
+        merge_bits = 4'd0;
+        for (e = 0; e < 8; e = e + 1)
+            if (merge_hits[e])
+                merge_bits[merge_columns[2*e +: 2]] = 1'b1;
+    end
+
+    // a word counts only when the last scan of its area wrote it
+    assign lookup_bits = merge_output ? merge_bits
+                         : (lookup_word[15:4] == {1'b1, lookup_serial_chosen}) ? lookup_word[3:0] : 4'd0;
+
+    // The pass also looks for the first entry not on line 0, past the count
+    // and to the end of the list, which line 1 starts from. A store at
+    // index k moves that index down to k when the new entry is on another
+    // line and up by one when it writes line 0 exactly there. A pass moves
+    // it up to what it found only if no store reached a quad that it had
+    // read. Between frames a pass runs from that index until it has
+    // settled.
+    wire        store_read = store_step[2] && list_index[12:2] < pass_quad;
+    wire        held_other = held_zero != 4'hF;
+    wire        storing = store_step[1] | store_step[2];
+    wire        idle_start;
+    wire        pass_begin = frame_start | idle_start;
+    reg         search_hit = 1'b0;
+    reg  [13:0] search_index = 14'd0;
+    reg         store_below = 1'b0;
+    reg         store_at = 1'b0;
+
+    assign idle_start = !search_alive && !pass_issuing && !index_settled && !search_hit && !store_step[2]
+                        && !pass_starting && !pass_loading;
+
+    always @(posedge clock_pixel) begin
+        pass_starting <= frame_start & ~reset_pixel;
+        pass_loading <= pass_starting & ~reset_pixel;
+        merge_sent <= merge_read & ~pass_begin & ~reset_pixel;
+        merge_sent_quad <= merge_address;
+        merge_held_valid <= merge_sent & ~pass_begin & ~reset_pixel;
+        merge_held_quad <= merge_sent_quad;
+        merge_held <= merge_read_data;
+        for (e = 0; e < 4; e = e + 1)
+            merge_held_in_count[e] <= {1'b0, merge_sent_quad, e[1:0]} < frame_count;
+        ready_push <= merge_held_valid & held_valid[0] & ~pass_begin & ~reset_pixel;
+        ready_slot <= merge_slot(held_columns, held_valid);
+
+        if (merge_read) begin
+            pass_quad <= pass_quad + 1'b1;
+            if (pass_quad == 11'h7FF)
+                pass_issuing <= 1'b0;
+        end
+
+        if (pass_loading) begin
+            merge_alive <= head_valid[15];
+            if (head_other) begin
+                search_alive <= 1'b0;
+                pass_issuing <= 1'b0;
+            end
+        end else if (merge_held_valid) begin
+            if (!held_valid[3])
+                merge_alive <= 1'b0;
+            if (search_alive && (held_other || merge_held_quad == 11'h7FF)) begin
+                search_alive <= 1'b0;
+                pass_issuing <= 1'b0;
+            end
+        end
+
+        // the index moves a cycle after the find, never during a store
+        search_hit <= pass_loading ? head_other
+                      : merge_held_valid & search_alive & ~pass_begin & (held_other | merge_held_quad == 11'h7FF);
+        search_index <= pass_loading ? {10'd0, head_first_other}
+                        : held_other ? {1'b0, merge_held_quad, held_first_other} : 14'd8192;
+        if (search_hit && pass_clean && !storing) begin
+            line_one_index <= search_index;
+            index_settled <= 1'b1;
+        end
+
+        // line 0 ends at beat 511, and the search need not wait for a queue
+        if (merge_beat && merge_group == 9'h1FF && !pass_loading)
+            merge_alive <= 1'b0;
+
+        // a search that can no longer move the index stops, to start again
+        if (!merge_alive && !pass_starting && !pass_loading && (!pass_clean || store_read)) begin
+            search_alive <= 1'b0;
+            pass_issuing <= 1'b0;
+        end
+
+        store_below <= {1'b0, list_index} < line_one_index && list_entry[21:11] != 11'd0;
+        store_at <= {1'b0, list_index} == line_one_index && list_entry[21:11] == 11'd0;
+        if (store_read)
+            pass_clean <= 1'b0;
+        if (store_step[2]) begin
+            if (store_below) begin
+                line_one_index <= {1'b0, list_index};
+                index_settled <= 1'b1;
+            end else if (store_at) begin
+                line_one_index <= line_one_index + 1'b1;
+                index_settled <= 1'b0;
+            end
+        end
+
+        if (frame_start) begin
+            pass_issuing <= 1'b1;
+            pass_clean <= 1'b1;
+            merge_alive <= 1'b1;
+            search_alive <= 1'b1;
+            pass_quad <= 11'd4;
+        end else if (idle_start) begin
+            pass_issuing <= 1'b1;
+            pass_clean <= 1'b1;
+            merge_alive <= 1'b0;
+            search_alive <= 1'b1;
+            pass_quad <= line_one_index[12:2];
+        end
+
+        if (reset_pixel) begin
+            pass_issuing <= 1'b0;
+            merge_alive <= 1'b0;
+            search_alive <= 1'b0;
+        end
+    end
 
     // sequencing
     task flush_pipeline;
@@ -520,52 +873,24 @@ module defect_map (
 
         if (reset_pixel) begin
             state <= 5'd1 << IDLE;
-            building <= 1'b0;
-            rebuild_pending <= rebuild_pending | building;
             flush_pipeline;
         end else if (expand_start) begin
             // a new line always wins over a scan still running, and its area
             // is swept and gets a new serial even when it has no entries
-            rebuild_pending <= rebuild_pending | building;
-            building <= 1'b0;
             target_line <= expand_line;
-            target_first <= expand_line == 11'd0;
             start_index <= expand_second ? line_one_index[12:0] : next_index[12:0];
             fetch_quad <= expand_second ? line_one_index[12:2] : next_index[12:2];
             // a line past the end of the list still sweeps its area
             start_scan(expand_second ? line_one_index[13] : next_index[13]);
             if (expand_second ? line_one_index[13] : next_index[13])
                 next_index <= 14'd8192;
-        end else if (building && (frame_start || (map_in_use && !odd_line))) begin
-            // a frame start keeps the line 0 bitmap it finds, which is scanned
-            // again later in that frame or after it
-            state <= 5'd1 << IDLE;
-            building <= 1'b0;
-            rebuild_pending <= 1'b1;
-            flush_pipeline;
-        end else if (rebuild_pending && !building && !freeze && !frame_start
-                     && (!map_in_use || (odd_line && state[IDLE] && !slot_write_0 && !slot_write_1))) begin
-            // Line 0 is scanned again after a table change, between frames or
-            // during an odd line of a frame once the next line is expanded,
-            // because the even memory is then free. Between frames this also
-            // ends the scan that the last line starts for a line that never
-            // comes.
-            building <= 1'b1;
-            rebuild_pending <= 1'b0;
-            target_line <= 11'd0;
-            target_first <= 1'b1;
-            start_index <= 13'd0;
-            fetch_quad <= 11'd0;
-            start_scan(1'b0);
         end else if (!freeze) begin
             (* parallel_case *)
             case (1'b1)
                 state[SCRUB]: begin
                     queue_writes(1'b1, 1'b1);
                     scrub_last <= 1'b1;
-                    if (target_first)
-                        first_sweep <= first_sweep + 1'b1;
-                    else if (target_odd)
+                    if (target_odd)
                         odd_sweep <= odd_sweep + 1'b1;
                     else
                         even_sweep <= even_sweep + 1'b1;
@@ -591,10 +916,7 @@ module defect_map (
                         end else if (b_stop) begin
                             state[RUN] <= 1'b0;
                             state[FLUSH] <= 1'b1;
-                            if (building)
-                                built_index <= b_end_index;
-                            else
-                                next_index <= b_end_index;
+                            next_index <= b_end_index;
                         end
                     end
                 end
@@ -604,9 +926,7 @@ module defect_map (
                     state[SECOND] <= 1'b0;
                     state[FLUSH] <= second_stop;
                     state[RUN] <= !second_stop;
-                    if (second_stop && building)
-                        built_index <= second_end_index;
-                    else if (second_stop)
+                    if (second_stop)
                         next_index <= second_end_index;
                 end
 
@@ -615,24 +935,14 @@ module defect_map (
                     state[FLUSH] <= 1'b0;
                     state[IDLE] <= 1'b1;
                     flush_pipeline;
-                    if (building) begin
-                        building <= 1'b0;
-                        first_serial <= target_serial;
-                        line_one_index <= built_index;
-                    end
                 end
 
                 default: ;
             endcase
         end
 
-        // table changes, last so that they are never lost to a scan starting
-        if (store_step[2]) begin
+        if (store_step[2])
             list_write_done <= 1'b1;
-            rebuild_pending <= 1'b1;
-        end
-        if (count_write)
-            rebuild_pending <= 1'b1;
     end
 
 endmodule

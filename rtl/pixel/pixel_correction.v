@@ -34,8 +34,6 @@ module pixel_correction (
     reg [13:0] defect_address = 14'd0;
     reg [10:0] column_address = 11'd0;
     reg [31:0] uncorrected_count = 32'd0;
-    reg        defect_in_use = 1'b0;
-    reg        count_write = 1'b0;
 
     // frame settings
     reg        frame_defect = 1'b0;
@@ -147,10 +145,7 @@ module pixel_correction (
         .list_entry({register_write_data[26:16], register_write_data[10:0]}),
         .list_write_done(list_write_done),
         .list_count(defect_count),
-        .count_write(count_write),
         .frame_start(starting),
-        .map_in_use(defect_in_use),
-        .odd_line(p0_line[0]),
         .expand_start(expand_start),
         .expand_line(expand_line),
         .expand_second(expand_second),
@@ -159,14 +154,6 @@ module pixel_correction (
         .lookup_group(p0_group),
         .lookup_bits(lookup_bits)
     );
-
-    always @(posedge clock_pixel)
-        if (reset_pixel)
-            defect_in_use <= 1'b0;
-        else if (starting)
-            defect_in_use <= use_defect;
-        else if (corrected_valid && corrected_frame_end)
-            defect_in_use <= 1'b0;
 
     // memory outputs
     reg        p1_valid = 1'b0;
@@ -395,7 +382,6 @@ module pixel_correction (
         register_done <= 1'b0;
         register_error <= 1'b0;
         list_write <= 1'b0;
-        count_write <= 1'b0;
 
         // the written fields are settings, so a domain reset leaves them alone
         if (reset_pixel) begin
@@ -428,10 +414,8 @@ module pixel_correction (
                         control <= register_write_data[2:0];
                     if (select_black)
                         black_level <= register_write_data[9:0];
-                    if (select_count && !count_too_large) begin
+                    if (select_count && !count_too_large)
                         defect_count <= register_write_data[13:0];
-                        count_write <= 1'b1;
-                    end
                     if (select_address)
                         defect_address <= register_write_data[13:0];
                     if (select_column_address)
