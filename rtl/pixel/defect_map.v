@@ -478,7 +478,7 @@ module defect_map (
     // list from entry 0 on port B, and each beat of line 0 takes the entries
     // of its group from the first two quads still waiting.
     localparam SLOT = 57;
-    localparam QUEUE_SLOTS = 7;
+    localparam QUEUE_DEPTH = 8;
 
     // quad in the queue: valid flags, groups, column bits [1:0], last group
     function [SLOT-1:0] merge_slot;
@@ -491,9 +491,20 @@ module defect_map (
             for (e = 0; e < 4; e = e + 1) begin
                 merge_slot[4+9*e +: 9] = columns[11*e+2 +: 9];
                 merge_slot[40+2*e +: 2] = columns[11*e +: 2];
-                if (valid[e])
-                    merge_slot[48 +: 9] = columns[11*e+2 +: 9];
             end
+            merge_slot[48 +: 9] = last_group(columns, valid);
+        end
+    endfunction
+
+    function [8:0] last_group;
+        input [43:0] columns;
+        input [3:0]  valid;
+        integer e;
+        begin
+            last_group = 9'd0;
+            for (e = 0; e < 4; e = e + 1)
+                if (valid[e])
+                    last_group = columns[11*e+2 +: 9];
         end
     endfunction
 
@@ -543,19 +554,26 @@ module defect_map (
     // head entries against the frame count, compared as it is taken
     reg  [15:0] head_in_count = 16'd0;
     reg  [15:0] head_valid = 16'd0;
+    reg  [35:0] head_last = 36'd0;
+    reg  [15:0] head_taken;
     reg  [15:0] head_group_zero = 16'd0;
     reg  [3:0]  head_first_other = 4'd0;
     reg         head_other = 1'b0;
     reg  [1:0]  head_used;
 
+    always @(*)
+        for (h = 0; h < 16; h = h + 1)
+            head_taken[h] = &(head_zero & head_in_count | (16'hFFFE << h));
+
     always @(posedge clock_pixel) begin
         if (frame_start)
             for (h = 0; h < 16; h = h + 1)
                 head_in_count[h] <= list_count > h[13:0];
-        for (h = 0; h < 16; h = h + 1) begin
-            head_valid[h] <= &(head_zero & head_in_count | (16'hFFFE << h));
+        for (h = 0; h < 16; h = h + 1)
             head_group_zero[h] <= head_column[11*h+2 +: 9] == 9'd0;
-        end
+        head_valid <= head_taken;
+        for (h = 0; h < 4; h = h + 1)
+            head_last[9*h +: 9] <= last_group(head_column[44*h +: 44], head_taken[4*h +: 4]);
         head_other <= head_zero != 16'hFFFF;
         for (h = 15; h >= 0; h = h - 1)
             if (!head_zero[h])
@@ -583,24 +601,25 @@ module defect_map (
     reg  [3:0]  merge_held_in_count = 4'd0;
     reg         ready_push = 1'b0;
     reg  [SLOT-1:0] ready_slot = {SLOT{1'b0}};
-    reg  [QUEUE_SLOTS*SLOT-1:0] queue = {QUEUE_SLOTS*SLOT{1'b0}};
-    reg  [QUEUE_SLOTS-1:0] queue_present = {QUEUE_SLOTS{1'b0}};
+    reg  [QUEUE_DEPTH*SLOT-1:0] queue = {QUEUE_DEPTH*SLOT{1'b0}};
+    reg  [QUEUE_DEPTH-1:0] queue_oldest = {{QUEUE_DEPTH-1{1'b0}}, 1'b1};
+    reg  [QUEUE_DEPTH-1:0] queue_vacant = {{QUEUE_DEPTH-1{1'b0}}, 1'b1};
+    reg  [QUEUE_DEPTH-1:0] queue_fill = {QUEUE_DEPTH{1'b0}};
+    reg  [QUEUE_DEPTH-1:0] queue_ahead = {QUEUE_DEPTH{1'b0}};
+    reg  [4*QUEUE_DEPTH-1:0] queue_hits = {4*QUEUE_DEPTH{1'b0}};
     reg  [1:0]  queue_used = 2'b00;
+    reg         queue_room = 1'b1;
     integer     e;
 
     // Port B never reads while port A writes, because a read that meets a
     // write to the same word on the other port is undefined.
-    wire [1:0]  in_flight = {1'b0, merge_sent} + {1'b0, merge_held_valid} + {1'b0, ready_push};
-    wire        merge_room = pass_starting | pass_loading
-                             | (in_flight == 2'd0 ? !queue_present[QUEUE_SLOTS-1]
-                                : in_flight == 2'd1 ? !queue_present[QUEUE_SLOTS-2]
-                                : in_flight == 2'd2 ? !queue_present[QUEUE_SLOTS-3] : !queue_present[QUEUE_SLOTS-4]);
+    wire        merge_room = pass_starting | pass_loading | queue_room;
     assign      merge_read = pass_issuing & ~store_step[2] & (~merge_alive | merge_room);
     assign      merge_address = pass_quad;
 
     // quad from port B
     reg  [3:0]  held_zero;
-    reg  [3:0]  held_valid;
+    reg  [3:0]  held_prefix;
     reg  [43:0] held_columns;
     reg  [1:0]  held_first_other;
 
@@ -610,7 +629,7 @@ module defect_map (
             held_columns[11*e +: 11] = merge_held[22*e +: 11];
         end
         for (e = 0; e < 4; e = e + 1)
-            held_valid[e] = merge_alive && &(held_zero & merge_held_in_count | (4'hE << e));
+            held_prefix[e] = &(held_zero & merge_held_in_count | (4'hE << e));
         held_first_other = 2'd0;
         for (e = 3; e >= 0; e = e - 1)
             if (!held_zero[e])
@@ -626,17 +645,25 @@ module defect_map (
     reg  [7:0]  merge_hits = 8'd0;
     reg  [15:0] merge_columns = 16'd0;
 
-    wire [SLOT-1:0] window_0 = queue[0 +: SLOT];
-    wire [SLOT-1:0] window_1 = queue[SLOT +: SLOT];
-    wire        used_0 = queue_used[0];
-    wire        used_1 = queue_used[1];
+    // The queue is a ring of eight entries that never move. A beat reads
+    // the two oldest through one-hot pointers, and each entry carries its
+    // own flags against the beat groups, made a cycle ahead, so that no
+    // compare reaches a pointer or a select in the cycle it is made.
+    integer s;
+    integer r;
+    wire [QUEUE_DEPTH-1:0] oldest_second = {queue_oldest[QUEUE_DEPTH-2:0], queue_oldest[QUEUE_DEPTH-1]};
     reg  [7:0]  window_hits;
+    reg  [15:0] window_columns;
 
-    always @(*)
-        for (e = 0; e < 4; e = e + 1) begin
-            window_hits[e] = queue_present[0] && window_0[e] && window_0[4+9*e +: 9] == merge_group;
-            window_hits[4+e] = queue_present[1] && window_1[e] && window_1[4+9*e +: 9] == merge_group;
+    always @(*) begin
+        window_hits = 8'd0;
+        window_columns = 16'd0;
+        for (s = 0; s < QUEUE_DEPTH; s = s + 1) begin
+            window_hits = window_hits | {{4{oldest_second[s]}} & queue_hits[4*s +: 4], {4{queue_oldest[s]}} & queue_hits[4*s +: 4]};
+            window_columns = window_columns | {{8{oldest_second[s]}} & queue[s*SLOT+40 +: 8], {8{queue_oldest[s]}} & queue[s*SLOT+40 +: 8]};
         end
+        window_hits = window_hits & {{4{queue_fill[1]}}, {4{queue_fill[0]}}};
+    end
 
     always @(posedge clock_pixel) begin
         merge_beat_seen <= lookup_enable & lookup_first;
@@ -645,61 +672,89 @@ module defect_map (
         merge_group <= merge_group_seen;
         merge_output <= merge_beat;
         merge_hits <= {8{merge_beat}} & window_hits;
-        merge_columns <= {window_1[40 +: 8], window_0[40 +: 8]};
+        merge_columns <= window_columns;
     end
 
-    // Whether the next beat uses up one or two quads is worked out a cycle
-    // ahead, against its group, because the choice of the next queue
-    // cannot wait for a compare.
-    wire [(QUEUE_SLOTS+2)*SLOT-1:0] queue_padded = {{2*SLOT{1'b0}}, queue};
-    wire [QUEUE_SLOTS+2:0] present_padded = {2'b00, queue_present, 1'b1};
-    reg  [3:0]  queue_ahead;
+    // entry flags for the contents of the next cycle
+    reg  [QUEUE_DEPTH-1:0] entry_write;
+    reg  [4*SLOT-1:0] entry_loaded;
+    reg  [QUEUE_DEPTH-1:0] entry_ahead;
+    reg  [4*QUEUE_DEPTH-1:0] entry_hits;
     wire        ready_ahead = ready_slot[48 +: 9] <= merge_group_seen;
-    integer     s;
+    wire        ready_ahead_next = ready_slot[48 +: 9] <= lookup_group;
 
     always @(*)
-        for (s = 0; s < 4; s = s + 1)
-            queue_ahead[s] = queue_padded[s*SLOT+48 +: 9] <= merge_group_seen;
-
-    // A slot loads when the queue moves or when the quad from port B lands
-    // in it, and it takes either the quad from port B or one of the next
-    // two slots, so each bit needs one small mux.
-    reg  [QUEUE_SLOTS-1:0] slot_load;
-    reg  [QUEUE_SLOTS-1:0] slot_ready;
-    reg  [QUEUE_SLOTS-1:0] present_next;
-    reg  [1:0]  used_next;
-    reg  [QUEUE_SLOTS*SLOT-1:0] queue_next;
-
-    always @(*)
-        for (s = 0; s < QUEUE_SLOTS; s = s + 1) begin
-            slot_load[s] = used_0 | !present_padded[s+1];
-            slot_ready[s] = used_1 ? !present_padded[s+3] : used_0 ? !present_padded[s+2] : 1'b1;
-            queue_next[s*SLOT +: SLOT] = slot_ready[s] ? ready_slot
-                                         : used_1 ? queue_padded[(s+2)*SLOT +: SLOT] : queue_padded[(s+1)*SLOT +: SLOT];
-            present_next[s] = used_1 ? (ready_push ? present_padded[s+2] : present_padded[s+3])
-                              : used_0 ? (ready_push ? present_padded[s+1] : present_padded[s+2])
-                              : (ready_push ? present_padded[s] : present_padded[s+1]);
-            if (s < 2)
-                used_next[s] = used_1 ? (present_padded[s+3] ? queue_ahead[s+2] : ready_push & present_padded[s+2] & ready_ahead)
-                               : used_0 ? (present_padded[s+2] ? queue_ahead[s+1] : ready_push & present_padded[s+1] & ready_ahead)
-                               : (present_padded[s+1] ? queue_ahead[s] : ready_push & present_padded[s] & ready_ahead);
+        for (s = 0; s < QUEUE_DEPTH; s = s + 1) begin
+            entry_write[s] = pass_loading ? s < 4 : ready_push & queue_vacant[s];
+            if (s < 4)
+                entry_loaded[s*SLOT +: SLOT] = pass_loading ? merge_slot(head_column[44*s +: 44], head_valid[4*s +: 4]) : ready_slot;
+            if (!entry_write[s])
+                entry_ahead[s] = queue[s*SLOT+48 +: 9] <= lookup_group;
+            else if (s < 4 && pass_loading)
+                entry_ahead[s] = head_last[9*(s%4) +: 9] <= lookup_group;
+            else
+                entry_ahead[s] = ready_ahead_next;
+            for (e = 0; e < 4; e = e + 1)
+                if (!entry_write[s])
+                    entry_hits[4*s+e] = queue[s*SLOT+e] && queue[s*SLOT+4+9*e +: 9] == merge_group_seen;
+                else if (s < 4)
+                    entry_hits[4*s+e] = entry_loaded[s*SLOT+e] && entry_loaded[s*SLOT+4+9*e +: 9] == merge_group_seen;
+                else
+                    entry_hits[4*s+e] = ready_slot[e] && ready_slot[4+9*e +: 9] == merge_group_seen;
         end
+
+    // Whether the next beat uses up one or two quads is chosen from the
+    // flags of the four oldest, after this cycle's beat has taken its own.
+    reg  [3:0]  oldest_ahead;
+    reg  [3:0]  oldest_done;
+    reg  [3:0]  arriving;
+    reg  [1:0]  waiting;
+    reg  [1:0]  landing;
+    reg  [QUEUE_DEPTH-1:0] fill_next;
+
+    always @(*) begin
+        oldest_ahead = 4'd0;
+        for (r = 0; r < 4; r = r + 1)
+            for (s = 0; s < QUEUE_DEPTH; s = s + 1)
+                oldest_ahead[r] = oldest_ahead[r] | (queue_oldest[s] & queue_ahead[(s+r)%QUEUE_DEPTH]);
+        oldest_done = queue_fill[3:0] & oldest_ahead;
+        arriving = {queue_fill[2:0], 1'b1} & ~queue_fill[3:0] & {4{ready_push}};
+        for (r = 0; r < 2; r = r + 1) begin
+            waiting[r] = queue_used[1] ? oldest_done[r+2] : queue_used[0] ? oldest_done[r+1] : oldest_done[r];
+            landing[r] = queue_used[1] ? arriving[r+2] : queue_used[0] ? arriving[r+1] : arriving[r];
+        end
+        fill_next = queue_used[1] ? {2'b00, queue_fill[QUEUE_DEPTH-1:2]}
+                    : queue_used[0] ? {1'b0, queue_fill[QUEUE_DEPTH-1:1]} : queue_fill;
+        if (ready_push)
+            fill_next = {fill_next[QUEUE_DEPTH-2:0], 1'b1};
+    end
+
+    wire [QUEUE_DEPTH-1:0] fill_after = reset_pixel ? {QUEUE_DEPTH{1'b0}} : pass_loading ? 8'b0000_1111 : fill_next;
 
     always @(posedge clock_pixel) begin
+        queue_fill <= fill_after;
+        for (s = 0; s < QUEUE_DEPTH; s = s + 1)
+            if (entry_write[s])
+                queue[s*SLOT +: SLOT] <= s < 4 ? entry_loaded[(s%4)*SLOT +: SLOT] : ready_slot;
+        queue_ahead <= entry_ahead;
+        queue_hits <= entry_hits;
+
         if (pass_loading) begin
-            for (s = 0; s < 4; s = s + 1)
-                queue[s*SLOT +: SLOT] <= merge_slot(head_column[44*s +: 44], head_valid[4*s +: 4]);
-            queue_present <= {{QUEUE_SLOTS-4{1'b0}}, 4'hF};
+            queue_oldest <= 8'b0000_0001;
+            queue_vacant <= 8'b0001_0000;
             queue_used <= {2{merge_beat_seen}} & {&head_used, head_used[0]};
         end else begin
-            for (s = 0; s < QUEUE_SLOTS; s = s + 1)
-                if (slot_load[s])
-                    queue[s*SLOT +: SLOT] <= queue_next[s*SLOT +: SLOT];
-            queue_present <= present_next;
-            queue_used <= {2{merge_beat_seen}} & {&used_next, used_next[0]};
+            if (queue_used[1])
+                queue_oldest <= {queue_oldest[QUEUE_DEPTH-3:0], queue_oldest[QUEUE_DEPTH-1 -: 2]};
+            else if (queue_used[0])
+                queue_oldest <= oldest_second;
+            if (ready_push)
+                queue_vacant <= {queue_vacant[QUEUE_DEPTH-2:0], queue_vacant[QUEUE_DEPTH-1]};
+            // the compare on an arriving quad is left to the last gate
+            queue_used <= {2{merge_beat_seen}} & {waiting[0] & (waiting[1] | landing[1] & ready_ahead),
+                                                  waiting[0] | landing[0] & ready_ahead};
         end
         if (reset_pixel) begin
-            queue_present <= {QUEUE_SLOTS{1'b0}};
             queue_used <= 2'b00;
         end
     end
@@ -725,7 +780,8 @@ module defect_map (
     // it up to what it found only if no store reached a quad that it had
     // read. Between frames a pass runs from that index until it has
     // settled.
-    wire        store_read = store_step[2] && list_index[12:2] < pass_quad;
+    reg         store_behind = 1'b0;
+    wire        store_read = store_step[2] & store_behind;
     wire        held_other = held_zero != 4'hF;
     wire        storing = store_step[1] | store_step[2];
     wire        idle_start;
@@ -738,18 +794,30 @@ module defect_map (
     assign idle_start = !search_alive && !pass_issuing && !index_settled && !search_hit && !store_step[2]
                         && !pass_starting && !pass_loading;
 
+    // Room for one more read is registered from the occupancy and the
+    // reads in flight of the next cycle, to keep the queue fill off the
+    // read address path.
+    wire        sent_next = merge_read & ~pass_begin & ~reset_pixel;
+    wire        held_next = merge_sent & ~pass_begin & ~reset_pixel;
+    wire        push_next = merge_held_valid & merge_alive & held_prefix[0] & ~pass_begin & ~reset_pixel;
+    wire [1:0]  in_flight = {1'b0, sent_next} + {1'b0, held_next} + {1'b0, push_next};
+
+    always @(posedge clock_pixel)
+        queue_room <= in_flight == 2'd0 ? !fill_after[6] : in_flight == 2'd1 ? !fill_after[5]
+                      : in_flight == 2'd2 ? !fill_after[4] : !fill_after[3];
+
     always @(posedge clock_pixel) begin
         pass_starting <= frame_start & ~reset_pixel;
         pass_loading <= pass_starting & ~reset_pixel;
-        merge_sent <= merge_read & ~pass_begin & ~reset_pixel;
+        merge_sent <= sent_next;
         merge_sent_quad <= merge_address;
-        merge_held_valid <= merge_sent & ~pass_begin & ~reset_pixel;
+        merge_held_valid <= held_next;
         merge_held_quad <= merge_sent_quad;
         merge_held <= merge_read_data;
         for (e = 0; e < 4; e = e + 1)
             merge_held_in_count[e] <= {1'b0, merge_sent_quad, e[1:0]} < frame_count;
-        ready_push <= merge_held_valid & held_valid[0] & ~pass_begin & ~reset_pixel;
-        ready_slot <= merge_slot(held_columns, held_valid);
+        ready_push <= push_next;
+        ready_slot <= merge_slot(held_columns, held_prefix);
 
         if (merge_read) begin
             pass_quad <= pass_quad + 1'b1;
@@ -764,7 +832,7 @@ module defect_map (
                 pass_issuing <= 1'b0;
             end
         end else if (merge_held_valid) begin
-            if (!held_valid[3])
+            if (!held_prefix[3])
                 merge_alive <= 1'b0;
             if (search_alive && (held_other || merge_held_quad == 11'h7FF)) begin
                 search_alive <= 1'b0;
@@ -791,6 +859,11 @@ module defect_map (
             search_alive <= 1'b0;
             pass_issuing <= 1'b0;
         end
+
+        // the store quad against the pass address of the next cycle
+        store_behind <= frame_start ? list_index[12:2] < 11'd4
+                        : idle_start ? list_index[12:2] < line_one_index[12:2]
+                        : merge_read ? list_index[12:2] <= pass_quad : list_index[12:2] < pass_quad;
 
         store_below <= {1'b0, list_index} < line_one_index && list_entry[21:11] != 11'd0;
         store_at <= {1'b0, list_index} == line_one_index && list_entry[21:11] == 11'd0;
