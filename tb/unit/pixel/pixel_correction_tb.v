@@ -3,8 +3,6 @@ module pixel_correction_tb;
 
     localparam LINE_GAP = 38;
     localparam LIST_SIZE = 8192;
-    // line 0 of the test list is scanned again within this many cycles of a table write
-    localparam REBUILD_CYCLES = 32;
 
     reg clock = 1'b0;
     reg reset = 1'b1;
@@ -428,7 +426,7 @@ module pixel_correction_tb;
     wire    map_busy = !dut.map.state[0] || dut.map.slot_write_0 || dut.map.slot_write_1;
 
     always @(posedge clock) begin
-        if (map_busy && !dut.map.building) begin
+        if (map_busy) begin
             busy_cycles = busy_cycles + 1;
             if (busy_cycles > busy_longest)
                 busy_longest = busy_cycles;
@@ -437,30 +435,6 @@ module pixel_correction_tb;
         end
         if (dut.p0_valid && dut.p0_flags[2] && dut.p0_defect && dut.p0_line != 0 && map_busy)
             fail("bitmap not ready at line start");
-    end
-
-    // longest line 0 scan after a table change
-    integer rebuild_cycles = 0;
-    integer rebuild_longest = 0;
-
-    always @(posedge clock) begin
-        if (dut.map.building) begin
-            rebuild_cycles = rebuild_cycles + 1;
-            if (rebuild_cycles > rebuild_longest)
-                rebuild_longest = rebuild_cycles;
-        end else begin
-            rebuild_cycles = 0;
-        end
-    end
-
-    // line 0 scans finished inside a frame, in an odd line
-    integer rebuilds_in_frame = 0;
-    reg [10:0] last_first_serial = 11'd0;
-
-    always @(posedge clock) begin
-        if (dut.map.first_serial != last_first_serial && dut.defect_in_use)
-            rebuilds_in_frame = rebuilds_in_frame + 1;
-        last_first_serial <= dut.map.first_serial;
     end
 
     task load_tables;
@@ -490,7 +464,6 @@ module pixel_correction_tb;
     integer c0;
     integer wait_ready;
     integer rounds;
-    reg [10:0] first_full;
     reg [10:0] odd_full;
 
     task bench_cases;
@@ -571,13 +544,13 @@ module pixel_correction_tb;
             send_frame(3, 0);
 
             // table writes with correction on, between frames, end with OK and
-            // the next frame uses the new line 0 entry and count
+            // a frame in the cycle after the acknowledge uses the new line 0
+            // entry and count
             write_register(12'h00C, 3);
             list_column[3] = 7;
             write_register(12'h010, 7);
             model_count = 16 + 2048 + 1024 + 7;
             write_register(12'h008, model_count);
-            repeat (REBUILD_CYCLES) @(negedge clock);
             send_frame(4, 1);
 
             // and during a frame: that frame keeps its count, and line 0 has
@@ -646,46 +619,36 @@ module pixel_correction_tb;
             if (frames_flagged != 3)
                 fail("frames with the error flag");
 
-            // a reset during the line 0 scan after a table write, which is
-            // scanned again once the reset ends
+            // a reset in the cycle after a table write is acknowledged, and a
+            // frame in the first cycle after the reset ends, whose line 0 must
+            // come from the table as written
             write_register(12'h00C, 3);
             list_column[3] = 6;
+            write_register(12'h010, 6);
+            reset = 1'b1;
+            repeat (3) @(negedge clock);
+            model_uncorrected = 0;
             fork
-                write_register(12'h010, 6);
+                send_frame(3, 1);
                 begin
-                    rounds = 0;
-                    while (!dut.map.building && rounds < 100) begin
-                        @(negedge clock);
-                        rounds = rounds + 1;
-                    end
-                    if (!dut.map.building)
-                        fail("no line 0 scan after a table write");
                     @(negedge clock);
-                    reset = 1'b1;
-                    repeat (4) @(negedge clock);
                     reset = 1'b0;
                 end
             join
-            model_uncorrected = 0;
-            repeat (REBUILD_CYCLES) @(negedge clock);
-            send_frame(3, 1);
             repeat (100) @(negedge clock);
             if (lines_checked != lines_sent)
-                fail("lines lost after a reset in a line 0 scan");
+                fail("lines lost after a reset behind a table write");
             expect_read(12'h01C, model_uncorrected);
 
             // Words left by a scan must not match again when the serial of their
-            // area comes round: line 3 of a long frame for line 1 of the short
-            // frames after it, and line 0 before the table was emptied.
+            // area comes round, here line 3 of a long frame for line 1 of the
+            // short frames after it.
             model_count = 16 + 2048 + 1024 + 1536;
             write_register(12'h008, model_count);
-            repeat (REBUILD_CYCLES) @(negedge clock);
             send_frame(4, 0);
             odd_full = dut.map.odd_serial;
             model_count = 16;
             write_register(12'h008, model_count);
-            repeat (REBUILD_CYCLES) @(negedge clock);
-            first_full = dut.map.first_serial;
             send_frame(2, 0);
             rounds = 1;
             while (dut.map.odd_serial != odd_full && rounds < 2100) begin
@@ -694,30 +657,18 @@ module pixel_correction_tb;
             end
             if (rounds < 2047 || rounds >= 2100)
                 fail("odd serial did not come round");
+
+            // the table emptied by its count right before a frame
             model_count = 0;
             write_register(12'h008, model_count);
-            repeat (REBUILD_CYCLES) @(negedge clock);
-            rounds = 1;
-            while (dut.map.first_serial != first_full && rounds < 2100) begin
-                write_register(12'h008, model_count);
-                repeat (REBUILD_CYCLES) @(negedge clock);
-                rounds = rounds + 1;
-            end
-            if (rounds < 2047 || rounds >= 2100)
-                fail("line 0 serial did not come round");
             send_frame(2, 0);
             repeat (100) @(negedge clock);
             if (lines_checked != lines_sent)
-                fail("lines lost while the serials came round");
+                fail("lines lost after the odd serial came round");
             expect_read(12'h01C, model_uncorrected);
 
-            $display("pixel_correction_tb: %0d lines, %0d pixels checked, latency %0d cycles, longest expansion %0d cycles, longest line 0 scan %0d cycles, %0d inside a frame, %0d frames flagged, %0d failures",
-                     lines_checked, checked_pixels, latency, busy_longest, rebuild_longest, rebuilds_in_frame,
-                     frames_flagged, failures);
-            if (rebuild_longest >= REBUILD_CYCLES)
-                fail("line 0 scan too long");
-            if (rebuilds_in_frame == 0)
-                fail("no line 0 scan inside a frame");
+            $display("pixel_correction_tb: %0d lines, %0d pixels checked, latency %0d cycles, longest expansion %0d cycles, %0d frames flagged, %0d failures",
+                     lines_checked, checked_pixels, latency, busy_longest, frames_flagged, failures);
             if (failures == 0)
                 $display("PASS");
             else
@@ -726,7 +677,7 @@ module pixel_correction_tb;
         end
     endtask
 
-    // Line 0 cases, one a run (+line0=a to f). A table write acknowledged
+    // Line 0 cases, one a run (+line0=a to g). A table write acknowledged
     // before a frame starts must apply to the whole of that frame, line 0
     // included, for any number of line 0 entries.
     reg [8*8-1:0]  line0_case = 0;
@@ -1101,6 +1052,54 @@ module pixel_correction_tb;
                     label = "entry 300 back to line 1 column 5";
                     frame_after(step_delay[i0], 3);
                 end
+
+            end else if (line0_case == "g") begin
+                // repeats at the limits that the rule allows, eight in all
+                // and five entries in each group of four that holds one
+                e0 = 0;
+                for (c1 = 3; c1 < 800; c1 = c1 + 8) begin
+                    add_entry(e0, 0, c1);
+                    e0 = e0 + 1;
+                end
+                for (c1 = 1000; c1 < 1064; c1 = c1 + 1) begin
+                    add_entry(e0, 0, c1);
+                    e0 = e0 + 1;
+                    if (c1 % 8 == 0) begin
+                        step_count[(c1 - 1000) / 8] = e0;
+                        add_entry(e0, 0, c1);
+                        e0 = e0 + 1;
+                    end
+                end
+                for (c1 = 4; c1 < 1000; c1 = c1 + 10) begin
+                    add_entry(e0, 1, c1);
+                    e0 = e0 + 1;
+                end
+                load_entries(0, e0);
+                set_count(e0);
+                $sformat(label, "%0d entries, 8 repeated in columns 1000 to 1056", e0);
+                frame_after(0, 2);
+                label = "same table";
+                frame_after(2000, 2);
+                // a repeat moved to the next column and back, still eight in all
+                for (i0 = 0; i0 < 8; i0 = i0 + 1) begin
+                    index0 = step_count[i0];
+                    c1 = list_column[index0];
+                    set_entry(index0, 0, c1 + 1);
+                    $sformat(label, "repeat %0d moved to column %0d", index0, c1 + 1);
+                    frame_after(i0 % 2 ? 0 : 3, 2);
+                    set_entry(index0, 0, c1);
+                    $sformat(label, "repeat %0d back to column %0d", index0, c1);
+                    frame_after(0, 2);
+                end
+                // the count cut just before and just after a repeat
+                for (i0 = 0; i0 < 4; i0 = i0 + 1) begin
+                    set_count(step_count[2 * i0 + 1] + i0 % 2);
+                    $sformat(label, "count %0d", model_count);
+                    frame_after(0, 2);
+                end
+                set_count(e0);
+                label = "whole table";
+                frame_after(0, 2);
 
             end else begin
                 fail("unknown line 0 case");

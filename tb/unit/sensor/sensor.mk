@@ -45,7 +45,7 @@ unit-sensor-line-rate:
 	done; exit $$status
 
 # table writes against line 0 of the next frame, one run a case
-PIXEL_LINE0_CASES := a b c d e f
+PIXEL_LINE0_CASES := a b c d e f g
 
 unit-pixel-line0:
 	mkdir -p $(SENSOR_TB_BUILD)/pixel_line0
