@@ -28,9 +28,9 @@ unit-pixel:
 SENSOR_LINE_RATE_CASES := 3A6 34D 29B 137 26E 0DD 1BA 374 2E9 1D3 200 random idle
 SENSOR_CASE_JOBS ?= 13
 
-UNIT_TESTS += unit-sensor-line-rate unit-pixel-line0
+UNIT_TESTS += unit-sensor-line-rate unit-pixel-line0 unit-pixel-line0-repeats
 
-.PHONY: unit-sensor-line-rate unit-pixel-line0
+.PHONY: unit-sensor-line-rate unit-pixel-line0 unit-pixel-line0-repeats
 
 unit-sensor-line-rate:
 	mkdir -p $(SENSOR_TB_BUILD)/line_rate
@@ -44,15 +44,24 @@ unit-sensor-line-rate:
 	    test "$$(grep -v '^- ' $(SENSOR_TB_BUILD)/line_rate/$$case.log | tail -n 1)" = PASS || status=1; \
 	done; exit $$status
 
-# table writes against line 0 of the next frame, one run a case
-PIXEL_LINE0_CASES := a b c d e f g
+# table writes against line 0 of the next frame, one run a case; case e repeats more entries
+# than line 0 is stated to take, so it runs as a target of its own
+PIXEL_LINE0_CASES := a b c d f g
+PIXEL_LINE0_REPEAT_CASES := e
+
+define pixel_line0_cases
+	mkdir -p $(SENSOR_TB_BUILD)/$(1)
+	$(SENSOR_TB_VERILATOR) --top-module pixel_correction_tb -Mdir $(SENSOR_TB_BUILD)/$(1)/obj -o ../pixel_tb \
+	    tb/unit/pixel/pixel_correction_tb.v $(wildcard rtl/pixel/*.v) > $(SENSOR_TB_BUILD)/$(1)/build.log 2>&1
+	status=0; for case in $(2); do \
+	    (cd $(SENSOR_TB_BUILD)/$(1) && ./pixel_tb +line0=$$case > $$case.log 2>&1) || true; \
+	    grep -v '^- ' $(SENSOR_TB_BUILD)/$(1)/$$case.log | tail -n 2 | head -n 1; \
+	    test "$$(grep -v '^- ' $(SENSOR_TB_BUILD)/$(1)/$$case.log | tail -n 1)" = PASS || status=1; \
+	done; exit $$status
+endef
 
 unit-pixel-line0:
-	mkdir -p $(SENSOR_TB_BUILD)/pixel_line0
-	$(SENSOR_TB_VERILATOR) --top-module pixel_correction_tb -Mdir $(SENSOR_TB_BUILD)/pixel_line0/obj -o ../pixel_tb \
-	    tb/unit/pixel/pixel_correction_tb.v $(wildcard rtl/pixel/*.v) > $(SENSOR_TB_BUILD)/pixel_line0/build.log 2>&1
-	status=0; for case in $(PIXEL_LINE0_CASES); do \
-	    (cd $(SENSOR_TB_BUILD)/pixel_line0 && ./pixel_tb +line0=$$case > $$case.log 2>&1) || true; \
-	    grep -v '^- ' $(SENSOR_TB_BUILD)/pixel_line0/$$case.log | tail -n 2 | head -n 1; \
-	    test "$$(grep -v '^- ' $(SENSOR_TB_BUILD)/pixel_line0/$$case.log | tail -n 1)" = PASS || status=1; \
-	done; exit $$status
+	$(call pixel_line0_cases,pixel_line0,$(PIXEL_LINE0_CASES))
+
+unit-pixel-line0-repeats:
+	$(call pixel_line0_cases,pixel_line0_repeats,$(PIXEL_LINE0_REPEAT_CASES))
