@@ -369,6 +369,26 @@ the words after it. The stretch can then count as having an error and the
 tap is closed, which is the right outcome for a tap with errors. Pixel words
 that form a whole sync sequence are taken for one.
 
+Once its word boundary is found the lane is locked and sets its aligned bit.
+It loses lock on either of these:
+
+- no training word for 511 words (8.5 us), which is longer than any line
+- two syncs found at any bit boundary that the lane's own words do not show
+  as 0x3FF, 0x000, 0x000 and a sync code in the same cycle, with no sync on
+  the word boundary between them
+
+The lane then raises ``lock_lost``, clears its aligned bit and trains again
+from the tap sweep. The second rule is needed because a lane that slips while
+its pixels all repeat one turn of the training word can read them as training
+words (0x34D one bit late is 0x3A6) and never miss one for 511 words, but it
+sees every sync between its word boundaries, so it loses lock within a line. A sync is reported two
+registers after the history that holds its last bit. The code word is taken
+from that same history and the word check adds one register, so a sync on the
+word boundary shows in both in the same cycle, and the comparison allows no
+other cycle. A bit error inside a sync hides it from both, so it cannot cause
+a loss. Pixel words that form a whole sync sequence at another bit boundary
+count as such a sync, and two of them in one line cause a loss of lock.
+
 .. list-table:: Sensor eye, all figures assumed
    :header-rows: 1
 

@@ -141,6 +141,19 @@ module sensor_lane #(
         sync_line_end <= ones_common & zeros_common & |(prefix_seen & end_code);
     end
 
+    // syncs in the lane's own words
+    reg [2:0] word_sync_prefix = 3'd0;
+    reg       word_sync = 1'b0;
+    wire      word_code = word[9:7] == 3'b001
+                          && (word[6:0] == 7'h2B || word[6:0] == 7'h00 || word[6:0] == 7'h1D || word[6:0] == 7'h36);
+
+    always @(posedge clock_sensor_word) begin
+        if (word_valid)
+            word_sync_prefix <= {word_sync_prefix[1] & word == 10'h000, word_sync_prefix[0] & word == 10'h000,
+                                 word == 10'h3FF};
+        word_sync <= word_valid & word_sync_prefix[2] & word_code;
+    end
+
     // Each lane keeps its own registered copies of the shared controls, so
     // that no control net spans all eight lanes. They act a cycle late, and
     // keep stops synthesis from merging the eight copies back into one.
@@ -386,11 +399,36 @@ module sensor_lane #(
         slip_wraps <= slip == 4'd9;
     end
 
+    // A sync on the word boundary shows in the words in the same cycle as
+    // at the bit level, because the code word and the prefix checks take
+    // the same history and each adds one register. Two syncs that the words
+    // do not show, with none on the boundary between them, mean the lane
+    // has slipped. A single one can be pixels that happen to form a sync.
+    reg  lock_fault = 1'b0;
+    reg  misplaced_before = 1'b0;
+    wire sync_misplaced = (sync_line_start | sync_line_end) & ~word_sync;
+    wire lock_ending = state[LOCKED] & lock_fault;
+
+    always @(posedge clock_sensor_word) begin
+        misplaced_before <= state[LOCKED] & ~word_sync & (misplaced_before | sync_misplaced);
+        lock_fault <= state[LOCKED] & ((sync_misplaced & misplaced_before)
+                                       | (word_valid & ~word_is_training & training_overdue));
+    end
+
+`ifndef SYNTHESIS
+    // word and bit views in step
+    always @(posedge clock_sensor_word)
+        if (state[LOCKED] && word_sync && !sync_line_start && !sync_line_end) begin
+            $display("FAIL lane word sync with no sync at the bit level in its cycle");
+            $finish;
+        end
+`endif
+
     // The counter restarts on entry to every state that uses it, and waits
     // for words while they are checked.
     wire count_clear = restart_held | state[IDLE] | (state[LOAD] & count[1]) | settle_last | state[STEP_LOW]
                        | state[CHOOSE] | state[CENTRE_HIGH] | state[ALIGN_SLIP] | gap_retry | stretch_dropped
-                       | (state[LOCKED] & word_valid & ~word_is_training & training_overdue);
+                       | lock_ending;
     wire count_hold = (state[ALIGN_CHECK] & ~word_judged) | (state[DWELL] & ~judged);
 
     always @(posedge clock_sensor_word)
@@ -595,9 +633,9 @@ module sensor_lane #(
                     state[ALIGN_SETTLE] <= !slips_spent;
                 end
 
-                // a lane that shows no training word for longer than a line has lost lock
+                // lock is lost on syncs off the word boundary, or on no training word for longer than a line
                 state[LOCKED]: begin
-                    if (word_valid && !word_is_training && training_overdue) begin
+                    if (lock_ending) begin
                         lock_lost <= 1'b1;
                         aligned <= 1'b0;
                         state[LOCKED] <= 1'b0;
