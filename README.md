@@ -58,7 +58,7 @@ Everything is written under `build/`. `make release` needs every tool below, `.c
 | `make update-time` | a whole release bitstream written, compared and CRC-checked by the host module through the flash controller RTL and the flash model, at typical flash times against 60 s and at maximum times beside it, outside CI |
 | `make model` | the Murphi models, outside CI |
 | `make unit-count` | LUT4, flip-flop and block RAM counts of every unit with the hierarchy kept, against the release 1.0 baseline of `runs/unit_count_1.0.tsv` with the budget of the decimation and trailer change, and the growth of every unit against release 1.3 (`runs/unit_count_1.3.tsv`) |
-| `make unit-count-baseline`, `make unit-count-previous`, `make unit-count-selftest` | each baseline again from its commit (81413b6, 85d480a), which must give the committed counts, and the budget check seen to fail on a baseline with a smaller framer |
+| `make unit-count-baseline`, `make unit-count-previous`, `make unit-count-selftest` | each baseline again from its commit (81413b6, 2dbaa8d), which must give the committed counts, and the budget check seen to fail on a baseline with a smaller framer |
 
 The test command is `make ci`, which `.ci/run` calls. Full-size results come from `make release` run from a clean checkout.
 
@@ -70,40 +70,37 @@ Waiver: CI packs the bitstream from a route whose placement is not timing-driven
 
 ## Status
 
-Release 1.3 is commit 2dbaa8d, and every figure of its table below comes from `make release` on a clean clone of that commit (`runs/release_1.3.md`). Release 1.3 removes five defects of the sensor receiver, pixel correction and frame buffer that showed at the pins against the reference manual, makes three sign-off checks able to fail, and corrects seventeen statements of the manual (`runs/defects_1.3.md`). It adds no feature. `VERSION` reads 1.3 (0x00010003) and the bitstream's USERCODE is 0x43580103. The commits after 2dbaa8d change only the run records and this file. The project has no ECO script or patch, so none is kept for an earlier layout.
+Release 1.4 is commit 694aebe, and every figure of its table below comes from `make release` on a clean clone of that commit (`runs/release_1.4.md`). Release 1.4 removes two defects that the repairs of release 1.3 left: the sensor receiver could not train while the lines repeated the training word or one of its turns, and a frame that started just after a defect table write lost most of the corrections of line 0 (`runs/defects_1.4.md`). It adds no feature. `VERSION` reads 1.4 (0x00010004) and the bitstream's USERCODE is 0x43580104. The commits after 694aebe change only the run records and this file. The project has no ECO script or patch, so none is kept for an earlier layout.
 
-### Release 1.3, commit 2dbaa8d
+### Release 1.4, commit 694aebe
 
 | Item | Result |
 |---|---|
-| Training while the sensor streams | a lane judges its taps only on training words (*I/O timing*, section Sensor lanes); `tb_stream_retrain` and `tb_stream_restart` train again in mid-stream after a sensor domain reset, `SENSOR_CONTROL` bit 1, a disable and enable and a stopped sensor clock, about 995 us each, and the frames resume with the next numbers; the old lane never trained while the sensor streamed |
-| Defect correction enabled and its table written | a frame that starts right after the acknowledge of bit 0 is corrected (`tb_correction_enable`, frames 0 to 8 us after it); `DEFECT_DATA` and `DEFECT_COUNT` writes are accepted while correction is on and the next frame uses the new table (`tb_defect_table`) |
-| Pixel domain reset inside a line | no line length report and no `SENSOR_ERRORS` count for four resets 1.27 to 3.10 us into a line (`tb_pixel_reset_lines`) |
-| Event 0x0B | raised when the wanted frame stops being the newest, 0.69 us after the superseding frame end at the lanes, and every wanted frame ends in packets, 0x03 or 0x0B (`tb_region_skip`) |
-| Frame start after a line end with no frame end | the cut frame dropped with 0x03 and 0x0A bit 0, the next frame numbered and written, `FRAMES_WRITTEN` 3 (`tb_missing_frame_end`) |
-| Each defect's case before and after | every one of the seven cases fails on the RTL of c5df116 and passes on 2dbaa8d (`runs/defects_1.3.md`) |
-| Sign-off checks that can fail | the I/O path check fails unless all 32 DQ pins of each SRAM port have their tristate register in the I/O cell (31 of 32 refused); the crossing check refuses a phase-related pair with no bound, read from the netlist's PLL outputs, and bounds the reference to tracking toggle at 7.5 ns; the four-state reset check watches the flash pins, `reboot_n` and the flash SCK, and its injected run must report exactly the five outputs it forces |
-| Committed seed and one other meet every clock | all four seeds meet every clock with no hold violation listed; seed 4: SRAM 152.9 MHz against 150, pixel 143.3 (125), packet 94.1 (90), sensor word 171.1 (150), link word 171.2 (150), uplink 136.6 (125), tracking 163.3 (133.3) |
-| Crossings | on every seed every crossing is inside its bound (largest 4.803 ns of 6.667 ns, seed 4), none is driven by a LUT and every phase-related pair has its bound |
+| Training whatever the pixel values | a lane finds the sync sequences at any bit boundary, judges a stretch of the pattern only when a line start ends it or it outlasts any run of pixel words, and drops one that a line end ends (*I/O timing*, section Sensor lanes); `tb_stream_flat_1` to `_3` stream 8-line frames whose pixels all hold one of the ten turns of the training word or 0x200, and after each sensor domain reset in mid-line, or `SENSOR_CONTROL` bit 1, the receiver trains again 1,031 to 1,051 us after the reset and the region frames resume; on the RTL of release 1.3 every turn failed to train again in 1.5 ms |
+| Lost word boundary whatever the pixel values | a locked lane also drops lock at the second sync that its own words do not show; the lane slip of `unit-sensor-line-rate` with pixels of 0x34D, which kept lock on a slipped lane before, trains again in 985.4 us, and all 13 of its cases pass |
+| Line 0 after a defect table write | line 0 is read from the table while it arrives, so a write acknowledged before a frame starts applies to that whole frame (*Interface*, section Where requests meet); `tb_defect_after_ack` (1,536 entries on line 0, frames 0 to 8 us after the acknowledge) and `tb_defect_count_after_ack` pass with every pixel exact, where frames 0 and 0.5 us after the acknowledge had 1,177 to 1,533 wrong pixels of line 0 before; `unit-pixel-line0` cases a to d, f and g pass with frames 0 to 800 pixel cycles after the acknowledge |
+| Each defect's case before and after | every new top-level case fails on the RTL of 4ad030c and passes on 694aebe, and so do the unit cases but one known miss (`runs/defects_1.4.md`) |
+| Committed seed and one other meet every clock | seeds 1, 2 and 4 meet every clock with no hold violation listed; seed 4: SRAM 158.7 MHz against 150, pixel 139.4 (125), packet 107.8 (90), sensor word 205.5 (150), link word 169.1 (150), uplink 149.7 (125), tracking 176.8 (133.3); seed 3 misses the sensor word clock at 146.4 MHz on the pixel FIFO's write pointer into its memory (item 55) |
+| Crossings | on every seed every crossing is inside its bound (largest 4.142 ns of 6.667 ns, seed 1), none is driven by a LUT and every phase-related pair has its bound (reference to tracking toggle 0.927 to 0.971 ns against 7.5) |
 | I/O paths | uplink input spread 0.018 ns against 0.35, tracking sample route 0.438 ns against 0.67, 32 of 32 DQ tristate registers on each SRAM port, and the flash CS#, D0 and D1 registers and the reboot drive enable in their I/O cells, on every seed |
-| Bitstream | `make pack` packs seed 4 with USERCODE 0x43580103; placement `runs/placement_2dbaa8d_seed4.png` |
+| Bitstream | `make pack` packs seed 4 with USERCODE 0x43580104; placement `runs/placement_694aebe_seed4.png` |
 | Production flash image | `make flash-image` passes: primary as packed at 0, golden image at 0x800000, jump command at 0xFFFF00 to it |
-| Whole-image update | `make update-time` on the packed bitstream (1,313,102 bytes, 5,130 pages, 343,788 accesses at 14,700 a second): written, compared and CRC-checked in 27.558 s at typical flash times against 60 s, and in 66.413 s at maximum times |
-| Budget | region engines and packet framer 15,799 -> 17,159 LUT4, +8.61% against 10%, block RAM +1 (`make unit-count`); against release 1.2 the sensor receiver grew 3,812 -> 4,215 LUT4 (+10.6%), the frame writer and buffer manager 2,237 -> 2,383 (+6.5%), pixel correction +0.5%, and the whole design 41,247 -> 41,792 (+1.3%) |
-| Full-size simulation | one full-frame region 63.97 frames/s, eight tiled regions 63.98, SRAM worst layout 63.96, link worst layout with link 3 down 63.80, link 0 lost with the uplink 63.97, decimated regions with trailers 63.92, link worst layout with trailers 63.81, against 63.68; `tb_full_link_down` 62.94 (item 1); the slow sensor fails as it must |
-| Trigger latency at the sensor's sampling edge | `make tb-trigger` passes: 173 triggers over nine runs within 1.199 ns against 3.33 ns, smallest margin 0.810 ns; `make tb-trigger-phases` passes: 1,548 triggers over 90 runs within 0.999 ns, smallest margin 0.810 ns |
-| CI | 101 passed, 0 failed, one known miss (`tb_flash_reboot`, item 38), 1,939 s in the release run |
-| Top-level testbench, short cases | 54 of 55 cases pass; line coverage 95.1% (6,412 of 6,740 lines) against 90% |
-| Smoke test on the synthesized netlist | `tb_smoke` with the JEDEC ID read, 78 passed, 0 failed; its self-test catches the planted pad fault |
+| Whole-image update | `make update-time` on the packed bitstream (1,349,691 bytes, 5,273 pages, 353,369 accesses at 14,700 a second): written, compared and CRC-checked in 28.238 s at typical flash times against 60 s, and in 67.093 s at maximum times |
+| Budget | region engines and packet framer 15,799 -> 17,159 LUT4, +8.61% against 10%, block RAM +1 (`make unit-count`); against release 1.3 the sensor receiver grew 4,215 -> 5,023 LUT4 (+19.2%), pixel correction 1,860 -> 4,022 (+116.2%, item 21), and the whole design 41,792 -> 44,756 (+7.1%) |
+| Full-size simulation | one full-frame region 63.97 frames/s, eight tiled regions 63.98, SRAM worst layout 63.97, link worst layout with link 3 down 63.81, link 0 lost with the uplink 63.98, decimated regions with trailers 63.93, link worst layout with trailers 63.79, against 63.68; `tb_full_link_down` 62.94 (item 1); the slow sensor fails as it must |
+| Trigger latency at the sensor's sampling edge | `make tb-trigger` passes: 173 triggers over nine runs within 1.344 ns against 3.33 ns, smallest margin 0.830 ns; `make tb-trigger-phases` passes: 1,562 triggers over 90 runs within 1.050 ns, smallest margin 0.811 ns |
+| CI | 108 passed, 0 failed, two known misses (`tb_flash_reboot`, item 38, and `unit-pixel-line0-repeats`, item 52), 2,149 s in the release run |
+| Top-level testbench, short cases | 59 of 60 cases pass; line coverage 95.3% (6,697 of 7,030 lines) against 90% |
+| Smoke test on the synthesized netlist | `tb_smoke` with the JEDEC ID read, 82 passed, 0 failed; its self-test catches the planted pad fault |
 | Four-state reset check | `make xcheck` passed, with the flash pins and `reboot_n` watched |
-| Proofs | `make formal`: 22 passed, 0 failed, every proof decided (the slew limit proof 544 s) |
-| Link protocol models | `make model` passes (483 s); the per-region flush is not in the models (item 43) |
+| Proofs | `make formal`: 22 passed, 0 failed, every proof decided (the slew limit proof 556 s) |
+| Link protocol models | `make model` passes (528 s); the per-region flush is not in the models (item 43) |
 | Planted faults | `make faults` (in CI): F02 to F08 caught, F01 listed as equivalent |
-| Utilization | 44,141 LUT4 (53%), 40,355 FF, 107 of 208 EBR, 13 of 16 global clocks, 160 of 365 pins |
+| Utilization | 47,253 LUT4 (56%), 41,924 FF, 107 of 208 EBR, 13 of 16 global clocks, 160 of 365 pins |
 
 ### Earlier releases
 
-Release 1.2 (commit 85d480a) added the field update over the uplink and the slew limiter of the sensor reference, release 1.1 (0d7e035) region decimation and the exposure trailer, and release 1.0 (81413b6) the first full design. Their figures are in `runs/release_1.2.md`, `runs/release_1.1.md` and `runs/release_1.0.md`.
+Release 1.3 (commit 2dbaa8d) removed five defects of the sensor receiver, pixel correction and frame buffer and made three sign-off checks able to fail, release 1.2 (85d480a) added the field update over the uplink and the slew limiter of the sensor reference, release 1.1 (0d7e035) region decimation and the exposure trailer, and release 1.0 (81413b6) the first full design. Their figures are in `runs/release_1.3.md`, `runs/release_1.2.md`, `runs/release_1.1.md` and `runs/release_1.0.md`.
 
 ### Open
 
@@ -111,12 +108,14 @@ Each of these is in the known-issues list below with its reason.
 
 | Item | Best figure |
 |---|---|
-| `tb_flash_reboot` | 197 passed, 1 failed: the reboot drive stays low while the uplink clock is stopped (item 38) |
+| `tb_flash_reboot` | 199 passed, 1 failed: the reboot drive stays low while the uplink clock is stopped (item 38) |
 | Full-size rate with one link down | 62.94 frames/s over three intervals against 63.68 |
 | The SRAM domain of the whole frame store a third faster than its clock out of context | 153.5 and 160.2 MHz on the design of 81413b6, against 200, not run again |
-| CI time | 1,939 s in the release run of 2dbaa8d, against the twenty-minute aim (item 22) |
+| Pixel correction a third faster than its clock out of context | 173.8 MHz on seed 1, 147.1 to 165.4 on seeds 2 to 4, against 167 (item 21) |
+| Line 0 with many repeated entries | `unit-pixel-line0-repeats`: 8 pixels uncorrected in each frame with 20 repeats on a full line (item 52) |
+| Sensor word clock on seed 3 | 146.4 MHz against 150 (item 55) |
+| CI time | 2,149 s in the release run of 694aebe, against the twenty-minute aim (item 22) |
 | Packet unit line coverage | 86.5% (item 45) |
-| Sensor lane training on pixel data that repeats a turn of the training word | not run (item 50) |
 
 ## Known issues
 
@@ -140,8 +139,8 @@ Each of these is in the known-issues list below with its reason.
 18. `EVENTS_DISCARDED` can undercount when the event FIFO of another domain overflows more often than once every four cycles of both clocks, because those pulses merge when they cross (found by `unit-queue-rate`).
 19. The link buffer's ready guard after a flush is shown necessary at unit level (`unit-link-flush`); whether the distributor can give a link back within a cycle of its flush is not shown.
 20. The writer's completion can come up to about 50 SRAM cycles after a frame end while its queues are written out, and a new frame start waits in the 16-entry pixel crossing meanwhile. An overflow of the crossing drops its frame with event 0x03 and counts it in `CROSSING_OVERFLOWS` (*Frame buffer and regions*, section Crossing overflow). No stream at the sensor pins overflows the crossing on this design, because the sensor receiver starts a line at its pixel output only once 32 entries of it are in its FIFO. Frames of one line one training word apart reach the writer 392 ns to 400 ns after the frame end before them, and the completions took 209 ns to 260 ns. `tb_pixel_overflow` therefore holds the writer inside the design (`writer_stall`) to overflow the crossing, and the frame store unit test drives frames of one line back to back at the writer's input. The specification gives a frame start during the completion and frames of one line back to back as streams that can overflow, which this receiver does not let through. What the receiver does with a frame start code inside a line is not specified: it is taken as pixel data, the wrong line length ends the frame and the receiver trains again, so the frame whose code was swallowed is lost with no frame number. No case sends one.
-21. Pixel correction met 166.7 MHz out of context with 0.12 to 0.40 ns to spare, and one out-of-context frame store run missed the pixel target in the writer's `async_fifo` (156.2 MHz).
-22. CI took 1,939 s in the release run of 2dbaa8d beside the other lanes (2,096 s in that of 85d480a, 2,146 s in that of 6ae7a75), and 1,731 s through `.ci/run` on a fresh clone of 30d192d with an empty home (92 passed, 2 failed, both fixed before 6ae7a75: the queue rate test and the pack of the reboot drive on WRITEN), above the twenty-minute aim (1,634 s on 0d7e035, 2,174 s on 30af162, 2,399 s on cc2042a). The planted controller faults of `unit-flash-planted` take 731 s of it, beside the pack route. Synthesis (about 500 s) and the pack route (about 1,900 s, most of it in the router) run one after the other; router1 alone takes about 1,150 s on this netlist without timing-driven placement, with or without the uplink route lock. Three attempts to shorten the route did not: router2 never converged, timing-driven or not (overused wires rose again after iteration 23 to 57), `--parallel-refine` made refinement slower in both runs, and the static placer stalls (item 6). Synthesis with `abc` in place of `abc9` saved 24 to 140 s but would change the released netlist.
+21. Pixel correction alone reaches 173.8 MHz on seed 1 against 167, but 147.1, 165.4 and 158.8 MHz on seeds 2 to 4 (`runs/defects_1.4.md`), since line 0 is read from the table while it arrives. The first queue of that merge reached 160.1, 159.0, 166.0 and 150.0 MHz; the second, a ring of fixed registers with its compares a cycle ahead, is the one released. The worst paths of seeds 2 to 4 are 4.6 to 5.3 ns of routing on the queue compare, on the lookup address of the even bitmap and on the arriving quad. In the whole design the pixel clock meets 125 MHz on every seed (139.4 to 143.7 MHz in the release run of 694aebe). The unit grew from 1,957 to 4,057 LUT4 out of context, above the plan's estimate of 3,500. One out-of-context frame store run missed the pixel target in the writer's `async_fifo` (156.2 MHz).
+22. CI took 2,149 s in the release run of 694aebe beside the other lanes (1,939 s in that of 2dbaa8d, 2,096 s in that of 85d480a, 2,146 s in that of 6ae7a75), and 1,731 s through `.ci/run` on a fresh clone of 30d192d with an empty home (92 passed, 2 failed, both fixed before 6ae7a75: the queue rate test and the pack of the reboot drive on WRITEN), above the twenty-minute aim (1,634 s on 0d7e035, 2,174 s on 30af162, 2,399 s on cc2042a). The planted controller faults of `unit-flash-planted` take 731 s of it, beside the pack route. Synthesis (about 500 s) and the pack route (about 1,900 s, most of it in the router) run one after the other; router1 alone takes about 1,150 s on this netlist without timing-driven placement, with or without the uplink route lock. Three attempts to shorten the route did not: router2 never converged, timing-driven or not (overused wires rose again after iteration 23 to 57), `--parallel-refine` made refinement slower in both runs, and the static placer stalls (item 6). Synthesis with `abc` in place of `abc9` saved 24 to 140 s but would change the released netlist.
 23. On the synthesized netlist, seven checks of monitors inside the design (link buffers, frame store rules, five register transfers during a reset) do not run and are printed as not run. The SRAM probes read the pad cells' inputs, not the pads, and the link lanes are sampled on `clock_link_edge`, which the netlist keeps as a top-level wire. The netlist testbench is compiled at `-O2`, because the testbench's C++ flags come after the rule's lower levels.
 24. `tb_trigger_resets` resets the tracking, pixel, sensor, SRAM, packet and link domains one at a time with triggers around each reset, but not the uplink domain alone: a reset of the uplink domain comes only with a loss of the uplink PLL lock (an oscillator stop), which also stops the reference, so it is covered only by the restart runs of `make tb-trigger-restarts`. `make tb-trigger-phases` runs those restarts over 18 start seeds.
 25. Each nextpnr run starts about 15 OpenMP threads in its analytic placer, so four seeds side by side load the machine more than four cores, and the wall times of `runs/` depend on the load beside them.
@@ -164,12 +163,14 @@ Each of these is in the known-issues list below with its reason.
 42. At the top level the flash controller's key time-out, compare mismatch and flash time-out are not reached (the unit test covers them), and an access in the first cycle after an uplink domain reset cannot be made: that reset comes only with an oscillator stop, and the first flash access reached the controller 699 to 744 uplink cycles after its reset. `tb_flash_update` writes two pages and takes about 4 minutes 20 seconds, because the access rate sets 10.4 ms of simulated time for them.
 43. A flush for no link up sends its frame-dropped events into the new epoch; a second flush before any link is back discards that epoch and its events, as release 1.1 did for its single event. The Murphi message model has one stream and was not extended to several open regions, so the per-region flush was not model-checked before its RTL. The framer's own event 0x03 now has a zero flags byte (release 1.1 set bit 0) and detail bytes naming the region.
 44. The overflow rule of the pixel crossing reserves one of its 16 entries for the mark, so 15 are usable; its unit test in `frame_store_tb` was written with the RTL, and the top-level case was written separately from the specification. A frame that had already been dropped when it overflowed is counted in `CROSSING_OVERFLOWS` but gets no second event.
-45. Line coverage of the short cases is 95.1% in total, but the packet unit alone is at 86.5% (1,087 of 1,257 lines) in the release run of 2dbaa8d.
+45. Line coverage of the short cases is 95.3% in total, but the packet unit alone is at 86.5% (1,087 of 1,257 lines) in the release run of 694aebe.
 46. A golden image of the same release as the primary reads the same `VERSION`, so the host cannot tell which one configured.
 47. `reboot_n` was first placed on WRITEN (AL3). Its tile (SPICB0) has no I/O logic in the Trellis database, so nextpnr packed the tristate register there but `ecppack` stopped (`no word named 'IOLOGICA.DELAY.DEL_VALUE'`), which the CI pack of 30d192d showed after two place and route rounds that do not run `ecppack` (`runs/pnr_1.2.md`). `reboot_n` is now on SN/CSN (AG3), `led[1]` on DOUT/CSON (AK3) and `led[3]` back on AL3, and `make check-pins` refuses a flash or reboot register on a pin whose I/O logic the tools cannot set. The rounds of `runs/pnr_1.2.md` used the old pin.
 48. In the release run of 85d480a two of four seeds missed a clock: seed 2 the SRAM clock (143.2 MHz against 150) on a 6.23 ns route inside the frame start crossing's request logic, and seed 3 the uplink clock (115.9 MHz against 125) on the link start sequencer in `clock_reset`, 6 LUT levels with 7.15 ns of routing. No round was run against these paths. In the release run of 2dbaa8d all four seeds meet every clock, but the SRAM clock has little to spare on three of them: seed 2 at 152.9 MHz on the writer queue of item 2, seed 3 at 151.2 MHz on the region registers and seed 4 at 152.9 MHz on a region engine's state, against 150.
 49. The slew limiter's first pipelined version compared the age of the oldest stamp at 32 bits, so a wrapped stamp expired at once. It was found by the span check of `tracking-test`, written from the specification, before the proof had been run on that version. The proof of the committed RTL passes with the age kept to its own width.
-50. A sensor lane in training takes any run of about five words that repeats one of the ten turns of the training word (0x3A6, 0x34D, 0x29B, 0x137, 0x26E, 0x0DD, 0x1BA, 0x374, 0x2E9 or 0x1D3) for training words, so pixel data of that kind on one lane can close an open tap or slip the lane off its word boundary, which delays training until such lines stop. No case sends such data. While the sensor streams, each tap is judged over one line gap (about 1,870 bits) rather than 4,096 bits of training words. The top-level cases cannot make one lane lose its word alignment, so `lock_lost` while streaming is run only in `sensor_receiver_tb`, whose run time grew from about 24 s to about 2.5 minutes.
-51. After a defect table write, line 0 is scanned again, which takes at most 12 + n/2 pixel cycles for n entries on line 0 (13 cycles measured with 16 entries in `pixel_correction_tb`), and a frame that starts during that scan may use old entries of line 0 or miss some (*Interface*, section Where requests meet). The scan is derived, not measured, to end before the write's acknowledge reaches the grabber up to about 200 entries on line 0. With a very dense line 0 and frames back to back with no idle odd line, the scan could be cut again and again. The bitmap words are swept ahead of each scan serial's reuse on the argument that a scan is seldom cut in its first two cycles, which the unit testbench exercises with both serials wrapping round and nothing more. Pixel correction now routes at 171.8 MHz alone against 167 (178.6 before).
-52. An SRAM domain reset empties the buffers and clears the 0x0B events still waiting, with no event, and a claim granted just after a packet or SRAM domain reset has stopped its engine's fetch is released unread, so that frame is neither sent nor reported for its region. Both were so before release 1.3. A region can keep seven misses waiting, which only frames much shorter than a line can exceed; a further miss is then lost.
-53. A frame start that comes while the sensor framer's close entry for a cut frame still waits for room in its FIFO is ignored. That happens only during a pixel domain reset, which the manual allows, or within about 0.5 us of a real overflow of the sensor FIFO, after which the new frame is lost with no number. A frame start straight after a line end with no training word between breaks the lane protocol, and the unit case accepts a cut there. Every pixel domain reset that refuses a write raises event 0x0A with bit 3 once.
+50. An SRAM domain reset empties the buffers and clears the 0x0B events still waiting, with no event, and a claim granted just after a packet or SRAM domain reset has stopped its engine's fetch is released unread, so that frame is neither sent nor reported for its region. Both were so before release 1.3. A region can keep seven misses waiting, which only frames much shorter than a line can exceed; a further miss is then lost.
+51. A frame start that comes while the sensor framer's close entry for a cut frame still waits for room in its FIFO is ignored. That happens only during a pixel domain reset, which the manual allows, or within about 0.5 us of a real overflow of the sensor FIFO, after which the new frame is lost with no number. A frame start straight after a line end with no training word between breaks the lane protocol, and the unit case accepts a cut there. Every pixel domain reset that refuses a write raises event 0x0A with bit 3 once.
+52. Line 0 is corrected in full when its entries ascend by column with at most eight repeated entries on a full line, because the table is read one quad a cycle with a lead of sixteen entries and seven quads. `unit-pixel-line0-repeats` holds 20 repeats and is a known miss (8 pixels of line 0 uncorrected in each of its frames). An entry of line 0 out of column order may be missed, and so may the entries after it up to its column. After entries are added to line 0 other than in ascending index order, line 1 starts from a lower bound of its first entry until a pass between frames finds it again, within n/4 + 8 pixel cycles of the last acknowledge, so a frame that starts sooner can miss entries at the end of line 1 when line 0 and line 1 together hold more than 3,770 entries (*Interface*, section Where requests meet). No black-box unit check catches a `DEFECT_DATA` acknowledge sent two cycles early on line 0; only the checks of later lines do.
+53. A sensor lane takes pixel words that form a whole sync sequence at any bit boundary for a sync. In training such a sync can end or drop a stretch, and a locked lane that sees two of them in one line, off its word boundary, drops lock and trains again for about 1 ms. Two are needed because a single one was estimated at one in one or two minutes across the eight lanes for uniformly random pixels. A bit error inside a sync hides it, and the stretch it would have ended then counts as having an error. The word view and the bit view of a sync must agree to the cycle; a simulation check asserts it in LOCKED only. The top-level cases cannot make one lane slip, so the loss of lock while streaming runs only in `sensor_receiver_tb`. Training from training words alone takes about 941 us (897 us before), and a tap with errors on an idle sensor takes up to 4.7 us to close.
+54. `unit-sensor-line-rate` runs thirteen receiver benches side by side (about 20 to 26 CPU minutes), and the three flat-value top-level cases add about 16 CPU minutes to the short cases.
+55. In the release run of 694aebe seed 3 missed the sensor word clock at 146.4 MHz against 150, on the pixel FIFO of the receiver from its write pointer into the write of its memory (`sensor.core.pixel_fifo`, 5 LUT levels, 1.50 ns logic and 5.33 ns routing), where the full compare of `rtl/common/async_fifo.v` feeds the write enable. The same path sets the receiver core out of context (198.3 to 205.7 MHz against 200 on some seeds before and after this release). Seeds 1, 2 and 4 reach 187.8, 209.1 and 205.5 MHz. The lanes grew by about 800 LUT4 in this release, and the sensor region holds 5,264 of its 15,136 logic cells. The registered full flag that the uplink-to-packet FIFOs use would take the compare off this path; it is not applied here.
