@@ -205,9 +205,9 @@ Events
        an overflow or underflow of the pixel FIFO (bit 3). A frame start
        before the frame end of the open frame is a wrong sync code, counted
        in ``SENSOR_ERRORS``. The open frame is dropped as cut and the new
-       one is received. A lane that slips gives bit 2 at the second sync
-       that falls between its word boundaries, or once it has shown no
-       training word for 511 words (8.5 us), and the receiver then trains
+       one is received. A lane that slips gives bit 2 at the first sync
+       between lines that falls between its word boundaries, or once it has
+       shown no training word for 511 words (8.5 us), and the receiver then trains
        that lane again (see *I/O timing*, section Sensor lanes). It also
        gives bit 0 if a wrong word reaches the framer before that, for
        example a training word turned by the slip in a line gap.

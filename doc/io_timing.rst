@@ -313,9 +313,18 @@ any value, and a run of pixels that equal one of the ten turns of the
 training word forms the same pattern. The lane therefore also finds the sync
 sequences (see *Units*, section Sensor lane protocol) at any bit boundary,
 and judges a stretch of the pattern only when it knows what the stretch was.
-A stretch that ends with a line start was training words and is judged at
-once. A stretch that ends with a line end or frame end was pixel words and
-is dropped, and it does not count as one of the tap's stretches. A stretch
+
+Pixel words can also form sync sequences at any bit boundary. A line end is
+taken as true only when a line start was found exactly one line earlier
+(650 cycles, 2,600 bits) at the same boundary, which pixel words cannot
+match because a line holds 2,560 pixel bits. The receiver keeps the line
+starts of all eight lanes for this in one block RAM. From a true line end
+up to the next line start the lane knows that it sees the line gap, where
+only training words and a frame end arrive.
+
+A stretch that a line start ends in the line gap was training words and is
+judged at once. A stretch that meets any other sync was pixel words and is
+dropped, and it does not count as one of the tap's stretches. A stretch
 that lasts longer than any run of pixel words is judged when it ends without
 a sync, or when the pattern holds long enough to open the tap. The rules are
 counted in sensor word cycles (150 MHz).
@@ -359,35 +368,39 @@ takes about 0.95 ms.
 
 The word boundary is then found by bit slips. Only words inside a run of
 the pattern are checked, and only while the bits lie outside a line: from a
-line end or frame end, or from a run of the pattern of 704 cycles without a
-miss, up to the next line start. A slip or a tap load can spoil a sync as it
+true line end, or from a run of the pattern of 704 cycles without a miss, up
+to the next line start. A slip or a tap load can spoil a sync as it
 passes, so the start of word alignment and every slip wait for the next line
 end, at most one line slot, or for 704 cycles of training words.
 
 A bit error inside a sync hides that sync, and the stretch then runs on into
 the words after it. The stretch can then count as having an error and the
-tap is closed, which is the right outcome for a tap with errors. Pixel words
-that form a whole sync sequence are taken for one.
+tap is closed, which is the right outcome for a tap with errors. A bit
+error in a line start or line end leaves that line without a true line end,
+and the next line is used.
 
 Once its word boundary is found the lane is locked and sets its aligned bit.
-It loses lock on either of these:
+A locked lane follows its lines in its own words. A line start opens a line,
+and the 260th word after it, where the code of the line end stands, closes
+it. Inside a line the bits are pixels, and syncs that they form at any
+boundary are ignored. Between lines only training words and syncs on the
+word boundary arrive, and training words form no sync at any boundary. The
+lane loses lock on either of these:
 
 - no training word for 511 words (8.5 us), which is longer than any line
-- two syncs found at any bit boundary that the lane's own words do not show
-  as 0x3FF, 0x000, 0x000 and a sync code in the same cycle, with no sync on
-  the word boundary between them
+- a sync found at any bit boundary between lines that the lane's own words
+  do not show as 0x3FF, 0x000, 0x000 and a sync code in the same cycle
 
 The lane then raises ``lock_lost``, clears its aligned bit and trains again
 from the tap sweep. The second rule is needed because a lane that slips while
 its pixels all repeat one turn of the training word can read them as training
-words (0x34D one bit late is 0x3A6) and never miss one for 511 words, but it
-sees every sync between its word boundaries, so it loses lock within a line. A sync is reported two
-registers after the history that holds its last bit. The code word is taken
-from that same history and the word check adds one register, so a sync on the
-word boundary shows in both in the same cycle, and the comparison allows no
-other cycle. A bit error inside a sync hides it from both, so it cannot cause
-a loss. Pixel words that form a whole sync sequence at another bit boundary
-count as such a sync, and two of them in one line cause a loss of lock.
+words (0x34D one bit late is 0x3A6) and never miss one for 511 words. It
+meets the next line start or frame end off its word boundary, so it loses
+lock within a line slot. A sync is reported two registers after the history
+that holds its last bit. The code word is taken from that same history and
+the word check adds one register, so a sync on the word boundary shows in
+both in the same cycle, and the comparison allows no other cycle. A bit
+error inside a sync hides it from both, so it cannot cause a loss.
 
 .. list-table:: Sensor eye, all figures assumed
    :header-rows: 1

@@ -15,7 +15,9 @@ module sensor_lane #(
     output reg  [6:0] tap = 7'd0,
     output reg  [3:0] slip = 4'd0,
     output reg        word_valid = 1'b0,
-    output reg  [9:0] word = 10'd0
+    output reg  [9:0] word = 10'd0,
+    output wire       start_found,
+    input  wire       start_aged
 );
 
     reg word_is_training = 1'b0;
@@ -28,9 +30,9 @@ module sensor_lane #(
 
     // Taps are judged only on stretches of training words, which the sensor
     // also sends between lines while it streams. Pixel words can repeat the
-    // training word at any turn, so a stretch is judged only once it ends
-    // with a line start or has lasted LONG_CYCLES, and a stretch that ends
-    // with a line end or frame end was pixel data and is dropped. A stretch
+    // training word at any turn and form syncs, so a stretch is judged only
+    // once it ends with a line start after a true line end, or has lasted
+    // LONG_CYCLES. A stretch that meets any other sync is dropped. A stretch
     // starts once the pattern has held for RUN_CYCLES. A miss is an error if
     // the pattern then matches for RECOVERY_CYCLES more cycles, and ends the
     // stretch if it does not within GAP_END_CYCLES. A tap passes after
@@ -141,17 +143,35 @@ module sensor_lane #(
         sync_line_end <= ones_common & zeros_common & |(prefix_seen & end_code);
     end
 
+    // Pixel words can form a sync at any bit boundary, but only a true line
+    // has its line end exactly one line after its line start, at the same
+    // boundary. The receiver returns each line start one line later as
+    // start_aged, in step with the line end of the same line.
+    assign start_found = sync_line_start;
+    wire line_closed = sync_line_end & start_aged;
+
+    // Between a true line end and the next line start the bits are training
+    // words and perhaps a frame end, never pixels.
+    reg gap_known = 1'b0;
+
+    always @(posedge clock_sensor_word)
+        gap_known <= ~sync_line_start & (gap_known | line_closed);
+
     // syncs in the lane's own words
     reg [2:0] word_sync_prefix = 3'd0;
     reg       word_sync = 1'b0;
-    wire      word_code = word[9:7] == 3'b001
-                          && (word[6:0] == 7'h2B || word[6:0] == 7'h00 || word[6:0] == 7'h1D || word[6:0] == 7'h36);
+    reg       word_start = 1'b0;
+    reg       word_end = 1'b0;
+    wire      word_start_code = word == 10'h0AB || word == 10'h080;
+    wire      word_end_code = word == 10'h09D || word == 10'h0B6;
 
     always @(posedge clock_sensor_word) begin
         if (word_valid)
             word_sync_prefix <= {word_sync_prefix[1] & word == 10'h000, word_sync_prefix[0] & word == 10'h000,
                                  word == 10'h3FF};
-        word_sync <= word_valid & word_sync_prefix[2] & word_code;
+        word_sync <= word_valid & word_sync_prefix[2] & (word_start_code | word_end_code);
+        word_start <= word_valid & word_sync_prefix[2] & word_start_code;
+        word_end <= word_valid & word_sync_prefix[2] & word == 10'h09D;
     end
 
     // Each lane keeps its own registered copies of the shared controls, so
@@ -202,7 +222,7 @@ module sensor_lane #(
     end
 
     // Word alignment checks words only while the bits arriving lie outside
-    // a line, known from a line end or frame end, or from a run of the
+    // a line, known from a true line end, or from a run of the
     // pattern longer than any run of pixel words. The flag is dropped on every
     // slip and tap load, because either can spoil a sync as it passes.
     reg  stream_gap = 1'b0;
@@ -254,7 +274,7 @@ module sensor_lane #(
         end
 
     always @(posedge clock_sensor_word)
-        stream_gap <= align_watch & ~sync_line_start & (stream_gap | sync_line_end | long_run);
+        stream_gap <= align_watch & ~sync_line_start & (stream_gap | line_closed | long_run);
 
     // A stretch ends with a line start, or once it is too old to be pixels.
     // The outcome is registered from recovered in the cycle the sync is
@@ -265,13 +285,13 @@ module sensor_lane #(
     reg  stretch_retry = 1'b0;
     reg  stretch_dropped = 1'b0;
     wire stretch_ending = state[DWELL] & in_training & ~stretch_pass & ~stretch_fail & ~stretch_retry
-                          & (sync_line_start | (long_run & (recovered | gap_ended)));
+                          & ((sync_line_start & gap_known) | (long_run & (recovered | gap_ended)));
 
     always @(posedge clock_sensor_word) begin
         stretch_pass <= stretch_ending & ~recovered & judged_enough;
         stretch_fail <= stretch_ending & (recovered | (~judged_enough & second_gap));
         stretch_retry <= stretch_ending & ~recovered & ~judged_enough & ~second_gap;
-        stretch_dropped <= state[DWELL] & in_training & ~stretch_ending & sync_line_end;
+        stretch_dropped <= state[DWELL] & in_training & ~stretch_ending & (sync_line_end | sync_line_start);
     end
 
     wire gap_retry = stretch_retry;
@@ -401,27 +421,48 @@ module sensor_lane #(
 
     // A sync on the word boundary shows in the words in the same cycle as
     // at the bit level, because the code word and the prefix checks take
-    // the same history and each adds one register. Two syncs that the words
-    // do not show, with none on the boundary between them, mean the lane
-    // has slipped. A single one can be pixels that happen to form a sync.
-    reg  lock_fault = 1'b0;
-    reg  misplaced_before = 1'b0;
-    wire sync_misplaced = (sync_line_start | sync_line_end) & ~word_sync;
-    wire lock_ending = state[LOCKED] & lock_fault;
+    // the same history and each adds one register. While locked, the lane
+    // follows its lines in its own words: a line start opens a line and the
+    // 260th word after it, the code of its line end, closes it. Inside a
+    // line the bits are pixels, which may form syncs at any boundary, so
+    // those are ignored. Between lines only training words and syncs on the
+    // boundary arrive, so a sync there that the words do not show means the
+    // lane has slipped. A lane that slips inside a line meets the next line
+    // start or frame end off its boundary.
+    reg  [8:0] line_words = 9'd0;
+    reg        line_open = 1'b0;
+    reg        end_due = 1'b0;
+    reg        lock_fault = 1'b0;
+    wire       sync_misplaced = (sync_line_start | sync_line_end) & ~word_sync;
+    wire       lock_ending = state[LOCKED] & lock_fault;
 
     always @(posedge clock_sensor_word) begin
-        misplaced_before <= state[LOCKED] & ~word_sync & (misplaced_before | sync_misplaced);
-        lock_fault <= state[LOCKED] & ((sync_misplaced & misplaced_before)
+        if (word_valid && line_open)
+            line_words <= line_words + 1'b1;
+        end_due <= word_valid & line_open & line_words == 9'd259;
+        if (!state[LOCKED] || end_due)
+            line_open <= 1'b0;
+        else if (word_start && !line_open) begin
+            line_open <= 1'b1;
+            line_words <= 9'd0;
+        end
+
+        lock_fault <= state[LOCKED] & ((~line_open & sync_misplaced)
                                        | (word_valid & ~word_is_training & training_overdue));
     end
 
 `ifndef SYNTHESIS
-    // word and bit views in step
-    always @(posedge clock_sensor_word)
+    // word and bit views in step, and the line starts returned one line later
+    always @(posedge clock_sensor_word) begin
         if (state[LOCKED] && word_sync && !sync_line_start && !sync_line_end) begin
             $display("FAIL lane word sync with no sync at the bit level in its cycle");
             $finish;
         end
+        if (state[LOCKED] && end_due && word_end && !start_aged) begin
+            $display("FAIL lane line end with no line start returned one line before");
+            $finish;
+        end
+    end
 `endif
 
     // The counter restarts on entry to every state that uses it, and waits
@@ -633,7 +674,7 @@ module sensor_lane #(
                     state[ALIGN_SETTLE] <= !slips_spent;
                 end
 
-                // lock is lost on syncs off the word boundary, or on no training word for longer than a line
+                // lock is lost on a sync off the word boundary between lines, or on no training word for longer than a line
                 state[LOCKED]: begin
                     if (lock_ending) begin
                         lock_lost <= 1'b1;

@@ -49,6 +49,8 @@ module sensor_receiver_core #(
     wire [31:0] lane_slip;
     wire [7:0]  lane_word_valid;
     wire [79:0] lane_words;
+    wire [7:0]  lane_start_found;
+    wire [7:0]  lane_start_aged;
 
     genvar lane;
     generate
@@ -70,10 +72,72 @@ module sensor_receiver_core #(
                 .tap(lane_tap[7*lane +: 7]),
                 .slip(lane_slip[4*lane +: 4]),
                 .word_valid(lane_word_valid[lane]),
-                .word(lane_words[10*lane +: 10])
+                .word(lane_words[10*lane +: 10]),
+                .start_found(lane_start_found[lane]),
+                .start_aged(lane_start_aged[lane])
             );
         end
     endgenerate
+
+    // Line starts of every lane, returned one line (650 cycles) later. The
+    // block RAM is written and read every cycle, in reset too, so it always
+    // holds the last 1,024 cycles. Its output register keeps the block RAM
+    // clock to output off the lane paths. Four registers lie between a
+    // lane's start_found and its start_aged besides the memory itself.
+    localparam LINE_CYCLES = 650;
+    localparam START_PIPELINE = 4;
+
+    reg  [7:0]  start_written = 8'd0;
+    reg  [9:0]  start_address = 10'd0;
+    wire [9:0]  start_read_address = start_address - (LINE_CYCLES - START_PIPELINE);
+    wire [17:0] start_read;
+    reg  [7:0]  start_returned = 8'd0;
+
+    always @(posedge clock_sensor_word) begin
+        start_written <= lane_start_found;
+        start_address <= start_address + 1'b1;
+        start_returned <= start_read[7:0];
+    end
+
+    DP16KD #(
+        .DATA_WIDTH_A(18),
+        .DATA_WIDTH_B(18),
+        .REGMODE_A("NOREG"),
+        .REGMODE_B("OUTREG"),
+        .RESETMODE("SYNC"),
+        .CSDECODE_A("0b000"),
+        .CSDECODE_B("0b000"),
+        .WRITEMODE_A("NORMAL"),
+        .WRITEMODE_B("NORMAL")
+    ) start_memory (
+        .DIA17(1'b0), .DIA16(1'b0), .DIA15(1'b0), .DIA14(1'b0), .DIA13(1'b0), .DIA12(1'b0),
+        .DIA11(1'b0), .DIA10(1'b0), .DIA9(1'b0), .DIA8(1'b0),
+        .DIA7(start_written[7]), .DIA6(start_written[6]), .DIA5(start_written[5]), .DIA4(start_written[4]),
+        .DIA3(start_written[3]), .DIA2(start_written[2]), .DIA1(start_written[1]), .DIA0(start_written[0]),
+        .ADA13(start_address[9]), .ADA12(start_address[8]), .ADA11(start_address[7]), .ADA10(start_address[6]),
+        .ADA9(start_address[5]), .ADA8(start_address[4]), .ADA7(start_address[3]), .ADA6(start_address[2]),
+        .ADA5(start_address[1]), .ADA4(start_address[0]), .ADA3(1'b0), .ADA2(1'b0), .ADA1(1'b1), .ADA0(1'b1),
+        .CEA(1'b1), .OCEA(1'b1), .CLKA(clock_sensor_word), .WEA(1'b1),
+        .CSA2(1'b0), .CSA1(1'b0), .CSA0(1'b0), .RSTA(1'b0),
+        .DIB17(1'b0), .DIB16(1'b0), .DIB15(1'b0), .DIB14(1'b0), .DIB13(1'b0), .DIB12(1'b0),
+        .DIB11(1'b0), .DIB10(1'b0), .DIB9(1'b0), .DIB8(1'b0), .DIB7(1'b0), .DIB6(1'b0),
+        .DIB5(1'b0), .DIB4(1'b0), .DIB3(1'b0), .DIB2(1'b0), .DIB1(1'b0), .DIB0(1'b0),
+        .ADB13(start_read_address[9]), .ADB12(start_read_address[8]), .ADB11(start_read_address[7]),
+        .ADB10(start_read_address[6]), .ADB9(start_read_address[5]), .ADB8(start_read_address[4]),
+        .ADB7(start_read_address[3]), .ADB6(start_read_address[2]), .ADB5(start_read_address[1]),
+        .ADB4(start_read_address[0]), .ADB3(1'b0), .ADB2(1'b0), .ADB1(1'b0), .ADB0(1'b0),
+        .CEB(1'b1), .OCEB(1'b1), .CLKB(clock_sensor_word), .WEB(1'b0),
+        .CSB2(1'b0), .CSB1(1'b0), .CSB0(1'b0), .RSTB(1'b0),
+        .DOA17(), .DOA16(), .DOA15(), .DOA14(), .DOA13(), .DOA12(), .DOA11(), .DOA10(), .DOA9(),
+        .DOA8(), .DOA7(), .DOA6(), .DOA5(), .DOA4(), .DOA3(), .DOA2(), .DOA1(), .DOA0(),
+        .DOB17(start_read[17]), .DOB16(start_read[16]), .DOB15(start_read[15]), .DOB14(start_read[14]),
+        .DOB13(start_read[13]), .DOB12(start_read[12]), .DOB11(start_read[11]), .DOB10(start_read[10]),
+        .DOB9(start_read[9]), .DOB8(start_read[8]), .DOB7(start_read[7]), .DOB6(start_read[6]),
+        .DOB5(start_read[5]), .DOB4(start_read[4]), .DOB3(start_read[3]), .DOB2(start_read[2]),
+        .DOB1(start_read[1]), .DOB0(start_read[0])
+    );
+
+    assign lane_start_aged = start_returned;
 
     // deskew and framing
     reg         lanes_trained = 1'b0;

@@ -40,7 +40,13 @@ module DP16KD #(
             $fatal(1, "DP16KD model: unsupported parameters");
     /* verilator lint_on WIDTHEXPAND */
 
+    // contents after configuration, with no initial values given
     reg [17:0] memory [0:1023];
+    integer    word;
+
+    initial
+        for (word = 0; word < 1024; word = word + 1)
+            memory[word] = 18'd0;
 
     wire [17:0] data_a = {DIA17, DIA16, DIA15, DIA14, DIA13, DIA12, DIA11, DIA10, DIA9,
                           DIA8, DIA7, DIA6, DIA5, DIA4, DIA3, DIA2, DIA1, DIA0};

@@ -9,7 +9,7 @@ UNIT_TESTS += unit-sensor unit-pixel
 unit-sensor:
 	mkdir -p $(SENSOR_TB_BUILD)/receiver
 	$(SENSOR_TB_VERILATOR) --top-module sensor_receiver_tb -Mdir $(SENSOR_TB_BUILD)/receiver/obj -o ../receiver_tb \
-	    tb/unit/sensor/sensor_receiver_tb.v rtl/sim/IDDRX2F.v rtl/sim/DELAYF.v $(wildcard rtl/common/*.v) \
+	    tb/unit/sensor/sensor_receiver_tb.v rtl/sim/IDDRX2F.v rtl/sim/DELAYF.v rtl/sim/DP16KD.v $(wildcard rtl/common/*.v) \
 	    $(wildcard rtl/sensor/*.v) > $(SENSOR_TB_BUILD)/receiver/build.log 2>&1
 	(cd $(SENSOR_TB_BUILD)/receiver && ./receiver_tb > run.log 2>&1) || true; grep -v '^- ' $(SENSOR_TB_BUILD)/receiver/run.log | tail -n 2
 	test "$$(grep -v '^- ' $(SENSOR_TB_BUILD)/receiver/run.log | tail -n 1 | grep -c '^PASS$$')" = 1
@@ -35,7 +35,7 @@ UNIT_TESTS += unit-sensor-line-rate unit-pixel-line0 unit-pixel-line0-repeats
 unit-sensor-line-rate:
 	mkdir -p $(SENSOR_TB_BUILD)/line_rate
 	$(SENSOR_TB_VERILATOR) --top-module sensor_receiver_tb -Mdir $(SENSOR_TB_BUILD)/line_rate/obj -o ../receiver_tb \
-	    tb/unit/sensor/sensor_receiver_tb.v rtl/sim/IDDRX2F.v rtl/sim/DELAYF.v $(wildcard rtl/common/*.v) \
+	    tb/unit/sensor/sensor_receiver_tb.v rtl/sim/IDDRX2F.v rtl/sim/DELAYF.v rtl/sim/DP16KD.v $(wildcard rtl/common/*.v) \
 	    $(wildcard rtl/sensor/*.v) > $(SENSOR_TB_BUILD)/line_rate/build.log 2>&1
 	printf '%s\n' $(SENSOR_LINE_RATE_CASES) | xargs -P $(SENSOR_CASE_JOBS) -I{} \
 	    sh -c 'cd $(SENSOR_TB_BUILD)/line_rate && ./receiver_tb +line_rate={} > {}.log 2>&1; true'
