@@ -44,6 +44,16 @@ SensorEncoder::LaneWords SensorEncoder::frame_words(const reference::Image& raw,
     return lanes;
 }
 
+std::array<uint16_t, 5> SensorEncoder::shifted_sync(uint16_t code, int offset) {
+    if (offset < 1 || offset > 9 || code > 0x3FF)
+        throw std::invalid_argument("a shifted sync starts 1 to 9 bits into its first word");
+    uint64_t bits = (uint64_t(0x3FF) << 30 | code) << (10 - offset);
+    std::array<uint16_t, 5> words;
+    for (int i = 0; i < 5; ++i)
+        words[size_t(i)] = uint16_t(bits >> (40 - 10 * i) & 0x3FF);
+    return words;
+}
+
 void SensorEncoder::add_frame(const reference::Image& raw) {
     add_words(frame_words(raw, timing_));
 }

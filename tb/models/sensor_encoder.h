@@ -43,6 +43,9 @@ public:
 
     static LaneWords frame_words(const reference::Image& raw, const SensorTiming& timing);
 
+    // five pixel words that hold 0x3FF, 0x000, 0x000, code from bit offset 1 to 9 of the first, the other bits 0
+    static std::array<uint16_t, 5> shifted_sync(uint16_t code, int offset);
+
 private:
     struct Lane {
         std::deque<uint16_t> words;

@@ -115,6 +115,17 @@ struct FrameShape {
     bool unnumbered = false;
 };
 
+// pixel words of one lane and line, from a given word on
+struct PlacedWords {
+    int line = 0;
+    int lane = 0;
+    int word = 0;
+    std::vector<uint16_t> values;
+};
+
+// a defect entry that the case never wrote, ignored by the reference model
+constexpr int kUnwrittenLine = 0xFFFF;
+
 struct Shadow {
     CorrectionSettings correction;
     RegionSet regions;
@@ -312,6 +323,7 @@ private:
     // data path
     void send_frame(int height, bool lossy, bool bad_line);
     void send_frame(int height, const FrameShape& shape);
+    void shape_pixels(Image& raw);
     void take_images();
     void check_image(const RegionImage& image);
     bool images_done() const;
@@ -590,8 +602,25 @@ private:
     uint32_t stream_resume_number_ = 0;
     uint32_t unnumbered_frames_ = 0;
 
-    // every pixel of the frames queued from now on, or random when negative
+    // every pixel of the frames queued from now on, or random from low to high when negative
     int flat_pixel_ = -1;
+    int pixel_low_ = 0;
+    int pixel_high_ = 1023;
+
+    // pixel words of every lane and line set to one value, and sync sequences formed by pixel words
+    int fill_first_ = -1;
+    int fill_last_ = -1;
+    uint16_t fill_value_ = 0;
+    int pixel_syncs_ = 0;
+    bool pixel_syncs_every_lane_ = false;
+    int pixel_sync_word_ = -1;
+    int pixel_sync_code_ = -1;
+
+    // words given for the next frame queued
+    std::vector<PlacedWords> placed_words_;
+
+    size_t defect_run_base_ = 0;
+    size_t defect_run_next_ = 0;
 };
 
 Scenario scenario;
@@ -890,10 +919,19 @@ void Scenario::send_frame(int height, const FrameShape& shape) {
     if (stream_start_ < 0)
         stream_start_ = now_;
     f.raw = Image(kLineLength, height);
-    std::uniform_int_distribution<int> pixel(0, 1023);
+    std::uniform_int_distribution<int> pixel(pixel_low_, pixel_high_);
     for (auto& p : f.raw.pixels)
         p = flat_pixel_ < 0 ? uint16_t(pixel(random_)) : uint16_t(flat_pixel_);
-    f.corrected = correct_frame(f.raw, shadow_.correction);
+    shape_pixels(f.raw);
+    CorrectionSettings correction = shadow_.correction;
+    bool unwritten = correction.defect_enable && size_t(correction.defect_count) > correction.defects.size();
+    for (int i = 0; correction.defect_enable && !unwritten && i < correction.defect_count; ++i)
+        unwritten = correction.defects[size_t(i)].line == kUnwrittenLine;
+    if (unwritten) {
+        check(false, "frame " + std::to_string(f.number) + " defect table", "entries in use were never written");
+        correction.defect_enable = false;
+    }
+    f.corrected = correct_frame(f.raw, correction);
     f.regions = shadow_.regions;
     f.trailers = shadow_.trailers;
     f.stream = shape.stream;
@@ -919,6 +957,47 @@ void Scenario::send_frame(int height, const FrameShape& shape) {
     sensor_->add_frame_words(words, f.tag);
     note("frame %u queued, %d lines%s", f.number, height, f.lossy ? ", may be lost" : "");
     frames_.push_back(std::move(f));
+}
+
+// Pixel word j of lane k is pixel 8j + k of its line, so words placed in a lane are set in
+// the raw frame and the reference takes them like any other pixel.
+void Scenario::shape_pixels(Image& raw) {
+    auto put = [&](int line, int lane, int word, uint16_t value) { raw.at(line, 8 * word + lane) = value; };
+    if (fill_first_ >= 0)
+        for (int line = 0; line < raw.height; ++line)
+            for (int lane = 0; lane < SensorEncoder::kLanes; ++lane)
+                for (int word = fill_first_; word <= fill_last_; ++word)
+                    put(line, lane, word, fill_value_);
+
+    std::set<int> given;
+    for (const PlacedWords& p : placed_words_)
+        given.insert(p.line);
+    static const uint16_t codes[4] = {SensorEncoder::kFrameStart, SensorEncoder::kLineStart, SensorEncoder::kLineEnd,
+                                      SensorEncoder::kFrameEnd};
+    std::uniform_int_distribution<int> offset(1, 9), code(0, 3), lane(0, SensorEncoder::kLanes - 1);
+    int part = pixel_syncs_ > 0 ? 256 / pixel_syncs_ : 256;
+    std::uniform_int_distribution<int> start(0, part - 5);
+    for (int line = 0; pixel_syncs_ > 0 && line < raw.height; ++line) {
+        if (given.count(line))
+            continue;
+        int chosen = lane(random_);
+        for (int k = 0; k < SensorEncoder::kLanes; ++k) {
+            if (!pixel_syncs_every_lane_ && k != chosen)
+                continue;
+            for (int i = 0; i < pixel_syncs_; ++i) {
+                int word = pixel_sync_word_ >= 0 ? pixel_sync_word_ : i * part + start(random_);
+                uint16_t value = pixel_sync_code_ >= 0 ? uint16_t(pixel_sync_code_) : codes[code(random_)];
+                auto words = SensorEncoder::shifted_sync(value, offset(random_));
+                for (int w = 0; w < 5; ++w)
+                    put(line, k, word + w, words[size_t(w)]);
+            }
+        }
+    }
+
+    for (const PlacedWords& p : placed_words_)
+        for (size_t i = 0; p.line < raw.height && i < p.values.size(); ++i)
+            put(p.line, p.lane, p.word + int(i), p.values[i]);
+    placed_words_.clear();
 }
 
 void Scenario::check_image(const RegionImage& image) {
@@ -3110,21 +3189,38 @@ bool Scenario::run_correction_step(const Step& s) {
         return true;
     }
 
-    // defect_run LINE COLUMN COUNT [RUN PERIOD]: COUNT entries appended on LINE from COLUMN, RUN
-    // adjacent columns out of every PERIOD, one DEFECT_ADDRESS write and a DEFECT_DATA write each
+    // defect_run LINE COLUMN COUNT [RUN PERIOD] [at=INDEX|next]: COUNT entries on LINE from COLUMN, RUN
+    // adjacent columns out of every PERIOD, appended or written from INDEX on, with one DEFECT_ADDRESS
+    // write and a DEFECT_DATA write each, or from where the last run left DEFECT_ADDRESS with no write
     if (s.op == "defect_run") {
         if (!need(3))
             return true;
         std::vector<Defect>& table = shadow_.correction.defects;
-        int line = int(number(a[0]));
-        int column = int(number(a[1]));
-        int count = int(number(a[2]));
-        int run = a.size() > 4 ? int(number(a[3])) : 1;
-        int period = a.size() > 4 ? int(number(a[4])) : 1;
+        std::vector<std::string> values;
+        long at = -1;
+        bool next = false;
+        for (const std::string& w : a) {
+            if (w == "at=next")
+                next = true;
+            else if (w.rfind("at=", 0) == 0)
+                at = long(number(w.substr(3)));
+            else
+                values.push_back(w);
+        }
+        if (values.size() < 3) {
+            step_error("needs a line, a column and a count");
+            return true;
+        }
+        int line = int(number(values[0]));
+        int column = int(number(values[1]));
+        int count = int(number(values[2]));
+        int run = values.size() > 4 ? int(number(values[3])) : 1;
+        int period = values.size() > 4 ? int(number(values[4])) : 1;
         auto column_of = [&](int i) { return column + i / run * period + i % run; };
         if (step_phase_ == 0) {
+            defect_run_base_ = next ? defect_run_next_ : at >= 0 ? size_t(at) : table.size();
             if (count < 1 || run < 1 || period < run || line > 2047 || column_of(count - 1) > 2047 ||
-                table.size() + size_t(count) > 8192) {
+                defect_run_base_ + size_t(count) > 8192) {
                 step_error("entries outside the frame or the table");
                 return true;
             }
@@ -3132,7 +3228,9 @@ bool Scenario::run_correction_step(const Step& s) {
                 step_error("the sensor is still sending");
                 return true;
             }
-            issue(true, 0x200C, uint32_t(table.size()), 1u << kOk, "defect address");
+            if (!next)
+                issue(true, 0x200C, uint32_t(defect_run_base_), 1u << kOk, "defect address");
+            defect_run_next_ = defect_run_base_ + size_t(count);
             step_value_ = 0;
             step_phase_ = 1;
         }
@@ -3143,7 +3241,10 @@ bool Scenario::run_correction_step(const Step& s) {
             d.line = line;
             d.column = column_of(int(step_value_));
             issue(true, 0x2010, uint32_t(d.line) << 16 | uint32_t(d.column), 1u << kOk, "defect entry");
-            table.push_back(d);
+            size_t index = defect_run_base_ + size_t(step_value_);
+            if (index >= table.size())
+                table.resize(index + 1, Defect{kUnwrittenLine, 0});
+            table[index] = d;
             step_value_ += 1;
         }
         if (step_value_ < count)
@@ -4131,6 +4232,42 @@ bool Scenario::run_step(const Step& s) {
         }
     }
 
+    // poll_trained T: SENSOR_STATUS read every 20 us for T us, with bit 0 set in every answer
+    if (s.op == "poll_trained") {
+        if (!need(1))
+            return true;
+        std::string label = "trained poll, line " + std::to_string(s.line);
+        if (now_ - step_start_ < real(a[0]) * 1000.0) {
+            if (step_phase_ == 0 || now_ - step_value_ >= 20000.0) {
+                issue(false, 0x1004, 0, 1u << kOk, label);
+                step_phase_ = 1;
+                step_value_ = now_;
+            }
+            return false;
+        }
+        if (!accesses_settled())
+            return false;
+        int reads = 0, clear = 0;
+        double first = -1, last = -1;
+        for (const Access& x : accesses_) {
+            if (x.label != label)
+                continue;
+            ++reads;
+            if (x.answers == 0 || x.status != kOk || (x.read_data & 1) == 0) {
+                if (clear++ == 0)
+                    first = x.queued;
+                last = x.queued;
+            }
+        }
+        char text[160];
+        std::snprintf(text, sizeof text, "%d reads over %s us, %d with bit 0 clear", reads, a[0].c_str(), clear);
+        if (clear)
+            std::snprintf(text + std::strlen(text), sizeof text - std::strlen(text), ", sent from %.1f to %.1f us",
+                          first / 1000.0, last / 1000.0);
+        check(reads > 0 && clear == 0, "SENSOR_STATUS bit 0 held", text);
+        return true;
+    }
+
     if (s.op == "write" || s.op == "read") {
         bool write = s.op == "write";
         if (!need(write ? 2 : 1))
@@ -4268,6 +4405,13 @@ bool Scenario::run_step(const Step& s) {
             return true;
         if (a[0] == "random") {
             flat_pixel_ = -1;
+            pixel_low_ = a.size() > 2 ? int(number(a[1])) : 0;
+            pixel_high_ = a.size() > 2 ? int(number(a[2])) : 1023;
+            if (pixel_low_ > pixel_high_ || pixel_high_ > 1023) {
+                pixel_low_ = 0;
+                pixel_high_ = 1023;
+                step_error("a pixel is 0 to 1023");
+            }
             return true;
         }
         uint32_t value = number(a[0]);
@@ -4276,6 +4420,71 @@ bool Scenario::run_step(const Step& s) {
             return true;
         }
         flat_pixel_ = int(value);
+        return true;
+    }
+
+    // pixel_words FIRST LAST V: every lane holds V at pixel words FIRST to LAST of every line
+    if (s.op == "pixel_words") {
+        if (!a.empty() && a[0] == "off") {
+            fill_first_ = fill_last_ = -1;
+            return true;
+        }
+        if (!need(3))
+            return true;
+        int first = int(number(a[0])), last = int(number(a[1]));
+        if (first > last || last > 255 || number(a[2]) > 1023) {
+            step_error("pixel words are 0 to 255 and hold 0 to 1023");
+            return true;
+        }
+        fill_first_ = first;
+        fill_last_ = last;
+        fill_value_ = uint16_t(number(a[2]));
+        return true;
+    }
+
+    // pixel_syncs one|every COUNT [word=W] [code=C]: sync sequences formed by pixel words in every line
+    if (s.op == "pixel_syncs") {
+        if (!a.empty() && a[0] == "off") {
+            pixel_syncs_ = 0;
+            return true;
+        }
+        if (!need(2))
+            return true;
+        int count = int(number(a[1]));
+        int word = -1, code = -1;
+        for (size_t i = 2; i < a.size(); ++i) {
+            if (a[i].rfind("word=", 0) == 0)
+                word = int(number(a[i].substr(5)));
+            else if (a[i].rfind("code=", 0) == 0)
+                code = int(number(a[i].substr(5)));
+        }
+        if ((a[0] != "one" && a[0] != "every") || count < 1 || count > 16 || (word >= 0 && (count != 1 || word > 251)) ||
+            code > 0x3FF) {
+            step_error("needs one or every, 1 to 16 sequences, one at a word from 0 to 251");
+            return true;
+        }
+        pixel_syncs_ = count;
+        pixel_syncs_every_lane_ = a[0] == "every";
+        pixel_sync_word_ = word;
+        pixel_sync_code_ = code;
+        return true;
+    }
+
+    // lane_words LINE LANE WORD V ...: the next frame queued holds these pixel words
+    if (s.op == "lane_words") {
+        if (!need(4))
+            return true;
+        PlacedWords p;
+        p.line = int(number(a[0]));
+        p.lane = int(number(a[1]));
+        p.word = int(number(a[2]));
+        for (size_t i = 3; i < a.size(); ++i)
+            p.values.push_back(uint16_t(number(a[i]) & 0x3FF));
+        if (p.line > 2047 || p.lane > 7 || p.word + int(p.values.size()) > 256) {
+            step_error("words outside the line");
+            return true;
+        }
+        placed_words_.push_back(p);
         return true;
     }
 

@@ -8,8 +8,9 @@ TB_TRAILER_CASES := $(sort $(patsubst tests/cases/tb_%.txt,%,$(wildcard tests/ca
 TB_FLASH_CASES := $(sort $(patsubst tests/cases/tb_%.txt,%,$(wildcard tests/cases/tb_flash_*.txt)))
 TB_CASES := smoke $(TB_FLASH_CASES) regions corrections resets sram_b area_cap stalls errors sensor_clock_stop \
     flush_regions pixel_overflow \
-    correction_enable defect_table region_skip defect_after_ack defect_count_after_ack \
-    stream_retrain stream_restart stream_flat_1 stream_flat_2 stream_flat_3 pixel_reset_lines missing_frame_end \
+    correction_enable defect_table region_skip defect_after_ack defect_count_after_ack defect_line_one_after_ack \
+    stream_retrain stream_restart stream_flat_1 stream_flat_2 stream_flat_3 sync_pixels_locked sync_pixels_training \
+    pixel_reset_lines missing_frame_end \
     $(TB_LINK_CASES) \
     $(filter-out $(TB_RESTART_CASES),$(TB_TRIGGER_CASES)) $(TB_TRAILER_CASES)
 TB_FULL_CASES := full_one_region full_eight_regions full_link_down full_sram_worst full_link_worst full_cord0_cut \

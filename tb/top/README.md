@@ -104,7 +104,11 @@ Cases are in `tests/cases/tb_*.txt`, one step a line, `#` to the end of a line i
 | `read_region R` | reads the five registers back and compares them with the model |
 | `column C OFFSET`, `defect LINE COLUMN` | writes a column offset, or the next defect entry |
 | `frame H [COUNT] [lossy] [bad_line] [gap=W] [no_end]` | queues sensor frames of H lines; `lossy` frames may be cut, `bad_line` drops the last pixel word of line 1, `gap=W` sends W training words after the frame end instead of the frame blanking, and `no_end` leaves out the frame end code, so the next frame starts in the next line slot |
-| `pixels V`, `pixels random` | every pixel of the frames queued from then on holds V, or a random value (the default) |
+| `pixels V`, `pixels random [LOW HIGH]` | every pixel of the frames queued from then on holds V, or a random value from LOW to HIGH (0 to 1023, the default) |
+| `pixel_words FIRST LAST V`, `pixel_words off` | every lane of every line of the frames queued from then on holds V at pixel words FIRST to LAST |
+| `pixel_syncs one\|every COUNT [word=W] [code=C]`, `pixel_syncs off` | every line of the frames queued from then on holds COUNT sync sequences formed by pixel words in one lane drawn for the line (`one`) or in each lane (`every`). Each is 0x3FF, 0x000, 0x000 and code C, or a code drawn from the four sync codes, starting 1 to 9 bits into its first word, drawn for each sequence, and the other bits of its five words are 0. It starts at word W, which needs a COUNT of 1, or at a drawn word in its own of COUNT equal parts of the line. |
+| `lane_words LINE LANE WORD V ...` | the next frame queued holds the values in lane LANE from pixel word WORD of LINE (pixel word j of lane k is pixel 8j + k), and `pixel_syncs` leaves that line alone |
+| `poll_trained T` | reads `SENSOR_STATUS` every 20 us for T us while the frames queued before it stream, and expects bit 0 set in every answer |
 | `writer_stall NS` | holds the frame writer's beat take (`store.writer.beat_take`) low for NS from the next frame end that the writer closes (see Malformed sensor streams); refused on the netlist |
 | `wait_us T`, `wait_lines N` | waits in simulated time, or for N more sensor lines |
 | `wait_images [T]`, `wait_idle [T]` | waits up to T us until the sensor is idle, every access is answered and every image expected is delivered |
@@ -254,7 +258,7 @@ Event 0x0B names the region but not the frame, so a skip is judged by its time. 
 |---|---|
 | `frame_after_ack T H` | waits until every access is answered, then queues a frame of H lines T us after the last acknowledge reached the grabber (to 0.1 us), and fails when the sensor is still sending |
 | `defect_at INDEX LINE COLUMN` | writes `DEFECT_ADDRESS` and `DEFECT_DATA` for one entry and expects OK, and the frames that have not ended at the lanes may take the new entry from any line on |
-| `defect_run LINE COLUMN COUNT [RUN PERIOD]` | appends COUNT entries on LINE from COLUMN, RUN adjacent columns out of every PERIOD (1 and 1 by default), with one `DEFECT_ADDRESS` write and then one `DEFECT_DATA` write for each entry, eight accesses open at a time, and is refused while the sensor sends |
+| `defect_run LINE COLUMN COUNT [RUN PERIOD] [at=INDEX]` | appends COUNT entries on LINE from COLUMN, RUN adjacent columns out of every PERIOD (1 and 1 by default), with one `DEFECT_ADDRESS` write and then one `DEFECT_DATA` write for each entry, eight accesses open at a time, and is refused while the sensor sends; `at=INDEX` writes them from entry INDEX on, and `at=next` from where the last `defect_run` left `DEFECT_ADDRESS`, with no address write. A frame queued while `DEFECT_COUNT` covers an entry that was never written fails. |
 | `expect_event_after F CODE T [arg=A] [mask=M]` | an event CODE, with argument A under M when given, is stamped from the frame end of frame F at the lanes to T us after it, and needs a `time_of_day` before |
 | `expect_region_frames R` | the frames with lines for region R that have no matching image and were not dropped by the writer (event 0x03 naming them) are as many as the events 0x0B of region R |
 
@@ -264,6 +268,7 @@ Event 0x0B names the region but not the frame, so a skip is judged by its time. 
 | `tb_defect_table` | with defect correction on, entry 1 written as line 1, column 210 with `DEFECT_COUNT` 2 between frames, so the next frame uses both entries, then entry 1 moved to line 5, column 150 while line 3 of an 8-line frame streams |
 | `tb_defect_after_ack` | 1,536 entries on line 0 at columns 4g, 4g + 1 and 4g + 2 (g from 0 to 511) with `DEFECT_COUNT` 1536, one region 2048 pixels wide and 1 line high at line 0, and entry 302 moved between columns 403 and 402 before each 2-line frame, which starts 0, 0.5, 1, 2, 4 or 8 us after the acknowledge of the `DEFECT_DATA` write |
 | `tb_defect_count_after_ack` | the same table and region with `DEFECT_COUNT` raised from 12 to 1536 and lowered again before each 2-line frame, which starts 0, 0.5 or 1 us after the acknowledge of the count |
+| `tb_defect_line_one_after_ack` | 1,939 entries of line 1 (columns 0 to 1,499, then four of every five columns), one region 2048 x 2 at line 0 and 2-line frames in 7.63 us line slots; `DEFECT_COUNT` raised to 3987, the line 1 entries written again from entry 2,048, line 0 columns 1 to 2,047 from entry 1 and column 0 at entry 0, and a frame at once; then entry 0 written as line 1, column 0 and back to line 0, column 0 before each frame, which starts 0, 0.5, 1, 2, 4 or 8 us after the acknowledge |
 | `tb_region_skip` | region 0 at line 2, 2048 x 2046, busy with a 30-line frame while a 4-line and a 3-line frame complete, then training words only, and again with a 2-line last frame that ends above the region. The region must miss each 4-line frame with one event 0x0B within 5 us of the end of the frame after it. |
 
 The acknowledge is the only sign the grabber has that a write has landed, so `tb_defect_after_ack` and `tb_defect_count_after_ack` expect the whole new table, or the new count, in every frame that starts after it, on line 0 as on any other line. Their 1,536 entries on line 0 make the scan of line 0 that follows each write long, about 6 us at 12 + n/2 pixel cycles.
@@ -303,6 +308,8 @@ A line is the sync sequence and 256 pixel words, and no pixel value is excluded 
 | `tb_stream_flat_1` | 0x3A6, 0x34D, 0x137, 0x26E |
 | `tb_stream_flat_2` | 0x29B, 0x0DD, 0x1BA, 0x374 |
 | `tb_stream_flat_3` | 0x2E9, 0x1D3, 0x200, and 0x3A6 again with `SENSOR_CONTROL` bit 1 in place of the reset |
+
+Pixel words can also form a whole sync sequence between the word boundaries. `tb_sync_pixels_training` streams lines whose words 0 to 19 hold pixels of 100 to 355, whose words 20 to 24 in every lane hold a line end starting 1 to 9 bits into word 20, drawn for each lane and line, and whose words 25 to 255 hold 0x374 in the first part and 0x137 in the second, the training word turned by seven and by three bits. Each part is run as in the flat stream cases, so the receiver must train again within 1.5 ms of the reset and the region frames must resume. `tb_sync_pixels_locked` sends ten 8-line frames in 7.63 us line slots to a trained receiver with one region of 2048 x 8 and correction off. Line 0 of the first frame holds a frame start and a line end five bits into words 5 and 173 of lane 7, and every other line holds two sequences with drawn codes in a lane drawn for the line. `SENSOR_STATUS` bit 0 must stay set throughout, every frame must arrive whole, and no event 0x0A may come.
 
 `tb_pixel_reset_lines` sends ten 8-line frames at the line rate and writes `DOMAIN_RESET` bit 1 four times, about 100 us apart, so that each reset lands 1 to 3.5 us after the first pixel word of a line at the sensor pins (frames 1, 2, 4 and 6). `expect_reset_in_line` checks each landing. Each cut frame must be dropped by the writer and the others must be complete, as *Clocks and resets*, section Reset of one side, states. No event 0x0A may carry bit 0, 1 or 2, and `SENSOR_ERRORS` must read 0, `SENSOR_STATUS` 0x0001FF01, `FRAMES_WRITTEN` 6 and `FRAMES_DROPPED` 4. Up to four events 0x0A with bit 3 are allowed, one a reset, because the crossing is held full for the sending side during the reset and the specification does not say whether that is reported.
 
