@@ -32,7 +32,7 @@ module defect_map (
     reg [10:0] target_line = 11'd0;
     reg [12:0] start_index = 13'd0;
     reg [13:0] next_index = 14'd0;
-    reg [13:0] line_one_index = 14'd0;
+    reg [13:0] line_one_index = 14'd8192;
     reg        slot_write_0 = 1'b0;
     reg        slot_write_1 = 1'b0;
 
@@ -557,8 +557,6 @@ module defect_map (
     reg  [35:0] head_last = 36'd0;
     reg  [15:0] head_taken;
     reg  [15:0] head_group_zero = 16'd0;
-    reg  [3:0]  head_first_other = 4'd0;
-    reg         head_other = 1'b0;
     reg  [1:0]  head_used;
 
     always @(*)
@@ -574,10 +572,6 @@ module defect_map (
         head_valid <= head_taken;
         for (h = 0; h < 4; h = h + 1)
             head_last[9*h +: 9] <= last_group(head_column[44*h +: 44], head_taken[4*h +: 4]);
-        head_other <= head_zero != 16'hFFFF;
-        for (h = 15; h >= 0; h = h - 1)
-            if (!head_zero[h])
-                head_first_other <= h[3:0];
     end
 
     // the first beat is group 0, so a head quad is used up there when its last group is 0
@@ -588,15 +582,11 @@ module defect_map (
 
     // pass reads
     reg         pass_issuing = 1'b0;
-    reg         pass_clean = 1'b0;
     reg         merge_alive = 1'b0;
-    reg         search_alive = 1'b0;
-    reg         index_settled = 1'b0;
     reg  [10:0] pass_quad = 11'd0;
     reg         merge_sent = 1'b0;
     reg  [10:0] merge_sent_quad = 11'd0;
     reg         merge_held_valid = 1'b0;
-    reg  [10:0] merge_held_quad = 11'd0;
     reg  [87:0] merge_held = 88'd0;
     reg  [3:0]  merge_held_in_count = 4'd0;
     reg         ready_push = 1'b0;
@@ -621,7 +611,6 @@ module defect_map (
     reg  [3:0]  held_zero;
     reg  [3:0]  held_prefix;
     reg  [43:0] held_columns;
-    reg  [1:0]  held_first_other;
 
     always @(*) begin
         for (e = 0; e < 4; e = e + 1) begin
@@ -630,10 +619,6 @@ module defect_map (
         end
         for (e = 0; e < 4; e = e + 1)
             held_prefix[e] = &(held_zero & merge_held_in_count | (4'hE << e));
-        held_first_other = 2'd0;
-        for (e = 3; e >= 0; e = e - 1)
-            if (!held_zero[e])
-                held_first_other = e[1:0];
     end
 
     // beats of line 0, two cycles after their lookup
@@ -773,33 +758,12 @@ module defect_map (
     assign lookup_bits = merge_output ? merge_bits
                          : (lookup_word[15:4] == {1'b1, lookup_serial_chosen}) ? lookup_word[3:0] : 4'd0;
 
-    // The pass also looks for the first entry not on line 0, past the count
-    // and to the end of the list, which line 1 starts from. A store at
-    // index k moves that index down to k when the new entry is on another
-    // line and up by one when it writes line 0 exactly there. A pass moves
-    // it up to what it found only if no store reached a quad that it had
-    // read. Between frames a pass runs from that index until it has
-    // settled.
-    reg         store_behind = 1'b0;
-    wire        store_read = store_step[2] & store_behind;
-    wire        held_other = held_zero != 4'hF;
-    wire        storing = store_step[1] | store_step[2];
-    wire        idle_start;
-    wire        pass_begin = frame_start | idle_start;
-    reg         search_hit = 1'b0;
-    reg  [13:0] search_index = 14'd0;
-    reg         store_below = 1'b0;
-    reg         store_at = 1'b0;
-
-    assign idle_start = !search_alive && !pass_issuing && !index_settled && !search_hit && !store_step[2]
-                        && !pass_starting && !pass_loading;
-
     // Room for one more read is registered from the occupancy and the
     // reads in flight of the next cycle, to keep the queue fill off the
     // read address path.
-    wire        sent_next = merge_read & ~pass_begin & ~reset_pixel;
-    wire        held_next = merge_sent & ~pass_begin & ~reset_pixel;
-    wire        push_next = merge_held_valid & merge_alive & held_prefix[0] & ~pass_begin & ~reset_pixel;
+    wire        sent_next = merge_read & ~frame_start & ~reset_pixel;
+    wire        held_next = merge_sent & ~frame_start & ~reset_pixel;
+    wire        push_next = merge_held_valid & merge_alive & held_prefix[0] & ~frame_start & ~reset_pixel;
     wire [1:0]  in_flight = {1'b0, sent_next} + {1'b0, held_next} + {1'b0, push_next};
 
     always @(posedge clock_pixel)
@@ -812,7 +776,6 @@ module defect_map (
         merge_sent <= sent_next;
         merge_sent_quad <= merge_address;
         merge_held_valid <= held_next;
-        merge_held_quad <= merge_sent_quad;
         merge_held <= merge_read_data;
         for (e = 0; e < 4; e = e + 1)
             merge_held_in_count[e] <= {1'b0, merge_sent_quad, e[1:0]} < frame_count;
@@ -825,80 +788,136 @@ module defect_map (
                 pass_issuing <= 1'b0;
         end
 
-        if (pass_loading) begin
+        if (pass_loading)
             merge_alive <= head_valid[15];
-            if (head_other) begin
-                search_alive <= 1'b0;
-                pass_issuing <= 1'b0;
-            end
-        end else if (merge_held_valid) begin
-            if (!held_prefix[3])
-                merge_alive <= 1'b0;
-            if (search_alive && (held_other || merge_held_quad == 11'h7FF)) begin
-                search_alive <= 1'b0;
-                pass_issuing <= 1'b0;
-            end
-        end
+        else if (merge_held_valid && !held_prefix[3])
+            merge_alive <= 1'b0;
 
-        // the index moves a cycle after the find, never during a store
-        search_hit <= pass_loading ? head_other
-                      : merge_held_valid & search_alive & ~pass_begin & (held_other | merge_held_quad == 11'h7FF);
-        search_index <= pass_loading ? {10'd0, head_first_other}
-                        : held_other ? {1'b0, merge_held_quad, held_first_other} : 14'd8192;
-        if (search_hit && pass_clean && !storing) begin
-            line_one_index <= search_index;
-            index_settled <= 1'b1;
-        end
-
-        // line 0 ends at beat 511, and the search need not wait for a queue
+        // line 0 ends at beat 511
         if (merge_beat && merge_group == 9'h1FF && !pass_loading)
             merge_alive <= 1'b0;
 
-        // a search that can no longer move the index stops, to start again
-        if (!merge_alive && !pass_starting && !pass_loading && (!pass_clean || store_read)) begin
-            search_alive <= 1'b0;
+        if (!merge_alive && !pass_starting && !pass_loading)
             pass_issuing <= 1'b0;
-        end
-
-        // the store quad against the pass address of the next cycle
-        store_behind <= frame_start ? list_index[12:2] < 11'd4
-                        : idle_start ? list_index[12:2] < line_one_index[12:2]
-                        : merge_read ? list_index[12:2] <= pass_quad : list_index[12:2] < pass_quad;
-
-        store_below <= {1'b0, list_index} < line_one_index && list_entry[21:11] != 11'd0;
-        store_at <= {1'b0, list_index} == line_one_index && list_entry[21:11] == 11'd0;
-        if (store_read)
-            pass_clean <= 1'b0;
-        if (store_step[2]) begin
-            if (store_below) begin
-                line_one_index <= {1'b0, list_index};
-                index_settled <= 1'b1;
-            end else if (store_at) begin
-                line_one_index <= line_one_index + 1'b1;
-                index_settled <= 1'b0;
-            end
-        end
 
         if (frame_start) begin
             pass_issuing <= 1'b1;
-            pass_clean <= 1'b1;
             merge_alive <= 1'b1;
-            search_alive <= 1'b1;
             pass_quad <= 11'd4;
-        end else if (idle_start) begin
-            pass_issuing <= 1'b1;
-            pass_clean <= 1'b1;
-            merge_alive <= 1'b0;
-            search_alive <= 1'b1;
-            pass_quad <= line_one_index[12:2];
         end
 
         if (reset_pixel) begin
             pass_issuing <= 1'b0;
             merge_alive <= 1'b0;
-            search_alive <= 1'b0;
         end
     end
+
+    // Line 1 starts from the first entry not on line 0 in the whole list.
+    // Each entry has a flag, set when its line is not 0, in words of 16 at
+    // index[12:4]. Each flag word has a bit, set when the word is not zero,
+    // in words of 16 from address 512. Each block of 256 entries has a
+    // register bit in the same way. A store updates all three levels and
+    // then finds the first flag again before it is acknowledged.
+    (* no_rw_check *)
+    reg  [15:0] flag_memory [0:1023];
+    reg  [15:0] flag_read = 16'd0;
+    reg  [15:0] flag_held = 16'd0;
+    reg  [15:0] entry_flags = 16'd0;
+    reg  [15:0] group_flags = 16'd0;
+    reg  [31:0] block_flags = 32'd0;
+    reg  [6:0]  find_step = 7'd0;
+    reg  [4:0]  found_block = 5'd0;
+    reg  [3:0]  found_group = 4'd0;
+    integer     initial_word;
+
+    initial
+        for (initial_word = 0; initial_word < 1024; initial_word = initial_word + 1)
+            flag_memory[initial_word] = 16'd0;
+
+    // first set flag, found by nibbles to keep the logic shallow
+    function [3:0] first_flag;
+        input [15:0] flags;
+        reg   [2:0]  nibble_any;
+        reg   [7:0]  nibble_first;
+        reg   [1:0]  nibble;
+        integer f;
+        begin
+            for (f = 0; f < 4; f = f + 1)
+                nibble_first[2*f +: 2] = flags[4*f] ? 2'd0 : flags[4*f+1] ? 2'd1 : flags[4*f+2] ? 2'd2 : 2'd3;
+            for (f = 0; f < 3; f = f + 1)
+                nibble_any[f] = flags[4*f +: 4] != 4'd0;
+            nibble = nibble_any[0] ? 2'd0 : nibble_any[1] ? 2'd1 : nibble_any[2] ? 2'd2 : 2'd3;
+            first_flag = {nibble, nibble_first[2*nibble +: 2]};
+        end
+    endfunction
+
+    // The flag word at the store index is read in every cycle that no
+    // other read needs, because the index settles at least two cycles before
+    // a store. A read that meets the write of its own word is never used.
+    wire        flag_write = store_step[2] | find_step[0];
+    wire [9:0]  flag_write_address = store_step[2] ? {1'b0, list_index[12:4]} : {5'b10000, list_index[12:8]};
+    wire [15:0] flag_write_data = store_step[2] ? entry_flags : group_flags;
+    wire [9:0]  flag_read_address = find_step[1] ? {5'b10000, found_block}
+                                    : find_step[4] ? {1'b0, found_block, found_group}
+                                    : list_write ? {5'b10000, list_index[12:8]} : {1'b0, list_index[12:4]};
+
+    always @(posedge clock_pixel) begin
+        if (flag_write)
+            flag_memory[flag_write_address] <= flag_write_data;
+        flag_read <= flag_memory[flag_read_address];
+    end
+
+    // The steps after the list write are never reset, because the flags
+    // must follow the list through a pixel domain reset.
+    always @(posedge clock_pixel) begin
+        flag_held <= flag_read;
+        find_step <= {find_step[5:0], store_step[2]};
+
+        // new words, written with the list entry
+        if (store_step[0]) begin
+            entry_flags <= flag_held;
+            entry_flags[list_index[3:0]] <= !entry_zero;
+        end
+        if (store_step[1]) begin
+            group_flags <= flag_held;
+            group_flags[list_index[7:4]] <= entry_flags != 16'd0;
+        end
+        if (store_step[2])
+            block_flags[list_index[12:8]] <= group_flags != 16'd0;
+
+        // first flag, level by level
+        if (find_step[0])
+            found_block <= block_flags[15:0] != 16'd0 ? {1'b0, first_flag(block_flags[15:0])}
+                           : {1'b1, first_flag(block_flags[31:16])};
+        if (find_step[3])
+            found_group <= first_flag(flag_held);
+
+        // with no flag set the last word read is zero as well
+        if (find_step[6])
+            line_one_index <= flag_held != 16'd0 ? {1'b0, found_block, found_group, first_flag(flag_held)} : 14'd8192;
+        list_write_done <= find_step[6];
+    end
+
+`ifndef SYNTHESIS
+    // first of the given number of entries that is not on line 0, from the list itself
+    function [13:0] first_other;
+        input [13:0] entries;
+        integer entry;
+        begin
+            entry = 0;
+            while (entry < entries && list_memory[entry / 4][22*(entry % 4)+11 +: 11] == 11'd0)
+                entry = entry + 1;
+            first_other = entry[13:0];
+        end
+    endfunction
+
+    always @(posedge clock_pixel)
+        if (list_write_done && line_one_index != first_other(14'd8192)) begin
+            $display("FAIL defect map line 1 starts from entry %0d, the first entry not on line 0 is %0d",
+                     line_one_index, first_other(14'd8192));
+            $finish;
+        end
+`endif
 
     // sequencing
     task flush_pipeline;
@@ -925,7 +944,6 @@ module defect_map (
     endtask
 
     always @(posedge clock_pixel) begin
-        list_write_done <= 1'b0;
         slot_write_0 <= 1'b0;
         slot_write_1 <= 1'b0;
 
@@ -1013,9 +1031,6 @@ module defect_map (
                 default: ;
             endcase
         end
-
-        if (store_step[2])
-            list_write_done <= 1'b1;
     end
 
 endmodule
