@@ -384,12 +384,8 @@ Where requests meet
        columns and at most eight repeated entries in all. An entry of line
        0 out of column order may be missed, and so may the entries after
        it up to its column. Line 1 is read from the first entry that is
-       not on line 0. When entries are added to line 0 other than in
-       ascending index order, that index is found again within n/4 + 8
-       pixel cycles of the last acknowledge (n entries on line 0). Until
-       then line 1 takes (m + k)/4 + 10 pixel cycles for m entries of line
-       0 and k of line 1, so a frame that starts sooner can miss entries
-       at the end of line 1 when m + k exceeds 3,770.
+       not on line 0, which every write finds again before it is
+       acknowledged.
    * - ``CORRECTION_CONTROL``, ``BLACK_LEVEL`` or ``DEFECT_COUNT`` written
        during a frame
      - Applies from the next frame start.

@@ -91,6 +91,8 @@ module sensor_receiver_core #(
     reg  [9:0]  start_address = 10'd0;
     wire [9:0]  start_read_address = start_address - (LINE_CYCLES - START_PIPELINE);
     wire [17:0] start_read;
+    wire [17:0] start_port_a;
+    wire        unused_start_bits = &{1'b0, start_read[17:8], start_port_a};
     reg  [7:0]  start_returned = 8'd0;
 
     always @(posedge clock_sensor_word) begin
@@ -128,8 +130,11 @@ module sensor_receiver_core #(
         .ADB4(start_read_address[0]), .ADB3(1'b0), .ADB2(1'b0), .ADB1(1'b0), .ADB0(1'b0),
         .CEB(1'b1), .OCEB(1'b1), .CLKB(clock_sensor_word), .WEB(1'b0),
         .CSB2(1'b0), .CSB1(1'b0), .CSB0(1'b0), .RSTB(1'b0),
-        .DOA17(), .DOA16(), .DOA15(), .DOA14(), .DOA13(), .DOA12(), .DOA11(), .DOA10(), .DOA9(),
-        .DOA8(), .DOA7(), .DOA6(), .DOA5(), .DOA4(), .DOA3(), .DOA2(), .DOA1(), .DOA0(),
+        .DOA17(start_port_a[17]), .DOA16(start_port_a[16]), .DOA15(start_port_a[15]),
+        .DOA14(start_port_a[14]), .DOA13(start_port_a[13]), .DOA12(start_port_a[12]),
+        .DOA11(start_port_a[11]), .DOA10(start_port_a[10]), .DOA9(start_port_a[9]), .DOA8(start_port_a[8]),
+        .DOA7(start_port_a[7]), .DOA6(start_port_a[6]), .DOA5(start_port_a[5]), .DOA4(start_port_a[4]),
+        .DOA3(start_port_a[3]), .DOA2(start_port_a[2]), .DOA1(start_port_a[1]), .DOA0(start_port_a[0]),
         .DOB17(start_read[17]), .DOB16(start_read[16]), .DOB15(start_read[15]), .DOB14(start_read[14]),
         .DOB13(start_read[13]), .DOB12(start_read[12]), .DOB11(start_read[11]), .DOB10(start_read[10]),
         .DOB9(start_read[9]), .DOB8(start_read[8]), .DOB7(start_read[7]), .DOB6(start_read[6]),

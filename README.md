@@ -80,7 +80,7 @@ Release 1.4 is commit 694aebe, and every figure of its table below comes from `m
 | Lost word boundary whatever the pixel values | a locked lane also drops lock at the second sync that its own words do not show; the lane slip of `unit-sensor-line-rate` with pixels of 0x34D, which kept lock on a slipped lane before, trains again in 985.4 us, and all 13 of its cases pass |
 | Line 0 after a defect table write | line 0 is read from the table while it arrives, so a write acknowledged before a frame starts applies to that whole frame (*Interface*, section Where requests meet); `tb_defect_after_ack` (1,536 entries on line 0, frames 0 to 8 us after the acknowledge) and `tb_defect_count_after_ack` pass with every pixel exact, where frames 0 and 0.5 us after the acknowledge had 1,177 to 1,533 wrong pixels of line 0 before; `unit-pixel-line0` cases a to d, f and g pass with frames 0 to 800 pixel cycles after the acknowledge |
 | Each defect's case before and after | every new top-level case fails on the RTL of 4ad030c and passes on 694aebe, and so do the unit cases but one known miss (`runs/defects_1.4.md`) |
-| Committed seed and one other meet every clock | seeds 1, 2 and 4 meet every clock with no hold violation listed; seed 4: SRAM 158.7 MHz against 150, pixel 139.4 (125), packet 107.8 (90), sensor word 205.5 (150), link word 169.1 (150), uplink 149.7 (125), tracking 176.8 (133.3); seed 3 misses the sensor word clock at 146.4 MHz on the pixel FIFO's write pointer into its memory (item 55) |
+| Committed seed and one other meet every clock | seeds 1, 2 and 4 meet every clock with no hold violation listed; seed 4: SRAM 158.7 MHz against 150, pixel 139.4 (125), packet 107.8 (90), sensor word 205.5 (150), link word 169.1 (150), uplink 149.7 (125), tracking 176.8 (133.3); seed 3 misses the sensor word clock at 146.4 MHz on the pixel FIFO's write pointer into its memory (item 54) |
 | Crossings | on every seed every crossing is inside its bound (largest 4.142 ns of 6.667 ns, seed 1), none is driven by a LUT and every phase-related pair has its bound (reference to tracking toggle 0.927 to 0.971 ns against 7.5) |
 | I/O paths | uplink input spread 0.018 ns against 0.35, tracking sample route 0.438 ns against 0.67, 32 of 32 DQ tristate registers on each SRAM port, and the flash CS#, D0 and D1 registers and the reboot drive enable in their I/O cells, on every seed |
 | Bitstream | `make pack` packs seed 4 with USERCODE 0x43580104; placement `runs/placement_694aebe_seed4.png` |
@@ -113,7 +113,7 @@ Each of these is in the known-issues list below with its reason.
 | The SRAM domain of the whole frame store a third faster than its clock out of context | 153.5 and 160.2 MHz on the design of 81413b6, against 200, not run again |
 | Pixel correction a third faster than its clock out of context | 173.8 MHz on seed 1, 147.1 to 165.4 on seeds 2 to 4, against 167 (item 21) |
 | Line 0 with many repeated entries | `unit-pixel-line0-repeats`: 8 pixels uncorrected in each frame with 20 repeats on a full line (item 52) |
-| Sensor word clock on seed 3 | 146.4 MHz against 150 (item 55) |
+| Sensor word clock on seed 3 | 146.4 MHz against 150 (item 54) |
 | CI time | 2,149 s in the release run of 694aebe, against the twenty-minute aim (item 22) |
 | Packet unit line coverage | 86.5% (item 45) |
 
@@ -170,7 +170,7 @@ Each of these is in the known-issues list below with its reason.
 49. The slew limiter's first pipelined version compared the age of the oldest stamp at 32 bits, so a wrapped stamp expired at once. It was found by the span check of `tracking-test`, written from the specification, before the proof had been run on that version. The proof of the committed RTL passes with the age kept to its own width.
 50. An SRAM domain reset empties the buffers and clears the 0x0B events still waiting, with no event, and a claim granted just after a packet or SRAM domain reset has stopped its engine's fetch is released unread, so that frame is neither sent nor reported for its region. Both were so before release 1.3. A region can keep seven misses waiting, which only frames much shorter than a line can exceed; a further miss is then lost.
 51. A frame start that comes while the sensor framer's close entry for a cut frame still waits for room in its FIFO is ignored. That happens only during a pixel domain reset, which the manual allows, or within about 0.5 us of a real overflow of the sensor FIFO, after which the new frame is lost with no number. A frame start straight after a line end with no training word between breaks the lane protocol, and the unit case accepts a cut there. Every pixel domain reset that refuses a write raises event 0x0A with bit 3 once.
-52. Line 0 is corrected in full when its entries ascend by column with at most eight repeated entries on a full line, because the table is read one quad a cycle with a lead of sixteen entries and seven quads. `unit-pixel-line0-repeats` holds 20 repeats and is a known miss (8 pixels of line 0 uncorrected in each of its frames). An entry of line 0 out of column order may be missed, and so may the entries after it up to its column. After entries are added to line 0 other than in ascending index order, line 1 starts from a lower bound of its first entry until a pass between frames finds it again, within n/4 + 8 pixel cycles of the last acknowledge, so a frame that starts sooner can miss entries at the end of line 1 when line 0 and line 1 together hold more than 3,770 entries (*Interface*, section Where requests meet). No black-box unit check catches a `DEFECT_DATA` acknowledge sent two cycles early on line 0; only the checks of later lines do.
-53. A sensor lane takes pixel words that form a whole sync sequence at any bit boundary for a sync. In training such a sync can end or drop a stretch, and a locked lane that sees two of them in one line, off its word boundary, drops lock and trains again for about 1 ms. Two are needed because a single one was estimated at one in one or two minutes across the eight lanes for uniformly random pixels. A bit error inside a sync hides it, and the stretch it would have ended then counts as having an error. The word view and the bit view of a sync must agree to the cycle; a simulation check asserts it in LOCKED only. The top-level cases cannot make one lane slip, so the loss of lock while streaming runs only in `sensor_receiver_tb`. Training from training words alone takes about 941 us (897 us before), and a tap with errors on an idle sensor takes up to 4.7 us to close.
-54. `unit-sensor-line-rate` runs thirteen receiver benches side by side (about 20 to 26 CPU minutes), and the three flat-value top-level cases add about 16 CPU minutes to the short cases.
-55. In the release run of 694aebe seed 3 missed the sensor word clock at 146.4 MHz against 150, on the pixel FIFO of the receiver from its write pointer into the write of its memory (`sensor.core.pixel_fifo`, 5 LUT levels, 1.50 ns logic and 5.33 ns routing), where the full compare of `rtl/common/async_fifo.v` feeds the write enable. The same path sets the receiver core out of context (198.3 to 205.7 MHz against 200 on some seeds before and after this release). Seeds 1, 2 and 4 reach 187.8, 209.1 and 205.5 MHz. The lanes grew by about 800 LUT4 in this release, and the sensor region holds 5,264 of its 15,136 logic cells. The registered full flag that the uplink-to-packet FIFOs use would take the compare off this path; it is not applied here.
+52. Line 0 is corrected in full when its entries ascend by column with at most eight repeated entries on a full line, because the table is read one quad a cycle with a lead of sixteen entries and seven quads. `unit-pixel-line0-repeats` holds 20 repeats and is a known miss (8 pixels of line 0 uncorrected in each of its frames). An entry of line 0 out of column order may be missed, and so may the entries after it up to its column. No black-box unit check catches a `DEFECT_DATA` acknowledge sent two cycles early on line 0; only the checks of later lines do.
+53. `unit-sensor-line-rate` runs thirteen receiver benches side by side (about 20 to 26 CPU minutes), and the three flat-value top-level cases add about 16 CPU minutes to the short cases. The three cases of pixel-formed syncs and of line 1 after a table write add about 6 CPU minutes more, most of it in the 5,900 table writes of `tb_defect_line_one_after_ack`.
+54. In the release run of 694aebe seed 3 missed the sensor word clock at 146.4 MHz against 150, on the pixel FIFO of the receiver from its write pointer into the write of its memory (`sensor.core.pixel_fifo`, 5 LUT levels, 1.50 ns logic and 5.33 ns routing), where the full compare of `rtl/common/async_fifo.v` feeds the write enable. The same path sets the receiver core out of context (198.3 to 205.7 MHz against 200 on some seeds before and after this release). Seeds 1, 2 and 4 reach 187.8, 209.1 and 205.5 MHz. The lanes grew by about 800 LUT4 in this release, and the sensor region holds 5,264 of its 15,136 logic cells. The registered full flag that the uplink-to-packet FIFOs use would take the compare off this path; it is not applied here.
+55. The sensor lanes judge syncs by the lines they sit in, and depend on lines of the protocol's length. A bit error in a line start or line end leaves that line without a true line end, and training waits for the next line. A line start hidden by a bit error leaves the lane taking that line's pixels for the line gap, so a sync that they form can end a sweep stretch or, while locked, drop lock. A locked lane closes its line 260 words after the line start whatever arrives, so after a line of the wrong length from the sensor, pixels can stand where the lane expects the line gap, and a sync that they form off the word boundary drops lock. A tap can still record the turn of pixel words that repeat the training word in a stretch that is later dropped, and the last stretch judged decides the turn that the next tap is compared with.
