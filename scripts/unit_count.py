@@ -133,9 +133,12 @@ def main():
     before = sum(base[name]["lut4"] for name in BUDGET_UNITS)
     after = sum(now[name]["lut4"] for name in BUDGET_UNITS)
     growth = 100.0 * (after - before) / before
-    # the flash controller's block RAM belongs to the field update, not to this budget
-    added_ebr = (now["whole design"]["ebr"] - now["flash controller"]["ebr"]) - \
-        (base["whole design"]["ebr"] - base["flash controller"]["ebr"])
+    # block RAM of later changes is not this budget's: the flash controller's
+    # belongs to the field update, the sensor receiver's line starts and pixel
+    # correction's entry flags to the repairs of release 1.5
+    other_ebr = ["flash controller", "sensor receiver", "pixel correction"]
+    added_ebr = (now["whole design"]["ebr"] - sum(now[name]["ebr"] for name in other_ebr)) - \
+        (base["whole design"]["ebr"] - sum(base[name]["ebr"] for name in other_ebr))
     verdict = "PASS" if growth <= args.limit and added_ebr <= 1 else "FAIL"
     print(f"{verdict}: region engines and packet framer {before} -> {after} LUT4 ({growth:+.2f}%, "
           f"limit {args.limit:+.0f}%), block RAM {added_ebr:+d} (limit +1)")
