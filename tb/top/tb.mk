@@ -28,8 +28,13 @@ TB_VERILATOR := verilator --timing --cc --exe --build -j $(TB_JOBS) -O3 --timesc
 
 TOP_TEST := tb-short
 
-# cases run side by side in tb-short, 0 for all at once
-TB_RUNS ?= 0
+# Cases run side by side in tb-short, one a core, the longest first. With all of them at once
+# the longest shared the cores with every other case and with the release's place and route,
+# and one took over its 900 s guard.
+TB_RUNS ?= $(shell nproc)
+TB_LONG_CASES := flash_update defect_line_one_after_ack stream_flat_1 stream_flat_2 stream_flat_3 \
+    sync_pixels_training stream_retrain stream_restart link_choice_bypass
+TB_ORDERED_CASES := $(filter $(TB_LONG_CASES),$(TB_CASES)) $(filter-out $(TB_LONG_CASES),$(TB_CASES))
 
 .PHONY: tb-build tb-short tb-full tb-coverage tb-selftest tb-netlist-smoke tb-netlist-selftest tb-trigger tb-trigger-restarts \
     tb-trigger-phases \
@@ -101,8 +106,8 @@ tb-build: $(TB_BUILD)/short/tb_top
 tb-short: $(TB_BUILD)/coverage/tb_top
 	mkdir -p $(TB_BUILD)/runs
 	rm -f $(TB_BUILD)/runs/*.dat $(TB_BUILD)/runs/*.status
-	printf '%s\n' $(TB_CASES) | xargs -P $(TB_RUNS) -I{} sh -c 'status=0; \
-	    timeout 900 $(TB_BUILD)/coverage/tb_top +case=tests/cases/tb_{}.txt +coverage=$(TB_BUILD)/runs/{}.dat \
+	printf '%s\n' $(TB_ORDERED_CASES) | xargs -P $(TB_RUNS) -I{} sh -c 'status=0; \
+	    timeout 1800 $(TB_BUILD)/coverage/tb_top +case=tests/cases/tb_{}.txt +coverage=$(TB_BUILD)/runs/{}.dat \
 	        > $(TB_BUILD)/runs/{}.log 2>&1 || status=$$?; echo $$status > $(TB_BUILD)/runs/{}.status'
 	@failed=0; for name in $(TB_CASES); do \
 	    status=$$(cat $(TB_BUILD)/runs/$$name.status 2>/dev/null || echo none); \
