@@ -316,11 +316,19 @@ and judges a stretch of the pattern only when it knows what the stretch was.
 
 Pixel words can also form sync sequences at any bit boundary. A line end is
 taken as true only when a line start was found exactly one line earlier
-(650 cycles, 2,600 bits) at the same boundary, which pixel words cannot
-match because a line holds 2,560 pixel bits. The receiver keeps the line
-starts of all eight lanes for this in one block RAM. From a true line end
-up to the next line start the lane knows that it sees the line gap, where
-only training words and a frame end arrive.
+(650 cycles, 2,600 bits) at the same boundary. The pixels of one line cannot
+form such a pair, because a line holds 2,560 pixel bits. The receiver keeps
+the line starts of all eight lanes for this in one block RAM. From a true
+line end up to the next line start the lane knows that it sees the line gap,
+where only training words and a frame end arrive.
+
+When lines start less than about 1,280 cycles apart, as at the sensor's line
+rate (1,144 cycles), a line start formed by pixels near the end of one line
+(in its last 54 pixel words at the line rate) and a line end formed by
+pixels at the same boundary 650 cycles later, near the start of the next
+line, also make a pair. Training then
+takes the pixels after that line end for the line gap until the next line
+start, and can judge a tap or a word boundary on them.
 
 A stretch that a line start ends in the line gap was training words and is
 judged at once. A stretch that meets any other sync was pixel words and is
