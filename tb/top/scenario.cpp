@@ -289,6 +289,7 @@ public:
     void links_up(int mask, double now);
     void buffer_overwrite(int link, int occupancy, double now);
     void design_monitors(bool present) { monitors_ = present; }
+    void sensor_control_write(double now) { sensor_control_write_ = now; }
     void reboot_pin(int level, double now);
     void flash_reset(int level, double now);
     void flash_parameters(int reboot_wait, int reboot_pulse, int divider, int program_timeout, int erase_timeout,
@@ -456,6 +457,7 @@ private:
     std::vector<ResetRecord> resets_;
     std::vector<double> master_reset_start_{std::vector<double>(5, -1)};
     std::vector<double> master_reset_end_{std::vector<double>(5, -1)};
+    double sensor_control_write_ = -1;
     int transfers_in_reset_[5] = {};
     int link_resets_ = 0;
     int expected_epoch_ = 0;
@@ -1412,29 +1414,40 @@ bool Scenario::run_stream_step(const Step& s) {
 
     // expect_reset_in_line DOMAIN LOW HIGH: the master saw the last reset of DOMAIN begin LOW to
     // HIGH us after the first pixel word of a line at the sensor pins
-    if (s.op == "expect_reset_in_line") {
+    // expect_write_in_line LOW HIGH: the same for the last SENSOR_CONTROL write at the receiver
+    if (s.op == "expect_reset_in_line" || s.op == "expect_write_in_line") {
+        bool reset = s.op == "expect_reset_in_line";
         int domain = -1;
-        for (int d = 0; d < 5; ++d)
+        for (int d = 0; d < 5 && reset; ++d)
             if (a[0] == kDomainNames[d])
                 domain = d;
-        if (domain < 0 || a.size() < 3) {
-            step_error("needs a domain and two times");
+        if (reset ? domain < 0 || a.size() < 3 : a.size() < 2) {
+            step_error(reset ? "needs a domain and two times" : "needs two times");
             return true;
         }
-        double at = master_reset_start_[size_t(domain)];
+        if (!reset && !monitors_) {
+            step_error("not run on the netlist, which has no sensor register port to watch");
+            return true;
+        }
+        const std::string& low = a[reset ? 1 : 0];
+        const std::string& high = a[reset ? 2 : 1];
+        double at = reset ? master_reset_start_[size_t(domain)] : sensor_control_write_;
         const SentFrame* f = at >= 0 ? frame_at_sensor(at) : nullptr;
-        std::string name = std::string(kDomainNames[domain]) + " reset " + a[1] + " to " + a[2] + " us into a line";
+        std::string what = reset ? std::string(kDomainNames[domain]) + " reset" : std::string("SENSOR_CONTROL write");
+        std::string name = what + " " + low + " to " + high + " us into a line";
         if (!f) {
-            check(false, name, at < 0 ? "the master saw no reset" : "no frame had started");
+            check(false, name, at < 0 ? (reset ? "the master saw no reset" : "the receiver took no write")
+                                      : "no frame had started");
             return true;
         }
         double into = at - f->start - word;
         int line = int(std::floor(into / slot));
         double offset = into - line * slot;
         char text[128];
-        std::snprintf(text, sizeof text, "began %.2f us into line %d of frame %u", offset / 1000.0, line, f->number);
-        note("%s reset %s", kDomainNames[domain], text);
-        check(line >= 0 && line < f->raw.height && offset >= real(a[1]) * 1000.0 && offset <= real(a[2]) * 1000.0, name,
+        std::snprintf(text, sizeof text, "%s %.2f us into line %d of frame %u", reset ? "began" : "taken",
+                      offset / 1000.0, line, f->number);
+        note("%s %s", what.c_str(), text);
+        check(line >= 0 && line < f->raw.height && offset >= real(low) * 1000.0 && offset <= real(high) * 1000.0, name,
               text);
         return true;
     }
@@ -4138,7 +4151,7 @@ bool Scenario::run_step(const Step& s) {
         return run_skip_step(s);
 
     static const std::set<std::string> stream_steps{"stream", "wait_stream", "wait_sensor_line", "expect_reset_in_line",
-                                                    "expect_frame_counts"};
+                                                    "expect_write_in_line", "expect_frame_counts"};
     if (stream_steps.count(s.op))
         return run_stream_step(s);
 
@@ -5081,6 +5094,7 @@ unsigned tb_sram_access(int port, int write, unsigned address, unsigned data) {
 void tb_sram_error(int port, const char* text) { scenario.sram_error(port, text); }
 void tb_store_error(const char* text) { scenario.store_error(text); }
 void tb_design_monitors(int present) { scenario.design_monitors(present != 0); }
+void tb_sensor_control_write(double now) { scenario.sensor_control_write(now); }
 int tb_failed() { return scenario.failed() ? 1 : 0; }
 void tb_reboot_pin(int level, double now) { scenario.reboot_pin(level, now); }
 void tb_flash_reset(int level, double now) { scenario.flash_reset(level, now); }

@@ -478,6 +478,16 @@ module tb_top;
                 tb_unit_request(domain, int'(unit_reset[domain]), $realtime);
     end
 
+`ifndef NETLIST
+    // SENSOR_CONTROL writes taken by the sensor receiver
+    import "DPI-C" function void tb_sensor_control_write(input real now);
+
+    always @(posedge dut.clock_sensor_word)
+        if (dut.sensor_register_request && dut.sensor_register_write && dut.sensor_register_address == 12'h000
+                && !dut.reset_sensor)
+            tb_sensor_control_write($realtime);
+`endif
+
     // register requests and domain resets as the master sees them
     bit [4:0] master_in_reset = 5'h1F;
 

@@ -292,6 +292,7 @@ The overflow itself is produced by `writer_stall`, which stands for a completion
 | `wait_stream N [T]` | waits until N more stream frames have delivered every region image whole and equal to the reference, and fails after T us (1000 by default) |
 | `wait_sensor_line SLOTS` | waits until the frame at the sensor has sent for SLOTS line slots from its frame start code, within 0.5 us, taking the next frame when this one is past that point |
 | `expect_reset_in_line DOMAIN LOW HIGH` | the master saw the last reset of DOMAIN begin LOW to HIGH us after the first pixel word of a line at the sensor pins |
+| `expect_write_in_line LOW HIGH` | the sensor receiver took the last `SENSOR_CONTROL` write at its register port LOW to HIGH us after the first pixel word of a line at the sensor pins; refused on the netlist |
 | `expect_frame_counts` | reads `FRAMES_WRITTEN` and `FRAMES_DROPPED` and expects the numbered frames that delivered an image, and the numbered frames that may be lost and delivered none |
 
 Each stream case runs one region of 64 x 8 pixels over 8-line frames and takes the receiver out of training twice, in line 3 of a frame. Training must start by itself each time (*Register map*, `SENSOR_CONTROL`), and the receiver trains in about 0.9 ms on training words alone, so `SENSOR_STATUS` must read trained within 1.5 ms. Three region frames must then follow within 400 us, `SENSOR_STATUS` must read 0x0001FF01, and `SENSOR_ERRORS` must read 0 once the stream has stopped, because the sensor sent no wrong code. At the end exactly two events 0x03 must have come, none of the events 0x0A may carry bit 0 or 1, and the frame counts must match. Events 0x0A with bit 2 or 3 are not judged here, since the specification does not say whether a retrain raises them. Before each part the receiver trains on training words alone, so a part that fails does not hold up the next.
@@ -300,6 +301,9 @@ Each stream case runs one region of 64 x 8 pixels over 8-line frames and takes t
 |---|---|
 | `tb_stream_retrain` | `DOMAIN_RESET` bit 0, then `SENSOR_CONTROL` bit 1 |
 | `tb_stream_restart` | `SENSOR_CONTROL` bit 0 cleared and set 10 us later, then the sensor clock stopped for 10 us |
+| `tb_sensor_disable_early_line` | `SENSOR_CONTROL` bit 0 cleared 2.5 to 3.5 us into line 6 of a frame, then 0.1 to 0.45 us into line 6, and set 100 us later each time |
+
+`tb_sensor_disable_early_line` follows *Interface*, section Where requests meet, by which the receiver stops at once and the writer drops the cut frame when `SENSOR_CONTROL` bit 0 is cleared during a frame. The receiver passes a line to its pixel output once 32 pixel words of each lane are in its FIFO, or earlier when a frame end waits behind them, so the second clear is placed where fewer than 32 have arrived, and `expect_write_in_line` checks both landings. The stream stops with each clear, so the sensor sends training words alone by the time the bit is set again. Each cut frame must be dropped at once, so its event 0x03 must reach the grabber within 10 us of sending the write and `FRAMES_DROPPED` must already be one higher when it is read 100 us after the write, before the bit is set again. The frames that follow the new training must all be written, no further frame may be dropped, and no event 0x0A may come at all, because the sensor sent no wrong code and a cut by clearing the enable is not a stream error (*Unit interfaces and data formats*, section Stream formats).
 
 A line is the sync sequence and 256 pixel words, and no pixel value is excluded (*Unit interfaces and data formats*, section Sensor lane protocol), so the receiver must also train again from the training words between lines while every pixel of the stream holds one value (*I/O timing*, section Sensor lanes). The three flat stream cases take it out of training with `DOMAIN_RESET` bit 0 in line 3 of a frame, with `expect_reset_in_line` placing the reset 0.5 us to 4 us after the first pixel word of the line, once for each value below, with `pixels V` set before each part. A domain reset keeps every setting (*Interface*, section Register bus), so the region frames must resume as in the cases above. Each part waits for two region frames before the break instead of three, and each case has four parts, so four events 0x03 are expected. The values are the training word 0x3A6 and its nine rotations, and 0x200.
 
