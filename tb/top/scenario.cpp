@@ -616,6 +616,14 @@ private:
     int pixel_sync_word_ = -1;
     int pixel_sync_code_ = -1;
 
+    // line start late in each line and its line end in the next, and the offsets of the starts not yet ended
+    bool pairs_ = false;
+    int pair_low_ = -1;
+    int pair_high_ = -1;
+    int pair_word_ = 0;
+    uint16_t pair_fill_ = 0;
+    std::array<int, SensorEncoder::kLanes> pair_offsets_{};
+
     // words given for the next frame queued
     std::vector<PlacedWords> placed_words_;
 
@@ -990,6 +998,31 @@ void Scenario::shape_pixels(Image& raw) {
                 auto words = SensorEncoder::shifted_sync(value, offset(random_));
                 for (int w = 0; w < 5; ++w)
                     put(line, k, word + w, words[size_t(w)]);
+            }
+        }
+    }
+
+    // Each line end stands exactly 260 words after its line start, as a true line end does, so in
+    // line 0 it moves with the frame end code and the frame blanking. A frame queued after the
+    // sensor has run dry takes no line ends from the frame before.
+    if (pairs_) {
+        if (sensor_->pending_words() == 0)
+            pair_offsets_.fill(0);
+        for (int line = 0; line < raw.height; ++line) {
+            int end = pair_word_ - (line == 0 ? 8 + timing_.frame_blanking : 4 + timing_.line_blanking);
+            for (int k = 0; k < SensorEncoder::kLanes; ++k) {
+                for (int word = pair_word_ + 1 - timing_.line_blanking; word < pair_word_; ++word)
+                    put(line, k, word, pair_fill_);
+                int& bits = pair_offsets_[size_t(k)];
+                if (bits > 0) {
+                    auto words = SensorEncoder::shifted_sync(SensorEncoder::kLineEnd, bits);
+                    for (int w = 0; w < 5; ++w)
+                        put(line, k, end + w, words[size_t(w)]);
+                }
+                bits = offset(random_);
+                auto words = SensorEncoder::shifted_sync(SensorEncoder::kLineStart, bits);
+                for (int w = 0; w < 5; ++w)
+                    put(line, k, pair_word_ + w, words[size_t(w)]);
             }
         }
     }
@@ -4467,6 +4500,31 @@ bool Scenario::run_step(const Step& s) {
         pixel_syncs_every_lane_ = a[0] == "every";
         pixel_sync_word_ = word;
         pixel_sync_code_ = code;
+        return true;
+    }
+
+    // pixel_sync_pairs LOW HIGH FILL: a line start at a drawn word of every line, its line end in the next
+    if (s.op == "pixel_sync_pairs") {
+        if (!a.empty() && a[0] == "off") {
+            pairs_ = false;
+            pair_offsets_.fill(0);
+            return true;
+        }
+        if (!need(3))
+            return true;
+        int low = int(number(a[0])), high = int(number(a[1]));
+        int gap = std::max(8 + timing_.frame_blanking, 4 + timing_.line_blanking);
+        if (low > high || high > 251 || low < gap || number(a[2]) > 1023) {
+            step_error("the line start is at a word from " + std::to_string(gap) + " to 251 and the fill is 0 to 1023");
+            return true;
+        }
+        if (low != pair_low_ || high != pair_high_)
+            pair_word_ = std::uniform_int_distribution<int>(low, high)(random_);
+        pairs_ = true;
+        pair_low_ = low;
+        pair_high_ = high;
+        pair_fill_ = uint16_t(number(a[2]));
+        note("line starts at pixel word %d, line ends at word %d", pair_word_, pair_word_ - 4 - timing_.line_blanking);
         return true;
     }
 

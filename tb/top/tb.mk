@@ -10,7 +10,7 @@ TB_CASES := smoke $(TB_FLASH_CASES) regions corrections resets sram_b area_cap s
     flush_regions pixel_overflow \
     correction_enable defect_table region_skip defect_after_ack defect_count_after_ack defect_line_one_after_ack \
     stream_retrain stream_restart stream_flat_1 stream_flat_2 stream_flat_3 sync_pixels_locked sync_pixels_training \
-    pixel_reset_lines missing_frame_end \
+    sync_pairs_across_lines pixel_reset_lines missing_frame_end \
     $(TB_LINK_CASES) \
     $(filter-out $(TB_RESTART_CASES),$(TB_TRIGGER_CASES)) $(TB_TRAILER_CASES)
 TB_FULL_CASES := full_one_region full_eight_regions full_link_down full_sram_worst full_link_worst full_cord0_cut \
@@ -33,7 +33,7 @@ TOP_TEST := tb-short
 # and one took over its 900 s guard.
 TB_RUNS ?= $(shell nproc)
 TB_LONG_CASES := flash_update defect_line_one_after_ack stream_flat_1 stream_flat_2 stream_flat_3 \
-    sync_pixels_training stream_retrain stream_restart link_choice_bypass
+    sync_pixels_training sync_pairs_across_lines stream_retrain stream_restart link_choice_bypass
 TB_ORDERED_CASES := $(filter $(TB_LONG_CASES),$(TB_CASES)) $(filter-out $(TB_LONG_CASES),$(TB_CASES))
 
 .PHONY: tb-build tb-short tb-full tb-coverage tb-selftest tb-netlist-smoke tb-netlist-selftest tb-trigger tb-trigger-restarts \

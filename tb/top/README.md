@@ -107,6 +107,7 @@ Cases are in `tests/cases/tb_*.txt`, one step a line, `#` to the end of a line i
 | `pixels V`, `pixels random [LOW HIGH]` | every pixel of the frames queued from then on holds V, or a random value from LOW to HIGH (0 to 1023, the default) |
 | `pixel_words FIRST LAST V`, `pixel_words off` | every lane of every line of the frames queued from then on holds V at pixel words FIRST to LAST |
 | `pixel_syncs one\|every COUNT [word=W] [code=C]`, `pixel_syncs off` | every line of the frames queued from then on holds COUNT sync sequences formed by pixel words in one lane drawn for the line (`one`) or in each lane (`every`). Each is 0x3FF, 0x000, 0x000 and code C, or a code drawn from the four sync codes, starting 1 to 9 bits into its first word, drawn for each sequence, and the other bits of its five words are 0. It starts at word W, which needs a COUNT of 1, or at a drawn word in its own of COUNT equal parts of the line. |
+| `pixel_sync_pairs LOW HIGH FILL`, `pixel_sync_pairs off` | every lane of every line of the frames queued from then on holds a line start formed by pixel words at word J, drawn from LOW to HIGH, and the next line holds its line end exactly 260 words later. Both start at one offset of 1 to 9 bits, drawn for each line and lane, and the other bits of their five words are 0. With a line blanking of L and a frame blanking of F words, the line end is at word J - 4 - L, or J - 8 - F in line 0 of the next frame, and words J + 1 - L to J - 1 hold FILL. A later step with the same range keeps J. A frame queued while the sensor sends nothing has no line end in line 0. These words take the place of `pixel_words` and `pixel_syncs`. |
 | `lane_words LINE LANE WORD V ...` | the next frame queued holds the values in lane LANE from pixel word WORD of LINE (pixel word j of lane k is pixel 8j + k), and `pixel_syncs` leaves that line alone |
 | `poll_trained T` | reads `SENSOR_STATUS` every 20 us for T us while the frames queued before it stream, and expects bit 0 set in every answer |
 | `writer_stall NS` | holds the frame writer's beat take (`store.writer.beat_take`) low for NS from the next frame end that the writer closes (see Malformed sensor streams); refused on the netlist |
@@ -310,6 +311,8 @@ A line is the sync sequence and 256 pixel words, and no pixel value is excluded 
 | `tb_stream_flat_3` | 0x2E9, 0x1D3, 0x200, and 0x3A6 again with `SENSOR_CONTROL` bit 1 in place of the reset |
 
 Pixel words can also form a whole sync sequence between the word boundaries. `tb_sync_pixels_training` streams lines whose words 0 to 19 hold pixels of 100 to 355, whose words 20 to 24 in every lane hold a line end starting 1 to 9 bits into word 20, drawn for each lane and line, and whose words 25 to 255 hold 0x374 in the first part and 0x137 in the second, the training word turned by seven and by three bits. Each part is run as in the flat stream cases, so the receiver must train again within 1.5 ms of the reset and the region frames must resume. `tb_sync_pixels_locked` sends ten 8-line frames in 7.63 us line slots to a trained receiver with one region of 2048 x 8 and correction off. Line 0 of the first frame holds a frame start and a line end five bits into words 5 and 173 of lane 7, and every other line holds two sequences with drawn codes in a lane drawn for the line. `SENSOR_STATUS` bit 0 must stay set throughout, every frame must arrive whole, and no event 0x0A may come.
+
+`tb_sync_pairs_across_lines` places the sequences so that they frame a line across the line slot boundary, with a line start and a line end exactly one line length apart at one bit offset. It streams with `pixel_sync_pairs 220 239`, so every line holds pixels of 100 to 355, a line end 1 to 9 bits into word J - 198, the fill from word J - 193 to J - 1, and a line start at word J with the offset that its line end in the next line will have (word J - 202 in line 0, behind the frame end code). The fill is 0x374 in the first part and 0x137 in the second, and each part is run as in `tb_sync_pixels_training`. True lines keep to one bit boundary while these pairs take a drawn one in each line and lane (*I/O timing*, section Sensor lanes), so the receiver must train again on its true word boundary within 1.5 ms of the reset and the region frames must resume.
 
 `tb_pixel_reset_lines` sends ten 8-line frames at the line rate and writes `DOMAIN_RESET` bit 1 four times, about 100 us apart, so that each reset lands 1 to 3.5 us after the first pixel word of a line at the sensor pins (frames 1, 2, 4 and 6). `expect_reset_in_line` checks each landing. Each cut frame must be dropped by the writer and the others must be complete, as *Clocks and resets*, section Reset of one side, states. No event 0x0A may carry bit 0, 1 or 2, and `SENSOR_ERRORS` must read 0, `SENSOR_STATUS` 0x0001FF01, `FRAMES_WRITTEN` 6 and `FRAMES_DROPPED` 4. Up to four events 0x0A with bit 3 are allowed, one a reset, because the crossing is held full for the sending side during the reset and the specification does not say whether that is reported.
 
