@@ -33,7 +33,8 @@ TOP_TEST := tb-short
 # and one took over its 900 s guard.
 TB_RUNS ?= $(shell nproc)
 TB_LONG_CASES := flash_update defect_line_one_after_ack stream_flat_1 stream_flat_2 stream_flat_3 \
-    sync_pairs_across_lines sensor_disable_early_line pixel_reset_lines missing_frame_end \
+    sync_pixels_training sync_pairs_across_lines sensor_disable_early_line stream_retrain stream_restart \
+    link_choice_bypass
 TB_ORDERED_CASES := $(filter $(TB_LONG_CASES),$(TB_CASES)) $(filter-out $(TB_LONG_CASES),$(TB_CASES))
 
 .PHONY: tb-build tb-short tb-full tb-coverage tb-selftest tb-netlist-smoke tb-netlist-selftest tb-trigger tb-trigger-restarts \
