@@ -366,8 +366,15 @@ when the reset net is no slower than the pointer bus of that FIFO.
      - Bound
    * - sensor word to pixel
      - 8 pixels with line and frame flags and the frame error flag
-     - ``async_fifo``
+     - ``async_fifo``, 64 entries with a registered full flag one entry
+       early, so 63 are used
      - Gray pointers, two flops each way
+     - 6.67 ns skew
+   * - sensor word to pixel
+     - count of frame ends written into the pixel FIFO, which lets a line
+       cut early leave without the preload of 32 entries
+     - ``count_crossing``
+     - Gray count, two flops
      - 6.67 ns skew
    * - sensor reset to pixel
      - the sensor domain reset level, which marks the open frame cut, and

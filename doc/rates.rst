@@ -252,7 +252,8 @@ Buffers
        2 pixel cycles (62.5 M/s). A line leaves the pixel side without gaps
        only if 256 x (1 - 60 / 62.5) = 10.2 entries, 11 in practice, plus
        the pointer latency of about 3 are in before it starts. The receiver
-       collects 32 in a FIFO of 64.
+       collects 32 in a FIFO of 63, and starts a line with fewer only when
+       the frame ends behind them.
    * - writer FIFO, pixel to SRAM
      - 4 pixels and 6 flags, 46 bits
      - at least 16

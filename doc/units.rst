@@ -96,6 +96,11 @@ All crossings use these cells from ``rtl/common``. No unit writes its own.
        ``write_data``, ``write_full``, ``write_level``, ``read_clock``,
        ``read_reset``, ``read_enable``, ``read_data``, ``read_empty``,
        ``read_level``
+   * - ``count_crossing #(WIDTH)``
+     - count of one-cycle events in ``clock_in``, never cleared, that reaches
+       ``clock_out`` as a Gray count through two flops and then in binary, a
+       cycle after a FIFO write pointer that changed at the same edge.
+       Ports: ``clock_in``, ``event_in``, ``clock_out``, ``count_out``
    * - ``register_crossing``
      - the register request from the uplink domain into one unit window, see
        below
@@ -285,7 +290,8 @@ Sensor receiver to pixel correction (pixel domain)
    the receiver raised a stream error (event 0x0A) for any line of the frame,
    or cut the frame because its lanes lost their alignment, which a retrain
    or clearing ``SENSOR_CONTROL`` bit 0 also does. A frame cut by a sensor
-   domain reset may carry either value.
+   domain reset may carry either value. A cut frame ends within 5 us of
+   the cut, however few pixels of its last line arrived.
    A line of the wrong length is still padded or cut to 512 beats, so the
    frame keeps its shape and the frame store drops it.
    The sensor line length is 2048; the frame height H (1 to 2048) is whatever

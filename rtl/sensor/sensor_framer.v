@@ -16,7 +16,8 @@ module sensor_framer #(
     output reg                 length_error = 1'b0,
     output reg                 overflow_error = 1'b0,
     output reg                 frame_done = 1'b0,
-    output reg                 line_done = 1'b0
+    output reg                 line_done = 1'b0,
+    output reg                 frame_end_written = 1'b0
 );
 
     localparam TRAINING_WORD = 10'h3A6;
@@ -180,6 +181,15 @@ module sensor_framer #(
     wire close_go = ~reset_sensor & close_pending & ~fifo_write & fifo_room;
 
     assign fifo_enable = fifo_write & ~refused;
+
+    // Frame end entries that the fifo took, a write late. Only a refused
+    // write is lost, since a close entry waits for room.
+    reg frame_end_offered = 1'b0;
+
+    always @(posedge clock_sensor_word) begin
+        frame_end_offered <= fifo_enable & fifo_flags[1];
+        frame_end_written <= frame_end_offered & ~refused;
+    end
 
     // Every write outside a frame is a close entry, and a held group is
     // always the next one written, so the pixel field needs no enable. The

@@ -8,6 +8,7 @@ module sensor_pixel_output #(
     input  wire [82:0]         fifo_data,
     input  wire                fifo_empty,
     input  wire [DEPTH_LOG2:0] fifo_level,
+    input  wire [DEPTH_LOG2:0] frame_ends_written,
     output wire                fifo_read,
     output reg                 pixel_valid = 1'b0,
     output reg                 pixel_frame_start = 1'b0,
@@ -65,6 +66,38 @@ module sensor_pixel_output #(
     always @(posedge clock_pixel)
         preloaded <= |fifo_level[DEPTH_LOG2:PRELOAD_LOG2];
 
+    // A frame end written and not yet taken into the head means that every
+    // group before it is in the fifo, so a line may start short of the
+    // preload. A cut early in a line would otherwise wait for groups that a
+    // stopped receiver never sends. The count arrives no earlier than the
+    // write pointer of the same entry. While either side is in reset the
+    // fifo is flushed and the counts are made equal.
+    reg [DEPTH_LOG2:0] frame_ends_taken = {(DEPTH_LOG2+1){1'b0}};
+    reg                frame_end_waiting = 1'b0;
+    wire               line_ready = preloaded | frame_end_waiting;
+
+    always @(posedge clock_pixel) begin
+        if (reset_pixel || sensor_in_reset)
+            frame_ends_taken <= frame_ends_written;
+        else if (fifo_read && !fifo_empty && fifo_data[81])
+            frame_ends_taken <= frame_ends_taken + 1'b1;
+        frame_end_waiting <= !reset_pixel && !sensor_in_reset && frame_ends_written != frame_ends_taken;
+    end
+
+`ifndef SYNTHESIS
+    // a line let out short of the preload holds every group up to its frame end
+    reg line_short = 1'b0;
+
+    always @(posedge clock_pixel) begin
+        if ((state == OUTSIDE || state == BETWEEN) && !reset_pixel)
+            line_short <= !preloaded;
+        if (state == LINE && line_short && !head_valid && !reset_pixel) begin
+            $display("FAIL pixel output ran dry in a line let out on a waiting frame end");
+            $finish;
+        end
+    end
+`endif
+
     // Every line leaves as 512 beats back to back. A line that runs dry or
     // meets a close entry, and a frame left open by a sensor reset or closed
     // between lines, is finished with zero pixels. A frame start that comes
@@ -103,7 +136,7 @@ module sensor_pixel_output #(
                 OUTSIDE: begin
                     beat <= 9'd0;
                     first_line <= 1'b1;
-                    if (head_stable && head_starts_frame && preloaded)
+                    if (head_stable && head_starts_frame && line_ready)
                         state <= LINE;
                 end
 
@@ -118,7 +151,7 @@ module sensor_pixel_output #(
                     end else if (head_stable && head_ends_frame) begin
                         pad_error <= 1'b1;
                         state <= PAD;
-                    end else if (head_stable && preloaded) begin
+                    end else if (head_stable && line_ready) begin
                         state <= LINE;
                     end
                 end

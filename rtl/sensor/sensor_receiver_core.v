@@ -176,6 +176,7 @@ module sensor_receiver_core #(
     wire                     frame_done;
     wire                     line_done;
     wire                     underflow_seen;
+    wire                     frame_end_written;
     reg                      stream_fault = 1'b0;
 
     always @(posedge clock_sensor_word)
@@ -199,7 +200,8 @@ module sensor_receiver_core #(
         .length_error(length_error),
         .overflow_error(overflow_error),
         .frame_done(frame_done),
-        .line_done(line_done)
+        .line_done(line_done),
+        .frame_end_written(frame_end_written)
     );
 
     // crossing to the pixel clock
@@ -208,9 +210,12 @@ module sensor_receiver_core #(
     wire                     fifo_empty;
     wire [FIFO_DEPTH_LOG2:0] fifo_read_level;
 
+    // The full flag is a register, which keeps the pointer compare off the
+    // write enables of the 83-bit LUT memory at the cost of one entry.
     async_fifo #(
         .WIDTH(83),
-        .DEPTH_LOG2(FIFO_DEPTH_LOG2)
+        .DEPTH_LOG2(FIFO_DEPTH_LOG2),
+        .REGISTERED_FULL(1)
     ) pixel_fifo (
         .write_clock(clock_sensor_word),
         .write_reset(reset_sensor),
@@ -224,6 +229,19 @@ module sensor_receiver_core #(
         .read_data(fifo_read_data),
         .read_empty(fifo_empty),
         .read_level(fifo_read_level)
+    );
+
+    // frame ends written, so that a line cut early can leave without the
+    // preload that a stopped receiver never completes
+    wire [FIFO_DEPTH_LOG2:0] frame_ends_written;
+
+    count_crossing #(
+        .WIDTH(FIFO_DEPTH_LOG2 + 1)
+    ) frame_end_crossing (
+        .clock_in(clock_sensor_word),
+        .event_in(frame_end_written),
+        .clock_out(clock_pixel),
+        .count_out(frame_ends_written)
     );
 
     wire sensor_in_reset;
@@ -247,6 +265,7 @@ module sensor_receiver_core #(
         .fifo_data(fifo_read_data),
         .fifo_empty(fifo_empty),
         .fifo_level(fifo_read_level),
+        .frame_ends_written(frame_ends_written),
         .fifo_read(fifo_read),
         .pixel_valid(pixel_valid),
         .pixel_frame_start(pixel_frame_start),

@@ -278,7 +278,7 @@ The acknowledge is the only sign the grabber has that a write has landed, so `tb
 
 `tb_pixel_overflow` follows *Frame buffer and regions*, section Crossing overflow. It first sends eight frames of one line, each one training word after the frame end of the one before, and then an 8-line frame whose successor starts one training word after its frame end. Without any training word between frames the lanes lose their word alignment (event 0x0A, bit 2), which is a different fault, so the gaps are one word. Each frame of these two parts must arrive whole, or not at all with exactly one event 0x03 of the writer naming it (`frame F whole or dropped`), and a region may miss such a frame only with event 0x0B. The frames that follow with the usual gaps must be complete.
 
-These streams do not overflow the crossing on this design. The sensor receiver starts a line at its pixel output only when 32 entries of it are in its FIFO, 533 ns of lane words, so a frame start reaches the writer 392 ns to 400 ns after the frame end before it, one training word apart, while the writer's completion took 209 ns to 260 ns (`runs/flush_overflow_1.2.md`). A frame start code inside a line is taken as pixel data, and the line's wrong length then ends the frame and retrains the receiver, which the specification does not describe, so the case sends none.
+These streams do not overflow the crossing on this design. The sensor receiver starts a line at its pixel output when 32 entries of it are in its FIFO, 533 ns of lane words, or earlier only when a frame end waits behind them, so a frame start reaches the writer 392 ns to 400 ns after the frame end before it, one training word apart, while the writer's completion took 209 ns to 260 ns (`runs/flush_overflow_1.2.md`). A frame start code inside a line is taken as pixel data, and the line's wrong length then ends the frame and retrains the receiver, which the specification does not describe, so the case sends none.
 
 The overflow itself is produced by `writer_stall`, which stands for a completion that outlasts the frame gap. The writer is held for 3 us from the frame end of frame 14, whose successor starts one training word later, and again from the frame end of frame 18, whose successor follows after the usual frame blanking (1.44 us at the pixel side). The frame start behind each hold waits in the crossing while its first line fills it. Frames 15 and 19 must then be dropped by the writer with one event 0x03 each, the frames around them must be complete, and `CROSSING_OVERFLOWS` (0x3014) must read 0 at the start, 1 and 2 after the holds and 0 after an SRAM domain reset.
 
