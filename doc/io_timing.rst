@@ -314,21 +314,33 @@ training word forms the same pattern. The lane therefore also finds the sync
 sequences (see *Units*, section Sensor lane protocol) at any bit boundary,
 and judges a stretch of the pattern only when it knows what the stretch was.
 
-Pixel words can also form sync sequences at any bit boundary. A line end is
-taken as true only when a line start was found exactly one line earlier
-(650 cycles, 2,600 bits) at the same boundary. The pixels of one line cannot
-form such a pair, because a line holds 2,560 pixel bits. The receiver keeps
-the line starts of all eight lanes for this in one block RAM. From a true
-line end up to the next line start the lane knows that it sees the line gap,
-where only training words and a frame end arrive.
+Pixel words can also form sync sequences at any bit boundary. A line end
+pairs with a line start found exactly one line earlier (650 cycles, 2,600
+bits) at the same boundary. The receiver keeps the line starts of all eight
+lanes for this in one block RAM. The pixels of one line cannot form such a
+pair, because a line holds 2,560 pixel bits. When lines start less than
+about 1,280 cycles apart, as at the sensor's line rate (1,144 cycles), a line
+start formed by pixels near the end of one line and a line end formed by
+pixels near the start of the next can. True lines keep to one boundary,
+while such pairs fall wherever the pixels put them, so each lane scores the
+ten boundaries, counted from its word boundary. A pair adds 2 to the score
+of its own boundary, up to 7, and takes 1 from every other score. A line end
+closes a line only when it pairs at a boundary that scored 5 or more before
+it. A bit slip moves every boundary one bit, and the scores move with it.
+A tap load, at the start of the sweep and at the move to the chosen tap, can
+move them by any number of bits, so it clears the scores. From a line end
+that closes a line up to the next line start the lane knows that it sees the
+line gap, where only training words and a frame end arrive.
 
-When lines start less than about 1,280 cycles apart, as at the sensor's line
-rate (1,144 cycles), a line start formed by pixels near the end of one line
-(in its last 54 pixel words at the line rate) and a line end formed by
-pixels at the same boundary 650 cycles later, near the start of the next
-line, also make a pair. Training then
-takes the pixels after that line end for the line gap until the next line
-start, and can judge a tap or a word boundary on them.
+Lines are closed from the fourth line after a tap load, or from the sixth
+when every line also holds a pair formed by pixels. When the sampling point
+crosses a bit edge during the sweep, the lines at the new boundary are
+closed again from the fourth, and for the first two lines a pair that pixels
+form at the old boundary still closes a line, so a tap at that edge can be
+judged on the pixels after it. A stream whose pixels repeat a pair at one
+fixed boundary in every line, with the training word as seen from that
+boundary between them, looks to a lane like a second stream of true lines
+until a frame start arrives.
 
 A stretch that a line start ends in the line gap was training words and is
 judged at once. A stretch that meets any other sync was pixel words and is
@@ -370,13 +382,13 @@ A sync is found 11 or 12 cycles after its first bit arrives, and the
 stretch is judged on its state in that cycle. Pixels that repeat the
 pattern straight after a line start could make the sync's own break count
 as an error 9 cycles later at the earliest. While the sensor streams at
-its line rate the sweep judges one tap in each line slot, whatever the
-pixel values, and training takes about 1 ms. From training words alone it
-takes about 0.95 ms.
+its line rate the sweep judges one tap in each line slot that the lane
+closes, whatever the pixel values, and training takes about 1.1 ms. From
+training words alone it takes about 0.95 ms.
 
 The word boundary is then found by bit slips. Only words inside a run of
 the pattern are checked, and only while the bits lie outside a line: from a
-true line end, or from a run of the pattern of 704 cycles without a miss, up
+line end that closes a line, or from a run of the pattern of 704 cycles without a miss, up
 to the next line start. A slip or a tap load can spoil a sync as it
 passes, so the start of word alignment and every slip wait for the next line
 end, at most one line slot, or for 704 cycles of training words.
@@ -384,8 +396,8 @@ end, at most one line slot, or for 704 cycles of training words.
 A bit error inside a sync hides that sync, and the stretch then runs on into
 the words after it. The stretch can then count as having an error and the
 tap is closed, which is the right outcome for a tap with errors. A bit
-error in a line start or line end leaves that line without a true line end,
-and the next line is used.
+error in a line start or line end leaves that line unclosed, and the next
+line is used.
 
 Once its word boundary is found the lane is locked and sets its aligned bit.
 A locked lane follows its lines in its own words. A line start opens a line,

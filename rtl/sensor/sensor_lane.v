@@ -112,6 +112,10 @@ module sensor_lane #(
     reg [3:0] end_code = 4'd0;
     reg       sync_line_start = 1'b0;
     reg       sync_line_end = 1'b0;
+    reg [4:0] grid_phase = 5'd0;
+    reg [9:0] sync_position = 10'd0;
+    reg       sync_trusted = 1'b0;
+    reg [9:0] trusted = 10'd0;
     integer   offset;
 
     // prefix bits of one offset that the shared checks leave out
@@ -130,7 +134,27 @@ module sensor_lane #(
         end
     endfunction
 
+    // Bits from the word boundary to the last bit of a sync's code word,
+    // one-hot. In gearbox phase p the boundary lies 4p + 4 bits (mod 10)
+    // up the history.
+    function [9:0] position_of;
+        input [3:0] hits;
+        input [4:0] grid;
+        integer     hit;
+        integer     ring;
+        begin
+            position_of = 10'd0;
+            for (hit = 0; hit < 4; hit = hit + 1)
+                for (ring = 0; ring < 5; ring = ring + 1)
+                    if (hits[hit] && grid[ring])
+                        position_of[(hit + 20 - (4 * ring + 4) % 10) % 10] = 1'b1;
+        end
+    endfunction
+
     always @(posedge clock_sensor_word) begin
+        grid_phase <= phase;
+        sync_position <= position_of(prefix_seen & (start_code | end_code), grid_phase);
+        sync_trusted <= |(position_of(prefix_seen & (start_code | end_code), grid_phase) & trusted);
         ones_common <= &history[39:33];
         zeros_common <= ~|history[29:11];
         for (offset = 0; offset < 4; offset = offset + 1) begin
@@ -148,7 +172,40 @@ module sensor_lane #(
     // boundary. The receiver returns each line start one line later as
     // start_aged, in step with the line end of the same line.
     assign start_found = sync_line_start;
-    wire line_closed = sync_line_end & start_aged;
+    wire line_paired = sync_line_end & start_aged;
+
+    // Pixels near the end of one line and the start of the next can still
+    // form such a pair at the line rate, but at a boundary of their own,
+    // while true lines keep to one boundary. Each boundary scores 2 for a
+    // pair and loses 1 for a pair elsewhere, and a pair closes a line only
+    // at a boundary that already scores 5 or more. A slip moves every
+    // boundary one bit, so the scores turn with it. A tap load can move
+    // them by any number of bits, so it clears the scores.
+    localparam SCORE_PAIR = 2;
+    localparam SCORE_MAX = 7;
+    localparam SCORE_TRUSTED = 5;
+    localparam SLIP_TURN = 1;
+
+    reg  [29:0] scores = 30'd0;
+    reg         score_halt = 1'b1;
+    reg         score_turn = 1'b0;
+    integer     boundary;
+    wire        line_closed = line_paired & sync_trusted;
+
+    always @(posedge clock_sensor_word) begin
+        for (boundary = 0; boundary < 10; boundary = boundary + 1) begin
+            if (score_halt)
+                scores[3*boundary +: 3] <= 3'd0;
+            else if (score_turn)
+                scores[3*((boundary + SLIP_TURN) % 10) +: 3] <= scores[3*boundary +: 3];
+            else if (line_paired && sync_position[boundary])
+                scores[3*boundary +: 3] <= scores[3*boundary +: 3] > SCORE_MAX - SCORE_PAIR ? SCORE_MAX[2:0]
+                                           : scores[3*boundary +: 3] + SCORE_PAIR[2:0];
+            else if (line_paired && scores[3*boundary +: 3] != 3'd0)
+                scores[3*boundary +: 3] <= scores[3*boundary +: 3] - 1'b1;
+            trusted[boundary] <= scores[3*boundary +: 3] >= SCORE_TRUSTED;
+        end
+    end
 
     // Between a true line end and the next line start the bits are training
     // words and perhaps a frame end, never pixels.
@@ -209,6 +266,11 @@ module sensor_lane #(
             $finish;
         end
 `endif
+
+    always @(posedge clock_sensor_word) begin
+        score_halt <= halt | state[LOAD] | state[CENTRE_LOAD];
+        score_turn <= state[ALIGN_SLIP];
+    end
 
     // counter ends are flagged a cycle ahead; every state that uses them is
     // entered with the counter at zero, and training_overdue follows
@@ -456,6 +518,10 @@ module sensor_lane #(
     always @(posedge clock_sensor_word) begin
         if (state[LOCKED] && word_sync && !sync_line_start && !sync_line_end) begin
             $display("FAIL lane word sync with no sync at the bit level in its cycle");
+            $finish;
+        end
+        if (state[LOCKED] && (sync_line_start || sync_line_end) && word_sync != sync_position[0]) begin
+            $display("FAIL lane sync position %b against the words", sync_position);
             $finish;
         end
         if (state[LOCKED] && end_due && word_end && !start_aged) begin
