@@ -172,7 +172,7 @@ The regions are set before placement by ``flow/floorplan.py``
        ``clocks.sync_reset_link``
    * - ``sensor``
      - right
-     - Y40 to Y86
+     - Y30 to Y94
      - 0.35
      - ``sensor``, ``clocks.sensor_start``, ``clocks.sync_reset_sensor``
 
@@ -194,6 +194,12 @@ without regions, and at 0.35 the later iterations matched the run without
 them (``runs/pnr_floorplan.md``). The static placer is not used, because it
 honours regions only when it legalises and then puts the cells on the
 nearest edge of their region.
+
+The sensor span covers the sensor pairs (X126, Y47 to Y77) with 17 tiles to
+spare on either side. At Y40 to Y86 the receiver of release 1.6 (7,592 LUT
+and 4,263 flip-flop cells) needed more than half the device width at this
+fill, so the span was widened, and the region then comes out as X79/Y30 to
+X126/Y94.
 
 On the netlist of 81413b6 the regions came out as follows on every seed.
 

@@ -26,7 +26,7 @@ System, window 0 (uplink domain)
    * - 0x0004
      - ``VERSION``
      - RO
-     - 0x00010005
+     - 0x00010006
      - [31:16] major version, [15:0] minor version. This release reads
        1.5.
    * - 0x0008

@@ -59,7 +59,7 @@ module system_registers (
     localparam [11:0] READOUT_WINDOW = 12'h054;
 
     // the release flow packs the major and minor release into USERCODE from here
-    localparam [31:0] RELEASE_VERSION = 32'h00010005;
+    localparam [31:0] RELEASE_VERSION = 32'h00010006;
 
     reg [31:0] scratch = 32'd0;
     reg [31:0] time_high = 32'd0;

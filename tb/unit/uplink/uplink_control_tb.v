@@ -641,7 +641,7 @@ module uplink_control_tb;
         expect_ack(8'h01, 16'h0000, OK, 32'h43585046, 1);
         expect_ack(8'h02, 16'h0008, OK, 32'h12345678, 1);
         expect_ack(8'h03, 16'h0008, OK, 32'h12345678, 1);
-        expect_ack(8'h04, 16'h0004, OK, 32'h00010005, 1);
+        expect_ack(8'h04, 16'h0004, OK, 32'h00010006, 1);
         register_write(8'h05, 16'h0000, 32'd1, -1, -1, 0);
         register_read(8'h06, 16'h0FF0);
         register_read(8'h07, 16'h7FF0);

@@ -70,6 +70,8 @@ Waiver: CI packs the bitstream from a route whose placement is not timing-driven
 
 ## Status
 
+Release 1.6 removes two defects of release 1.5: a frame that the sensor receiver cut within the first 31 groups of a line stayed in its pixel FIFO and took the next frame with it, and training could still lock on a line start and a line end that pixel words formed in two adjacent lines at the line rate (`runs/defects_1.6.md`). It adds no feature. The pixel FIFO of the receiver takes the registered full flag, and the sensor region of the floorplan spans Y30 to Y94 instead of Y40 to Y86 to hold the larger receiver. `VERSION` reads 1.6 (0x00010006). Its release run has not finished, so every figure below is still that of release 1.5.
+
 Release 1.5 is commit ee74383, and every figure of its table below comes from `make release` on a clean clone of that commit (`runs/release_1.5.md`), unless the row names a later commit. Release 1.5 removes three defects that the repairs of release 1.4 left: a locked sensor lane dropped its lock on pixel words that form sync sequences, training could lock on pixel words after a line end formed by pixels, and a frame that started just after a defect table write could miss the last corrections of line 1 (`runs/defects_1.5.md`). It adds no feature. `VERSION` reads 1.5 (0x00010005) and the bitstream's USERCODE is 0x43580105. Three steps of the release run failed: `tb-full` on the known rate of `tb_full_link_down`, `unit-count` on the block RAM part of the budget, and `ci` on a time-out of `tb_flash_update`. The two commits after ee74383 that change a check (ca0d910, 1757382) are described in the rows below and have not been through a release run. The other commits after it change only the run records, this file, and the paragraph of *I/O timing*, section Sensor lanes, that states when pixel words can still pass for a true line (item 55). None changes the RTL. The project has no ECO script or patch, so none is kept for an earlier layout.
 
 ### Release 1.5, commit ee74383
@@ -174,7 +176,7 @@ Each of these is in the known-issues list below with its reason.
 51. A frame start that comes while the sensor framer's close entry for a cut frame still waits for room in its FIFO is ignored. That happens only during a pixel domain reset, which the manual allows, or within about 0.5 us of a real overflow of the sensor FIFO, after which the new frame is lost with no number. A frame start straight after a line end with no training word between breaks the lane protocol, and the unit case accepts a cut there. Every pixel domain reset that refuses a write raises event 0x0A with bit 3 once.
 52. Line 0 is corrected in full when its entries ascend by column with at most eight repeated entries on a full line, because the table is read one quad a cycle with a lead of sixteen entries and seven quads. `unit-pixel-line0-repeats` holds 20 repeats and is a known miss (8 pixels of line 0 uncorrected in each of its frames). An entry of line 0 out of column order may be missed, and so may the entries after it up to its column. No black-box unit check catches a `DEFECT_DATA` acknowledge sent two cycles early on line 0; only the checks of later lines do.
 53. `unit-sensor-line-rate` runs thirteen receiver benches side by side (about 20 to 26 CPU minutes), and the three flat-value top-level cases add about 16 CPU minutes to the short cases. The three cases of pixel-formed syncs and of line 1 after a table write add about 6 CPU minutes more, most of it in the 5,900 table writes of `tb_defect_line_one_after_ack`.
-54. In the release run of ee74383 every seed meets the sensor word clock (189.5 to 210.4 MHz). In that of 694aebe seed 3 missed it at 146.4 MHz against 150, on the pixel FIFO of the receiver from its write pointer into the write of its memory (`sensor.core.pixel_fifo`, 5 LUT levels, 1.50 ns logic and 5.33 ns routing), where the full compare of `rtl/common/async_fifo.v` feeds the write enable. The same path sets the receiver core out of context (198.3 to 205.7 MHz against 200 on some seeds before and after this release). Seeds 1, 2 and 4 reach 187.8, 209.1 and 205.5 MHz. The lanes grew by about 800 LUT4 in this release, and the sensor region holds 5,264 of its 15,136 logic cells. The registered full flag that the uplink-to-packet FIFOs use would take the compare off this path; it is not applied here.
-55. The sensor lanes judge syncs by the lines they sit in, and depend on lines of the protocol's length. A bit error in a line start or line end leaves that line without a true line end, and training waits for the next line. A line start hidden by a bit error leaves the lane taking that line's pixels for the line gap, so a sync that they form can end a sweep stretch or, while locked, drop lock. A locked lane closes its line 260 words after the line start whatever arrives, so after a line of the wrong length from the sensor, pixels can stand where the lane expects the line gap, and a sync that they form off the word boundary drops lock. When lines start less than about 1,280 cycles apart, as at the sensor's line rate, a line start formed by pixels near the end of one line and a line end formed by pixels 650 cycles later at the same boundary, near the start of the next line, pass for a true line, and training can then judge a tap or a word boundary on the pixels after it until the next line start (*I/O timing*, section Sensor lanes); no case forms such a pair, and a wrong word boundary found so is lost again at the next line start off that boundary once locked. A tap can still record the turn of pixel words that repeat the training word in a stretch that is later dropped, and the last stretch judged decides the turn that the next tap is compared with.
+54. In the release run of ee74383 every seed meets the sensor word clock (189.5 to 210.4 MHz). In that of 694aebe seed 3 missed it at 146.4 MHz against 150, on the pixel FIFO of the receiver from its write pointer into the write of its memory (`sensor.core.pixel_fifo`, 5 LUT levels, 1.50 ns logic and 5.33 ns routing), where the full compare of `rtl/common/async_fifo.v` feeds the write enable. The same path sets the receiver core out of context (198.3 to 205.7 MHz against 200 on some seeds before and after this release). Seeds 1, 2 and 4 reach 187.8, 209.1 and 205.5 MHz. The lanes grew by about 800 LUT4 in this release, and the sensor region holds 5,264 of its 15,136 logic cells. Since release 1.6 the pixel FIFO uses the registered full flag of the uplink-to-packet FIFOs, which takes the compare off this path at the cost of one of its 64 entries; the receiver core then reaches 213.0, 217.9 and 215.0 MHz out of context on seeds 1 to 3 (`runs/defects_1.6.md`).
+55. The sensor lanes judge syncs by the lines they sit in, and depend on lines of the protocol's length. A bit error in a line start or line end leaves that line without a true line end, and training waits for the next line. A line start hidden by a bit error leaves the lane taking that line's pixels for the line gap, so a sync that they form can end a sweep stretch or, while locked, drop lock. A locked lane closes its line 260 words after the line start whatever arrives, so after a line of the wrong length from the sensor, pixels can stand where the lane expects the line gap, and a sync that they form off the word boundary drops lock. A stream whose pixels repeat a line start and a line end 650 cycles apart at one fixed boundary in every line, with the training word as seen from that boundary between them, looks to a lane like a second stream of true lines (*I/O timing*, section Sensor lanes). For the first two lines after the sampling point crosses a bit edge in the sweep, a pair that pixels form at the old boundary still closes a line, so a tap of that edge can be judged on the pixels after it. A tap can still record the turn of pixel words that repeat the training word in a stretch that is later dropped, and the last stretch judged decides the turn that the next tap is compared with.
 56. In the release run of ee74383 `tb_flash_update` was stopped by its 900 s wall-clock guard after 6.55 of its 14 ms, with no failed check, and CI failed on it. All 63 short cases started at once on 15 cores beside the four place-and-route seeds. Alone it passes in 328 s. Since 1757382 the short cases run one a core with the longest first under a 1,800 s guard, and `make tb-short` passed but the known miss there in 544 s. `make ci` and a release run have not run at 1757382.
 57. The release run of ee74383 failed the block RAM part of the budget of the decimation and trailer change (+3 against +1), because the check counted the growth of the whole design less the flash controller, and this release's repairs added one block RAM to the sensor receiver and one to pixel correction. Since ca0d910 their block RAM is left out as the flash controller's was, and the check passes on the unit-count netlist of that run (+1). `make unit-count` has not run again at ca0d910.
