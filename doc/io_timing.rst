@@ -326,21 +326,25 @@ while such pairs fall wherever the pixels put them, so each lane scores the
 ten boundaries, counted from its word boundary. A pair adds 2 to the score
 of its own boundary, up to 7, and takes 1 from every other score. A line end
 closes a line only when it pairs at a boundary that scored 5 or more before
-it. A bit slip moves every boundary one bit, and the scores move with it.
-A tap load, at the start of the sweep and at the move to the chosen tap, can
-move them by any number of bits, so it clears the scores. From a line end
-that closes a line up to the next line start the lane knows that it sees the
-line gap, where only training words and a frame end arrive.
+it. A bit slip moves the boundaries, mostly by one bit, and the scores turn
+by one bit with it. A tap load, at the start of the sweep and at the move to
+the chosen tap, can move them by any number of bits, so it clears the
+scores. From a line end that closes a line up to the next line start the
+lane knows that it sees the line gap, where only training words and a frame
+end arrive.
 
 Lines are closed from the fourth line after a tap load, or from the sixth
 when every line also holds a pair formed by pixels. When the sampling point
 crosses a bit edge during the sweep, the lines at the new boundary are
 closed again from the fourth, and for the first two lines a pair that pixels
 form at the old boundary still closes a line, so a tap at that edge can be
-judged on the pixels after it. A stream whose pixels repeat a pair at one
-fixed boundary in every line, with the training word as seen from that
-boundary between them, looks to a lane like a second stream of true lines
-until a frame start arrives.
+judged on the pixels after it. After a slip that moves the boundaries by
+more than one bit, a pair that pixels form at the turned score's boundary
+likewise closes a line for the next two lines, and word alignment can judge
+the pixels after it. A stream whose pixels repeat a pair at one fixed
+boundary in every line, with the training word as seen from that boundary
+between them, looks to a lane like a second stream of true lines until a
+frame start arrives.
 
 A stretch that a line start ends in the line gap was training words and is
 judged at once. A stretch that meets any other sync was pixel words and is
@@ -383,8 +387,12 @@ stretch is judged on its state in that cycle. Pixels that repeat the
 pattern straight after a line start could make the sync's own break count
 as an error 9 cycles later at the earliest. While the sensor streams at
 its line rate the sweep judges one tap in each line slot that the lane
-closes, whatever the pixel values, and training takes about 1.1 ms. From
-training words alone it takes about 0.95 ms.
+closes, whatever the pixel values, and training takes about 1.1 ms. It
+can take up to about 1.5 ms when pixels form a pair across two lines in
+every line, because a bit slip can move the boundaries by five or seven bits
+rather than the one bit that the scores turn by, and the true boundary must
+then score 5 again. From training words alone training takes about
+0.95 ms.
 
 The word boundary is then found by bit slips. Only words inside a run of
 the pattern are checked, and only while the bits lie outside a line: from a

@@ -178,9 +178,9 @@ module sensor_lane #(
     // form such a pair at the line rate, but at a boundary of their own,
     // while true lines keep to one boundary. Each boundary scores 2 for a
     // pair and loses 1 for a pair elsewhere, and a pair closes a line only
-    // at a boundary that already scores 5 or more. A slip moves every
-    // boundary one bit, so the scores turn with it. A tap load can move
-    // them by any number of bits, so it clears the scores.
+    // at a boundary that already scores 5 or more. A slip moves the
+    // boundaries, mostly by one bit, so the scores turn one bit with it. A
+    // tap load can move them by any number of bits, so it clears the scores.
     localparam SCORE_PAIR = 2;
     localparam SCORE_MAX = 7;
     localparam SCORE_TRUSTED = 5;

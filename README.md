@@ -70,39 +70,36 @@ Waiver: CI packs the bitstream from a route whose placement is not timing-driven
 
 ## Status
 
-Release 1.6 removes two defects of release 1.5: a frame that the sensor receiver cut within the first 31 groups of a line stayed in its pixel FIFO and took the next frame with it, and training could still lock on a line start and a line end that pixel words formed in two adjacent lines at the line rate (`runs/defects_1.6.md`). It adds no feature. The pixel FIFO of the receiver takes the registered full flag, and the sensor region of the floorplan spans Y30 to Y94 instead of Y40 to Y86 to hold the larger receiver. `VERSION` reads 1.6 (0x00010006). Its release run has not finished, so every figure below is still that of release 1.5.
+Release 1.6 is commit ff64cca, and every figure of its table below comes from `make release` on a clean clone of that commit (`runs/release_1.6.md`), unless the row names another run. Release 1.6 removes two defects of release 1.5: a frame that the sensor receiver cut within the first 31 groups of a line stayed in its pixel FIFO and took the next frame with it, and training could still lock on a line start and a line end that pixel words formed in two adjacent lines at the line rate (`runs/defects_1.6.md`). It adds no feature. The pixel FIFO of the receiver takes the registered full flag, and the sensor region of the floorplan spans Y30 to Y94 instead of Y40 to Y86 to hold the larger receiver. `VERSION` reads 1.6 (0x00010006) and the bitstream's USERCODE is 0x43580106. Two steps of the release run failed: `tb-full` on the known rate of `tb_full_link_down`, and `model` because rumur was not installed on the machine when the run started; `make model` passed at the same commit once it was. The commits after ff64cca change only the run records, this file, the placement picture, the paragraphs of *I/O timing*, section Sensor lanes, that state how bit slips move the boundary scores and what training then takes, and the comment in `rtl/sensor/sensor_lane.v` that says the same; none changes the netlist. The project has no ECO script or patch, so none is kept for an earlier layout.
 
-Release 1.5 is commit ee74383, and every figure of its table below comes from `make release` on a clean clone of that commit (`runs/release_1.5.md`), unless the row names a later commit. Release 1.5 removes three defects that the repairs of release 1.4 left: a locked sensor lane dropped its lock on pixel words that form sync sequences, training could lock on pixel words after a line end formed by pixels, and a frame that started just after a defect table write could miss the last corrections of line 1 (`runs/defects_1.5.md`). It adds no feature. `VERSION` reads 1.5 (0x00010005) and the bitstream's USERCODE is 0x43580105. Three steps of the release run failed: `tb-full` on the known rate of `tb_full_link_down`, `unit-count` on the block RAM part of the budget, and `ci` on a time-out of `tb_flash_update`. The two commits after ee74383 that change a check (ca0d910, 1757382) are described in the rows below and have not been through a release run. The other commits after it change only the run records, this file, and the paragraph of *I/O timing*, section Sensor lanes, that states when pixel words can still pass for a true line (item 55). None changes the RTL. The project has no ECO script or patch, so none is kept for an earlier layout.
-
-### Release 1.5, commit ee74383
+### Release 1.6, commit ff64cca
 
 | Item | Result |
 |---|---|
-| Locked lane and pixel-formed syncs | a locked lane follows its lines in its own words and ignores syncs inside a line; between lines a single sync off its word boundary drops lock (*I/O timing*, section Sensor lanes); `tb_sync_pixels_locked` (10 frames, pixel words forming syncs at bit offsets 1 to 9, two a line) passes with no event 0x0A, bit 0 of `SENSOR_STATUS` held and every frame exact, where on 96240d4 the lane lost lock in line 0 of the first frame and no frame arrived |
-| Training and pixel-formed line ends | a line end counts as true only when its line start comes back exactly one line (650 cycles) earlier at the same boundary, kept for all eight lanes in one block RAM; word alignment and the tap sweep use only the gap after a true line end; `tb_sync_pixels_training` passes, trained again 1,091.6 us (0x374) and 1,031.0 us (0x137) after the domain reset with the frames resumed, where on 96240d4 it never trained with 0x137 and no frame resumed with 0x374 |
-| Line 1 after a defect table write | every write finds the first entry not on line 0 before its acknowledge, 11 pixel cycles after the write (4 before); `tb_defect_line_one_after_ack` (1,939 entries of line 1 and 2,048 of line 0, frames 0 to 8 us after the acknowledge) passes with every pixel exact, where on 96240d4 the frames 0 to 1 us after it had 203 to 206 pixels of line 1 uncorrected |
-| Cases of release 1.4 | `tb_stream_flat_1` to `_3`, `tb_defect_after_ack`, `tb_defect_count_after_ack`, all 13 cases of `unit-sensor-line-rate` and `unit-pixel-line0` a to d, f and g pass |
-| Committed seed and one other meet every clock | seeds 2 and 4 meet every clock with no hold violation listed; seed 4: SRAM 164.5 MHz against 150, pixel 150.2 (125), packet 109.8 (90), sensor word 189.5 (150), link word 178.7 (150), uplink 146.7 (125), tracking 166.1 (133.3); seed 1 misses the link word clock at 147.9 MHz and seed 3 the SRAM clock at 138.2 MHz (item 48) |
-| Crossings | on every seed every crossing is inside its bound (largest 3.432 ns of 6.667 ns, seed 3), none is driven by a LUT and every phase-related pair has its bound (reference to tracking toggle 0.785 to 0.967 ns against 7.5) |
+| Frame cut early in a line | the pixel output of the receiver lets a line start below its 32-entry preload while a frame end waits in its FIFO, counted across in the new `count_crossing` cell; `tb_sensor_disable_early_line` (`SENSOR_CONTROL` bit 0 cleared 3.03 us and 0.21 us into line 6) passes, each cut frame dropped with event 0x03 within 10 us of the write, every frame after the new training written and no event 0x0A, where on 98e4238 the early cut raised no event for 100 us, then event 0x0A argument 8 and a second dropped frame |
+| Pixel-formed pairs across two lines | a line end closes a line only at a bit boundary that earlier pairs have made trusted (*I/O timing*, section Sensor lanes); `tb_sync_pairs_across_lines` (a line start at word 220 and its line end one line later, offsets drawn for each line and lane, a turn of the training word between) passes, trained again 1,475.8 us (0x374) and 1,152.7 us (0x137) after the domain resets with the frames resumed (item 58), where on 98e4238 it did not train within 1.5 ms |
+| Cases of release 1.5 | `tb_sync_pixels_locked`, `tb_sync_pixels_training`, `tb_stream_retrain`, `tb_stream_restart`, `tb_stream_flat_1` to `_3`, `tb_defect_line_one_after_ack` and all 13 cases of `unit-sensor-line-rate` pass; training at the line rate in the unit cases takes 1,086.2 to 1,108.3 us (993.5 to 1,015.6 us at 98e4238) |
+| Committed seed and one other meet every clock | seeds 1, 2 and 4 meet every clock with no hold violation listed; seed 4: SRAM 164.8 MHz against 150, pixel 141.3 (125), packet 96.3 (90), sensor word 198.9 (150), link word 168.7 (150), uplink 135.2 (125), tracking 170.3 (133.3); seed 3 misses the link word clock at 147.4 MHz (item 48) |
+| Crossings | on every seed every crossing is inside its bound (largest 4.770 ns of 6.667 ns, seed 3), none is driven by a LUT and every phase-related pair has its bound (reference to tracking toggle 0.908 to 0.941 ns against 7.5) |
 | I/O paths | uplink input spread 0.018 ns against 0.35, tracking sample route 0.438 ns against 0.67, 32 of 32 DQ tristate registers on each SRAM port, and the flash CS#, D0 and D1 registers and the reboot drive enable in their I/O cells, on every seed |
-| Bitstream | `make pack` packs seed 4 with USERCODE 0x43580105; placement `runs/placement_ee74383_seed4.png` |
+| Bitstream | `make pack` packs seed 4 with USERCODE 0x43580106; placement `runs/placement_ff64cca_seed4.png` |
 | Production flash image | `make flash-image` passes: primary as packed at 0, golden image at 0x800000, jump command at 0xFFFF00 to it |
-| Whole-image update | `make update-time` on the packed bitstream (1,358,971 bytes, 5,309 pages, 355,781 accesses at 14,700 a second): written, compared and CRC-checked in 28.410 s at typical flash times against 60 s, and in 67.264 s at maximum times |
-| Budget | failed as scripted at ee74383: region engines and packet framer 15,799 -> 17,159 LUT4, +8.61% against 10%, but block RAM +3 against +1, because the block RAM of this release's repairs in the sensor receiver and pixel correction counted against the decimation and trailer change; with that block RAM left out (ca0d910), the check on the same netlist gives block RAM +1 and passes (item 57); against release 1.3 the sensor receiver grew 4,215 -> 5,265 LUT4, pixel correction 1,860 -> 4,166 (item 21), the whole design 41,792 -> 45,147 (+8.0%) |
+| Whole-image update | `make update-time` on the packed bitstream (1,380,294 bytes, 5,392 pages, 361,345 accesses at 14,700 a second): written, compared and CRC-checked in 28.955 s at typical flash times against 60 s, and in 69.659 s at maximum times |
+| Budget | passes: region engines and packet framer 15,799 -> 17,159 LUT4, +8.61% against 10%, block RAM +1 against +1; against release 1.3 the sensor receiver grew 4,215 -> 6,690 LUT4, pixel correction 1,860 -> 4,166 (item 21), the whole design 41,792 -> 46,567 (+11.4%) |
 | Full-size simulation | one full-frame region 63.97 frames/s, eight tiled regions 63.98, SRAM worst layout 63.97, link worst layout with link 3 down 63.81, link 0 lost with the uplink 63.98, decimated regions with trailers 63.93, link worst layout with trailers 63.79, against 63.68; `tb_full_link_down` 62.94 (item 1); the slow sensor fails as it must |
 | Trigger latency at the sensor's sampling edge | `make tb-trigger` passes: 173 triggers over nine runs within 1.344 ns against 3.33 ns, smallest margin 0.830 ns; `make tb-trigger-phases` passes: 1,562 triggers over 90 runs within 1.050 ns, smallest margin 0.811 ns |
-| CI | 110 passed, 1 failed, two known misses (`tb_flash_reboot`, item 38, and `unit-pixel-line0-repeats`, item 52), 3,196 s in the release run; the failure is `tb_flash_update`, stopped by its 900 s guard with all 63 short cases running at once beside the four seeds; alone it passes (5,199 passed, 0 failed, 328 s); with the cases one a core and the longest first (1757382), `make tb-short` passed but the known miss in 544 s beside the field update simulation (item 56) |
-| Top-level testbench, short cases | 61 of 63 cases pass (`tb_flash_reboot` a known miss, `tb_flash_update` stopped by its guard); line coverage 95.4% (6,735 of 7,058 lines) against 90% |
+| CI | 113 passed, 0 failed, two known misses (`tb_flash_reboot`, item 38, and `unit-pixel-line0-repeats`, item 52), 2,928 s in the release run, the cases one a core and the longest first |
+| Top-level testbench, short cases | 64 of 65 cases pass (`tb_flash_reboot` a known miss); line coverage 95.3% (6,797 of 7,129 lines) against 90% |
 | Smoke test on the synthesized netlist | `tb_smoke` with the JEDEC ID read, 82 passed, 0 failed; its self-test catches the planted pad fault |
 | Four-state reset check | `make xcheck` passed (in CI), with the flash pins and `reboot_n` watched |
-| Proofs | `make formal`: 22 passed, 0 failed, every proof decided (the slew limit proof 618 s) |
-| Link protocol models | `make model` passes (495 s); the per-region flush is not in the models (item 43) |
+| Proofs | `make formal`: 22 passed, 0 failed, every proof decided (the slew limit proof 583 s) |
+| Link protocol models | failed in the release run (rumur not installed); `make model` then passed in the same clone (435 s); the per-region flush is not in the models (item 43) |
 | Planted faults | `make faults` (in CI): F02 to F08 caught, F01 listed as equivalent |
-| Utilization | 47,681 LUT4 (57%), 42,104 FF, 109 of 208 EBR, 13 of 16 global clocks, 160 of 365 pins |
+| Utilization | 49,638 LUT4 (59%), 42,696 FF, 106 of 208 EBR, 13 of 16 global clocks, 160 of 365 pins |
 
 ### Earlier releases
 
-Release 1.4 (commit 694aebe) removed two defects of sensor lane training and line 0 of the defect map, release 1.3 (2dbaa8d) five defects of the sensor receiver, pixel correction and frame buffer and made three sign-off checks able to fail, release 1.2 (85d480a) added the field update over the uplink and the slew limiter of the sensor reference, release 1.1 (0d7e035) region decimation and the exposure trailer, and release 1.0 (81413b6) the first full design. Their figures are in `runs/release_1.4.md`, `runs/release_1.3.md`, `runs/release_1.2.md`, `runs/release_1.1.md` and `runs/release_1.0.md`.
+Release 1.5 (commit ee74383) removed three defects of sensor lane syncs formed by pixels and of line 1 after a defect table write, release 1.4 (694aebe) two defects of sensor lane training and line 0 of the defect map, release 1.3 (2dbaa8d) five defects of the sensor receiver, pixel correction and frame buffer and made three sign-off checks able to fail, release 1.2 (85d480a) added the field update over the uplink and the slew limiter of the sensor reference, release 1.1 (0d7e035) region decimation and the exposure trailer, and release 1.0 (81413b6) the first full design. Their figures are in `runs/release_1.5.md`, `runs/release_1.4.md`, `runs/release_1.3.md`, `runs/release_1.2.md`, `runs/release_1.1.md` and `runs/release_1.0.md`.
 
 ### Open
 
@@ -115,10 +112,9 @@ Each of these is in the known-issues list below with its reason.
 | The SRAM domain of the whole frame store a third faster than its clock out of context | 153.5 and 160.2 MHz on the design of 81413b6, against 200, not run again |
 | Pixel correction a third faster than its clock out of context | 172.2 and 176.4 MHz on seeds 1 and 3, 160.8 and 166.8 on seeds 2 and 4, against 167 (item 21) |
 | Line 0 with many repeated entries | `unit-pixel-line0-repeats`: 8 pixels uncorrected in each frame with 20 repeats on a full line (item 52) |
-| Seeds other than the committed one | seed 1 link word 147.9 MHz, seed 3 SRAM 138.2 MHz, against 150 (item 48) |
-| CI in the release run | `tb_flash_update` stopped by its guard; passes one a core since 1757382, not yet in a CI or release run (item 56) |
-| Block RAM part of the budget in the release run | +3 against +1 as scripted at ee74383; +1 with the repairs' block RAM left out since ca0d910 (item 57) |
-| CI time | 3,196 s in the release run of ee74383, against the twenty-minute aim (item 22) |
+| Seeds other than the committed one | seed 3 link word 147.4 MHz against 150 (item 48) |
+| Training with pixel-formed pairs in every line | 1,475.8 us after a domain reset in `tb_sync_pairs_across_lines`, against about 1.1 ms; word alignment loses its trusted boundary after some bit slips (item 58) |
+| CI time | 2,928 s in the release run of ff64cca, against the twenty-minute aim (item 22) |
 | Packet unit line coverage | 86.5% (item 45) |
 
 ## Known issues
@@ -143,8 +139,8 @@ Each of these is in the known-issues list below with its reason.
 18. `EVENTS_DISCARDED` can undercount when the event FIFO of another domain overflows more often than once every four cycles of both clocks, because those pulses merge when they cross (found by `unit-queue-rate`).
 19. The link buffer's ready guard after a flush is shown necessary at unit level (`unit-link-flush`); whether the distributor can give a link back within a cycle of its flush is not shown.
 20. The writer's completion can come up to about 50 SRAM cycles after a frame end while its queues are written out, and a new frame start waits in the 16-entry pixel crossing meanwhile. An overflow of the crossing drops its frame with event 0x03 and counts it in `CROSSING_OVERFLOWS` (*Frame buffer and regions*, section Crossing overflow). No stream at the sensor pins overflows the crossing on this design, because the sensor receiver starts a line at its pixel output only once 32 entries of it are in its FIFO. Frames of one line one training word apart reach the writer 392 ns to 400 ns after the frame end before them, and the completions took 209 ns to 260 ns. `tb_pixel_overflow` therefore holds the writer inside the design (`writer_stall`) to overflow the crossing, and the frame store unit test drives frames of one line back to back at the writer's input. The specification gives a frame start during the completion and frames of one line back to back as streams that can overflow, which this receiver does not let through. What the receiver does with a frame start code inside a line is not specified: it is taken as pixel data, the wrong line length ends the frame and the receiver trains again, so the frame whose code was swallowed is lost with no frame number. No case sends one.
-21. Pixel correction alone reaches 172.2 and 176.4 MHz on seeds 1 and 3 against 167, but 160.8 and 166.8 MHz on seeds 2 and 4 at ee74383 (`runs/defects_1.5.md`; 173.8, 147.1, 165.4 and 158.8 MHz at 694aebe), since line 0 is read from the table while it arrives. The first queue of that merge reached 160.1, 159.0, 166.0 and 150.0 MHz; the second, a ring of fixed registers with its compares a cycle ahead, is the one released. The worst paths of seeds 2 to 4 are 4.6 to 5.3 ns of routing on the queue compare, on the lookup address of the even bitmap and on the arriving quad. In the whole design the pixel clock meets 125 MHz on every seed (142.0 to 153.8 MHz in the release run of ee74383). The unit grew from 1,957 to 4,025 LUT4 out of context, above the plan's estimate of 3,500, and uses 17 block RAMs, one above the estimate, the one added holding the line-0 flags of every table entry. One out-of-context frame store run missed the pixel target in the writer's `async_fifo` (156.2 MHz).
-22. CI took 3,196 s in the release run of ee74383 beside the other lanes, set by its untimed pack route (3,193 s) running beside the four seeds, and 2,149 s in that of 694aebe (1,939 s in that of 2dbaa8d, 2,096 s in that of 85d480a, 2,146 s in that of 6ae7a75), and 1,731 s through `.ci/run` on a fresh clone of 30d192d with an empty home (92 passed, 2 failed, both fixed before 6ae7a75: the queue rate test and the pack of the reboot drive on WRITEN), above the twenty-minute aim (1,634 s on 0d7e035, 2,174 s on 30af162, 2,399 s on cc2042a). The planted controller faults of `unit-flash-planted` take 731 s of it, beside the pack route. Synthesis (about 500 s) and the pack route (about 1,900 s, most of it in the router) run one after the other; router1 alone takes about 1,150 s on this netlist without timing-driven placement, with or without the uplink route lock. Three attempts to shorten the route did not: router2 never converged, timing-driven or not (overused wires rose again after iteration 23 to 57), `--parallel-refine` made refinement slower in both runs, and the static placer stalls (item 6). Synthesis with `abc` in place of `abc9` saved 24 to 140 s but would change the released netlist.
+21. Pixel correction alone reaches 172.2 and 176.4 MHz on seeds 1 and 3 against 167, but 160.8 and 166.8 MHz on seeds 2 and 4 at ee74383 (`runs/defects_1.5.md`; 173.8, 147.1, 165.4 and 158.8 MHz at 694aebe), since line 0 is read from the table while it arrives. The first queue of that merge reached 160.1, 159.0, 166.0 and 150.0 MHz; the second, a ring of fixed registers with its compares a cycle ahead, is the one released. The worst paths of seeds 2 to 4 are 4.6 to 5.3 ns of routing on the queue compare, on the lookup address of the even bitmap and on the arriving quad. In the whole design the pixel clock meets 125 MHz on every seed (141.3 to 149.9 MHz in the release run of ff64cca, 142.0 to 153.8 MHz in that of ee74383). The unit grew from 1,957 to 4,025 LUT4 out of context, above the plan's estimate of 3,500, and uses 17 block RAMs, one above the estimate, the one added holding the line-0 flags of every table entry. One out-of-context frame store run missed the pixel target in the writer's `async_fifo` (156.2 MHz).
+22. CI took 2,928 s in the release run of ff64cca beside the other lanes, set by its untimed pack route (2,926 s) running beside the four seeds, 3,196 s in that of ee74383, and 2,149 s in that of 694aebe (1,939 s in that of 2dbaa8d, 2,096 s in that of 85d480a, 2,146 s in that of 6ae7a75), and 1,731 s through `.ci/run` on a fresh clone of 30d192d with an empty home (92 passed, 2 failed, both fixed before 6ae7a75: the queue rate test and the pack of the reboot drive on WRITEN), above the twenty-minute aim (1,634 s on 0d7e035, 2,174 s on 30af162, 2,399 s on cc2042a). The planted controller faults of `unit-flash-planted` take 731 s of it, beside the pack route. Synthesis (about 500 s) and the pack route (about 1,900 s, most of it in the router) run one after the other; router1 alone takes about 1,150 s on this netlist without timing-driven placement, with or without the uplink route lock. Three attempts to shorten the route did not: router2 never converged, timing-driven or not (overused wires rose again after iteration 23 to 57), `--parallel-refine` made refinement slower in both runs, and the static placer stalls (item 6). Synthesis with `abc` in place of `abc9` saved 24 to 140 s but would change the released netlist.
 23. On the synthesized netlist, seven checks of monitors inside the design (link buffers, frame store rules, five register transfers during a reset) do not run and are printed as not run. The SRAM probes read the pad cells' inputs, not the pads, and the link lanes are sampled on `clock_link_edge`, which the netlist keeps as a top-level wire. The netlist testbench is compiled at `-O2`, because the testbench's C++ flags come after the rule's lower levels.
 24. `tb_trigger_resets` resets the tracking, pixel, sensor, SRAM, packet and link domains one at a time with triggers around each reset, but not the uplink domain alone: a reset of the uplink domain comes only with a loss of the uplink PLL lock (an oscillator stop), which also stops the reference, so it is covered only by the restart runs of `make tb-trigger-restarts`. `make tb-trigger-phases` runs those restarts over 18 start seeds.
 25. Each nextpnr run starts about 15 OpenMP threads in its analytic placer, so four seeds side by side load the machine more than four cores, and the wall times of `runs/` depend on the load beside them.
@@ -167,16 +163,14 @@ Each of these is in the known-issues list below with its reason.
 42. At the top level the flash controller's key time-out, compare mismatch and flash time-out are not reached (the unit test covers them), and an access in the first cycle after an uplink domain reset cannot be made: that reset comes only with an oscillator stop, and the first flash access reached the controller 699 to 744 uplink cycles after its reset. `tb_flash_update` writes two pages and takes about 4 minutes 20 seconds, because the access rate sets 10.4 ms of simulated time for them.
 43. A flush for no link up sends its frame-dropped events into the new epoch; a second flush before any link is back discards that epoch and its events, as release 1.1 did for its single event. The Murphi message model has one stream and was not extended to several open regions, so the per-region flush was not model-checked before its RTL. The framer's own event 0x03 now has a zero flags byte (release 1.1 set bit 0) and detail bytes naming the region.
 44. The overflow rule of the pixel crossing reserves one of its 16 entries for the mark, so 15 are usable; its unit test in `frame_store_tb` was written with the RTL, and the top-level case was written separately from the specification. A frame that had already been dropped when it overflowed is counted in `CROSSING_OVERFLOWS` but gets no second event.
-45. Line coverage of the short cases is 95.4% in total, but the packet unit alone is at 86.5% (1,087 of 1,257 lines) in the release run of ee74383.
+45. Line coverage of the short cases is 95.3% in total, but the packet unit alone is at 86.5% (1,087 of 1,257 lines) in the release run of ff64cca.
 46. A golden image of the same release as the primary reads the same `VERSION`, so the host cannot tell which one configured.
 47. `reboot_n` was first placed on WRITEN (AL3). Its tile (SPICB0) has no I/O logic in the Trellis database, so nextpnr packed the tristate register there but `ecppack` stopped (`no word named 'IOLOGICA.DELAY.DEL_VALUE'`), which the CI pack of 30d192d showed after two place and route rounds that do not run `ecppack` (`runs/pnr_1.2.md`). `reboot_n` is now on SN/CSN (AG3), `led[1]` on DOUT/CSON (AK3) and `led[3]` back on AL3, and `make check-pins` refuses a flash or reboot register on a pin whose I/O logic the tools cannot set. The rounds of `runs/pnr_1.2.md` used the old pin.
-48. In the release run of ee74383 two of four seeds missed a clock: seed 1 the link word clock (147.9 MHz against 150) on the register read of the packet window, from the uplink crossing's address into `packets.registers`, 6 LUT levels with 5.29 ns of routing, and seed 3 the SRAM clock (138.2 MHz) on the write data stage of bank A, 3 LUT levels with 6.30 ns of routing. No round was run against these paths. In the release run of 85d480a two of four seeds missed a clock: seed 2 the SRAM clock (143.2 MHz against 150) on a 6.23 ns route inside the frame start crossing's request logic, and seed 3 the uplink clock (115.9 MHz against 125) on the link start sequencer in `clock_reset`, 6 LUT levels with 7.15 ns of routing. No round was run against these paths. In the release run of 2dbaa8d all four seeds meet every clock, but the SRAM clock has little to spare on three of them: seed 2 at 152.9 MHz on the writer queue of item 2, seed 3 at 151.2 MHz on the region registers and seed 4 at 152.9 MHz on a region engine's state, against 150.
+48. In the release run of ff64cca seed 3 missed the link word clock (147.4 MHz against 150) on the same register read of the packet window, 7 LUT levels with 5.13 ns of routing. In the release run of ee74383 two of four seeds missed a clock: seed 1 the link word clock (147.9 MHz against 150) on the register read of the packet window, from the uplink crossing's address into `packets.registers`, 6 LUT levels with 5.29 ns of routing, and seed 3 the SRAM clock (138.2 MHz) on the write data stage of bank A, 3 LUT levels with 6.30 ns of routing. No round was run against these paths. In the release run of 85d480a two of four seeds missed a clock: seed 2 the SRAM clock (143.2 MHz against 150) on a 6.23 ns route inside the frame start crossing's request logic, and seed 3 the uplink clock (115.9 MHz against 125) on the link start sequencer in `clock_reset`, 6 LUT levels with 7.15 ns of routing. No round was run against these paths. In the release run of 2dbaa8d all four seeds meet every clock, but the SRAM clock has little to spare on three of them: seed 2 at 152.9 MHz on the writer queue of item 2, seed 3 at 151.2 MHz on the region registers and seed 4 at 152.9 MHz on a region engine's state, against 150.
 49. The slew limiter's first pipelined version compared the age of the oldest stamp at 32 bits, so a wrapped stamp expired at once. It was found by the span check of `tracking-test`, written from the specification, before the proof had been run on that version. The proof of the committed RTL passes with the age kept to its own width.
 50. An SRAM domain reset empties the buffers and clears the 0x0B events still waiting, with no event, and a claim granted just after a packet or SRAM domain reset has stopped its engine's fetch is released unread, so that frame is neither sent nor reported for its region. Both were so before release 1.3. A region can keep seven misses waiting, which only frames much shorter than a line can exceed; a further miss is then lost.
 51. A frame start that comes while the sensor framer's close entry for a cut frame still waits for room in its FIFO is ignored. That happens only during a pixel domain reset, which the manual allows, or within about 0.5 us of a real overflow of the sensor FIFO, after which the new frame is lost with no number. A frame start straight after a line end with no training word between breaks the lane protocol, and the unit case accepts a cut there. Every pixel domain reset that refuses a write raises event 0x0A with bit 3 once.
 52. Line 0 is corrected in full when its entries ascend by column with at most eight repeated entries on a full line, because the table is read one quad a cycle with a lead of sixteen entries and seven quads. `unit-pixel-line0-repeats` holds 20 repeats and is a known miss (8 pixels of line 0 uncorrected in each of its frames). An entry of line 0 out of column order may be missed, and so may the entries after it up to its column. No black-box unit check catches a `DEFECT_DATA` acknowledge sent two cycles early on line 0; only the checks of later lines do.
-53. `unit-sensor-line-rate` runs thirteen receiver benches side by side (about 20 to 26 CPU minutes), and the three flat-value top-level cases add about 16 CPU minutes to the short cases. The three cases of pixel-formed syncs and of line 1 after a table write add about 6 CPU minutes more, most of it in the 5,900 table writes of `tb_defect_line_one_after_ack`.
-54. In the release run of ee74383 every seed meets the sensor word clock (189.5 to 210.4 MHz). In that of 694aebe seed 3 missed it at 146.4 MHz against 150, on the pixel FIFO of the receiver from its write pointer into the write of its memory (`sensor.core.pixel_fifo`, 5 LUT levels, 1.50 ns logic and 5.33 ns routing), where the full compare of `rtl/common/async_fifo.v` feeds the write enable. The same path sets the receiver core out of context (198.3 to 205.7 MHz against 200 on some seeds before and after this release). Seeds 1, 2 and 4 reach 187.8, 209.1 and 205.5 MHz. The lanes grew by about 800 LUT4 in this release, and the sensor region holds 5,264 of its 15,136 logic cells. Since release 1.6 the pixel FIFO uses the registered full flag of the uplink-to-packet FIFOs, which takes the compare off this path at the cost of one of its 64 entries; the receiver core then reaches 213.0, 217.9 and 215.0 MHz out of context on seeds 1 to 3 (`runs/defects_1.6.md`).
+53. `unit-sensor-line-rate` runs thirteen receiver benches side by side (about 20 to 26 CPU minutes), and the three flat-value top-level cases add about 16 CPU minutes to the short cases. The three cases of pixel-formed syncs and of line 1 after a table write add about 6 CPU minutes more, most of it in the 5,900 table writes of `tb_defect_line_one_after_ack`, and the two cases of release 1.6 about 4 CPU minutes.
 55. The sensor lanes judge syncs by the lines they sit in, and depend on lines of the protocol's length. A bit error in a line start or line end leaves that line without a true line end, and training waits for the next line. A line start hidden by a bit error leaves the lane taking that line's pixels for the line gap, so a sync that they form can end a sweep stretch or, while locked, drop lock. A locked lane closes its line 260 words after the line start whatever arrives, so after a line of the wrong length from the sensor, pixels can stand where the lane expects the line gap, and a sync that they form off the word boundary drops lock. A stream whose pixels repeat a line start and a line end 650 cycles apart at one fixed boundary in every line, with the training word as seen from that boundary between them, looks to a lane like a second stream of true lines (*I/O timing*, section Sensor lanes). For the first two lines after the sampling point crosses a bit edge in the sweep, a pair that pixels form at the old boundary still closes a line, so a tap of that edge can be judged on the pixels after it. A tap can still record the turn of pixel words that repeat the training word in a stretch that is later dropped, and the last stretch judged decides the turn that the next tap is compared with.
-56. In the release run of ee74383 `tb_flash_update` was stopped by its 900 s wall-clock guard after 6.55 of its 14 ms, with no failed check, and CI failed on it. All 63 short cases started at once on 15 cores beside the four place-and-route seeds. Alone it passes in 328 s. Since 1757382 the short cases run one a core with the longest first under a 1,800 s guard, and `make tb-short` passed but the known miss there in 544 s. `make ci` and a release run have not run at 1757382.
-57. The release run of ee74383 failed the block RAM part of the budget of the decimation and trailer change (+3 against +1), because the check counted the growth of the whole design less the flash controller, and this release's repairs added one block RAM to the sensor receiver and one to pixel correction. Since ca0d910 their block RAM is left out as the flash controller's was, and the check passes on the unit-count netlist of that run (+1). `make unit-count` has not run again at ca0d910.
+58. Each bit slip of word alignment turns the boundary scores of its lane by one bit, but in simulation a slip moved the true line ends by one, five or seven bits counted from the word boundary, depending on the slip and the lane (a trace of `tb_sync_pairs_across_lines` at ff64cca, outside the tree). After each other move the true boundary must score 5 again: four lines, or six with a pixel-formed pair in every line, where release 1.5 needed one line a slip. Lanes of that case took up to 10 slips, and the receiver trained again 1,475.8 us after the first domain reset and 1,152.7 us after the second, inside the case's 1.5 ms but above the 1.1 ms of *I/O timing*, section Sensor lanes. While the stale boundary still scores 5 or more, a pair that pixels form there closes a line, and word alignment then judges the pixels after it: in that trace no lane locked falsely and no event 0x0A came. Turning the scores by the move that each slip actually makes, or finding the word boundary from the trusted boundary itself, would remove both; neither is built.
